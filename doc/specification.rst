@@ -1,0 +1,411 @@
+kupang-scan specification
+=========================
+
+kupang-scan stitches scan chains into a placed ASAP7 block and revisits them
+once the clock tree exists. A Tcl layer runs inside OpenROAD, reads the
+database, hands a snapshot to the Python planner, applies the planner's edits
+and writes the results. The planner makes every decision, so you can test it
+without OpenROAD.
+
+Commands
+--------
+
+Every command is ``kupang-scan COMMAND [options]``. Paths may be relative to
+the working directory. Every pass that reads a design takes the same inputs.
+
+=====================  =============================================================
+Option                 Meaning
+=====================  =============================================================
+``--lef F``            technology LEF first, then cell and macro LEFs (repeatable)
+``--lib-fast F``       Liberty of the fast corner (repeatable, macros included)
+``--lib-slow F``       Liberty of the slow corner (repeatable, macros included)
+``--odb F``            the placed database, or ``--def F`` with ``--verilog F``
+``--sdc-shift F``      the shift-mode SDC
+``--sdc-func F``       the functional SDC
+``--config F``         the scan configuration (TOML, below)
+``--out DIR``          the output folder; nothing is written there until the pass
+                       has succeeded
+``--spef-fast F``,     parasitics for ``reorder`` and ``verify --timing`` (optional;
+``--spef-slow F``      without them the parasitics are estimated from placement)
+=====================  =============================================================
+
+=================  ===================================================================
+Command            Does
+=================  ===================================================================
+``stitch``         swaps registers for their scan twins, gives clock gates test
+                   control, partitions and orders chains across clocks and edges,
+                   inserts lockup latches, balances lengths and legalizes
+``stitch           keeps the chains of an earlier SCANDEF, takes in new registers
+--previous F``     and rebalances with the fewest moves
+``reorder``        after clock-tree synthesis: times the shift hops with propagated
+                   clocks, reorders inside the balance, adds or removes lockup
+                   latches, inserts delay cells on scan-only branches and lists
+                   what stays open
+``verify``         traces every chain of a netlist or database against the SCANDEF
+                   and chain file (``--netlist F`` or ``--odb F``, ``--scandef F``,
+                   ``--chains F``); exit status 1 on any mismatch
+``shift-bench``    writes a self-checking Verilog testbench that shifts known
+                   patterns through every chain (``--chains F --netlist F
+                   --out F``)
+``replay``         reapplies a change list to a database (``--odb F --changes F
+                   --out DIR``) without running the placer
+``scan-wire``      measures the routed wire that serves the scan path alone
+                   (``--odb F --chains F``)
+``library``        writes the scan library derived from Liberty (``--lib F ...``)
+=================  ===================================================================
+
+A pass writes these files into ``--out``, named after the design.
+
+=====================  ===========================================================
+File                   Content
+=====================  ===========================================================
+``DESIGN.odb``         the edited database
+``DESIGN.v``           the edited netlist
+``DESIGN.scandef``     the SCANCHAINS section, exact for ``DESIGN.v``
+``DESIGN.chains.json`` the chain file for pattern generation
+``DESIGN.changes.tcl`` the replayable change list
+``DESIGN.report.json`` the report; ``DESIGN.report.txt`` is the same as text
+``snapshot.json``      the snapshot the planner read
+=====================  ===========================================================
+
+Exit status is 0 on success, 1 when ``verify`` or a check finds a fault, and 2
+on bad or unsupported input. An input error is printed as ``kupang-scan:
+error: ...`` and leaves every input file untouched and ``--out`` without
+results.
+
+Scan configuration
+------------------
+
+The scan configuration is a TOML file. Instance names are those of the
+database (for example ``u_core.cnt_q_reg[3]``), and ``*`` is the only
+wildcard. It matches any run of characters, including dots and slashes.
+
+.. code-block:: toml
+
+   chains = 8
+   scan_enable = "scan_en"
+   scan_in = ["scan_in[0]", "scan_in[1]"]        # one port a chain
+   scan_out = ["scan_out[0]", "scan_out[1]"]
+
+   [shift]
+   test_mode = 1                                 # every other test control and its shift value
+
+   [[segment]]                                   # at most one; kept whole and in order
+   name = "cfg_shadow"
+   cells = ["u_cfg.shadow_reg[0]", "u_cfg.shadow_reg[1]"]   # scan-in side first
+
+   [[exclude]]
+   cells = ["u_dbg.*"]
+   reason = "debug state, observed through its own port"
+
+   [dont_touch]
+   cells = ["u_crc_ref.*"]                       # treated as dont-touch beside the database's own flags
+
+   [cells]                                       # optional; the defaults are shown
+   lockup_rise = "DLLx1_ASAP7_75t_R"             # after a rising launch
+   lockup_fall = "DHLx1_ASAP7_75t_R"             # after a falling launch
+   delay = ["HB1xp67_ASAP7_75t_R", "HB2xp67_ASAP7_75t_R",
+            "HB3xp67_ASAP7_75t_R", "HB4xp67_ASAP7_75t_R", "BUFx2_ASAP7_75t_R"]
+
+   [margins]
+   hold_ns = 0.010                               # routing margin on predicted hold slack
+
+The number of ``scan_in`` and ``scan_out`` ports must equal ``chains``. A
+missing key, an unknown key, a name that matches nothing, or a segment longer
+than the longest balanced chain is an input error.
+
+Scan library
+------------
+
+The planner derives the scan library from Liberty by output functions,
+because ASAP7 stores the inverted value (the next state of ``SDFHx1`` is
+``!D`` or ``!SI``). A cell is a scan cell when its output, with the enable low,
+is the same function of D as a plain flop's output is of D, and with the
+enable high the same function of SI. The twin of a plain flop has the same
+edge, output polarity and asynchronous pins, with the nearest drive strength.
+
+The library is a JSON file (``kupang-library 1``).
+
+.. code-block:: json
+
+   {"format": "kupang-library 1",
+    "cells": {
+      "DFFHQNx1_ASAP7_75t_R": {"kind": "flop", "edge": "rise", "clock": "CLK",
+          "data": "D", "output": "QN", "inverting": true, "async": [],
+          "scan": null, "twin": "SDFHx1_ASAP7_75t_R",
+          "pin_map": {"CLK": "CLK", "D": "D", "QN": "QN"},
+          "width_um": 1.08, "area_um2": 0.2916},
+      "SDFHx1_ASAP7_75t_R": {"kind": "flop", "edge": "rise", "clock": "CLK",
+          "data": "D", "output": "QN", "inverting": true, "async": [],
+          "scan": {"si": "SI", "se": "SE"}, "twin": "SDFHx1_ASAP7_75t_R"},
+      "DLLx1_ASAP7_75t_R": {"kind": "latch", "enable": "CLK",
+          "transparent": "low", "data": "D", "output": "Q", "inverting": false},
+      "ICGx1_ASAP7_75t_R": {"kind": "clock_gate", "clock": "CLK",
+          "enable": "ENA", "test_enable": "SE", "output": "GCLK"},
+      "HB1xp67_ASAP7_75t_R": {"kind": "buffer", "input": "A", "output": "Y",
+          "inverting": false}},
+    "lockup": {"rise": "DLLx1_ASAP7_75t_R", "fall": "DHLx1_ASAP7_75t_R"},
+    "delay": ["HB1xp67_ASAP7_75t_R", "..."]}
+
+``kind`` is one of ``flop``, ``latch``, ``clock_gate``, ``buffer``,
+``inverter`` and ``other``. Only the kinds that the planner and ``verify`` use
+carry their pins. On the installed kit this gives the following.
+
+=============================  ============  ==================================
+Plain cell                     Scan twin     Note
+=============================  ============  ==================================
+DFFHQNx1, x2, x3               SDFHx1, x2,   QN only, so every stage inverts
+                               x3
+DFFLQNx1, x2, x3               SDFLx1, x2,   falling edge, QN only
+                               x3
+DFFHQx4, DFFLQx4, DFFASRHQNx1  none          left off as ``no_scan_twin``
+=============================  ============  ==================================
+
+Which registers go on a chain
+-----------------------------
+
+A register is scannable when it has a scan twin (or already is a scan cell),
+is not dont-touch, drives no dont-touch net, is not excluded by the
+configuration, and in shift mode sees exactly one clock from a port on a
+known edge. Every other register is left off with exactly one of these
+reasons, checked in this order.
+
+========================  ======================================================
+Reason                    Meaning
+========================  ======================================================
+``excluded``              named in ``[[exclude]]``; the configured reason is printed
+``dont_touch``            the instance is dont-touch in the database or the
+                          configuration
+``dont_touch_net``        its output drives a dont-touch net
+``no_scan_twin``          its master has no scan equivalent
+``gate_dont_touch``       behind a dont-touch clock gate that cannot be given
+                          test control; the gate is named
+``no_shift_clock``        no clock reaches its clock pin in shift mode
+``multiple_shift_clocks`` more than one clock reaches its clock pin
+``clock_not_from_port``   its clock does not come from a port
+========================  ======================================================
+
+Shift clocks are found by one routine of the Tcl layer, which every pass uses.
+It reads the shift SDC, applies the shift values at the registers' scan-enable
+pins and at the test-control ports, and leaves the clock gates' enables free,
+because OpenSTA passes no rising edge through an ``ICGx1`` whose enable is
+held at 1. A pass stops with an input error if a register behind a clock gate
+shows no clock. Every clock gate whose output reaches a scannable register
+gets its test enable (``SE`` on ``ICGx1``) tied to the scan enable.
+
+Chain rules
+-----------
+
+A domain is a shift-mode clock with an edge. The hop from one chain element to
+the next follows this table, where A launches and B captures.
+
+===================  ======================  ======================
+A to B               same clock              different clock
+===================  ======================  ======================
+falling to falling   direct                  DHLx1 clocked by A
+falling to rising    direct, half a cycle    direct, half a cycle
+rising to rising     direct                  DLLx1 clocked by A
+rising to falling    DLLx1 clocked by A      DLLx1 clocked by A
+===================  ======================  ======================
+
+Without the latch, a rising-to-falling hop lets B capture the value that A took
+half a cycle earlier, so B would only copy A. The latch holds A's old value
+until the falling edge. A lockup latch adds no shift cycle and does not count
+in the chain's length. A chain holds its falling segments ahead of its rising
+ones, which keeps latches to the domain changes.
+
+A synchronizer is a run of registers of one clock in which the first stage's
+D comes straight from a register of another clock or from an input port, and
+each stage but the last feeds only the next stage. The run is one ordered unit
+of its chain, with no lockup latch inside it, and a chain never ends inside it.
+
+The pre-ordered segment is kept whole and in its order in one chain. It counts
+towards that chain's length.
+
+Balance means that every chain holds L or L+1 registers, where L is the floor
+of the scannable count over the number of chains.
+
+Islands and distance
+--------------------
+
+SRAM macros and their halos split the core into islands. Distance between two
+points is the Manhattan distance plus a penalty of 20 um for each macro
+rectangle (halo included) that the straight segment between them crosses. The
+distance is finite everywhere, including for an enclosed pocket.
+
+Snapshot
+--------
+
+The Tcl layer writes the snapshot as JSON (``kupang-snapshot 1``). Lengths are
+in database units, with ``dbu_per_micron`` given, and times in nanoseconds.
+
+.. code-block:: json
+
+   {"format": "kupang-snapshot 1", "design": "link_top", "stage": "placed",
+    "dbu_per_micron": 1000,
+    "die": [0, 0, 200000, 200000], "core": [1000, 1000, 199000, 199000],
+    "site": {"name": "asap7sc7p5t", "width": 54, "height": 270},
+    "rows": [{"name": "ROW_0", "origin": [1000, 1000], "orient": "R0",
+              "sites": 3666, "free": [[1000, 5320], [7000, 9000]]}],
+    "masters": {"SDFHx1_ASAP7_75t_R": {"width": 1350, "height": 270}},
+    "macros": [{"name": "u_ram0", "master": "fakeram7_256x32",
+                "bbox": [10000, 10000, 40000, 30000], "halo": [2000, 2000, 2000, 2000]}],
+    "ports": [{"name": "scan_in[0]", "direction": "input", "net": "scan_in[0]",
+               "location": [0, 52000]}],
+    "instances": [{"name": "u_core.cnt_q_reg[3]", "master": "DFFHQNx1_ASAP7_75t_R",
+                   "location": [52000, 7000], "orient": "R0", "dont_touch": false,
+                   "fixed": false,
+                   "pins": {"CLK": "clknet_core", "D": "_0412_", "QN": "_0413_"},
+                   "clock": {"name": "clk_core", "edge": "rise", "count": 1,
+                             "from_port": true},
+                   "gate": "u_core.gate_cnt",
+                   "arrival": {"fast": 0.212, "slow": 0.318}}],
+    "nets": {"_0413_": {"dont_touch": false,
+                        "driver": ["u_core.cnt_q_reg[3]", "QN"],
+                        "loads": [["_1200_", "A"], ["PORT", "dbg[3]"]]}},
+    "hops": [{"from": "u_core.cnt_q_reg[3]", "to": "u_core.cnt_q_reg[4]",
+              "hold_fast": 0.041, "setup_slow": 9.2}]}
+
+``instances`` lists every flop, latch and clock gate. ``clock`` is the shift
+clock at the clock pin (for a clock gate, at its ``CLK`` pin), or ``null`` when
+none reaches it, with ``count`` the number of clocks seen; ``gate`` names the
+clock gate that the register is behind, or ``null``. ``arrival`` is the
+arrival of the active edge at the clock pin with propagated clocks, and is
+``null`` before the clock tree. ``nets`` holds every net that touches a pin of
+a listed instance or a port, with its driver and loads as instance and pin
+(``PORT`` for a port); constant nets carry ``"constant": 0`` or ``1`` with the
+tie cell as driver. ``rows[].free`` lists the free gaps of each row in x.
+``hops`` is present only when the snapshot was taken with a stitched database
+and a timer, and gives each scan hop's worst slacks in shift mode.
+
+Change list
+-----------
+
+The change list is a Tcl file of the layer's own procedures, one edit a line.
+Its first line is ``# kupang-scan change list 1``. The Tcl layer sources it
+twice: first with every procedure checking its precondition only, then
+applying. If any precondition fails, nothing is changed.
+
+=================================================  ===========================================
+Procedure                                          Precondition, then edit
+=================================================  ===========================================
+``ks::begin DESIGN PASS``                          the block is named DESIGN
+``ks::swap INST OLD NEW``                          INST has master OLD; it is replaced in place
+                                                   by NEW with the same name, location and
+                                                   orientation, and its nets kept pin by name
+``ks::add_inst INST MASTER X Y ORIENT``            no instance INST; creates it, placed
+``ks::remove_inst INST MASTER``                    INST has master MASTER and no pin connected
+``ks::add_net NET``                                no net NET; creates it
+``ks::remove_net NET``                             NET has no pins and no port
+``ks::connect INST PIN NET``                       PIN is unconnected and NET exists
+``ks::disconnect INST PIN NET``                    PIN is on NET; disconnects it
+``ks::connect_port PORT NET``                      PORT is on no net; puts it on NET
+``ks::disconnect_port PORT NET``                   PORT is on NET
+``ks::legalized``                                  marks the end of the logical edits
+``ks::place INST X Y ORIENT``                      INST exists; records a legalized position
+``ks::end COUNT``                                  COUNT edits were seen
+=================================================  ===========================================
+
+The planner writes every line up to ``ks::legalized``. The Tcl layer then
+legalizes, appends a ``ks::place`` line for every instance that the placer
+moved (neighbours included), and ``ks::end``. A replay applies the file with
+no placer and gives the same database.
+
+New nets are named ``ks_<chain>_<n>``, lockup latches ``ks_lockup_<chain>_<n>``
+and delay cells ``ks_delay_<chain>_<n>``, with ``<chain>`` the chain's index.
+
+Chain file
+----------
+
+The chain file is JSON (``kupang-chains 1``) and is what pattern generation
+reads.
+
+.. code-block:: json
+
+   {"format": "kupang-chains 1", "design": "link_top",
+    "shift": {"scan_enable": "scan_en", "controls": {"scan_en": 1, "test_mode": 1},
+              "clocks": ["clk_core", "clk_tx", "clk_rx"], "period_ns": 10.0},
+    "chains": [
+      {"name": "chain0", "scan_in": "scan_in[0]", "scan_out": "scan_out[0]",
+       "length": 3, "out_parity": 1,
+       "cells": [
+         {"inst": "u_rx.s_reg[0]", "master": "SDFLx1_ASAP7_75t_R", "kind": "flop",
+          "si": "SI", "so": "QN", "clock": "clk_rx", "edge": "fall", "parity": 1},
+         {"inst": "ks_lockup_0_0", "master": "DLLx1_ASAP7_75t_R", "kind": "lockup",
+          "si": "D", "so": "Q", "clock": "clk_rx", "edge": "rise", "parity": 1},
+         {"inst": "u_core.a_reg", "master": "SDFHx1_ASAP7_75t_R", "kind": "flop",
+          "si": "SI", "so": "QN", "clock": "clk_core", "edge": "rise", "parity": 0}]}]}
+
+``cells`` runs from scan-in to scan-out. ``parity`` is the inversion parity
+from the scan-in port to the cell's ``so`` pin: 0 where the cell shows the bit
+that entered at scan-in, 1 where it shows its complement. ``out_parity`` is the
+same at the scan-out port. ``length`` counts flops only. A lockup latch's
+``clock`` and ``edge`` are those of the register that launches into it. The
+clocks are pulsed together, with the rising edge at the start of each period.
+
+SCANDEF
+-------
+
+The SCANDEF is the DEF ``SCANCHAINS`` section, exact for the netlist written
+beside it. Each chain is one ``ORDERED`` list in traced order, lockup latches
+included with ``BITS 0``, and its own partition, so reading the file back
+gives the chain's exact order.
+
+.. code-block:: text
+
+   VERSION 5.8 ;
+   DIVIDERCHAR "/" ;
+   BUSBITCHARS "[]" ;
+   DESIGN link_top ;
+   SCANCHAINS 1 ;
+   - chain0
+     + PARTITION chain0
+     + START PIN scan_in[0]
+     + ORDERED
+       u_rx.s_reg[0] ( IN SI ) ( OUT QN ) ( BITS 1 )
+       ks_lockup_0_0 ( IN D ) ( OUT Q ) ( BITS 0 )
+       u_core.a_reg ( IN SI ) ( OUT QN ) ( BITS 1 )
+     + STOP PIN scan_out[0] ;
+   END SCANCHAINS
+   END DESIGN
+
+Report
+------
+
+The report is JSON (``kupang-report 1``), with a text rendering beside it.
+
+.. code-block:: json
+
+   {"format": "kupang-report 1", "design": "link_top", "pass": "stitch",
+    "left_off": [{"inst": "u_rst.sync_reg[0]", "master": "DFFASRHQNx1_ASAP7_75t_R",
+                  "reason": "no_scan_twin", "detail": ""}],
+    "lockups": [{"inst": "ks_lockup_0_0", "chain": "chain0",
+                 "from": "u_rx.s_reg[7]", "to": "u_core.a_reg",
+                 "crossing": "clk_rx fall to clk_core rise"}],
+    "open_hold": [{"from": "...", "to": "...", "slack_ns": -0.012,
+                   "reason": "capture register is dont-touch"}],
+    "figures": {"registers": 9120, "scannable": 9000, "chains": 8,
+                "lengths": [1125, 1125], "lockups": 14, "swapped": 9000,
+                "gates_given_test_enable": 40, "scan_wire_estimate_um": 41000.0,
+                "runtime_s": 212.0}}
+
+Modes
+-----
+
+================  ============================  ====================================
+Mode              Case analysis                 Clocks
+================  ============================  ====================================
+func              scan enable 0, test mode 0    functional periods, asynchronous
+                                                groups with bounded crossings
+shift             1 at every scan cell's        every clock port at the shift period
+                  ``SE`` pin, test mode 1,      with one waveform
+                  clock gates' enables free
+================  ============================  ====================================
+
+The shift period is 10 ns (a 100 MHz tester shift clock). Falling-to-rising
+hops then have 5 ns, which exceeds any shift path on the blocks by far, so
+shift setup is met by construction and shift hold is the figure that matters.
+The shift SDC removes the setup and hold checks at the D pins of scan
+registers, because the scan enable deselects D in shift mode and ASAP7's scan
+cells carry D arcs with no condition. No exception in that file reaches an SI
+pin, a lockup latch or a scan port.
