@@ -409,3 +409,69 @@ The shift SDC removes the setup and hold checks at the D pins of scan
 registers, because the scan enable deselects D in shift mode and ASAP7's scan
 cells carry D arcs with no condition. No exception in that file reaches an SI
 pin, a lockup latch or a scan port.
+
+Reorder pass
+------------
+
+``reorder`` runs on the database after clock-tree synthesis and before the
+flow's timing repair. Its shift view reads the shift SDC with the fast and slow
+Liberty, propagated clocks, a 5% derate early and late, and parasitics from
+``--spef-fast`` and ``--spef-slow`` or, without them, estimated from
+placement. The view applies the shift values exactly as the shift-clock
+routine does, so a register behind a clock gate keeps its clock arrival.
+
+The cost of a hop is its wire length plus a penalty for each predicted hold
+miss, where a hop misses when its fast-corner hold slack is below
+``[margins] hold_ns``. Moves stay inside a domain segment of one chain, or swap
+registers of one domain between chains with every length kept. What still
+misses is repaired in this order:
+
+1. A lockup latch, where the hop crosses domains or its skew exceeds what two
+   delay cells cover.
+2. Delay cells on the branch to the SI pin alone, placed beside the launching
+   register and sized by the timer. The functional net then sees only the
+   first delay cell's input pin. No delay cell is added where it would break
+   shift setup at the slow corner.
+3. Anything left is listed in ``open_hold`` with its reason.
+
+Incremental stitch
+------------------
+
+``stitch --previous F`` reads the SCANDEF of the last run and matches its
+members to the new netlist by instance name. Members that are gone are dropped
+and reported. New registers are swapped and inserted at the cheapest point of
+their own domain segment. Lockup latches and delay cells whose hop is gone are
+removed.
+
+Lengths are then rebalanced. Registers move across chain boundaries within
+one domain first. Where moves within domains cannot reach L or L+1 (for
+example a chain that holds only receive registers while every new register is
+a core register), a chain is given a new domain segment, placed by the
+falling-before-rising rule and with the lockup latches that the chain rules
+require. The pass's figure is the number of registers that changed chain or
+position.
+
+Measuring the bars
+------------------
+
+=====================  =========================================================
+Bar                    Measured by
+=====================  =========================================================
+chain coverage and     ``kupang-scan verify`` on the routed netlist, and the
+integrity              shift bench on the routed netlist in Icarus, with a
+                       clock-to-output delay on sequential models
+shift timing           sign-off timing in the shift mode, hold at the fast
+                       corner and setup at the slow corner
+scan routing           ``kupang-scan scan-wire`` on both branches' routed
+                       databases
+functional mode        sign-off timing in the functional mode, routing, DRC,
+                       placement, and the flow's global-route log
+equivalence            sign-off equivalence with scan enable and test mode held
+                       at 0, against the unstitched synthesized netlist
+lockup latches         ``kupang-scan verify`` (latches drive only scan inputs)
+=====================  =========================================================
+
+Scan wire is traced back from every SI pin, lockup latch and scan-out port
+through scan-only cells (delay cells, hold buffers, latches) to the first pin
+that also serves functional logic. On a net that also serves functional logic,
+only the branches that lead to scan-only sinks count.
