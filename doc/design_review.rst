@@ -1,0 +1,126 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who were given only the
+requirements and the plan. Each finding below is a case on which the plan as
+first written gave a wrong or illegal result. The table gives the fix that the
+design now carries and the test or run that covers it. A second set of cases
+(S1 to S3) came from a later reading of the plan, with nothing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Shift mode relates every clock, and ``SDFH`` and ``SDFL`` carry D setup
+       and hold arcs with no condition. A transmit register that drives a core
+       synchronizer's first stage fails shift hold at the fast corner once the
+       two trees differ by about 35 ps.
+     - high
+     - The shift SDC removes the checks at the D pins of scan registers, with
+       the reason written. No exception reaches an SI pin, a lockup latch or a
+       scan port, and ``verify --sdc-shift`` rejects one that does.
+     - open
+   * - R2
+     - Falling-edge registers synthesize to ``DFFLQx4``, which has no twin, so
+       every falling register is left off.
+     - high
+     - Synthesis keeps ``DFFHQx4`` and ``DFFLQx4`` out.
+     - open
+   * - R3
+     - ASAP7 stores the inverted value, so a test on next state finds no scan
+       cell.
+     - medium
+     - The scan library compares output functions with the enable low and
+       high.
+     - open
+   * - R4
+     - A hop that ends in a delay cell counts only the short stub to SI, so the
+       scan-wire figure shrinks as hold fixes grow.
+     - high
+     - Scan wire is traced back through scan-only cells to the first pin shared
+       with functional logic. Delay cells go beside the launching register.
+     - open
+   * - R5
+     - A reseeded baseline shows almost no spread, because the only seed reaches
+       detailed routing alone, while the candidate moves the tree and repair.
+     - high
+     - The noise band is the spread over three or more baseline reruns with
+       neutral changes that pass through every step, each with its own router
+       seed.
+     - open
+   * - R6
+     - Two SRAMs flush with the core edge with touching halos close a pocket. A
+       blocked grid path gives an infinite distance.
+     - high
+     - Distance is Manhattan plus a penalty per macro crossed, finite
+       everywhere.
+     - open
+   * - R7
+     - With every gate's SE tied to scan enable and held at 1, OpenSTA passes no
+       edge, so gated registers read as unclocked and are excused.
+     - high
+     - One shift-clock routine applies the shift values at the registers' SE
+       pins and leaves the gates' enables free. A pass stops if a gated
+       register shows no clock.
+     - open
+   * - R8
+     - After a netlist drop no pass can keep the old chains.
+     - high
+     - ``stitch --previous`` keeps the previous chains and takes in new
+       registers.
+     - open
+   * - R9
+     - A chain ends on stage 2 of a three-stage synchronizer, or splits it.
+     - medium
+     - The whole run is one ordered unit with no lockup inside and never ends a
+       chain.
+     - open
+   * - R10
+     - A full channel between SRAM halos cannot take the larger scan twins, and
+       legalization fails after the edits.
+     - medium
+     - Row capacity is checked before any edit. File runs write nothing until
+       legalization succeeds. The change list records every moved cell.
+     - open
+   * - R11
+     - A release run takes about 5 hours, and three branches at once need more
+       memory than the machine has.
+     - medium
+     - Branches run two at a time, and every stage is a file target that
+       resumes.
+     - open
+   * - R12
+     - A 5,000-cell reduced block leaves no room in CI for the planted faults.
+     - medium
+     - The reduced block is about 3,000 cells. Tool faults are caught by unit
+       tests.
+     - open
+   * - S1
+     - Sign-off's shift mode holds scan enable at 1, so every clock gate whose
+       SE is on scan enable passes no rising edge. Hold on a hop between two
+       gated registers is then never checked and reads as zero violations.
+     - high
+     - The shift SDC sets its case values at the scan cells' SE pins and leaves
+       the gates' enables free.
+     - open
+   * - S2
+     - With chains filled domain by domain, a netlist drop that adds only core
+       registers leaves a receive-only chain short, and moves within one domain
+       cannot restore balance.
+     - medium
+     - Rebalancing may open a new domain segment in a chain, with the lockup
+       latches that the chain rules require.
+     - not built yet
+   * - S3
+     - A SCANDEF with FLOATING and ORDERED groups loses the chain order, so the
+       incremental pass cannot keep it and ``verify`` accepts a wrong order.
+     - medium
+     - Each chain is one ORDERED list in traced order, lockup latches at
+       ``BITS 0``, and ``verify`` compares the order exactly.
+     - open
