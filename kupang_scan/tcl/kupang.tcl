@@ -1,0 +1,1504 @@
+# kupang-scan database layer
+
+package require json
+
+namespace eval ks {
+  variable arg
+  variable config {}
+  variable library {}
+  variable block NULL
+  variable mode apply
+  variable edits 0
+  variable stage begin
+  variable line_number 0
+  variable clocks {}
+
+  # Row capacity is checked in square bins of this size, each against its eight neighbours too.
+  variable bin_dbu 10000
+
+  variable edit_arity {
+    ks::begin 2 ks::swap 3 ks::add_inst 5 ks::remove_inst 2 ks::add_net 1 ks::remove_net 1
+    ks::connect 3 ks::disconnect 3 ks::connect_port 2 ks::disconnect_port 2
+    ks::legalized 0 ks::place 4 ks::end 1
+  }
+}
+
+# Messages and errors
+
+proc ks::say {text} {
+  puts "kupang-scan: $text"
+  flush stdout
+}
+
+proc ks::fail {status text} {
+  return -code error -errorcode [list KUPANG $status] $text
+}
+
+proc ks::reject {text} {
+  variable line_number
+  variable arg
+  # A change list that does not fit the database is the planner's failure in a stitch pass and an input error in a replay.
+  set status [expr {[info exists arg(pass)] && $arg(pass) eq "replay" ? 2 : 3}]
+  ks::fail $status "change list line $line_number: $text"
+}
+
+proc ks::elapsed {start} {
+  format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]
+}
+
+# Inputs
+
+proc ks::need_file {path what} {
+  if {$path eq "" || ![file readable $path]} {
+    ks::fail 2 "cannot read $what '$path'"
+  }
+}
+
+proc ks::read_json {path what} {
+  ks::need_file $path $what
+  set file [open $path r]
+  fconfigure $file -encoding utf-8
+  set text [read $file]
+  close $file
+  if {[catch {json::json2dict $text} data]} {
+    ks::fail 2 "$what '$path' is not valid JSON: $data"
+  }
+  return $data
+}
+
+proc ks::argument {name {default ""}} {
+  variable arg
+  if {[info exists arg($name)]} {
+    return $arg($name)
+  }
+  return $default
+}
+
+proc ks::load_settings {} {
+  variable config
+  variable library
+  set config [ks::read_json [ks::argument config_json] "scan configuration"]
+  set data [ks::read_json [ks::argument library] "scan library"]
+  if {![dict exists $data format] || [dict get $data format] ne "kupang-library 1"} {
+    ks::fail 2 "scan library '[ks::argument library]' is not in the format kupang-library 1"
+  }
+  set library [dict get $data cells]
+  foreach key {scan_enable} {
+    if {![dict exists $config $key]} {
+      ks::fail 2 "scan configuration has no '$key'"
+    }
+  }
+}
+
+proc ks::read_design {} {
+  variable block
+  set start [clock milliseconds]
+  set odb [ks::argument odb]
+  foreach path [concat [ks::argument lef] [ks::argument lib_fast] [ks::argument lib_slow]] {
+    ks::need_file $path "input"
+  }
+  if {[llength [ks::argument lib_fast]] == 0 || [llength [ks::argument lib_slow]] == 0} {
+    ks::fail 2 "Liberty for both the fast and the slow corner is required"
+  }
+
+  # Read the database or DEF with its netlist
+  if {$odb ne ""} {
+    ks::need_file $odb "database"
+    # The database carries its own technology and masters, so the LEFs are not read again.
+    ks::reading "database '$odb'" [list read_db $odb]
+  } else {
+    set def [ks::argument def]
+    set verilog [ks::argument verilog]
+    ks::need_file $def "DEF"
+    ks::need_file $verilog "Verilog netlist"
+    foreach path [ks::argument lef] {
+      ks::reading "LEF '$path'" [list read_lef $path]
+    }
+    ks::reading "Verilog '$verilog'" [list read_verilog $verilog]
+    set top [ks::def_design_name $def]
+    ks::reading "Verilog '$verilog'" [list link_design $top]
+    ks::reading "DEF '$def'" [list read_def -incremental $def]
+  }
+
+  # Read both corners
+  define_corners fast slow
+  foreach corner {fast slow} {
+    foreach path [ks::argument lib_$corner] {
+      ks::reading "Liberty '$path'" [list read_liberty -corner $corner $path]
+    }
+  }
+
+  set block [ord::get_db_block]
+  if {$block eq "NULL"} {
+    ks::fail 2 "no design in the database"
+  }
+  ks::say "read [$block getName] with [llength [$block getInsts]] instances in [ks::elapsed $start] s"
+}
+
+proc ks::reading {what command} {
+  if {[catch {uplevel #0 $command} message]} {
+    ks::fail 2 "cannot read $what: $message"
+  }
+}
+
+proc ks::def_design_name {path} {
+  set file [open $path r]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*DESIGN\s+(\S+)\s*;} $line -> name]} {
+      close $file
+      return $name
+    }
+  }
+  close $file
+  ks::fail 2 "DEF '$path' names no design"
+}
+
+proc ks::read_parasitics {} {
+  foreach corner {fast slow} {
+    set path [ks::argument spef_$corner]
+    if {$path ne ""} {
+      ks::need_file $path "parasitics"
+      ks::reading "parasitics '$path'" [list read_spef -corner $corner $path]
+    }
+  }
+}
+
+proc ks::read_shift_sdc {} {
+  set path [ks::argument sdc_shift]
+  ks::need_file $path "shift SDC"
+  ks::reading "shift SDC '$path'" [list read_sdc $path]
+}
+
+# Names
+
+# The database escapes brackets in instance names, so a plain name is tried both ways.
+proc ks::plain {name} {
+  string map {\\ {}} $name
+}
+
+proc ks::escaped {name} {
+  string map {[ \\[ ] \\] / \\/} $name
+}
+
+proc ks::find_inst {name} {
+  variable block
+  variable inst_index
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    return $inst
+  }
+  set inst [$block findInst [ks::escaped $name]]
+  if {$inst ne "NULL"} {
+    return $inst
+  }
+  if {![info exists inst_index]} {
+    set inst_index [dict create]
+    foreach inst [$block getInsts] {
+      dict set inst_index [ks::plain [$inst getName]] [$inst getName]
+    }
+  }
+  if {[dict exists $inst_index $name]} {
+    return [$block findInst [dict get $inst_index $name]]
+  }
+  return NULL
+}
+
+proc ks::find_net {name} {
+  variable block
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [ks::escaped $name]]
+  }
+  return $net
+}
+
+proc ks::db_name {name} {
+  if {[regexp {[][/]} $name]} {
+    return [ks::escaped $name]
+  }
+  return $name
+}
+
+# JSON text
+
+proc ks::q {text} {
+  return "\"[string map {\\ \\\\ \" \\\" \n \\n \t \\t} $text]\""
+}
+
+proc ks::json_list {items} {
+  return "\[[join $items ,]\]"
+}
+
+proc ks::json_bool {value} {
+  expr {$value ? "true" : "false"}
+}
+
+# Library facts
+
+proc ks::cell {master} {
+  variable library
+  if {[dict exists $library $master]} {
+    return [dict get $library $master]
+  }
+  return {}
+}
+
+proc ks::cell_kind {master} {
+  set cell [ks::cell $master]
+  if {[dict exists $cell kind]} {
+    return [dict get $cell kind]
+  }
+  return other
+}
+
+# Return the clock pin and the pin transition that a sequential cell acts on.
+proc ks::clock_pin_of {master} {
+  set cell [ks::cell $master]
+  switch [dict get $cell kind] {
+    flop {
+      set pin [dict get $cell clock]
+      set active [expr {[dict get $cell edge] eq "fall" ? "fall" : "rise"}]
+    }
+    latch {
+      # A latch is reported by its closing edge, as a lockup latch is in the chain file.
+      set pin [dict get $cell enable]
+      set active [expr {[dict get $cell transparent] eq "high" ? "fall" : "rise"}]
+    }
+    clock_gate {
+      set pin [dict get $cell clock]
+      set active rise
+      if {[dict exists $cell edge] && [dict get $cell edge] eq "fall"} {
+        set active fall
+      }
+    }
+    default {
+      return {}
+    }
+  }
+  return [list $pin $active]
+}
+
+proc ks::is_sequential {master} {
+  expr {[ks::cell_kind $master] in {flop latch clock_gate}}
+}
+
+# Buffers and inverters on a clock path are passed when tracing back to a clock gate.
+proc ks::is_repeater {master} {
+  variable repeater
+  if {![info exists repeater($master)]} {
+    set kind [ks::cell_kind $master]
+    if {$kind in {buffer inverter}} {
+      set repeater($master) 1
+    } else {
+      set cell [sta::find_liberty_cell $master]
+      set repeater($master) [expr {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])}]
+    }
+  }
+  return $repeater($master)
+}
+
+proc ks::constant_of {master pin} {
+  variable constant
+  set key $master/$pin
+  if {![info exists constant($key)]} {
+    set constant($key) ""
+    set cell [sta::find_liberty_cell $master]
+    if {$cell ne "NULL"} {
+      set port [$cell find_liberty_port $pin]
+      if {$port ne "NULL"} {
+        set function [$port function]
+        if {$function in {0 1}} {
+          set constant($key) $function
+        }
+      }
+    }
+  }
+  return $constant($key)
+}
+
+proc ks::net_constant {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  ks::constant_of [[[$driver getInst] getMaster] getName] [[$driver getMTerm] getName]
+}
+
+# Clock gates
+
+proc ks::gate_of_net {net} {
+  variable gate_memo
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set key [$net getName]
+  if {[info exists gate_memo($key)]} {
+    return $gate_memo($key)
+  }
+  set gate_memo($key) ""
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[ks::cell_kind $master] eq "clock_gate"} {
+      set gate_memo($key) [ks::plain [$inst getName]]
+    } elseif {[ks::is_repeater $master]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set gate_memo($key) [ks::gate_of_net [$iterm getNet]]
+          break
+        }
+      }
+    }
+  }
+  return $gate_memo($key)
+}
+
+# Shift clocks
+
+proc ks::clock_from_port {name} {
+  variable clock_port
+  if {![info exists clock_port($name)]} {
+    set clock_port($name) 0
+    set clock [sta::find_clock $name]
+    if {$clock ne "NULL"} {
+      set sources [$clock sources]
+      if {[llength $sources] > 0} {
+        set clock_port($name) 1
+        foreach pin $sources {
+          if {![$pin is_top_level_port]} {
+            set clock_port($name) 0
+          }
+        }
+      }
+    }
+  }
+  return $clock_port($name)
+}
+
+# Find the shift clock, edge and clock gate of every flop, latch and clock gate.
+# The shift values go on the scan-enable pins of the registers, never on the port, because an ICG whose test enable is held at 1 passes no rising edge in OpenSTA.
+proc ks::shift_clocks {{propagated 0}} {
+  variable block
+  variable config
+  variable clocks
+  set start [clock milliseconds]
+
+  # Free the scan enable port
+  set scan_enable [dict get $config scan_enable]
+  if {[$block findBTerm $scan_enable] eq "NULL"} {
+    ks::fail 2 "scan enable port '$scan_enable' is not in the design"
+  }
+  set port_pin [sta::get_port_pin [get_ports [list $scan_enable]]]
+  if {[sta::pin_case_logic_value $port_pin] ne "X"} {
+    ks::say "the shift SDC holds $scan_enable by case analysis; it is released and the registers' SE pins are held instead"
+    unset_case_analysis [get_ports [list $scan_enable]]
+  }
+
+  # Hold the test controls
+  if {[dict exists $config shift]} {
+    dict for {name value} [dict get $config shift] {
+      if {[$block findBTerm $name] eq "NULL"} {
+        ks::fail 2 "test control '$name' is not a port of the design"
+      }
+      set_case_analysis $value [get_ports [list $name]]
+    }
+  }
+
+  # Collect sequential instances and hold their SE pins
+  set sequential {}
+  set enable_pins {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![ks::is_sequential $master]} {
+      continue
+    }
+    lappend sequential $inst $master
+    set cell [ks::cell $master]
+    if {[dict exists $cell scan] && [dict get $cell scan] ni {null {}}} {
+      set se [dict get $cell scan se]
+      set iterm [$inst findITerm $se]
+      if {$iterm ne "NULL" && [ks::net_constant [$iterm getNet]] ne ""} {
+        continue
+      }
+      set pin [sta::find_pin "[ks::plain [$inst getName]]/$se"]
+      if {$pin ne "NULL"} {
+        lappend enable_pins $pin
+      }
+    }
+  }
+  if {[llength $enable_pins] > 0} {
+    set_case_analysis 1 $enable_pins
+  }
+  if {$propagated} {
+    set_propagated_clock [all_clocks]
+  }
+  sta::find_timing_cmd 1
+
+  # Read the clocks at every clock pin
+  set clocks [dict create]
+  set ungated_missing {}
+  set gated_missing {}
+  foreach {inst master} $sequential {
+    set name [ks::plain [$inst getName]]
+    lassign [ks::clock_pin_of $master] clock_pin active
+    set iterm [$inst findITerm $clock_pin]
+    set gate ""
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [ks::cell_kind $master] ne "clock_gate"} {
+      set gate [ks::gate_of_net [$iterm getNet]]
+    }
+    set seen [dict create]
+    set arrival [dict create]
+    set pin [sta::find_pin "$name/$clock_pin"]
+    if {$pin ne "NULL"} {
+      foreach vertex [$pin vertices] {
+        set paths [$vertex path_iterator $active max]
+        while {[$paths has_next]} {
+          set tag [[set path [$paths next]] tag]
+          set at [lsearch -glob $tag "(clock*"]
+          if {$at < 2} {
+            continue
+          }
+          set clock [lindex $tag [expr {$at - 2}]]
+          set edge [expr {[lindex $tag [expr {$at - 1}]] eq "^" ? "rise" : "fall"}]
+          dict set seen $clock $edge 1
+          if {$propagated} {
+            set scene [lindex $tag 1]
+            set value [expr {[$path arrival] * 1e9}]
+            if {![dict exists $arrival $scene] || $value > [dict get $arrival $scene]} {
+              dict set arrival $scene $value
+            }
+          }
+        }
+        $paths finish
+      }
+    }
+    set record [dict create master $master gate $gate count [dict size $seen] arrival $arrival]
+    if {[dict size $seen] == 0} {
+      dict set record clock ""
+      if {$gate ne ""} {
+        lappend gated_missing $name
+      }
+    } else {
+      set clock [lindex [lsort [dict keys $seen]] 0]
+      set edges [dict keys [dict get $seen $clock]]
+      dict set record clock $clock
+      dict set record edge [expr {[llength $edges] == 1 ? [lindex $edges 0] : ""}]
+      dict set record from_port [ks::clock_from_port $clock]
+    }
+    dict set clocks $name $record
+  }
+
+  # Report the domains
+  set census [dict create]
+  dict for {name record} $clocks {
+    set kind [ks::cell_kind [dict get $record master]]
+    if {[dict get $record clock] eq ""} {
+      set domain "no clock"
+    } else {
+      set domain "[dict get $record clock] [dict get $record edge]"
+      if {[dict get $record count] > 1} {
+        set domain "several clocks"
+      }
+    }
+    dict incr census "$domain $kind"
+  }
+  foreach key [lsort [dict keys $census]] {
+    ks::say [format "shift clock %-32s %6d" $key [dict get $census $key]]
+  }
+  ks::say "shift clocks of [dict size $clocks] sequential instances found in [ks::elapsed $start] s"
+  if {[llength $gated_missing] > 0} {
+    set shown [lrange $gated_missing 0 9]
+    ks::fail 2 "[llength $gated_missing] registers behind a clock gate show no shift clock, for example [join $shown {, }]"
+  }
+  return $clocks
+}
+
+# Rows and free gaps
+
+proc ks::row_gaps {} {
+  variable block
+  set rows {}
+  set row_ys {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    lappend rows [list [$row getName] [$row getOrigin] [$row getOrient] [$row getSiteCount] \
+      [$box xMin] $y [$box xMax] [$box yMax]]
+    lappend row_ys $y
+  }
+  set row_ys [lsort -integer -unique $row_ys]
+  foreach y $row_ys {
+    set busy($y) {}
+  }
+
+  # Mark every placed instance, macro halos and hard blockages as occupied
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x1 [$box xMin]
+    set y1 [$box yMin]
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+    set halo [$inst getHalo]
+    if {$halo ne "NULL"} {
+      set x1 [expr {$x1 - [$halo xMin]}]
+      set y1 [expr {$y1 - [$halo yMin]}]
+      set x2 [expr {$x2 + [$halo xMax]}]
+      set y2 [expr {$y2 + [$halo yMax]}]
+    }
+    lappend boxes $x1 $y1 $x2 $y2
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
+    set box [$blockage getBBox]
+    lappend boxes [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  set height [expr {[llength $rows] > 0 ? [lindex $rows 0 7] - [lindex $rows 0 5] : 1}]
+  foreach {x1 y1 x2 y2} $boxes {
+    set at [lsearch -sorted -integer -bisect $row_ys [expr {$y1 - $height}]]
+    if {$at < 0} {
+      set at 0
+    }
+    for {set i $at} {$i < [llength $row_ys]} {incr i} {
+      set y [lindex $row_ys $i]
+      if {$y >= $y2} {
+        break
+      }
+      if {$y + $height > $y1} {
+        lappend busy($y) [list $x1 $x2]
+      }
+    }
+  }
+
+  # Subtract the occupied spans from each row
+  set result {}
+  foreach row $rows {
+    lassign $row name origin orient sites x1 y x2 y2
+    set free {}
+    set cursor $x1
+    foreach span [lsort -integer -index 0 $busy($y)] {
+      lassign $span a b
+      if {$b <= $cursor || $a >= $x2} {
+        continue
+      }
+      if {$a > $cursor} {
+        lappend free [list $cursor $a]
+      }
+      if {$b > $cursor} {
+        set cursor $b
+      }
+    }
+    if {$cursor < $x2} {
+      lappend free [list $cursor $x2]
+    }
+    lappend result [list $name $origin $orient $sites $y $free]
+  }
+  return $result
+}
+
+# Snapshot
+
+proc ks::write_snapshot {path clocks {stage placed}} {
+  variable block
+  variable config
+  set start [clock milliseconds]
+  set db [ord::get_db]
+  set parts {}
+  lappend parts "\"format\": \"kupang-snapshot 1\"" "\"design\": [ks::q [$block getName]]" \
+    "\"stage\": [ks::q $stage]" "\"dbu_per_micron\": [$block getDbUnitsPerMicron]"
+
+  # Die, core and site
+  set die [$block getDieArea]
+  lappend parts "\"die\": \[[$die xMin], [$die yMin], [$die xMax], [$die yMax]\]"
+  set core [$block getCoreArea]
+  lappend parts "\"core\": \[[$core xMin], [$core yMin], [$core xMax], [$core yMax]\]"
+  set rows [$block getRows]
+  if {[llength $rows] == 0} {
+    ks::fail 2 "the design has no rows"
+  }
+  set site [[lindex $rows 0] getSite]
+  lappend parts "\"site\": {\"name\": [ks::q [$site getName]], \"width\": [$site getWidth], \"height\": [$site getHeight]}"
+
+  # Rows with their free gaps
+  set items {}
+  foreach row [ks::row_gaps] {
+    lassign $row name origin orient sites y free
+    set gaps {}
+    foreach gap $free {
+      lappend gaps "\[[lindex $gap 0], [lindex $gap 1]\]"
+    }
+    lappend items "{\"name\": [ks::q $name], \"origin\": \[[join $origin {, }]\], \"orient\": [ks::q $orient], \"sites\": $sites, \"free\": [ks::json_list $gaps]}"
+  }
+  lappend parts "\"rows\": [ks::json_list $items]"
+
+  # Masters
+  set items {}
+  foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+      lappend items "[ks::q [$master getName]]: {\"width\": [$master getWidth], \"height\": [$master getHeight]}"
+    }
+  }
+  lappend parts "\"masters\": {[join $items {, }]}"
+
+  # Macros with their halos
+  set default_halo {0 0 0 0}
+  if {[dict exists $config margins halo_um]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set width [expr {round([dict get $config margins halo_um] * $dbu)}]
+    set default_halo [list $width $width $width $width]
+  }
+  set items {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    if {$halo eq "NULL"} {
+      set widths $default_halo
+    } else {
+      set widths [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
+    }
+    lappend items "{\"name\": [ks::q [ks::plain [$inst getName]]], \"master\": [ks::q [$master getName]], \"bbox\": \[[$box xMin], [$box yMin], [$box xMax], [$box yMax]\], \"halo\": \[[join $widths {, }]\]}"
+  }
+  lappend parts "\"macros\": [ks::json_list $items]"
+
+  # Ports
+  set nets {}
+  set items {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set net_name null
+    if {$net ne "NULL"} {
+      set net_name [ks::q [ks::plain [$net getName]]]
+      set nets_seen([$net getName]) $net
+    }
+    set location null
+    if {[$bterm getFirstPinPlacementStatus] ne "NONE"} {
+      set box [$bterm getBBox]
+      set location "\[[expr {([$box xMin] + [$box xMax]) / 2}], [expr {([$box yMin] + [$box yMax]) / 2}]\]"
+    }
+    lappend items "{\"name\": [ks::q [$bterm getName]], \"direction\": [ks::q [string tolower [$bterm getIoType]]], \"net\": $net_name, \"location\": $location}"
+  }
+  lappend parts "\"ports\": [ks::json_list $items]"
+
+  # Sequential instances
+  set items {}
+  dict for {name record} $clocks {
+    set inst [ks::find_inst $name]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set nets_seen([$net getName]) $net
+      lappend pins "[ks::q [[$iterm getMTerm] getName]]: [ks::q [ks::plain [$net getName]]]"
+    }
+    if {[dict get $record clock] eq ""} {
+      set clock null
+    } else {
+      set edge [dict get $record edge]
+      set clock "{\"name\": [ks::q [dict get $record clock]], \"edge\": [expr {$edge eq "" ? "null" : [ks::q $edge]}], \"count\": [dict get $record count], \"from_port\": [ks::json_bool [dict get $record from_port]]}"
+    }
+    set gate [dict get $record gate]
+    set gate [expr {$gate eq "" ? "null" : [ks::q $gate]}]
+    set arrival null
+    if {[dict size [dict get $record arrival]] > 0} {
+      set values {}
+      dict for {scene value} [dict get $record arrival] {
+        lappend values "[ks::q $scene]: [format %.4f $value]"
+      }
+      set arrival "{[join $values {, }]}"
+    }
+    set location [$inst getLocation]
+    lappend items "{\"name\": [ks::q $name], \"master\": [ks::q [dict get $record master]], \"location\": \[[join $location {, }]\], \"orient\": [ks::q [$inst getOrient]], \"dont_touch\": [ks::json_bool [$inst isDoNotTouch]], \"fixed\": [ks::json_bool [$inst isFixed]], \"pins\": {[join $pins {, }]}, \"clock\": $clock, \"gate\": $gate, \"arrival\": $arrival}"
+  }
+  lappend parts "\"instances\": [ks::json_list $items]"
+
+  # Nets on those instances and the ports
+  set items {}
+  foreach key [lsort [array names nets_seen]] {
+    set net $nets_seen($key)
+    set driver null
+    set loads {}
+    set constant ""
+    foreach iterm [$net getITerms] {
+      set inst_name [ks::q [ks::plain [[$iterm getInst] getName]]]
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal]} {
+        set driver "\[$inst_name, [ks::q $pin]\]"
+        set constant [ks::constant_of [[[$iterm getInst] getMaster] getName] $pin]
+      } else {
+        lappend loads "\[$inst_name, [ks::q $pin]\]"
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver "\[\"PORT\", [ks::q [$bterm getName]]\]"
+      } else {
+        lappend loads "\[\"PORT\", [ks::q [$bterm getName]]\]"
+      }
+    }
+    set text "[ks::q [ks::plain $key]]: {\"dont_touch\": [ks::json_bool [$net isDoNotTouch]], \"driver\": $driver, \"loads\": [ks::json_list $loads]"
+    if {$constant ne ""} {
+      append text ", \"constant\": $constant"
+    }
+    lappend items "$text}"
+  }
+  lappend parts "\"nets\": {[join $items {, }]}"
+
+  set file [open $path w]
+  fconfigure $file -encoding utf-8 -translation lf
+  puts $file "{[join $parts {, }]}"
+  close $file
+  ks::say "snapshot of [dict size $clocks] sequential instances and [llength $items] nets written in [ks::elapsed $start] s"
+}
+
+# Change list state
+#
+# In check mode every edit is made to a shadow of the database, so that later lines see the earlier ones.
+
+proc ks::reset_changes {mode_name} {
+  variable mode $mode_name
+  variable edits 0
+  variable stage begin
+  variable shadow_master
+  variable shadow_pin
+  variable shadow_port
+  variable shadow_net
+  variable shadow_location
+  variable shadow_added
+  variable net_added
+  variable demand
+  array unset shadow_master
+  array unset shadow_added
+  array unset shadow_pin
+  array unset shadow_port
+  array unset shadow_net
+  array unset shadow_location
+  array unset net_added
+  array unset demand
+}
+
+proc ks::master_of {name} {
+  variable shadow_master
+  if {[info exists shadow_master($name)]} {
+    return $shadow_master($name)
+  }
+  set inst [ks::find_inst $name]
+  if {$inst eq "NULL"} {
+    return ""
+  }
+  return [[$inst getMaster] getName]
+}
+
+proc ks::pin_net {name pin} {
+  variable shadow_pin
+  variable shadow_added
+  if {[info exists shadow_pin($name/$pin)]} {
+    return $shadow_pin($name/$pin)
+  }
+  if {[info exists shadow_added($name)]} {
+    return ""
+  }
+  set inst [ks::find_inst $name]
+  if {$inst eq "NULL"} {
+    return ""
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  return [ks::plain [[$iterm getNet] getName]]
+}
+
+proc ks::port_net {name} {
+  variable shadow_port
+  variable block
+  if {[info exists shadow_port($name)]} {
+    return $shadow_port($name)
+  }
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return ""
+  }
+  return [ks::plain [[$bterm getNet] getName]]
+}
+
+proc ks::net_exists {name} {
+  variable shadow_net
+  if {[info exists shadow_net($name)]} {
+    return $shadow_net($name)
+  }
+  expr {[ks::find_net $name] ne "NULL"}
+}
+
+proc ks::master_pins {master_name} {
+  variable master_pin_memo
+  if {![info exists master_pin_memo($master_name)]} {
+    set master [[ord::get_db] findMaster $master_name]
+    set pins {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        lappend pins [$mterm getName]
+      }
+    }
+    set master_pin_memo($master_name) $pins
+  }
+  return $master_pin_memo($master_name)
+}
+
+proc ks::find_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    ks::reject "no master $name in the libraries"
+  }
+  return $master
+}
+
+proc ks::location_of {name} {
+  variable shadow_location
+  if {[info exists shadow_location($name)]} {
+    return $shadow_location($name)
+  }
+  return [[ks::find_inst $name] getLocation]
+}
+
+proc ks::add_demand {location width} {
+  variable demand
+  variable bin_dbu
+  lassign $location x y
+  set key "[expr {$x / $bin_dbu}] [expr {$y / $bin_dbu}]"
+  if {![info exists demand($key)]} {
+    set demand($key) 0
+  }
+  incr demand($key) $width
+}
+
+proc ks::sequence {allowed} {
+  variable stage
+  if {$stage ni $allowed} {
+    ks::reject "edit out of order (after [string map {begin ks::begin edits ks::begin legalized ks::legalized ended ks::end} $stage])"
+  }
+}
+
+proc ks::check_dont_touch_net {name} {
+  set net [ks::find_net $name]
+  if {$net ne "NULL" && [$net isDoNotTouch]} {
+    ks::reject "net $name is dont-touch"
+  }
+}
+
+# Change list procedures
+
+proc ks::begin {design pass} {
+  variable mode
+  variable block
+  variable stage
+  ks::sequence begin
+  if {[$block getName] ne $design} {
+    ks::reject "the change list is for $design, the database holds [$block getName]"
+  }
+  set stage edits
+}
+
+proc ks::swap {name old new} {
+  variable mode
+  variable edits
+  variable shadow_master
+  variable block
+  ks::sequence edits
+  incr edits
+  if {$mode eq "check"} {
+    set master [ks::master_of $name]
+    if {$master eq ""} {
+      ks::reject "no instance $name to swap"
+    }
+    if {$master ne $old} {
+      ks::reject "$name has master $master, not $old"
+    }
+    set new_master [ks::find_master $new]
+    set new_pins [ks::master_pins $new]
+    foreach pin [ks::master_pins $old] {
+      if {[ks::pin_net $name $pin] ne "" && $pin ni $new_pins} {
+        ks::reject "$new has no pin $pin for the net on $name/$pin"
+      }
+    }
+    set width [expr {[$new_master getWidth] - [[ks::find_master $old] getWidth]}]
+    ks::add_demand [ks::location_of $name] $width
+    set shadow_master($name) $new
+    return
+  }
+
+  set inst [ks::find_inst $name]
+  set master [ks::find_master $new]
+  set old_terms [lsort [ks::master_pins $old]]
+  if {$old_terms eq [lsort [ks::master_pins $new]]} {
+    if {![$inst swapMaster $master]} {
+      ks::fail 1 "swapMaster of $name to $new failed"
+    }
+    return
+  }
+
+  # Recreate the instance, because odb swaps only between masters with the same pins
+  set db_name [$inst getName]
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
+  set status [$inst getPlacementStatus]
+  set dont_touch [$inst isDoNotTouch]
+  set group [$inst getGroup]
+  set region [$inst getRegion]
+  set module [$inst getModule]
+  set source [$inst getSourceType]
+  set connections {}
+  set held_nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lappend connections [[$iterm getMTerm] getName] $net
+    if {[$net isDoNotTouch]} {
+      lappend held_nets $net
+      $net setDoNotTouch 0
+    }
+  }
+  if {$dont_touch} {
+    $inst setDoNotTouch 0
+  }
+  odb::dbInst_destroy $inst
+  if {$module ne "NULL" && $module ne [$block getTopModule]} {
+    set inst [odb::dbInst_create $block $master $db_name 0 $module]
+  } else {
+    set inst [odb::dbInst_create $block $master $db_name]
+  }
+  if {$inst eq "NULL"} {
+    ks::fail 1 "could not create $name as $new"
+  }
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus [expr {$status in {NONE UNPLACED} ? "PLACED" : $status}]
+  $inst setSourceType $source
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+  }
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
+  if {$region ne "NULL" && [$inst getRegion] ne $region} {
+    $region addInst $inst
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 1
+  }
+  if {$dont_touch} {
+    $inst setDoNotTouch 1
+  }
+}
+
+proc ks::add_inst {name master_name x y orient} {
+  variable mode
+  variable edits
+  variable shadow_master
+  variable shadow_added
+  variable shadow_location
+  variable block
+  ks::sequence edits
+  incr edits
+  if {![string is integer -strict $x] || ![string is integer -strict $y]} {
+    ks::reject "location of $name is not in database units"
+  }
+  if {$orient ni {R0 R90 R180 R270 MX MY MXR90 MYR90}} {
+    ks::reject "unknown orientation $orient"
+  }
+  if {$mode eq "check"} {
+    if {[ks::master_of $name] ne ""} {
+      ks::reject "instance $name exists"
+    }
+    set master [ks::find_master $master_name]
+    set shadow_master($name) $master_name
+    set shadow_added($name) 1
+    set shadow_location($name) [list $x $y]
+    ks::add_demand [list $x $y] [$master getWidth]
+    return
+  }
+  set inst [odb::dbInst_create $block [ks::find_master $master_name] [ks::db_name $name]]
+  if {$inst eq "NULL"} {
+    ks::fail 1 "could not create $name"
+  }
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc ks::remove_inst {name master_name} {
+  variable mode
+  variable edits
+  variable shadow_master
+  ks::sequence edits
+  incr edits
+  if {$mode eq "check"} {
+    set master [ks::master_of $name]
+    if {$master eq ""} {
+      ks::reject "no instance $name to remove"
+    }
+    if {$master ne $master_name} {
+      ks::reject "$name has master $master, not $master_name"
+    }
+    foreach pin [ks::master_pins $master] {
+      if {[ks::pin_net $name $pin] ne ""} {
+        ks::reject "$name/$pin is still connected"
+      }
+    }
+    ks::add_demand [ks::location_of $name] [expr {-[[ks::find_master $master] getWidth]}]
+    set shadow_master($name) ""
+    return
+  }
+  set inst [ks::find_inst $name]
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+  odb::dbInst_destroy $inst
+}
+
+proc ks::add_net {name} {
+  variable mode
+  variable edits
+  variable shadow_net
+  variable block
+  ks::sequence edits
+  incr edits
+  if {$mode eq "check"} {
+    if {[ks::net_exists $name]} {
+      ks::reject "net $name exists"
+    }
+    set shadow_net($name) 1
+    return
+  }
+  if {[odb::dbNet_create $block [ks::db_name $name]] eq "NULL"} {
+    ks::fail 1 "could not create net $name"
+  }
+}
+
+proc ks::remove_net {name} {
+  variable mode
+  variable edits
+  variable shadow_net
+  variable shadow_pin
+  variable shadow_port
+  variable net_added
+  ks::sequence edits
+  incr edits
+  if {$mode eq "check"} {
+    if {![ks::net_exists $name]} {
+      ks::reject "no net $name to remove"
+    }
+    set net [ks::find_net $name]
+    set members {}
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        lappend members [ks::plain [[$iterm getInst] getName]] [[$iterm getMTerm] getName]
+      }
+      foreach bterm [$net getBTerms] {
+        if {[ks::port_net [$bterm getName]] eq $name} {
+          ks::reject "net $name is still on port [$bterm getName]"
+        }
+      }
+    }
+    if {[info exists net_added($name)]} {
+      lappend members {*}$net_added($name)
+    }
+    foreach {inst pin} $members {
+      if {[ks::master_of $inst] ne "" && [ks::pin_net $inst $pin] eq $name} {
+        ks::reject "net $name still has pin $inst/$pin"
+      }
+    }
+    foreach {port value} [array get shadow_port] {
+      if {$value eq $name} {
+        ks::reject "net $name is still on port $port"
+      }
+    }
+    set shadow_net($name) 0
+    return
+  }
+  set net [ks::find_net $name]
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+  odb::dbNet_destroy $net
+}
+
+proc ks::connect {name pin net_name} {
+  variable mode
+  variable edits
+  variable shadow_pin
+  variable net_added
+  ks::sequence edits
+  incr edits
+  if {$mode eq "check"} {
+    set master [ks::master_of $name]
+    if {$master eq ""} {
+      ks::reject "no instance $name"
+    }
+    if {$pin ni [ks::master_pins $master]} {
+      ks::reject "$master has no pin $pin"
+    }
+    set current [ks::pin_net $name $pin]
+    if {$current ne ""} {
+      ks::reject "$name/$pin is already on $current"
+    }
+    if {![ks::net_exists $net_name]} {
+      ks::reject "no net $net_name"
+    }
+    ks::check_dont_touch_net $net_name
+    set shadow_pin($name/$pin) $net_name
+    lappend net_added($net_name) $name $pin
+    return
+  }
+  [[ks::find_inst $name] findITerm $pin] connect [ks::find_net $net_name]
+}
+
+proc ks::disconnect {name pin net_name} {
+  variable mode
+  variable edits
+  variable shadow_pin
+  ks::sequence edits
+  incr edits
+  if {$mode eq "check"} {
+    if {[ks::master_of $name] eq ""} {
+      ks::reject "no instance $name"
+    }
+    set current [ks::pin_net $name $pin]
+    if {$current ne $net_name} {
+      ks::reject "$name/$pin is on '$current', not $net_name"
+    }
+    ks::check_dont_touch_net $net_name
+    set shadow_pin($name/$pin) ""
+    return
+  }
+  [[ks::find_inst $name] findITerm $pin] disconnect
+}
+
+proc ks::connect_port {port net_name} {
+  variable mode
+  variable edits
+  variable shadow_port
+  variable block
+  ks::sequence edits
+  incr edits
+  if {$mode eq "check"} {
+    if {[$block findBTerm $port] eq "NULL"} {
+      ks::reject "no port $port"
+    }
+    set current [ks::port_net $port]
+    if {$current ne ""} {
+      ks::reject "port $port is already on $current"
+    }
+    if {![ks::net_exists $net_name]} {
+      ks::reject "no net $net_name"
+    }
+    ks::check_dont_touch_net $net_name
+    set shadow_port($port) $net_name
+    return
+  }
+  [$block findBTerm $port] connect [ks::find_net $net_name]
+}
+
+proc ks::disconnect_port {port net_name} {
+  variable mode
+  variable edits
+  variable shadow_port
+  variable block
+  ks::sequence edits
+  incr edits
+  if {$mode eq "check"} {
+    if {[$block findBTerm $port] eq "NULL"} {
+      ks::reject "no port $port"
+    }
+    set current [ks::port_net $port]
+    if {$current ne $net_name} {
+      ks::reject "port $port is on '$current', not $net_name"
+    }
+    ks::check_dont_touch_net $net_name
+    set shadow_port($port) ""
+    return
+  }
+  [$block findBTerm $port] disconnect
+}
+
+proc ks::legalized {} {
+  variable stage
+  ks::sequence edits
+  set stage legalized
+}
+
+proc ks::place {name x y orient} {
+  variable mode
+  variable edits
+  ks::sequence legalized
+  incr edits
+  if {![string is integer -strict $x] || ![string is integer -strict $y]} {
+    ks::reject "location of $name is not in database units"
+  }
+  if {$orient ni {R0 R90 R180 R270 MX MY MXR90 MYR90}} {
+    ks::reject "unknown orientation $orient"
+  }
+  if {$mode eq "check"} {
+    if {[ks::master_of $name] eq ""} {
+      ks::reject "no instance $name to place"
+    }
+    return
+  }
+  set inst [ks::find_inst $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  if {![$inst isPlaced]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc ks::end {count} {
+  variable edits
+  variable stage
+  ks::sequence {edits legalized}
+  if {$count != $edits} {
+    ks::reject "ks::end counts $count edits, the list holds $edits"
+  }
+  set stage ended
+}
+
+# Check the free row width near every edit against the width that the edits add there.
+proc ks::check_capacity {} {
+  variable demand
+  variable bin_dbu
+  if {[array size demand] == 0} {
+    return
+  }
+  foreach row [ks::row_gaps] {
+    set y [lindex $row 4]
+    set by [expr {$y / $bin_dbu}]
+    foreach gap [lindex $row 5] {
+      lassign $gap x1 x2
+      while {$x1 < $x2} {
+        set bx [expr {$x1 / $bin_dbu}]
+        set edge [expr {min($x2, ($bx + 1) * $bin_dbu)}]
+        set key "$bx $by"
+        if {![info exists free($key)]} {
+          set free($key) 0
+        }
+        incr free($key) [expr {$edge - $x1}]
+        set x1 $edge
+      }
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach key [array names demand] {
+    if {$demand($key) <= 0} {
+      continue
+    }
+    lassign $key bx by
+    set need 0
+    set have 0
+    for {set dx -1} {$dx <= 1} {incr dx} {
+      for {set dy -1} {$dy <= 1} {incr dy} {
+        set near "[expr {$bx + $dx}] [expr {$by + $dy}]"
+        if {[info exists demand($near)]} {
+          incr need $demand($near)
+        }
+        if {[info exists free($near)]} {
+          incr have $free($near)
+        }
+      }
+    }
+    if {$need > $have} {
+      set x [format %.1f [expr {double($bx * $bin_dbu) / $dbu}]]
+      set y [format %.1f [expr {double($by * $bin_dbu) / $dbu}]]
+      ks::fail [expr {[ks::argument pass] eq "replay" ? 2 : 3}] \
+        "row capacity: the edits near ($x, $y) um add [format %.2f [expr {double($need) / $dbu}]] um of cells where [format %.2f [expr {double($have) / $dbu}]] um of rows are free"
+    }
+  }
+}
+
+# Read a change list as words, so that names with brackets need no quoting.
+proc ks::read_changes {path} {
+  variable edit_arity
+  ks::need_file $path "change list"
+  set file [open $path r]
+  fconfigure $file -encoding utf-8
+  set text [read $file]
+  close $file
+  set lines [split $text \n]
+  if {[lindex $lines 0] ne "# kupang-scan change list 1"} {
+    ks::fail 2 "'$path' does not begin with '# kupang-scan change list 1'"
+  }
+  set commands {}
+  set number 0
+  foreach line $lines {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[catch {llength $line} count]} {
+      ks::fail 2 "change list line $number cannot be read: $line"
+    }
+    set name [lindex $line 0]
+    if {![dict exists $edit_arity $name]} {
+      ks::fail 2 "change list line $number: unknown procedure $name"
+    }
+    if {$count - 1 != [dict get $edit_arity $name]} {
+      ks::fail 2 "change list line $number: $name takes [dict get $edit_arity $name] arguments"
+    }
+    lappend commands $number $line
+  }
+  return $commands
+}
+
+proc ks::run_changes {commands mode_name} {
+  variable line_number
+  ks::reset_changes $mode_name
+  foreach {number command} $commands {
+    set line_number $number
+    [lindex $command 0] {*}[lrange $command 1 end]
+  }
+}
+
+# Check the whole list against a shadow of the database, then apply it.
+proc ks::apply_changes {path {require_end 0}} {
+  variable stage
+  variable edits
+  set start [clock milliseconds]
+  set commands [ks::read_changes $path]
+  ks::run_changes $commands check
+  if {$stage eq "begin"} {
+    ks::reject "the change list has no ks::begin"
+  }
+  if {$require_end && $stage ne "ended"} {
+    ks::reject "the change list has no ks::end"
+  }
+  if {!$require_end && $stage ni {legalized}} {
+    ks::reject "the change list must end at ks::legalized"
+  }
+  ks::check_capacity
+  ks::say "change list checked: $edits edits in [ks::elapsed $start] s"
+  set start [clock milliseconds]
+  ks::run_changes $commands apply
+  ks::say "change list applied in [ks::elapsed $start] s"
+  return $edits
+}
+
+# Legalization
+
+proc ks::positions {} {
+  variable block
+  set result [dict create]
+  foreach inst [$block getInsts] {
+    dict set result [$inst getName] "[$inst getLocation] [$inst getOrient]"
+  }
+  return $result
+}
+
+proc ks::legalize {changes_path} {
+  variable edits
+  set start [clock milliseconds]
+  set before [ks::positions]
+  if {[catch {detailed_placement} message]} {
+    ks::fail 3 "legalization failed: $message"
+  }
+  if {[catch {check_placement} message]} {
+    ks::fail 3 "placement is not legal after legalization: $message"
+  }
+  set after [ks::positions]
+  set lines {}
+  dict for {name place} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $place} {
+      lappend lines [list ks::place [ks::plain $name] {*}$place]
+    }
+  }
+  set count [expr {$edits + [llength $lines]}]
+  set file [open $changes_path a]
+  fconfigure $file -encoding utf-8 -translation lf
+  foreach line [lsort $lines] {
+    puts $file $line
+  }
+  puts $file [list ks::end $count]
+  close $file
+  ks::say "legalized in [ks::elapsed $start] s: [llength $lines] instances moved"
+  return [llength $lines]
+}
+
+proc ks::write_results {out} {
+  variable block
+  set design [$block getName]
+  write_db [file join $out $design.odb]
+  write_verilog [file join $out $design.v]
+  ks::say "wrote $design.odb and $design.v"
+}
+
+# Planner
+
+proc ks::run_planner {snapshot out} {
+  set command [list [ks::argument python] -m kupang_scan plan [ks::argument pass] \
+    --snapshot $snapshot --library [ks::argument library] --config [ks::argument config] --out $out]
+  if {[ks::argument previous] ne ""} {
+    lappend command --previous [ks::argument previous]
+  }
+  ks::say "planning: [join $command { }]"
+  set start [clock milliseconds]
+  if {[catch {exec {*}$command >@ stdout 2>@ stderr} message options]} {
+    set code [dict get $options -errorcode]
+    if {[lindex $code 0] eq "CHILDSTATUS"} {
+      set status [lindex $code 2]
+      ks::fail [expr {$status in {2 3} ? $status : 1}] "the planner stopped with status $status"
+    }
+    ks::fail 1 "the planner could not be run: $message"
+  }
+  ks::say "planned in [ks::elapsed $start] s"
+}
+
+# Passes
+
+proc ks::stitch {} {
+  set out [ks::argument out]
+  ks::load_settings
+  ks::read_design
+  ks::read_shift_sdc
+  set clocks [ks::shift_clocks]
+  set snapshot [file join $out snapshot.json]
+  ks::write_snapshot $snapshot $clocks placed
+  ks::run_planner $snapshot $out
+  set changes [file join $out [[ord::get_db_block] getName].changes.tcl]
+  ks::apply_changes $changes
+  ks::legalize $changes
+  ks::write_results $out
+}
+
+proc ks::replay {} {
+  ks::read_design
+  ks::apply_changes [ks::argument changes] 1
+  if {[catch {check_placement} message]} {
+    ks::fail 2 "the replayed placement is not legal: $message"
+  }
+  ks::write_results [ks::argument out]
+}
+
+proc ks::snapshot {} {
+  ks::load_settings
+  ks::read_design
+  ks::read_parasitics
+  ks::read_shift_sdc
+  set propagated [expr {[ks::argument stage placed] ne "placed"}]
+  set clocks [ks::shift_clocks $propagated]
+  ks::write_snapshot [file join [ks::argument out] snapshot.json] $clocks [ks::argument stage placed]
+}
