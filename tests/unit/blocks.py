@@ -14,6 +14,10 @@ def dbu(micron):
     return int(round(micron * DBU))
 
 
+def orient_of(row):
+    return "R0" if row % 2 == 0 else "MX"
+
+
 class Block:
     """A small placed block, written out as a kupang-snapshot 1 file."""
 
@@ -138,7 +142,7 @@ class Block:
         if clock_info == "auto":
             clock_info = {"name": clock, "edge": edge_of(base), "count": 1, "from_port": True}
         self.instances.append({"name": name, "master": master,
-                               "location": self.snap(at_um[0], row), "orient": "R0",
+                               "location": self.snap(at_um[0], row), "orient": orient_of(row),
                                "dont_touch": dont_touch, "fixed": False, "pins": pins,
                                "clock": clock_info, "gate": gate, "arrival": arrival})
         return self.instances[-1]
@@ -167,7 +171,7 @@ class Block:
         if clock_info == "auto":
             clock_info = {"name": clock, "edge": "rise", "count": 1, "from_port": True}
         self.instances.append({"name": name, "master": cell("ICGx1", flavour),
-                               "location": self.snap(at_um[0], row), "orient": "R0",
+                               "location": self.snap(at_um[0], row), "orient": orient_of(row),
                                "dont_touch": dont_touch, "fixed": False, "pins": pins,
                                "clock": clock_info, "gate": None, "arrival": None})
         return self.instances[-1]
@@ -217,7 +221,7 @@ class Block:
             if free is None:
                 free = self.computed_free(row)
             rows.append({"name": f"ROW_{row}", "origin": [self.core[0], self.row_y(row)],
-                         "orient": "R0" if row % 2 == 0 else "MX", "sites": sites,
+                         "orient": orient_of(row), "sites": sites,
                          "free": free})
         return rows
 

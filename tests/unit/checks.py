@@ -125,10 +125,15 @@ class PlanRun:
         self.config = tomllib.loads(config)
         self.cache = {}
         self.run = None
+        self.input_digests = [(path, file_digest(path)) for path in
+                              (self.snapshot_path, self.library_path, self.config_path)]
         if execute:
             self.run = kupang("plan", pass_name, "--snapshot", self.snapshot_path,
                               "--library", self.library_path, "--config", self.config_path,
                               "--out", self.out)
+
+    def input_error(self):
+        assert_input_error(self.run, self.out, self.input_digests)
 
     def succeeded(self):
         if self.run is not None:
