@@ -1,0 +1,87 @@
+# Lockup latches
+
+from .plan_model import Lockup
+
+
+def lockup_needed(launch, capture):
+    """Return True when the hop from launch to capture needs a lockup latch."""
+    if launch.edge == "fall":
+        return capture.edge == "fall" and launch.clock != capture.clock
+    if capture.edge == "rise":
+        return launch.clock != capture.clock
+    return True
+
+
+class LockupPlanner:
+    def __init__(self, snapshot, library, names):
+        self.snapshot = snapshot
+        self.library = library
+        self.names = names
+        self.core = snapshot.core
+
+    def width(self, master):
+        size = self.snapshot.master_size(master)
+        if size:
+            return size[0]
+        return round(self.library["cells"][master]["width_um"] * self.snapshot.dbu)
+
+    def place(self, launch, master):
+        instance = launch.instance
+        x = instance.x + self.width(launch.target)
+        if x + self.width(master) > self.core[2]:
+            x = instance.x - self.width(master)
+        return x, instance.y, instance.orient
+
+    def make(self, chain, launch, capture):
+        # The latch sits on the launching register's own clock net, so its
+        # transparency follows the edge at that pin, not the edge at the port.
+        master = self.library["lockup"][launch.pin_edge]
+        entry = self.library["cells"][master]
+        x, y, orient = self.place(launch, master)
+        return Lockup(name=self.names.lockup(chain), master=master, chain=chain,
+                      launch=launch, capture=capture, clock_net=launch.clock_net,
+                      data_net=None, output_net=self.names.net(chain), x=x, y=y,
+                      orient=orient, data_pin=entry["data"], enable_pin=entry["enable"],
+                      output_pin=entry["output"], inverting=bool(entry["inverting"]))
+
+
+class Names:
+    """Running indices for the nets and latches that each chain adds."""
+
+    def __init__(self, taken_nets=(), taken_instances=()):
+        self.taken_nets = set(taken_nets)
+        self.taken_instances = set(taken_instances)
+        self.net_count = {}
+        self.lockup_count = {}
+
+    def net(self, chain):
+        while True:
+            index = self.net_count.get(chain, 0)
+            self.net_count[chain] = index + 1
+            name = f"ks_{chain}_{index}"
+            if name not in self.taken_nets:
+                return name
+
+    def lockup(self, chain):
+        while True:
+            index = self.lockup_count.get(chain, 0)
+            self.lockup_count[chain] = index + 1
+            name = f"ks_lockup_{chain}_{index}"
+            if name not in self.taken_instances:
+                return name
+
+
+def build_elements(chain, planner):
+    """Fill chain.elements with registers and lockup latches in scan order."""
+    elements = []
+    lockups = []
+    previous = None
+    for register in chain.registers:
+        if previous is not None and lockup_needed(previous, register):
+            lockup = planner.make(chain.index, previous, register)
+            elements.append(lockup)
+            lockups.append(lockup)
+        elements.append(register)
+        previous = register
+    chain.elements = elements
+    return lockups

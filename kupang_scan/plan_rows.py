@@ -1,0 +1,128 @@
+# Row capacity
+
+import bisect
+from dataclasses import dataclass, field
+
+from .errors import InputError, PlanningError
+
+ROW_WINDOW = 3
+
+
+@dataclass
+class RowSegment:
+    row: object
+    x0: int
+    x1: int
+    line: int
+    free_sites: int = 0
+    demand_sites: int = 0
+    new_cells: int = 0
+    wider: int = 0
+    borrowed: int = 0
+    items: list = field(default_factory=list)
+
+
+def row_segments(snapshot):
+    if not snapshot.rows:
+        raise InputError(f"snapshot {snapshot.path} has no rows, so row capacity "
+                         "cannot be checked")
+    site_width = snapshot.site["width"]
+    height = snapshot.site["height"]
+    blocked = [macro.blocked for macro in snapshot.macros]
+    lines = sorted({row.y for row in snapshot.rows})
+    line_of = {y: index for index, y in enumerate(lines)}
+    segments = []
+
+    for row in snapshot.rows:
+        start = row.x
+        end = row.x + row.sites * site_width
+        cuts = sorted((max(x0, start), min(x1, end)) for x0, y0, x1, y1 in blocked
+                      if y0 < row.y + height and y1 > row.y and x0 < end and x1 > start)
+
+        # split the row at every macro rectangle
+        pieces = []
+        cursor = start
+        for x0, x1 in cuts:
+            if x0 > cursor:
+                pieces.append((cursor, x0))
+            cursor = max(cursor, x1)
+        if cursor < end:
+            pieces.append((cursor, end))
+        for x0, x1 in pieces:
+            free = 0
+            for g0, g1 in row.free:
+                low, high = max(g0, x0), min(g1, x1)
+                if high > low:
+                    free += (high - low) // site_width
+            segments.append(RowSegment(row, x0, x1, line_of[row.y], free))
+    return segments, lines
+
+
+def locate(segments, by_line, lines, x, y):
+    index = bisect.bisect_right(lines, y) - 1
+    index = min(max(index, 0), len(lines) - 1)
+    candidates = by_line.get(index, [])
+    for segment in candidates:
+        if segment.x0 <= x < segment.x1:
+            return segment
+    if not candidates:
+        candidates = segments
+    return min(candidates, key=lambda s: (abs(s.line - index),
+                                          0 if s.x0 <= x < s.x1 else min(abs(s.x0 - x), abs(s.x1 - x))))
+
+
+def check_capacity(snapshot, width_of, swaps, new_cells):
+    """Check that the swaps' extra width and the new cells fit the free row space.
+
+    swaps holds (register, old master, new master); new_cells holds (name, master, x, y).
+    """
+    segments, lines = row_segments(snapshot)
+    by_line = {}
+    for segment in segments:
+        by_line.setdefault(segment.line, []).append(segment)
+    site_width = snapshot.site["width"]
+
+    # demand per segment in sites
+    for register, old, new in swaps:
+        extra = width_of(new) - width_of(old)
+        if extra <= 0:
+            continue
+        segment = locate(segments, by_line, lines, register.instance.x, register.instance.y)
+        segment.demand_sites += -(-extra // site_width)
+        segment.wider += 1
+    for name, master, x, y in new_cells:
+        segment = locate(segments, by_line, lines, x, y)
+        segment.demand_sites += -(-width_of(master) // site_width)
+        segment.new_cells += 1
+
+    surplus = {id(segment): segment.free_sites - segment.demand_sites for segment in segments}
+
+    # cover each deficit from overlapping segments of nearby rows
+    for segment in segments:
+        deficit = -surplus[id(segment)]
+        if deficit <= 0:
+            continue
+        for step in range(1, ROW_WINDOW + 1):
+            for line in (segment.line - step, segment.line + step):
+                for other in by_line.get(line, []):
+                    if deficit <= 0:
+                        break
+                    if other.x1 <= segment.x0 or other.x0 >= segment.x1:
+                        continue
+                    spare = surplus[id(other)]
+                    if spare <= 0:
+                        continue
+                    taken = min(spare, deficit)
+                    surplus[id(other)] -= taken
+                    deficit -= taken
+                    segment.borrowed += taken
+        surplus[id(segment)] = -deficit
+        if deficit > 0:
+            dbu = snapshot.dbu
+            raise PlanningError(
+                f"row {segment.row.name} segment [{segment.x0 / dbu:.3f}, "
+                f"{segment.x1 / dbu:.3f}] um cannot take {segment.new_cells} new cells and "
+                f"{segment.wider} wider scan twins: they need {segment.demand_sites} sites, "
+                f"and {segment.free_sites + segment.borrowed} are free there and in the rows "
+                f"within {ROW_WINDOW} rows")
+    return sum(segment.demand_sites for segment in segments)

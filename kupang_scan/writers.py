@@ -1,0 +1,286 @@
+# Output files
+
+import json
+import os
+import re
+
+from .errors import InputError
+from .plan_model import Lockup
+
+CHANGES_HEADER = "# kupang-scan change list 1"
+CHAINS_FORMAT = "kupang-chains 1"
+REPORT_FORMAT = "kupang-report 1"
+PLAIN_WORD = re.compile(r"[A-Za-z0-9_.:/@+-]+")
+TCL_SPECIAL = re.compile(r'([\[\]{}$\\";\s])')
+
+
+def tcl_word(value):
+    text = str(value)
+    if PLAIN_WORD.fullmatch(text):
+        return text
+    if "{" not in text and "}" not in text and not text.endswith("\\") and "\n" not in text:
+        return "{" + text + "}"
+    return TCL_SPECIAL.sub(r"\\\1", text)
+
+
+def change_line(edit):
+    return " ".join(["ks::" + edit[0]] + [tcl_word(item) for item in edit[1:]])
+
+
+def change_text(plan):
+    lines = [CHANGES_HEADER] + [change_line(edit) for edit in plan.edits]
+    return "\n".join(lines) + "\n"
+
+
+# Chain file
+
+def element_records(chain, library):
+    records = []
+    parity = 0
+    for element in chain.elements:
+        if isinstance(element, Lockup):
+            parity ^= int(element.inverting)
+            records.append({"inst": element.name, "master": element.master, "kind": "lockup",
+                            "si": element.data_pin, "so": element.output_pin,
+                            "clock": element.launch.clock, "edge": element.launch.edge,
+                            "parity": parity})
+        else:
+            parity ^= int(element.inverting)
+            records.append({"inst": element.name, "master": element.target, "kind": "flop",
+                            "si": element.si_pin, "so": element.output_pin,
+                            "clock": element.clock, "edge": element.edge, "parity": parity})
+    return records, parity
+
+
+def chain_file(plan, library=None):
+    chains = []
+    for chain in plan.chains:
+        cells, parity = element_records(chain, library)
+        chains.append({"name": chain.name, "scan_in": chain.scan_in, "scan_out": chain.scan_out,
+                       "length": chain.length, "out_parity": parity, "cells": cells})
+    return {"format": CHAINS_FORMAT, "design": plan.design, "shift": plan.shift,
+            "chains": chains}
+
+
+# SCANDEF
+
+def scandef_text(plan):
+    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;',
+             f"DESIGN {plan.design} ;", f"SCANCHAINS {len(plan.chains)} ;"]
+    for chain in plan.chains:
+        lines.append(f"- {chain.name}")
+        lines.append(f"  + PARTITION {chain.name}")
+        lines.append(f"  + START PIN {chain.scan_in}")
+        lines.append("  + ORDERED")
+        for element in chain.elements:
+            if isinstance(element, Lockup):
+                lines.append(f"    {element.name} ( IN {element.data_pin} ) "
+                             f"( OUT {element.output_pin} ) ( BITS 0 )")
+            else:
+                lines.append(f"    {element.name} ( IN {element.si_pin} ) "
+                             f"( OUT {element.output_pin} ) ( BITS 1 )")
+        lines.append(f"  + STOP PIN {chain.scan_out} ;")
+    lines += ["END SCANCHAINS", "END DESIGN"]
+    return "\n".join(lines) + "\n"
+
+
+def scandef_tokens(text):
+    text = re.sub(r"#[^\n]*", " ", text)
+    return text.split()
+
+
+def read_scandef(source):
+    """Read a SCANCHAINS section back into its chains, keeping every list in file order.
+
+    source is a path or the text itself. Each chain is a dict with name, partition,
+    maxbits, start, stop, common (COMMONSCANPINS) and groups, a list of
+    {"kind": "ORDERED" or "FLOATING", "cells": [{"inst", "in", "out", "bits"}]}.
+    """
+    if "\n" not in source and os.path.exists(source):
+        try:
+            with open(source) as handle:
+                text = handle.read()
+        except OSError as error:
+            raise InputError(f"cannot read SCANDEF {source}: {error.strerror}")
+        where = source
+    else:
+        text = source
+        where = "SCANDEF"
+    tokens = scandef_tokens(text)
+    position = 0
+
+    def fail(message):
+        raise InputError(f"{where}: {message}")
+
+    def take():
+        nonlocal position
+        if position >= len(tokens):
+            fail("ends early")
+        position += 1
+        return tokens[position - 1]
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    design = None
+    declared = None
+    while peek() is not None and peek() != "SCANCHAINS":
+        token = take()
+        if token == "DESIGN":
+            design = take()
+    if peek() is None:
+        fail("has no SCANCHAINS section")
+    take()
+    declared = int(take())
+    if take() != ";":
+        fail("SCANCHAINS count is not followed by ';'")
+
+    def pin_pair():
+        if take() != "(":
+            fail("expected '('")
+        direction = take()
+        pin = take()
+        if take() != ")":
+            fail("expected ')'")
+        return direction, pin
+
+    def end_point():
+        first = take()
+        if first == "PIN":
+            return {"pin": take()}
+        point = {"inst": first}
+        if peek() not in ("+", ";", None):
+            point["pin"] = take()
+        return point
+
+    chains = []
+    while True:
+        token = take()
+        if token == "END":
+            if take() != "SCANCHAINS":
+                fail("END without SCANCHAINS")
+            break
+        if token != "-":
+            fail(f"unexpected {token!r} before a chain")
+        chain = {"name": take(), "partition": None, "maxbits": None, "start": None,
+                 "stop": None, "common": {}, "groups": []}
+        while True:
+            token = take()
+            if token == ";":
+                break
+            if token != "+":
+                fail(f"unexpected {token!r} in chain {chain['name']}")
+            keyword = take()
+            if keyword == "PARTITION":
+                chain["partition"] = take()
+                if peek() == "MAXBITS":
+                    take()
+                    chain["maxbits"] = int(take())
+            elif keyword == "START":
+                chain["start"] = end_point()
+            elif keyword == "STOP":
+                chain["stop"] = end_point()
+            elif keyword == "COMMONSCANPINS":
+                while peek() == "(":
+                    direction, pin = pin_pair()
+                    chain["common"][direction.lower()] = pin
+            elif keyword in ("ORDERED", "FLOATING"):
+                group = {"kind": keyword, "cells": []}
+                while peek() not in ("+", ";", None):
+                    cell = {"inst": take(), "in": None, "out": None, "bits": None}
+                    while peek() == "(":
+                        direction, value = pin_pair()
+                        key = direction.lower()
+                        if key == "bits":
+                            cell["bits"] = int(value)
+                        elif key in ("in", "out"):
+                            cell[key] = value
+                        else:
+                            fail(f"unknown ( {direction} ) on {cell['inst']}")
+                    group["cells"].append(cell)
+                chain["groups"].append(group)
+            else:
+                fail(f"unknown keyword {keyword} in chain {chain['name']}")
+        chains.append(chain)
+    if declared != len(chains):
+        fail(f"declares {declared} chains but holds {len(chains)}")
+    return {"design": design, "chains": chains}
+
+
+# Report
+
+def report_data(plan):
+    lockups = [{"inst": lockup.name, "chain": f"chain{lockup.chain}",
+                "from": lockup.launch.name, "to": lockup.capture.name,
+                "crossing": lockup.crossing} for lockup in plan.lockups]
+    left_off = [{"inst": item.inst, "master": item.master, "reason": item.reason,
+                 "detail": item.detail} for item in plan.left_off]
+    data = {"format": REPORT_FORMAT, "design": plan.design, "pass": plan.pass_name,
+            "left_off": left_off, "lockups": lockups, "open_hold": [],
+            "figures": plan.figures}
+    if plan.notes:
+        data["notes"] = list(plan.notes)
+    return data
+
+
+def table(rows, headings):
+    widths = [max(len(str(row[i])) for row in rows + [headings]) for i in range(len(headings))]
+    lines = ["  " + "  ".join(str(cell).ljust(width) for cell, width in zip(headings, widths))]
+    for row in rows:
+        lines.append("  " + "  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)))
+    return [line.rstrip() for line in lines]
+
+
+def report_text(data, plan=None):
+    figures = data["figures"]
+    lines = [f"kupang-scan {data['pass']} report for {data['design']}", "", "Figures"]
+    lines += table([(key, json.dumps(value) if isinstance(value, list) else value)
+                    for key, value in figures.items()], ("figure", "value"))
+    if plan is not None:
+        lines += ["", "Chains"]
+        rows = [(chain.name, chain.scan_in, chain.scan_out, chain.length,
+                 sum(1 for element in chain.elements if isinstance(element, Lockup)))
+                for chain in plan.chains]
+        lines += table(rows, ("chain", "scan-in", "scan-out", "length", "lockups"))
+
+    lines += ["", f"Registers left off ({len(data['left_off'])})"]
+    if data["left_off"]:
+        lines += table([(item["inst"], item["master"], item["reason"], item["detail"])
+                        for item in data["left_off"]], ("instance", "master", "reason", "detail"))
+    lines += ["", f"Lockup latches ({len(data['lockups'])})"]
+    if data["lockups"]:
+        lines += table([(item["inst"], item["chain"], item["from"], item["to"], item["crossing"])
+                        for item in data["lockups"]],
+                       ("latch", "chain", "from", "to", "crossing"))
+    lines += ["", f"Hold paths left open ({len(data['open_hold'])})"]
+    if data["open_hold"]:
+        lines += table([(item["from"], item["to"], item["slack_ns"], item["reason"])
+                        for item in data["open_hold"]], ("from", "to", "slack (ns)", "reason"))
+    if data.get("notes"):
+        lines += ["", "Notes"] + [f"  {note}" for note in data["notes"]]
+    return "\n".join(lines) + "\n"
+
+
+def write_results(plan, directory):
+    """Write the change list, chain file, SCANDEF and report into directory."""
+    os.makedirs(directory, exist_ok=True)
+    data = report_data(plan)
+    files = {
+        f"{plan.design}.changes.tcl": change_text(plan),
+        f"{plan.design}.chains.json": json.dumps(chain_file(plan), indent=1) + "\n",
+        f"{plan.design}.scandef": scandef_text(plan),
+        f"{plan.design}.report.json": json.dumps(data, indent=1) + "\n",
+        f"{plan.design}.report.txt": report_text(data, plan),
+    }
+
+    # write beside the targets first so a failure leaves no partial set
+    staged = []
+    for name, text in files.items():
+        target = os.path.join(directory, name)
+        temporary = target + ".partial"
+        with open(temporary, "w") as handle:
+            handle.write(text)
+        staged.append((temporary, target))
+    for temporary, target in staged:
+        os.replace(temporary, target)
+    return [target for _, target in staged]
