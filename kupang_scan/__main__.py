@@ -1,0 +1,7 @@
+# Module entry point
+
+import sys
+
+from .cli import main
+
+sys.exit(main())

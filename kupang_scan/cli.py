@@ -1,0 +1,314 @@
+# Command line
+
+import argparse
+import importlib
+import os
+import shutil
+import sys
+import time
+import traceback
+
+from .errors import InputError, PlanningError
+
+PROG = "kupang-scan"
+
+
+class Parser(argparse.ArgumentParser):
+    def error(self, message):
+        sys.stderr.write(f"{PROG}: error: {message}\n")
+        sys.exit(2)
+
+
+def say(message):
+    print(f"{PROG}: {message}", flush=True)
+
+
+def design_options(parser, required=False):
+    group = parser.add_argument_group("design inputs")
+    group.add_argument("--lef", action="append", default=[], metavar="F",
+                       help="technology LEF first, then cell and macro LEFs")
+    group.add_argument("--lib-fast", action="append", default=[], metavar="F",
+                       help="Liberty of the fast corner")
+    group.add_argument("--lib-slow", action="append", default=[], metavar="F",
+                       help="Liberty of the slow corner")
+    group.add_argument("--odb", metavar="F", help="the placed database")
+    group.add_argument("--def", dest="def_file", metavar="F", help="DEF, with --verilog")
+    group.add_argument("--verilog", metavar="F", help="Verilog netlist, with --def")
+    group.add_argument("--sdc-shift", metavar="F", help="the shift-mode SDC")
+    group.add_argument("--sdc-func", metavar="F", help="the functional SDC")
+    group.add_argument("--config", metavar="F", help="the scan configuration")
+    group.add_argument("--spef-fast", metavar="F", help="parasitics of the fast corner")
+    group.add_argument("--spef-slow", metavar="F", help="parasitics of the slow corner")
+    group.add_argument("--out", metavar="DIR", required=required, help="the output folder")
+
+
+DELEGATED = [("verify", "verify", "trace every chain against its files"),
+             ("shift-bench", "bench", "write a shift testbench"),
+             ("scan-wire", "scanwire", "measure the routed scan wire")]
+
+
+def build_parser(chosen=None):
+    parser = Parser(prog=PROG, description="Placement-aware scan stitching for ASAP7 blocks.")
+    commands = parser.add_subparsers(dest="command", required=True, metavar="COMMAND",
+                                     parser_class=Parser)
+
+    stitch = commands.add_parser("stitch", help="swap, partition, order and stitch chains")
+    design_options(stitch, required=True)
+    stitch.add_argument("--previous", metavar="F", help="SCANDEF of the previous run")
+
+    reorder = commands.add_parser("reorder", help="reorder chains after clock-tree synthesis")
+    design_options(reorder, required=True)
+
+    for name, module_name, summary in DELEGATED:
+        delegated = commands.add_parser(name, help=summary, conflict_handler="resolve")
+        design_options(delegated)
+        if name == chosen:
+            module = importlib.import_module(f"kupang_scan.{module_name}")
+            if hasattr(module, "add_arguments"):
+                module.add_arguments(delegated)
+
+    replay = commands.add_parser("replay", help="reapply a change list")
+    design_options(replay, required=True)
+    replay.add_argument("--changes", metavar="F", required=True, help="the change list")
+
+    library = commands.add_parser("library", help="write the scan library from Liberty")
+    library.add_argument("--lib", action="extend", nargs="+", default=[], required=True,
+                         metavar="F", help="Liberty files, plain or gzipped")
+    library.add_argument("--config", metavar="F", help="scan configuration for its [cells]")
+    library.add_argument("--out", metavar="F", required=True, help="the library JSON")
+
+    plan = commands.add_parser("plan", help="run the planner on a snapshot (used by the "
+                                            "Tcl layer)")
+    plan.add_argument("pass_name", choices=("stitch", "reorder"), metavar="PASS")
+    plan.add_argument("--snapshot", metavar="F", required=True)
+    plan.add_argument("--library", metavar="F", required=True)
+    plan.add_argument("--config", metavar="F", required=True)
+    plan.add_argument("--out", metavar="DIR", required=True)
+    plan.add_argument("--previous", metavar="F")
+    return parser
+
+
+# Input checks
+
+def need_file(path, what):
+    if not path:
+        raise InputError(f"no {what} given")
+    if not os.path.isfile(path):
+        raise InputError(f"{what} {path} does not exist")
+    if not os.access(path, os.R_OK):
+        raise InputError(f"{what} {path} cannot be read")
+    return os.path.abspath(path)
+
+
+def need_files(paths, what):
+    if not paths:
+        raise InputError(f"no {what} given")
+    return [need_file(path, what) for path in paths]
+
+
+def check_design_inputs(args, with_sdc=True):
+    inputs = {"lef": need_files(args.lef, "LEF file"),
+              "lib_fast": need_files(args.lib_fast, "fast Liberty file"),
+              "lib_slow": need_files(args.lib_slow, "slow Liberty file"),
+              "odb": None, "def": None, "verilog": None}
+    if args.odb:
+        if args.def_file or args.verilog:
+            raise InputError("give either --odb or --def with --verilog, not both")
+        inputs["odb"] = need_file(args.odb, "database")
+    elif args.def_file or args.verilog:
+        inputs["def"] = need_file(args.def_file, "DEF file")
+        inputs["verilog"] = need_file(args.verilog, "Verilog netlist")
+    else:
+        raise InputError("no design given (--odb, or --def with --verilog)")
+    if with_sdc:
+        inputs["sdc_shift"] = need_file(args.sdc_shift, "shift SDC")
+        inputs["sdc_func"] = need_file(args.sdc_func, "functional SDC")
+    for key in ("spef_fast", "spef_slow"):
+        value = getattr(args, key, None)
+        inputs[key] = need_file(value, key.replace("_", " ").upper()) if value else None
+    return inputs
+
+
+def check_out(path):
+    out = os.path.abspath(path)
+    if os.path.exists(out) and not os.path.isdir(out):
+        raise InputError(f"--out {path} exists and is not a folder")
+    parent = os.path.dirname(out)
+    if not os.path.isdir(parent):
+        raise InputError(f"the folder above --out {path} does not exist")
+    if not os.access(parent, os.W_OK):
+        raise InputError(f"the folder above --out {path} is not writable")
+    return out
+
+
+def fresh_staging(out):
+    staging = out.rstrip(os.sep) + ".staging"
+    if os.path.isdir(staging):
+        shutil.rmtree(staging)
+    os.makedirs(staging)
+    return staging
+
+
+def publish(staging, out):
+    os.makedirs(out, exist_ok=True)
+    moved = []
+    for name in sorted(os.listdir(staging)):
+        os.replace(os.path.join(staging, name), os.path.join(out, name))
+        moved.append(name)
+    shutil.rmtree(staging)
+    return moved
+
+
+def openroad_pass(pass_name, arguments, staging, out):
+    try:
+        openroad = importlib.import_module("kupang_scan.openroad")
+        status = openroad.run_pass(pass_name, arguments, staging)
+    except BaseException:
+        shutil.rmtree(staging, ignore_errors=True)
+        raise
+    if status != 0:
+        shutil.rmtree(staging, ignore_errors=True)
+        sys.stderr.write(f"{PROG}: error: {pass_name} failed in OpenROAD (status {status}); "
+                         f"nothing was written to {out}\n")
+        return status if status in (1, 2, 3) else 1
+    moved = publish(staging, out)
+    say(f"{pass_name}: wrote {len(moved)} files to {out}")
+    return 0
+
+
+# Commands
+
+def run_stitch(args):
+    from .config import load_config
+    from .library import build_library, check_twins, twin_table, write_library
+
+    start = time.monotonic()
+    inputs = check_design_inputs(args)
+    inputs["config"] = need_file(args.config, "scan configuration")
+    out = check_out(args.out)
+    previous = need_file(args.previous, "previous SCANDEF") if args.previous else None
+    config = load_config(inputs["config"])
+    if previous:
+        raise InputError("stitch --previous is not built yet")
+
+    # scan library from every Liberty file
+    library = build_library(inputs["lib_fast"] + inputs["lib_slow"], config.lockup, config.delay)
+    check_twins(library)
+    twins = sum(1 for twin in twin_table(library).values() if twin)
+    say(f"stitch: scan library of {len(library['cells'])} cells, {twins} plain flops with "
+        f"a scan twin ({time.monotonic() - start:.1f} s)")
+
+    staging = fresh_staging(out)
+    library_path = os.path.join(staging, "library.json")
+    try:
+        write_library(library, library_path)
+    except OSError as error:
+        shutil.rmtree(staging, ignore_errors=True)
+        raise InputError(f"cannot write {library_path}: {error.strerror}")
+    arguments = dict(inputs, previous=previous, library=library_path, out=out,
+                     staging=staging, python=sys.executable)
+    arguments["pass"] = "stitch"
+    return openroad_pass("stitch", arguments, staging, out)
+
+
+def run_reorder(args):
+    check_design_inputs(args)
+    need_file(args.config, "scan configuration")
+    raise InputError("reorder is not built yet")
+
+
+def run_replay(args):
+    inputs = check_design_inputs(args, with_sdc=False)
+    inputs["changes"] = need_file(args.changes, "change list")
+    out = check_out(args.out)
+    with open(inputs["changes"]) as handle:
+        first = handle.readline().rstrip("\n")
+    if first != "# kupang-scan change list 1":
+        raise InputError(f"{args.changes} does not begin with '# kupang-scan change list 1'")
+    staging = fresh_staging(out)
+    arguments = dict(inputs, out=out, staging=staging, python=sys.executable)
+    arguments["pass"] = "replay"
+    return openroad_pass("replay", arguments, staging, out)
+
+
+def run_library(args):
+    from .config import load_config
+    from .library import build_library, twin_table, write_library
+
+    paths = need_files(args.lib, "Liberty file")
+    lockup = delay = None
+    if args.config:
+        config = load_config(need_file(args.config, "scan configuration"))
+        lockup, delay = config.lockup, config.delay
+    out = os.path.abspath(args.out)
+    if not os.path.isdir(os.path.dirname(out)):
+        raise InputError(f"the folder of --out {args.out} does not exist")
+    library = build_library(paths, lockup, delay)
+    write_library(library, out)
+    twins = twin_table(library)
+    say(f"library: {len(library['cells'])} cells, "
+        f"{sum(1 for twin in twins.values() if twin)} of {len(twins)} plain flops "
+        f"with a scan twin, written to {args.out}")
+    return 0
+
+
+def run_plan(args):
+    from .config import load_config
+    from .library import load_library
+    from .plan import plan_stitch
+    from .snapshot import load_snapshot
+    from .writers import write_results
+
+    if args.pass_name != "stitch":
+        raise InputError(f"plan {args.pass_name} is not built yet")
+    config = load_config(need_file(args.config, "scan configuration"))
+    library = load_library(need_file(args.library, "scan library"))
+    previous = need_file(args.previous, "previous SCANDEF") if args.previous else None
+    start = time.monotonic()
+    snapshot = load_snapshot(need_file(args.snapshot, "snapshot"))
+    say(f"read snapshot of {snapshot.design}: {len(snapshot.instances)} sequential "
+        f"instances, {len(snapshot.nets)} nets ({time.monotonic() - start:.1f} s)")
+    plan = plan_stitch(snapshot, library, config, previous=previous)
+    written = write_results(plan, args.out)
+    say(f"wrote {len(written)} files to {args.out}")
+    return 0
+
+
+def run_other(module_name, args):
+    module = importlib.import_module(f"kupang_scan.{module_name}")
+
+    # Liberty given as a design input serves a check that asks for --lib
+    if not getattr(args, "lib", None) and args.lib_fast:
+        args.lib = list(args.lib_fast)
+    status = module.main(args)
+    return int(status or 0)
+
+
+def main(argv=None):
+    argv = list(sys.argv[1:] if argv is None else argv)
+    chosen = next((item for item in argv if not item.startswith("-")), None)
+    try:
+        parser = build_parser(chosen)
+    except ImportError as error:
+        sys.stderr.write(f"{PROG}: error: {chosen} cannot be loaded: {error}\n")
+        return 2
+    args = parser.parse_args(argv)
+    handlers = {"stitch": run_stitch, "reorder": run_reorder, "replay": run_replay,
+                "library": run_library, "plan": run_plan}
+    for name, module_name, _ in DELEGATED:
+        handlers[name] = lambda a, module_name=module_name: run_other(module_name, a)
+    try:
+        return handlers[args.command](args)
+    except InputError as error:
+        sys.stderr.write(f"{PROG}: error: {error}\n")
+        return 2
+    except PlanningError as error:
+        sys.stderr.write(f"{PROG}: error: {error}\n")
+        return 3
+    except KeyboardInterrupt:
+        sys.stderr.write(f"{PROG}: error: interrupted\n")
+        return 3
+    except Exception:
+        traceback.print_exc()
+        sys.stderr.write(f"{PROG}: error: internal failure in {args.command}\n")
+        return 3
