@@ -28,7 +28,9 @@ class ToolRun:
         return self.stdout + self.stderr
 
     def describe(self):
-        return (f"kupang-scan {' '.join(self.args)}\nexit {self.returncode}\n"
+        command = " ".join(self.args).replace(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                              "$FLOW_HOME")
+        return (f"kupang-scan {command}\nexit {self.returncode}\n"
                 f"--- stdout\n{self.stdout[-4000:]}\n--- stderr\n{self.stderr[-4000:]}")
 
 

@@ -7,7 +7,8 @@ import tomllib
 from kit import library_json
 from readers import Netlist, read_change_list, read_scandef, scandef_order
 
-RESULT_SUFFIXES = [".chains.json", ".scandef", ".changes.tcl", ".report.json", ".report.txt"]
+REASONS = ["excluded", "dont_touch", "dont_touch_net", "no_scan_twin", "gate_dont_touch",
+           "no_shift_clock", "multiple_shift_clocks", "clock_not_from_port"]
 
 
 def needs_lockup(launch, capture):
@@ -122,7 +123,10 @@ class PlanRun:
         self.library_path.write_text(json.dumps(self.library, indent=1))
         self.config_path = self.inputs / "scan.toml"
         self.config_path.write_text(config)
-        self.config = tomllib.loads(config)
+        try:
+            self.config = tomllib.loads(config)
+        except tomllib.TOMLDecodeError:
+            self.config = None
         self.cache = {}
         self.run = None
         self.input_digests = [(path, file_digest(path)) for path in
@@ -197,8 +201,11 @@ class PlanRun:
     def flop_order(self, chain):
         return [entry["inst"] for entry in chain["cells"] if entry["kind"] == "flop"]
 
-    def check(self, falling_first=True):
-        """Judge a successful run against every rule that holds for any block."""
+    def check(self, falling_first=True, left_off=None):
+        """Judge a successful run against every rule that holds for any block.
+
+        LEFT_OFF maps each register that must be left off to its reason; by default
+        every register must be on a chain."""
         self.succeeded()
         chain_file = self.chains()
         netlist = self.netlist()
@@ -266,17 +273,38 @@ class PlanRun:
         assert len(on_chains) == len(set(on_chains)), "a register is on two chains"
         report = self.report()
         assert report["format"] == "kupang-report 1"
-        left_off = [entry["inst"] for entry in report["left_off"]]
-        assert len(left_off) == len(set(left_off)), "a register is left off twice"
-        assert sorted(on_chains + left_off) == sorted(registers), \
+        reasons = {entry["inst"]: entry["reason"] for entry in report["left_off"]}
+        assert len(reasons) == len(report["left_off"]), "a register is left off twice"
+        assert set(reasons.values()) <= set(REASONS), f"unknown reasons in {reasons}"
+        assert reasons == (left_off or {}), f"left off {reasons}, expected {left_off or {}}"
+        assert sorted(on_chains + list(reasons)) == sorted(registers), \
             "registers neither on a chain nor left off: " \
-            f"{sorted(set(registers) - set(on_chains) - set(left_off))}"
+            f"{sorted(set(registers) - set(on_chains) - set(reasons))}"
         lengths = [chain["length"] for chain in chains]
         check_balance(lengths)
-        assert sorted(report["figures"]["lengths"]) == sorted(lengths)
-        lockups = sum(1 for chain in chains for entry in chain["cells"] if entry["kind"] == "lockup")
-        assert report["figures"]["lockups"] == lockups
-        assert len(report["lockups"]) == lockups
+        figures = report["figures"]
+        assert sorted(figures["lengths"]) == sorted(lengths)
+        assert (figures["registers"], figures["scannable"], figures["chains"]) == \
+            (len(registers), len(on_chains), len(chains)), f"figures {figures}"
+
+        # Check the report's lockups against the chains
+        listed = []
+        for chain in chains:
+            cells = chain["cells"]
+            for position, entry in enumerate(cells):
+                if entry["kind"] != "lockup":
+                    continue
+                launch, capture = cells[position - 1], cells[position + 1]
+                listed.append({"inst": entry["inst"], "chain": chain["name"],
+                               "from": launch["inst"], "to": capture["inst"],
+                               "crossing": f"{launch['clock']} {launch['edge']} to "
+                                           f"{capture['clock']} {capture['edge']}"})
+        key = lambda entry: entry["inst"]
+        reported = [{field: entry.get(field) for field in ("inst", "chain", "from", "to", "crossing")}
+                    for entry in report["lockups"]]
+        assert sorted(reported, key=key) == sorted(listed, key=key), \
+            f"report lockups {reported}, chains give {listed}"
+        assert figures["lockups"] == len(listed)
 
         # Check the SCANDEF against the chain file
         check_scandef_matches(self.scandef(), chain_file)

@@ -157,6 +157,7 @@ class Netlist:
         return self.cells.get(self.masters.get(inst) or "", {})
 
     def sinks(self, net):
+        """Every pin on NET, its driver included."""
         return [key for key, value in self.pins.items() if value == net]
 
     def scan_input(self, inst):

@@ -161,6 +161,15 @@ def mutate_missing_enable(files):
     del files["changes"][6]
 
 
+def mutate_report_crossing(files):
+    files["report"]["lockups"][0]["crossing"] = "clk_core rise to clk_tx fall"
+
+
+def mutate_unexpected_left_off(files):
+    files["report"]["left_off"].append({"inst": C, "master": cell("DFFHQNx1"),
+                                        "reason": "no_shift_clock", "detail": ""})
+
+
 def mutate_listed_edge(files):
     files["chains"]["chains"][0]["cells"][0]["edge"] = "rise"
 
@@ -170,6 +179,7 @@ def mutate_listed_edge(files):
     mutate_lockup_clock, mutate_floating, mutate_scandef_order, mutate_lockup_bits,
     mutate_unquoted_name, mutate_wrong_old_master, mutate_broken_hop,
     mutate_port_left_on_tie, mutate_missing_enable, mutate_listed_edge,
+    mutate_report_crossing, mutate_unexpected_left_off,
 ], ids=lambda mutation: mutation.__name__.removeprefix("mutate_"))
 def test_faulty_result_is_caught(scratch, mutation):
     files = ideal_files()

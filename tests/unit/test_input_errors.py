@@ -20,7 +20,7 @@ GOOD_CONFIG = config_text(2, exclude=[{"cells": ["u_dbg.*"], "reason": "debug"}]
 
 def test_good_input_is_accepted(kupang, scratch):
     plan = PlanRun(kupang, scratch, good_block(), GOOD_CONFIG)
-    plan.check()
+    plan.check(left_off={"u_dbg.state_reg": "excluded"})
 
 
 # Each case: a configuration text that the planner must refuse

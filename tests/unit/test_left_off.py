@@ -81,6 +81,9 @@ def left_off_config(chains=2):
                        dont_touch=["u_crc_ref.*"])
 
 
+SPARES = {"u_dbg.spare_reg": "excluded", "u_crc_ref.spare_reg": "dont_touch"}
+
+
 def base_with_config_names(block):
     """Give the configuration's patterns a register each, so no name matches nothing."""
     block.add_register("u_dbg.spare_reg", "DFFHQNx1", (40.0, 30.0))
@@ -89,7 +92,7 @@ def base_with_config_names(block):
 
 
 def judge(plan, expected):
-    plan.check()
+    plan.check(left_off=expected)
     report = plan.report()
     entries = {entry["inst"]: entry for entry in report["left_off"]}
     text = plan.path(".report.txt").read_text()
@@ -109,7 +112,7 @@ def test_reason_is_given_exactly(kupang, scratch, case):
     block = base_with_config_names(base_block())
     add_case(block, setup, name, base=base)
     plan = PlanRun(kupang, scratch, block, left_off_config())
-    entries = judge(plan, {name: reason})
+    entries = judge(plan, {name: reason} | SPARES)
     if reason == "excluded":
         assert EXCLUDE_REASON in entries[name]["detail"]
     if reason == "gate_dont_touch":
@@ -122,12 +125,12 @@ def test_first_reason_in_order_wins(kupang, scratch, case):
     block = base_with_config_names(base_block())
     add_case(block, setup, name, base=base)
     plan = PlanRun(kupang, scratch, block, left_off_config())
-    judge(plan, {name: reason})
+    judge(plan, {name: reason} | SPARES)
 
 
 def test_every_reason_in_one_block(kupang, scratch):
     block = base_with_config_names(base_block())
-    expected = {"u_dbg.spare_reg": "excluded", "u_crc_ref.spare_reg": "dont_touch"}
+    expected = dict(SPARES)
     for index, (name, setup, base, reason) in enumerate(SINGLE_CASES):
         add_case(block, setup, name, base=base, at=(6.0 + 4.5 * index, 16.0 + 2.7 * (index % 3)))
         expected[name] = reason

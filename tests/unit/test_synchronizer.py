@@ -52,5 +52,7 @@ def test_synchronizer_stays_whole(kupang, scratch, source, others):
 
     # Check that each stage but the last still feeds only the next stage
     netlist = plan.netlist()
-    assert set(netlist.sinks("sync_q0")) == {(STAGES[1], "D"), (STAGES[1], "SI")}
-    assert set(netlist.sinks("sync_q1")) == {(STAGES[2], "D"), (STAGES[2], "SI")}
+    assert set(netlist.sinks("sync_q0")) == {(STAGES[0], "QN"), (STAGES[1], "D"),
+                                             (STAGES[1], "SI")}
+    assert set(netlist.sinks("sync_q1")) == {(STAGES[1], "QN"), (STAGES[2], "D"),
+                                             (STAGES[2], "SI")}
