@@ -25,8 +25,9 @@ def expected_parities(cells, library):
         yield parity
 
 
-def check_hops(chain, domains, library):
+def check_hops(chain, domains, library, lockups=None):
     """Every hop of a chain-file chain follows the chain rules."""
+    lockups = lockups or library["lockup"]
     cells = chain["cells"]
     flops = [index for index, entry in enumerate(cells) if entry["kind"] == "flop"]
     if flops and (flops[0] != 0 or flops[-1] != len(cells) - 1):
@@ -47,7 +48,7 @@ def check_hops(chain, domains, library):
             raise AssertionError(f"{chain['name']}: {hop} needs one lockup latch, has "
                                  f"{[entry['inst'] for entry in between]}")
         latch = between[0]
-        if latch["master"] != library["lockup"][launch_domain[1]]:
+        if latch["master"] != lockups[launch_domain[1]]:
             raise AssertionError(f"{chain['name']}: {hop} uses {latch['master']}")
         if (latch["clock"], latch["edge"]) != launch_domain:
             raise AssertionError(f"{chain['name']}: lockup {latch['inst']} is listed on "
@@ -256,7 +257,10 @@ class PlanRun:
                     assert netlist.pins.get((inst, "CLK")) == launch_clock_net, \
                         f"{inst} is clocked by {netlist.pins.get((inst, 'CLK'))}, " \
                         f"not {previous}'s {launch_clock_net}"
-            check_hops(chain, domains, library)
+            configured = self.config.get("cells", {})
+            lockups = {"rise": configured.get("lockup_rise", library["lockup"]["rise"]),
+                       "fall": configured.get("lockup_fall", library["lockup"]["fall"])}
+            check_hops(chain, domains, library, lockups)
             check_parity(chain, library)
             if falling_first:
                 check_falling_first(chain)

@@ -53,7 +53,7 @@ WIDTH_UM = {
     "DFFASRHQNx1": 1.404,
     "SDFHx1": 1.35, "SDFHx2": 1.404, "SDFHx3": 1.458, "SDFHx4": 1.674,
     "SDFLx1": 1.35, "SDFLx2": 1.404, "SDFLx3": 1.458, "SDFLx4": 1.674,
-    "DLLx1": 0.81, "DHLx1": 0.81, "ICGx1": 0.972,
+    "DLLx1": 0.81, "DHLx1": 0.81, "DLLx2": 0.864, "DHLx2": 0.864, "ICGx1": 0.972,
     "HB1xp67": 0.216, "HB2xp67": 0.27, "HB3xp67": 0.324, "HB4xp67": 0.378,
     "BUFx2": 0.27, "INVx1": 0.162, "TIELOx1": 0.162, "TIEHIx1": 0.162,
 }
@@ -104,12 +104,11 @@ def library_json(flavour="R"):
         flop(base, base, {"si": "SI", "se": "SE"})
 
     # Latches, gate and delay cells
-    cells[cell("DLLx1", flavour)] = {"kind": "latch", "enable": "CLK", "transparent": "low",
-                                     "data": "D", "output": "Q", "inverting": False,
-                                     "width_um": WIDTH_UM["DLLx1"]}
-    cells[cell("DHLx1", flavour)] = {"kind": "latch", "enable": "CLK", "transparent": "high",
-                                     "data": "D", "output": "Q", "inverting": False,
-                                     "width_um": WIDTH_UM["DHLx1"]}
+    for base in ("DLLx1", "DLLx2", "DHLx1", "DHLx2"):
+        cells[cell(base, flavour)] = {"kind": "latch", "enable": "CLK",
+                                      "transparent": "low" if base.startswith("DLL") else "high",
+                                      "data": "D", "output": "Q", "inverting": False,
+                                      "width_um": WIDTH_UM[base]}
     cells[cell("ICGx1", flavour)] = {"kind": "clock_gate", "clock": "CLK", "enable": "ENA",
                                      "test_enable": "SE", "output": "GCLK",
                                      "width_um": WIDTH_UM["ICGx1"]}

@@ -124,3 +124,14 @@ def test_lockups_add_no_length(kupang, scratch):
     assert any(len(chain["cells"]) > chain["length"] for chain in chains), \
         "no chain crossed between the two clocks"
     assert plan.report()["figures"]["lockups"] >= 1
+
+
+def test_configured_lockup_cells_are_used(kupang, scratch):
+    block, _ = mixed_block({("clk_core", "rise"): 3, ("clk_tx", "rise"): 2,
+                            ("clk_rx", "fall"): 2, ("clk_core", "fall"): 2}, chains=1)
+    config = config_text(1, cells={"lockup_rise": cell("DLLx2"), "lockup_fall": cell("DHLx2")})
+    plan = PlanRun(kupang, scratch, block, config)
+    chain = plan.check()["chains"][0]
+    masters = {entry["master"] for entry in chain["cells"] if entry["kind"] == "lockup"}
+    print(f"lockup masters {masters}")
+    assert masters == {cell("DLLx2"), cell("DHLx2")}

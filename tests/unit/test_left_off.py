@@ -150,3 +150,23 @@ def test_existing_scan_cell_is_kept_and_stitched(kupang, scratch):
     assert plan.chain_of("u_core.pre_reg") is not None
     assert not [edit for edit in plan.edits()
                 if edit[0] == "swap" and edit[1] == "u_core.pre_reg"]
+
+
+def test_exclude_patterns_take_brackets_literally(kupang, scratch):
+    block = base_block()
+    block.add_register("u_io/pad_reg", "DFFHQNx1", (30.0, 20.0))
+    patterns = ["u_core.r_reg[1]", "*.r_reg[2]", "u_*[3]", "u_io*reg"]
+    print(f"excluding {patterns}")
+    config = config_text(1, exclude=[{"cells": patterns, "reason": "kept out"}])
+    plan = PlanRun(kupang, scratch, block, config)
+    expected = {name: "excluded" for name in
+                ["u_core.r_reg[1]", "u_core.r_reg[2]", "u_core.r_reg[3]", "u_io/pad_reg"]}
+    plan.check(left_off=expected)
+
+
+@pytest.mark.parametrize("pattern", ["u_core?r_reg[4]", "u_core.r_reg[45]"])
+def test_only_star_is_a_wildcard(kupang, scratch, pattern):
+    print(f"{pattern} must match nothing")
+    config = config_text(1, exclude=[{"cells": [pattern], "reason": "kept out"}])
+    plan = PlanRun(kupang, scratch, base_block(), config)
+    plan.input_error()
