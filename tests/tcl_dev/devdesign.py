@@ -116,6 +116,11 @@ def large_netlist(registers, seed=1):
             outputs.pop(rng.randrange(32, len(outputs)))
     for i in range(32):
         cells.append(f"  BUFx2_ASAP7_75t_R ob_{i} (.A({q_nets[-1 - i]}), .Y(dout[{i}]));")
+
+    # Two memories split the core
+    for m in range(2):
+        lines.append(f"  wire [31:0] ram_q_{m};")
+        cells.append(f"  fakeram7_256x32 \\u_mem.ram{m} (.clk(clk_core), .ce_in(en), .we_in({q_nets[m]}), .rd_out(ram_q_{m}));")
     lines += [f"  wire {w};" for w in wires]
     lines += cells
     lines.append("endmodule")
