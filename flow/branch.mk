@@ -1,0 +1,106 @@
+# Branch steps from an edited placement
+
+ifndef BRANCH_INCLUDED
+BRANCH_INCLUDED := yes
+
+ifndef LINK_ORFS_ARGS
+include $(dir $(lastword $(MAKEFILE_LIST)))link.mk
+endif
+
+BRANCH_CORES_full ?= 12
+BRANCH_CORES_reduced ?= 6
+
+# The block flow's own repair after the tree
+BRANCH_POST_CTS ?= $(LINK_ROOT)/flow/common_post_cts.tcl
+
+# Stage inputs
+# A stage's key hashes the files that only it reads and the key of the stage
+# before it. Any other hook of the block flow counts as a placement input, so
+# that a change to it reruns the branch from the start database.
+BRANCH_HOOKS := $(sort $(wildcard $(LINK_ROOT)/flow/common_*.tcl))
+BRANCH_FILES_cts = $(filter %_cts.tcl,$(BRANCH_HOOKS)) $(LINK_ROOT)/flow/branch_post_cts.tcl \
+  $(LINK_ROOT)/tests/cases/link/sdc/flow.sdc
+BRANCH_FILES_grt = $(filter %route.tcl %grt.tcl,$(BRANCH_HOOKS))
+BRANCH_FILES_final = $(filter %final_report.tcl,$(BRANCH_HOOKS))
+BRANCH_FILES_place = $(sort $(wildcard $(LINK_ROOT)/tests/cases/link/orfs/*.mk)) \
+  $(filter-out $(BRANCH_FILES_cts) $(BRANCH_FILES_grt) $(BRANCH_FILES_final),$(BRANCH_HOOKS))
+BRANCH_FILES_route =
+BRANCH_FILES_gds =
+
+# Stamps cleared when a stage reruns
+BRANCH_FROM_place = place cts grt route final gds
+BRANCH_FROM_cts = cts grt route final gds
+BRANCH_FROM_grt = grt route final gds
+BRANCH_FROM_route = route final gds
+BRANCH_FROM_final = final gds
+BRANCH_FROM_gds = gds
+
+# Stage commands
+# ORFS runs each list in order, so its make gets -j1 even under a parallel
+# make of the branches.
+BRANCH_ORFS_place = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+BRANCH_ORFS_cts = do-4_1_cts do-4_cts
+BRANCH_ORFS_grt = do-5_1_grt
+BRANCH_ORFS_route = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+BRANCH_ORFS_final = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+BRANCH_ORFS_gds = do-gds
+
+# Define a branch
+# $(1) configuration, $(2) branch name, $(3) key of the branch's edit,
+# $(4) extra ORFS variables (OR_SEED), $(5) optional Tcl file that the
+# post-CTS hook sources before timing repair.
+# The branch's own edit rule must make $(BRANCH_DIR_$(1)_$(2))/stamps/edit-$(3)
+# and write edit/3_3_place_gp.odb beside it.
+define branch_steps
+
+BRANCH_DIR_$(1)_$(2) = $(LINK_BUILD)/link-$(1)/$(2)
+BRANCH_STAMPS_$(1)_$(2) = $$(BRANCH_DIR_$(1)_$(2))/stamps
+BRANCH_KEY_$(1)_$(2)_edit := $(3)
+BRANCH_ORFS_$(1)_$(2) = cd $$(BRANCH_DIR_$(1)_$(2)) && $(MAKE) -j1 --no-print-directory \
+  -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$$(LINK_CONFIG_$(1)) \
+  WORK_HOME=$$(BRANCH_DIR_$(1)_$(2))/orfs RESULTS_DIR=$$(BRANCH_DIR_$(1)_$(2)) \
+  LOG_DIR=$$(BRANCH_DIR_$(1)_$(2))/logs REPORTS_DIR=$$(BRANCH_DIR_$(1)_$(2))/reports \
+  OBJECTS_DIR=$$(BRANCH_DIR_$(1)_$(2))/objects NUM_CORES=$$(BRANCH_CORES_$(1)) \
+  LINK_RTL_DIR=$(LINK_RTL_DIR) LINK_SCAN_CONFIG=$$(LINK_SCAN_$(1)) \
+  LINK_PARAMS=$$(LINK_PARAMS_$(1)) $(LINK_ORFS_ARGS) \
+  POST_CTS_TCL=$(LINK_ROOT)/flow/branch_post_cts.tcl \
+  BRANCH_POST_CTS_TCL=$(BRANCH_POST_CTS) \
+  $(if $(5),BRANCH_PRE_REPAIR_TCL=$(abspath $(5))) $(4)
+BRANCH_EXTRA_$(1)_$(2) = $(4)
+BRANCH_HOOK_$(1)_$(2) = $(5)
+
+$$(eval $$(call branch_stage,$(1),$(2),place,edit))
+$$(eval $$(call branch_stage,$(1),$(2),cts,place))
+$$(eval $$(call branch_stage,$(1),$(2),grt,cts))
+$$(eval $$(call branch_stage,$(1),$(2),route,grt))
+$$(eval $$(call branch_stage,$(1),$(2),final,route))
+$$(eval $$(call branch_stage,$(1),$(2),gds,final))
+
+.PHONY: branch-$(2)-$(1)
+branch-$(2)-$(1): $$(BRANCH_STAMPS_$(1)_$(2))/gds-$$(BRANCH_KEY_$(1)_$(2)_gds)
+	@echo "branch-$(2)-$(1): results in $$(BRANCH_DIR_$(1)_$(2))"
+	@cat $$(BRANCH_DIR_$(1)_$(2))/stage_times.txt
+
+endef
+
+# Define one stage of a branch
+# $(1) configuration, $(2) branch, $(3) stage, $(4) stage before
+define branch_stage
+
+BRANCH_KEY_$(1)_$(2)_$(3) := $$(call link_hash,$(LINK_ROOT)/flow/branch.mk $$(BRANCH_FILES_$(3)) \
+  $$(if $$(filter cts,$(3)),$$(BRANCH_HOOK_$(1)_$(2))),$$(BRANCH_KEY_$(1)_$(2)_$(4)) $$(BRANCH_EXTRA_$(1)_$(2)))
+
+$$(BRANCH_STAMPS_$(1)_$(2))/$(3)-$$(BRANCH_KEY_$(1)_$(2)_$(3)): | $$(BRANCH_STAMPS_$(1)_$(2))/$(4)-$$(BRANCH_KEY_$(1)_$(2)_$(4))
+	@echo "branch-$(2)-$(1): $(3), key $$(BRANCH_KEY_$(1)_$(2)_$(3))"
+	rm -f $$(foreach stage,$$(BRANCH_FROM_$(3)),$$(BRANCH_STAMPS_$(1)_$(2))/$$(stage)-*)
+	$$(if $$(filter place,$(3)),cp $$(BRANCH_DIR_$(1)_$(2))/edit/3_3_place_gp.odb \
+	  $$(LINK_DIR_$(1))/start/start.sdc $$(BRANCH_DIR_$(1)_$(2))/ && \
+	  mv $$(BRANCH_DIR_$(1)_$(2))/start.sdc $$(BRANCH_DIR_$(1)_$(2))/2_floorplan.sdc)
+	start=$$$$(date +%s); \
+	$$(BRANCH_ORFS_$(1)_$(2)) $$(BRANCH_ORFS_$(3)) && \
+	echo "$(3) $$$$(( $$$$(date +%s) - start )) s" >> $$(BRANCH_DIR_$(1)_$(2))/stage_times.txt
+	touch $$@
+
+endef
+
+endif

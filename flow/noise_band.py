@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+# Rerun noise band of the baseline
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+# Flow figures: name, metrics file, key
+FLOW_FIGURES = [
+    ("setup_ws_ps", "6_report.json", "finish__timing__setup__ws"),
+    ("setup_tns_ps", "6_report.json", "finish__timing__setup__tns"),
+    ("setup_violations", "6_report.json", "finish__timing__drv__setup_violation_count"),
+    ("hold_ws_ps", "6_report.json", "finish__timing__hold__ws"),
+    ("hold_tns_ps", "6_report.json", "finish__timing__hold__tns"),
+    ("hold_violations", "6_report.json", "finish__timing__drv__hold_violation_count"),
+    ("cell_area_um2", "6_report.json", "finish__design__instance__area__stdcell"),
+    ("repair_buffers", "6_report.json", "finish__design__instance__count__class:timing_repair_buffer"),
+    ("router_violations", "5_2_route.json", "detailedroute__route__drc_errors"),
+    ("routed_wire_um", "5_2_route.json", "detailedroute__route__wirelength"),
+]
+
+
+def fail(message):
+    sys.exit(f"noise_band: error: {message}")
+
+
+def overflow(log):
+    totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)",
+                        log.read_text(), re.MULTILINE)
+    if not totals:
+        fail(f"{log} has no congestion report")
+    return int(totals[-1])
+
+
+def flow_figures(branch):
+    figures = {}
+    for name, file, key in FLOW_FIGURES:
+        path = branch / "logs" / file
+        if not path.exists():
+            fail(f"{path} is missing")
+        metrics = json.loads(path.read_text())
+        if key not in metrics:
+            fail(f"{path} has no {key}")
+        figures[name] = metrics[key]
+    figures["grt_overflow"] = overflow(branch / "logs" / "5_1_grt.log")
+    return figures
+
+
+def signoff_figures(report):
+    if not report.exists():
+        fail(f"{report} is missing")
+    figures = json.loads(report.read_text()).get("figures")
+    if not figures:
+        fail(f"{report} has no figures")
+    return {f"signoff.{name}": value for name, value in figures.items()
+            if isinstance(value, (int, float)) and not isinstance(value, bool)}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Tabulate each figure over the baseline and its reruns.")
+    parser.add_argument("--out", required=True, type=Path, help="folder for band.md and band.json")
+    parser.add_argument("--signoff", default="",
+                        help="sign-off report per branch, with {branch} for the branch's folder name")
+    parser.add_argument("branches", nargs="+", type=Path)
+    args = parser.parse_args()
+
+    if len(args.branches) < 4:
+        fail("the band needs the baseline and at least three reruns")
+
+    # Collect each branch's figures
+    runs = {}
+    for branch in args.branches:
+        print(f"noise_band: reading {branch}")
+        figures = flow_figures(branch)
+        if args.signoff:
+            figures.update(signoff_figures(Path(args.signoff.format(branch=branch.name))))
+        runs[branch.name] = figures
+    names = sorted(set.intersection(*(set(figures) for figures in runs.values())))
+    for name, figures in runs.items():
+        missing = sorted(set(figures) - set(names))
+        if missing:
+            fail(f"{name} alone has {', '.join(missing)}")
+
+    # Tabulate the spread
+    band = {}
+    for figure in names:
+        values = [runs[branch][figure] for branch in runs]
+        band[figure] = {"values": dict(zip(runs, values)), "min": min(values),
+                        "max": max(values), "spread": max(values) - min(values)}
+    args.out.mkdir(parents=True, exist_ok=True)
+    (args.out / "band.json").write_text(json.dumps(band, indent=1) + "\n")
+    lines = ["| Figure | " + " | ".join(runs) + " | Spread |",
+             "|---" * (len(runs) + 2) + "|"]
+    for figure, entry in band.items():
+        cells = [f"{value:g}" for value in entry["values"].values()]
+        lines.append(f"| {figure} | " + " | ".join(cells) + f" | {entry['spread']:g} |")
+    (args.out / "band.md").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    print(f"noise_band: {len(band)} figures over {len(runs)} runs in {args.out}")
+
+
+if __name__ == "__main__":
+    main()
