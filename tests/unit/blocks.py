@@ -3,7 +3,7 @@
 import json
 import math
 
-from kit import WIDTH_UM, cell, edge_of
+from .kit import WIDTH_UM, cell, edge_of
 
 DBU = 1000
 SITE_WIDTH = 54

@@ -4,8 +4,8 @@ import hashlib
 import json
 import tomllib
 
-from kit import library_json
-from readers import Netlist, read_change_list, read_scandef, scandef_order
+from .kit import library_json
+from .readers import Netlist, read_change_list, read_scandef, scandef_order
 
 REASONS = ["excluded", "dont_touch", "dont_touch_net", "no_scan_twin", "gate_dont_touch",
            "no_shift_clock", "multiple_shift_clocks", "clock_not_from_port"]

@@ -2,7 +2,7 @@
 
 import subprocess
 
-from kit import CELL_LEF, TECH_LEF, WIDTH_UM, cell
+from .kit import CELL_LEF, TECH_LEF, WIDTH_UM, cell
 
 DBU = 1000
 SITE = 54

@@ -3,7 +3,7 @@
 import copy
 import json
 
-from kit import cell
+from .kit import cell
 
 SCAN_MASTER = {"rise": "SDFHx1", "fall": "SDFLx1"}
 LOCKUP_MASTER = {"rise": "DLLx1", "fall": "DHLx1"}

@@ -2,8 +2,8 @@
 
 import pytest
 
-from blocks import Block, config_text, grid_block, place_grid
-from checks import PlanRun
+from .blocks import Block, config_text, grid_block, place_grid
+from .checks import PlanRun
 
 
 def expected_lengths(count, chains):

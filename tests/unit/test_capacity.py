@@ -1,7 +1,7 @@
 # Row capacity in a channel between SRAM halos
 
-from blocks import Block, config_text, place_grid
-from checks import PlanRun, file_digest
+from .blocks import Block, config_text, place_grid
+from .checks import PlanRun, file_digest
 
 
 def channel_block(full):

@@ -2,9 +2,9 @@
 
 import pytest
 
-from blocks import Block, config_text, place_grid
-from checks import PlanRun
-from kit import cell
+from .blocks import Block, config_text, place_grid
+from .checks import PlanRun
+from .kit import cell
 
 MASTER = {"rise": "DFFHQNx1", "fall": "DFFLQNx1"}
 

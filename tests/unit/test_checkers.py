@@ -4,11 +4,11 @@ import json
 
 import pytest
 
-from blocks import Block, config_text
-from checks import (PlanRun, check_balance, check_falling_first, check_hops, check_parity,
+from .blocks import Block, config_text
+from .checks import (PlanRun, check_balance, check_falling_first, check_hops, check_parity,
                     needs_lockup)
-from kit import cell, library_json
-from readers import ChangeListError, read_change_list, read_scandef, scandef_order
+from .kit import cell, library_json
+from .readers import ChangeListError, read_change_list, read_scandef, scandef_order
 
 SDFH, SDFL, DLL = cell("SDFHx1"), cell("SDFLx1"), cell("DLLx1")
 A, B, C = "u_rx.a_reg[0]", "u_core.b_reg[1]", "u_tx.c_reg[2]"

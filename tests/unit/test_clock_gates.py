@@ -1,7 +1,7 @@
 # Registers behind clock gates
 
-from blocks import Block, config_text, place_grid
-from checks import PlanRun
+from .blocks import Block, config_text, place_grid
+from .checks import PlanRun
 
 GATED = [f"u_core.cnt_reg[{index}]" for index in range(4)]
 GATE = "u_core.gate_cnt"

@@ -5,12 +5,12 @@ import shutil
 
 import pytest
 
-from blocks import config_text
-from checks import file_digest
+from .blocks import config_text
+from .checks import file_digest
 from conftest import SCRATCH, run_tool
-from database import dump_database, fill_rows, unstitched_design
-from kit import design_options
-from readers import CHANGE_LIST_TITLE, read_change_list
+from .database import dump_database, fill_rows, unstitched_design
+from .kit import design_options
+from .readers import CHANGE_LIST_TITLE, read_change_list
 
 RESULTS = ["unit_top.odb", "unit_top.v", "unit_top.scandef", "unit_top.chains.json",
            "unit_top.changes.tcl", "unit_top.report.json", "unit_top.report.txt",

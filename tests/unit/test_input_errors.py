@@ -4,9 +4,9 @@ import json
 
 import pytest
 
-from blocks import config_text, grid_block
-from checks import PlanRun, assert_input_error, file_digest
-from kit import design_options
+from .blocks import config_text, grid_block
+from .checks import PlanRun, assert_input_error, file_digest
+from .kit import design_options
 
 
 def good_block():

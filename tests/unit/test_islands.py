@@ -4,8 +4,8 @@ import math
 
 import pytest
 
-from blocks import Block, config_text, place_grid
-from checks import PlanRun
+from .blocks import Block, config_text, place_grid
+from .checks import PlanRun
 
 POCKET = ["u_pocket.p_reg[0]", "u_pocket.p_reg[1]", "u_pocket.p_reg[2]", "u_pocket.p_reg[3]"]
 

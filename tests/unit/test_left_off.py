@@ -2,8 +2,8 @@
 
 import pytest
 
-from blocks import Block, config_text, place_grid
-from checks import PlanRun
+from .blocks import Block, config_text, place_grid
+from .checks import PlanRun
 
 EXCLUDE_REASON = "debug state, observed through its own port"
 

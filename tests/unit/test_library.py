@@ -4,9 +4,9 @@ import json
 
 import pytest
 
-from blocks import Block, config_text, place_grid
-from checks import PlanRun, assert_input_error
-from kit import NO_TWIN, PLAIN_TWINS, SCAN_CELLS, cell, seq_lib
+from .blocks import Block, config_text, place_grid
+from .checks import PlanRun, assert_input_error
+from .kit import NO_TWIN, PLAIN_TWINS, SCAN_CELLS, cell, seq_lib
 
 CORNERS = [("R", "FF"), ("L", "FF"), ("SL", "FF"), ("R", "SS")]
 

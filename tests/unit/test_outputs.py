@@ -4,10 +4,10 @@ import re
 
 import pytest
 
-from blocks import Block, config_text, place_grid
-from checks import PlanRun
-from kit import cell, library_json
-from readers import CHANGE_LIST_TITLE
+from .blocks import Block, config_text, place_grid
+from .checks import PlanRun
+from .kit import cell, library_json
+from .readers import CHANGE_LIST_TITLE
 
 
 def two_clock_block(core, tx, chains=2, falling=0):

@@ -3,8 +3,8 @@
 import json
 import re
 
-from database import PlacedDesign
-from kit import cell, design_options
+from .database import PlacedDesign
+from .kit import cell, design_options
 
 # Cell origins and pin access points in dbu, from the kit's cell LEF
 ROW0, ROW2 = 1080, 1620

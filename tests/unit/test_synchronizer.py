@@ -2,8 +2,8 @@
 
 import pytest
 
-from blocks import Block, config_text, place_grid
-from checks import PlanRun
+from .blocks import Block, config_text, place_grid
+from .checks import PlanRun
 
 STAGES = ["u_core.sync_reg[0]", "u_core.sync_reg[1]", "u_core.sync_reg[2]"]
 

@@ -2,8 +2,8 @@
 
 import pytest
 
-from designs import reference
-from kit import design_options
+from .designs import reference
+from .kit import design_options
 
 MEMBERS = ["r0", "r1", "r2", "L0", "t0", "t1"]
 
