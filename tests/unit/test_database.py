@@ -160,3 +160,16 @@ def test_full_rows_stop_the_pass_and_leave_the_database_untouched(scratch):
     assert run.returncode == 3, run.describe()
     assert results(out) == [], f"results written: {results(out)}"
     assert file_digest(files["odb"]) == digest, "input database changed"
+
+
+def test_bad_configuration_leaves_database_untouched(scratch):
+    files = write_inputs(scratch / "bad", unstitched_design())
+    files["config"].write_text(config_text(2, exclude=[{"cells": ["u_nowhere.*"],
+                                                        "reason": "none"}]))
+    digest = file_digest(files["odb"])
+    out = scratch / "bad" / "out"
+    run = stitch(files, out)
+    assert run.returncode == 2, run.describe()
+    assert "kupang-scan: error:" in run.output, run.describe()
+    assert results(out) == [], f"results written: {results(out)}"
+    assert file_digest(files["odb"]) == digest, "input database changed"
