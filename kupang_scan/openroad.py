@@ -174,3 +174,23 @@ def run_pass(pass_name, args, staging_dir, threads=None):
         say(f"error: OpenROAD ended with status {status}")
         return 1
     return status
+
+
+def main(argv=None):
+    """Run a pass from an argument file: PASS ARGUMENTS.json STAGING_DIR."""
+    argv = sys.argv[1:] if argv is None else argv
+    if len(argv) != 3:
+        say("error: usage: python -m kupang_scan.openroad PASS ARGUMENTS.json STAGING_DIR")
+        return 2
+    pass_name, arguments, staging = argv
+    try:
+        with open(arguments) as handle:
+            args = json.load(handle)
+    except (OSError, json.JSONDecodeError) as error:
+        say(f"error: cannot read pass arguments {arguments}: {error}")
+        return 2
+    return run_pass(pass_name, args, staging)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

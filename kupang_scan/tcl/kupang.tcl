@@ -1502,3 +1502,89 @@ proc ks::snapshot {} {
   set clocks [ks::shift_clocks $propagated]
   ks::write_snapshot [file join [ks::argument out] snapshot.json] $clocks [ks::argument stage placed]
 }
+
+# Stitch inside a flow's own session
+#
+# The shift clocks are found by a snapshot pass in a second OpenROAD on a copy of the database, so the flow's constraints stay as they are.
+proc ks::stitch_in_session {options} {
+  variable arg
+  variable block
+  array unset arg
+  array set arg $options
+  set arg(pass) stitch
+  foreach key {out config sdc_shift} {
+    if {[ks::argument $key] eq ""} {
+      ks::fail 2 "stitch_in_session needs '$key'"
+    }
+  }
+  if {[ks::argument python] eq ""} {
+    set arg(python) [auto_execok python3]
+  }
+  set out [file normalize [ks::argument out]]
+  set arg(out) $out
+  file mkdir $out
+  set block [ord::get_db_block]
+  set design [$block getName]
+
+  # Take the snapshot from a copy of the database
+  set copy [file join $out session.odb]
+  write_db $copy
+  set pass_args [dict create odb $copy threads [ord::thread_count]]
+  foreach key {lef lib_fast lib_slow sdc_shift config library spef_fast spef_slow stage} {
+    if {[ks::argument $key] ne ""} {
+      dict set pass_args $key [ks::argument $key]
+    }
+  }
+  set json_path [file join $out session_args.json]
+  set file [open $json_path w]
+  puts $file [ks::json_object $pass_args {lef lib_fast lib_slow}]
+  close $file
+  set snapshot_dir [file join $out snapshot]
+  if {[catch {exec [ks::argument python] -m kupang_scan.openroad snapshot $json_path $snapshot_dir >@ stdout 2>@ stderr} message options]} {
+    set code [dict get $options -errorcode]
+    set status [expr {[lindex $code 0] eq "CHILDSTATUS" ? [lindex $code 2] : 1}]
+    ks::fail [expr {$status in {2 3} ? $status : 1}] "the snapshot pass stopped: $message"
+  }
+  file delete $copy
+  set arg(config_json) [file join $snapshot_dir config.json]
+  if {[ks::argument library] eq ""} {
+    set arg(library) [file join $snapshot_dir library.json]
+  }
+  ks::load_settings
+  set snapshot [file join $out snapshot.json]
+  file rename -force [file join $snapshot_dir snapshot.json] $snapshot
+
+  # Plan, then edit under an ECO journal
+  ks::run_planner $snapshot $out
+  set changes [file join $out $design.changes.tcl]
+  odb::dbDatabase_beginEco $block
+  if {[catch {
+    ks::apply_changes $changes
+    ks::legalize $changes
+  } message options]} {
+    odb::dbDatabase_endEco $block
+    odb::dbDatabase_undoEco $block
+    ks::say "edits undone"
+    return -options $options $message
+  }
+  odb::dbDatabase_endEco $block
+  ks::say "stitched $design in the session"
+}
+
+proc ks::json_object {values list_keys} {
+  set items {}
+  dict for {key value} $values {
+    if {$key in $list_keys} {
+      set words {}
+      foreach word $value {
+        lappend words [ks::q $word]
+      }
+      lappend items "[ks::q $key]: [ks::json_list $words]"
+    } elseif {[string is integer -strict $value]} {
+      lappend items "[ks::q $key]: $value"
+    } else {
+      lappend items "[ks::q $key]: [ks::q $value]"
+    }
+  }
+  return "{[join $items {, }]}"
+}

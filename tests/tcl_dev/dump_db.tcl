@@ -27,5 +27,7 @@ proc dump_design {path} {
   close $file
 }
 
-read_db $::env(KS_DUMP_ODB)
-dump_design $::env(KS_DUMP_OUT)
+if {[info exists ::env(KS_DUMP_ODB)]} {
+  read_db $::env(KS_DUMP_ODB)
+  dump_design $::env(KS_DUMP_OUT)
+}

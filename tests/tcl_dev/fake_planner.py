@@ -6,6 +6,8 @@ import sys
 
 # Called as: fake_planner.py -m kupang_scan plan stitch --snapshot S --library L --config C --out DIR
 arguments = sys.argv[1:]
+if arguments[:3] != ["-m", "kupang_scan", "plan"]:
+    os.execv(sys.executable, [sys.executable] + arguments)
 out = arguments[arguments.index("--out") + 1]
 snapshot = arguments[arguments.index("--snapshot") + 1]
 print(f"fake planner: read {os.path.getsize(snapshot)} bytes of snapshot", flush=True)

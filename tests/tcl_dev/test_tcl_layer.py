@@ -300,3 +300,71 @@ def test_missing_input_is_an_input_error(tiny, capsys):
     folder = stage("missing")
     assert run("stitch", arguments(tiny, sdc_shift=BUILD / "nothing.sdc"), folder) == 2
     assert "cannot read shift SDC" in capsys.readouterr().out
+
+
+def run_session(tiny, name, changes):
+    folder = stage(name)
+    folder.mkdir(parents=True)
+    values = dict(arguments(tiny), sdc_func=HERE / "tiny_func.sdc", out=folder,
+                  kupang=HERE.parent.parent / "kupang_scan" / "tcl" / "kupang.tcl",
+                  dump=HERE / "dump_db.tcl")
+    lines = []
+    for key, value in values.items():
+        if isinstance(value, list):
+            lines.append(f"set session({key}) [list {' '.join('{' + str(v) + '}' for v in value)}]")
+        else:
+            lines.append(f"set session({key}) {{{value}}}")
+    setup = folder / "setup.tcl"
+    setup.write_text("\n".join(lines) + "\n")
+    environment = dict(os.environ, KS_SESSION_SETUP=str(setup), KS_FAKE_DESIGN="tiny",
+                       KS_FAKE_CHANGES=str(changes), KS_FAKE_STATUS="0",
+                       PYTHONPATH=str(HERE.parent.parent))
+    print(f"session in {folder}", flush=True)
+    completed = subprocess.run(["openroad", "-exit", "-no_splash", "-no_init", "-threads", "3",
+                                str(HERE / "session.tcl")], env=environment,
+                               capture_output=True, text=True)
+    lines = [line for line in completed.stdout.splitlines() if "STA-1" not in line]
+    print("\n".join(lines[-40:]), flush=True)
+    assert completed.returncode == 0
+    before = (folder / "before.txt").read_text().splitlines()
+    after = (folder / "after.txt").read_text().splitlines()
+    return completed.stdout, folder, before, after
+
+
+def test_session_stitch_edits_the_open_design(tiny, capsys):
+    output, folder, before, after = run_session(tiny, "session", HERE / "tiny.changes.tcl")
+    assert "session stitch status 0" in output
+    assert before != after
+    assert any("SDFLx1_ASAP7_75t_R" in line for line in after)
+    assert "clocks after: clk_a clk_b" in output
+    lines = (folder / "tiny.changes.tcl").read_text().splitlines()
+    assert lines[-1].startswith("ks::end ")
+
+    # The session's result equals a replay of its change list
+    replay = stage("session-replay")
+    assert run("replay", dict(arguments(tiny), changes=folder / "tiny.changes.tcl"), replay) == 0
+    found, count = differences(replay / "tiny.odb", tiny["odb"])
+    assert found
+    replayed = dump_lines(replay / "tiny.odb")
+    assert sorted(replayed) == sorted(after)
+
+
+def dump_lines(odb):
+    out = BUILD / "dump.txt"
+    environment = dict(os.environ, KS_DUMP_ODB=str(odb), KS_DUMP_OUT=str(out))
+    subprocess.run(["openroad", "-exit", "-no_splash", "-no_init", str(HERE / "dump_db.tcl")],
+                   env=environment, capture_output=True, check=True)
+    return out.read_text().splitlines()
+
+
+def test_session_error_undoes_every_edit(tiny, capsys):
+    # A macro placed over the cells cannot be legalized, after every other edit is in
+    changes = write_changes(BUILD / "session-bad.changes.tcl", [
+        "ks::swap {u_rx.f_reg[0]} DFFLQNx1_ASAP7_75t_R SDFLx1_ASAP7_75t_R",
+        "ks::add_net ks_0_0",
+        "ks::connect {u_rx.f_reg[0]} SI ks_0_0",
+        "ks::add_inst ks_delay_0_0 fakeram7_256x32 26000 28000 R0"])
+    output, folder, before, after = run_session(tiny, "session-bad", changes)
+    assert "session stitch status 1" in output
+    assert "edits undone" in output
+    assert before == after
