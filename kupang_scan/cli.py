@@ -191,7 +191,7 @@ def run_stitch(args):
     if previous:
         raise InputError("stitch --previous is not built yet")
 
-    # scan library from every Liberty file
+    # derive the scan library
     library = build_library(inputs["lib_fast"] + inputs["lib_slow"], config.lockup, config.delay)
     check_twins(library)
     twins = sum(1 for twin in twin_table(library).values() if twin)

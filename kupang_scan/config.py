@@ -56,7 +56,6 @@ class ScanConfig:
 
     @property
     def lockup(self):
-        """The lockup latches that the configuration names; the library fills in the rest."""
         named = {}
         if self.lockup_rise:
             named["rise"] = self.lockup_rise
@@ -80,7 +79,6 @@ class ScanConfig:
         return any(item.matches(name) for item in self.dont_touch)
 
     def unmatched(self, names):
-        """Return the configured instance names and patterns that match none of names."""
         names = list(names)
         known = {name.replace("\\", "") for name in names}
         missing = []
@@ -133,7 +131,7 @@ def parse_config(data, path="<config>"):
         if key not in data:
             fail(path, f"missing key {key}")
 
-    # chains and ports
+    # check chains and ports
     chains = data["chains"]
     if not isinstance(chains, int) or isinstance(chains, bool) or chains < 1:
         fail(path, "chains must be a positive integer")
@@ -153,7 +151,7 @@ def parse_config(data, path="<config>"):
 
     config = ScanConfig(path, chains, scan_enable, scan_in, scan_out)
 
-    # test controls
+    # read the test controls
     shift = data.get("shift", {})
     if not isinstance(shift, dict):
         fail(path, "[shift] must be a table")
@@ -164,7 +162,7 @@ def parse_config(data, path="<config>"):
             fail(path, f"[shift] names the scan port {port}")
     config.shift = dict(shift)
 
-    # pre-ordered segment
+    # read the segment
     segments = data.get("segment", [])
     if not isinstance(segments, list):
         fail(path, "segment must be an array of tables ([[segment]])")
@@ -184,7 +182,7 @@ def parse_config(data, path="<config>"):
             fail(path, "segment names a cell twice")
         config.segment = Segment(name, cells)
 
-    # exclusions and dont-touch
+    # read exclusions and dont-touch
     exclusions = data.get("exclude", [])
     if not isinstance(exclusions, list):
         fail(path, "exclude must be an array of tables ([[exclude]])")
@@ -206,7 +204,7 @@ def parse_config(data, path="<config>"):
         config.dont_touch = [pattern(text) for text in
                              string_list(path, dont_touch.get("cells", []), "dont_touch.cells")]
 
-    # cells
+    # read the cell choices
     cells = data.get("cells", {})
     if not isinstance(cells, dict):
         fail(path, "[cells] must be a table")
@@ -219,7 +217,7 @@ def parse_config(data, path="<config>"):
     if "delay" in cells:
         config.delay = string_list(path, cells["delay"], "cells.delay")
 
-    # margins
+    # read the margins
     margins = data.get("margins", {})
     if not isinstance(margins, dict):
         fail(path, "[margins] must be a table")

@@ -2,8 +2,8 @@
 
 
 class InputError(Exception):
-    """Bad or unsupported input; the pass exits with status 2."""
+    pass
 
 
 class PlanningError(Exception):
-    """The inputs are valid but no plan fits them; the pass exits with status 3."""
+    pass

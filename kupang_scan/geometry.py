@@ -12,7 +12,6 @@ def manhattan(a, b):
 
 
 def crosses(a, b, rect):
-    """True when the segment from a to b passes through the inside of rect."""
     x0, y0, x1, y1 = rect
     ax, ay = a
     dx = b[0] - ax
@@ -42,7 +41,6 @@ def crosses(a, b, rect):
 
 
 class Distance:
-    """Manhattan distance plus a fixed penalty for every macro rectangle crossed."""
 
     def __init__(self, rects, dbu):
         self.rects = [tuple(rect) for rect in rects]
@@ -71,7 +69,6 @@ class Distance:
 
 
 class Islands:
-    """Connected parts of the core left free by the macro rectangles."""
 
     def __init__(self, core, rects):
         self.core = core
@@ -95,7 +92,7 @@ class Islands:
                     blocked[i][j] = True
         self.blocked = blocked
 
-        # flood fill the free cells
+        # label the free cells
         label = [[-1] * rows for _ in range(columns)]
         count = 0
         for i in range(columns):
@@ -170,7 +167,6 @@ class HilbertKey:
 
 
 class BucketGrid:
-    """Square buckets over a point set for nearest-neighbour queries."""
 
     def __init__(self, points, per_bucket=4):
         self.points = points
@@ -213,7 +209,6 @@ class BucketGrid:
             yield (ci + radius, j)
 
     def nearest(self, p, count=1, skip=None):
-        """Return up to count indices nearest to p by Manhattan distance."""
         if not self.buckets:
             return []
         center = self.key(p)
@@ -226,7 +221,7 @@ class BucketGrid:
                     if index != skip:
                         q = self.points[index]
                         found.append((abs(q[0] - p[0]) + abs(q[1] - p[1]), index))
-            # every point outside this ring is at least radius buckets away
+            # stop once no outer bucket can be nearer
             if len(found) >= count:
                 found.sort()
                 if found[count - 1][0] <= radius * self.size:

@@ -51,7 +51,6 @@ def truth_table(function, inputs):
 
 
 def output_function(cell_group, state_names, next_state):
-    """Return the output pin, its expression in inputs, or None when not a plain state output."""
     outputs = []
     for pin in cell_group.children("pin"):
         if pin.attributes.get("direction") != "output":
@@ -73,7 +72,7 @@ def output_function(cell_group, state_names, next_state):
             return function.evaluate({state_names[0]: state, state_names[-1]: not state})
         return evaluate
 
-    # prefer a true output where a cell offers both
+    # prefer a true output
     outputs.sort(key=lambda item: not_inverting_rank(item[1], state_names))
     name, function = outputs[0]
     return name, through_state(function)
@@ -142,7 +141,7 @@ def describe_flop(cell_group, ff):
         return with_size(entry, cell_group)
     table = truth_table(function, data_inputs)
 
-    # plain flop: the output is D or !D
+    # match a plain flop
     if len(data_inputs) == 1:
         entry["data"] = data_inputs[0]
         entry["inverting"] = not table[(True,)]
@@ -151,7 +150,7 @@ def describe_flop(cell_group, ff):
             entry["inverting"] = None
         return with_size(entry, cell_group)
 
-    # scan flop: with the enable low the output follows D, with it high SI
+    # match a scan flop
     if len(data_inputs) == 3:
         for data, enable, scan_in in itertools.permutations(data_inputs):
             for inverting in (False, True):
@@ -269,7 +268,7 @@ def derive_library(liberty_groups, lockup=None, delay=None):
             if cell_group.name not in cells:
                 cells[cell_group.name] = describe_cell(cell_group)
 
-    # pair plain flops with their twins
+    # pair plain flops with twins
     scan_cells = sorted((name, entry) for name, entry in cells.items()
                         if entry["kind"] == "flop" and entry["scan"])
     for name, entry in cells.items():
@@ -303,7 +302,6 @@ def main_flavour(cells):
 
 
 def same_flavour(name, cells):
-    """Give a default cell name the flavour that the Liberty files carry."""
     if name in cells:
         return name
     wanted = main_flavour(cells)
@@ -320,7 +318,7 @@ def default_lockup(cells):
         name = same_flavour(DEFAULT_LOCKUP[edge], cells)
         entry = cells.get(name)
         if entry is None or entry["kind"] != "latch" or entry["transparent"] != transparent:
-            # fall back on the smallest plain latch of the right phase
+            # take the smallest latch instead
             latches = sorted((entry["area_um2"], other) for other, entry in cells.items()
                              if entry["kind"] == "latch" and entry["transparent"] == transparent
                              and not entry["async"] and not entry["inverting"])

@@ -78,7 +78,7 @@ def plan_stitch(snapshot, library, config, previous=None, report=print):
         raise InputError("stitch --previous is not built yet")
     library = check_cells(library, config)
 
-    # inputs against the design
+    # check inputs against the design
     scan_enable_net = check_ports(snapshot, config)
     check_names(snapshot, config)
     registers, left_off, gate_edits, counted, ignored = select_registers(
@@ -95,7 +95,7 @@ def plan_stitch(snapshot, library, config, previous=None, report=print):
     progress(f"found {len(runs)} synchronizer runs"
              + (f" and a segment of {len(segment)}" if segment else ""))
 
-    # partition and port matching
+    # partition and match ports
     rects = [macro.blocked for macro in snapshot.macros]
     distance = Distance(rects, snapshot.dbu)
     islands = Islands(snapshot.core, rects)
@@ -111,7 +111,7 @@ def plan_stitch(snapshot, library, config, previous=None, report=print):
     progress(f"partitioned {len(domains)} domains over {islands.count} islands "
              f"into {config.chains} chains")
 
-    # order and refine
+    # order and refine chains
     ordered = {}
     for chain in chains:
         ordered[chain.index] = order_chain(chain.units, in_points[chain.index],
@@ -123,7 +123,7 @@ def plan_stitch(snapshot, library, config, previous=None, report=print):
         chain.units = [unit for group in groups_of_chain for unit in group]
     progress(f"ordered chains, {moved} registers moved across chain boundaries")
 
-    # lockups
+    # add lockup latches
     names = Names(snapshot.nets, snapshot.instances)
     planner = LockupPlanner(snapshot, library, names)
     lockups = []
@@ -134,7 +134,7 @@ def plan_stitch(snapshot, library, config, previous=None, report=print):
                 counted, len(registers))
     plan.edits = stitch_edits(plan, snapshot, config, scan_enable_net, names, registers)
 
-    # row capacity
+    # check row capacity
     width_of = width_function(snapshot, library)
     swaps = [(register, register.master, register.target)
              for register in registers.values() if register.swapped]
@@ -143,7 +143,7 @@ def plan_stitch(snapshot, library, config, previous=None, report=print):
     progress(f"row capacity holds {len(swaps)} swaps and {len(new_cells)} new cells "
              f"({needed} sites)")
 
-    # figures
+    # collect the figures
     wire = sum(path_length(chain.units, in_points[chain.index], out_points[chain.index],
                            distance) for chain in chains)
     clocks = sorted({register.clock for register in registers.values()})
@@ -166,19 +166,19 @@ def stitch_edits(plan, snapshot, config, scan_enable_net, names, registers):
     edits = [("begin", snapshot.design, "stitch")]
     released = []
 
-    # masters
+    # swap masters
     for register in registers.values():
         if register.swapped:
             edits.append(("swap", register.name, register.master, register.target))
 
-    # clock gate test enables
+    # enable clock gate tests
     for gate in plan.gate_edits:
         if gate.old_net:
             edits.append(("disconnect", gate.gate, gate.pin, gate.old_net))
             released.append((gate.old_net, (gate.gate, gate.pin)))
         edits.append(("connect", gate.gate, gate.pin, scan_enable_net))
 
-    # chains
+    # stitch every chain
     for chain in plan.chains:
         port = snapshot.ports[chain.scan_in]
         current = port.net
@@ -216,7 +216,7 @@ def stitch_edits(plan, snapshot, config, scan_enable_net, names, registers):
                               register.output_net))
             current = register.output_net
 
-        # scan-out port
+        # drive the scan-out port
         out_port = snapshot.ports[chain.scan_out]
         if out_port.net:
             old = snapshot.net(out_port.net)
@@ -237,7 +237,6 @@ def stitch_edits(plan, snapshot, config, scan_enable_net, names, registers):
 
 
 def tie_removals(snapshot, released, plan):
-    """Remove tie cells and nets that serve nothing once the scan pins have left them."""
     gone = {}
     for net_name, load in released:
         gone.setdefault(net_name, set()).add(tuple(load))

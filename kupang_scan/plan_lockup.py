@@ -4,7 +4,6 @@ from .plan_model import Lockup
 
 
 def lockup_needed(launch, capture):
-    """Return True when the hop from launch to capture needs a lockup latch."""
     if launch.edge == "fall":
         return capture.edge == "fall" and launch.clock != capture.clock
     if capture.edge == "rise":
@@ -46,7 +45,6 @@ class LockupPlanner:
 
 
 class Names:
-    """Running indices for the nets and latches that each chain adds."""
 
     def __init__(self, taken_nets=(), taken_instances=()):
         self.taken_nets = set(taken_nets)
@@ -72,7 +70,6 @@ class Names:
 
 
 def build_elements(chain, planner):
-    """Fill chain.elements with registers and lockup latches in scan order."""
     elements = []
     lockups = []
     previous = None

@@ -10,12 +10,9 @@ NEIGHBOURS = 8
 OR_CHUNK = 3
 
 
+# Nodes that hold several registers keep their direction, so no move may
+# reverse a stretch of the path that contains one.
 class PathOptimizer:
-    """Open path between two fixed anchors over nodes with an entry and an exit point.
-
-    Nodes with more than one register keep their direction, so no move reverses them.
-    """
-
     def __init__(self, entries, exits, start, end, distance):
         count = len(entries)
         self.count = count
@@ -80,7 +77,7 @@ class PathOptimizer:
         path, position, cost = self.path, self.position, self.cost
         i = position[a]
 
-        # successor side
+        # try the successor side
         b = path[i + 1]
         ab = cost(a, b)
         for c in self.neighbours[a]:
@@ -98,7 +95,7 @@ class PathOptimizer:
                     self.reverse(j + 1, i)
                     return (a, b, c, d)
 
-        # predecessor side
+        # try the predecessor side
         p = path[i - 1]
         pa = cost(p, a)
         for c in self.neighbours[a]:
@@ -213,7 +210,6 @@ def centre(units):
 
 
 def order_chain(units, scan_in_point, scan_out_point, distance):
-    """Order a chain from its scan-in pin to its scan-out pin, falling domains first."""
     groups = group_by_domain(units)
     ordered = []
     start = scan_in_point
@@ -226,7 +222,6 @@ def order_chain(units, scan_in_point, scan_out_point, distance):
 
 
 def keep_sync_inside(groups, distance):
-    """Move a synchronizer off the end of the chain to its cheapest inner slot."""
     last_group = groups[-1]
     if last_group[-1].kind != "sync":
         return

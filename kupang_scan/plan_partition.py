@@ -40,7 +40,6 @@ def check_segment(segment_registers, total, chains):
 
 
 def space_order(units, islands, key):
-    """Sort units along the islands, then along a Hilbert curve inside each island."""
     island_points = {}
     for unit in units:
         island = islands.island_of(unit.middle)
@@ -54,10 +53,9 @@ def space_order(units, islands, key):
 
 
 def cut_sequence(sequence, chains, total):
-    """Cut the unit sequence into chains of L or L+1 registers, keeping every unit whole."""
     base, extra = chain_lengths(total, chains)
 
-    # a unit of L+1 registers needs a long chain to itself
+    # reserve long chains
     big = {id(unit) for unit in sequence if unit.size == base + 1 and unit.size > 1}
     if len(big) > extra:
         raise PlanningError(f"{len(big)} units of {base + 1} registers need a chain each, "
@@ -81,7 +79,7 @@ def cut_sequence(sequence, chains, total):
         group = []
         room = quota
 
-        # deferred units go first
+        # place deferred units first
         still = []
         for unit in pending:
             if unit.size <= room:
@@ -113,7 +111,6 @@ def cut_sequence(sequence, chains, total):
 
 
 def evict_for(group, pending, room):
-    """Fit a pending unit by handing some of the group's single registers on."""
     for unit in list(pending):
         need = unit.size - room
         singles = [item for item in group if item.size == 1]
@@ -138,7 +135,6 @@ def partition(units, chains, islands, core):
 
 
 def hungarian(cost):
-    """Return the column assigned to each row for the least total cost."""
     size = len(cost)
     infinity = float("inf")
     u = [0.0] * (size + 1)
@@ -193,7 +189,6 @@ def bounding_box(registers):
 
 
 def match_ports(groups, domains, in_points, out_points, distance):
-    """Give each group the scan port pair that its ends reach most cheaply."""
     order = {domain: index for index, domain in enumerate(domains)}
     cost = []
     for group in groups:

@@ -8,7 +8,6 @@ PASSES = 3
 
 
 class GroupView:
-    """One chain's run of a single domain, with the points on either side of it."""
 
     def __init__(self, chain, groups, index, in_point, out_point):
         self.chain = chain
@@ -42,7 +41,6 @@ class GroupView:
         return previous, following
 
     def slots(self, around):
-        """Return the insertion slots next to the units in around as (index, left, right)."""
         units = self.units
         found = {}
         for unit in around:
@@ -110,7 +108,7 @@ def refine_domain(views, distance):
                 if insert_x is None:
                     continue
 
-                # a register of the other chain takes the freed place
+                # pick a register to return
                 candidates = {}
                 for unit in local:
                     candidates[id(unit)] = unit
@@ -154,7 +152,6 @@ def other_slot_units(view, slot):
 
 
 def exchange(home, x, slot_y, y, other, slot_x):
-    """Move x into other at slot_x and y into home at slot_y."""
     home_units = home.units
     other_units = other.units
     anchor_y = other_slot_units(home, slot_y)
@@ -178,7 +175,6 @@ def place(units, unit, anchors):
 
 
 def refine_boundaries(chains, ordered, in_points, out_points, distance):
-    """Trade registers between chains of one domain where that shortens the wire."""
     views_by_domain = {}
     for chain in chains:
         groups = ordered[chain.index]
@@ -194,7 +190,7 @@ def refine_boundaries(chains, ordered, in_points, out_points, distance):
         count, touched = refine_domain(views, distance)
         moved += count
 
-        # settle the order of every run that changed
+        # reorder the changed runs
         for view in views:
             if id(view) in touched:
                 view.groups[view.index] = order_units(view.units, view.before(), view.after(),

@@ -39,7 +39,7 @@ def row_segments(snapshot):
         cuts = sorted((max(x0, start), min(x1, end)) for x0, y0, x1, y1 in blocked
                       if y0 < row.y + height and y1 > row.y and x0 < end and x1 > start)
 
-        # split the row at every macro rectangle
+        # split rows at macros
         pieces = []
         cursor = start
         for x0, x1 in cuts:
@@ -72,17 +72,13 @@ def locate(segments, by_line, lines, x, y):
 
 
 def check_capacity(snapshot, width_of, swaps, new_cells):
-    """Check that the swaps' extra width and the new cells fit the free row space.
-
-    swaps holds (register, old master, new master); new_cells holds (name, master, x, y).
-    """
     segments, lines = row_segments(snapshot)
     by_line = {}
     for segment in segments:
         by_line.setdefault(segment.line, []).append(segment)
     site_width = snapshot.site["width"]
 
-    # demand per segment in sites
+    # add up demand per segment
     for register, old, new in swaps:
         extra = width_of(new) - width_of(old)
         if extra <= 0:
@@ -97,7 +93,7 @@ def check_capacity(snapshot, width_of, swaps, new_cells):
 
     surplus = {id(segment): segment.free_sites - segment.demand_sites for segment in segments}
 
-    # cover each deficit from overlapping segments of nearby rows
+    # borrow from nearby rows
     for segment in segments:
         deficit = -surplus[id(segment)]
         if deficit <= 0:

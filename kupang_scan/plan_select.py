@@ -47,7 +47,6 @@ def no_twin_detail(entry):
 
 
 def gate_blocker(instance, gates, library, config, scan_enable_net, snapshot):
-    """Return the first gate above instance that cannot be given test control."""
     seen = set()
     name = instance.gate
     while name:
@@ -113,7 +112,7 @@ def select_registers(snapshot, library, config, scan_enable_net):
         clock = instance.clock or {}
         exclusion = config.exclusion(name)
 
-        # reasons in their fixed order
+        # apply reasons in order
         if exclusion:
             reason, detail = "excluded", exclusion.reason
         elif instance.dont_touch or config.is_dont_touch(name):
@@ -152,7 +151,7 @@ def select_registers(snapshot, library, config, scan_enable_net):
             si_net=instance.pins.get(twin["scan"]["si"]) if entry.get("scan") else None,
             se_net=instance.pins.get(twin["scan"]["se"]) if entry.get("scan") else None)
 
-    # gates that need test control
+    # find gates needing test control
     gate_edits = []
     wanted = []
     for register in registers.values():

@@ -33,7 +33,6 @@ def load_index(snapshot):
 
 
 def source_of(net, snapshot, loads_of):
-    """Follow a net back to a listed register or a port through unlisted single-input cells."""
     for _ in range(TRACE_DEPTH):
         if net is None or net.driver is None:
             return None
@@ -65,7 +64,7 @@ def find_runs(snapshot, library, config, registers, excluded=()):
         if source is None:
             continue
 
-        # first stage: D straight from another clock or an asynchronous input
+        # check the first stage
         kind, name = source
         if kind == "port":
             port = snapshot.ports.get(name)
@@ -79,7 +78,7 @@ def find_runs(snapshot, library, config, registers, excluded=()):
             if driver.clock and driver.clock.get("name") == register.clock:
                 continue
 
-        # later stages: each feeds only the next register of its own domain
+        # follow the later stages
         run = [register]
         while True:
             output = snapshot.net(run[-1].output_net)

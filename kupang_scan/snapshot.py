@@ -153,7 +153,7 @@ def parse_snapshot(data, path="<snapshot>"):
         if not isinstance(value, int) or value <= 0:
             fail(path, f"site {key} must be a positive integer")
 
-    # rows
+    # read rows
     rows = []
     for index, record in enumerate(require(path, data, "rows", "snapshot")):
         where = f"row {index}"
@@ -167,7 +167,7 @@ def parse_snapshot(data, path="<snapshot>"):
                         str(record.get("orient", "R0")),
                         int(require(path, record, "sites", where)), free))
 
-    # masters and macros
+    # read masters and macros
     masters = {}
     for name, record in data.get("masters", {}).items():
         masters[name] = {"width": int(require(path, record, "width", f"master {name}")),
@@ -181,7 +181,7 @@ def parse_snapshot(data, path="<snapshot>"):
                             box(path, require(path, record, "bbox", where), where),
                             box(path, halo, f"{where} halo")))
 
-    # ports
+    # read ports
     ports = {}
     for index, record in enumerate(require(path, data, "ports", "snapshot")):
         where = f"port {index}"
@@ -191,7 +191,7 @@ def parse_snapshot(data, path="<snapshot>"):
         ports[name] = Port(name, str(record.get("direction", "input")),
                            record.get("net"), x, y)
 
-    # instances
+    # read instances
     instances = {}
     for index, record in enumerate(require(path, data, "instances", "snapshot")):
         where = f"instance {index}"
@@ -213,7 +213,7 @@ def parse_snapshot(data, path="<snapshot>"):
                                    bool(record.get("fixed", False)),
                                    dict(pins), clock, record.get("gate"), record.get("arrival"))
 
-    # nets
+    # read nets
     nets = {}
     for name, record in require(path, data, "nets", "snapshot").items():
         driver = record.get("driver")

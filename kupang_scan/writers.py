@@ -89,13 +89,10 @@ def scandef_tokens(text):
     return text.split()
 
 
+# read_scandef takes a path or the text and gives every chain as name, partition,
+# maxbits, start, stop, common and groups, each group being
+# {"kind": "ORDERED" or "FLOATING", "cells": [{"inst", "in", "out", "bits"}]}.
 def read_scandef(source):
-    """Read a SCANCHAINS section back into its chains, keeping every list in file order.
-
-    source is a path or the text itself. Each chain is a dict with name, partition,
-    maxbits, start, stop, common (COMMONSCANPINS) and groups, a list of
-    {"kind": "ORDERED" or "FLOATING", "cells": [{"inst", "in", "out", "bits"}]}.
-    """
     if "\n" not in source and os.path.exists(source):
         try:
             with open(source) as handle:
@@ -262,7 +259,6 @@ def report_text(data, plan=None):
 
 
 def write_results(plan, directory):
-    """Write the change list, chain file, SCANDEF and report into directory."""
     os.makedirs(directory, exist_ok=True)
     data = report_data(plan)
     files = {
@@ -273,7 +269,7 @@ def write_results(plan, directory):
         f"{plan.design}.report.txt": report_text(data, plan),
     }
 
-    # write beside the targets first so a failure leaves no partial set
+    # Write beside the targets first, so a failure leaves no partial set.
     staged = []
     for name, text in files.items():
         target = os.path.join(directory, name)
