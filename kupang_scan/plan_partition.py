@@ -1,7 +1,7 @@
 # Chain partition
 
 from .errors import InputError, PlanningError
-from .geometry import HilbertKey
+from .geometry import HilbertKey, manhattan
 from .plan_model import Unit
 
 
@@ -130,7 +130,14 @@ def partition(units, chains, islands, core):
                      key=domain_key)
     sequence = []
     for domain in domains:
-        sequence += space_order([unit for unit in units if unit.domain == domain], islands, key)
+        ordered = space_order([unit for unit in units if unit.domain == domain], islands, key)
+
+        # run each domain from the end nearest the previous one
+        if sequence and ordered:
+            last = sequence[-1].exit
+            if manhattan(last, ordered[-1].entry) < manhattan(last, ordered[0].entry):
+                ordered.reverse()
+        sequence += ordered
     return cut_sequence(sequence, chains, total), domains
 
 

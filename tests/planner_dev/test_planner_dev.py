@@ -227,3 +227,30 @@ def test_stitch_command_refuses_missing_inputs(tmp_path, capsys):
     assert result == 2
     assert "kupang-scan: error:" in captured.err
     assert not (tmp_path / "out").exists()
+
+
+def test_path_optimizer_keeps_blocks_and_improves():
+    import random
+
+    from kupang_scan.geometry import manhattan
+    from kupang_scan.plan_order import PathOptimizer
+
+    generator = random.Random(17)
+    count = 400
+    entries = [(generator.randint(0, 50000), generator.randint(0, 50000)) for _ in range(count)]
+    exits = list(entries)
+    blocks = generator.sample(range(count), 12)
+    for index in blocks:
+        exits[index] = (entries[index][0] + 3000, entries[index][1])
+    optimizer = PathOptimizer(entries, exits, (0, 0), (50000, 50000), manhattan)
+    optimizer.nearest_neighbour()
+    greedy = optimizer.length()
+    optimizer.improve()
+    improved = optimizer.length()
+    order = optimizer.path[1:-1]
+    print(f"nearest neighbour {greedy}, improved {improved}")
+    assert sorted(order) == list(range(count))
+    assert improved <= greedy
+    check = sum(manhattan(optimizer.exit[a], optimizer.entry[b]) for a, b in
+                zip([optimizer.start_id] + order, order + [optimizer.end_id]))
+    assert check == improved
