@@ -73,7 +73,7 @@ def write_arguments(pass_name, args, staging):
     for key in LIST_ARGUMENTS:
         values[key] = [absolute(path) for path in listed(args.get(key))]
     for key in PATH_ARGUMENTS:
-        values[key] = absolute(args.get(key))
+        values[key] = absolute(args.get(key) or args.get(key + "_"))
     values["stage"] = str(args.get("stage") or "placed")
 
     # Hand the scan configuration over as JSON with the TOML's own keys

@@ -101,6 +101,14 @@ proc ks::read_design {} {
     ks::fail 2 "Liberty for both the fast and the slow corner is required"
   }
 
+  # Read both corners
+  define_corners fast slow
+  foreach corner {fast slow} {
+    foreach path [ks::argument lib_$corner] {
+      ks::reading "Liberty '$path'" [list read_liberty -corner $corner $path]
+    }
+  }
+
   # Read the database or DEF with its netlist
   if {$odb ne ""} {
     ks::need_file $odb "database"
@@ -115,17 +123,9 @@ proc ks::read_design {} {
       ks::reading "LEF '$path'" [list read_lef $path]
     }
     ks::reading "Verilog '$verilog'" [list read_verilog $verilog]
-    set top [ks::def_design_name $def]
-    ks::reading "Verilog '$verilog'" [list link_design $top]
-    ks::reading "DEF '$def'" [list read_def -incremental $def]
-  }
-
-  # Read both corners
-  define_corners fast slow
-  foreach corner {fast slow} {
-    foreach path [ks::argument lib_$corner] {
-      ks::reading "Liberty '$path'" [list read_liberty -corner $corner $path]
-    }
+    ks::reading "Verilog '$verilog'" [list link_design [ks::def_design_name $def]]
+    # Read the floorplan and placement onto the linked netlist, because read_def -incremental after it crashes this OpenROAD.
+    ks::reading "DEF '$def'" [list read_def -floorplan_initialize $def]
   }
 
   set block [ord::get_db_block]

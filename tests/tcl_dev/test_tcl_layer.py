@@ -368,3 +368,36 @@ def test_session_error_undoes_every_edit(tiny, capsys):
     assert "session stitch status 1" in output
     assert "edits undone" in output
     assert before == after
+
+
+def test_def_and_netlist_give_the_same_snapshot(tiny, capsys):
+    folder = stage("def")
+    folder.mkdir(parents=True)
+    query(tiny["odb"], f"write_def {folder / 'tiny.def'}")
+    args = arguments(tiny, odb="", verilog=tiny["odb"].parent / "tiny.v")
+    args["def"] = folder / "tiny.def"
+    assert run("snapshot", args, folder / "from-def") == 0
+    reference = BUILD / "snapshot" / "snapshot.json"
+    if not reference.exists():
+        assert run("snapshot", arguments(tiny), stage("snapshot")) == 0
+
+    def normal(path):
+        snapshot = json.loads(path.read_text())
+        for net in snapshot["nets"].values():
+            net["loads"].sort()
+        return snapshot
+
+    assert normal(folder / "from-def" / "snapshot.json") == normal(reference)
+
+
+def test_arrivals_after_the_clock_tree(tiny, capsys):
+    folder = stage("arrival")
+    assert run("snapshot", arguments(tiny, stage="clock_tree"), folder) == 0
+    snapshot = json.loads((folder / "snapshot.json").read_text())
+    assert snapshot["stage"] == "clock_tree"
+    instances = {inst["name"]: inst for inst in snapshot["instances"]}
+    gated = instances["u_core.g_reg[0]"]["arrival"]
+    plain = instances["u_core.a_reg[0]"]["arrival"]
+    print(f"gated {gated}, plain {plain}", flush=True)
+    assert set(gated) == {"fast", "slow"}
+    assert gated["slow"] > gated["fast"] > plain["fast"] >= 0
