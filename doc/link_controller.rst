@@ -176,14 +176,14 @@ progress       no deadlock, and from every reachable state all frames can
 The following results come from one run of ``model/run.sh`` with four threads
 on the project's build machine.
 
-=======================  =====  ====  =====  ========  ==========  =========  ======
-Run                      ``S``  ``W`` Queue  Frames    Faults      States     Time
-=======================  =====  ====  =====  ========  ==========  =========  ======
-replay_protocol          4      2     n/a    6         2           37,395     0.4 s
-replay_protocol_wide     8      4     n/a    10        3           676,932    17 s
-transmit_pipeline        4      2     2      5         2           245,217    10 s
-transmit_pipeline_wide   8      4     2      9         0           1,035,926  64 s
-=======================  =====  ====  =====  ========  ==========  =========  ======
+=======================  =====  =====  =====  ======  ======  =========  ======
+Run                      ``S``  ``W``  Queue  Frames  Faults  States     Time
+=======================  =====  =====  =====  ======  ======  =========  ======
+replay_protocol          4      2      n/a    6       2       37,395     0.4 s
+replay_protocol_wide     8      4      n/a    10      3       676,932    17 s
+transmit_pipeline        4      2      2      5       2       245,217    10 s
+transmit_pipeline_wide   8      4      2      9       0       1,035,926  64 s
+=======================  =====  =====  =====  ======  ======  =========  ======
 
 Every run passed. Each lane holds two frames. The smallest runs are the
 smallest size at which a replay, an ACK and new frames collide in one window.
