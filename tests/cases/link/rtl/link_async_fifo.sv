@@ -81,7 +81,9 @@ module link_async_fifo #(
     .sync_out (read_gray_sync)
   );
 
-  assign wr_free = DEPTH[AW:0] - (commit_q - from_gray(read_gray_sync));
+  // Report full and empty while in reset, because the synchronized pointer
+  // of the other side may still hold its value from before the reset
+  assign wr_free = wr_reset ? '0 : DEPTH[AW:0] - (commit_q - from_gray(read_gray_sync));
 
   // Read side
   always_ff @(posedge rd_clk) begin
@@ -100,7 +102,7 @@ module link_async_fifo #(
     .sync_out (publish_gray_sync)
   );
 
-  assign rd_count = from_gray(publish_gray_sync) - read_q;
+  assign rd_count = rd_reset ? '0 : from_gray(publish_gray_sync) - read_q;
   assign rd_data  = mem[read_q[AW-1:0]];
 
 endmodule

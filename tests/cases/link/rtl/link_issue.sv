@@ -39,7 +39,9 @@ module link_issue #(
     beat_header = 1'b0;
     beat_last   = 1'b0;
     beat_data   = fifo_data;
-    if (!streaming_q) begin
+    if (reset) begin
+      fifo_read = 1'b0;
+    end else if (!streaming_q) begin
       if (whole_frame && room) begin
         fifo_read   = 1'b1;
         beat_valid  = 1'b1;

@@ -22,11 +22,14 @@ module link_sram #(
   logic [ROWS*COLUMNS*MACRO_W-1:0] row_data;
   logic [ROW_W-1:0]           row;
   logic [ROW_W-1:0]           read_row_q;
+  logic [ROWS-1:0]            row_enable;
 
   always_comb begin
     padded_data = '0;
     padded_data[WIDTH-1:0] = write_data;
   end
+
+  assign row_enable = ROWS'(enable) << row;
 
   // Macros in rows of COLUMNS
   for (genvar r = 0; r < ROWS; r++) begin : g_row
@@ -35,7 +38,7 @@ module link_sram #(
 
       fakeram7_256x32 u_macro (
         .clk     (clk),
-        .ce_in   (enable && row == r),
+        .ce_in   (row_enable[r]),
         .we_in   (write),
         .addr_in (address[7:0]),
         .wd_in   (padded_data[c*MACRO_W +: MACRO_W]),

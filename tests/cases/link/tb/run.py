@@ -1,0 +1,171 @@
+#!/usr/bin/env python3
+"""Link controller smoke bench runner."""
+
+import argparse
+import concurrent.futures
+import os
+import pathlib
+import shutil
+import subprocess
+import sys
+import time
+
+CASE = pathlib.Path(__file__).resolve().parent.parent
+ROOT = CASE.parent.parent.parent
+BUILD = ROOT / "build" / "link_tb"
+
+TESTS = [
+    ("basic", 1),
+    ("skew", 1),
+    ("channels", 1),
+    ("errors", 1),
+    ("errors", 2),
+    ("inject", 1),
+    ("reset_core", 1),
+    ("reset_tx", 1),
+    ("reset_rx", 1),
+]
+
+# Planted faults for the bad-design mode. Each is a file of the RTL, a piece
+# of its text that must occur exactly once, its replacement and the tests
+# that should catch it.
+MUTANTS = [
+    ("crc_polynomial", "link_crc.sv",
+     "state    = {state[CRC_W-2:0], 1'b0} ^ (feedback ? POLY : '0);",
+     "state    = {state[CRC_W-2:0], 1'b0} ^ (feedback ? POLY ^ CRC_W'(2) : '0);",
+     ["basic"]),
+    ("deskew_tap", "link_deskew.sv",
+     "tap_q[i] <= seen_q[i] ? TW'(age_q[i]) : '0;",
+     "tap_q[i] <= seen_q[i] ? TW'(age_q[i] - 1'b1) : '0;",
+     ["skew"]),
+]
+
+
+def read_params(path):
+    params = []
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        name, separator, value = line.partition("=")
+        if not separator or not name.strip().isidentifier():
+            raise SystemExit(f"{path}: cannot read '{line}'")
+        params.append((name.strip(), value.strip()))
+    return params
+
+
+def compile_bench(rtl_dir, out_dir, params):
+    out_dir.mkdir(parents=True, exist_ok=True)
+    binary = out_dir / "link_tb.vvp"
+    command = ["iverilog", "-g2012", "-o", str(binary), "-s", "link_tb"]
+    for name, value in params:
+        command += ["-P", f"link_tb.{name}={value}"]
+    command += sorted(str(path) for path in rtl_dir.glob("*.sv"))
+    command += [str(CASE / "tb" / "fakeram7_256x32.v"), str(CASE / "tb" / "link_tb.sv")]
+    result = subprocess.run(command, capture_output=True, text=True)
+    log = out_dir / "compile.log"
+    log.write_text(result.stdout + result.stderr)
+    if result.returncode != 0:
+        print(result.stdout + result.stderr)
+        raise SystemExit(f"compile failed, see {log}")
+    return binary
+
+
+def run_test(binary, out_dir, test, seed, timeout):
+    log = out_dir / f"{test}_seed{seed}.log"
+    command = ["vvp", "-n", str(binary), f"+test={test}", f"+seed={seed}"]
+    start = time.monotonic()
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
+        output = result.stdout + result.stderr
+        status = result.returncode
+    except subprocess.TimeoutExpired as expired:
+        output = expired.stdout or ""
+        if isinstance(output, bytes):
+            output = output.decode(errors="replace")
+        output += f"\nrunner: timed out after {timeout} s\n"
+        status = -1
+    log.write_text(output)
+    passed = (status == 0 and "BENCH PASS" in output
+              and "BENCH FAIL" not in output and "ERROR" not in output)
+    return passed, time.monotonic() - start, log
+
+
+def run_suite(binary, out_dir, tests, jobs, timeout, label=""):
+    results = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        futures = {pool.submit(run_test, binary, out_dir, test, seed, timeout): (test, seed)
+                   for test, seed in tests}
+        for done, future in enumerate(concurrent.futures.as_completed(futures), 1):
+            test, seed = futures[future]
+            passed, seconds, log = future.result()
+            verdict = "pass" if passed else f"FAIL (see {log})"
+            print(f"{label}[{done}/{len(tests)}] {test} seed {seed}: {verdict}, {seconds:.1f} s", flush=True)
+            results.append((test, seed, passed))
+    return results
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--full", action="store_true", help="use the full-size parameters")
+    parser.add_argument("--test", action="append", help="run only this test (repeatable)")
+    parser.add_argument("--seed", type=int, help="run every test with this seed")
+    parser.add_argument("--jobs", type=int, default=4, help="parallel runs, at most 4")
+    parser.add_argument("--timeout", type=int, default=120, help="seconds allowed for each run")
+    parser.add_argument("--mutants", action="store_true",
+                        help="check that the bench fails on each planted fault")
+    args = parser.parse_args()
+
+    for tool in ("iverilog", "vvp"):
+        if shutil.which(tool) is None:
+            raise SystemExit(f"{tool} not found")
+    jobs = max(1, min(args.jobs, 4))
+    config = "full" if args.full else "reduced"
+    params = [] if args.full else read_params(CASE / "reduced.params")
+    tests = TESTS
+    if args.test:
+        tests = [(name, seed) for name, seed in TESTS if name in args.test]
+        tests += [(name, 1) for name in args.test if name not in [test for test, _ in TESTS]]
+    if args.seed is not None:
+        tests = sorted({(name, args.seed) for name, _ in tests})
+
+    if args.mutants:
+        caught = 0
+        survived = 0
+        for name, file_name, old, new, mutant_tests in MUTANTS:
+            rtl_dir = BUILD / "mutants" / name / "rtl"
+            shutil.rmtree(rtl_dir, ignore_errors=True)
+            shutil.copytree(CASE / "rtl", rtl_dir)
+            target = rtl_dir / file_name
+            text = target.read_text()
+            if text.count(old) != 1:
+                print(f"mutant {name}: its text occurs {text.count(old)} times in {file_name}: FAIL")
+                survived += 1
+                continue
+            target.write_text(text.replace(old, new))
+            print(f"mutant {name}: compiling", flush=True)
+            binary = compile_bench(rtl_dir, rtl_dir.parent, params)
+            results = run_suite(binary, rtl_dir.parent, [(test, 1) for test in mutant_tests],
+                                jobs, args.timeout, f"mutant {name} ")
+            if any(not passed for _, _, passed in results):
+                print(f"mutant {name}: caught")
+                caught += 1
+            else:
+                print(f"mutant {name}: NOT caught")
+                survived += 1
+        print(f"{caught} passed, {survived} failed")
+        return 0 if survived == 0 else 1
+
+    out_dir = BUILD / config
+    print(f"compiling the {config} configuration", flush=True)
+    binary = compile_bench(CASE / "rtl", out_dir, params)
+    results = run_suite(binary, out_dir, tests, jobs, args.timeout)
+    failed = [f"{test} seed {seed}" for test, seed, passed in results if not passed]
+    for item in failed:
+        print(f"failed: {item}")
+    print(f"{len(results) - len(failed)} passed, {len(failed)} failed")
+    return 0 if not failed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
