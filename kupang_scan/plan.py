@@ -156,8 +156,8 @@ def plan_stitch(snapshot, library, config, previous=None, report=print):
                     "scan_wire_estimate_um": round(wire / snapshot.dbu, 1),
                     "runtime_s": round(progress.elapsed(), 1)}
     if ignored:
-        plan.notes.append(f"{ignored} listed instances are neither flops, latches nor "
-                          "clock gates and were not considered")
+        plan.notes.append(f"{ignored} listed instances are latches or cells that are neither "
+                          "flops nor clock gates, so they stay off the chains")
     progress(f"planned {len(plan.edits)} edits")
     return plan
 

@@ -35,10 +35,6 @@ def check_names(snapshot, config):
 
 
 def no_twin_detail(entry):
-    if entry["kind"] == "latch":
-        return "latch"
-    if entry["kind"] != "flop":
-        return "no single-bit flop model"
     if entry.get("async"):
         return "asynchronous pins " + ", ".join(entry["async"])
     if entry.get("data") is None:
@@ -98,7 +94,7 @@ def select_registers(snapshot, library, config, scan_enable_net):
                              "which no Liberty file defines")
         if entry["kind"] == "clock_gate":
             gates[instance.name] = instance
-        elif entry["kind"] in ("flop", "latch"):
+        elif entry["kind"] == "flop":
             flops.append((instance, entry))
         else:
             ignored += 1
@@ -119,7 +115,7 @@ def select_registers(snapshot, library, config, scan_enable_net):
             reason = "dont_touch"
         elif output_net is not None and output_net.dont_touch:
             reason, detail = "dont_touch_net", output_net.name
-        elif entry["kind"] != "flop" or not (entry.get("scan") or entry.get("twin")):
+        elif not (entry.get("scan") or entry.get("twin")):
             reason, detail = "no_scan_twin", no_twin_detail(entry)
         else:
             blocker = gate_blocker(instance, gates, library, config, scan_enable_net, snapshot)

@@ -254,3 +254,36 @@ def test_path_optimizer_keeps_blocks_and_improves():
     check = sum(manhattan(optimizer.exit[a], optimizer.entry[b]) for a, b in
                 zip([optimizer.start_id] + order, order + [optimizer.end_id]))
     assert check == improved
+
+
+def test_scan_cells_are_rewired_and_inverted_clocks_keep_pin_phase(library, tmp_path):
+    block = SyntheticBlock(registers=600, chains=2, seed=19)
+
+    # make one register a scan cell with tied test pins
+    scan = next(entry for entry in block.instances if entry["name"].startswith("u_core.r_reg"))
+    scan["master"] = "SDFHx1_ASAP7_75t_R"
+    scan["pins"]["SE"] = block.load(block.tie("pre_se_tie"), scan["name"], "SE")
+    scan["pins"]["SI"] = block.load(block.tie("pre_si_tie"), scan["name"], "SI")
+
+    # clock every tx register through an inverter, so they capture on the falling edge
+    # of a clock that sorts ahead of clk_rx
+    for entry in block.instances:
+        if entry["name"].startswith("u_tx.") and entry["clock"]:
+            entry["clock"]["edge"] = "fall"
+            entry["clock"]["name"] = "clk_a"
+
+    document, config, plan, _ = stitch(block, library, tmp_path)
+    chain_file, report, edits = load_results(tmp_path, block.design)
+    check_result(document, library, chain_file, report, edits,
+                 tmp_path / f"{block.design}.scandef", config)
+    assert not any(edit[0] == "swap" and edit[1] == scan["name"] for edit in edits)
+    assert ("disconnect", scan["name"], "SI", "pre_si_tie") in edits
+
+    # a latch after an inverted-clock launch follows the edge at the launch pin
+    inverted = 0
+    for lockup in plan.lockups:
+        print(f"{lockup.name}: {lockup.master} for {lockup.crossing}")
+        if lockup.launch.clock == "clk_a":
+            assert lockup.master == "DLLx1_ASAP7_75t_R"
+            inverted += 1
+    assert inverted
