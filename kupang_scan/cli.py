@@ -106,11 +106,16 @@ def need_files(paths, what):
     return [need_file(path, what) for path in paths]
 
 
-def check_design_inputs(args, with_sdc=True):
-    inputs = {"lef": need_files(args.lef, "LEF file"),
-              "lib_fast": need_files(args.lib_fast, "fast Liberty file"),
-              "lib_slow": need_files(args.lib_slow, "slow Liberty file"),
-              "odb": None, "def": None, "verilog": None}
+def check_design_inputs(args, with_sdc=True, with_kit=True):
+    if with_kit:
+        inputs = {"lef": need_files(args.lef, "LEF file"),
+                  "lib_fast": need_files(args.lib_fast, "fast Liberty file"),
+                  "lib_slow": need_files(args.lib_slow, "slow Liberty file")}
+    else:
+        inputs = {"lef": [need_file(path, "LEF file") for path in args.lef],
+                  "lib_fast": [need_file(path, "fast Liberty file") for path in args.lib_fast],
+                  "lib_slow": [need_file(path, "slow Liberty file") for path in args.lib_slow]}
+    inputs.update({"odb": None, "def": None, "verilog": None})
     if args.odb:
         if args.def_file or args.verilog:
             raise InputError("give either --odb or --def with --verilog, not both")
@@ -123,6 +128,10 @@ def check_design_inputs(args, with_sdc=True):
     if with_sdc:
         inputs["sdc_shift"] = need_file(args.sdc_shift, "shift SDC")
         inputs["sdc_func"] = need_file(args.sdc_func, "functional SDC")
+    else:
+        for key, what in (("sdc_shift", "shift SDC"), ("sdc_func", "functional SDC")):
+            value = getattr(args, key, None)
+            inputs[key] = need_file(value, what) if value else None
     for key in ("spef_fast", "spef_slow"):
         value = getattr(args, key, None)
         inputs[key] = need_file(value, key.replace("_", " ").upper()) if value else None
@@ -218,8 +227,9 @@ def run_reorder(args):
 
 
 def run_replay(args):
-    inputs = check_design_inputs(args, with_sdc=False)
+    inputs = check_design_inputs(args, with_sdc=False, with_kit=False)
     inputs["changes"] = need_file(args.changes, "change list")
+    inputs["config"] = need_file(args.config, "scan configuration") if args.config else None
     out = check_out(args.out)
     with open(inputs["changes"]) as handle:
         first = handle.readline().rstrip("\n")
