@@ -16,8 +16,12 @@ from .plan_sync import find_runs
 SHIFT_PERIOD_NS = 10.0
 
 
+def show(line):
+    print(line, flush=True)
+
+
 class Progress:
-    def __init__(self, report=print):
+    def __init__(self, report=show):
         self.report = report
         self.start = time.monotonic()
 
@@ -72,7 +76,7 @@ def width_function(snapshot, library):
     return width_of
 
 
-def plan_stitch(snapshot, library, config, previous=None, report=print):
+def plan_stitch(snapshot, library, config, previous=None, report=show):
     progress = Progress(report)
     if previous:
         raise InputError("stitch --previous is not built yet")
@@ -119,7 +123,7 @@ def plan_stitch(snapshot, library, config, previous=None, report=print):
     moved = refine_boundaries(chains, ordered, in_points, out_points, distance)
     for chain in chains:
         groups_of_chain = ordered[chain.index]
-        keep_sync_inside(groups_of_chain, distance)
+        keep_sync_inside(groups_of_chain, distance, in_points[chain.index])
         chain.units = [unit for group in groups_of_chain for unit in group]
     progress(f"ordered chains, {moved} registers moved across chain boundaries")
 

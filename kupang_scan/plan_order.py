@@ -221,29 +221,34 @@ def order_chain(units, scan_in_point, scan_out_point, distance):
     return ordered
 
 
-def keep_sync_inside(groups, distance):
+def keep_sync_inside(groups, distance, start_point=None):
     last_group = groups[-1]
-    if last_group[-1].kind != "sync":
+    if not any(unit.kind != "sync" for unit in last_group):
+        if last_group[-1].kind == "sync":
+            raise PlanningError(f"the chain that holds synchronizer "
+                                f"{last_group[-1].registers[0].name} has no other register "
+                                "of its domain to end on")
         return
-    unit = last_group.pop()
-    if not last_group:
-        previous = [item for group in groups[:-1] for item in group]
-        if not previous:
-            raise PlanningError("a chain holds nothing but one synchronizer, which cannot "
-                                "end a chain")
-        last_group.append(unit)
-        raise PlanningError(f"the chain that holds synchronizer {unit.registers[0].name} "
-                            "has no register of its domain to end on")
-    best = None
-    for slot in range(len(last_group)):
-        before = last_group[slot - 1].exit if slot else None
-        after = last_group[slot].entry
-        added = distance(unit.exit, after)
-        if before is not None:
-            added += distance(before, unit.entry) - distance(before, after)
-        if best is None or added < best[0]:
-            best = (added, slot)
-    last_group.insert(best[1], unit)
+    while last_group[-1].kind == "sync":
+        unit = last_group.pop()
+
+        # put the run where it adds least, ahead of the last other register
+        last_other = max(index for index, item in enumerate(last_group) if item.kind != "sync")
+        best = None
+        for slot in range(last_other + 1):
+            if slot:
+                before = last_group[slot - 1].exit
+            elif len(groups) > 1:
+                before = groups[-2][-1].exit
+            else:
+                before = start_point
+            after = last_group[slot].entry
+            added = distance(unit.exit, after)
+            if before is not None:
+                added += distance(before, unit.entry) - distance(before, after)
+            if best is None or added < best[0]:
+                best = (added, slot)
+        last_group.insert(best[1], unit)
 
 
 def path_length(units, start, end, distance):

@@ -287,3 +287,23 @@ def test_scan_cells_are_rewired_and_inverted_clocks_keep_pin_phase(library, tmp_
             assert lockup.master == "DLLx1_ASAP7_75t_R"
             inverted += 1
     assert inverted
+
+
+def test_trailing_synchronizers_move_inside():
+    from kupang_scan.geometry import manhattan
+    from kupang_scan.plan_model import Unit
+    from kupang_scan.plan_order import keep_sync_inside
+
+    class Point:
+        def __init__(self, name, x):
+            self.name = name
+            self.point = (x, 0)
+            self.domain = ("clk", "rise")
+
+    single = Unit([Point("a", 0)])
+    first = Unit([Point("s0", 10), Point("s1", 11)], "sync")
+    second = Unit([Point("t0", 20), Point("t1", 21)], "sync")
+    group = [single, first, second]
+    keep_sync_inside([group], manhattan, (0, 0))
+    print([unit.registers[0].name for unit in group])
+    assert group[-1] is single
