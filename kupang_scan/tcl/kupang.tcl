@@ -394,7 +394,7 @@ proc ks::shift_clocks {{propagated 0}} {
   }
   set port_pin [sta::get_port_pin [get_ports [list $scan_enable]]]
   if {[sta::pin_case_logic_value $port_pin] ne "X"} {
-    ks::say "the shift SDC holds $scan_enable by case analysis; it is released and the registers' SE pins are held instead"
+    ks::say "the case analysis on $scan_enable is released, and the registers' SE pins are held at 1 instead"
     unset_case_analysis [get_ports [list $scan_enable]]
   }
 
@@ -440,7 +440,6 @@ proc ks::shift_clocks {{propagated 0}} {
 
   # Read the clocks at every clock pin
   set clocks [dict create]
-  set ungated_missing {}
   set gated_missing {}
   foreach {inst master} $sequential {
     set name [ks::plain [$inst getName]]
@@ -609,7 +608,6 @@ proc ks::row_gaps {} {
 
 proc ks::write_snapshot {path clocks {stage placed}} {
   variable block
-  variable config
   set start [clock milliseconds]
   set db [ord::get_db]
   set parts {}
@@ -650,12 +648,6 @@ proc ks::write_snapshot {path clocks {stage placed}} {
   lappend parts "\"masters\": {[join $items {, }]}"
 
   # Macros with their halos
-  set default_halo {0 0 0 0}
-  if {[dict exists $config margins halo_um]} {
-    set dbu [$block getDbUnitsPerMicron]
-    set width [expr {round([dict get $config margins halo_um] * $dbu)}]
-    set default_halo [list $width $width $width $width]
-  }
   set items {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -665,7 +657,7 @@ proc ks::write_snapshot {path clocks {stage placed}} {
     set box [$inst getBBox]
     set halo [$inst getHalo]
     if {$halo eq "NULL"} {
-      set widths $default_halo
+      set widths {0 0 0 0}
     } else {
       set widths [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
     }
@@ -945,9 +937,12 @@ proc ks::swap {name old new} {
   set master [ks::find_master $new]
   set old_terms [lsort [ks::master_pins $old]]
   if {$old_terms eq [lsort [ks::master_pins $new]]} {
+    set dont_touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     if {![$inst swapMaster $master]} {
       ks::fail 1 "swapMaster of $name to $new failed"
     }
+    $inst setDoNotTouch $dont_touch
     return
   }
 

@@ -245,7 +245,7 @@ def test_scan_enable_held_at_the_port_is_released(tiny, capsys):
     sdc.write_text((HERE / "tiny_shift.sdc").read_text() + "set_case_analysis 1 [get_ports scan_en]\n")
     check = stage("port-case")
     assert run("snapshot", arguments(tiny, odb=folder / "tiny.odb", sdc_shift=sdc), check) == 0
-    assert "is released" in capsys.readouterr().out
+    assert f"case analysis on scan_en is released" in capsys.readouterr().out
     snapshot = json.loads((check / "snapshot.json").read_text())
     instances = {inst["name"]: inst for inst in snapshot["instances"]}
     assert instances["u_core.g_reg[0]"]["clock"]["name"] == "clk_a"
@@ -401,3 +401,32 @@ def test_arrivals_after_the_clock_tree(tiny, capsys):
     print(f"gated {gated}, plain {plain}", flush=True)
     assert set(gated) == {"fast", "slow"}
     assert gated["slow"] > gated["fast"] > plain["fast"] >= 0
+
+
+def kupang_scan(*words):
+    command = [sys.executable, "-m", "kupang_scan", *map(str, words)]
+    environment = dict(os.environ, PYTHONPATH=str(HERE.parent.parent), KUPANG_THREADS="3")
+    print("run " + " ".join(command[3:5]), flush=True)
+    completed = subprocess.run(command, env=environment, capture_output=True, text=True)
+    print(completed.stdout[-3000:] + completed.stderr[-3000:], flush=True)
+    return completed.returncode
+
+
+def test_planner_stitch_replays_to_the_same_database(tiny, capsys):
+    design = []
+    for path in devdesign.lef_files():
+        design += ["--lef", path]
+    for path in devdesign.lib_files("FF"):
+        design += ["--lib-fast", path]
+    for path in devdesign.lib_files("SS"):
+        design += ["--lib-slow", path]
+    out = stage("cli-stitch")
+    assert kupang_scan("stitch", *design, "--odb", tiny["odb"],
+                       "--sdc-shift", HERE / "tiny_shift.sdc", "--sdc-func", HERE / "tiny_func.sdc",
+                       "--config", HERE / "tiny.toml", "--out", out) == 0
+    replay = stage("cli-replay")
+    assert kupang_scan("replay", *design, "--odb", tiny["odb"], "--changes",
+                       out / "tiny.changes.tcl", "--out", replay) == 0
+    found, count = differences(out / "tiny.odb", replay / "tiny.odb")
+    print(f"compared {count} lines, {len(found)} differ", flush=True)
+    assert found == []
