@@ -43,12 +43,6 @@ class Group:
     def children(self, kind):
         return [group for group in self.groups if group.kind == kind]
 
-    def child(self, kind):
-        for group in self.groups:
-            if group.kind == kind:
-                return group
-        return None
-
 
 def unquote(text):
     text = text.strip()

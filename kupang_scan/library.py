@@ -347,15 +347,6 @@ def check_library(library):
                              f"the clock is {transparent}, as a {edge} launch needs")
 
 
-def check_delay_cells(library):
-    for name in library["delay"]:
-        entry = library["cells"].get(name)
-        if entry is None:
-            raise InputError(f"delay cell {name} is in no Liberty file")
-        if entry["kind"] != "buffer":
-            raise InputError(f"delay cell {name} is not a buffer")
-
-
 def build_library(paths, lockup=None, delay=None):
     return derive_library([read_liberty(path) for path in paths], lockup, delay)
 

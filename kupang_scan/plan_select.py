@@ -3,8 +3,6 @@
 from .errors import InputError
 from .plan_model import GateEdit, LeftOff, Register
 
-REASONS = ("excluded", "dont_touch", "dont_touch_net", "no_scan_twin", "gate_dont_touch",
-           "no_shift_clock", "multiple_shift_clocks", "clock_not_from_port")
 OWN_PREFIXES = ("ks_lockup_", "ks_delay_")
 
 

@@ -34,7 +34,7 @@ def change_text(plan):
 
 # Chain file
 
-def element_records(chain, library):
+def element_records(chain):
     records = []
     parity = 0
     for element in chain.elements:
@@ -52,10 +52,10 @@ def element_records(chain, library):
     return records, parity
 
 
-def chain_file(plan, library=None):
+def chain_file(plan):
     chains = []
     for chain in plan.chains:
-        cells, parity = element_records(chain, library)
+        cells, parity = element_records(chain)
         chains.append({"name": chain.name, "scan_in": chain.scan_in, "scan_out": chain.scan_out,
                        "length": chain.length, "out_parity": parity, "cells": cells})
     return {"format": CHAINS_FORMAT, "design": plan.design, "shift": plan.shift,
