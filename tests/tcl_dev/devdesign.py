@@ -15,10 +15,9 @@ LIB = PLATFORM / "lib" / "NLDM"
 
 
 def lib_files(corner):
+    # Read only the groups that the development designs use, to keep each run short
     names = [
-        f"asap7sc7p5t_AO_RVT_{corner}_nldm_211120.lib.gz",
         f"asap7sc7p5t_INVBUF_RVT_{corner}_nldm_220122.lib.gz",
-        f"asap7sc7p5t_OA_RVT_{corner}_nldm_211120.lib.gz",
         f"asap7sc7p5t_SEQ_RVT_{corner}_nldm_220123.lib",
         f"asap7sc7p5t_SIMPLE_RVT_{corner}_nldm_211120.lib.gz",
         "fakeram7_256x32.lib",
