@@ -10,14 +10,13 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 
-from synthetic import SyntheticBlock  # noqa: E402
+from synthetic import KIT_LIBS, SyntheticBlock  # noqa: E402
 
 from kupang_scan.config import parse_config  # noqa: E402
 from kupang_scan.library import build_library  # noqa: E402
 from kupang_scan.plan import plan_stitch  # noqa: E402
 from kupang_scan.snapshot import load_snapshot  # noqa: E402
 from kupang_scan.writers import write_results  # noqa: E402
-from test_planner_dev import KIT_LIBS  # noqa: E402
 
 BUILD = Path(__file__).resolve().parents[2] / "build" / "planner_dev"
 

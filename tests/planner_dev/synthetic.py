@@ -1,7 +1,14 @@
 # Synthetic placed blocks for planner development
 
 import json
+import os
 import random
+from pathlib import Path
+
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+LIB_DIR = FLOW_HOME / "platforms" / "asap7" / "lib" / "NLDM"
+KIT_LIBS = [LIB_DIR / "asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib",
+            LIB_DIR / "asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz"]
 
 DBU = 1000
 SITE = 54

@@ -13,7 +13,7 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from check import check_result, source_changes  # noqa: E402
-from synthetic import SyntheticBlock  # noqa: E402
+from synthetic import KIT_LIBS, SyntheticBlock  # noqa: E402
 
 from kupang_scan import cli  # noqa: E402
 from kupang_scan.config import parse_config  # noqa: E402
@@ -25,10 +25,7 @@ from kupang_scan.snapshot import parse_snapshot  # noqa: E402
 from kupang_scan.writers import write_results  # noqa: E402
 
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
-LIB_DIR = FLOW_HOME / "platforms" / "asap7" / "lib" / "NLDM"
 LEF_DIR = FLOW_HOME / "platforms" / "asap7" / "lef"
-KIT_LIBS = [LIB_DIR / "asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib",
-            LIB_DIR / "asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz"]
 
 
 @pytest.fixture(scope="module")
