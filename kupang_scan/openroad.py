@@ -20,7 +20,7 @@ PATH_ARGUMENTS = ("odb", "def", "verilog", "sdc_shift", "sdc_func", "config", "l
                   "spef_fast", "spef_slow", "previous", "changes")
 PASSES = ("stitch", "replay", "snapshot")
 
-# Liberty warnings that the kit repeats for every cell; they are counted, not echoed.
+# Count the Liberty warnings that the kit repeats for every cell, rather than echo them.
 QUIET_WARNINGS = re.compile(r"^\[WARNING (STA-1111|STA-1212|STA-1140)\]")
 
 
