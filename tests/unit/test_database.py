@@ -173,3 +173,54 @@ def test_bad_configuration_leaves_database_untouched(scratch):
     assert "kupang-scan: error:" in run.output, run.describe()
     assert results(out) == [], f"results written: {results(out)}"
     assert file_digest(files["odb"]) == digest, "input database changed"
+
+
+def test_snapshot_follows_the_format(stitched):
+    succeeded(stitched)
+    snapshot = json.loads((stitched["out"] / "snapshot.json").read_text())
+    design = unstitched_design()
+    assert snapshot["format"] == "kupang-snapshot 1"
+    assert (snapshot["design"], snapshot["stage"], snapshot["dbu_per_micron"]) == \
+        ("unit_top", "placed", 1000)
+    assert snapshot["site"] == {"name": "asap7sc7p5t", "width": 54, "height": 270}
+    assert snapshot["die"] == [0, 0, design.die[0], design.die[1]]
+    assert "hops" not in snapshot
+
+    # Check rows and their free gaps
+    assert len(snapshot["rows"]) == design.row_count
+    for row in snapshot["rows"]:
+        low = row["origin"][0]
+        high = low + row["sites"] * 54
+        gaps = row["free"]
+        assert gaps == sorted(gaps)
+        for (start, end), following in zip(gaps, gaps[1:] + [[high, high]]):
+            assert low <= start < end <= following[0] <= high, f"{row['name']} gaps {gaps}"
+    assert snapshot["masters"]["DFFHQNx1_ASAP7_75t_R"] == {"width": 1080, "height": 270}
+    assert snapshot["masters"]["SDFHx1_ASAP7_75t_R"]["width"] == 1350
+
+    # Check the sequential instances
+    instances = {entry["name"]: entry for entry in snapshot["instances"]}
+    expected = {f"r_{index}" for index in range(6)} | {"t_0", "t_1", "t_2", "g_0", "g_1", "cg_0"}
+    assert set(instances) == expected, f"instances {sorted(instances)}"
+    for name, entry in instances.items():
+        master, x, y, orient = design.components[name]
+        assert (entry["master"], entry["location"], entry["orient"]) == (master, [x, y], orient)
+        assert entry["dont_touch"] is False and entry["arrival"] is None
+    assert instances["r_0"]["pins"] == {"CLK": "clk_core", "D": "r_0_d", "QN": "r_0_qn"}
+    core = {"name": "clk_core", "edge": "rise", "count": 1, "from_port": True}
+    for name in ("r_0", "g_0", "g_1", "cg_0"):
+        assert instances[name]["clock"] == core, f"{name} clock {instances[name]['clock']}"
+    assert instances["t_1"]["clock"]["name"] == "clk_tx"
+    assert instances["g_1"]["gate"] == "cg_0" and instances["r_1"]["gate"] is None
+
+    # Check nets, constants and ports
+    nets = snapshot["nets"]
+    assert nets["r_0_qn"]["driver"] == ["r_0", "QN"]
+    assert sorted(nets["r_0_qn"]["loads"]) == [["cg_0_en", "A"], ["r_0_load", "A"], ["r_1_dinv", "A"]]
+    assert nets["scan_out[0]"]["constant"] == 0
+    assert nets["scan_out[0]"]["driver"] == ["scan_out_tie_0", "L"]
+    assert nets["scan_out[0]"]["loads"] == [["PORT", "scan_out[0]"]]
+    assert nets["cg_0_se"]["constant"] == 0
+    ports = {port["name"]: port for port in snapshot["ports"]}
+    assert ports["scan_in[1]"]["direction"] == "input" and ports["scan_in[1]"]["net"] == "scan_in[1]"
+    assert ports["scan_in[1]"]["location"] == [0, int(design.die[1] * 0.9)]
