@@ -14,6 +14,7 @@ module link_framer #(
   input  logic                 beat_last,
   input  logic [LANES*8-1:0]   beat_data,
   output logic [$clog2(QUEUE_DEPTH):0] queue_count,
+  output logic                 queue_pop,
   input  logic                 queue_flush,
 
   // ACK and NAK requests
@@ -91,6 +92,7 @@ module link_framer #(
   end
 
   assign queue_count = count_q;
+  assign queue_pop   = pop;
 
   // Frame check sequence
   link_crc #(.CRC_W(32), .POLY(32'h04C1_1DB7), .DATA_W(L)) u_crc32 (
@@ -151,10 +153,15 @@ module link_framer #(
       end
 
       HEADER: begin
-        data_d    = head_data;
-        control_d = '0;
-        pop       = 1'b1;
-        state_d   = PAYLOAD;
+        if (count_q == 0 || !head_header) begin
+          underrun = 1'b1;
+          state_d  = IDLE;
+        end else begin
+          data_d    = head_data;
+          control_d = '0;
+          pop       = 1'b1;
+          state_d   = PAYLOAD;
+        end
       end
 
       PAYLOAD: begin

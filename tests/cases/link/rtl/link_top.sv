@@ -74,9 +74,11 @@ module link_top #(
   logic core_reset_n, tx_reset_n, rx_reset_n;
   logic tx_fifo_core_n, tx_fifo_tx_n;
   logic rx_fifo_rx_n, rx_fifo_core_n;
+  logic link_tx_n, link_rx_n;
   logic core_reset, tx_reset, rx_reset;
   logic tx_fifo_core_reset, tx_fifo_tx_reset;
   logic rx_fifo_rx_reset, rx_fifo_core_reset;
+  logic link_tx_reset, link_rx_reset;
 
   link_reset_sync u_core_reset (.clk(clk_core), .reset_in_n(rst_core_n), .test_mode(test_mode), .reset_out_n(core_reset_n));
   link_reset_sync u_tx_reset   (.clk(clk_tx),   .reset_in_n(rst_tx_n),   .test_mode(test_mode), .reset_out_n(tx_reset_n));
@@ -88,6 +90,10 @@ module link_top #(
   link_reset_sync u_rx_fifo_rx_reset   (.clk(clk_rx),   .reset_in_n(rst_rx_n && rst_core_n), .test_mode(test_mode), .reset_out_n(rx_fifo_rx_n));
   link_reset_sync u_rx_fifo_core_reset (.clk(clk_core), .reset_in_n(rst_rx_n && rst_core_n), .test_mode(test_mode), .reset_out_n(rx_fifo_core_n));
 
+  // The replay state of both ends and their control crossing restart together
+  link_reset_sync u_link_tx_reset (.clk(clk_tx), .reset_in_n(rst_tx_n && rst_rx_n), .test_mode(test_mode), .reset_out_n(link_tx_n));
+  link_reset_sync u_link_rx_reset (.clk(clk_rx), .reset_in_n(rst_tx_n && rst_rx_n), .test_mode(test_mode), .reset_out_n(link_rx_n));
+
   assign core_reset         = !core_reset_n;
   assign tx_reset           = !tx_reset_n;
   assign rx_reset           = !rx_reset_n;
@@ -95,6 +101,8 @@ module link_top #(
   assign tx_fifo_tx_reset   = !tx_fifo_tx_n;
   assign rx_fifo_rx_reset   = !rx_fifo_rx_n;
   assign rx_fifo_core_reset = !rx_fifo_core_n;
+  assign link_tx_reset      = !link_tx_n;
+  assign link_rx_reset      = !link_rx_n;
 
   // Configuration
   logic [SHADOW_W-1:0]                      shadow;
@@ -284,10 +292,34 @@ module link_top #(
     .rd_count     (rx_fifo_count)
   );
 
+  logic             control_write, control_read;
+  logic [SEQ_W:0]   control_wdata, control_rdata;
+  logic [2:0]       control_free, control_count;
+  logic [SEQ_W-1:0] expected_gray;
+  logic [3:0]       ack_gray, nak_gray;
+
+  // Received ACK and NAK frames keep their order across the crossing
+  link_async_fifo #(.WIDTH(SEQ_W + 1), .DEPTH(4)) u_control_fifo (
+    .wr_clk       (clk_rx),
+    .wr_reset     (link_rx_reset),
+    .wr_en        (control_write),
+    .wr_slot      ('0),
+    .wr_data      (control_wdata),
+    .commit_en    (control_write),
+    .commit_count (3'd1),
+    .wr_free      (control_free),
+    .rd_clk       (clk_tx),
+    .rd_reset     (link_tx_reset),
+    .rd_en        (control_read),
+    .rd_data      (control_rdata),
+    .rd_count     (control_count)
+  );
+
   // Transmit path
   link_tx #(
     .LANES      (LANES),
     .MAX_BEATS  (MAX_BEATS),
+    .WINDOW     (WINDOW),
     .FIFO_DEPTH (TX_FIFO),
     .SEQ_W      (SEQ_W),
     .COUNT_W    (COUNT_W),
@@ -295,10 +327,18 @@ module link_top #(
   ) u_tx (
     .clk             (clk_tx),
     .reset           (tx_reset),
+    .link_reset      (link_tx_reset),
     .fifo_reset      (tx_fifo_tx_reset),
     .fifo_read       (tx_fifo_read),
     .fifo_data       (tx_fifo_rdata),
     .fifo_count      (tx_fifo_count),
+    .control_read    (control_read),
+    .control_data    (control_rdata),
+    .control_count   (control_count),
+    .expected_gray   (expected_gray),
+    .ack_gray        (ack_gray),
+    .nak_gray        (nak_gray),
+    .timeout_period  (tx_config[15:0]),
     .align_interval  (tx_config[23:16]),
     .inject_enable   (tx_config[24]),
     .tx_lane_data    (tx_lane_data),
@@ -362,14 +402,34 @@ module link_top #(
     .drain_free    (rx_fifo_free)
   );
 
-  assign frame_accept = frame_crc_ok && frame_stored;
+  logic duplicate, later, no_room;
+
+  link_ack #(.SEQ_W(SEQ_W)) u_ack (
+    .clk           (clk_rx),
+    .reset         (link_rx_reset),
+    .frame_done    (frame_done),
+    .frame_crc_ok  (frame_crc_ok),
+    .frame_stored  (frame_stored),
+    .frame_seq     (frame_seq),
+    .frame_bad     (frame_bad),
+    .frame_accept  (frame_accept),
+    .expected_gray (expected_gray),
+    .ack_gray      (ack_gray),
+    .nak_gray      (nak_gray),
+    .duplicate     (duplicate),
+    .later         (later),
+    .no_room       (no_room)
+  );
+
+  // A control frame that finds the crossing full is lost, as on the lanes
+  assign control_write = control_valid && control_free != 0;
+  assign control_wdata = {control_nak, control_seq};
 
   // Receive statistics
   logic [RX_COUNTERS-1:0] rx_events;
 
-  assign rx_events = {lock_lost, control_bad, control_valid, 1'b0, 1'b0,
-                      frame_done && frame_crc_ok && !frame_stored, frame_bad,
-                      frame_done && frame_accept};
+  assign rx_events = {lock_lost, control_bad, control_valid, later, duplicate,
+                      no_room, frame_bad, frame_accept};
 
   for (genvar n = 0; n < RX_COUNTERS; n++) begin : g_rx_count
     link_counter #(.WIDTH(COUNT_W)) u_count (
