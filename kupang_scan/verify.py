@@ -217,11 +217,8 @@ def library_from_args(args):
     if args.library:
         return CellRoles.load(args.library)
     if args.lib:
-        try:
-            from . import library
-        except ImportError:
-            raise InputError("no scan library reader is installed; give --library") from None
-        return CellRoles(library.derive([Path(path) for path in args.lib]), "Liberty")
+        from . import library
+        return CellRoles(library.build_library([Path(path) for path in args.lib]), "Liberty")
     raise InputError("give the scan library (--library F) or Liberty (--lib F)")
 
 
@@ -278,6 +275,8 @@ class Verifier:
         self._enable_memo = {}
         self.shift = chains["shift"]
         self.scan_enable = self.shift["scan_enable"]
+        self.scan_outs = set(config["scan_out"])
+        self.scan_outs.update(chain["scan_out"] for chain in chains["chains"])
         self.checks = {}
         self.figures = {}
         self.left_off = []
@@ -313,7 +312,7 @@ class Verifier:
                 elif kind == "latch" and master in self.lockup_masters and pin == cell["data"]:
                     sinks.append(("lockup", name, pin, parity))
             for bit, direction in netlist.ports_on(net):
-                if direction != "input":
+                if direction != "input" and bit in self.scan_outs:
                     sinks.append(("port", bit, None, parity))
         sinks.sort(key=lambda sink: (sink[0], sink[1]))
         return sinks
@@ -730,8 +729,7 @@ class Verifier:
         return found
 
     def check_lockups(self):
-        scan_outs = {chain["scan_out"] for chain in self.chain_file["chains"]}
-        scan_outs.update(self.config["scan_out"])
+        scan_outs = self.scan_outs
         lockups = self.lockup_instances()
         for name, chain in sorted(lockups.items()):
             instance = self.netlist.instances[name]
