@@ -2,13 +2,218 @@ Link-layer controller
 =====================
 
 The link-layer controller (``link_top``) is the first test block of
-kupang-scan. It carries frames from a core-side port over a set of transmit
-lanes and takes frames from a set of receive lanes back to the core. Every
-frame carries a sequence number and a CRC. The transmitter keeps each frame in
-a replay buffer until the far end acknowledges it, and sends it again when the
-far end reports an error or stays silent too long. This document gives the
-replay rules first, because they were settled and model-checked before the
-replay logic was written.
+kupang-scan. It carries packets from a core-side port over a set of transmit
+lanes and takes packets from a set of receive lanes back to the core. On the
+way out, the core side cuts each packet into frames of up to ``MAX_BEATS``
+beats, tags each with one of ``CHANNELS`` channels, and passes them through a
+crossing FIFO to the transmit domain. There the replay unit gives every frame
+a sequence number, keeps it in the replay buffer until the far end
+acknowledges it, and hands it to the framer, which adds the start symbol and a
+CRC-32 and sends one beat a cycle on all lanes together. On the way in, the
+receive domain samples the lanes, aligns them, checks each frame's CRC and
+sequence number, stores good frames in the receive buffer and drains them
+through a second crossing FIFO to the core. ACK and NAK control frames travel
+between the two directions, so that lost or damaged frames are sent again.
+
+A beat is one byte on each lane (``8*LANES`` bits). Every frame on the lanes is
+an STP beat, a header beat, one to ``MAX_BEATS`` payload beats and a CRC beat.
+A control frame is an SDP beat and one beat that holds the ACK or NAK code, the
+sequence number and a CRC-16. The framer puts an alignment beat (COM) on every
+lane at an interval set in the configuration registers, which the receive side
+uses to deskew the lanes.
+
+Configurations
+--------------
+
+The parameters default to the full configuration. The reduced one, used in CI,
+is set by ``tests/cases/link/reduced.params``.
+
+================  ======  =======  ==================================================
+Parameter         Full    Reduced  Meaning
+================  ======  =======  ==================================================
+``LANES``         16      4        lanes in each direction
+``CHANNELS``      8       2        core channels
+``MAX_BEATS``     16      2        payload beats in a frame
+``WINDOW``        16      4        frames held in the replay buffer
+``SEQ_W``         8       4        sequence number bits
+``TX_FIFO``       32      4        beats in the core-to-transmit crossing FIFO
+``RX_FIFO``       16      4        beats in the receive-to-core crossing FIFO
+``RX_DEPTH``      512     256      beats in the receive buffer
+``DESKEW_DEPTH``  8       4        beats of skew that the receive side removes
+``COUNT_W``       32      4        width of the statistics counters
+``LANE_COUNT_W``  16      2        width of the lane error counters
+``SCAN_CHAINS``   16      4        scan chains and scan ports
+================  ======  =======  ==================================================
+
+Ports
+-----
+
+A transfer takes place on a clock edge where valid and ready are both high.
+
+=========================  ===  ===================  =========  ============================================
+Port                       Dir  Width                Clock      Meaning
+=========================  ===  ===================  =========  ============================================
+``clk_core``               in   1                               core clock
+``clk_tx``                 in   1                               transmit clock
+``clk_rx``                 in   1                               receive clock
+``rst_core_n``             in   1                    async      core reset, active low
+``rst_tx_n``               in   1                    async      transmit reset, active low
+``rst_rx_n``               in   1                    async      receive reset, active low
+``test_mode``              in   1                    static     test mode
+``scan_en``                in   1                    static     scan enable, unused in the RTL
+``scan_in``                in   ``SCAN_CHAINS``                 scan inputs, unread in the RTL
+``scan_out``               out  ``SCAN_CHAINS``                 scan outputs, tied low in the RTL
+``tx_valid``               in   1                    clk_core   transmit beat valid
+``tx_ready``               out  1                    clk_core   transmit beat taken
+``tx_data``                in   ``8*LANES``          clk_core   transmit beat
+``tx_last``                in   1                    clk_core   last beat of a packet
+``tx_channel``             in   ``log2(CHANNELS)``   clk_core   channel, taken from a packet's first beat
+``rx_valid``               out  1                    clk_core   receive beat valid
+``rx_ready``               in   1                    clk_core   receive beat taken
+``rx_data``                out  ``8*LANES``          clk_core   receive beat
+``rx_last``                out  1                    clk_core   last beat of a packet
+``rx_channel``             out  ``log2(CHANNELS)``   clk_core   channel of the beat
+``cfg_valid``              in   1                    clk_core   register access valid
+``cfg_ready``              out  1                    clk_core   register access taken
+``cfg_write``              in   1                    clk_core   1 for a write, 0 for a read
+``cfg_address``            in   8                    clk_core   register address
+``cfg_wdata``              in   32                   clk_core   write data
+``cfg_rvalid``             out  1                    clk_core   read data valid, one cycle after the read
+``cfg_rdata``              out  32                   clk_core   read data
+``tx_lane_data``           out  ``8*LANES``          clk_tx     one symbol a lane
+``tx_lane_control``        out  ``LANES``            clk_tx     1 where the symbol is a control symbol
+``rx_lane_data``           in   ``8*LANES``          clk_rx     one symbol a lane, sampled on the falling edge
+``rx_lane_control``        in   ``LANES``            clk_rx     1 where the symbol is a control symbol
+=========================  ===  ===================  =========  ============================================
+
+A packet on a channel that is disabled in the configuration is accepted and
+dropped, in either direction. The core may hold ``rx_ready`` low at any beat.
+
+Registers
+---------
+
+Reads return ``cfg_rdata`` with ``cfg_rvalid`` in the next cycle. Configuration
+writes go to staging registers. The commit command copies them to the shadow
+registers and sends the shadow to the transmit and receive domains, which take
+it when it has crossed.
+
+=============  ==========  ===================================================================
+Address        Name        Content
+=============  ==========  ===================================================================
+0x00           ID          lanes, channels and beats a frame, with 0x4C in the low byte
+0x01           STATUS      broadcast busy (bit 0), snapshot busy (1), transmit in reset (2),
+                           receive in reset (3), receive lanes locked (4)
+0x02           CONFIG0     replay timeout in ``clk_tx`` cycles (15:0, reset 512), alignment
+                           interval (23:16, reset 63), error injection enable (24)
+0x03           CONFIG1     transmit channel enables (from bit 0), receive channel enables
+                           (from bit 16), all enabled at reset
+0x04, 0x05     SHADOW0/1   the shadow registers, read only
+0x06           COMMAND     commit the staging registers (bit 0), take a statistics
+                           snapshot (bit 1)
+0x40 + 8c + k  channel c   core counter k of channel c: frames sent, beats sent, frames
+                           dropped on transmit, frames received, beats received, frames
+                           dropped on receive
+0x80 + n       transmit n  snapshot of transmit counter n: new frames, replayed frames,
+                           underruns, control frames sent, ACKs taken, NAKs taken,
+                           timeouts, protocol errors
+0xA0 + n       receive n   snapshot of receive counter n: frames accepted, bad frames,
+                           frames without room, duplicates, later frames, control frames
+                           taken, bad control frames, lock losses
+0xC0 + n       lane n      snapshot of the error counter of lane n
+=============  ==========  ===================================================================
+
+Clocks and resets
+-----------------
+
+The block has three clock domains, which are asynchronous to each other in
+functional mode.
+
+============  ================  ==============================================================
+Clock         Reset             Logic
+============  ================  ==============================================================
+``clk_core``  ``rst_core_n``    core ports, registers, channel counters, one side of each data
+                                crossing FIFO
+``clk_tx``    ``rst_tx_n``      replay unit and replay buffer, framer, error injector,
+                                transmit lane registers, transmit counters
+``clk_rx``    ``rst_rx_n``      lane capture and deskew, frame parser, sequence check,
+                                receive buffer, receive counters
+============  ================  ==============================================================
+
+Each reset port reaches its logic through a two-stage synchronizer per domain
+(``link_reset_sync``), which asserts at once and releases after two edges of
+its clock. These synchronizer registers are the only ones with an
+asynchronous reset. Every other register has a synchronous reset from a
+synchronized reset. Each crossing FIFO has a synchronizer in each of its two
+domains, fed by the AND of both domains' reset ports, so that both of its sides
+are flushed together. The replay state of both directions (the replay unit,
+the sequence check and the control crossing) is reset from the AND of
+``rst_tx_n`` and ``rst_rx_n``, because the transmitter and the receiver of a
+link must restart their sequence numbers together.
+
+Resetting one domain
+~~~~~~~~~~~~~~~~~~~~
+
+You can reset any domain while the other two keep running. No port accepts a
+transfer while the logic behind it is in reset, and the first transfer can
+take place in the first cycle after the reset has passed through the
+synchronizer.
+
+==============  ===============================================  =================================
+Reset port      Effect                                           Ports held off
+==============  ===============================================  =================================
+``rst_core_n``  Core logic and registers return to their reset   ``tx_ready``, ``rx_valid``,
+                values. Both data crossing FIFOs are flushed,     ``cfg_ready`` and ``cfg_rvalid``
+                so beats in them are lost. A frame that the       are low
+                replay unit was copying from the transmit FIFO
+                is taken back, and frames held for replay are
+                still sent. The receive buffer stops draining,
+                and after the reset it drains again from the
+                first frame that had not passed whole into the
+                receive FIFO. When the core leaves reset, the
+                reset configuration is sent to the other
+                domains again.
+``rst_tx_n``    Transmit logic returns to its reset values and   ``tx_ready`` is low, because the
+                the lanes send idle symbols. The transmit FIFO   transmit FIFO is in reset
+                is flushed, and the replay state of both
+                directions restarts, so frames held for replay
+                are lost. Frames already in the receive buffer
+                still reach the core.
+``rst_rx_n``    Receive logic returns to its reset values and    ``rx_valid`` is low, because the
+                the lanes must lock again. The receive FIFO is   receive FIFO is in reset
+                flushed, and the replay state of both
+                directions restarts, so frames held for replay
+                are lost. Frames waiting in the transmit FIFO
+                are sent after the reset with new sequence
+                numbers.
+==============  ===============================================  =================================
+
+Note that the replay rules below assume that both ends of a link restart
+together. In the smoke bench the transmit lanes are looped back to the receive
+lanes, so both ends are the same block. A far end that is a separate device
+must be reset with it.
+
+Memories
+--------
+
+All memories are ``fakeram7_256x32`` macros, single-port with a write or a read
+in each cycle and read data in the next cycle. The platform's Verilog model ORs
+a write into the old word, so the smoke bench uses its own model with the
+same ports. ``link_sram`` builds a memory of any width and depth from rows of
+macros.
+
+============================  ======================================  ============  ============
+Instance                      Holds                                   Full          Reduced
+============================  ======================================  ============  ============
+``u_tx.u_replay.u_buffer``    the replay buffer: payload beats of     4 macros      1 macro
+                              held frames, ``MAX_BEATS`` beats for    (256 x 128)   (256 x 32)
+                              each window slot
+``u_rx.u_buffer``             the receive buffer: accepted frames,    8 macros      1 macro
+                              each with a descriptor beat ahead of    (512 x 128)   (256 x 32)
+                              its payload
+============================  ======================================  ============  ============
+
+The frame headers of held frames stay in registers beside the replay buffer
+(one descriptor a window slot), so a replay can send a header without a read.
 
 Replay rules
 ------------
@@ -58,8 +263,9 @@ They always stand in the order ``A <= N <= F`` within the window, and
 which the frame is written until an ACK or NAK passes it, and never longer.
 The rules are these.
 
-1. A new frame is taken from the core side only when ``F - A < W`` and the
-   replay buffer has room for all its beats. Otherwise the core port stalls.
+1. A new frame is started only when ``F - A < W`` and the whole frame has
+   crossed into the transmit FIFO. Otherwise it waits there, and the core port
+   stalls once the FIFO is full.
 2. An ACK(``e``) or NAK(``e``) is taken only when ``e`` lies between ``A`` and
    ``F``. It frees every slot from ``A`` up to ``e - 1`` and sets ``A = e``. A
    control frame outside that range cannot occur between two controllers that
@@ -98,9 +304,14 @@ the ``clk_rx`` domain.
    carries the value of ``e`` at the moment the framer sends it, so several
    scheduled ACKs merge into one.
 
-Control frames from the far end cross from ``clk_rx`` to ``clk_tx`` in
-arrival order. The models rely on that order. A crossing that reorders ACKs
-would let a stale ACK fail rule 2 of the transmitter.
+Control frames from the far end cross from ``clk_rx`` to ``clk_tx`` through a
+small FIFO, in arrival order. The models rely on that order, because a
+crossing that reorders ACKs would let a stale ACK fail rule 2 of the
+transmitter. A control frame that finds this FIFO full is lost, which the
+protocol treats like a control frame lost on the lanes. The local receiver's
+requests reach the framer as Gray-coded counts with the expected number, and
+the framer sends one control frame for any number of requests seen since the
+last one.
 
 Transmit pipeline
 ~~~~~~~~~~~~~~~~~
@@ -132,6 +343,13 @@ Steps 6 and 7 share the SRAM port, so at most one beat enters the queue in any
 cycle. New frames wait in the core-side crossing FIFO during a replay. The
 window check in step 7 uses the pointers at the start of the cycle, so a slot
 freed in step 2 is first written in the next cycle.
+
+Step 7 puts a new frame's header into the queue. Its payload beats follow in
+the next cycles, each written to the replay buffer and into the queue in the
+same cycle, and this copy takes priority over replay reads. A reload in the
+middle of a copy stops its beats going into the queue, but the copy into the
+replay buffer completes, so the frame can be replayed. The header of a held
+frame is rebuilt from its descriptor, so a replay reads only payload beats.
 
 Model checking
 ~~~~~~~~~~~~~~
@@ -280,3 +498,82 @@ payload arrives exactly once and in order.
   not among the broken variants, because it needs a change of several lines.
   Move the arrival of a NAK one cycle at a time across the length of a frame
   and check the lane order as in ``replay-4``.
+
+Test and scan
+-------------
+
+Test controls
+~~~~~~~~~~~~~
+
+=============  ===============================================================
+Control        Use
+=============  ===============================================================
+``test_mode``  1 in every test mode. Each reset synchronizer then passes its
+               port straight through, so the tester controls every reset and
+               no shift clock can release one.
+``scan_en``    1 while shifting. The RTL leaves it unconnected. The stitcher
+               connects it to the SE pin of every scan register and clock
+               gate.
+``scan_in``    one input a chain, unread in the RTL
+``scan_out``   one output a chain, tied low in the RTL until the stitcher
+               connects the chains
+=============  ===============================================================
+
+In shift mode all three clock ports get the same 10 ns clock, ``test_mode``
+is 1 and the reset ports are held high. The shift SDC holds 1 at the SE pin of
+every scan register rather than at ``scan_en``, so that the clock gates' SE
+pins stay free and the timer passes the clock through them. Register banks
+with a load enable, such as the statistics snapshot copies, are gated by
+``ICGx1`` cells that synthesis inserts with SE tied low. The synchronizer
+registers have an asynchronous reset and no scan twin, so they are left off
+the chains with the reason ``no_scan_twin``.
+
+Number of chains
+~~~~~~~~~~~~~~~~
+
+The shift budget of the block is 1,000 shift cycles a pattern, which is 10 us
+at the shift period. The flow's first synthesis of the full configuration,
+made before the replay unit was added, gave 12,112 registers with a scan twin
+(11,968 rising and 144 falling), so at least 13 chains are needed. The block
+has 16, which keeps each chain near 760 registers and leaves room for the
+replay unit and for the registers that the second release adds to the replay
+path. The flow's synthesis of the reduced configuration gave 1,510 such
+registers, which would fit in two chains. It has four, so that CI sees several
+balanced chains, chains that mix domains and a segment that shares its chain
+with other registers.
+
+Shift period
+~~~~~~~~~~~~
+
+The shift period is 10 ns. The tightest shift hop is a falling-to-rising one,
+which has half a period. At the slow corner the Liberty tables give at most
+0.43 ns from clock to QN for ``SDFHx1``, 0.39 ns through ``DLLx1`` and 0.40 ns
+for ``HB4xp67``, at their largest slew and load. A hop with a lockup latch and
+four delay cells therefore takes at most 2.6 ns with the 5% derate, which
+leaves 2.4 ns of the 5 ns half period for wire and for skew between the clock
+trees. Shift setup is thus met by construction, and shift hold is the figure
+that matters. At 760 registers a chain, a pattern takes 7.6 us to load.
+
+Falling-edge capture
+~~~~~~~~~~~~~~~~~~~~
+
+The far end launches the receive lanes on the rising edge of ``clk_rx``, so
+each lane is sampled on the falling edge, in the middle of the symbol, and
+retimed to the rising edge in the next register. These capture registers
+(``u_deskew.g_lane[i].fall_q``, 9 bits a lane, 144 at full size and 36
+reduced) form the falling-edge group of the receive domain. They map to
+``DFFLQNx1`` and its scan twin ``SDFLx1``.
+
+Dont-touch group and pre-ordered segment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The error injector of the transmit path (``u_tx.u_dt_inject``) flips one bit of
+about one data beat in 256 when CONFIG0 bit 24 is set. It is a dont-touch
+instance, named in the ``[dont_touch]`` table of both scan configurations, so
+its 16 LFSR registers are left off the chains with the reason ``dont_touch``.
+
+The shadow configuration registers (``u_cfg.shadow_q_reg[0]`` to
+``u_cfg.shadow_q_reg[40]`` at full size and to ``[28]`` reduced) form the
+pre-ordered segment ``cfg_shadow``. The test program loads a configuration
+through the chain at a fixed position, so the segment is kept whole and in
+this order, bit 0 nearest the scan input.
