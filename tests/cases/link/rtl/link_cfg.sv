@@ -52,17 +52,11 @@ module link_cfg #(
   localparam logic [7:0] ADDR_SHADOW0  = 8'h04;
   localparam logic [7:0] ADDR_SHADOW1  = 8'h05;
   localparam logic [7:0] ADDR_COMMAND  = 8'h06;
-  localparam logic [7:0] BASE_CHANNEL  = 8'h40;
-  localparam logic [7:0] BASE_TX       = 8'h80;
-  localparam logic [7:0] BASE_RX       = 8'hA0;
-  localparam logic [7:0] BASE_LANE     = 8'hC0;
 
-  logic [31:0]           config0_q;
-  logic [31:0]           config1_q;
   // Keep this name on the shadow registers, which the scan configuration
   // lists as its ordered segment, rather than that of the top-level net.
   (* keep *) logic [SHADOW_W-1:0] shadow_q;
-  logic [SHADOW_W-1:0]   staging;
+  logic [SHADOW_W-1:0]   staging_q;
   logic                  broadcast_q;
   logic                  snapshot_q;
   logic                  tx_ack_sync;
@@ -91,17 +85,16 @@ module link_cfg #(
   // Staging registers
   always_ff @(posedge clk) begin
     if (reset) begin
-      config0_q <= 32'(SHADOW_RESET[24:0]);
-      config1_q <= 32'(SHADOW_RESET[25 +: CW]) | (32'(SHADOW_RESET[25 + CW +: CW]) << 16);
+      staging_q <= SHADOW_RESET;
     end else if (write) begin
       if (cfg_address == ADDR_CONFIG0)
-        config0_q <= cfg_wdata;
-      if (cfg_address == ADDR_CONFIG1)
-        config1_q <= cfg_wdata;
+        staging_q[24:0] <= cfg_wdata[24:0];
+      if (cfg_address == ADDR_CONFIG1) begin
+        staging_q[25 +: CW]      <= cfg_wdata[CW-1:0];
+        staging_q[25 + CW +: CW] <= cfg_wdata[16 +: CW];
+      end
     end
   end
-
-  assign staging = {config1_q[16 +: CW], config1_q[0 +: CW], config0_q[24:0]};
 
   // Shadow registers, loaded by the commit command
   assign commit = write && cfg_address == ADDR_COMMAND && cfg_wdata[0] && !broadcast_busy;
@@ -110,7 +103,7 @@ module link_cfg #(
     if (reset)
       shadow_q <= SHADOW_RESET;
     else if (commit)
-      shadow_q <= staging;
+      shadow_q <= staging_q;
   end
 
   assign shadow = shadow_q;
@@ -177,37 +170,53 @@ module link_cfg #(
   end
 
   // Read port
+  function automatic logic [31:0] config_words(input logic [SHADOW_W-1:0] value, input logic index);
+    if (index)
+      return 32'(value[25 +: CW]) | (32'(value[25 + CW +: CW]) << 16);
+    else
+      return 32'(value[24:0]);
+  endfunction
+
+  localparam int RX_BASE   = TX_W;
+  localparam int LANE_BASE = TX_W + RX_COUNTERS * COUNT_W;
+
   always_comb begin
+    int channel;
+    int index;
+    channel   = int'(cfg_address[5:3]);
+    index     = int'(cfg_address[2:0]);
     read_word = '0;
-    if (cfg_address == ADDR_ID)
-      read_word = {8'(LANES), 8'(CHANNELS), 8'(MAX_BEATS), 8'h4C};
-    else if (cfg_address == ADDR_STATUS)
-      read_word = {27'd0, rx_locked, rx_reset_sync, tx_reset_sync, snapshot_busy, broadcast_busy};
-    else if (cfg_address == ADDR_CONFIG0)
-      read_word = config0_q;
-    else if (cfg_address == ADDR_CONFIG1)
-      read_word = config1_q;
-    else if (cfg_address == ADDR_SHADOW0)
-      read_word = 32'(shadow_q[24:0]);
-    else if (cfg_address == ADDR_SHADOW1)
-      read_word = 32'(shadow_q[25 +: CW]) | (32'(shadow_q[25 + CW +: CW]) << 16);
-
-    for (int c = 0; c < CHANNELS; c++)
-      for (int k = 0; k < CORE_COUNTERS; k++)
-        if (cfg_address == BASE_CHANNEL + 8'(c * 8 + k))
-          read_word = 32'(core_counts[(c * CORE_COUNTERS + k) * COUNT_W +: COUNT_W]);
-
-    for (int n = 0; n < TX_COUNTERS; n++)
-      if (cfg_address == BASE_TX + 8'(n))
-        read_word = 32'(copy_q[n * COUNT_W +: COUNT_W]);
-
-    for (int n = 0; n < RX_COUNTERS; n++)
-      if (cfg_address == BASE_RX + 8'(n))
-        read_word = 32'(copy_q[TX_W + n * COUNT_W +: COUNT_W]);
-
-    for (int n = 0; n < LANES; n++)
-      if (cfg_address == BASE_LANE + 8'(n))
-        read_word = 32'(copy_q[TX_W + RX_COUNTERS * COUNT_W + n * LANE_COUNT_W +: LANE_COUNT_W]);
+    case (cfg_address[7:5])
+      3'b000: begin
+        case (cfg_address)
+          ADDR_ID:      read_word = {8'(LANES), 8'(CHANNELS), 8'(MAX_BEATS), 8'h4C};
+          ADDR_STATUS:  read_word = {27'd0, rx_locked, rx_reset_sync, tx_reset_sync,
+                                     snapshot_busy, broadcast_busy};
+          ADDR_CONFIG0: read_word = config_words(staging_q, 1'b0);
+          ADDR_CONFIG1: read_word = config_words(staging_q, 1'b1);
+          ADDR_SHADOW0: read_word = config_words(shadow_q, 1'b0);
+          ADDR_SHADOW1: read_word = config_words(shadow_q, 1'b1);
+          default:      read_word = '0;
+        endcase
+      end
+      3'b010, 3'b011: begin
+        if (channel < CHANNELS && index < CORE_COUNTERS)
+          read_word = 32'(core_counts[(channel * CORE_COUNTERS + index) * COUNT_W +: COUNT_W]);
+      end
+      3'b100: begin
+        if (int'(cfg_address[4:0]) < TX_COUNTERS)
+          read_word = 32'(copy_q[int'(cfg_address[4:0]) * COUNT_W +: COUNT_W]);
+      end
+      3'b101: begin
+        if (int'(cfg_address[4:0]) < RX_COUNTERS)
+          read_word = 32'(copy_q[RX_BASE + int'(cfg_address[4:0]) * COUNT_W +: COUNT_W]);
+      end
+      3'b110, 3'b111: begin
+        if (int'(cfg_address[5:0]) < LANES)
+          read_word = 32'(copy_q[LANE_BASE + int'(cfg_address[5:0]) * LANE_COUNT_W +: LANE_COUNT_W]);
+      end
+      default: read_word = '0;
+    endcase
   end
 
   always_ff @(posedge clk) begin

@@ -92,7 +92,7 @@ module link_core_tx #(
       fifo_commit = !descriptor_drop_q;
       fifo_slot   = '0;
       fifo_data   = '0;
-      fifo_data[21:12] = {4'(descriptor_channel_q), descriptor_eop_q, 5'(descriptor_beats_q)};
+      fifo_data[15:8] = {3'(descriptor_channel_q), descriptor_eop_q, 4'(descriptor_beats_q)};
     end else if (accept && enabled) begin
       fifo_write = 1'b1;
     end

@@ -37,6 +37,10 @@ module link_framer #(
   localparam int L  = LANES * 8;
   localparam int QW = $clog2(QUEUE_DEPTH);
 
+  // Frame check sequence: CRC-32 where a beat holds it, else CRC-16
+  localparam int               FCS_W    = L >= 32 ? 32 : 16;
+  localparam logic [FCS_W-1:0] FCS_POLY = FCS_W'(FCS_W == 32 ? 32'h04C1_1DB7 : 32'h0000_1021);
+
   localparam logic [7:0] SYM_COM = 8'hBC;
   localparam logic [7:0] SYM_STP = 8'hFB;
   localparam logic [7:0] SYM_SDP = 8'h5C;
@@ -59,10 +63,10 @@ module link_framer #(
   logic              head_header;
   logic              head_last;
   logic [L-1:0]      head_data;
-  logic [31:0]       crc_q;
-  logic [31:0]       crc_next;
-  logic [15:0]       control_word;
-  logic [15:0]       control_crc;
+  logic [FCS_W-1:0]  crc_q;
+  logic [FCS_W-1:0]  crc_next;
+  logic [8:0]        control_word;
+  logic [6:0]        control_crc;
   logic [7:0]        align_count_q;
   logic              align_due_q;
   logic [L-1:0]      data_d;
@@ -95,16 +99,17 @@ module link_framer #(
   assign queue_pop   = pop;
 
   // Frame check sequence
-  link_crc #(.CRC_W(32), .POLY(32'h04C1_1DB7), .DATA_W(L)) u_crc32 (
-    .crc_in  (state_q == HEADER ? 32'hFFFF_FFFF : crc_q),
+  link_crc #(.CRC_W(FCS_W), .POLY(FCS_POLY), .DATA_W(L)) u_fcs (
+    .crc_in  (state_q == HEADER ? '1 : crc_q),
     .data    (head_data),
     .crc_out (crc_next)
   );
 
-  assign control_word = {12'(control_seq), control_nak ? 4'd2 : 4'd1};
+  // Control beat: CRC-7 over the NAK flag and the sequence number
+  assign control_word = {control_nak, 8'(control_seq)};
 
-  link_crc #(.CRC_W(16), .POLY(16'h1021), .DATA_W(16)) u_crc16 (
-    .crc_in  (16'hFFFF),
+  link_crc #(.CRC_W(7), .POLY(7'h09), .DATA_W(9)) u_control_crc (
+    .crc_in  ('1),
     .data    (control_word),
     .crc_out (control_crc)
   );
@@ -180,7 +185,7 @@ module link_framer #(
       CHECK: begin
         control_d = '0;
         data_d    = '0;
-        data_d[31:0] = crc_q;
+        data_d[FCS_W-1:0] = crc_q;
         frame_end = 1'b1;
         state_d   = IDLE;
       end
@@ -188,7 +193,7 @@ module link_framer #(
       CONTROL: begin
         control_d     = '0;
         data_d        = '0;
-        data_d[31:0]  = {control_crc, control_word};
+        data_d[15:0]  = {control_crc, control_word};
         control_ready = 1'b1;
         control_sent  = 1'b1;
         state_d       = IDLE;

@@ -51,15 +51,15 @@ module link_replay #(
   localparam int AW    = $clog2(DEPTH);
 
   // The receiver tells a late frame from a duplicate only while W <= S/2
-  if (WINDOW > (1 << SEQ_W) / 2 || WINDOW < 2 || (1 << WW) != WINDOW) begin : g_bad_window
-    $error("WINDOW must be a power of two no larger than half the sequence space");
+  if (WINDOW > (1 << SEQ_W) / 2 || WINDOW < 2 || (1 << WW) != WINDOW || SEQ_W > 8) begin : g_bad_window
+    $error("WINDOW must be a power of two no larger than half the sequence space of at most 8 bits");
   end
 
   // Pointers: acked, send and next
   logic [SW-1:0]   acked_q;
   logic [SW-1:0]   send_q;
   logic [SW-1:0]   next_q;
-  logic [9:0]      descriptor_q [WINDOW];
+  logic [7:0]      descriptor_q [WINDOW];
   logic [15:0]     timer_q;
 
   // Replay read in progress
@@ -71,7 +71,7 @@ module link_replay #(
   logic            stage_valid_q;
   logic            stage_header_q;
   logic            stage_last_q;
-  logic [31:0]     stage_word_q;
+  logic [15:0]     stage_word_q;
 
   // Copy of a new frame from the crossing FIFO
   logic            copy_q;
@@ -103,7 +103,7 @@ module link_replay #(
   logic            copy_beat;
   logic            copy_push;
   logic [WW-1:0]   read_slot;
-  logic [4:0]      read_length;
+  logic [3:0]      read_length;
   logic            sram_enable;
   logic            sram_write;
   logic [AW-1:0]   sram_address;
@@ -138,10 +138,10 @@ module link_replay #(
   // Issue
   assign stage_push  = stage_valid_q && !reload;
   assign room        = 32'(queue_count) - 32'(queue_pop) + 32'(stage_push) < QUEUE_DEPTH;
-  assign whole_frame = fifo_count != 0 && fifo_count > (FW+1)'(fifo_data[16:12]) + 1'b1;
+  assign whole_frame = fifo_count != 0 && fifo_count > (FW+1)'(fifo_data[11:8]) + 1'b1;
   assign window_open = held < SW'(WINDOW);
   assign read_slot   = WW'(read_seq_q);
-  assign read_length = descriptor_q[read_slot][4:0];
+  assign read_length = descriptor_q[read_slot][3:0];
 
   always_comb begin
     start_replay = 1'b0;
@@ -172,7 +172,7 @@ module link_replay #(
     if (stage_push)
       beat_data = stage_header_q ? L'(stage_word_q) : sram_read_data;
     else if (start_new)
-      beat_data = L'({fifo_data[31:12], 12'(next_q)});
+      beat_data = L'({fifo_data[15:8], 8'(next_q)});
     else
       beat_data = fifo_data;
   end
@@ -212,7 +212,7 @@ module link_replay #(
 
   always_ff @(posedge clk) begin
     if (start_new)
-      descriptor_q[WW'(next_q)] <= fifo_data[21:12];
+      descriptor_q[WW'(next_q)] <= fifo_data[15:8];
   end
 
   // Replay reads, header first
@@ -228,7 +228,7 @@ module link_replay #(
         read_beat_q    <= '0;
         stage_header_q <= 1'b1;
         stage_last_q   <= 1'b0;
-        stage_word_q   <= {10'd0, descriptor_q[WW'(send_q)], 12'(send_q)};
+        stage_word_q   <= {descriptor_q[WW'(send_q)], 8'(send_q)};
       end else if (replay_beat) begin
         read_beat_q    <= read_beat_q + 1'b1;
         stage_header_q <= 1'b0;
@@ -252,7 +252,7 @@ module link_replay #(
         copy_to_queue_q <= 1'b1;
         copy_slot_q     <= WW'(next_q);
         copy_beat_q     <= '0;
-        copy_last_q     <= BW'(fifo_data[16:12]);
+        copy_last_q     <= BW'(fifo_data[11:8]);
       end else if (copy_beat) begin
         copy_beat_q <= copy_beat_q + 1'b1;
         if (copy_beat_q == copy_last_q)

@@ -2,6 +2,7 @@
 
 module link_rx #(
   parameter int LANES     = 16,
+  parameter int CHANNELS  = 8,
   parameter int MAX_BEATS = 16,
   parameter int DEPTH     = 512,
   parameter int SEQ_W     = 8,
@@ -40,6 +41,9 @@ module link_rx #(
   localparam int AW = $clog2(DEPTH);
   localparam int LW = $clog2(MAX_BEATS);
 
+  localparam int               FCS_W    = L >= 32 ? 32 : 16;
+  localparam logic [FCS_W-1:0] FCS_POLY = FCS_W'(FCS_W == 32 ? 32'h04C1_1DB7 : 32'h0000_1021);
+
   localparam logic [7:0] SYM_STP = 8'hFB;
   localparam logic [7:0] SYM_SDP = 8'h5C;
 
@@ -55,11 +59,11 @@ module link_rx #(
   logic            all_control;
   logic            no_control;
   logic            header_ok;
-  logic [31:0]     crc_q;
-  logic [31:0]     crc_next;
-  logic [15:0]     control_crc;
-  logic [31:0]     header_q;
-  logic [4:0]      header_length;
+  logic [FCS_W-1:0] crc_q;
+  logic [FCS_W-1:0] crc_next;
+  logic [6:0]      control_crc;
+  logic [15:0]     header_q;
+  logic [3:0]      header_length;
   logic [LW-1:0]   beat_q;
   logic            stored_q;
   logic            commit_q;
@@ -72,20 +76,21 @@ module link_rx #(
 
   assign all_control   = &beat_control;
   assign no_control    = ~|beat_control;
-  assign header_length = beat_data[16:12];
-  assign header_ok     = (beat_data >> 22) == '0 && 32'(header_length) < MAX_BEATS;
+  assign header_length = beat_data[11:8];
+  assign header_ok     = (beat_data >> 16) == '0 && 32'(header_length) < MAX_BEATS
+                      && beat_data[7:0] >> SEQ_W == '0 && 32'(beat_data[15:13]) < CHANNELS;
   assign free          = DEPTH[AW:0] - (write_base_q - release_q);
 
   // Frame check sequence
-  link_crc #(.CRC_W(32), .POLY(32'h04C1_1DB7), .DATA_W(L)) u_crc32 (
-    .crc_in  (state_q == HEADER ? 32'hFFFF_FFFF : crc_q),
+  link_crc #(.CRC_W(FCS_W), .POLY(FCS_POLY), .DATA_W(L)) u_fcs (
+    .crc_in  (state_q == HEADER ? '1 : crc_q),
     .data    (beat_data),
     .crc_out (crc_next)
   );
 
-  link_crc #(.CRC_W(16), .POLY(16'h1021), .DATA_W(16)) u_crc16 (
-    .crc_in  (16'hFFFF),
-    .data    (beat_data[15:0]),
+  link_crc #(.CRC_W(7), .POLY(7'h09), .DATA_W(9)) u_control_crc (
+    .crc_in  ('1),
+    .data    (beat_data[8:0]),
     .crc_out (control_crc)
   );
 
@@ -117,7 +122,7 @@ module link_rx #(
           beat_q <= beat_q + 1'b1;
           if (!no_control)
             state_q <= IDLE;
-          else if (beat_q == header_q[12 +: LW])
+          else if (beat_q == header_q[8 +: LW])
             state_q <= CHECK;
         end
 
@@ -128,14 +133,14 @@ module link_rx #(
 
   always_ff @(posedge clk) begin
     if (beat_valid && state_q == HEADER)
-      header_q <= beat_data[31:0];
+      header_q <= beat_data[15:0];
     if (beat_valid)
       crc_q <= crc_next;
   end
 
   // Results
   assign frame_done   = beat_valid && state_q == CHECK && no_control;
-  assign frame_crc_ok = beat_data[31:0] == crc_q && (beat_data >> 32) == '0;
+  assign frame_crc_ok = beat_data[FCS_W-1:0] == crc_q && (beat_data >> FCS_W) == '0;
   assign frame_stored = stored_q;
   assign frame_seq    = header_q[SEQ_W-1:0];
   assign frame_bad    = beat_valid && ((state_q == HEADER && !(no_control && header_ok))
@@ -144,11 +149,10 @@ module link_rx #(
                                     || (frame_done && !frame_crc_ok));
 
   assign control_valid = beat_valid && state_q == CONTROL && no_control
-                      && (beat_data >> 32) == '0 && beat_data[31:16] == control_crc
-                      && (beat_data[3:0] == 4'd1 || beat_data[3:0] == 4'd2)
-                      && beat_data[15:4+SEQ_W] == '0;
-  assign control_nak   = beat_data[3:0] == 4'd2;
-  assign control_seq   = beat_data[4 +: SEQ_W];
+                      && (beat_data >> 16) == '0 && beat_data[15:9] == control_crc
+                      && beat_data[7:0] >> SEQ_W == '0;
+  assign control_nak   = beat_data[8];
+  assign control_seq   = beat_data[SEQ_W-1:0];
   assign control_bad   = beat_valid && state_q == CONTROL && !control_valid;
 
   // Commit accepted frames with their descriptor in the first entry
@@ -159,7 +163,7 @@ module link_rx #(
     end else begin
       commit_q <= frame_done && frame_accept;
       if (commit_q)
-        write_base_q <= write_base_q + (AW+1)'(header_q[16:12]) + (AW+1)'(2);
+        write_base_q <= write_base_q + (AW+1)'(header_q[11:8]) + (AW+1)'(2);
     end
   end
 
@@ -205,9 +209,9 @@ module link_rx #(
         remain_q <= remain_q - 1'b1;
       if (descriptor_pending_q) begin
         busy_q    <= 1'b1;
-        remain_q  <= buffer_read_data[16:12] + 1'b1;
-        eop_q     <= buffer_read_data[17];
-        channel_q <= buffer_read_data[21:18];
+        remain_q  <= 5'(buffer_read_data[11:8]) + 1'b1;
+        eop_q     <= buffer_read_data[12];
+        channel_q <= 4'(buffer_read_data[15:13]);
       end
       if (beat_pending_q && last_pending_q) begin
         busy_q    <= 1'b0;

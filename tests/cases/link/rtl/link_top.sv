@@ -376,6 +376,7 @@ module link_top #(
 
   link_rx #(
     .LANES     (LANES),
+    .CHANNELS  (CHANNELS),
     .MAX_BEATS (MAX_BEATS),
     .DEPTH     (RX_DEPTH),
     .SEQ_W     (SEQ_W),

@@ -17,8 +17,9 @@ module link_tb #(
   parameter int SCAN_CHAINS  = 16
 );
 
-  localparam int L  = LANES * 8;
-  localparam int CW = $clog2(CHANNELS);
+  localparam int L     = LANES * 8;
+  localparam int CW    = $clog2(CHANNELS);
+  localparam int FCS_W = L >= 32 ? 32 : 16;
 
   localparam logic [7:0] SYM_COM = 8'hBC;
   localparam logic [7:0] SYM_STP = 8'hFB;
@@ -201,9 +202,24 @@ module link_tb #(
     return crc;
   endfunction
 
-  function automatic logic [15:0] crc16_bytes(input logic [15:0] crc, input logic [15:0] data);
-    for (int i = 1; i >= 0; i--)
+  function automatic logic [15:0] crc16_bytes(input logic [15:0] crc, input logic [L-1:0] data);
+    for (int i = L / 8 - 1; i >= 0; i--)
       crc = (crc << 8) ^ crc16_table[crc[15:8] ^ data[i*8 +: 8]];
+    return crc;
+  endfunction
+
+  // Frame check sequence of a beat
+  function automatic logic [31:0] fcs_beat(input logic [31:0] crc, input logic [L-1:0] data);
+    if (FCS_W == 32)
+      return crc32_bytes(crc, data);
+    else
+      return 32'(crc16_bytes(crc[15:0], data));
+  endfunction
+
+  // CRC-7 of a control beat, a bit at a time
+  function automatic logic [6:0] crc7_bits(input logic [6:0] crc, input logic [15:0] data, input int bits);
+    for (int i = bits - 1; i >= 0; i--)
+      crc = (crc[6] ^ data[i]) ? (crc << 1) ^ 7'h09 : crc << 1;
     return crc;
   endfunction
 
@@ -211,18 +227,23 @@ module link_tb #(
   task automatic check_reference_crcs();
     logic [31:0] crc32;
     logic [15:0] crc16;
+    logic [6:0]  crc7;
     string text;
     text = "123456789";
     crc32 = 32'hFFFF_FFFF;
     crc16 = 16'hFFFF;
+    crc7  = 7'h00;
     for (int i = 0; i < 9; i++) begin
       crc32 = (crc32 << 8) ^ crc32_table[crc32[31:24] ^ text[i]];
       crc16 = (crc16 << 8) ^ crc16_table[crc16[15:8] ^ text[i]];
+      crc7  = crc7_bits(crc7, 16'(text[i]), 8);
     end
     if (crc32 !== 32'h0376_E6E7)
       fail($sformatf("reference CRC-32 check value %h", crc32));
     if (crc16 !== 16'h29B1)
       fail($sformatf("reference CRC-16 check value %h", crc16));
+    if (crc7 !== 7'h75)
+      fail($sformatf("reference CRC-7 check value %h", crc7));
   endtask
 
   // ---------------------------------------------------------------------
@@ -510,13 +531,14 @@ module link_tb #(
           // A reload may cut a frame right after its start
           monitor_state = MON_IDLE;
         end else begin
-          monitor_header    = data[31:0];
-          monitor_crc       = crc32_bytes(32'hFFFF_FFFF, data);
-          monitor_remaining = int'(data[16:12]) + 1;
-          monitor_signature = crc32_bytes(32'h0, data) ^ (data[SEQ_W-1:0] * 32'h9E37_79B9);
-          if ((data >> 22) != '0 || monitor_remaining > MAX_BEATS) begin
+          monitor_header    = 32'(data[15:0]);
+          monitor_crc       = fcs_beat('1, data);
+          monitor_remaining = int'(data[11:8]) + 1;
+          monitor_signature = crc32_bytes(32'h0, data);
+          if ((data >> 16) != '0 || monitor_remaining > MAX_BEATS || (data[7:0] >> SEQ_W) != 0
+              || data[15:13] >= CHANNELS) begin
             if (!monitor_injecting)
-              fail($sformatf("malformed header %h", data[31:0]));
+              fail($sformatf("malformed header %h", data[15:0]));
             monitor_state = MON_IDLE;
           end else begin
             monitor_state = MON_PAYLOAD;
@@ -529,7 +551,7 @@ module link_tb #(
           // A frame cut short by a reset behind the transmitter is allowed
           monitor_state = MON_IDLE;
         end else begin
-          monitor_crc       = crc32_bytes(monitor_crc, data);
+          monitor_crc       = fcs_beat(monitor_crc, data);
           monitor_signature = crc32_bytes(monitor_signature, data);
           monitor_remaining--;
           if (monitor_remaining == 0)
@@ -539,10 +561,10 @@ module link_tb #(
 
       MON_CHECK: begin
         monitor_state = MON_IDLE;
-        if (control == '0 && data[31:0] === monitor_crc && (data >> 32) == '0) begin
+        if (control == '0 && 32'(data[FCS_W-1:0]) === monitor_crc && (data >> FCS_W) == '0) begin
           check_sequence(int'(monitor_header[SEQ_W-1:0]), monitor_signature);
         end else if (!monitor_injecting) begin
-          fail($sformatf("frame check sequence %h, expected %h", data[31:0], monitor_crc));
+          fail($sformatf("frame check sequence %h, expected %h", data[FCS_W-1:0], monitor_crc));
         end else if (monitor_started && int'(monitor_header[SEQ_W-1:0]) == monitor_next_seq) begin
           // The design's own injector hit this frame, so its content is unknown
           monitor_frame_signature[monitor_next_seq] = 'x;
@@ -552,16 +574,15 @@ module link_tb #(
 
       MON_CONTROL: begin
         monitor_state = MON_IDLE;
-        if (control != '0 || (data >> 32) != '0 || data[31:16] !== crc16_bytes(16'hFFFF, data[15:0])) begin
+        if (control != '0 || (data >> 16) != '0 || data[15:9] !== crc7_bits('1, 16'(data[8:0]), 9)
+            || (data[7:0] >> SEQ_W) != 0) begin
           if (!monitor_injecting)
-            fail($sformatf("control frame %h has a bad check sequence", data[31:0]));
-        end
-        else if (data[3:0] == 4'd1)
-          monitor_acks++;
-        else if (data[3:0] == 4'd2)
+            fail($sformatf("control frame %h has a bad check sequence", data[15:0]));
+        end else if (data[8]) begin
           monitor_naks++;
-        else
-          fail($sformatf("control frame of unknown type %h", data[3:0]));
+        end else begin
+          monitor_acks++;
+        end
       end
     endcase
   end
