@@ -47,6 +47,7 @@ $$(BRANCH_STAMPS_$(1)_$(2))/edit-$$(BASELINE_KEY_$(1)_$(2)): | $$(LINK_STAMPS_$(
 	echo "edit $$$$(( $$$$(date +%s) - start )) s" >> $$(BRANCH_DIR_$(1)_$(2))/stage_times.txt
 	python3 $(LINK_ROOT)/flow/baseline_scan.py chains $$(LINK_SCAN_$(1)) \
 	  --trace $$(BRANCH_DIR_$(1)_$(2))/edit/chains.tsv --out $$(BRANCH_DIR_$(1)_$(2))/edit/chains.json \
+	  --layout $$(BRANCH_DIR_$(1)_$(2))/edit/layout.tsv --picture $$(BRANCH_DIR_$(1)_$(2))/edit/chains.png \
 	  > $$(BRANCH_DIR_$(1)_$(2))/edit/chains.md
 	cat $$(BRANCH_DIR_$(1)_$(2))/edit/chains.md
 	touch $$@

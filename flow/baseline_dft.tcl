@@ -178,7 +178,8 @@ foreach clock [all_clocks] {
 
 # Trace each chain from its scan-in port
 set trace [open $out_dir/chains.tsv w]
-puts $trace "chain\tscan_in\tscan_out\tposition\tinst\tmaster\tclock\tedge"
+puts $trace "chain\tscan_in\tscan_out\tposition\tinst\tmaster\tclock\tedge\tx_um\ty_um"
+set microns [$block getDbUnitsPerMicron]
 set traced 0
 set out_names {}
 for { set i 0 } { $i < $needed } { incr i } {
@@ -222,7 +223,10 @@ for { set i 0 } { $i < $needed } { incr i } {
       error "baseline_dft: $name has no single clock edge"
     }
     lassign [lindex [dict get $domain_of $name] 0] clock edge
-    puts $trace "$i\t$in_name\t$out_name\t$position\t[$inst getName]\t[[$inst getMaster] getName]\t$clock\t$edge"
+    set box [$inst getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $microns }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $microns }]
+    puts $trace "$i\t$in_name\t$out_name\t$position\t[$inst getName]\t[[$inst getMaster] getName]\t$clock\t$edge\t$x\t$y"
     incr position
   }
   incr traced $position
@@ -233,6 +237,27 @@ puts "baseline_dft: $traced of $total scan flops traced ($plain_count registers 
 if { $traced != $total } {
   error "baseline_dft: traced $traced flops, planned $total"
 }
+
+# List the die, core, macros and ports for the chain picture
+proc box_microns { box } {
+  set microns [[ord::get_db_block] getDbUnitsPerMicron]
+  return [join [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+    expr { $value / double($microns) }
+  }] "\t"]
+}
+set layout [open $out_dir/layout.tsv w]
+puts $layout "kind\tname\tx0_um\ty0_um\tx1_um\ty1_um"
+puts $layout "die\t-\t[box_microns [$block getDieArea]]"
+puts $layout "core\t-\t[box_microns [$block getCoreArea]]"
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    puts $layout "macro\t[$inst getName]\t[box_microns [$inst getBBox]]"
+  }
+}
+foreach bterm [$block getBTerms] {
+  puts $layout "port\t[$bterm getName]\t[box_microns [$bterm getBBox]]"
+}
+close $layout
 
 # Write the edited database
 write_db $out_dir/3_3_place_gp.odb
