@@ -6,7 +6,8 @@ import subprocess
 import sys
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parents[2]
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parents[1]
 SCRATCH = ROOT / "build" / "checks-dev"
 R = "_ASAP7_75t_R"
 
@@ -78,6 +79,18 @@ def write_json(path, data):
     path.parent.mkdir(parents=True, exist_ok=True)
     path.write_text(json.dumps(data, indent=1) + "\n")
     return path
+
+
+def pair_database(name, dont_touch=""):
+    folder = SCRATCH / "verify" / name
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "pair.v").write_text(PAIR)
+    completed = subprocess.run(
+        ["openroad", "-exit", "-no_splash", "-no_init", str(HERE / "pair_db.tcl")],
+        env={**os.environ, "KS_PAIR_DIR": str(folder), "KS_PAIR_DONT_TOUCH": dont_touch},
+        capture_output=True, text=True, timeout=300)
+    assert completed.returncode == 0, completed.stdout[-2000:] + completed.stderr[-2000:]
+    return folder
 
 
 def run_module(module, *args, timeout=600):

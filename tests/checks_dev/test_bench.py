@@ -5,7 +5,7 @@ import shutil
 
 import pytest
 
-from common import PAIR, SCRATCH, chain_file, pair_chains, write_json
+from common import PAIR, SCRATCH, chain_file, pair_chains, pair_database, write_json
 from kupang_scan import bench
 
 pytestmark = pytest.mark.skipif(shutil.which("iverilog") is None,
@@ -87,3 +87,16 @@ def test_missing_control_port_is_bad_input(capsys):
         "--out", str(folder / "again.sv")]))
     assert status == 2
     assert "clk_c is not an input port" in capsys.readouterr().err
+
+
+@pytest.mark.skipif(shutil.which("openroad") is None, reason="openroad is not installed")
+def test_bench_from_a_database(capsys):
+    folder = pair_database("bench_odb")
+    write_json(folder / "pair.chains.json", chain_file("pair", pair_chains(), ["clk_a", "clk_b"]))
+    parser = bench.add_arguments(argparse.ArgumentParser())
+    status = bench.main(parser.parse_args([
+        "--odb", str(folder / "pair.odb"), "--chains", str(folder / "pair.chains.json"),
+        "--out", str(folder / "pair_shift.sv"), "--run"]))
+    output = capsys.readouterr().out
+    assert status == 0, output
+    assert "2 passed, 0 failed" in output

@@ -1,14 +1,17 @@
 # Chain verification cases
 
 import argparse
-import copy
 import json
+import shutil
 
 import pytest
 
-from common import (PAIR, PAIR_CONFIG, SCRATCH, chain_file, library, pair_chains, scandef,
-                    write_json)
+from common import (PAIR, PAIR_CONFIG, SCRATCH, chain_file, library, pair_chains, pair_database,
+                    run_module, scandef, write_json)
 from kupang_scan import verify
+
+needs_openroad = pytest.mark.skipif(shutil.which("openroad") is None,
+                                    reason="openroad is not installed")
 
 CLOCKS = ["clk_a", "clk_b"]
 
@@ -312,3 +315,30 @@ def test_bad_input_exits_2(capsys):
     status, report = run_verify("bad_input", chains=chains)
     assert status == 2 and report is None
     assert "kupang-scan: error:" in capsys.readouterr().err
+
+
+def run_verify_odb(folder):
+    write_json(folder / "pair.chains.json", chain_file("pair", pair_chains(), CLOCKS))
+    (folder / "pair.scandef").write_text(scandef("pair", pair_chains()))
+    (folder / "scan.toml").write_text(PAIR_CONFIG)
+    write_json(folder / "library.json", library())
+    completed = run_module("verify", "--odb", folder / "pair.odb", "--library",
+                           folder / "library.json", "--chains", folder / "pair.chains.json",
+                           "--scandef", folder / "pair.scandef", "--config",
+                           folder / "scan.toml", "--out", folder / "out")
+    print(completed.stdout[-3000:], completed.stderr[-3000:])
+    return completed.returncode, json.loads((folder / "out" / "pair.verify.json").read_text())
+
+
+@needs_openroad
+def test_database_passes():
+    status, report = run_verify_odb(pair_database("odb_clean"))
+    assert status == 0, report["faults"]
+
+
+@needs_openroad
+def test_database_dont_touch_flag_is_read():
+    status, report = run_verify_odb(pair_database("odb_dont_touch", "u_core.g_reg"))
+    assert status == 1
+    fault = only(report, "unscannable_on_chain")[0]
+    assert fault["inst"] == "u_core.g_reg" and "dont_touch" in fault["detail"]
