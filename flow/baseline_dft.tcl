@@ -181,6 +181,7 @@ set trace [open $out_dir/chains.tsv w]
 puts $trace "chain\tscan_in\tscan_out\tposition\tinst\tmaster\tclock\tedge\tx_um\ty_um"
 set microns [$block getDbUnitsPerMicron]
 set traced 0
+set last_cells {}
 set out_names {}
 for { set i 0 } { $i < $needed } { incr i } {
   lappend out_names [port_name $scan_out_pattern $i]
@@ -231,11 +232,51 @@ for { set i 0 } { $i < $needed } { incr i } {
   }
   incr traced $position
   puts "baseline_dft: $in_name to $out_name, $position flops"
+  lappend last_cells [lindex $cells end]
 }
 close $trace
 puts "baseline_dft: $traced of $total scan flops traced ($plain_count registers before scan_replace)"
 if { $traced != $total } {
   error "baseline_dft: traced $traced flops, planned $total"
+}
+
+# Flag chains that end on a crossing's capture register
+# That is a register with a register of another clock within a few gates of
+# its D, as a synchronizer's first stage has. Ending a chain there makes the
+# scan-out port a second load of the stage, which the crossing checks reject.
+# The stock flow does not avoid it, so it is reported and left as it is.
+foreach inst $last_cells {
+  set name [string map {\\ ""} [$inst getName]]
+  set own_clock [lindex [dict get $domain_of $name] 0 0]
+  set nets [list [[$inst findITerm D] getNet]]
+  set sources {}
+  for { set depth 0 } { $depth < 3 && [llength $nets] > 0 } { incr depth } {
+    set inputs {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isOutputSignal] } {
+          continue
+        }
+        set driver [$iterm getInst]
+        set driver_name [string map {\\ ""} [$driver getName]]
+        if { [dict exists $domain_of $driver_name] } {
+          lappend sources [lindex [dict get $domain_of $driver_name] 0 0]
+        } elseif { ![[$driver getMaster] isBlock] } {
+          foreach input [$driver getITerms] {
+            if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+              lappend inputs [$input getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $inputs
+  }
+  foreach clock [lsort -unique $sources] {
+    if { $clock ne $own_clock } {
+      puts "baseline_dft: a chain ends on $name, which captures from $clock"
+    }
+  }
 }
 
 # List the die, core, macros and ports for the chain picture
