@@ -274,7 +274,8 @@ arrival of the active edge at the clock pin with propagated clocks, and is
 ``null`` before the clock tree. ``nets`` holds every net that touches a pin of
 a listed instance or a port, with its driver and loads as instance and pin
 (``PORT`` for a port); constant nets carry ``"constant": 0`` or ``1`` with the
-tie cell as driver. ``rows[].free`` lists the free gaps of each row in x.
+tie cell as driver and its master as ``driver_master``, so that a pass can
+remove a tie cell that its edits leave serving nothing. ``rows[].free`` lists the free gaps of each row in x.
 ``hops`` is present only when the snapshot was taken with a stitched database
 and a timer, and gives each scan hop's worst slacks in shift mode.
 

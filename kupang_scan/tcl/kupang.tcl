@@ -730,7 +730,8 @@ proc ks::write_snapshot {path clocks {stage placed}} {
       set pin [[$iterm getMTerm] getName]
       if {[$iterm isOutputSignal]} {
         set driver "\[$inst_name, [ks::q $pin]\]"
-        set constant [ks::constant_of [[[$iterm getInst] getMaster] getName] $pin]
+        set driver_master [[[$iterm getInst] getMaster] getName]
+        set constant [ks::constant_of $driver_master $pin]
       } else {
         lappend loads "\[$inst_name, [ks::q $pin]\]"
       }
@@ -744,7 +745,7 @@ proc ks::write_snapshot {path clocks {stage placed}} {
     }
     set text "[ks::q [ks::plain $key]]: {\"dont_touch\": [ks::json_bool [$net isDoNotTouch]], \"driver\": $driver, \"loads\": [ks::json_list $loads]"
     if {$constant ne ""} {
-      append text ", \"constant\": $constant"
+      append text ", \"constant\": $constant, \"driver_master\": [ks::q $driver_master]"
     }
     lappend items "$text}"
   }

@@ -430,3 +430,24 @@ def test_planner_stitch_replays_to_the_same_database(tiny, capsys):
     found, count = differences(out / "tiny.odb", replay / "tiny.odb")
     print(f"compared {count} lines, {len(found)} differ", flush=True)
     assert found == []
+
+    # Check that the low tie went with its net and the high tie stayed
+    snapshot = json.loads((out / "snapshot.json").read_text())
+    assert snapshot["nets"]["tie_lo"]["driver_master"] == "TIELOx1_ASAP7_75t_R"
+    changes = (out / "tiny.changes.tcl").read_text()
+    assert "ks::remove_inst tie0 TIELOx1_ASAP7_75t_R" in changes
+    result = query(out / "tiny.odb", """
+        puts "tie0 [$block findInst tie0]"
+        puts "tie1 [[[$block findInst tie1] getMaster] getName]"
+        puts "tie_lo [$block findNet tie_lo]"
+        foreach net [$block getNets] {
+          set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+          if {$pins < 2 && [string match {*scan_out*} [$net getName]]} {
+            puts "dangling [$net getName]"
+          }
+        }
+    """)
+    print(result, flush=True)
+    assert "tie0 NULL" in result and "tie_lo NULL" in result
+    assert "tie1 TIEHIx1_ASAP7_75t_R" in result
+    assert "dangling" not in result
