@@ -3,6 +3,7 @@
 import json
 import re
 
+from .blocks import config_text
 from .database import PlacedDesign
 from .kit import cell, design_options
 
@@ -15,7 +16,7 @@ QN_ACCESS = (1323, 135)
 def hop_design():
     """One chain: A, lockup L, delay cells D1 and D2, then B, with functional loads on A and B."""
     design = PlacedDesign(row_sites=600, rows=4)
-    design.port("clk_core", "input", "left", 0.8)
+    design.port("clk_core", "input", "left", 0, y=2592)
     design.port("scan_en", "input", "left", 0.9)
     design.port("din", "input", "left", 0.7)
     design.port("scan_in[0]", "input", "left", 0, layer="M2", y=ROW0 + SI_ACCESS[1])
@@ -44,14 +45,21 @@ def hop_design():
                              "M2 ( 15147 1755 ) VIA12"]
     design.routes["d2_y"] = ["M2 ( 15309 1755 ) ( 21033 * )", "M2 ( 15309 1755 ) VIA12",
                              "M2 ( 21033 1755 ) VIA23", "M3 ( 21033 1755 ) ( * 1197 ) VIA23"]
+    design.routes["clk_core"] = ["M4 ( 0 2592 ) ( 20601 * )", "M4 ( 2241 2592 ) VIA34",
+                                 "M3 ( 2241 2592 ) ( * 1215 ) VIA23", "M2 ( 2241 1215 ) VIA12",
+                                 "M4 ( 6021 2592 ) VIA34", "M3 ( 6021 2592 ) ( * 1755 ) VIA23",
+                                 "M2 ( 6021 1755 ) VIA12", "M4 ( 20601 2592 ) VIA34",
+                                 "M3 ( 20601 2592 ) ( * 1215 ) VIA23", "M2 ( 20601 1215 ) VIA12"]
     design.routes["scan_out[0]"] = ["M2 ( 21843 1215 ) ( 25947 * )", "M2 ( 25947 1215 ) ( 34560 * )",
                                     "M2 ( 21843 1215 ) VIA12", "M2 ( 25947 1215 ) VIA12"]
     return design
 
 
 # Scan-only wire by hand, in dbu: the scan-in net, the branch of a_qn to the lockup, the
-# three nets behind it up to b_reg SI, and the part of b_reg's output net past b_load
-HAND_MEASURED_UM = (2673 + 540 + 2484 + 5778 + (5724 + 558) + 8613) / 1000
+# three nets behind it up to b_reg SI, and the part of b_reg's output net past b_load.
+# The clock drop to the lockup latch (837) is counted as well, because that branch leads
+# to a scan-only sink.
+HAND_MEASURED_UM = (2673 + 540 + 837 + 2484 + 5778 + (5724 + 558) + 8613) / 1000
 
 
 def chain_file():
@@ -78,7 +86,7 @@ def reported_total(run, out):
             figures = document.get("figures") or {}
             if isinstance(figures.get(key), (int, float)):
                 return float(figures[key])
-    match = re.search(r"scan wire[^\n]*?([0-9]+(?:\.[0-9]+)?)\s*um", run.stdout, re.I)
+    match = re.search(r"scan[- ]wire[^\n]*?([0-9]+(?:\.[0-9]+)?)\s*um", run.stdout, re.I)
     if match:
         return float(match.group(1))
     raise AssertionError(f"no scan-wire total found\n{run.describe()}")
@@ -88,8 +96,13 @@ def test_hop_through_delay_cells_counts_every_scan_only_branch(kupang, scratch):
     odb = hop_design().write_odb(scratch / "in")
     chains = scratch / "in" / "unit_top.chains.json"
     chains.write_text(json.dumps(chain_file(), indent=1))
+    config = scratch / "in" / "scan.toml"
+    config.write_text(config_text(1, shift={}))
+
+    # The command takes the configuration for its scan-out ports and writes one JSON file
     out = scratch / "out"
-    run = kupang("scan-wire", *design_options(), "--odb", odb, "--chains", chains, "--out", out)
+    run = kupang("scan-wire", *design_options(), "--odb", odb, "--chains", chains,
+                 "--config", config, "--out", out / "unit_top.scan_wire.json")
     assert run.returncode == 0, run.describe()
     total = reported_total(run, out)
     print(f"scan wire {total} um, by hand {HAND_MEASURED_UM} um")
