@@ -199,8 +199,10 @@ def write_bench(netlist, chains, margin=DEFAULT_MARGIN):
         "        end",
         "        bench_in[chain] = pattern(chain, cycle);",
         "      end",
-        "      if (cycle % 1000 == 999)",
+        "      if (cycle % 1000 == 999) begin",
         "        $display(\"shift bench: cycle %0d of %0d\", cycle + 1, CYCLES);",
+        "        $fflush;",
+        "      end",
         "      #(PERIOD);",
         "    end",
         "",
@@ -300,7 +302,7 @@ def run_bench(bench, netlist_path, models, work, timeout, chains):
 
 def add_arguments(parser):
     source = parser.add_mutually_exclusive_group(required=True)
-    source.add_argument("--netlist", help="structural Verilog netlist")
+    source.add_argument("--netlist", "--verilog", dest="netlist", help="structural Verilog netlist")
     source.add_argument("--odb", help="OpenROAD database (its netlist is written first)")
     parser.add_argument("--top", help="top module, when the netlist has several")
     parser.add_argument("--chains", required=True, help="chain file")

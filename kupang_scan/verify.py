@@ -1626,7 +1626,7 @@ def render(report):
 
 def add_arguments(parser):
     source = parser.add_mutually_exclusive_group(required=True)
-    source.add_argument("--netlist", help="structural Verilog netlist")
+    source.add_argument("--netlist", "--verilog", dest="netlist", help="structural Verilog netlist")
     source.add_argument("--odb", help="OpenROAD database (its netlist is written first)")
     parser.add_argument("--top", help="top module, when the netlist has several")
     parser.add_argument("--library", help="scan library JSON")

@@ -342,3 +342,83 @@ def test_database_dont_touch_flag_is_read():
     assert status == 1
     fault = only(report, "unscannable_on_chain")[0]
     assert fault["inst"] == "u_core.g_reg" and "dont_touch" in fault["detail"]
+
+
+def test_chains_that_merge():
+    netlist = PAIR.replace("  assign scan_out[0] = n_b0;\n", "  assign n_f0 = n_b0;\n")
+    status, report = run_verify("merge", netlist)
+    assert status == 1
+    fault = only(report, "merge")[0]
+    assert (fault["chain"], fault["inst"]) == ("chain1", "u_rx.f_reg[1]")
+
+
+def edit_cell(chain, position, **changes):
+    def edit(chains):
+        chains[chain]["cells"][position].update(changes)
+    return edit
+
+
+def edit_chain(chain, **changes):
+    def edit(chains):
+        chains[chain].update(changes)
+    return edit
+
+
+def add_cell(chain, cell):
+    def edit(chains):
+        chains[chain]["cells"].append(cell)
+    return edit
+
+
+GHOST = {"inst": "u_core.ghost_reg", "master": "SDFHx1_ASAP7_75t_R", "kind": "flop",
+         "si": "SI", "so": "QN", "clock": "clk_a", "edge": "rise", "parity": 1}
+
+
+@pytest.mark.parametrize("name, edit, kind, inst", [
+    ("pins", edit_cell(0, 1, si="D"), "pins", "u_core.a_reg[1]"),
+    ("master", edit_cell(0, 1, master="SDFHx2_ASAP7_75t_R"), "master", "u_core.a_reg[1]"),
+    ("kind", edit_cell(0, 2, kind="flop"), "kind", "ks_lockup_0_0"),
+    ("length", edit_chain(0, length=4), "length", None),
+    ("scan_in", edit_chain(0, scan_in="scan_in[5]"), "scan_in", None),
+    ("missing", add_cell(1, GHOST), "missing", "u_core.ghost_reg"),
+    ("not_traced", add_cell(1, {**GHOST, "inst": "u_dbg.d_reg"}), "not_traced", "u_dbg.d_reg"),
+    ("twice", add_cell(1, pair_chains()[0]["cells"][0]), "chain_file", "u_core.a_reg[0]"),
+])
+def test_chain_file_disagrees(name, edit, kind, inst):
+    chains = pair_chains()
+    edit(chains)
+    status, report = run_verify(f"chain_file_{name}", chains=chains,
+                                scandef_chains=pair_chains())
+    assert status == 1
+    assert only(report, kind)[0]["inst"] == inst
+
+
+def test_scan_ports_disagree_with_the_configuration():
+    status, report = run_verify("chain_ports", config=PAIR_CONFIG.replace("chains = 2",
+                                                                           "chains = 3"))
+    assert status == 1
+    assert "configuration 3" in only(report, "chain_ports")[0]["detail"]
+
+
+@pytest.mark.parametrize("old, new, detail", [
+    ("+ START PIN scan_in[1]", "+ START PIN scan_in[0]", "START"),
+    ("+ STOP PIN scan_out[0]", "+ STOP PIN scan_out[1]", "STOP"),
+    ("+ ORDERED\n    u_rx", "+ FLOATING\n    u_rx", "FLOATING"),
+    ("ks_lockup_0_0 ( IN D ) ( OUT Q ) ( BITS 0 )", "ks_lockup_0_0 ( IN D ) ( OUT Q ) ( BITS 1 )",
+     "BITS 1"),
+])
+def test_scandef_disagrees(old, new, detail):
+    name = "scandef_" + "".join(char for char in detail if char.isalnum())
+    folder = SCRATCH / "verify" / name
+    text = scandef("pair", pair_chains())
+    assert old in text
+    status, report = run_verify(name)
+    (folder / "pair.scandef").write_text(text.replace(old, new))
+    parser = verify.add_arguments(argparse.ArgumentParser())
+    status = verify.main(parser.parse_args([
+        "--netlist", str(folder / "pair.v"), "--library", str(folder / "library.json"),
+        "--chains", str(folder / "pair.chains.json"), "--scandef", str(folder / "pair.scandef"),
+        "--config", str(folder / "scan.toml"), "--out", str(folder / "out")]))
+    report = json.loads((folder / "out" / "pair.verify.json").read_text())
+    assert status == 1
+    assert any(detail in fault["detail"] for fault in only(report, "scandef"))
