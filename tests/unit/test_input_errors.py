@@ -10,7 +10,8 @@ from .kit import design_options
 
 
 def good_block():
-    block = grid_block(8, chains=2)
+    # Give the block a third pair of scan ports, so that a count mismatch is the only fault
+    block = grid_block(8, chains=3)
     block.add_register("u_dbg.state_reg", "DFFHQNx1", (50.0, 30.0))
     return block
 
@@ -34,7 +35,7 @@ BAD_CONFIGS = {
     "missing_chains": config_text(None, scan_in=["scan_in[0]", "scan_in[1]"],
                                   scan_out=["scan_out[0]", "scan_out[1]"]),
     "more_scan_in_than_chains": config_text(
-        2, scan_in=["scan_in[0]", "scan_in[1]", "scan_in[1]"]),
+        2, scan_in=["scan_in[0]", "scan_in[1]", "scan_in[2]"]),
     "fewer_scan_out_than_chains": config_text(2, scan_out=["scan_out[0]"]),
     "scan_in_port_unknown": config_text(2, scan_in=["scan_in[0]", "scan_in_b"]),
     "scan_enable_unknown": config_text(2, scan_enable="scan_enable_n"),

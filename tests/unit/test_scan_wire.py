@@ -8,7 +8,7 @@ from .database import PlacedDesign
 from .kit import cell, design_options
 
 # Cell origins and pin access points in dbu, from the kit's cell LEF
-ROW0, ROW2 = 1080, 1620
+ROW0 = 1080
 SI_ACCESS = (513, 117)
 QN_ACCESS = (1323, 135)
 
