@@ -15,7 +15,7 @@ from .errors import InputError
 from .netlist import read_verilog
 
 BENCH_TOP = "kupang_shift_bench"
-DEFAULT_MARGIN = 16
+DEFAULT_MARGIN = 64
 FIXED_PREFIX = "00110101"
 SIMPLE_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*")
 KEYWORDS = {"input", "output", "inout", "wire", "reg", "logic", "module", "endmodule", "assign",
@@ -31,7 +31,6 @@ def identifier(name):
 
 
 def bit_reference(netlist, bit):
-    """The bench expression for one port bit, such as scan_in[3]."""
     for port in netlist.ports:
         if port.msb is None and port.name == bit:
             return identifier(port.name)
@@ -71,12 +70,11 @@ def load_chains(path):
 
 
 def write_bench(netlist, chains, margin=DEFAULT_MARGIN):
-    """Verilog text of the self-checking shift testbench."""
     shift = chains["shift"]
     entries = chains["chains"]
     count = len(entries)
     longest = max(chain["length"] for chain in entries)
-    cycles = 2 * longest + margin
+    cycles = longest + margin
     controls = dict(shift["controls"])
     if shift.get("scan_enable"):
         controls.setdefault(shift["scan_enable"], 1)
@@ -252,7 +250,6 @@ def simulation_models(args):
 
 
 def run_bench(bench, netlist_path, models, work, timeout, chains):
-    """Compile and run the bench in Icarus; returns (passed, failed, log) or raises."""
     for tool in ("iverilog", "vvp"):
         if shutil.which(tool) is None:
             raise InputError(f"{tool} is not on PATH")
@@ -308,7 +305,7 @@ def add_arguments(parser):
     parser.add_argument("--chains", required=True, help="chain file")
     parser.add_argument("--out", required=True, help="testbench file to write")
     parser.add_argument("--margin", type=int, default=DEFAULT_MARGIN,
-                        help="shift cycles beyond twice the longest chain")
+                        help="shift cycles beyond the longest chain, each one a checked bit")
     parser.add_argument("--run", action="store_true", help="compile and run it in Icarus")
     parser.add_argument("--cell-models", action="append", default=[],
                         help="cell models with a clock-to-output delay (flow/simlib.py)")

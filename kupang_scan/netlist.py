@@ -68,7 +68,6 @@ class Module:
 
 
 class Netlist:
-    """A flat netlist: instances with pin-to-net maps, ports and net aliases."""
 
     def __init__(self, top):
         self.top = top
@@ -154,7 +153,6 @@ def _rank(net, ports):
 
 
 def glob_regex(pattern):
-    """A regex for a configuration pattern, where * matches any run of characters."""
     return re.compile(".*".join(re.escape(part) for part in pattern.split("*")))
 
 
@@ -557,7 +555,6 @@ class Elaborator:
 
 
 def read_verilog(paths, top=None):
-    """Read one or more structural Verilog files and return the flat netlist of top."""
     if isinstance(paths, (str, Path)):
         paths = [paths]
     modules = {}
@@ -597,7 +594,6 @@ def read_verilog(paths, top=None):
 
 
 class CellRoles:
-    """Pin roles of library cells, from the scan library JSON."""
 
     KINDS = ("flop", "latch", "clock_gate", "buffer", "inverter", "other")
 
@@ -649,7 +645,6 @@ class CellRoles:
 
 
 class Patterns:
-    """Instance name patterns of the scan configuration."""
 
     def __init__(self, patterns):
         self.patterns = list(patterns)

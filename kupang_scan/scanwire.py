@@ -19,7 +19,6 @@ PORT = "PORT"
 
 
 class WireGraph:
-    """A net's routed wire as nodes, edges with lengths, and the pins at nodes."""
 
     def __init__(self):
         self.edges = []
@@ -38,7 +37,6 @@ class WireGraph:
 
     @classmethod
     def from_edges(cls, edges, pins):
-        """A graph from (node, node, length) triples and a pin-to-node map."""
         graph = cls()
         graph.edges = [tuple(edge) for edge in edges]
         graph.pins = dict(pins)
@@ -50,7 +48,6 @@ class WireGraph:
         return sum(length for _, _, length in self.edges)
 
     def branch_length(self, driver, scan_only):
-        """Length of the edges whose downstream pins are all scan-only, from the driver."""
         if driver not in self.pins:
             return None, "the driver is not on the routed wire"
         adjacency = {}
@@ -115,7 +112,6 @@ class WireGraph:
 
 
 class Measurement:
-    """Scan-only pins and the wire that serves them."""
 
     def __init__(self, design, roles, lockup_masters, scan_outs):
         self.instances = design["instances"]
@@ -127,7 +123,6 @@ class Measurement:
         self._cell_memo = {}
 
     def sink_kind(self, pin):
-        """Why a load pin is scan-only by itself, or None."""
         inst, name = pin
         if inst == PORT:
             return "scan_out" if name in self.scan_outs else None
@@ -141,7 +136,6 @@ class Measurement:
         return None
 
     def scan_only_cell(self, inst, visiting=None):
-        """True if a buffer, inverter or latch feeds scan-only loads alone."""
         if inst in self._cell_memo:
             return self._cell_memo[inst]
         instance = self.instances[inst]
@@ -172,7 +166,6 @@ class Measurement:
         return self.scan_only_cell(inst, visiting)
 
     def scan_nets(self):
-        """Nets with at least one scan-only load, with those loads."""
         found = {}
         for net, entry in self.nets.items():
             loads = [load for load in entry["loads"] if self.scan_only(load)]
@@ -244,7 +237,6 @@ def _pin_name(pin):
 
 # database side, run inside openroad -python
 def decode_wire(wire, odb):
-    """The WireGraph of a dbWire that orderWires has put in tree order."""
     decoder = odb.dbWireDecoder
     reader = decoder()
     reader.begin(wire)
@@ -325,7 +317,6 @@ def design_from_block(block):
 
 
 def measure_odb(odb_path, request_path):
-    """Entry point inside openroad -python: measure and write the JSON result."""
     import odb
     from openroad import Design, Tech
 

@@ -49,7 +49,6 @@ class Fault:
 
 
 class Element:
-    """One cell of a traced chain."""
     __slots__ = ("inst", "master", "kind", "si", "so", "parity")
 
     def __init__(self, inst, master, kind, si, so, parity):
@@ -110,7 +109,6 @@ SCANDEF_ESCAPE = re.compile(r"\\(.)")
 
 
 def read_scandef(path):
-    """Chains of a DEF SCANCHAINS section: name to start, stop and items in file order."""
     try:
         text = Path(path).read_text()
     except OSError as error:
@@ -198,7 +196,6 @@ def read_scandef(path):
 
 # openroad
 def netlist_from_odb(odb, scratch):
-    """Write the database's netlist and dont-touch flags with openroad."""
     if shutil.which("openroad") is None:
         raise InputError("openroad is not on PATH, so --odb cannot be read")
     script = Path(__file__).with_name("wires_or.py")
@@ -223,7 +220,6 @@ def library_from_args(args):
 
 
 class Design:
-    """A netlist with the pin roles that the checks need."""
 
     def __init__(self, netlist, roles, flags):
         self.netlist = netlist
@@ -284,9 +280,8 @@ class Verifier:
     def fault(self, kind, detail, chain=None, position=None, inst=None):
         self.faults.append(Fault(kind, detail, chain, position, inst))
 
-    # forward reach through one-input cells
+    # scan sinks past buffers and inverters, as (kind, name, pin, parity)
     def reach(self, net, parity):
-        """Scan sinks on a net, through buffers and inverters: (kind, name, pin, parity)."""
         sinks = []
         seen = set()
         stack = [(net, parity)]
@@ -451,8 +446,8 @@ class Verifier:
                            chain=name, position=position, inst=element.inst)
 
     # structural clock trace
+    # (port, inverted, gates), or (None, reason, detail, gates)
     def clock_source(self, net):
-        """(port, inverted, gates) or (None, reason, gates) for the clock on a net."""
         memo = self._clock_memo
         path = []
         result = None
@@ -496,8 +491,8 @@ class Verifier:
             memo[step_net] = result
         return result
 
+    # a latch gives the edge that opens it
     def register_clock(self, name):
-        """Shift clock port, active edge and gates of a flop or the opening edge of a latch."""
         instance = self.netlist.instances[name]
         cell = self.roles.cell(instance.master)
         pin = cell["clock"] if cell["kind"] == "flop" else cell["enable"]
@@ -520,8 +515,8 @@ class Verifier:
         return port, edge, gates
 
     # scan enable
+    # None, or why the net is not the scan enable
     def reaches_enable(self, net):
-        """None when the net is the scan-enable port through buffers, else the reason."""
         memo = self._enable_memo
         target = self.netlist.find(self.scan_enable)
         path = []
@@ -638,8 +633,8 @@ class Verifier:
                            f"buffers: {reason}", inst=gate)
         self.figures["clock_gates_checked"] = len(gates)
 
+    # None, or (reason, detail), for every flop
     def scannable(self):
-        """Each flop of the netlist with its reason to stay off, or None if scannable."""
         config = self.config
         excluded = []
         for group in config.get("exclude", []):
@@ -777,7 +772,6 @@ class Verifier:
         return loads
 
     def check_hops(self):
-        """Lockup latches where the chain rules need them, of the right kind and clock."""
         for chain, elements in self.traces.items():
             previous = None
             latch = None
@@ -910,7 +904,6 @@ class TclError(Exception):
 
 
 class Unknown:
-    """A value that the checker cannot compute, such as an expr result."""
 
     def __init__(self, why):
         self.why = why
@@ -926,7 +919,6 @@ WORD_END = " \t\r\n;"
 
 
 def parse_tcl(text, line=1, nested=False):
-    """Commands of a Tcl script as (line, words), each word a list of parts."""
     commands = []
     position = 0
     length = len(text)
@@ -1099,7 +1091,6 @@ def sdc_glob(pattern, nocase=False):
 
 
 class Objects:
-    """The result of a get_* command: a set of (type, name...) tuples."""
 
     def __init__(self, items):
         self.items = set(items)
@@ -1392,7 +1383,6 @@ class ShiftSdc:
                     or (cell.get("kind") == "clock_gate" and pin == cell.get("test_enable")))
 
     def named(self, item, cells_cover_si=True):
-        """What scan object an item names, or None."""
         kind = item[0]
         if kind == "port":
             return f"scan port {item[1]}" if item[1] in self.scan_ports else None

@@ -30,8 +30,8 @@ def test_pair_shifts_end_to_end(capsys):
     status, folder = run_bench("clean")
     output = capsys.readouterr().out
     assert status == 0, output
-    assert "chain chain0: 3 flops, 19 bits checked, 0 mismatches, pass" in output
-    assert "chain chain1: 3 flops, 19 bits checked, 0 mismatches, pass" in output
+    assert "chain chain0: 3 flops, 64 bits checked, 0 mismatches, pass" in output
+    assert "chain chain1: 3 flops, 64 bits checked, 0 mismatches, pass" in output
     assert "2 passed, 0 failed" in output
 
 
