@@ -66,6 +66,9 @@ File                   Content
 ``DESIGN.changes.tcl`` the replayable change list
 ``DESIGN.report.json`` the report; ``DESIGN.report.txt`` is the same as text
 ``snapshot.json``      the snapshot the planner read
+``work/``              the pass's working files (``args.tcl``, ``config.json``,
+                       ``library.json`` and ``openroad.log``), kept for diagnosis
+                       and read by no other pass
 =====================  ===========================================================
 
 Exit status is 0 on success, 1 when ``verify`` or a check finds a fault, and 2

@@ -162,7 +162,10 @@ def publish(staging, out):
     os.makedirs(out, exist_ok=True)
     moved = []
     for name in sorted(os.listdir(staging)):
-        os.replace(os.path.join(staging, name), os.path.join(out, name))
+        target = os.path.join(out, name)
+        if os.path.isdir(target) and not os.path.islink(target):
+            shutil.rmtree(target)
+        os.replace(os.path.join(staging, name), target)
         moved.append(name)
     shutil.rmtree(staging)
     return moved
@@ -180,8 +183,9 @@ def openroad_pass(pass_name, arguments, staging, out):
         sys.stderr.write(f"{PROG}: error: {pass_name} failed in OpenROAD (status {status}); "
                          f"nothing was written to {out}\n")
         return status if status in (1, 2, 3) else 1
-    moved = publish(staging, out)
-    say(f"{pass_name}: wrote {len(moved)} files to {out}")
+    moved = [name for name in publish(staging, out) if name != "work"]
+    say(f"{pass_name}: wrote {len(moved)} files to {out}, and its working files to "
+        f"{os.path.join(out, 'work')}")
     return 0
 
 
@@ -208,7 +212,8 @@ def run_stitch(args):
         f"a scan twin ({time.monotonic() - start:.1f} s)")
 
     staging = fresh_staging(out)
-    library_path = os.path.join(staging, "library.json")
+    os.makedirs(os.path.join(staging, "work"))
+    library_path = os.path.join(staging, "work", "library.json")
     try:
         write_library(library, library_path)
     except OSError as error:

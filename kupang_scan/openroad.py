@@ -20,6 +20,9 @@ PATH_ARGUMENTS = ("odb", "def", "verilog", "sdc_shift", "sdc_func", "config", "l
                   "spef_fast", "spef_slow", "previous", "changes")
 PASSES = ("stitch", "replay", "snapshot")
 
+# The working files go in a subfolder, so that --out holds the results alone.
+WORK = "work"
+
 # Count the Liberty warnings that the kit repeats for every cell, rather than echo them.
 QUIET_WARNINGS = re.compile(r"^\[WARNING (STA-1111|STA-1212|STA-1140)\]")
 
@@ -68,6 +71,8 @@ def say(text):
 
 def write_arguments(pass_name, args, staging):
     """Write args.tcl and config.json for the Tcl layer and return the args.tcl path."""
+    work = staging / WORK
+    work.mkdir(parents=True, exist_ok=True)
     values = {"pass": pass_name, "out": str(staging),
               "python": str(args.get("python") or sys.executable)}
     for key in LIST_ARGUMENTS:
@@ -80,13 +85,13 @@ def write_arguments(pass_name, args, staging):
     if values["config"]:
         with open(values["config"], "rb") as handle:
             config = tomllib.load(handle)
-        config_json = staging / "config.json"
+        config_json = work / "config.json"
         config_json.write_text(json.dumps(config, indent=1))
         values["config_json"] = str(config_json)
 
     # Derive the scan library when none is given
     if not values["library"] and pass_name in ("stitch", "snapshot"):
-        library_path = staging / "library.json"
+        library_path = work / "library.json"
         write_library(build_library(values["lib_fast"]), library_path)
         values["library"] = str(library_path)
 
@@ -96,7 +101,7 @@ def write_arguments(pass_name, args, staging):
             lines.append(f"set ks::arg({key}) {tcl_list(value)}")
         else:
             lines.append(f"set ks::arg({key}) {tcl_word(value)}")
-    path = staging / "args.tcl"
+    path = work / "args.tcl"
     path.write_text("\n".join(lines) + "\n")
     return path
 
@@ -156,7 +161,7 @@ def run_pass(pass_name, args, staging_dir, threads=None):
         return 2
 
     threads = threads or args.get("threads") or int(os.environ.get("KUPANG_THREADS", "4"))
-    log = staging / "openroad.log"
+    log = staging / WORK / "openroad.log"
     command = [openroad, "-exit", "-no_splash", "-no_init", "-threads", str(threads),
                "-log", str(log), str(DRIVER)]
     environment = dict(os.environ, KS_ARGS=str(arguments))

@@ -1523,7 +1523,9 @@ proc ks::stitch_in_session {options} {
   set design [$block getName]
 
   # Take the snapshot from a copy of the database
-  set copy [file join $out session.odb]
+  set work [file join $out work]
+  file mkdir $work
+  set copy [file join $work session.odb]
   write_db $copy
   set pass_args [dict create odb $copy threads [ord::thread_count]]
   foreach key {lef lib_fast lib_slow sdc_shift config library spef_fast spef_slow stage} {
@@ -1531,20 +1533,20 @@ proc ks::stitch_in_session {options} {
       dict set pass_args $key [ks::argument $key]
     }
   }
-  set json_path [file join $out session_args.json]
+  set json_path [file join $work session_args.json]
   set file [open $json_path w]
   puts $file [ks::json_object $pass_args {lef lib_fast lib_slow}]
   close $file
-  set snapshot_dir [file join $out snapshot]
+  set snapshot_dir [file join $work snapshot]
   if {[catch {exec [ks::argument python] -m kupang_scan.openroad snapshot $json_path $snapshot_dir >@ stdout 2>@ stderr} message options]} {
     set code [dict get $options -errorcode]
     set status [expr {[lindex $code 0] eq "CHILDSTATUS" ? [lindex $code 2] : 1}]
     ks::fail [expr {$status in {2 3} ? $status : 1}] "the snapshot pass stopped: $message"
   }
   file delete $copy
-  set arg(config_json) [file join $snapshot_dir config.json]
+  set arg(config_json) [file join $snapshot_dir work config.json]
   if {[ks::argument library] eq ""} {
-    set arg(library) [file join $snapshot_dir library.json]
+    set arg(library) [file join $snapshot_dir work library.json]
   }
   ks::load_settings
   set snapshot [file join $out snapshot.json]

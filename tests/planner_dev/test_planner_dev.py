@@ -211,7 +211,8 @@ def test_stitch_command_publishes_only_on_success(tmp_path, monkeypatch, status)
     assert result == status
     assert not Path(str(out) + ".staging").exists()
     if status == 0:
-        assert sorted(item.name for item in out.iterdir()) == ["dev_top.scandef", "library.json"]
+        assert sorted(item.name for item in out.iterdir()) == ["dev_top.scandef", "work"]
+        assert (out / "work" / "library.json").exists()
     else:
         assert not out.exists()
 

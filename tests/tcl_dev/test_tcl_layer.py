@@ -424,6 +424,11 @@ def test_planner_stitch_replays_to_the_same_database(tiny, capsys):
     assert kupang_scan("stitch", *design, "--odb", tiny["odb"],
                        "--sdc-shift", HERE / "tiny_shift.sdc", "--sdc-func", HERE / "tiny_func.sdc",
                        "--config", HERE / "tiny.toml", "--out", out) == 0
+    assert sorted(item.name for item in out.iterdir()) == [
+        "snapshot.json", "tiny.chains.json", "tiny.changes.tcl", "tiny.odb", "tiny.report.json",
+        "tiny.report.txt", "tiny.scandef", "tiny.v", "work"]
+    assert sorted(item.name for item in (out / "work").iterdir()) == [
+        "args.tcl", "config.json", "library.json", "openroad.log"]
     replay = stage("cli-replay")
     assert kupang_scan("replay", *design, "--odb", tiny["odb"], "--changes",
                        out / "tiny.changes.tcl", "--out", replay) == 0
