@@ -307,13 +307,18 @@ Procedure                                          Precondition, then edit
 ``ks::disconnect_port PORT NET``                   PORT is on NET
 ``ks::legalized``                                  marks the end of the logical edits
 ``ks::place INST X Y ORIENT``                      INST exists; records a legalized position
-``ks::end COUNT``                                  COUNT edits were seen
+``ks::end COUNT``                                  COUNT edit lines were seen
 =================================================  ===========================================
 
 The planner writes every line up to ``ks::legalized``. The Tcl layer then
 legalizes, appends a ``ks::place`` line for every instance that the placer
 moved (neighbours included), and ``ks::end``. A replay applies the file with
 no placer and gives the same database.
+
+``COUNT`` is the number of edit lines in the file. Every line from ``ks::swap``
+to ``ks::place`` in the table counts once, ``ks::place`` lines included, while
+``ks::begin``, ``ks::legalized`` and ``ks::end`` do not count. A list whose
+count differs is rejected before any edit.
 
 New nets are named ``ks_<chain>_<n>``, lockup latches ``ks_lockup_<chain>_<n>``
 and delay cells ``ks_delay_<chain>_<n>``, with ``<chain>`` the chain's index.
