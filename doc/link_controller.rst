@@ -9,18 +9,21 @@ beats, tags each with one of ``CHANNELS`` channels, and passes them through a
 crossing FIFO to the transmit domain. There the replay unit gives every frame
 a sequence number, keeps it in the replay buffer until the far end
 acknowledges it, and hands it to the framer, which adds the start symbol and a
-CRC-32 and sends one beat a cycle on all lanes together. On the way in, the
+CRC and sends one beat a cycle on all lanes together. On the way in, the
 receive domain samples the lanes, aligns them, checks each frame's CRC and
 sequence number, stores good frames in the receive buffer and drains them
 through a second crossing FIFO to the core. ACK and NAK control frames travel
 between the two directions, so that lost or damaged frames are sent again.
 
 A beat is one byte on each lane (``8*LANES`` bits). Every frame on the lanes is
-an STP beat, a header beat, one to ``MAX_BEATS`` payload beats and a CRC beat.
-A control frame is an SDP beat and one beat that holds the ACK or NAK code, the
-sequence number and a CRC-16. The framer puts an alignment beat (COM) on every
-lane at an interval set in the configuration registers, which the receive side
-uses to deskew the lanes.
+an STP beat, a header beat, one to ``MAX_BEATS`` payload beats and a CRC beat
+(CRC-32, or CRC-16 where a beat is narrower than 32 bits). The header holds the
+sequence number (bits 7:0), the payload beats less one (11:8), the end of the
+packet (12) and the channel (15:13). A control frame is an SDP beat and one
+beat that holds the sequence number (bits 7:0), a NAK flag (8) and a CRC-7
+(15:9). The framer puts an alignment beat (COM) on every lane at an interval
+set in the configuration registers, which the receive side uses to deskew the
+lanes.
 
 Configurations
 --------------
@@ -31,13 +34,13 @@ is set by ``tests/cases/link/reduced.params``.
 ================  ======  =======  ==================================================
 Parameter         Full    Reduced  Meaning
 ================  ======  =======  ==================================================
-``LANES``         16      4        lanes in each direction
-``CHANNELS``      8       2        core channels
+``LANES``         16      2        lanes in each direction
+``CHANNELS``      8       2        core channels (at most 8)
 ``MAX_BEATS``     16      2        payload beats in a frame
 ``WINDOW``        16      4        frames held in the replay buffer
 ``SEQ_W``         8       4        sequence number bits
 ``TX_FIFO``       32      4        beats in the core-to-transmit crossing FIFO
-``RX_FIFO``       16      4        beats in the receive-to-core crossing FIFO
+``RX_FIFO``       16      2        beats in the receive-to-core crossing FIFO
 ``RX_DEPTH``      512     256      beats in the receive buffer
 ``DESKEW_DEPTH``  8       4        beats of skew that the receive side removes
 ``COUNT_W``       32      4        width of the statistics counters
@@ -205,10 +208,10 @@ macros.
 Instance                      Holds                                   Full          Reduced
 ============================  ======================================  ============  ============
 ``u_tx.u_replay.u_buffer``    the replay buffer: payload beats of     4 macros      1 macro
-                              held frames, ``MAX_BEATS`` beats for    (256 x 128)   (256 x 32)
+                              held frames, ``MAX_BEATS`` beats for    (256 x 128)   (256 x 16)
                               each window slot
 ``u_rx.u_buffer``             the receive buffer: accepted frames,    8 macros      1 macro
-                              each with a descriptor beat ahead of    (512 x 128)   (256 x 32)
+                              each with a descriptor beat ahead of    (512 x 128)   (256 x 16)
                               its payload
 ============================  ======================================  ============  ============
 
@@ -223,8 +226,10 @@ Sequence numbers and window
 
 Sequence numbers are ``SEQ_W`` bits wide and count modulo ``S = 2**SEQ_W``.
 The transmitter assigns them to frames in the order in which frames enter the
-replay buffer. The window ``W`` is the largest number of frames that the
-replay buffer holds unacknowledged, and it must satisfy ``W <= S/2``. With
+replay buffer. The window ``W`` (``WINDOW``) is the largest number of frames
+that the replay buffer holds unacknowledged. It must be a power of two with
+``W <= S/2``, and ``SEQ_W`` is at most 8, the width of the header field. The
+RTL stops at elaboration on any other values. With
 this bound the receiver can tell a late frame from a duplicate without any
 other state. You can take ``d = (seq - expected) mod S`` and read it as
 follows.
@@ -532,15 +537,14 @@ Number of chains
 ~~~~~~~~~~~~~~~~
 
 The shift budget of the block is 1,000 shift cycles a pattern, which is 10 us
-at the shift period. The flow's first synthesis of the full configuration,
-made before the replay unit was added, gave 12,112 registers with a scan twin
-(11,968 rising and 144 falling), so at least 13 chains are needed. The block
-has 16, which keeps each chain near 760 registers and leaves room for the
-replay unit and for the registers that the second release adds to the replay
-path. The flow's synthesis of the reduced configuration gave 1,510 such
-registers, which would fit in two chains. It has four, so that CI sees several
-balanced chains, chains that mix domains and a segment that shares its chain
-with other registers.
+at the shift period. A Yosys count of the RTL's registers (generic synthesis,
+SRAM macros as black boxes) gives 12,860 registers with a scan twin at full
+size, beside the 18 synchronizer registers, so at least 13 chains are needed.
+The block has 16, which keeps each chain near 800 registers and leaves room
+for the registers that the second release adds to the replay path. The same
+count gives 1,070 registers for the reduced configuration, which would fit in
+two chains. It has four, so that CI sees several balanced chains, chains that
+mix domains and a segment that shares its chain with other registers.
 
 Shift period
 ~~~~~~~~~~~~
@@ -552,7 +556,7 @@ for ``HB4xp67``, at their largest slew and load. A hop with a lockup latch and
 four delay cells therefore takes at most 2.6 ns with the 5% derate, which
 leaves 2.4 ns of the 5 ns half period for wire and for skew between the clock
 trees. Shift setup is thus met by construction, and shift hold is the figure
-that matters. At 760 registers a chain, a pattern takes 7.6 us to load.
+that matters. At 804 registers a chain, a pattern takes about 8 us to load.
 
 Falling-edge capture
 ~~~~~~~~~~~~~~~~~~~~
@@ -560,7 +564,7 @@ Falling-edge capture
 The far end launches the receive lanes on the rising edge of ``clk_rx``, so
 each lane is sampled on the falling edge, in the middle of the symbol, and
 retimed to the rising edge in the next register. These capture registers
-(``u_deskew.g_lane[i].fall_q``, 9 bits a lane, 144 at full size and 36
+(``u_deskew.g_lane[i].fall_q``, 9 bits a lane, 144 at full size and 18
 reduced) form the falling-edge group of the receive domain. They map to
 ``DFFLQNx1`` and its scan twin ``SDFLx1``.
 
