@@ -229,10 +229,9 @@ The transmitter assigns them to frames in the order in which frames enter the
 replay buffer. The window ``W`` (``WINDOW``) is the largest number of frames
 that the replay buffer holds unacknowledged. It must be a power of two with
 ``W <= S/2``, and ``SEQ_W`` is at most 8, the width of the header field. The
-RTL stops at elaboration on any other values. With
-this bound the receiver can tell a late frame from a duplicate without any
-other state. You can take ``d = (seq - expected) mod S`` and read it as
-follows.
+RTL stops at elaboration on any other values. Because ``W <= S/2``, the
+receiver can tell a late frame from a duplicate without any other state. You
+can take ``d = (seq - expected) mod S`` and read it as follows.
 
 =====================  ============================  ===========================
 ``d``                  Meaning                       Receiver action
@@ -323,7 +322,8 @@ Transmit pipeline
 
 The replay buffer is a single-port SRAM whose read data appears in the cycle
 after the address (and is undefined after a cycle without access), so a read
-beat must be taken into the framer's queue in the next cycle. In each
+beat must be taken into the framer's queue in the next cycle. The queue holds
+two beats. In each
 ``clk_tx`` cycle the transmit side does the following, in this order.
 
 =====  =======================================================================
@@ -336,25 +336,26 @@ Step   Action
 4      The beat read in the previous cycle enters the queue, unless this cycle
        reloads.
 5      On a reload the queue is flushed and nothing else happens.
-6      Otherwise, if ``N != F``, a beat of frame ``N`` is read, provided the
-       queue will still have room for it in the next cycle.
-7      Otherwise, if ``N == F``, a beat of a new frame is written to the replay
-       buffer and into the queue in the same cycle (write-through), provided
-       the window has room as judged at the start of the cycle, no read is in
-       flight and the queue has room.
+6      Otherwise, while a new frame is being copied, its next payload beat is
+       written to the replay buffer and into the queue in the same cycle
+       (write-through), provided the queue has room.
+7      Otherwise, if ``N != F``, a beat of frame ``N`` is read, provided the
+       queue will still have room for it in the next cycle. The header comes
+       from the frame's descriptor, and only payload beats are read.
+8      Otherwise, if ``N == F``, a new frame is started. Its header, with
+       ``F`` as its sequence number, goes into the queue and its descriptor
+       into its slot, provided the window has room as judged at the start of
+       the cycle, no read is in flight, the queue has room and the whole frame
+       is in the transmit FIFO.
 =====  =======================================================================
 
-Steps 6 and 7 share the SRAM port, so at most one beat enters the queue in any
+Steps 6 to 8 share the SRAM port, so at most one beat enters the queue in any
 cycle. New frames wait in the core-side crossing FIFO during a replay. The
-window check in step 7 uses the pointers at the start of the cycle, so a slot
-freed in step 2 is first written in the next cycle.
-
-Step 7 puts a new frame's header into the queue. Its payload beats follow in
-the next cycles, each written to the replay buffer and into the queue in the
-same cycle, and this copy takes priority over replay reads. A reload in the
-middle of a copy stops its beats going into the queue, but the copy into the
-replay buffer completes, so the frame can be replayed. The header of a held
-frame is rebuilt from its descriptor, so a replay reads only payload beats.
+window check in step 8 uses the pointers at the start of the cycle, so a slot
+freed in step 2 is first written in the next cycle. A reload in the middle of
+a copy stops its beats going into the queue, but the copy into the replay
+buffer completes, so the frame can be replayed. The models treat a frame as
+one unit, so steps 6 and 8 appear there as a single write-through.
 
 Model checking
 ~~~~~~~~~~~~~~
@@ -411,7 +412,7 @@ transmit_pipeline_wide   8      4      2      9       0       1,035,926  64 s
 Every run passed. Each lane holds two frames. The smallest runs are the
 smallest size at which a replay, an ACK and new frames collide in one window.
 The wide pipeline run has a window larger than the queue, which the queue rule
-of step 6 needs, and it runs without lane faults to stay inside the five-minute
+of step 7 needs, and it runs without lane faults to stay inside the five-minute
 limit. Its bad frames come from cut frames and a full receive buffer alone.
 
 The models leave out the following.
@@ -447,12 +448,14 @@ Decisions made while modelling
 Counterexamples and bench cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each earlier version of the rules that Rumur rejected is kept as a broken
-variant in ``model/run.sh``, which must fail on it. Each is also a case that
-the smoke bench must run. The bench loops the transmit lanes back to the
-receive lanes through a fault injector that can corrupt a frame, drop or delay
-a control frame and hold the lanes, and it checks at the core port that every
-payload arrives exactly once and in order.
+The broken variants in ``model/run.sh`` are the deliberate one of
+``replay-1`` and each alternative rule that Rumur rejected while the rules were
+settled, and the script fails unless every one of them fails. Each is also a
+case that the smoke bench must run. The bench loops the transmit lanes back to
+the receive lanes through a fault injector that can corrupt a frame and drop
+or delay a control frame, and it checks at the core port that every payload
+arrives exactly once and in order. The framer's lanes are kept busy by
+control frames and by a short alignment interval (CONFIG0 bits 23:16).
 
 ``replay-1``, NAK frees the replayed slot (broken variant ``broken_free_on_nak``).
   A NAK that frees the slot of the frame it asks for lets the core overwrite
@@ -479,8 +482,9 @@ payload arrives exactly once and in order.
 ``replay-4``, reload without a flush (``broken_no_flush``).
   Two new frames wait in the framer's queue while the lanes are busy, and the
   timer expires. Without the flush, frame 1 leaves before the replay of frame
-  0. Stream frames back to back and hold the lanes (a control frame or an
-  alignment beat) while a corrupted frame's NAK arrives. Check that the first
+  0. Stream frames back to back with a short alignment interval, so that the
+  lanes are often busy, and corrupt one frame so that its NAK arrives while
+  beats wait in the queue. Check that the first
   frame header after the NAK carries the NAK's number and that sequence numbers
   on the lanes are consecutive between reloads.
 
@@ -493,8 +497,8 @@ payload arrives exactly once and in order.
 ``replay-6``, read without room in the queue (``broken_queue_full``).
   With ``W = 4`` and a queue of 2, a replay that issues reads while the lanes
   are busy loses read data, because the SRAM output is not held. Replay a full
-  window while the far end keeps the framer busy with control frames and
-  alignment beats. Check that no frame is cut except at a reload and that the
+  window while receive traffic and a short alignment interval keep the framer
+  busy with control frames and alignment beats. Check that no frame is cut except at a reload and that the
   far end finds every replayed frame's CRC good.
 
 ``replay-7``, issue in a reload cycle.
