@@ -39,7 +39,6 @@ module link_tb #(
   localparam logic [7:0] BASE_RX      = 8'hA0;
   localparam logic [7:0] BASE_LANE    = 8'hC0;
 
-  // ---------------------------------------------------------------------
   // Clocks and resets
 
   logic clk_core = 1'b0;
@@ -72,7 +71,6 @@ module link_tb #(
     end
   end
 
-  // ---------------------------------------------------------------------
   // Design
 
   logic                   tx_valid = 1'b0;
@@ -145,7 +143,6 @@ module link_tb #(
     .rx_lane_control (rx_lane_control)
   );
 
-  // ---------------------------------------------------------------------
   // Checks and random numbers
 
   int errors = 0;
@@ -175,7 +172,6 @@ module link_tb #(
     return beat;
   endfunction
 
-  // ---------------------------------------------------------------------
   // Reference CRCs, table driven a byte at a time
 
   logic [31:0] crc32_table [256];
@@ -246,7 +242,6 @@ module link_tb #(
       fail($sformatf("reference CRC-7 check value %h", crc7));
   endtask
 
-  // ---------------------------------------------------------------------
   // Scoreboard of packets sent on the core transmit port
 
   logic [L-1:0]  expected_beats [$];
@@ -269,7 +264,6 @@ module link_tb #(
       expected_optional[i] = 1'b1;
   endtask
 
-  // ---------------------------------------------------------------------
   // Core transmit driver
 
   bit            sending = 1'b0;
@@ -334,7 +328,6 @@ module link_tb #(
     end
   end
 
-  // ---------------------------------------------------------------------
   // Core receive checker
 
   logic [L-1:0]  received_beats [$];
@@ -393,7 +386,6 @@ module link_tb #(
     rx_ready <= random_below(100) >= stall_percent;
   end
 
-  // ---------------------------------------------------------------------
   // Ports must refuse transfers while the logic behind them is in reset
 
   always @(posedge clk_core) begin
@@ -405,7 +397,6 @@ module link_tb #(
       fail("receive port valid during a reset behind it");
   end
 
-  // ---------------------------------------------------------------------
   // Lanes: loopback channel with skew and error injection
 
   logic [L+LANES-1:0] channel_queue [$];
@@ -413,45 +404,124 @@ module link_tb #(
   int                 drop_per_mille = 0;
   int                 drop_control_per_mille = 0;
   int                 lane_skew [LANES];
+  int                 max_skew = 0;
   logic [8:0]         lane_history [LANES][16];
-  bit                 channel_in_frame = 1'b0;
-  bit                 channel_dropping = 1'b0;
   int                 beats_corrupted = 0;
   int                 frames_dropped = 0;
   int                 controls_dropped = 0;
   int                 forced_drops = 0;
-  int                 forced_corruptions = 0;
+  int                 forced_fcs_errors = 0;
+  int                 corrupted_seq = -1;
+
+  typedef enum { CHANNEL_IDLE, CHANNEL_HEADER, CHANNEL_PAYLOAD, CHANNEL_FCS, CHANNEL_CONTROL } channel_state_t;
+
+  channel_state_t     channel_state = CHANNEL_IDLE;
+  bit                 channel_dropping = 1'b0;
+  int                 channel_remaining = 0;
+  int                 channel_seq = 0;
+  logic [L+LANES-1:0] channel_start_beat;
+
+  // Control frames can be held back or delayed, and go out between frames
+  bit                 control_hold = 1'b0;
+  int                 control_delay = 0;
+  logic [2*(L+LANES)-1:0] held_controls [$];
+  logic [2*(L+LANES)-1:0] delayed_controls [$];
+  longint             delayed_until [$];
+  bit                 release_newest = 1'b0;
+  longint             tx_cycle = 0;
 
   function automatic bit all_symbols(input logic [L-1:0] data, input logic [LANES-1:0] control,
                                      input logic [7:0] symbol);
     return control == '1 && data == {LANES{symbol}};
   endfunction
 
+  // Put a control frame on the way to the receiver and tell the monitor
+  task automatic send_control(input logic [2*(L+LANES)-1:0] frame);
+    logic [L-1:0] content;
+    content = frame[L-1:0];
+    channel_queue.push_back(frame[L+LANES +: L+LANES]);
+    channel_queue.push_back(frame[0 +: L+LANES]);
+    control_delivered(content[8], int'(content[7:0]), channel_queue.size());
+  endtask
+
+  task automatic release_controls();
+    while (delayed_controls.size() > 0 && delayed_until[0] <= tx_cycle) begin
+      send_control(delayed_controls.pop_front());
+      void'(delayed_until.pop_front());
+    end
+    if (release_newest && held_controls.size() > 0) begin
+      send_control(held_controls[held_controls.size() - 1]);
+      controls_dropped += held_controls.size() - 1;
+      held_controls.delete();
+      release_newest = 1'b0;
+    end
+  endtask
+
   always @(posedge clk_tx) begin
     logic [L-1:0]     data;
     logic [LANES-1:0] control;
+    bit               push;
     data    = tx_lane_data;
     control = tx_lane_control;
+    push    = 1'b1;
+    tx_cycle++;
 
+    // Follow the frames on the lanes
     if (all_symbols(data, control, SYM_STP)) begin
-      channel_in_frame = 1'b1;
+      channel_state    = CHANNEL_HEADER;
       channel_dropping = forced_drops > 0 || random_below(1000) < drop_per_mille;
       if (forced_drops > 0)
         forced_drops--;
       if (channel_dropping)
         frames_dropped++;
     end else if (all_symbols(data, control, SYM_SDP)) begin
-      channel_in_frame = 1'b1;
-      channel_dropping = random_below(1000) < drop_control_per_mille;
-      if (channel_dropping)
+      channel_state      = CHANNEL_CONTROL;
+      channel_start_beat = {control, data};
+      push               = 1'b0;
+    end else if (channel_state == CHANNEL_CONTROL) begin
+      logic [2*(L+LANES)-1:0] frame;
+      frame         = {channel_start_beat, control, data};
+      push          = 1'b0;
+      channel_state = CHANNEL_IDLE;
+      if (control != '0) begin
+        channel_queue.push_back(channel_start_beat);
+        push = 1'b1;
+      end else if (random_below(1000) < drop_control_per_mille) begin
         controls_dropped++;
-    end else if (control == '1) begin
-      channel_in_frame = 1'b0;
+      end else if (control_hold) begin
+        held_controls.push_back(frame);
+      end else if (control_delay > 0 || delayed_controls.size() > 0) begin
+        delayed_controls.push_back(frame);
+        delayed_until.push_back(tx_cycle + control_delay);
+      end else begin
+        send_control(frame);
+      end
+    end else if (control != '0) begin
+      channel_state    = CHANNEL_IDLE;
       channel_dropping = 1'b0;
-    end else if (channel_in_frame && (forced_corruptions > 0 || random_below(1000) < corrupt_per_mille)) begin
+    end else if (channel_state == CHANNEL_HEADER) begin
+      channel_remaining = int'(data[11:8]) + 1;
+      channel_seq       = int'(data[7:0]);
+      channel_state     = CHANNEL_PAYLOAD;
+    end else if (channel_state == CHANNEL_PAYLOAD) begin
+      channel_remaining--;
+      if (channel_remaining == 0)
+        channel_state = CHANNEL_FCS;
+    end else if (channel_state == CHANNEL_FCS) begin
+      channel_state = CHANNEL_IDLE;
+      if (forced_fcs_errors > 0 && !channel_dropping) begin
+        forced_fcs_errors--;
+        data[0] = !data[0];
+        corrupted_seq = channel_seq;
+        beats_corrupted++;
+      end
+    end
+
+    // Random corruption inside data frames
+    if (push && control == '0 && (channel_state == CHANNEL_PAYLOAD || channel_state == CHANNEL_FCS
+                                  || channel_state == CHANNEL_HEADER)
+        && random_below(1000) < corrupt_per_mille) begin
       int position;
-      if (forced_corruptions > 0)
-        forced_corruptions--;
       position = random_below(L + LANES);
       if (position < L)
         data[position] = !data[position];
@@ -460,9 +530,16 @@ module link_tb #(
       beats_corrupted++;
     end
 
+    // Release control frames between data frames, ahead of a frame start
+    if (all_symbols(data, control, SYM_STP))
+      release_controls();
+
     // Idle beats are deleted while others wait, as an elastic buffer would
-    if (!channel_dropping && !(all_symbols(data, control, SYM_IDL) && channel_queue.size() > 0))
+    if (push && !channel_dropping && !(all_symbols(data, control, SYM_IDL) && channel_queue.size() > 0))
       channel_queue.push_back({control, data});
+
+    if (channel_state == CHANNEL_IDLE)
+      release_controls();
     if (channel_queue.size() > 64)
       fail("loopback queue overflow");
   end
@@ -481,7 +558,6 @@ module link_tb #(
     end
   end
 
-  // ---------------------------------------------------------------------
   // Lane monitor: frame format, CRCs and the replay rules
 
   typedef enum { MON_IDLE, MON_HEADER, MON_PAYLOAD, MON_CHECK, MON_CONTROL } monitor_state_t;
@@ -500,6 +576,86 @@ module link_tb #(
   int                monitor_frames_replayed = 0;
   int                monitor_acks = 0;
   int                monitor_naks = 0;
+  int                monitor_cuts = 0;
+  int                monitor_replay_starts = 0;
+  int                monitor_first_replay = -1;
+  int                monitor_last_header = -1;
+  realtime           monitor_frame_time;
+
+  // ACK and NAK frames sent towards the receiver, with the time by which the
+  // transmitter must have taken each one
+  int                taken_e = 0;
+  bit                taken_valid = 1'b0;
+  bit                floor_grace = 1'b0;
+  bit                watch_grace = 1'b0;
+  int                pending_e [$];
+  realtime           pending_time [$];
+  bit                e_seen [1 << SEQ_W];
+  bit                nak_watch = 1'b0;
+  bit                ack_watch = 1'b0;
+  bit                watch_active = 1'b0;
+  int                watch_e = 0;
+  realtime           watch_deadline = 0;
+  bit                watch_seen = 1'b0;
+  int                watch_checks = 0;
+
+  task automatic control_delivered(input bit nak, input int e, input int queued);
+    realtime bound;
+    // Lane queue, skew, capture, deskew taps, crossing FIFO and synchronizer
+    bound = (queued + max_skew + 8) * rx_period * 1.05 + 4 * tx_period * 1.05;
+    pending_e.push_back(e);
+    pending_time.push_back($realtime + bound);
+    e_seen[e] = 1'b1;
+    // A watched number that has already shown up on the lanes has passed
+    if (watch_active && watch_seen)
+      watch_checks++;
+    watch_active = (nak && nak_watch) || (!nak && ack_watch);
+    watch_grace = !nak;
+    watch_e = e;
+    watch_deadline = $realtime + bound;
+    watch_seen = 1'b0;
+  endtask
+
+  // A frame that starts after a control frame was taken is never behind it.
+  // An ACK that does not reload leaves the frame already read in flight, so
+  // the frame just before the ACK's number may still follow it once.
+  task automatic check_floor(input int seq);
+    while (pending_time.size() > 0 && pending_time[0] <= monitor_frame_time) begin
+      taken_e = pending_e.pop_front();
+      void'(pending_time.pop_front());
+      taken_valid = 1'b1;
+      floor_grace = 1'b1;
+    end
+    if (taken_valid && !monitor_injecting && (seq - taken_e + (1 << SEQ_W)) % (1 << SEQ_W) >= (1 << SEQ_W) / 2
+        && !(floor_grace && seq == (taken_e + (1 << SEQ_W) - 1) % (1 << SEQ_W)))
+      fail($sformatf("frame %0d sent after the transmitter took %0d", seq, taken_e));
+    floor_grace = 1'b0;
+  endtask
+
+  // Sequence numbers on the lanes run on by one except at a reload, which
+  // starts at a number that some ACK or NAK carried
+  task automatic check_header_order(input int seq);
+    if (monitor_last_header >= 0 && seq != (monitor_last_header + 1) % (1 << SEQ_W)
+        && !(seq == monitor_next_seq && !monitor_injecting)) begin
+      monitor_replay_starts++;
+      if (monitor_first_replay < 0)
+        monitor_first_replay = seq;
+      if (!e_seen[seq] && seq != 0 && !monitor_injecting)
+        fail($sformatf("replay starts at %0d, which no ACK or NAK carried", seq));
+    end
+    if (watch_active && monitor_frame_time > watch_deadline && !watch_seen && watch_grace
+        && seq == (watch_e + (1 << SEQ_W) - 1) % (1 << SEQ_W)) begin
+      watch_grace = 1'b0;
+    end else if (watch_active && monitor_frame_time > watch_deadline) begin
+      watch_checks++;
+      if (!watch_seen && seq != watch_e)
+        fail($sformatf("first frame after the control frame for %0d carries %0d", watch_e, seq));
+      watch_active = 1'b0;
+    end else if (watch_active && seq == watch_e) begin
+      watch_seen = 1'b1;
+    end
+    monitor_last_header = seq;
+  endtask
 
   always @(posedge clk_tx) begin
     logic [L-1:0]     data;
@@ -508,8 +664,16 @@ module link_tb #(
     control = tx_lane_control;
 
     // Sequence numbers start again after a reset of either link domain
-    if (!rst_tx_n || !rst_rx_n)
-      monitor_started = 1'b0;
+    if (!rst_tx_n || !rst_rx_n) begin
+      monitor_started     = 1'b0;
+      monitor_last_header = -1;
+      taken_valid         = 1'b0;
+      watch_active        = 1'b0;
+      pending_e.delete();
+      pending_time.delete();
+      for (int i = 0; i < (1 << SEQ_W); i++)
+        e_seen[i] = 1'b0;
+    end
 
     if (!rst_tx_n) begin
       monitor_state = MON_IDLE;
@@ -518,9 +682,10 @@ module link_tb #(
         if (control != '1) begin
           if (!monitor_injecting)
             fail("data symbols outside a frame");
-        end else if (all_symbols(data, control, SYM_STP))
-          monitor_state = MON_HEADER;
-        else if (all_symbols(data, control, SYM_SDP))
+        end else if (all_symbols(data, control, SYM_STP)) begin
+          monitor_state      = MON_HEADER;
+          monitor_frame_time = $realtime;
+        end else if (all_symbols(data, control, SYM_SDP))
           monitor_state = MON_CONTROL;
         else if (!all_symbols(data, control, SYM_IDL) && !all_symbols(data, control, SYM_COM))
           fail($sformatf("unknown ordered beat %h/%h", control, data));
@@ -530,6 +695,7 @@ module link_tb #(
         if (control != '0) begin
           // A reload may cut a frame right after its start
           monitor_state = MON_IDLE;
+          monitor_cuts++;
         end else begin
           monitor_header    = 32'(data[15:0]);
           monitor_crc       = fcs_beat('1, data);
@@ -542,14 +708,16 @@ module link_tb #(
             monitor_state = MON_IDLE;
           end else begin
             monitor_state = MON_PAYLOAD;
+            check_header_order(int'(data[7:0]));
           end
         end
       end
 
       MON_PAYLOAD: begin
         if (control != '0) begin
-          // A frame cut short by a reset behind the transmitter is allowed
+          // A reload or a reset behind the transmitter cuts a frame short
           monitor_state = MON_IDLE;
+          monitor_cuts++;
         end else begin
           monitor_crc       = fcs_beat(monitor_crc, data);
           monitor_signature = crc32_bytes(monitor_signature, data);
@@ -562,6 +730,7 @@ module link_tb #(
       MON_CHECK: begin
         monitor_state = MON_IDLE;
         if (control == '0 && 32'(data[FCS_W-1:0]) === monitor_crc && (data >> FCS_W) == '0) begin
+          check_floor(int'(monitor_header[SEQ_W-1:0]));
           check_sequence(int'(monitor_header[SEQ_W-1:0]), monitor_signature);
         end else if (!monitor_injecting) begin
           fail($sformatf("frame check sequence %h, expected %h", data[FCS_W-1:0], monitor_crc));
@@ -618,7 +787,6 @@ module link_tb #(
     end
   endtask
 
-  // ---------------------------------------------------------------------
   // Register port
 
   task automatic cfg_access(input bit write, input logic [7:0] address, input logic [31:0] value,
@@ -722,12 +890,68 @@ module link_tb #(
              rx_count[4], rx_count[5], rx_count[6], rx_count[7]);
   endtask
 
-  // ---------------------------------------------------------------------
   // Test steps
 
   task automatic wait_core(input int cycles);
     repeat (cycles) @(posedge clk_core);
   endtask
+
+  task automatic wait_tx(input int cycles);
+    repeat (cycles) @(posedge clk_tx);
+  endtask
+
+  // Wait for the next replay to start on the lanes
+  task automatic wait_replay_start(input int limit);
+    int start_count;
+    int cycles;
+    start_count = monitor_replay_starts;
+    cycles = 0;
+    while (monitor_replay_starts == start_count && cycles < limit) begin
+      @(posedge clk_tx);
+      cycles++;
+    end
+    if (monitor_replay_starts == start_count)
+      fail("no replay started");
+  endtask
+
+  // Wait until the monitor has judged the frame after a watched control frame
+  task automatic wait_watch(input int limit);
+    int start_count;
+    int cycles;
+    start_count = watch_checks;
+    cycles = 0;
+    while (watch_checks == start_count && cycles < limit) begin
+      @(posedge clk_tx);
+      cycles++;
+    end
+    if (watch_checks == start_count)
+      fail("the frame after the watched control frame never came");
+  endtask
+
+  // With control frames held, the timer replays the window once a period.
+  // Release the newest held one so that it reaches the transmitter about
+  // offset cycles after the next replay starts.
+  task automatic release_during_replay(input int offset);
+    longint first_start;
+    int     period;
+    int     delay;
+    wait_replay_start(4000);
+    first_start = tx_cycle;
+    wait_replay_start(4000);
+    period = int'(tx_cycle - first_start);
+    delay  = period - 12 + offset;
+    wait_tx(delay > 0 ? delay : 0);
+    ack_watch      = 1'b1;
+    nak_watch      = 1'b1;
+    release_newest = 1'b1;
+    wait_watch(4000);
+    ack_watch = 1'b0;
+    nak_watch = 1'b0;
+  endtask
+
+  function automatic int count_of(input int value);
+    return saturated(value, COUNT_W);
+  endfunction
 
   task automatic start_traffic(input int packets, input int beats);
     max_packet_beats = beats;
@@ -839,7 +1063,6 @@ module link_tb #(
     end
   endtask
 
-  // ---------------------------------------------------------------------
   // Tests
 
   int max_cycles = 200000;
@@ -847,13 +1070,19 @@ module link_tb #(
   initial begin
     logic [31:0] value;
     int seed;
+    int skew_offset;
 
     $timeformat(-9, 1, " ns", 12);
     if ($value$plusargs("seed=%d", seed))
       random_state = 32'(seed) ^ 32'h9E37_79B9;
     void'($value$plusargs("test=%s", test_name));
-    for (int i = 0; i < LANES; i++)
-      lane_skew[i] = $test$plusargs("test=skew") ? random_below(DESKEW_DEPTH - 1) : 0;
+    // Give neighbouring lanes different skews
+    skew_offset = random_below(DESKEW_DEPTH - 1);
+    for (int i = 0; i < LANES; i++) begin
+      lane_skew[i] = $test$plusargs("test=skew") ? (i + skew_offset) % (DESKEW_DEPTH - 1) : 0;
+      if (lane_skew[i] > max_skew)
+        max_skew = lane_skew[i];
+    end
 
     $display("link_tb: test %s, %0d lanes, %0d channels, %0d beats a frame", test_name, LANES, CHANNELS, MAX_BEATS);
     check_reference_crcs();
@@ -899,6 +1128,123 @@ module link_tb #(
       start_traffic(60, 2 * MAX_BEATS);
       drain(150000);
       read_link_counters();
+    end else if ($test$plusargs("test=replay-1")) begin
+      // One frame check sequence corrupted in a stream of frames
+      configure(4000, 63, 1'b0, 16'hFFFF, 16'hFFFF);
+      stall_percent = 0;
+      start_traffic(40, MAX_BEATS);
+      wait_core(300);
+      forced_fcs_errors = 1;
+      drain(40000);
+      read_link_counters();
+      if (corrupted_seq < 0)
+        fail("no frame was corrupted");
+      if (monitor_replay_starts != 1 || monitor_first_replay != corrupted_seq)
+        fail($sformatf("%0d replays, the first at %0d, after frame %0d was corrupted",
+                       monitor_replay_starts, monitor_first_replay, corrupted_seq));
+      if (tx_count[6] != 0 || tx_count[7] != 0)
+        fail("timeouts or protocol errors counted");
+    end else if ($test$plusargs("test=replay-2")) begin
+      // Control frames held past the replay period, then one released
+      configure(60, 63, 1'b0, 16'hFFFF, 16'hFFFF);
+      stall_percent = 0;
+      start_traffic(40, MAX_BEATS);
+      wait_core(200);
+      control_hold = 1'b1;
+      release_during_replay(4);
+      control_hold   = 1'b0;
+      release_newest = 1'b1;
+      drain(60000);
+      read_link_counters();
+      if (tx_count[7] != 0)
+        fail("protocol errors counted");
+    end else if ($test$plusargs("test=replay-3")) begin
+      // The whole window replayed after the receiver has taken it
+      configure(200, 63, 1'b0, 16'hFFFF, 16'hFFFF);
+      stall_percent = 0;
+      drop_control_per_mille = 1000;
+      start_traffic(WINDOW, MAX_BEATS);
+      while (packets_received < WINDOW)
+        @(posedge clk_core);
+      read_link_counters();
+      value = rx_count[3];
+      wait_tx(200 + WINDOW * (MAX_BEATS + 6));
+      drop_control_per_mille = 0;
+      drain(40000);
+      read_link_counters();
+      if (rx_count[3] < 32'(count_of(int'(value) + WINDOW)))
+        fail($sformatf("%0d duplicates counted after the window was replayed", rx_count[3]));
+      if (tx_count[7] != 0)
+        fail("protocol errors counted");
+    end else if ($test$plusargs("test=replay-4")) begin
+      // NAKs arriving while alignment beats and control frames hold the lanes
+      configure(4000, 2, 1'b0, 16'hFFFF, 16'hFFFF);
+      stall_percent = 0;
+      nak_watch = 1'b1;
+      start_traffic(100000, MAX_BEATS);
+      for (int round = 0; round < 3; round++) begin
+        wait_core(200);
+        forced_fcs_errors = 1;
+        wait_watch(4000);
+      end
+      packets_to_send = 10;
+      drain(60000);
+      read_link_counters();
+      if (tx_count[7] != 0)
+        fail("protocol errors counted");
+    end else if ($test$plusargs("test=replay-5")) begin
+      // An ACK released at each cycle of a frame during a timeout replay
+      configure(60, 63, 1'b0, 16'hFFFF, 16'hFFFF);
+      stall_percent = 0;
+      start_traffic(100000, MAX_BEATS);
+      for (int offset = -4; offset < 3 * (MAX_BEATS + 3); offset++) begin
+        wait_core(100);
+        control_hold = 1'b1;
+        release_during_replay(offset);
+        control_hold   = 1'b0;
+        release_newest = 1'b1;
+      end
+      packets_to_send = 10;
+      drain(60000);
+      read_link_counters();
+      if (tx_count[7] != 0)
+        fail("protocol errors counted");
+    end else if ($test$plusargs("test=replay-6")) begin
+      // A full window replayed while the framer is kept busy
+      configure(150, 3, 1'b0, 16'hFFFF, 16'hFFFF);
+      stall_percent = 0;
+      start_traffic(80, 1);
+      wait_core(200);
+      drop_control_per_mille = 1000;
+      wait_tx(300);
+      drop_control_per_mille = 0;
+      drain(60000);
+      read_link_counters();
+      $display("%t: %0d frames cut on the lanes", $realtime, monitor_cuts);
+      if (tx_count[6] == 0)
+        fail("no timeout replay");
+      if (rx_count[1] != 32'(count_of(monitor_cuts)))
+        fail($sformatf("%0d bad frames received but %0d cut", rx_count[1], monitor_cuts));
+      if (tx_count[4] + tx_count[5] + tx_count[6] < 32'(count_of(monitor_cuts)) && tx_count[4] != 32'(count_of(1 << 30)))
+        fail("frames cut without a reload");
+    end else if ($test$plusargs("test=replay-7")) begin
+      // A NAK arriving at each cycle of a frame
+      configure(4000, 63, 1'b0, 16'hFFFF, 16'hFFFF);
+      stall_percent = 0;
+      nak_watch = 1'b1;
+      start_traffic(100000, MAX_BEATS);
+      for (int offset = 0; offset < MAX_BEATS + 4; offset++) begin
+        wait_core(150);
+        control_delay     = offset;
+        forced_fcs_errors = 1;
+        wait_watch(4000);
+      end
+      control_delay   = 0;
+      packets_to_send = 10;
+      drain(60000);
+      read_link_counters();
+      if (tx_count[7] != 0)
+        fail("protocol errors counted");
     end else if ($test$plusargs("test=reset_core") || $test$plusargs("test=reset_tx")
                  || $test$plusargs("test=reset_rx")) begin
       int domain;

@@ -24,6 +24,13 @@ TESTS = [
     ("reset_core", 1),
     ("reset_tx", 1),
     ("reset_rx", 1),
+    ("replay-1", 1),
+    ("replay-2", 1),
+    ("replay-3", 1),
+    ("replay-4", 1),
+    ("replay-5", 1),
+    ("replay-6", 1),
+    ("replay-7", 1),
 ]
 
 # Planted faults for the bad-design mode. Each is a file of the RTL, a piece
@@ -38,6 +45,14 @@ MUTANTS = [
      "tap_q[i] <= seen_q[i] ? TW'(age_q[i]) : '0;",
      "tap_q[i] <= seen_q[i] ? TW'(age_q[i] - 1'b1) : '0;",
      ["skew"]),
+    ("replay_nak_ignored", "link_replay.sv",
+     "assign nak_reload       = control_take && in_range && control_nak;",
+     "assign nak_reload       = 1'b0;",
+     ["replay-1", "replay-4"]),
+    ("replay_no_pull_up", "link_replay.sv",
+     "assign pull_up          = control_take && in_range && send_distance < control_distance;",
+     "assign pull_up          = 1'b0;",
+     ["replay-2", "replay-5", "errors"]),
 ]
 
 
@@ -54,7 +69,11 @@ def read_params(path):
     return params
 
 
-def compile_bench(rtl_dir, out_dir, params):
+class CompileError(Exception):
+    pass
+
+
+def compile_bench(rtl_dir, out_dir, params, quiet=False):
     out_dir.mkdir(parents=True, exist_ok=True)
     binary = out_dir / "link_tb.vvp"
     command = ["iverilog", "-g2012", "-o", str(binary), "-s", "link_tb"]
@@ -66,9 +85,23 @@ def compile_bench(rtl_dir, out_dir, params):
     log = out_dir / "compile.log"
     log.write_text(result.stdout + result.stderr)
     if result.returncode != 0:
-        print(result.stdout + result.stderr)
-        raise SystemExit(f"compile failed, see {log}")
+        if not quiet:
+            print(result.stdout + result.stderr)
+        raise CompileError(result.stdout + result.stderr)
     return binary
+
+
+def check_window_limit(out_dir, params):
+    """The design must refuse a window above half the sequence space."""
+    values = dict(params)
+    seq_w = int(values.get("SEQ_W", 8))
+    window = 1 << seq_w
+    bad = [(name, value) for name, value in params if name != "WINDOW"] + [("WINDOW", str(window))]
+    try:
+        compile_bench(CASE / "rtl", out_dir / "window_limit", bad, quiet=True)
+    except CompileError as error:
+        return "WINDOW must be" in str(error)
+    return False
 
 
 def run_test(binary, out_dir, test, seed, timeout):
@@ -144,7 +177,12 @@ def main():
                 continue
             target.write_text(text.replace(old, new))
             print(f"mutant {name}: compiling", flush=True)
-            binary = compile_bench(rtl_dir, rtl_dir.parent, params)
+            try:
+                binary = compile_bench(rtl_dir, rtl_dir.parent, params)
+            except CompileError:
+                print(f"mutant {name}: does not compile: FAIL")
+                survived += 1
+                continue
             results = run_suite(binary, rtl_dir.parent, [(test, 1) for test in mutant_tests],
                                 jobs, args.timeout, f"mutant {name} ")
             if any(not passed for _, _, passed in results):
@@ -158,8 +196,18 @@ def main():
 
     out_dir = BUILD / config
     print(f"compiling the {config} configuration", flush=True)
-    binary = compile_bench(CASE / "rtl", out_dir, params)
+    try:
+        binary = compile_bench(CASE / "rtl", out_dir, params)
+    except CompileError:
+        print(f"compile failed, see {out_dir / 'compile.log'}")
+        print("0 passed, 1 failed")
+        return 1
     results = run_suite(binary, out_dir, tests, jobs, args.timeout)
+    if not args.test:
+        refused = check_window_limit(out_dir, params)
+        verdict = "pass" if refused else "FAIL (the design took it)"
+        print(f"window above half the sequence space refused at elaboration: {verdict}", flush=True)
+        results.append(("window_limit", 0, refused))
     failed = [f"{test} seed {seed}" for test, seed, passed in results if not passed]
     for item in failed:
         print(f"failed: {item}")
