@@ -318,11 +318,13 @@ def add_arguments(parser):
 def main(args):
     try:
         chains = load_chains(args.chains)
+        out = Path(args.out)
+        out.parent.mkdir(parents=True, exist_ok=True)
         with tempfile.TemporaryDirectory(prefix="kupang-bench-") as scratch:
             if args.odb:
                 from .verify import netlist_from_odb
                 netlist_path, _ = netlist_from_odb(Path(args.odb), Path(scratch))
-                kept = Path(args.out).with_suffix(".netlist.v")
+                kept = out.with_suffix(".netlist.v")
                 shutil.copyfile(netlist_path, kept)
                 netlist_path = kept
             else:
@@ -332,8 +334,6 @@ def main(args):
         if args.margin < 1:
             raise InputError("the margin must be at least one cycle")
         text, cycles = write_bench(netlist, chains, args.margin)
-        out = Path(args.out)
-        out.parent.mkdir(parents=True, exist_ok=True)
         out.write_text(text)
         print(f"shift-bench: wrote {out} ({len(chains['chains'])} chains, {cycles} cycles)",
               flush=True)

@@ -644,6 +644,32 @@ class CellRoles:
         return bool(cell and cell["kind"] in ("buffer", "inverter"))
 
 
+LEF_MACRO = re.compile(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1(?=\s)", re.MULTILINE | re.DOTALL)
+LEF_PIN = re.compile(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1(?=\s)", re.MULTILINE | re.DOTALL)
+LEF_SUPPLY = re.compile(r"\bUSE\s+(POWER|GROUND)\b")
+LEF_DIRECTION = re.compile(r"\bDIRECTION\s+(\w+)")
+
+
+def read_lef_outputs(paths):
+    """Output and inout pins of every macro in the LEF files."""
+    outputs = {}
+    for path in paths:
+        try:
+            text = Path(path).read_text()
+        except OSError as error:
+            raise InputError(f"cannot read LEF {path}: {error.strerror}") from None
+        for macro in LEF_MACRO.finditer(text):
+            pins = []
+            for pin in LEF_PIN.finditer(macro.group(2)):
+                direction = LEF_DIRECTION.search(pin.group(2))
+                if LEF_SUPPLY.search(pin.group(2)):
+                    continue
+                if direction and direction.group(1) in ("OUTPUT", "INOUT"):
+                    pins.append(pin.group(1))
+            outputs[macro.group(1)] = pins
+    return outputs
+
+
 class Patterns:
 
     def __init__(self, patterns):

@@ -12,7 +12,7 @@ import tomllib
 from pathlib import Path
 
 from .errors import InputError
-from .netlist import CellRoles, Patterns, read_verilog
+from .netlist import CellRoles, Patterns, read_lef_outputs, read_verilog
 
 FORMAT = "kupang-verify 1"
 DEFAULT_LOCKUPS = ("DLLx1_ASAP7_75t_R", "DHLx1_ASAP7_75t_R")
@@ -221,9 +221,13 @@ def library_from_args(args):
 
 class Design:
 
-    def __init__(self, netlist, roles, flags):
+    def __init__(self, netlist, roles, flags, outputs=None):
         self.netlist = netlist
         self.roles = roles
+        self.outputs = None
+        if flags.get("outputs") is not None or outputs is not None:
+            self.outputs = {master: set(pins) for master, pins in
+                            (flags.get("outputs") or outputs).items()}
         self.dont_touch_insts = set(flags.get("dont_touch_insts", ()))
         self.dont_touch_nets = set(flags.get("dont_touch_nets", ()))
         self.driver = {}
@@ -237,6 +241,22 @@ class Design:
 
     def instance(self, name):
         return self.netlist.instances.get(name)
+
+    # every pin that drives a net, or None where a master's pins are unknown
+    def drivers(self, net):
+        found = [("PORT", bit) for bit, direction in self.netlist.ports_on(net)
+                 if direction == "input"]
+        for name, pin in self.netlist.pins_on(net):
+            master = self.netlist.instances[name].master
+            pins = self.outputs.get(master)
+            if pins is None:
+                output = self.roles.output(master)
+                if output is None:
+                    return None
+                pins = {output}
+            if pin in pins:
+                found.append((name, pin))
+        return found
 
     def describe_driver(self, net):
         driver = self.driver.get(net)
@@ -276,12 +296,14 @@ class Verifier:
         self.checks = {}
         self.figures = {}
         self.left_off = []
+        self.synchronizers = []
+        self.unknown_directions = 0
 
     def fault(self, kind, detail, chain=None, position=None, inst=None):
         self.faults.append(Fault(kind, detail, chain, position, inst))
 
     # scan sinks past buffers and inverters, as (kind, name, pin, parity)
-    def reach(self, net, parity):
+    def reach(self, net, parity, nets=None):
         sinks = []
         seen = set()
         stack = [(net, parity)]
@@ -292,6 +314,8 @@ class Verifier:
             if net in seen:
                 continue
             seen.add(net)
+            if nets is not None:
+                nets.append(net)
             for name, pin in netlist.pins_on(net):
                 master = netlist.instances[name].master
                 cell = roles.cell(master)
@@ -328,7 +352,9 @@ class Verifier:
         visited = set()
         while True:
             position = len(elements)
-            sinks = self.reach(net, parity)
+            hop_nets = []
+            sinks = self.reach(net, parity, hop_nets)
+            self.check_drivers(name, position, previous, hop_nets)
             if not sinks:
                 self.fault("dead_end", f"the scan path from {previous} reaches no scan input "
                            "or scan-out port", chain=name, position=position, inst=previous)
@@ -365,6 +391,20 @@ class Verifier:
                 self.fault("dead_end", f"{target}/{output} is unconnected", chain=name,
                            position=position, inst=target)
                 return
+
+    def check_drivers(self, chain, position, previous, nets):
+        if self.design.outputs is None:
+            return
+        for net in nets:
+            drivers = self.design.drivers(net)
+            if drivers is None:
+                self.unknown_directions += 1
+            elif len(drivers) > 1:
+                listed = ", ".join(pin if name == "PORT" else f"{name}/{pin}"
+                                   for name, pin in drivers)
+                self.fault("multiple_drivers", f"net {net} after {previous} has "
+                           f"{len(drivers)} drivers: {listed}", chain=chain, position=position,
+                           inst=previous)
 
     # comparisons
     def compare(self, chain):
@@ -824,6 +864,85 @@ class Verifier:
                        f"{hop} needs one that closes on {launch_clock} {launch_edge}",
                        chain=chain, position=latch_position, inst=element.inst)
 
+    # (inst, pin) loads past buffers and inverters, leaving out scan inputs and scan-out ports
+    def functional_loads(self, net):
+        loads = []
+        for kind, name in self._loads_through_buffers(net):
+            if kind == "pin":
+                loads.append(tuple(name.rsplit("/", 1)))
+        return loads
+
+    # QN-only flops put an inverter on every register-to-register path
+    def source_past_buffers(self, net):
+        for _ in range(64):
+            driver = self.design.driver.get(net)
+            if driver is None or driver[0] == "PORT":
+                return driver
+            instance = self.netlist.instances[driver[0]]
+            cell = self.roles.cell(instance.master)
+            if cell["kind"] not in ("buffer", "inverter"):
+                return driver
+            net = instance.pins.get(cell["input"])
+        return None
+
+    def synchronizer_runs(self):
+        runs = []
+        for name, instance in self.netlist.instances.items():
+            cell = self.roles.cell(instance.master)
+            if cell is None or cell["kind"] != "flop":
+                continue
+            clock = self.register_clock(name)
+            if clock[0] is None or instance.pins.get(cell["data"]) is None:
+                continue
+            source = self.source_past_buffers(instance.pins[cell["data"]])
+            if source is None:
+                continue
+            if source[0] == "PORT":
+                crossing = source[1] not in self.shift["clocks"]
+            else:
+                source_cell = self.roles.cell(self.netlist.instances[source[0]].master)
+                crossing = bool(source_cell and source_cell["kind"] == "flop"
+                                and self.register_clock(source[0])[0] not in (None, clock[0]))
+            if not crossing:
+                continue
+            run = [name]
+            while len(run) < 16:
+                current = self.netlist.instances[run[-1]]
+                current_cell = self.roles.cell(current.master)
+                loads = self.functional_loads(current.pins.get(current_cell["output"]))
+                if len(loads) != 1:
+                    break
+                following, pin = loads[0]
+                following_cell = self.roles.cell(self.netlist.instances[following].master)
+                if not following_cell or following_cell["kind"] != "flop" or \
+                        pin != following_cell["data"] or following in run or \
+                        self.register_clock(following)[0] != clock[0]:
+                    break
+                run.append(following)
+            if len(run) > 1:
+                runs.append(run)
+        return runs
+
+    def check_synchronizers(self):
+        runs = self.synchronizer_runs()
+        self.figures["synchronizers"] = len(runs)
+        self.synchronizers = runs
+        for run in runs:
+            run = [stage for stage in run if stage in self.owner]
+            if len(run) < 2:
+                continue
+            chain = self.owner[run[0]]
+            if any(self.owner[stage] != chain for stage in run):
+                self.fault("synchronizer", f"synchronizer {' > '.join(run)} is split across "
+                           "chains", chain=chain, inst=run[0])
+                continue
+            names = [element.inst for element in self.traces[chain]]
+            start = names.index(run[0])
+            if names[start:start + len(run)] != run:
+                self.fault("synchronizer", f"synchronizer {' > '.join(run)} is not one unit "
+                           "in order, with no lockup latch inside, in its chain", chain=chain,
+                           position=start, inst=run[0])
+
     def check_segment(self):
         segments = self.config.get("segment", [])
         for segment in segments:
@@ -854,6 +973,16 @@ class Verifier:
 
         timed("ports", self.check_ports)
         timed("trace", self.check_traces)
+        if self.design.outputs is None:
+            self.checks["drivers"] = "not run (no LEF or database gives pin directions)"
+        elif self.unknown_directions:
+            self.checks["drivers"] = (f"fail ({self.unknown_directions} scan nets hold pins "
+                                      "of cells with unknown directions)")
+            self.fault("drivers", f"{self.unknown_directions} scan nets hold pins of cells "
+                       "that neither the LEF nor the database describes")
+        else:
+            self.checks["drivers"] = "fail" if any(
+                fault.kind == "multiple_drivers" for fault in self.faults) else "pass"
         timed("scandef", self.check_scandef)
         scan_flops = []
         timed("coverage", lambda: scan_flops.extend(self.check_coverage()))
@@ -861,6 +990,7 @@ class Verifier:
         timed("balance", self.check_balance)
         timed("lockups", self.check_lockups)
         timed("hops", self.check_hops)
+        timed("synchronizers", self.check_synchronizers)
         timed("segment", self.check_segment)
         if sdc_path is not None:
             timed("sdc_shift", lambda: self.check_sdc(sdc_path))
@@ -911,8 +1041,7 @@ class Unknown:
 
 PATH_EXCEPTIONS = ("set_false_path", "set_multicycle_path", "set_max_delay", "set_min_delay")
 EXCEPTIONS = PATH_EXCEPTIONS + ("set_disable_timing", "set_case_analysis", "set_clock_groups")
-CONTROL = ("if", "for", "foreach", "while", "proc", "eval", "uplevel", "switch", "catch",
-           "source", "namespace", "apply")
+CONTROL = ("for", "while", "proc", "eval", "uplevel", "switch", "catch", "apply", "try")
 PATH_OPTIONS = ("-from", "-to", "-through", "-rise_from", "-fall_from", "-rise_to", "-fall_to",
                 "-rise_through", "-fall_through")
 WORD_END = " \t\r\n;"
@@ -963,11 +1092,15 @@ def parse_tcl(text, line=1, nested=False):
 
 def _tcl_word(text, position, line):
     char = text[position]
+    if text.startswith("{*}", position) and position + 3 < len(text) and \
+            text[position + 3] not in WORD_END:
+        parts, position, line = _tcl_word(text, position + 3, line)
+        return [("expand", parts)], position, line
     if char == "{":
         end, line_after = _matching_brace(text, position, line)
         if end + 1 < len(text) and text[end + 1] not in WORD_END:
             raise TclError(f"line {line}: extra characters after a close brace")
-        return [("text", text[position + 1:end], True)], end + 1, line_after
+        return [("text", text[position + 1:end], True, line)], end + 1, line_after
     parts = []
     quoted = char == '"'
     if quoted:
@@ -1028,6 +1161,7 @@ def _matching_brace(text, position, line):
     while index < len(text):
         char = text[index]
         if char == "\\":
+            line += text[index + 1:index + 2] == "\n"
             index += 2
             continue
         if char == "\n":
@@ -1110,6 +1244,19 @@ class ShiftSdc:
         self.findings = []
 
     # values
+    def values(self, words):
+        found = []
+        for word in words:
+            if len(word) == 1 and word[0][0] == "expand":
+                value = self.word(word[0][1])
+                if isinstance(value, str):
+                    found.extend(tcl_list(value))
+                else:
+                    found.append(value)
+            else:
+                found.append(self.word(word))
+        return found
+
     def word(self, parts):
         if len(parts) == 1 and parts[0][0] == "cmd":
             return self.command_value(parts[0][1])
@@ -1126,6 +1273,8 @@ class ShiftSdc:
                 if not isinstance(value, str):
                     raise TclError(f"variable {part[1]} is used inside a longer word")
                 text.append(value)
+            elif part[0] == "expand":
+                raise TclError("{*} inside a longer word")
             else:
                 value = self.command_value(part[1])
                 if not isinstance(value, str):
@@ -1139,7 +1288,7 @@ class ShiftSdc:
         line, words = commands[0]
         if not words:
             return ""
-        values = [self.word(word) for word in words]
+        values = self.values(words)
         name = values[0]
         if not isinstance(name, str):
             raise TclError("a command name is not text")
@@ -1198,7 +1347,7 @@ class ShiftSdc:
             if names:
                 raise TclError(f"{command} with both -of_objects and patterns")
         else:
-            for pattern in names:
+            for pattern in names or ["*"]:
                 found |= self.lookup(kind, pattern, nocase)
         if "-filter" in options:
             found = self.filtered(found, options["-filter"])
@@ -1233,7 +1382,8 @@ class ShiftSdc:
             return {("net", netlist.find(name)) for name in names if regex.fullmatch(name)}
         if kind == "clocks":
             regex = sdc_glob(pattern, nocase)
-            return {("clock", name) for name in self.clocks if regex.fullmatch(name)}
+            found = {("clock", name) for name in self.clocks if regex.fullmatch(name)}
+            return found or {("clock", pattern)}
         if kind == "lib_cells":
             regex = sdc_glob(pattern.rsplit("/", 1)[-1], nocase)
             return {("libcell", master) for master in self.masters() if regex.fullmatch(master)}
@@ -1446,31 +1596,56 @@ class ShiftSdc:
     # commands
     def check(self, path):
         try:
-            text = path.read_text()
-        except OSError as error:
-            return [("sdc_parse", 0, f"cannot read the file: {error.strerror}")]
-        try:
-            commands = parse_tcl(text)
+            self.script(path, 0)
         except TclError as error:
-            return [("sdc_parse", 0, str(error))]
-        for line, words in commands:
+            self.findings.append(("sdc_parse", 0, str(error)))
+        return self.findings
+
+    def script(self, path, depth):
+        if depth > 8:
+            raise TclError(f"sources nest too deep at {path}")
+        try:
+            text = Path(path).read_text()
+        except OSError as error:
+            raise TclError(f"cannot read {path}: {error.strerror}") from None
+        self.body(text, 1, depth)
+
+    def body(self, text, line, depth):
+        for command_line, words in parse_tcl(text, line):
             if not words:
                 continue
             try:
-                self.command(line, words)
+                self.command(command_line, words, depth)
             except TclError as error:
-                self.findings.append(("sdc_parse", line, str(error)))
-        return self.findings
+                self.findings.append(("sdc_parse", command_line, str(error)))
 
-    def command(self, line, words):
+    def command(self, line, words, depth=0):
         head = words[0]
         name = head[0][1] if len(head) == 1 and head[0][0] == "text" else None
         if name is None:
             raise TclError("a command name that is not plain text")
+        if name == "source":
+            self.script(self.word(words[-1]), depth + 1)
+            return
+        if name == "if":
+            self.branches(words, depth)
+            return
+        if name == "foreach" and len(words) == 4:
+            variable = self.word(words[1])
+            items = self.word(words[2])
+            previous = self.variables.get(variable)
+            for item in tcl_list(items) if isinstance(items, str) else [items]:
+                self.variables[variable] = item
+                self.braced_body(words[3], depth)
+            if previous is not None:
+                self.variables[variable] = previous
+            return
+        if name == "namespace" and len(words) == 4 and self.word(words[1]) == "eval":
+            self.braced_body(words[3], depth)
+            return
         if name in CONTROL:
             body = " ".join(part[1] for word in words[1:] for part in word if part[0] == "text")
-            if name == "source" or any(re.search(rf"\b{command}\b", body)
-                                       for command in EXCEPTIONS):
+            if any(re.search(rf"\b{command}\b", body) for command in EXCEPTIONS):
                 raise TclError(f"'{name}' hides commands that the check must see")
             return
         if name == "set" and len(words) == 3:
@@ -1485,7 +1660,7 @@ class ShiftSdc:
             return
         if name not in EXCEPTIONS:
             return
-        values = [self.word(word) for word in words[1:]]
+        values = self.values(words[1:])
         if name in PATH_EXCEPTIONS:
             self.path_exception(line, name, values)
         elif name == "set_disable_timing":
@@ -1495,6 +1670,27 @@ class ShiftSdc:
         else:
             self.findings.append(("sdc_exception", line, "set_clock_groups in the shift mode "
                                   "removes every scan hop between its groups"))
+
+    # every branch is checked, since the conditions are not evaluated
+    def branches(self, words, depth):
+        keywords = [word[0][1] if len(word) == 1 and word[0][0] == "text" else None
+                    for word in words]
+        index = 1
+        while index < len(words):
+            if keywords[index] == "elseif":
+                index += 1
+            body = index + 1
+            if keywords[index] != "else" and body < len(words) and keywords[body] == "then":
+                body += 1
+            if body >= len(words):
+                raise TclError("if without a body")
+            self.braced_body(words[body], depth)
+            index = body + 1
+
+    def braced_body(self, word, depth):
+        if len(word) != 1 or word[0][0] != "text" or not word[0][2]:
+            raise TclError("a script body that is not in braces")
+        self.body(word[0][1], word[0][3], depth)
 
     def create_clock(self, words):
         values = []
@@ -1517,6 +1713,8 @@ class ShiftSdc:
                 continue
             if isinstance(value, Objects):
                 sources |= {item[1] for item in value.items if item[0] == "port"}
+            elif isinstance(value, str) and value in self.netlist.port_bits:
+                sources.add(value)
             index += 1
         if name is None and len(sources) == 1:
             name = next(iter(sources))
@@ -1619,6 +1817,8 @@ def add_arguments(parser):
     source.add_argument("--netlist", "--verilog", dest="netlist", help="structural Verilog netlist")
     source.add_argument("--odb", help="OpenROAD database (its netlist is written first)")
     parser.add_argument("--top", help="top module, when the netlist has several")
+    parser.add_argument("--lef", action="append", default=[],
+                        help="LEF whose pin directions reveal nets with two drivers")
     parser.add_argument("--library", help="scan library JSON")
     parser.add_argument("--lib", action="append", default=[], help="Liberty (repeatable)")
     parser.add_argument("--chains", required=True, help="chain file")
@@ -1654,7 +1854,8 @@ def verify(args):
     for master in lockup_masters:
         if roles.kind(master) not in (None, "latch"):
             raise InputError(f"lockup cell {master} is not a latch in the scan library")
-    design = Design(netlist, roles, flags)
+    outputs = read_lef_outputs(args.lef) if getattr(args, "lef", None) else None
+    design = Design(netlist, roles, flags, outputs)
     verifier = Verifier(design, chains, scandef, config, lockup_masters)
     if args.sdc_shift and not Path(args.sdc_shift).is_file():
         raise InputError(f"cannot read shift SDC {args.sdc_shift}")
@@ -1676,6 +1877,7 @@ def verify(args):
                    for chain in chains["chains"]],
         "figures": verifier.figures,
         "left_off": verifier.left_off,
+        "synchronizers": verifier.synchronizers,
         "faults": [fault.as_dict() for fault in verifier.faults],
     }
     return report

@@ -1,10 +1,15 @@
 # Database side of verify and scan-wire
 
 import json
+import re
 import sys
 from pathlib import Path
 
 from openroad import Design, Tech
+
+
+def plain(name):
+    return re.sub(r"\\(.)", r"\1", name)
 
 
 def write_netlist(odb_path, out):
@@ -18,12 +23,17 @@ def write_netlist(odb_path, out):
     out = Path(out)
     out.mkdir(parents=True, exist_ok=True)
     design.evalTclString(f"write_verilog {{{out / 'netlist.v'}}}")
+    # the database escapes brackets in names, the netlist does not
     flags = {
         "design": block.getName(),
-        "dont_touch_insts": sorted(inst.getName() for inst in block.getInsts()
+        "dont_touch_insts": sorted(plain(inst.getName()) for inst in block.getInsts()
                                    if inst.isDoNotTouch()),
-        "dont_touch_nets": sorted(net.getName() for net in block.getNets()
+        "dont_touch_nets": sorted(plain(net.getName()) for net in block.getNets()
                                   if net.isDoNotTouch()),
+        "outputs": {master.getName(): sorted(mterm.getName() for mterm in master.getMTerms()
+                                             if mterm.getIoType() in ("OUTPUT", "INOUT")
+                                             and mterm.getSigType() not in ("POWER", "GROUND"))
+                    for master in {inst.getMaster() for inst in block.getInsts()}},
     }
     (out / "flags.json").write_text(json.dumps(flags, indent=1) + "\n")
     print(f"wrote the netlist of {block.getName()}: {len(block.getInsts())} instances")

@@ -100,3 +100,13 @@ def test_bench_from_a_database(capsys):
     output = capsys.readouterr().out
     assert status == 0, output
     assert "2 passed, 0 failed" in output
+
+
+def test_tie_cell_left_on_scan_out_fails(capsys):
+    netlist = PAIR.replace("  TIEHIx1_ASAP7_75t_R tie1 (.H(tie_hi));",
+                           "  TIEHIx1_ASAP7_75t_R tie1 (.H(tie_hi));\n"
+                           "  TIELOx1_ASAP7_75t_R tie0 (.L(scan_out[0]));")
+    status, _ = run_bench("tie_on_scan_out", netlist)
+    output = capsys.readouterr().out
+    assert status == 1
+    assert "1 passed, 1 failed" in output and "got x" in output

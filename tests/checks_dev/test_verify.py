@@ -2,7 +2,9 @@
 
 import argparse
 import json
+import os
 import shutil
+from pathlib import Path
 
 import pytest
 
@@ -10,6 +12,8 @@ from common import (PAIR, PAIR_CONFIG, SCRATCH, chain_file, library, pair_chains
                     run_module, scandef, write_json)
 from kupang_scan import verify
 
+CELL_LEF = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef" / \
+    "asap7sc7p5t_28_R_1x_220121a.lef"
 needs_openroad = pytest.mark.skipif(shutil.which("openroad") is None,
                                     reason="openroad is not installed")
 
@@ -27,7 +31,8 @@ def run_verify(name, netlist=PAIR, chains=None, config=PAIR_CONFIG, sdc=None, sc
         scandef("pair", scandef_chains if scandef_chains is not None else chains))
     (folder / "scan.toml").write_text(config)
     write_json(folder / "library.json", library_data or library())
-    arguments = ["--netlist", folder / "pair.v", "--library", folder / "library.json",
+    arguments = ["--netlist", folder / "pair.v", "--lef", CELL_LEF,
+                 "--library", folder / "library.json",
                  "--chains", folder / "pair.chains.json", "--scandef", folder / "pair.scandef",
                  "--config", folder / "scan.toml", "--out", folder / "out"]
     if sdc is not None:
@@ -54,6 +59,17 @@ def test_clean_pair_passes():
     assert report["figures"]["lockups"] == 1
     assert all(state == "pass" for check, state in report["checks"].items()
                if check != "sdc_shift")
+
+
+def test_tie_cell_left_on_a_scan_out_net():
+    netlist = PAIR.replace("  TIEHIx1_ASAP7_75t_R tie1 (.H(tie_hi));",
+                           "  TIEHIx1_ASAP7_75t_R tie1 (.H(tie_hi));\n"
+                           "  TIELOx1_ASAP7_75t_R tie0 (.L(scan_out[0]));")
+    status, report = run_verify("multiple_drivers", netlist)
+    assert status == 1
+    fault = only(report, "multiple_drivers")[0]
+    assert (fault["chain"], fault["position"], fault["inst"]) == ("chain0", 4, "u_tx.b_reg")
+    assert "tie0/L" in fault["detail"] and "u_tx.b_reg/QN" in fault["detail"]
 
 
 def only(report, kind):
@@ -337,11 +353,14 @@ def test_database_passes():
 
 
 @needs_openroad
-def test_database_dont_touch_flag_is_read():
-    status, report = run_verify_odb(pair_database("odb_dont_touch", "u_core.g_reg"))
+@pytest.mark.parametrize("name", ["u_core.g_reg", "u_core.a_reg[1]"])
+def test_database_dont_touch_flag_is_read(name):
+    folder = pair_database("odb_dont_touch_" + name.replace("[", "_").replace("]", ""), name)
+    status, report = run_verify_odb(folder)
     assert status == 1
     fault = only(report, "unscannable_on_chain")[0]
-    assert fault["inst"] == "u_core.g_reg" and "dont_touch" in fault["detail"]
+    assert fault["inst"] == name and "dont_touch" in fault["detail"]
+    assert report["checks"]["drivers"] == "pass"
 
 
 def test_chains_that_merge():
@@ -422,3 +441,101 @@ def test_scandef_disagrees(old, new, detail):
     report = json.loads((folder / "out" / "pair.verify.json").read_text())
     assert status == 1
     assert any(detail in fault["detail"] for fault in only(report, "scandef"))
+
+
+def synchronizer_case(order):
+    """Pair with a two-stage clk_a synchronizer of u_tx.b_reg at the end of chain1."""
+    first, second = order
+    netlist = PAIR.replace(
+        "  BUFx2_ASAP7_75t_R out_buf (.A(n_g0), .Y(scan_out[1]));",
+        "  INVx1_ASAP7_75t_R s_in (.A(n_b0), .Y(n_s0_d));\n"
+        "  SDFHx1_ASAP7_75t_R \\u_core.s0_reg  (.CLK(clk_a), .D(n_s0_d), .SE(se), "
+        f".SI({'n_g0' if first == 's0' else 'n_s1'}), .QN(n_s0));\n"
+        "  INVx1_ASAP7_75t_R s_mid (.A(n_s0), .Y(n_s1_d));\n"
+        "  SDFHx1_ASAP7_75t_R \\u_core.s1_reg  (.CLK(clk_a), .D(n_s1_d), .SE(se), "
+        f".SI({'n_s0' if first == 's0' else 'n_g0'}), .QN(n_s1));\n"
+        f"  BUFx2_ASAP7_75t_R out_buf (.A({'n_s1' if first == 's0' else 'n_s0'}), "
+        ".Y(scan_out[1]));\n"
+        "  SDFHx1_ASAP7_75t_R \\u_tx.c_reg  (.CLK(clk_b), .D(din), .SE(se), .SI(n_b0), "
+        ".QN(n_c));")
+    netlist = netlist.replace("assign scan_out[0] = n_b0;", "assign scan_out[0] = n_c;")
+    chains = pair_chains()
+    chains[0]["cells"].append({**chains[0]["cells"][3], "inst": "u_tx.c_reg", "parity": 0})
+    chains[0]["length"], chains[0]["out_parity"] = 4, 0
+    for index, name in enumerate((first, second)):
+        chains[1]["cells"].append({**chains[1]["cells"][2], "inst": f"u_core.{name}_reg",
+                                   "parity": 1 - index})
+    chains[1]["length"], chains[1]["out_parity"] = 5, 0
+    chains[0]["cells"].append(chains[0]["cells"].pop())
+    return netlist, chains
+
+
+def test_synchronizer_in_order_passes():
+    netlist, chains = synchronizer_case(("s0", "s1"))
+    status, report = run_verify("synchronizer_in_order", netlist, chains=chains)
+    assert ["u_core.s0_reg", "u_core.s1_reg"] in report["synchronizers"]
+    assert ["u_rx.f_reg[0]", "u_rx.f_reg[1]"] in report["synchronizers"]
+    assert status == 0, report["faults"]
+
+
+def test_chain_that_ends_on_a_synchronizer_first_stage():
+    netlist, chains = synchronizer_case(("s1", "s0"))
+    status, report = run_verify("synchronizer_reversed", netlist, chains=chains)
+    assert status == 1
+    fault = only(report, "synchronizer")[0]
+    assert (fault["chain"], fault["inst"]) == ("chain1", "u_core.s0_reg")
+
+
+SCRIPTED_SDC = """# shift mode, written with Tcl control
+source {helper}
+set period 10000
+foreach clock {{clk_a clk_b}} {{
+  create_clock -name $clock -period $period \\
+    -waveform [list 0 [expr {{ $period / 2 }}]] [get_ports $clock]
+}}
+set regs [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]
+if {{ [llength $regs] > 0 }} {{
+  set_case_analysis 1 [get_pins -of_objects $regs -filter "lib_pin_name == SE"]
+  set_false_path -to [get_pins -of_objects $regs -filter "lib_pin_name == {pin}"]
+}} else {{
+  set_false_path -from [get_ports rst_n]
+}}
+set outside [outside_clock clk_a]
+set_input_delay {{*}}$outside -max 3000 [get_ports din]
+"""
+HELPER = """namespace eval ::helper {
+  proc outside {clock} { return [list -clock $clock] }
+}
+proc outside_clock {clock} { return [::helper::outside $clock] }
+"""
+
+
+@pytest.mark.parametrize("pin, line", [("D", None), ("SI", 11)])
+def test_shift_sdc_with_tcl_control(pin, line):
+    folder = SCRATCH / "verify" / f"sdc_scripted_{pin}"
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "helper.tcl").write_text(HELPER)
+    sdc = SCRIPTED_SDC.format(helper=folder / "helper.tcl", pin=pin)
+    status, report = run_verify(f"sdc_scripted_{pin}", sdc=sdc)
+    if line is None:
+        assert status == 0, report["faults"]
+        return
+    assert status == 1
+    faults = only(report, "sdc_exception")
+    assert all(f"line {line}:" in fault["detail"] for fault in faults)
+    assert any("scan input u_core.a_reg[0]/SI" in fault["detail"] for fault in faults)
+
+
+def test_shift_sdc_bad_exception_in_an_else_branch_is_found():
+    sdc = SCRIPTED_SDC.format(helper="/dev/null", pin="D").replace(
+        "set_false_path -from [get_ports rst_n]", "set_false_path -from [get_ports scan_in*]")
+    status, report = run_verify("sdc_else_branch", sdc=sdc)
+    assert status == 1
+    assert "scan port scan_in[0]" in only(report, "sdc_exception")[0]["detail"]
+
+
+def test_shift_sdc_sourcing_a_missing_file_fails():
+    sdc = SCRIPTED_SDC.format(helper="/no/such/helper.tcl", pin="D")
+    status, report = run_verify("sdc_missing_source", sdc=sdc)
+    assert status == 1
+    assert "cannot read /no/such/helper.tcl" in only(report, "sdc_parse")[0]["detail"]
