@@ -2,6 +2,7 @@
 
 import argparse
 import json
+import re
 import shutil
 import subprocess
 import sys
@@ -16,6 +17,7 @@ from .netlist import CellRoles
 FORMAT = "kupang-scan-wire 1"
 DEFAULT_LOCKUPS = ("DLLx1_ASAP7_75t_R", "DHLx1_ASAP7_75t_R")
 PORT = "PORT"
+ESCAPE = re.compile(r"\\(.)")
 
 
 class WireGraph:
@@ -197,7 +199,7 @@ class Measurement:
                     counted = whole
                     note += ", so the whole net is counted"
             total += counted
-            detail = {"net": net, "driver": _pin_name(entry["driver"]),
+            detail = {"net": plain(net), "driver": _pin_name(entry["driver"]),
                       "scan_loads": [_pin_name(load) for load in scan_loads],
                       "functional_loads": len(functional),
                       "whole": not functional, "um": round(counted / self.dbu, 4),
@@ -278,10 +280,14 @@ def decode_wire(wire, odb):
             current = node
         elif opcode == decoder.ITERM:
             iterm = reader.getITerm()
-            graph.attach(current, (iterm.getInst().getName(), iterm.getMTerm().getName()))
+            graph.attach(current, (plain(iterm.getInst().getName()), iterm.getMTerm().getName()))
         elif opcode == decoder.BTERM:
             graph.attach(current, (PORT, reader.getBTerm().getName()))
     return graph
+
+
+def plain(name):
+    return ESCAPE.sub(r"\1", name)
 
 
 def design_from_block(block):
@@ -308,10 +314,10 @@ def design_from_block(block):
             pins[name] = net.getName()
             entry = nets[net.getName()]
             if iterm.getIoType() == "OUTPUT" and entry["driver"] is None:
-                entry["driver"] = (inst.getName(), name)
+                entry["driver"] = (plain(inst.getName()), name)
             else:
-                entry["loads"].append((inst.getName(), name))
-        instances[inst.getName()] = {"master": inst.getMaster().getName(), "pins": pins}
+                entry["loads"].append((plain(inst.getName()), name))
+        instances[plain(inst.getName())] = {"master": inst.getMaster().getName(), "pins": pins}
     return {"instances": instances, "nets": nets,
             "dbu_per_micron": block.getDbUnitsPerMicron()}
 
