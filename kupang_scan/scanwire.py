@@ -2,7 +2,6 @@
 
 import argparse
 import json
-import re
 import shutil
 import subprocess
 import sys
@@ -17,7 +16,6 @@ from .netlist import CellRoles
 FORMAT = "kupang-scan-wire 1"
 DEFAULT_LOCKUPS = ("DLLx1_ASAP7_75t_R", "DHLx1_ASAP7_75t_R")
 PORT = "PORT"
-ESCAPE = re.compile(r"\\(.)")
 
 
 class WireGraph:
@@ -199,7 +197,7 @@ class Measurement:
                     counted = whole
                     note += ", so the whole net is counted"
             total += counted
-            detail = {"net": plain(net), "driver": _pin_name(entry["driver"]),
+            detail = {"net": entry.get("name", net), "driver": _pin_name(entry["driver"]),
                       "scan_loads": [_pin_name(load) for load in scan_loads],
                       "functional_loads": len(functional),
                       "whole": not functional, "um": round(counted / self.dbu, 4),
@@ -235,128 +233,6 @@ def _pin_name(pin):
     if pin[0] == PORT:
         return pin[1]
     return f"{pin[0]}/{pin[1]}"
-
-
-# database side, run inside openroad -python
-def decode_wire(wire, odb):
-    decoder = odb.dbWireDecoder
-    reader = decoder()
-    reader.begin(wire)
-    graph = WireGraph()
-    by_junction = {}
-    location = {}
-    current = None
-    while True:
-        opcode = reader.next()
-        if opcode == decoder.END_DECODE:
-            break
-        if opcode == decoder.PATH:
-            current = None
-        elif opcode in (decoder.JUNCTION, decoder.SHORT, decoder.VWIRE):
-            current = by_junction.get(reader.getJunctionValue())
-            if current is None:
-                raise ValueError("a junction names an unknown point")
-        elif opcode in (decoder.POINT, decoder.POINT_EXT):
-            point = reader.getPoint() if opcode == decoder.POINT else reader.getPoint_ext()[:2]
-            point = (point[0], point[1])
-            if current is not None and location[current] == point:
-                node = current
-            else:
-                node = graph.node()
-                location[node] = point
-                if current is not None:
-                    previous = location[current]
-                    graph.edge(current, node,
-                               abs(point[0] - previous[0]) + abs(point[1] - previous[1]))
-            by_junction[reader.getJunctionId()] = node
-            current = node
-        elif opcode in (decoder.VIA, decoder.TECH_VIA):
-            if current is None:
-                raise ValueError("a via starts a path")
-            node = graph.node()
-            location[node] = location[current]
-            graph.edge(current, node, 0)
-            by_junction[reader.getJunctionId()] = node
-            current = node
-        elif opcode == decoder.ITERM:
-            iterm = reader.getITerm()
-            graph.attach(current, (plain(iterm.getInst().getName()), iterm.getMTerm().getName()))
-        elif opcode == decoder.BTERM:
-            graph.attach(current, (PORT, reader.getBTerm().getName()))
-    return graph
-
-
-def plain(name):
-    return ESCAPE.sub(r"\1", name)
-
-
-def design_from_block(block):
-    instances = {}
-    nets = {}
-    for net in block.getNets():
-        if net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
-            continue
-        entry = {"driver": None, "loads": []}
-        for bterm in net.getBTerms():
-            pin = (PORT, bterm.getName())
-            if bterm.getIoType() == "INPUT":
-                entry["driver"] = pin
-            else:
-                entry["loads"].append(pin)
-        nets[net.getName()] = entry
-    for inst in block.getInsts():
-        pins = {}
-        for iterm in inst.getITerms():
-            net = iterm.getNet()
-            if net is None or net.getName() not in nets:
-                continue
-            name = iterm.getMTerm().getName()
-            pins[name] = net.getName()
-            entry = nets[net.getName()]
-            if iterm.getIoType() == "OUTPUT" and entry["driver"] is None:
-                entry["driver"] = (plain(inst.getName()), name)
-            else:
-                entry["loads"].append((plain(inst.getName()), name))
-        instances[plain(inst.getName())] = {"master": inst.getMaster().getName(), "pins": pins}
-    return {"instances": instances, "nets": nets,
-            "dbu_per_micron": block.getDbUnitsPerMicron()}
-
-
-def measure_odb(odb_path, request_path):
-    import odb
-    from openroad import Design, Tech
-
-    request = json.loads(Path(request_path).read_text())
-    roles = CellRoles.load(request["library"])
-    began = time.perf_counter()
-
-    # keep the Tech object referenced, because readDb crashes once Python frees it
-    tech = Tech()
-    design = Design(tech)
-    design.readDb(str(odb_path))
-    block = design.getBlock()
-    print(f"scan-wire: read {block.getName()} in {time.perf_counter() - began:.1f} s",
-          flush=True)
-
-    # put every wire in tree order from its driver, with its pins marked
-    began = time.perf_counter()
-    odb.orderWires(design.getLogger(), block)
-    print(f"scan-wire: ordered the wires in {time.perf_counter() - began:.1f} s", flush=True)
-
-    data = design_from_block(block)
-    measurement = Measurement(data, roles, request["lockup_masters"], request["scan_outs"])
-
-    def wire_of(name):
-        net = block.findNet(name)
-        wire = net.getWire() if net is not None else None
-        return decode_wire(wire, odb) if wire is not None else None
-
-    result = measurement.run(wire_of)
-    result["design"] = block.getName()
-    result["odb"] = str(odb_path)
-    Path(request["out"]).write_text(json.dumps(result, indent=1) + "\n")
-    print(f"scan-wire: {result['total_um']} um on {result['nets']} nets", flush=True)
-    return 0
 
 
 # command
