@@ -18,8 +18,6 @@ FORMAT = "kupang-verify 1"
 DEFAULT_LOCKUPS = ("DLLx1_ASAP7_75t_R", "DHLx1_ASAP7_75t_R")
 REASONS = ("excluded", "dont_touch", "dont_touch_net", "no_scan_twin", "gate_dont_touch",
            "no_shift_clock", "multiple_shift_clocks", "clock_not_from_port")
-CHECKS = ("trace", "scandef", "scan_enable", "coverage", "balance", "lockups", "hops",
-          "segment", "sdc_shift")
 
 
 class Fault:
@@ -1763,7 +1761,7 @@ class ShiftSdc:
                 master = item[1] if item[0] == "libcell" else \
                     self.netlist.instances[item[1]].master
                 lockup = item[1] in self.lockups or master in self.lockup_masters
-                if lockup and item[0] == "cell" or (item[0] == "libcell" and lockup):
+                if lockup:
                     self.report(line, "set_disable_timing", item)
                     continue
                 if self.roles.is_scan_flop(master):
@@ -1829,6 +1827,17 @@ def add_arguments(parser):
     return parser
 
 
+def check_config_names(config, netlist):
+    groups = [("exclude", group.get("cells", [])) for group in config.get("exclude", [])]
+    groups.append(("dont_touch", (config.get("dont_touch") or {}).get("cells", [])))
+    groups += [("segment", segment.get("cells", [])) for segment in config.get("segment", [])]
+    for table, patterns in groups:
+        for pattern in patterns:
+            if not netlist.match_instances(pattern):
+                raise InputError(f"[{table}] name {pattern} matches no instance of "
+                                 f"{netlist.top}")
+
+
 def verify(args):
     began = time.perf_counter()
     chains = load_json(args.chains, "kupang-chains 1", "chain file")
@@ -1846,6 +1855,7 @@ def verify(args):
         netlist = read_verilog(netlist_path, getattr(args, "top", None))
     print(f"verify: {len(netlist.instances)} instances, "
           f"{len(chains['chains'])} chains", flush=True)
+    check_config_names(config, netlist)
     cells = config.get("cells") or {}
     lockup_masters = set(DEFAULT_LOCKUPS)
     lockup_masters.update(value for key, value in cells.items()

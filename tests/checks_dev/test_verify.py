@@ -539,3 +539,10 @@ def test_shift_sdc_sourcing_a_missing_file_fails():
     status, report = run_verify("sdc_missing_source", sdc=sdc)
     assert status == 1
     assert "cannot read /no/such/helper.tcl" in only(report, "sdc_parse")[0]["detail"]
+
+
+def test_configuration_name_that_matches_nothing_is_bad_input(capsys):
+    config = PAIR_CONFIG + '\n[dont_touch]\ncells = ["u_crc_ref.*"]\n'
+    status, report = run_verify("config_unmatched", config=config)
+    assert status == 2
+    assert "u_crc_ref.* matches no instance" in capsys.readouterr().err
