@@ -142,8 +142,11 @@ def dump_database(odb_path, folder):
     return sorted(line for line in output.splitlines() if line.startswith(("INST ", "NET ")))
 
 
-def unstitched_design(row_slack_sites=40, gated=2):
-    """Core and transmit registers, a clock gate and tied-low scan outputs, on packed rows."""
+def unstitched_design(row_slack_sites=40, gated=2, ring=False):
+    """Core and transmit registers, a clock gate and tied-low scan outputs, on packed rows.
+
+    With RING, each clock's registers feed one another in a loop, so that no run of them
+    starts from a port or another clock."""
     groups = [("r_%d" % index, "clk_core", None) for index in range(6)]
     groups += [("t_%d" % index, "clk_tx", None) for index in range(3)]
     groups += [("g_%d" % index, "clk_core", "cg_0") for index in range(gated)]
@@ -161,6 +164,9 @@ def unstitched_design(row_slack_sites=40, gated=2):
 
     # Registers, each with its D driver and an output load beside it
     previous = {"clk_core": "din", "clk_tx": "din"}
+    if ring:
+        previous = {clock: f"{[name for name, owner, _ in groups if owner == clock][-1]}_qn"
+                    for clock in previous}
     for index, (name, clock, gate) in enumerate(groups):
         row = index // per_row
         clock_net = f"{gate}_gclk" if gate else clock

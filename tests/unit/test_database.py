@@ -67,6 +67,14 @@ def stitched():
     return {"folder": folder, "files": files, "out": out, "run": run, "digest": digest}
 
 
+@pytest.fixture(scope="module")
+def stitched_ring():
+    folder = SCRATCH / "test_database" / "stitched_ring"
+    files = write_inputs(folder, unstitched_design(ring=True))
+    out = folder / "out"
+    return {"folder": folder, "files": files, "out": out, "run": stitch(files, out)}
+
+
 def succeeded(stitched):
     assert stitched["run"].returncode == 0, stitched["run"].describe()
     return stitched
@@ -114,6 +122,18 @@ def test_stitched_database_passes_verify(stitched, scratch, source):
     design = ["--odb", out / "unit_top.odb"] if source == "odb" else \
         ["--netlist", out / "unit_top.v"]
     run = run_tool("verify", *common(stitched["files"]), *design,
+                   "--scandef", out / "unit_top.scandef", "--chains", out / "unit_top.chains.json",
+                   "--out", scratch / "verify")
+    assert run.returncode == 0, run.describe()
+
+
+def test_gated_registers_pass_verify_after_stitch(stitched_ring, scratch):
+    succeeded(stitched_ring)
+    out = stitched_ring["out"]
+    chains = json.loads((out / "unit_top.chains.json").read_text())
+    on_chains = {entry["inst"] for chain in chains["chains"] for entry in chain["cells"]}
+    assert {"g_0", "g_1"} <= on_chains
+    run = run_tool("verify", *common(stitched_ring["files"]), "--odb", out / "unit_top.odb",
                    "--scandef", out / "unit_top.scandef", "--chains", out / "unit_top.chains.json",
                    "--out", scratch / "verify")
     assert run.returncode == 0, run.describe()
