@@ -862,12 +862,35 @@ class Verifier:
                        f"{hop} needs one that closes on {launch_clock} {launch_edge}",
                        chain=chain, position=latch_position, inst=element.inst)
 
-    # (inst, pin) loads past buffers and inverters, leaving out scan inputs and scan-out ports
+    # Loads past buffers and inverters, leaving out scan inputs and scan-out ports. A
+    # one-input cell that drives nothing still counts as a load of its own.
     def functional_loads(self, net):
         loads = []
-        for kind, name in self._loads_through_buffers(net):
-            if kind == "pin":
-                loads.append(tuple(name.rsplit("/", 1)))
+        seen = set()
+        stack = [net] if net is not None else []
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for name, pin in self.netlist.pins_on(net):
+                instance = self.netlist.instances[name]
+                cell = self.roles.cell(instance.master)
+                kind = cell["kind"] if cell else None
+                if cell is not None and pin == cell.get("output"):
+                    continue
+                if kind == "flop" and cell.get("scan") and pin == cell["scan"]["si"]:
+                    continue
+                output = instance.pins.get(cell["output"]) if kind in ("buffer", "inverter") \
+                    and pin == cell["input"] else None
+                if output is not None and (len(self.netlist.pins_on(output)) > 1
+                                           or self.netlist.ports_on(output)):
+                    stack.append(output)
+                    continue
+                loads.append((name, pin))
+            for bit, direction in self.netlist.ports_on(net):
+                if direction != "input" and bit not in self.scan_outs:
+                    loads.append(("PORT", bit))
         return loads
 
     # QN-only flops put an inverter on every register-to-register path
@@ -911,6 +934,8 @@ class Verifier:
                 if len(loads) != 1:
                     break
                 following, pin = loads[0]
+                if following == "PORT":
+                    break
                 following_cell = self.roles.cell(self.netlist.instances[following].master)
                 if not following_cell or following_cell["kind"] != "flop" or \
                         pin != following_cell["data"] or following in run or \
