@@ -3,10 +3,10 @@
 module link_top #(
   parameter int LANES        = 16,
   parameter int CHANNELS     = 8,
-  parameter int MAX_BEATS    = 16,
-  parameter int WINDOW       = 16,
+  parameter int MAX_BEATS    = 8,
+  parameter int WINDOW       = 32,
   parameter int SEQ_W        = 8,
-  parameter int TX_FIFO      = 32,
+  parameter int TX_FIFO      = 16,
   parameter int RX_FIFO      = 16,
   parameter int RX_DEPTH     = 512,
   parameter int DESKEW_DEPTH = 8,

@@ -5,10 +5,10 @@
 module link_tb #(
   parameter int LANES        = 16,
   parameter int CHANNELS     = 8,
-  parameter int MAX_BEATS    = 16,
-  parameter int WINDOW       = 16,
+  parameter int MAX_BEATS    = 8,
+  parameter int WINDOW       = 32,
   parameter int SEQ_W        = 8,
-  parameter int TX_FIFO      = 32,
+  parameter int TX_FIFO      = 16,
   parameter int RX_FIFO      = 16,
   parameter int RX_DEPTH     = 512,
   parameter int DESKEW_DEPTH = 8,
@@ -1071,6 +1071,7 @@ module link_tb #(
     logic [31:0] value;
     int seed;
     int skew_offset;
+    int period;
 
     $timeformat(-9, 1, " ns", 12);
     if ($value$plusargs("seed=%d", seed))
@@ -1159,8 +1160,10 @@ module link_tb #(
       if (tx_count[7] != 0)
         fail("protocol errors counted");
     end else if ($test$plusargs("test=replay-3")) begin
-      // The whole window replayed after the receiver has taken it
-      configure(200, 63, 1'b0, 16'hFFFF, 16'hFFFF);
+      // The whole window replayed after the receiver has taken it. The timer
+      // must outlast sending the window, or the replay never gets to its end.
+      period = WINDOW * (MAX_BEATS + 4) + 100;
+      configure(period, 63, 1'b0, 16'hFFFF, 16'hFFFF);
       stall_percent = 0;
       drop_control_per_mille = 1000;
       start_traffic(WINDOW, MAX_BEATS);
@@ -1168,7 +1171,7 @@ module link_tb #(
         @(posedge clk_core);
       read_link_counters();
       value = rx_count[3];
-      wait_tx(200 + WINDOW * (MAX_BEATS + 6));
+      wait_tx(period + WINDOW * (MAX_BEATS + 6));
       drop_control_per_mille = 0;
       drain(40000);
       read_link_counters();
