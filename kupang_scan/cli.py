@@ -58,6 +58,8 @@ def build_parser(chosen=None):
 
     reorder = commands.add_parser("reorder", help="reorder chains after clock-tree synthesis")
     design_options(reorder, required=True)
+    reorder.add_argument("--chains", metavar="F", required=True,
+                         help="the chain file of the stitch")
 
     for name, module_name, summary in DELEGATED:
         delegated = commands.add_parser(name, help=summary, conflict_handler="resolve")
@@ -85,6 +87,13 @@ def build_parser(chosen=None):
     plan.add_argument("--config", metavar="F", required=True)
     plan.add_argument("--out", metavar="DIR", required=True)
     plan.add_argument("--previous", metavar="F")
+    plan.add_argument("--chains", metavar="F")
+
+    retimed = commands.add_parser("retimed", help="add the retimed shift hops to a reorder "
+                                                  "report (used by the Tcl layer)")
+    retimed.add_argument("--report", metavar="F", required=True)
+    retimed.add_argument("--timing", metavar="F", required=True)
+    retimed.add_argument("--config", metavar="F", required=True)
     return parser
 
 
@@ -226,9 +235,51 @@ def run_stitch(args):
 
 
 def run_reorder(args):
-    check_design_inputs(args)
-    need_file(args.config, "scan configuration")
-    raise InputError("reorder is not built yet")
+    from .config import load_config
+    from .library import add_delay_timing, build_library, write_library
+    from .plan_reorder import load_chain_file
+
+    start = time.monotonic()
+    inputs = check_design_inputs(args)
+    inputs["config"] = need_file(args.config, "scan configuration")
+    inputs["chains"] = need_file(args.chains, "chain file")
+    out = check_out(args.out)
+    config = load_config(inputs["config"])
+    load_chain_file(inputs["chains"])
+    inputs["wire_rc"] = wire_rc(inputs)
+
+    # derive the scan library with delay cell timing
+    library = build_library(inputs["lib_fast"] + inputs["lib_slow"], config.lockup, config.delay)
+    add_delay_timing(library, inputs["lib_fast"], inputs["lib_slow"])
+    say(f"reorder: scan library of {len(library['cells'])} cells with "
+        f"{len(library['delay_timing'])} timed delay cells ({time.monotonic() - start:.1f} s)")
+
+    staging = fresh_staging(out)
+    os.makedirs(os.path.join(staging, "work"))
+    library_path = os.path.join(staging, "work", "library.json")
+    try:
+        write_library(library, library_path)
+    except OSError as error:
+        shutil.rmtree(staging, ignore_errors=True)
+        raise InputError(f"cannot write {library_path}: {error.strerror}")
+    arguments = dict(inputs, library=library_path, out=out, staging=staging,
+                     python=sys.executable)
+    arguments["pass"] = "reorder"
+    return openroad_pass("reorder", arguments, staging, out)
+
+
+def wire_rc(inputs):
+    if bool(inputs["spef_fast"]) != bool(inputs["spef_slow"]):
+        raise InputError("give parasitics for both corners (--spef-fast and --spef-slow) "
+                         "or for neither")
+    if inputs["spef_fast"]:
+        return None
+    home = os.environ.get("FLOW_HOME")
+    if not home:
+        raise InputError("without --spef-fast and --spef-slow the parasitics are estimated "
+                         "with the platform's wire RC, but FLOW_HOME is not set")
+    return need_file(os.path.join(home, "platforms", "asap7", "setRC.tcl"),
+                     "platform wire RC")
 
 
 def run_replay(args):
@@ -274,18 +325,36 @@ def run_plan(args):
     from .snapshot import load_snapshot
     from .writers import write_results
 
-    if args.pass_name != "stitch":
-        raise InputError(f"plan {args.pass_name} is not built yet")
     config = load_config(need_file(args.config, "scan configuration"))
     library = load_library(need_file(args.library, "scan library"))
     previous = need_file(args.previous, "previous SCANDEF") if args.previous else None
+    if args.pass_name == "reorder":
+        from .plan_reorder import load_chain_file, plan_reorder
+        chain_data = load_chain_file(need_file(args.chains, "chain file"))
     start = time.monotonic()
     snapshot = load_snapshot(need_file(args.snapshot, "snapshot"))
     say(f"read snapshot of {snapshot.design}: {len(snapshot.instances)} sequential "
-        f"instances, {len(snapshot.nets)} nets ({time.monotonic() - start:.1f} s)")
-    plan = plan_stitch(snapshot, library, config, previous=previous)
+        f"instances, {len(snapshot.nets)} nets, {len(snapshot.hops)} timed hops "
+        f"({time.monotonic() - start:.1f} s)")
+    if args.pass_name == "reorder":
+        plan = plan_reorder(snapshot, library, config, chain_data)
+    else:
+        plan = plan_stitch(snapshot, library, config, previous=previous)
     written = write_results(plan, args.out)
     say(f"wrote {len(written)} files to {args.out}")
+    return 0
+
+
+def run_retimed(args):
+    from .config import load_config
+    from .writers import add_retimed
+
+    config = load_config(need_file(args.config, "scan configuration"))
+    figures = add_retimed(need_file(args.report, "report"), need_file(args.timing, "timing"),
+                          config.hold_margin_ns)
+    say(f"retimed {figures['hops_retimed']} hops: worst shift hold "
+        f"{figures['shift_hold_worst_after_ns']} ns, {figures['hops_below_margin_after']} "
+        "below the margin")
     return 0
 
 
@@ -309,7 +378,7 @@ def main(argv=None):
         return 2
     args = parser.parse_args(argv)
     handlers = {"stitch": run_stitch, "reorder": run_reorder, "replay": run_replay,
-                "library": run_library, "plan": run_plan}
+                "library": run_library, "plan": run_plan, "retimed": run_retimed}
     for name, module_name, _ in DELEGATED:
         handlers[name] = lambda a, module_name=module_name: run_other(module_name, a)
     try:

@@ -5,7 +5,7 @@ import json
 import re
 
 from .errors import InputError
-from .liberty import parse_expression, read_liberty
+from .liberty import parse_expression, read_liberty, read_text
 
 FORMAT = "kupang-library 1"
 DEFAULT_LOCKUP = {"rise": "DLLx1_ASAP7_75t_R", "fall": "DHLx1_ASAP7_75t_R"}
@@ -15,6 +15,11 @@ DEFAULT_DELAY = ["HB1xp67_ASAP7_75t_R", "HB2xp67_ASAP7_75t_R", "HB3xp67_ASAP7_75
 # Liberty gives area but no footprint, so widths come from area over the
 # 7.5-track row height. The snapshot's masters table overrides them.
 ROW_HEIGHT_UM = 0.270
+
+# A delay cell is timed at a sharp input and a light load, as it sees beside
+# the launching register with a short wire to the next cell or the SI pin.
+DELAY_SLEW_NS = 0.010
+DELAY_LOAD_FF = 0.7
 
 DRIVE = re.compile(r"x(\d*)(?:p(\d+))?(?=[A-Za-z]*_|[A-Za-z]*$)")
 
@@ -376,3 +381,100 @@ def load_library(path):
 def twin_table(library):
     return {name: entry["twin"] for name, entry in sorted(library["cells"].items())
             if entry["kind"] == "flop" and not entry.get("scan")}
+
+
+# Delay cell timing
+
+TIME_UNITS = {"1ps": 1e-3, "10ps": 1e-2, "100ps": 1e-1, "1ns": 1.0}
+LOAD_UNITS = {"ff": 1.0, "pf": 1e3}
+
+
+def block_after(text, start):
+    depth = 0
+    for match in re.finditer(r"[{}]", text[start:]):
+        depth += 1 if match.group() == "{" else -1
+        if depth == 0:
+            return text[start:start + match.end()]
+    return None
+
+
+def numbers(text):
+    return [float(item) for item in re.findall(r"[-+0-9.eE]+", text)]
+
+
+def table_value(block, kind, slew, load):
+    match = re.search(kind + r"\s*\([^)]*\)\s*\{", block)
+    if not match:
+        return None
+    table = block_after(block, match.end() - 1)
+    first = re.search(r"index_1\s*\(\s*\"([^\"]*)\"", table)
+    second = re.search(r"index_2\s*\(\s*\"([^\"]*)\"", table)
+    values = re.search(r"values\s*\((.*?)\)\s*;", table, re.DOTALL)
+    if not (first and second and values):
+        return None
+    slews, loads = numbers(first.group(1)), numbers(second.group(1))
+    rows = [numbers(row) for row in re.findall(r"\"([^\"]*)\"", values.group(1))]
+    return interpolate(slews, loads, rows, slew, load)
+
+
+def bracket(axis, value):
+    if len(axis) == 1:
+        return 0, 0, 0.0
+    index = 0
+    while index < len(axis) - 2 and value > axis[index + 1]:
+        index += 1
+    low, high = axis[index], axis[index + 1]
+    return index, index + 1, (value - low) / (high - low)
+
+
+def interpolate(slews, loads, rows, slew, load):
+    i0, i1, u = bracket(slews, slew)
+    j0, j1, v = bracket(loads, load)
+    top = rows[i0][j0] * (1 - v) + rows[i0][j1] * v
+    bottom = rows[i1][j0] * (1 - v) + rows[i1][j1] * v
+    return top * (1 - u) + bottom * u
+
+
+def delay_cell_timing(paths, names):
+    found = {}
+    for path in paths:
+        text = read_text(path)
+        time_unit = re.search(r"time_unit\s*:\s*\"?([0-9a-z]+)", text)
+        load_unit = re.search(r"capacitive_load_unit\s*\(\s*([0-9.]+)\s*,\s*(\w+)", text)
+        if not time_unit or time_unit.group(1) not in TIME_UNITS or not load_unit:
+            continue
+        to_ns = TIME_UNITS[time_unit.group(1)]
+        per_ff = 1.0 / (float(load_unit.group(1)) * LOAD_UNITS.get(load_unit.group(2).lower(), 1.0))
+        for name in names:
+            if name in found:
+                continue
+            match = re.search(r"\bcell\s*\(\s*\"?" + re.escape(name) + r"\"?\s*\)\s*\{", text)
+            if not match:
+                continue
+            block = block_after(text, match.end() - 1)
+            slew = DELAY_SLEW_NS / to_ns
+            load = DELAY_LOAD_FF * per_ff
+            rise = table_value(block, "cell_rise", slew, load)
+            fall = table_value(block, "cell_fall", slew, load)
+            if rise is None or fall is None:
+                raise InputError(f"Liberty cell {name} in {path} has no cell_rise and "
+                                 "cell_fall tables")
+            found[name] = (min(rise, fall) * to_ns, max(rise, fall) * to_ns)
+    return found
+
+
+def add_delay_timing(library, fast_paths, slow_paths):
+    names = list(library["delay"])
+    fast = delay_cell_timing(fast_paths, names)
+    slow = delay_cell_timing(slow_paths, names)
+    timing = {}
+    for name in names:
+        if name not in fast or name not in slow:
+            raise InputError(f"delay cell {name} is not timed in both the fast and the "
+                             "slow Liberty")
+        entry = library["cells"].get(name)
+        if entry is None or entry["kind"] != "buffer":
+            raise InputError(f"delay cell {name} is not a buffer in the scan library")
+        timing[name] = {"fast_ns": round(fast[name][0], 5), "slow_ns": round(slow[name][1], 5)}
+    library["delay_timing"] = timing
+    return library

@@ -9,16 +9,17 @@ import sys
 import tomllib
 from pathlib import Path
 
+from .config import load_config
 from .errors import InputError
-from .library import build_library, write_library
+from .library import add_delay_timing, build_library, write_library
 
 TCL_DIR = Path(__file__).resolve().parent / "tcl"
 DRIVER = TCL_DIR / "driver.tcl"
 
 LIST_ARGUMENTS = ("lef", "lib_fast", "lib_slow")
 PATH_ARGUMENTS = ("odb", "def", "verilog", "sdc_shift", "sdc_func", "config", "library",
-                  "spef_fast", "spef_slow", "previous", "changes")
-PASSES = ("stitch", "replay", "snapshot")
+                  "spef_fast", "spef_slow", "previous", "changes", "chains", "wire_rc")
+PASSES = ("stitch", "replay", "snapshot", "reorder")
 
 # The working files go in a subfolder, so that --out holds the results alone.
 WORK = "work"
@@ -82,18 +83,31 @@ def write_arguments(pass_name, args, staging):
     values["stage"] = str(args.get("stage") or "placed")
 
     # Hand the scan configuration over as JSON with the TOML's own keys
+    lockup = delay = None
     if values["config"]:
         with open(values["config"], "rb") as handle:
             config = tomllib.load(handle)
         config_json = work / "config.json"
         config_json.write_text(json.dumps(config, indent=1))
         values["config_json"] = str(config_json)
+        parsed = load_config(values["config"])
+        lockup, delay = parsed.lockup, parsed.delay
 
     # Derive the scan library when none is given
-    if not values["library"] and pass_name in ("stitch", "snapshot"):
+    if not values["library"] and pass_name in ("stitch", "snapshot", "reorder"):
+        library = build_library(values["lib_fast"], lockup, delay)
+        if pass_name == "reorder":
+            add_delay_timing(library, values["lib_fast"], values["lib_slow"])
         library_path = work / "library.json"
-        write_library(build_library(values["lib_fast"]), library_path)
+        write_library(library, library_path)
         values["library"] = str(library_path)
+
+    # Estimate parasitics with the platform's wire RC when none are given
+    if pass_name == "reorder" and not values["spef_fast"] and not values["wire_rc"]:
+        home = os.environ.get("FLOW_HOME")
+        if not home:
+            raise InputError("no parasitics given and FLOW_HOME is not set")
+        values["wire_rc"] = str(Path(home) / "platforms" / "asap7" / "setRC.tcl")
 
     lines = ["# kupang-scan pass arguments"]
     for key, value in values.items():

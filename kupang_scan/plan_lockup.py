@@ -50,7 +50,7 @@ class Names:
         self.taken_nets = set(taken_nets)
         self.taken_instances = set(taken_instances)
         self.net_count = {}
-        self.lockup_count = {}
+        self.instance_count = {}
 
     def net(self, chain):
         while True:
@@ -60,13 +60,16 @@ class Names:
             if name not in self.taken_nets:
                 return name
 
-    def lockup(self, chain):
+    def instance(self, prefix, chain):
         while True:
-            index = self.lockup_count.get(chain, 0)
-            self.lockup_count[chain] = index + 1
-            name = f"ks_lockup_{chain}_{index}"
+            index = self.instance_count.get((prefix, chain), 0)
+            self.instance_count[(prefix, chain)] = index + 1
+            name = f"{prefix}_{chain}_{index}"
             if name not in self.taken_instances:
                 return name
+
+    def lockup(self, chain):
+        return self.instance("ks_lockup", chain)
 
 
 def build_elements(chain, planner):

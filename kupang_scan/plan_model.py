@@ -85,11 +85,13 @@ class Lockup:
     enable_pin: str
     output_pin: str
     inverting: bool
+    note: str = ""
 
     @property
     def crossing(self):
-        return (f"{self.launch.clock} {self.launch.edge} to "
+        text = (f"{self.launch.clock} {self.launch.edge} to "
                 f"{self.capture.clock} {self.capture.edge}")
+        return f"{text}, {self.note}" if self.note else text
 
 
 @dataclass
@@ -132,6 +134,7 @@ class Plan:
     registers_total: int
     scannable: int
     edits: list = field(default_factory=list)
+    open_hold: list = field(default_factory=list)
     figures: dict = field(default_factory=dict)
     notes: list = field(default_factory=list)
     shift: dict = field(default_factory=dict)

@@ -82,6 +82,7 @@ class Snapshot:
     instances: dict
     nets: dict
     hops: list = field(default_factory=list)
+    own_names: dict = field(default_factory=dict)
 
     def master_size(self, master):
         entry = self.masters.get(master)
@@ -230,4 +231,4 @@ def parse_snapshot(data, path="<snapshot>"):
                     box(path, require(path, data, "die", "snapshot"), "die"),
                     box(path, require(path, data, "core", "snapshot"), "core"),
                     dict(site), rows, masters, macros, ports, instances, nets,
-                    list(data.get("hops") or []))
+                    list(data.get("hops") or []), dict(data.get("own_names") or {}))

@@ -213,7 +213,7 @@ def report_data(plan):
     left_off = [{"inst": item.inst, "master": item.master, "reason": item.reason,
                  "detail": item.detail} for item in plan.left_off]
     data = {"format": REPORT_FORMAT, "design": plan.design, "pass": plan.pass_name,
-            "left_off": left_off, "lockups": lockups, "open_hold": [],
+            "left_off": left_off, "lockups": lockups, "open_hold": list(plan.open_hold),
             "figures": plan.figures}
     if plan.notes:
         data["notes"] = list(plan.notes)
@@ -228,16 +228,27 @@ def table(rows, headings):
     return [line.rstrip() for line in lines]
 
 
-def report_text(data, plan=None):
+def chain_rows(plan):
+    return [(chain.name, chain.scan_in, chain.scan_out, chain.length,
+             sum(1 for element in chain.elements if isinstance(element, Lockup)))
+            for chain in plan.chains]
+
+
+def chain_file_rows(chain_data):
+    return [(chain["name"], chain["scan_in"], chain["scan_out"], chain["length"],
+             sum(1 for cell in chain["cells"] if cell["kind"] == "lockup"))
+            for chain in chain_data["chains"]]
+
+
+def report_text(data, plan=None, rows=None):
     figures = data["figures"]
     lines = [f"kupang-scan {data['pass']} report for {data['design']}", "", "Figures"]
-    lines += table([(key, json.dumps(value) if isinstance(value, list) else value)
+    lines += table([(key, json.dumps(value) if isinstance(value, (list, dict)) else value)
                     for key, value in figures.items()], ("figure", "value"))
     if plan is not None:
+        rows = chain_rows(plan)
+    if rows:
         lines += ["", "Chains"]
-        rows = [(chain.name, chain.scan_in, chain.scan_out, chain.length,
-                 sum(1 for element in chain.elements if isinstance(element, Lockup)))
-                for chain in plan.chains]
         lines += table(rows, ("chain", "scan-in", "scan-out", "length", "lockups"))
 
     lines += ["", f"Registers left off ({len(data['left_off'])})"]
@@ -280,3 +291,51 @@ def write_results(plan, directory):
     for temporary, target in staged:
         os.replace(temporary, target)
     return [target for _, target in staged]
+
+
+# Retimed figures
+
+def add_retimed(report_path, timing_path, margin):
+    with open(report_path) as handle:
+        data = json.load(handle)
+    with open(timing_path) as handle:
+        timing = json.load(handle)
+    hops = timing.get("hops", [])
+    holds = [hop["hold_fast"] for hop in hops if hop.get("hold_fast") is not None]
+    setups = [hop["setup_slow"] for hop in hops if hop.get("setup_slow") is not None]
+    figures = data["figures"]
+    figures["hops_retimed"] = len(hops)
+    figures["hops_untimed_after"] = sum(1 for hop in hops if hop.get("hold_fast") is None)
+    figures["shift_hold_worst_after_ns"] = round(min(holds), 4) if holds else None
+    figures["hops_below_margin_after"] = sum(1 for hold in holds if hold < margin)
+    figures["shift_setup_worst_after_ns"] = round(min(setups), 4) if setups else None
+    figures["retimed_with"] = timing.get("parasitics", "")
+
+    # list every hop that still misses, with the timer's slack
+    listed = {(item["from"], item["to"]): item for item in data["open_hold"]}
+    for hop in hops:
+        key = (hop["from"], hop["to"])
+        hold = hop.get("hold_fast")
+        if key in listed:
+            listed[key]["slack_ns"] = hold
+            continue
+        if hold is None:
+            data["open_hold"].append({"from": key[0], "to": key[1], "slack_ns": None,
+                                      "reason": "not timed in the shift view after the edits"})
+        elif hold < margin:
+            data["open_hold"].append({"from": key[0], "to": key[1], "slack_ns": hold,
+                                      "reason": "below the margin after legalization, "
+                                                "though the planner predicted it would not be"})
+
+    chain_path = report_path[:-len(".report.json")] + ".chains.json"
+    rows = None
+    if os.path.exists(chain_path):
+        with open(chain_path) as handle:
+            rows = chain_file_rows(json.load(handle))
+    text_path = report_path[:-len(".json")] + ".txt"
+    for path, text in ((report_path, json.dumps(data, indent=1) + "\n"),
+                       (text_path, report_text(data, rows=rows))):
+        with open(path + ".partial", "w") as handle:
+            handle.write(text)
+        os.replace(path + ".partial", path)
+    return figures

@@ -12,6 +12,7 @@ namespace eval ks {
   variable stage begin
   variable line_number 0
   variable clocks {}
+  variable added {}
 
   # Row capacity is checked in square bins of this size, each against its eight neighbours too.
   variable bin_dbu 10000
@@ -606,7 +607,7 @@ proc ks::row_gaps {} {
 
 # Snapshot
 
-proc ks::write_snapshot {path clocks {stage placed}} {
+proc ks::write_snapshot {path clocks {stage placed} {extra {}}} {
   variable block
   set start [clock milliseconds]
   set db [ord::get_db]
@@ -750,6 +751,7 @@ proc ks::write_snapshot {path clocks {stage placed}} {
     lappend items "$text}"
   }
   lappend parts "\"nets\": {[join $items {, }]}"
+  lappend parts {*}$extra
 
   set file [open $path w]
   fconfigure $file -encoding utf-8 -translation lf
@@ -766,6 +768,7 @@ proc ks::reset_changes {mode_name} {
   variable mode $mode_name
   variable edits 0
   variable stage begin
+  variable added {}
   variable shadow_master
   variable shadow_pin
   variable shadow_port
@@ -1036,6 +1039,7 @@ proc ks::add_inst {name master_name x y orient} {
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  lappend ks::added [$inst getName]
 }
 
 proc ks::remove_inst {name master_name} {
@@ -1405,11 +1409,30 @@ proc ks::positions {} {
   return $result
 }
 
-proc ks::legalize {changes_path} {
+# With lock set, only the instances that the change list added may move.
+proc ks::legalize {changes_path {lock 0}} {
   variable edits
+  variable added
+  variable block
   set start [clock milliseconds]
   set before [ks::positions]
-  if {[catch {detailed_placement} message]} {
+  set held {}
+  if {$lock} {
+    foreach name $added {
+      set new($name) 1
+    }
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![info exists new([$inst getName])]} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+      }
+    }
+  }
+  set failed [catch {detailed_placement} message]
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
     ks::fail 3 "legalization failed: $message"
   }
   if {[catch {check_placement} message]} {
@@ -1450,6 +1473,9 @@ proc ks::run_planner {snapshot out} {
   if {[ks::argument previous] ne ""} {
     lappend command --previous [ks::argument previous]
   }
+  if {[ks::argument chains] ne ""} {
+    lappend command --chains [ks::argument chains]
+  }
   ks::say "planning: [join $command { }]"
   set start [clock milliseconds]
   if {[catch {exec {*}$command >@ stdout 2>@ stderr} message options]} {
@@ -1461,6 +1487,113 @@ proc ks::run_planner {snapshot out} {
     ks::fail 1 "the planner could not be run: $message"
   }
   ks::say "planned in [ks::elapsed $start] s"
+}
+
+# Shift view after the clock tree
+
+# Read the parasitics and the shift SDC with the tree built, then derate and propagate.
+proc ks::shift_view {} {
+  variable parasitics
+  set start [clock milliseconds]
+  if {[ks::argument spef_fast] ne ""} {
+    ks::read_parasitics
+    set parasitics "parasitics from SPEF"
+  } else {
+    ks::reading "wire RC '[ks::argument wire_rc]'" [list source [ks::argument wire_rc]]
+    estimate_parasitics -placement
+    set parasitics "parasitics estimated from placement"
+  }
+
+  # The SDC may key its latency settings on this flag, as a flow's does after the tree.
+  set ::clock_tree_built 1
+  ks::read_shift_sdc
+  set_timing_derate -early -cell_delay -net_delay 0.95
+  set_timing_derate -late -cell_delay -net_delay 1.05
+  ks::say "shift view with propagated clocks, 5% derates and $parasitics in [ks::elapsed $start] s"
+}
+
+# Return every hop between two chain cells as from, to and the capturing pin.
+proc ks::chain_hops {path} {
+  set data [ks::read_json $path "chain file"]
+  if {![dict exists $data format] || [dict get $data format] ne "kupang-chains 1"} {
+    ks::fail 2 "chain file '$path' is not in the format kupang-chains 1"
+  }
+  set hops {}
+  foreach chain [dict get $data chains] {
+    set previous ""
+    foreach cell [dict get $chain cells] {
+      set name [dict get $cell inst]
+      if {$previous ne ""} {
+        lappend hops $previous $name [dict get $cell si]
+      }
+      set previous $name
+    }
+  }
+  return $hops
+}
+
+proc ks::worst_slack {pin min_max scene} {
+  set worst ""
+  foreach vertex [$pin vertices] {
+    foreach transition {rise fall} {
+      set paths [$vertex path_iterator $transition $min_max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[lindex [$path tag] 1] ne $scene} {
+          continue
+        }
+        set slack [$path slack]
+        if {abs($slack) < 1e-3 && ($worst eq "" || $slack < $worst)} {
+          set worst $slack
+        }
+      }
+      $paths finish
+    }
+  }
+  if {$worst eq ""} {
+    return null
+  }
+  format %.4f [expr {$worst * 1e9}]
+}
+
+# Time every hop at its capturing pin: hold at the fast corner, setup at the slow one.
+proc ks::hop_slacks {hops} {
+  set start [clock milliseconds]
+  sta::find_timing_cmd 1
+  sta::find_requireds
+  set items {}
+  set untimed 0
+  foreach {from to pin_name} $hops {
+    set pin [sta::find_pin "$to/$pin_name"]
+    if {$pin eq "NULL"} {
+      ks::fail 2 "the chain file names pin $to/$pin_name, which the design does not have"
+    }
+    set hold [ks::worst_slack $pin min fast]
+    set setup [ks::worst_slack $pin max slow]
+    if {$hold eq "null"} {
+      incr untimed
+    }
+    lappend items "{\"from\": [ks::q $from], \"to\": [ks::q $to], \"hold_fast\": $hold, \"setup_slow\": $setup}"
+  }
+  ks::say "timed [llength $items] hops in [ks::elapsed $start] s, $untimed without a hold check"
+  return $items
+}
+
+proc ks::own_names {} {
+  variable block
+  set nets {}
+  set insts {}
+  foreach net [$block getNets] {
+    if {[string match ks_* [$net getName]]} {
+      lappend nets [ks::q [ks::plain [$net getName]]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match ks_* [$inst getName]]} {
+      lappend insts [ks::q [ks::plain [$inst getName]]]
+    }
+  }
+  return "\"own_names\": {\"nets\": [ks::json_list $nets], \"instances\": [ks::json_list $insts]}"
 }
 
 # Passes
@@ -1497,6 +1630,117 @@ proc ks::snapshot {} {
   set propagated [expr {[ks::argument stage placed] ne "placed"}]
   set clocks [ks::shift_clocks $propagated]
   ks::write_snapshot [file join [ks::argument out] snapshot.json] $clocks [ks::argument stage placed]
+}
+
+proc ks::reorder {} {
+  variable block
+  set out [ks::argument out]
+  ks::load_settings
+  ks::read_design
+  ks::shift_view
+  set clocks [ks::shift_clocks 1]
+
+  # Time the hops of the stitched chains
+  set before [ks::hop_slacks [ks::chain_hops [ks::argument chains]]]
+  set snapshot [file join $out snapshot.json]
+  set hops "\"hops\": [ks::json_list $before]"
+  ks::write_snapshot $snapshot $clocks clock_tree [list $hops [ks::own_names]]
+
+  # Plan, edit and legalize the new cells alone
+  ks::run_planner $snapshot $out
+  set design [$block getName]
+  set changes [file join $out $design.changes.tcl]
+  ks::apply_changes $changes
+  ks::legalize $changes 1
+
+  # Retime the new chains on the edited database
+  ks::retime [file join $out $design.chains.json] [file join $out $design.report.json]
+  ks::write_results $out
+}
+
+proc ks::retime {chains report} {
+  variable parasitics
+  if {[ks::argument spef_fast] eq ""} {
+    estimate_parasitics -placement
+  } else {
+    # New and rewired nets have no extracted parasitics, so they time as bare pins.
+    set parasitics "$parasitics, none on new and rewired nets"
+  }
+  set after [ks::hop_slacks [ks::chain_hops $chains]]
+  set timing [file join [ks::argument out] work retime.json]
+  set file [open $timing w]
+  puts $file "{\"parasitics\": [ks::q $parasitics], \"hops\": [ks::json_list $after]}"
+  close $file
+  set command [list [ks::argument python] -m kupang_scan retimed --report $report \
+    --timing $timing --config [ks::argument config]]
+  if {[catch {exec {*}$command >@ stdout 2>@ stderr} message]} {
+    ks::fail 1 "the retimed figures could not be added to the report: $message"
+  }
+}
+
+# Reorder inside a flow's own session
+#
+# A reorder pass runs in a second OpenROAD on a copy of the database, and its change list is then replayed here, with no placer, under an ECO journal.
+proc ks::reorder_in_session {options} {
+  variable arg
+  variable block
+  array unset arg
+  array set arg $options
+  set arg(pass) reorder
+  foreach key {out config sdc_shift chains} {
+    if {[ks::argument $key] eq ""} {
+      ks::fail 2 "reorder_in_session needs '$key'"
+    }
+  }
+  if {[ks::argument python] eq ""} {
+    set arg(python) [auto_execok python3]
+  }
+  set out [file normalize [ks::argument out]]
+  set work [file join $out work]
+  file mkdir $work
+  set block [ord::get_db_block]
+  set design [$block getName]
+
+  # Run the pass on a copy
+  set copy [file join $work session.odb]
+  write_db $copy
+  set pass_args [dict create odb $copy threads [ord::thread_count] python [ks::argument python]]
+  foreach key {sdc_shift config library spef_fast spef_slow chains wire_rc} {
+    if {[ks::argument $key] ne ""} {
+      dict set pass_args $key [file normalize [ks::argument $key]]
+    }
+  }
+  foreach key {lef lib_fast lib_slow} {
+    dict set pass_args $key [ks::argument $key]
+  }
+  set json_path [file join $work session_args.json]
+  set file [open $json_path w]
+  puts $file [ks::json_object $pass_args {lef lib_fast lib_slow}]
+  close $file
+  set pass_dir [file join $work reorder]
+  if {[catch {exec [ks::argument python] -m kupang_scan.openroad reorder $json_path $pass_dir >@ stdout 2>@ stderr} message options]} {
+    set code [dict get $options -errorcode]
+    set status [expr {[lindex $code 0] eq "CHILDSTATUS" ? [lindex $code 2] : 1}]
+    ks::fail [expr {$status in {2 3} ? $status : 1}] "the reorder pass stopped: $message"
+  }
+  file delete $copy
+
+  # Replay its change list here
+  odb::dbDatabase_beginEco $block
+  if {[catch {
+    ks::apply_changes [file join $pass_dir $design.changes.tcl] 1
+  } message options]} {
+    odb::dbDatabase_endEco $block
+    odb::dbDatabase_undoEco $block
+    ks::say "edits undone"
+    return -options $options $message
+  }
+  odb::dbDatabase_endEco $block
+  foreach suffix {changes.tcl chains.json scandef report.json report.txt} {
+    file rename -force [file join $pass_dir $design.$suffix] [file join $out $design.$suffix]
+  }
+  file rename -force [file join $pass_dir snapshot.json] [file join $out snapshot.json]
+  ks::say "reordered $design in the session"
 }
 
 # Stitch inside a flow's own session

@@ -1,0 +1,776 @@
+# Reorder planner
+
+import json
+from dataclasses import dataclass, field
+
+from .errors import InputError
+from .geometry import BucketGrid, Distance
+from .plan import SHIFT_PERIOD_NS, Progress, check_cells, show, width_function
+from .plan_hold import DelaySizer, HoldModel, sample
+from .plan_lockup import LockupPlanner, Names, lockup_needed
+from .plan_model import Chain, Lockup, Plan, Register, Unit
+from .plan_rows import check_capacity
+from .plan_sync import find_runs
+
+CHAINS_FORMAT = "kupang-chains 1"
+
+# A predicted hold miss costs as much scan wire as its repair is worth: so
+# much for each delay cell it needs, or more where only a lockup latch serves.
+DELAY_CELL_UM = 10.0
+LOCKUP_UM = 40.0
+
+NEIGHBOURS = 8
+ROUNDS = 6
+
+
+@dataclass
+class DelayCell:
+    name: str
+    master: str
+    x: int
+    y: int
+    orient: str
+    output_net: str
+
+
+@dataclass
+class Hop:
+    launch: object
+    capture: object
+    hold: float | None
+    setup: float | None
+    measured: bool
+    delays: list = field(default_factory=list)
+    reason: str = ""
+
+
+def load_chain_file(path):
+    try:
+        with open(path) as handle:
+            data = json.load(handle)
+    except OSError as error:
+        raise InputError(f"cannot read chain file {path}: {error.strerror}")
+    except json.JSONDecodeError as error:
+        raise InputError(f"chain file {path} is not JSON: {error}")
+    if not isinstance(data, dict) or data.get("format") != CHAINS_FORMAT:
+        raise InputError(f"chain file {path} is not in the {CHAINS_FORMAT} format")
+    if not isinstance(data.get("chains"), list) or not data["chains"]:
+        raise InputError(f"chain file {path} holds no chains")
+    return data
+
+
+# Synchronizer runs are found as in the stitch, on nets whose scan inputs are
+# left out, so that each stage again feeds only the next.
+class NetView:
+
+    def __init__(self, snapshot, scan_pins):
+        self.ports = snapshot.ports
+        self.instances = snapshot.instances
+        self.nets = {}
+        for name, net in snapshot.nets.items():
+            loads = [load for load in net.loads if tuple(load) not in scan_pins
+                     and not load[0].startswith(("ks_lockup_", "ks_delay_"))]
+            self.nets[name] = type(net)(net.name, net.dont_touch, net.driver, loads,
+                                        net.constant, net.driver_master)
+
+    def net(self, name):
+        return self.nets.get(name) if name else None
+
+
+class Reorder:
+
+    def __init__(self, snapshot, library, config, chain_data, report):
+        self.snapshot = snapshot
+        self.library = library
+        self.config = config
+        self.progress = Progress(report)
+        self.margin = config.hold_margin_ns
+        self.period = float(chain_data.get("shift", {}).get("period_ns") or SHIFT_PERIOD_NS)
+        self.distance = Distance([macro.blocked for macro in snapshot.macros], snapshot.dbu)
+        self.cell_penalty = DELAY_CELL_UM * snapshot.dbu
+        self.lockup_penalty = LOCKUP_UM * snapshot.dbu
+        self.sizer = DelaySizer(library)
+        self.chain_data = chain_data
+
+    # Reading the chains
+
+    def register(self, name):
+        instance = self.snapshot.instances[name]
+        entry = self.library["cells"].get(instance.master, {})
+        if entry.get("kind") != "flop" or not entry.get("scan"):
+            raise InputError(f"chain cell {name} is a {instance.master}, not a scan flop")
+        clock = instance.clock or {}
+        if not clock.get("name") or clock.get("edge") not in ("rise", "fall"):
+            raise InputError(f"chain cell {name} shows no single shift clock edge")
+        return Register(
+            name=name, master=instance.master, target=instance.master, instance=instance,
+            clock=clock["name"], edge=clock["edge"], pin_edge=entry["edge"],
+            point=self.snapshot.center(instance), clock_pin=entry["clock"],
+            data_pin=entry["data"], output_pin=entry["output"], si_pin=entry["scan"]["si"],
+            se_pin=entry["scan"]["se"], inverting=bool(entry["inverting"]),
+            output_net=instance.pins.get(entry["output"]),
+            clock_net=instance.pins.get(entry["clock"]),
+            si_net=instance.pins.get(entry["scan"]["si"]),
+            se_net=instance.pins.get(entry["scan"]["se"]))
+
+    def old_lockup(self, chain, name, launch):
+        instance = self.snapshot.instances[name]
+        entry = self.library["cells"].get(instance.master, {})
+        if entry.get("kind") != "latch":
+            raise InputError(f"chain cell {name} is listed as a lockup latch but is a "
+                             f"{instance.master}")
+        return Lockup(name=name, master=instance.master, chain=chain, launch=launch,
+                      capture=None, clock_net=instance.pins.get(entry["enable"]),
+                      data_net=instance.pins.get(entry["data"]),
+                      output_net=instance.pins.get(entry["output"]), x=instance.x,
+                      y=instance.y, orient=instance.orient, data_pin=entry["data"],
+                      enable_pin=entry["enable"], output_pin=entry["output"],
+                      inverting=bool(entry["inverting"]))
+
+    def read_chains(self):
+        if self.chain_data.get("design") != self.snapshot.design:
+            raise InputError(f"the chain file is for {self.chain_data.get('design')}, the "
+                             f"database holds {self.snapshot.design}")
+        self.chains = []
+        self.old_elements = {}
+        self.registers = {}
+        self.old_lockups = {}
+        for index, record in enumerate(self.chain_data["chains"]):
+            for key in ("scan_in", "scan_out"):
+                if record.get(key) not in self.snapshot.ports:
+                    raise InputError(f"chain {record.get('name')} names port "
+                                     f"{record.get(key)}, which is not in the design")
+            chain = Chain(index, record["scan_in"], record["scan_out"])
+            elements = []
+            previous = None
+            for cell in record.get("cells", []):
+                name = cell.get("inst")
+                if name not in self.snapshot.instances:
+                    raise InputError(f"the chain file names {name}, which is not a "
+                                     "sequential instance of the database")
+                if name in self.registers or name in self.old_lockups:
+                    raise InputError(f"the chain file names {name} twice")
+                if cell.get("kind") == "lockup":
+                    if previous is None:
+                        raise InputError(f"lockup latch {name} has no launching register")
+                    lockup = self.old_lockup(index, name, previous)
+                    self.old_lockups[name] = lockup
+                    elements.append(lockup)
+                else:
+                    register = self.register(name)
+                    self.registers[name] = register
+                    elements.append(register)
+                    previous = register
+            chain.flops = [element for element in elements if isinstance(element, Register)]
+            if not chain.flops:
+                raise InputError(f"chain {record.get('name')} holds no register")
+            self.old_elements[index] = elements
+            self.chains.append(chain)
+        self.progress(f"read {len(self.chains)} chains of {len(self.registers)} registers "
+                      f"and {len(self.old_lockups)} lockup latches")
+
+    # Measured hops and the model
+
+    def length_um(self, a, b):
+        return self.distance(self.point(a), self.point(b)) / self.snapshot.dbu
+
+    @staticmethod
+    def point_of(element):
+        if isinstance(element, Register):
+            return element.instance.x, element.instance.y
+        return element.x, element.y
+
+    @staticmethod
+    def point(element):
+        if isinstance(element, Register):
+            return element.point
+        return (element.x, element.y)
+
+    def read_hops(self):
+        self.measured = {}
+        for record in self.snapshot.hops:
+            key = (record.get("from"), record.get("to"))
+            self.measured[key] = (record.get("hold_fast"), record.get("setup_slow"))
+        samples = []
+        for elements in self.old_elements.values():
+            for launch, capture in zip(elements, elements[1:]):
+                if not (isinstance(launch, Register) and isinstance(capture, Register)):
+                    continue
+                if launch.edge != capture.edge or self.delayed(capture):
+                    continue
+                hold, setup = self.measured.get((launch.name, capture.name), (None, None))
+                if hold is None and setup is None:
+                    continue
+                samples.append(sample(launch, capture, self.length_um(launch, capture),
+                                      hold, setup))
+        self.model = HoldModel(samples, self.period)
+        fit = self.model.hold
+        groups = ", ".join(f"{group} {fit.intercepts[group] * 1000:.1f} ps "
+                           f"(rms {fit.rms[group] * 1000:.1f} ps, {fit.counts[group]} hops)"
+                           for group in sorted(fit.intercepts))
+        self.progress(f"fitted the hold model on {fit.count} hops: {groups}, "
+                      f"{fit.slope * 1000:.3f} ps/um")
+
+    def delayed(self, element):
+        net = self.snapshot.net(self.input_net(element))
+        driver = net.driver if net is not None else None
+        return bool(driver and driver[0].startswith("ks_delay_"))
+
+    @staticmethod
+    def input_pin(element):
+        return element.si_pin if isinstance(element, Register) else element.data_pin
+
+    def input_net(self, element):
+        if isinstance(element, Register):
+            return element.si_net
+        return element.data_net
+
+    # Blocks and pinned hops
+
+    def find_fixed(self):
+        scan_pins = {(name, register.si_pin) for name, register in self.registers.items()}
+        view = NetView(self.snapshot, scan_pins)
+        runs = find_runs(view, self.library, self.config, self.registers)
+        self.sync = {}
+        self.block_of = {}
+        for index, run in enumerate(runs):
+            for position, register in enumerate(run):
+                self.sync[register.name] = position < len(run) - 1
+                self.block_of[register.name] = ("sync", index)
+        if self.config.segment:
+            for name in self.config.segment.cells:
+                if name in self.registers:
+                    self.block_of[name] = ("segment", 0)
+
+        # pin hops that cannot be rewired
+        self.pinned = {}
+        for elements in self.old_elements.values():
+            for launch, capture in zip(elements, elements[1:]):
+                reason = self.pin_reason(launch, capture)
+                if reason:
+                    self.pinned[(launch.name, capture.name)] = reason
+        self.fixed = set(self.block_of)
+        for launch, capture in self.pinned:
+            self.fixed.update((launch, capture))
+        self.progress(f"kept {len(runs)} synchronizer runs whole, {len(self.pinned)} hops "
+                      f"and {len(self.fixed)} registers in place")
+
+    def pin_reason(self, launch, capture):
+        if isinstance(launch, Register):
+            net = self.snapshot.net(launch.output_net)
+            if net is not None and net.dont_touch:
+                return f"scan net {net.name} is dont-touch"
+        net = self.snapshot.net(self.input_net(capture))
+        if net is not None and net.dont_touch:
+            return f"scan net {net.name} is dont-touch"
+        if self.delayed(capture):
+            return "its delay cells come from an earlier reorder"
+        for element in (launch, capture):
+            instance = self.snapshot.instances[element.name]
+            if instance.dont_touch or self.config.is_dont_touch(element.name):
+                return f"{element.name} is dont-touch"
+        return ""
+
+    # Hop cost
+
+    def predict(self, launch, capture):
+        if launch is None or capture is None:
+            return None, None
+        key = (launch.name, capture.name)
+        if key in self.measured:
+            hold, setup = self.measured[key]
+            if hold is not None:
+                return hold, setup
+        both = isinstance(launch, Register) and isinstance(capture, Register)
+        if both and lockup_needed(launch, capture):
+            return None, None
+        if isinstance(launch, Lockup):
+            return self.model.predict(None, None, self.length_um(launch, capture),
+                                      half_cycle=True)
+        if isinstance(capture, Lockup):
+            return self.model.predict(None, None, self.length_um(launch, capture),
+                                      same_clock_pin=True)
+        half = launch.edge == "fall" and capture.edge == "rise"
+        return self.model.predict(launch, capture, self.length_um(launch, capture),
+                                  half_cycle=half)
+
+    def cost(self, chain, launch, capture):
+        start = self.in_points[chain] if launch is None else launch.point
+        end = self.out_points[chain] if capture is None else capture.point
+        value = self.distance(start, end)
+        hold, _ = self.predict(launch, capture)
+        if hold is not None and hold < self.margin:
+            value += self.penalty(self.margin - hold)
+        return value
+
+    def penalty(self, deficit):
+        if deficit > self.sizer.capacity:
+            return self.lockup_penalty
+        return self.cell_penalty * len(self.sizer.choose(deficit)[0])
+
+    # Moves
+
+    def locate(self):
+        self.where = {}
+        for chain in self.chains:
+            for index, register in enumerate(chain.flops):
+                self.where[register.name] = (chain.index, index)
+
+    def run_bounds(self):
+        self.bounds = {}
+        for chain in self.chains:
+            flops = chain.flops
+            start = 0
+            for index in range(1, len(flops) + 1):
+                if index == len(flops) or flops[index].domain != flops[start].domain:
+                    for position in range(start, index):
+                        self.bounds[flops[position].name] = (start, index)
+                    start = index
+
+    def neighbour(self, chain, index):
+        flops = self.chains[chain].flops
+        return flops[index] if 0 <= index < len(flops) else None
+
+    def slot_allowed(self, chain, left, right):
+        if left is None or right is None:
+            return True
+        if (left.name, right.name) in self.pinned:
+            return False
+        block = self.block_of.get(left.name)
+        return block is None or block != self.block_of.get(right.name)
+
+    def ends_well(self, chain):
+        return not self.sync.get(self.chains[chain].flops[-1].name, False)
+
+    def relocation(self, register, target):
+        chain, index = self.where[register.name]
+        flops = self.chains[chain].flops
+        if target in (index, index + 1):
+            return None
+        before = self.neighbour(chain, index - 1)
+        after = self.neighbour(chain, index + 1)
+        left = self.neighbour(chain, target - 1)
+        right = self.neighbour(chain, target) if target < len(flops) else None
+        if not self.slot_allowed(chain, left, right):
+            return None
+        old = (self.cost(chain, before, register) + self.cost(chain, register, after)
+               + self.cost(chain, left, right))
+        new = (self.cost(chain, before, after) + self.cost(chain, left, register)
+               + self.cost(chain, register, right))
+        return new - old
+
+    def apply_relocation(self, register, target):
+        chain, index = self.where[register.name]
+        flops = self.chains[chain].flops
+        flops.pop(index)
+        flops.insert(target - 1 if target > index else target, register)
+        low, high = min(index, target), max(index, target)
+        for position in range(low, min(high + 1, len(flops))):
+            self.where[flops[position].name] = (chain, position)
+        return index
+
+    def swap_delta(self, first, second):
+        chain_a, a = self.where[first.name]
+        chain_b, b = self.where[second.name]
+        if chain_a == chain_b and abs(a - b) == 1:
+            if b < a:
+                first, second, a, b = second, first, b, a
+            before = self.neighbour(chain_a, a - 1)
+            after = self.neighbour(chain_a, b + 1)
+            old = (self.cost(chain_a, before, first) + self.cost(chain_a, first, second)
+                   + self.cost(chain_a, second, after))
+            new = (self.cost(chain_a, before, second) + self.cost(chain_a, second, first)
+                   + self.cost(chain_a, first, after))
+            return new - old
+        pa, na = self.neighbour(chain_a, a - 1), self.neighbour(chain_a, a + 1)
+        pb, nb = self.neighbour(chain_b, b - 1), self.neighbour(chain_b, b + 1)
+        old = (self.cost(chain_a, pa, first) + self.cost(chain_a, first, na)
+               + self.cost(chain_b, pb, second) + self.cost(chain_b, second, nb))
+        new = (self.cost(chain_a, pa, second) + self.cost(chain_a, second, na)
+               + self.cost(chain_b, pb, first) + self.cost(chain_b, first, nb))
+        return new - old
+
+    def apply_swap(self, first, second):
+        chain_a, a = self.where[first.name]
+        chain_b, b = self.where[second.name]
+        self.chains[chain_a].flops[a] = second
+        self.chains[chain_b].flops[b] = first
+        self.where[first.name] = (chain_b, b)
+        self.where[second.name] = (chain_a, a)
+        self.bounds[first.name], self.bounds[second.name] = \
+            self.bounds[second.name], self.bounds[first.name]
+
+    def misses(self):
+        found = []
+        for chain in self.chains:
+            flops = chain.flops
+            for index in range(1, len(flops)):
+                hold, _ = self.predict(flops[index - 1], flops[index])
+                if hold is not None and hold < self.margin:
+                    found.append((flops[index - 1], flops[index]))
+        return found
+
+    def candidates(self, register):
+        chain, index = self.where[register.name]
+        start, end = self.bounds[register.name]
+        flops = self.chains[chain].flops
+        moves = []
+
+        # place it after a register of its run that is clocked no earlier
+        arrival = self.arrival(register)
+        run = [flops[position] for position in range(start, end) if position != index]
+        later = sorted(run, key=lambda other: abs(self.arrival(other) - arrival))
+        targets = {start}
+        for other in later[:NEIGHBOURS]:
+            position = self.where[other.name][1]
+            targets.update((position, position + 1))
+        for other in self.near(register):
+            other_chain, position = self.where[other.name]
+            if other_chain == chain and start <= position < end:
+                targets.update((position, position + 1))
+            elif other.name not in self.fixed:
+                moves.append(("swap", other))
+        for target in sorted(targets):
+            if start <= target <= end:
+                moves.append(("relocate", target))
+        return moves
+
+    def arrival(self, register):
+        values = register.instance.arrival or {}
+        return float(values.get("fast") or 0.0)
+
+    def near(self, register):
+        grid, members = self.grids[register.domain]
+        return [members[index] for index in grid.nearest(register.point, NEIGHBOURS + 1)
+                if members[index] is not register]
+
+    def search(self):
+        self.in_points = [(self.snapshot.ports[chain.scan_in].x,
+                           self.snapshot.ports[chain.scan_in].y) for chain in self.chains]
+        self.out_points = [(self.snapshot.ports[chain.scan_out].x,
+                            self.snapshot.ports[chain.scan_out].y) for chain in self.chains]
+        self.locate()
+        self.run_bounds()
+        domains = {}
+        for register in self.registers.values():
+            domains.setdefault(register.domain, []).append(register)
+        self.grids = {domain: (BucketGrid([member.point for member in members]), members)
+                      for domain, members in domains.items()}
+        self.moved = set()
+        before = len(self.misses())
+        for _ in range(ROUNDS):
+            improved = 0
+            for launch, capture in self.misses():
+                for register in (capture, launch):
+                    if register.name in self.fixed:
+                        continue
+                    if self.improve(register):
+                        improved += 1
+                        break
+            if not improved:
+                break
+        after = len(self.misses())
+        self.progress(f"reordered {len(self.moved)} registers: predicted hold misses "
+                      f"{before} before and {after} after")
+        return before, after
+
+    def improve(self, register):
+        best = None
+        for kind, value in self.candidates(register):
+            if kind == "relocate":
+                delta = self.relocation(register, value)
+            else:
+                delta = self.swap_delta(register, value)
+            if delta is not None and delta < 0 and (best is None or delta < best[0]):
+                best = (delta, kind, value)
+        if best is None:
+            return False
+        _, kind, value = best
+        chain = self.where[register.name][0]
+        if kind == "relocate":
+            index = self.apply_relocation(register, value)
+            if not self.ends_well(chain):
+                position = self.where[register.name][1]
+                self.apply_relocation(register, index + 1 if index > position else index)
+                return False
+            self.moved.add(register.name)
+        else:
+            other_chain = self.where[value.name][0]
+            self.apply_swap(register, value)
+            if not (self.ends_well(chain) and self.ends_well(other_chain)):
+                self.apply_swap(register, value)
+                return False
+            self.moved.update((register.name, value.name))
+        return True
+
+    # Lockups and repairs
+
+    def build_elements(self):
+        names = Names(self.taken_nets, self.taken_instances)
+        self.names = names
+        planner = LockupPlanner(self.snapshot, self.library, names)
+        self.lockup_planner = planner
+        old_by_launch = {}
+        for lockup in self.old_lockups.values():
+            old_by_launch[lockup.launch.name] = lockup
+        self.kept_lockups = set()
+        self.new_lockups = []
+        for chain in self.chains:
+            elements = []
+            previous = None
+            for register in chain.flops:
+                if previous is not None and lockup_needed(previous, register):
+                    elements.append(self.lockup_for(chain.index, previous, register,
+                                                    old_by_launch, planner))
+                elements.append(register)
+                previous = register
+            chain.elements = elements
+
+    def lockup_for(self, chain, launch, capture, old_by_launch, planner, note=""):
+        old = old_by_launch.get(launch.name)
+        wanted = self.library["lockup"][launch.pin_edge]
+        if old is not None and old.name not in self.kept_lockups and old.master == wanted:
+            old.capture = capture
+            old.chain = chain
+            old.note = note
+            self.kept_lockups.add(old.name)
+            return old
+        lockup = planner.make(chain, launch, capture)
+        lockup.note = note
+        self.new_lockups.append(lockup)
+        return lockup
+
+    def repair(self):
+        self.hops = []
+        self.open_hold = []
+        self.delay_cells = []
+        self.skew_lockups = 0
+        for chain in self.chains:
+            elements = chain.elements
+            index = 1
+            while index < len(elements):
+                launch, capture = elements[index - 1], elements[index]
+                hop = self.judge(chain, launch, capture)
+                if hop.hold is not None and hop.hold < self.margin and not hop.delays:
+                    lockup = self.skew_lockup(chain, launch, capture, hop)
+                    if lockup is not None:
+                        elements.insert(index, lockup)
+                        continue
+                    self.open_hold.append(hop)
+                self.hops.append(hop)
+                index += 1
+
+    def judge(self, chain, launch, capture):
+        key = (launch.name, capture.name)
+        if key in self.measured and self.measured[key][0] is None:
+            hop = Hop(launch, capture, None, None, True, reason="not timed in the shift view")
+            self.open_hold.append(hop)
+            return hop
+        hold, setup = self.predict(launch, capture)
+        hop = Hop(launch, capture, hold, setup, key in self.measured)
+        if hold is None:
+            return hop
+        if hold >= self.margin:
+            return hop
+        pinned = self.pinned.get((launch.name, capture.name))
+        if pinned:
+            hop.reason = pinned
+            return hop
+        deficit = self.margin - hold
+        if deficit > self.sizer.capacity:
+            hop.reason = (f"the skew needs {deficit * 1000:.0f} ps, more than two delay cells "
+                          f"give ({self.sizer.capacity * 1000:.0f} ps)")
+            return hop
+        names, fast, slow = self.sizer.choose(deficit)
+        if setup is not None and setup - slow < 0:
+            hop.reason = (f"{len(names)} delay cells would break shift setup at the slow "
+                          f"corner ({setup:.3f} ns of setup slack, {slow:.3f} ns of delay)")
+            return hop
+        hop.delays = []
+        for master in names:
+            hop.delays.append(self.delay_cell(chain.index, launch, master, hop.delays))
+        hop.hold = hold + fast
+        hop.setup = None if setup is None else setup - slow
+        self.delay_cells += hop.delays
+        return hop
+
+    def skew_lockup(self, chain, launch, capture, hop):
+        if not hop.reason.startswith("the skew needs"):
+            return None
+        if not (isinstance(launch, Register) and isinstance(capture, Register)):
+            hop.reason += ", and no lockup latch can go next to a lockup latch"
+            return None
+        if self.sync.get(launch.name):
+            hop.reason += ", and no lockup latch can go inside a synchronizer"
+            return None
+        note = f"skew {(self.margin - hop.hold) * 1000:.0f} ps"
+        lockup = self.lockup_for(chain.index, launch, capture, {}, self.lockup_planner, note)
+        self.skew_lockups += 1
+        return lockup
+
+    def delay_cell(self, chain, launch, master, before):
+        width_of = self.width_of
+        x, y = self.point_of(launch)
+        orient = launch.instance.orient if isinstance(launch, Register) else launch.orient
+        x += width_of(launch.master) + sum(width_of(cell.master) for cell in before)
+        if x + width_of(master) > self.snapshot.core[2]:
+            x = self.point_of(launch)[0] - width_of(master) - sum(
+                width_of(cell.master) for cell in before)
+        name = self.names.instance("ks_delay", chain)
+        return DelayCell(name, master, x, y, orient, self.names.net(chain))
+
+    # Edits
+
+    def edits(self):
+        edits = [("begin", self.snapshot.design, "reorder")]
+        connects = []
+        disconnects = []
+        hop_of = {id(hop.capture): hop for hop in self.hops}
+        kept = set(self.kept_lockups)
+
+        # find the wanted input net of every element
+        for chain in self.chains:
+            source = self.snapshot.ports[chain.scan_in].net
+            for element in chain.elements:
+                hop = hop_of.get(id(element))
+                wanted = hop.delays[-1].output_net if hop and hop.delays else source
+                current = self.input_net(element) if (
+                    isinstance(element, Register) or element.name in kept) else None
+                if hop and (hop.launch.name, element.name) in self.pinned and \
+                        self.delayed(element):
+                    source = element.output_net
+                    continue
+                if current != wanted:
+                    if current:
+                        disconnects.append(("disconnect", element.name,
+                                            self.input_pin(element), current))
+                    connects.append(("connect", element.name, self.input_pin(element),
+                                     wanted))
+                source = element.output_net
+
+            # drive the scan-out port
+            last = chain.elements[-1]
+            port = self.snapshot.ports[chain.scan_out]
+            if port.net != last.output_net:
+                if port.net:
+                    disconnects.append(("disconnect_port", chain.scan_out, port.net))
+                connects.append(("connect_port", chain.scan_out, last.output_net))
+        edits += disconnects
+
+        # remove lockups that no hop needs
+        self.removed_lockups = [lockup for name, lockup in sorted(self.old_lockups.items())
+                                if name not in kept]
+        for lockup in self.removed_lockups:
+            for pin, net in ((lockup.enable_pin, lockup.clock_net),
+                             (lockup.data_pin, lockup.data_net),
+                             (lockup.output_pin, lockup.output_net)):
+                if net:
+                    edits.append(("disconnect", lockup.name, pin, net))
+            if lockup.output_net:
+                edits.append(("remove_net", lockup.output_net))
+            edits.append(("remove_inst", lockup.name, lockup.master))
+
+        # add lockups and delay cells
+        for lockup in self.new_lockups:
+            edits.append(("add_inst", lockup.name, lockup.master, lockup.x, lockup.y,
+                          lockup.orient))
+            edits.append(("add_net", lockup.output_net))
+            edits.append(("connect", lockup.name, lockup.enable_pin, lockup.clock_net))
+            edits.append(("connect", lockup.name, lockup.output_pin, lockup.output_net))
+        for hop in self.hops:
+            if not hop.delays:
+                continue
+            source = hop.launch.output_net
+            for cell in hop.delays:
+                entry = self.library["cells"][cell.master]
+                edits.append(("add_inst", cell.name, cell.master, cell.x, cell.y, cell.orient))
+                edits.append(("add_net", cell.output_net))
+                edits.append(("connect", cell.name, entry["input"], source))
+                edits.append(("connect", cell.name, entry["output"], cell.output_net))
+                source = cell.output_net
+        edits += connects
+        edits.append(("legalized",))
+        return edits
+
+    # Figures
+
+    def figures(self, before_misses, predicted_misses):
+        measured = [hold for (launch, capture), (hold, _) in self.measured.items()
+                    if hold is not None]
+        predicted = [hop.hold for hop in self.hops if hop.hold is not None]
+        wire_before = sum(self.distance(self.point(a), self.point(b))
+                          for elements in self.old_elements.values()
+                          for a, b in zip(elements, elements[1:]))
+        wire_after = sum(self.distance(self.point(a), self.point(b))
+                         for chain in self.chains
+                         for a, b in zip(chain.elements, chain.elements[1:]))
+        dbu = self.snapshot.dbu
+        return {
+            "registers": len(self.registers), "chains": len(self.chains),
+            "lengths": [len(chain.flops) for chain in self.chains],
+            "lockups": sum(1 for chain in self.chains for element in chain.elements
+                           if isinstance(element, Lockup)),
+            "lockups_added": len(self.new_lockups),
+            "lockups_removed": len(self.removed_lockups),
+            "lockups_for_skew": self.skew_lockups,
+            "delay_cells": len(self.delay_cells),
+            "registers_moved": len(self.moved),
+            "hops": len(self.hops),
+            "hold_margin_ns": self.margin,
+            "shift_hold_worst_before_ns": round(min(measured), 4) if measured else None,
+            "hops_below_margin_before": sum(1 for hold in measured if hold < self.margin),
+            "shift_hold_worst_predicted_ns": round(min(predicted), 4) if predicted else None,
+            "hops_below_margin_predicted": sum(1 for hold in predicted if hold < self.margin),
+            "misses_before_reorder_predicted": before_misses,
+            "misses_after_reorder_predicted": predicted_misses,
+            "scan_wire_estimate_before_um": round(wire_before / dbu, 1),
+            "scan_wire_estimate_um": round(wire_after / dbu, 1),
+            "hold_model": self.model.describe(),
+        }
+
+
+def plan_reorder(snapshot, library, config, chain_data, report=show):
+    library = check_cells(library, config)
+    planner = Reorder(snapshot, library, config, chain_data, report)
+    planner.width_of = width_function(snapshot, library)
+    own = snapshot.own_names or {}
+    planner.taken_nets = set(snapshot.nets) | set(own.get("nets", []))
+    planner.taken_instances = set(snapshot.instances) | set(own.get("instances", []))
+
+    # read the chains and the timer's hops
+    planner.read_chains()
+    planner.read_hops()
+    planner.find_fixed()
+
+    # reorder, then repair what still misses
+    before, after = planner.search()
+    planner.build_elements()
+    planner.repair()
+    edits = planner.edits()
+
+    # check row capacity
+    new_cells = [(lockup.name, lockup.master, lockup.x, lockup.y)
+                 for lockup in planner.new_lockups]
+    new_cells += [(cell.name, cell.master, cell.x, cell.y) for cell in planner.delay_cells]
+    needed = check_capacity(snapshot, planner.width_of, [], new_cells)
+    planner.progress(f"row capacity holds {len(new_cells)} new cells ({needed} sites)")
+
+    chains = planner.chains
+    for chain in chains:
+        chain.units = [Unit([register]) for register in chain.flops]
+    lockups = [element for chain in chains for element in chain.elements
+               if isinstance(element, Lockup)]
+    plan = Plan(snapshot.design, "reorder", chains, [], lockups, [],
+                len(planner.registers), len(planner.registers))
+    plan.edits = edits
+    plan.shift = dict(chain_data.get("shift", {}))
+    plan.open_hold = [{"from": hop.launch.name, "to": hop.capture.name,
+                       "slack_ns": None if hop.hold is None else round(hop.hold, 4),
+                       "reason": hop.reason} for hop in planner.open_hold]
+    plan.figures = planner.figures(before, after)
+    plan.figures["runtime_s"] = round(planner.progress.elapsed(), 1)
+    planner.progress(f"planned {len(edits)} edits: {len(planner.new_lockups)} lockup latches "
+                     f"added, {len(planner.removed_lockups)} removed, "
+                     f"{len(planner.delay_cells)} delay cells, {len(plan.open_hold)} hops "
+                     "left open")
+    return plan

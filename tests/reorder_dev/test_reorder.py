@@ -1,0 +1,271 @@
+"""Reorder pass on the small development design after its clock tree"""
+
+import copy
+import json
+import os
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE))
+sys.path.insert(0, str(HERE.parent / "tcl_dev"))
+sys.path.insert(0, str(HERE.parent.parent))
+
+import devdesign  # noqa: E402
+import reorderdev  # noqa: E402
+from compare_db import differences  # noqa: E402
+from kupang_scan.config import load_config  # noqa: E402
+from kupang_scan.errors import InputError  # noqa: E402
+from kupang_scan.plan_reorder import load_chain_file, plan_reorder  # noqa: E402
+from kupang_scan.snapshot import parse_snapshot  # noqa: E402
+
+TCL_DEV = HERE.parent / "tcl_dev"
+SDC = TCL_DEV / "tiny_shift.sdc"
+BUILD = reorderdev.BUILD / "tests"
+MARGIN = 0.010
+
+
+def fresh(name):
+    folder = BUILD / name
+    if folder.exists():
+        shutil.rmtree(folder)
+    return folder
+
+
+def prepare(name, config, skew, dont_touch=()):
+    """Stitch the small design, build its tree with late registers, and reorder it."""
+    placed = devdesign.tiny()
+    stitched = reorderdev.stitch(placed / "tiny.odb", SDC, config, fresh(f"{name}-stitch"))
+    tree = reorderdev.clock_tree(stitched / "tiny.odb", SDC, BUILD / f"{name}-tree", skew,
+                                 dont_touch)
+    out = fresh(f"{name}-reorder")
+    status, output = reorderdev.reorder(tree / "tiny.odb", SDC, config,
+                                        stitched / "tiny.chains.json", out)
+    assert status == 0, output[-3000:]
+    return {"stitched": stitched, "tree": tree, "out": out, "config": config,
+            "report": json.loads((out / "tiny.report.json").read_text()),
+            "retimed": {(hop["from"], hop["to"]): hop["hold_fast"] for hop in json.loads(
+                (out / "work" / "retime.json").read_text())["hops"]},
+            "before": {(hop["from"], hop["to"]): hop["hold_fast"] for hop in json.loads(
+                (out / "snapshot.json").read_text())["hops"]}}
+
+
+@pytest.fixture(scope="module")
+def by_order():
+    return prepare("order", TCL_DEV / "tiny.toml", [("u_core.a_reg[2]", 10)])
+
+
+@pytest.fixture(scope="module")
+def by_delay():
+    return prepare("delay", HERE / "tiny_segment.toml",
+                   [("u_core.a_reg[2]", 6), ("u_core.g_reg[1]", 12)], dont_touch=["n_g0"])
+
+
+def chain_cells(out):
+    data = json.loads((out / "tiny.chains.json").read_text())
+    return {chain["name"]: [cell["inst"] for cell in chain["cells"]] for chain in data["chains"]}
+
+
+def show(result):
+    figures = result["report"]["figures"]
+    for key in ("shift_hold_worst_before_ns", "hops_below_margin_before",
+                "shift_hold_worst_after_ns", "hops_below_margin_after", "delay_cells",
+                "registers_moved", "lockups_added", "lockups_removed"):
+        print(f"{key} {figures[key]}", flush=True)
+    print(f"chains {chain_cells(result['out'])}", flush=True)
+
+
+def test_late_register_is_moved_ahead_of_its_run(by_order):
+    show(by_order)
+    figures = by_order["report"]["figures"]
+    assert by_order["before"][("u_core.a_reg[1]", "u_core.a_reg[2]")] < 0
+    assert figures["hops_below_margin_before"] == 1
+    assert figures["hops_below_margin_after"] == 0
+    assert figures["shift_hold_worst_after_ns"] >= MARGIN
+    assert figures["delay_cells"] == 0 and figures["registers_moved"] >= 1
+    assert by_order["report"]["open_hold"] == []
+
+    # The late register now leads its clock and launches into the others
+    cells = chain_cells(by_order["out"])["chain0"]
+    assert cells[0] == "u_core.a_reg[2]"
+    assert by_order["retimed"][("u_core.a_reg[2]", cells[1])] >= MARGIN
+
+
+def test_hop_inside_the_segment_gets_delay_cells(by_delay):
+    show(by_delay)
+    figures = by_delay["report"]["figures"]
+    hop = ("u_core.a_reg[1]", "u_core.a_reg[2]")
+    assert by_delay["before"][hop] < 0
+    assert by_delay["retimed"][hop] >= MARGIN
+    assert figures["delay_cells"] in (1, 2)
+    assert chain_cells(by_delay["out"])["chain0"][:4] == [
+        "u_core.a_reg[0]", "u_core.a_reg[1]", "u_core.a_reg[2]", "u_core.a_reg[3]"]
+
+    # Only the first delay cell loads the functional net, and it sits by the launch
+    changes = (by_delay["out"] / "tiny.changes.tcl").read_text().splitlines()
+    assert "ks::disconnect {u_core.a_reg[2]} SI n_a1" in changes
+    firsts = [line for line in changes if line.startswith("ks::connect ks_delay_") and
+              line.endswith(" n_a1")]
+    assert len(firsts) == 1
+    result = reorderdev.query(by_delay["out"] / "tiny.odb", """
+        set launch [$block findInst {u_core.a_reg\\[1\\]}]
+        foreach inst [$block getInsts] {
+          if {[string match ks_delay_* [$inst getName]]} {
+            set distance [expr {abs([lindex [$inst getLocation] 0] - [lindex [$launch getLocation] 0])
+                                + abs([lindex [$inst getLocation] 1] - [lindex [$launch getLocation] 1])}]
+            puts "delay [$inst getName] [[$inst getMaster] getName] $distance"
+          }
+        }
+    """)
+    print(result, flush=True)
+    distances = [int(line.split()[-1]) for line in result.splitlines() if line.startswith("delay ")]
+    assert distances and max(distances) <= 5000
+
+
+def test_dont_touch_hop_is_left_open_with_its_reason(by_delay):
+    listed = {(item["from"], item["to"]): item for item in by_delay["report"]["open_hold"]}
+    print(f"open hold {listed}", flush=True)
+    item = listed[("u_core.g_reg[0]", "u_core.g_reg[1]")]
+    assert item["reason"] == "scan net n_g0 is dont-touch"
+    assert item["slack_ns"] < 0
+    assert by_delay["report"]["figures"]["hops_below_margin_after"] == 1
+    text = (by_delay["out"] / "tiny.report.txt").read_text()
+    assert "scan net n_g0 is dont-touch" in text
+
+
+@pytest.mark.parametrize("name", ["by_order", "by_delay"])
+def test_replay_gives_the_pass_database(name, request):
+    result = request.getfixturevalue(name)
+    out = fresh(f"{name}-replay")
+    status, output = reorderdev.replay(result["tree"] / "tiny.odb",
+                                       result["out"] / "tiny.changes.tcl", out)
+    assert status == 0, output[-3000:]
+    found, count = differences(result["out"] / "tiny.odb", out / "tiny.odb")
+    print(f"compared {count} lines, {len(found)} differ", flush=True)
+    assert found == []
+
+
+def test_session_reorder_gives_the_pass_database(by_delay):
+    folder = fresh("session")
+    folder.mkdir(parents=True)
+    values = dict(odb=by_delay["tree"] / "tiny.odb", lef=devdesign.lef_files(),
+                  lib_fast=devdesign.lib_files("FF"), lib_slow=devdesign.lib_files("SS"),
+                  sdc_shift=SDC, config=by_delay["config"],
+                  chains=by_delay["stitched"] / "tiny.chains.json", out=folder,
+                  python=sys.executable,
+                  kupang=HERE.parent.parent / "kupang_scan" / "tcl" / "kupang.tcl",
+                  dump=TCL_DEV / "dump_db.tcl")
+    lines = []
+    for key, value in values.items():
+        if isinstance(value, list):
+            lines.append(f"set session({key}) [list {' '.join('{' + str(v) + '}' for v in value)}]")
+        else:
+            lines.append(f"set session({key}) {{{value}}}")
+    setup = folder / "setup.tcl"
+    setup.write_text("\n".join(lines) + "\n")
+    environment = dict(os.environ, KS_SESSION_SETUP=str(setup),
+                       PYTHONPATH=str(HERE.parent.parent))
+    print(f"session in {folder}", flush=True)
+    completed = subprocess.run(["openroad", "-exit", "-no_splash", "-no_init", "-threads", "3",
+                                str(HERE / "session.tcl")], env=environment,
+                               capture_output=True, text=True)
+    shown = [line for line in completed.stdout.splitlines() if "STA-1" not in line]
+    print("\n".join(shown[-30:]), flush=True)
+    assert completed.returncode == 0
+    assert "session reorder status 0" in completed.stdout
+    for name in ("tiny.changes.tcl", "tiny.chains.json", "tiny.scandef", "tiny.report.json"):
+        assert (folder / name).exists(), name
+    after = (folder / "after.txt").read_text().splitlines()
+    assert sorted(after) == sorted(reorderdev.dump_lines(by_delay["out"] / "tiny.odb"))
+
+
+def test_chain_file_of_another_design_is_an_input_error(by_order):
+    chains = json.loads((by_order["stitched"] / "tiny.chains.json").read_text())
+    chains["design"] = "other"
+    path = BUILD / "other.chains.json"
+    path.write_text(json.dumps(chains))
+    out = fresh("other")
+    status, output = reorderdev.reorder(by_order["tree"] / "tiny.odb", SDC,
+                                        TCL_DEV / "tiny.toml", path, out)
+    assert status == 2
+    assert "the chain file is for other" in output
+    assert not out.exists()
+
+
+def test_missing_wire_rc_is_an_input_error(by_order):
+    environment = {key: value for key, value in os.environ.items() if key != "FLOW_HOME"}
+    out = fresh("no-rc")
+    status, output = reorderdev.reorder(by_order["tree"] / "tiny.odb", SDC,
+                                        TCL_DEV / "tiny.toml",
+                                        by_order["stitched"] / "tiny.chains.json", out,
+                                        environment=environment)
+    assert status == 2
+    assert "FLOW_HOME is not set" in output
+    assert not out.exists()
+
+
+# Planner cases on the pass's own snapshot, with the timer's figures edited
+
+def replan(result, edit):
+    snapshot = json.loads((result["out"] / "snapshot.json").read_text())
+    edit(snapshot)
+    library = json.loads((result["out"] / "work" / "library.json").read_text())
+    chains = load_chain_file(result["stitched"] / "tiny.chains.json")
+    plan = plan_reorder(parse_snapshot(copy.deepcopy(snapshot)), library,
+                        load_config(result["config"]), chains)
+    return plan
+
+
+def set_hop(snapshot, launch, capture, **values):
+    for hop in snapshot["hops"]:
+        if (hop["from"], hop["to"]) == (launch, capture):
+            hop.update(values)
+            return
+    raise AssertionError(f"no hop {launch} to {capture}")
+
+
+def test_skew_beyond_two_delay_cells_gets_a_lockup(by_delay):
+    plan = replan(by_delay, lambda snapshot: set_hop(
+        snapshot, "u_core.a_reg[1]", "u_core.a_reg[2]", hold_fast=-0.150))
+    print(f"figures {plan.figures}", flush=True)
+    assert plan.figures["lockups_for_skew"] == 1
+    chain = next(chain for chain in plan.chains if chain.index == 0)
+    names = [element.name for element in chain.elements]
+    between = names[names.index("u_core.a_reg[1]") + 1]
+    assert between.startswith("ks_lockup_0_")
+    assert names.index("u_core.a_reg[2]") == names.index(between) + 1
+    assert ("add_inst", between, "DLLx1_ASAP7_75t_R") == next(
+        edit[:3] for edit in plan.edits if edit[0] == "add_inst" and edit[1] == between)
+    assert "skew" in next(lockup.crossing for lockup in plan.lockups if lockup.name == between)
+
+
+def test_delay_that_breaks_shift_setup_is_left_open(by_delay):
+    plan = replan(by_delay, lambda snapshot: set_hop(
+        snapshot, "u_core.a_reg[1]", "u_core.a_reg[2]", setup_slow=0.010))
+    listed = {(item["from"], item["to"]): item["reason"] for item in plan.open_hold}
+    print(f"open hold {listed}", flush=True)
+    reason = listed[("u_core.a_reg[1]", "u_core.a_reg[2]")]
+    assert "would break shift setup at the slow corner" in reason
+    assert plan.figures["delay_cells"] == 0
+
+
+def test_untimed_hop_is_left_open(by_delay):
+    plan = replan(by_delay, lambda snapshot: set_hop(
+        snapshot, "u_core.a_reg[0]", "u_core.a_reg[1]", hold_fast=None, setup_slow=None))
+    listed = {(item["from"], item["to"]): item["reason"] for item in plan.open_hold}
+    assert listed[("u_core.a_reg[0]", "u_core.a_reg[1]")] == "not timed in the shift view"
+
+
+def test_chain_cell_missing_from_the_database_is_an_input_error(by_delay):
+    snapshot = json.loads((by_delay["out"] / "snapshot.json").read_text())
+    library = json.loads((by_delay["out"] / "work" / "library.json").read_text())
+    chains = load_chain_file(by_delay["stitched"] / "tiny.chains.json")
+    chains["chains"][0]["cells"][1]["inst"] = "u_core.gone_reg"
+    with pytest.raises(InputError) as error:
+        plan_reorder(parse_snapshot(snapshot), library, load_config(by_delay["config"]), chains)
+    print(f"refused: {error.value}", flush=True)
+    assert "u_core.gone_reg" in str(error.value)
