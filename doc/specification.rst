@@ -35,12 +35,12 @@ Command            Does
 ``stitch``         swaps registers for their scan twins, gives clock gates test
                    control, partitions and orders chains across clocks and edges,
                    inserts lockup latches, balances lengths and legalizes
-``stitch           keeps the chains of an earlier SCANDEF, takes in new registers
---previous F``     and rebalances with the fewest moves
+``stitch``         with ``--previous F``, keeps the chains of an earlier SCANDEF,
+                   takes in new registers and rebalances with the fewest moves
 ``reorder``        after clock-tree synthesis: times the shift hops with propagated
                    clocks, reorders inside the balance, adds or removes lockup
                    latches, inserts delay cells on scan-only branches and lists
-                   what stays open
+                   what stays open (``--chains F``, the chain file of the stitch)
 ``verify``         traces every chain of a netlist or database against the SCANDEF
                    and chain file (``--netlist F`` or ``--odb F``, ``--scandef F``,
                    ``--chains F``); exit status 1 on any mismatch
@@ -56,20 +56,20 @@ Command            Does
 
 A pass writes these files into ``--out``, named after the design.
 
-=====================  ===========================================================
-File                   Content
-=====================  ===========================================================
-``DESIGN.odb``         the edited database
-``DESIGN.v``           the edited netlist
-``DESIGN.scandef``     the SCANCHAINS section, exact for ``DESIGN.v``
-``DESIGN.chains.json`` the chain file for pattern generation
-``DESIGN.changes.tcl`` the replayable change list
-``DESIGN.report.json`` the report; ``DESIGN.report.txt`` is the same as text
-``snapshot.json``      the snapshot the planner read
-``work/``              the pass's working files (``args.tcl``, ``config.json``,
-                       ``library.json`` and ``openroad.log``), kept for diagnosis
-                       and read by no other pass
-=====================  ===========================================================
+========================  ===========================================================
+File                      Content
+========================  ===========================================================
+``DESIGN.odb``            the edited database
+``DESIGN.v``              the edited netlist
+``DESIGN.scandef``        the SCANCHAINS section, exact for ``DESIGN.v``
+``DESIGN.chains.json``    the chain file for pattern generation
+``DESIGN.changes.tcl``    the replayable change list
+``DESIGN.report.json``    the report; ``DESIGN.report.txt`` is the same as text
+``snapshot.json``         the snapshot the planner read
+``work/``                 the pass's working files (``args.tcl``, ``config.json``,
+                          ``library.json`` and ``openroad.log``), kept for diagnosis
+                          and read by no other pass
+========================  ===========================================================
 
 Exit status is 0 on success, 1 when ``verify`` or a check finds a fault, and 2
 on bad or unsupported input. An input error is printed as ``kupang-scan:
@@ -151,7 +151,12 @@ The library is a JSON file (``kupang-library 1``).
     "delay": ["HB1xp67_ASAP7_75t_R", "..."]}
 
 ``kind`` is one of ``flop``, ``latch``, ``clock_gate``, ``buffer``,
-``inverter`` and ``other``. Only the kinds that the planner and ``verify`` use
+``inverter`` and ``other``. The library that ``reorder`` writes also carries
+``delay_timing``, which gives each delay cell's delay in nanoseconds at the
+fast corner (``fast_ns``, the lesser of rise and fall) and at the slow corner
+(``slow_ns``, the greater). Both are read from the Liberty tables at an input
+slew of 10 ps and a load of 0.7 fF, which is what a delay cell sees beside the
+launching register. Only the kinds that the planner and ``verify`` use
 carry their pins. On the installed kit this gives the following.
 
 =============================  ============  ==================================
@@ -173,20 +178,20 @@ configuration, and in shift mode sees exactly one clock from a port on a
 known edge. Every other register is left off with exactly one of these
 reasons, checked in this order.
 
-========================  ======================================================
-Reason                    Meaning
-========================  ======================================================
-``excluded``              named in ``[[exclude]]``; the configured reason is printed
-``dont_touch``            the instance is dont-touch in the database or the
-                          configuration
-``dont_touch_net``        its output drives a dont-touch net
-``no_scan_twin``          its master has no scan equivalent
-``gate_dont_touch``       behind a dont-touch clock gate that cannot be given
-                          test control; the gate is named
-``no_shift_clock``        no clock reaches its clock pin in shift mode
-``multiple_shift_clocks`` more than one clock reaches its clock pin
-``clock_not_from_port``   its clock does not come from a port
-========================  ======================================================
+=========================  ======================================================
+Reason                     Meaning
+=========================  ======================================================
+``excluded``               named in ``[[exclude]]``; the configured reason is printed
+``dont_touch``             the instance is dont-touch in the database or the
+                           configuration
+``dont_touch_net``         its output drives a dont-touch net
+``no_scan_twin``           its master has no scan equivalent
+``gate_dont_touch``        behind a dont-touch clock gate that cannot be given
+                           test control; the gate is named
+``no_shift_clock``         no clock reaches its clock pin in shift mode
+``multiple_shift_clocks``  more than one clock reaches its clock pin
+``clock_not_from_port``    its clock does not come from a port
+=========================  ======================================================
 
 Shift clocks are found by one routine of the Tcl layer, which every pass uses.
 It reads the shift SDC, applies the shift values at the registers' scan-enable
@@ -279,8 +284,19 @@ a listed instance or a port, with its driver and loads as instance and pin
 (``PORT`` for a port); constant nets carry ``"constant": 0`` or ``1`` with the
 tie cell as driver and its master as ``driver_master``, so that a pass can
 remove a tie cell that its edits leave serving nothing. ``rows[].free`` lists the free gaps of each row in x.
-``hops`` is present only when the snapshot was taken with a stitched database
-and a timer, and gives each scan hop's worst slacks in shift mode.
+``hops`` is present only in the snapshot of a reorder pass. It lists every
+hop between two cells of a chain in the order of the chain file, with the
+worst slack at the capturing pin (``SI``, or ``D`` of a lockup latch). Hold
+(``hold_fast``) is taken at the fast corner and setup (``setup_slow``) at the
+slow one, and either is ``null`` where the timer has no check. The hop from a
+scan-in port and the hop to a scan-out port are left out, because the port
+constraints decide them and the flow's own repair fixes them. ``own_names``
+is also present only then, and lists the nets and instances of the database
+whose names begin with ``ks_``, so that new names never clash with those of an
+earlier pass.
+
+With propagated clocks, the arrival of a falling edge counts the half period,
+so only the arrivals of one edge can be compared with each other.
 
 Change list
 -----------
@@ -398,6 +414,49 @@ The report is JSON (``kupang-report 1``), with a text rendering beside it.
                 "gates_given_test_enable": 40, "scan_wire_estimate_um": 41000.0,
                 "runtime_s": 212.0}}
 
+``open_hold`` lists every hop that the pass leaves below ``[margins]
+hold_ns``, with its slack in nanoseconds and one of these reasons.
+
+==================================================  ==================================
+Reason                                              Meaning
+==================================================  ==================================
+``scan net NET is dont-touch``                      the hop can be neither rewired nor
+                                                    given delay cells
+``INST is dont-touch``                              the same, for a chain cell
+``its delay cells come from an earlier reorder``    the hop is kept as it stands
+``the skew needs N ps, more than two ...``          the skew is beyond two delay cells,
+                                                    and no lockup latch can go there
+                                                    (next to a latch or inside a
+                                                    synchronizer)
+``N delay cells would break shift setup ...``       the slow corner's setup slack is
+                                                    less than the cells' delay
+``not timed in the shift view``                     the timer has no hold check there
+``below the margin after legalization, ...``        the retimed slack misses, though
+                                                    the prediction did not
+==================================================  ==================================
+
+A ``reorder`` report replaces ``swapped`` and ``gates_given_test_enable`` with
+the figures below. The retimed ones are added once legalization is done.
+
+==========================================  ==================================================
+Figure                                      Meaning
+==========================================  ==================================================
+``hops``                                    hops between two chain cells after the pass
+``shift_hold_worst_before_ns``,             worst fast-corner hold slack, and the hops below
+``hops_below_margin_before``                ``hold_ns``, as timed before any edit
+``shift_hold_worst_predicted_ns``,          the same as the planner predicts them
+``hops_below_margin_predicted``
+``shift_hold_worst_after_ns``,              the same as retimed on the edited database
+``hops_below_margin_after``
+``shift_setup_worst_after_ns``              worst slow-corner setup slack, retimed
+``registers_moved``                         registers that a move or swap placed anew
+``delay_cells``, ``lockups_added``,         the repairs, and the lockup latches that the new
+``lockups_removed``, ``lockups_for_skew``   order no longer needs
+``scan_wire_estimate_before_um``            scan wire of the stitch's order, by the distance
+                                            rule
+``hold_model``                              the fit that predicts unmeasured hops
+==========================================  ==================================================
+
 Modes
 -----
 
@@ -423,25 +482,119 @@ Reorder pass
 ------------
 
 ``reorder`` runs on the database after clock-tree synthesis and before the
-flow's timing repair. Its shift view reads the shift SDC with the fast and slow
-Liberty, propagated clocks, a 5% derate early and late, and parasitics from
-``--spef-fast`` and ``--spef-slow`` or, without them, estimated from
-placement. The view applies the shift values exactly as the shift-clock
-routine does, so a register behind a clock gate keeps its clock arrival.
+flow's timing repair. You give it the same inputs as ``stitch`` and the chain
+file that the stitch wrote (``--chains F``). Every chain cell must still be in
+the database with a scan or latch master.
 
-The cost of a hop is its wire length plus a penalty for each predicted hold
-miss, where a hop misses when its fast-corner hold slack is below
-``[margins] hold_ns``. Moves stay inside a domain segment of one chain, or swap
-registers of one domain between chains with every length kept. What still
-misses is repaired in this order:
+Shift view
+~~~~~~~~~~
 
-1. A lockup latch, where the hop crosses domains or its skew exceeds what two
-   delay cells cover.
-2. Delay cells on the branch to the SI pin alone, placed beside the launching
-   register and sized by the timer. The functional net then sees only the
-   first delay cell's input pin. No delay cell is added where it would break
-   shift setup at the slow corner.
+The pass reads the shift SDC with ``clock_tree_built`` set to 1, as a flow
+does once the tree exists. It reads the fast and slow Liberty, propagates
+every clock and derates cells and nets by 5% early and late. Parasitics come
+from ``--spef-fast`` and ``--spef-slow``. Without them they are estimated from
+placement with the platform's wire RC (``setRC.tcl`` under
+``$FLOW_HOME/platforms/asap7``), and the pass stops with an input error if
+``FLOW_HOME`` is not set. The view applies the shift values exactly as the
+shift-clock routine does, so a register behind a clock gate keeps its clock
+arrival.
+
+The timer then gives every hop of the chain file its worst hold slack at the
+fast corner and setup slack at the slow corner, at the capturing pin, in one
+pass over the timing graph. These go into the snapshot as ``hops``.
+
+Hold model
+~~~~~~~~~~
+
+A hop that the timer has not seen is predicted from the registers' clock
+arrivals at the fast corner and the hop's wire length by the distance rule.
+The data term is fitted on the measured hops between two registers of one
+edge, as hold slack plus skew (capture arrival less launch arrival) against
+length. The fit shares one slope between two groups with their own
+intercepts. One group holds the pairs on the same clock leaf net, where the
+derates cancel, and the other holds the rest. An unmeasured hop is predicted
+two residual spreads of its group below the fit, because the planner picks
+the hops that the fit favours. A hop into a new lockup latch has no skew, and
+a hop out of a lockup latch, like a falling-to-rising hop, has half a period
+more.
+
+Moves
+~~~~~
+
+The cost of a hop is its wire length plus a penalty where it is predicted
+below ``[margins] hold_ns``. The penalty is 10 um of wire for each delay cell
+that the miss would need, or 40 um where it would need a lockup latch. A
+register may move inside its own domain run of its chain, or swap with a
+register of the same domain in another chain, so every length is kept. Only
+moves that lower the total cost are taken, starting from the hops that are
+predicted to miss. Registers of the pre-ordered segment and of synchronizer
+runs keep their places, no register goes between two of them, and a chain
+never ends inside a synchronizer run. A hop on a dont-touch net, into or out
+of a dont-touch cell, or through delay cells of an earlier reorder keeps both
+its registers in place.
+
+Lockup latches follow the new order by the chain rules. A latch whose
+launching register is unchanged is kept, and the others are removed and
+placed anew beside their launching register.
+
+Repairs
+~~~~~~~
+
+What is still predicted to miss is repaired in this order:
+
+1. A lockup latch clocked by the launching register, where the skew exceeds
+   what two delay cells give. It sits at a hop that the chain rules would let
+   run direct, and adds no shift cycle.
+2. One or two delay cells from the configuration's list on the branch to the
+   capturing pin alone, placed beside the launching register. The pass takes
+   the least delay that covers the shortfall, counting each cell at 90% of its
+   table delay with the early derate, because cells in place came out 10% to
+   25% short of the table on the development block. The fastest cell comes
+   first, so the functional net sees only its input pin. No delay cell is
+   added where the slow corner's setup slack is less than the cells' delay
+   with the late derate.
 3. Anything left is listed in ``open_hold`` with its reason.
+
+The Tcl layer applies the edits and legalizes with every other instance held
+in place. It then retimes the new chains on the edited database, adds the
+retimed figures to the report, and lists in ``open_hold`` any hop that the
+retiming finds below the margin.
+
+In a flow's session
+~~~~~~~~~~~~~~~~~~~
+
+``ks::reorder_in_session`` takes the pass's inputs as a Tcl list of names and
+values (``out``, ``config``, ``sdc_shift``, ``chains``, ``lef``,
+``lib_fast`` and ``lib_slow``). It writes a copy of the open database, runs
+the pass on the copy in a second OpenROAD, and then replays the change list in
+the session under an odb ECO journal, undoing every edit on an error. The
+session's database then equals the pass's own, and the flow's constraints are
+left as they were. The results go to ``out`` and the pass's files to
+``out/work``.
+
+Routing margin
+~~~~~~~~~~~~~~
+
+``[margins] hold_ns`` is what routing can take off a hold slack that the pass
+estimates from placement. It was measured with
+``tests/reorder_dev/measure_margin.py`` on the routed baseline branch of the
+reduced link controller (``6_final.odb`` with its ``6_final.spef``), by
+timing all 328 SI pins at the fast corner first with placement estimates and
+then with the extracted parasitics.
+
+===================  ============================================
+Percentile           Estimated less routed hold slack (ps)
+===================  ============================================
+50th                 0.5
+95th                 2.7
+99th                 6.1
+largest              12.6
+===================  ============================================
+
+The default of 10 ps covers the 99th percentile with 4 ps left for the moves
+of the pass's own legalization. The few hops beyond it are left to the flow's
+hold repair that follows the pass. That branch was stitched by OpenROAD's own
+DFT, so its hops are those of a location order, not of this pass.
 
 Incremental stitch
 ------------------
