@@ -572,6 +572,7 @@ module link_tb #(
   bit                monitor_started = 1'b0;
   int                monitor_next_seq = 0;
   logic [31:0]       monitor_frame_signature [1 << SEQ_W];
+  bit                monitor_frame_known [1 << SEQ_W];
   int                monitor_frames_new = 0;
   int                monitor_frames_replayed = 0;
   int                monitor_acks = 0;
@@ -736,7 +737,7 @@ module link_tb #(
           fail($sformatf("frame check sequence %h, expected %h", data[FCS_W-1:0], monitor_crc));
         end else if (monitor_started && int'(monitor_header[SEQ_W-1:0]) == monitor_next_seq) begin
           // The design's own injector hit this frame, so its content is unknown
-          monitor_frame_signature[monitor_next_seq] = 'x;
+          monitor_frame_known[monitor_next_seq] = 1'b0;
           monitor_next_seq = (monitor_next_seq + 1) % (1 << SEQ_W);
         end
       end
@@ -763,24 +764,28 @@ module link_tb #(
     if (monitor_sequence_check && (!monitor_started || seq == monitor_next_seq)) begin
       monitor_started = 1'b1;
       monitor_frame_signature[seq] = signature;
+      monitor_frame_known[seq] = 1'b1;
       monitor_next_seq = (seq + 1) % (1 << SEQ_W);
       monitor_frames_new++;
     end else if (monitor_sequence_check && monitor_injecting
                  && (seq - monitor_next_seq + (1 << SEQ_W)) % (1 << SEQ_W) <= WINDOW) begin
       // Frames whose header the injector hit were not seen as new
       while (monitor_next_seq != seq) begin
-        monitor_frame_signature[monitor_next_seq] = 'x;
+        monitor_frame_known[monitor_next_seq] = 1'b0;
         monitor_next_seq = (monitor_next_seq + 1) % (1 << SEQ_W);
       end
       monitor_frame_signature[seq] = signature;
+      monitor_frame_known[seq] = 1'b1;
       monitor_next_seq = (seq + 1) % (1 << SEQ_W);
       monitor_frames_new++;
     end else if (monitor_sequence_check) begin
       behind = (monitor_next_seq - seq + (1 << SEQ_W)) % (1 << SEQ_W);
       if (behind > WINDOW)
         fail($sformatf("frame %0d is neither new (%0d) nor held", seq, monitor_next_seq));
-      else if (monitor_frame_signature[seq] === 'x)
+      else if (!monitor_frame_known[seq]) begin
         monitor_frame_signature[seq] = signature;
+        monitor_frame_known[seq] = 1'b1;
+      end
       else if (monitor_frame_signature[seq] !== signature)
         fail($sformatf("replayed frame %0d differs from the original", seq));
       monitor_frames_replayed++;
@@ -791,15 +796,18 @@ module link_tb #(
 
   task automatic cfg_access(input bit write, input logic [7:0] address, input logic [31:0] value,
                             output logic [31:0] result);
-    cfg_valid   <= 1'b1;
-    cfg_write   <= write;
-    cfg_address <= address;
-    cfg_wdata   <= value;
-    do @(posedge clk_core); while (!cfg_ready);
-    cfg_valid <= 1'b0;
+    // Drive and sample on the falling edge, clear of the design's own edge
+    @(negedge clk_core);
+    cfg_valid   = 1'b1;
+    cfg_write   = write;
+    cfg_address = address;
+    cfg_wdata   = value;
+    while (!cfg_ready)
+      @(negedge clk_core);
+    @(negedge clk_core);
+    cfg_valid = 1'b0;
     result = 'x;
     if (!write) begin
-      @(posedge clk_core);
       if (!cfg_rvalid)
         fail("read data not valid one cycle after the read");
       result = cfg_rdata;
@@ -1023,13 +1031,15 @@ module link_tb #(
         end
 
         // Read the identity register in the first ready cycle
-        cfg_valid   <= 1'b1;
-        cfg_write   <= 1'b0;
-        cfg_address <= ADDR_ID;
-        do @(posedge clk_core); while (!cfg_ready);
-        cfg_valid <= 1'b0;
+        @(negedge clk_core);
+        cfg_valid   = 1'b1;
+        cfg_write   = 1'b0;
+        cfg_address = ADDR_ID;
+        while (!cfg_ready)
+          @(negedge clk_core);
+        @(negedge clk_core);
+        cfg_valid = 1'b0;
         rx_port_in_reset = 1'b0;
-        @(posedge clk_core);
         if (!cfg_rvalid || cfg_rdata !== {8'(LANES), 8'(CHANNELS), 8'(MAX_BEATS), 8'h4C})
           fail($sformatf("first read after the core reset returned %h", cfg_rdata));
       end
@@ -1056,7 +1066,9 @@ module link_tb #(
 
     // Offer a beat in the first cycle the transmit port is ready again
     if (domain == CORE || domain == TX) begin
-      do @(posedge clk_core); while (!tx_ready);
+      @(negedge clk_core);
+      while (!tx_ready)
+        @(negedge clk_core);
       tx_port_in_reset = 1'b0;
       if (!tx_valid)
         fail("no beat offered in the first ready cycle");
