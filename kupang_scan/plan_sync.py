@@ -32,25 +32,59 @@ def load_index(snapshot):
     return index
 
 
-def source_of(net, snapshot, loads_of):
+def driver_index(snapshot):
+    index = {}
+    for net in snapshot.nets.values():
+        if net.driver and net.driver[0] != "PORT":
+            index.setdefault(net.driver[0], []).append(net)
+    return index
+
+
+def sources_of(net, snapshot, loads_of):
+    # Walk the D cone through any gate, because a synchronizer's first stage
+    # often has reset gating in front of it. A false hit only adds an
+    # ordering constraint, so the walk may be generous.
+    found = set()
+    frontier = [net]
+    seen = set()
     for _ in range(TRACE_DEPTH):
-        if net is None or net.driver is None:
+        following = []
+        for current in frontier:
+            if current is None or current.driver is None or current.name in seen:
+                continue
+            seen.add(current.name)
+            inst, pin = current.driver
+            if inst == "PORT":
+                found.add(("port", pin))
+            elif inst in snapshot.instances:
+                found.add(("instance", inst))
+            else:
+                following.extend(loads_of.get(inst, []))
+        frontier = following
+    return found
+
+
+def next_data_load(net, snapshot, loads_of, drivers_of):
+    # Follow the stage output through buffers and inverters, since ASAP7's
+    # QN-only flops put an inverter ahead of every plain D.
+    for _ in range(TRACE_DEPTH):
+        if net is None or len(net.loads) != 1:
             return None
-        inst, pin = net.driver
-        if inst == "PORT":
-            return ("port", pin)
-        if inst in snapshot.instances:
-            return ("instance", inst)
+        inst, pin = net.loads[0]
+        if inst == "PORT" or inst in snapshot.instances:
+            return inst, pin
         inputs = loads_of.get(inst, [])
-        if len(inputs) != 1:
+        outputs = drivers_of.get(inst, [])
+        if len(inputs) != 1 or len(outputs) != 1:
             return None
-        net = inputs[0]
+        net = outputs[0]
     return None
 
 
 def find_runs(snapshot, library, config, registers, excluded=()):
     cells = library["cells"]
     loads_of = load_index(snapshot)
+    drivers_of = driver_index(snapshot)
     quiet = set(config.scan_in) | {config.scan_enable} | set(config.shift)
     quiet |= clock_ports(snapshot, library)
     runs = []
@@ -60,31 +94,32 @@ def find_runs(snapshot, library, config, registers, excluded=()):
         if register.name in taken:
             continue
         data_net = snapshot.net(register.instance.pins.get(register.data_pin))
-        source = source_of(data_net, snapshot, loads_of)
-        if source is None:
-            continue
 
         # check the first stage
-        kind, name = source
-        if kind == "port":
-            port = snapshot.ports.get(name)
-            if port is None or port.direction != "input" or name in quiet:
-                continue
-        else:
-            driver = snapshot.instances[name]
-            entry = cells.get(driver.master, {})
-            if entry.get("kind") not in ("flop", "latch"):
-                continue
-            if driver.clock and driver.clock.get("name") == register.clock:
-                continue
+        foreign = False
+        for kind, name in sources_of(data_net, snapshot, loads_of):
+            if kind == "port":
+                port = snapshot.ports.get(name)
+                if port is not None and port.direction == "input" and name not in quiet:
+                    foreign = True
+            else:
+                driver = snapshot.instances[name]
+                entry = cells.get(driver.master, {})
+                if entry.get("kind") not in ("flop", "latch"):
+                    continue
+                if not driver.clock or driver.clock.get("name") != register.clock:
+                    foreign = True
+        if not foreign:
+            continue
 
         # follow the later stages
         run = [register]
         while True:
-            output = snapshot.net(run[-1].output_net)
-            if output is None or len(output.loads) != 1:
+            load = next_data_load(snapshot.net(run[-1].output_net), snapshot, loads_of,
+                                  drivers_of)
+            if load is None:
                 break
-            inst, pin = output.loads[0]
+            inst, pin = load
             following = registers.get(inst)
             if (following is None or following.name in taken or following in run
                     or pin != following.data_pin or following.domain != register.domain):
