@@ -43,15 +43,24 @@ Command            Does
                    what stays open (``--chains F``, the chain file of the stitch)
 ``verify``         traces every chain of a netlist or database against the SCANDEF
                    and chain file (``--netlist F`` or ``--odb F``, ``--scandef F``,
-                   ``--chains F``); exit status 1 on any mismatch
+                   ``--chains F``, ``--config F``, ``--library F`` or ``--lib F``,
+                   optional ``--sdc-shift F``); writes ``DESIGN.verify.json`` and
+                   ``.txt`` into ``--out``; exit status 1 on any fault
 ``shift-bench``    writes a self-checking Verilog testbench that shifts known
                    patterns through every chain (``--chains F --netlist F
                    --out F``)
 ``replay``         reapplies a change list to a database (``--odb F --changes F
                    --out DIR``) without running the placer
 ``scan-wire``      measures the routed wire that serves the scan path alone
-                   (``--odb F --chains F``)
-``library``        writes the scan library derived from Liberty (``--lib F ...``)
+                   (``--odb F --config F``, ``--library F`` or ``--lib F``,
+                   ``--out F.json``); it needs no chain file, so it measures any
+                   branch alike
+``library``        writes the scan library derived from Liberty (``--lib F ...
+                   --out F``)
+``plan``           the planner alone, as the Tcl layer calls it (``plan stitch
+                   --snapshot F --library F --config F --out DIR``); it writes the
+                   change list up to ``ks::legalized``, the chain file, SCANDEF and
+                   report into DIR
 =================  ===================================================================
 
 A pass writes these files into ``--out``, named after the design.
@@ -71,8 +80,10 @@ File                      Content
                           and read by no other pass
 ========================  ===========================================================
 
-Exit status is 0 on success, 1 when ``verify`` or a check finds a fault, and 2
-on bad or unsupported input. An input error is printed as ``kupang-scan:
+Exit status is 0 on success, 1 when ``verify`` or a check finds a fault
+(an SDC exception that reaches a scan pin included), 2 on bad or unsupported
+input, and 3 when the plan cannot be made to fit the design (for example a row
+segment without room for the larger scan twins). An input error is printed as ``kupang-scan:
 error: ...`` and leaves every input file untouched and ``--out`` without
 results.
 
@@ -114,8 +125,9 @@ wildcard. It matches any run of characters, including dots and slashes.
    hold_ns = 0.010                               # routing margin on predicted hold slack
 
 The number of ``scan_in`` and ``scan_out`` ports must equal ``chains``. A
-missing key, an unknown key, a name that matches nothing, or a segment longer
-than the longest balanced chain is an input error.
+missing key, an unknown key, a name that matches nothing (an instance
+pattern, a port, a ``[shift]`` control or a ``[cells]`` master), or a segment
+longer than the longest balanced chain is an input error.
 
 Scan library
 ------------
@@ -283,7 +295,8 @@ arrival of the active edge at the clock pin with propagated clocks, and is
 a listed instance or a port, with its driver and loads as instance and pin
 (``PORT`` for a port); constant nets carry ``"constant": 0`` or ``1`` with the
 tie cell as driver and its master as ``driver_master``, so that a pass can
-remove a tie cell that its edits leave serving nothing. ``rows[].free`` lists the free gaps of each row in x.
+remove a tie cell that its edits leave serving nothing. ``rows[].free`` lists the free gaps of each row in x. A macro's ``halo`` is
+given as left, bottom, right and top.
 ``hops`` is present only in the snapshot of a reorder pass. It lists every
 hop between two cells of a chain in the order of the chain file, with the
 worst slack at the capturing pin (``SI``, or ``D`` of a lockup latch). Hold
@@ -336,6 +349,9 @@ to ``ks::place`` in the table counts once, ``ks::place`` lines included, while
 ``ks::begin``, ``ks::legalized`` and ``ks::end`` do not count. A list whose
 count differs is rejected before any edit.
 
+Every name is written as one braced Tcl word (``{u_core.cnt_q_reg[3]}``),
+so the file sources as Tcl although names contain brackets.
+
 New nets are named ``ks_<chain>_<n>``, lockup latches ``ks_lockup_<chain>_<n>``
 and delay cells ``ks_delay_<chain>_<n>``, with ``<chain>`` the chain's index.
 
@@ -374,7 +390,10 @@ SCANDEF
 The SCANDEF is the DEF ``SCANCHAINS`` section, exact for the netlist written
 beside it. Each chain is one ``ORDERED`` list in traced order, lockup latches
 included with ``BITS 0``, and its own partition, so reading the file back
-gives the chain's exact order.
+gives the chain's exact order. Names are written as the database gives them,
+without escape characters. Delay cells and the flow's buffers on a hop are not
+chain elements and are listed neither here nor in the chain file, because a
+trace passes through them.
 
 .. code-block:: text
 
@@ -470,7 +489,8 @@ shift             1 at every scan cell's        every clock port at the shift pe
                   clock gates' enables free
 ================  ============================  ====================================
 
-The shift period is 10 ns (a 100 MHz tester shift clock). Falling-to-rising
+The shift period is 10 ns (a 100 MHz tester shift clock), written as 10000
+in the SDC because ASAP7's Liberty works in picoseconds. Falling-to-rising
 hops then have 5 ns, which exceeds any shift path on the blocks by far, so
 shift setup is met by construction and shift hold is the figure that matters.
 The shift SDC removes the setup and hold checks at the D pins of scan
@@ -636,4 +656,8 @@ lockup latches         ``kupang-scan verify`` (latches drive only scan inputs)
 Scan wire is traced back from every SI pin, lockup latch and scan-out port
 through scan-only cells (delay cells, hold buffers, latches) to the first pin
 that also serves functional logic. On a net that also serves functional logic,
-only the branches that lead to scan-only sinks count.
+only the branches that lead to scan-only sinks count. The clock branch that
+reaches a lockup latch serves the scan path alone and counts too, while the
+scan-enable net does not. Clock gates get their test enable only where their
+output reaches a scannable register, and a dont-touch gate whose test enable
+already sits on the scan enable has test control.
