@@ -111,11 +111,11 @@ $$(CANDIDATE_DIR_$(1))/stamps/scan-wire-$$(CANDIDATE_WIRE_KEY_$(1)): | $$(CANDID
 	mkdir -p $$(CANDIDATE_DIR_$(1))/scan_wire
 	kit="$$$$($$(call candidate_kit,$(1)))" && \
 	$(KUPANG) scan-wire $$$$kit --odb $$(CANDIDATE_DIR_$(1))/6_final.odb \
-	  --chains $$(CANDIDATE_STITCH_$(1)).chains.json --out $$(CANDIDATE_DIR_$(1))/scan_wire/candidate \
-	  2>&1 | tee $$(CANDIDATE_DIR_$(1))/scan_wire/candidate.log && \
+	  --chains $$(CANDIDATE_STITCH_$(1)).chains.json --config $$(LINK_SCAN_$(1)) \
+	  --out $$(CANDIDATE_DIR_$(1))/scan_wire/candidate.json 2>&1 | tee $$(CANDIDATE_DIR_$(1))/scan_wire/candidate.log && \
 	$(KUPANG) scan-wire $$$$kit --odb $$(BRANCH_DIR_$(1)_baseline)/6_final.odb \
-	  --chains $$(BRANCH_DIR_$(1)_baseline)/edit/chains.json --out $$(CANDIDATE_DIR_$(1))/scan_wire/baseline \
-	  2>&1 | tee $$(CANDIDATE_DIR_$(1))/scan_wire/baseline.log
+	  --chains $$(BRANCH_DIR_$(1)_baseline)/edit/chains.json --config $$(LINK_SCAN_$(1)) \
+	  --out $$(CANDIDATE_DIR_$(1))/scan_wire/baseline.json 2>&1 | tee $$(CANDIDATE_DIR_$(1))/scan_wire/baseline.log
 	touch $$@
 
 .PHONY: candidate-$(1) candidate-stitch-$(1) candidate-routed-$(1) candidate-verify-$(1) \
