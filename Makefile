@@ -1,0 +1,62 @@
+# kupang-scan
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# Make build/ before the flow makefiles look at it
+# A fresh checkout has no build/, and it is then a plain folder. Where build/
+# is a link, the folder it points to is made.
+ifeq ($(wildcard $(ROOT)/build/.),)
+$(shell if [ -L "$(ROOT)/build" ]; then mkdir -p "$$(readlink -m "$(ROOT)/build")"; \
+  else mkdir -p "$(ROOT)/build"; fi)
+endif
+
+include $(ROOT)/flow/ci.mk
+include $(ROOT)/flow/noise.mk
+
+.DEFAULT_GOAL := test
+
+# CI
+# Every part runs even when an earlier one fails, and the summary names each.
+.PHONY: test unit faults
+test:
+	@status=0; failed=""; \
+	for part in unit link-ci faults; do \
+	  start=$$(date +%s); \
+	  echo "test: $$part"; \
+	  if $(MAKE) --no-print-directory -C $(ROOT) $$part; then \
+	    echo "test: $$part passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    echo "test: $$part FAILED after $$(( $$(date +%s) - start )) s"; \
+	    status=1; failed="$$failed $$part"; \
+	  fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "test: failed:$$failed"; fi; \
+	exit $$status
+
+# Run the unit tests
+# pytest exits with 5 when it collects nothing, and that fails here too.
+unit:
+	cd $(ROOT) && python3 -m pytest -v tests/unit
+
+# Run the planted faults
+faults:
+	@test -f $(ROOT)/tests/faults/table.toml || { \
+	  echo "faults: tests/faults/table.toml is missing, so no fault has been drawn or run"; \
+	  exit 1; }
+	cd $(ROOT) && python3 tests/faults/plant.py run
+
+# Full-size runs
+.PHONY: link-full link-noise link-signoff-full model
+link-full: link-census-full baseline-full candidate-full link-signoff-full
+link-noise: noise-full
+
+# Sign off both full-size branches
+LINK_SIGNOFF_baseline ?= signoff/link_baseline.toml
+LINK_SIGNOFF_candidate ?= signoff/link_candidate.toml
+link-signoff-full: branch-baseline-full branch-candidate-full
+	cd $(ROOT) && signoff run $(LINK_SIGNOFF_baseline)
+	cd $(ROOT) && signoff run $(LINK_SIGNOFF_candidate)
+
+# Model-check the replay rules
+model:
+	cd $(ROOT) && model/run.sh
