@@ -5,7 +5,6 @@ module link_core_rx #(
   parameter int CHANNELS = 8,
   parameter int DEPTH    = 16
 ) (
-  input  logic                        clk,
   input  logic                        reset,
 
   output logic                        rx_valid,

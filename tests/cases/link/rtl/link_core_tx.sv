@@ -30,7 +30,6 @@ module link_core_tx #(
   output logic [CHANNELS-1:0]         frame_dropped
 );
 
-  localparam int L  = LANES * 8;
   localparam int CW = $clog2(CHANNELS);
   localparam int LW = $clog2(MAX_BEATS);
   localparam int AW = $clog2(DEPTH);

@@ -28,8 +28,6 @@ module link_framer #(
   // beat to the lanes
   output logic [LANES*8-1:0]   lane_data,
   output logic [LANES-1:0]     lane_control,
-  output logic                 frame_start,
-  output logic                 frame_end,
   output logic                 control_sent,
   output logic                 underrun
 );
@@ -136,8 +134,6 @@ module link_framer #(
     control_d     = '1;
     pop           = 1'b0;
     control_ready = 1'b0;
-    frame_start   = 1'b0;
-    frame_end     = 1'b0;
     control_sent  = 1'b0;
     underrun      = 1'b0;
 
@@ -149,9 +145,8 @@ module link_framer #(
           data_d  = {LANES{SYM_SDP}};
           state_d = CONTROL;
         end else if (count_q != 0 && head_header) begin
-          data_d      = {LANES{SYM_STP}};
-          frame_start = 1'b1;
-          state_d     = HEADER;
+          data_d  = {LANES{SYM_STP}};
+          state_d = HEADER;
         end else if (count_q != 0) begin
           pop = 1'b1;
         end
@@ -186,7 +181,6 @@ module link_framer #(
         control_d = '0;
         data_d    = '0;
         data_d[FCS_W-1:0] = crc_q;
-        frame_end = 1'b1;
         state_d   = IDLE;
       end
 

@@ -226,7 +226,6 @@ module link_top #(
     .CHANNELS (CHANNELS),
     .DEPTH    (RX_FIFO)
   ) u_core_rx (
-    .clk            (clk_core),
     .reset          (core_reset || rx_fifo_core_reset),
     .rx_valid       (rx_valid),
     .rx_ready       (rx_ready),

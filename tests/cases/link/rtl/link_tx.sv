@@ -64,8 +64,6 @@ module link_tx #(
   logic [L-1:0]     lane_data;
   logic [LANES-1:0] lane_control;
   logic [L-1:0]     flip;
-  logic             frame_start;
-  logic             frame_end;
   logic             control_sent;
   logic             underrun;
   logic             new_frame;
@@ -166,8 +164,6 @@ module link_tx #(
     .align_interval (align_interval),
     .lane_data      (lane_data),
     .lane_control   (lane_control),
-    .frame_start    (frame_start),
-    .frame_end      (frame_end),
     .control_sent   (control_sent),
     .underrun       (underrun)
   );
