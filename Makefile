@@ -51,11 +51,12 @@ link-full: link-census-full baseline-full candidate-full link-signoff-full
 link-noise: noise-full
 
 # Sign off both full-size branches
-LINK_SIGNOFF_baseline ?= signoff/link_baseline.toml
-LINK_SIGNOFF_candidate ?= signoff/link_candidate.toml
+LINK_SIGNOFF_CORES ?= 6
 link-signoff-full: branch-baseline-full branch-candidate-full
-	cd $(ROOT) && signoff run $(LINK_SIGNOFF_baseline)
-	cd $(ROOT) && signoff run $(LINK_SIGNOFF_candidate)
+	cd $(ROOT) && signoff run signoff/link.toml -j $(LINK_SIGNOFF_CORES) \
+	  -D block=link-full -D branch=baseline -D scan=baseline
+	cd $(ROOT) && signoff run signoff/link.toml -j $(LINK_SIGNOFF_CORES) \
+	  -D block=link-full -D branch=candidate -D scan=candidate
 
 # Model-check the replay rules
 model:
