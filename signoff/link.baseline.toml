@@ -1,0 +1,3 @@
+# Link controller, stock scan insertion
+
+# The stock scan insertion adds no lockup latches, so nothing is allowed here.

@@ -1,0 +1,77 @@
+# Link block shift mode
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+# The tester pulses every clock port at the shift period with one waveform, so
+# all three clocks are related while shifting.
+set shift_period 10000
+foreach clock {clk_core clk_tx clk_rx} {
+  create_clock -name $clock -period $shift_period \
+    -waveform [list 0 [expr { $shift_period / 2 }]] [get_ports $clock]
+}
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+if { [info exists ::clock_tree_built] && $::clock_tree_built } {
+  set_propagated_clock [all_clocks]
+}
+
+# Test controls
+# Test mode bypasses the reset synchronizers while shifting.
+set_case_analysis 1 [get_ports test_mode]
+
+# Scan registers
+# The scan enable is applied at the SE pins of the scan registers and not at
+# the scan_en port. An ICG whose enable is held at 1 passes no clock edge in
+# OpenSTA, so the clock gates' test enables must stay free. Before stitching
+# there are no scan registers, and the mode then times the plain registers'
+# capture paths at the shift period.
+set scan_registers [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]
+if { [llength $scan_registers] > 0 } {
+  # Scan enable is 1 at every scan register while shifting.
+  set_case_analysis 1 [get_pins -of_objects $scan_registers -filter "lib_pin_name == SE"]
+  # Scan enable deselects D while shifting. The scan cells keep D arcs without
+  # a condition, so the checks at D are removed.
+  set_false_path -to [get_pins -of_objects $scan_registers -filter "lib_pin_name == D"]
+}
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAMs have only a typical view, so they get a wider derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_*]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Core interface, scan ports and scan enable
+set core_inputs [get_ports {rst_core_n tx_valid tx_data* tx_last tx_channel* rx_ready cfg_valid cfg_write
+  cfg_address* cfg_wdata* scan_in* scan_en}]
+set core_outputs [get_ports {tx_ready rx_valid rx_data* rx_last rx_channel* cfg_ready cfg_rvalid
+  cfg_rdata* scan_out*}]
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max [expr { 0.3 * $shift_period }] $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max [expr { 0.3 * $shift_period }] $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
+
+# Transmit lanes
+set outside [at_mean_arrival clk_tx]
+set_input_delay {*}$outside -max [expr { 0.3 * $shift_period }] [get_ports rst_tx_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_tx_n]
+set_output_delay {*}$outside -max [expr { 0.3 * $shift_period }] [get_ports tx_lane_*]
+set_output_delay {*}$outside -min 0 [get_ports tx_lane_*]
+
+# Receive lanes
+set outside [at_mean_arrival clk_rx]
+set_input_delay {*}$outside -max [expr { 0.3 * $shift_period }] [get_ports {rst_rx_n rx_lane_*}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_rx_n rx_lane_*}]
+
+# Resets
+# Each reset is asynchronous, and in test mode it reaches the registers
+# directly, so its paths have a bound only.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_tx_n rst_rx_n}] 2000
+# The tester holds the resets while shifting, so a reset has no hold check.
+set_false_path -hold -from [get_ports {rst_core_n rst_tx_n rst_rx_n}]
