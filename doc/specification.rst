@@ -443,6 +443,8 @@ Reason                                              Meaning
                                                     given delay cells
 ``INST is dont-touch``                              the same, for a chain cell
 ``its delay cells come from an earlier reorder``    the hop is kept as it stands
+``its input net NET is driven by INST, ...``        the hop runs through a buffer that
+                                                    the pass did not add, and is kept
 ``the skew needs N ps, more than two ...``          the skew is beyond two delay cells,
                                                     and no lockup latch can go there
                                                     (next to a latch or inside a
@@ -550,8 +552,10 @@ moves that lower the total cost are taken, starting from the hops that are
 predicted to miss. Registers of the pre-ordered segment and of synchronizer
 runs keep their places, no register goes between two of them, and a chain
 never ends inside a synchronizer run. A hop on a dont-touch net, into or out
-of a dont-touch cell, or through delay cells of an earlier reorder keeps both
-its registers in place.
+of a dont-touch cell, or through cells that the pass did not add (the delay
+cells of an earlier reorder, or buffers of a timing repair) keeps both its
+registers in place. A hop that the pass keeps also keeps its nets, so buffers
+that a flow put at a scan port stay on the path.
 
 Lockup latches follow the new order by the chain rules. A latch whose
 launching register is unchanged is kept, and the others are removed and

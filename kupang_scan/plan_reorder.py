@@ -3,7 +3,7 @@
 import json
 from dataclasses import dataclass, field
 
-from .errors import InputError
+from .errors import InputError, PlanningError
 from .geometry import BucketGrid, Distance
 from .plan import SHIFT_PERIOD_NS, Progress, check_cells, show, width_function
 from .plan_hold import DelaySizer, HoldModel, sample
@@ -196,13 +196,18 @@ class Reorder:
             for launch, capture in zip(elements, elements[1:]):
                 if not (isinstance(launch, Register) and isinstance(capture, Register)):
                     continue
-                if launch.edge != capture.edge or self.delayed(capture):
+                if launch.edge != capture.edge or self.buffered(launch, capture):
                     continue
                 hold, setup = self.measured.get((launch.name, capture.name), (None, None))
                 if hold is None and setup is None:
                     continue
                 samples.append(sample(launch, capture, self.length_um(launch, capture),
                                       hold, setup))
+        hops = sum(len(elements) - 1 for elements in self.old_elements.values())
+        timed = sum(1 for hold, _ in self.measured.values() if hold is not None)
+        if hops and not timed:
+            raise PlanningError(f"the shift view timed none of the {hops} hops of the chain "
+                                "file, so no hold slack can be predicted")
         self.model = HoldModel(samples, self.period)
         fit = self.model.hold
         groups = ", ".join(f"{group} {fit.intercepts[group] * 1000:.1f} ps "
@@ -215,6 +220,13 @@ class Reorder:
         net = self.snapshot.net(self.input_net(element))
         driver = net.driver if net is not None else None
         return bool(driver and driver[0].startswith("ks_delay_"))
+
+    def buffered(self, launch, capture):
+        net = self.snapshot.net(self.input_net(capture))
+        if net is None or net.name == launch.output_net:
+            return ""
+        driver = net.driver[0] if net.driver else "nothing"
+        return f"its input net {net.name} is driven by {driver}, not by {launch.name}"
 
     @staticmethod
     def input_pin(element):
@@ -265,6 +277,9 @@ class Reorder:
             return f"scan net {net.name} is dont-touch"
         if self.delayed(capture):
             return "its delay cells come from an earlier reorder"
+        buffered = self.buffered(launch, capture)
+        if buffered:
+            return buffered
         for element in (launch, capture):
             instance = self.snapshot.instances[element.name]
             if instance.dont_touch or self.config.is_dont_touch(element.name):
@@ -628,18 +643,32 @@ class Reorder:
         hop_of = {id(hop.capture): hop for hop in self.hops}
         kept = set(self.kept_lockups)
 
+        # A hop that the pass keeps keeps its nets, with any buffers that the
+        # flow put on it (at the scan ports too).
+        old_before = {}
+        old_last = {}
+        for index, elements in self.old_elements.items():
+            previous = ("port", self.chains[index].scan_in)
+            for element in elements:
+                old_before[element.name] = previous
+                previous = element.name
+            old_last[index] = previous
+
         # find the wanted input net of every element
         for chain in self.chains:
             source = self.snapshot.ports[chain.scan_in].net
+            previous = ("port", chain.scan_in)
             for element in chain.elements:
                 hop = hop_of.get(id(element))
+                kept_hop = (element.name in old_before and old_before[element.name] == previous
+                            and not (hop and hop.delays))
+                previous = element.name
+                if kept_hop:
+                    source = element.output_net
+                    continue
                 wanted = hop.delays[-1].output_net if hop and hop.delays else source
                 current = self.input_net(element) if (
                     isinstance(element, Register) or element.name in kept) else None
-                if hop and (hop.launch.name, element.name) in self.pinned and \
-                        self.delayed(element):
-                    source = element.output_net
-                    continue
                 if current != wanted:
                     if current:
                         disconnects.append(("disconnect", element.name,
@@ -651,7 +680,7 @@ class Reorder:
             # drive the scan-out port
             last = chain.elements[-1]
             port = self.snapshot.ports[chain.scan_out]
-            if port.net != last.output_net:
+            if old_last.get(chain.index) != last.name and port.net != last.output_net:
                 if port.net:
                     disconnects.append(("disconnect_port", chain.scan_out, port.net))
                 connects.append(("connect_port", chain.scan_out, last.output_net))

@@ -102,3 +102,40 @@ def dump_lines(odb):
                     str(ROOT / "tests" / "tcl_dev" / "dump_db.tcl")],
                    env=environment, capture_output=True, check=True)
     return out.read_text().splitlines()
+
+
+def duo_netlist(core=12, receive=4):
+    """Two clocks whose registers each feed two gates, so that none reads as a synchronizer."""
+    lines = ["module duo (clk_a, clk_b, dout, scan_en, test_mode, scan_in, scan_out);",
+             "  input clk_a;", "  input clk_b;", "  output [1:0] dout;", "  input scan_en;",
+             "  input test_mode;", "  input [1:0] scan_in;", "  output [1:0] scan_out;"]
+    wires = ["tie_lo"]
+    cells = ["  TIELOx1_ASAP7_75t_R tie0 (.L(tie_lo));",
+             "  assign scan_out[0] = tie_lo;", "  assign scan_out[1] = tie_lo;"]
+
+    # Core registers on the rising edge
+    for index in range(core):
+        wires += [f"q_a{index}", f"d_a{index}", f"m_a{index}"]
+        cells.append(f"  DFFHQNx1_ASAP7_75t_R \\u_core.a_reg[{index}] (.CLK(clk_a), "
+                     f".D(d_a{index}), .QN(q_a{index}));")
+        cells.append(f"  NAND2xp5_ASAP7_75t_R \\u_core.m{index} (.A(q_a{(index - 1) % core}), "
+                     f".B(q_a{(index - 2) % core}), .Y(m_a{index}));")
+        cells.append(f"  XOR2xp5_ASAP7_75t_R \\u_core.x{index} (.A(m_a{index}), "
+                     f".B(q_a{(index + 3) % core}), .Y(d_a{index}));")
+
+    # Receive registers on the falling edge
+    for index in range(receive):
+        wires += [f"q_b{index}", f"d_b{index}"]
+        cells.append(f"  DFFLQNx1_ASAP7_75t_R \\u_rx.b_reg[{index}] (.CLK(clk_b), "
+                     f".D(d_b{index}), .QN(q_b{index}));")
+        cells.append(f"  NOR2xp33_ASAP7_75t_R \\u_rx.n{index} (.A(q_b{(index - 1) % receive}), "
+                     f".B(q_b{(index - 2) % receive}), .Y(d_b{index}));")
+    cells.append("  BUFx2_ASAP7_75t_R \\u_out.b0 (.A(q_a0), .Y(dout[0]));")
+    cells.append("  BUFx2_ASAP7_75t_R \\u_out.b1 (.A(q_b0), .Y(dout[1]));")
+    lines += [f"  wire {wire};" for wire in wires] + cells + ["endmodule"]
+    return "\n".join(lines) + "\n"
+
+
+def duo():
+    return devdesign.place("duo", "duo", duo_netlist(),
+                           {"KS_DEV_SIZE": "50", "KS_DEV_DENSITY": "0.5"}, build=BUILD)

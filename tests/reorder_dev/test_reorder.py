@@ -1,4 +1,4 @@
-"""Reorder pass on the small development design after its clock tree"""
+"""Reorder pass on a small two-clock design after its clock tree"""
 
 import copy
 import json
@@ -19,7 +19,7 @@ import devdesign  # noqa: E402
 import reorderdev  # noqa: E402
 from compare_db import differences  # noqa: E402
 from kupang_scan.config import load_config  # noqa: E402
-from kupang_scan.errors import InputError  # noqa: E402
+from kupang_scan.errors import InputError, PlanningError  # noqa: E402
 from kupang_scan.plan_reorder import load_chain_file, plan_reorder  # noqa: E402
 from kupang_scan.snapshot import parse_snapshot  # noqa: E402
 
@@ -36,37 +36,80 @@ def fresh(name):
     return folder
 
 
-def prepare(name, config, skew, dont_touch=()):
+def runs(chain_data):
+    """Every run of consecutive registers of one clock and edge, as lists of names."""
+    found = []
+    for chain in chain_data["chains"]:
+        run = []
+        for cell in chain["cells"]:
+            domain = (cell["clock"], cell["edge"])
+            if cell["kind"] != "flop" or (run and run[-1][1] != domain):
+                if len(run) > 1:
+                    found.append([name for name, _ in run])
+                run = []
+            if cell["kind"] == "flop":
+                run.append((cell["inst"], domain))
+        if len(run) > 1:
+            found.append([name for name, _ in run])
+    return found
+
+
+def prepare(name, config, choose):
     """Stitch the small design, build its tree with late registers, and reorder it."""
-    placed = devdesign.tiny()
-    stitched = reorderdev.stitch(placed / "tiny.odb", SDC, config, fresh(f"{name}-stitch"))
-    tree = reorderdev.clock_tree(stitched / "tiny.odb", SDC, BUILD / f"{name}-tree", skew,
-                                 dont_touch)
+    placed = reorderdev.duo()
+    stitched = reorderdev.stitch(placed / "duo.odb", SDC, config, fresh(f"{name}-stitch"))
+    chain_data = json.loads((stitched / "duo.chains.json").read_text())
+    snapshot = json.loads((stitched / "snapshot.json").read_text())
+    picked = choose(chain_data, snapshot)
+    print(f"picked {picked}", flush=True)
+    tree = reorderdev.clock_tree(stitched / "duo.odb", SDC, BUILD / f"{name}-tree",
+                                 picked["skew"], picked.get("dont_touch", ()))
     out = fresh(f"{name}-reorder")
-    status, output = reorderdev.reorder(tree / "tiny.odb", SDC, config,
-                                        stitched / "tiny.chains.json", out)
+    status, output = reorderdev.reorder(tree / "duo.odb", SDC, config,
+                                        stitched / "duo.chains.json", out)
     assert status == 0, output[-3000:]
-    return {"stitched": stitched, "tree": tree, "out": out, "config": config,
-            "report": json.loads((out / "tiny.report.json").read_text()),
+    return {"stitched": stitched, "tree": tree, "out": out, "config": config, "picked": picked,
+            "report": json.loads((out / "duo.report.json").read_text()),
             "retimed": {(hop["from"], hop["to"]): hop["hold_fast"] for hop in json.loads(
                 (out / "work" / "retime.json").read_text())["hops"]},
             "before": {(hop["from"], hop["to"]): hop["hold_fast"] for hop in json.loads(
                 (out / "snapshot.json").read_text())["hops"]}}
 
 
+# Make the third register of the longest run late, so that only moving it
+# ahead of its run, or delay cells, can mend the hop into it.
+def late_in_run(chain_data, snapshot):
+    run = max(runs(chain_data), key=len)
+    assert len(run) >= 3, f"no run of three registers in {runs(chain_data)}"
+    return {"skew": [(run[2], 10)], "late": run[2], "before": run[1]}
+
+
+# Make a_reg[5] late behind a_reg[4] in the segment, and make a register late
+# behind another whose output net is dont-touch.
+def late_in_segment(chain_data, snapshot):
+    segment = {"u_core.a_reg[4]", "u_core.a_reg[5]"}
+    instances = {inst["name"]: inst for inst in snapshot["instances"]}
+    for run in runs(chain_data):
+        for launch, capture in zip(run, run[1:]):
+            if launch not in segment and capture not in segment:
+                net = instances[launch]["pins"]["QN"]
+                return {"skew": [("u_core.a_reg[5]", 6), (capture, 12)], "dont_touch": [net],
+                        "held": (launch, capture), "net": net}
+    raise AssertionError(f"no hop outside the segment in {runs(chain_data)}")
+
+
 @pytest.fixture(scope="module")
 def by_order():
-    return prepare("order", TCL_DEV / "tiny.toml", [("u_core.a_reg[2]", 10)])
+    return prepare("order", HERE / "duo.toml", late_in_run)
 
 
 @pytest.fixture(scope="module")
 def by_delay():
-    return prepare("delay", HERE / "tiny_segment.toml",
-                   [("u_core.a_reg[2]", 6), ("u_core.g_reg[1]", 12)], dont_touch=["n_g0"])
+    return prepare("delay", HERE / "duo_segment.toml", late_in_segment)
 
 
 def chain_cells(out):
-    data = json.loads((out / "tiny.chains.json").read_text())
+    data = json.loads((out / "duo.chains.json").read_text())
     return {chain["name"]: [cell["inst"] for cell in chain["cells"]] for chain in data["chains"]}
 
 
@@ -82,37 +125,40 @@ def show(result):
 def test_late_register_is_moved_ahead_of_its_run(by_order):
     show(by_order)
     figures = by_order["report"]["figures"]
-    assert by_order["before"][("u_core.a_reg[1]", "u_core.a_reg[2]")] < 0
+    late, before = by_order["picked"]["late"], by_order["picked"]["before"]
+    assert by_order["before"][(before, late)] < 0
     assert figures["hops_below_margin_before"] == 1
     assert figures["hops_below_margin_after"] == 0
     assert figures["shift_hold_worst_after_ns"] >= MARGIN
     assert figures["delay_cells"] == 0 and figures["registers_moved"] >= 1
     assert by_order["report"]["open_hold"] == []
 
-    # The late register now leads its clock and launches into the others
-    cells = chain_cells(by_order["out"])["chain0"]
-    assert cells[0] == "u_core.a_reg[2]"
-    assert by_order["retimed"][("u_core.a_reg[2]", cells[1])] >= MARGIN
+    # The late register now leads its run and launches into the others
+    for cells in chain_cells(by_order["out"]).values():
+        if late in cells:
+            position = cells.index(late)
+            assert position == 0 or not cells[position - 1].startswith("u_core.")
+            assert by_order["retimed"][(late, cells[position + 1])] >= MARGIN
 
 
 def test_hop_inside_the_segment_gets_delay_cells(by_delay):
     show(by_delay)
     figures = by_delay["report"]["figures"]
-    hop = ("u_core.a_reg[1]", "u_core.a_reg[2]")
+    hop = ("u_core.a_reg[4]", "u_core.a_reg[5]")
     assert by_delay["before"][hop] < 0
     assert by_delay["retimed"][hop] >= MARGIN
     assert figures["delay_cells"] in (1, 2)
-    assert chain_cells(by_delay["out"])["chain0"][:4] == [
-        "u_core.a_reg[0]", "u_core.a_reg[1]", "u_core.a_reg[2]", "u_core.a_reg[3]"]
+    assert any(cells[cells.index("u_core.a_reg[4]") + 1] == "u_core.a_reg[5]"
+               for cells in chain_cells(by_delay["out"]).values() if "u_core.a_reg[4]" in cells)
 
     # Only the first delay cell loads the functional net, and it sits by the launch
-    changes = (by_delay["out"] / "tiny.changes.tcl").read_text().splitlines()
-    assert "ks::disconnect {u_core.a_reg[2]} SI n_a1" in changes
+    changes = (by_delay["out"] / "duo.changes.tcl").read_text().splitlines()
+    assert "ks::disconnect {u_core.a_reg[5]} SI q_a4" in changes
     firsts = [line for line in changes if line.startswith("ks::connect ks_delay_") and
-              line.endswith(" n_a1")]
+              line.endswith(" q_a4")]
     assert len(firsts) == 1
-    result = reorderdev.query(by_delay["out"] / "tiny.odb", """
-        set launch [$block findInst {u_core.a_reg\\[1\\]}]
+    result = reorderdev.query(by_delay["out"] / "duo.odb", """
+        set launch [$block findInst {u_core.a_reg\\[4\\]}]
         foreach inst [$block getInsts] {
           if {[string match ks_delay_* [$inst getName]]} {
             set distance [expr {abs([lindex [$inst getLocation] 0] - [lindex [$launch getLocation] 0])
@@ -129,22 +175,22 @@ def test_hop_inside_the_segment_gets_delay_cells(by_delay):
 def test_dont_touch_hop_is_left_open_with_its_reason(by_delay):
     listed = {(item["from"], item["to"]): item for item in by_delay["report"]["open_hold"]}
     print(f"open hold {listed}", flush=True)
-    item = listed[("u_core.g_reg[0]", "u_core.g_reg[1]")]
-    assert item["reason"] == "scan net n_g0 is dont-touch"
+    reason = f"scan net {by_delay['picked']['net']} is dont-touch"
+    item = listed[by_delay["picked"]["held"]]
+    assert item["reason"] == reason
     assert item["slack_ns"] < 0
     assert by_delay["report"]["figures"]["hops_below_margin_after"] == 1
-    text = (by_delay["out"] / "tiny.report.txt").read_text()
-    assert "scan net n_g0 is dont-touch" in text
+    assert reason in (by_delay["out"] / "duo.report.txt").read_text()
 
 
 @pytest.mark.parametrize("name", ["by_order", "by_delay"])
 def test_replay_gives_the_pass_database(name, request):
     result = request.getfixturevalue(name)
     out = fresh(f"{name}-replay")
-    status, output = reorderdev.replay(result["tree"] / "tiny.odb",
-                                       result["out"] / "tiny.changes.tcl", out)
+    status, output = reorderdev.replay(result["tree"] / "duo.odb",
+                                       result["out"] / "duo.changes.tcl", out)
     assert status == 0, output[-3000:]
-    found, count = differences(result["out"] / "tiny.odb", out / "tiny.odb")
+    found, count = differences(result["out"] / "duo.odb", out / "duo.odb")
     print(f"compared {count} lines, {len(found)} differ", flush=True)
     assert found == []
 
@@ -152,10 +198,10 @@ def test_replay_gives_the_pass_database(name, request):
 def test_session_reorder_gives_the_pass_database(by_delay):
     folder = fresh("session")
     folder.mkdir(parents=True)
-    values = dict(odb=by_delay["tree"] / "tiny.odb", lef=devdesign.lef_files(),
+    values = dict(odb=by_delay["tree"] / "duo.odb", lef=devdesign.lef_files(),
                   lib_fast=devdesign.lib_files("FF"), lib_slow=devdesign.lib_files("SS"),
                   sdc_shift=SDC, config=by_delay["config"],
-                  chains=by_delay["stitched"] / "tiny.chains.json", out=folder,
+                  chains=by_delay["stitched"] / "duo.chains.json", out=folder,
                   python=sys.executable,
                   kupang=HERE.parent.parent / "kupang_scan" / "tcl" / "kupang.tcl",
                   dump=TCL_DEV / "dump_db.tcl")
@@ -177,20 +223,20 @@ def test_session_reorder_gives_the_pass_database(by_delay):
     print("\n".join(shown[-30:]), flush=True)
     assert completed.returncode == 0
     assert "session reorder status 0" in completed.stdout
-    for name in ("tiny.changes.tcl", "tiny.chains.json", "tiny.scandef", "tiny.report.json"):
+    for name in ("duo.changes.tcl", "duo.chains.json", "duo.scandef", "duo.report.json"):
         assert (folder / name).exists(), name
     after = (folder / "after.txt").read_text().splitlines()
-    assert sorted(after) == sorted(reorderdev.dump_lines(by_delay["out"] / "tiny.odb"))
+    assert sorted(after) == sorted(reorderdev.dump_lines(by_delay["out"] / "duo.odb"))
 
 
 def test_chain_file_of_another_design_is_an_input_error(by_order):
-    chains = json.loads((by_order["stitched"] / "tiny.chains.json").read_text())
+    chains = json.loads((by_order["stitched"] / "duo.chains.json").read_text())
     chains["design"] = "other"
     path = BUILD / "other.chains.json"
     path.write_text(json.dumps(chains))
     out = fresh("other")
-    status, output = reorderdev.reorder(by_order["tree"] / "tiny.odb", SDC,
-                                        TCL_DEV / "tiny.toml", path, out)
+    status, output = reorderdev.reorder(by_order["tree"] / "duo.odb", SDC,
+                                        HERE / "duo.toml", path, out)
     assert status == 2
     assert "the chain file is for other" in output
     assert not out.exists()
@@ -199,9 +245,9 @@ def test_chain_file_of_another_design_is_an_input_error(by_order):
 def test_missing_wire_rc_is_an_input_error(by_order):
     environment = {key: value for key, value in os.environ.items() if key != "FLOW_HOME"}
     out = fresh("no-rc")
-    status, output = reorderdev.reorder(by_order["tree"] / "tiny.odb", SDC,
-                                        TCL_DEV / "tiny.toml",
-                                        by_order["stitched"] / "tiny.chains.json", out,
+    status, output = reorderdev.reorder(by_order["tree"] / "duo.odb", SDC,
+                                        HERE / "duo.toml",
+                                        by_order["stitched"] / "duo.chains.json", out,
                                         environment=environment)
     assert status == 2
     assert "FLOW_HOME is not set" in output
@@ -214,7 +260,7 @@ def replan(result, edit):
     snapshot = json.loads((result["out"] / "snapshot.json").read_text())
     edit(snapshot)
     library = json.loads((result["out"] / "work" / "library.json").read_text())
-    chains = load_chain_file(result["stitched"] / "tiny.chains.json")
+    chains = load_chain_file(result["stitched"] / "duo.chains.json")
     plan = plan_reorder(parse_snapshot(copy.deepcopy(snapshot)), library,
                         load_config(result["config"]), chains)
     return plan
@@ -230,14 +276,14 @@ def set_hop(snapshot, launch, capture, **values):
 
 def test_skew_beyond_two_delay_cells_gets_a_lockup(by_delay):
     plan = replan(by_delay, lambda snapshot: set_hop(
-        snapshot, "u_core.a_reg[1]", "u_core.a_reg[2]", hold_fast=-0.150))
+        snapshot, "u_core.a_reg[4]", "u_core.a_reg[5]", hold_fast=-0.150))
     print(f"figures {plan.figures}", flush=True)
     assert plan.figures["lockups_for_skew"] == 1
-    chain = next(chain for chain in plan.chains if chain.index == 0)
-    names = [element.name for element in chain.elements]
-    between = names[names.index("u_core.a_reg[1]") + 1]
-    assert between.startswith("ks_lockup_0_")
-    assert names.index("u_core.a_reg[2]") == names.index(between) + 1
+    names = next(names for names in ([element.name for element in chain.elements]
+                                      for chain in plan.chains) if "u_core.a_reg[4]" in names)
+    between = names[names.index("u_core.a_reg[4]") + 1]
+    assert between.startswith("ks_lockup_")
+    assert names.index("u_core.a_reg[5]") == names.index(between) + 1
     assert ("add_inst", between, "DLLx1_ASAP7_75t_R") == next(
         edit[:3] for edit in plan.edits if edit[0] == "add_inst" and edit[1] == between)
     assert "skew" in next(lockup.crossing for lockup in plan.lockups if lockup.name == between)
@@ -245,27 +291,39 @@ def test_skew_beyond_two_delay_cells_gets_a_lockup(by_delay):
 
 def test_delay_that_breaks_shift_setup_is_left_open(by_delay):
     plan = replan(by_delay, lambda snapshot: set_hop(
-        snapshot, "u_core.a_reg[1]", "u_core.a_reg[2]", setup_slow=0.010))
+        snapshot, "u_core.a_reg[4]", "u_core.a_reg[5]", setup_slow=0.010))
     listed = {(item["from"], item["to"]): item["reason"] for item in plan.open_hold}
     print(f"open hold {listed}", flush=True)
-    reason = listed[("u_core.a_reg[1]", "u_core.a_reg[2]")]
+    reason = listed[("u_core.a_reg[4]", "u_core.a_reg[5]")]
     assert "would break shift setup at the slow corner" in reason
     assert plan.figures["delay_cells"] == 0
 
 
 def test_untimed_hop_is_left_open(by_delay):
-    plan = replan(by_delay, lambda snapshot: set_hop(
-        snapshot, "u_core.a_reg[0]", "u_core.a_reg[1]", hold_fast=None, setup_slow=None))
+    hop = ("u_core.a_reg[4]", "u_core.a_reg[5]")
+    plan = replan(by_delay, lambda snapshot: set_hop(snapshot, *hop, hold_fast=None,
+                                                     setup_slow=None))
     listed = {(item["from"], item["to"]): item["reason"] for item in plan.open_hold}
-    assert listed[("u_core.a_reg[0]", "u_core.a_reg[1]")] == "not timed in the shift view"
+    assert listed[hop] == "not timed in the shift view"
 
 
 def test_chain_cell_missing_from_the_database_is_an_input_error(by_delay):
     snapshot = json.loads((by_delay["out"] / "snapshot.json").read_text())
     library = json.loads((by_delay["out"] / "work" / "library.json").read_text())
-    chains = load_chain_file(by_delay["stitched"] / "tiny.chains.json")
+    chains = load_chain_file(by_delay["stitched"] / "duo.chains.json")
     chains["chains"][0]["cells"][1]["inst"] = "u_core.gone_reg"
     with pytest.raises(InputError) as error:
         plan_reorder(parse_snapshot(snapshot), library, load_config(by_delay["config"]), chains)
     print(f"refused: {error.value}", flush=True)
     assert "u_core.gone_reg" in str(error.value)
+
+
+def test_snapshot_without_timed_hops_stops_the_planner(by_delay):
+    def drop(snapshot):
+        for hop in snapshot["hops"]:
+            hop["hold_fast"] = hop["setup_slow"] = None
+
+    with pytest.raises(PlanningError) as error:
+        replan(by_delay, drop)
+    print(f"refused: {error.value}", flush=True)
+    assert "timed none of the" in str(error.value)

@@ -30,12 +30,12 @@ def lef_files():
         "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram7_256x32.lef")]
 
 
-def place(name, top, verilog_text, env_extra):
+def place(name, top, verilog_text, env_extra, build=BUILD):
     """Place a netlist once for each content of netlist, script and settings."""
     script = (HERE / "place_design.tcl").read_text()
     key = hashlib.sha256(
         (verilog_text + script + repr(sorted(env_extra.items()))).encode()).hexdigest()[:16]
-    out = BUILD / f"{name}-{key}"
+    out = build / f"{name}-{key}"
     odb = out / f"{top}.odb"
     if odb.exists():
         return out
