@@ -1491,7 +1491,7 @@ proc ks::run_planner {snapshot out} {
 
 # Shift view after the clock tree
 
-# Read the parasitics and the shift SDC with the tree built, then derate and propagate.
+# Read the parasitics and the shift SDC with the tree built, and derate cells and nets.
 proc ks::shift_view {} {
   variable parasitics
   set start [clock milliseconds]
@@ -1532,6 +1532,7 @@ proc ks::chain_hops {path} {
   return $hops
 }
 
+# Return the worst slack of one corner at a pin in nanoseconds, or null.
 proc ks::worst_slack {pin min_max scene} {
   set worst ""
   foreach vertex [$pin vertices] {
@@ -1542,6 +1543,8 @@ proc ks::worst_slack {pin min_max scene} {
         if {[lindex [$path tag] 1] ne $scene} {
           continue
         }
+
+        # Skip the timer's infinite slack, which a path with no check carries.
         set slack [$path slack]
         if {abs($slack) < 1e-3 && ($worst eq "" || $slack < $worst)} {
           set worst $slack
@@ -1663,8 +1666,8 @@ proc ks::retime {chains report} {
   if {[ks::argument spef_fast] eq ""} {
     estimate_parasitics -placement
   } else {
-    # New and rewired nets have no extracted parasitics, so they time as bare pins.
-    set parasitics "$parasitics, none on new and rewired nets"
+    # Keep the extracted parasitics, which do not follow the edits, and say so in the report.
+    set parasitics "$parasitics as read, which do not cover new and rewired nets"
   }
   set after [ks::hop_slacks [ks::chain_hops $chains]]
   set timing [file join [ks::argument out] work retime.json]
