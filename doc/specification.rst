@@ -601,24 +601,25 @@ Routing margin
 
 ``[margins] hold_ns`` is what routing can take off a hold slack that the pass
 estimates from placement. It was measured with
-``tests/reorder_dev/measure_margin.py`` on the routed baseline branch of the
-reduced link controller (``6_final.odb`` with its ``6_final.spef``), by
-timing all 328 SI pins at the fast corner first with placement estimates and
-then with the extracted parasitics.
+``tests/reorder_dev/measure_margin.py`` on both routed branches of the reduced
+link controller (``6_final.odb`` with its ``6_final.spef``), by timing all 328
+SI pins at the fast corner first with placement estimates and then with the
+extracted parasitics. The baseline branch was stitched by OpenROAD's own DFT,
+and the candidate branch by ``stitch`` with no reorder.
 
-===================  ============================================
-Percentile           Estimated less routed hold slack (ps)
-===================  ============================================
-50th                 0.5
-95th                 2.7
-99th                 6.1
-largest              12.6
-===================  ============================================
+===================  =======================  =======================
+Estimated less       Baseline branch (ps)     Candidate branch (ps)
+routed hold slack
+===================  =======================  =======================
+50th percentile      0.5                      0.5
+95th percentile      2.7                      3.8
+99th percentile      6.1                      5.5
+largest              12.6                     7.5
+===================  =======================  =======================
 
-The default of 10 ps covers the 99th percentile with 4 ps left for the moves
-of the pass's own legalization. The few hops beyond it are left to the flow's
-hold repair that follows the pass. That branch was stitched by OpenROAD's own
-DFT, so its hops are those of a location order, not of this pass.
+The default of 10 ps covers the 99th percentile of both with 4 ps left for the
+moves of the pass's own legalization. The few hops beyond it are left to the
+flow's hold repair that follows the pass.
 
 Incremental stitch
 ------------------
