@@ -60,7 +60,9 @@ Command            Does
 ``plan``           the planner alone, as the Tcl layer calls it (``plan stitch
                    --snapshot F --library F --config F --out DIR``); it writes the
                    change list up to ``ks::legalized``, the chain file, SCANDEF and
-                   report into DIR
+                   report into DIR; ``plan reorder`` also takes ``--chains F``
+``retimed``        adds the retimed hops to a reorder report, as the Tcl layer
+                   calls it (``--report F --timing F --config F``)
 =================  ===================================================================
 
 A pass writes these files into ``--out``, named after the design.
