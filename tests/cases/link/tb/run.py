@@ -49,6 +49,12 @@ MUTANTS = [
      "assign nak_reload       = control_take && in_range && control_nak;",
      "assign nak_reload       = 1'b0;",
      ["replay-1", "replay-4"]),
+    # Known miss: the framer already cuts a frame whose next queue entry is a
+    # header, which may hide this fault. It is not shown to be equivalent.
+    ("replay_no_flush", "link_replay.sv",
+     "assign queue_flush = reset || reload || abort;",
+     "assign queue_flush = reset || abort;",
+     ["replay-3", "replay-4", "errors"]),
     ("replay_no_pull_up", "link_replay.sv",
      "assign pull_up          = control_take && in_range && send_distance < control_distance;",
      "assign pull_up          = 1'b0;",

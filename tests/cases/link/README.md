@@ -31,7 +31,7 @@ The three clocks run at unrelated periods that drift by a few percent. The trans
 | `replay-1` to `replay-7` | the counterexample cases of the specification |
 | window limit | a window above half the sequence space must not elaborate |
 
-`--mutants` plants four faults in a copy of the RTL (a wrong CRC polynomial, a deskew tap off by one, NAKs ignored and no pull-up of the send pointer) and passes only if the bench catches each one.
+`--mutants` plants five faults in a copy of the RTL (a wrong CRC polynomial, a deskew tap off by one, NAKs ignored, a reload without a queue flush and no pull-up of the send pointer) and passes only if the bench catches each one. The reload without a flush is not caught (run of `--mutants --jobs 3`, 4 passed, 1 failed). The framer already cuts a frame whose next queue entry is a header, which may hide the fault, but that is not shown, so the miss stays listed and `--mutants` fails until `replay-4` or another test catches it.
 
 ## Scan configurations
 
