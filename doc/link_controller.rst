@@ -36,10 +36,10 @@ Parameter         Full    Reduced  Meaning
 ================  ======  =======  ==================================================
 ``LANES``         16      2        lanes in each direction
 ``CHANNELS``      8       2        core channels (at most 8)
-``MAX_BEATS``     16      2        payload beats in a frame
-``WINDOW``        16      4        frames held in the replay buffer
+``MAX_BEATS``     8       2        payload beats in a frame
+``WINDOW``        32      4        frames held in the replay buffer
 ``SEQ_W``         8       4        sequence number bits
-``TX_FIFO``       32      4        beats in the core-to-transmit crossing FIFO
+``TX_FIFO``       16      4        beats in the core-to-transmit crossing FIFO
 ``RX_FIFO``       16      2        beats in the receive-to-core crossing FIFO
 ``RX_DEPTH``      512     256      beats in the receive buffer
 ``DESKEW_DEPTH``  8       4        beats of skew that the receive side removes
