@@ -1826,6 +1826,11 @@ def render(report):
                                               for reason, count in left_off.items()))
     lines.append("checks: " + ", ".join(f"{check} {state}"
                                         for check, state in report["checks"].items()))
+    if report.get("shift_timing") is None:
+        lines.append("shift timing not checked (no --timing)")
+    else:
+        from .verify_timing import render as render_timing
+        lines += render_timing(report["shift_timing"])
     shown = report["faults"][:200]
     for fault in shown:
         lines.append("FAULT " + Fault(**fault).line())
@@ -1849,6 +1854,16 @@ def add_arguments(parser):
     parser.add_argument("--config", required=True, help="scan configuration")
     parser.add_argument("--sdc-shift", help="shift-mode SDC whose exceptions are checked")
     parser.add_argument("--out", help="folder for DESIGN.verify.json and DESIGN.verify.txt")
+
+    # shift timing
+    parser.add_argument("--timing", action="store_true",
+                        help="time the scan hops in the shift mode (needs --odb)")
+    parser.add_argument("--lib-fast", action="append", default=[], metavar="F",
+                        help="Liberty of the fast corner, macros included")
+    parser.add_argument("--lib-slow", action="append", default=[], metavar="F",
+                        help="Liberty of the slow corner, macros included")
+    parser.add_argument("--spef-fast", metavar="F", help="parasitics of the fast corner")
+    parser.add_argument("--spef-slow", metavar="F", help="parasitics of the slow corner")
     return parser
 
 
@@ -1865,6 +1880,10 @@ def check_config_names(config, netlist):
 
 def verify(args):
     began = time.perf_counter()
+    timing = None
+    if getattr(args, "timing", False):
+        from . import verify_timing
+        timing = verify_timing.timing_inputs(args)
     chains = load_json(args.chains, "kupang-chains 1", "chain file")
     check_chain_file(chains, args.chains)
     config = load_config(args.config)
@@ -1895,12 +1914,19 @@ def verify(args):
     if args.sdc_shift and not Path(args.sdc_shift).is_file():
         raise InputError(f"cannot read shift SDC {args.sdc_shift}")
     verifier.run(args.sdc_shift)
+    section = None
+    log = ""
+    if timing is not None:
+        section, log = verify_timing.check(timing, verifier)
+        for key in ("shift_hold_worst_fast_ns", "shift_setup_worst_slow_ns",
+                    "hold_violation_count"):
+            verifier.figures[key] = section.get(key)
     verifier.figures["runtime_s"] = round(time.perf_counter() - began, 2)
     report = {
         "format": FORMAT, "design": netlist.top,
         "inputs": {"netlist": args.netlist, "odb": args.odb, "chains": args.chains,
                    "scandef": args.scandef, "config": args.config,
-                   "sdc_shift": args.sdc_shift},
+                   "sdc_shift": args.sdc_shift, "timing": timing},
         "checks": verifier.checks,
         "chains": [{"name": chain["name"], "scan_in": chain["scan_in"],
                     "scan_out": chain["scan_out"],
@@ -1913,14 +1939,15 @@ def verify(args):
         "figures": verifier.figures,
         "left_off": verifier.left_off,
         "synchronizers": verifier.synchronizers,
+        "shift_timing": section,
         "faults": [fault.as_dict() for fault in verifier.faults],
     }
-    return report
+    return report, log
 
 
 def main(args):
     try:
-        report = verify(args)
+        report, log = verify(args)
     except InputError as error:
         print(f"kupang-scan: error: {error}", file=sys.stderr)
         return 2
@@ -1930,6 +1957,8 @@ def main(args):
         out.mkdir(parents=True, exist_ok=True)
         (out / f"{report['design']}.verify.json").write_text(json.dumps(report, indent=1) + "\n")
         (out / f"{report['design']}.verify.txt").write_text(text)
+        if log:
+            (out / f"{report['design']}.verify.timing.log").write_text(log)
     sys.stdout.write(text)
     return 1 if report["faults"] else 0
 
