@@ -37,6 +37,7 @@ class Block:
         self.nets = {}
         self.free_override = {}
         self.hops = None
+        self.own_names = None
         self.tie_count = 0
 
     # Nets and pins
@@ -60,8 +61,18 @@ class Block:
         name = name or f"tie_{'hi' if value else 'lo'}_net_{self.tie_count}"
         tie_inst = f"tie_{'hi' if value else 'lo'}_{self.tie_count}"
         self.net(name)["constant"] = value
+        self.net(name)["driver_master"] = cell("TIEHIx1" if value else "TIELOx1")
         self.drive(name, tie_inst, "H" if value else "L")
         return name
+
+    def logic(self, name, inputs, output="Y", net=None):
+        """A combinational cell seen only through its nets, as the snapshot lists no gates."""
+        for pin, source in inputs.items():
+            self.load(source, name, pin)
+        return self.drive(net or f"{name}_y", name, output)
+
+    def inverter(self, name, source, net=None):
+        return self.logic(name, {"A": source}, net=net)
 
     # Geometry
 
@@ -240,6 +251,8 @@ class Block:
                     "ports": self.ports, "instances": self.instances, "nets": self.nets}
         if self.hops is not None:
             document["hops"] = self.hops
+        if self.own_names is not None:
+            document["own_names"] = self.own_names
         return document
 
     def write(self, path):

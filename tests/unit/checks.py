@@ -84,6 +84,29 @@ def check_balance(lengths):
         raise AssertionError(f"lengths {lengths} are not all {floor} or {floor + 1}")
 
 
+def check_run_kept(chains, run):
+    """RUN sits whole and in order in one chain, with no cell between its stages, and no
+    chain ends on a stage before the last."""
+    for chain in chains:
+        flops = [entry["inst"] for entry in chain["cells"] if entry["kind"] == "flop"]
+        if flops and flops[-1] in run[:-1]:
+            raise AssertionError(f"{chain['name']} ends inside the run, on {flops[-1]}")
+    holders = [chain for chain in chains
+               if set(run) & {entry["inst"] for entry in chain["cells"]}]
+    if len(holders) != 1:
+        raise AssertionError(f"the run {run} is spread over "
+                             f"{[chain['name'] for chain in holders] or 'no chain'}")
+    cells = [entry["inst"] for entry in holders[0]["cells"]]
+    missing = [name for name in run if name not in cells]
+    if missing:
+        raise AssertionError(f"{holders[0]['name']} lacks the stages {missing}")
+    start = cells.index(run[0])
+    if cells[start:start + len(run)] != list(run):
+        raise AssertionError(f"{holders[0]['name']} holds the run as "
+                             f"{cells[start:start + len(run)]}, expected {list(run)}")
+    return holders[0]
+
+
 def check_scandef_matches(scandef_chains, chain_file):
     """Reading the SCANDEF back gives every chain of the chain file in exact order."""
     chains = chain_file["chains"]

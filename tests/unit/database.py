@@ -2,7 +2,7 @@
 
 import subprocess
 
-from .kit import CELL_LEF, TECH_LEF, WIDTH_UM, cell
+from .kit import CELL_LEF, TECH_LEF, WIDTH_UM, cell, design_options
 
 DBU = 1000
 SITE = 54
@@ -195,3 +195,34 @@ def fill_rows(design):
             design.place(f"fill_{count}", "INVx1", row, A="din", Y=f"fill_{count}_y")
             count += 1
     return design
+
+
+# Pass inputs around a database
+
+SHIFT_SDC = """create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name clk_tx -period 10000 [get_ports clk_tx]
+set_case_analysis 1 [get_ports test_mode]
+"""
+
+FUNC_SDC = """create_clock -name clk_core -period 500 [get_ports clk_core]
+create_clock -name clk_tx -period 600 [get_ports clk_tx]
+set_clock_groups -asynchronous -group clk_core -group clk_tx
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+"""
+
+
+def database_inputs(folder, design, config):
+    """Write the database, both SDCs and the configuration, and return them as paths."""
+    inputs = folder / "in"
+    files = {"odb": design.write_odb(inputs), "sdc_shift": inputs / "shift.sdc",
+             "sdc_func": inputs / "func.sdc", "config": inputs / "scan.toml"}
+    files["sdc_shift"].write_text(SHIFT_SDC)
+    files["sdc_func"].write_text(FUNC_SDC)
+    files["config"].write_text(config)
+    return files
+
+
+def pass_options(files):
+    return [*design_options(), "--sdc-shift", files["sdc_shift"], "--sdc-func",
+            files["sdc_func"], "--config", files["config"]]

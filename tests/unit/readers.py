@@ -9,8 +9,17 @@ PROCEDURES = ["begin", "swap", "add_inst", "remove_inst", "add_net", "remove_net
               "place", "end"]
 
 
+# Every edit line counts towards ks::end, ks::place included
+COUNTED = ["swap", "add_inst", "remove_inst", "add_net", "remove_net", "connect", "disconnect",
+           "connect_port", "disconnect_port", "place"]
+
+
 class ChangeListError(AssertionError):
     pass
+
+
+def counted_lines(edits):
+    return sum(1 for edit in edits if edit[0] in COUNTED)
 
 
 def read_change_list(path):
@@ -55,6 +64,8 @@ class Netlist:
                 else:
                     self.pins[(inst, pin)] = name
                     self.masters.setdefault(inst, None)
+            if net.get("driver_master") and net.get("driver"):
+                self.masters[net["driver"][0]] = net["driver_master"]
         for port in snapshot["ports"]:
             if port.get("net"):
                 self.ports[port["name"]] = port["net"]
@@ -77,7 +88,7 @@ class Netlist:
 
     def apply_one(self, edit):
         command, arguments = edit[0], edit[1:]
-        if command not in ("legalized", "end"):
+        if command in COUNTED:
             self.edit_count += 1
         if command == "begin":
             if arguments[0] != self.design:
