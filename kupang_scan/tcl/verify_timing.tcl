@@ -166,17 +166,20 @@ proc ks::verify_timing {} {
 
   # Build the shift view
   # The derates go in ahead of the SDC, so that the SDC's own derates are the ones timed.
+  set view_start [clock milliseconds]
   set parasitics [ks::timing_parasitics]
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
   set ::clock_tree_built 1
   ks::read_shift_sdc
   set_propagated_clock [all_clocks]
-  ks::say "shift view with propagated clocks and $parasitics"
+  ks::say "shift view with propagated clocks and $parasitics in [ks::elapsed $view_start] s"
 
   # Time the pins and the endpoints
+  set timing_start [clock milliseconds]
   sta::find_timing_cmd 1
   sta::find_requireds
+  ks::say "timed the design in [ks::elapsed $timing_start] s"
   set lines [list [join [list format "kupang-shift-timing 1"] \t] \
     [join [list parasitics $parasitics] \t]]
   lappend lines {*}[ks::timing_pin_lines $pins]

@@ -117,7 +117,12 @@ def verify(design, out, sdc=SDC, extra=()):
     completed = subprocess.run([sys.executable, "-m", "kupang_scan", *map(str, words)],
                                env=environment, capture_output=True, text=True, timeout=900)
     output = completed.stdout + completed.stderr
-    print(output[-3000:], flush=True)
-    report_path = Path(out) / "shift_dev.verify.json"
-    report = json.loads(report_path.read_text()) if report_path.exists() else None
+
+    # Show the progress and the first faults
+    lines = output.splitlines()
+    faults = [line for line in lines if line.startswith("FAULT")]
+    print("\n".join(line for line in lines if not line.startswith("FAULT")), flush=True)
+    print("\n".join(faults[:20]), flush=True)
+    reports = list(Path(out).glob("*.verify.json"))
+    report = json.loads(reports[0].read_text()) if reports else None
     return completed.returncode, report, output
