@@ -46,6 +46,10 @@ Command            Does
                    ``--chains F``, ``--config F``, ``--library F`` or ``--lib F``,
                    optional ``--sdc-shift F``); writes ``DESIGN.verify.json`` and
                    ``.txt`` into ``--out``; exit status 1 on any fault
+``verify``         with ``--timing``, also times every scan hop in the shift mode
+                   (``--odb F``, ``--lib-fast F``, ``--lib-slow F``,
+                   ``--sdc-shift F``, optional ``--spef-fast F --spef-slow F``)
+                   and writes the timer's log as ``DESIGN.verify.timing.log``
 ``shift-bench``    writes a self-checking Verilog testbench that shifts known
                    patterns through every chain (``--chains F --netlist F
                    --out F``)
@@ -501,6 +505,64 @@ The shift SDC removes the setup and hold checks at the D pins of scan
 registers, because the scan enable deselects D in shift mode and ASAP7's scan
 cells carry D arcs with no condition. No exception in that file reaches an SI
 pin, a lockup latch or a scan port.
+
+Shift timing check
+~~~~~~~~~~~~~~~~~~
+
+``verify --timing`` times the shift mode as sign-off reads it. It loads the
+database with the fast and slow Liberty and derates cells and nets by 5% early
+and late. It then reads the shift SDC as written, so that the SDC's own
+derates win, and propagates every clock. It applies no case analysis of its
+own. A shift SDC
+that holds scan enable at its port therefore shows up as missing checks behind
+every clock gate, because an ``ICGx1`` whose test enable is held at 1 passes
+no rising edge. Parasitics come from ``--spef-fast`` and ``--spef-slow``.
+Without them they are estimated with the platform's wire RC, from the global
+routing guides where the database is routed and carries them, and from
+placement otherwise.
+
+The check times every pin that the chain file names (each ``SI`` pin and each
+lockup latch's ``D`` pin), every scan-out port, and the ``D`` pin of every scan
+register in the database. It then lists every hold endpoint whose slack is
+negative at the fast corner. A hop fails below 0 ns, without the
+``[margins] hold_ns`` of the reorder pass, since the check judges the design as
+it stands. These faults are reported, each with its chain and position where
+it has one.
+
+=======================  ====================================================
+Fault                    Raised when
+=======================  ====================================================
+``shift_check_missing``  an ``SI`` or lockup ``D`` pin lacks a hold check at
+                         the fast corner or a setup check at the slow corner
+                         (the fault names the clock gate in front of its
+                         register)
+``shift_hold``           a hop into an ``SI`` pin, a lockup ``D`` pin or a
+                         scan-out port has negative hold slack at the fast
+                         corner
+``shift_setup``          the same for setup at the slow corner
+``data_pin_timed``       a scan register's ``D`` pin has a hold check
+``shift_pin_missing``    the timer finds no pin that the chain file names
+``hold_unaccounted``     a failing hold endpoint is on no instance of the
+                         netlist
+``shift_timing``         the timer stopped or its result could not be read
+=======================  ====================================================
+
+Every other failing hold endpoint is a functional one that the shift SDC
+leaves timed. It is listed with its kind (register data, latch data, clock
+gate enable, asynchronous register input, output port or a macro pin) and its
+slack, and is no fault. A scan-out port without a check is listed too. The
+report's ``shift_timing`` section holds these lists and the figures below,
+which also go into ``figures``.
+
+=============================  ============================================
+Figure                         Meaning
+=============================  ============================================
+``shift_hold_worst_fast_ns``   worst hold slack over the scan hops at the
+                               fast corner
+``shift_setup_worst_slow_ns``  worst setup slack over the scan hops at the
+                               slow corner
+``hold_violation_count``       scan hops with negative hold slack
+=============================  ============================================
 
 Reorder pass
 ------------

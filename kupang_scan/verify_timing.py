@@ -327,6 +327,7 @@ def account(verifier, section, hops, data, result):
     # Scan hops
     holds = []
     setups = []
+    ranked = []
     for hop in hops:
         values = timed.get(hop.key)
         if values is None:
@@ -349,6 +350,7 @@ def account(verifier, section, hops, data, result):
                                                   clocks=values["clocks"], gates=gates))
         if values["hold"] is not None:
             holds.append(values["hold"])
+            ranked.append((values["hold"], hop))
             if values["hold"] < 0:
                 verifier.fault("shift_hold", f"hold slack {values['hold']:.4f} ns at the fast "
                                f"corner on the hop from {hop.text()}", chain=hop.chain,
@@ -401,6 +403,8 @@ def account(verifier, section, hops, data, result):
     # Figures
     section["shift_hold_worst_fast_ns"] = rounded(min(holds)) if holds else None
     section["shift_setup_worst_slow_ns"] = rounded(min(setups)) if setups else None
+    section["worst_hold_hops"] = [dict(hop.place(), slack_ns=value) for value, hop in
+                                  sorted(ranked, key=lambda pair: pair[0])[:10]]
     section["hold_violation_count"] = len(section["hold_violations"])
     section["functional_hold_count"] = len(section["functional_hold"])
     section["hold_violations"].sort(key=lambda item: item["slack_ns"])
