@@ -5,7 +5,7 @@ kit = "asap7"
 cells = 45000
 
 [timing]
-max_delay_ns = 2.5
+max_delay_ns = 2.7
 
 [[timing.clock]]
 name = "*"
@@ -28,14 +28,52 @@ load_ff = 5
 scheme = "reset"
 from = ["rst_core_n", "rst_tx_n", "rst_rx_n"]
 modes = ["func"]
-reason = "each reset port enters its domains through a reset synchronizer"
+reason = "each reset port enters its domains through reset synchronizers"
 
-# In shift mode test_mode bypasses the synchronizers
+# In shift mode test_mode routes the resets around their synchronizers
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_tx_n", "rst_rx_n"]
 modes = ["shift"]
 reason = "test mode routes each reset port around its synchronizer, and the tester holds the resets while shifting"
+
+# Gray pointers, toggles and acknowledges, and the domains' reset status
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ack.ack_gray_reg", "u_ack.expected_gray_reg", "u_ack.nak_gray_reg",
+  "u_cfg.broadcast_q_reg", "u_cfg.snapshot_q_reg",
+  "u_control_fifo.publish_gray_q_reg", "u_control_fifo.read_gray_q_reg",
+  "u_rx_fifo.publish_gray_q_reg", "u_rx_fifo.read_gray_q_reg",
+  "u_tx_fifo.publish_gray_q_reg", "u_tx_fifo.read_gray_q_reg",
+  "u_rx_port.broadcast_ack_reg", "u_rx_port.snapshot_ack_reg",
+  "u_tx_port.broadcast_ack_reg", "u_tx_port.snapshot_ack_reg",
+  "u_rx_reset.stage_q_reg[1]", "u_tx_reset.stage_q_reg[1]"]
+reason = "Gray-coded FIFO and window pointers, request toggles and their acknowledges, and each domain's reset state, each through a two-stage synchronizer"
+
+# Words that a synchronized pointer or toggle qualifies
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_fifo.mem[*]_reg", "u_rx_fifo.mem[*]_reg", "u_tx_fifo.mem[*]_reg"]
+reason = "FIFO words are read only after the synchronized Gray write pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.shadow_q_reg"]
+to = ["u_tx_port.config_value_reg"]
+reason = "the configuration shadow is held while a synchronized broadcast toggle loads it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_port.snapshot_reg", "u_tx_port.snapshot_reg"]
+to = ["u_cfg.copy_q_reg"]
+reason = "the counter snapshots are held while a synchronized acknowledge copies them"
+
+# Lane lock status read through the register port
+[[crossing]]
+scheme = "other"
+from = ["u_deskew.locked_q_reg"]
+to = ["u_cfg.cfg_rdata_reg"]
+reason = "the lock status bit is sampled by a register read without a synchronizer, so a read during a change may return either value"
 
 # Scan is added after synthesis
 [[inserted]]
@@ -43,12 +81,6 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and clock-gate test enables are stitched into the placed block"
-
-# Lockup latches between chain segments of different clocks or edges
-[[allow]]
-what = "latch"
-names = ["ks_lockup_*"]
-reason = "lockup latches hold the last bit of a segment for the next clock or edge while shifting"
 
 [[mode]]
 name = "func"

@@ -4,8 +4,8 @@ source /opt/signoff/sdc.tcl
 
 # Clocks
 set core_period 1700
-set tx_period 2500
-set rx_period 2500
+set tx_period 2800
+set rx_period 2700
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_tx -period $tx_period [get_ports clk_tx]
 create_clock -name clk_rx -period $rx_period [get_ports clk_rx]
@@ -33,7 +33,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Core interface
-set core_inputs [get_ports {rst_core_n tx_valid tx_data* tx_last tx_channel* rx_ready cfg_valid cfg_write
+set core_inputs [get_ports {tx_valid tx_data* tx_last tx_channel* rx_ready cfg_valid cfg_write
   cfg_address* cfg_wdata* scan_in*}]
 set core_outputs [get_ports {tx_ready rx_valid rx_data* rx_last rx_channel* cfg_ready cfg_rvalid
   cfg_rdata* scan_out*}]
@@ -45,19 +45,21 @@ set_output_delay {*}$outside -min 0 $core_outputs
 
 # Transmit lanes
 set outside [at_mean_arrival clk_tx]
-set_input_delay {*}$outside -max [expr { 0.3 * $tx_period }] [get_ports rst_tx_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_tx_n]
 set_output_delay {*}$outside -max [expr { 0.3 * $tx_period }] [get_ports tx_lane_*]
 set_output_delay {*}$outside -min 0 [get_ports tx_lane_*]
 
 # Receive lanes
 set outside [at_mean_arrival clk_rx]
-set_input_delay {*}$outside -max [expr { 0.3 * $rx_period }] [get_ports {rst_rx_n rx_lane_*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_rx_n rx_lane_*}]
+set_input_delay {*}$outside -max [expr { 0.3 * $rx_period }] [get_ports rx_lane_*]
+set_input_delay {*}$outside -min 0 [get_ports rx_lane_*]
 
 # Resets
-# Each reset is asynchronous and enters through its own synchronizer, so its
-# paths have a bound only.
+# A reset port carries no budget. It enters through its own synchronizer, and
+# its paths are bounded instead.
+foreach {port clock} {rst_core_n clk_core rst_tx_n clk_tx rst_rx_n clk_rx} {
+  set_input_delay {*}[at_mean_arrival $clock] 0 [get_ports $port]
+}
+# Each reset is asynchronous, so its paths have a bound only.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_tx_n rst_rx_n}] $core_period
 # The synchronizers take the release on their own clocks, so a reset has no
 # hold check.

@@ -47,7 +47,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Core interface, scan ports and scan enable
-set core_inputs [get_ports {rst_core_n tx_valid tx_data* tx_last tx_channel* rx_ready cfg_valid cfg_write
+set core_inputs [get_ports {tx_valid tx_data* tx_last tx_channel* rx_ready cfg_valid cfg_write
   cfg_address* cfg_wdata* scan_in* scan_en}]
 set core_outputs [get_ports {tx_ready rx_valid rx_data* rx_last rx_channel* cfg_ready cfg_rvalid
   cfg_rdata* scan_out*}]
@@ -59,19 +59,21 @@ set_output_delay {*}$outside -min 0 $core_outputs
 
 # Transmit lanes
 set outside [at_mean_arrival clk_tx]
-set_input_delay {*}$outside -max [expr { 0.3 * $shift_period }] [get_ports rst_tx_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_tx_n]
 set_output_delay {*}$outside -max [expr { 0.3 * $shift_period }] [get_ports tx_lane_*]
 set_output_delay {*}$outside -min 0 [get_ports tx_lane_*]
 
 # Receive lanes
 set outside [at_mean_arrival clk_rx]
-set_input_delay {*}$outside -max [expr { 0.3 * $shift_period }] [get_ports {rst_rx_n rx_lane_*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_rx_n rx_lane_*}]
+set_input_delay {*}$outside -max [expr { 0.3 * $shift_period }] [get_ports rx_lane_*]
+set_input_delay {*}$outside -min 0 [get_ports rx_lane_*]
 
 # Resets
-# Each reset is asynchronous, and in test mode it reaches the registers
-# directly, so its paths have a bound only.
+# A reset port carries no budget. In test mode it reaches the registers
+# directly, and its paths are bounded instead.
+foreach {port clock} {rst_core_n clk_core rst_tx_n clk_tx rst_rx_n clk_rx} {
+  set_input_delay {*}[at_mean_arrival $clock] 0 [get_ports $port]
+}
+# Each reset is asynchronous, so its paths have a bound only.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_tx_n rst_rx_n}] 2000
 # The tester holds the resets while shifting, so a reset has no hold check.
 set_false_path -hold -from [get_ports {rst_core_n rst_tx_n rst_rx_n}]
