@@ -20,8 +20,8 @@ class TimingFailure(Exception):
     pass
 
 
+# a scan hop, named by the pin that captures it (a scan-out port has no pin)
 class Hop:
-    """One scan hop, named by the pin that captures it (a scan-out port has no pin)."""
     __slots__ = ("chain", "position", "inst", "pin", "launch")
 
     def __init__(self, chain, position, inst, pin, launch):
@@ -56,7 +56,6 @@ def need_file(path, what):
 
 
 def timing_inputs(args):
-    """Check the timer's inputs before anything runs, and return them as absolute paths."""
     if not args.odb:
         raise InputError("verify --timing needs the database (--odb)")
     lib_fast = getattr(args, "lib_fast", None) or []
@@ -89,8 +88,8 @@ def timing_inputs(args):
 
 
 # pins to time
+# every hop of the chain file, into an SI pin, a lockup D pin or a scan-out port
 def scan_hops(chain_file):
-    """Every hop of the chain file, into an SI pin, a lockup D pin or a scan-out port."""
     hops = []
     for chain in chain_file["chains"]:
         launch = chain["scan_in"]
@@ -102,7 +101,6 @@ def scan_hops(chain_file):
 
 
 def data_pins(verifier):
-    """The D pin of every scan register in the netlist."""
     pins = []
     for name, instance in verifier.netlist.instances.items():
         if verifier.roles.is_scan_flop(instance.master):
@@ -232,8 +230,8 @@ def read_result(path):
 
 
 # accounting
+# ('scan', hop), ('data', None), ('functional', kind) or ('unknown', why)
 def endpoint_kind(verifier, endpoint, hops):
-    """Return ('scan', hop), ('data', None), ('functional', kind) or ('unknown', why)."""
     key = (endpoint["name"], endpoint["pin"])
     if key in hops:
         return "scan", hops[key]
@@ -272,9 +270,8 @@ def rounded(value):
     return None if value is None else round(value, 4)
 
 
+# Faults go to the verifier, and the report's section and the timer's log are returned.
 def check(inputs, verifier):
-    """Time the shift hops and account for every shift hold endpoint. Faults go to the
-    verifier, and the report's section and the timer's log are returned."""
     began = time.perf_counter()
     hops = scan_hops(verifier.chain_file)
     data = data_pins(verifier)
