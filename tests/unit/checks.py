@@ -133,7 +133,7 @@ class PlanRun:
     """One run of the planner on a snapshot that a test built."""
 
     def __init__(self, kupang, folder, block, config, library=None, pass_name="stitch",
-                 execute=True):
+                 execute=True, options=()):
         self.block = block
         self.design = block.design
         self.inputs = folder / "in"
@@ -158,7 +158,7 @@ class PlanRun:
         if execute:
             self.run = kupang("plan", pass_name, "--snapshot", self.snapshot_path,
                               "--library", self.library_path, "--config", self.config_path,
-                              "--out", self.out)
+                              "--out", self.out, *options)
 
     def input_error(self):
         assert_input_error(self.run, self.out, self.input_digests)
