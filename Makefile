@@ -16,14 +16,15 @@ include $(ROOT)/flow/noise.mk
 .DEFAULT_GOAL := test
 
 # CI
-# Every part runs even when an earlier one fails, and the summary names each.
+# Every part runs, and every target within it (-k), even after a failure, and
+# the summary names each part that failed.
 .PHONY: test unit faults
 test:
 	@status=0; failed=""; \
 	for part in unit link-ci faults; do \
 	  start=$$(date +%s); \
 	  echo "test: $$part"; \
-	  if $(MAKE) --no-print-directory -C $(ROOT) $$part; then \
+	  if $(MAKE) -k --no-print-directory -C $(ROOT) $$part; then \
 	    echo "test: $$part passed in $$(( $$(date +%s) - start )) s"; \
 	  else \
 	    echo "test: $$part FAILED after $$(( $$(date +%s) - start )) s"; \
