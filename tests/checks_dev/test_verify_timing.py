@@ -133,6 +133,35 @@ def test_sdc_the_timer_cannot_read_fails(design):
     assert "cannot read shift SDC" in output
 
 
+def without(option, count=1):
+    def edit(words):
+        for _ in range(count):
+            at = words.index(option)
+            del words[at:at + 2]
+        return words
+    return edit
+
+
+def netlist_instead(words):
+    at = words.index("--odb")
+    words[at:at + 2] = ["--netlist", words[at + 1].replace(".odb", ".v")]
+    return words
+
+
+@pytest.mark.parametrize("edit, message", [
+    (netlist_instead, "needs the database"),
+    (without("--lib-slow", 4), "Liberty of both corners"),
+    (without("--sdc-shift"), "shift SDC"),
+    (lambda words: words + ["--spef-fast", words[words.index("--sdc-shift") + 1]],
+     "both corners"),
+], ids=["netlist", "slow Liberty", "shift SDC", "one SPEF"])
+def test_missing_timing_input_is_refused(design, edit, message):
+    out = fresh("input")
+    status, report, output = timing_design.verify(design, out, edit=edit)
+    assert status == 2 and report is None
+    assert message in output
+
+
 # result file
 def result_lines(*lines):
     return "\n".join(["format\tkupang-shift-timing 1", "parasitics\tfrom SPEF", *lines,

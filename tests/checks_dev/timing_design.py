@@ -107,11 +107,13 @@ def chains(design):
     return json.loads(Path(design["chains"]).read_text())
 
 
-def verify(design, out, sdc=SDC, extra=()):
+def verify(design, out, sdc=SDC, extra=(), edit=None):
     """Run kupang-scan verify --timing and return its status, report and output."""
     words = ["verify", "--timing", "--odb", design["odb"], "--chains", design["chains"],
              "--scandef", design["scandef"], "--config", design["config"], "--sdc-shift", sdc,
              *lib_options(), "--out", out, *extra]
+    if edit is not None:
+        words = edit([str(word) for word in words])
     environment = dict(os.environ, PYTHONPATH=str(ROOT), KUPANG_THREADS="3")
     print(f"run: kupang-scan verify --timing on {design['odb']}", flush=True)
     completed = subprocess.run([sys.executable, "-m", "kupang_scan", *map(str, words)],
