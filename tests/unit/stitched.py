@@ -348,9 +348,16 @@ def check_report(report, snapshot, chain_file, margin, delay_cells):
     assert sorted(figures["lengths"]) == sorted(chain["length"] for chain in chains)
     assert figures["delay_cells"] == delay_cells, \
         f"{figures['delay_cells']} delay cells reported, {delay_cells} added"
+    # A hop that the timer has no check for is listed open with no slack
+    untimed = [item for item in report["open_hold"]
+               if item["reason"] == "not timed in the shift view"]
+    for item in untimed:
+        assert item["slack_ns"] is None, f"open hold {item}"
     for item in report["open_hold"]:
-        assert item["slack_ns"] < margin and item["reason"], f"open hold {item}"
-    assert figures["hops_below_margin_predicted"] == len(report["open_hold"]), \
+        if item not in untimed:
+            assert isinstance(item["slack_ns"], float) and item["slack_ns"] < margin \
+                and item["reason"], f"open hold {item}"
+    assert figures["hops_below_margin_predicted"] == len(report["open_hold"]) - len(untimed), \
         f"{figures['hops_below_margin_predicted']} predicted misses, open hold " \
         f"{report['open_hold']}"
     reported = sorted(entry["inst"] for entry in report["lockups"])

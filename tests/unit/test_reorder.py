@@ -10,7 +10,7 @@ import pytest
 from .blocks import config_text
 from .checks import check_run_kept
 from .kit import cell
-from .stitched import (DELAY_TIMING, ReorderRun, StitchedBlock, check_delay_branch,
+from .stitched import (DELAY_TIMING, PERIOD_NS, ReorderRun, StitchedBlock, check_delay_branch,
                        check_lockups, check_positions, data_term, reorder_library)
 
 MARGIN = 0.010
@@ -230,6 +230,61 @@ def test_skew_beyond_two_delay_cells_gets_a_lockup(kupang, scratch):
     assert figures["lockups_for_skew"] == 1 and figures["delay_cells"] == 0
     assert run.report()["open_hold"] == []
     assert [chain["length"] for chain in run.chains()["chains"]] == [6, 6]
+
+
+def test_untimed_segment_hop_is_listed_open(kupang, scratch):
+    stitched = late_in_segment(0.070)
+    stitched.override(*SEGMENT, hold_fast=None, setup_slow=None)
+    run = ReorderRun(kupang, scratch, stitched, segment_config())
+    run.check()
+    show(run)
+    listed = {(item["from"], item["to"]): item for item in run.report()["open_hold"]}
+    assert listed.get(tuple(SEGMENT), {}).get("reason") == "not timed in the shift view", listed
+    assert run.added("ks_") == {}, f"cells added: {run.added('ks_')}"
+
+
+def test_hop_on_a_dont_touch_net_is_kept_and_listed(kupang, scratch):
+    stitched, late = late_in_chain(BASE + 0.120)
+    stitched.build()
+    launch = "u_core.a_reg[2]"
+    net = stitched.block.instance(launch)["pins"]["QN"]
+    stitched.block.nets[net]["dont_touch"] = True
+    run = ReorderRun(kupang, scratch, stitched, config())
+    run.check()
+    show(run)
+    assert positions(run.chains(), [launch, late]) == positions(run.before, [launch, late])
+    listed = {(item["from"], item["to"]): item for item in run.report()["open_hold"]}
+    item = listed.get((launch, late))
+    assert item and item["reason"] == f"scan net {net} is dont-touch", listed
+    assert abs(item["slack_ns"] - stitched.hold(launch, late)) < 0.001
+    assert run.added("ks_") == {}, f"cells added: {run.added('ks_')}"
+
+
+def test_late_register_stays_inside_its_domain_run(kupang, scratch):
+    stitched = StitchedBlock(clocks=("clk_core", "clk_rx"))
+    falling = row_of_registers(stitched, [f"u_rx.f_reg[{index}]" for index in range(3)], ROW_A,
+                               clock="clk_rx", edge="fall", arrival=PERIOD_NS / 2 + BASE)
+    rising = row_of_registers(stitched, [f"u_core.c_reg[{index}]" for index in range(4)], ROW_A,
+                              start_x=24.0)
+    other = row_of_registers(stitched, [f"u_core.b_reg[{index}]" for index in range(6)], ROW_B)
+    late = rising[2]
+    stitched.late(late, BASE + 0.120)
+    stitched.chain(falling + rising, (0.0, ROW_A), (RIGHT, ROW_A))
+    stitched.chain(other, (0.0, ROW_B), (RIGHT, ROW_B))
+    run = ReorderRun(kupang, scratch, stitched, config())
+    run.check()
+    show(run)
+
+    # Check that the late register leads the rising run or swapped within its domain
+    figures = run.report()["figures"]
+    assert figures["hops_below_margin_predicted"] == 0, run.report()["open_hold"]
+    assert figures["delay_cells"] == 0 and figures["lockups_for_skew"] == 0
+    cells = next(cells for cells in run.order().values() if late in cells)
+    position = cells.index(late)
+    before = cells[position - 1] if position else None
+    print(f"{late} follows {before}")
+    assert before is None or before in falling or \
+        stitched.arrival(before) >= stitched.arrival(late), f"{late} follows {before}"
 
 
 # A late register at the end of a transmit run, ahead of a chain-rule latch
@@ -454,6 +509,9 @@ DELAY_FAULTS = {
                                  "below the margin before", None),
     "stitch_figure_kept": (edit_figure("swapped", 12), "stitch figures", None),
     "delay_cells_miscounted": (edit_figure("delay_cells", 1), "delay cells reported", None),
+    "open_hop_without_slack": (lambda files: files["report"]["open_hold"].append(
+        {"from": SEGMENT[0], "to": SEGMENT[1], "slack_ns": None, "reason": "unknown"}),
+        "open hold", None),
 }
 
 
