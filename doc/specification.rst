@@ -241,8 +241,11 @@ in the chain's length. A chain holds its falling segments ahead of its rising
 ones, which keeps latches to the domain changes.
 
 A synchronizer is a run of registers of one clock in which the first stage's
-D comes straight from a register of another clock or from an input port, and
-each stage but the last feeds only the next stage. The run is one ordered unit
+D comes from a register of another clock or from an input port, through at
+most four cells, and each stage but the last feeds only the next stage through
+buffers and inverters. A port that reaches an asynchronous set or reset pin is
+a reset and starts no run. A run found this way that is no synchronizer costs
+only an ordering constraint. The run is one ordered unit
 of its chain, with no lockup latch inside it, and a chain never ends inside it.
 
 The pre-ordered segment is kept whole and in its order in one chain. It counts
@@ -297,7 +300,11 @@ clock at the clock pin (for a clock gate, at its ``CLK`` pin), or ``null`` when
 none reaches it, with ``count`` the number of clocks seen; ``gate`` names the
 clock gate that the register is behind, or ``null``. ``arrival`` is the
 arrival of the active edge at the clock pin with propagated clocks, and is
-``null`` before the clock tree. ``nets`` holds every net that touches a pin of
+``null`` before the clock tree. ``sources`` lists the registers and input ports found in the fan-in of the
+instance's ``D`` pin within four cells, as ``["instance", NAME]`` or
+``["port", NAME]``, so that a synchronizer's first stage is seen through
+reset gating and a test-mode bypass. Power and ground nets are left out.
+``nets`` holds every net that touches a pin of
 a listed instance or a port, with its driver and loads as instance and pin
 (``PORT`` for a port); constant nets carry ``"constant": 0`` or ``1`` with the
 tie cell as driver and its master as ``driver_master``, so that a pass can

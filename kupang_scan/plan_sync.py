@@ -23,6 +23,32 @@ def clock_ports(snapshot, library):
     return found
 
 
+def reset_ports(snapshot, library, loads_of, drivers_of):
+    # A port that reaches an asynchronous set or reset pin is a reset, and a
+    # test-mode reset bypass puts it in the D cone of every register with a
+    # synchronous reset, so it is no synchronizer source.
+    cells = library["cells"]
+    found = set()
+    for port in snapshot.ports.values():
+        if port.direction != "input":
+            continue
+        frontier = [snapshot.net(port.net)]
+        for _ in range(TRACE_DEPTH):
+            following = []
+            for net in frontier:
+                if net is None:
+                    continue
+                for inst, pin in net.loads:
+                    instance = snapshot.instances.get(inst)
+                    if instance is not None:
+                        if pin in cells.get(instance.master, {}).get("async", ()):
+                            found.add(port.name)
+                    elif inst != "PORT" and len(loads_of.get(inst, [])) == 1:
+                        following.extend(drivers_of.get(inst, []))
+            frontier = following
+    return found
+
+
 def load_index(snapshot):
     index = {}
     for net in snapshot.nets.values():
@@ -87,6 +113,7 @@ def find_runs(snapshot, library, config, registers, excluded=()):
     drivers_of = driver_index(snapshot)
     quiet = set(config.scan_in) | {config.scan_enable} | set(config.shift)
     quiet |= clock_ports(snapshot, library)
+    quiet |= reset_ports(snapshot, library, loads_of, drivers_of)
     runs = []
     taken = set(excluded)
 
@@ -97,13 +124,18 @@ def find_runs(snapshot, library, config, registers, excluded=()):
 
         # check the first stage
         foreign = False
-        for kind, name in sources_of(data_net, snapshot, loads_of):
+        sources = register.instance.sources
+        if sources is None:
+            sources = sources_of(data_net, snapshot, loads_of)
+        for kind, name in sources:
             if kind == "port":
                 port = snapshot.ports.get(name)
                 if port is not None and port.direction == "input" and name not in quiet:
                     foreign = True
             else:
-                driver = snapshot.instances[name]
+                driver = snapshot.instances.get(name)
+                if driver is None:
+                    continue
                 entry = cells.get(driver.master, {})
                 if entry.get("kind") not in ("flop", "latch"):
                     continue

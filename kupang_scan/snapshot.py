@@ -21,6 +21,7 @@ class Instance:
     clock: dict | None
     gate: str | None
     arrival: dict | None
+    sources: list | None = None
 
 
 @dataclass
@@ -212,7 +213,9 @@ def parse_snapshot(data, path="<snapshot>"):
                                    x, y, str(record.get("orient", "R0")),
                                    bool(record.get("dont_touch", False)),
                                    bool(record.get("fixed", False)),
-                                   dict(pins), clock, record.get("gate"), record.get("arrival"))
+                                   dict(pins), clock, record.get("gate"), record.get("arrival"),
+                                   [tuple(source) for source in record["sources"]]
+                                   if isinstance(record.get("sources"), list) else None)
 
     # read nets
     nets = {}

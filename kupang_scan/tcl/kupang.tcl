@@ -607,6 +607,56 @@ proc ks::row_gaps {} {
 
 # Snapshot
 
+# Find the registers and ports in a data pin's fan-in
+# The walk stops after four cells or 64 nets, which is enough to see through
+# reset gating and a bypass mux ahead of a synchronizer's first stage.
+proc ks::data_sources {inst clocks} {
+  set iterm [$inst findITerm D]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return {}
+  }
+  set found {}
+  set frontier [list [$iterm getNet]]
+  array set seen {}
+  set visited 0
+  for {set depth 0} {$depth < 4 && [llength $frontier] > 0} {incr depth} {
+    set following {}
+    foreach net $frontier {
+      set name [$net getName]
+      if {[info exists seen($name)] || [incr visited] > 64} {
+        continue
+      }
+      set seen($name) 1
+      if {[$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          lappend found "\[\"port\", [ks::q [$bterm getName]]\]"
+        }
+      }
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set source [$driver getInst]
+        set source_name [ks::plain [$source getName]]
+        if {[dict exists $clocks $source_name]} {
+          lappend found "\[\"instance\", [ks::q $source_name]\]"
+          continue
+        }
+        foreach input [$source getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend following [$input getNet]
+          }
+        }
+      }
+    }
+    set frontier $following
+  }
+  return [lsort -unique $found]
+}
+
 proc ks::write_snapshot {path clocks {stage placed} {extra {}}} {
   variable block
   set start [clock milliseconds]
@@ -672,7 +722,7 @@ proc ks::write_snapshot {path clocks {stage placed} {extra {}}} {
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     set net_name null
-    if {$net ne "NULL"} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       set net_name [ks::q [ks::plain [$net getName]]]
       set nets_seen([$net getName]) $net
     }
@@ -715,7 +765,8 @@ proc ks::write_snapshot {path clocks {stage placed} {extra {}}} {
       set arrival "{[join $values {, }]}"
     }
     set location [$inst getLocation]
-    lappend items "{\"name\": [ks::q $name], \"master\": [ks::q [dict get $record master]], \"location\": \[[join $location {, }]\], \"orient\": [ks::q [$inst getOrient]], \"dont_touch\": [ks::json_bool [$inst isDoNotTouch]], \"fixed\": [ks::json_bool [$inst isFixed]], \"pins\": {[join $pins {, }]}, \"clock\": $clock, \"gate\": $gate, \"arrival\": $arrival}"
+    set sources [ks::data_sources $inst $clocks]
+    lappend items "{\"name\": [ks::q $name], \"master\": [ks::q [dict get $record master]], \"location\": \[[join $location {, }]\], \"orient\": [ks::q [$inst getOrient]], \"dont_touch\": [ks::json_bool [$inst isDoNotTouch]], \"fixed\": [ks::json_bool [$inst isFixed]], \"pins\": {[join $pins {, }]}, \"clock\": $clock, \"gate\": $gate, \"arrival\": $arrival, \"sources\": \[[join $sources {, }]\]}"
   }
   lappend parts "\"instances\": [ks::json_list $items]"
 
