@@ -103,5 +103,5 @@ Both censuses end in `CENSUS PASS`. The self-test (`link-selftest-full`) passed 
 
 - The clock tree built after this start has 240 to 250 ps of setup skew on each clock, because the tree builder balances the gated branches coarsely. The probes used the stock tree settings.
 - The CRC and counter paths set the periods. They are written as loops and chains in the RTL, and neither ABC nor Yosys's `opt_balance_tree` shortened them.
-- Sign-off was run only in part on the start databases: `--early` (sdc, constrained, exceptions, taps) passed on the reduced start, and crossings passed on both. The other checks need a routed branch.
+- Sign-off was run only in part on the start databases: `--early` (sdc, constrained, exceptions, taps) and crossings passed on both sizes. The other checks need a routed branch. The design check fails on the bench, which overrides the block's parameters.
 - `flow/common_post_final_report.tcl` reads the final SPEF into each corner and reports again. It ran once through routing on the reduced probe, but it is not yet in the block settings, because a change there reruns the start from synthesis.
