@@ -67,10 +67,16 @@ mkdir -p "$scratch/run"
 expect_failure "too few reruns" "at least three reruns" \
   python3 "$root/flow/noise_band.py" --out "$scratch/band" "$scratch/run" "$scratch/run"
 
-# Tabulate a band from runs without reports
-expect_failure "missing report" "is missing" \
+# Tabulate the same run four times
+expect_failure "repeated run" "each in its own folder" \
   python3 "$root/flow/noise_band.py" --out "$scratch/band" \
   "$scratch/run" "$scratch/run" "$scratch/run" "$scratch/run"
+
+# Tabulate a band from runs without reports
+mkdir -p "$scratch/baseline" "$scratch/noise-1" "$scratch/noise-2" "$scratch/noise-3"
+expect_failure "missing report" "is missing" \
+  python3 "$root/flow/noise_band.py" --out "$scratch/band" \
+  "$scratch/baseline" "$scratch/noise-1" "$scratch/noise-2" "$scratch/noise-3"
 
 if [ "$failures" -ne 0 ]; then
   echo "selftest: $failures failed"

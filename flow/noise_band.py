@@ -66,12 +66,13 @@ def main():
     parser.add_argument("branches", nargs="+", type=Path)
     args = parser.parse_args()
 
-    if len(args.branches) < 4:
-        fail("the band needs the baseline and at least three reruns")
+    branches = [branch.resolve() for branch in args.branches]
+    if len({branch.name for branch in branches}) < 4:
+        fail("the band needs the baseline and at least three reruns, each in its own folder")
 
     # Collect each branch's figures
     runs = {}
-    for branch in args.branches:
+    for branch in branches:
         print(f"noise_band: reading {branch}")
         figures = flow_figures(branch)
         if args.signoff:
