@@ -168,6 +168,8 @@ def plant_copy(row, where):
     build = ROOT / "build"
     if build.exists():
         (where / "build").symlink_to(build.resolve())
+    if row is None:
+        return
     path = where / row["file"]
     lines = path.read_text().splitlines(keepends=True)
     hits = [i for i, line in enumerate(lines) if line.strip() == row["line"]]
@@ -187,6 +189,19 @@ def run(args):
         rows = [row for row in rows if row["id"] in args.id]
     if len(rows) < 3:
         sys.exit("plant: fewer than three planted faults in the table")
+    # Run each check once on a clean copy
+    # A check that already fails there would count every fault as caught.
+    for check in sorted({row["check"] for row in rows}):
+        print(f"clean copy: {check}", flush=True)
+        with tempfile.TemporaryDirectory(prefix="fault-clean-", dir="/tmp") as temp:
+            where = Path(temp)
+            plant_copy(None, where)
+            result = subprocess.run(check, shell=True, cwd=where, capture_output=True,
+                                    text=True, timeout=args.timeout)
+        if result.returncode != 0:
+            print("\n".join("    " + line for line in result.stdout.splitlines()[-15:]))
+            sys.exit(f"plant: '{check}' fails on a clean copy, so it can catch nothing")
+
     caught = missed = 0
     for row in rows:
         start = time.time()
