@@ -13,6 +13,9 @@ BRANCH_CORES_reduced ?= 6
 # The block flow's own repair after the tree
 BRANCH_POST_CTS ?= $(LINK_ROOT)/flow/common_post_cts.tcl
 
+# Buffer for ports that a branch's edit connects (the platform's port buffer)
+BRANCH_PORT_BUFFER ?= BUFx2_ASAP7_75t_R
+
 # Stage inputs
 # A stage's key hashes the files that only it reads and the key of the stage
 # before it. Any other hook of the block flow counts as a placement input, so
@@ -22,12 +25,14 @@ BRANCH_FILES_cts = $(filter %_cts.tcl,$(BRANCH_HOOKS)) $(LINK_ROOT)/flow/branch_
   $(LINK_ROOT)/tests/cases/link/sdc/flow.sdc
 BRANCH_FILES_grt = $(filter %route.tcl %grt.tcl,$(BRANCH_HOOKS))
 BRANCH_FILES_final = $(filter %final_report.tcl,$(BRANCH_HOOKS))
-BRANCH_FILES_place = $(sort $(wildcard $(LINK_ROOT)/tests/cases/link/orfs/*.mk)) \
+BRANCH_FILES_place = $(LINK_ROOT)/flow/branch_pre_resize.tcl \
+  $(sort $(wildcard $(LINK_ROOT)/tests/cases/link/orfs/*.mk)) \
   $(filter-out $(BRANCH_FILES_cts) $(BRANCH_FILES_grt) $(BRANCH_FILES_final),$(BRANCH_HOOKS))
 BRANCH_FILES_route =
 BRANCH_FILES_gds =
 
-# Stamps cleared when a stage reruns
+# Stamps and times cleared when a stage reruns
+BRANCH_SPACE := $(subst ,, )
 BRANCH_FROM_place = place cts grt route final gds
 BRANCH_FROM_cts = cts grt route final gds
 BRANCH_FROM_grt = grt route final gds
@@ -63,6 +68,7 @@ BRANCH_ORFS_$(1)_$(2) = cd $$(BRANCH_DIR_$(1)_$(2)) && $(MAKE) -j1 --no-print-di
   OBJECTS_DIR=$$(BRANCH_DIR_$(1)_$(2))/objects NUM_CORES=$$(BRANCH_CORES_$(1)) \
   LINK_RTL_DIR=$(LINK_RTL_DIR) LINK_SCAN_CONFIG=$$(LINK_SCAN_$(1)) \
   LINK_PARAMS=$$(LINK_PARAMS_$(1)) $(LINK_ORFS_ARGS) \
+  PRE_RESIZE_TCL=$(LINK_ROOT)/flow/branch_pre_resize.tcl BRANCH_PORT_BUFFER=$(BRANCH_PORT_BUFFER) \
   POST_CTS_TCL=$(LINK_ROOT)/flow/branch_post_cts.tcl \
   BRANCH_POST_CTS_TCL=$(BRANCH_POST_CTS) \
   $(if $(5),BRANCH_PRE_REPAIR_TCL=$(abspath $(5))) $(4)
@@ -93,6 +99,8 @@ BRANCH_KEY_$(1)_$(2)_$(3) := $$(call link_hash,$(LINK_ROOT)/flow/branch.mk $$(BR
 $$(BRANCH_STAMPS_$(1)_$(2))/$(3)-$$(BRANCH_KEY_$(1)_$(2)_$(3)): | $$(BRANCH_STAMPS_$(1)_$(2))/$(4)-$$(BRANCH_KEY_$(1)_$(2)_$(4))
 	@echo "branch-$(2)-$(1): $(3), key $$(BRANCH_KEY_$(1)_$(2)_$(3))"
 	rm -f $$(foreach stage,$$(BRANCH_FROM_$(3)),$$(BRANCH_STAMPS_$(1)_$(2))/$$(stage)-*)
+	touch $$(BRANCH_DIR_$(1)_$(2))/stage_times.txt
+	sed -i -E '/^($$(subst $$(BRANCH_SPACE),|,$$(BRANCH_FROM_$(3)))) /d' $$(BRANCH_DIR_$(1)_$(2))/stage_times.txt
 	$$(if $$(filter place,$(3)),cp $$(BRANCH_DIR_$(1)_$(2))/edit/3_3_place_gp.odb \
 	  $$(LINK_DIR_$(1))/start/start.sdc $$(BRANCH_DIR_$(1)_$(2))/ && \
 	  mv $$(BRANCH_DIR_$(1)_$(2))/start.sdc $$(BRANCH_DIR_$(1)_$(2))/2_floorplan.sdc)
