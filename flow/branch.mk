@@ -8,6 +8,14 @@ include $(dir $(lastword $(MAKEFILE_LIST)))link.mk
 endif
 
 BRANCH_CORES_full ?= 12
+
+# Hold margin of the repairs after the tree and after global routing
+# At the block's 20 ps, nearly every scan hop of the full block fell a few
+# picoseconds short, and the hold buffers ran out (RSZ-0060) or failed to
+# legalize (DPL-0036) in both branches. Placement-estimated hold slack on the
+# scan hops lay within 6.1 ps of the routed figure at the 99th percentile and
+# 12.6 ps at most, and the SDC carries the 5% derates and 10 ps of uncertainty.
+BRANCH_HOLD_MARGIN ?= 10
 BRANCH_CORES_reduced ?= 6
 
 # The block flow's own repair after the tree
@@ -62,6 +70,7 @@ BRANCH_DIR_$(1)_$(2) = $(LINK_BUILD)/link-$(1)/$(2)
 BRANCH_STAMPS_$(1)_$(2) = $$(BRANCH_DIR_$(1)_$(2))/stamps
 BRANCH_KEY_$(1)_$(2)_edit := $(3)
 BRANCH_ORFS_$(1)_$(2) = cd $$(BRANCH_DIR_$(1)_$(2)) && $(MAKE) -j1 --no-print-directory \
+  HOLD_SLACK_MARGIN=$(BRANCH_HOLD_MARGIN) \
   -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$$(LINK_CONFIG_$(1)) \
   WORK_HOME=$$(BRANCH_DIR_$(1)_$(2))/orfs RESULTS_DIR=$$(BRANCH_DIR_$(1)_$(2)) \
   LOG_DIR=$$(BRANCH_DIR_$(1)_$(2))/logs REPORTS_DIR=$$(BRANCH_DIR_$(1)_$(2))/reports \
