@@ -562,6 +562,11 @@ leaves 2.4 ns of the 5 ns half period for wire and for skew between the clock
 trees. Shift setup is thus met by construction, and shift hold is the figure
 that matters. At 804 registers a chain, a pattern takes about 8 us to load.
 
+In shift mode the D pins of scan registers are deselected, so their setup
+check is replaced by a bound of one shift period (10 ns) and their hold check
+is removed. That bound is the longest ``set_max_delay`` of the block. The
+functional crossings keep their own, shorter bounds.
+
 Falling-edge capture
 ~~~~~~~~~~~~~~~~~~~~
 

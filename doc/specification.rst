@@ -508,10 +508,14 @@ The shift period is 10 ns (a 100 MHz tester shift clock), written as 10000
 in the SDC because ASAP7's Liberty works in picoseconds. Falling-to-rising
 hops then have 5 ns, which exceeds any shift path on the blocks by far, so
 shift setup is met by construction and shift hold is the figure that matters.
-The shift SDC removes the setup and hold checks at the D pins of scan
-registers, because the scan enable deselects D in shift mode and ASAP7's scan
-cells carry D arcs with no condition. No exception in that file reaches an SI
-pin, a lockup latch or a scan port.
+The shift SDC removes the hold check at the D pins of scan registers and
+replaces their setup check by a bound of one shift period, because the scan
+enable deselects D in shift mode and ASAP7's scan cells carry D arcs with no
+condition. The bound keeps every crossing into D bounded, as sign-off asks.
+The removed hold check is a false path inside one clock, and its proof is the
+unit test that evaluates every scan cell's next state from the installed
+Liberty and finds it independent of D while SE is high. No exception in that
+file reaches an SI pin, a lockup latch or a scan port.
 
 Shift timing check
 ~~~~~~~~~~~~~~~~~~

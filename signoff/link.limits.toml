@@ -5,7 +5,8 @@ kit = "asap7"
 cells = 45000
 
 [timing]
-max_delay_ns = 2.7
+# One shift period, the bound on the deselected D pins in shift mode
+max_delay_ns = 10
 
 [[timing.clock]]
 name = "*"

@@ -30,9 +30,14 @@ set scan_registers [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]
 if { [llength $scan_registers] > 0 } {
   # Scan enable is 1 at every scan register while shifting.
   set_case_analysis 1 [get_pins -of_objects $scan_registers -filter "lib_pin_name == SE"]
-  # Scan enable deselects D while shifting. The scan cells keep D arcs without
-  # a condition, so the checks at D are removed.
-  set_false_path -to [get_pins -of_objects $scan_registers -filter "lib_pin_name == D"]
+  set scan_data [get_pins -of_objects $scan_registers -filter "lib_pin_name == D"]
+  # Scan enable deselects D while shifting, and the scan cells keep D arcs
+  # without a condition. The setup check at D gives way to a bound of one shift
+  # period, which keeps every crossing into D bounded.
+  set_max_delay -ignore_clock_latency -to $scan_data $shift_period
+  # The hold check at D goes. With SE at 1 the cell's output is a function of
+  # SI alone, which the scan library's Liberty test shows for every scan cell.
+  set_false_path -hold -to $scan_data
 }
 
 # Derates
