@@ -91,12 +91,28 @@ def candidate_lines(path):
     lines = path.read_text().splitlines()
     result = []
     in_docstring = False
+    depth = 0
+    continued = False
     for number, line in enumerate(lines, 1):
         stripped = line.strip()
         if suffix == ".py" and stripped.count('"""') % 2 == 1:
             in_docstring = not in_docstring
             continue
         if in_docstring or not stripped or stripped.startswith(comment):
+            continue
+
+        # Skip continued lines, since deleting one does not build
+        # Python continues inside brackets, Tcl only after a backslash.
+        inside = depth > 0 or continued
+        continued = stripped.endswith("\\")
+        if suffix == ".py":
+            depth += sum(stripped.count(mark) for mark in "([{")
+            depth -= sum(stripped.count(mark) for mark in ")]}")
+        else:
+            words = stripped.removesuffix("{").removeprefix("}")
+            depth += words.count("[") - words.count("]") + words.count("{") - words.count("}")
+        depth = max(depth, 0)
+        if inside or depth > 0 or continued:
             continue
         if stripped.startswith(("import ", "from ", "def ", "class ", "proc ", "namespace ", "@")):
             continue
@@ -148,12 +164,13 @@ def draw(args):
             continue
         if sum(1 for _, other in candidate_lines(path) if other.strip() == line.strip()) != 1:
             continue
-        rows.append({"id": f"F{len(rows) + 1}", "file": str(path.relative_to(ROOT)),
+        number_id = max((int(row["id"][1:]) for row in rows), default=0) + 1
+        rows.append({"id": f"F{number_id}", "file": str(path.relative_to(ROOT)),
                      "line": line.strip(), "operator": operator, "mutant": mutant.strip(),
                      "check": args.check, "drawn": f"seed {args.seed}, line {number}",
                      "status": "listed"})
         made += 1
-        print(f"drew F{len(rows)}: {path.relative_to(ROOT)}:{number} {operator}")
+        print(f"drew {rows[-1]['id']}: {path.relative_to(ROOT)}:{number} {operator}")
     write_table(rows)
 
 
