@@ -25,27 +25,27 @@ design now carries and the test or run that covers it. A second set of cases
      - The shift SDC removes the checks at the D pins of scan registers, with
        the reason written. No exception reaches an SI pin, a lockup latch or a
        scan port, and ``verify --sdc-shift`` rejects one that does.
-     - open
+     - ``tests/unit/test_verify.py`` (exception reaching the scan path rejected, cross-clock D path not an SI hold path), ``tests/unit/test_shift_exception.py`` (proof that D is deselected), ``tests/checks_dev/test_verify_timing.py`` (D-pin checks left in are caught)
    * - R2
      - Falling-edge registers synthesize to ``DFFLQx4``, which has no twin, so
        every falling register is left off.
      - high
      - Synthesis keeps ``DFFHQx4`` and ``DFFLQx4`` out.
-     - open
+     - the start database's register census in ``runs/link/start/README.md`` (144 falling-edge scannable registers at full size)
    * - R3
      - ASAP7 stores the inverted value, so a test on next state finds no scan
        cell.
      - medium
      - The scan library compares output functions with the enable low and
        high.
-     - open
+     - ``tests/unit/test_library.py`` (twin table from the installed Liberty, twin judged by output function)
    * - R4
      - A hop that ends in a delay cell counts only the short stub to SI, so the
        scan-wire figure shrinks as hold fixes grow.
      - high
      - Scan wire is traced back through scan-only cells to the first pin shared
        with functional logic. Delay cells go beside the launching register.
-     - open
+     - ``tests/unit/test_scan_wire.py`` (hop through a lockup and two delay cells, measured by hand) and the scan-wire figures of both full-size branches in ``runs/link/``
    * - R5
      - A reseeded baseline shows almost no spread, because the only seed reaches
        detailed routing alone, while the candidate moves the tree and repair.
@@ -53,14 +53,14 @@ design now carries and the test or run that covers it. A second set of cases
      - The noise band is the spread over three or more baseline reruns with
        neutral changes that pass through every step, each with its own router
        seed.
-     - open
+     - ``make link-noise`` (``flow/noise.mk``); its record is open in ``runs/link/noise/``
    * - R6
      - Two SRAMs flush with the core edge with touching halos close a pocket. A
        blocked grid path gives an infinite distance.
      - high
      - Distance is Manhattan plus a penalty per macro crossed, finite
        everywhere.
-     - open
+     - ``tests/unit/test_islands.py`` (enclosed pocket)
    * - R7
      - With every gate's SE tied to scan enable and held at 1, OpenSTA passes no
        edge, so gated registers read as unclocked and are excused.
@@ -68,39 +68,39 @@ design now carries and the test or run that covers it. A second set of cases
      - One shift-clock routine applies the shift values at the registers' SE
        pins and leaves the gates' enables free. A pass stops if a gated
        register shows no clock.
-     - open
+     - ``tests/unit/test_clock_gates.py`` and ``tests/unit/test_database.py`` (gated registers through stitch and verify)
    * - R8
      - After a netlist drop no pass can keep the old chains.
      - high
      - ``stitch --previous`` keeps the previous chains and takes in new
        registers.
-     - open
+     - not built yet: ``stitch --previous`` answers that it is not built
    * - R9
      - A chain ends on stage 2 of a three-stage synchronizer, or splits it.
      - medium
      - The whole run is one ordered unit with no lockup inside and never ends a
        chain.
-     - open
+     - ``tests/unit/test_synchronizer.py`` and ``tests/unit/test_sync_realistic.py`` (three stages beside a scan-out port, with inverters and reset gating)
    * - R10
      - A full channel between SRAM halos cannot take the larger scan twins, and
        legalization fails after the edits.
      - medium
      - Row capacity is checked before any edit. File runs write nothing until
        legalization succeeds. The change list records every moved cell.
-     - open
+     - ``tests/unit/test_capacity.py`` and ``tests/unit/test_database.py`` (full rows stop the pass, replay equals the pass's database)
    * - R11
      - A release run takes about 5 hours, and three branches at once need more
        memory than the machine has.
      - medium
      - Branches run two at a time, and every stage is a file target that
        resumes.
-     - open
+     - the stage times of the full-size runs in ``runs/link/``
    * - R12
      - A 5,000-cell reduced block leaves no room in CI for the planted faults.
      - medium
      - The reduced block is about 3,000 cells. Tool faults are caught by unit
        tests.
-     - open
+     - CI's own time in ``runs/ci/README.md``
    * - S1
      - Sign-off's shift mode holds scan enable at 1, so every clock gate whose
        SE is on scan enable passes no rising edge. Hold on a hop between two
@@ -108,7 +108,7 @@ design now carries and the test or run that covers it. A second set of cases
      - high
      - The shift SDC sets its case values at the scan cells' SE pins and leaves
        the gates' enables free.
-     - open
+     - ``tests/checks_dev/test_verify_timing.py`` (scan enable held at the port loses the gated SI checks and is caught) and ``verify --timing``
    * - S2
      - With chains filled domain by domain, a netlist drop that adds only core
        registers leaves a receive-only chain short, and moves within one domain
@@ -116,11 +116,11 @@ design now carries and the test or run that covers it. A second set of cases
      - medium
      - Rebalancing may open a new domain segment in a chain, with the lockup
        latches that the chain rules require.
-     - not built yet
+     - not built yet: the rule is in the specification's incremental stitch section
    * - S3
      - A SCANDEF with FLOATING and ORDERED groups loses the chain order, so the
        incremental pass cannot keep it and ``verify`` accepts a wrong order.
      - medium
      - Each chain is one ORDERED list in traced order, lockup latches at
        ``BITS 0``, and ``verify`` compares the order exactly.
-     - open
+     - ``tests/unit/test_outputs.py`` (SCANDEF in traced order, read back) and ``tests/unit/test_verify.py`` (order compared exactly)
