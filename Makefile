@@ -12,6 +12,7 @@ endif
 
 include $(ROOT)/flow/ci.mk
 include $(ROOT)/flow/noise.mk
+include $(ROOT)/flow/reorder.mk
 
 .DEFAULT_GOAL := test
 
@@ -34,10 +35,11 @@ test:
 	if [ $$status -ne 0 ]; then echo "test: failed:$$failed"; fi; \
 	exit $$status
 
-# Run the unit tests
+# Run the unit tests and the developer tests
 # pytest exits with 5 when it collects nothing, and that fails here too.
 unit:
-	cd $(ROOT) && python3 -m pytest -v tests/unit
+	cd $(ROOT) && python3 -m pytest -v tests/unit tests/planner_dev tests/tcl_dev tests/checks_dev \
+	  tests/reorder_dev
 
 # Run the planted faults
 faults:
