@@ -1,0 +1,32 @@
+# Reorder before timing repair
+
+source $::env(LINK_ROOT)/kupang_scan/tcl/kupang.tcl
+
+# Clear the results of an earlier run
+file delete -force $::env(REORDER_OUT)
+
+# Reorder the stitched chains in this session
+# The pass runs in a second OpenROAD, which imports the tool from the checkout.
+if { [info exists ::env(PYTHONPATH)] && $::env(PYTHONPATH) ne "" } {
+  set ::env(PYTHONPATH) $::env(LINK_ROOT):$::env(PYTHONPATH)
+} else {
+  set ::env(PYTHONPATH) $::env(LINK_ROOT)
+}
+set reorder_start [clock seconds]
+ks::reorder_in_session [list \
+  out $::env(REORDER_OUT) \
+  config $::env(LINK_SCAN_CONFIG) \
+  sdc_shift $::env(REORDER_SHIFT_SDC) \
+  chains $::env(REORDER_CHAINS) \
+  lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] \
+  lib_fast $::env(FAST_LIB_FILES) \
+  lib_slow $::env(SLOW_LIB_FILES)]
+puts "reorder: pass done in [expr { [clock seconds] - $reorder_start }] s"
+
+# Print the pass's report
+set report [open $::env(REORDER_OUT)/[[ord::get_db_block] getName].report.txt r]
+puts [read $report]
+close $report
+
+# Estimate the new and rewired nets for the repair
+estimate_parasitics -placement
