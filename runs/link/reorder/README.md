@@ -1,0 +1,121 @@
+# Reorder branch of the link controller
+
+The reorder branch is the candidate branch with `kupang-scan reorder` added after clock-tree synthesis. It takes the candidate's stitch of the start database and runs the same branch steps. The pass runs in the flow's own OpenROAD session, after the post-tree hook has hung the SRAM clocks on the register tree, restored the dont-touch flags and reread the flow SDC with the tree built, and just before the flow's timing repair. `flow/reorder_pre_repair.tcl` calls `ks::reorder_in_session`, which runs the pass on a copy of the database in a second OpenROAD and replays its change list in the session under an ECO journal. The hook then estimates parasitics again so that the repair sees the new nets.
+
+The pass writes a new chain file and SCANDEF into `build/link-<cfg>/reorder/reorder/`. Verify, the shift timing check, the shift bench and the scan-wire measurement of this branch read those files.
+
+## Running it
+
+You build the reduced branch and its checks from the project's root:
+
+```
+make reorder-reduced BRANCH_CORES_reduced=4
+make reorder-full BRANCH_CORES_full=4
+```
+
+| Target | Result in `build/link-<cfg>/reorder/` |
+|---|---|
+| `reorder-stitch-<cfg>` | `stitch/` (copied from the candidate when its stitch has the same key) and `edit/3_3_place_gp.odb` |
+| `reorder-routed-<cfg>` | the branch through the final report, with `reorder/` written in the tree stage and the pass's lines in `logs/4_1_cts.log` |
+| `reorder-picture-<cfg>` | `chains.png`, the reordered chains over the placement after the tree |
+| `reorder-verify-<cfg>` | `verify/`, the chains traced in `6_final.v` |
+| `reorder-timing-<cfg>` | `timing/`, `kupang-scan verify --timing` on `6_final.odb` with `6_final.spef` for both corners |
+| `reorder-bench-<cfg>` | `bench/`, the shift bench on `6_final.v` in Icarus |
+| `reorder-scan-wire-<cfg>` | `scan_wire/reorder.json` |
+| `reorder-<cfg>` | all of the above, then a summary from `flow/reorder_figures.py` |
+
+The stitch key follows the candidate's key, and the tree stage's key also hashes the hook. The scan-wire target measures this branch alone. The baseline's figure comes from the candidate's `scan-wire-<cfg>` target, so that a reorder run never starts a baseline branch of its own. The ORFS extraction writes one SPEF, which the timing check reads for both corners.
+
+## Reduced block
+
+The reduced branch was built from the start database with key 9eba7726 (branch edit key db6fbdc1). The candidate had no reduced stitch, so the branch ran its own. The pass ran in the session as intended:
+
+```
+branch: sourcing /work/main/flow/reorder_pre_repair.tcl before timing repair
+kupang-scan: timed 1026 hops in 0.7 s, 0 without a hold check
+kupang-scan: fitted the hold model on 1021 hops: leaf 25.3 ps (rms 6.6 ps, 568 hops), tree 13.0 ps (rms 8.2 ps, 453 hops), 0.714 ps/um
+kupang-scan: reordered 46 registers: predicted hold misses 139 before and 95 after
+kupang-scan: planned 782 edits: 0 lockup latches added, 0 removed, 104 delay cells, 0 hops left open
+kupang-scan: retimed 1026 hops: worst shift hold 0.01 ns, 0 below the margin
+kupang-scan: change list checked: 843 edits in 0.2 s
+kupang-scan: reordered link_top in the session
+reorder: pass done in 26 s
+```
+
+The pass's own figures, all with placement-estimated parasitics after the tree, are below.
+
+| Figure | Before the pass | After the pass |
+|---|---|---|
+| Hops below the 10 ps margin | 139 of 1026 | 0 |
+| Worst shift hold at the fast corner | -12.6 ps | +10.0 ps |
+| Worst shift setup at the slow corner | | 4.69 ns |
+| Scan wire estimate | 1,692 um | 1,785 um |
+| Registers moved | | 46 |
+| Lockup latches added, removed | | 0, 0 |
+| Delay cells added | | 104 (80 BUFx2, 19 HB2xp67, 5 HB1xp67) |
+
+The flow's repair after the tree then found 123 hold endpoints below its own 10 ps margin under the flow SDC and inserted 122 hold buffers. The endpoints in its log are SRAM data and address pins, D pins and one SI pin (`u_cfg.staging_q_reg[15]/SI`, 1.2 ps short).
+
+The routed block was checked as follows.
+
+| Check | Result |
+|---|---|
+| Shift bench (4 chains of 257, 321 cycles) | pass, 0 mismatches |
+| Verify on `6_final.v` | fail, 18 synchronizer faults (below) |
+| Shift timing on `6_final.odb` | fail, 2 hold faults on scan-in port hops |
+| Worst shift hold over register hops | +7.7 ps (`u_tx.nak_sample_q_reg[3]` to `u_tx.ack_seen_q_reg[0]`) |
+| Worst shift setup at the slow corner | 1.84 ns |
+| Delay cells of the pass in the routed netlist | 104 of 104, masters unchanged |
+| Hold buffers in the routed netlist | 186 |
+| Routed scan-only wire | 1,668.8 um on 1,162 nets |
+
+For comparison, the reduced baseline branch (stock DFT, edit key 801baaaa, same start database) has 706 hold buffers in its routed netlist and 1,864.5 um of scan-only wire. That wire figure was measured here with `kupang-scan scan-wire` on its `6_final.odb` and is not the output of a make target. No reduced candidate branch existed, so the effect of the pass alone on hold buffers and routed wire at this size was not measured.
+
+![Reordered chains of the reduced block](chains_reduced.png)
+
+The picture was drawn by `flow/candidate_picture.py` from the pass's snapshot and chain file. Each chain has its own colour, and the SRAMs are grey.
+
+### Synchronizer faults
+
+Verify reports 18 faults of this form:
+
+```
+FAULT synchronizer [chain0, u_deskew.fall_q[0]_reg[4]]: synchronizer u_deskew.fall_q[0]_reg[4] > u_deskew.rise_q[0]_reg[4] > u_deskew.line_q[0]_reg[31] is split across chains
+```
+
+The same 18 faults appear when verify runs on the stitch's own netlist, SCANDEF and chain file, so the reorder pass did not cause them. Each run starts at a falling-edge register of `clk_rx` that captures a receive lane and continues on the rising edge. The stitch planner builds runs within one clock and edge, while verify follows a run across both edges of one clock. The candidate branch will fail verify in the same way.
+
+### Scan-in hold faults
+
+```
+FAULT shift_hold [chain1, position 0, u_tx_port.config_value_reg[12]]: hold slack -0.0216 ns at the fast corner on the hop from scan_in[1] to u_tx_port.config_value_reg[12]/SI
+FAULT shift_hold [chain3, position 0, u_rx_fifo.mem[1]_reg[0]]: hold slack -0.0200 ns at the fast corner on the hop from scan_in[3] to u_rx_fifo.mem[1]_reg[0]/SI
+```
+
+The reorder pass leaves out the hops from scan-in ports and expects the flow's repair to fix them. Both ports are timed against `clk_core`, but the first cells of these chains are on `clk_tx` and `clk_rx`. The flow SDC removes the hold checks between different clocks, so the flow never repaired these two hops. The shift SDC relates every clock, and there they fail.
+
+The shift timing check also lists 16 functional hold endpoints at the transmit replay SRAM's `wd_in` pins (worst -20.7 ps). The shift SDC leaves those pins timed, and the check does not count them as faults.
+
+## Full-size block
+
+`make -k reorder-full BRANCH_CORES_full=4` was started beside the full baseline and candidate branches. The candidate's full stitch had been built with an older shift SDC, so its key differed and the branch ran its own stitch (50 s). Placement took 272 s. In the tree stage the pass stopped before any edit:
+
+```
+kupang-scan: timed 10858 hops in 11.4 s, 0 without a hold check
+kupang-scan: fitted the hold model on 10853 hops: leaf 25.1 ps (rms 5.6 ps, 3899 hops), tree 4.3 ps (rms 9.4 ps, 6954 hops), 0.585 ps/um (0.3 s)
+kupang-scan: reordered 1160 registers: predicted hold misses 5160 before and 4087 after (89.7 s)
+kupang-scan: error: row ROW_0_3 segment [65.502, 71.442] um cannot take 1 new cells and 0 wider scan twins: they need 5 sites, and 2 are free there and in the rows within 3 rows
+kupang-scan: error: the planner stopped with status 3
+Error: cts.tcl, 90 the reorder pass stopped: child process exited abnormally
+```
+
+Before the pass, 5,160 of the 10,858 hops were below the 10 ps margin and 2,037 were below zero, with the worst at -45.2 ps. The segment that stopped the plan lies in the 6 um gap between the halos of two bottom-row SRAMs (x from 55.1 to 63.5 um and from 73.5 to 81.9 um). The planner refuses the whole plan when one segment cannot take its delay cells, so the tree stage failed and nothing after it ran. The session's database was left unedited.
+
+At the same point in the tree stage, the flow's own repair inserted 6,242 hold buffers in the full candidate branch and 4,934 in the full baseline. That repair may move other cells during legalization, while the reorder pass holds every other instance in place. The full branch cannot go on until the planner leaves a hop that has no room for its delay cells to the flow's repair, or finds room further away.
+
+## Not run
+
+- Sign-off (`signoff run signoff/link.toml`) was not run on the reorder branch.
+- The equivalence check and the functional simulation with forced lockup latches were not run.
+- No reduced candidate branch was run, so there is no like-for-like comparison of the pass at reduced size.
+- No full-size figures after the tree exist, because the pass stopped.
