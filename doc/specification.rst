@@ -240,12 +240,14 @@ until the falling edge. A lockup latch adds no shift cycle and does not count
 in the chain's length. A chain holds its falling segments ahead of its rising
 ones, which keeps latches to the domain changes.
 
-A synchronizer is a run of registers of one clock in which the first stage's
+A synchronizer is a run of registers of one domain in which the first stage's
 D comes from a register of another clock or from an input port, through at
 most four cells, and each stage but the last feeds only the next stage through
 buffers and inverters. A port that reaches an asynchronous set or reset pin is
 a reset and starts no run. A run found this way that is no synchronizer costs
-only an ordering constraint. The run is one ordered unit
+only an ordering constraint. A run ends where the clock edge changes, because
+a falling-edge capture of an input that is sampled again on the rising edge
+(the usual half-cycle capture) is no crossing. The run is one ordered unit
 of its chain, with no lockup latch inside it, and a chain never ends inside it.
 
 The pre-ordered segment is kept whole and in its order in one chain. It counts

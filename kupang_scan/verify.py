@@ -939,7 +939,7 @@ class Verifier:
                 following_cell = self.roles.cell(self.netlist.instances[following].master)
                 if not following_cell or following_cell["kind"] != "flop" or \
                         pin != following_cell["data"] or following in run or \
-                        self.register_clock(following)[0] != clock[0]:
+                        self.register_clock(following)[:2] != clock[:2]:
                     break
                 run.append(following)
             if len(run) > 1:
