@@ -28,14 +28,26 @@ set_load 5 [all_outputs]
 
 # Core interface
 set core_inputs [get_ports {tx_valid tx_data* tx_last tx_channel* rx_ready cfg_valid cfg_write
-  cfg_address* cfg_wdata* scan_in*}]
+  cfg_address* cfg_wdata*}]
 set core_outputs [get_ports {tx_ready rx_valid rx_data* rx_last rx_channel* cfg_ready cfg_rvalid
-  cfg_rdata* scan_out*}]
+  cfg_rdata*}]
 set outside [at_mean_arrival clk_core]
 set_input_delay {*}$outside -max [expr { 0.3 * $core_period }] $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max [expr { 0.3 * $core_period }] $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
+
+# Scan ports
+# A chain may start or end on any clock, so the scan ports are timed against
+# every clock. Timed against one clock alone, the first hop of a chain on
+# another clock was never repaired for hold, and failed in shift mode.
+foreach {clock period} [list clk_core $core_period clk_tx $tx_period clk_rx $rx_period] {
+  set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside -max [expr { 0.3 * $period }] -add_delay [get_ports scan_in*]
+  set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_in*]
+  set_output_delay {*}$outside -max [expr { 0.3 * $period }] -add_delay [get_ports scan_out*]
+  set_output_delay {*}$outside -min 0 -add_delay [get_ports scan_out*]
+}
 
 # Test controls
 # The test controls are left free, so that repair sees the shift paths too.

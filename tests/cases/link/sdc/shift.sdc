@@ -53,14 +53,25 @@ set_load 5 [all_outputs]
 
 # Core interface, scan ports and scan enable
 set core_inputs [get_ports {tx_valid tx_data* tx_last tx_channel* rx_ready cfg_valid cfg_write
-  cfg_address* cfg_wdata* scan_in* scan_en}]
+  cfg_address* cfg_wdata* scan_en}]
 set core_outputs [get_ports {tx_ready rx_valid rx_data* rx_last rx_channel* cfg_ready cfg_rvalid
-  cfg_rdata* scan_out*}]
+  cfg_rdata*}]
 set outside [at_mean_arrival clk_core]
 set_input_delay {*}$outside -max [expr { 0.3 * $shift_period }] $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max [expr { 0.3 * $shift_period }] $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
+
+# Scan ports
+# A chain may start or end on any clock, so the scan ports are timed against
+# every clock.
+foreach clock {clk_core clk_tx clk_rx} {
+  set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside -max [expr { 0.3 * $shift_period }] -add_delay [get_ports scan_in*]
+  set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_in*]
+  set_output_delay {*}$outside -max [expr { 0.3 * $shift_period }] -add_delay [get_ports scan_out*]
+  set_output_delay {*}$outside -min 0 -add_delay [get_ports scan_out*]
+}
 
 # Transmit lanes
 set outside [at_mean_arrival clk_tx]
