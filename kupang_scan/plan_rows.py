@@ -122,3 +122,91 @@ def check_capacity(snapshot, width_of, swaps, new_cells):
                 f"and {segment.free_sites + segment.borrowed} are free there and in the rows "
                 f"within {ROW_WINDOW} rows")
     return sum(segment.demand_sites for segment in segments)
+
+
+# Free sites of the rows, taken up one new cell at a time. The reorder pass
+# places thousands of delay cells, so each one must see the room that the
+# cells before it have already used.
+class RowRoom:
+
+    def __init__(self, snapshot):
+        if not snapshot.rows:
+            raise InputError(f"snapshot {snapshot.path} has no rows, so row capacity "
+                             "cannot be checked")
+        self.site_width = snapshot.site["width"]
+        height = snapshot.site["height"]
+        blocked = [macro.blocked for macro in snapshot.macros]
+        self.lines = sorted({row.y for row in snapshot.rows})
+        self.starts = {y: [] for y in self.lines}
+        self.gaps = {y: [] for y in self.lines}
+        self.orient = {}
+
+        # cut the free gaps at macros and align them to sites
+        for row in snapshot.rows:
+            self.orient[row.y] = row.orient
+            end = row.x + row.sites * self.site_width
+            cuts = sorted((x0, x1) for x0, y0, x1, y1 in blocked
+                          if y0 < row.y + height and y1 > row.y)
+            for g0, g1 in row.free:
+                pieces = [(max(g0, row.x), min(g1, end))]
+                for x0, x1 in cuts:
+                    pieces = [part for low, high in pieces
+                              for part in ((low, min(high, x0)), (max(low, x1), high))]
+                for low, high in pieces:
+                    low = row.x + -(-(low - row.x) // self.site_width) * self.site_width
+                    high = row.x + (high - row.x) // self.site_width * self.site_width
+                    if high > low:
+                        self.gaps[row.y].append([low, high])
+        for y in self.lines:
+            self.gaps[y].sort()
+            self.starts[y] = [gap[0] for gap in self.gaps[y]]
+
+    # Find the free spot nearest (x, y) within reach, by Manhattan distance.
+    def find(self, x, y, width, reach):
+        best = None
+        centre = bisect.bisect_left(self.lines, y)
+        for step in (-1, 1):
+            index = centre if step == 1 else centre - 1
+            while 0 <= index < len(self.lines):
+                line = self.lines[index]
+                rise = abs(line - y)
+                if rise > reach or (best is not None and rise >= best[0]):
+                    break
+                spot = self.nearest_in_row(line, x, width, reach - rise)
+                if spot is not None:
+                    distance = rise + abs(spot[0] - x)
+                    if best is None or distance < best[0]:
+                        best = (distance, line, spot)
+                index += step
+        return best
+
+    def nearest_in_row(self, line, x, width, reach):
+        gaps = self.gaps[line]
+        starts = self.starts[line]
+        best = None
+        first = max(0, bisect.bisect_right(starts, x - reach - width) - 1)
+        for position in range(first, len(gaps)):
+            low, high = gaps[position]
+            if low > x + reach:
+                break
+            if high - low < width:
+                continue
+            aligned = low + (x - low) // self.site_width * self.site_width
+            left = min(max(aligned, low), high - width)
+            distance = abs(left - x)
+            if distance <= reach and (best is None or distance < best[1]):
+                best = (left, distance, position)
+        return None if best is None else (best[0], best[2])
+
+    # Place a cell of WIDTH at the spot nearest (x, y), or return None.
+    def take(self, x, y, width, reach):
+        found = self.find(x, y, width, reach)
+        if found is None:
+            return None
+        _, line, (left, position) = found
+        low, high = self.gaps[line][position]
+        pieces = [piece for piece in ([low, left], [left + width, high])
+                  if piece[1] > piece[0]]
+        self.gaps[line][position:position + 1] = pieces
+        self.starts[line][position:position + 1] = [piece[0] for piece in pieces]
+        return left, line, self.orient[line]
