@@ -165,3 +165,7 @@ class DelaySizer:
             if fast >= deficit:
                 return names, fast, slow
         return None
+
+    # List every choice that covers the deficit, least delay first.
+    def covering(self, deficit):
+        return [(names, fast, slow) for fast, _, slow, names in self.options if fast >= deficit]

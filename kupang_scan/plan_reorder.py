@@ -9,7 +9,7 @@ from .plan import SHIFT_PERIOD_NS, Progress, check_cells, show, width_function
 from .plan_hold import DelaySizer, HoldModel, sample
 from .plan_lockup import LockupPlanner, Names, lockup_needed
 from .plan_model import Chain, Lockup, Plan, Register, Unit
-from .plan_rows import check_capacity
+from .plan_rows import RowRoom
 from .plan_sync import find_runs
 
 CHAINS_FORMAT = "kupang-chains 1"
@@ -21,6 +21,11 @@ LOCKUP_UM = 40.0
 
 NEIGHBOURS = 8
 ROUNDS = 6
+
+# Delay cells go at most this far from the launching register, by Manhattan
+# distance. A latch that the chain rules need may go further before the plan fails.
+DELAY_REACH_UM = 5.0
+LOCKUP_REACH_UM = 20.0
 
 
 @dataclass
@@ -541,6 +546,23 @@ class Reorder:
                 previous = register
             chain.elements = elements
 
+        # seat the new latches in free sites
+        reach = round(LOCKUP_REACH_UM * self.snapshot.dbu)
+        for lockup in self.new_lockups:
+            if not self.seat(lockup, reach):
+                dbu = self.snapshot.dbu
+                raise PlanningError(
+                    f"no room for lockup latch {lockup.name} within {LOCKUP_REACH_UM:g} um of "
+                    f"({lockup.x / dbu:.3f}, {lockup.y / dbu:.3f}) um, beside "
+                    f"{lockup.launch.name}")
+
+    def seat(self, cell, reach):
+        spot = self.room.take(cell.x, cell.y, self.width_of(cell.master), reach)
+        if spot is None:
+            return False
+        cell.x, cell.y, cell.orient = spot
+        return True
+
     def lockup_for(self, chain, launch, capture, old_by_launch, planner, note=""):
         old = old_by_launch.get(launch.name)
         wanted = self.library["lockup"][launch.pin_edge]
@@ -601,9 +623,20 @@ class Reorder:
             hop.reason = (f"{len(names)} delay cells would break shift setup at the slow "
                           f"corner ({setup:.3f} ns of setup slack, {slow:.3f} ns of delay)")
             return hop
-        hop.delays = []
-        for master in names:
-            hop.delays.append(self.delay_cell(chain.index, launch, master, hop.delays))
+
+        # Take the least delay that has room near the launching register. A
+        # crowded row only costs this hop, which the flow's hold repair then gets.
+        for names, fast, slow in self.sizer.covering(deficit):
+            if setup is not None and setup - slow < 0:
+                continue
+            hop.delays = self.delay_cells_for(chain.index, launch, names)
+            if hop.delays:
+                break
+        if not hop.delays:
+            hop.reason = (f"no room for a delay cell near {launch.name} within "
+                          f"{DELAY_REACH_UM:g} um")
+            self.no_room += 1
+            return hop
         hop.hold = hold + fast
         hop.setup = None if setup is None else setup - slow
         self.delay_cells += hop.delays
@@ -619,20 +652,34 @@ class Reorder:
             hop.reason += ", and no lockup latch can go inside a synchronizer"
             return None
         note = f"skew {(self.margin - hop.hold) * 1000:.0f} ps"
+        master = self.library["lockup"][launch.pin_edge]
+        x, y, _ = self.lockup_planner.place(launch, master)
+        reach = round(DELAY_REACH_UM * self.snapshot.dbu)
+        if self.room.find(x, y, self.width_of(master), reach) is None:
+            hop.reason += (f", and there is no room for a lockup latch near {launch.name} "
+                           f"within {DELAY_REACH_UM:g} um")
+            return None
         lockup = self.lockup_for(chain.index, launch, capture, {}, self.lockup_planner, note)
+        self.seat(lockup, reach)
         self.skew_lockups += 1
         return lockup
 
-    def delay_cell(self, chain, launch, master, before):
-        width_of = self.width_of
+    # Place the cells side by side in one free gap, right of the launching register
+    # where there is room.
+    def delay_cells_for(self, chain, launch, masters):
+        widths = [self.width_of(master) for master in masters]
         x, y = self.point_of(launch)
-        orient = launch.instance.orient if isinstance(launch, Register) else launch.orient
-        x += width_of(launch.master) + sum(width_of(cell.master) for cell in before)
-        if x + width_of(master) > self.snapshot.core[2]:
-            x = self.point_of(launch)[0] - width_of(master) - sum(
-                width_of(cell.master) for cell in before)
-        name = self.names.instance("ks_delay", chain)
-        return DelayCell(name, master, x, y, orient, self.names.net(chain))
+        x += self.width_of(launch.master)
+        spot = self.room.take(x, y, sum(widths), round(DELAY_REACH_UM * self.snapshot.dbu))
+        if spot is None:
+            return []
+        x, y, orient = spot
+        cells = []
+        for master, width in zip(masters, widths):
+            name = self.names.instance("ks_delay", chain)
+            cells.append(DelayCell(name, master, x, y, orient, self.names.net(chain)))
+            x += width
+        return cells
 
     # Edits
 
@@ -743,6 +790,7 @@ class Reorder:
             "lockups_removed": len(self.removed_lockups),
             "lockups_for_skew": self.skew_lockups,
             "delay_cells": len(self.delay_cells),
+            "hops_without_room": self.no_room,
             "registers_moved": len(self.moved),
             "hops": len(self.hops),
             "hold_margin_ns": self.margin,
@@ -773,16 +821,14 @@ def plan_reorder(snapshot, library, config, chain_data, report=show):
 
     # reorder, then repair what still misses
     before, after = planner.search()
+    planner.room = RowRoom(snapshot)
+    planner.no_room = 0
     planner.build_elements()
     planner.repair()
     edits = planner.edits()
-
-    # check row capacity
-    new_cells = [(lockup.name, lockup.master, lockup.x, lockup.y)
-                 for lockup in planner.new_lockups]
-    new_cells += [(cell.name, cell.master, cell.x, cell.y) for cell in planner.delay_cells]
-    needed = check_capacity(snapshot, planner.width_of, [], new_cells)
-    planner.progress(f"row capacity holds {len(new_cells)} new cells ({needed} sites)")
+    planner.progress(f"placed {len(planner.new_lockups)} lockup latches and "
+                     f"{len(planner.delay_cells)} delay cells in free sites, "
+                     f"{planner.no_room} hops without room")
 
     chains = planner.chains
     for chain in chains:

@@ -327,3 +327,78 @@ def test_snapshot_without_timed_hops_stops_the_planner(by_delay):
         replan(by_delay, drop)
     print(f"refused: {error.value}", flush=True)
     assert "timed none of the" in str(error.value)
+
+
+# Crowded channel between two macros
+
+CROWDED = ("u_core.a_reg[4]", "u_core.a_reg[5]")
+GAP = (7000, 13000)
+CHANNEL_Y = (35300, 45900)
+
+
+def crowd_channel(snapshot):
+    """Put the segment pair in a 6 um channel between two macros, two sites free a row."""
+    moves = {CROWDED[0]: [10044, 40230], CROWDED[1]: [12006, 40500]}
+    for instance in snapshot["instances"]:
+        if instance["name"] in moves:
+            instance["location"] = moves[instance["name"]]
+    snapshot["macros"] = [
+        {"name": "u_left", "master": "fakeram7_256x32",
+         "bbox": [4050, CHANNEL_Y[0], GAP[0], CHANNEL_Y[1]], "halo": [0, 0, 0, 0]},
+        {"name": "u_right", "master": "fakeram7_256x32",
+         "bbox": [GAP[1], CHANNEL_Y[0], 20000, CHANNEL_Y[1]], "halo": [0, 0, 0, 0]}]
+    for row in snapshot["rows"]:
+        y = row["origin"][1]
+        if CHANNEL_Y[0] - 270 < y < CHANNEL_Y[1]:
+            row["free"] = [[GAP[0], GAP[0] + 108], [20000, 45954]]
+
+    # give a hop outside the channel a shortfall of one delay cell
+    set_hop(snapshot, "u_core.a_reg[0]", "u_core.a_reg[1]", hold_fast=0.004)
+
+
+def free_spans(snapshot):
+    spans = {}
+    for row in snapshot["rows"]:
+        spans[row["origin"][1]] = row["free"]
+    return spans
+
+
+def test_delay_cell_without_room_leaves_its_hop_open(by_delay):
+    edited = {}
+
+    def edit(snapshot):
+        crowd_channel(snapshot)
+        edited.update(snapshot)
+
+    plan = replan(by_delay, edit)
+    listed = {(item["from"], item["to"]): item["reason"] for item in plan.open_hold}
+    print(f"figures {plan.figures}", flush=True)
+    print(f"open hold {listed}", flush=True)
+
+    # Check the crowded hop: open with its reason, and no cell for it
+    assert listed[CROWDED] == f"no room for a delay cell near {CROWDED[0]} within 5 um"
+    assert plan.figures["hops_without_room"] == 1
+    room_reasons = [key for key, reason in listed.items() if reason.startswith("no room")]
+    assert room_reasons == [CROWDED]
+
+    # Check that every other predicted miss is mended
+    assert plan.figures["hops_below_margin_predicted"] == len(plan.open_hold)
+    assert plan.figures["delay_cells"] >= 1
+
+    # Check that every new cell sits in free row space and on no other
+    spans = free_spans(edited)
+    widths = {"HB1xp67_ASAP7_75t_R": 216, "HB2xp67_ASAP7_75t_R": 270,
+              "HB3xp67_ASAP7_75t_R": 324, "HB4xp67_ASAP7_75t_R": 378,
+              "BUFx2_ASAP7_75t_R": 270, "DLLx1_ASAP7_75t_R": 810, "DHLx1_ASAP7_75t_R": 810}
+    taken = []
+    for edit_line in plan.edits:
+        if edit_line[0] != "add_inst":
+            continue
+        _, name, master, x, y, _ = edit_line
+        right = x + widths[master]
+        assert any(low <= x and right <= high for low, high in spans[y]), \
+            f"{name} at ({x}, {y}) is not in free row space"
+        assert all(y != other_y or right <= other_x or x >= other_right
+                   for other_x, other_y, other_right in taken), f"{name} overlaps a new cell"
+        taken.append((x, y, right))
+    print(f"placed {len(taken)} new cells in free row space", flush=True)
