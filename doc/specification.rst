@@ -656,10 +656,25 @@ What is still predicted to miss is repaired in this order:
    with the late derate.
 3. Anything left is listed in ``open_hold`` with its reason.
 
+Every new cell is placed in a free gap of the snapshot's rows, site by site,
+and the sites that it takes are no longer free for the cells placed after it.
+A delay cell goes at the free spot nearest the right of its launching
+register, in its own row or in another row, within 5 um by Manhattan distance.
+Where the least delay has no room, the next choice that covers the shortfall
+is tried. Where no choice fits, the hop is listed in ``open_hold`` as ``no
+room for a delay cell near INST within 5 um`` (INST being the launching
+register), and the flow's hold repair that follows the pass can fix it. The
+report's ``hops_without_room`` figure counts these hops. A lockup latch that
+the chain rules need may go up to 20 um away, and the plan stops with exit
+status 3 only if even that has no room. A row segment that is short of room
+therefore costs the reorder single hops, whereas the stitch stops on it
+before any edit.
+
 The Tcl layer applies the edits and legalizes with every other instance held
-in place. It then retimes the new chains on the edited database, adds the
-retimed figures to the report, and lists in ``open_hold`` any hop that the
-retiming finds below the margin.
+in place. If that fails, it legalizes again with the neighbours free to move,
+and the change list records every instance that moved. It then retimes the new
+chains on the edited database, adds the retimed figures to the report, and
+lists in ``open_hold`` any hop that the retiming finds below the margin.
 
 In a flow's session
 ~~~~~~~~~~~~~~~~~~~

@@ -1483,6 +1483,13 @@ proc ks::legalize {changes_path {lock 0}} {
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
+
+  # Let the neighbours move where the held rows leave a new cell no legal site.
+  # The change list records every instance that moved.
+  if {$failed && $lock} {
+    ks::say "legalization with the other instances held failed, so neighbours may move: $message"
+    set failed [catch {detailed_placement} message]
+  }
   if {$failed} {
     ks::fail 3 "legalization failed: $message"
   }
