@@ -1,0 +1,71 @@
+# Full-size link controller runs
+
+Each run below took the full link controller from its start database through
+both branches: the baseline (OpenROAD's own scan insertion) and the candidate
+(`kupang-scan stitch`). The start, baseline, candidate and reorder folders
+beside this file hold the figures of the runs that completed. Logs are under
+`build/link-full/<branch>/logs/`.
+
+## Run 1: core at 65% before stitching, hold margin 20 ps
+
+The start database was sized by `CORE_UTILIZATION = 65` (start key
+b319178960182ba8 and earlier). Both branches stopped in the tree stage, in the
+flow's own hold repair after the tree.
+
+```
+candidate  Design area 12246 um^2 76% utilization.
+candidate  [INFO RSZ-0046] Found 8893 endpoints with hold violations.
+candidate  [INFO RSZ-0032] Inserted 592 hold buffers.     (first attempt, 65%)
+candidate  [ERROR DPL-0036] Detailed placement failed.
+candidate  [INFO RSZ-0032] Inserted 10434 hold buffers.   (58% core, 20 ps margin)
+candidate  [ERROR RSZ-0060] Max buffer count reached.
+baseline   [INFO RSZ-0032] Inserted 10291 hold buffers.   (58% core, 20 ps margin)
+baseline   [ERROR DPL-0036] Detailed placement failed.
+```
+
+Nearly every scan hop (a QN pin driving the next SI pin, often in the next
+site) fell a few picoseconds short of the flow's 20 ps hold margin. The repair
+log shows a worst slack of -16 ps but a total of -7,700 ps over 8,000 to
+9,000 endpoints, so most hops missed by about 1 ps. The margin was cut to
+10 ps in the branch steps (`flow/branch.mk`), because placement-estimated hold
+slack on the scan hops lay within 6.1 ps of the routed figure at the 99th
+percentile and 12.6 ps at most on the reduced block, and the SDC already
+carries 10 ps of hold uncertainty and the 5% derates. The core was first
+resized to 58% before stitching (`tests/cases/link/orfs/config_full.mk`).
+
+## Run 2: core at 58%, hold margin 10 ps
+
+| Stage | Baseline | Candidate |
+|---|---|---|
+| edit (scan insertion) | 13 s | 43 s (stitch, load and legalization included) |
+| repair and detailed placement | 231 s | 245 s |
+| tree and repair | 788 s | 880 s |
+| hold endpoints below margin after the tree | 5,391 | 6,535 |
+| hold buffers after the tree | 4,934 | 6,242 |
+| design area after the tree | 12,253 um2 (67%) | 12,246 um2 (67%) |
+| global route and repair | 1,618 s | failed |
+
+The candidate failed to legalize six cells after the repair that follows
+global routing:
+
+```
+[INFO DPL-0034] Detailed placement failed on the following 6 instances:
+[INFO DPL-0035]  hold8287
+[INFO DPL-0035]  output581
+[INFO DPL-0035]  output586
+[INFO DPL-0035]  u_rx_fifo.mem\[6\]_reg\[1\]
+[INFO DPL-0035]  output598
+[INFO DPL-0035]  hold7945
+[ERROR DPL-0036] Detailed placement failed.
+```
+
+The candidate's chains are ordered for the shortest wire, so more of its hops
+fall short of the hold margin than the baseline's, and its 1,300 extra hold
+buffers crowded the rows beside the output ports. The fixes that followed:
+
+- The core is sized at 55% before stitching.
+- The scan ports are timed against every clock in the flow SDC. A chain that
+  starts on the transmit or receive clock had no hold check on its first hop
+  in the flow, whose clock groups are asynchronous.
+- The candidate runs `kupang-scan reorder` after the tree, which repairs shift
+  hold on the scan-only branch before the flow's own repair.
