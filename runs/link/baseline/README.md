@@ -1,0 +1,104 @@
+# Link controller baseline
+
+The baseline is the start database stitched by OpenROAD's own scan insertion and then taken through the same branch steps as the candidate: repair_design and detailed placement, clock-tree synthesis, timing repair after the tree, global and detailed routing and the final reports. It is the stock-stitched block that every bar of kupang-scan is judged against.
+
+You build it from the project's root:
+
+```
+make baseline-reduced
+make baseline-full
+```
+
+The result is in `build/link-<size>/baseline/`: `6_final.odb`, `6_final.gds`, `6_final.v` and the other ORFS results, with `logs/`, `reports/` and `stage_times.txt`. The insertion itself writes `edit/`: the edited placement (`3_3_place_gp.odb`), its netlist, the DFT plan, the traced chains (`chains.tsv`, `chains.json` in the chain-file format of the specification, `chains.md`) and `chains.png`. Each stage is keyed on the content of its inputs, so a stopped run resumes at the stage it lost. You sign a branch off with `signoff run signoff/link.toml -D size=<size> -D branch=baseline -D scan=baseline`.
+
+## The stock insertion
+
+`flow/baseline_dft.tcl` runs these commands on the start database, with the flow SDC for the clocks:
+
+1. `scan_replace`, which swaps each plain flop for its scan twin.
+2. `set_dft_config -clock_mixing no_mix -max_chains N -max_length L`, with the RTL's ports as the name patterns (`scan_in[{}]`, `scan_out[{}]`, `scan_en`).
+3. `execute_dft_plan`, which orders each chain by location and stitches it to the existing ports.
+
+With no clock mixing the stock flow builds chains per clock and edge, and `-max_chains` limits each domain, not the block. The script therefore reads the size of every domain from a trial plan and takes the shortest `L` at which the domains need no more than the block's chain count (4 reduced, 16 full). The stock flow adds no lockup latches and does not revisit the order after the tree.
+
+## Chains
+
+Reduced block, start key 9eba7726, insertion key 801baaaa:
+
+| Chain | Scan-in | Scan-out | Domain | Length |
+|---|---|---|---|---|
+| chain0 | scan_in[0] | scan_out[0] | clk_tx rise | 327 |
+| chain1 | scan_in[1] | scan_out[1] | clk_rx rise | 371 |
+| chain2 | scan_in[2] | scan_out[2] | clk_core rise | 312 |
+| chain3 | scan_in[3] | scan_out[3] | clk_rx fall | 18 |
+
+All 1,028 scannable registers are on a chain, traced from port to port in the edited database. The 18 reset-synchronizer flops (DFFASRHQNx1, no scan twin) and the 16 dont-touch registers of `u_tx.u_dt_inject` are left off, as `scan_replace` skips both. The four domains fill the four chains, so the lengths follow the domains (18 to 371) and are far from balanced. The pre-ordered segment `cfg_shadow` lies in chain2 but scattered over positions 2 to 306, since the stock flow knows no segment.
+
+![Baseline chains, reduced block](chains_reduced.png)
+
+The picture is drawn by `flow/baseline_scan.py` from the insertion's trace: each chain runs from its scan-in port through its registers to its scan-out port, and the grey blocks are the SRAMs. The full-size chains have not been built yet.
+
+## Run-time fixes
+
+The stock commands do not run as they stand on ASAP7 as installed. Each fix below is the smallest that made them run, and each is a known issue of the stock flow rather than a change to it.
+
+| Issue | Seen | Fix |
+|---|---|---|
+| The ASAP7 Liberty has no `test_cell` groups, so `scan_replace` finds no scan cell | `DFT-0002 ... No scan equivalent lib cell found` on every register | `flow/lib_testcell.py` writes a Liberty copy into `build/link-<size>/<branch>/edit/lib/` in which SDFH* and SDFL* carry a `test_cell` group (SI as scan-in, SE as scan enable, QN as inverted scan-out) |
+| `scan_replace` pairs cells by their output functions alone, which ignores the clock edge and the drive | with `test_cell` groups only, every DFFHQN and DFFLQN became SDFLx4, so rising registers would capture on the falling edge | the same copy renames each flop's state variables after its twin (same edge and output, nearest drive), so each plain flop can pair only with that twin |
+| `execute_dft_plan` leaves the clock gates' SE tied low | gated registers would get no clock while shifting unless their enable is high | the SE pin of every ICGx1 is moved to `scan_en` (23 gates reduced) |
+| Stitching the scan-out ports and the gates' SE leaves tie cells driving nets that keep the old port names | `write_verilog` then shows a TIELO driving `scan_out[0]` beside `assign scan_out[0] = ...` | unloaded tie cells and their nets are deleted (27 reduced) |
+| The scan ports meet logic directly, because ORFS buffers ports during global placement, which a branch does not rerun | sign-off `electrical`: `7 ports meet logic with no buffer or pad between: scan_in[0], ...` | `flow/branch_pre_resize.tcl` buffers every port that an edit left without a buffer (BUFx2, 9 ports reduced). This is a branch step, so the candidate gets it too |
+
+`execute_dft_plan` found the RTL's scan ports by name and needed no fix for them. The Liberty copies are used only for the insertion, and the flow's own stages read the installed Liberty.
+
+The effect of the Liberty copy was seen on a 50-register design placed by ORFS in a scratch folder, with two rising and two falling groups:
+
+| Liberty read by `scan_replace` | DFFHQNx1 became | DFFLQNx1 became | Registers replaced |
+|---|---|---|---|
+| as installed | nothing | nothing | 0 of 48 |
+| with `test_cell` groups | SDFLx4 | SDFLx4 | 48 of 48, rising ones on the wrong edge |
+| with `test_cell` groups and twin-named states | SDFHx1 | SDFLx1 | 48 of 48 |
+
+## Figures
+
+Reduced block, start key 9eba7726, flow files of commit e89283f on 6 cores, signed off with `--only logic,timing,layout`. An earlier run of the same insertion, before a change to the stage bookkeeping only, gave the same sign-off figures to the last digit.
+
+| Figure | Value |
+|---|---|
+| Setup slack, func, SS | +0.395 ns |
+| Hold slack, func, FF | +0.012 ns |
+| Hold slack, shift, SS | -0.022 ns (`scan_in[0]` to `u_tx_port.config_value_reg[12]/SI`) |
+| Cell area | 862.6 um2 |
+| Routed wire | 19,678 um |
+| Router violations | 0 |
+| Global-route overflow | 0 |
+| Hold buffers after the tree | 652 |
+
+| Stage | Time |
+|---|---|
+| insertion | 3 s |
+| repair_design and detailed placement | 36 s |
+| clock tree and repair | 44 s |
+| global route | 74 s |
+| detailed route | 634 s |
+| final report | 45 s |
+| GDS | 6 s |
+
+These lines of the sign-off run bear on the baseline itself:
+
+```
+FAIL  crossings    8 of 9 items passed
+        fail unlisted/func: 3 crossings with no [[crossing]] entry: g_rx_count[2].u_count.count_reg[1] (clk_rx) to scan_out[1] (clk_core), ...
+FAIL  slack        36 of 42 items passed
+        fail hold/shift/SS: -0.02234 ns (at least 0), scan_in[0] to u_tx_port.config_value_reg[12]/SI; 2 of 1146 endpoints miss
+```
+
+Both come from the constraints rather than the insertion. The flow SDC times the scan ports against `clk_core`, while the stock chains of the transmit and receive domains begin and end there. Its false hold paths between the clocks then hide the port-to-first-register hold from the flow's repair, which sign-off's shift mode times with every clock related. The same holds for any chain that starts or ends outside the core domain, so the candidate meets it too.
+
+## What failed or was not checked
+
+- The full-size baseline has not been run: its start database did not exist yet.
+- Sign-off's `grid` fails on the supply pins of the 16 dont-touch registers (`ODB-0383`: global_connect skips dont-touch instances), `rtl` fails because the start database predates the current RTL, and `power` and `ir` could not build the bench. None of these is caused by the insertion.
+- `drc` and `lvs` were not run on the baseline, and nothing traced or shifted its chains after routing. The chain file is written for `kupang-scan verify` and the shift bench.
+- A chain that ends on a register capturing from another clock is reported by the insertion and left in place. The reduced run reported none.
