@@ -659,10 +659,10 @@ What is still predicted to miss is repaired in this order:
 Every new cell is placed in a free gap of the snapshot's rows, site by site,
 and the sites that it takes are no longer free for the cells placed after it.
 A delay cell goes at the free spot nearest the right of its launching
-register, in its own row or in another row, within 5 um by Manhattan distance.
+register, in its own row or in another row, within 10 um by Manhattan distance.
 Where the least delay has no room, the next choice that covers the shortfall
 is tried. Where no choice fits, the hop is listed in ``open_hold`` as ``no
-room for a delay cell near INST within 5 um`` (INST being the launching
+room for a delay cell near INST within 10 um`` (INST being the launching
 register), and the flow's hold repair that follows the pass can fix it. The
 report's ``hops_without_room`` figure counts these hops. A lockup latch that
 the chain rules need may go up to 20 um away, and the plan stops with exit

@@ -22,9 +22,9 @@ LOCKUP_UM = 40.0
 NEIGHBOURS = 8
 ROUNDS = 6
 
-# Delay cells go at most this far from the launching register, by Manhattan
-# distance. A latch that the chain rules need may go further before the plan fails.
-DELAY_REACH_UM = 5.0
+# Delay cells go to the nearest free spot, at most this far from the launching
+# register by Manhattan distance. A latch that the chain rules need may go further.
+DELAY_REACH_UM = 10.0
 LOCKUP_REACH_UM = 20.0
 
 

@@ -333,7 +333,7 @@ def test_snapshot_without_timed_hops_stops_the_planner(by_delay):
 
 CROWDED = ("u_core.a_reg[4]", "u_core.a_reg[5]")
 GAP = (7000, 13000)
-CHANNEL_Y = (35300, 45900)
+CHANNEL_Y = (30200, 45900)
 
 
 def crowd_channel(snapshot):
@@ -346,11 +346,11 @@ def crowd_channel(snapshot):
         {"name": "u_left", "master": "fakeram7_256x32",
          "bbox": [4050, CHANNEL_Y[0], GAP[0], CHANNEL_Y[1]], "halo": [0, 0, 0, 0]},
         {"name": "u_right", "master": "fakeram7_256x32",
-         "bbox": [GAP[1], CHANNEL_Y[0], 20000, CHANNEL_Y[1]], "halo": [0, 0, 0, 0]}]
+         "bbox": [GAP[1], CHANNEL_Y[0], 22000, CHANNEL_Y[1]], "halo": [0, 0, 0, 0]}]
     for row in snapshot["rows"]:
         y = row["origin"][1]
         if CHANNEL_Y[0] - 270 < y < CHANNEL_Y[1]:
-            row["free"] = [[GAP[0], GAP[0] + 108], [20000, 45954]]
+            row["free"] = [[GAP[0], GAP[0] + 108], [22000, 45954]]
 
     # give a hop outside the channel a shortfall of one delay cell
     set_hop(snapshot, "u_core.a_reg[0]", "u_core.a_reg[1]", hold_fast=0.004)
@@ -376,7 +376,7 @@ def test_delay_cell_without_room_leaves_its_hop_open(by_delay):
     print(f"open hold {listed}", flush=True)
 
     # Check the crowded hop: open with its reason, and no cell for it
-    assert listed[CROWDED] == f"no room for a delay cell near {CROWDED[0]} within 5 um"
+    assert listed[CROWDED] == f"no room for a delay cell near {CROWDED[0]} within 10 um"
     assert plan.figures["hops_without_room"] == 1
     room_reasons = [key for key, reason in listed.items() if reason.startswith("no room")]
     assert room_reasons == [CROWDED]
