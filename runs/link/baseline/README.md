@@ -62,7 +62,7 @@ The effect of the Liberty copy was seen on a 50-register design placed by ORFS i
 
 ## Figures
 
-Reduced block, start key 9eba7726, flow files of commit e89283f on 6 cores, signed off with `--only logic,timing,layout`. An earlier run of the same insertion, before a change to the stage bookkeeping only, gave the same sign-off figures to the last digit.
+Reduced block, start key 9eba7726, branch steps of commit f4229f6 (hold margin 20 ps) on 6 cores, signed off with `--only logic,timing,layout`. An earlier run of the same insertion, before a change to the stage bookkeeping only, gave the same sign-off figures to the last digit.
 
 | Figure | Value |
 |---|---|
@@ -98,7 +98,7 @@ Both come from the constraints rather than the insertion. The flow SDC times the
 
 ## What failed or was not checked
 
-- The full-size baseline has not been run: its start database did not exist yet.
+- The full-size baseline is not recorded here. The reduced figures were taken with the branch steps' earlier hold margin of 20 ps, before the steps moved to 10 ps.
 - Sign-off's `grid` fails on the supply pins of the 16 dont-touch registers (`ODB-0383`: global_connect skips dont-touch instances), `rtl` fails because the start database predates the current RTL, and `power` and `ir` could not build the bench. None of these is caused by the insertion.
 - `drc` and `lvs` were not run on the baseline, and nothing traced or shifted its chains after routing. The chain file is written for `kupang-scan verify` and the shift bench.
 - A chain that ends on a register capturing from another clock is reported by the insertion and left in place. The reduced run reported none.

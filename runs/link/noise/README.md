@@ -15,7 +15,7 @@ It builds `build/link-<size>/noise-1` to `noise-3` with the baseline's own steps
 
 ## Reduced block
 
-Start key 9eba7726, flow files of commit e89283f, 6 cores. The figures that the functional bar reads:
+Start key 9eba7726, branch steps of commit f4229f6 (hold margin 20 ps), 6 cores. The figures that the functional bar reads:
 
 | Figure | Baseline | Rerun 1 | Rerun 2 | Rerun 3 | Spread |
 |---|---|---|---|---|---|
@@ -39,7 +39,7 @@ The spread is 7 ps in functional setup and 10 ps in functional hold. Cell area m
 | rerun 2 | 4 s | 36 s | 48 s | 81 s | 723 s | 41 s | 6 s |
 | rerun 3 | 5 s | 39 s | 48 s | 87 s | 602 s | 43 s | 7 s |
 
-Sign-off of each run took about a minute.
+Sign-off of each run took about a minute. The branch steps have since moved to a 10 ps hold margin, so this band describes the earlier steps and must be measured again for the current ones.
 
 ## Full size
 
