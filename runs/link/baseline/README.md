@@ -36,7 +36,18 @@ All 1,028 scannable registers are on a chain, traced from port to port in the ed
 
 ![Baseline chains, reduced block](chains_reduced.png)
 
-The picture is drawn by `flow/baseline_scan.py` from the insertion's trace: each chain runs from its scan-in port through its registers to its scan-out port, and the grey blocks are the SRAMs. The full-size chains have not been built yet.
+The picture is drawn by `flow/baseline_scan.py` from the insertion's trace: each chain runs from its scan-in port through its registers to its scan-out port, and the grey blocks are the SRAMs.
+
+Full block, insertion of the second full-size run (core at 58%, see the record of the full-size runs). The insertion took 13 s and traced all 10,872 scan flops of 10,918 registers:
+
+| Domain | Scan flops | Chains | Lengths |
+|---|---|---|---|
+| clk_core rise | 4,544 | 6 (scan ports 2 to 6 and 15) | 754 to 758 |
+| clk_rx rise | 4,792 | 7 (8 to 14) | 682 to 685 |
+| clk_tx rise | 1,392 | 2 (0 and 1) | 696 |
+| clk_rx fall | 144 | 1 (7) | 144 |
+
+A length of 758 is the shortest that fits the four domains into 16 chains. The insertion gave 100 clock gates the scan enable, removed 116 unloaded tie cells and reported one chain ending on a register that captures from another clock (`u_cfg.copy_q_reg[469]`, from `clk_rx`).
 
 ## Run-time fixes
 
@@ -98,7 +109,7 @@ Both come from the constraints rather than the insertion. The flow SDC times the
 
 ## What failed or was not checked
 
-- The full-size baseline is not recorded here. The reduced figures were taken with the branch steps' earlier hold margin of 20 ps, before the steps moved to 10 ps.
+- The full-size baseline's routed figures are not recorded here. The reduced figures were taken with the branch steps' earlier hold margin of 20 ps, before the steps moved to 10 ps.
 - Sign-off's `grid` fails on the supply pins of the 16 dont-touch registers (`ODB-0383`: global_connect skips dont-touch instances), `rtl` fails because the start database predates the current RTL, and `power` and `ir` could not build the bench. None of these is caused by the insertion.
 - `drc` and `lvs` were not run on the baseline, and nothing traced or shifted its chains after routing. The chain file is written for `kupang-scan verify` and the shift bench.
 - A chain that ends on a register capturing from another clock is reported by the insertion and left in place. The reduced run reported none.
