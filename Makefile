@@ -11,6 +11,7 @@ $(shell if [ -L "$(ROOT)/build" ]; then mkdir -p "$$(readlink -m "$(ROOT)/build"
 endif
 
 include $(ROOT)/flow/ci.mk
+include $(ROOT)/flow/reorder.mk
 include $(ROOT)/flow/noise.mk
 include $(ROOT)/flow/reorder.mk
 
