@@ -11,7 +11,6 @@ $(shell if [ -L "$(ROOT)/build" ]; then mkdir -p "$$(readlink -m "$(ROOT)/build"
 endif
 
 include $(ROOT)/flow/ci.mk
-include $(ROOT)/flow/reorder.mk
 include $(ROOT)/flow/noise.mk
 include $(ROOT)/flow/reorder.mk
 
