@@ -12,3 +12,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 1700
 # legalize them after global routing (DPL-0036 in 5_1_grt). The core is sized
 # so that the stitched block sits near 60% and the routed one near 67%.
 export CORE_UTILIZATION = 55
+
+# Keep rows back from the SRAMs' pin edges
+# With 2 um halos and 10 um channels, detailed routing could not reach the
+# write-data and read-data pins of the replay SRAMs (DRT-0255 in 5_2_route of
+# the baseline). The rows now stop 4 um from each SRAM, which leaves the pin
+# edge a channel for routing.
+export MACRO_PLACE_HALO = 4 2
+export MACRO_ROWS_HALO_X = 4
+export LINK_MACRO_CHANNEL = 12
