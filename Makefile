@@ -57,9 +57,9 @@ link-noise: noise-full
 LINK_SIGNOFF_CORES ?= 6
 link-signoff-full: branch-baseline-full branch-candidate-full
 	cd $(ROOT) && signoff run signoff/link.toml -j $(LINK_SIGNOFF_CORES) \
-	  -D block=link-full -D branch=baseline -D scan=baseline
+	  -D size=full -D branch=baseline -D scan=baseline
 	cd $(ROOT) && signoff run signoff/link.toml -j $(LINK_SIGNOFF_CORES) \
-	  -D block=link-full -D branch=candidate -D scan=candidate
+	  -D size=full -D branch=candidate -D scan=candidate
 
 # Model-check the replay rules
 model:
