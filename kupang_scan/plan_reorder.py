@@ -269,6 +269,19 @@ class Reorder:
         self.fixed = set(self.block_of)
         for launch, capture in self.pinned:
             self.fixed.update((launch, capture))
+
+        # hold both neighbours of a pinned lockup latch
+        # The flow's repair may have buffered a latch's nets, so the latch can
+        # neither be removed nor rewired, and no register may enter its hop.
+        for elements in self.old_elements.values():
+            for index, element in enumerate(elements):
+                if isinstance(element, Register) or element.name not in self.fixed:
+                    continue
+                neighbours = elements[max(index - 1, 0):index + 2]
+                self.fixed.update(neighbour.name for neighbour in neighbours)
+                if len(neighbours) == 3:
+                    self.pinned[(neighbours[0].name, neighbours[2].name)] = \
+                        f"lockup latch {element.name} has nets that the flow buffered"
         self.progress(f"kept {len(runs)} synchronizer runs whole, {len(self.pinned)} hops "
                       f"and {len(self.fixed)} registers in place")
 
@@ -566,7 +579,12 @@ class Reorder:
     def lockup_for(self, chain, launch, capture, old_by_launch, planner, note=""):
         old = old_by_launch.get(launch.name)
         wanted = self.library["lockup"][launch.pin_edge]
-        if old is not None and old.name not in self.kept_lockups and old.master == wanted:
+        cells = self.library["cells"]
+
+        # reuse the latch the flow may have resized
+        same_kind = old is not None and cells.get(old.master, {}).get("transparent") == \
+            cells.get(wanted, {}).get("transparent")
+        if old is not None and old.name not in self.kept_lockups and same_kind:
             old.capture = capture
             old.chain = chain
             old.note = note
