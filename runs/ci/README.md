@@ -1,79 +1,110 @@
 # CI run
 
-CI runs `make test` through `.ci/run`: the unit tests, `make link-ci` and the planted
-faults. `make link-ci` takes the reduced link controller from RTL to a routed
-candidate, traces its chains with `kupang-scan verify`, shifts patterns through
-the routed netlist with the shift bench, and runs the RTL smoke bench.
+CI runs `make test` through `.ci/run`. It has three parts: the unit and
+developer tests, `make link-ci` and the planted faults. `make link-ci` takes the
+reduced link controller from RTL to a routed candidate, traces its chains with
+`kupang-scan verify`, shifts patterns through the routed netlist with the shift
+bench, and runs the RTL smoke bench. Each part runs even when an earlier one
+fails, and the last line names every part that failed.
 
-The run below was made on a fresh clone of commit 8e9a9ac with an empty home
-folder (`HOME=$(mktemp -d) CI=true bash .ci/run`), so `build/` was made as a
-plain folder and every stage ran from the RTL. The flow had six cores. The
-machine was shared with other runs, and its load average was near 12.
+You reproduce a run with a fresh clone and an empty home folder:
 
-## Time
+```
+git clone /work/main /tmp/ci-clone-candidate
+cd /tmp/ci-clone-candidate
+HOME=$(mktemp -d) CI=true bash .ci/run
+```
+
+`build/` is then made as a plain folder, and every stage runs from the RTL.
+The flow has six cores (`CI_CORES`).
+
+## Run 2 (commit a2639da)
+
+The machine was shared with a full-size branch on seven cores and other work,
+with a load average between 3 and 8.
 
 | Part | Time | Result |
 |---|---|---|
-| unit tests | 119 s | 185 passed |
-| `make link-ci` | 1,018 s | failed in verify |
-| planted faults | 1 s | failed, no fault table |
-| total | 19 min 0 s | failed |
+| unit and developer tests | 424 s | 428 passed |
+| `make link-ci` | 1,112 s | passed |
+| planted faults | 466 s | failed, F2 missed |
+| total | 33 min 25 s | failed |
 
 | `make link-ci` stage | Time |
 |---|---|
-| synthesis | 12 s |
-| floorplan | 34 s |
-| placement (start database) | 73 s |
+| synthesis | 13 s |
+| floorplan | 33 s |
+| placement (start database) | 58 s |
 | stitch | 11 s |
-| repair and detailed placement | 38 s |
-| clock tree and timing repair | 46 s |
-| global route | 84 s |
-| detailed route | 675 s |
-| final report | 41 s |
+| repair and detailed placement | 30 s |
+| clock tree and timing repair | 32 s |
+| global route and repair | 63 s |
+| detailed route | 835 s |
+| final report | 29 s |
 | verify, shift bench, smoke bench | about 10 s |
 
-Detailed routing took two thirds of the run. Its time depends on the load of
-the machine, so you should expect less on an idle one.
+The unit tests take 214 s of their part and the checks' developer tests 155 s.
 
-## Results
+### Results
 
-The stitch placed 1,028 of 1,062 registers on four chains of 257 and added two
-lockup latches. The 34 registers left off are the 18 reset synchronizer stages
-(no scan twin) and the 16 registers of the dont-touch injection LFSR.
+The stitch put 1,028 of 1,062 registers on four chains of 257 with two lockup
+latches. The 34 registers left off are the 18 reset synchronizer stages (no
+scan twin) and the 16 registers of the dont-touch injection LFSR.
 
 The flow's repair after stitching buffered the scan paths. In the routed
-netlist, 365 of the 1,028 SI pins are driven through a BUFx2 that repair added,
-and every SE pin is reached through a buffer tree. Verify's trace, hop and
-scan-enable checks passed through them, and so did the shift bench:
+netlist, 122 of the 1,028 SI pins are driven through a BUFx2 that repair added,
+and every SE pin is reached through a buffer tree. Verify passed every check
+through them, and so did the shift bench:
 
 ```
+checks: ports pass, trace pass, drivers pass, scandef pass, coverage pass, scan_enable pass, balance pass, lockups pass, hops pass, synchronizers pass, segment pass, sdc_shift pass
+shift timing not checked (no --timing)
 chain chain0: 257 flops, 64 bits checked, 0 mismatches, pass
-...
 shift-bench: PASS: 4 passed, 0 failed
 ```
 
 The smoke bench passed all 17 of its runs.
 
-## Failures
+### Failures and time
 
-Verify failed its synchronizer check with 47 faults, and `make link-ci` fails
-with it:
+The planted fault F2 (a line of `kupang_scan/plan_partition.py` replaced by
+`pass`) was not caught, because all 286 unit tests passed with it:
 
 ```
+fault F2: kupang_scan/plan_partition.py (delete) -> pass
+  MISSED: 'python3 -m pytest -q -x -p no:cacheprovider tests/unit' passed with the fault planted (184 s)
+faults: 2 passed, 1 failed
+```
+
+The run took 33 minutes against the 20 that CI aims at. Detailed routing of the
+reduced block is three quarters of `make link-ci`. It cleared 1,430 violations
+to 14 in four iterations (about 8 minutes), and then spent 5 minutes and 7 GB in
+one stubborn-tiles iteration on the last 14. The planted faults run the unit
+tests three times (a clean copy, then F2 and F4), which is most of their part.
+
+## Run 1 (commit 8e9a9ac)
+
+The first run took 19 minutes (119 s of unit tests, 1,018 s of `make link-ci`
+and no fault table yet). Verify failed its synchronizer check with 47 faults,
+because the stitch pass had found no synchronizer run:
+
+```
+kupang-scan: found 0 synchronizer runs and a segment of 29 (0.0 s)
 verify: synchronizers: fail (0.0 s)
-FAULT synchronizer [chain1, position 163, u_tx_fifo.u_read_sync.stage_q[0]_reg[1]]: synchronizer u_tx_fifo.u_read_sync.stage_q[0]_reg[1] > u_tx_fifo.u_read_sync.stage_q[0]_reg[4] is not one unit in order, with no lockup latch inside, in its chain
 47 faults
 ```
 
-The stitch pass had found no synchronizer run (`found 0 synchronizer runs and a
-segment of 29`), so it ordered the stages as free registers. The snapshot lists
-the supply nets with every cell's supply pins as loads, and the planner's stage
-follower then sees three input nets on the inverter between two stages and
-stops. This is not fixed yet.
+The snapshot listed the supply nets with every cell's supply pins as loads, so
+the planner's stage follower saw three input nets on the inverter between two
+stages and stopped. The planner has since been changed to find runs through
+inverters and reset gating, and Run 2 found and kept them.
 
-The planted faults fail because `tests/faults/table.toml` has not been drawn.
+A third run, started between these two in `/tmp/ci-clone`, shared that folder
+with another CI run started at the same time. Its build folder was removed
+under it, so its figures are not used.
 
 ## Not checked in CI
 
-CI runs neither the baseline branch nor the scan-wire measurement, and the
-candidate has no reorder pass after the clock tree yet.
+CI runs neither the baseline branch nor the scan-wire measurement, and it runs
+the candidate without the reorder pass. Verify runs without `--timing`, so
+shift timing is not checked in CI.
