@@ -30,23 +30,23 @@ runs `kupang-scan reorder` there.
 
 ## Full-size stitch
 
-This stitch was made on the start database with key 854361bb (core at 58%
-before stitching), with the tool at commit 0b6d91a and the shift SDC at
-commit d182c9d. It was run by `make branch-candidate-full` with seven cores.
+This stitch was made on the start database with key 78f98733 (core at 55%
+before stitching), with the tool at commit af8c0bd and the shift SDC at
+commit bdfe681. It was run by `make branch-candidate-full` with seven cores.
 
 | Figure | Value |
 |---|---|
 | registers | 10,906 |
 | registers on chains | 10,872 |
 | chains | 16 |
-| chain lengths | 679 (eight chains) and 680 (eight chains) |
+| chain lengths | 679 (seven chains) and 680 (nine chains) |
 | lockup latches | 2 |
 | clock gates given test enable | 100 |
-| synchronizer runs kept whole | 52 |
+| synchronizer runs kept whole | 51 |
 | pre-ordered segment | 41 registers, in one chain |
-| instances moved by legalization | 22,864 of 49,871 |
-| scan wire estimate | 16,280.6 um |
-| stitch time | 43 s |
+| instances moved by legalization | 23,806 of 49,933 |
+| scan wire estimate | 16,185.7 um |
+| stitch time | 35 s |
 
 Every plain register is a DFFHQNx1 (1.08 um wide) and its twin is an SDFHx1
 (1.35 um), so each swap needs five more sites. Legalization then moves nearly
@@ -54,8 +54,8 @@ half of the block's instances, most by a few sites.
 
 | Lockup latch | Chain | From | To | Crossing |
 |---|---|---|---|---|
-| `ks_lockup_2_0` | chain2 | `u_rx_fifo.mem[8]_reg[80]` | `u_tx.u_framer.queue_q[1]_reg[29]` | clk_rx rise to clk_tx rise |
-| `ks_lockup_5_0` | chain5 | `g_channel[3].g_count[1].u_count.count_reg[22]` | `u_rx_fifo.mem[9]_reg[22]` | clk_core rise to clk_rx rise |
+| `ks_lockup_0_0` | chain0 | `g_channel[3].g_count[3].u_count.count_reg[16]` | `u_rx_fifo.mem[4]_reg[19]` | clk_core rise to clk_rx rise |
+| `ks_lockup_12_0` | chain12 | `u_rx_fifo.mem[3]_reg[58]` | `u_tx_port.config_value_reg[11]` | clk_rx rise to clk_tx rise |
 
 | Reason left off | Registers | Which |
 |---|---|---|
@@ -65,42 +65,65 @@ half of the block's instances, most by a few sites.
 The pass's own log gives the time of each step:
 
 ```
-kupang-scan: stitch: scan library of 203 cells, 6 plain flops with a scan twin (2.2 s)
-kupang-scan: read link_top with 49871 instances in 5.8 s
-kupang-scan: shift clocks of 11006 sequential instances found in 3.7 s
-kupang-scan: snapshot of 11006 sequential instances and 18484 nets written in 13.8 s
-kupang-scan: found 52 synchronizer runs and a segment of 41 (0.3 s)
-kupang-scan: partitioned 4 domains over 1 islands into 16 chains (0.7 s)
-kupang-scan: ordered chains, 112 registers moved across chain boundaries (5.9 s)
-kupang-scan: planned in 7.2 s
-kupang-scan: change list checked: 33206 edits in 2.2 s
-kupang-scan: change list applied in 3.5 s
-kupang-scan: legalized in 1.8 s: 22864 instances moved
+kupang-scan: stitch: scan library of 203 cells, 6 plain flops with a scan twin (2.0 s)
+kupang-scan: read link_top with 49933 instances in 4.4 s
+kupang-scan: shift clocks of 11006 sequential instances found in 2.9 s
+kupang-scan: snapshot of 11006 sequential instances and 18485 nets written in 11.3 s
+kupang-scan: found 51 synchronizer runs and a segment of 41 (0.2 s)
+kupang-scan: partitioned 4 domains over 1 islands into 16 chains (0.4 s)
+kupang-scan: ordered chains, 154 registers moved across chain boundaries (3.9 s)
+kupang-scan: planned in 4.8 s
+kupang-scan: change list checked: 33206 edits in 2.5 s
+kupang-scan: change list applied in 3.3 s
+kupang-scan: legalized in 1.6 s: 23806 instances moved
 ```
 
-The 43 s of the stage include loading the database, legalization and writing
-the results, and the specification's budget is ten minutes. The stitch of the
-earlier start database (core at 65%, key dbe36d81) took 51 s. It put the same
-10,872 registers on chains of 679 and 680 with two lockup latches, found 51
-synchronizer runs and moved 24,995 instances in legalization.
+The 35 s of the stage include loading the database, legalization and writing
+the results, against the specification's budget of ten minutes. The two earlier
+start databases gave the same counts of registers, chains and lockup latches:
+
+| Start key | Core before stitching | Stitch time | Synchronizer runs | Instances moved |
+|---|---|---|---|---|
+| dbe36d81 | 65% | 51 s | 51 | 24,995 |
+| 854361bb | 58% | 43 s | 52 | 22,864 |
+| 78f98733 | 55% | 35 s | 51 | 23,806 |
 
 ![Chains of the full-size stitch](chains.png)
 
 The picture was drawn by `flow/candidate_picture.py` (`make
-candidate-picture-full`) from the pass's snapshot and chain file. Each chain
-has its own colour, the SRAMs and their halos are grey, and the registers left
-off are crosses. The flow places every scan port near the lower left corner,
-so the first and last hop of each chain runs there.
+candidate-picture-full`) from the pass's snapshot and chain file of the
+78f98733 stitch. Each chain has its own colour, the SRAMs and their halos are
+grey, and the registers left off are crosses. The flow places every scan port
+near the lower left corner, so the first and last hop of each chain runs there.
 
 ## After stitching
 
-The full-size branch has not reached routing on either start database.
-`runs/link/README.md` gives both runs. On the 65% core, the flow's hold repair
-after the tree inserted 592 buffers and detailed placement then failed on
-1,049 instances at 76% utilization. On the 58% core, the tree stage passed
-(6,242 hold buffers, 67% utilization), and detailed placement after the repair
-that follows global routing failed on six instances. Verify, the shift bench
-and the scan-wire measurement have therefore not run at full size.
+The full-size branch has not reached routing on any of the three start
+databases. Each time, the flow's hold repair put so many buffers beside the
+densest register groups that detailed placement could not legalize them.
+
+| Start key | Stage that failed | Hold buffers | Utilization | Cells not placed |
+|---|---|---|---|---|
+| dbe36d81 | tree (repair after CTS) | 592 (20 ps margin, stopped at -15 ps) | 76% | 1,049 |
+| 854361bb | global route (repair after GRT) | 6,242 after the tree (10 ps margin) | 67% after the tree | 6 |
+| 78f98733 | tree (repair after CTS) | 6,960 (10 ps margin) | 64% | 99 |
+
+The last run's repair and failure, from its tree stage log:
+
+```
+[INFO RSZ-0046] Found 5687 endpoints with hold violations.
+[INFO RSZ-0032] Inserted 6960 hold buffers.
+[INFO DPL-0034] Detailed placement failed on the following 99 instances:
+[INFO DPL-0035]  u_tx_fifo.mem\[7\]_reg\[79\]
+[ERROR DPL-0036] Detailed placement failed.
+```
+
+Most of the cells that could not be placed belong to the transmit FIFO's
+register array, where the chain runs from each register to its neighbour in
+the next sites and almost every hop falls short of the hold margin. The
+baseline branch needed 4,934 hold buffers on the 854361bb start.
+`runs/link/README.md` gives the baseline side of these runs. Verify, the shift
+bench and the scan-wire measurement have not run at full size.
 
 On the reduced block, `make link-ci` ran the branch through routing, and
 `runs/ci/README.md` gives its verify and shift bench results.
