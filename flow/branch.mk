@@ -30,6 +30,7 @@ BRANCH_PORT_BUFFER ?= BUFx2_ASAP7_75t_R
 # that a change to it reruns the branch from the start database.
 BRANCH_HOOKS := $(sort $(wildcard $(LINK_ROOT)/flow/common_*.tcl))
 BRANCH_FILES_cts = $(filter %_cts.tcl,$(BRANCH_HOOKS)) $(LINK_ROOT)/flow/branch_post_cts.tcl \
+  $(LINK_ROOT)/flow/branch_legalize.tcl \
   $(LINK_ROOT)/tests/cases/link/sdc/flow.sdc
 BRANCH_FILES_grt = $(filter %route.tcl %grt.tcl,$(BRANCH_HOOKS))
 BRANCH_FILES_final = $(filter %final_report.tcl,$(BRANCH_HOOKS))
@@ -79,6 +80,7 @@ BRANCH_ORFS_$(1)_$(2) = cd $$(BRANCH_DIR_$(1)_$(2)) && $(MAKE) -j1 --no-print-di
   LINK_PARAMS=$$(LINK_PARAMS_$(1)) $(LINK_ORFS_ARGS) \
   PRE_RESIZE_TCL=$(LINK_ROOT)/flow/branch_pre_resize.tcl BRANCH_PORT_BUFFER=$(BRANCH_PORT_BUFFER) \
   POST_CTS_TCL=$(LINK_ROOT)/flow/branch_post_cts.tcl \
+  PRE_GLOBAL_ROUTE_TCL=$(LINK_ROOT)/flow/branch_legalize.tcl \
   BRANCH_POST_CTS_TCL=$(BRANCH_POST_CTS) \
   $(if $(5),BRANCH_PRE_REPAIR_TCL=$(abspath $(5))) $(4)
 BRANCH_EXTRA_$(1)_$(2) = $(4)

@@ -1,5 +1,8 @@
 # Branch hook after the clock tree
 
+# Let the legalizer reach further
+source [file join [file dirname [info script]] branch_legalize.tcl]
+
 # Run the branch's own step just ahead of timing repair
 # The block flow's hook restores the SRAM clocks and dont-touch flags and
 # rereads the constraints before it repairs. The step must see all of that,
