@@ -54,16 +54,17 @@ faults:
 
 # Full-size runs
 .PHONY: link-full link-noise link-signoff-full model
-link-full: link-census-full baseline-full candidate-full link-signoff-full
+link-full: link-census-full baseline-full candidate-full reorder-full link-signoff-full
 link-noise: noise-full
 
-# Sign off both full-size branches
+# Sign off the full-size branches
+# Each run gets its own folder, since a run empties its folder first.
 LINK_SIGNOFF_CORES ?= 6
-link-signoff-full: branch-baseline-full branch-candidate-full
-	cd $(ROOT) && signoff run signoff/link.toml -j $(LINK_SIGNOFF_CORES) \
-	  -D size=full -D branch=baseline -D scan=baseline
-	cd $(ROOT) && signoff run signoff/link.toml -j $(LINK_SIGNOFF_CORES) \
-	  -D size=full -D branch=candidate -D scan=candidate
+link-signoff-full: branch-baseline-full branch-candidate-full branch-reorder-full
+	cd $(ROOT) && for branch in baseline candidate reorder; do \
+	  scan=$$( [ $$branch = baseline ] && echo baseline || echo candidate ); \
+	  signoff run signoff/link.toml -j $(LINK_SIGNOFF_CORES) -D size=full -D branch=$$branch \
+	    -D scan=$$scan --out build/signoff/link-full-$$branch || exit 1; done
 
 # Model-check the replay rules
 model:
