@@ -69,3 +69,30 @@ buffers crowded the rows beside the output ports. The fixes that followed:
   in the flow, whose clock groups are asynchronous.
 - The candidate runs `kupang-scan reorder` after the tree, which repairs shift
   hold on the scan-only branch before the flow's own repair.
+
+## Run 3: core at 55% with 4 um SRAM halos
+
+The baseline of run 2 went on through global routing (1,618 s, 505 more hold
+buffers) and then stopped in detailed routing, which could not reach the data
+pins of one replay SRAM through its 10 um channel:
+
+```
+[ERROR DRT-0255] Maze Route cannot find path of net net5196 in worker of routeBox ( 71820 95760 ) ( 75810 99750 ).
+Failed to find a path between pin u_tx.u_replay.u_buffer.g_row\[0\].g_column\[1\].u_macro/wd_in[27] and source aps:
+```
+
+The start was rebuilt at 55% with 12 um channels and rows held 4 um from each
+SRAM (start key 2b9ba2fd). Both the baseline and the candidate then stopped in
+the tree stage, with 52 and 99 cells that the legalizer could not place within
+its default reach after 5,185 and 6,960 hold buffers. The reorder branch on the
+same start passed the tree stage, because the reorder pass had put 2,688 delay
+cells into free sites before the flow's repair, which then added 1,649 hold
+buffers. The legalizer of the branch steps may now move a cell four times as
+far as its default (`flow/branch_legalize.tcl`), for every branch alike.
+
+| After the tree, run 3 start | Baseline | Candidate (stitch) | Reorder |
+|---|---|---|---|
+| hold endpoints below 10 ps before repair | 4,565 | 5,687 | 2,270 |
+| delay cells from kupang-scan | 0 | 0 | 2,688 |
+| hold buffers from the flow | 5,185 | 6,960 | 1,649 |
+| legalization | failed, then passed with the wider reach | failed, then passed with the wider reach | passed |
