@@ -1,0 +1,128 @@
+# kupang-scan
+
+kupang-scan stitches scan chains into a placed ASAP7 block of up to 55,000
+cells and revisits them once the clock tree exists. A Python planner makes
+every decision, and a Tcl layer inside OpenROAD reads the database, hands the
+planner a snapshot, applies its edits as one transaction and legalizes them.
+
+After placement, `kupang-scan stitch` swaps the registers for their scan twins,
+gives the clock gates test control, partitions and orders the chains across
+clocks and edges, inserts lockup latches where a chain crosses either, and
+balances the lengths. After clock-tree synthesis, `kupang-scan reorder` times
+the shift hops with propagated clocks, reorders inside the balance and puts
+delay cells on scan-only branches. Both write the edited database, a SCANDEF,
+a chain file for pattern generation and a replayable change list.
+`kupang-scan verify`, `shift-bench` and `scan-wire` judge a stitched block,
+however it was stitched.
+
+The commands, formats and rules are in `doc/specification.rst`. The test
+block is described in `doc/link_controller.rst`, and the review of the plan
+in `doc/design_review.rst`.
+
+## Install and test
+
+You need the machine's OpenROAD, Yosys, Icarus Verilog, ORFS (at
+`$FLOW_HOME`) and Python 3.11 or newer with pytest. The package itself uses
+the standard library alone.
+
+```
+python3 -m pip install .        # optional: puts kupang-scan on PATH
+make test                       # what CI runs
+```
+
+`make test` runs the unit and developer tests, then `make link-ci` (the
+reduced link controller from RTL through stitch, clock tree, routing,
+`verify` and the shift bench, plus the RTL smoke bench), then the planted
+faults of `tests/faults/table.toml`. Each part runs even when an earlier one
+fails, and the last lines name what failed.
+
+## Full-size runs
+
+Full-size runs are make targets outside CI. Each stage is keyed on the
+content of its inputs, so a stopped run resumes at the stage it lost.
+
+| Target | Builds |
+|---|---|
+| `make link-full` | the start database, the baseline (OpenROAD's own DFT), the candidate (kupang-scan stitch), their checks and sign-off |
+| `make reorder-full` | the candidate with `kupang-scan reorder` after the tree |
+| `make link-noise` | the noise band: baseline reruns with neutral changes and their own router seeds |
+| `make model` | the Murphi models of the link controller's replay rules (needs Debian's `rumur`) |
+
+Results go to `build/`, which may be a link to a cache folder. The records of
+the runs that decided something are in `runs/`.
+
+## Status
+
+Figures name the commit and run that made them. The full-size records are
+in `runs/link/`, the CI record in `runs/ci/README.md`.
+
+### Met
+
+| Item | Evidence |
+|---|---|
+| `make test` passes from a clean clone with an empty home folder | commit 70f695a, 38.5 min: 428 unit and developer tests, `make link-ci`, planted faults 3 of 3 caught |
+| Reduced link controller stitched, routed, traced and shifted | `make link-ci` at 70f695a: 1,028 of 1,062 registers on 4 chains of 257, verify 0 faults, shift bench 4 of 4 chains on the routed netlist |
+| Stitch pass under 10 minutes at full size | 35 s for 49,700 instances, load and legalization included (`runs/link/candidate/README.md`, start key 78f98733) |
+| Full-size chains balanced, every scannable register on a chain | 16 chains of 679 or 680, 10,872 of 10,906 registers, 34 left off with reasons (18 without a scan twin, 16 dont-touch), 51 synchronizer runs kept whole, the 41-register segment kept in order, 2 lockup latches |
+| Reorder pass runs inside the flow at full size | 44 s of planning: predicted hold misses on 10,858 hops from 4,513 to 2,838, with 2,688 delay cells, and the flow's repair then added 1,649 hold buffers against 5,185 in the baseline (`runs/link/README.md`, run 3) |
+| Scan library, chain rules, islands, synchronizers, segment, transaction, replay | the unit tests named in `doc/design_review.rst` |
+| Replay protocol model-checked before its RTL | `make model`, four runs, six broken variants caught (`doc/link_controller.rst`) |
+
+### Open
+
+| Item | State |
+|---|---|
+| Full-size bars after routing (shift hold and setup, scan wire against the baseline, functional setup, hold, DRC and overflow, area, equivalence) | not measured: the routed full-size branches were still running at the last commit; see `runs/link/README.md` |
+| Full-size baseline and noise band | the baseline stopped at each of the first three starts; the noise band has not run at full size |
+| Release 2 (AES-GCM engine, netlist drop with `stitch --previous`) | not started |
+
+## Known issues
+
+Each item is open, with its reason. Run records are in `runs/`.
+
+1. **Noise band at full size not run.** `make link-noise` runs three baseline
+   reruns with rotated chains and their own router seeds and tabulates the
+   spread, but three more full-size branches did not fit in the time, so the
+   functional bar has no measured noise band at full size. On the reduced
+   block the band was measured once, at the earlier 20 ps hold margin
+   (`runs/link/noise/README.md`), and the instance order is not varied.
+2. **`stitch --previous` is not built.** The command answers that it is not
+   built yet. Its rules are in the specification, including a new domain
+   segment where moves within a domain cannot restore balance.
+3. **The AES-GCM test block is not started.**
+4. **Full-size branches needed four attempts.** The first three stopped on
+   legalization after the flow's hold repair or on detailed routing at the
+   SRAM pins. The causes and fixes are in `runs/link/README.md`.
+5. **Reorder leaves hops without room to the flow.** At full size 663 of
+   10,858 hops found no free site for a delay cell within 10 um and are left
+   to the flow's hold repair. Delay cells are sized from Liberty tables and not
+   by the timer, the SPEF route of the pass is untested, and the pass inside a
+   flow session builds its library from the fast corner alone.
+6. **CI takes about 35 minutes**, against an aim of 20. Detailed routing of
+   the reduced block is most of it, and the reduced block has about 4,900
+   cells where about 3,000 were planned.
+7. **Sign-off `grid` fails in both branches.** `global_connect` skips
+   dont-touch instances (ODB-0383), so the supply pins of the 16 dont-touch
+   registers are left unconnected in the start database.
+8. **Sign-off `design` and `bench` fail.** The smoke bench overrides the
+   block's parameters, and its clock periods differ from `design.json`.
+9. **One status bit has no synchronizer.** `u_deskew.locked_q` reaches
+   `cfg_rdata` directly and is listed in sign-off's crossings as scheme
+   "other".
+10. **The bench misses one planted RTL fault.** A reload without a queue
+    flush is not caught by `tests/cases/link/tb/run.py --mutants`, which
+    therefore fails.
+11. **Parts of the replay protocol are not modelled.** Beats, timer periods,
+    the crossings and resets are left out, and the wide pipeline model runs
+    without lane faults to stay under five minutes.
+12. **The synchronizer search is generous.** The planner takes any input port
+    as a possible asynchronous source, which costs only an ordering
+    constraint, but a false run longer than a balanced chain would stop the
+    stitch with exit status 3.
+13. **The stock scan insertion needed run-time fixes** (a Liberty copy with
+    `test_cell` groups, clock-gate test enables, tie cells and port buffers),
+    listed in `runs/link/baseline/README.md`.
+14. **The branch steps differ from the block's own settings in two places**,
+    both for the baseline and the candidate alike: hold is repaired to a 10 ps
+    margin, and the legalizer may move a cell four times as far as its
+    default after hold repair.
