@@ -82,7 +82,7 @@ Failed to find a path between pin u_tx.u_replay.u_buffer.g_row\[0\].g_column\[1\
 ```
 
 The start was rebuilt at 55% with 12 um channels and rows held 4 um from each
-SRAM (start key 2b9ba2fd). Both the baseline and the candidate then stopped in
+SRAM (start key 78f98733). Both the baseline and the candidate then stopped in
 the tree stage, with 52 and 99 cells that the legalizer could not place within
 its default reach after 5,185 and 6,960 hold buffers. The reorder branch on the
 same start passed the tree stage, because the reorder pass had put 2,688 delay
