@@ -9,7 +9,7 @@ beside this file hold the figures of the runs that completed. Logs are under
 ## Run 1: core at 65% before stitching, hold margin 20 ps
 
 The start database was sized by `CORE_UTILIZATION = 65` (start key
-b319178960182ba8 and earlier). Both branches stopped in the tree stage, in the
+dbe36d81). Both branches stopped in the tree stage, in the
 flow's own hold repair after the tree.
 
 ```
@@ -34,6 +34,8 @@ carries 10 ps of hold uncertainty and the 5% derates. The core was first
 resized to 58% before stitching (`tests/cases/link/orfs/config_full.mk`).
 
 ## Run 2: core at 58%, hold margin 10 ps
+
+The start was rebuilt at 58% (start key 854361bb).
 
 | Stage | Baseline | Candidate |
 |---|---|---|
