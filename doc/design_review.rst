@@ -45,7 +45,7 @@ design now carries and the test or run that covers it. A second set of cases
      - high
      - Scan wire is traced back through scan-only cells to the first pin shared
        with functional logic. Delay cells go beside the launching register.
-     - ``tests/unit/test_scan_wire.py`` (hop through a lockup and two delay cells, measured by hand) and the scan-wire figures of both full-size branches in ``runs/link/``
+     - ``tests/unit/test_scan_wire.py`` (hop through a lockup and two delay cells, measured by hand); the figures of both full-size branches are open, because neither has finished routing
    * - R5
      - A reseeded baseline shows almost no spread, because the only seed reaches
        detailed routing alone, while the candidate moves the tree and repair.
@@ -94,7 +94,7 @@ design now carries and the test or run that covers it. A second set of cases
      - medium
      - Branches run two at a time, and every stage is a file target that
        resumes.
-     - the stage times of the full-size runs in ``runs/link/``
+     - the stage times of the full-size runs in ``runs/link/README.md``; a release run from a clean checkout is open
    * - R12
      - A 5,000-cell reduced block leaves no room in CI for the planted faults.
      - medium
