@@ -119,3 +119,28 @@ At the same point in the tree stage, the flow's own repair inserted 6,242 hold b
 - The equivalence check and the functional simulation with forced lockup latches were not run.
 - No reduced candidate branch was run, so there is no like-for-like comparison of the pass at reduced size.
 - No full-size figures after the tree exist, because the pass stopped.
+
+## Reduced run after the verify and SDC fixes
+
+The reduced branch was run again at commit 6f4d7f1 (`make -k reorder-reduced`,
+four cores), after the planner and verify were given the same synchronizer
+rule (a run ends where the clock edge changes) and the scan ports were timed
+against every clock. Both earlier failures are gone.
+
+| Figure | Value |
+|---|---|
+| hops below the 10 ps margin, before and after the pass | 156, 0 |
+| worst shift hold before and after the pass (placement estimate) | -24.8 ps, +10.0 ps |
+| registers moved, delay cells added | 69, 105 |
+| delay cells and hold buffers in the routed netlist | 105, 153 |
+| verify on `6_final.v` | 0 faults, 4 chains of 257 with 2 lockup latches |
+| `verify --timing` on `6_final.odb` with `6_final.spef` | 0 faults, worst routed shift hold +4.2 ps, worst shift setup 1.834 ns |
+| shift bench on `6_final.v` | 4 of 4 chains pass, 0 mismatches |
+| routed scan-only wire | 1,768.8 um |
+| stage times | stitch 14 s, place 33 s, tree 68 s, global route 97 s, detailed route 1,317 s, final 38 s |
+
+Sign-off was not run on this branch. The scan wire is not compared with a
+reduced baseline here, because no reduced baseline was built at the same start
+and hold margin.
+
+![Reordered chains of the reduced block](chains_reduced.png)
