@@ -64,6 +64,7 @@ in `runs/link/`, the CI record in `runs/ci/README.md`.
 | Reduced link controller stitched, routed, traced and shifted | `make link-ci` at 70f695a: 1,028 of 1,062 registers on 4 chains of 257, verify 0 faults, shift bench 4 of 4 chains on the routed netlist |
 | Stitch pass under 10 minutes at full size | 35 s for 49,700 instances, load and legalization included (`runs/link/candidate/README.md`, start key 78f98733) |
 | Full-size chains balanced, every scannable register on a chain | 16 chains of 679 or 680, 10,872 of 10,906 registers, 34 left off with reasons (18 without a scan twin, 16 dont-touch), 51 synchronizer runs kept whole, the 41-register segment kept in order, 2 lockup latches |
+| Reduced block after reorder: no shift hold miss on the routed netlist | commit 6f4d7f1, `make reorder-reduced`: `verify --timing` with the routed SPEF finds 0 faults, worst shift hold +4.2 ps, verify 0 faults, shift bench 4 of 4 (`runs/link/reorder/README.md`); sign-off was not run on it |
 | Reorder pass runs inside the flow at full size | 44 s of planning: predicted hold misses on 10,858 hops from 4,513 to 2,838, with 2,688 delay cells, and the flow's repair then added 1,649 hold buffers against 5,185 in the baseline (`runs/link/README.md`, run 3) |
 | Scan library, chain rules, islands, synchronizers, segment, transaction, replay | the unit tests named in `doc/design_review.rst` |
 | Replay protocol model-checked before its RTL | `make model`, four runs, six broken variants caught (`doc/link_controller.rst`) |
