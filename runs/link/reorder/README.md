@@ -144,3 +144,23 @@ reduced baseline here, because no reduced baseline was built at the same start
 and hold margin.
 
 ![Reordered chains of the reduced block](chains_reduced.png)
+
+### Sign-off timing of that run
+
+`signoff run signoff/link.toml -D size=reduced -D branch=reorder -D scan=candidate --only timing`
+(out folder `build/signoff/link-reduced-reorder-timing`) gave:
+
+| Figure | func | shift |
+|---|---|---|
+| setup slack, slow | +0.359 ns | -1.618 ns (`rst_core_n` to `tx_ready`, an output port) |
+| hold slack, fast | +0.008 ns | -0.018 ns (SRAM input `wd_in[5]` of the replay buffer) |
+
+Every register endpoint in shift mode meets hold at the fast corner, the
+worst being +5.5 ps (`u_rx_fifo.mem[1]_reg[0]`). The 15 failing shift hold
+endpoints are all data and address pins of one replay SRAM, fed from the
+core-to-transmit FIFO's registers. That path crosses clocks, so the flow,
+whose clock groups are asynchronous, never repairs it, while the shift mode
+relates every clock and times it. The shift setup miss is a reset-to-output
+path of the same kind. The electrical check also fails on `scan_out[3]`,
+which the reorder pass reconnected after the flow had buffered the port. None
+of these three is a scan hop, but each is a sign-off failure and stays listed.
