@@ -64,7 +64,7 @@ in `runs/link/`, the CI record in `runs/ci/README.md`.
 | Reduced link controller stitched, routed, traced and shifted | `make link-ci` at 70f695a: 1,028 of 1,062 registers on 4 chains of 257, verify 0 faults, shift bench 4 of 4 chains on the routed netlist |
 | Stitch pass under 10 minutes at full size | 35 s for 49,700 instances, load and legalization included (`runs/link/candidate/README.md`, start key 78f98733) |
 | Full-size chains balanced, every scannable register on a chain | 16 chains of 679 or 680, 10,872 of 10,906 registers, 34 left off with reasons (18 without a scan twin, 16 dont-touch), 51 synchronizer runs kept whole, the 41-register segment kept in order, 2 lockup latches |
-| Reduced block after reorder: no shift hold miss on the routed netlist | commit 6f4d7f1, `make reorder-reduced`: `verify --timing` with the routed SPEF finds 0 faults, worst shift hold +4.2 ps, verify 0 faults, shift bench 4 of 4 (`runs/link/reorder/README.md`); sign-off was not run on it |
+| Reduced block after reorder: no shift hold miss on a scan hop | commit 6f4d7f1, `make reorder-reduced`: `verify --timing` with the routed SPEF finds 0 faults (worst shift hold +4.2 ps), verify 0 faults, shift bench 4 of 4, and sign-off timing finds every register endpoint meeting shift hold (worst +5.5 ps); sign-off still fails elsewhere, see known issue 14 (`runs/link/reorder/README.md`) |
 | Reorder pass runs inside the flow at full size | 44 s of planning: predicted hold misses on 10,858 hops from 4,513 to 2,838, with 2,688 delay cells, and the flow's repair then added 1,649 hold buffers against 5,185 in the baseline (`runs/link/README.md`, run 3) |
 | Scan library, chain rules, islands, synchronizers, segment, transaction, replay | the unit tests named in `doc/design_review.rst` |
 | Replay protocol model-checked before its RTL | `make model`, four runs, six broken variants caught (`doc/link_controller.rst`) |
@@ -123,7 +123,13 @@ Each item is open, with its reason. Run records are in `runs/`.
 13. **The stock scan insertion needed run-time fixes** (a Liberty copy with
     `test_cell` groups, clock-gate test enables, tie cells and port buffers),
     listed in `runs/link/baseline/README.md`.
-14. **The branch steps differ from the block's own settings in two places**,
+14. **Shift-mode sign-off fails outside the scan hops on the reduced reorder
+    run.** Every register endpoint meets shift hold, but 15 SRAM input pins
+    fed across clocks miss by up to 18 ps and a reset-to-output path misses
+    shift setup, because shift mode relates every clock while the flow
+    repairs neither. The reorder pass also reconnects a scan-out port that
+    the flow had buffered, which fails sign-off's port-buffer check.
+15. **The branch steps differ from the block's own settings in two places**,
     both for the baseline and the candidate alike: hold is repaired to a 10 ps
     margin, and the legalizer may move a cell four times as far as its
     default after hold repair.
