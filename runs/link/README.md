@@ -98,3 +98,30 @@ far as its default (`flow/branch_legalize.tcl`), for every branch alike.
 | delay cells from kupang-scan | 0 | 0 | 2,688 |
 | hold buffers from the flow | 5,185 | 6,960 | 1,649 |
 | legalization | failed, then passed with the wider reach | failed, then passed with the wider reach | passed |
+
+### State at the last commit
+
+With the wider legalizer reach, the baseline and the candidate passed the tree
+stage on the third start (709 s and 745 s). The baseline then stopped in
+global routing with congestion left after the repair that follows it:
+
+```
+[INFO GRT-0096] Final congestion report:
+Total          2546888        760650           29.87%            12 / 17 / 2363
+[ERROR GRT-0116] Global routing finished with congestion.
+```
+
+The candidate was still in the same overflow iterations. The reorder branch,
+with 2,688 delay cells of its own and 1,649 hold buffers from the flow in place
+of the baseline's 5,185, passed global routing in 1,160 s (227 more hold
+buffers) and was in detailed routing, with 25,612 violations after the first
+pass and 16.7 GB in use. No full-size branch has reached sign-off, so every
+full-size bar after routing is still open. The stages are keyed on content, so
+`make link-full` resumes each branch at the stage it lost once the cause of
+the congestion is fixed.
+
+| Third start, at the last commit | Baseline | Candidate (stitch) | Reorder |
+|---|---|---|---|
+| tree stage | 709 s | 745 s | 537 s |
+| global route | GRT-0116, 2,363 overflow | overflow iterations | 1,160 s |
+| detailed route | not reached | not reached | running |
