@@ -73,8 +73,8 @@ in `runs/link/`, the CI record in `runs/ci/README.md`.
 
 | Item | State |
 |---|---|
-| Full-size bars after routing (shift hold and setup, scan wire against the baseline, functional setup, hold, DRC and overflow, area, equivalence) | not measured: the routed full-size branches were still running at the last commit; see `runs/link/README.md` |
-| Full-size baseline and noise band | the baseline stopped at each of the first three starts; the noise band has not run at full size |
+| Full-size bars after routing (shift hold and setup, scan wire against the baseline, functional setup, hold, DRC and overflow, area, equivalence) | not measured: no full-size branch reached sign-off; at the last commit the baseline had stopped in global routing with congestion and the reorder branch was in detailed routing (`runs/link/README.md`) |
+| Full-size baseline and noise band | the baseline stopped at each of the three starts tried; the noise band has not run at full size |
 | Release 2 (AES-GCM engine, netlist drop with `stitch --previous`) | not started |
 
 ## Known issues
@@ -91,9 +91,10 @@ Each item is open, with its reason. Run records are in `runs/`.
    built yet. Its rules are in the specification, including a new domain
    segment where moves within a domain cannot restore balance.
 3. **The AES-GCM test block is not started.**
-4. **Full-size branches needed four attempts.** The first three stopped on
-   legalization after the flow's hold repair or on detailed routing at the
-   SRAM pins. The causes and fixes are in `runs/link/README.md`.
+4. **No full-size branch has been routed.** On three starts the branches
+   stopped on legalization after the flow's hold repair of nearly every scan
+   hop, on detailed routing at the SRAM pins, or on global-routing congestion.
+   The causes and fixes are in `runs/link/README.md`.
 5. **Reorder leaves hops without room to the flow.** At full size 663 of
    10,858 hops found no free site for a delay cell within 10 um and are left
    to the flow's hold repair. Delay cells are sized from Liberty tables and not
