@@ -16,6 +16,16 @@ BRANCH_CORES_full ?= 12
 # scan hops lay within 6.1 ps of the routed figure at the 99th percentile and
 # 12.6 ps at most, and the SDC carries the 5% derates and 10 ps of uncertainty.
 BRANCH_HOLD_MARGIN ?= 10
+
+# Delay cells that the hold repairs may use (flow/branch_repair.tcl)
+BRANCH_HOLD_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# Clock tree buffers
+# With no list the tree builder took BUFx24 for every level. Each transmit
+# FIFO entry's gated clock (128 registers) got about nine of them, and the
+# baseline had 141 (62 um2) in the 480 um2 corner where global routing
+# overflowed. BUFx12 has half the area.
+BRANCH_CTS_BUFFERS ?= BUFx12_ASAP7_75t_R
 BRANCH_CORES_reduced ?= 6
 
 # The block flow's own repair after the tree
@@ -30,7 +40,7 @@ BRANCH_PORT_BUFFER ?= BUFx2_ASAP7_75t_R
 # that a change to it reruns the branch from the start database.
 BRANCH_HOOKS := $(sort $(wildcard $(LINK_ROOT)/flow/common_*.tcl))
 BRANCH_FILES_cts = $(filter %_cts.tcl,$(BRANCH_HOOKS)) $(LINK_ROOT)/flow/branch_post_cts.tcl \
-  $(LINK_ROOT)/flow/branch_legalize.tcl \
+  $(LINK_ROOT)/flow/branch_repair.tcl \
   $(LINK_ROOT)/tests/cases/link/sdc/flow.sdc
 BRANCH_FILES_grt = $(filter %route.tcl %grt.tcl,$(BRANCH_HOOKS))
 BRANCH_FILES_final = $(filter %final_report.tcl,$(BRANCH_HOOKS))
@@ -80,7 +90,8 @@ BRANCH_ORFS_$(1)_$(2) = cd $$(BRANCH_DIR_$(1)_$(2)) && $(MAKE) -j1 --no-print-di
   LINK_PARAMS=$$(LINK_PARAMS_$(1)) $(LINK_ORFS_ARGS) \
   PRE_RESIZE_TCL=$(LINK_ROOT)/flow/branch_pre_resize.tcl BRANCH_PORT_BUFFER=$(BRANCH_PORT_BUFFER) \
   POST_CTS_TCL=$(LINK_ROOT)/flow/branch_post_cts.tcl \
-  PRE_GLOBAL_ROUTE_TCL=$(LINK_ROOT)/flow/branch_legalize.tcl \
+  PRE_GLOBAL_ROUTE_TCL=$(LINK_ROOT)/flow/branch_repair.tcl \
+  BRANCH_HOLD_CELLS="$(BRANCH_HOLD_CELLS)" CTS_BUF_LIST="$(BRANCH_CTS_BUFFERS)" \
   BRANCH_POST_CTS_TCL=$(BRANCH_POST_CTS) \
   $(if $(5),BRANCH_PRE_REPAIR_TCL=$(abspath $(5))) $(4)
 BRANCH_EXTRA_$(1)_$(2) = $(4)

@@ -1,7 +1,7 @@
 # Branch hook after the clock tree
 
-# Let the legalizer reach further
-source [file join [file dirname [info script]] branch_legalize.tcl]
+# Legalizer reach and hold cells of the branch steps
+source [file join [file dirname [info script]] branch_repair.tcl]
 
 # Run the branch's own step just ahead of timing repair
 # The block flow's hook restores the SRAM clocks and dont-touch flags and

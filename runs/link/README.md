@@ -90,7 +90,7 @@ its default reach after 5,185 and 6,960 hold buffers. The reorder branch on the
 same start passed the tree stage, because the reorder pass had put 2,688 delay
 cells into free sites before the flow's repair, which then added 1,649 hold
 buffers. The legalizer of the branch steps may now move a cell four times as
-far as its default (`flow/branch_legalize.tcl`), for every branch alike.
+far as its default (`flow/branch_repair.tcl`), for every branch alike.
 
 | After the tree, run 3 start | Baseline | Candidate (stitch) | Reorder |
 |---|---|---|---|
