@@ -84,12 +84,24 @@ set_input_delay {*}$outside -max [expr { 0.3 * $shift_period }] [get_ports rx_la
 set_input_delay {*}$outside -min 0 [get_ports rx_lane_*]
 
 # Resets
-# A reset port carries no budget. In test mode it reaches the registers
-# directly, and its paths are bounded instead.
+# A reset port carries no budget. The tester holds every reset inactive while
+# shifting: test mode routes each reset port around its synchronizer, so a
+# reset would clear its registers mid-shift.
 foreach {port clock} {rst_core_n clk_core rst_tx_n clk_tx rst_rx_n clk_rx} {
   set_input_delay {*}[at_mean_arrival $clock] 0 [get_ports $port]
 }
-# Each reset is asynchronous, so its paths have a bound only.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_tx_n rst_rx_n}] 2000
-# The tester holds the resets while shifting, so a reset has no hold check.
-set_false_path -hold -from [get_ports {rst_core_n rst_tx_n rst_rx_n}]
+# The tester holds the resets inactive while shifting.
+set_case_analysis 1 [get_ports {rst_core_n rst_tx_n rst_rx_n}]
+
+# SRAM inputs
+# The SRAMs hold no scan state: the chains carry the registers' states only,
+# and what an SRAM stores while shifting is not part of the test. Their input
+# pins, clocks aside, keep a bound of one shift period and have no hold check,
+# as the scan registers' D pins do. No SI pin, lockup latch or scan port is
+# among them.
+set sram_inputs [get_pins -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram7_*"] \
+  -filter "direction == input && lib_pin_name != clk"]
+# One shift period bounds every path into an SRAM input.
+set_max_delay -ignore_clock_latency -to $sram_inputs $shift_period
+# The SRAM inputs have no hold check while shifting.
+set_false_path -hold -to $sram_inputs
