@@ -24,19 +24,23 @@ output_pct = [0, 30]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# Scan outputs in functional mode
+# A chain's last register drives its scan-out port in every mode, and in
+# functional mode the port is timed on the core clock, whatever the register's
+# clock. The port is read only while shifting.
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan outputs are read only while shifting, and the tester ignores them in functional mode"
+
 # Reset synchronizers: asynchronous assertion, release on the domain's clock
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_tx_n", "rst_rx_n"]
 modes = ["func"]
 reason = "each reset port enters its domains through reset synchronizers"
-
-# In shift mode test_mode routes the resets around their synchronizers
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_tx_n", "rst_rx_n"]
-modes = ["shift"]
-reason = "test mode routes each reset port around its synchronizer, and the tester holds the resets while shifting"
 
 # Gray pointers, toggles and acknowledges, and the domains' reset status
 [[crossing]]

@@ -93,15 +93,18 @@ foreach {port clock} {rst_core_n clk_core rst_tx_n clk_tx rst_rx_n clk_rx} {
 # The tester holds the resets inactive while shifting.
 set_case_analysis 1 [get_ports {rst_core_n rst_tx_n rst_rx_n}]
 
-# SRAM inputs
-# The SRAMs hold no scan state: the chains carry the registers' states only,
-# and what an SRAM stores while shifting is not part of the test. Their input
-# pins, clocks aside, keep a bound of one shift period and have no hold check,
-# as the scan registers' D pins do. No SI pin, lockup latch or scan port is
-# among them.
-set sram_inputs [get_pins -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram7_*"] \
-  -filter "direction == input && lib_pin_name != clk"]
-# One shift period bounds every path into an SRAM input.
-set_max_delay -ignore_clock_latency -to $sram_inputs $shift_period
-# The SRAM inputs have no hold check while shifting.
-set_false_path -hold -to $sram_inputs
+# SRAM inputs from other domains
+# While shifting the clocks are related, so the paths that cross into an SRAM
+# from another domain get a hold check that the flow, timing them as
+# asynchronous, never repairs. The SRAMs hold no scan state, and what they
+# store while shifting is not part of the test. These paths keep a bound of
+# one shift period and lose the hold check, as in the functional SDC. No SI
+# pin, lockup latch or scan port is among them.
+foreach {domain others} {u_tx {clk_core clk_rx} u_rx {clk_core clk_tx}} {
+  set srams [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram7_* && full_name =~ $domain.*"]
+  set sram_inputs [get_pins -of_objects $srams -filter "direction == input && lib_pin_name != clk"]
+  # One shift period bounds each crossing into the SRAMs of a domain.
+  set_max_delay -ignore_clock_latency -from [get_clocks $others] -to $sram_inputs $shift_period
+  # The crossings into the SRAMs have no hold check while shifting.
+  set_false_path -hold -from [get_clocks $others] -to $sram_inputs
+}
