@@ -634,6 +634,14 @@ cells of an earlier reorder, or buffers of a timing repair) keeps both its
 registers in place. A hop that the pass keeps also keeps its nets, so buffers
 that a flow put at a scan port stay on the path.
 
+A scan port keeps its buffers when the pass gives its chain a new first or
+last register. The port's buffers are the run of buffers (cells whose
+Liberty function is their one input), each with a fanout of one, that the
+flow put between the port and the chain's first or last cell. A new first register is fed from
+the output of that run, and a new last register drives the input of the run,
+so the port never meets the register directly. Where the port has no such run,
+the register is joined to the port's own net.
+
 Lockup latches follow the new order by the chain rules. A latch whose
 launching register is unchanged is kept, and the others are removed and
 placed anew beside their launching register.
