@@ -295,7 +295,10 @@ in database units, with ``dbu_per_micron`` given, and times in nanoseconds.
                         "driver": ["u_core.cnt_q_reg[3]", "QN"],
                         "loads": [["_1200_", "A"], ["PORT", "dbg[3]"]]}},
     "hops": [{"from": "u_core.cnt_q_reg[3]", "to": "u_core.cnt_q_reg[4]",
-              "hold_fast": 0.041, "setup_slow": 9.2}]}
+              "hold_fast": 0.041, "setup_slow": 9.2}],
+    "port_buffers": [{"name": "port_buffer_3", "master": "BUFx2_ASAP7_75t_R",
+                      "input": ["A", "_0977_"], "output": ["Y", "port_net_3"],
+                      "fanout": 1}]}
 
 ``instances`` lists every flop, latch and clock gate. ``clock`` is the shift
 clock at the clock pin (for a clock gate, at its ``CLK`` pin), or ``null`` when
@@ -322,6 +325,17 @@ constraints decide them and the flow's own repair fixes them. ``own_names``
 is also present only then, and lists the nets and instances of the database
 whose names begin with ``ks_``, so that new names never clash with those of an
 earlier pass.
+
+``port_buffers`` is present only in the snapshot of a reorder pass as well. It
+lists the buffers (cells of kind ``buffer`` in the scan library) that are met
+when each port is followed forward from an input port or back from an output
+port. Each buffer has its input and output as pin and net, and its
+``fanout``, which is the number of pins and ports that its output drives. The
+walk stops after a cell that is no buffer or whose fanout is not one. A
+reorder snapshot without ``port_buffers`` comes from an older Tcl layer. The
+planner reads it, but stops with an input error where it would give a new
+first or last register to a port that does not meet that chain's end cell
+directly.
 
 With propagated clocks, the arrival of a falling edge counts the half period,
 so only the arrivals of one edge can be compared with each other.
@@ -637,10 +651,16 @@ that a flow put at a scan port stay on the path.
 A scan port keeps its buffers when the pass gives its chain a new first or
 last register. The port's buffers are the run of buffers (cells whose
 Liberty function is their one input), each with a fanout of one, that the
-flow put between the port and the chain's first or last cell. A new first register is fed from
+flow put between the port and the chain's first or last cell, as the
+snapshot's ``port_buffers`` list them. A new first register is fed from
 the output of that run, and a new last register drives the input of the run,
 so the port never meets the register directly. Where the port has no such run,
 the register is joined to the port's own net.
+
+A scan-out port whose net carries the port's own name (as in a netlist read
+from Verilog) keeps that net, because a written netlist would join a net of
+that name to the port again. The old and the new last register then exchange
+their output nets, and every functional load stays with its register.
 
 Lockup latches follow the new order by the chain rules. A latch whose
 launching register is unchanged is kept, and the others are removed and

@@ -304,6 +304,88 @@ class Reorder:
                 return f"{element.name} is dont-touch"
         return ""
 
+    # Buffers at the scan ports
+
+    def find_port_runs(self):
+        by_output = {}
+        for buffer in self.snapshot.port_buffers or []:
+            entry = self.library["cells"].get(buffer.master, {})
+            if entry.get("kind") == "buffer" and buffer.fanout == 1 and buffer.output_net:
+                by_output[buffer.output_net] = buffer
+        self.in_runs = {}
+        self.out_runs = {}
+        for index, elements in self.old_elements.items():
+            chain = self.chains[index]
+            self.in_runs[index] = self.run_between(
+                by_output, self.snapshot.ports[chain.scan_in].net, self.input_net(elements[0]))
+            self.out_runs[index] = self.run_between(
+                by_output, elements[-1].output_net, self.snapshot.ports[chain.scan_out].net)
+        runs = [run for run in (*self.in_runs.values(), *self.out_runs.values()) if run]
+        self.progress(f"found runs of buffers at {len(runs)} scan ports, "
+                      f"{sum(map(len, runs))} buffers in all")
+
+    @staticmethod
+    def run_between(by_output, start, end):
+        run = []
+        net = end
+        while net != start:
+            buffer = by_output.get(net)
+            if buffer is None or len(run) > len(by_output):
+                return None
+            run.insert(0, buffer)
+            net = buffer.input_net
+        return run
+
+    def unbuffered_end(self, port, net, cell):
+        if self.snapshot.port_buffers is None:
+            raise InputError(f"snapshot {self.snapshot.path} has no port_buffers, so the cells "
+                             f"between port {port} and chain cell {cell} are unknown; write "
+                             "the snapshot again with this version of the Tcl layer")
+        self.progress(f"port {port} does not reach {cell} through buffers with a fanout of "
+                      f"one alone, so the new chain end is joined to the port's own net {net}")
+
+    # Exchange the output nets of the old and new last register where the
+    # scan-out port's net carries the port's name, because a written netlist
+    # would join a net of that name to the port again. Loads go with their
+    # register, and scan inputs are left to the rewiring of the chain.
+    def exchange_port_nets(self):
+        disconnects, connects = [], []
+        scan_pins = {(element.name, self.input_pin(element))
+                     for elements in self.old_elements.values() for element in elements}
+        for chain in self.chains:
+            old = self.old_elements[chain.index][-1]
+            new = chain.elements[-1]
+            port = self.snapshot.ports[chain.scan_out]
+            if (old.name == new.name or self.out_runs[chain.index] != []
+                    or port.net != chain.scan_out):
+                continue
+            old_net, new_net = old.output_net, new.output_net
+            if new_net in self.snapshot.ports:
+                raise PlanningError(f"{new.name} would take port {chain.scan_out} from "
+                                    f"{old.name}, but its own net {new_net} carries the "
+                                    "name of a port as well")
+
+            # move every load but the scan-out port and the scan inputs
+            moves = [(old.name, old.output_pin, old_net, new_net),
+                     (new.name, new.output_pin, new_net, old_net)]
+            for source, target in ((old_net, new_net), (new_net, old_net)):
+                net = self.snapshot.net(source)
+                for inst, pin in net.loads if net else []:
+                    if (inst, pin) == ("PORT", chain.scan_out) or (inst, pin) in scan_pins:
+                        continue
+                    moves.append((inst, pin, source, target))
+            for inst, pin, source, target in moves:
+                if inst == "PORT":
+                    disconnects.append(("disconnect_port", pin, source))
+                    connects.append(("connect_port", pin, target))
+                else:
+                    disconnects.append(("disconnect", inst, pin, source))
+                    connects.append(("connect", inst, pin, target))
+            old.output_net, new.output_net = new_net, old_net
+            self.progress(f"port {chain.scan_out} keeps its net, which {new.name} now drives "
+                          f"in place of {old.name}")
+        return disconnects, connects
+
     # Hop cost
 
     def predict(self, launch, capture):
@@ -703,8 +785,7 @@ class Reorder:
 
     def edits(self):
         edits = [("begin", self.snapshot.design, "reorder")]
-        connects = []
-        disconnects = []
+        disconnects, connects = self.exchange_port_nets()
         hop_of = {id(hop.capture): hop for hop in self.hops}
         kept = set(self.kept_lockups)
 
@@ -721,7 +802,13 @@ class Reorder:
 
         # find the wanted input net of every element
         for chain in self.chains:
+            first = self.old_elements[chain.index][0]
+            run = self.in_runs[chain.index]
             source = self.snapshot.ports[chain.scan_in].net
+            if run:
+                source = run[-1].output_net
+            elif run is None and chain.elements[0].name != first.name:
+                self.unbuffered_end(chain.scan_in, source, first.name)
             previous = ("port", chain.scan_in)
             for element in chain.elements:
                 hop = hop_of.get(id(element))
@@ -742,10 +829,18 @@ class Reorder:
                                      wanted))
                 source = element.output_net
 
-            # drive the scan-out port
+            # drive the scan-out port through its buffers
             last = chain.elements[-1]
             port = self.snapshot.ports[chain.scan_out]
-            if old_last.get(chain.index) != last.name and port.net != last.output_net:
+            run = self.out_runs[chain.index]
+            if old_last[chain.index] != last.name and run:
+                buffer = run[0]
+                disconnects.append(("disconnect", buffer.name, buffer.input_pin,
+                                    buffer.input_net))
+                connects.append(("connect", buffer.name, buffer.input_pin, last.output_net))
+            elif old_last[chain.index] != last.name and port.net != last.output_net:
+                if run is None:
+                    self.unbuffered_end(chain.scan_out, port.net, old_last[chain.index])
                 if port.net:
                     disconnects.append(("disconnect_port", chain.scan_out, port.net))
                 connects.append(("connect_port", chain.scan_out, last.output_net))
@@ -836,6 +931,7 @@ def plan_reorder(snapshot, library, config, chain_data, report=show):
     planner.read_chains()
     planner.read_hops()
     planner.find_fixed()
+    planner.find_port_runs()
 
     # reorder, then repair what still misses
     before, after = planner.search()

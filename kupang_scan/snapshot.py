@@ -44,6 +44,17 @@ class Net:
 
 
 @dataclass
+class PortBuffer:
+    name: str
+    master: str
+    input_pin: str
+    input_net: str | None
+    output_pin: str
+    output_net: str | None
+    fanout: int
+
+
+@dataclass
 class Row:
     name: str
     x: int
@@ -84,6 +95,7 @@ class Snapshot:
     nets: dict
     hops: list = field(default_factory=list)
     own_names: dict = field(default_factory=dict)
+    port_buffers: list | None = None
 
     def master_size(self, master):
         entry = self.masters.get(master)
@@ -229,9 +241,41 @@ def parse_snapshot(data, path="<snapshot>"):
         nets[name] = Net(name, bool(record.get("dont_touch", False)), driver, loads,
                          constant, record.get("driver_master"))
 
+    # read buffers at the ports
+    # Keep None where the key is missing, to tell a snapshot of an older Tcl
+    # layer from one that found no buffers.
+    port_buffers = None
+    if "port_buffers" in data:
+        if not isinstance(data["port_buffers"], list):
+            fail(path, "port_buffers is not a list")
+        port_buffers = [port_buffer(path, record, index)
+                        for index, record in enumerate(data["port_buffers"])]
+
     return Snapshot(path, str(require(path, data, "design", "snapshot")),
                     str(data.get("stage", "placed")), dbu,
                     box(path, require(path, data, "die", "snapshot"), "die"),
                     box(path, require(path, data, "core", "snapshot"), "core"),
                     dict(site), rows, masters, macros, ports, instances, nets,
-                    list(data.get("hops") or []), dict(data.get("own_names") or {}))
+                    list(data.get("hops") or []), dict(data.get("own_names") or {}),
+                    port_buffers)
+
+
+def port_buffer(path, record, index):
+    where = f"port buffer {index}"
+    name = str(require(path, record, "name", where))
+    where = f"port buffer {name}"
+    input_pin, input_net = pin_net(path, require(path, record, "input", where), f"{where} input")
+    output_pin, output_net = pin_net(path, require(path, record, "output", where),
+                                     f"{where} output")
+    fanout = require(path, record, "fanout", where)
+    if not isinstance(fanout, int) or isinstance(fanout, bool) or fanout < 0:
+        fail(path, f"{where} fanout must be a count")
+    return PortBuffer(name, str(require(path, record, "master", where)), input_pin, input_net,
+                      output_pin, output_net, fanout)
+
+
+def pin_net(path, value, where):
+    if (not isinstance(value, (list, tuple)) or len(value) != 2
+            or not isinstance(value[0], str) or not isinstance(value[1], (str, type(None)))):
+        fail(path, f"{where} is not a [pin, net] pair")
+    return value[0], value[1]

@@ -1657,6 +1657,102 @@ proc ks::own_names {} {
   return "\"own_names\": {\"nets\": [ks::json_list $nets], \"instances\": [ks::json_list $insts]}"
 }
 
+proc ks::net_fanout {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Buffers at the ports
+#
+# Each run is followed forward from an input port and back from an output
+# port, and stops after the first cell that is no buffer or drives more than
+# one pin or port. The planner decides which runs belong to a chain.
+proc ks::port_buffers {} {
+  variable block
+  set items {}
+  array set listed {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+
+    # Start at the cells that the port meets
+    set starts {}
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend starts [list [$iterm getInst] forward]
+        }
+      }
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        lappend starts [list [$driver getInst] back]
+      }
+    }
+
+    # Follow each run of buffers
+    foreach start $starts {
+      lassign $start inst direction
+      for {set step 0} {$step < 64} {incr step} {
+        set master [[$inst getMaster] getName]
+        if {[ks::cell_kind $master] ne "buffer"} {
+          break
+        }
+        set cell [ks::cell $master]
+        set input [$inst findITerm [dict get $cell input]]
+        set output [$inst findITerm [dict get $cell output]]
+        if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+          break
+        }
+        set fanout [ks::net_fanout [$output getNet]]
+        set name [ks::plain [$inst getName]]
+        if {![info exists listed($name)]} {
+          set listed($name) 1
+          set input_pin "\[[ks::q [dict get $cell input]], [ks::q [ks::plain [[$input getNet] getName]]]\]"
+          set output_pin "\[[ks::q [dict get $cell output]], [ks::q [ks::plain [[$output getNet] getName]]]\]"
+          lappend items "{\"name\": [ks::q $name], \"master\": [ks::q $master], \"input\": $input_pin, \"output\": $output_pin, \"fanout\": $fanout}"
+        }
+        if {$fanout != 1} {
+          break
+        }
+
+        # Step to the next cell of the run
+        set next NULL
+        if {$direction eq "forward"} {
+          foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isOutputSignal]} {
+              set next [$iterm getInst]
+            }
+          }
+        } else {
+          set driver [[$input getNet] getFirstOutput]
+          if {$driver ne "NULL"} {
+            set next [$driver getInst]
+          }
+        }
+        if {$next eq "NULL"} {
+          break
+        }
+        set inst $next
+      }
+    }
+  }
+  ks::say "[llength $items] buffers found at the ports"
+  return "\"port_buffers\": [ks::json_list $items]"
+}
+
 # Passes
 
 proc ks::stitch {} {
@@ -1705,7 +1801,7 @@ proc ks::reorder {} {
   set before [ks::hop_slacks [ks::chain_hops [ks::argument chains]]]
   set snapshot [file join $out snapshot.json]
   set hops "\"hops\": [ks::json_list $before]"
-  ks::write_snapshot $snapshot $clocks clock_tree [list $hops [ks::own_names]]
+  ks::write_snapshot $snapshot $clocks clock_tree [list $hops [ks::own_names] [ks::port_buffers]]
 
   # Plan, edit and legalize the new cells alone
   ks::run_planner $snapshot $out
