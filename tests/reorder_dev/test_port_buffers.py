@@ -268,6 +268,19 @@ def check_scan_in(view, port, first, run):
         f"{net} feeds {sorted(view.loads(net))}, not {first} SI alone"
 
 
+def check_functional_loads(before, after):
+    """Every register drives the same functional pins in both views."""
+    buffers = {buffer for run in PORT_BUFFERS.values() for buffer in run}
+    for chain in range(CHAINS):
+        for index in range(LENGTH):
+            name = register(chain, index)
+            loads = [{(inst, pin) for inst, pin in view.loads(view.net(name, "QN"))
+                      if pin != "SI" and inst != "PORT" and inst not in buffers}
+                     for view in (before, after)]
+            assert loads[0] == loads[1], \
+                f"{name} drove {sorted(loads[0])} and now drives {sorted(loads[1])}"
+
+
 def ends(chains, port):
     """First and last register of the chain on PORT."""
     for chain in chains["chains"]:
@@ -394,6 +407,10 @@ def test_port_name_goes_with_the_port(reordered, port):
     check_scan_out(reordered["view"], port, new, [])
 
 
+def test_registers_keep_their_functional_loads(reordered):
+    check_functional_loads(reordered["input_view"], reordered["view"])
+
+
 def test_reordered_database_passes_verify(reordered):
     out = reordered["out"]
     status, output = reorderdev.kupang_scan(
@@ -444,3 +461,18 @@ def test_wrong_port_connection_is_caught(design, fault):
     with pytest.raises(AssertionError, match=message) as caught:
         check_port(view, port, end, end, PORT_BUFFERS[port])
     print(f"{fault}: {caught.value}", flush=True)
+
+
+def exchange_outputs(first, second):
+    return (f"set first [[$block findInst {{{tcl_name(first)}}}] findITerm QN]\n"
+            f"set second [[$block findInst {{{tcl_name(second)}}}] findITerm QN]\n"
+            "set first_net [$first getNet]\nset second_net [$second getNet]\n"
+            "$first disconnect\n$second disconnect\n"
+            "$first connect $second_net\n$second connect $first_net\n")
+
+
+def test_exchanged_register_outputs_are_caught(design):
+    edit = exchange_outputs(register(3, 5), register(3, 4))
+    with pytest.raises(AssertionError, match=r"u_scan3.r_reg\[4\] drove") as caught:
+        check_functional_loads(design["view"], connectivity(design["tree"], edit))
+    print(f"exchanged outputs: {caught.value}", flush=True)
