@@ -79,6 +79,43 @@ def test_malformed_snapshot_is_refused(kupang, scratch):
     rerun(kupang, plan)
 
 
+# Each case: a port_buffers value that the snapshot reader must refuse
+BAD_PORT_BUFFERS = {
+    "not_a_list": {"name": "port_buffer_1"},
+    "pin_not_a_pair": [{"name": "port_buffer_1", "master": "BUFx2_ASAP7_75t_R",
+                        "input": {"pin": "A", "net": "scan_in[0]"},
+                        "output": ["Y", "net_1"], "fanout": 1}],
+    "missing_fanout": [{"name": "port_buffer_1", "master": "BUFx2_ASAP7_75t_R",
+                        "input": ["A", "scan_in[0]"],
+                        "output": ["Y", "net_1"]}],
+    "negative_fanout": [{"name": "port_buffer_1", "master": "BUFx2_ASAP7_75t_R",
+                         "input": ["A", "scan_in[0]"],
+                         "output": ["Y", "net_1"], "fanout": -1}],
+}
+
+
+def test_good_port_buffers_are_accepted(kupang, scratch):
+    plan = PlanRun(kupang, scratch, good_block(), GOOD_CONFIG, execute=False)
+    snapshot = json.loads(plan.snapshot_path.read_text())
+    snapshot["port_buffers"] = [{"name": "port_buffer_1", "master": "BUFx2_ASAP7_75t_R",
+                                 "input": ["A", "scan_in[0]"], "output": ["Y", "net_1"],
+                                 "fanout": 1}]
+    plan.snapshot_path.write_text(json.dumps(snapshot))
+    run = kupang("plan", "stitch", "--snapshot", plan.snapshot_path, "--library",
+                 plan.library_path, "--config", plan.config_path, "--out", plan.out)
+    assert run.returncode == 0, run.stdout + run.stderr
+
+
+@pytest.mark.parametrize("case", BAD_PORT_BUFFERS)
+def test_malformed_port_buffers_are_refused(kupang, scratch, case):
+    print(f"port buffer case {case}")
+    plan = PlanRun(kupang, scratch, good_block(), GOOD_CONFIG, execute=False)
+    snapshot = json.loads(plan.snapshot_path.read_text())
+    snapshot["port_buffers"] = BAD_PORT_BUFFERS[case]
+    plan.snapshot_path.write_text(json.dumps(snapshot))
+    rerun(kupang, plan)
+
+
 @pytest.mark.parametrize("missing", ["snapshot", "library", "config"])
 def test_missing_planner_input_is_refused(kupang, scratch, missing):
     plan = PlanRun(kupang, scratch, good_block(), GOOD_CONFIG, execute=False)
