@@ -567,6 +567,16 @@ check is replaced by a bound of one shift period (10 ns) and their hold check
 is removed. That bound is the longest ``set_max_delay`` of the block. The
 functional crossings keep their own, shorter bounds.
 
+Two more shift-mode constraints follow from the test conditions. The reset
+ports are held at 1 by case analysis, because the tester holds them inactive
+while shifting and test mode routes them around their synchronizers. Without
+that, the bypass makes a path from ``rst_core_n`` to ``tx_ready`` that no
+functional mode has. The SRAMs hold no scan state, so the paths that reach an
+SRAM input from another domain get the same treatment as the D pins: a bound
+of one shift period and no hold check. In functional mode these are the
+crossing FIFOs' data paths, which the flow times as asynchronous and never
+repairs for hold. Paths into an SRAM from its own domain keep their checks.
+
 Falling-edge capture
 ~~~~~~~~~~~~~~~~~~~~
 
