@@ -99,7 +99,7 @@ far as its default (`flow/branch_repair.tcl`), for every branch alike.
 | hold buffers from the flow | 5,185 | 6,960 | 1,649 |
 | legalization | failed, then passed with the wider reach | failed, then passed with the wider reach | passed |
 
-### State at the last commit
+### Where run 3 stopped
 
 With the wider legalizer reach, the baseline and the candidate passed the tree
 stage on the third start (709 s and 745 s). The baseline then stopped in
@@ -111,17 +111,71 @@ Total          2546888        760650           29.87%            12 / 17 / 2363
 [ERROR GRT-0116] Global routing finished with congestion.
 ```
 
-The candidate was still in the same overflow iterations. The reorder branch,
-with 2,688 delay cells of its own and 1,649 hold buffers from the flow in place
-of the baseline's 5,185, passed global routing in 1,160 s (227 more hold
-buffers) and was in detailed routing, with 25,612 violations after the first
-pass and 16.7 GB in use. No full-size branch has reached sign-off, so every
-full-size bar after routing is still open. The stages are keyed on content, so
-`make link-full` resumes each branch at the stage it lost once the cause of
-the congestion is fixed.
+The candidate was still in the same overflow iterations when the run was
+stopped. The reorder branch, with 2,688 delay cells of its own and 1,649 hold
+buffers from the flow in place of the baseline's 5,185, passed global routing
+in 1,160 s (227 more hold buffers) and was in detailed routing, with 25,612
+violations after the first pass and 16.7 GB in use, when it was stopped.
 
-| Third start, at the last commit | Baseline | Candidate (stitch) | Reorder |
+| Third start | Baseline | Candidate (stitch) | Reorder |
 |---|---|---|---|
 | tree stage | 709 s | 745 s | 537 s |
 | global route | GRT-0116, 2,363 overflow | overflow iterations | 1,160 s |
-| detailed route | not reached | not reached | running |
+| detailed route | not reached | not reached | stopped with the session |
+
+## Run 4: delay cells for hold repair, a BUFx12 tree
+
+Of the baseline's 2,363 overflow, 2,199 lay in one 20 x 20 um window at the
+top left corner of the core, the transmit FIFO's register array. In that
+window's 480 um2 of rows the baseline held 586 scan flip-flops, 853 hold
+buffers (762 of them on scan hops, two or three BUFx2 a hop) and 141 BUFx24
+of the clock tree, 92% of the rows, against 56% at the start. Each FIFO entry
+has its own clock gate, and the hops between entries saw about 40 ps of skew
+between the gated subtrees at the fast corner.
+
+```
+u_tx_fifo.mem[12]_reg[34]/CLK (SDFHx1_ASAP7_75t_R)   166.0  (launch)
+hold10328/Y (BUFx2_ASAP7_75t_R)                       230.8
+hold6448/Y (BUFx2_ASAP7_75t_R)                        247.0
+u_tx_fifo.mem[0]_reg[34]/CLK (SDFHx1_ASAP7_75t_R)    205.6  (capture)
+```
+
+Two fixes went into the branch steps of every branch (`flow/branch.mk`,
+`flow/branch_repair.tcl`), with the start database unchanged (key 78f98733):
+
+- The hold repairs may use the platform's delay cells HB1xp67 to HB4xp67,
+  which the platform's dont-use list bars with every *xp* cell. Setup is
+  repaired first with the platform's list. The repair then took HB4xp67
+  (0.102 um2) for about two BUFx2 (0.073 um2 each).
+- The tree is built from BUFx12 in place of BUFx24 (half the area).
+
+The shift SDC now also holds the resets inactive and bounds the SRAM inputs
+that other domains feed, and the final stage connects the dont-touch
+registers' supply pins. These change no placement.
+
+| Run 4, commit 073a43d | Baseline | Candidate (stitch) | Reorder |
+|---|---|---|---|
+| tree stage | 476 s | 502 s | 502 s |
+| hold cells from the flow after the tree | 3,787 | 4,797 | 514 |
+| delay cells from kupang-scan | 0 | 0 | 3,461 |
+| standard-cell area after the tree | 8,055 um2 | 8,156 um2 | 7,974 um2 |
+| global route | 1,196 s, no overflow | 1,194 s, no overflow | GRT-0116, 3 overflow after the repair |
+
+The baseline and the candidate passed global routing with no overflow. The
+reorder branch's first global route had no overflow either, but the
+incremental route after the flow's repair (122 hold buffers) left 3 gcells
+over capacity by one track, at the receive FIFO on the right edge, and the
+flow stops on any overflow there:
+
+```
+violation type: Horizontal congestion
+	srcs: net:_09791_ net:rx_fifo_wdata\[104\] net:clknet_4_15__leaf__41523_ net:ks_9_56 net:ks_9_362
+	comment: capacity:14 usage:15 overflow:1
+	bbox = (126.5400, 67.2600) - (127.1100, 67.8300) on Layer -
+```
+
+The candidate's chains needed more hold repair than the stock chains. At
+placement 5,492 of its 10,858 hops join registers on different clock nets
+(behind different clock gates), against 4,348 of the stock chains', and the
+hold cells after the tree differ in the same proportion (4,797 against
+3,787).
