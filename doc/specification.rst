@@ -533,6 +533,13 @@ unit test that evaluates every scan cell's next state from the installed
 Liberty and finds it independent of D while SE is high. No exception in that
 file reaches an SI pin, a lockup latch or a scan port.
 
+``verify`` reads the shift SDC and faults every exception that names a scan
+input, a lockup latch, a scan cell, a scan port or a clock in any of its
+``-from``, ``-through`` and ``-to`` options. An exception whose ``-to``
+objects name none of these is left alone, because every path that it covers
+ends on one of them and no scan hop can. Its ``-from`` may then name a clock
+(the crossings into an SRAM from other domains, for example).
+
 Shift timing check
 ~~~~~~~~~~~~~~~~~~
 

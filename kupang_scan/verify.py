@@ -1067,6 +1067,7 @@ EXCEPTIONS = PATH_EXCEPTIONS + ("set_disable_timing", "set_case_analysis", "set_
 CONTROL = ("for", "while", "proc", "eval", "uplevel", "switch", "catch", "apply", "try")
 PATH_OPTIONS = ("-from", "-to", "-through", "-rise_from", "-fall_from", "-rise_to", "-fall_to",
                 "-rise_through", "-fall_through")
+END_OPTIONS = ("-to", "-rise_to", "-fall_to")
 WORD_END = " \t\r\n;"
 
 
@@ -1751,20 +1752,32 @@ class ShiftSdc:
             self.findings.append(("sdc_exception", line, f"{command}{where} names {described}"))
 
     def path_exception(self, line, command, values):
+        options = []
         index = 0
         while index < len(values):
             value = values[index]
             if isinstance(value, str) and value in PATH_OPTIONS:
                 if index + 1 >= len(values):
                     raise TclError(f"{command} {value} has no value")
-                for item in sorted(self.objects_in(values[index + 1])):
-                    self.report(line, command, item, value)
+                options.append((value, sorted(self.objects_in(values[index + 1]))))
                 index += 2
                 continue
             if isinstance(value, str) and value == "-comment":
                 index += 2
                 continue
             index += 1
+
+        # skip an exception whose endpoints are no scan endpoint
+        # Every path it covers ends on one of its -to objects, so where none
+        # of them is a scan input, a lockup latch, a scan cell, a scan port or
+        # a clock, no scan hop is among its paths.
+        ends = [item for option, items in options if option in END_OPTIONS for item in items]
+        if any(option in END_OPTIONS for option, _ in options) \
+                and not any(self.named(item) for item in ends):
+            return
+        for option, items in options:
+            for item in items:
+                self.report(line, command, item, option)
 
     def disable_timing(self, line, values):
         arcs = set()

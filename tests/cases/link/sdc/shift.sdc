@@ -99,12 +99,17 @@ set_case_analysis 1 [get_ports {rst_core_n rst_tx_n rst_rx_n}]
 # asynchronous, never repairs. The SRAMs hold no scan state, and what they
 # store while shifting is not part of the test. These paths keep a bound of
 # one shift period and lose the hold check, as in the functional SDC. No SI
-# pin, lockup latch or scan port is among them.
-foreach {domain others} {u_tx {clk_core clk_rx} u_rx {clk_core clk_tx}} {
-  set srams [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram7_* && full_name =~ $domain.*"]
-  set sram_inputs [get_pins -of_objects $srams -filter "direction == input && lib_pin_name != clk"]
-  # One shift period bounds each crossing into the SRAMs of a domain.
-  set_max_delay -ignore_clock_latency -from [get_clocks $others] -to $sram_inputs $shift_period
-  # The crossings into the SRAMs have no hold check while shifting.
-  set_false_path -hold -from [get_clocks $others] -to $sram_inputs
-}
+# pin, lockup latch or scan port is among them. The SRAMs' inputs are the
+# pins named *_in.
+set tx_srams [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram7_* && full_name =~ u_tx.*"]
+set tx_sram_inputs [get_pins -of_objects $tx_srams -filter "lib_pin_name =~ *_in*"]
+set rx_srams [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram7_* && full_name =~ u_rx.*"]
+set rx_sram_inputs [get_pins -of_objects $rx_srams -filter "lib_pin_name =~ *_in*"]
+# One shift period bounds the crossings into the transmit SRAMs.
+set_max_delay -ignore_clock_latency -from [get_clocks {clk_core clk_rx}] -to $tx_sram_inputs $shift_period
+# The crossings into the transmit SRAMs have no hold check while shifting.
+set_false_path -hold -from [get_clocks {clk_core clk_rx}] -to $tx_sram_inputs
+# One shift period bounds the crossings into the receive SRAMs.
+set_max_delay -ignore_clock_latency -from [get_clocks {clk_core clk_tx}] -to $rx_sram_inputs $shift_period
+# The crossings into the receive SRAMs have no hold check while shifting.
+set_false_path -hold -from [get_clocks {clk_core clk_tx}] -to $rx_sram_inputs
