@@ -264,6 +264,15 @@ points is the Manhattan distance plus a penalty of 20 um for each macro
 rectangle (halo included) that the straight segment between them crosses. The
 distance is finite everywhere, including for an enclosed pocket.
 
+The order of a chain weighs each hop by this distance plus 10 um where the two
+registers take their clock from different nets in the placed database (behind
+different clock gates, or one gated and one not). Such a hop spans two
+subtrees of the clock tree that is built later, and their skew most often
+needs a delay cell at the capturing pin, whereas a hop inside one gated net
+rarely does. 10 um is the weight that the reorder pass gives a delay cell.
+The partition of registers into chains is by distance alone, and lengths and
+wire are still reported by distance alone.
+
 Snapshot
 --------
 
