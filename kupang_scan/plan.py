@@ -6,7 +6,7 @@ from .errors import InputError
 from .geometry import Distance, Islands
 from .plan_lockup import LockupPlanner, Names, build_elements
 from .plan_model import Chain, Lockup, Plan
-from .plan_order import keep_sync_inside, order_chain, path_length
+from .plan_order import clock_net_weight, keep_sync_inside, order_chain, path_length
 from .plan_partition import build_units, check_segment, match_ports, partition
 from .plan_refine import refine_boundaries
 from .plan_rows import check_capacity
@@ -116,14 +116,15 @@ def plan_stitch(snapshot, library, config, previous=None, report=show):
              f"into {config.chains} chains")
 
     # order and refine chains
+    weight = clock_net_weight(snapshot.dbu)
     ordered = {}
     for chain in chains:
         ordered[chain.index] = order_chain(chain.units, in_points[chain.index],
-                                           out_points[chain.index], distance)
-    moved = refine_boundaries(chains, ordered, in_points, out_points, distance)
+                                           out_points[chain.index], distance, weight)
+    moved = refine_boundaries(chains, ordered, in_points, out_points, distance, weight)
     for chain in chains:
         groups_of_chain = ordered[chain.index]
-        keep_sync_inside(groups_of_chain, distance, in_points[chain.index])
+        keep_sync_inside(groups_of_chain, distance, in_points[chain.index], weight)
         chain.units = [unit for group in groups_of_chain for unit in group]
     progress(f"ordered chains, {moved} registers moved across chain boundaries")
 

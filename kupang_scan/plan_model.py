@@ -58,6 +58,15 @@ class Unit:
     def exit(self):
         return self.registers[-1].point
 
+    # Ends of a hop as point and clock net
+    @property
+    def head(self):
+        return self.entry, getattr(self.registers[0], "clock_net", None)
+
+    @property
+    def tail(self):
+        return self.exit, getattr(self.registers[-1], "clock_net", None)
+
     @property
     def size(self):
         return len(self.registers)

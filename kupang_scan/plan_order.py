@@ -9,17 +9,40 @@ from .plan_partition import domain_key
 NEIGHBOURS = 8
 OR_CHUNK = 3
 
+# A hop between two clock nets of the placed database is charged one delay
+# cell of the reorder pass, because the clock tree later gives the two nets
+# their own subtrees and the skew between them most often needs one.
+CLOCK_NET_WEIGHT_UM = 10.0
+
+
+def clock_net_weight(dbu):
+    return round(CLOCK_NET_WEIGHT_UM * dbu)
+
+
+def hop_cost(distance, weight):
+    # An end without a net (a port or a group centre) is never charged.
+    def cost(launch, capture):
+        value = distance(launch[0], capture[0])
+        if weight and launch[1] and capture[1] and launch[1] != capture[1]:
+            value += weight
+        return value
+    return cost
+
 
 # Nodes that hold several registers keep their direction, so no move may
 # reverse a stretch of the path that contains one.
 class PathOptimizer:
-    def __init__(self, entries, exits, start, end, distance):
+    def __init__(self, entries, exits, start, end, distance, weight=0, entry_nets=None,
+                 exit_nets=None, start_net=None, end_net=None):
         count = len(entries)
         self.count = count
         self.start_id = count
         self.end_id = count + 1
         self.entry = list(entries) + [start, end]
         self.exit = list(exits) + [start, end]
+        self.entry_net = list(entry_nets or [None] * count) + [start_net, end_net]
+        self.exit_net = list(exit_nets or [None] * count) + [start_net, end_net]
+        self.weight = weight
         self.blocks = [i for i in range(count) if entries[i] != exits[i]]
         self.block_set = set(self.blocks)
         self.distance = distance
@@ -35,18 +58,22 @@ class PathOptimizer:
         value = self.cache.get(key)
         if value is None:
             value = self.distance(self.exit[u], self.entry[v])
+            launch, capture = self.exit_net[u], self.entry_net[v]
+            if launch and capture and launch != capture:
+                value += self.weight
             self.cache[key] = value
         return value
 
     def nearest_neighbour(self):
         grid = BucketGrid(self.entry[:self.count])
         path = [self.start_id]
-        current = self.exit[self.start_id]
         for _ in range(self.count):
-            chosen = grid.nearest(current, 1)[0]
+            # take the cheapest of the nearest few
+            last = path[-1]
+            candidates = grid.nearest(self.exit[last], NEIGHBOURS)
+            chosen = min(candidates, key=lambda node: self.cost(last, node))
             grid.remove(chosen)
             path.append(chosen)
-            current = self.exit[chosen]
         path.append(self.end_id)
         self.set_path(path)
 
@@ -189,11 +216,14 @@ class PathOptimizer:
         return self.path[1:-1]
 
 
-def order_units(units, start, end, distance, keep_order=False):
+def order_units(units, start, end, distance, keep_order=False, weight=0, start_net=None,
+                end_net=None):
     if len(units) <= 1:
         return list(units)
     optimizer = PathOptimizer([unit.entry for unit in units], [unit.exit for unit in units],
-                              start, end, distance)
+                              start, end, distance, weight,
+                              [unit.head[1] for unit in units], [unit.tail[1] for unit in units],
+                              start_net, end_net)
     return [units[index] for index in optimizer.solve(keep_order)]
 
 
@@ -209,19 +239,21 @@ def centre(units):
     return (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
 
 
-def order_chain(units, scan_in_point, scan_out_point, distance):
+def order_chain(units, scan_in_point, scan_out_point, distance, weight=0):
     groups = group_by_domain(units)
     ordered = []
-    start = scan_in_point
+    start, start_net = scan_in_point, None
     for index, group in enumerate(groups):
         end = centre(groups[index + 1]) if index + 1 < len(groups) else scan_out_point
-        group_order = order_units(group, start, end, distance)
+        group_order = order_units(group, start, end, distance, weight=weight,
+                                  start_net=start_net)
         ordered.append(group_order)
-        start = group_order[-1].exit
+        start, start_net = group_order[-1].tail
     return ordered
 
 
-def keep_sync_inside(groups, distance, start_point=None):
+def keep_sync_inside(groups, distance, start_point=None, weight=0):
+    cost = hop_cost(distance, weight)
     last_group = groups[-1]
     if not any(unit.kind != "sync" for unit in last_group):
         if last_group[-1].kind == "sync":
@@ -237,20 +269,23 @@ def keep_sync_inside(groups, distance, start_point=None):
         best = None
         for slot in range(last_other + 1):
             if slot:
-                before = last_group[slot - 1].exit
+                before = last_group[slot - 1].tail
             elif len(groups) > 1:
-                before = groups[-2][-1].exit
+                before = groups[-2][-1].tail
+            elif start_point is not None:
+                before = (start_point, None)
             else:
-                before = start_point
-            after = last_group[slot].entry
-            added = distance(unit.exit, after)
+                before = None
+            after = last_group[slot].head
+            added = cost(unit.tail, after)
             if before is not None:
-                added += distance(before, unit.entry) - distance(before, after)
+                added += cost(before, unit.head) - cost(before, after)
             if best is None or added < best[0]:
                 best = (added, slot)
         last_group.insert(best[1], unit)
 
 
+# Measure wire by distance alone, without the clock-net weight
 def path_length(units, start, end, distance):
     total = 0
     point = start

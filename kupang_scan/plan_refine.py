@@ -1,7 +1,7 @@
 # Boundary refinement
 
 from .geometry import BucketGrid
-from .plan_order import order_units
+from .plan_order import hop_cost, order_units
 
 NEIGHBOURS = 8
 PASSES = 3
@@ -26,18 +26,18 @@ class GroupView:
 
     def before(self):
         if self.index > 0:
-            return self.groups[self.index - 1][-1].exit
-        return self.in_point
+            return self.groups[self.index - 1][-1].tail
+        return self.in_point, None
 
     def after(self):
         if self.index + 1 < len(self.groups):
-            return self.groups[self.index + 1][0].entry
-        return self.out_point
+            return self.groups[self.index + 1][0].head
+        return self.out_point, None
 
     def neighbours_of(self, i):
         units = self.units
-        previous = units[i - 1].exit if i > 0 else self.before()
-        following = units[i + 1].entry if i + 1 < len(units) else self.after()
+        previous = units[i - 1].tail if i > 0 else self.before()
+        following = units[i + 1].head if i + 1 < len(units) else self.after()
         return previous, following
 
     def slots(self, around):
@@ -56,28 +56,26 @@ class GroupView:
         return found
 
 
-def removal_gain(view, unit, distance):
+def removal_gain(view, unit, cost):
     i = view.position[id(unit)]
     previous, following = view.neighbours_of(i)
-    point = unit.entry
-    return distance(previous, point) + distance(point, following) - distance(previous, following)
+    return cost(previous, unit.head) + cost(unit.tail, following) - cost(previous, following)
 
 
-def best_insertion(view, unit, around, avoid, distance):
+def best_insertion(view, unit, around, avoid, cost):
     best = None
     for slot, (left, right) in view.slots(around).items():
         if left is avoid or right is avoid:
             continue
-        left_point = left.exit if left is not None else view.before()
-        right_point = right.entry if right is not None else view.after()
-        added = (distance(left_point, unit.entry) + distance(unit.exit, right_point)
-                 - distance(left_point, right_point))
+        left_end = left.tail if left is not None else view.before()
+        right_end = right.head if right is not None else view.after()
+        added = cost(left_end, unit.head) + cost(unit.tail, right_end) - cost(left_end, right_end)
         if best is None or added < best[0]:
             best = (added, slot)
     return best
 
 
-def refine_domain(views, distance):
+def refine_domain(views, cost):
     singles = [unit for view in views for unit in view.units if unit.kind == "single"]
     if len(singles) < 2:
         return 0, set()
@@ -103,8 +101,8 @@ def refine_domain(views, distance):
             best = None
             for other in {id(owner[id(unit)]): owner[id(unit)] for unit in across}.values():
                 local = [unit for unit in across if owner[id(unit)] is other]
-                gain_x = removal_gain(home, x, distance)
-                insert_x = best_insertion(other, x, local, None, distance)
+                gain_x = removal_gain(home, x, cost)
+                insert_x = best_insertion(other, x, local, None, cost)
                 if insert_x is None:
                     continue
 
@@ -123,10 +121,10 @@ def refine_domain(views, distance):
                                  if owner[id(unit)] is home and unit is not x]
                     if not home_near:
                         continue
-                    insert_y = best_insertion(home, y, home_near, x, distance)
+                    insert_y = best_insertion(home, y, home_near, x, cost)
                     if insert_y is None:
                         continue
-                    gain = (gain_x - insert_x[0] + removal_gain(other, y, distance)
+                    gain = (gain_x - insert_x[0] + removal_gain(other, y, cost)
                             - insert_y[0])
                     if gain > 0 and (best is None or gain > best[0]):
                         best = (gain, other, insert_x[1], y, insert_y[1])
@@ -174,7 +172,8 @@ def place(units, unit, anchors):
         units.append(unit)
 
 
-def refine_boundaries(chains, ordered, in_points, out_points, distance):
+def refine_boundaries(chains, ordered, in_points, out_points, distance, weight=0):
+    cost = hop_cost(distance, weight)
     views_by_domain = {}
     for chain in chains:
         groups = ordered[chain.index]
@@ -187,12 +186,15 @@ def refine_boundaries(chains, ordered, in_points, out_points, distance):
     for views in views_by_domain.values():
         if len(views) < 2:
             continue
-        count, touched = refine_domain(views, distance)
+        count, touched = refine_domain(views, cost)
         moved += count
 
         # reorder the changed runs
         for view in views:
             if id(view) in touched:
-                view.groups[view.index] = order_units(view.units, view.before(), view.after(),
-                                                      distance, keep_order=True)
+                start, start_net = view.before()
+                end, end_net = view.after()
+                view.groups[view.index] = order_units(view.units, start, end, distance,
+                                                      keep_order=True, weight=weight,
+                                                      start_net=start_net, end_net=end_net)
     return moved

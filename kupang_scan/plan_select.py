@@ -133,6 +133,12 @@ def select_registers(snapshot, library, config, scan_enable_net):
             left_off.append(LeftOff(name, instance.master, reason, detail))
             continue
 
+        # refuse a clock pin without a net
+        clock_net = instance.pins.get(entry["clock"])
+        if not clock_net:
+            raise InputError(f"{name} shows shift clock {clock['name']}, but the snapshot "
+                             f"puts no net on its clock pin {entry['clock']}")
+
         target = entry["twin"] if not entry.get("scan") else instance.master
         twin = cells[target]
         registers[name] = Register(
@@ -141,7 +147,7 @@ def select_registers(snapshot, library, config, scan_enable_net):
             point=snapshot.center(instance), clock_pin=twin["clock"], data_pin=entry["data"],
             output_pin=twin["output"], si_pin=twin["scan"]["si"], se_pin=twin["scan"]["se"],
             inverting=bool(twin["inverting"]), output_net=instance.pins.get(entry["output"]),
-            clock_net=instance.pins.get(entry["clock"]),
+            clock_net=clock_net,
             si_net=instance.pins.get(twin["scan"]["si"]) if entry.get("scan") else None,
             se_net=instance.pins.get(twin["scan"]["se"]) if entry.get("scan") else None)
 
