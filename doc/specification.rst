@@ -309,7 +309,10 @@ in database units, with ``dbu_per_micron`` given, and times in nanoseconds.
                       "input": ["A", "_0977_"], "output": ["Y", "port_net_3"],
                       "fanout": 1}]}
 
-``instances`` lists every flop, latch and clock gate. ``clock`` is the shift
+``instances`` lists every flop, latch and clock gate. ``pins`` gives the net
+on every connected signal pin. The net on a register's clock pin is the clock
+net that the stitch order compares, so a scannable register without a net on
+its clock pin stops the pass with an input error. ``clock`` is the shift
 clock at the clock pin (for a clock gate, at its ``CLK`` pin), or ``null`` when
 none reaches it, with ``count`` the number of clocks seen; ``gate`` names the
 clock gate that the register is behind, or ``null``. ``arrival`` is the
