@@ -545,12 +545,15 @@ unit test that evaluates every scan cell's next state from the installed
 Liberty and finds it independent of D while SE is high. No exception in that
 file reaches an SI pin, a lockup latch or a scan port.
 
-``verify`` reads the shift SDC and faults every exception that names a scan
-input, a lockup latch, a scan cell, a scan port or a clock in any of its
-``-from``, ``-through`` and ``-to`` options. An exception whose ``-to``
-objects name none of these is left alone, because every path that it covers
-ends on one of them and no scan hop can. Its ``-from`` may then name a clock
-(the crossings into an SRAM from other domains, for example).
+``verify`` reads the shift SDC and checks every path exception. One whose
+``-to``, ``-rise_to`` or ``-fall_to`` objects name no scan input, lockup
+latch, scan cell, scan port or clock is left alone, whatever its ``-from`` and
+``-through`` name, because every path that it covers ends on one of its
+``-to`` objects and no scan hop ends there. Its ``-from`` may then name a
+clock (the crossings into an SRAM from other domains, for example). Every
+other exception is a fault for each such object that any of its options
+names. An option that matches nothing is a parse fault, so a mistyped name
+fails the check.
 
 Shift timing check
 ~~~~~~~~~~~~~~~~~~

@@ -1759,7 +1759,10 @@ class ShiftSdc:
             if isinstance(value, str) and value in PATH_OPTIONS:
                 if index + 1 >= len(values):
                     raise TclError(f"{command} {value} has no value")
-                options.append((value, sorted(self.objects_in(values[index + 1]))))
+                items = sorted(self.objects_in(values[index + 1]))
+                if not items:
+                    raise TclError(f"{command} {value} matches nothing")
+                options.append((value, items))
                 index += 2
                 continue
             if isinstance(value, str) and value == "-comment":
