@@ -573,9 +573,10 @@ while shifting and test mode routes them around their synchronizers. Without
 that, the bypass makes a path from ``rst_core_n`` to ``tx_ready`` that no
 functional mode has. The SRAMs hold no scan state, so the paths that reach an
 SRAM input from another domain get the same treatment as the D pins: a bound
-of one shift period and no hold check. In functional mode these are the
-crossing FIFOs' data paths, which the flow times as asynchronous and never
-repairs for hold. Paths into an SRAM from its own domain keep their checks.
+of one shift period and no hold check. Only the replay buffer has such inputs,
+the transmit FIFO's words from the core clock, which the flow times as an
+asynchronous crossing and never repairs for hold. Paths into an SRAM from its
+own domain keep their checks.
 
 Falling-edge capture
 ~~~~~~~~~~~~~~~~~~~~

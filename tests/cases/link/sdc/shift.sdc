@@ -93,23 +93,18 @@ foreach {port clock} {rst_core_n clk_core rst_tx_n clk_tx rst_rx_n clk_rx} {
 # The tester holds the resets inactive while shifting.
 set_case_analysis 1 [get_ports {rst_core_n rst_tx_n rst_rx_n}]
 
-# SRAM inputs from other domains
-# While shifting the clocks are related, so the paths that cross into an SRAM
-# from another domain get a hold check that the flow, timing them as
-# asynchronous, never repairs. The SRAMs hold no scan state, and what they
-# store while shifting is not part of the test. These paths keep a bound of
-# one shift period and lose the hold check, as in the functional SDC. No SI
-# pin, lockup latch or scan port is among them. The SRAMs' inputs are the
-# pins named *_in.
+# Transmit SRAM inputs from other domains
+# While shifting the clocks are related, so the transmit FIFO's words that the
+# replay buffer stores get a hold check from the core clock that the flow,
+# timing the crossing as asynchronous, never repairs. The SRAMs hold no scan
+# state, and what they store while shifting is not part of the test. These
+# paths keep a bound of one shift period and lose the hold check, as in the
+# functional SDC. No SI pin, lockup latch or scan port is among them. The
+# SRAMs' inputs are the pins named *_in, and the receive SRAMs have no input
+# from another domain.
 set tx_srams [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram7_* && full_name =~ u_tx.*"]
 set tx_sram_inputs [get_pins -of_objects $tx_srams -filter "lib_pin_name =~ *_in*"]
-set rx_srams [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram7_* && full_name =~ u_rx.*"]
-set rx_sram_inputs [get_pins -of_objects $rx_srams -filter "lib_pin_name =~ *_in*"]
 # One shift period bounds the crossings into the transmit SRAMs.
 set_max_delay -ignore_clock_latency -from [get_clocks {clk_core clk_rx}] -to $tx_sram_inputs $shift_period
 # The crossings into the transmit SRAMs have no hold check while shifting.
 set_false_path -hold -from [get_clocks {clk_core clk_rx}] -to $tx_sram_inputs
-# One shift period bounds the crossings into the receive SRAMs.
-set_max_delay -ignore_clock_latency -from [get_clocks {clk_core clk_tx}] -to $rx_sram_inputs $shift_period
-# The crossings into the receive SRAMs have no hold check while shifting.
-set_false_path -hold -from [get_clocks {clk_core clk_tx}] -to $rx_sram_inputs
