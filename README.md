@@ -103,9 +103,11 @@ Each item is open, with its reason. Run records are in `runs/`.
 6. **CI takes about 35 minutes**, against an aim of 20. Detailed routing of
    the reduced block is most of it, and the reduced block has about 4,900
    cells where about 3,000 were planned.
-7. **Sign-off `grid` fails in both branches.** `global_connect` skips
-   dont-touch instances (ODB-0383), so the supply pins of the 16 dont-touch
-   registers are left unconnected in the start database.
+7. **Stage keys hash the inputs' absolute paths.** `link_hash` feeds
+   `sha256sum` the paths as make sees them, so a checkout in another folder
+   computes other keys and rebuilds every stage, although the content is the
+   same. A later session that lays the checkout at the same path reuses the
+   cache.
 8. **Sign-off `design` and `bench` fail.** The smoke bench overrides the
    block's parameters, and its clock periods differ from `design.json`.
 9. **One status bit has no synchronizer.** `u_deskew.locked_q` reaches
@@ -124,13 +126,15 @@ Each item is open, with its reason. Run records are in `runs/`.
 13. **The stock scan insertion needed run-time fixes** (a Liberty copy with
     `test_cell` groups, clock-gate test enables, tie cells and port buffers),
     listed in `runs/link/baseline/README.md`.
-14. **Shift-mode sign-off fails outside the scan hops on the reduced reorder
-    run.** Every register endpoint meets shift hold, but 15 SRAM input pins
-    fed across clocks miss by up to 18 ps and a reset-to-output path misses
-    shift setup, because shift mode relates every clock while the flow
-    repairs neither. The reorder pass also reconnects a scan-out port that
-    the flow had buffered, which fails sign-off's port-buffer check.
-15. **The branch steps differ from the block's own settings in two places**,
-    both for the baseline and the candidate alike: hold is repaired to a 10 ps
-    margin, and the legalizer may move a cell four times as far as its
-    default after hold repair.
+14. **The shift SDC carries two test-condition constraints beyond the scan
+    enable.** The resets are held inactive by case analysis, and the paths
+    from other domains into the replay buffer's SRAM inputs are bounded by
+    one shift period with no hold check (`doc/link_controller.rst`). The
+    SRAM exception rests on the SRAMs holding no scan state. No write inhibit
+    in test mode backs it in the RTL.
+15. **The branch steps differ from the block's own settings in four
+    places**, for every branch alike: hold is repaired to a 10 ps margin, the
+    legalizer may move a cell four times as far as its default after hold
+    repair, the hold repairs may use the delay cells HB1xp67 to HB4xp67 that
+    the platform bars, and the tree is built from BUFx12
+    (`flow/branch.mk`, `flow/branch_repair.tcl`).
