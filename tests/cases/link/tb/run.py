@@ -79,14 +79,16 @@ class CompileError(Exception):
     pass
 
 
-def compile_bench(rtl_dir, out_dir, params, quiet=False):
+def compile_bench(rtl_dir, out_dir, params, quiet=False, full=False):
     out_dir.mkdir(parents=True, exist_ok=True)
     binary = out_dir / "link_tb.vvp"
-    command = ["iverilog", "-g2012", "-o", str(binary), "-s", "link_tb"]
+    # The full size uses the sign-off top, which takes the RTL's defaults
+    top = "link_tb" if full else "link_tb_sized"
+    command = ["iverilog", "-g2012", "-o", str(binary), "-s", top, "-I", str(CASE / "tb")]
     for name, value in params:
-        command += ["-P", f"link_tb.{name}={value}"]
+        command += ["-P", f"{top}.{name}={value}"]
     command += sorted(str(path) for path in rtl_dir.glob("*.sv"))
-    command += [str(CASE / "tb" / "fakeram7_256x32.v"), str(CASE / "tb" / "link_tb.sv")]
+    command += [str(CASE / "tb" / "fakeram7_256x32.v"), str(CASE / "tb" / f"{top}.sv")]
     result = subprocess.run(command, capture_output=True, text=True)
     log = out_dir / "compile.log"
     log.write_text(result.stdout + result.stderr)
@@ -184,7 +186,7 @@ def main():
             target.write_text(text.replace(old, new))
             print(f"mutant {name}: compiling", flush=True)
             try:
-                binary = compile_bench(rtl_dir, rtl_dir.parent, params)
+                binary = compile_bench(rtl_dir, rtl_dir.parent, params, full=args.full)
             except CompileError:
                 print(f"mutant {name}: does not compile: FAIL")
                 survived += 1
@@ -203,7 +205,7 @@ def main():
     out_dir = BUILD / config
     print(f"compiling the {config} configuration", flush=True)
     try:
-        binary = compile_bench(CASE / "rtl", out_dir, params)
+        binary = compile_bench(CASE / "rtl", out_dir, params, full=args.full)
     except CompileError:
         print(f"compile failed, see {out_dir / 'compile.log'}")
         print("0 passed, 1 failed")
