@@ -457,6 +457,17 @@ or delay a control frame, and it checks at the core port that every payload
 arrives exactly once and in order. The framer's lanes are kept busy by
 control frames and by a short alignment interval (CONFIG0 bits 23:16).
 
+The stimulus, the monitors and the reference model are shared by two
+testbench tops. ``link_tb`` instantiates ``link_top`` with its default
+parameters and is the one that sign-off builds with Verilator. It runs the
+design's clock periods (``clk_core`` 1.7 ns, ``clk_tx`` 2.8 ns and ``clk_rx``
+2.7 ns), and ``+period_ns`` sets the core period. ``link_tb_sized`` passes its
+own parameters to the design, so ``run.py`` builds the reduced configuration
+from it with Icarus, at periods of 3.1 ns, 4.3 ns and 3.7 ns. Note that the
+loopback has no flow control, so the receive clock must stay faster than the
+transmit clock. The periods therefore drift by less than 1% at the design's
+periods and by up to 3% in the sized top.
+
 ``replay-1``, NAK frees the replayed slot (broken variant ``broken_free_on_nak``).
   A NAK that frees the slot of the frame it asks for lets the core overwrite
   it before the replay. Corrupt the CRC of one frame in a stream of back-to-back
