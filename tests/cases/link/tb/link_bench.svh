@@ -484,8 +484,8 @@
 
   always @(posedge clk_rx) begin
     logic [L+LANES-1:0] beat;
-    // Read the head and then delete it. Verilator 5.046 splits a wide
-    // pop_front under an if into one call a word, which loses beats.
+    // Read the head and then delete it. With a 144-bit pop_front here,
+    // Verilator 5.046 lost beats at full size and Icarus did not.
     if (channel_queue.size() > 0) begin
       beat = channel_queue[0];
       channel_queue.delete(0);
