@@ -484,8 +484,8 @@
 
   always @(posedge clk_rx) begin
     logic [L+LANES-1:0] beat;
-    // Read the head and then delete it. With a 144-bit pop_front here,
-    // Verilator 5.046 lost beats at full size and Icarus did not.
+    // Read the head and then delete it. A 144-bit pop_front here lost beats
+    // at full size in Verilator 5.046, though not in Icarus.
     if (channel_queue.size() > 0) begin
       beat = channel_queue[0];
       channel_queue.delete(0);
