@@ -108,8 +108,11 @@ Each item is open, with its reason. Run records are in `runs/`.
    computes other keys and rebuilds every stage, although the content is the
    same. A later session that lays the checkout at the same path reuses the
    cache.
-8. **Sign-off `design` and `bench` fail.** The smoke bench overrides the
-   block's parameters, and its clock periods differ from `design.json`.
+8. **`replay-7` fails at the design's clock periods.** `run.py --full`
+   passes 16 of 17. After a corrupted frame the block sends no ACK or NAK for
+   about 10.9 us and only the replay timer recovers. The cause is not found
+   (`tests/cases/link/README.md`). Sign-off's 12 bench runs, which leave
+   `replay-7` out, pass.
 9. **One status bit has no synchronizer.** `u_deskew.locked_q` reaches
    `cfg_rdata` directly and is listed in sign-off's crossings as scheme
    "other".

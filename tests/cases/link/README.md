@@ -19,7 +19,7 @@ You run the bench on the reduced size with
 
     python3 tests/cases/link/tb/run.py
 
-It compiles `tb/link_tb.sv` with Icarus (`iverilog -g2012`, the reduced parameters given with `-P`), runs the tests on up to four cores, prints each result as it arrives and ends with a line such as `17 passed, 0 failed`. Its exit status is non-zero on any failure. `--full` runs the full size, `--test NAME` runs one test and `--seed N` reruns them all with another seed. Logs go to `build/link_tb/`. The bench has its own SRAM model (`tb/fakeram7_256x32.v`), because the platform's model ORs new data into the old word.
+It compiles `tb/link_tb_sized.sv` with Icarus (`iverilog -g2012`, the reduced parameters given with `-P`), runs the tests on up to four cores, prints each result as it arrives and ends with a line such as `17 passed, 0 failed`. Its exit status is non-zero on any failure. `--full` compiles `tb/link_tb.sv` instead, the top that sign-off builds: it instantiates the block with its own default parameters and runs the clocks at the design's periods (1.7, 2.8 and 2.7 ns). `--test NAME` runs one test and `--seed N` reruns them all with another seed. Logs go to `build/link_tb/`. The stimulus, monitors and reference model of both tops are in `tb/link_bench.svh`. The bench has its own SRAM model (`tb/fakeram7_256x32.v`), because the platform's model ORs new data into the old word.
 
 The three clocks run at unrelated periods that drift by a few percent. The transmit lanes are looped back to the receive lanes through a channel model that can skew lanes, corrupt beats, drop frames and hold or delay control frames. The bench checks at the core port that every packet arrives once, in order and unchanged, apart from those that a reset may lose. A lane monitor checks the frame format and every CRC against its own table-driven reference, and checks that a replayed frame equals the original. It also checks that a replay starts at a number that some ACK or NAK carried, and that no frame behind an ACK is sent once the transmitter has taken that ACK.
 
@@ -46,7 +46,9 @@ The flow's synthesis (`do-yosys` of the block's ORFS configuration with `flow/sy
 | full | 46,231 | 12 | 10,912 | 144 | 18 | 100 |
 | reduced | 4,948 | 2 | 1,062 | 18 | 18 | 23 |
 
-On the same RTL the bench passed all 17 checks at both sizes in Icarus, and the reduced size also passed its 15 simulation tests for seeds 1 to 3 when built by Verilator (`--binary --timing`).
+On the same RTL the bench passed all 17 checks at both sizes in Icarus, and the reduced size also passed its 15 simulation tests for seeds 1 to 3 when built by Verilator (`--binary --timing`). That was at the sized top's clock periods (3.1, 4.3 and 3.7 ns).
+
+At the design's periods, `run.py --full` passes 16 of 17: `replay-7` fails for seeds 1 to 3 in Icarus and Verilator. After the corrupted frame 103, frames 104 to 121 go out but the block sends no ACK or NAK on its lanes for about 10.9 us, and only the replay timer recovers from frame 90. The cause is not found. The 12 runs that sign-off's bench check makes pass (`signoff run ... --only design,bench`, 17 of 17 items), and `replay-7` is not among them.
 
 ## Known limits
 
