@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who were given only the
-requirements and the plan. Each finding below is a case on which the plan as
-first written gave a wrong or illegal result. The table gives the fix that the
+The plan was reviewed once before design work. Each finding below is a case
+on which the plan as first written gave a wrong or illegal result. The table gives the fix that the
 design now carries and the test or run that covers it. A second set of cases
 (S1 to S3) came from a later reading of the plan, with nothing run.
 
