@@ -179,3 +179,30 @@ placement 5,492 of its 10,858 hops join registers on different clock nets
 (behind different clock gates), against 4,348 of the stock chains', and the
 hold cells after the tree differ in the same proportion (4,797 against
 3,787).
+
+### The stitch order after run 4
+
+The stitch order now weighs each hop between two clock nets as 10 um of wire,
+the weight that the reorder pass gives a delay cell (`doc/specification.rst`,
+"Islands and distance"). The candidate was rebuilt with that stitch at commit
+ba3f985, from a start rebuilt from the same sources in another checkout (the
+stage keys hash paths, README known issue 7), through the same branch steps.
+Its detailed routing took the memory of the first candidate's, which was
+stopped in its third pass. The reorder branch was rebuilt at commit 6df3c32,
+which keeps the flow's port buffers, and this time passed global routing.
+
+| After the tree | Baseline | Candidate, distance order (073a43d) | Candidate, clock-net weight (ba3f985) | Reorder (6df3c32) |
+|---|---|---|---|---|
+| hops between clock nets at placement | 4,348 | 5,492 | 2,044 | 5,492 before the reorder |
+| register-to-register wire at placement | 19,906 um | 12,082 um | 19,018 um | 12,427 um before the reorder |
+| hold cells from the flow, tree stage | 3,787 | 4,797 | 1,969 | 510 |
+| delay cells from kupang-scan | 0 | 0 | 0 | 3,461 |
+| worst setup slack after the tree's repair | -107 ps | -164 ps | -18 ps | -12 ps |
+| standard-cell area after the tree | 8,055 um2 | 8,156 um2 | 7,873 um2 | 7,973 um2 |
+| hold cells from the flow, global-route stage | 124 | 153 | 91 | 120 |
+| global route | no overflow | no overflow | no overflow | no overflow |
+
+The wire figures are Manhattan sums between cell centres in the chain order,
+ports left out, measured on the stitched databases with a probe script that
+is not committed. The routed scan wire comes from `kupang-scan scan-wire`.
+
