@@ -194,7 +194,7 @@ which keeps the flow's port buffers, and this time passed global routing.
 | After the tree | Baseline | Candidate, distance order (073a43d) | Candidate, clock-net weight (ba3f985) | Reorder (6df3c32) |
 |---|---|---|---|---|
 | hops between clock nets at placement | 4,348 | 5,492 | 2,044 | 5,492 before the reorder |
-| register-to-register wire at placement | 19,906 um | 12,082 um | 19,018 um | 12,427 um before the reorder |
+| register-to-register wire at placement | 19,906 um | 12,078 um | 19,014 um | 12,427 um before the reorder (pass estimate) |
 | hold cells from the flow, tree stage | 3,787 | 4,797 | 1,969 | 510 |
 | delay cells from kupang-scan | 0 | 0 | 0 | 3,461 |
 | worst setup slack after the tree's repair | -107 ps | -164 ps | -18 ps | -12 ps |
@@ -202,7 +202,10 @@ which keeps the flow's port buffers, and this time passed global routing.
 | hold cells from the flow, global-route stage | 124 | 153 | 91 | 120 |
 | global route | no overflow | no overflow | no overflow | no overflow |
 
-The wire figures are Manhattan sums between cell centres in the chain order,
-ports left out, measured on the stitched databases with a probe script that
-is not committed. The routed scan wire comes from `kupang-scan scan-wire`.
+The first two rows come from `flow/chain_hops.py` on the stitched databases:
+Manhattan sums between register centres in chain order, ports and lockup
+latches left out, and the hops whose registers take their clock from
+different nets. Given a database that lacks a chain's register it stops with
+an error (run on the reduced start with the full chains). The routed scan wire
+comes from `kupang-scan scan-wire`.
 
