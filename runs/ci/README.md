@@ -18,6 +18,48 @@ HOME=$(mktemp -d) CI=true bash .ci/run
 `build/` is then made as a plain folder, and every stage runs from the RTL.
 The flow has six cores (`CI_CORES`).
 
+## Run 3 (commit 3d28a18)
+
+A clean clone in `/tmp/ci-d` with an empty home folder, while two full-size
+branches were in detailed routing on five cores each.
+
+| Part | Time | Result |
+|---|---|---|
+| unit and developer tests | 369 s | 508 passed (343 unit, 19, 18, 97 and 31 in the developer folders) |
+| `make link-ci` | 850 s | passed |
+| planted faults | 401 s | 3 of 3 caught |
+| total | 27 min 0 s | passed |
+
+| `make link-ci` stage | Time |
+|---|---|
+| synthesis | 11 s |
+| floorplan | 27 s |
+| placement (start database) | 49 s |
+| stitch | 8 s |
+| repair and detailed placement | 25 s |
+| clock tree and timing repair | 22 s |
+| global route and repair | 51 s |
+| detailed route | 624 s |
+| final report | 27 s |
+
+The stitch put 1,028 of 1,062 registers on four chains of 257 with two lockup
+latches, and the flow's hold repair added 79 cells after the tree and 3 after
+global routing. Verify passed every check on the routed netlist, the shift
+bench passed 4 of 4 chains and the smoke bench 17 of 17:
+
+```
+checks: ports pass, trace pass, drivers pass, scandef pass, coverage pass, scan_enable pass, balance pass, lockups pass, hops pass, synchronizers pass, segment pass, sdc_shift pass
+0 faults
+shift-bench: PASS: 4 passed, 0 failed
+faults: 3 passed, 0 failed
+```
+
+Two runs before it failed, and their fixes are in this commit. At 6df3c32,
+verify's SDC check could not read the shift SDC's new SRAM exception (a
+`foreach` loop and a `direction` filter), and at 5e6536b the planted-fault
+part stopped because sign-off's early run on the clean copy found that the
+receive SRAMs' exception matched no path.
+
 ## Run 2 (commit a2639da)
 
 The machine was shared with a full-size branch on seven cores and other work,
