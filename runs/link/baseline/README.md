@@ -113,3 +113,60 @@ Both come from the constraints rather than the insertion. The flow SDC times the
 - Sign-off's `grid` fails on the supply pins of the 16 dont-touch registers (`ODB-0383`: global_connect skips dont-touch instances), `rtl` fails because the start database predates the current RTL, and `power` and `ir` could not build the bench. None of these is caused by the insertion.
 - `drc` and `lvs` were not run on the baseline, and nothing traced or shifted its chains after routing. The chain file is written for `kupang-scan verify` and the shift bench.
 - A chain that ends on a register capturing from another clock is reported by the insertion and left in place. The reduced run reported none.
+
+## Full block, run 4
+
+Start key 78f98733 (core at 55% before stitching), insertion key c6e15b8b,
+branch steps of commit 073a43d on five cores (hold margin 10 ps, delay cells
+allowed for hold repair, BUFx12 tree). Signed off at commit 3d28a18 with
+`--only timing,placement,macros,grid,routing,antenna,crossings,structure`
+(`build/signoff/link-full-baseline-r4`).
+
+![Baseline chains, full block](chains_full.png)
+
+The stock insertion put all 10,872 scannable registers on 16 chains of 144 to
+758, one domain each, with no lockup latch. Its chain to every scan port
+starts from the ports at the lower left, so each chain's first and last hops
+cross the block.
+
+| Stage | Time | Result |
+|---|---|---|
+| insertion | 11 s | 16 chains |
+| repair and detailed placement | 201 s | |
+| tree and repair | 476 s | 3,787 hold cells (HB4xp67), worst setup -107 ps after repair |
+| global route and repair | 1,196 s | no overflow, 124 more hold cells |
+| detailed route | 8,642 s | 0 violations after the 11th pass |
+| final report | 213 s | |
+
+| Sign-off figure | Value |
+|---|---|
+| Setup slack, func, SS | -13.9 ps at registers (5 of 22,380 endpoints); -125.6 ps at outputs (21 of 328, `u_rx_fifo.read_q_reg[1]` to `rx_data[33]`) |
+| Hold slack, func, FF | -2.1 ps (1 of 21,543 endpoints, a scan hop in `u_deskew`) |
+| Shift setup slack, SS | +1.600 ns |
+| Shift hold slack, FF | -7.3 ps (4 of 11,601 endpoints, from `scan_in` ports to SI) |
+| Clock skew, latency | 96 ps, 325 ps (SS) |
+| Cell area | 8,112.6 um2, 52,213 cells, 65.1% of the core |
+| Wire | 315,850 um, 551,136 vias, 0 router violations |
+| Routed scan wire (`kupang-scan scan-wire`) | 21,696 um on 14,560 nets |
+| Shift bench on the routed netlist | 16 of 16 chains pass |
+
+```
+FAIL  slack        35 of 39 items passed, 363 s
+        fail setup/func/SS: -0.013914 ns (at least 0), tx_channel[1] to g_channel[5].g_count[1].u_count.count_reg[30]/D; 5 of 22380 endpoints miss, by 0.03217 ns in all
+        fail output_setup/func/SS: -0.12557 ns (at least 0), u_rx_fifo.read_q_reg[1]/QN to rx_data[33]; 21 of 328 endpoints miss, by 0.4789 ns in all
+        fail hold/func/FF: -0.00206 ns (at least 0), u_deskew.line_q[0]_reg[238]/QN to u_deskew.line_q[0]_reg[256]/SI; 1 of 21543 endpoints miss, by 0.00206 ns in all
+        fail hold/shift/FF: -0.007348 ns (at least 0), scan_in[11] to u_rx_fifo.mem[13]_reg[36]/SI; 4 of 11601 endpoints miss, by 0.01648 ns in all
+FAIL  clocks       20 of 22 items passed, 880 s
+        fail slew/func/TT: 67.211 ps (at most 60), u_deskew.line_q[0]_reg[256]/CLK; 4 of 10906 pins over
+FAIL  electrical   7 of 13 items passed, 362 s
+        fail slew/func/SS: 165 pins over; worst clone5366/A 0.3981 ns (at most 0.32), clone5365/A 0.398 ns (at most 0.32)
+PASS  routing      4 of 4 items passed, 362 s
+PASS  grid         7 of 7 items passed, 32 s
+PASS  crossings    9 of 9 items passed, 79 s
+```
+
+Grid passes now that the final stage connects the dont-touch registers'
+supply pins. The slew misses are at cells that timing repair cloned, and the
+clock slew misses at four registers of `u_deskew`. Equivalence, the decks,
+power and drop were not run on this layout.
+
