@@ -96,10 +96,10 @@ candidate-picture-full`) from the pass's snapshot and chain file of the
 grey, and the registers left off are crosses. The flow places every scan port
 near the lower left corner, so the first and last hop of each chain runs there.
 
-## After stitching
+## After stitching, runs 1 to 3
 
-The full-size branch has not reached routing on any of the three start
-databases. Each time, the flow's hold repair put so many buffers beside the
+On the first three start databases the full-size branch did not reach
+routing. Each time, the flow's hold repair put so many buffers beside the
 densest register groups that detailed placement could not legalize them.
 
 | Start key | Stage that failed | Hold buffers | Utilization | Cells not placed |
@@ -122,8 +122,73 @@ Most of the cells that could not be placed belong to the transmit FIFO's
 register array, where the chain runs from each register to its neighbour in
 the next sites and almost every hop falls short of the hold margin. The
 baseline branch needed 4,934 hold buffers on the 854361bb start.
-`runs/link/README.md` gives the baseline side of these runs. Verify, the shift
-bench and the scan-wire measurement have not run at full size.
+`runs/link/README.md` gives the baseline side of these runs, and run 4 below
+the fixes that followed.
+
+## Routed, run 4
+
+The stitch with the clock-net weight (tool and flow at commit ba3f985, start
+key 9ed3b8ea in a second checkout, the same sources as 78f98733) was taken
+through routing on five cores. Verify and the shift bench ran with the tool at
+commit 3d28a18, and sign-off at the same commit with `--only
+timing,placement,macros,grid,routing,antenna,crossings,structure`, `--only
+equiv` and `--only drc` (`build/signoff/link-full-candidate-*` of that
+checkout).
+
+![Chains of the routed candidate](chains_full.png)
+
+| Stage | Time | Result |
+|---|---|---|
+| stitch | 48 s | 16 chains of 679 and 680, 2 lockup latches, 2,044 hops between clock nets |
+| repair and detailed placement | 217 s | |
+| tree and repair | 494 s | 1,969 hold cells, worst setup -18 ps after repair |
+| global route and repair | 1,234 s | no overflow, 91 more hold cells |
+| detailed route | 7,427 s | 0 violations |
+| final report | 257 s | |
+
+```
+verify: chains 16, registers 10906, scannable 10872, on chains 10872, lockups 2, length spread 1
+checks: ports pass, trace pass, drivers pass, scandef pass, coverage pass, scan_enable pass, balance pass, lockups pass, hops pass, synchronizers pass, segment pass, sdc_shift pass
+0 faults
+shift-bench: PASS: 16 passed, 0 failed
+scan-wire: link_top: 20006.701 um of scan-only wire on 12808 nets (1934 whole, 10874 shared with functional logic)
+```
+
+Sign-off failed shift hold at four hops from a scan-in port, and at none
+between registers:
+
+```
+scan_in[1]  -> u_tx_fifo.mem[1]_reg[39]/SI          -17.9 ps
+scan_in[11] -> g_rx_count[7].u_count.count_reg[12]/SI -13.5 ps
+scan_in[5]  -> u_rx_fifo.mem[2]_reg[12]/SI          -9.4 ps
+scan_in[13] -> u_rx_fifo.mem[2]_reg[19]/SI          -7.6 ps
+```
+
+The candidate's figures beside the baseline's (`runs/link/baseline/README.md`),
+both signed off at commit 3d28a18:
+
+| Figure | Baseline | Candidate |
+|---|---|---|
+| Setup slack, func, SS, registers | -13.9 ps, 5 endpoints, -32 ps in all | -19.5 ps, 20 endpoints, -162 ps in all |
+| Setup slack, func, SS, outputs | -125.6 ps, 21 endpoints, -479 ps in all | -70.1 ps, 9 endpoints, -283 ps in all |
+| Hold slack, func, FF | -2.1 ps, 1 endpoint | -10.0 ps, 1 endpoint (`scan_in[1]` to SI) |
+| Shift hold slack, FF | -7.3 ps, 4 endpoints (3 from scan-in ports) | -17.9 ps, 4 endpoints (all from scan-in ports) |
+| Shift setup slack, SS | +1.600 ns | +1.780 ns |
+| Cells, cell area | 52,213, 8,112.6 um2 | 50,244, 7,915.9 um2 (-2.4%) |
+| Wire, vias | 315,850 um, 551,136 | 264,794 um, 503,485 |
+| Router violations, global-route overflow | 0, 0 | 0, 0 |
+| Routed scan wire | 21,696 um | 20,007 um (-7.8%) |
+| Clock slew (TT), skew | 67.2 ps (fails 60), 96 ps | 47.5 ps, 83 ps |
+| Pins over the slew limit | 165 | 28 |
+| Equivalence with scan off | pass | pass |
+
+No noise band has been measured at full size, so the functional differences
+cannot yet be set against rerun noise.
+
+Each scan port is timed against every clock, because a chain may start on any
+of them. The worst path launches at the mean arrival of the transmit clock's
+registers (141 ps) and captures at a core register behind a clock gate
+(182 ps). The baseline misses at its scan-in ports in the same way.
 
 On the reduced block, `make link-ci` ran the branch through routing, and
 `runs/ci/README.md` gives its verify and shift bench results.
