@@ -60,12 +60,16 @@ in `runs/link/`, the CI record in `runs/ci/README.md`.
 
 | Item | Evidence |
 |---|---|
-| `make test` passes from a clean clone with an empty home folder | commit 70f695a, 38.5 min: 428 unit and developer tests, `make link-ci`, planted faults 3 of 3 caught |
-| Reduced link controller stitched, routed, traced and shifted | `make link-ci` at 70f695a: 1,028 of 1,062 registers on 4 chains of 257, verify 0 faults, shift bench 4 of 4 chains on the routed netlist |
-| Stitch pass under 10 minutes at full size | 35 s for 49,700 instances, load and legalization included (`runs/link/candidate/README.md`, start key 78f98733) |
-| Full-size chains balanced, every scannable register on a chain | 16 chains of 679 or 680, 10,872 of 10,906 registers, 34 left off with reasons (18 without a scan twin, 16 dont-touch), 51 synchronizer runs kept whole, the 41-register segment kept in order, 2 lockup latches |
-| Reduced block after reorder: no shift hold miss on a scan hop | commit 6f4d7f1, `make reorder-reduced`: `verify --timing` with the routed SPEF finds 0 faults (worst shift hold +4.2 ps), verify 0 faults, shift bench 4 of 4, and sign-off timing finds every register endpoint meeting shift hold (worst +5.5 ps); sign-off still fails elsewhere, see known issue 14 (`runs/link/reorder/README.md`) |
-| Reorder pass runs inside the flow at full size | 44 s of planning: predicted hold misses on 10,858 hops from 4,513 to 2,838, with 2,688 delay cells, and the flow's repair then added 1,649 hold buffers against 5,185 in the baseline (`runs/link/README.md`, run 3) |
+| `make test` passes from a clean clone with an empty home folder | commit 3d28a18, 27 min: 508 unit and developer tests, `make link-ci`, planted faults 3 of 3 caught (`runs/ci/README.md`, run 3) |
+| Reduced link controller stitched, routed, traced and shifted | `make link-ci` at 3d28a18: 1,028 of 1,062 registers on 4 chains of 257, verify 0 faults, shift bench 4 of 4 chains on the routed netlist |
+| Stitch pass under 10 minutes at full size | 48 s for 49,933 instances, load and legalization included (`runs/link/candidate/README.md`, commit ba3f985) |
+| Full-size chains balanced, traced and shifted | commit ba3f985, routed: 16 chains of 679 or 680, all 10,872 scannable registers, 34 left off with reasons (18 without a scan twin, 16 dont-touch), 51 synchronizer runs kept whole, the 41-register segment in order, 2 lockup latches; verify 0 faults and shift bench 16 of 16 chains on the routed netlist (at 3d28a18) |
+| Full-size scan wire below the baseline's | 20,007 um against 21,696 um routed, same start (`kupang-scan scan-wire`, run 4) |
+| Full-size equivalence with scan off | sign-off `equiv` passes on both routed branches |
+| Full-size cell area within 2% | 7,915.9 um2 against the baseline's 8,112.6 um2 (-2.4%) |
+| Full-size routing | 0 router violations and no global-route overflow in both branches; sign-off `routing`, `placement`, `grid`, `macros`, `crossings` and `structure` pass in both |
+| Full-size baseline built and signed off | OpenROAD's own DFT on the same start through the same branch steps, routed with 0 violations (`runs/link/baseline/README.md`, run 4) |
+| Reduced block after reorder: no shift hold miss on a scan hop | commit 6f4d7f1, `make reorder-reduced`: `verify --timing` with the routed SPEF finds 0 faults, and sign-off timing (at 49c6b47 with the current shift SDC) passes all 39 slack items |
 | Scan library, chain rules, islands, synchronizers, segment, transaction, replay | the unit tests named in `doc/design_review.rst` |
 | Replay protocol model-checked before its RTL | `make model`, four runs, six broken variants caught (`doc/link_controller.rst`) |
 
@@ -73,8 +77,11 @@ in `runs/link/`, the CI record in `runs/ci/README.md`.
 
 | Item | State |
 |---|---|
-| Full-size bars after routing (shift hold and setup, scan wire against the baseline, functional setup, hold, DRC and overflow, area, equivalence) | not measured: no full-size branch reached sign-off; at the last commit the baseline had stopped in global routing with congestion and the reorder branch was in detailed routing (`runs/link/README.md`) |
-| Full-size baseline and noise band | the baseline stopped at each of the three starts tried; the noise band has not run at full size |
+| Zero shift hold at full size | not met in either branch: the candidate misses at 4 hops from scan-in ports (worst -17.9 ps at FF) and at none between registers; the baseline at 3 port hops and 1 register hop (-7.3 ps). Known issue 4 |
+| Functional timing no worse than the baseline beyond noise | undecided: the candidate's worst register setup is -19.5 ps against -13.9 ps (output setup -70 ps against -126 ps), and no full-size noise band has been measured |
+| Reorder branch at full size | in detailed routing at the last commit (commit 6df3c32, second checkout) |
+| Noise band at full size | not run; one rerun was started |
+| DRC deck at full size | baseline passes on 45 of 225 windows; the candidate's run had not finished at the last commit |
 | Release 2 (AES-GCM engine, netlist drop with `stitch --previous`) | not started |
 
 ## Known issues
@@ -83,24 +90,31 @@ Each item is open, with its reason. Run records are in `runs/`.
 
 1. **Noise band at full size not run.** `make link-noise` runs three baseline
    reruns with rotated chains and their own router seeds and tabulates the
-   spread, but three more full-size branches did not fit in the time, so the
-   functional bar has no measured noise band at full size. On the reduced
-   block the band was measured once, at the earlier 20 ps hold margin
-   (`runs/link/noise/README.md`), and the instance order is not varied.
+   spread. One full-size branch takes about three hours and 17 GB in detailed
+   routing, so no more than two fit at once, and the reruns did not fit in the
+   time after the baseline. The functional bar therefore has no measured
+   noise band at full size. On the reduced block the band was measured once,
+   at the earlier 20 ps hold margin (`runs/link/noise/README.md`), and the
+   instance order is not varied.
 2. **`stitch --previous` is not built.** The command answers that it is not
    built yet. Its rules are in the specification, including a new domain
    segment where moves within a domain cannot restore balance.
 3. **The AES-GCM test block is not started.**
-4. **No full-size branch has been routed.** On three starts the branches
-   stopped on legalization after the flow's hold repair of nearly every scan
-   hop, on detailed routing at the SRAM pins, or on global-routing congestion.
-   The causes and fixes are in `runs/link/README.md`.
-5. **Reorder leaves hops without room to the flow.** At full size 663 of
+4. **Shift hold misses at the scan-in ports.** Each scan port is timed
+   against every clock, because a chain may start on any of them. A hop from
+   a scan-in port into a register behind a clock gate then launches at one
+   clock's mean register arrival and captures up to 40 ps later, and neither
+   the stitch nor the flow's repair closes it. The full-size candidate misses
+   at 4 such hops (worst -17.9 ps at FF), the baseline at 3. Timing each port
+   against its own chain's clock, or delay cells on port hops in the reorder
+   pass, would remove them.
+5. **Reorder leaves hops without room to the flow.** At full size 94 of
    10,858 hops found no free site for a delay cell within 10 um and are left
-   to the flow's hold repair. Delay cells are sized from Liberty tables and not
-   by the timer, the SPEF route of the pass is untested, and the pass inside a
-   flow session builds its library from the fast corner alone.
-6. **CI takes about 35 minutes**, against an aim of 20. Detailed routing of
+   to the flow's hold repair (run 4). Delay cells are sized from Liberty tables
+   and not by the timer, the SPEF route of the pass is untested, and the pass
+   inside a flow session builds its library from the fast corner alone. The
+   reorder pass has not yet run on the clock-net-weighted stitch.
+6. **CI takes about 27 minutes**, against an aim of 20. Detailed routing of
    the reduced block is most of it, and the reduced block has about 4,900
    cells where about 3,000 were planned.
 7. **Stage keys hash the inputs' absolute paths.** `link_hash` feeds
@@ -141,3 +155,14 @@ Each item is open, with its reason. Run records are in `runs/`.
     repair, the hold repairs may use the delay cells HB1xp67 to HB4xp67 that
     the platform bars, and the tree is built from BUFx12
     (`flow/branch.mk`, `flow/branch_repair.tcl`).
+16. **The full-size candidate and reorder runs come from a second checkout.**
+    The first candidate of run 4 (stitch by distance alone) was stopped in
+    detailed routing to make room for the stitch with the clock-net weight,
+    which was rebuilt in another folder with its own start database from the
+    same sources (known issue 7). The reorder branch there uses the stitch by
+    distance alone.
+17. **Slew limits fail in both full-size branches.** Sign-off finds 165
+    (baseline) and 28 (candidate) pins over 320 ps, at cells that timing
+    repair cloned, and the baseline's clock slew reaches 67 ps at four
+    registers against 60.
+
