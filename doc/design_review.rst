@@ -24,7 +24,7 @@ design now carries and the test or run that covers it. A second set of cases
      - The shift SDC removes the checks at the D pins of scan registers, with
        the reason written. No exception reaches an SI pin, a lockup latch or a
        scan port, and ``verify --sdc-shift`` rejects one that does.
-     - ``tests/unit/test_verify.py`` (exception reaching the scan path rejected, cross-clock D path not an SI hold path), ``tests/unit/test_shift_exception.py`` (proof that D is deselected), ``tests/checks_dev/test_verify_timing.py`` (D-pin checks left in are caught), ``tests/unit/test_shift_exception_ends.py`` (an exception from a clock that ends on plain pins passes, one that ends on an SI pin or a clock is rejected)
+     - ``tests/unit/test_verify.py`` (exception reaching the scan path rejected, cross-clock D path not an SI hold path), ``tests/unit/test_shift_exception.py`` (proof that D is deselected), ``tests/checks_dev/test_verify_timing.py`` (D-pin checks left in are caught), ``tests/unit/test_shift_exception_ends.py`` (an exception from a clock that ends on plain pins passes, one that ends on an SI pin or a clock is rejected); the full-size shift-mode hold reports of run 4 list no D-pin endpoint
    * - R2
      - Falling-edge registers synthesize to ``DFFLQx4``, which has no twin, so
        every falling register is left off.
@@ -44,7 +44,7 @@ design now carries and the test or run that covers it. A second set of cases
      - high
      - Scan wire is traced back through scan-only cells to the first pin shared
        with functional logic. Delay cells go beside the launching register.
-     - ``tests/unit/test_scan_wire.py`` (hop through a lockup and two delay cells, measured by hand); the figures of both full-size branches are open, because neither has finished routing
+     - ``tests/unit/test_scan_wire.py`` (hop through a lockup and two delay cells, measured by hand); ``kupang-scan scan-wire`` on both routed full-size branches of run 4 (baseline 21,696 um, candidate 20,007 um, ``runs/link/candidate/README.md``)
    * - R5
      - A reseeded baseline shows almost no spread, because the only seed reaches
        detailed routing alone, while the candidate moves the tree and repair.
@@ -52,7 +52,7 @@ design now carries and the test or run that covers it. A second set of cases
      - The noise band is the spread over three or more baseline reruns with
        neutral changes that pass through every step, each with its own router
        seed.
-     - ``make link-noise`` (``flow/noise.mk``); its record is open in ``runs/link/noise/``
+     - ``make link-noise`` (``flow/noise.mk``); measured on the reduced block in ``runs/link/noise/``, open at full size
    * - R6
      - Two SRAMs flush with the core edge with touching halos close a pocket. A
        blocked grid path gives an infinite distance.
