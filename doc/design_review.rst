@@ -24,7 +24,7 @@ design now carries and the test or run that covers it. A second set of cases
      - The shift SDC removes the checks at the D pins of scan registers, with
        the reason written. No exception reaches an SI pin, a lockup latch or a
        scan port, and ``verify --sdc-shift`` rejects one that does.
-     - ``tests/unit/test_verify.py`` (exception reaching the scan path rejected, cross-clock D path not an SI hold path), ``tests/unit/test_shift_exception.py`` (proof that D is deselected), ``tests/checks_dev/test_verify_timing.py`` (D-pin checks left in are caught), ``tests/unit/test_shift_exception_ends.py`` (an exception from a clock that ends on plain pins passes, one that ends on an SI pin or a clock is rejected); the full-size shift-mode hold reports of run 4 list no D-pin endpoint
+     - ``tests/unit/test_verify.py`` (exception reaching the scan path rejected, cross-clock D path not an SI hold path), ``tests/unit/test_shift_exception.py`` (proof that D is deselected), ``tests/checks_dev/test_verify_timing.py`` (D-pin checks left in are caught), ``tests/unit/test_shift_exception_ends.py`` (an exception from a clock that ends on plain pins passes, one that ends on an SI pin or a clock is rejected); the full-size shift-mode hold reports of run 4 list no scan register's D pin among their worst endpoints
    * - R2
      - Falling-edge registers synthesize to ``DFFLQx4``, which has no twin, so
        every falling register is left off.
