@@ -211,3 +211,20 @@ different nets. Given a database that lacks a chain's register it stops with
 an error (run on the reduced start with the full chains). The routed scan wire
 comes from `kupang-scan scan-wire`.
 
+
+### Run 4 routed
+
+The baseline and the candidate with the clock-net weight both routed with no
+violation (8,642 s and 7,427 s of detailed routing on five cores, about 17 GB
+each). Their sign-off figures stand side by side in
+`runs/link/candidate/README.md`. The first candidate (stitch by distance
+alone) was stopped in its third pass of detailed routing, because a third
+detailed route beside the other two would have needed more memory than the
+machine has. The reorder branch of the second checkout passed global routing
+and was in detailed routing at the last commit, and one noise rerun of the
+baseline had been started.
+
+| Branch | Start key | Stitch | Tree | Global route | Detailed route | Final |
+|---|---|---|---|---|---|---|
+| baseline | 78f98733 | 11 s | 476 s | 1,196 s | 8,642 s, 0 violations | 213 s |
+| candidate, clock-net weight | 9ed3b8ea (same placement) | 48 s | 494 s | 1,234 s | 7,427 s, 0 violations | 257 s |
