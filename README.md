@@ -68,6 +68,7 @@ in `runs/link/`, the CI record in `runs/ci/README.md`.
 | Full-size equivalence with scan off | sign-off `equiv` passes on both routed branches |
 | Full-size cell area within 2% | 7,915.9 um2 against the baseline's 8,112.6 um2 (-2.4%) |
 | Full-size routing | 0 router violations and no global-route overflow in both branches; sign-off `routing`, `placement`, `grid`, `macros`, `crossings` and `structure` pass in both |
+| Full-size DRC deck | sign-off `drc` passes in both branches on the 45 of 225 windows that it draws (19,665 and 17,446 markers in rules that stock blocks also break, which it does not judge) |
 | Full-size baseline built and signed off | OpenROAD's own DFT on the same start through the same branch steps, routed with 0 violations (`runs/link/baseline/README.md`, run 4) |
 | Reduced block after reorder: no shift hold miss on a scan hop | commit 6f4d7f1, `make reorder-reduced`: `verify --timing` with the routed SPEF finds 0 faults, and sign-off timing (at 49c6b47 with the current shift SDC) passes all 39 slack items |
 | Scan library, chain rules, islands, synchronizers, segment, transaction, replay | the unit tests named in `doc/design_review.rst` |
@@ -81,7 +82,6 @@ in `runs/link/`, the CI record in `runs/ci/README.md`.
 | Functional timing no worse than the baseline beyond noise | undecided: the candidate's worst register setup is -19.5 ps against -13.9 ps (output setup -70 ps against -126 ps), and no full-size noise band has been measured |
 | Reorder branch at full size | in detailed routing at the last commit (commit 6df3c32, second checkout) |
 | Noise band at full size | not run; one rerun was started |
-| DRC deck at full size | baseline passes on 45 of 225 windows; the candidate's run had not finished at the last commit |
 | Release 2 (AES-GCM engine, netlist drop with `stitch --previous`) | not started |
 
 ## Known issues

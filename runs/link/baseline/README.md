@@ -167,6 +167,9 @@ PASS  crossings    9 of 9 items passed, 79 s
 
 Grid passes now that the final stage connects the dont-touch registers'
 supply pins. The slew misses are at cells that timing repair cloned, and the
-clock slew misses at four registers of `u_deskew`. Equivalence, the decks,
-power and drop were not run on this layout.
+clock slew misses at four registers of `u_deskew`. Equivalence passed (29 s,
+scan enable and test mode held at 0), and the DRC deck passed on the 45 of
+225 windows that sign-off draws, with 19,665 markers in rules that stock
+blocks also break, which it does not judge. LVS, power and drop were not
+run on this layout.
 

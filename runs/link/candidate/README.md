@@ -181,6 +181,7 @@ both signed off at commit 3d28a18:
 | Clock slew (TT), skew | 67.2 ps (fails 60), 96 ps | 47.5 ps, 83 ps |
 | Pins over the slew limit | 165 | 28 |
 | Equivalence with scan off | pass | pass |
+| DRC deck, 45 of 225 windows | pass (19,665 markers not judged) | pass (17,446 markers not judged) |
 
 No noise band has been measured at full size, so the functional differences
 cannot yet be set against rerun noise.
