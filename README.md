@@ -49,7 +49,10 @@ content of its inputs, so a stopped run resumes at the stage it lost.
 | `make model` | the Murphi models of the link controller's replay rules (needs Debian's `rumur`) |
 
 Results go to `build/`, which may be a link to a cache folder. The records of
-the runs that decided something are in `runs/`.
+the runs that decided something are in `runs/`. A full-size branch takes about
+three hours, most of it in detailed routing, which needs about 17 GB, so run
+at most two branches at once on a 48 GB machine (`make -j2`, with
+`BRANCH_CORES_full=5`).
 
 ## Status
 
