@@ -83,7 +83,7 @@ in `runs/link/`, the CI record in `runs/ci/README.md`.
 |---|---|
 | Zero shift hold at full size | not met in either branch: the candidate misses at 4 hops from scan-in ports (worst -17.9 ps at FF) and at none between registers; the baseline at 3 port hops and 1 register hop (-7.3 ps). Known issue 4 |
 | Functional timing no worse than the baseline beyond noise | undecided: the candidate's worst register setup is -19.5 ps against -13.9 ps (output setup -70 ps against -126 ps), and no full-size noise band has been measured |
-| Reorder branch at full size | in detailed routing at the last commit (commit 6df3c32, second checkout) |
+| Reorder branch at full size | routed (commit 6df3c32, second checkout) and shifts 16 of 16 chains, but verify fails on a lockup latch that the flow resized, and its scan wire (33,061 um) is above the baseline's (known issue 18) |
 | Noise band at full size | not run; one rerun was started |
 | Release 2 (AES-GCM engine, netlist drop with `stitch --previous`) | not started |
 
@@ -168,4 +168,10 @@ Each item is open, with its reason. Run records are in `runs/`.
     (baseline) and 28 (candidate) pins over 320 ps, at cells that timing
     repair cloned, and the baseline's clock slew reaches 67 ps at four
     registers against 60.
+18. **Verify does not follow a resized lockup latch, and reorder costs scan
+    wire.** On the full-size reorder branch the flow's repair resized a
+    lockup latch from DLLx1 to DLLx2, and verify stopped tracing there (73
+    faults), although the netlist is connected and the shift bench passes 16
+    of 16 chains. The reorder's 3,461 delay cells put its routed scan wire at
+    33,061 um, above the baseline's 21,696 um (`runs/link/README.md`).
 

@@ -228,3 +228,25 @@ baseline had been started.
 |---|---|---|---|---|---|---|
 | baseline | 78f98733 | 11 s | 476 s | 1,196 s | 8,642 s, 0 violations | 213 s |
 | candidate, clock-net weight | 9ed3b8ea (same placement) | 48 s | 494 s | 1,234 s | 7,427 s, 0 violations | 257 s |
+
+### Reorder branch, routed after the last summary
+
+The reorder branch of the second checkout (stitch by distance alone, reorder
+pass at commit 6df3c32) finished detailed routing with 0 violations (13,382 s,
+of which about 90 minutes stopped to free memory for the candidate). Its
+checks ran with the tool at 3d28a18:
+
+| Check | Result |
+|---|---|
+| shift bench on the routed netlist | 16 of 16 chains pass |
+| `verify` | 73 faults: chain 12 is not traced past its lockup latch, so 35 registers count as left off and the balance fails |
+| `verify --timing` | the same faults, and shift hold misses at 4 hops from scan-in ports (worst -12.2 ps); none between registers |
+| routed scan wire | 33,061 um, against the baseline's 21,696 um |
+
+The lockup latch `ks_lockup_12_0` is intact in the netlist (from
+`u_rx_fifo.mem[3]_reg[58]/QN` through its D and Q and a BUFx12 to the SI of
+`u_tx_port.config_value_reg[11]`), but the flow's repair resized it from
+DLLx1 to DLLx2, which verify does not take as a lockup latch. The shift bench
+shifts through it. The scan wire is half again the baseline's, because the
+reorder's 3,461 delay cells stand on scan-only branches.
+
