@@ -243,6 +243,18 @@ checks ran with the tool at 3d28a18:
 | `verify --timing` | the same faults, and shift hold misses at 4 hops from scan-in ports (worst -12.2 ps); none between registers |
 | routed scan wire | 33,061 um, against the baseline's 21,696 um |
 
+Sign-off (`--only timing,placement,grid,routing,crossings,structure` at
+3d28a18) passes routing, placement, grid, crossings and structure, and the
+port-buffer item now passes, so the reorder keeps the scan ports' buffers at
+full size. It fails slack and slew:
+
+```
+fail setup/func/SS: -0.018827 ns (at least 0), u_deskew.tap_q[1]_reg[21]/QN to u_rx.crc_q_reg[23]/D; 22 of 22382 endpoints miss, by 0.2221 ns in all
+fail output_setup/func/SS: -0.062548 ns (at least 0), u_rx_fifo.read_q_reg[1]/QN to rx_data[91]; 10 of 328 endpoints miss, by 0.34 ns in all
+fail hold/shift/FF: -0.011963 ns (at least 0), scan_in[5] to u_rx_fifo.u_read_sync.stage_q[0]_reg[4]/SI; 4 of 11603 endpoints miss, by 0.02678 ns in all
+fail slew/func/SS: 192 pins over; worst wire5281/A 0.4704 ns (at most 0.32), u_rx_fifo.mem[4]_reg[22]/SE 0.4702 ns (at most 0.32)
+```
+
 The lockup latch `ks_lockup_12_0` is intact in the netlist (from
 `u_rx_fifo.mem[3]_reg[58]/QN` through its D and Q and a BUFx12 to the SI of
 `u_tx_port.config_value_reg[11]`), but the flow's repair resized it from
