@@ -63,7 +63,7 @@ in `runs/link/`, the CI record in `runs/ci/README.md`.
 
 | Item | Evidence |
 |---|---|
-| `make test` passes from a clean clone with an empty home folder | commit 3d28a18, 27 min: 508 unit and developer tests, `make link-ci`, planted faults 3 of 3 caught (`runs/ci/README.md`, run 3) |
+| `make test` passes from a clean clone with an empty home folder | commit 3d28a18, 27 min: 508 unit and developer tests, `make link-ci`, planted faults 3 of 3 caught; again at 46f3470 in 35 min under load (`runs/ci/README.md`, runs 3 and 4) |
 | Reduced link controller stitched, routed, traced and shifted | `make link-ci` at 3d28a18: 1,028 of 1,062 registers on 4 chains of 257, verify 0 faults, shift bench 4 of 4 chains on the routed netlist |
 | Stitch pass under 10 minutes at full size | 48 s for 49,933 instances, load and legalization included (`runs/link/candidate/README.md`, commit ba3f985) |
 | Full-size chains balanced, traced and shifted | commit ba3f985, routed: 16 chains of 679 or 680, all 10,872 scannable registers, 34 left off with reasons (18 without a scan twin, 16 dont-touch), 51 synchronizer runs kept whole, the 41-register segment in order, 2 lockup latches; verify 0 faults and shift bench 16 of 16 chains on the routed netlist (at 3d28a18) |

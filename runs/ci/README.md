@@ -18,6 +18,13 @@ HOME=$(mktemp -d) CI=true bash .ci/run
 `build/` is then made as a plain folder, and every stage runs from the RTL.
 The flow has six cores (`CI_CORES`).
 
+## Run 4 (commit 46f3470)
+
+The same check on the tree that adds only records and a probe script to run
+3's: `make test` passed in 2,080 s (unit and developer tests 501 s, `make
+link-ci` 1,044 s, planted faults 534 s, 3 of 3 caught), with two full-size
+branches and a sign-off run on the machine.
+
 ## Run 3 (commit 3d28a18)
 
 A clean clone in `/tmp/ci-d` with an empty home folder, while two full-size
