@@ -237,7 +237,10 @@ rising to falling    DLLx1 clocked by A      DLLx1 clocked by A
 Without the latch, a rising-to-falling hop lets B capture the value that A took
 half a cycle earlier, so B would only copy A. The latch holds A's old value
 until the falling edge. A lockup latch adds no shift cycle and does not count
-in the chain's length. A chain holds its falling segments ahead of its rising
+in the chain's length. A flow's repair may resize a latch, so ``verify`` takes
+any latch of the scan library that opens on the same clock level, keeps the
+polarity and has the same asynchronous pins as a lockup cell (DLLx2 for
+DLLx1) as a lockup latch too. A chain holds its falling segments ahead of its rising
 ones, which keeps latches to the domain changes.
 
 A synchronizer is a run of registers of one domain in which the first stage's
@@ -490,6 +493,10 @@ Reason                                              Meaning
                                                     and no lockup latch can go there
                                                     (next to a latch or inside a
                                                     synchronizer)
+``the port hop needs N ps, more than two ...``      the same, at a scan-in port
+``the first register changed from the ...``         the new first register captures on
+                                                    the other edge, so the port hop is
+                                                    not predicted
 ``N delay cells would break shift setup ...``       the slow corner's setup slack is
                                                     less than the cells' delay
 ``not timed in the shift view``                     the timer has no hold check there
@@ -636,7 +643,9 @@ arrival.
 
 The timer then gives every hop of the chain file its worst hold slack at the
 fast corner and setup slack at the slow corner, at the capturing pin, in one
-pass over the timing graph. These go into the snapshot as ``hops``.
+pass over the timing graph. The hop from each chain's scan-in port to its
+first cell is timed too, with the port's name as ``from``. These go into the
+snapshot as ``hops``.
 
 Hold model
 ~~~~~~~~~~
@@ -684,6 +693,18 @@ from Verilog) keeps that net, because a written netlist would join a net of
 that name to the port again. The old and the new last register then exchange
 their output nets, and every functional load stays with its register.
 
+The hop from a scan-in port counts like any other. The port launches at
+the clock arrival that the shift SDC gives it, so a first register whose clock
+arrives late misses hold there, and the flow's repair never sees that hop when
+its own SDC does not time the scan ports against the register's clock. A new
+first register is predicted from the old one's measured slack, moved by the
+difference in their clock arrivals at the fast corner and by the model's slope
+for the change in wire from the port's last buffer (or the port), two residual
+spreads of the other-net group short. Where the two registers capture on
+different edges, nothing is predicted and the hop is listed in ``open_hold``.
+A port hop that two delay cells cannot repair costs 200 um, because no lockup
+latch can follow a port.
+
 Lockup latches follow the new order by the chain rules. A latch whose
 launching register is unchanged is kept, and the others are removed and
 placed anew beside their launching register.
@@ -705,6 +726,9 @@ What is still predicted to miss is repaired in this order:
    added where the slow corner's setup slack is less than the cells' delay
    with the late derate.
 3. Anything left is listed in ``open_hold`` with its reason.
+
+A scan-in port's hop gets its delay cells in the same way, beside the first
+register and fed from the port's last buffer, or is listed.
 
 Every new cell is placed in a free gap of the snapshot's rows, site by site,
 and the sites that it takes are no longer free for the cells placed after it.

@@ -6,7 +6,7 @@ from dataclasses import dataclass, field
 from .errors import InputError, PlanningError
 from .geometry import BucketGrid, Distance
 from .plan import SHIFT_PERIOD_NS, Progress, check_cells, show, width_function
-from .plan_hold import DelaySizer, HoldModel, sample
+from .plan_hold import GUARD_SPREADS, DelaySizer, HoldModel, sample
 from .plan_lockup import LockupPlanner, Names, lockup_needed
 from .plan_model import Chain, Lockup, Plan, Register, Unit
 from .plan_rows import RowRoom
@@ -18,6 +18,10 @@ CHAINS_FORMAT = "kupang-chains 1"
 # much for each delay cell it needs, or more where only a lockup latch serves.
 DELAY_CELL_UM = 10.0
 LOCKUP_UM = 40.0
+
+# A hop from a scan-in port that two delay cells cannot repair stays open,
+# because no lockup latch can follow a port.
+OPEN_PORT_HOP_UM = 200.0
 
 NEIGHBOURS = 8
 ROUNDS = 6
@@ -36,6 +40,14 @@ class DelayCell:
     y: int
     orient: str
     output_net: str
+
+
+@dataclass
+class PortLaunch:
+    name: str
+    output_net: str
+    x: int
+    y: int
 
 
 @dataclass
@@ -94,6 +106,7 @@ class Reorder:
         self.distance = Distance([macro.blocked for macro in snapshot.macros], snapshot.dbu)
         self.cell_penalty = DELAY_CELL_UM * snapshot.dbu
         self.lockup_penalty = LOCKUP_UM * snapshot.dbu
+        self.open_port_penalty = OPEN_PORT_HOP_UM * snapshot.dbu
         self.sizer = DelaySizer(library)
         self.chain_data = chain_data
 
@@ -320,6 +333,7 @@ class Reorder:
                 by_output, self.snapshot.ports[chain.scan_in].net, self.input_net(elements[0]))
             self.out_runs[index] = self.run_between(
                 by_output, elements[-1].output_net, self.snapshot.ports[chain.scan_out].net)
+        self.port_launches = {chain.index: self.port_launch(chain) for chain in self.chains}
         runs = [run for run in (*self.in_runs.values(), *self.out_runs.values()) if run]
         self.progress(f"found runs of buffers at {len(runs)} scan ports, "
                       f"{sum(map(len, runs))} buffers in all")
@@ -413,7 +427,12 @@ class Reorder:
         start = self.in_points[chain] if launch is None else launch.point
         end = self.out_points[chain] if capture is None else capture.point
         value = self.distance(start, end)
-        hold, _ = self.predict(launch, capture)
+        if launch is None and capture is not None:
+            hold, _, _ = self.predict_port(self.chains[chain], capture)
+            if hold is not None and self.margin - hold > self.sizer.capacity:
+                return value + self.open_port_penalty
+        else:
+            hold, _ = self.predict(launch, capture)
         if hold is not None and hold < self.margin:
             value += self.penalty(self.margin - hold)
         return value
@@ -519,6 +538,9 @@ class Reorder:
         found = []
         for chain in self.chains:
             flops = chain.flops
+            hold, _, _ = self.predict_port(chain, flops[0])
+            if hold is not None and hold < self.margin:
+                found.append((None, flops[0]))
             for index in range(1, len(flops)):
                 hold, _ = self.predict(flops[index - 1], flops[index])
                 if hold is not None and hold < self.margin:
@@ -577,7 +599,7 @@ class Reorder:
             improved = 0
             for launch, capture in self.misses():
                 for register in (capture, launch):
-                    if register.name in self.fixed:
+                    if register is None or register.name in self.fixed:
                         continue
                     if self.improve(register):
                         improved += 1
@@ -683,6 +705,11 @@ class Reorder:
         self.delay_cells = []
         self.skew_lockups = 0
         for chain in self.chains:
+            hop = self.judge_port(chain)
+            if hop is not None:
+                if hop.hold is not None and hop.hold < self.margin and not hop.delays:
+                    self.open_hold.append(hop)
+                self.hops.append(hop)
             elements = chain.elements
             index = 1
             while index < len(elements):
@@ -742,6 +769,79 @@ class Reorder:
         self.delay_cells += hop.delays
         return hop
 
+    # The scan-in port launches at the mean clock arrival, so a first register
+    # clocked late misses hold, and neither the search nor the flow's repair
+    # sees the hop. A new first register gets the old one's slack, moved by
+    # the difference in clock arrival and wire.
+    def port_launch(self, chain):
+        port = self.snapshot.ports[chain.scan_in]
+        run = self.in_runs[chain.index]
+        if run:
+            buffer = self.snapshot.instances.get(run[-1].name)
+            x, y = (buffer.x, buffer.y) if buffer is not None else (port.x, port.y)
+            return PortLaunch(chain.scan_in, run[-1].output_net, x, y)
+        return PortLaunch(chain.scan_in, port.net, port.x, port.y)
+
+    def predict_port(self, chain, first):
+        launch = self.port_launches[chain.index]
+        old = self.old_elements[chain.index][0]
+        hold, setup = self.measured.get((chain.scan_in, old.name), (None, None))
+        if hold is None or first.name == old.name:
+            return hold, setup, ""
+        if first.edge != old.edge:
+            return None, None, (f"the first register changed from the {old.edge} to the "
+                                f"{first.edge} edge, so the old slack does not carry over")
+        start = (launch.x, launch.y)
+        wire = (self.distance(start, first.point) - self.distance(start, old.point)) \
+            / self.snapshot.dbu
+        fit = self.model.hold
+        hold += (self.arrival(old) - self.arrival(first) + fit.slope * wire
+                 - GUARD_SPREADS * fit.spread("tree"))
+        if setup is not None:
+            setup += self.model.setup.slope * wire
+        return hold, setup, ""
+
+    def judge_port(self, chain):
+        first = chain.elements[0]
+        launch = self.port_launches[chain.index]
+        hold, setup, why = self.predict_port(chain, first)
+        if hold is None:
+            if why:
+                hop = Hop(launch, first, None, None, False, reason=why)
+                self.open_hold.append(hop)
+                return hop
+            return None
+        hop = Hop(launch, first, hold, setup, first.name == self.old_elements[chain.index][0].name)
+        if hold >= self.margin:
+            return hop
+        net = self.snapshot.net(first.si_net)
+        if net is not None and net.dont_touch:
+            hop.reason = f"scan net {net.name} is dont-touch"
+            return hop
+        deficit = self.margin - hold
+        if deficit > self.sizer.capacity:
+            hop.reason = (f"the port hop needs {deficit * 1000:.0f} ps, more than two delay "
+                          f"cells give ({self.sizer.capacity * 1000:.0f} ps)")
+            return hop
+
+        # place the delay cells beside the first register
+        for names, fast, slow in self.sizer.covering(deficit):
+            if setup is not None and setup - slow < 0:
+                continue
+            hop.delays = self.delay_cells_at(chain.index, *self.point_of(first),
+                                             self.width_of(first.master), names)
+            if hop.delays:
+                break
+        if not hop.delays:
+            hop.reason = (f"no room for a delay cell near {first.name} within "
+                          f"{DELAY_REACH_UM:g} um")
+            self.no_room += 1
+            return hop
+        hop.hold = hold + fast
+        hop.setup = None if setup is None else setup - slow
+        self.delay_cells += hop.delays
+        return hop
+
     def skew_lockup(self, chain, launch, capture, hop):
         if not hop.reason.startswith("the skew needs"):
             return None
@@ -767,9 +867,12 @@ class Reorder:
     # Place the cells side by side in one free gap, right of the launching register
     # where there is room.
     def delay_cells_for(self, chain, launch, masters):
-        widths = [self.width_of(master) for master in masters]
         x, y = self.point_of(launch)
-        x += self.width_of(launch.master)
+        return self.delay_cells_at(chain, x, y, self.width_of(launch.master), masters)
+
+    def delay_cells_at(self, chain, x, y, offset, masters):
+        widths = [self.width_of(master) for master in masters]
+        x += offset
         spot = self.room.take(x, y, sum(widths), round(DELAY_REACH_UM * self.snapshot.dbu))
         if spot is None:
             return []

@@ -208,6 +208,10 @@ def netlist_from_odb(odb, scratch):
     return scratch / "netlist.v", flags
 
 
+def latch_function(cell):
+    return cell.get("transparent"), bool(cell.get("inverting")), tuple(cell.get("async") or ())
+
+
 def library_from_args(args):
     if args.library:
         return CellRoles.load(args.library)
@@ -1924,6 +1928,13 @@ def verify(args):
     for master in lockup_masters:
         if roles.kind(master) not in (None, "latch"):
             raise InputError(f"lockup cell {master} is not a latch in the scan library")
+
+    # Take a latch that the flow resized as a lockup latch too, if it opens on
+    # the same clock level and keeps the polarity.
+    functions = {latch_function(roles.cell(master)) for master in lockup_masters
+                 if roles.kind(master) == "latch"}
+    lockup_masters.update(master for master, cell in roles.cells.items()
+                          if cell.get("kind") == "latch" and latch_function(cell) in functions)
     outputs = read_lef_outputs(args.lef) if getattr(args, "lef", None) else None
     design = Design(netlist, roles, flags, outputs)
     verifier = Verifier(design, chains, scandef, config, lockup_masters)

@@ -1570,7 +1570,7 @@ proc ks::shift_view {} {
   ks::say "shift view with propagated clocks, 5% derates and $parasitics in [ks::elapsed $start] s"
 }
 
-# Return every hop between two chain cells as from, to and the capturing pin.
+# Return every hop of the chains, from the scan-in port on, as from, to and the capturing pin.
 proc ks::chain_hops {path} {
   set data [ks::read_json $path "chain file"]
   if {![dict exists $data format] || [dict get $data format] ne "kupang-chains 1"} {
@@ -1578,7 +1578,7 @@ proc ks::chain_hops {path} {
   }
   set hops {}
   foreach chain [dict get $data chains] {
-    set previous ""
+    set previous [dict get $chain scan_in]
     foreach cell [dict get $chain cells] {
       set name [dict get $cell inst]
       if {$previous ne ""} {

@@ -39,11 +39,19 @@ PORT_BUFFERS = {
 # as a netlist read from Verilog has it
 NAMED_PORT_NETS = ["scan_out[3]"]
 
-SHIFT_SDC = "".join(f"create_clock -name {clock} -period 10000 -waveform {{0 5000}} "
-                    f"[get_ports {clock}]\n" for clock in CLOCKS) + """\
-set_input_delay 0 -clock clk_a [get_ports {scan_in* scan_en test_mode}]
-set_output_delay 0 -clock clk_a [get_ports {scan_out* dout}]
-"""
+# The scan ports count from each clock's mean register arrival, as the
+# block's own shift constraints have them after the tree.
+SHIFT_SDC = "source /opt/signoff/sdc.tcl\n" + "".join(
+    f"create_clock -name {clock} -period 10000 -waveform {{0 5000}} "
+    f"[get_ports {clock}]\n" for clock in CLOCKS) + """\
+set outside [at_mean_arrival clk_a]
+set_input_delay {*}$outside 0 [get_ports {scan_en test_mode}]
+set_output_delay {*}$outside 0 [get_ports dout]
+""" + "".join(f"""\
+set outside [at_mean_arrival {clock}]
+set_input_delay {{*}}$outside 0 -add_delay [get_ports scan_in*]
+set_output_delay {{*}}$outside 0 -add_delay [get_ports scan_out*]
+""" for clock in CLOCKS)
 
 CONFIG = f"""\
 chains = {CHAINS}
