@@ -188,9 +188,17 @@ def openroad_pass(pass_name, arguments, staging, out):
         shutil.rmtree(staging, ignore_errors=True)
         raise
     if status != 0:
+        # keep the OpenROAD log beside the output folder, which stays untouched
+        log = os.path.join(staging, "work", "openroad.log")
+        kept = out.rstrip(os.sep) + ".failed.log"
+        if os.path.exists(kept):
+            os.remove(kept)
+        if os.path.exists(log):
+            shutil.copyfile(log, kept)
         shutil.rmtree(staging, ignore_errors=True)
         sys.stderr.write(f"{PROG}: error: {pass_name} failed in OpenROAD (status {status}); "
-                         f"nothing was written to {out}\n")
+                         f"nothing was written to {out}"
+                         + (f", and the log is {kept}" if os.path.exists(kept) else "") + "\n")
         return status if status in (1, 2, 3) else 1
     moved = [name for name in publish(staging, out) if name != "work"]
     say(f"{pass_name}: wrote {len(moved)} files to {out}, and its working files to "

@@ -134,7 +134,9 @@ class Progress:
             self.in_planner = True
             self.show(text)
         elif text.startswith("kupang-scan:"):
-            self.in_planner = False
+            # the planner's own lines carry the prefix too, and a traceback may follow them
+            if text.startswith(("kupang-scan: planned in", "kupang-scan: error: the planner")):
+                self.in_planner = False
             self.show(text)
         elif self.in_planner:
             self.show(text)
