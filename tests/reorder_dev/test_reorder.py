@@ -20,8 +20,10 @@ import reorderdev  # noqa: E402
 from compare_db import differences  # noqa: E402
 from kupang_scan.config import load_config  # noqa: E402
 from kupang_scan.errors import InputError, PlanningError  # noqa: E402
+from kupang_scan.plan_hold import DelaySizer  # noqa: E402
 from kupang_scan.plan_reorder import load_chain_file, plan_reorder  # noqa: E402
 from kupang_scan.snapshot import parse_snapshot  # noqa: E402
+from test_port_hops import delay_runs, parse_changes  # noqa: E402
 
 TCL_DEV = HERE.parent / "tcl_dev"
 SDC = TCL_DEV / "tiny_shift.sdc"
@@ -122,23 +124,78 @@ def show(result):
     print(f"chains {chain_cells(result['out'])}", flush=True)
 
 
-def test_late_register_is_moved_ahead_of_its_run(by_order):
+def port_hops(result):
+    """Scan-in port, its net and the first register before and after the pass, by chain."""
+    snapshot = json.loads((result["out"] / "snapshot.json").read_text())
+    nets = {port["name"]: port["net"] for port in snapshot["ports"]}
+    before = json.loads((result["stitched"] / "duo.chains.json").read_text())["chains"]
+    after = {chain["scan_in"]: chain["cells"][0]["inst"] for chain in json.loads(
+        (result["out"] / "duo.chains.json").read_text())["chains"]}
+    return [(chain["scan_in"], nets[chain["scan_in"]], chain["cells"][0]["inst"],
+             after[chain["scan_in"]]) for chain in before]
+
+
+def library_of(result):
+    return json.loads((result["out"] / "work" / "library.json").read_text())
+
+
+def runs_of(result, name):
+    """The stitched run of registers that holds NAME."""
+    chain_data = json.loads((result["stitched"] / "duo.chains.json").read_text())
+    return next(run for run in runs(chain_data) if name in run)
+
+
+# The late register's run starts at the scan-in port, so leading it would put
+# the skew on the port hop, where no lockup latch can go.
+def test_late_register_that_cannot_lead_its_run_gets_a_skew_lockup(by_order):
     show(by_order)
-    figures = by_order["report"]["figures"]
+    report = by_order["report"]
+    figures = report["figures"]
     late, before = by_order["picked"]["late"], by_order["picked"]["before"]
     assert by_order["before"][(before, late)] < 0
-    assert figures["hops_below_margin_before"] == 1
+
+    # Count the misses before: the late register's hop and the port hops
+    hops = port_hops(by_order)
+    ports = {hop[0] for hop in hops}
+    port_misses = [(port, first, now) for port, _, first, now in hops
+                   if by_order["before"][(port, first)] < MARGIN]
+    register_misses = [hop for hop, slack in by_order["before"].items()
+                       if hop[0] not in ports and slack < MARGIN]
+    print(f"port hops below the margin {port_misses}", flush=True)
+    assert register_misses == [(before, late)]
+    assert figures["hops_below_margin_before"] == 1 + len(port_misses)
     assert figures["hops_below_margin_after"] == 0
     assert figures["shift_hold_worst_after_ns"] >= MARGIN
-    assert figures["delay_cells"] == 0 and figures["registers_moved"] >= 1
-    assert by_order["report"]["open_hold"] == []
+    assert report["open_hold"] == []
 
-    # The late register now leads its run and launches into the others
+    # Check that the port hop into the late register is beyond two delay cells
+    snapshot = json.loads((by_order["out"] / "snapshot.json").read_text())
+    arrival = {inst["name"]: inst["arrival"]["fast"] for inst in snapshot["instances"]}
+    run = runs_of(by_order, late)
+    port, _, first, _ = next((hop for hop in hops if hop[2] == run[0]), (None,) * 4)
+    assert port, f"the run of {late} does not start at a scan-in port"
+    leading = by_order["before"][(port, first)] + arrival[first] - arrival[late]
+    capacity = DelaySizer(library_of(by_order)).capacity
+    print(f"{late} would see {leading * 1000:.1f} ps from {port}", flush=True)
+    assert MARGIN - leading > capacity
+
+    # The late register keeps its place behind a lockup latch for the skew
+    assert figures["lockups_for_skew"] == 1
     for cells in chain_cells(by_order["out"]).values():
         if late in cells:
             position = cells.index(late)
-            assert position == 0 or not cells[position - 1].startswith("u_core.")
+            assert position > 0 and cells[position - 1].startswith("ks_lockup_")
+            assert by_order["retimed"][(cells[position - 1], late)] >= MARGIN
             assert by_order["retimed"][(late, cells[position + 1])] >= MARGIN
+
+    # Check that each port hop that missed got delay cells and meets the margin
+    changes = parse_changes((by_order["out"] / "duo.changes.tcl").read_text())
+    delays, _ = delay_runs(changes, library_of(by_order))
+    nets = {hop[0]: hop[1] for hop in hops}
+    assert set(delays) == {nets[port] for port, _, _ in port_misses}
+    assert figures["delay_cells"] == sum(map(len, delays.values()))
+    for port, _, now in port_misses:
+        assert by_order["retimed"][(port, now)] >= MARGIN
 
 
 def test_hop_inside_the_segment_gets_delay_cells(by_delay):
@@ -147,29 +204,47 @@ def test_hop_inside_the_segment_gets_delay_cells(by_delay):
     hop = ("u_core.a_reg[4]", "u_core.a_reg[5]")
     assert by_delay["before"][hop] < 0
     assert by_delay["retimed"][hop] >= MARGIN
-    assert figures["delay_cells"] in (1, 2)
     assert any(cells[cells.index("u_core.a_reg[4]") + 1] == "u_core.a_reg[5]"
                for cells in chain_cells(by_delay["out"]).values() if "u_core.a_reg[4]" in cells)
 
-    # Only the first delay cell loads the functional net, and it sits by the launch
+    # Split the delay cells between the segment hop and the port hops
     changes = (by_delay["out"] / "duo.changes.tcl").read_text().splitlines()
+    delays, _ = delay_runs(parse_changes("\n".join(changes)), library_of(by_delay))
+    hops = port_hops(by_delay)
+    port_runs = {net: delays[net] for _, net, _, _ in hops if net in delays}
+    print(f"delay cells {delays}", flush=True)
+    assert len(delays.get("q_a4", [])) in (1, 2)
+    assert set(delays) == {"q_a4"} | set(port_runs)
+    assert figures["delay_cells"] == sum(map(len, delays.values()))
+    for port, net, first, now in hops:
+        if by_delay["before"][(port, first)] < MARGIN:
+            assert net in port_runs, f"the hop from {port} got no delay cell"
+            assert by_delay["retimed"][(port, now)] >= MARGIN
+
+    # Only the first delay cell loads the functional net
     assert "ks::disconnect {u_core.a_reg[5]} SI q_a4" in changes
     firsts = [line for line in changes if line.startswith("ks::connect ks_delay_") and
               line.endswith(" q_a4")]
     assert len(firsts) == 1
+
+    # Check that each delay cell sits by the register it serves
     result = reorderdev.query(by_delay["out"] / "duo.odb", """
-        set launch [$block findInst {u_core.a_reg\\[4\\]}]
         foreach inst [$block getInsts] {
-          if {[string match ks_delay_* [$inst getName]]} {
-            set distance [expr {abs([lindex [$inst getLocation] 0] - [lindex [$launch getLocation] 0])
-                                + abs([lindex [$inst getLocation] 1] - [lindex [$launch getLocation] 1])}]
-            puts "delay [$inst getName] [[$inst getMaster] getName] $distance"
-          }
+          puts "at [$inst getName] [$inst getLocation]"
         }
     """)
-    print(result, flush=True)
-    distances = [int(line.split()[-1]) for line in result.splitlines() if line.startswith("delay ")]
-    assert distances and max(distances) <= 5000
+    places = {}
+    for line in result.replace("\\", "").splitlines():
+        if line.startswith("at "):
+            _, name, x, y = line.split()
+            places[name] = (int(x), int(y))
+    dbu = json.loads((by_delay["out"] / "snapshot.json").read_text())["dbu_per_micron"]
+    serves = {cell: "u_core.a_reg[4]" for cell in delays["q_a4"]}
+    serves.update({cell: now for _, net, _, now in hops for cell in port_runs.get(net, [])})
+    for cell, register in serves.items():
+        distance = sum(abs(a - b) for a, b in zip(places[cell], places[register]))
+        print(f"{cell} is {distance} dbu from {register}", flush=True)
+        assert distance <= (5 if register == "u_core.a_reg[4]" else 10) * dbu
 
 
 def test_dont_touch_hop_is_left_open_with_its_reason(by_delay):
@@ -296,7 +371,14 @@ def test_delay_that_breaks_shift_setup_is_left_open(by_delay):
     print(f"open hold {listed}", flush=True)
     reason = listed[("u_core.a_reg[4]", "u_core.a_reg[5]")]
     assert "would break shift setup at the slow corner" in reason
-    assert plan.figures["delay_cells"] == 0
+
+    # Check that only the port hops below the margin got delay cells
+    delays, _ = delay_runs(plan.edits, library_of(by_delay))
+    missed = {net for port, net, first, _ in port_hops(by_delay)
+              if by_delay["before"][(port, first)] < MARGIN}
+    assert "q_a4" not in delays and set(delays) == missed
+    assert plan.figures["delay_cells"] == sum(map(len, delays.values()))
+    assert not [edit for edit in plan.edits if edit[:2] == ("disconnect", "u_core.a_reg[5]")]
 
 
 def test_untimed_hop_is_left_open(by_delay):
