@@ -310,7 +310,7 @@ in database units, with ``dbu_per_micron`` given, and times in nanoseconds.
               "hold_fast": 0.041, "setup_slow": 9.2}],
     "port_buffers": [{"name": "port_buffer_3", "master": "BUFx2_ASAP7_75t_R",
                       "input": ["A", "_0977_"], "output": ["Y", "port_net_3"],
-                      "fanout": 1}]}
+                      "fanout": 1, "x": 1200, "y": 52000}]}
 
 ``instances`` lists every flop, latch and clock gate. ``pins`` gives the net
 on every connected signal pin. The net on a register's clock pin is the clock
@@ -334,9 +334,11 @@ given as left, bottom, right and top.
 hop between two cells of a chain in the order of the chain file, with the
 worst slack at the capturing pin (``SI``, or ``D`` of a lockup latch). Hold
 (``hold_fast``) is taken at the fast corner and setup (``setup_slow``) at the
-slow one, and either is ``null`` where the timer has no check. The hop from a
-scan-in port and the hop to a scan-out port are left out, because the port
-constraints decide them and the flow's own repair fixes them. ``own_names``
+slow one, and either is ``null`` where the timer has no check. The hop from
+each chain's scan-in port to its first cell follows, with the port's name as
+``from``. The hop to a scan-out port is not timed by the pass, so a hold miss
+there is left to the flow's repair.
+``own_names``
 is also present only then, and lists the nets and instances of the database
 whose names begin with ``ks_``, so that new names never clash with those of an
 earlier pass.
@@ -345,8 +347,8 @@ earlier pass.
 lists the buffers (cells of kind ``buffer`` in the scan library) that are met
 when each port is followed forward from an input port or back from an output
 port. Each buffer has its input and output as pin and net, and its
-``fanout``, which is the number of pins and ports that its output drives. The
-walk stops after a cell that is no buffer or whose fanout is not one. A
+``fanout``, which is the number of pins and ports that its output drives, and
+its location as ``x`` and ``y`` in database units (optional). The walk stops after a cell that is no buffer or whose fanout is not one. A
 reorder snapshot without ``port_buffers`` comes from an older Tcl layer. The
 planner reads it, but stops with an input error where it would give a new
 first or last register to a port that does not meet that chain's end cell
@@ -511,6 +513,7 @@ the figures below. The retimed ones are added once legalization is done.
 Figure                                      Meaning
 ==========================================  ==================================================
 ``hops``                                    hops between two chain cells after the pass
+``port_hops``                               hops from a scan-in port to a first cell
 ``shift_hold_worst_before_ns``,             worst fast-corner hold slack, and the hops below
 ``hops_below_margin_before``                ``hold_ns``, as timed before any edit
 ``shift_hold_worst_predicted_ns``,          the same as the planner predicts them

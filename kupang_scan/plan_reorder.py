@@ -777,9 +777,9 @@ class Reorder:
         port = self.snapshot.ports[chain.scan_in]
         run = self.in_runs[chain.index]
         if run:
-            buffer = self.snapshot.instances.get(run[-1].name)
-            x, y = (buffer.x, buffer.y) if buffer is not None else (port.x, port.y)
-            return PortLaunch(chain.scan_in, run[-1].output_net, x, y)
+            buffer = run[-1]
+            x, y = (buffer.x, buffer.y) if buffer.x is not None else (port.x, port.y)
+            return PortLaunch(chain.scan_in, buffer.output_net, x, y)
         return PortLaunch(chain.scan_in, port.net, port.x, port.y)
 
     def predict_port(self, chain, first):
@@ -822,6 +822,12 @@ class Reorder:
         if deficit > self.sizer.capacity:
             hop.reason = (f"the port hop needs {deficit * 1000:.0f} ps, more than two delay "
                           f"cells give ({self.sizer.capacity * 1000:.0f} ps)")
+            return hop
+
+        names, fast, slow = self.sizer.choose(deficit)
+        if setup is not None and setup - slow < 0:
+            hop.reason = (f"{len(names)} delay cells would break shift setup at the slow "
+                          f"corner ({setup:.3f} ns of setup slack, {slow:.3f} ns of delay)")
             return hop
 
         # place the delay cells beside the first register
@@ -1008,7 +1014,8 @@ class Reorder:
             "delay_cells": len(self.delay_cells),
             "hops_without_room": self.no_room,
             "registers_moved": len(self.moved),
-            "hops": len(self.hops),
+            "hops": sum(1 for hop in self.hops if not isinstance(hop.launch, PortLaunch)),
+            "port_hops": sum(1 for hop in self.hops if isinstance(hop.launch, PortLaunch)),
             "hold_margin_ns": self.margin,
             "shift_hold_worst_before_ns": round(min(measured), 4) if measured else None,
             "hops_below_margin_before": sum(1 for hold in measured if hold < self.margin),

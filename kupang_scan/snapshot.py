@@ -52,6 +52,8 @@ class PortBuffer:
     output_pin: str
     output_net: str | None
     fanout: int
+    x: int | None = None
+    y: int | None = None
 
 
 @dataclass
@@ -270,8 +272,12 @@ def port_buffer(path, record, index):
     fanout = require(path, record, "fanout", where)
     if not isinstance(fanout, int) or isinstance(fanout, bool) or fanout < 0:
         fail(path, f"{where} fanout must be a count")
+    location = [record.get(key) for key in ("x", "y")]
+    if location != [None, None] and not all(isinstance(value, int) and not isinstance(value, bool)
+                                            for value in location):
+        fail(path, f"{where} needs both x and y in database units, or neither")
     return PortBuffer(name, str(require(path, record, "master", where)), input_pin, input_net,
-                      output_pin, output_net, fanout)
+                      output_pin, output_net, fanout, *location)
 
 
 def pin_net(path, value, where):

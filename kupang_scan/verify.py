@@ -212,6 +212,20 @@ def latch_function(cell):
     return cell.get("transparent"), bool(cell.get("inverting")), tuple(cell.get("async") or ())
 
 
+# A flow's repair resizes cells, so a chain file names the master that the pass
+# placed. Another size of the same function still matches.
+def same_function(roles, first, second):
+    cells = [roles.cell(first), roles.cell(second)]
+    if None in cells or cells[0].get("kind") != cells[1].get("kind"):
+        return False
+    keys = {"latch": ("transparent", "inverting", "async", "enable", "data", "output"),
+            "flop": ("edge", "inverting", "async", "clock", "data", "output", "scan")}
+    kind = cells[0]["kind"]
+    if kind not in keys:
+        return False
+    return all(cells[0].get(key) == cells[1].get(key) for key in keys[kind])
+
+
 def library_from_args(args):
     if args.library:
         return CellRoles.load(args.library)
@@ -431,7 +445,8 @@ class Verifier:
                 self.fault("pins", f"traced {element.si} to {element.so}, the chain file has "
                            f"{cell['si']} to {cell['so']}", chain=name, position=position,
                            inst=element.inst)
-            if element.master != cell["master"]:
+            if element.master != cell["master"] and not same_function(
+                    self.roles, element.master, cell["master"]):
                 self.fault("master", f"the netlist has {element.master}, the chain file "
                            f"{cell['master']}", chain=name, position=position,
                            inst=element.inst)

@@ -1722,7 +1722,8 @@ proc ks::port_buffers {} {
           set listed($name) 1
           set input_pin "\[[ks::q [dict get $cell input]], [ks::q [ks::plain [[$input getNet] getName]]]\]"
           set output_pin "\[[ks::q [dict get $cell output]], [ks::q [ks::plain [[$output getNet] getName]]]\]"
-          lappend items "{\"name\": [ks::q $name], \"master\": [ks::q $master], \"input\": $input_pin, \"output\": $output_pin, \"fanout\": $fanout}"
+          lassign [$inst getLocation] x y
+          lappend items "{\"name\": [ks::q $name], \"master\": [ks::q $master], \"input\": $input_pin, \"output\": $output_pin, \"fanout\": $fanout, \"x\": $x, \"y\": $y}"
         }
         if {$fanout != 1} {
           break
