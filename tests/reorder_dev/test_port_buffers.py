@@ -1,6 +1,7 @@
 # Scan port buffers through the reorder pass
 
 import json
+import re
 import shutil
 import sys
 from pathlib import Path
@@ -21,6 +22,13 @@ SCAN = "SDFHx1_ASAP7_75t_R"
 BUFFER = "BUFx2_ASAP7_75t_R"
 LENGTH = 6
 LATE_STAGES = 10
+
+# Cells that the pass adds, by the default delay list of the configuration
+DELAY_PREFIX = "ks_delay_"
+LOCKUP_PREFIX = "ks_lockup_"
+DELAY_MASTERS = ["HB1xp67_ASAP7_75t_R", "HB2xp67_ASAP7_75t_R", "HB3xp67_ASAP7_75t_R",
+                 "HB4xp67_ASAP7_75t_R", "BUFx2_ASAP7_75t_R"]
+DELAY_INPUT = "A"
 
 # One clock a chain keeps every register in its own chain, because the pass
 # swaps registers only within one domain.
@@ -148,8 +156,10 @@ def chain_file():
             "chains": chains}
 
 
-# Each chain's last register goes beside its own scan-in port and is made late by
-# the tree, so that the shortest order without a hold miss starts with it.
+# Each chain's first register goes beside its own scan-out port and is made late
+# by the tree. The scan-in port launches at the mean arrival, so the port hop into
+# that register is beyond two delay cells, and the pass moves it to the end of its
+# chain behind a lockup latch. Both ends of every chain then change.
 MOVE_BESIDE_PORTS = """
 set core [$block getCoreArea]
 foreach {name port} $moves {
@@ -264,7 +274,8 @@ def check_scan_out(view, port, last, run):
 
 
 def check_scan_in(view, port, first, run):
-    """FIRST is fed from PORT through RUN, each buffer with a fanout of one."""
+    """FIRST is fed from PORT through RUN, and through at most two new delay cells, each
+    cell with a fanout of one."""
     check_buffers_kept(view, run)
     net = view.pin_nets.get(("PORT", port))
     assert net and view.driven_by(net) == [("PORT", port)], f"{port} drives no net alone"
@@ -272,21 +283,49 @@ def check_scan_in(view, port, first, run):
         assert view.loads(net) == {(buffer, "A")}, \
             f"{net} feeds {sorted(view.loads(net))}, not {buffer} alone"
         net = view.net(buffer, "Y")
+
+    # Follow the delay cells that repair the port hop
+    delays = []
+    while len(view.loads(net)) == 1 and next(iter(view.loads(net)))[0].startswith(DELAY_PREFIX):
+        cell, pin = next(iter(view.loads(net)))
+        assert view.masters[cell] in DELAY_MASTERS and pin == DELAY_INPUT, \
+            f"{cell} ({view.masters[cell]}) is fed on {pin}"
+        delays.append(cell)
+        net = view.net(cell, "Y")
+    assert len(delays) <= 2, f"{port} reaches {first} through {delays}"
+    if delays:
+        print(f"{port}: delay cells {delays} before {first}", flush=True)
     assert view.loads(net) == {(first, "SI")}, \
         f"{net} feeds {sorted(view.loads(net))}, not {first} SI alone"
 
 
+def scan_only_load(view, inst, pin):
+    """A pin that the pass may hang on a register's output: a new lockup latch's D or a
+    new delay cell's input."""
+    if inst.startswith(LOCKUP_PREFIX):
+        return pin == "D"
+    return inst.startswith(DELAY_PREFIX) and view.masters.get(inst) in DELAY_MASTERS \
+        and pin == DELAY_INPUT
+
+
 def check_functional_loads(before, after):
-    """Every register drives the same functional pins in both views."""
+    """Every register drives the same functional pins in both views, and at most one new
+    scan-only pin besides."""
     buffers = {buffer for run in PORT_BUFFERS.values() for buffer in run}
     for chain in range(CHAINS):
         for index in range(LENGTH):
             name = register(chain, index)
             loads = [{(inst, pin) for inst, pin in view.loads(view.net(name, "QN"))
-                      if pin != "SI" and inst != "PORT" and inst not in buffers}
+                      if pin != "SI" and inst != "PORT" and inst not in buffers
+                      and not scan_only_load(view, inst, pin)}
                      for view in (before, after)]
             assert loads[0] == loads[1], \
                 f"{name} drove {sorted(loads[0])} and now drives {sorted(loads[1])}"
+
+            # Check the lockup latch or delay cell that the pass hung on it
+            added = sorted((inst, pin) for inst, pin in after.loads(after.net(name, "QN"))
+                           if scan_only_load(after, inst, pin))
+            assert len(added) <= 1, f"{name} drives {added}"
 
 
 def ends(chains, port):
@@ -319,18 +358,18 @@ def design():
     chains = inputs / f"{DESIGN}.chains.json"
     chains.write_text(json.dumps(before, indent=1))
 
-    # Place, then move each last register beside its scan-in port
+    # Place, then move each first register beside its scan-out port
     placed = devdesign.place(DESIGN, DESIGN, netlist(),
                              {"KS_DEV_SIZE": "50", "KS_DEV_DENSITY": "0.5"}, build=BUILD)
     moved = inputs / "moved.odb"
-    moves = " ".join(f"{{{tcl_name(register(chain, LENGTH - 1))}}} {{scan_in[{chain}]}}"
+    moves = " ".join(f"{{{tcl_name(register(chain, 0))}}} {{scan_out[{chain}]}}"
                      for chain in range(CHAINS))
     shown = reorderdev.query(placed / f"{DESIGN}.odb",
                              f"set moves {{{moves}}}\nset out {{{moved}}}\n" + MOVE_BESIDE_PORTS)
     print("\n".join(line for line in shown.splitlines() if line.startswith("moved")), flush=True)
 
-    # Build the tree with every last register late
-    late = [(register(chain, LENGTH - 1), LATE_STAGES) for chain in range(CHAINS)]
+    # Build the tree with every first register late
+    late = [(register(chain, 0), LATE_STAGES) for chain in range(CHAINS)]
     tree = reorderdev.clock_tree(moved, sdc, BUILD / "tree", late) / f"{DESIGN}.odb"
     return {"sdc": sdc, "config": config, "chains": chains, "before": before, "tree": tree,
             "view": connectivity(tree)}
@@ -484,3 +523,51 @@ def test_exchanged_register_outputs_are_caught(design):
     with pytest.raises(AssertionError, match=r"u_scan3.r_reg\[4\] drove") as caught:
         check_functional_loads(design["view"], connectivity(design["tree"], edit))
     print(f"exchanged outputs: {caught.value}", flush=True)
+
+
+# Wrong connections made on the reordered design
+
+def move_input(inst, pin, net):
+    return (f"set pin [[$block findInst {{{tcl_name(inst)}}}] findITerm {pin}]\n$pin disconnect\n"
+            f"$pin connect {net}\n")
+
+
+def output_net(inst):
+    return f"[[[$block findInst {{{tcl_name(inst)}}}] findITerm QN] getNet]"
+
+
+def test_register_beside_a_port_delay_cell_is_caught(reordered):
+    port, run = "scan_in[1]", PORT_BUFFERS["scan_in[1]"]
+    view = reordered["view"]
+    loads = sorted(view.loads(view.net(run[-1], "Y")))
+    assert len(loads) == 1 and loads[0][0].startswith(DELAY_PREFIX), \
+        f"{run[-1]} feeds {loads}, not a delay cell, so the case proves nothing"
+    cell = loads[0][0]
+    cells = next(chain["cells"] for chain in reordered["after"]["chains"]
+                 if chain["scan_in"] == port)
+    flops = [entry["inst"] for entry in cells if entry["kind"] == "flop"]
+
+    # Put the second register on the delay cell's output as well
+    net = view.net(cell, "Y")
+    edit = move_input(flops[1], "SI", f"[$block findNet {{{net}}}]")
+    with pytest.raises(AssertionError,
+                       match=rf"{re.escape(net)} feeds .* not {re.escape(flops[0])} SI alone") \
+            as caught:
+        check_scan_in(connectivity(reordered["out"] / f"{DESIGN}.odb", edit), port, flops[0], run)
+    print(f"second register on {cell}: {caught.value}", flush=True)
+
+
+def test_second_scan_load_on_a_register_is_caught(reordered):
+    view = reordered["view"]
+    cells = [entry for chain in reordered["after"]["chains"] for entry in chain["cells"]]
+    lockups = [index for index, entry in enumerate(cells) if entry["kind"] == "lockup"]
+    delays = sorted(inst for inst in view.masters if inst.startswith(DELAY_PREFIX))
+    assert lockups and delays, "the pass added no lockup latch or no delay cell"
+    launch = cells[lockups[0] - 1]["inst"]
+
+    # Hang a delay cell on the register that already feeds a lockup latch
+    edit = move_input(delays[0], DELAY_INPUT, output_net(launch))
+    with pytest.raises(AssertionError, match=rf"{re.escape(launch)} drives \[") as caught:
+        check_functional_loads(reordered["input_view"],
+                               connectivity(reordered["out"] / f"{DESIGN}.odb", edit))
+    print(f"{delays[0]} on {launch}: {caught.value}", flush=True)

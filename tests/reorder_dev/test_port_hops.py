@@ -109,12 +109,14 @@ def delay_runs(edits, library):
     return runs, drives
 
 
-def check_port_delay_cells(edits, library, view, first, source):
-    """The port side SOURCE feeds one or two new delay cells alone, and the last feeds FIRST."""
+def check_port_delay_cells(edits, library, view, first, source, old_first=None):
+    """The port side SOURCE feeds one or two new delay cells alone, and the last feeds FIRST.
+    OLD_FIRST, the register that SOURCE fed before the pass, is taken off it."""
     runs, drives = delay_runs(edits, library)
     run = runs.get(source)
     assert run and len(run) in (1, 2), f"no delay cells hang on {source}: {runs}"
-    assert ("disconnect", first, "SI", source) in edits, f"{first} SI stays on {source}"
+    old_first = old_first or first
+    assert ("disconnect", old_first, "SI", source) in edits, f"{old_first} SI stays on {source}"
     assert ("connect", first, "SI", drives[run[-1]]) in edits, \
         f"{first} SI is not on the output of {run[-1]}"
     if view is not None:
@@ -219,18 +221,21 @@ def open_reasons(plan):
 
 # Delay cells at a port hop
 
+# The search may give the chain another first register where that shortens the wire
+# from the port's last buffer, so the cells are checked at whichever register leads.
 @pytest.mark.parametrize("port", ["scan_in[1]", "scan_in[0]"])
 def test_port_hop_below_the_margin_gets_delay_cells_by_the_first_register(reordered, port):
-    first = flops(reordered["before_chains"], port)[0]
+    old = flops(reordered["before_chains"], port)[0]
+    first = flops(reordered["after_chains"], port)[0]
     source = port_side_net(port)
-    slack = reordered["before"][(port, first)]
-    print(f"{port} to {first}: {slack * 1000:.1f} ps before, fed from {source}", flush=True)
+    slack = reordered["before"][(port, old)]
+    print(f"{port} to {old}: {slack * 1000:.1f} ps before, fed from {source}, "
+          f"{first} leads after the pass", flush=True)
     assert slack < MARGIN, f"the hop from {port} meets the margin, so the case proves nothing"
-    assert flops(reordered["after_chains"], port)[0] == first, f"{first} no longer leads"
 
     # Check the edits and the database
     run = check_port_delay_cells(reordered["edits"], reordered["library"], reordered["view"],
-                                 first, source)
+                                 first, source, old)
     print(f"delay cells from {source}: {run}", flush=True)
     for buffer in portbuf.PORT_BUFFERS[port]:
         assert reordered["view"].masters.get(buffer) == portbuf.BUFFER, \
@@ -266,11 +271,12 @@ def leave_the_first_register_on_the_buffer(edits, cell, first):
     (leave_the_first_register_on_the_buffer, r"SI stays on input1_y"),
 ])
 def test_wrong_port_delay_edit_is_caught(reordered, fault, message):
-    first = flops(reordered["before_chains"], "scan_in[1]")[0]
+    old = flops(reordered["before_chains"], "scan_in[1]")[0]
+    first = flops(reordered["after_chains"], "scan_in[1]")[0]
     runs, _ = delay_runs(reordered["edits"], reordered["library"])
-    edits = fault(reordered["edits"], runs["input1_y"][0], first)
+    edits = fault(reordered["edits"], runs["input1_y"][0], old)
     with pytest.raises(AssertionError, match=message) as caught:
-        check_port_delay_cells(edits, reordered["library"], None, first, "input1_y")
+        check_port_delay_cells(edits, reordered["library"], None, first, "input1_y", old)
     print(f"{fault.__name__}: {caught.value}", flush=True)
 
 
@@ -407,10 +413,15 @@ def test_first_register_on_the_other_edge_is_left_open(reordered, monkeypatch):
 
 def test_port_hop_delay_that_breaks_shift_setup_is_left_open(reordered):
     port = "scan_in[1]"
-    first = flops(reordered["before_chains"], port)[0]
-    plan = replan(reordered, lambda snapshot: set_hop(snapshot, port, first, setup_slow=0.010))
+    old = flops(reordered["before_chains"], port)[0]
+    plan = replan(reordered, lambda snapshot: set_hop(snapshot, port, old, setup_slow=0.010))
+
+    # A new first register's setup slack is predicted from the old one's, so the edit
+    # reaches whichever register leads.
+    first = next(chain for chain in plan.chains if chain.scan_in == port).elements[0].name
     listed = open_reasons(plan)
-    print(f"open hold {listed}", flush=True)
+    print(f"{first} leads {port}, open hold {listed}", flush=True)
+    assert (port, first) in listed, f"the hop from {port} to {first} is not listed"
     assert "would break shift setup at the slow corner" in listed[(port, first)]["reason"]
     assert plan.figures["hops_without_room"] == 0
     runs, _ = delay_runs(plan.edits, reordered["library"])

@@ -18,25 +18,33 @@ SDC = REPO / "tests" / "tcl_dev" / "tiny_shift.sdc"
 FOLDER = SCRATCH / "test_reorder_database"
 
 
-def longest_run(chain_file):
-    """The longest run of registers of one clock and edge in any chain."""
+def longest_run_after_falling(chain_file):
+    """The longest run of rising-edge registers of one clock that follows a falling-edge
+    register directly."""
     best = []
     for chain in chain_file["chains"]:
-        run = []
+        run, leads = [], False
+        previous = None
         for entry in chain["cells"]:
             domain = (entry["clock"], entry["edge"])
             if entry["kind"] != "flop" or (run and run[-1][1] != domain):
                 run = []
             if entry["kind"] == "flop":
+                if not run:
+                    leads = previous is not None and previous["edge"] == "fall"
                 run.append((entry["inst"], domain))
-            if len(run) > len(best):
+                previous = entry
+            if leads and domain[1] == "rise" and len(run) > len(best):
                 best = list(run)
     return [name for name, _ in best]
 
 
+# The late register sits in a rising run behind a falling one, whose half-cycle hop
+# lets it lead the run without a hold miss. A run that starts at the scan-in port
+# would not do, because the port hop into a late register is beyond two delay cells.
 def late_in_run(chain_file):
-    run = longest_run(chain_file)
-    assert len(run) >= 3, f"no run of three registers: {run}"
+    run = longest_run_after_falling(chain_file)
+    assert len(run) >= 3, f"no rising run of three registers behind a falling one: {run}"
     return run[2], 10
 
 
