@@ -284,8 +284,8 @@ The rules are these.
    expire at any moment.
 6. On a reload, the read in flight is dropped and the framer's queue is
    flushed (``queue_flush``), and no beat is issued in that cycle. A frame that
-   is on the lanes at that moment is cut short, and the far end discards it as
-   a bad frame.
+   is on the lanes at that moment is cut short and ends with an idle beat, and
+   the far end discards it as a bad frame.
 
 Note that the controller has no replay limit. A link that never recovers
 replays forever, and the error counters show it.
@@ -297,7 +297,11 @@ The receiver keeps the next expected number ``e`` and a NAK-pending flag in
 the ``clk_rx`` domain.
 
 1. A frame that fails its CRC or framing is dropped. A NAK(``e``) is
-   scheduled unless one is pending, and the flag is set.
+   scheduled unless one is pending, and the flag is set. A control beat (idle,
+   STP, SDP or COM) inside a frame ends it as bad and is dropped with it, so a
+   channel must never delete a beat of a frame or the idle beat that ends a cut
+   frame. A start symbol in that place would be lost with the cut frame, and the
+   replay behind it would go unseen until the replay timer expires.
 2. A frame with ``d = 0`` that the receive buffer can store is delivered, and
    ``e`` advances. The flag is cleared and an ACK is scheduled.
 3. A frame with ``d = 0`` that the receive buffer has no room for is handled
@@ -466,7 +470,9 @@ own parameters to the design, so ``run.py`` builds the reduced configuration
 from it with Icarus, at periods of 3.1 ns, 4.3 ns and 3.7 ns. Note that the
 loopback has no flow control, so the receive clock must stay faster than the
 transmit clock. The periods therefore drift by less than 1% at the design's
-periods and by up to 3% in the sized top.
+periods and by up to 3% in the sized top. The loopback deletes idle beats
+while other beats wait, as an elastic buffer would, but keeps the idle beat
+that ends a cut frame.
 
 ``replay-1``, NAK frees the replayed slot (broken variant ``broken_free_on_nak``).
   A NAK that frees the slot of the frame it asks for lets the core overwrite

@@ -399,9 +399,11 @@
     logic [L-1:0]     data;
     logic [LANES-1:0] control;
     bit               push;
+    bit               cut_end;
     data    = tx_lane_data;
     control = tx_lane_control;
     push    = 1'b1;
+    cut_end = 1'b0;
     tx_cycle++;
 
     // Follow the frames on the lanes
@@ -435,6 +437,7 @@
         send_control(frame);
       end
     end else if (control != '0) begin
+      cut_end          = channel_state != CHANNEL_IDLE;
       channel_state    = CHANNEL_IDLE;
       channel_dropping = 1'b0;
     end else if (channel_state == CHANNEL_HEADER) begin
@@ -472,8 +475,11 @@
     if (all_symbols(data, control, SYM_STP))
       release_controls();
 
-    // Idle beats are deleted while others wait, as an elastic buffer would
-    if (push && !channel_dropping && !(all_symbols(data, control, SYM_IDL) && channel_queue.size() > 0))
+    // Delete idle beats while others wait, as an elastic buffer would, but
+    // keep the one that ends a cut frame. The receiver drops the beat that
+    // ends a bad frame, so a start symbol in its place would be lost.
+    if (push && !channel_dropping
+        && !(all_symbols(data, control, SYM_IDL) && channel_queue.size() > 0 && !cut_end))
       channel_queue.push_back({control, data});
 
     if (channel_state == CHANNEL_IDLE)

@@ -125,11 +125,15 @@ Each item is open, with its reason. Run records are in `runs/`.
    computes other keys and rebuilds every stage, although the content is the
    same. A later session that lays the checkout at the same path reuses the
    cache.
-8. **`replay-7` fails at the design's clock periods.** `run.py --full`
-   passes 16 of 17. After a corrupted frame the block sends no ACK or NAK for
-   about 10.9 us and only the replay timer recovers. The cause is not found
-   (`tests/cases/link/README.md`). Sign-off's 12 bench runs, which leave
-   `replay-7` out, pass.
+8. **A start symbol inside a frame is lost with it.** The receiver drops a
+   control beat that arrives inside a frame together with the frame, as its
+   rules say, so a replay whose STP follows a cut frame's STP directly is not
+   seen until the replay timer expires. The framer always ends a cut frame
+   with an idle beat, and the bench's loopback used to delete that beat, which
+   made `replay-7` fail at the design's periods. With the loopback fixed,
+   `run.py --full` passes 17 of 17 (seeds 1 and 3 of `replay-7` too, Icarus,
+   commit after de67050). The receiver itself is unchanged, because an RTL
+   change would restart every full-size run, and Verilator was not run.
 9. **One status bit has no synchronizer.** `u_deskew.locked_q` reaches
    `cfg_rdata` directly and is listed in sign-off's crossings as scheme
    "other".

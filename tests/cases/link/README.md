@@ -48,7 +48,7 @@ The flow's synthesis (`do-yosys` of the block's ORFS configuration with `flow/sy
 
 On the same RTL the bench passed all 17 checks at both sizes in Icarus, and the reduced size also passed its 15 simulation tests for seeds 1 to 3 when built by Verilator (`--binary --timing`). That was at the sized top's clock periods (3.1, 4.3 and 3.7 ns).
 
-At the design's periods, `run.py --full` passes 16 of 17: `replay-7` fails for seeds 1 to 3 in Icarus and Verilator. After the corrupted frame 103, frames 104 to 121 go out but the block sends no ACK or NAK on its lanes for about 10.9 us, and only the replay timer recovers from frame 90. The cause is not found. The 12 runs that sign-off's bench check makes pass (`signoff run ... --only design,bench`, 17 of 17 items), and `replay-7` is not among them.
+At the design's periods, `run.py --full` passed 16 of 17 until the loopback was fixed: `replay-7` failed for seeds 1 and 3 in Icarus. The bench deleted every idle beat while its queue held other beats, including the idle beat that ends a frame cut by a reload. The receiver then saw the replay's STP directly after the cut frame's STP, dropped it with the cut frame (receiver rule 1), and saw nothing of the replayed frame, so its NAK stayed pending and only the replay timer recovered, about 11 us later. The loopback now keeps that idle beat, and with it `run.py --full` passes 17 of 17 for seeds 1 to 3 in Icarus (run on a copy of the tree at de67050 with the fix). Verilator was not run with the fix.
 
 ## Known limits
 
