@@ -132,7 +132,7 @@ Each item is open, with its reason. Run records are in `runs/`.
    with an idle beat, and the bench's loopback used to delete that beat, which
    made `replay-7` fail at the design's periods. With the loopback fixed,
    `run.py --full` passes 17 of 17 (seeds 1 and 3 of `replay-7` too, Icarus,
-   commit after de67050). The receiver itself is unchanged, because an RTL
+   commit 68087e0). The receiver itself is unchanged, because an RTL
    change would restart every full-size run, and Verilator was not run.
 9. **One status bit has no synchronizer.** `u_deskew.locked_q` reaches
    `cfg_rdata` directly and is listed in sign-off's crossings as scheme
