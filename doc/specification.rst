@@ -239,9 +239,10 @@ half a cycle earlier, so B would only copy A. The latch holds A's old value
 until the falling edge. A lockup latch adds no shift cycle and does not count
 in the chain's length. A flow's repair may resize a latch, so ``verify`` takes
 any latch of the scan library that opens on the same clock level, keeps the
-polarity and has the same asynchronous pins as a lockup cell (DLLx2 for
-DLLx1) as a lockup latch too. A chain holds its falling segments ahead of its rising
-ones, which keeps latches to the domain changes.
+polarity and has the same asynchronous pins as a lockup cell (DLLx2 for DLLx1)
+as a lockup latch too, also where the chain file names the other size. A flop
+must have the chain file's master exactly. A chain holds its falling segments
+ahead of its rising ones, which keeps latches to the domain changes.
 
 A synchronizer is a run of registers of one domain in which the first stage's
 D comes from a register of another clock or from an input port, through at
@@ -346,13 +347,13 @@ earlier pass.
 ``port_buffers`` is present only in the snapshot of a reorder pass as well. It
 lists the buffers (cells of kind ``buffer`` in the scan library) that are met
 when each port is followed forward from an input port or back from an output
-port. Each buffer has its input and output as pin and net, and its
-``fanout``, which is the number of pins and ports that its output drives, and
-its location as ``x`` and ``y`` in database units (optional). The walk stops after a cell that is no buffer or whose fanout is not one. A
-reorder snapshot without ``port_buffers`` comes from an older Tcl layer. The
-planner reads it, but stops with an input error where it would give a new
-first or last register to a port that does not meet that chain's end cell
-directly.
+port. Each buffer has its input and output as pin and net, and its ``fanout``,
+which is the number of pins and ports that its output drives, and its location
+as ``x`` and ``y`` in database units (optional). The walk stops after a cell
+that is no buffer or whose fanout is not one. A reorder snapshot without
+``port_buffers`` comes from an older Tcl layer. The planner reads it, but stops
+with an input error where it would give a new first or last register to a port
+that does not meet that chain's end cell directly.
 
 With propagated clocks, the arrival of a falling edge counts the half period,
 so only the arrivals of one edge can be compared with each other.

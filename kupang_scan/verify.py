@@ -212,18 +212,14 @@ def latch_function(cell):
     return cell.get("transparent"), bool(cell.get("inverting")), tuple(cell.get("async") or ())
 
 
-# A flow's repair resizes cells, so a chain file names the master that the pass
-# placed. Another size of the same function still matches.
-def same_function(roles, first, second):
+# A flow's repair may resize a lockup latch after the pass wrote the chain
+# file, so another size of the same latch still matches. Flops must match.
+def same_latch(roles, first, second):
     cells = [roles.cell(first), roles.cell(second)]
-    if None in cells or cells[0].get("kind") != cells[1].get("kind"):
+    if None in cells or any(cell.get("kind") != "latch" for cell in cells):
         return False
-    keys = {"latch": ("transparent", "inverting", "async", "enable", "data", "output"),
-            "flop": ("edge", "inverting", "async", "clock", "data", "output", "scan")}
-    kind = cells[0]["kind"]
-    if kind not in keys:
-        return False
-    return all(cells[0].get(key) == cells[1].get(key) for key in keys[kind])
+    keys = ("transparent", "inverting", "async", "enable", "data", "output")
+    return all(cells[0].get(key) == cells[1].get(key) for key in keys)
 
 
 def library_from_args(args):
@@ -445,7 +441,7 @@ class Verifier:
                 self.fault("pins", f"traced {element.si} to {element.so}, the chain file has "
                            f"{cell['si']} to {cell['so']}", chain=name, position=position,
                            inst=element.inst)
-            if element.master != cell["master"] and not same_function(
+            if element.master != cell["master"] and not same_latch(
                     self.roles, element.master, cell["master"]):
                 self.fault("master", f"the netlist has {element.master}, the chain file "
                            f"{cell['master']}", chain=name, position=position,
