@@ -31,9 +31,9 @@ make test                       # what CI runs
 ```
 
 `make test` runs the unit and developer tests, then `make link-ci` (the
-reduced link controller from RTL through stitch, clock tree, routing,
-`verify` and the shift bench, plus the RTL smoke bench), then the planted
-faults of `tests/faults/table.toml`. Each part runs even when an earlier one
+reduced link controller from RTL through stitch, clock tree with the reorder
+pass, routing, `verify`, `verify --timing` and the shift bench, plus the RTL
+smoke bench), then the planted faults of `tests/faults/table.toml`. Each part runs even when an earlier one
 fails, and the last lines name what failed.
 
 ## Full-size runs
