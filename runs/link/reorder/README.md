@@ -164,3 +164,50 @@ relates every clock and times it. The shift setup miss is a reset-to-output
 path of the same kind. The electrical check also fails on `scan_out[3]`,
 which the reorder pass reconnected after the flow had buffered the port. None
 of these three is a scan hop, but each is a sign-off failure and stays listed.
+
+## Reduced run with the clock-net weight and port-hop repair
+
+The reduced branch was run again with the tool at commit 81a4105 (`make -k
+reorder-reduced BRANCH_CORES_reduced=3`). The stitch now charges 10 um for a
+hop between clock nets, and the pass times and repairs the hop from each
+scan-in port. Before this, the two port hops of the reduced block that missed
+at sign-off were left to the flow, which never sees them.
+
+```
+kupang-scan: fitted the hold model on 1021 hops: leaf 24.8 ps (rms 6.4 ps, 697 hops), tree 18.9 ps (rms 7.0 ps, 324 hops), 0.672 ps/um
+kupang-scan: reordered 2 registers: predicted hold misses 20 before and 18 after
+kupang-scan: planned 134 edits: 0 lockup latches added, 0 removed, 21 delay cells, 0 hops left open
+kupang-scan: retimed 1030 hops: worst shift hold 0.0086 ns, 1 below the margin
+```
+
+Three of the 20 misses were port hops (`scan_in[1]` to `scan_in[3]`, -18.6
+to -25.4 ps at placement), and each got delay cells.
+
+| Figure | Run at 6f4d7f1 (distance order) | This run (81a4105) |
+|---|---|---|
+| hops below the 10 ps margin before the pass | 156 | 20 |
+| registers moved, delay cells added | 69, 105 | 2, 21 |
+| hold buffers from the flow in the routed netlist | 153 | 70 |
+| verify on `6_final.v` | 0 faults | 0 faults |
+| `verify --timing` (routed SPEF) | 0 faults, worst shift hold +4.2 ps | 0 faults, worst shift hold +9.9 ps |
+| shift bench | 4 of 4 | 4 of 4 |
+| routed scan-only wire | 1,768.8 um | 1,804.4 um |
+| stage times | | stitch 9 s, place 27 s, tree 52 s, global route 88 s, detailed route 1,125 s, final 36 s |
+
+Sign-off timing (`signoff run signoff/link.toml -D size=reduced -D
+branch=reorder -D scan=candidate --only timing`, out folder
+`build/signoff/link-reduced-reorder-s6`, at commit c856b6c with the same
+SDCs) passes all eight checks, slack 39 of 39 items among them:
+
+```
+PASS  slack        39 of 39 items passed, 43 s
+figures: period_ns=1.7 setup_slack_ns=0.37407 hold_slack_ns=0.008761 timed_endpoints=4491 exceptions=13 excepted_endpoints=3002 max_delays_ns=14.4
+```
+
+The shift-mode failures of the run at 6f4d7f1 (the replay SRAM's inputs and
+a reset-to-output path) are gone, because the shift SDC now holds the resets
+inactive and bounds the crossings into the transmit SRAMs. The electrical
+check, which failed there on an unbuffered `scan_out[3]`, passes 13 of 13
+items. No other sign-off check was run on this branch.
+
+![Reordered chains of the reduced block, clock-net weight](chains_reduced_weighted.png)
