@@ -2,9 +2,11 @@
 
 CI runs `make test` through `.ci/run`. It has three parts: the unit and
 developer tests, `make link-ci` and the planted faults. `make link-ci` takes the
-reduced link controller from RTL to a routed candidate, traces its chains with
-`kupang-scan verify`, shifts patterns through the routed netlist with the shift
-bench, and runs the RTL smoke bench. Each part runs even when an earlier one
+reduced link controller from RTL through the stitch and, in the tree stage,
+the reorder pass to a routed block, traces its chains with `kupang-scan
+verify`, times its shift hops with `verify --timing`, shifts patterns through
+the routed netlist with the shift bench, and runs the RTL smoke bench. Runs 1
+to 4 built the candidate without the reorder pass. Each part runs even when an earlier one
 fails, and the last line names every part that failed.
 
 You reproduce a run with a fresh clone and an empty home folder:
@@ -17,6 +19,27 @@ HOME=$(mktemp -d) CI=true bash .ci/run
 
 `build/` is then made as a plain folder, and every stage runs from the RTL.
 The flow has six cores (`CI_CORES`).
+
+## Run 5 (commit 8d8e9de)
+
+The first run with the reorder pass in `make link-ci`, from a clean clone in
+`/tmp/ci-s6` with an empty home folder, beside two full-size detailed routes.
+`make test` passed in 1,470 s: unit and developer tests 393 s (349, 19, 18, 97
+and 45 passed), `make link-ci` 711 s, planted faults 365 s (3 of 3 caught).
+
+```
+kupang-scan: retimed 1030 hops: worst shift hold 0.0086 ns, 1 below the margin
+link-ci: stitch, reorder, routing, verify, shift timing, shift bench and smoke bench passed
+stitch 0 s
+place 21 s
+cts 41 s
+grt 55 s
+route 471 s
+final 24 s
+```
+
+The reorder branch takes the candidate's stitch (hence 0 s). Verify and
+`verify --timing` found 0 faults, and the shift bench passed 4 of 4 chains.
 
 ## Run 4 (commit 46f3470)
 
@@ -154,6 +177,6 @@ under it, so its figures are not used.
 
 ## Not checked in CI
 
-CI runs neither the baseline branch nor the scan-wire measurement, and it runs
-the candidate without the reorder pass. Verify runs without `--timing`, so
-shift timing is not checked in CI.
+CI runs neither the baseline branch nor the scan-wire measurement, and it no
+longer routes the candidate without the reorder pass. Sign-off is run in CI
+only by the planted fault in the shift SDC.
