@@ -736,8 +736,10 @@ register and fed from the port's last buffer, or is listed.
 
 Every new cell is placed in a free gap of the snapshot's rows, site by site,
 and the sites that it takes are no longer free for the cells placed after it.
-A delay cell goes at the free spot nearest the right of its launching
-register, in its own row or in another row, within 10 um by Manhattan distance.
+A delay cell goes at a free spot within 10 um of the right of its launching
+register by Manhattan distance, in its own row or in another row. Of those
+spots it takes the one that adds the least wire on the way to the capturing
+register, and the nearest one among equals.
 Where the least delay has no room, the next choice that covers the shortfall
 is tried. Where no choice fits, the hop is listed in ``open_hold`` as ``no
 room for a delay cell near INST within 10 um`` (INST being the launching

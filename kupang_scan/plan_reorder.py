@@ -756,7 +756,7 @@ class Reorder:
         for names, fast, slow in self.sizer.covering(deficit):
             if setup is not None and setup - slow < 0:
                 continue
-            hop.delays = self.delay_cells_for(chain.index, launch, names)
+            hop.delays = self.delay_cells_for(chain.index, launch, capture, names)
             if hop.delays:
                 break
         if not hop.delays:
@@ -835,7 +835,8 @@ class Reorder:
             if setup is not None and setup - slow < 0:
                 continue
             hop.delays = self.delay_cells_at(chain.index, *self.point_of(first),
-                                             self.width_of(first.master), names)
+                                             self.width_of(first.master), names,
+                                             (launch.x, launch.y))
             if hop.delays:
                 break
         if not hop.delays:
@@ -870,16 +871,18 @@ class Reorder:
         self.skew_lockups += 1
         return lockup
 
-    # Place the cells side by side in one free gap, right of the launching register
-    # where there is room.
-    def delay_cells_for(self, chain, launch, masters):
+    # Place the cells side by side in one free gap near the launching register,
+    # where they add the least wire on the way to the capturing one.
+    def delay_cells_for(self, chain, launch, capture, masters):
         x, y = self.point_of(launch)
-        return self.delay_cells_at(chain, x, y, self.width_of(launch.master), masters)
+        return self.delay_cells_at(chain, x, y, self.width_of(launch.master), masters,
+                                   self.point_of(capture))
 
-    def delay_cells_at(self, chain, x, y, offset, masters):
+    def delay_cells_at(self, chain, x, y, offset, masters, toward=None):
         widths = [self.width_of(master) for master in masters]
         x += offset
-        spot = self.room.take(x, y, sum(widths), round(DELAY_REACH_UM * self.snapshot.dbu))
+        spot = self.room.take(x, y, sum(widths), round(DELAY_REACH_UM * self.snapshot.dbu),
+                              toward)
         if spot is None:
             return []
         x, y, orient = spot

@@ -162,7 +162,15 @@ class RowRoom:
             self.starts[y] = [gap[0] for gap in self.gaps[y]]
 
     # Find the free spot nearest (x, y) within reach, by Manhattan distance.
-    def find(self, x, y, width, reach):
+    # With a point to go toward, the spot that adds the least wire on the way
+    # there wins, and the distance from (x, y) breaks ties.
+    def find(self, x, y, width, reach, toward=None):
+        def score(left, line):
+            near = abs(left - x) + abs(line - y)
+            if toward is None:
+                return near
+            return (near + abs(toward[0] - left) + abs(toward[1] - line), near)
+
         best = None
         centre = bisect.bisect_left(self.lines, y)
         for step in (-1, 1):
@@ -170,17 +178,19 @@ class RowRoom:
             while 0 <= index < len(self.lines):
                 line = self.lines[index]
                 rise = abs(line - y)
-                if rise > reach or (best is not None and rise >= best[0]):
+                if rise > reach or (toward is None and best is not None and rise >= best[0]):
                     break
-                spot = self.nearest_in_row(line, x, width, reach - rise)
+                spot = self.nearest_in_row(line, x, width, reach - rise,
+                                           None if toward is None else
+                                           lambda left, line=line: score(left, line))
                 if spot is not None:
-                    distance = rise + abs(spot[0] - x)
-                    if best is None or distance < best[0]:
-                        best = (distance, line, spot)
+                    value = score(spot[0], line)
+                    if best is None or value < best[0]:
+                        best = (value, line, spot)
                 index += step
         return best
 
-    def nearest_in_row(self, line, x, width, reach):
+    def nearest_in_row(self, line, x, width, reach, score=None):
         gaps = self.gaps[line]
         starts = self.starts[line]
         best = None
@@ -194,13 +204,16 @@ class RowRoom:
             aligned = low + (x - low) // self.site_width * self.site_width
             left = min(max(aligned, low), high - width)
             distance = abs(left - x)
-            if distance <= reach and (best is None or distance < best[1]):
-                best = (left, distance, position)
+            if distance > reach:
+                continue
+            value = distance if score is None else score(left)
+            if best is None or value < best[1]:
+                best = (left, value, position)
         return None if best is None else (best[0], best[2])
 
     # Place a cell of WIDTH at the spot nearest (x, y), or return None.
-    def take(self, x, y, width, reach):
-        found = self.find(x, y, width, reach)
+    def take(self, x, y, width, reach, toward=None):
+        found = self.find(x, y, width, reach, toward)
         if found is None:
             return None
         _, line, (left, position) = found
