@@ -204,6 +204,30 @@ PASS  slack        39 of 39 items passed, 43 s
 figures: period_ns=1.7 setup_slack_ns=0.37407 hold_slack_ns=0.008761 timed_endpoints=4491 exceptions=13 excepted_endpoints=3002 max_delays_ns=14.4
 ```
 
+The branch was built once more with the tool at commit 95737b6, which places
+each delay cell where it adds the least wire on the way to the capturing
+register. The pass made the same 21 delay cells, verify and `verify --timing`
+again found 0 faults (worst routed shift hold +9.8 ps), the shift bench passed
+4 of 4, and sign-off timing (out folder `link-reduced-reorder-s6b`) again
+passed all eight checks. The routed scan wire moved from 1,804.4 um to
+1,803.9 um.
+
+For scan wire, the reduced baseline was rebuilt through the same branch
+steps on the same start and measured with `kupang-scan scan-wire` (not a make
+target; `build/link-reduced/baseline/6_final.odb` with its insertion's chain
+records). The reorder branch's routed scan wire is 1.2% above it. The
+difference is in the order: the stitch's weight of 10 um per hop between
+clock nets cuts those hops from 291 to 54, but its register-to-register wire
+at placement (`flow/chain_hops.py`) is 1,927.9 um against the stock order's
+1,766.6 um.
+
+| Reduced, same start | Baseline | Reorder branch (95737b6) |
+|---|---|---|
+| routed scan-only wire | 1,782.3 um | 1,803.9 um |
+| register-to-register wire at placement | 1,766.6 um | 1,927.9 um |
+| hops between clock nets at placement | 291 | 54 |
+| hold cells in the routed netlist (flow, and the pass's delay cells) | 133 | 70 and 21 |
+
 The shift-mode failures of the run at 6f4d7f1 (the replay SRAM's inputs and
 a reset-to-output path) are gone, because the shift SDC now holds the resets
 inactive and bounds the crossings into the transmit SRAMs. The electrical
