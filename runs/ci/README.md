@@ -20,6 +20,14 @@ HOME=$(mktemp -d) CI=true bash .ci/run
 `build/` is then made as a plain folder, and every stage runs from the RTL.
 The flow has six cores (`CI_CORES`).
 
+## Run 6 (commit 95737b6)
+
+The same check after the change to delay-cell placement, from a clean clone
+in `/tmp/ci-s6b` with an empty home folder, beside two full-size detailed
+routes: `make test` passed in 1,768 s (unit and developer tests 352 s, `make
+link-ci` 992 s with 737 s of detailed routing, planted faults 423 s, 3 of 3
+caught).
+
 ## Run 5 (commit 8d8e9de)
 
 The first run with the reorder pass in `make link-ci`, from a clean clone in
