@@ -48,14 +48,37 @@ def flow_figures(branch):
     return figures
 
 
+# Slack items of the functional mode, such as setup/func/SS
+SLACK_ITEM = re.compile(r"^(setup|hold|output_setup|output_hold)/func/(SS|TT|FF)$")
+SLACK_TEXT = re.compile(r"^(-?[\d.]+(?:e-?\d+)?) ns ")
+
+
 def signoff_figures(report):
     if not report.exists():
         fail(f"{report} is missing")
-    figures = json.loads(report.read_text()).get("figures")
+    data = json.loads(report.read_text())
+    figures = data.get("figures")
     if not figures:
         fail(f"{report} has no figures")
-    return {f"signoff.{name}": value for name, value in figures.items()
-            if isinstance(value, (int, float)) and not isinstance(value, bool)}
+    found = {f"signoff.{name}": value for name, value in figures.items()
+             if isinstance(value, (int, float)) and not isinstance(value, bool)}
+
+    # Split the worst slack into register and port endpoints
+    slack = (data.get("checks") or {}).get("slack")
+    if not slack or not slack.get("items"):
+        fail(f"{report} has no slack items")
+    items = 0
+    for item in slack["items"]:
+        if not SLACK_ITEM.match(item.get("name", "")):
+            continue
+        match = SLACK_TEXT.match(item.get("text", ""))
+        if not match:
+            fail(f"{report}: slack item {item['name']} reads '{item.get('text')}'")
+        found[f"signoff.{item['name'].replace('/', '_')}_ns"] = float(match.group(1))
+        items += 1
+    if items != 12:
+        fail(f"{report} has {items} functional slack items, not 12")
+    return found
 
 
 def main():
