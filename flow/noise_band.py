@@ -27,11 +27,20 @@ def fail(message):
 
 
 def overflow(log):
+    if not log.exists():
+        fail(f"{log} is missing")
     totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)",
                         log.read_text(), re.MULTILINE)
     if not totals:
         fail(f"{log} has no congestion report")
     return int(totals[-1])
+
+
+def read_json(path):
+    try:
+        return json.loads(path.read_text())
+    except ValueError as error:
+        fail(f"{path} is not JSON: {error}")
 
 
 def flow_figures(branch):
@@ -40,9 +49,11 @@ def flow_figures(branch):
         path = branch / "logs" / file
         if not path.exists():
             fail(f"{path} is missing")
-        metrics = json.loads(path.read_text())
+        metrics = read_json(path)
         if key not in metrics:
             fail(f"{path} has no {key}")
+        if not isinstance(metrics[key], (int, float)) or isinstance(metrics[key], bool):
+            fail(f"{path}: {key} is {metrics[key]!r}, not a number")
         figures[name] = metrics[key]
     figures["grt_overflow"] = overflow(branch / "logs" / "5_1_grt.log")
     return figures
@@ -50,13 +61,13 @@ def flow_figures(branch):
 
 # Slack items of the functional mode, such as setup/func/SS
 SLACK_ITEM = re.compile(r"^(setup|hold|output_setup|output_hold)/func/(SS|TT|FF)$")
-SLACK_TEXT = re.compile(r"^(-?[\d.]+(?:e-?\d+)?) ns ")
+SLACK_TEXT = re.compile(r"^(-?\d+(?:\.\d+)?(?:e-?\d+)?) ns ")
 
 
 def signoff_figures(report):
     if not report.exists():
         fail(f"{report} is missing")
-    data = json.loads(report.read_text())
+    data = read_json(report)
     figures = data.get("figures")
     if not figures:
         fail(f"{report} has no figures")
@@ -67,17 +78,19 @@ def signoff_figures(report):
     slack = (data.get("checks") or {}).get("slack")
     if not slack or not slack.get("items"):
         fail(f"{report} has no slack items")
-    items = 0
+    names = set()
     for item in slack["items"]:
         if not SLACK_ITEM.match(item.get("name", "")):
             continue
         match = SLACK_TEXT.match(item.get("text", ""))
         if not match:
             fail(f"{report}: slack item {item['name']} reads '{item.get('text')}'")
+        if item["name"] in names:
+            fail(f"{report} has slack item {item['name']} twice")
+        names.add(item["name"])
         found[f"signoff.{item['name'].replace('/', '_')}_ns"] = float(match.group(1))
-        items += 1
-    if items != 12:
-        fail(f"{report} has {items} functional slack items, not 12")
+    if len(names) != 12:
+        fail(f"{report} has {len(names)} functional slack items, not 12")
     return found
 
 
@@ -103,9 +116,9 @@ def main():
         runs[branch.name] = figures
     names = sorted(set.intersection(*(set(figures) for figures in runs.values())))
     for name, figures in runs.items():
-        missing = sorted(set(figures) - set(names))
-        if missing:
-            fail(f"{name} alone has {', '.join(missing)}")
+        extra = sorted(set(figures) - set(names))
+        if extra:
+            fail(f"{name} has {', '.join(extra)}, which another run lacks")
 
     # Tabulate the spread
     band = {}

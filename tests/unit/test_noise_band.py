@@ -294,9 +294,9 @@ BAD_INPUTS = [
     (drop_figures, "has no figures"),
     (unreadable_slack_text, "slack item hold/func/FF reads 'no path (at least 0)'"),
     (eleven_slack_items, "has 11 functional slack items, not 12"),
-    (thirteen_slack_items, "has 13 functional slack items, not 12"),
+    (thirteen_slack_items, "has slack item setup/func/SS twice"),
     (repeated_slack_item, "func"),
-    (extra_figure, "noise-3 alone has signoff.wire_length_M2_um"),
+    (extra_figure, "noise-3 has signoff.wire_length_M2_um, which another run lacks"),
     (missing_figure, "signoff.vias"),
 ]
 
