@@ -273,7 +273,9 @@ registers take their clock from different nets in the placed database (behind
 different clock gates, or one gated and one not). Such a hop spans two
 subtrees of the clock tree that is built later, and their skew most often
 needs a delay cell at the capturing pin, whereas a hop inside one gated net
-rarely does. 10 um is the weight that the reorder pass gives a delay cell.
+rarely does. The weight of 10 um cut the hops between clock nets of the
+full-size link block from 5,492 to 2,044 and the flow's hold cells after the
+tree from 4,797 to 1,969.
 The partition of registers into chains is by distance alone, and lengths and
 wire are still reported by distance alone.
 
@@ -670,8 +672,9 @@ Moves
 ~~~~~
 
 The cost of a hop is its wire length plus a penalty where it is predicted
-below ``[margins] hold_ns``. The penalty is 10 um of wire for each delay cell
-that the miss would need, or 40 um where it would need a lockup latch. A
+below ``[margins] hold_ns``. The penalty is 2 um of wire for each delay cell
+that the miss would need, about what one cost in routed scan wire on the
+full-size link block, or 40 um where it would need a lockup latch. A
 register may move inside its own domain run of its chain, or swap with a
 register of the same domain in another chain, so every length is kept. Only
 moves that lower the total cost are taken, starting from the hops that are
@@ -722,7 +725,7 @@ What is still predicted to miss is repaired in this order:
    what two delay cells give. It sits at a hop that the chain rules would let
    run direct, and adds no shift cycle.
 2. One or two delay cells from the configuration's list on the branch to the
-   capturing pin alone, placed beside the launching register. The pass takes
+   capturing pin alone, placed beside the capturing register. The pass takes
    the least delay that covers the shortfall, counting each cell at 90% of its
    table delay with the early derate, because cells in place came out 10% to
    25% short of the table on the development block. The fastest cell comes
@@ -732,17 +735,18 @@ What is still predicted to miss is repaired in this order:
 3. Anything left is listed in ``open_hold`` with its reason.
 
 A scan-in port's hop gets its delay cells in the same way, beside the first
-register and fed from the port's last buffer, or is listed.
+register and fed from the port's last buffer, or is listed. It is repaired to
+twice ``hold_ns``, because no repair after the pass sees it.
 
 Every new cell is placed in a free gap of the snapshot's rows, site by site,
 and the sites that it takes are no longer free for the cells placed after it.
-A delay cell goes at a free spot within 10 um of the right of its launching
-register by Manhattan distance, in its own row or in another row. Of those
-spots it takes the one that adds the least wire on the way to the capturing
-register, and the nearest one among equals.
-Where the least delay has no room, the next choice that covers the shortfall
+A delay cell goes at a free spot within 10 um of its capturing register by
+Manhattan distance, in its own row or in another row. Of those spots it takes
+the one that adds the least wire on the way from the launching register, and
+the nearest one among equals. The functional net then reaches no further than
+it did without the cell. Where the least delay has no room, the next choice that covers the shortfall
 is tried. Where no choice fits, the hop is listed in ``open_hold`` as ``no
-room for a delay cell near INST within 10 um`` (INST being the launching
+room for a delay cell near INST within 10 um`` (INST being the capturing
 register), and the flow's hold repair that follows the pass can fix it. The
 report's ``hops_without_room`` figure counts these hops. A lockup latch that
 the chain rules need may go up to 20 um away, and the plan stops with exit

@@ -16,8 +16,14 @@ CHAINS_FORMAT = "kupang-chains 1"
 
 # A predicted hold miss costs as much scan wire as its repair is worth: so
 # much for each delay cell it needs, or more where only a lockup latch serves.
-DELAY_CELL_UM = 10.0
+# A routed delay cell of the full-size link block cost 1.9 um of scan wire,
+# while its reorder moves cost 5.3 um for each delay cell they saved.
+DELAY_CELL_UM = 2.0
 LOCKUP_UM = 40.0
+
+# No repair after the pass sees a hop from a scan-in port, so it is repaired
+# to twice the margin. One repaired to the margin alone routed 11 ps short.
+PORT_MARGIN_FACTOR = 2.0
 
 # A hop from a scan-in port that two delay cells cannot repair stays open,
 # because no lockup latch can follow a port.
@@ -102,6 +108,7 @@ class Reorder:
         self.config = config
         self.progress = Progress(report)
         self.margin = config.hold_margin_ns
+        self.port_margin = PORT_MARGIN_FACTOR * self.margin
         self.period = float(chain_data.get("shift", {}).get("period_ns") or SHIFT_PERIOD_NS)
         self.distance = Distance([macro.blocked for macro in snapshot.macros], snapshot.dbu)
         self.cell_penalty = DELAY_CELL_UM * snapshot.dbu
@@ -429,10 +436,12 @@ class Reorder:
         value = self.distance(start, end)
         if launch is None and capture is not None:
             hold, _, _ = self.predict_port(self.chains[chain], capture)
-            if hold is not None and self.margin - hold > self.sizer.capacity:
+            if hold is not None and self.port_margin - hold > self.sizer.capacity:
                 return value + self.open_port_penalty
-        else:
-            hold, _ = self.predict(launch, capture)
+            if hold is not None and hold < self.port_margin:
+                value += self.penalty(self.port_margin - hold)
+            return value
+        hold, _ = self.predict(launch, capture)
         if hold is not None and hold < self.margin:
             value += self.penalty(self.margin - hold)
         return value
@@ -539,7 +548,7 @@ class Reorder:
         for chain in self.chains:
             flops = chain.flops
             hold, _, _ = self.predict_port(chain, flops[0])
-            if hold is not None and hold < self.margin:
+            if hold is not None and hold < self.port_margin:
                 found.append((None, flops[0]))
             for index in range(1, len(flops)):
                 hold, _ = self.predict(flops[index - 1], flops[index])
@@ -707,7 +716,7 @@ class Reorder:
         for chain in self.chains:
             hop = self.judge_port(chain)
             if hop is not None:
-                if hop.hold is not None and hop.hold < self.margin and not hop.delays:
+                if hop.hold is not None and hop.hold < self.port_margin and not hop.delays:
                     self.open_hold.append(hop)
                 self.hops.append(hop)
             elements = chain.elements
@@ -751,7 +760,7 @@ class Reorder:
                           f"corner ({setup:.3f} ns of setup slack, {slow:.3f} ns of delay)")
             return hop
 
-        # Take the least delay that has room near the launching register. A
+        # Take the least delay that has room near the capturing register. A
         # crowded row only costs this hop, which the flow's hold repair then gets.
         for names, fast, slow in self.sizer.covering(deficit):
             if setup is not None and setup - slow < 0:
@@ -760,7 +769,7 @@ class Reorder:
             if hop.delays:
                 break
         if not hop.delays:
-            hop.reason = (f"no room for a delay cell near {launch.name} within "
+            hop.reason = (f"no room for a delay cell near {capture.name} within "
                           f"{DELAY_REACH_UM:g} um")
             self.no_room += 1
             return hop
@@ -812,13 +821,13 @@ class Reorder:
                 return hop
             return None
         hop = Hop(launch, first, hold, setup, first.name == self.old_elements[chain.index][0].name)
-        if hold >= self.margin:
+        if hold >= self.port_margin:
             return hop
         net = self.snapshot.net(first.si_net)
         if net is not None and net.dont_touch:
             hop.reason = f"scan net {net.name} is dont-touch"
             return hop
-        deficit = self.margin - hold
+        deficit = self.port_margin - hold
         if deficit > self.sizer.capacity:
             hop.reason = (f"the port hop needs {deficit * 1000:.0f} ps, more than two delay "
                           f"cells give ({self.sizer.capacity * 1000:.0f} ps)")
@@ -871,12 +880,12 @@ class Reorder:
         self.skew_lockups += 1
         return lockup
 
-    # Place the cells side by side in one free gap near the launching register,
-    # where they add the least wire on the way to the capturing one.
+    # Place the cells side by side in one free gap beside the capturing
+    # register, where they add the least wire on the way from the launching one.
+    # The functional net then reaches as far as it did without them.
     def delay_cells_for(self, chain, launch, capture, masters):
-        x, y = self.point_of(launch)
-        return self.delay_cells_at(chain, x, y, self.width_of(launch.master), masters,
-                                   self.point_of(capture))
+        x, y = self.point_of(capture)
+        return self.delay_cells_at(chain, x, y, 0, masters, self.point_of(launch))
 
     def delay_cells_at(self, chain, x, y, offset, masters, toward=None):
         widths = [self.width_of(master) for master in masters]

@@ -458,7 +458,7 @@ def test_delay_cell_without_room_leaves_its_hop_open(by_delay):
     print(f"open hold {listed}", flush=True)
 
     # Check the crowded hop: open with its reason, and no cell for it
-    assert listed[CROWDED] == f"no room for a delay cell near {CROWDED[0]} within 10 um"
+    assert listed[CROWDED] == f"no room for a delay cell near {CROWDED[1]} within 10 um"
     assert plan.figures["hops_without_room"] == 1
     room_reasons = [key for key, reason in listed.items() if reason.startswith("no room")]
     assert room_reasons == [CROWDED]
