@@ -32,10 +32,14 @@ register = portbuf.register
 # Chain 0 gets a register in mid-chain that is late beyond two delay cells,
 # chain 1 keeps its tree, chain 2 gets its first register late beyond two
 # delay cells and held first by the segment, and chain 3 gets its first
-# register a little late.
+# register late beyond two delay cells at the port but free to move.
+# Five stages put chain 3's port hop further below twice the margin than two
+# delay cells reach, so leaving that register first costs the open port hop's
+# 200 um, whatever a delay cell is charged.
 LATE_REGISTER = register(0, 2)
 HELD_FIRST = register(2, 0)
-SKEW = [(LATE_REGISTER, 10), (HELD_FIRST, 10), (register(3, 0), 2)]
+MOVED_FIRST = register(3, 0)
+SKEW = [(LATE_REGISTER, 10), (HELD_FIRST, 10), (MOVED_FIRST, 5)]
 SEGMENT = f"""
 [[segment]]
 name = "head"
@@ -313,19 +317,47 @@ def test_port_hop_beyond_two_delay_cells_is_left_open(reordered):
 
 def test_new_first_register_gets_its_port_hop_repaired(reordered):
     port = "scan_in[3]"
-    old = flops(reordered["before_chains"], port)[0]
-    new = flops(reordered["after_chains"], port)[0]
-    print(f"{port}: first register was {old}, is {new}", flush=True)
-    assert reordered["before"][(port, old)] < MARGIN, "the port hop met the margin before"
-    assert new != old, f"the pass kept {old} first, so the case proves nothing"
+    source = port_side_net(port)
+    slack = reordered["before"][(port, MOVED_FIRST)]
+    capacity = reordered["sizer"].capacity
+    need = 2 * MARGIN - slack
+    print(f"{port} to {MOVED_FIRST}: needs {need * 1000:.1f} ps, two delay cells give "
+          f"{capacity * 1000:.1f} ps", flush=True)
+    assert flops(reordered["before_chains"], port)[0] == MOVED_FIRST
+    assert need > capacity, "two delay cells would cover the hop, so the case proves nothing"
 
-    # Check that the new first register is fed from the port's net
-    runs, drives = delay_runs(reordered["edits"], reordered["library"])
-    run = runs.get(port, [])
-    feed = drives[run[-1]] if run else port
-    assert ("connect", new, "SI", feed) in reordered["edits"]
-    assert reordered["view"].loads(feed) == {(new, "SI")}
-    assert reordered["retimed"][(port, new)] >= MARGIN
+    # Check that another register leads
+    new = flops(reordered["after_chains"], port)[0]
+    print(f"{port}: first register was {MOVED_FIRST}, is {new}", flush=True)
+    assert new != MOVED_FIRST, f"{MOVED_FIRST} still leads with its port hop beyond repair"
+
+    # Check that the new first register is fed from the port side, through any delay cells
+    runs, _ = delay_runs(reordered["edits"], reordered["library"])
+    if source in runs:
+        run = check_port_delay_cells(reordered["edits"], reordered["library"],
+                                     reordered["view"], new, source, MOVED_FIRST)
+    else:
+        run = []
+        assert ("disconnect", MOVED_FIRST, "SI", source) in reordered["edits"]
+        assert ("connect", new, "SI", source) in reordered["edits"]
+        assert reordered["view"].loads(source) == {(new, "SI")}
+    print(f"delay cells from {source}: {run}", flush=True)
+
+    # Check that every cell sits beside the new first register
+    home = reordered["places"][new]
+    for cell in run:
+        box = reordered["places"][cell]
+        distance = (abs(box[0] - home[0]) + abs(box[1] - home[1])) / reordered["dbu"]
+        print(f"{cell} is {distance:.2f} um from {new}", flush=True)
+        assert distance <= REACH_UM
+
+    # Check the retimed hop against twice the margin
+    retimed = reordered["retimed"][(port, new)]
+    print(f"retimed {retimed * 1000:.1f} ps", flush=True)
+    assert retimed >= 2 * MARGIN, \
+        f"the hop from {port} to {new} retimed at {retimed * 1000:.1f} ps, below twice the margin"
+    assert (port, new) not in {(item["from"], item["to"])
+                               for item in reordered["report"]["open_hold"]}
 
 
 # A late register and the port
