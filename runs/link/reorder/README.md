@@ -235,3 +235,80 @@ check, which failed there on an unbuffered `scan_out[3]`, passes 13 of 13
 items. No other sign-off check was run on this branch.
 
 ![Reordered chains of the reduced block, clock-net weight](chains_reduced_weighted.png)
+
+## Full size on the clock-net-weighted stitch
+
+`make -k reorder-full BRANCH_CORES_full=7` ran in the second checkout with the
+tool at commit 95737b6, from the same start database as the baseline and the
+candidate of run 4 (`runs/link/README.md`). The stitch is the candidate's,
+with the clock-net weight, and the pass now repairs port hops.
+
+```
+kupang-scan: fitted the hold model on 10852 hops: leaf 23.6 ps (rms 5.4 ps, 5801 hops), tree 11.6 ps (rms 9.1 ps, 5051 hops), 0.787 ps/um
+kupang-scan: reordered 278 registers: predicted hold misses 1900 before and 1727 after
+kupang-scan: placed 0 lockup latches and 1755 delay cells in free sites, 22 hops without room
+kupang-scan: retimed 10874 hops: worst shift hold -0.0087 ns, 29 below the margin
+[INFO RSZ-0032] Inserted 277 hold buffers.      (tree stage, after the pass)
+[INFO RSZ-0032] Inserted 99 hold buffers.       (global-route stage)
+```
+
+Of the 10,874 hops timed before the pass, 559 had negative hold slack, 1,335
+less than 5 ps and 1,900 less than the 10 ps margin, with the worst at -60.7
+ps on the hop from `scan_in[13]`. Stage times were stitch 30 s, place 141 s,
+tree 361 s, global route 501 s, detailed route 3,701 s (0 violations) and
+final 174 s.
+
+| Check | Result |
+|---|---|
+| verify on `6_final.v` | 0 faults; the two lockup latches are traced |
+| `verify --timing` (routed SPEF) | 1 fault: `scan_in[7]` to `u_tx_fifo.mem[10]_reg[117]/SI`, -1.4 ps at FF; every hop between registers meets hold |
+| shift bench | 16 of 16 chains, 744 cycles |
+| routed scan wire | 24,310.7 um on 12,885 nets |
+
+Sign-off at the same commit (`--only timing,placement,macros,grid,routing,antenna,crossings,structure`,
+out folder `build/signoff/link-full-reorder-s6` of the second checkout, and
+`--only equiv`) gave the figures below, beside run 4's baseline and candidate.
+
+| Figure | Baseline | Candidate (stitch) | Reorder (95737b6) |
+|---|---|---|---|
+| Setup slack, func, SS, registers | -13.9 ps, 5 endpoints | -19.5 ps, 20 endpoints | -4.6 ps, 7 endpoints, -14 ps in all |
+| Setup slack, func, SS, outputs | -125.6 ps, 21 endpoints | -70.1 ps, 9 endpoints | -14.0 ps, 2 endpoints |
+| Hold slack, func, FF | -2.1 ps | -10.0 ps | +4.0 ps |
+| Shift hold slack, FF | -7.3 ps, 4 endpoints | -17.9 ps, 4 endpoints | -2.7 ps, 2 endpoints, both behind `scan_in[7]` |
+| Shift setup slack, SS | +1.600 ns | +1.780 ns | +1.807 ns |
+| Cells, cell area | 52,213, 8,112.6 um2 | 50,244, 7,915.9 um2 | 50,114, 7,854.0 um2 (-3.2%) |
+| Wire, vias | 315,850 um, 551,136 | 264,794 um, 503,485 | 259,020 um, 498,916 |
+| Routed scan wire | 21,696 um | 20,007 um | 24,311 um (+12%) |
+| Clock slew (TT) | 67.2 ps (fails 60) | 47.5 ps | 45.4 ps |
+| Pins over the slew limit | 165 | 28 | 3 at FF, 1 at SS |
+| Equivalence with scan off | pass | pass | pass |
+
+Placement, macros, grid, routing, crossings, structure, parasitics, corners
+and clocks pass. The electrical check fails on three cloned cells that timing
+repair made (`clone5433/A` 0.333 ns against 0.32 ns).
+
+### Scan wire
+
+The routed scan wire is 4,304 um above the candidate's, on the same stitch.
+The pass's own estimate of the order grew from 19,027 um to 19,943 um, so its
+moves added about 915 um to save 173 delay cells (5.3 um each). The rest,
+about 3,390 um, came with the 1,755 delay cells, about 1.9 um each. The
+candidate's 2,060 hold buffers from the flow cost far less: its routed scan
+wire is only 993 um above its order's register-to-register wire at placement
+(19,014 um). The flow puts each buffer beside the pin it repairs, where the
+pass put its cells beside the launching register. `kupang-scan scan-wire` splits the difference: the wire
+on shared functional nets grew from 14,570 um to 17,157 um, and the wire of
+scan-only nets from 5,437 um to 7,154 um.
+
+Commit f36701f therefore places each delay cell beside its capturing
+register, so the functional net reaches no further than without it, charges
+a move 2 um for each delay cell (the measured cost), and repairs port hops to
+twice the margin, because the hop from `scan_in[7]`, repaired to 10 ps at
+placement, routed at -1.4 ps and no later repair sees a port hop. Replanned
+on this run's snapshot, the moves fall to 208 and the order's estimate to
+18,919 um, with 1,981 delay cells.
+
+![Reordered chains at full size](chains_full.png)
+
+The picture was drawn by `flow/candidate_picture.py` from the pass's snapshot
+and chain file.
