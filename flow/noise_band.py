@@ -17,9 +17,11 @@ FLOW_FIGURES = [
     ("hold_violations", "6_report.json", "finish__timing__drv__hold_violation_count"),
     ("cell_area_um2", "6_report.json", "finish__design__instance__area__stdcell"),
     ("repair_buffers", "6_report.json", "finish__design__instance__count__class:timing_repair_buffer"),
-    ("router_violations", "5_2_route.json", "detailedroute__route__drc_errors"),
-    ("routed_wire_um", "5_2_route.json", "detailedroute__route__wirelength"),
 ]
+
+# The router's violations and the routed wire come from sign-off, which reads
+# them from the routed database, so a lost router log costs no figure.
+SIGNOFF_REQUIRED = ("router_violations", "wire_length_um")
 
 
 def fail(message):
@@ -73,6 +75,9 @@ def signoff_figures(report):
         fail(f"{report} has no figures")
     found = {f"signoff.{name}": value for name, value in figures.items()
              if isinstance(value, (int, float)) and not isinstance(value, bool)}
+    for name in SIGNOFF_REQUIRED:
+        if f"signoff.{name}" not in found:
+            fail(f"{report} has no figure {name}")
 
     # Split the worst slack into register and port endpoints
     slack = (data.get("checks") or {}).get("slack")

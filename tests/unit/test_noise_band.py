@@ -80,10 +80,6 @@ def write_branch(root, index):
         "finish__design__instance__count__class:timing_repair_buffer": 6615 + 10 * index,
     }
     (logs / "6_report.json").write_text(json.dumps(report))
-    route = {"detailedroute__route__drc_errors__iter:0": 23102,
-             "detailedroute__route__drc_errors": 0,
-             "detailedroute__route__wirelength": WIRE_UM[index]}
-    (logs / "5_2_route.json").write_text(json.dumps(route))
 
     # Put an earlier report with more overflow ahead of the final one
     log = CONGESTION.format(overflow=OVERFLOW[index] + 40) + "global_route -start_incremental\n"
@@ -98,7 +94,7 @@ def write_branch(root, index):
         "name": f"link-full-{name}",
         "verdict": "FAIL",
         "figures": {"cell_area_um2": SIGNOFF_AREA[index], "vias": SIGNOFF_VIAS[index],
-                    "router_violations": 0},
+                    "router_violations": 0, "wire_length_um": WIRE_UM[index]},
         "checks": {"slack": {"status": "fail", "items": items},
                    "routing": {"status": "pass", "items": []}},
     }
@@ -152,9 +148,9 @@ def test_band_spread(band):
     expected = {
         "setup_ws_ps": SETUP_WS_PS,
         "cell_area_um2": CELL_AREA,
-        "routed_wire_um": WIRE_UM,
+        "signoff.wire_length_um": WIRE_UM,
         "grt_overflow": OVERFLOW,
-        "router_violations": [0, 0, 0, 0],
+        "signoff.router_violations": [0, 0, 0, 0],
         "signoff.cell_area_um2": SIGNOFF_AREA,
         "signoff.vias": SIGNOFF_VIAS,
     }
@@ -178,7 +174,7 @@ def test_band_spread(band):
     # Check that only the functional items were taken
     slack = sorted(name for name in table if name.endswith("_ns"))
     assert slack == sorted(f"signoff.{item.replace('/', '_')}_ns" for item in SLACK_NS)
-    assert len(table) == 11 + 3 + 12
+    assert len(table) == 9 + 4 + 12
 
     # Check the Markdown table
     lines = (band / "out" / "band.md").read_text().splitlines()
@@ -193,8 +189,10 @@ def drop_metrics_file(root):
     (root / "flow" / "noise-2" / "logs" / "6_report.json").unlink()
 
 
-def drop_route_file(root):
-    (root / "flow" / "noise-2" / "logs" / "5_2_route.json").unlink()
+def drop_signoff_wire(root):
+    report = read_report(root, "noise-2")
+    del report["figures"]["wire_length_um"]
+    write_report(root, "noise-2", report)
 
 
 def drop_global_route_log(root):
@@ -212,11 +210,10 @@ def drop_metrics_key(root):
     path.write_text(json.dumps(metrics))
 
 
-def drop_route_key(root):
-    path = root / "flow" / "baseline" / "logs" / "5_2_route.json"
-    metrics = json.loads(path.read_text())
-    del metrics["detailedroute__route__drc_errors"]
-    path.write_text(json.dumps(metrics))
+def drop_router_violations(root):
+    report = read_report(root, "baseline")
+    del report["figures"]["router_violations"]
+    write_report(root, "baseline", report)
 
 
 def drop_congestion_report(root):
@@ -283,11 +280,11 @@ def missing_figure(root):
 
 BAD_INPUTS = [
     (drop_metrics_file, "noise-2/logs/6_report.json is missing"),
-    (drop_route_file, "noise-2/logs/5_2_route.json is missing"),
+    (drop_signoff_wire, "noise-2/report.json has no figure wire_length_um"),
     (drop_global_route_log, "noise-1/logs/5_1_grt.log"),
     (drop_signoff_report, "noise-3/report.json is missing"),
     (drop_metrics_key, "has no finish__timing__hold__ws"),
-    (drop_route_key, "has no detailedroute__route__drc_errors"),
+    (drop_router_violations, "baseline/report.json has no figure router_violations"),
     (drop_congestion_report, "has no congestion report"),
     (drop_slack_check, "has no slack items"),
     (empty_slack_items, "has no slack items"),
