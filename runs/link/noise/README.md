@@ -43,4 +43,63 @@ Sign-off of each run took about a minute. The branch steps have since moved to a
 
 ## Full size
 
-Not run yet, because the full-size start database and baseline do not exist yet.
+Start key 78f98733, the branch steps of run 4 (10 ps hold margin, HB1xp67 to
+HB4xp67 for hold repair, a BUFx12 tree), `make -k branch-noise-N-full
+BRANCH_CORES_full=7` for each rerun with two reruns at a time, sign-off with
+`--only slack,placement,routing` at commits a4bd0b9 to ebcffc5 (the SDCs and
+sign-off files unchanged), and `flow/noise_band.py` at ebcffc5. The figures
+that the functional bar reads:
+
+| Figure | Baseline | Rerun 1 | Rerun 2 | Rerun 3 | Spread |
+|---|---|---|---|---|---|
+| Setup slack, func, SS, registers (ns) | -0.0139 | -0.0056 | +0.0001 | -0.0020 | 0.0140 |
+| Setup slack, func, SS, outputs (ns) | -0.1256 | -0.1187 | -0.1755 | -0.1029 | 0.0726 |
+| Hold slack, func, FF (ns) | -0.0021 | +0.0003 | +0.0024 | +0.0020 | 0.0045 |
+| Hold slack, func, SS (ns) | 0.0190 | 0.0228 | 0.0244 | 0.0167 | 0.0077 |
+| Hold slack, shift, FF (ns) | -0.0073 | -0.0081 | -0.0072 | -0.0200 | 0.0128 |
+| Cell area (um2) | 8,112.6 | 8,109.6 | 8,098.1 | 8,077.5 | 35.2 |
+| Placed cells | 52,213 | 52,178 | 52,062 | 51,870 | 343 |
+| Routed wire (um) | 315,850 | 321,408 | 315,767 | 304,188 | 17,220 |
+| Vias | 551,136 | 555,136 | 549,642 | 540,329 | 14,807 |
+| Router violations | 0 | 0 | 0 | 0 | 0 |
+| Global-route overflow | 0 | 0 | 0 | 0 | 0 |
+| Repair buffers (flow) | 6,615 | 6,610 | 6,496 | 6,282 | 333 |
+
+The spread is 14 ps in register setup, 73 ps at the output ports and 4.5 ps in
+functional hold at FF. Cell area moves by 0.4% and routed wire by 5.5%. Every
+run misses shift hold at its scan-in ports, as the baseline does.
+`band_full.md` beside this file holds all 62 figures, per corner and per layer.
+
+| Run | Insertion | Place | Tree | Global route | Detailed route | Final |
+|---|---|---|---|---|---|---|
+| baseline | 11 s | 201 s | 476 s | 1,196 s | 8,642 s | 213 s |
+| rerun 1 | 17 s | 236 s | 577 s | 1,455 s | 6,450 s | 174 s |
+| rerun 2 | 11 s | 187 s | 536 s | 1,338 s | 7,247 s | 210 s |
+| rerun 3 | 11 s | 190 s | 582 s | 1,958 s | 4,800 s | 219 s |
+
+Rerun 1's detailed routing was started in one session, stopped with it and
+run again from its global route in the next. Rerun 3's router log was lost: a
+second make of the band, started while the first was still in rerun 3's
+route stage, restarted that stage for a few seconds before it was stopped, and
+removed `logs/5_2_route.json` and the log. The routed database was already
+written and is the one that the final stage and sign-off read, and the stage's
+stamp was set again by hand. The band's router violations and routed wire
+therefore come from sign-off's figures of each routed database, for all four
+runs (commit ebcffc5).
+
+### Judging the functional bar
+
+A branch is no worse than the baseline beyond rerun noise where its figure is
+at least the baseline's less the band's spread. Against this band:
+
+| Figure | Limit | Candidate (stitch, run 4) | Reorder (95737b6) |
+|---|---|---|---|
+| Setup, func, SS, registers | -27.9 ps | -19.5 ps, within | -4.6 ps, within |
+| Setup, func, SS, outputs | -198.2 ps | -70.1 ps, within | -14.0 ps, within |
+| Hold, func, FF | -6.6 ps | -10.0 ps, worse (a scan-in port hop) | +4.0 ps, within |
+| Router violations, overflow | 0, 0 | 0, 0 | 0, 0 |
+| Cell area | +2% of 8,112.6 um2 | -2.4% | -3.2% |
+
+The candidate's functional hold miss is the hop from `scan_in[1]`, which the
+functional SDC also times. No DRC-deck figure is in the band, because the
+band's sign-off runs leave `drc` out.
