@@ -63,17 +63,18 @@ in `runs/link/`, the CI record in `runs/ci/README.md`.
 
 | Item | Evidence |
 |---|---|
-| `make test` passes from a clean clone with an empty home folder | commit 3d28a18, 27 min: 508 unit and developer tests, `make link-ci`, planted faults 3 of 3 caught; again at 46f3470 in 35 min under load (`runs/ci/README.md`, runs 3 and 4) |
-| Reduced link controller stitched, routed, traced and shifted | `make link-ci` at 3d28a18: 1,028 of 1,062 registers on 4 chains of 257, verify 0 faults, shift bench 4 of 4 chains on the routed netlist |
-| Stitch pass under 10 minutes at full size | 48 s for 49,933 instances, load and legalization included (`runs/link/candidate/README.md`, commit ba3f985) |
-| Full-size chains balanced, traced and shifted | commit ba3f985, routed: 16 chains of 679 or 680, all 10,872 scannable registers, 34 left off with reasons (18 without a scan twin, 16 dont-touch), 51 synchronizer runs kept whole, the 41-register segment in order, 2 lockup latches; verify 0 faults and shift bench 16 of 16 chains on the routed netlist (at 3d28a18) |
-| Full-size scan wire below the baseline's | 20,007 um against 21,696 um routed, same start (`kupang-scan scan-wire`, run 4) |
-| Full-size equivalence with scan off | sign-off `equiv` passes on both routed branches |
-| Full-size cell area within 2% | 7,915.9 um2 against the baseline's 8,112.6 um2 (-2.4%) |
-| Full-size routing | 0 router violations and no global-route overflow in both branches; sign-off `routing`, `placement`, `grid`, `macros`, `crossings` and `structure` pass in both |
-| Full-size DRC deck | sign-off `drc` passes in both branches on the 45 of 225 windows that it draws (19,665 and 17,446 markers in rules that stock blocks also break, which it does not judge) |
+| `make test` passes from a clean clone with an empty home folder | commit 4d8bdcb, 1,705 s under load: unit and developer tests, `make link-ci` with the reorder pass, planted faults 3 of 3 caught (`runs/ci/README.md`, runs 5 to 7) |
+| Reduced link controller stitched, reordered, routed, traced and shifted | `make link-ci` at 4d8bdcb: 1,028 of 1,062 registers on 4 chains of 257; verify, `verify --timing` and the shift bench pass on the routed reorder branch |
+| Stitch pass under 10 minutes at full size | 48 s for 49,933 instances, load and legalization included (`runs/link/candidate/README.md`, commit ba3f985); the reorder pass takes 18 s to plan (95737b6) |
+| Full-size chains balanced, traced and shifted | routed: 16 chains of 679 or 680, all 10,872 scannable registers, 34 left off with reasons (18 without a scan twin, 16 dont-touch), 51 synchronizer runs kept whole, the 41-register segment in order, 2 lockup latches; verify 0 faults and shift bench 16 of 16 chains on the routed netlist of the candidate (ba3f985) and of the reorder branch (95737b6, `runs/link/reorder/README.md`) |
+| Full-size functional mode no worse than the baseline beyond rerun noise (reorder branch) | 95737b6: register setup -4.6 ps, output setup -14.0 ps, functional hold at FF +4.0 ps, against limits of -27.9, -198.2 and -6.6 ps from the noise band; 0 router violations, no overflow, cell area -3.2% (`runs/link/noise/README.md`) |
+| Full-size noise band | three baseline reruns with rotated chains and their own router seeds, signed off and tabulated by `make link-noise` (`runs/link/noise/README.md`, commit ebcffc5) |
+| Full-size scan wire below the baseline's (stitch only) | the candidate's 20,007 um against 21,696 um routed, same start (`kupang-scan scan-wire`, run 4); the reorder branch is above it (Open) |
+| Full-size equivalence with scan off | sign-off `equiv` passes on the baseline, the candidate and the reorder branch |
+| Full-size routing and DRC deck | 0 router violations and no global-route overflow in all three branches; sign-off `routing`, `placement`, `grid`, `macros`, `crossings` and `structure` pass, and `drc` passes on the 45 of 225 windows that it draws |
 | Full-size baseline built and signed off | OpenROAD's own DFT on the same start through the same branch steps, routed with 0 violations (`runs/link/baseline/README.md`, run 4) |
-| Reduced block after reorder: no shift hold miss on a scan hop | commit 6f4d7f1, `make reorder-reduced`: `verify --timing` with the routed SPEF finds 0 faults, and sign-off timing (at 49c6b47 with the current shift SDC) passes all 39 slack items |
+| Reduced block after reorder: shift timing | commit 95737b6: `verify --timing` with the routed SPEF finds 0 faults, and sign-off timing passes all eight checks, slack 39 of 39 items (`runs/link/reorder/README.md`) |
+| RTL smoke bench at the design's clock periods | `run.py --full` passes 17 of 17 in Icarus (commit 68087e0) |
 | Scan library, chain rules, islands, synchronizers, segment, transaction, replay | the unit tests named in `doc/design_review.rst` |
 | Replay protocol model-checked before its RTL | `make model`, four runs, six broken variants caught (`doc/link_controller.rst`) |
 
@@ -81,45 +82,44 @@ in `runs/link/`, the CI record in `runs/ci/README.md`.
 
 | Item | State |
 |---|---|
-| Zero shift hold at full size | not met in either branch: the candidate misses at 4 hops from scan-in ports (worst -17.9 ps at FF) and at none between registers; the baseline at 3 port hops and 1 register hop (-7.3 ps). Known issue 4 |
-| Functional timing no worse than the baseline beyond noise | undecided: the candidate's worst register setup is -19.5 ps against -13.9 ps (output setup -70 ps against -126 ps), and no full-size noise band has been measured |
-| Reorder branch at full size | routed (commit 6df3c32, second checkout) and shifts 16 of 16 chains, but verify fails on a lockup latch that the flow resized, and its scan wire (33,061 um) is above the baseline's (known issue 18) |
-| Noise band at full size | not run; one rerun was started |
+| Zero shift hold at full size | not met: the reorder branch (95737b6) misses only behind `scan_in[7]` (-2.7 ps at FF, 2 endpoints) and meets hold on every hop between registers; the candidate misses at 4 port hops (-17.9 ps), the baseline and its reruns at 1 to 4 (-7.2 to -20.0 ps). A reorder branch with port hops repaired to twice the margin (f36701f) was routing at the last commit. Known issue 4 |
+| Full-size scan wire below the baseline's with the reorder pass | not met at 95737b6: 24,311 um against 21,696 um (+12%), from the pass's moves and delay cells; f36701f puts delay cells beside the capturing register and charges moves their measured cost. Known issue 18 |
+| Functional hold of the stitch-only candidate | -10.0 ps at a scan-in port hop, 3.4 ps beyond the noise band |
 | Release 2 (AES-GCM engine, netlist drop with `stitch --previous`) | not started |
 
 ## Known issues
 
 Each item is open, with its reason. Run records are in `runs/`.
 
-1. **Noise band at full size not run.** `make link-noise` runs three baseline
-   reruns with rotated chains and their own router seeds and tabulates the
-   spread. One full-size branch takes about three hours and 17 GB in detailed
-   routing, so no more than two fit at once, and the reruns did not fit in the
-   time after the baseline. The functional bar therefore has no measured
-   noise band at full size. On the reduced block the band was measured once,
-   at the earlier 20 ps hold margin (`runs/link/noise/README.md`), and the
-   instance order is not varied.
+1. **Rerun 3 of the full-size noise band lost its router log.** A second
+   make of the band restarted its detailed-route stage for a few seconds after
+   the first had finished it. The routed database was kept and its stamp set
+   again by hand, and the band takes router violations and routed wire from
+   sign-off for every run (`runs/link/noise/README.md`). The band varies the
+   chain order and the router seed, not the instance order.
 2. **`stitch --previous` is not built.** The command answers that it is not
    built yet. Its rules are in the specification, including a new domain
    segment where moves within a domain cannot restore balance.
 3. **The AES-GCM test block is not started.**
 4. **Shift hold misses at the scan-in ports.** Each scan port is timed
-   against every clock, because a chain may start on any of them. A hop from
-   a scan-in port into a register behind a clock gate then launches at one
-   clock's mean register arrival and captures up to 40 ps later, and neither
-   the stitch nor the flow's repair closes it. The full-size candidate misses
-   at 4 such hops (worst -17.9 ps at FF), the baseline at 3. Timing each port
-   against its own chain's clock, or delay cells on port hops in the reorder
-   pass, would remove them.
-5. **Reorder leaves hops without room to the flow.** At full size 94 of
-   10,858 hops found no free site for a delay cell within 10 um and are left
-   to the flow's hold repair (run 4). Delay cells are sized from Liberty tables
-   and not by the timer, the SPEF route of the pass is untested, and the pass
-   inside a flow session builds its library from the fast corner alone. The
-   reorder pass has not yet run on the clock-net-weighted stitch.
-6. **CI takes about 27 minutes**, against an aim of 20. Detailed routing of
-   the reduced block is most of it, and the reduced block has about 4,900
-   cells where about 3,000 were planned.
+   against every clock's mean register arrival, because a chain may start on
+   any of them, and no repair of the flow sees those hops. The reorder pass
+   now times and repairs them: the reduced block meets shift hold at sign-off
+   (95737b6), but at full size the hop from `scan_in[7]`, repaired to the
+   10 ps margin at placement, routed at -2.7 ps. Port hops are now repaired
+   to twice the margin (f36701f), not yet judged at full size. The stitch
+   alone leaves the port hops to the flow and misses at 4 of them (-17.9 ps),
+   which also costs it functional hold beyond the noise band.
+5. **Reorder leaves hops without room to the flow.** At full size 22 of
+   10,858 hops found no free site for a delay cell within 10 um (in the receive
+   FIFO's register array) and are left to the flow's hold repair. Delay cells
+   are sized from Liberty tables and not by the timer, the SPEF route of the
+   pass is untested, and the pass inside a flow session builds its library
+   from the fast corner alone. The search weighs only the eight nearest
+   registers of each domain, so it can miss a cheaper swap further away.
+6. **CI takes 28 to 30 minutes**, against an aim of 20, with full-size runs
+   on the machine. Detailed routing of the reduced block is most of it, and
+   the reduced block has about 4,900 cells where about 3,000 were planned.
 7. **Stage keys hash the inputs' absolute paths.** `link_hash` feeds
    `sha256sum` the paths as make sees them, so a checkout in another folder
    computes other keys and rebuilds every stage, although the content is the
@@ -162,20 +162,28 @@ Each item is open, with its reason. Run records are in `runs/`.
     repair, the hold repairs may use the delay cells HB1xp67 to HB4xp67 that
     the platform bars, and the tree is built from BUFx12
     (`flow/branch.mk`, `flow/branch_repair.tcl`).
-16. **The full-size candidate and reorder runs come from a second checkout.**
-    The first candidate of run 4 (stitch by distance alone) was stopped in
-    detailed routing to make room for the stitch with the clock-net weight,
-    which was rebuilt in another folder with its own start database from the
-    same sources (known issue 7). The reorder branch there uses the stitch by
-    distance alone.
-17. **Slew limits fail in both full-size branches.** Sign-off finds 165
-    (baseline) and 28 (candidate) pins over 320 ps, at cells that timing
-    repair cloned, and the baseline's clock slew reaches 67 ps at four
-    registers against 60.
-18. **Verify does not follow a resized lockup latch, and reorder costs scan
-    wire.** On the full-size reorder branch the flow's repair resized a
-    lockup latch from DLLx1 to DLLx2, and verify stopped tracing there (73
-    faults), although the netlist is connected and the shift bench passes 16
-    of 16 chains. The reorder's 3,461 delay cells put its routed scan wire at
-    33,061 um, above the baseline's 21,696 um (`runs/link/README.md`).
-
+16. **The full-size candidate and reorder runs come from other checkouts.**
+    The stage keys hash paths (known issue 7), so the candidate of run 4 and
+    the reorder branch at 95737b6 were built in a second checkout and the
+    reorder branch at f36701f in a third, each with its own start database
+    rebuilt from the same sources. The start databases of the first two were
+    compared instance by instance and match.
+17. **Slew limits fail in every full-size branch.** Sign-off finds 165
+    (baseline), 28 (candidate) and 3 (reorder, 95737b6) pins over 320 ps, at
+    cells that timing repair cloned, and the baseline's clock slew reaches
+    67 ps at four registers against 60.
+18. **The reorder pass costs scan wire.** At 95737b6 the full-size reorder
+    branch routed 24,311 um of scan wire against the baseline's 21,696 um and
+    the stitch-only candidate's 20,007 um. Its moves added about 915 um of
+    order to save 173 delay cells, and its 1,755 delay cells, placed beside
+    their launching registers, cost about 1.9 um each, far more than the
+    flow's hold buffers beside the capturing pin. On the reduced block the
+    reorder branch is 1.2% above a baseline on the same start, because the
+    stitch's clock-net weight lengthens the order there (1,927.9 um against
+    1,766.6 um at placement). Commit f36701f places delay cells beside the
+    capturing register and charges a move 2 um per delay cell; its full-size
+    run was routing at the last commit (`runs/link/reorder/README.md`).
+19. **Some rules of the port-hop repair are tested only on forced cases.** A
+    new first register on the other edge (which the search never produces,
+    because moves stay in one domain) is tested on an edited clock edge, and
+    the hop to a scan-out port is not timed by the pass.

@@ -20,6 +20,14 @@ HOME=$(mktemp -d) CI=true bash .ci/run
 `build/` is then made as a plain folder, and every stage runs from the RTL.
 The flow has six cores (`CI_CORES`).
 
+## Run 7 (commit 4d8bdcb)
+
+After the reorder pass's delay cells moved beside the capturing register and
+port hops got twice the margin, from a clean clone in `/tmp/ci-s6c` with an
+empty home folder, beside one full-size detailed route: `make test` passed in
+1,705 s (unit and developer tests 430 s, `make link-ci` 789 s, planted faults
+486 s, 3 of 3 caught).
+
 ## Run 6 (commit 95737b6)
 
 The same check after the change to delay-cell placement, from a clean clone
