@@ -262,3 +262,32 @@ DLLx1 to DLLx2, which verify does not take as a lockup latch. The shift bench
 shifts through it. The scan wire is half again the baseline's, because the
 reorder's 3,461 delay cells stand on scan-only branches.
 
+
+## Run 5: port hops, the noise band and the reorder branch on the clock-net weight
+
+The start database and branch steps are those of run 4. Three changes to the
+tool came first, each from a miss of run 4: the reorder pass times the hop
+from each scan-in port and repairs it (the candidate's 4 shift hold misses
+were all port hops, which no flow repair sees), verify takes a lockup latch
+that the flow resized (the reorder branch's 73 faults), and the pass puts a
+delay cell where it adds the least wire. The noise band's three reruns ran
+beside the reorder branch, two detailed routes at a time.
+
+| Branch, commit | Detailed route | Shift hold, FF | Register setup, SS | Routed scan wire |
+|---|---|---|---|---|
+| baseline, 073a43d | 8,642 s | -7.3 ps | -13.9 ps | 21,696 um |
+| noise reruns 1 to 3 | 6,450 s, 7,247 s, 4,800 s | -8.1, -7.2, -20.0 ps | -5.6, +0.1, -2.0 ps | not measured |
+| candidate, ba3f985 | 7,427 s | -17.9 ps | -19.5 ps | 20,007 um |
+| reorder, 95737b6 | 3,701 s | -2.7 ps | -4.6 ps | 24,311 um |
+
+The reorder branch meets hold on every hop between registers and misses only
+behind `scan_in[7]`, whose hop the pass had repaired to the 10 ps margin at
+placement. Its functional figures are within the noise band, and better than
+the baseline's, but its scan wire is 12% above the baseline's. The records are
+in `reorder/README.md` ("Full size on the clock-net-weighted stitch") and
+`noise/README.md` ("Full size").
+
+Two fixes followed (commit f36701f): delay cells beside the capturing
+register, with a move charged the 1.9 um that a routed delay cell measured
+in place of 10 um, and port hops repaired to twice the margin. That branch
+was rebuilt in a third checkout and was in detailed routing at this commit.
