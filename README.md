@@ -63,8 +63,8 @@ in `runs/link/`, the CI record in `runs/ci/README.md`.
 
 | Item | Evidence |
 |---|---|
-| `make test` passes from a clean clone with an empty home folder | commit 4d8bdcb, 1,705 s under load: unit and developer tests, `make link-ci` with the reorder pass, planted faults 3 of 3 caught (`runs/ci/README.md`, runs 5 to 7) |
-| Reduced link controller stitched, reordered, routed, traced and shifted | `make link-ci` at 4d8bdcb: 1,028 of 1,062 registers on 4 chains of 257; verify, `verify --timing` and the shift bench pass on the routed reorder branch |
+| `make test` passes from a clean clone with an empty home folder | commit 46d4c37, 1,796 s with a full-size route on the machine: unit and developer tests, `make link-ci` with the reorder pass, planted faults 3 of 3 caught (`runs/ci/README.md`, runs 5 to 8) |
+| Reduced link controller stitched, reordered, routed, traced and shifted | `make link-ci` at 46d4c37: 1,028 of 1,062 registers on 4 chains of 257; verify, `verify --timing` and the shift bench pass on the routed reorder branch |
 | Stitch pass under 10 minutes at full size | 48 s for 49,933 instances, load and legalization included (`runs/link/candidate/README.md`, commit ba3f985); the reorder pass takes 18 s to plan (95737b6) |
 | Full-size chains balanced, traced and shifted | routed: 16 chains of 679 or 680, all 10,872 scannable registers, 34 left off with reasons (18 without a scan twin, 16 dont-touch), 51 synchronizer runs kept whole, the 41-register segment in order, 2 lockup latches; verify 0 faults and shift bench 16 of 16 chains on the routed netlist of the candidate (ba3f985) and of the reorder branch (95737b6, `runs/link/reorder/README.md`) |
 | Full-size functional mode no worse than the baseline beyond rerun noise (reorder branch) | 95737b6: register setup -4.6 ps, output setup -14.0 ps, functional hold at FF +4.0 ps, against limits of -27.9, -198.2 and -6.6 ps from the noise band; 0 router violations, no overflow, cell area -3.2% (`runs/link/noise/README.md`) |

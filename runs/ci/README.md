@@ -20,6 +20,13 @@ HOME=$(mktemp -d) CI=true bash .ci/run
 `build/` is then made as a plain folder, and every stage runs from the RTL.
 The flow has six cores (`CI_CORES`).
 
+## Run 8 (commit 46d4c37)
+
+The last code of the session (the noise band's script and its test), from a
+clean clone in `/tmp/ci-s6d` with an empty home folder, beside one full-size
+detailed route: `make test` passed in 1,796 s (unit and developer tests 438
+s, `make link-ci` 855 s, planted faults 502 s, 3 of 3 caught).
+
 ## Run 7 (commit 4d8bdcb)
 
 After the reorder pass's delay cells moved beside the capturing register and
