@@ -312,3 +312,40 @@ on this run's snapshot, the moves fall to 208 and the order's estimate to
 
 The picture was drawn by `flow/candidate_picture.py` from the pass's snapshot
 and chain file.
+
+## Full size at f36701f
+
+The branch was rebuilt in a third checkout with the tool at commit f36701f,
+from a start database rebuilt from the same sources (`make -k reorder-full
+BRANCH_CORES_full=7`). Delay cells now go beside the capturing register, a
+move is charged 2 um per delay cell, and port hops are repaired to twice the
+margin.
+
+```
+kupang-scan: reordered 208 registers: predicted hold misses 1903 before and 1924 after
+kupang-scan: placed 0 lockup latches and 1981 delay cells in free sites, 23 hops without room
+kupang-scan: retimed 10874 hops: worst shift hold -0.0168 ns, 33 below the margin
+```
+
+Stage times were stitch 40 s, place 180 s, tree 525 s, global route 801 s (no
+overflow), detailed route 4,764 s and final 219 s. The flow added 278 and 85
+hold buffers.
+
+| Figure | 95737b6 | f36701f |
+|---|---|---|
+| registers moved, delay cells | 278, 1,755 | 208, 1,981 |
+| order's estimate after the pass | 19,943 um | 18,919 um |
+| verify on `6_final.v` | 0 faults | 0 faults |
+| `verify --timing` (routed SPEF) | 1 fault, -1.4 ps at `scan_in[7]` | 0 faults, worst shift hold +4.6 ps |
+| shift bench | 16 of 16 | 16 of 16 |
+| routed scan wire | 24,311 um | 25,465 um |
+| scan wire on shared functional nets, on scan-only nets | 17,157 um, 7,154 um | 18,016 um, 7,449 um |
+| cell area (flow report) | 7,992.8 um2 | 8,027.5 um2 |
+
+Every scan hop, port hops included, now meets shift hold on the routed
+database by the pass's own check. The scan wire rose instead of falling: the
+order is 1,024 um shorter by the pass's estimate, but the wire on the
+functional nets grew by 859 um and the delay cells are 226 more. Putting the
+cells beside the capturing register did not give them the cost of the flow's
+hold buffers, so the cause of the difference is not yet found, and this
+change is not a fix for the scan-wire miss.
