@@ -82,8 +82,8 @@ in `runs/link/`, the CI record in `runs/ci/README.md`.
 
 | Item | State |
 |---|---|
-| Zero shift hold at full size | not met: the reorder branch (95737b6) misses only behind `scan_in[7]` (-2.7 ps at FF, 2 endpoints) and meets hold on every hop between registers; the candidate misses at 4 port hops (-17.9 ps), the baseline and its reruns at 1 to 4 (-7.2 to -20.0 ps). A reorder branch with port hops repaired to twice the margin (f36701f) was routing at the last commit. Known issue 4 |
-| Full-size scan wire below the baseline's with the reorder pass | not met at 95737b6: 24,311 um against 21,696 um (+12%), from the pass's moves and delay cells; f36701f puts delay cells beside the capturing register and charges moves their measured cost. Known issue 18 |
+| Zero shift hold at full size | the reorder branch at f36701f meets hold on every scan hop by `verify --timing` with the routed SPEF (worst +4.6 ps, port hops included); sign-off timing of that branch was running at the last commit. At 95737b6 sign-off found -2.7 ps behind `scan_in[7]`; the candidate misses at 4 port hops (-17.9 ps), the baseline and its reruns at 1 to 4 (-7.2 to -20.0 ps). Known issue 4 |
+| Full-size scan wire below the baseline's with the reorder pass | not met: 24,311 um at 95737b6 and 25,465 um at f36701f, against 21,696 um, from the pass's delay cells and moves; placing delay cells beside the capturing register made it worse. Known issue 18 |
 | Functional hold of the stitch-only candidate | -10.0 ps at a scan-in port hop, 3.4 ps beyond the noise band |
 | Release 2 (AES-GCM engine, netlist drop with `stitch --previous`) | not started |
 
@@ -107,7 +107,8 @@ Each item is open, with its reason. Run records are in `runs/`.
    now times and repairs them: the reduced block meets shift hold at sign-off
    (95737b6), but at full size the hop from `scan_in[7]`, repaired to the
    10 ps margin at placement, routed at -2.7 ps. Port hops are now repaired
-   to twice the margin (f36701f), not yet judged at full size. The stitch
+   to twice the margin (f36701f), and every scan hop of that full-size branch
+   meets hold by `verify --timing`; its sign-off was not complete. The stitch
    alone leaves the port hops to the flow and misses at 4 of them (-17.9 ps),
    which also costs it functional hold beyond the noise band.
 5. **Reorder leaves hops without room to the flow.** At full size 22 of
@@ -181,8 +182,10 @@ Each item is open, with its reason. Run records are in `runs/`.
     reorder branch is 1.2% above a baseline on the same start, because the
     stitch's clock-net weight lengthens the order there (1,927.9 um against
     1,766.6 um at placement). Commit f36701f places delay cells beside the
-    capturing register and charges a move 2 um per delay cell; its full-size
-    run was routing at the last commit (`runs/link/reorder/README.md`).
+    capturing register and charges a move 2 um per delay cell, and its
+    full-size branch routed 25,465 um, more and not less: the wire on the
+    functional nets grew, and the cause of the flow's cheaper hold buffers is
+    not found (`runs/link/reorder/README.md`).
 19. **Some rules of the port-hop repair are tested only on forced cases.** A
     new first register on the other edge (which the search never produces,
     because moves stay in one domain) is tested on an edited clock edge, and
