@@ -289,5 +289,7 @@ in `reorder/README.md` ("Full size on the clock-net-weighted stitch") and
 
 Two fixes followed (commit f36701f): delay cells beside the capturing
 register, with a move charged the 1.9 um that a routed delay cell measured
-in place of 10 um, and port hops repaired to twice the margin. That branch
-was rebuilt in a third checkout and was in detailed routing at this commit.
+in place of 10 um, and port hops repaired to twice the margin. That branch,
+rebuilt in a third checkout, meets shift hold on every scan hop by `verify
+--timing` with the routed SPEF (worst +4.6 ps), but its routed scan wire rose
+to 25,465 um (`reorder/README.md`, "Full size at f36701f").
