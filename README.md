@@ -68,6 +68,7 @@ in `runs/link/`, the CI record in `runs/ci/README.md`.
 | Stitch pass under 10 minutes at full size | 48 s for 49,933 instances, load and legalization included (`runs/link/candidate/README.md`, commit ba3f985); the reorder pass takes 18 s to plan (95737b6) |
 | Full-size chains balanced, traced and shifted | routed: 16 chains of 679 or 680, all 10,872 scannable registers, 34 left off with reasons (18 without a scan twin, 16 dont-touch), 51 synchronizer runs kept whole, the 41-register segment in order, 2 lockup latches; verify 0 faults and shift bench 16 of 16 chains on the routed netlist of the candidate (ba3f985) and of the reorder branch (95737b6, `runs/link/reorder/README.md`) |
 | Full-size functional mode no worse than the baseline beyond rerun noise (reorder branch) | 95737b6: register setup -4.6 ps, output setup -14.0 ps, functional hold at FF +4.0 ps, against limits of -27.9, -198.2 and -6.6 ps from the noise band; 0 router violations, no overflow, cell area -3.2% (`runs/link/noise/README.md`) |
+| Zero shift hold at full size (reorder branch) | f36701f: sign-off's shift hold at FF passes (worst +7.3 ps) and `verify --timing` with the routed SPEF finds no miss on any scan hop (worst +4.6 ps, port hops included); its one sign-off slack miss is functional register setup, -5.5 ps, within the noise band (`runs/link/reorder/README.md`). The candidate misses at 4 port hops, the baseline and its reruns at 1 to 4 |
 | Full-size noise band | three baseline reruns with rotated chains and their own router seeds, signed off and tabulated by `make link-noise` (`runs/link/noise/README.md`, commit ebcffc5) |
 | Full-size scan wire below the baseline's (stitch only) | the candidate's 20,007 um against 21,696 um routed, same start (`kupang-scan scan-wire`, run 4); the reorder branch is above it (Open) |
 | Full-size equivalence with scan off | sign-off `equiv` passes on the baseline, the candidate and the reorder branch |
@@ -82,7 +83,6 @@ in `runs/link/`, the CI record in `runs/ci/README.md`.
 
 | Item | State |
 |---|---|
-| Zero shift hold at full size | the reorder branch at f36701f meets hold on every scan hop by `verify --timing` with the routed SPEF (worst +4.6 ps, port hops included); sign-off timing of that branch was running at the last commit. At 95737b6 sign-off found -2.7 ps behind `scan_in[7]`; the candidate misses at 4 port hops (-17.9 ps), the baseline and its reruns at 1 to 4 (-7.2 to -20.0 ps). Known issue 4 |
 | Full-size scan wire below the baseline's with the reorder pass | not met: 24,311 um at 95737b6 and 25,465 um at f36701f, against 21,696 um, from the pass's delay cells and moves; placing delay cells beside the capturing register made it worse. Known issue 18 |
 | Functional hold of the stitch-only candidate | -10.0 ps at a scan-in port hop, 3.4 ps beyond the noise band |
 | Release 2 (AES-GCM engine, netlist drop with `stitch --previous`) | not started |
@@ -107,8 +107,8 @@ Each item is open, with its reason. Run records are in `runs/`.
    now times and repairs them: the reduced block meets shift hold at sign-off
    (95737b6), but at full size the hop from `scan_in[7]`, repaired to the
    10 ps margin at placement, routed at -2.7 ps. Port hops are now repaired
-   to twice the margin (f36701f), and every scan hop of that full-size branch
-   meets hold by `verify --timing`; its sign-off was not complete. The stitch
+   to twice the margin (f36701f), and that full-size branch meets shift hold
+   at sign-off (worst +7.3 ps at FF). The stitch
    alone leaves the port hops to the flow and misses at 4 of them (-17.9 ps),
    which also costs it functional hold beyond the noise band.
 5. **Reorder leaves hops without room to the flow.** At full size 22 of
