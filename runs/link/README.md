@@ -290,6 +290,7 @@ in `reorder/README.md` ("Full size on the clock-net-weighted stitch") and
 Two fixes followed (commit f36701f): delay cells beside the capturing
 register, with a move charged the 1.9 um that a routed delay cell measured
 in place of 10 um, and port hops repaired to twice the margin. That branch,
-rebuilt in a third checkout, meets shift hold on every scan hop by `verify
---timing` with the routed SPEF (worst +4.6 ps), but its routed scan wire rose
-to 25,465 um (`reorder/README.md`, "Full size at f36701f").
+rebuilt in a third checkout, meets shift hold at sign-off (worst +7.3 ps at
+FF) and on every scan hop by `verify --timing` (worst +4.6 ps), with register
+setup at -5.5 ps inside the noise band, but its routed scan wire rose to
+25,465 um (`reorder/README.md`, "Full size at f36701f").
