@@ -45,6 +45,13 @@ unit:
 	  echo "unit: $$folder"; python3 -m pytest -v $$folder || status=1; \
 	done; exit $$status
 
+# Print every stage key
+# Two checkouts of one commit print the same keys, wherever they lie.
+.PHONY: stage-keys
+stage-keys:
+	@$(foreach var,$(sort $(filter LINK_%_KEY_% BASELINE_KEY_% BRANCH_KEY_% CANDIDATE_%KEY_% \
+	  REORDER_%KEY_% NOISE_%KEY_% RELEASE_%KEY_%,$(.VARIABLES))),echo '$(var) $($(var))';)
+
 # Run the planted faults
 faults:
 	@test -f $(ROOT)/tests/faults/table.toml || { \

@@ -45,7 +45,6 @@ BRANCH_FILES_cts = $(filter %_cts.tcl,$(BRANCH_HOOKS)) $(LINK_ROOT)/flow/branch_
 BRANCH_FILES_grt = $(filter %route.tcl %grt.tcl,$(BRANCH_HOOKS))
 BRANCH_FILES_final = $(filter %final_report.tcl,$(BRANCH_HOOKS))
 BRANCH_FILES_place = $(LINK_ROOT)/flow/branch_pre_resize.tcl \
-  $(sort $(wildcard $(LINK_ROOT)/tests/cases/link/orfs/*.mk)) \
   $(filter-out $(BRANCH_FILES_cts) $(BRANCH_FILES_grt) $(BRANCH_FILES_final),$(BRANCH_HOOKS))
 BRANCH_FILES_route =
 BRANCH_FILES_gds =
@@ -116,6 +115,7 @@ endef
 define branch_stage
 
 BRANCH_KEY_$(1)_$(2)_$(3) := $$(call link_hash,$(LINK_ROOT)/flow/branch.mk $$(BRANCH_FILES_$(3)) \
+  $$(if $$(filter place,$(3)),$(LINK_ROOT)/$(LINK_SETTINGS) $$(LINK_CONFIG_$(1))) \
   $$(if $$(filter cts,$(3)),$$(BRANCH_HOOK_$(1)_$(2))),$$(BRANCH_KEY_$(1)_$(2)_$(4)) $$(BRANCH_EXTRA_$(1)_$(2)))
 
 $$(BRANCH_STAMPS_$(1)_$(2))/$(3)-$$(BRANCH_KEY_$(1)_$(2)_$(3)): | $$(BRANCH_STAMPS_$(1)_$(2))/$(4)-$$(BRANCH_KEY_$(1)_$(2)_$(4))

@@ -23,8 +23,11 @@ LINK_ORFS_ARGS = \
 # Stage keys
 # Each key hashes the content of a stage's own inputs and the key of the stage
 # before it, so a stamp named after the key exists only for what was built.
+# Paths inside the checkout are hashed relative to its root, so that another
+# checkout of the same commit computes the same keys and reuses the stages.
 LINK_TOOLS := $(shell { openroad -version; yosys -V; } 2>&1 | tr '\n' ' ')
-link_hash = $(shell cd $(LINK_ROOT) && { echo '$(2)'; sha256sum $(1); } | sha256sum | cut -c1-16)
+link_hash = $(shell cd $(LINK_ROOT) && { echo '$(subst $(LINK_ROOT)/,,$(2))'; \
+  sha256sum $(1) | sed 's|$(LINK_ROOT)/||'; } | sha256sum | cut -c1-16)
 
 LINK_RTL_DIR ?= $(LINK_ROOT)/tests/cases/link/rtl
 override LINK_RTL_DIR := $(abspath $(LINK_RTL_DIR))
