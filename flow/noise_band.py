@@ -24,8 +24,14 @@ FLOW_FIGURES = [
 SIGNOFF_REQUIRED = ("router_violations", "wire_length_um")
 
 
+# Readers raise this, so a caller can turn a bad input into a failed row.
+# Left uncaught it exits with status 1 and prints the message, as sys.exit does.
+class BandError(SystemExit):
+    pass
+
+
 def fail(message):
-    sys.exit(f"noise_band: error: {message}")
+    raise BandError(f"noise_band: error: {message}")
 
 
 def overflow(log):
@@ -83,20 +89,26 @@ def signoff_figures(report):
     slack = (data.get("checks") or {}).get("slack")
     if not slack or not slack.get("items"):
         fail(f"{report} has no slack items")
-    names = set()
-    for item in slack["items"]:
-        if not SLACK_ITEM.match(item.get("name", "")):
+    values = slack_values(report, slack["items"])
+    for name, value in values.items():
+        found[f"signoff.{name.replace('/', '_')}_ns"] = value
+    if len(values) != 12:
+        fail(f"{report} has {len(values)} functional slack items, not 12")
+    return found
+
+
+def slack_values(report, items, pattern=SLACK_ITEM):
+    values = {}
+    for item in items:
+        if not pattern.match(item.get("name", "")):
             continue
         match = SLACK_TEXT.match(item.get("text", ""))
         if not match:
             fail(f"{report}: slack item {item['name']} reads '{item.get('text')}'")
-        if item["name"] in names:
+        if item["name"] in values:
             fail(f"{report} has slack item {item['name']} twice")
-        names.add(item["name"])
-        found[f"signoff.{item['name'].replace('/', '_')}_ns"] = float(match.group(1))
-    if len(names) != 12:
-        fail(f"{report} has {len(names)} functional slack items, not 12")
-    return found
+        values[item["name"]] = float(match.group(1))
+    return values
 
 
 def main():
