@@ -51,15 +51,19 @@ below. Cell area passes at 1.02 times the baseline's at most. Scan wire
 passes strictly below the baseline's, and a scan-wire result that lists
 problems fails.
 
-Lockup result: JSON with "status" ("pass", "fail" or "nothing to check"),
-"lockups" and "mismatches" (a count or a list). It passes with status pass,
-no mismatch and at least one lockup. "nothing to check" passes only where
-the chain file holds no lockup latch, and anything else fails.
+Lockup result: JSON with "status" or "result" ("pass", "fail" or "nothing
+to check", the last also spelt "nothing_to_check"), "lockups" and
+"mismatches" (each a count or a list), optional "reasons" (a list) and, if
+it has one, "format" "kupang-lockup-bench 1". It passes with status pass, no
+mismatch, no reason and as many lockups as the chain file holds, at least
+one. "nothing to check" passes only where the chain file holds no lockup
+latch, and anything else fails.
 
 Exit status: 0 when no row fails, 1 when a row fails (both files are still
 written), 2 on bad usage or an output folder that cannot be written.
 """
 
+LOCKUP_FORMAT = "kupang-lockup-bench 1"
 SLACK_UNIT = 1000.0
 AREA_GROWTH = 1.02
 ANY_ITEM = re.compile("")
@@ -416,22 +420,30 @@ def lockups_structure(run, row):
 
 def lockups_simulation(run, row):
     data = need(run.lockup, "--lockup")
-    status = data.get("status")
+    if "format" in data and data["format"] != LOCKUP_FORMAT:
+        raise Missing(f"{run.args.lockup} is not a {LOCKUP_FORMAT} result")
+    status = str(data.get("status", data.get("result"))).replace("_", " ")
     if status not in ("pass", "fail", "nothing to check"):
         raise Missing(f"{run.args.lockup} has status {status!r}")
-    count = number(data.get("lockups"), "lockup-bench lockups")
-    mismatches = data.get("mismatches")
-    if isinstance(mismatches, list):
-        mismatches = len(mismatches)
-    mismatches = number(mismatches, "lockup-bench mismatches")
-    row.update(release=f"{mismatches} mismatches over {count} lockups", note=f"status {status}")
+    counts = []
+    for key in ("lockups", "mismatches"):
+        value = data.get(key)
+        if isinstance(value, list):
+            value = len(value)
+        elif status == "nothing to check" and value is None:
+            value = 0
+        counts.append(number(value, f"lockup-bench {key}"))
+    count, mismatches = counts
+    reasons = data.get("reasons") or []
+    row.update(release=f"{mismatches} mismatches over {count} lockups",
+               note="; ".join([f"status {status}"] + reasons[:2]))
     row["values"].update(release=mismatches, limit=0)
     in_chains = sum(latches for _, latches in chain_cells(run).values())
     if count != in_chains:
         row["note"] += f", the chain file holds {in_chains} lockups"
     elif status == "nothing to check":
         row["result"] = "PASS" if count == 0 else "FAIL"
-    elif status == "pass" and mismatches == 0 and count > 0:
+    elif status == "pass" and mismatches == 0 and count > 0 and not reasons:
         row["result"] = "PASS"
 
 
