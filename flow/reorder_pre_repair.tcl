@@ -7,6 +7,8 @@ file delete -force $::env(REORDER_OUT)
 
 # Reorder the stitched chains in this session
 # The pass runs in a second OpenROAD, which imports the tool from the checkout.
+# The flow SDC leaves scan_en free, so the repair below times the scan hops
+# within each clock, and the pass leaves those to it.
 if { [info exists ::env(PYTHONPATH)] && $::env(PYTHONPATH) ne "" } {
   set ::env(PYTHONPATH) $::env(LINK_ROOT):$::env(PYTHONPATH)
 } else {
@@ -18,6 +20,7 @@ ks::reorder_in_session [list \
   config $::env(LINK_SCAN_CONFIG) \
   sdc_shift $::env(REORDER_SHIFT_SDC) \
   chains $::env(REORDER_CHAINS) \
+  flow_hold_repair 1 \
   lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] \
   lib_fast $::env(FAST_LIB_FILES) \
   lib_slow $::env(SLOW_LIB_FILES)]

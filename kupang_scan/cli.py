@@ -60,6 +60,9 @@ def build_parser(chosen=None):
     design_options(reorder, required=True)
     reorder.add_argument("--chains", metavar="F", required=True,
                          help="the chain file of the stitch")
+    reorder.add_argument("--flow-hold-repair", action="store_true",
+                         help="leave hops between registers of one clock to the flow's hold "
+                              "repair, which must time the scan paths after this pass")
 
     for name, module_name, summary in DELEGATED:
         delegated = commands.add_parser(name, help=summary, conflict_handler="resolve")
@@ -88,6 +91,7 @@ def build_parser(chosen=None):
     plan.add_argument("--out", metavar="DIR", required=True)
     plan.add_argument("--previous", metavar="F")
     plan.add_argument("--chains", metavar="F")
+    plan.add_argument("--flow-hold-repair", action="store_true")
 
     retimed = commands.add_parser("retimed", help="add the retimed shift hops to a reorder "
                                                   "report (used by the Tcl layer)")
@@ -273,6 +277,7 @@ def run_reorder(args):
     arguments = dict(inputs, library=library_path, out=out, staging=staging,
                      python=sys.executable)
     arguments["pass"] = "reorder"
+    arguments["flow_hold_repair"] = args.flow_hold_repair
     return openroad_pass("reorder", arguments, staging, out)
 
 
@@ -345,7 +350,8 @@ def run_plan(args):
         f"instances, {len(snapshot.nets)} nets, {len(snapshot.hops)} timed hops "
         f"({time.monotonic() - start:.1f} s)")
     if args.pass_name == "reorder":
-        plan = plan_reorder(snapshot, library, config, chain_data)
+        plan = plan_reorder(snapshot, library, config, chain_data,
+                            flow_hold_repair=args.flow_hold_repair)
     else:
         plan = plan_stitch(snapshot, library, config, previous=previous)
     written = write_results(plan, args.out)

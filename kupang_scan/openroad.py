@@ -81,6 +81,7 @@ def write_arguments(pass_name, args, staging):
     for key in PATH_ARGUMENTS:
         values[key] = absolute(args.get(key) or args.get(key + "_"))
     values["stage"] = str(args.get("stage") or "placed")
+    values["flow_hold_repair"] = "1" if args.get("flow_hold_repair") in (True, 1, "1") else "0"
 
     # Hand the scan configuration over as JSON with the TOML's own keys
     lockup = delay = None

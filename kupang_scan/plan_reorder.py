@@ -104,6 +104,8 @@ class Reorder:
 
     def __init__(self, snapshot, library, config, chain_data, report):
         self.snapshot = snapshot
+        self.flow_hold_repair = False
+        self.left_to_flow = 0
         self.library = library
         self.config = config
         self.progress = Progress(report)
@@ -754,6 +756,15 @@ class Reorder:
             hop.reason = (f"the skew needs {deficit * 1000:.0f} ps, more than two delay cells "
                           f"give ({self.sizer.capacity * 1000:.0f} ps)")
             return hop
+
+        # The flow's own repair puts its buffer between the two pins and lets
+        # the legalizer shift the neighbours, which costs less scan wire than a
+        # free site found with every other cell held.
+        if self.flow_hold_repair and isinstance(launch, Register) \
+                and isinstance(capture, Register) and launch.clock == capture.clock:
+            hop.reason = "left to the flow's hold repair, which times hops within one clock"
+            self.left_to_flow += 1
+            return hop
         names, fast, slow = self.sizer.choose(deficit)
         if setup is not None and setup - slow < 0:
             hop.reason = (f"{len(names)} delay cells would break shift setup at the slow "
@@ -1025,6 +1036,7 @@ class Reorder:
             "lockups_for_skew": self.skew_lockups,
             "delay_cells": len(self.delay_cells),
             "hops_without_room": self.no_room,
+            "hops_left_to_flow": self.left_to_flow,
             "registers_moved": len(self.moved),
             "hops": sum(1 for hop in self.hops if not isinstance(hop.launch, PortLaunch)),
             "port_hops": sum(1 for hop in self.hops if isinstance(hop.launch, PortLaunch)),
@@ -1041,9 +1053,11 @@ class Reorder:
         }
 
 
-def plan_reorder(snapshot, library, config, chain_data, report=show):
+def plan_reorder(snapshot, library, config, chain_data, report=show, flow_hold_repair=False):
     library = check_cells(library, config)
     planner = Reorder(snapshot, library, config, chain_data, report)
+    planner.flow_hold_repair = flow_hold_repair
+    planner.left_to_flow = 0
     planner.width_of = width_function(snapshot, library)
     own = snapshot.own_names or {}
     planner.taken_nets = set(snapshot.nets) | set(own.get("nets", []))
@@ -1083,5 +1097,5 @@ def plan_reorder(snapshot, library, config, chain_data, report=show):
     planner.progress(f"planned {len(edits)} edits: {len(planner.new_lockups)} lockup latches "
                      f"added, {len(planner.removed_lockups)} removed, "
                      f"{len(planner.delay_cells)} delay cells, {len(plan.open_hold)} hops "
-                     "left open")
+                     f"left open ({planner.left_to_flow} of them to the flow's hold repair)")
     return plan

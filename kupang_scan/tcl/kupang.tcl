@@ -1534,6 +1534,9 @@ proc ks::run_planner {snapshot out} {
   if {[ks::argument chains] ne ""} {
     lappend command --chains [ks::argument chains]
   }
+  if {[ks::argument flow_hold_repair 0]} {
+    lappend command --flow-hold-repair
+  }
   ks::say "planning: [join $command { }]"
   set start [clock milliseconds]
   if {[catch {exec {*}$command >@ stdout 2>@ stderr} message options]} {
@@ -1871,6 +1874,7 @@ proc ks::reorder_in_session {options} {
   foreach key {lef lib_fast lib_slow} {
     dict set pass_args $key [ks::argument $key]
   }
+  dict set pass_args flow_hold_repair [expr {[ks::argument flow_hold_repair 0] ? 1 : 0}]
   set json_path [file join $work session_args.json]
   set file [open $json_path w]
   puts $file [ks::json_object $pass_args {lef lib_fast lib_slow}]
