@@ -40,7 +40,9 @@ Command            Does
 ``reorder``        after clock-tree synthesis: times the shift hops with propagated
                    clocks, reorders inside the balance, adds or removes lockup
                    latches, inserts delay cells on scan-only branches and lists
-                   what stays open (``--chains F``, the chain file of the stitch)
+                   what stays open (``--chains F``, the chain file of the stitch);
+                   with ``--flow-hold-repair`` it leaves the hops within one clock
+                   to the flow's hold repair (see Repairs)
 ``verify``         traces every chain of a netlist or database against the SCANDEF
                    and chain file (``--netlist F`` or ``--odb F``, ``--scandef F``,
                    ``--chains F``, ``--config F``, ``--library F`` or ``--lib F``,
@@ -505,6 +507,10 @@ Reason                                              Meaning
 ``N delay cells would break shift setup ...``       the slow corner's setup slack is
                                                     less than the cells' delay
 ``not timed in the shift view``                     the timer has no hold check there
+``no room for a delay cell near INST ...``          no free site within 10 um of the
+                                                    capturing register
+``left to the flow's hold repair, ...``             a hop between registers of one
+                                                    clock, with ``--flow-hold-repair``
 ``below the margin after legalization, ...``        the retimed slack misses, though
                                                     the prediction did not
 ==================================================  ==================================
@@ -525,6 +531,8 @@ Figure                                      Meaning
 ``hops_below_margin_after``
 ``shift_setup_worst_after_ns``              worst slow-corner setup slack, retimed
 ``registers_moved``                         registers that a move or swap placed anew
+``hops_without_room``                       hops listed for want of a free site
+``hops_left_to_flow``                       hops left to the flow's hold repair
 ``delay_cells``, ``lockups_added``,         the repairs, and the lockup latches that the new
 ``lockups_removed``, ``lockups_for_skew``   order no longer needs
 ``scan_wire_estimate_before_um``            scan wire of the stitch's order, by the distance
@@ -733,6 +741,18 @@ What is still predicted to miss is repaired in this order:
    added where the slow corner's setup slack is less than the cells' delay
    with the late derate.
 3. Anything left is listed in ``open_hold`` with its reason.
+
+With ``--flow-hold-repair``, step 2 is skipped for a hop between two
+registers of one clock, which is listed as ``left to the flow's hold repair``.
+Use it where a hold repair follows the pass in the same flow step and its SDC
+leaves the scan enable free, so that it times the scan paths within each
+clock. That repair places its buffer between the two pins and lets the
+legalizer shift the neighbours, whereas the pass holds every other cell and
+takes a free site. On the full-size link block the pass's cells sat 2.2 um
+from each register on average and cost 3.4 um of routed detour per hop,
+against 1.1 um for the flow's own hold buffers. Port hops, hops between
+clocks and skew lockups stay with the pass, because the flow's SDC does not
+time them. ``verify --timing`` and sign-off then judge every hop after routing.
 
 A scan-in port's hop gets its delay cells in the same way, beside the first
 register and fed from the port's last buffer, or is listed. It is repaired to
