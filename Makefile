@@ -49,8 +49,8 @@ unit:
 # Two checkouts of one commit print the same keys, wherever they lie.
 .PHONY: stage-keys
 stage-keys:
-	@$(foreach var,$(sort $(filter LINK_%_KEY_% BASELINE_KEY_% BRANCH_KEY_% CANDIDATE_%KEY_% \
-	  REORDER_%KEY_% NOISE_%KEY_% RELEASE_%KEY_%,$(.VARIABLES))),echo '$(var) $($(var))';)
+	@$(foreach var,$(sort $(foreach name,$(.VARIABLES),$(if $(findstring _KEY_,$(name)),$(name)))), \
+	  echo '$(var) $($(var))';)
 
 # Run the planted faults
 faults:

@@ -20,7 +20,7 @@ KUPANG = PYTHONPATH=$(LINK_ROOT) python3 -m kupang_scan
 # change to a check reruns the checks alone.
 CANDIDATE_TOOL = $(sort $(wildcard $(LINK_ROOT)/kupang_scan/*.py $(LINK_ROOT)/kupang_scan/tcl/*.tcl))
 CANDIDATE_CHECK_MODULES = $(addprefix $(LINK_ROOT)/kupang_scan/,bench.py verify.py netlist.py \
-  scanwire.py wires_or.py)
+  scanwire.py wires_or.py) $(wildcard $(LINK_ROOT)/kupang_scan/lockup_*.py)
 CANDIDATE_STITCH_TOOL = $(filter-out $(CANDIDATE_CHECK_MODULES),$(CANDIDATE_TOOL))
 CANDIDATE_STITCH_SCRIPTS = $(addprefix $(LINK_ROOT)/flow/,candidate_stitch.sh candidate_kit.sh)
 CANDIDATE_CHECK_SCRIPTS = $(addprefix $(LINK_ROOT)/flow/,candidate.mk candidate_kit.sh simlib.py)

@@ -44,7 +44,8 @@ def design_options(parser, required=False):
 
 DELEGATED = [("verify", "verify", "trace every chain against its files"),
              ("shift-bench", "bench", "write a shift testbench"),
-             ("scan-wire", "scanwire", "measure the routed scan wire")]
+             ("scan-wire", "scanwire", "measure the routed scan wire"),
+             ("lockup-bench", "lockup_bench", "simulate with the lockup latch outputs forced")]
 
 
 def build_parser(chosen=None):
