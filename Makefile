@@ -13,6 +13,7 @@ endif
 include $(ROOT)/flow/ci.mk
 include $(ROOT)/flow/noise.mk
 include $(ROOT)/flow/reorder.mk
+include $(ROOT)/flow/release.mk
 
 .DEFAULT_GOAL := test
 
