@@ -21,6 +21,10 @@ CHAINS_FORMAT = "kupang-chains 1"
 DELAY_CELL_UM = 2.0
 LOCKUP_UM = 40.0
 
+# A hop left to the flow's hold repair costs the detour of its buffer, 1.1 um
+# on average at full size, where the flow placed it between the two pins.
+FLOW_BUFFER_UM = 1.1
+
 # No repair after the pass sees a hop from a scan-in port, so it is repaired
 # to twice the margin. One repaired to the margin alone routed 11 ps short.
 PORT_MARGIN_FACTOR = 2.0
@@ -114,6 +118,7 @@ class Reorder:
         self.period = float(chain_data.get("shift", {}).get("period_ns") or SHIFT_PERIOD_NS)
         self.distance = Distance([macro.blocked for macro in snapshot.macros], snapshot.dbu)
         self.cell_penalty = DELAY_CELL_UM * snapshot.dbu
+        self.flow_penalty = FLOW_BUFFER_UM * snapshot.dbu
         self.lockup_penalty = LOCKUP_UM * snapshot.dbu
         self.open_port_penalty = OPEN_PORT_HOP_UM * snapshot.dbu
         self.sizer = DelaySizer(library)
@@ -445,13 +450,18 @@ class Reorder:
             return value
         hold, _ = self.predict(launch, capture)
         if hold is not None and hold < self.margin:
-            value += self.penalty(self.margin - hold)
+            value += self.penalty(self.margin - hold, self.left_to_flow_hop(launch, capture))
         return value
 
-    def penalty(self, deficit):
+    def penalty(self, deficit, by_flow=False):
         if deficit > self.sizer.capacity:
             return self.lockup_penalty
-        return self.cell_penalty * len(self.sizer.choose(deficit)[0])
+        cells = len(self.sizer.choose(deficit)[0])
+        return (self.flow_penalty if by_flow else self.cell_penalty) * cells
+
+    def left_to_flow_hop(self, launch, capture):
+        return (self.flow_hold_repair and isinstance(launch, Register)
+                and isinstance(capture, Register) and launch.clock == capture.clock)
 
     # Moves
 
@@ -760,8 +770,7 @@ class Reorder:
         # The flow's own repair puts its buffer between the two pins and lets
         # the legalizer shift the neighbours, which costs less scan wire than a
         # free site found with every other cell held.
-        if self.flow_hold_repair and isinstance(launch, Register) \
-                and isinstance(capture, Register) and launch.clock == capture.clock:
+        if self.left_to_flow_hop(launch, capture):
             hop.reason = "left to the flow's hold repair, which times hops within one clock"
             self.left_to_flow += 1
             return hop
