@@ -682,7 +682,9 @@ Moves
 The cost of a hop is its wire length plus a penalty where it is predicted
 below ``[margins] hold_ns``. The penalty is 2 um of wire for each delay cell
 that the miss would need, about what one cost in routed scan wire on the
-full-size link block, or 40 um where it would need a lockup latch. A
+full-size link block, or 40 um where it would need a lockup latch. With
+``--flow-hold-repair``, a miss between two registers of one clock costs
+1.1 um a cell instead, the detour of the flow's own hold buffers there. A
 register may move inside its own domain run of its chain, or swap with a
 register of the same domain in another chain, so every length is kept. Only
 moves that lower the total cost are taken, starting from the hops that are
@@ -744,6 +746,9 @@ What is still predicted to miss is repaired in this order:
 
 With ``--flow-hold-repair``, step 2 is skipped for a hop between two
 registers of one clock, which is listed as ``left to the flow's hold repair``.
+A hop that the pass must keep as it stands (a dont-touch net or cell, or cells
+that it did not add) keeps that reason instead, and a skew beyond two delay
+cells still gets its lockup latch.
 Use it where a hold repair follows the pass in the same flow step and its SDC
 leaves the scan enable free, so that it times the scan paths within each
 clock. That repair places its buffer between the two pins and lets the
