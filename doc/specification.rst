@@ -839,6 +839,204 @@ falling-before-rising rule and with the lockup latches that the chain rules
 require. The pass's figure is the number of registers that changed chain or
 position.
 
+Lockup bench
+------------
+
+``kupang-scan lockup-bench`` shows in simulation that the lockup latches of a
+chain file drive only scan inputs. It writes a Verilog testbench that holds two
+copies of the netlist in functional mode and feeds both the same stimulus. In
+one copy the output of every lockup latch is forced away from its own value,
+and every register and output port of the two copies must still match. The
+bench is compiled and run in Icarus, with the cell models that
+``flow/simlib.py`` writes. You run it on a flat routed netlist.
+
+.. code-block:: text
+
+   kupang-scan lockup-bench --netlist 6_final.v --chains link_top.chains.json \
+     --lib-fast F ... --model fakeram7_256x32.v \
+     --clock clk_core=1.7 --clock clk_tx=2.8 --clock clk_rx=2.7 \
+     --reset rst_core_n=0 --reset rst_tx_n=0 --reset rst_rx_n=0 --out DIR
+
+=========================  ==============================================================
+Option                     Meaning
+=========================  ==============================================================
+``--netlist F``            the netlist, or ``--odb F`` to have OpenROAD write it first
+``--chains F``             the chain file, whose cells of kind ``lockup`` are forced
+``--library F``            the scan library, or Liberty with ``--lib F`` or ``--lib-fast F``
+                           (repeatable), which tells flops, latches and clock gates apart
+``--out DIR``              the folder for the bench, the log and the result
+``--clock PORT=NS``        the functional period of a clock port (repeatable)
+``--reset PORT=LEVEL``     a reset port and its asserted level (repeatable)
+``--hold PORT=VALUE``      an input port held at 0 or 1 (repeatable)
+``--cycles N``             cycles of the slowest clock after the reset (2000)
+``--reset-cycles N``       cycles of the slowest clock in reset (8)
+``--seed N``               seed of the stimulus (1)
+``--show N``               mismatches printed and kept in the result (20)
+``--model F``              models of the macros, such as the SRAMs (repeatable)
+``--cell-models F``        cell models to use instead of those of ``flow/simlib.py``
+``--timeout S``            limit on the simulation in seconds (3600)
+``--keep-image``           keeps the compiled image in ``DIR/work``
+=========================  ==============================================================
+
+Stimulus
+~~~~~~~~
+
+The bench drives every input port in one of four ways.
+
+===============  ==================================================================
+Ports            Driven
+===============  ==================================================================
+clocks           every clock of the chain file's ``shift.clocks`` and every port
+                 given with ``--clock``, at the period given there or else at the
+                 chain file's shift period. Each clock falls at 50 ps and then
+                 toggles every half period, so it first rises half a period later
+test controls    every control of the chain file's ``shift.controls``, held at the
+                 inverse of its shift value (scan enable and test mode at 0), and
+                 every port given with ``--hold``
+resets           asserted from time 0, released 25 ps after a grid point once
+                 ``--reset-cycles`` periods of the slowest clock have passed, and
+                 then held
+every other      a new pseudo-random value (Verilog ``$random`` with the seed) 25 ps
+input            after each rising edge of the fastest clock
+===============  ==================================================================
+
+Clock edges fall on a 50 ps grid, so half periods are rounded to a multiple of
+50 ps and a period must be at least 0.2 ns. The stimulus changes 25 ps after a
+grid point, and the cell models delay every flop and latch output by 20 ps, so
+no data change ever meets a clock edge and both copies see the same order of
+events. A clock port that the chain file does not name must be given with
+``--clock``, or the bench drives it as a random input. The run lasts ``--reset-cycles`` plus ``--cycles`` periods of the
+slowest clock, so every clock runs at least ``--cycles`` cycles after the
+reset.
+
+Forcing
+~~~~~~~
+
+The ``so`` pin of every lockup latch of the chain file is forced in the second
+copy from time 0 to the end. Until half of the cycles after the reset have
+passed, the forced value is the inverse of the latch output in the undisturbed
+copy, so it differs at every instant where that output is known. After that,
+it toggles 25 ps after every edge of the latch's clock (the chain file's
+``clock`` of the latch), whatever the undisturbed value. The first phase
+exercises every level against the functional value, and the second still
+moves a latch whose launching register never leaves an unknown or constant
+state.
+
+The bench checks that the forcing reached the loads. At every pin and output
+port on the latch's output net, it counts the samples at which the forced copy
+differs from the undisturbed one and the changes between 0 and 1 in the forced
+copy. Each load must show at least one of each.
+
+Comparison
+~~~~~~~~~~
+
+The bench compares these signals with the four-state ``!==``, so an unknown
+value in both copies is a match.
+
+===============  ==================================================================
+Kind             Signal
+===============  ==================================================================
+flop             the output pin of every instance whose master is a flop in the
+                 scan library
+latch            the output pin of every other latch (the forced latches are left
+                 out)
+clock gate       the output pin of every clock gate
+macro output     every pin of a macro instance that the macro's model declares as
+                 an output
+output port      every output port, except the chains' scan-out ports
+===============  ==================================================================
+
+A sample is taken 3 ps before every grid point at which any clock rises. It is
+labelled with the first such clock in the bench's order and with that clock's
+cycle, which is the number of its rising edges before the sample. At the end,
+the bench counts the compared signals that are unknown in the undisturbed copy.
+
+Every master of the netlist must have a model, either in the cell models or in
+a ``--model`` file. A cell model that uses a sequential primitive must be a
+flop, a latch or a clock gate in the scan library, so that no register goes
+uncompared.
+
+Result
+~~~~~~
+
+The run passes when all of these hold:
+
+- the simulation compiled, ran to its summary within ``--timeout`` and exited
+  with status 0;
+- every line that it printed is one of the bench's own lines or the
+  simulator's ``$finish`` line;
+- no compared signal differed in any sample;
+- every load of every lockup latch saw the forced value differ and toggle.
+
+========  =====================================================================
+Status    Meaning
+========  =====================================================================
+0         pass
+1         fail: a mismatch, a load that the forcing did not reach, a compile or
+          simulator error, a time-out or a line that was not understood
+2         input error: a bad chain file or option, a lockup latch that is not
+          in the netlist or drives nothing, a port that is not an input, a
+          master without a model or a sequential cell missing from the scan
+          library. Nothing is written to ``--out``
+4         nothing to check: the chain file lists no lockup latch. The result
+          says so and no simulation is run
+========  =====================================================================
+
+The command writes these files into ``--out``, named after the design.
+
+========================  ============================================================
+File                      Content
+========================  ============================================================
+``DESIGN.lockup.v``       the testbench, with module ``kupang_lockup_bench``
+``DESIGN.lockup.log``     the simulator's output, followed by the summary with signal
+                          names
+``DESIGN.lockup.json``    the result
+``work/compile.log``      the compiler's output
+``work/netlist.v``        the netlist that OpenROAD wrote, with ``--odb``
+========================  ============================================================
+
+The result is JSON (``kupang-lockup-bench 1``).
+
+.. code-block:: json
+
+   {"format": "kupang-lockup-bench 1", "design": "link_top", "result": "fail",
+    "reasons": ["329135 mismatches in 7228 samples"],
+    "netlist": "6_final.v", "chains": "link_top.chains.json",
+    "clocks": [{"name": "clk_core", "period_ns": 1.7, "from": "option"}],
+    "cycles": 2000, "reset_cycles": 8, "seed": 1,
+    "held": {"scan_en": 0, "test_mode": 0},
+    "resets": [{"port": "rst_core_n", "asserted": 0}],
+    "random_inputs": ["cfg_valid", "cfg_write", "rx_ready"],
+    "schedule": {"steps": 112449, "grid_ns": 0.05, "released_ns": 22.475,
+                 "toggling_ns": 2822.475, "end_ns": 5622.497},
+    "compared": {"clock gate": 23, "flop": 1062, "macro output": 2,
+                 "output port": 10, "total": 1097},
+    "lockups": [{"inst": "ks_lockup_2_0", "chain": "chain2",
+                 "master": "DLLx1_ASAP7_75t_R", "net": "ks_2_0", "clock": "clk_core",
+                 "loads": ["u_rx_port.u_request_sync.stage_q[0]_reg[1]/D",
+                           "u_rx_port.u_request_sync.stage_q[0]_reg[1]/SI"]}],
+    "loads": [{"lockup": "ks_lockup_2_0",
+               "pin": "u_rx_port.u_request_sync.stage_q[0]_reg[1]/D",
+               "differing_samples": 6179, "toggles": 3304}],
+    "samples": 7275, "mismatching_samples": 7228, "mismatches": 329135,
+    "unknown_at_end": 103,
+    "first_mismatches": [{"time_ns": 36.597, "clock": "clk_core", "cycle": 21,
+                          "signal": "u_rx_port.u_request_sync.stage_q[0]_reg[1]/QN",
+                          "kind": "flop", "ref": "0", "forced": "1"}],
+    "unparsed": [], "compile_s": 1.2, "simulate_s": 13.3, "runtime_s": 15.0}
+
+``result`` is ``pass``, ``fail`` or ``nothing_to_check``, and ``reasons``
+lists why a run failed. A load is written as ``INST/PIN`` or ``port BIT``.
+``held`` gives the value of every held port. ``released_ns`` is when the
+resets are released, ``toggling_ns`` when the forcing starts to toggle, and
+``end_ns`` when the run ends. ``mismatches`` counts signals over all samples
+and ``mismatching_samples`` the samples with at least one. ``ref`` and
+``forced`` are the undisturbed and the forced copy's values in binary, most
+significant bit first. ``unparsed`` holds up to 20 lines of simulator output
+that were not understood. The counts and times are ``null`` where the
+simulation stopped before it gave them. A result of ``nothing_to_check`` holds
+only the fields up to ``chains``, and ``lockups`` as an empty list.
+
 Measuring the bars
 ------------------
 
