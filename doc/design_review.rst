@@ -4,7 +4,10 @@ Design review
 The plan was reviewed once before design work. Each finding below is a case
 on which the plan as first written gave a wrong or illegal result. The table gives the fix that the
 design now carries and the test or run that covers it. A second set of cases
-(S1 to S3) came from a later reading of the plan, with nothing run.
+(S1 to S3) came from a later reading of the plan, with nothing run. The third
+set (F1 to F6) is the review of the reorder option that leaves hops within one
+clock to the flow's hold repair (``--flow-hold-repair``), given only the
+requirements and the changed plan.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +126,55 @@ design now carries and the test or run that covers it. A second set of cases
      - Each chain is one ORDERED list in traced order, lockup latches at
        ``BITS 0``, and ``verify`` compares the order exactly.
      - ``tests/unit/test_outputs.py`` (SCANDEF in traced order, read back) and ``tests/unit/test_verify.py`` (order compared exactly)
+   * - F1
+     - A hop that is within one clock in the shift view is not timed by the
+       flow, for example where the flow SDC puts a generated clock on a clock
+       gate's output or a divider that test mode bypasses, or where a flow
+       exception reaches the SI pin. Neither the pass nor the flow repairs it.
+     - high
+     - None in the tool yet. The option is documented with its precondition
+       (the flow's repair runs after the pass and its SDC leaves scan enable
+       free), and the link controller's flow SDC defines no generated clock and
+       no exception to an SI pin. A check of each left hop in the flow's own
+       timer is open.
+     - ``verify --timing`` with the routed SPEF and sign-off's shift hold, both
+       in the full-size release run
+   * - F2
+     - The flow times the hop with a better slack than the shift mode (a clock
+       mux that test mode switches, more hold uncertainty in the shift SDC, a
+       pass margin above the flow's), so the flow stops short of the pass's
+       margin.
+     - high
+     - None in the tool yet, as for F1. The link controller's flow and shift
+       SDCs carry the same uncertainty and derates, no clock passes a test-mode
+       mux, and both margins are 10 ps.
+     - as F1
+   * - F3
+     - The flow's hold repair is off, or repairs another corner or without the
+       derate, so every hop left to it stays open.
+     - medium
+     - None in the tool yet: a retime of the left hops after the flow's repair
+       is open. The link controller's flow repairs hold at both corners with
+       the 5% derate.
+     - as F1
+   * - F4
+     - The hop into a scan-out port is repaired by nobody when the shift SDC
+       checks hold there and the reorder gives a chain a new last register.
+     - medium
+     - Not fixed. The pass does not time scan-out hops (a known issue).
+     - sign-off's output hold in the shift mode, in the release run
+   * - F5
+     - A dont-touch hop would be listed as left to the flow, which cannot edit
+       it.
+     - low
+     - The kept-hop and dont-touch reasons are decided first, so such a hop
+       keeps its own reason.
+     - ``tests/unit/test_flow_hold_repair.py``
+   * - F6
+     - The move search still charged 2 um a cell for a miss that the flow's
+       cheaper buffer will repair, so it could take moves that add wire.
+     - low
+     - With the option, a miss between registers of one clock costs 1.1 um a
+       cell, the flow's measured detour.
+     - ``runs/link/reorder/scan_wire_cause.md`` (the measured figure); no test
+       of the search's choice
