@@ -169,7 +169,8 @@ requirements and the changed plan.
      - low
      - The kept-hop and dont-touch reasons are decided first, so such a hop
        keeps its own reason.
-     - ``tests/unit/test_flow_hold_repair.py``
+     - no test yet; ``tests/unit/test_flow_hold_repair.py`` covers same-clock,
+       cross-clock and port hops only
    * - F6
      - The move search still charged 2 um a cell for a miss that the flow's
        cheaper buffer will repair, so it could take moves that add wire.
