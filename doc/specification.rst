@@ -1055,7 +1055,16 @@ functional mode        sign-off timing in the functional mode, routing, DRC,
 equivalence            sign-off equivalence with scan enable and test mode held
                        at 0, against the unstitched synthesized netlist
 lockup latches         ``kupang-scan verify`` (latches drive only scan inputs)
+                       and ``kupang-scan lockup-bench`` on the routed netlist
 =====================  =========================================================
+
+A figure of the functional mode passes where it is no worse than the
+baseline's of the same run by more than the spread of the noise band (the
+baseline rerun with rotated chains and its own router seeds). Cell area is a
+bar on the cost of scan, so it is read as growth: the release flow passes
+with at most 1.02 times the baseline's cell area, and a smaller area passes.
+The table of a release run also prints the signed difference, so that a
+reader who takes the bar both ways can judge it.
 
 Scan wire is traced back from every SI pin, lockup latch and scan-out port
 through scan-only cells (delay cells, hold buffers, latches) to the first pin
