@@ -6,7 +6,9 @@ RELEASE_INCLUDED := yes
 include $(dir $(lastword $(MAKEFILE_LIST)))reorder.mk
 
 RELEASE_CORES ?= 6
-RELEASE_BAND = $(LINK_ROOT)/runs/link/noise/band_full.md
+# Noise band of each configuration, as make link-noise wrote it
+RELEASE_BAND_full = $(LINK_ROOT)/runs/link/noise/band_full.md
+RELEASE_BAND_reduced = $(LINK_ROOT)/runs/link/noise/band_reduced.md
 RELEASE_SIGNOFF_FILES = $(LINK_ROOT)/flow/release.mk $(NOISE_SIGNOFF_FILES)
 
 # Lockup bench stimulus
@@ -76,7 +78,7 @@ release-$(1): link-census-$(1) \
 	cd $(LINK_ROOT) && python3 flow/release_table.py --out $$(RELEASE_DIR_$(1))/table \
 	  --baseline-signoff $(LINK_BUILD)/signoff/release-$(1)-baseline \
 	  --release-signoff $(LINK_BUILD)/signoff/release-$(1)-reorder \
-	  --band $(RELEASE_BAND) \
+	  --band $(RELEASE_BAND_$(1)) \
 	  --baseline-grt-log $$(BRANCH_DIR_$(1)_baseline)/logs/5_1_grt.log \
 	  --release-grt-log $$(REORDER_DIR_$(1))/logs/5_1_grt.log \
 	  --baseline-wire $$(RELEASE_DIR_$(1))/baseline_wire/baseline.json \
