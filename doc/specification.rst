@@ -846,7 +846,8 @@ Lockup bench
 chain file drive only scan inputs. It writes a Verilog testbench that holds two
 copies of the netlist in functional mode and feeds both the same stimulus. In
 one copy the output of every lockup latch is forced away from its own value,
-and every register and output port of the two copies must still match. The
+and the state and functional inputs of every register and the output ports of
+the two copies must still match. The
 bench is compiled and run in Icarus, with the cell models that
 ``flow/simlib.py`` writes. You run it on a flat routed netlist.
 
@@ -915,12 +916,12 @@ Forcing
 The ``so`` pin of every lockup latch of the chain file is forced in the second
 copy from time 0 to the end. Until half of the cycles after the reset have
 passed, the forced value is the inverse of the latch output in the undisturbed
-copy, so it differs at every instant where that output is known. After that,
-it toggles 25 ps after every edge of the latch's clock (the chain file's
-``clock`` of the latch), whatever the undisturbed value. The first phase
-exercises every level against the functional value, and the second still
-moves a latch whose launching register never leaves an unknown or constant
-state.
+copy, so it differs at every instant. After that, it toggles 25 ps after every
+edge of the latch's clock (the chain file's ``clock`` of the latch), whatever
+the undisturbed value. The toggle also stands in during the first phase while
+the undisturbed output is unknown. The first phase sets every load against the
+functional value, and the second still moves a latch whose launching register
+stays constant.
 
 The bench checks that the forcing reached the loads. At every pin and output
 port on the latch's output net, it counts the samples at which the forced copy
@@ -943,8 +944,16 @@ latch            the output pin of every other latch (the forced latches are lef
 clock gate       the output pin of every clock gate
 macro output     every pin of a macro instance that the macro's model declares as
                  an output
+register input   every other input pin of a register, clock gate or macro, once for
+                 each net, except the ``SI`` pins of scan flops, the ``D`` pins of
+                 the forced latches, and nets that are input ports, constants or
+                 outputs compared above
 output port      every output port, except the chains' scan-out ports
 ===============  ==================================================================
+
+A forced value that reaches a functional pin therefore shows at a register
+input even where no register captures it, for example at the data input of a
+FIFO entry that the stimulus never writes.
 
 A sample is taken 3 ps before every grid point at which any clock rises. It is
 labelled with the first such clock in the bench's order and with that clock's
@@ -999,31 +1008,31 @@ The result is JSON (``kupang-lockup-bench 1``).
 
 .. code-block:: json
 
-   {"format": "kupang-lockup-bench 1", "design": "link_top", "result": "fail",
-    "reasons": ["329135 mismatches in 7228 samples"],
-    "netlist": "6_final.v", "chains": "link_top.chains.json",
-    "clocks": [{"name": "clk_core", "period_ns": 1.7, "from": "option"}],
-    "cycles": 2000, "reset_cycles": 8, "seed": 1,
-    "held": {"scan_en": 0, "test_mode": 0},
-    "resets": [{"port": "rst_core_n", "asserted": 0}],
-    "random_inputs": ["cfg_valid", "cfg_write", "rx_ready"],
-    "schedule": {"steps": 112449, "grid_ns": 0.05, "released_ns": 22.475,
-                 "toggling_ns": 2822.475, "end_ns": 5622.497},
-    "compared": {"clock gate": 23, "flop": 1062, "macro output": 2,
-                 "output port": 10, "total": 1097},
-    "lockups": [{"inst": "ks_lockup_2_0", "chain": "chain2",
-                 "master": "DLLx1_ASAP7_75t_R", "net": "ks_2_0", "clock": "clk_core",
-                 "loads": ["u_rx_port.u_request_sync.stage_q[0]_reg[1]/D",
-                           "u_rx_port.u_request_sync.stage_q[0]_reg[1]/SI"]}],
-    "loads": [{"lockup": "ks_lockup_2_0",
-               "pin": "u_rx_port.u_request_sync.stage_q[0]_reg[1]/D",
-               "differing_samples": 6179, "toggles": 3304}],
-    "samples": 7275, "mismatching_samples": 7228, "mismatches": 329135,
-    "unknown_at_end": 103,
-    "first_mismatches": [{"time_ns": 36.597, "clock": "clk_core", "cycle": 21,
-                          "signal": "u_rx_port.u_request_sync.stage_q[0]_reg[1]/QN",
-                          "kind": "flop", "ref": "0", "forced": "1"}],
-    "unparsed": [], "compile_s": 1.2, "simulate_s": 13.3, "runtime_s": 15.0}
+   {format: kupang-lockup-bench 1, design: link_top, result: fail,
+    reasons: [619633 mismatches in 7275 samples],
+    netlist: 6_final.v, chains: link_top.chains.json,
+    clocks: [{name: clk_core, period_ns: 1.7, from: option}],
+    cycles: 2000, reset_cycles: 8, seed: 1,
+    held: {scan_en: 0, test_mode: 0},
+    resets: [{port: rst_core_n, asserted: 0}],
+    random_inputs: [cfg_valid, cfg_write, rx_ready],
+    schedule: {steps: 112449, grid_ns: 0.05, released_ns: 22.475,
+                 toggling_ns: 2822.475, end_ns: 5622.497},
+    compared: {clock gate: 23, flop: 1062, macro output: 2,
+                 output port: 10, register input: 1228, total: 2325},
+    lockups: [{inst: ks_lockup_2_0, chain: chain2,
+                 master: DLLx1_ASAP7_75t_R, net: ks_2_0, clock: clk_core,
+                 loads: [u_rx_port.u_request_sync.stage_q[0]_reg[1]/D,
+                           u_rx_port.u_request_sync.stage_q[0]_reg[1]/SI]}],
+    loads: [{lockup: ks_lockup_2_0,
+               pin: u_rx_port.u_request_sync.stage_q[0]_reg[1]/D,
+               differing_samples: 6223, toggles: 3344}],
+    samples: 7275, mismatching_samples: 7275, mismatches: 619633,
+    unknown_at_end: 163,
+    first_mismatches: [{time_ns: 0.897, clock: clk_core, cycle: 0,
+                          signal: u_rx_port.u_request_sync.stage_q[0]_reg[1]/D,
+                          kind: register input, ref: x, forced: 0}],
+    unparsed: [], compile_s: 2.0, simulate_s: 35.1, runtime_s: 37.6}
 
 ``result`` is ``pass``, ``fail`` or ``nothing_to_check``, and ``reasons``
 lists why a run failed. A load is written as ``INST/PIN`` or ``port BIT``.

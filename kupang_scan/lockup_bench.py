@@ -238,6 +238,41 @@ def plan_bench(netlist, chains, roles, cells, macros, options):
         listed = ", ".join(sorted(undescribed)[:8])
         raise InputError(f"the scan library does not describe {len(undescribed)} sequential "
                          f"masters of the cell models: {listed}")
+    # functional inputs of registers and macros
+    # A forced value that reaches a register input shows there even where the
+    # register never captures it, for example a FIFO entry that is never
+    # written. Scan inputs are left out, and a net is compared once.
+    covered = set()
+    for instance in netlist.instances.values():
+        kind = roles.kind(instance.master)
+        if kind in ("flop", "latch", "clock_gate") and instance.name not in forced:
+            covered.add(instance.pins.get(roles.output(instance.master)))
+    for instance in netlist.instances.values():
+        master = instance.master
+        kind = roles.kind(master)
+        if master in cells and kind in ("flop", "latch", "clock_gate"):
+            cell = roles.cell(master)
+            outputs = {roles.output(master)}
+            skipped = {(cell.get("scan") or {}).get("si")}
+            if instance.name in forced:
+                skipped.add(cell.get("data"))
+        elif master in macros:
+            outputs = set(model_outputs(macros[master]["body"],
+                                        sorted({pin_base(pin) for pin in instance.pins})))
+            skipped = set()
+        else:
+            continue
+        for pin, net in sorted(instance.pins.items()):
+            if pin_base(pin) in outputs or pin in skipped or net in covered:
+                continue
+            if netlist.constant(net) is not None or netlist.port_bits.get(net) == "input":
+                continue
+            covered.add(net)
+            plan.signals.append({"name": f"{instance.name}/{pin}", "kind": "register input",
+                                 "ref": reference("dut_ref", instance.name, pin),
+                                 "forced": reference("dut_forced", instance.name, pin)})
+
+    # output ports
     scan_outs = {chain["scan_out"] for chain in chains["chains"]}
     for position, port in enumerate(netlist.ports):
         if port.direction != "output" or all(bit in scan_outs for bit in port.bits):
@@ -339,11 +374,13 @@ def write_bench(netlist, plan, options):
 
     # forcing of each lockup output
     # Icarus evaluates a force's right-hand side once unless it is a plain
-    # net, so each forced value goes through a wire of its own.
+    # net, so each forced value goes through a wire of its own. Where the
+    # undisturbed latch is unknown, its inverse would be unknown too, so the
+    # toggle stands in.
     for index, lockup in enumerate(plan.lockups):
         undisturbed = reference("dut_ref", lockup["inst"], lockup["pin"])
-        lines.append(f"  wire bench_force_{index} = bench_phase ? bench_toggle[{index}] : "
-                     f"~{undisturbed};")
+        lines.append(f"  wire bench_force_{index} = bench_phase || (^{undisturbed} === 1'bx) ?"
+                     f" bench_toggle[{index}] : ~{undisturbed};")
     lines += ["  initial begin"]
     for index, lockup in enumerate(plan.lockups):
         lines.append(f"    force {reference('dut_forced', lockup['inst'], lockup['pin'])} = "

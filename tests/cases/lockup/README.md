@@ -15,4 +15,4 @@ You run the bench on either netlist with
       --lib $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib \
       --clock clk_a=1.0 --clock clk_b=1.3 --reset rst_n=0 --cycles 200 --out build/lockup-bench/demo
 
-On `demo.v` it must pass with exit status 0, and on `demo_planted.v` it must fail with exit status 1 and report `b1_reg/QN` and `data_out` as mismatches. A copy of the chain file without the latch gives exit status 4 (nothing to check).
+On `demo.v` it must pass with exit status 0, and on `demo_planted.v` it must fail with exit status 1 and report `b1_reg/D`, `b1_reg/QN` and `data_out` as mismatches. A copy of the chain file without the latch gives exit status 4 (nothing to check).
