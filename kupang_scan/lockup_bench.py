@@ -29,7 +29,8 @@ MODULE_BODY = re.compile(r"^\s*module\s+\\?([\w$]+)\b(.*?)^\s*endmodule", re.MUL
 PRIMITIVE = re.compile(r"^\s*primitive\s+(\w+)\b(.*?)^\s*endprimitive", re.MULTILINE | re.DOTALL)
 FINISH = re.compile(r"^\S+:\d+: \$finish called at \d+ \(\d+[munpf]?s\)$")
 BENCH_LINE = re.compile(r"^lockup bench: (\w+)(?: (.*))?$")
-MISMATCH = re.compile(r"^clock (\d+) cycle (\d+) time ([\d.]+) signal (\d+) ref (\S+) forced (\S+)$")
+MISMATCH = re.compile(r"^clock (\d+) cycle (\d+) time ([\d.]+) signal (\d+) ref (\S+) "
+                      r"forced (\S+)$")
 LOAD = re.compile(r"^(\d+) differing (\d+) toggles (\d+)$")
 TOTALS = re.compile(r"^samples (\d+) mismatching (\d+) mismatches (\d+) time ([\d.]+) "
                     r"unknown (\d+)$")
