@@ -55,6 +55,9 @@ Command            Does
 ``shift-bench``    writes a self-checking Verilog testbench that shifts known
                    patterns through every chain (``--chains F --netlist F
                    --out F``)
+``lockup-bench``   simulates two copies of a netlist in the functional mode, one
+                   with every lockup latch's output forced, and compares them each
+                   cycle (``--netlist F --chains F --out DIR``, see Lockup bench)
 ``replay``         reapplies a change list to a database (``--odb F --changes F
                    --out DIR``) without running the placer
 ``scan-wire``      measures the routed wire that serves the scan path alone

@@ -12,11 +12,10 @@ RELEASE_BAND_reduced = $(LINK_ROOT)/runs/link/noise/band_reduced.md
 RELEASE_SIGNOFF_FILES = $(LINK_ROOT)/flow/release.mk $(NOISE_SIGNOFF_FILES)
 
 # Lockup bench stimulus
-# Resets are held for the bench's reset cycles and then released, and both
-# test controls stay at 0, so the block runs in its functional mode.
+# Resets are held for the bench's reset cycles and then released. The bench
+# holds scan enable and test mode at the inverse of their shift values.
 RELEASE_LOCKUP_ARGS = --clock clk_core=1.7 --clock clk_tx=2.8 --clock clk_rx=2.7 \
-  --reset rst_core_n=0 --reset rst_tx_n=0 --reset rst_rx_n=0 \
-  --hold scan_en=0 --hold test_mode=0
+  --reset rst_core_n=0 --reset rst_tx_n=0 --reset rst_rx_n=0
 
 # Define the release run of one configuration
 # $(1) configuration
