@@ -5,6 +5,7 @@ import argparse
 import json
 import random
 import re
+import shlex
 import shutil
 import subprocess
 import sys
@@ -130,29 +131,66 @@ def quote(value):
     return json.dumps(value)
 
 
-def write_table(rows):
-    out = ["# Planted faults, drawn by tests/faults/plant.py (draw) and run by it (run).",
-           "# A row follows its line when the line is moved or rewritten, and leaves only",
-           "# if it no longer builds or its logic is deleted.", ""]
+def row_text(row):
+    out = ["[[fault]]"]
+    for key in ("id", "file", "line", "operator", "mutant", "check", "drawn", "status"):
+        if key in row:
+            out.append(f"{key} = {quote(row[key])}")
+    return "\n".join(out) + "\n"
+
+
+def append_rows(rows):
+    header = ("# Planted faults, drawn by tests/faults/plant.py (draw) and run by it (run).\n"
+              "# A row follows its line when the line is moved or rewritten, and leaves only\n"
+              "# if it no longer builds or its logic is deleted.\n")
+    text = TABLE.read_text() if TABLE.exists() else header
     for row in rows:
-        out.append("[[fault]]")
-        for key in ("id", "file", "line", "operator", "mutant", "check", "drawn", "status"):
-            if key in row:
-                out.append(f"{key} = {quote(row[key])}")
-        out.append("")
-    TABLE.write_text("\n".join(out))
+        text = text.rstrip("\n") + "\n\n" + row_text(row)
+    TABLE.write_text(text)
+
+
+def next_id():
+    # Count the ids named in comments too, since a row that left is never reused
+    text = TABLE.read_text() if TABLE.exists() else ""
+    used = [int(number) for number in re.findall(r"\bF(\d+)\b", text)]
+    return max(used, default=0) + 1
+
+
+def compiles(text, name):
+    try:
+        compile(text, name, "exec")
+    except SyntaxError:
+        return False
+    return True
+
+
+def builds(path, number, mutant):
+    lines = path.read_text().splitlines()
+    original = lines[number - 1].strip()
+    lines[number - 1] = mutant
+    if path.suffix == ".py":
+        return compiles("\n".join(lines) + "\n", str(path))
+
+    # Reject a deleted Tcl set whose variable is read below, since the read stops there
+    match = re.match(r"set\s+(\w+)\s", original)
+    if match and mutant.strip().startswith("#"):
+        name = re.escape(match.group(1))
+        below = "\n".join(lines[number:])
+        if re.search(r"\$(\{" + name + r"\}|" + name + r"\b)", below):
+            return False
+    return True
 
 
 def draw(args):
-    rows = read_table()
+    rows = []
     rng = random.Random(args.seed)
     files = [ROOT / name for name in args.files]
     for path in files:
         if not path.exists():
             sys.exit(f"plant: no such file {path}")
-    made = 0
+    number_id = next_id()
     attempts = 0
-    while made < args.count:
+    while len(rows) < args.count:
         attempts += 1
         if attempts > 1000:
             sys.exit("plant: no line took an operator")
@@ -164,14 +202,16 @@ def draw(args):
             continue
         if sum(1 for _, other in candidate_lines(path) if other.strip() == line.strip()) != 1:
             continue
-        number_id = max((int(row["id"][1:]) for row in rows), default=0) + 1
+        if not builds(path, number, mutant):
+            print(f"skipped {path.relative_to(ROOT)}:{number} {operator}: the mutant cannot be read")
+            continue
         rows.append({"id": f"F{number_id}", "file": str(path.relative_to(ROOT)),
                      "line": line.strip(), "operator": operator, "mutant": mutant.strip(),
                      "check": args.check, "drawn": f"seed {args.seed}, line {number}",
                      "status": "listed"})
-        made += 1
+        number_id += 1
         print(f"drew {rows[-1]['id']}: {path.relative_to(ROOT)}:{number} {operator}")
-    write_table(rows)
+    append_rows(rows)
 
 
 def plant_copy(row, where):
@@ -200,44 +240,137 @@ def plant_copy(row, where):
     path.write_text("".join(lines))
 
 
+# Check kinds
+# A fault is caught only by a check's own verdict. A mutant that stops the
+# check from reading its input did not build, which is no catch.
+def check_kind(check):
+    words = shlex.split(check)
+    if words[:3] == ["python3", "-m", "pytest"]:
+        return "pytest"
+    if words[:2] == ["signoff", "run"] and "--out" in words[:-1]:
+        return "signoff"
+    return None
+
+
+def signoff_report(check, where):
+    words = shlex.split(check)
+    path = where / words[words.index("--out") + 1] / "report.json"
+    try:
+        return json.loads(path.read_text())
+    except (OSError, ValueError):
+        return None
+
+
+def signoff_items(report):
+    items = {}
+    for check, result in report.get("checks", {}).items():
+        if not result.get("items"):
+            items[check] = (result.get("status"), "")
+        for item in result.get("items", []):
+            items[f"{check}:{item.get('name')}"] = (item.get("status"), item.get("text", ""))
+    return items
+
+
+def judge_pytest(returncode, output):
+    lines = output.splitlines()
+    failed = [line for line in lines if line.startswith("FAILED ")]
+    if returncode == 0:
+        return "missed", []
+    if returncode == 1 and failed:
+        return "caught", failed + [line for line in lines if line.startswith("E   ")][:4]
+    errors = [line for line in lines if line.startswith(("ERROR ", "E   "))][:6]
+    return "not built", [f"pytest exit {returncode} and no test failed"] + errors
+
+
+def judge_signoff(returncode, clean, report):
+    if report is None:
+        return "not built", [f"signoff exit {returncode} and no readable report.json"]
+    items = signoff_items(report)
+    verdict = report.get("verdict")
+    errors = [f"{name}: error {text}".rstrip() for name, (status, text) in items.items()
+              if status == "error"]
+    if returncode == 2 or verdict == "ERROR" or errors:
+        return "not built", [f"signoff exit {returncode}, verdict {verdict}"] + errors
+    turned = [f"{name}: fail {text}".rstrip() for name, (status, text) in items.items()
+              if status == "fail" and clean.get(name, (None,))[0] != "fail"]
+    if returncode == 1 and turned:
+        return "caught", turned
+    return "missed", [f"signoff exit {returncode}, verdict {verdict}, and no item failed that "
+                      "passed on the clean copy"]
+
+
+def run_check(check, where, timeout):
+    try:
+        result = subprocess.run(check, shell=True, cwd=where, capture_output=True, text=True,
+                                timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return None, ""
+    return result.returncode, result.stdout + result.stderr
+
+
+def constraint_or_setting(name):
+    return Path(name).suffix in (".sdc", ".mk") or name.startswith("flow/")
+
+
 def run(args):
     rows = read_table()
     if args.id:
         rows = [row for row in rows if row["id"] in args.id]
-    if len(rows) < 3:
+    elif len(rows) < 3:
         sys.exit("plant: fewer than three planted faults in the table")
+    elif not any(constraint_or_setting(row["file"]) for row in rows):
+        sys.exit("plant: no planted fault in constraints or flow settings")
+    for row in rows:
+        if check_kind(row["check"]) is None:
+            sys.exit(f"plant: {row['id']}: no rule tells a catch from a failed build for "
+                     f"'{row['check']}'")
+
     # Run each check once on a clean copy
     # A check that already fails there would count every fault as caught.
+    clean = {}
     for check in sorted({row["check"] for row in rows}):
         print(f"clean copy: {check}", flush=True)
         with tempfile.TemporaryDirectory(prefix="fault-clean-", dir="/tmp") as temp:
             where = Path(temp)
             plant_copy(None, where)
-            result = subprocess.run(check, shell=True, cwd=where, capture_output=True,
-                                    text=True, timeout=args.timeout)
-        if result.returncode != 0:
-            print("\n".join("    " + line for line in result.stdout.splitlines()[-15:]))
+            returncode, output = run_check(check, where, args.timeout)
+            if check_kind(check) == "signoff":
+                report = signoff_report(check, where)
+                clean[check] = signoff_items(report) if report else {}
+        if returncode != 0:
+            print("\n".join("    " + line for line in output.splitlines()[-15:]))
             sys.exit(f"plant: '{check}' fails on a clean copy, so it can catch nothing")
 
-    caught = missed = 0
+    # Plant each fault in its own copy
+    counts = {"caught": 0, "missed": 0, "not built": 0}
     for row in rows:
         start = time.time()
         print(f"fault {row['id']}: {row['file']} ({row['operator']}) -> {row['mutant']}", flush=True)
         with tempfile.TemporaryDirectory(prefix=f"fault-{row['id']}-", dir="/tmp") as temp:
             where = Path(temp)
             plant_copy(row, where)
-            result = subprocess.run(row["check"], shell=True, cwd=where, capture_output=True,
-                                    text=True, timeout=args.timeout)
+            kind = check_kind(row["check"])
+            planted = where / row["file"]
+            returncode = None
+            if planted.suffix == ".py" and not compiles(planted.read_text(), row["file"]):
+                verdict, lines = "not built", ["the planted file does not compile"]
+            else:
+                returncode, output = run_check(row["check"], where, args.timeout)
+                if returncode is None:
+                    verdict, lines = "not built", [f"timed out after {args.timeout} s"]
+                elif kind == "pytest":
+                    verdict, lines = judge_pytest(returncode, output)
+                else:
+                    verdict, lines = judge_signoff(returncode, clean[row["check"]],
+                                                   signoff_report(row["check"], where))
         seconds = time.time() - start
-        if result.returncode != 0:
-            caught += 1
-            print(f"  caught by '{row['check']}' (exit {result.returncode}, {seconds:.0f} s)")
-        else:
-            missed += 1
-            print(f"  MISSED: '{row['check']}' passed with the fault planted ({seconds:.0f} s)")
-            print("\n".join("    " + line for line in result.stdout.splitlines()[-15:]))
-    print(f"faults: {caught} passed, {missed} failed")
-    sys.exit(1 if missed else 0)
+        counts[verdict] += 1
+        said = {"caught": "caught by", "missed": "MISSED by", "not built": "DID NOT BUILD under"}
+        print(f"  {said[verdict]} '{row['check']}' (exit {returncode}, {seconds:.0f} s)")
+        print("\n".join("    " + line for line in lines))
+    print(f"faults: {counts['caught']} caught, {counts['missed']} missed, "
+          f"{counts['not built']} did not build")
+    sys.exit(0 if counts["caught"] == len(rows) else 1)
 
 
 def main():
