@@ -314,6 +314,10 @@ def constraint_or_setting(name):
 
 def run(args):
     rows = read_table()
+    for row in rows:
+        if row.get("status") == "equivalent":
+            print(f"fault {row['id']}: equivalent, so not run")
+    rows = [row for row in rows if row.get("status") != "equivalent"]
     if args.id:
         rows = [row for row in rows if row["id"] in args.id]
     elif len(rows) < 3:
