@@ -198,8 +198,18 @@ A third run, started between these two in `/tmp/ci-clone`, shared that folder
 with another CI run started at the same time. Its build folder was removed
 under it, so its figures are not used.
 
+## Planted faults
+
+A planted fault is caught only when its check gives a verdict against it.
+From commit 3a5a66a on, a mutant that stops its check from reading its input
+(a Tcl error in an SDC, a Python module that does not import) is reported as
+not built, and fails the part like a missed fault. Runs 3 to 8 counted F3, a
+mutant of that kind, as caught. F3 has left the table, F5 is listed as
+equivalent, F6 is missed, and F7 is caught (`runs/ci/faults.md`, run at
+97d84f5), so the faults part fails until a check catches F6.
+
 ## Not checked in CI
 
 CI runs neither the baseline branch nor the scan-wire measurement, and it no
 longer routes the candidate without the reorder pass. Sign-off is run in CI
-only by the planted fault in the shift SDC.
+only by the planted faults in the shift SDC, as an early run.

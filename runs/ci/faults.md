@@ -1,0 +1,147 @@
+# Planted faults
+
+CI plants each fault of `tests/faults/table.toml` in a fresh copy of the
+checkout and runs the fault's own check there. This is the last part of `make
+test`, and you run it alone with `python3 tests/faults/plant.py run`. The copy
+shares the checkout's build folder, so a fault in a constraint file is judged
+on the reduced candidate's stitched database
+(`build/link-reduced/candidate/stitch/link_top.odb`) that `make link-ci`
+makes. Every check is first run once on a clean copy and must pass there.
+
+## Verdicts
+
+A fault counts as caught only through its check's own verdict. A mutant that
+stops the check from reading its input did not build. That is no catch, and
+it fails the part just as a missed fault does.
+
+| Check | Caught | Did not build |
+|---|---|---|
+| `python3 -m pytest ...` | exit status 1 with at least one `FAILED` test | the planted Python file does not compile, pytest exits with 2 to 5 (collection or import error, interrupt, usage error, nothing collected), or it exits with 1 and reports only `ERROR` entries |
+| `signoff run ... --out DIR` | exit status 1, no check or item in error, and an item of `DIR/report.json` fails that did not fail on the clean copy | `report.json` is missing or unreadable, sign-off exits with 2 or gives the verdict `ERROR`, or any check or item has the status `error` (sign-off's status when a tool stops, on a Tcl error in an SDC for example) |
+
+Any other outcome is a miss, and a time-out counts as a failed build. A check
+of any other kind stops the run, because no rule tells its catches from its
+failed builds. `tests/faults/test_plant.py` feeds each rule a bad input: a
+small pytest project whose module has a syntax error or lacks the name that
+the test imports, and the sign-off report of F3 below.
+
+A row whose status is `equivalent` stays in the table and is not run. The run
+also needs three or more rows, one of them in constraints or flow settings (a
+`.sdc` or `.mk` file, or a file under `flow/`).
+
+## The table at 97d84f5
+
+| Fault | File | Mutation | Check | Verdict |
+|---|---|---|---|---|
+| F2 | `kupang_scan/plan_partition.py` | `least[j] -= delta` deleted | unit tests | caught |
+| F4 | `kupang_scan/plan_select.py` | `reason, detail = "no_scan_twin", ...` deleted | unit tests | caught |
+| F5 | `tests/cases/link/sdc/shift.sdc` | `set_propagated_clock [all_clocks]` deleted | sign-off early run | equivalent, not run |
+| F6 | `tests/cases/link/sdc/shift.sdc` | the `set_max_delay` into the transmit SRAMs deleted | sign-off early run | missed |
+| F7 | `tests/cases/link/sdc/shift.sdc` | the SRAMs' early cell derate of 0.90 deleted | sign-off early run | caught |
+
+F1 and F3 left the table because they did not build. The faults part fails
+at this commit, because F6 is missed.
+
+## Run at 97d84f5
+
+`python3 tests/faults/plant.py run` ran in a clone with a link to its own
+build folder, after `make candidate-stitch-reduced LINK_CORES_reduced=4`. It
+took 737 s on a machine shared with other flow runs (load average 14 to 24).
+Each check passed on its clean copy first.
+
+```
+fault F5: equivalent, so not run
+fault F2: kupang_scan/plan_partition.py (delete) -> pass
+  caught by 'python3 -m pytest -q -x -p no:cacheprovider tests/unit' (exit 1, 181 s)
+    FAILED tests/unit/test_port_matching.py::test_matching_reaches_least_total_distance[0]
+    E       assert 1607 == 1497
+fault F4: kupang_scan/plan_select.py (delete) -> pass
+  caught by 'python3 -m pytest -q -x -p no:cacheprovider tests/unit' (exit 1, 149 s)
+    FAILED tests/unit/test_left_off.py::test_reason_is_given_exactly[no_scan_twin_DFFHQx4]
+    E           AssertionError: kupang-scan plan stitch --snapshot ...
+    E           exit 3
+fault F6: tests/cases/link/sdc/shift.sdc (delete) -> # set_max_delay -ignore_clock_latency -from [get_clocks {clk_core clk_rx}] -to $tx_sram_inputs $shift_period
+  MISSED by 'signoff run signoff/link.toml --early build/link-reduced/candidate/stitch/link_top.odb ...' (exit 0, 29 s)
+    signoff exit 0, verdict PARTIAL, and no item failed that passed on the clean copy
+fault F7: tests/cases/link/sdc/shift.sdc (delete) -> # set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
+  caught by 'signoff run signoff/link.toml --early build/link-reduced/candidate/stitch/link_top.odb ...' (exit 1, 30 s)
+    sdc:derate/shift: fail u_rx.u_buffer.g_row[0].g_column[0].u_macro, u_tx.u_replay.u_buffer.g_row[0].g_column[0].u_macro: derated 5%, with a typical view only (at least 10% each way)
+faults: 3 caught, 1 missed, 0 did not build
+```
+
+Without the deleted line, F2's assignment gives a port matching of 1,607
+where the least total distance is 1,497. F4 is caught by the test's check
+that the planner succeeds. The planner stops in `select_registers` with
+`KeyError: None` (an internal failure, exit status 3) on a register that has
+no scan twin, so the test's own check of the reason is never reached.
+
+## Drawing the constraint rows
+
+The constraint rows are drawn over `tests/cases/link/sdc/shift.sdc` and
+`tests/cases/link/sdc/func.sdc` and checked by sign-off's early run. Sign-off
+reads both files directly, so a fault there is judged in about 30 s and no
+flow stage reruns. A fault in `flow.sdc`, in a flow hook or in the ORFS
+settings reruns the reduced block from that stage, detailed routing included
+(10 to 15 minutes), which CI's time cannot hold. The sign-off configurations
+are left out because they set the judge and not the design.
+
+Each row below was committed before it was run.
+
+| Fault | Seed | Line | Outcome |
+|---|---|---|---|
+| F3 | 20261221 | `shift.sdc` 33 | did not build, left the table |
+| F5 | 20261223 | `shift.sdc` 16 | equivalent, listed and not run |
+| F6 | 20261224 | `shift.sdc` 108 | missed, listed |
+| F7 | 20261225 | `shift.sdc` 47 | caught |
+
+F3 deleted `set scan_data ...`, so the shift SDC stopped at its next line.
+Before the verdict rules, plant.py counted this failure as a catch. With them
+it prints:
+
+```
+fault F3: tests/cases/link/sdc/shift.sdc (delete) -> # set scan_data [get_pins -of_objects $scan_registers -filter "lib_pin_name == D"]
+  DID NOT BUILD under 'signoff run signoff/link.toml --early ...' (exit 1, 7 s)
+    signoff exit 1, verdict FAIL
+    sdc:run: error openroad exited with 1: Error: tests/cases/link/sdc/shift.sdc:37: can't read "scan_data": no such variable; see .../faults/early/timing/shift/SS/sta.log
+    constrained:run: error openroad exited with 1: Error: tests/cases/link/sdc/shift.sdc:37: can't read "scan_data": no such variable; ...
+    exceptions:run: error openroad exited with 1: Error: tests/cases/link/sdc/shift.sdc:37: can't read "scan_data": no such variable; ...
+faults: 0 caught, 0 missed, 1 did not build
+```
+
+The drawer now rejects such a mutant before it becomes a row. It skips the
+deleted `set` of a Tcl variable that is read further down, and a Python
+mutant that does not compile.
+
+F5 removes `set_propagated_clock` from the shift SDC, and every reader gives
+the same result without it. Sign-off times every mode with propagated clocks
+and its early run with ideal ones, the reorder pass and `verify --timing` call
+`set_propagated_clock` themselves after reading the SDC, and the stitch reads
+the SDC before the tree, where the line does not run. Sign-off's `clocks`
+check on the routed reduced reorder branch (the main checkout's last one)
+gave the same 22 items with and without the line.
+
+F6 removes the bound of one shift period on the crossings from `clk_core` and
+`clk_rx` into the transmit SRAMs' inputs. In shift mode all three clocks are
+related, so these paths then get an ordinary setup check at the shift period,
+which the block meets, and the early run has no item that asks for the bound.
+A whole sign-off of `slack`, `constrained` and `exceptions` on the routed
+reduced reorder branch passed too, with and without the line. Only its
+figures moved:
+
+| Figure | Clean | F6 |
+|---|---|---|
+| `exceptions` | 13 | 12 |
+| `excepted_endpoints` | 3,002 | 2,981 |
+| `setup_slack_ns` | 0.3711 | 0.3711 |
+| `hold_slack_ns` | 0.009324 | 0.009324 |
+
+F6 is therefore not equivalent, but no check that the project runs fails on
+it. The missed fault stays listed, and CI's faults part fails until a check
+catches it.
+
+## Not checked
+
+`tests/faults/test_plant.py` is not in the folders that `make unit` runs, so
+CI does not run it yet. It passed 10 of 10 when run by hand. F5's equivalence
+rests on the `clocks` check and on reading the pass's Tcl, and the reorder
+pass was not rerun on the mutant.
