@@ -40,7 +40,7 @@ test:
 # Each folder gets its own pytest, because the developer folders hold modules
 # of the same name (synthetic.py) that one session would import only once.
 # pytest exits with 5 when it collects nothing, and that fails here too.
-UNIT_FOLDERS = tests/unit tests/planner_dev tests/tcl_dev tests/checks_dev tests/reorder_dev
+UNIT_FOLDERS = tests/unit tests/planner_dev tests/tcl_dev tests/checks_dev tests/reorder_dev tests/faults
 unit:
 	@cd $(ROOT) && status=0; for folder in $(UNIT_FOLDERS); do \
 	  echo "unit: $$folder"; python3 -m pytest -v $$folder || status=1; \
