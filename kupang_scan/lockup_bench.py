@@ -8,6 +8,7 @@ import shutil
 import subprocess
 import sys
 import tempfile
+import threading
 import time
 from pathlib import Path
 
@@ -575,20 +576,26 @@ def simulate(bench, netlist_path, models, work, timeout):
     lines = []
     with subprocess.Popen(["vvp", "-n", str(image.resolve())], stdout=subprocess.PIPE,
                           stderr=subprocess.STDOUT, text=True, cwd=work) as process:
-        deadline = time.monotonic() + timeout
+
+        # Kill the simulator at the deadline from a timer, because vvp buffers
+        # its output and a hung or quiet run prints nothing to wake the reader.
+        expired = threading.Event()
+
+        def expire():
+            expired.set()
+            process.kill()
+
+        timer = threading.Timer(timeout, expire)
+        timer.start()
         try:
             for line in process.stdout:
                 lines.append(line.rstrip("\n"))
                 print(line, end="", flush=True)
-                if time.monotonic() > deadline:
-                    process.kill()
-                    raise RuntimeError(f"the simulation ran past {timeout:.0f} s", compile_log,
-                                       lines)
-            process.wait(timeout=max(1.0, deadline - time.monotonic()))
-        except subprocess.TimeoutExpired:
-            process.kill()
-            raise RuntimeError(f"the simulation ran past {timeout:.0f} s", compile_log,
-                               lines) from None
+            process.wait()
+        finally:
+            timer.cancel()
+        if expired.is_set():
+            raise RuntimeError(f"the simulation ran past {timeout:.0f} s", compile_log, lines)
     run_s = time.perf_counter() - began
     say(f"simulated in {run_s:.1f} s")
     return compile_log, lines, process.returncode, compile_s, run_s
