@@ -6,7 +6,9 @@ test`, and you run it alone with `python3 tests/faults/plant.py run`. The copy
 shares the checkout's build folder, so a fault in a constraint file is judged
 on the reduced candidate's stitched database
 (`build/link-reduced/candidate/stitch/link_top.odb`) that `make link-ci`
-makes. Every check is first run once on a clean copy and must pass there.
+makes. That database was stitched with the clean SDCs, and a planted copy
+never restitches it, so a mutant SDC is judged on the clean stitch. Every check
+is first run once on a clean copy and must pass there.
 
 ## Verdicts
 
@@ -78,7 +80,8 @@ no scan twin, so the test's own check of the reason is never reached.
 ## Drawing the constraint rows
 
 The constraint rows are drawn over `tests/cases/link/sdc/shift.sdc` and
-`tests/cases/link/sdc/func.sdc` and checked by sign-off's early run. Sign-off
+`tests/cases/link/sdc/func.sdc` and checked by sign-off's early run, except
+F6, whose check was changed after it was missed (see the next section). Sign-off
 reads both files directly, so a fault there is judged in about 30 s and no
 flow stage reruns. A fault in `flow.sdc`, in a flow hook or in the ORFS
 settings reruns the reduced block from that stage, detailed routing included
@@ -139,9 +142,77 @@ F6 is therefore not equivalent, but no check that the project runs fails on
 it. The missed fault stays listed, and CI's faults part fails until a check
 catches it.
 
+## F6's check
+
+Sign-off's early run missed F6 at 97d84f5, because no check of the project
+asked for the bound. The row keeps its fault, and its check was changed to
+`tests/checks_dev/test_shift_bounds.py`:
+
+```
+python3 -m pytest -q -x -p no:cacheprovider tests/checks_dev/test_shift_bounds.py
+```
+
+The test times the reduced stitched database in openroad with the slow
+Liberty that `flow/candidate_kit.sh` names and the shift SDC of its own
+checkout. It takes `build/link-reduced/candidate/stitch/link_top.odb`, which
+`make link-ci` makes, or the reorder branch's stitch when that is missing.
+Without either it ends in an error and never skips. You can point it at
+another SDC with `KS_SHIFT_SDC`. The test requires the following of the
+transmit SRAM inputs that a path from `clk_core` or `clk_rx` reaches:
+
+- The worst setup path ends at a max-delay bound, not at an ordinary setup
+  check, and so does every other path from those clocks.
+- The bound's required time is 10 ns less the SRAM's library setup time, with
+  no clock latency or uncertainty in it.
+- No hold check starts at `clk_core` or `clk_rx`.
+
+The paths from `clk_tx` must keep their ordinary setup and hold checks. The
+stitched database has ideal clocks with no latency, so the test gives the
+clocks a network latency of 3% (`clk_core`), 4% (`clk_rx`) and 10% (`clk_tx`)
+of the period after reading the SDC. A bound that counts latency then needs
+the data by 10.92 ns and fails. Note that OpenSTA keeps a source latency in the
+arrival of a bound with `-ignore_clock_latency`, so only network latency is
+set.
+
+On the candidate's reduced stitch, each SDC gave the following. The mutants
+are copies of `shift.sdc` with one line changed, passed in `KS_SHIFT_SDC`.
+Each run took about 5 s.
+
+| SDC | Inputs reached | At the bound | Hold checks from `clk_core`, `clk_rx` | Result |
+|---|---|---|---|---|
+| `shift.sdc` | 21 of 42 | 21 | 0 | 5 passed |
+| F6, `set_max_delay` deleted | 21 of 42 | 0, ordinary check, required 10.92 ns | 0 | 1 failed, 4 passed |
+| `-ignore_clock_latency` removed | 21 of 42 | 0, bound with required 10.92 ns | 0 | 1 failed, 4 passed |
+| `set_false_path -hold` deleted | 21 of 42 | 21 | 21 | 1 failed, 4 passed |
+
+`python3 tests/faults/plant.py run --id F6` then printed:
+
+```
+fault F5: equivalent, so not run
+clean copy: python3 -m pytest -q -x -p no:cacheprovider tests/checks_dev/test_shift_bounds.py
+fault F6: tests/cases/link/sdc/shift.sdc (delete) -> # set_max_delay -ignore_clock_latency -from [get_clocks {clk_core clk_rx}] -to $tx_sram_inputs $shift_period
+  caught by 'python3 -m pytest -q -x -p no:cacheprovider tests/checks_dev/test_shift_bounds.py' (exit 1, 7 s)
+    FAILED tests/checks_dev/test_shift_bounds.py::test_worst_setup_path_ends_at_the_bound
+    E       AssertionError: u_tx.u_replay.u_buffer.g_row[0].g_column[0].u_macro/addr_in[0] from clk_rx: ordinary check, required 10.9200 ns, setup 0.0500 ns
+    E         u_tx.u_replay.u_buffer.g_row[0].g_column[0].u_macro/addr_in[1] from clk_rx: ordinary check, required 10.9200 ns, setup 0.0500 ns
+    E         u_tx.u_replay.u_buffer.g_row[0].g_column[0].u_macro/addr_in[2] from clk_rx: ordinary check, required 10.9200 ns, setup 0.0500 ns
+    E         u_tx.u_replay.u_buffer.g_row[0].g_column[0].u_macro/ce_in from clk_rx: ordinary check, required 10.9200 ns, setup 0.0500 ns
+faults: 1 caught, 0 missed, 0 did not build
+```
+
+The planted copy links to the checkout's build folder, so F6 was judged on the
+stitch that `make candidate-stitch-reduced LINK_CORES_reduced=4` had made from
+the clean SDC. The stitch was not rerun with the mutant.
+
 ## Not checked
 
-`tests/faults/test_plant.py` is not in the folders that `make unit` runs, so
-CI does not run it yet. It passed 10 of 10 when run by hand. F5's equivalence
+`tests/checks_dev` runs in `make unit`, which `make test` runs before
+`link-ci`. On a build folder without the reduced stitch, the shift bound test
+therefore ends in an error there. The test does not check that the stitch it
+reads matches the checkout's stage key.
+
+`tests/faults/test_plant.py` was not in the folders that `make unit` ran at
+97d84f5. It is now, and it passed 10 of 10 when `tests/faults` was run alone
+with F6's new check in the table. F5's equivalence
 rests on the `clocks` check and on reading the pass's Tcl, and the reorder
 pass was not rerun on the mutant.
