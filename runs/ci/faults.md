@@ -204,6 +204,50 @@ The planted copy links to the checkout's build folder, so F6 was judged on the
 stitch that `make candidate-stitch-reduced LINK_CORES_reduced=4` had made from
 the clean SDC. The stitch was not rerun with the mutant.
 
+## Run at e461588
+
+`python3 tests/faults/plant.py run` ran in the main checkout at e461588 with
+no uncommitted change, after `make candidate-stitch-reduced
+LINK_CORES_reduced=4`. It stopped before planting any fault, because the unit
+tests fail on a clean copy:
+
+```
+fault F5: equivalent, so not run
+clean copy: python3 -m pytest -q -x -p no:cacheprovider tests/checks_dev/test_shift_bounds.py
+clean copy: python3 -m pytest -q -x -p no:cacheprovider tests/unit
+    E               subprocess.CalledProcessError: Command '['git', '-C', '/tmp/fault-clean-f4eaaqg3/flow', 'rev-parse', 'HEAD']' returned non-zero exit status 128.
+    FAILED tests/unit/test_release_table.py::test_table_files_name_their_generator
+    1 failed, 273 passed in 222.34s (0:03:42)
+plant: 'python3 -m pytest -q -x -p no:cacheprovider tests/unit' fails on a clean copy, so it can catch nothing
+```
+
+The test compares the release table's header with `git rev-parse HEAD`, and a
+planted copy holds the tracked files without a Git repository. The test
+passes in the checkout. So F2 and F4 were not run, and the faults part fails
+at this commit until that test or the copy changes.
+
+The two constraint rows were then run alone with `python3 tests/faults/plant.py
+run --id F6 F7` (71 s). Both checks passed on their clean copies first.
+
+```
+fault F6: tests/cases/link/sdc/shift.sdc (delete) -> # set_max_delay -ignore_clock_latency -from [get_clocks {clk_core clk_rx}] -to $tx_sram_inputs $shift_period
+  caught by 'python3 -m pytest -q -x -p no:cacheprovider tests/checks_dev/test_shift_bounds.py' (exit 1, 6 s)
+    FAILED tests/checks_dev/test_shift_bounds.py::test_worst_setup_path_ends_at_the_bound
+    E       AssertionError: u_tx.u_replay.u_buffer.g_row[0].g_column[0].u_macro/addr_in[0] from clk_rx: ordinary check, required 10.9200 ns, setup 0.0500 ns
+fault F7: tests/cases/link/sdc/shift.sdc (delete) -> # set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
+  caught by 'signoff run signoff/link.toml --early build/link-reduced/candidate/stitch/link_top.odb ...' (exit 1, 28 s)
+    sdc:derate/shift: fail u_rx.u_buffer.g_row[0].g_column[0].u_macro, u_tx.u_replay.u_buffer.g_row[0].g_column[0].u_macro: derated 5%, with a typical view only (at least 10% each way)
+faults: 2 caught, 0 missed, 0 did not build
+```
+
+| Fault | Check | At 97d84f5 | At e461588 |
+|---|---|---|---|
+| F2 | unit tests | caught | not run, unit tests fail on the clean copy |
+| F4 | unit tests | caught | not run, unit tests fail on the clean copy |
+| F5 | sign-off early run | equivalent, not run | equivalent, not run |
+| F6 | sign-off early run, then `test_shift_bounds.py` | missed | caught |
+| F7 | sign-off early run | caught | caught |
+
 ## Not checked
 
 `tests/checks_dev` runs in `make unit`, which `make test` runs before
