@@ -59,10 +59,15 @@ def test_table_files_name_their_generator(good):
     print(lines[0])
     assert re.fullmatch(r"<!--.*-->", lines[0]), lines[0]
     assert "flow/release_table.py" in lines[0], lines[0]
-    head = subprocess.run(["git", "-C", str(SCRIPT.parent), "rev-parse", "HEAD"],
-                          capture_output=True, text=True, check=True).stdout.strip()
-    commit = re.search(r"commit ([0-9a-f]{7,40})", lines[0])
-    assert commit and head.startswith(commit.group(1)), f"{lines[0]} does not name {head}"
+    # A copy outside git, such as a planted-fault copy, names no commit.
+    found = subprocess.run(["git", "-C", str(SCRIPT.parent), "rev-parse", "HEAD"],
+                           capture_output=True, text=True)
+    if found.returncode != 0:
+        assert "commit unknown" in lines[0], f"{lines[0]} names a commit outside git"
+    else:
+        head = found.stdout.strip()
+        commit = re.search(r"commit ([0-9a-f]{7,40})", lines[0])
+        assert commit and head.startswith(commit.group(1)), f"{lines[0]} does not name {head}"
 
     # Check that each row of table.json is a row of table.md
     for row in table.rows():
