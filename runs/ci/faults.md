@@ -260,3 +260,7 @@ reads matches the checkout's stage key.
 with F6's new check in the table. F5's equivalence
 rests on the `clocks` check and on reading the pass's Tcl, and the reorder
 pass was not rerun on the mutant.
+
+The test was later moved to `tests/link_dev/test_shift_bounds.py`, which
+`make link-ci` runs after the stitch, because `make unit` runs before the
+reduced stitch exists in a clean CI run. Row F6's check names the new path.
