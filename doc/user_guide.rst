@@ -1,0 +1,1148 @@
+kupang-scan user guide
+======================
+
+kupang-scan puts scan chains into a placed ASAP7 block and revisits them once
+the clock tree exists. You run it at two points of a block flow. After
+detailed placement, ``stitch`` swaps every scannable register for its scan
+twin, gives the clock gates test control, splits the registers into balanced
+chains across clocks and edges, orders each chain along the placement,
+inserts lockup latches where a chain changes domain and legalizes the result.
+After clock-tree synthesis and before the flow's timing repair, ``reorder``
+times every shift hop with propagated clocks, moves registers within their
+domain where that saves a hold repair, and puts delay cells on the scan-only
+branch of each hop that still misses.
+
+Each pass writes the edited database and netlist, a SCANDEF, a chain file for
+pattern generation, a change list that reapplies the edits, and a report that
+gives a reason for every register left off a chain and every hold path left
+open. A Python planner makes every decision. A Tcl layer inside OpenROAD reads
+the design, hands the planner a snapshot, applies its edits as one
+transaction and legalizes them. A pass that stops writes nothing to its
+output folder and changes none of its inputs.
+
+Four commands judge a stitched block, whatever stitched it. ``verify`` traces
+every chain against the SCANDEF and the chain file, ``verify --timing`` times
+every scan hop in the shift mode, ``shift-bench`` shifts known patterns
+through the netlist in Icarus, and ``scan-wire`` measures the routed wire that
+serves the scan path alone.
+
+The kupang-scan specification, in the same folder as this guide, is the
+reference for every format and rule. This guide names its sections by title
+and does not repeat them.
+
+Getting started
+---------------
+
+You need OpenROAD, Yosys and Icarus Verilog on ``PATH``, ORFS with its asap7
+platform at ``$FLOW_HOME`` (``/opt/orfs/flow`` on the project's machine), and
+Python 3.11 or newer. The tool uses the standard library alone. Some examples
+name files under ``$FLOW_HOME``, so set it in your shell. Every example below
+runs from the repository root as ``python3 -m kupang_scan COMMAND``. If
+you prefer a ``kupang-scan`` command, install the package with
+``python3 -m pip install .``.
+
+The examples use the reduced link controller, a test block of about 4,900
+cells with two SRAMs and the clocks ``clk_core``, ``clk_tx`` and ``clk_rx``.
+Its flow is a set of make targets, and each one builds what the examples
+read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Target
+     - Builds
+     - Time
+   * - ``make link-start-reduced``
+     - the placed start database ``build/link-reduced/start/start.odb``
+     - 2 minutes
+   * - ``make candidate-stitch-reduced``
+     - the flow's own stitch of the start database, in
+       ``build/link-reduced/candidate/stitch/``
+     - seconds
+   * - ``make reorder-routed-reduced``
+     - the branch with the reorder pass, through routing, in
+       ``build/link-reduced/reorder/``
+     - 36 minutes
+
+The times are those of the runs made for this guide (commit ``13023e6``, 4
+cores of a machine shared with other runs). Detailed routing took 31 of the
+branch's 36 minutes. The
+make variables ``LINK_CORES_reduced`` and ``BRANCH_CORES_reduced`` set the
+cores of the start and of a branch (8 and 6 by default). Every stage is keyed
+on the content of its inputs, so a target that is up to date returns at once.
+
+Every pass that reads a design takes the kit's LEF and Liberty files. The
+script ``flow/candidate_kit.sh`` asks ORFS for the lists of a block
+configuration and prints them as options, technology LEF first. The examples
+keep them in the shell variable ``kit``.
+
+.. code-block:: bash
+
+   kit=$(flow/candidate_kit.sh tests/cases/link/orfs/config_reduced.mk)
+   echo $kit
+
+For the reduced link controller this gives three LEFs (technology, standard
+cells and ``fakeram7_256x32``) and six Liberty files a corner: the five RVT
+standard-cell libraries at FF or SS and the SRAM's single view.
+
+Where the passes run in a flow
+------------------------------
+
+The link controller's flow is a worked example of both hooks. Its start
+database is ORFS's ``3_place.odb``, after detailed placement. Each branch
+(``flow/branch.mk``) copies an edited database into its own folder as
+``3_3_place_gp.odb`` and runs ORFS from ``3_4_place_resized`` onwards, so
+``repair_design``, detailed placement, the tree, timing repair and routing all
+see the scan cells.
+
+Stitch after placement
+~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/candidate_stitch.sh`` is the stitch step of the branch. It runs
+``stitch`` on the start database with the kit of the block configuration, the
+shift and functional SDCs and the scan configuration, writes the results into
+the branch's ``stitch`` folder and copies ``link_top.odb`` from there into the
+branch as ``edit/3_3_place_gp.odb``. ``flow/candidate.mk`` wraps this in
+``make candidate-stitch-reduced`` and adds the checks on the routed branch,
+which are described under `Judging a result`_.
+
+Reorder before timing repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reorder pass runs inside the flow's own OpenROAD session, after the tree
+and after whatever the flow does to the clock nets and constraints, and just
+before the first timing repair. The link controller's ORFS settings turn off
+the repair of ORFS's clock-tree step (``SKIP_CTS_REPAIR_TIMING = 1``) and
+repair in their own ``POST_CTS_TCL`` hook, ``flow/common_post_cts.tcl``,
+which first reattaches the SRAM clocks and rereads the constraints. The
+branch steps put ``flow/branch_post_cts.tcl`` in its place. That file renames
+``repair_timing_helper`` so that its first call sources the file named in
+``BRANCH_PRE_REPAIR_TCL`` and then repairs, and it then sources the block's
+own hook. ``flow/reorder.mk`` sets ``BRANCH_PRE_REPAIR_TCL`` to
+``flow/reorder_pre_repair.tcl``, whose core is three commands.
+
+.. code-block:: tcl
+
+   source $::env(LINK_ROOT)/kupang_scan/tcl/kupang.tcl
+   ks::reorder_in_session [list \
+     out $::env(REORDER_OUT) \
+     config $::env(LINK_SCAN_CONFIG) \
+     sdc_shift $::env(REORDER_SHIFT_SDC) \
+     chains $::env(REORDER_CHAINS) \
+     flow_hold_repair 1 \
+     lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] \
+     lib_fast $::env(FAST_LIB_FILES) \
+     lib_slow $::env(SLOW_LIB_FILES)]
+   estimate_parasitics -placement
+
+``ks::reorder_in_session`` writes a copy of the open database, runs the pass
+on the copy in a second OpenROAD, and replays the change list in the session
+under an odb ECO journal, which undoes every edit on an error. The second
+OpenROAD runs ``python3 -m kupang_scan.openroad``, so the package must be
+importable there. The hook puts ``$LINK_ROOT`` on ``PYTHONPATH`` for that
+reason. ``flow_hold_repair 1`` leaves the hops between registers of one clock
+to the repair that follows, as ``--flow-hold-repair`` does on the command
+line. The flow's SDC leaves the scan enable free, so that repair times those
+hops. The final ``estimate_parasitics`` gives the repair estimates for the
+nets that the pass added or rewired.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Variable of the flow
+     - Use in the hook
+   * - ``REORDER_CHAINS``
+     - the chain file of the stitch, ``build/link-reduced/reorder/stitch/link_top.chains.json``
+   * - ``REORDER_OUT``
+     - the pass's output folder, ``build/link-reduced/reorder/reorder``
+   * - ``REORDER_SHIFT_SDC``
+     - the shift SDC, ``tests/cases/link/sdc/shift.sdc``
+   * - ``LINK_SCAN_CONFIG``
+     - the scan configuration
+   * - ``TECH_LEF``, ``SC_LEF``, ``ADDITIONAL_LEFS``
+     - the LEFs, technology first
+   * - ``FAST_LIB_FILES``, ``SLOW_LIB_FILES``
+     - Liberty of both corners, SRAM views included
+
+To do the same in another ORFS flow, set ``SKIP_CTS_REPAIR_TIMING`` to 1 and
+give ``POST_CTS_TCL`` a hook that runs these three commands and then
+``repair_timing_helper``. The chain file must come from the stitch of the
+same netlist. ``flow/reorder_edit.sh`` shows how the reorder branch takes the
+candidate's stitch where one exists for the same key and runs its own
+otherwise.
+
+``make reorder-routed-reduced`` runs this branch through routing. The pass's
+report is printed in the tree stage's log
+(``build/link-reduced/reorder/logs/4_1_cts.log``) and its files are in
+``build/link-reduced/reorder/reorder/``. On the run made for this guide
+(commit ``13023e6``) the pass took 27 s in the session. It moved 2 registers,
+added 6 delay cells, left 15 hops within one clock to the flow's repair, and
+retimed a worst shift hold of -5.2 ps before that repair. After the repair
+and routing, ``verify --timing`` found a worst shift hold of +9.5 ps and no
+miss.
+
+Inputs
+------
+
+Every pass that reads a design takes the same inputs, listed in the
+specification's section *Commands*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Option
+     - Input
+   * - ``--lef F``
+     - technology LEF first, then cell and macro LEFs (repeat the option)
+   * - ``--lib-fast F``, ``--lib-slow F``
+     - Liberty of the fast and the slow corner, SRAM views included (repeat
+       the option, plain or gzipped)
+   * - ``--odb F``
+     - the placed database
+   * - ``--def F --verilog F``
+     - DEF with its Verilog netlist, in place of ``--odb``
+   * - ``--sdc-shift F``
+     - the shift-mode SDC
+   * - ``--sdc-func F``
+     - the functional SDC
+   * - ``--config F``
+     - the scan configuration
+   * - ``--spef-fast F``, ``--spef-slow F``
+     - parasitics, for ``reorder`` and ``verify --timing`` (give both or
+       neither)
+   * - ``--out DIR``
+     - the output folder, whose parent folder must exist
+
+``stitch`` and ``reorder`` ask for ``--sdc-func`` and check that the file
+exists, but neither pass times the functional mode, so its content is not
+read.
+
+The shift SDC is the one that matters. The specification's section *Modes*
+gives what it must hold, and ``tests/cases/link/sdc/shift.sdc`` is an example.
+Every clock port gets the shift period with one waveform. Scan enable is held
+at 1 at the ``SE`` pins of the scan registers, not at its port, because an
+``ICGx1`` whose enable is held at 1 passes no rising edge in OpenSTA. The other
+test controls get their shift values by case analysis. Clocks are propagated
+only when ``clock_tree_built`` is set, which the reorder pass does. The hold
+check at the ``D`` pins of scan registers is removed and their setup check is
+replaced by a bound of one shift period. No exception may reach an ``SI`` pin,
+a lockup latch or a scan port, and ``verify`` fails on one that does.
+
+Scan configuration
+------------------
+
+The scan configuration is a TOML file, given in full in the specification's
+section *Scan configuration*. Names are those of the database, and ``*`` is
+the only wildcard. The reduced link controller's configuration,
+``tests/cases/link/scan_reduced.toml``, reads as follows with the segment cut
+short.
+
+.. code-block:: toml
+
+   chains = 4
+   scan_enable = "scan_en"
+   scan_in = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]"]
+   scan_out = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
+
+   [shift]
+   test_mode = 1
+
+   # Shadow configuration, loaded in a fixed order by the test program
+   [[segment]]
+   name = "cfg_shadow"
+   cells = [
+     "u_cfg.shadow_q_reg[0]",
+     "u_cfg.shadow_q_reg[1]",
+     # up to u_cfg.shadow_q_reg[28]
+   ]
+
+   # Error-injection LFSR
+   [dont_touch]
+   cells = ["u_tx.u_dt_inject.*"]
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Key
+     - Meaning
+     - Reduced link controller
+   * - ``chains``
+     - number of chains
+     - 4
+   * - ``scan_enable``
+     - the scan-enable port
+     - ``scan_en``
+   * - ``scan_in``, ``scan_out``
+     - one port a chain, as many as ``chains``
+     - ``scan_in[0]`` to ``[3]``, ``scan_out[0]`` to ``[3]``
+   * - ``[shift]``
+     - every other test control and its value while shifting
+     - ``test_mode = 1``
+   * - ``[[segment]]``
+     - at most one pre-ordered segment, its cells named exactly and scan-in
+       side first
+     - ``cfg_shadow``, 29 registers
+   * - ``[[exclude]]``
+     - registers kept off the chains, with the reason to print
+     - none
+   * - ``[dont_touch]``
+     - instances treated as dont-touch beside the database's own flags
+     - ``u_tx.u_dt_inject.*``, 16 registers
+   * - ``[cells]``
+     - lockup latches and delay cells, if not the defaults
+     - defaults
+   * - ``[margins] hold_ns``
+     - the reorder pass's routing margin on predicted hold slack
+     - default, 0.010 ns
+
+Chain length sets the tester's shift cycles, so choose the number of chains
+from your shift budget. Each chain holds L or L+1 registers, with L the
+scannable count divided by the number of chains and rounded down. The link
+controller's choice of 4 and 16 chains is derived in its specification,
+section *Number of chains*. The segment counts towards its chain's length and
+must not be longer than a balanced chain.
+
+A missing or unknown key, a port count that differs from ``chains``, or a
+name that matches nothing in the design stops the pass with an input error
+before any edit.
+
+Commands
+--------
+
+``python3 -m kupang_scan COMMAND --help`` lists the options of each command.
+``plan`` and ``retimed`` are called by the Tcl layer and are not meant to be
+run by hand. OpenROAD runs with 4 threads unless the environment variable
+``KUPANG_THREADS`` gives another number.
+
+stitch
+~~~~~~
+
+``stitch`` takes the design inputs above, all but the parasitics, and writes
+its results into ``--out``. The scan library is derived from the Liberty
+files on every run.
+
+.. code-block:: bash
+
+   make link-start-reduced
+   mkdir -p build/guide
+   kit=$(flow/candidate_kit.sh tests/cases/link/orfs/config_reduced.mk)
+   python3 -m kupang_scan stitch $kit --odb build/link-reduced/start/start.odb \
+     --sdc-shift tests/cases/link/sdc/shift.sdc --sdc-func tests/cases/link/sdc/func.sdc \
+     --config tests/cases/link/scan_reduced.toml --out build/guide/stitch
+
+The pass prints its progress as it goes. On the run made for this guide
+(commit ``ce3db3d``) it took 10 s and printed these lines among others.
+
+.. code-block:: text
+
+   kupang-scan: selected 1028 of 1062 registers, 34 left off, 23 clock gates to enable (0.0 s)
+   kupang-scan: found 37 synchronizer runs and a segment of 29 (0.0 s)
+   kupang-scan: partitioned 4 domains over 1 islands into 4 chains (0.0 s)
+   kupang-scan: row capacity holds 1028 swaps and 2 new cells (5170 sites) (0.3 s)
+   kupang-scan: legalized in 0.2 s: 2444 instances moved
+   kupang-scan: stitch: wrote 8 files to .../build/guide/stitch, and its working files to .../build/guide/stitch/work
+
+Its chain file, SCANDEF, change list and netlist were the same, byte for
+byte, as those of ``make candidate-stitch-reduced`` at that commit and at
+``13023e6``. At full size the pass takes under a minute
+(48 s for 49,933 instances, recorded in the link controller's candidate run).
+
+Run ``stitch`` on a database that has not been stitched. A database that
+already holds a lockup latch of an earlier pass (``ks_lockup_*``) is
+refused. The option ``--previous F`` belongs to the incremental stitch, which
+is not built yet and answers with an input error.
+
+reorder
+~~~~~~~
+
+``reorder`` takes the design inputs and ``--chains F``, the chain file of the
+stitch. Every chain cell must still be in the database with a scan or latch
+master. With ``--flow-hold-repair`` the pass leaves every hop between two
+registers of one clock to the flow's hold repair and lists it as left open.
+It still repairs the hops from the scan-in ports and the hops between clocks,
+which the flow's SDC does not time. Use the option only where a hold repair
+that times the scan paths follows the pass. Without ``--spef-fast`` and
+``--spef-slow`` the pass estimates parasitics from placement with the
+platform's wire RC, which it finds under ``$FLOW_HOME``. Its method is in the
+specification's section *Reorder pass*.
+
+The pass is meant to run in the flow's session before timing repair, as
+described above. You can also run it on a database file after the tree. The
+example below runs it again on the tree stage of the reorder branch, which
+already holds the delay cells of the pass and the flow's hold buffers. The
+pass keeps those hops as they stand and lists one in the report only where it
+stays below the margin.
+
+.. code-block:: bash
+
+   make reorder-routed-reduced
+   mkdir -p build/guide
+   kit=$(flow/candidate_kit.sh tests/cases/link/orfs/config_reduced.mk)
+   python3 -m kupang_scan reorder $kit --odb build/link-reduced/reorder/4_cts.odb \
+     --chains build/link-reduced/reorder/reorder/link_top.chains.json \
+     --sdc-shift tests/cases/link/sdc/shift.sdc --sdc-func tests/cases/link/sdc/func.sdc \
+     --config tests/cases/link/scan_reduced.toml --out build/guide/reorder
+
+On the runs made for this guide (commits ``13023e6`` and ``27909c6``) the
+pass took about half a minute. It kept 13 hops and 130 registers in place,
+moved one register, added 6 delay cells and left one hop open at 9.5 ps after
+legalization. With ``--flow-hold-repair`` it added no delay cell and left 6
+hops to the flow.
+
+The reorder pass rewrites the chain file and the SCANDEF. Hand over the
+reorder's files, not the stitch's, once the pass has run.
+
+verify
+~~~~~~
+
+``verify`` traces every chain of a netlist or database and checks it against
+the SCANDEF, the chain file and the scan configuration. It writes
+``DESIGN.verify.json`` and ``DESIGN.verify.txt`` into ``--out`` and prints the
+text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Option
+     - Meaning
+   * - ``--netlist F`` or ``--odb F``
+     - the netlist, or a database whose netlist OpenROAD writes first
+       (``--verilog`` is a second name for ``--netlist``)
+   * - ``--top NAME``
+     - the top module, when the netlist holds several
+   * - ``--scandef F``, ``--chains F``, ``--config F``
+     - the SCANDEF, the chain file and the scan configuration
+   * - ``--library F`` or ``--lib F``
+     - the scan library, or Liberty to derive it from (``--lib-fast`` serves
+       as ``--lib`` when ``--lib`` is not given)
+   * - ``--lef F``
+     - LEF whose pin directions let the check find scan nets with two drivers
+   * - ``--sdc-shift F``
+     - the shift SDC, whose exceptions are checked
+   * - ``--out DIR``
+     - where the reports go (made if missing)
+   * - ``--timing``
+     - also time every scan hop, see below
+
+A netlist carries no dont-touch flags, so ``--netlist`` takes only the
+configuration's ``[dont_touch]`` list, while ``--odb`` also reads the
+database's flags. The link controller's flow runs the check on the routed
+netlist.
+
+.. code-block:: bash
+
+   make reorder-routed-reduced
+   kit=$(flow/candidate_kit.sh tests/cases/link/orfs/config_reduced.mk)
+   python3 -m kupang_scan verify $kit --netlist build/link-reduced/reorder/6_final.v \
+     --scandef build/link-reduced/reorder/reorder/link_top.scandef \
+     --chains build/link-reduced/reorder/reorder/link_top.chains.json \
+     --config tests/cases/link/scan_reduced.toml --sdc-shift tests/cases/link/sdc/shift.sdc \
+     --out build/guide/verify
+
+The run made for this guide ended as follows, with exit status 0.
+
+.. code-block:: text
+
+   chains 4, registers 1062, scannable 1028, on chains 1028, lockups 2, length spread 0
+     chain0: scan_in[0] to scan_out[0], 257 flops, 0 lockups traced
+     chain1: scan_in[1] to scan_out[1], 257 flops, 0 lockups traced
+     chain2: scan_in[2] to scan_out[2], 257 flops, 1 lockups traced
+     chain3: scan_in[3] to scan_out[3], 257 flops, 1 lockups traced
+   left off: dont_touch 16, no_scan_twin 18
+   checks: ports pass, trace pass, drivers pass, scandef pass, coverage pass, scan_enable pass, balance pass, lockups pass, hops pass, synchronizers pass, segment pass, sdc_shift pass
+   shift timing not checked (no --timing)
+   0 faults
+
+verify --timing
+~~~~~~~~~~~~~~~
+
+With ``--timing``, ``verify`` also times the shift mode as sign-off reads it.
+It needs ``--odb``, ``--lib-fast``, ``--lib-slow`` and ``--sdc-shift``, and
+takes ``--spef-fast`` and ``--spef-slow`` where you have them. It writes the
+timer's log as ``DESIGN.verify.timing.log``. The method and its faults are in
+the specification's section *Shift timing check*. Without parasitics the check
+estimates them from the routing guides or from placement.
+
+.. code-block:: bash
+
+   make reorder-routed-reduced
+   kit=$(flow/candidate_kit.sh tests/cases/link/orfs/config_reduced.mk)
+   python3 -m kupang_scan verify $kit --timing --odb build/link-reduced/reorder/6_final.odb \
+     --spef-fast build/link-reduced/reorder/6_final.spef \
+     --spef-slow build/link-reduced/reorder/6_final.spef \
+     --scandef build/link-reduced/reorder/reorder/link_top.scandef \
+     --chains build/link-reduced/reorder/reorder/link_top.chains.json \
+     --config tests/cases/link/scan_reduced.toml --sdc-shift tests/cases/link/sdc/shift.sdc \
+     --out build/guide/timing
+
+The flow extracts one corner, so its SPEF stands for both. On the run made
+for this guide the check took 24 s and found no fault.
+
+.. code-block:: text
+
+   shift timing (parasitics from SPEF): worst hold 0.0095 ns at the fast corner, worst setup 1.8488 ns at the slow corner, over 1030 scan pins and the scan-out ports
+   shift hold violations on scan hops: 0
+   functional hold endpoints that the shift SDC leaves timed and that fail: 0
+   0 faults
+
+Run the check after the clock tree. Before it, the clocks propagate through
+unbuffered nets, and the stitched reduced block showed 502 hold misses that
+say nothing about the tree that the flow will build.
+
+shift-bench
+~~~~~~~~~~~
+
+``shift-bench`` writes a self-checking Verilog testbench that holds the shift
+controls from the chain file, pulses every shift clock at the shift period and
+shifts a known pattern through every chain. With ``--run`` it compiles the
+bench with Icarus and runs it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Option
+     - Meaning
+   * - ``--netlist F`` or ``--odb F``
+     - the netlist to simulate, or a database whose netlist is written beside
+       the bench as ``BENCH.netlist.v``
+   * - ``--top NAME``
+     - the top module, when the netlist holds several
+   * - ``--chains F``
+     - the chain file
+   * - ``--out F``
+     - the testbench file to write (its folder is made if missing)
+   * - ``--margin N``
+     - shift cycles beyond the longest chain, each one a checked bit
+       (default 64)
+   * - ``--run``
+     - compile and simulate the bench
+   * - ``--cell-models F``
+     - cell models with a clock-to-output delay, by default those that
+       ``flow/simlib.py`` writes under ``build/simlib/``
+   * - ``--model F``
+     - a further model, such as an SRAM (repeat the option)
+   * - ``--timeout S``
+     - simulation limit in seconds (default 3600)
+
+Give a model for every macro of the netlist. The platform's model of
+``fakeram7_256x32`` merges new data into the old word, so the link controller
+uses its own, ``tests/cases/link/tb/fakeram7_256x32.v``.
+
+.. code-block:: bash
+
+   make reorder-routed-reduced
+   python3 -m kupang_scan shift-bench --netlist build/link-reduced/reorder/6_final.v \
+     --chains build/link-reduced/reorder/reorder/link_top.chains.json \
+     --out build/guide/bench/shift_bench.v --run \
+     --model tests/cases/link/tb/fakeram7_256x32.v
+
+The bench shifts the longest chain's length plus ``--margin`` cycles, so each
+chain checks ``--margin`` bits that have passed through every cell. On the run
+made for this guide it compiled and ran in 6 s.
+
+.. code-block:: text
+
+   chain chain0: 257 flops, 64 bits checked, 0 mismatches, pass
+   chain chain1: 257 flops, 64 bits checked, 0 mismatches, pass
+   chain chain2: 257 flops, 64 bits checked, 0 mismatches, pass
+   chain chain3: 257 flops, 64 bits checked, 0 mismatches, pass
+   4 passed, 0 failed
+   shift-bench: PASS: 4 passed, 0 failed
+
+scan-wire
+~~~~~~~~~
+
+``scan-wire`` measures the routed wire that serves the scan path alone, traced
+back from every ``SI`` pin, lockup latch and scan-out port through scan-only
+cells to the first pin that also serves functional logic. The rule is in the
+specification's section *Measuring the bars*. It needs no chain file, so it
+measures a branch stitched by another tool alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Option
+     - Meaning
+   * - ``--odb F``
+     - the routed database
+   * - ``--config F``
+     - the scan configuration, for its scan-out ports and lockup cells
+   * - ``--library F`` or ``--lib F``
+     - the scan library, or Liberty to derive it from (``--lib-fast`` serves
+       as ``--lib``)
+   * - ``--chains F``
+     - a chain file whose scan-out ports are added (optional)
+   * - ``--out F``
+     - the JSON result
+
+.. code-block:: bash
+
+   make reorder-routed-reduced
+   kit=$(flow/candidate_kit.sh tests/cases/link/orfs/config_reduced.mk)
+   python3 -m kupang_scan scan-wire $kit --odb build/link-reduced/reorder/6_final.odb \
+     --config tests/cases/link/scan_reduced.toml \
+     --chains build/link-reduced/reorder/reorder/link_top.chains.json \
+     --out build/guide/scan_wire.json
+
+On the run made for this guide it printed ``link_top: 1792.757 um of
+scan-only wire on 1064 nets (34 whole, 1030 shared with functional logic)``.
+
+Compare two branches by measuring both from the same start database.
+``make scan-wire-reduced`` measures the stitch-only branch and the baseline
+branch (OpenROAD's own DFT), and ``make reorder-scan-wire-reduced`` the
+reorder branch.
+
+replay
+~~~~~~
+
+``replay`` applies a change list to a database without running the placer,
+because the list records every position that legalization gave. It takes
+``--odb F``, ``--changes F`` and ``--out DIR``, and it needs the Liberty of
+both corners although the help lists them as optional. Every line is checked
+against the database before any edit, so a list that does not fit changes
+nothing.
+
+.. code-block:: bash
+
+   make candidate-stitch-reduced
+   mkdir -p build/guide
+   kit=$(flow/candidate_kit.sh tests/cases/link/orfs/config_reduced.mk)
+   python3 -m kupang_scan replay $kit --odb build/link-reduced/start/start.odb \
+     --changes build/link-reduced/candidate/stitch/link_top.changes.tcl \
+     --out build/guide/replay
+
+A replay writes ``DESIGN.odb`` and ``DESIGN.v``. On the runs made for this
+guide (commits ``ce3db3d`` and ``13023e6``) the replayed netlist was the same
+as the stitch's, and every instance had the same master, location and
+orientation in both databases.
+
+library
+~~~~~~~
+
+``library`` writes the scan library that the passes derive from Liberty, so
+you can see which cells have a scan twin. It takes ``--lib F ...`` (one or
+more files after one option), ``--out F`` and, for its ``[cells]``, an
+optional ``--config F``. The format is in the specification's section
+*Scan library*.
+
+.. code-block:: bash
+
+   mkdir -p build/guide
+   python3 -m kupang_scan library \
+     --lib $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib \
+     $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
+     --out build/guide/library.json
+
+It prints ``library: 70 cells, 6 of 9 plain flops with a scan twin``. The three
+without one are ``DFFHQx4``, ``DFFLQx4`` and ``DFFASRHQNx1``.
+
+lockup-bench
+~~~~~~~~~~~~
+
+``lockup-bench`` shows in simulation that the lockup latches drive only scan
+inputs, beside the structural check of ``verify``. It simulates two copies of
+the netlist in the functional mode with the same stimulus, forces the output
+of every lockup latch of the chain file away from its own value in one copy,
+and compares the state and functional inputs of every register and macro and
+every output port of the two copies before each rising clock edge. The
+stimulus, the forcing and the result are given in the specification's section
+*Lockup bench*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Option
+     - Meaning
+   * - ``--netlist F`` or ``--odb F``
+     - the flat netlist, or a database whose netlist is written first
+   * - ``--chains F``
+     - the chain file, whose cells of kind ``lockup`` are forced
+   * - ``--library F`` or ``--lib F``
+     - the scan library, or Liberty to derive it from (``--lib-fast`` serves
+       as ``--lib``)
+   * - ``--out DIR``
+     - the folder for the bench, its log and the JSON result
+   * - ``--clock PORT=NS``
+     - the functional period of a clock port (repeat the option)
+   * - ``--reset PORT=LEVEL``
+     - a reset port and its asserted level, released after
+       ``--reset-cycles`` (default 8)
+   * - ``--hold PORT=VALUE``
+     - an input port held at 0 or 1
+   * - ``--cycles N``
+     - cycles of the slowest clock after the reset (default 2000)
+   * - ``--seed N``, ``--show N``
+     - the stimulus seed (1), and how many mismatches are printed (20)
+   * - ``--model F``, ``--cell-models F``
+     - macro models, and cell models in place of those of ``flow/simlib.py``
+   * - ``--timeout S``, ``--keep-image``
+     - the simulation limit in seconds (3600), and keeping the compiled image
+
+The bench holds the chain file's test controls at the inverse of their shift
+values and drives every other input with random values. The chain file's
+clocks run at the shift period unless ``--clock`` gives them their functional
+period. Give every other clock port with ``--clock`` and every reset with
+``--reset``, or the bench drives them as random inputs. A small block in
+``tests/cases/lockup/`` runs in seconds, with a planted variant whose latch
+also drives a functional gate.
+
+.. code-block:: bash
+
+   python3 -m kupang_scan lockup-bench --netlist tests/cases/lockup/demo.v \
+     --chains tests/cases/lockup/demo.chains.json \
+     --lib $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib \
+     --clock clk_a=1.0 --clock clk_b=1.3 --reset rst_n=0 --cycles 200 \
+     --out build/guide/lockup_demo
+
+It passes in about a second. The same command with
+``tests/cases/lockup/demo_planted.v`` fails with exit status 1 and lists the
+mismatches.
+
+On the reduced link controller, give the design's clock periods and its
+three resets, as the release run of ``flow/release.mk`` does.
+
+.. code-block:: bash
+
+   make reorder-routed-reduced
+   kit=$(flow/candidate_kit.sh tests/cases/link/orfs/config_reduced.mk)
+   python3 -m kupang_scan lockup-bench $kit --netlist build/link-reduced/reorder/6_final.v \
+     --chains build/link-reduced/reorder/reorder/link_top.chains.json \
+     --model tests/cases/link/tb/fakeram7_256x32.v \
+     --clock clk_core=1.7 --clock clk_tx=2.8 --clock clk_rx=2.7 \
+     --reset rst_core_n=0 --reset rst_tx_n=0 --reset rst_rx_n=0 \
+     --out build/guide/lockup
+
+On the routed reorder branch (commit ``13023e6``, bench at ``27909c6``) it
+compared 2,324 signals over 7,275 samples in 33 s and passed. Each of the two
+lockup latches reached its one load, the ``SI`` pin of the next register,
+with several thousand differing samples and toggles. The result's
+``unknown_at_end`` gave 184 compared signals still unknown in the undisturbed
+copy at the end, which the four-state comparison counts as matches, so read
+that figure too.
+
+The command exits with 0 on a pass, 1 on a mismatch, a load that the forcing
+did not reach or a simulator failure, 2 on an input error, and 4 where the
+chain file lists no lockup latch, so there is nothing to check.
+
+Outputs
+-------
+
+A pass writes its files into ``--out``, named after the design. The
+specification gives each format in its own section (*Chain file*, *SCANDEF*,
+*Change list*, *Report*, *Snapshot*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Use
+   * - ``DESIGN.odb``, ``DESIGN.v``
+     - the edited database and netlist, from which the flow goes on
+   * - ``DESIGN.scandef``
+     - the ``SCANCHAINS`` section for the test team, exact for ``DESIGN.v``
+   * - ``DESIGN.chains.json``
+     - the chain file for pattern generation, with each cell's clock, edge
+       and inversion parity from scan-in
+   * - ``DESIGN.changes.tcl``
+     - the change list, for ``replay``
+   * - ``DESIGN.report.txt``, ``DESIGN.report.json``
+     - the report, as text and as JSON
+   * - ``snapshot.json``
+     - the snapshot that the planner read
+   * - ``work/``
+     - the pass's working files and ``openroad.log``, kept for diagnosis
+
+While it runs, a pass writes into ``DIR.staging`` beside the output folder and
+moves the files into ``--out`` only once it has succeeded. A pass that fails in
+OpenROAD leaves its log as ``DIR.failed.log``. In a flow's session the
+results go to the hook's ``out`` folder, and the pass's own database and log
+to ``out/work/reorder``.
+
+Delay cells and the flow's buffers on a hop are not chain elements, so the
+SCANDEF and the chain file stay exact after timing repair and routing. A
+lockup latch that the flow resizes (``DLLx2`` for ``DLLx1``) is still taken as
+a lockup latch by ``verify``. A flop must keep the chain file's master.
+
+Reading the report
+------------------
+
+The text report has five parts: the figures, the chains with their ports and
+lengths, the registers left off, the lockup latches with the crossing that
+each serves, and the hold paths left open. The JSON report holds the same
+lists under ``figures``, ``left_off``, ``lockups`` and ``open_hold``. The
+reorder pass works from the chain file and lists no registers left off, so
+keep the stitch's report for them.
+
+Registers left off
+~~~~~~~~~~~~~~~~~~
+
+Every register that is not on a chain is listed with exactly one reason, the
+first that applies in this order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Reason
+     - Meaning
+     - What you can do
+   * - ``excluded``
+     - named in ``[[exclude]]``, printed with the configured reason
+     - Nothing, unless the exclusion is wrong.
+   * - ``dont_touch``
+     - dont-touch in the database or the configuration
+     - Lift the flag if the register may be scanned.
+   * - ``dont_touch_net``
+     - its output drives a dont-touch net
+     - The same, for the net.
+   * - ``no_scan_twin``
+     - its master has no scan equivalent, and the detail names the cause
+       (for example ``asynchronous pins RESETN, SETN``)
+     - Keep cells without a twin out of synthesis where the register should
+       be scanned. The link controller's flow bars ``DFFHQx4`` and
+       ``DFFLQx4``.
+   * - ``gate_dont_touch``
+     - behind a dont-touch clock gate that cannot be given test control, named
+       in the detail
+     - Give the gate test control in the netlist, or lift its flag.
+   * - ``no_shift_clock``
+     - no clock reaches its clock pin in shift mode
+     - Check the shift SDC's clocks and case analysis.
+   * - ``multiple_shift_clocks``
+     - more than one clock reaches its clock pin
+     - Add the test-mode clock selection to the shift SDC's case analysis.
+   * - ``clock_not_from_port``
+     - its clock does not come from a port
+     - Give a generated or divided clock a bypass from a port in test mode.
+
+On the reduced link controller the stitch leaves 34 registers off: the 18
+reset synchronizer stages (``no_scan_twin``) and the 16 LFSR registers of the
+error injector (``dont_touch``).
+
+Hold paths left open
+~~~~~~~~~~~~~~~~~~~~
+
+The stitch leaves hold to later steps and lists no open hold path. The reorder
+pass lists every hop that it leaves below ``[margins] hold_ns``, with the
+slack in nanoseconds and a reason. The reasons are written as sentences in
+which the names and figures of the hop are filled in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Reason
+     - Meaning and action
+   * - ``scan net NET is dont-touch``
+     - The hop can be neither rewired nor given delay cells. Lift the flag or
+       leave the hop to a repair that may touch it.
+   * - ``INST is dont-touch``
+     - The same, for a chain cell at either end of the hop.
+   * - ``its delay cells come from an earlier reorder``
+     - The hop is kept as it stands. Reorder once a stitch, and stitch again
+       before a second reorder.
+   * - ``its input net NET is driven by INST, not by LAUNCH``
+     - The hop runs through a buffer that the pass did not add, usually a hold
+       buffer of a repair that ran before the pass. Run the pass before timing
+       repair.
+   * - ``lockup latch INST has nets that the flow buffered``
+     - The latch and both its neighbours keep their places. This reason is
+       not in the specification's table.
+   * - ``the skew needs N ps, more than two delay cells give (M ps)``
+     - The clock skew between the two registers is beyond two delay cells.
+       The text goes on to say why no lockup latch could go there (next to a
+       latch, inside a synchronizer, or no room within 10 um). Look at the
+       clock tree between the two registers.
+   * - ``the port hop needs N ps, more than two delay cells give (M ps)``
+     - The same, for the hop from a scan-in port to the first register.
+   * - ``the first register changed from the E1 to the E2 edge, so the old slack does not carry over``
+     - The port hop is not predicted. Time it in sign-off.
+   * - ``N delay cells would break shift setup at the slow corner (S ns of setup slack, D ns of delay)``
+     - The setup slack at the slow corner is less than the cells' delay.
+   * - ``left to the flow's hold repair, which times hops within one clock``
+     - With ``--flow-hold-repair``, a hop between two registers of one clock.
+       The figure ``hops_left_to_flow`` counts these. Check them after routing
+       with ``verify --timing``.
+   * - ``no room for a delay cell near INST within 10 um``
+     - The rows around the capturing register are full. The flow's hold
+       repair that follows the pass can fix the hop. The figure
+       ``hops_without_room`` counts these.
+   * - ``not timed in the shift view``, and after the retiming ``not timed in the shift view after the edits``
+     - The timer has no hold check at the capturing pin. Look for a clock
+       gate without test control or a case analysis that stops the clock.
+   * - ``below the margin after legalization, though the planner predicted it would not be``
+     - The retiming on the edited database finds the hop below the margin.
+       The slack is usually still positive, and the flow's hold repair sees
+       the hop.
+
+Figures
+~~~~~~~
+
+The figures of both passes are listed in the specification's section *Report*.
+After a stitch, look at ``scannable`` against ``registers``, at ``lengths``
+(L or L+1 each) and at ``lockups``. After a reorder, compare
+``shift_hold_worst_before_ns`` with ``shift_hold_worst_after_ns`` and read
+``hops_below_margin_after``, ``delay_cells``, ``registers_moved`` and
+``hops_without_room`` and ``hops_left_to_flow``. The reorder report also gives some figures that the
+specification does not list: ``hold_margin_ns``,
+``misses_before_reorder_predicted`` and ``misses_after_reorder_predicted``
+(predicted misses before and after the moves), ``hops_retimed``,
+``hops_untimed_after`` and ``retimed_with`` (the parasitics of the retiming).
+
+Judging a result
+----------------
+
+Judge the routed block, not the pass's own database, because timing repair,
+routing and the flow's buffers all come after the passes. The link
+controller's flow runs each check as a make target on the routed branch, and
+``make reorder-reduced`` runs them all and prints the pass's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Check
+     - Target on the reorder branch
+     - Pass when
+   * - ``verify``
+     - ``make reorder-verify-reduced``
+     - exit status 0 and ``0 faults``, every check ``pass``
+   * - ``verify --timing``
+     - ``make reorder-timing-reduced``
+     - exit status 0: no shift hold or setup miss on a scan hop
+   * - ``shift-bench``
+     - ``make reorder-bench-reduced``
+     - ``N passed, 0 failed`` for N chains
+   * - ``scan-wire``
+     - ``make reorder-scan-wire-reduced``
+     - every net is measured, and the figure is below the baseline's
+   * - ``lockup-bench``
+     - part of ``make release-reduced``, which also signs off both branches
+     - exit status 0 and ``lockup-bench: PASS``
+
+``verify`` runs its checks in a fixed order and prints each one with
+``pass`` or ``fail``. ``drivers`` is ``not run`` without ``--lef`` or
+``--odb``, and ``sdc_shift`` is ``not run`` without ``--sdc-shift``. Each
+fault is printed as ``FAULT KIND [chain, position, instance]: detail``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 37 45
+
+   * - Check
+     - Faults
+     - Raised when
+   * - ``ports``
+     - ``chain_ports``
+     - the chains and their ports differ from the configuration, or a shift
+       control or clock is no input port of the netlist
+   * - ``trace``
+     - ``scan_in``, ``dead_end``, ``multiple_sinks``, ``loop``, ``merge``,
+       ``multiple_drivers``
+     - a scan-in is no input port, or the scan path from a cell reaches no
+       scan input, reaches several, returns to itself, enters another chain or
+       meets a net with two drivers
+   * - ``trace``
+     - ``order_chain_file``, ``master``, ``kind``, ``pins``, ``parity``,
+       ``scan_out``, ``length``
+     - the traced chain differs from the chain file
+   * - ``scandef``
+     - ``scandef``, ``order_scandef``
+     - the traced chain differs from the SCANDEF, or the SCANDEF has a
+       ``FLOATING`` group
+   * - ``coverage``
+     - ``left_off``, ``unscannable_on_chain``, ``missing``, ``not_traced``,
+       ``not_in_chain_file``, ``chain_file``
+     - a scannable register is on no chain, an unscannable one is on a chain,
+       or the chain file and the netlist disagree on a member
+   * - ``scan_enable``
+     - ``scan_enable``, ``gate_test_enable``
+     - an ``SE`` pin of a scan register or clock gate does not reach the scan
+       enable through buffers
+   * - ``balance``
+     - ``balance``
+     - two chains differ by more than one register
+   * - ``lockups``
+     - ``lockup_load``
+     - a lockup latch drives anything other than a scan input
+   * - ``hops``
+     - ``hop_rule``
+     - a hop breaks the chain rules (a missing latch, a latch on the wrong
+       clock level, two latches in a row, a latch at a chain's end)
+   * - ``synchronizers``
+     - ``synchronizer``
+     - a synchronizer run is split across chains or broken up in its chain
+   * - ``segment``
+     - ``segment``
+     - the segment is not whole and in order
+   * - ``sdc_shift``
+     - ``sdc_exception``, ``sdc_parse``
+     - an exception of the shift SDC reaches a scan pin, lockup latch, scan
+       port or clock, or a line of the SDC cannot be read
+   * - ``drivers``
+     - ``drivers``
+     - scan nets hold pins of cells that neither the LEF nor the database
+       describes
+   * - ``shift_timing``
+     - ``shift_hold``, ``shift_setup``, ``shift_check_missing``,
+       ``data_pin_timed``, ``shift_pin_missing``, ``hold_unaccounted``,
+       ``shift_timing``
+     - see the specification's section *Shift timing check*
+
+``verify --timing`` also lists every functional hold endpoint that fails in
+the shift mode (register data, clock gate enables, macro pins and so on).
+These are no faults, because the shift SDC leaves them timed, but read them
+against sign-off's shift-mode hold report.
+
+``shift-bench`` prints one line a chain with its flops, checked bits and
+mismatches, and ends with ``N passed, 0 failed``. A chain passes only if it
+checked at least one bit and found no mismatch. The bench fails on a compile
+error, a missing result line, a result that covers fewer chains than the
+chain file, and a run past ``--timeout``.
+
+``scan-wire`` prints the total scan-only wire and the count of nets measured.
+A net that it cannot measure exactly is printed as a problem and fails the
+command.
+
+Errors
+------
+
+Every command ends with one of these exit statuses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Status
+     - Meaning
+   * - 0
+     - success, and for a check, no fault found
+   * - 1
+     - a check found a fault (``verify``, ``shift-bench``, ``scan-wire``), or
+       OpenROAD failed in a way that is no input error
+   * - 2
+     - bad or unsupported input, including a wrong option. Nothing was
+       written to ``--out`` and no input file was changed.
+   * - 3
+     - the plan cannot be made to fit the design, legalization failed, the
+       run was interrupted, or the tool failed internally (a traceback is
+       printed)
+   * - 4
+     - ``lockup-bench`` only: the chain file lists no lockup latch, so there
+       is nothing to check
+
+An error is printed as ``kupang-scan: error: ...``. Where the pass stopped
+inside OpenROAD, the last line says so and names the kept log.
+
+.. code-block:: text
+
+   kupang-scan: error: scan-in port scan_in[9] is not a port of link_top
+   kupang-scan: error: the planner stopped with status 2
+   kupang-scan: error: stitch failed in OpenROAD (status 2); nothing was written to .../build/guide/again, and the log is .../build/guide/again.failed.log
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 8 47
+
+   * - Message
+     - Status
+     - What to do
+   * - ``no design given (--odb, or --def with --verilog)``, ``no shift SDC given`` and the like
+     - 2
+     - Give the missing option.
+   * - ``the folder above --out DIR does not exist``
+     - 2
+     - Make the parent folder first.
+   * - ``scan configuration F: ...`` (a missing or unknown key, ``4 scan_in ports for 3 chains``, a pattern that matches no instance)
+     - 2
+     - Correct the configuration.
+   * - ``scan-in port P is not a port of DESIGN``, ``test control 'P' is not a port of the design``
+     - 2
+     - Name the ports as the database has them.
+   * - ``DESIGN already holds ks_..., so it has been stitched before; give stitch --previous instead``
+     - 2
+     - Run the stitch on the unstitched database. ``stitch --previous`` is
+       not built yet.
+   * - ``N registers behind a clock gate show no shift clock, for example ...``
+     - 2
+     - The shift SDC holds a clock gate's enable, most often through case
+       analysis on the scan-enable port. Hold 1 at the scan registers' ``SE``
+       pins instead.
+   * - ``clock gate G has its test enable SE on NET, which is neither a constant nor the scan enable``
+     - 2
+     - Tie the gate's test enable low or to the scan enable in the netlist.
+   * - ``the segment holds N registers, more than the longest balanced chain ...``
+     - 2
+     - Use fewer chains or a shorter segment.
+   * - ``segment S names INST, which cannot go on a chain (REASON)``
+     - 2
+     - Take the register out of the segment, or remove the reason.
+   * - ``without --spef-fast and --spef-slow the parasitics are estimated with the platform's wire RC, but FLOW_HOME is not set``
+     - 2
+     - Set ``FLOW_HOME`` or give both SPEF files.
+   * - ``the chain file is for X, the database holds Y``, ``chain cell INST is a MASTER, not a scan flop``
+     - 2
+     - Give ``reorder`` the chain file of the stitch that made this database.
+   * - ``Liberty for both the fast and the slow corner is required``
+     - 2
+     - Give ``--lib-fast`` and ``--lib-slow``, to ``replay`` too.
+   * - ``row R segment [X0, X1] um cannot take N new cells ...``
+     - 3
+     - The rows near a macro or in a dense region lack room for the larger
+       scan twins. Lower the utilization there and place again.
+   * - ``N units of M registers need a chain each ...``, ``chain N cannot be filled to Q registers without splitting a synchronizer or the segment``, ``the chain that holds synchronizer ... has no other register of its domain to end on``
+     - 3
+     - The synchronizer runs or the segment do not fit the balance. Change
+       the number of chains, or exclude a false synchronizer run.
+   * - ``no room for lockup latch ... within 20 um ...``
+     - 3
+     - The reorder found no site for a lockup latch. Free room near the
+       register and run the pass again.
+   * - ``the shift view timed none of the N hops of the chain file ...``
+     - 3
+     - The shift SDC stops every scan clock. Check its clocks and case
+       analysis.
+   * - ``legalization failed: ...``
+     - 3
+     - Read ``DIR.failed.log``. The database is unchanged.
+
+``shift-bench`` and ``scan-wire`` print their own failures as
+``shift-bench: FAIL: ...`` and ``scan-wire: FAIL: ...``, with status 1.
+
+Limits
+------
+
+The open items of the tool are listed with their reasons in the README's
+known issues. These are the ones that a block owner meets first.
+
+- ``stitch --previous`` is not built, so a netlist drop needs a fresh stitch
+  and reorder.
+- A configuration holds at most one pre-ordered segment.
+- The passes know ASAP7 as installed. The scan library is derived from its
+  Liberty, the default lockup latches are ``DLLx1`` and ``DHLx1``, and the
+  default delay cells are ``HB1xp67`` to ``HB4xp67`` and ``BUFx2``.
+- The stitch leaves shift hold at the scan-in ports to the flow, whose own
+  SDC may not time those hops against the register's clock. The reorder pass
+  times and repairs them, to twice ``hold_ns``.
+- The reorder pass does not time the hop to a scan-out port, so a hold miss
+  there is left to the flow's repair.
+- The reorder pass sizes delay cells from the Liberty tables, not with the
+  timer, and places them only within 10 um of the capturing register. A hop
+  without room there is left to the flow's hold repair.
+- The reorder pass's delay cells and moves cost routed scan wire. On the
+  full-size link controller the reorder branch routed more scan wire than
+  the baseline, while the stitch-only branch routed less. Those full-size
+  runs predate ``--flow-hold-repair``.
+- The synchronizer search takes any input port as a possible asynchronous
+  source. A false run longer than a balanced chain stops the stitch with exit
+  status 3.
+- The functional SDC is required but not read by the present passes.
