@@ -881,8 +881,7 @@ which the names and figures of the hop are filled in.
        gate without test control or a case analysis that stops the clock.
    * - ``below the margin after legalization, though the planner predicted it would not be``
      - The retiming on the edited database finds the hop below the margin.
-       The slack is usually still positive, and the flow's hold repair sees
-       the hop.
+       Check it after routing with ``verify --timing``.
 
 Figures
 ~~~~~~~
@@ -891,9 +890,9 @@ The figures of both passes are listed in the specification's section *Report*.
 After a stitch, look at ``scannable`` against ``registers``, at ``lengths``
 (L or L+1 each) and at ``lockups``. After a reorder, compare
 ``shift_hold_worst_before_ns`` with ``shift_hold_worst_after_ns`` and read
-``hops_below_margin_after``, ``delay_cells``, ``registers_moved`` and
-``hops_without_room`` and ``hops_left_to_flow``. The reorder report also gives some figures that the
-specification does not list: ``hold_margin_ns``,
+``hops_below_margin_after``, ``delay_cells``, ``registers_moved``,
+``hops_without_room`` and ``hops_left_to_flow``. The reorder report also gives
+some figures that the specification does not list: ``hold_margin_ns``,
 ``misses_before_reorder_predicted`` and ``misses_after_reorder_predicted``
 (predicted misses before and after the moves), ``hops_retimed``,
 ``hops_untimed_after`` and ``retimed_with`` (the parasitics of the retiming).
