@@ -6,10 +6,16 @@ RELEASE_INCLUDED := yes
 include $(dir $(lastword $(MAKEFILE_LIST)))reorder.mk
 
 RELEASE_CORES ?= 6
+
 # Noise band of each configuration, as make link-noise wrote it
 RELEASE_BAND_full = $(LINK_ROOT)/runs/link/noise/band_full.md
 RELEASE_BAND_reduced = $(LINK_ROOT)/runs/link/noise/band_reduced.md
 RELEASE_SIGNOFF_FILES = $(LINK_ROOT)/flow/release.mk $(NOISE_SIGNOFF_FILES)
+
+# Sign-off checks of the bars
+# The RTL bench's own checks (bench, coverage, mutants, gatesim, rtl) and
+# power judge the test block, not the scan insertion, and take most of a run.
+RELEASE_SIGNOFF_CHECKS = slack,corners,parasitics,clocks,electrical,sdc,constrained,exceptions,placement,routing,grid,macros,drc,equiv,crossings,structure
 
 # Lockup bench stimulus
 # Resets are held for the bench's reset cycles and then released. The bench
@@ -59,7 +65,7 @@ $$(RELEASE_STAMPS_$(1))/lockup-$$(RELEASE_LOCKUP_KEY_$(1)): | $$(REORDER_ROUTED_
 	  --out $$(RELEASE_DIR_$(1))/lockup 2>&1 | tee $$(RELEASE_DIR_$(1))/lockup/lockup.log
 	touch $$@
 
-# Sign off each branch with every check
+# Sign off each branch with the checks that bear on the bars
 # Sign-off fails a branch on any check, and still writes its report, which
 # the table reads. Only a missing report stops here.
 $$(eval $$(call release_signoff,$(1),baseline,baseline))
@@ -99,8 +105,8 @@ $$(RELEASE_STAMPS_$(1))/signoff-$(2)-$$(RELEASE_SIGNOFF_KEY_$(1)_$(2)): | \
 	@echo "release-$(1): sign-off of $(2)"
 	mkdir -p $$(RELEASE_STAMPS_$(1))
 	rm -f $$(RELEASE_STAMPS_$(1))/signoff-$(2)-*
-	cd $(LINK_ROOT) && signoff run signoff/link.toml -j $(RELEASE_CORES) -D size=$(1) -D branch=$(2) \
-	  -D scan=$(3) --out $(LINK_BUILD)/signoff/release-$(1)-$(2) | tail -40; \
+	cd $(LINK_ROOT) && signoff run signoff/link.toml -j $(RELEASE_CORES) --only $(RELEASE_SIGNOFF_CHECKS) \
+	  -D size=$(1) -D branch=$(2) -D scan=$(3) --out $(LINK_BUILD)/signoff/release-$(1)-$(2) | tail -40; \
 	test -s $(LINK_BUILD)/signoff/release-$(1)-$(2)/report.json
 	touch $$@
 
