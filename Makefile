@@ -17,21 +17,43 @@ include $(ROOT)/flow/reorder.mk
 .DEFAULT_GOAL := test
 
 # CI
-# Every part runs, and every target within it (-k), even after a failure, and
-# the summary names each part that failed.
+# The unit tests and the planted faults run beside the flow of link-ci. The
+# flow starts with the candidate's stitch, which the planted faults read. The
+# faults also wait for tests/unit, because their copies of the tree share its
+# scratch folder (build/unit) through the build link. Every part runs even
+# after a failure, each line carries its part's name, and the last lines name
+# each part that failed.
+CI_STATUS = $(ROOT)/build/ci
+UNIT_DEV_FOLDERS = tests/planner_dev tests/tcl_dev tests/checks_dev tests/reorder_dev
 .PHONY: test unit faults
+test: private SHELL := /bin/bash
 test:
-	@status=0; failed=""; \
+	@cd $(ROOT) && rm -rf $(CI_STATUS) && mkdir -p $(CI_STATUS); \
+	step() { \
+	  part=$$1; shift; start=$$(date +%s); \
+	  $(MAKE) -k --no-print-directory -C $(ROOT) "$$@" 2>&1 | sed -u "s/^/[$$part] /"; \
+	  echo "$$start $$(date +%s) $${PIPESTATUS[0]}" >> $(CI_STATUS)/$$part.steps; \
+	}; \
+	echo "test: $(CI_CORES) cores, $(CI_FLOW_CORES) for the flow; load average$$(uptime | sed 's/.*average//')"; \
+	step unit unit UNIT_FOLDERS=tests/unit & unit_folder=$$!; \
+	step link-ci link-ci-stitch CI_CORES=$(CI_FLOW_CORES); \
+	step link-ci link-ci CI_CORES=$(CI_FLOW_CORES) & flow=$$!; \
+	wait $$unit_folder; \
+	step unit unit UNIT_FOLDERS="$(UNIT_DEV_FOLDERS)" & developer=$$!; \
+	step faults faults & faults=$$!; \
+	wait $$flow $$developer $$faults; \
+	status=0; failed=""; \
 	for part in unit link-ci faults; do \
-	  start=$$(date +%s); \
-	  echo "test: $$part"; \
-	  if $(MAKE) -k --no-print-directory -C $(ROOT) $$part; then \
-	    echo "test: $$part passed in $$(( $$(date +%s) - start )) s"; \
+	  read first last code <<< "$$(awk 'NR == 1 { first = $$1 } { last = $$2; if ($$3 != 0) code = 1 } \
+	    END { print first + 0, last + 0, code + 0 }' $(CI_STATUS)/$$part.steps 2>/dev/null)"; \
+	  if [ -s $(CI_STATUS)/$$part.steps ] && [ "$$code" = 0 ]; then \
+	    echo "test: $$part passed in $$(( last - first )) s"; \
 	  else \
-	    echo "test: $$part FAILED after $$(( $$(date +%s) - start )) s"; \
+	    echo "test: $$part FAILED after $$(( last - first )) s"; \
 	    status=1; failed="$$failed $$part"; \
 	  fi; \
 	done; \
+	echo "test: load average$$(uptime | sed 's/.*average//')"; \
 	if [ $$status -ne 0 ]; then echo "test: failed:$$failed"; fi; \
 	exit $$status
 
@@ -39,7 +61,7 @@ test:
 # Each folder gets its own pytest, because the developer folders hold modules
 # of the same name (synthetic.py) that one session would import only once.
 # pytest exits with 5 when it collects nothing, and that fails here too.
-UNIT_FOLDERS = tests/unit tests/planner_dev tests/tcl_dev tests/checks_dev tests/reorder_dev
+UNIT_FOLDERS = tests/unit $(UNIT_DEV_FOLDERS)
 unit:
 	@cd $(ROOT) && status=0; for folder in $(UNIT_FOLDERS); do \
 	  echo "unit: $$folder"; python3 -m pytest -v $$folder || status=1; \

@@ -5,8 +5,12 @@ CI_INCLUDED := yes
 
 include $(dir $(lastword $(MAKEFILE_LIST)))candidate.mk
 
-# CI shares the machine with full-size runs, so it keeps to six cores.
-CI_CORES ?= 6
+# Cores
+# CI takes every core of the machine. Where full-size runs share it, give
+# CI_CORES=6 on make's command line. Under make test the unit tests and the
+# planted faults take a core each beside the flow.
+CI_CORES ?= $(shell nproc)
+CI_FLOW_CORES ?= $(shell cores=$(CI_CORES); echo $$(( cores > 3 ? cores - 2 : 1 )))
 
 # Both passes run: the stitch, then the reorder in the tree stage. The reorder
 # branch takes the candidate's stitch, which the planted faults also read.
@@ -17,6 +21,12 @@ link-ci: candidate-stitch-reduced reorder-verify-reduced reorder-timing-reduced 
   link-ci-smoke
 	@echo "link-ci: stitch, reorder, routing, verify, shift timing, shift bench and smoke bench passed"
 	@cat $(LINK_BUILD)/link-reduced/reorder/stage_times.txt
+
+# Stitch ahead of the rest, so that the planted faults can start
+.PHONY: link-ci-stitch
+link-ci-stitch: LINK_CORES_reduced = $(CI_CORES)
+link-ci-stitch: BRANCH_CORES_reduced = $(CI_CORES)
+link-ci-stitch: candidate-stitch-reduced
 
 # Run the RTL smoke bench
 link-ci-smoke:
