@@ -6,19 +6,171 @@ reduced link controller from RTL through the stitch and, in the tree stage,
 the reorder pass to a routed block, traces its chains with `kupang-scan
 verify`, times its shift hops with `verify --timing`, shifts patterns through
 the routed netlist with the shift bench, and runs the RTL smoke bench. Runs 1
-to 4 built the candidate without the reorder pass. Each part runs even when an earlier one
-fails, and the last line names every part that failed.
+to 4 built the candidate without the reorder pass.
+
+Since run 9 the parts run side by side. The flow starts with the candidate's
+stitch. The planted faults read that stitch and run `tests/unit` in copies of
+the tree whose `build` link reaches the same scratch folder, so they start
+once both the stitch and `tests/unit` are done. The developer tests and the
+rest of the flow run beside them. Each output line starts with its part's
+name, every part runs even when another fails, and the last lines give each
+part's time and name every part that failed.
 
 You reproduce a run with a fresh clone and an empty home folder:
 
 ```
-git clone /work/main /tmp/ci-clone-candidate
-cd /tmp/ci-clone-candidate
-HOME=$(mktemp -d) CI=true bash .ci/run
+git clone /work/main /tmp/ci-clone
+cd /tmp/ci-clone
+HOME=$(mktemp -d) CI=true CI_CORES=6 bash .ci/run
 ```
 
 `build/` is then made as a plain folder, and every stage runs from the RTL.
-The flow has six cores (`CI_CORES`).
+`make test` takes every core of the machine (`nproc`) unless you give
+`CI_CORES`, and the flow gets two cores fewer, one each for the unit tests and
+the planted faults. Give `CI_CORES=6` on a machine that full-size runs share.
+Runs 1 to 8 ran the parts one after another with six cores for the flow.
+
+## Run 9 (commit a2a8eaf)
+
+This run puts the parts of `make test` side by side and pads the reduced
+block's cells, to bring CI nearer its aim of 20 minutes. Every figure below
+was taken while other work loaded the machine (load averages from `uptime`
+are given), so the times are long against runs 1 to 8.
+
+### Cause of the long routing tail
+
+Detailed routing is most of `make link-ci`, and in most runs of the reduced
+block it ended in a stubborn-tiles pass on its last few violations. The log
+of the reorder branch that `/work/main` held before this run (3 threads, an
+earlier tree) shows it:
+
+```
+[INFO DRT-0195] Start 3rd guides tiles iteration.
+[INFO DRT-0199]   Number of violations = 5.
+Viol/Layer          M2     M3
+Metal Spacing        2      2
+eolKeepOut           0      1
+[INFO DRT-0195] Start 5th stubborn tiles iteration.
+[INFO DRT-0267] cpu time = 00:16:14, elapsed time = 00:05:27, memory = 5262.12 (MB), peak = 5872.20 (MB)
+```
+
+That branch's global route was routed again with a violation report after
+every iteration (`detailed_route -drc_report_iter_step 1`). It gave the same
+counts, and its report after the fourth iteration names the
+five violations:
+
+```
+violation type: Metal Spacing  srcs: net:net410 net:VSS  bbox = (18.5070, 43.7570) - (18.5220, 43.7710) on Layer M3
+violation type: Metal Spacing  srcs: net:net397 net:VSS  bbox = (23.9400, 23.2370) - (23.9580, 23.2510) on Layer M3
+violation type: Metal Spacing  srcs: net:clknet_0__4275_ net:VSS  bbox = (12.9910, 42.6690) - (13.0190, 42.6960) on Layer M2
+violation type: Metal Spacing  srcs: net:clknet_0__4275_ net:VSS  bbox = (12.9960, 42.6690) - (13.1190, 42.6960) on Layer M2
+violation type: Lef58EolKeepOut  srcs: net:net410 net:VSS  bbox = (18.5070, 43.7570) - (18.5070, 43.7710) on Layer M3
+```
+
+Each lies on a power via stack. The platform's grid joins the M2 rails to the
+M5 straps (pitch 5.4 um) with a VIA23, VIA34 and VIA45 stack at every
+crossing, and each stack has an M3 pad (0.09 by 0.034 um). The VSS pads at
+x = 13.1, 18.5 and 23.9 um, for example the pad at (18.507 43.723) to
+(18.597 43.757), are the ones named above. Net `net410` is a scan-enable net
+that repair buffered: `load_slew412` (BUFx24) drives the SE pins of 32
+SDFHx1 registers of `u_tx.u_request_sync`, `u_tx.ack_*` and `u_ack` placed
+around the strap at x = 18.5 um. Net `net397` is another scan-enable net, over
+the replay and framer registers, and `clknet_0__4275_` is the root of one
+clock gate's tree (`clkbuf_0__4275_` to four BUFx12). Their wires reach pins
+under a strap, where every rail carries such a pad, and the guide-tile passes
+found no legal track. The stubborn pass then routes nine versions of a
+widened box around each group of violations, which took 5 min 27 s of the
+15 min 29 s and raised the memory from 2.2 to 5.9 GB. Three of the four
+unpadded routings below ended with such a pass:
+
+| Branch | Tree | Threads | Violations after passes 0, 1, 2, 3 | Stubborn pass | Detailed route |
+|---|---|---|---|---|---|
+| reorder | earlier (log above) | 3 | 1,384, 125, 54, 5 | 5 min 27 s, 5.9 GB | 929 s |
+| reorder | later (rerun in `/work/main` during this run) | 4 | 1,359, 128, 49, 4 | 10 min 28 s, 4.0 GB | 1,878 s |
+| baseline | same stage keys as d79f4eb | 4 | 1,531, 117, 61, 6 | 12 min 55 s, 5.3 GB | 2,107 s |
+| reorder | d79f4eb (before) | 6 | 1,344, 111, 66, 0 | none | 826 s |
+
+The baseline's last five were of the same kind: M3 against VSS at
+x = 13.1 and 45.6 um, and the root net `clknet_0__4259_` against VDD on M2.
+
+### Fix
+
+`tests/cases/link/orfs/config_reduced.mk` now pads every cell by two sites in
+global placement and one in detailed placement (`CELL_PAD_IN_SITES_*`),
+which leaves room for pin access between neighbours. The reduced block has
+45% core utilization, so the room is there. The padding was tried on d79f4eb
+from make's command line, and the after run below has it in the file:
+
+| Branch | Threads | Violations after passes 0, 1, 2, 3 | Stubborn pass | Detailed route |
+|---|---|---|---|---|
+| reorder | 3 | 1,330, 87, 48, 0 | none | 1,670 s (load 25 to 30) |
+| baseline | 6 | 1,333, 134, 21, 1 | 4 min 21 s, 4.5 GB | 967 s |
+| reorder in `make test` | 4 | 1,330, 87, 48, 0 | none | 1,281 s |
+
+Padding left fewer violations after the optimization passes on both branches
+(48 against 66 and 21 against 61), but it does not remove the cause. The baseline still kept one
+violation for a stubborn pass, although a shorter one. The reorder branch of
+this tree finished after its third pass both with and without padding, so
+this run shows no time gained by padding on the branch that CI routes. Each
+configuration was routed once.
+
+### Parallel parts and cores
+
+`make test` now runs the parts as described at the top. `CI_CORES` comes from
+`nproc`, the flow gets two fewer, and the stitch runs first as
+`make link-ci-stitch`. At `CI_CORES=6` the flow has four cores where it had
+six, so `make link-ci` alone is slower inside `make test`, but the unit tests
+(368, 19, 18, 97 and 45 passed) and the planted faults no longer add to it.
+
+### Times
+
+| Figure | Before (d79f4eb, no padding) | After (a2a8eaf) |
+|---|---|---|
+| `make test`, `CI_CORES=6` | not run (run 8: 1,796 s, parts in turn) | 1,759 s |
+| unit and developer tests | run 8: 438 s | 1,028 s, beside the flow |
+| `make link-ci` | 1,216 s alone, six cores | 1,757 s, four cores |
+| planted faults | run 8: 502 s | 1,192 s, beside the flow |
+| synthesis | 17 s | 19 s |
+| floorplan | 38 s | 44 s |
+| placement (start database) | 66 s | 95 s |
+| stitch | 11 s | 14 s |
+| repair and detailed placement | 37 s | 48 s |
+| clock tree, reorder and timing repair | 63 s | 83 s |
+| global route and repair | 70 s | 68 s |
+| detailed route | 845 s | 1,300 s |
+| final report | 37 s | 45 s |
+| load average at start and end | 8.8, 21.5 | 23.3, 20.3 |
+
+The before figure of `make link-ci` was taken in a clone of the tree with
+`make link-ci CI_CORES=6`, and the after figures from a fresh clone with an
+empty home folder through `.ci/run` with `CI_CORES=6`. A whole `make test`
+was not run before the change.
+
+Every part passed in the after run. Verify and `verify --timing` found 0
+faults on the routed reorder branch (worst shift hold +10.5 ps at the fast
+corner), the shift bench passed 4 of 4 chains, the smoke bench 17 of 17, and
+the planted faults were caught 3 of 3 (F2 in 287 s, F3 in 20 s, F4 in
+166 s). The flow is now the critical path. The three parts took 3,977 s
+between them, and side by side `make test` ended 2 s after the flow:
+
+```
+test: unit passed in 1028 s
+test: link-ci passed in 1757 s
+test: faults passed in 1192 s
+ci: make test passed in 1759 s
+```
+
+### Not done
+
+CI did not reach 20 minutes on this machine. Detailed routing took 0.5 to
+0.6 s of CPU for each cell of the block (41 to 50 CPU minutes at about 4,900
+cells, stubborn pass left out) in every run above, so at four to six cores
+it stays near ten minutes even without a stubborn pass. The reduced block has
+about 4,900 cells where about 3,000 were planned, and its parameters were not
+changed here. The ordered segment of `scan_reduced.toml` rests on them
+(`CHANNELS`), and the planted faults read the same block. No run was made
+on an idle machine with all its cores, and padding was not tried on the
+full-size blocks.
 
 ## Run 8 (commit 46d4c37)
 
