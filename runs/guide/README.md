@@ -9,8 +9,10 @@ make line and `KUPANG_THREADS=4` was set in the shell. Nothing else was added.
 The machine was shared with other flow runs, at a load average of 9 to 27 on
 15 cores.
 
-Every command ended with the exit status that the guide gives, and no
-command failed. The printed output matched the guide except for the figures
+Every command of the guide's code blocks ended with the exit status that
+the guide gives. One make target named in its text, `make scan-wire-reduced`,
+failed because the machine's memory guard killed its baseline route. The
+printed output matched the guide except for the figures
 of the reorder pass and the routed scan wire that follows from them. The
 guide's figures come from a run at 13023e6, and the reorder pass's move
 search changed after that run (957b269), so the guide is out of date there.
@@ -48,8 +50,9 @@ these two, and they are left out below. All of those repeats also passed.
 | lockup-bench | `python3 -m kupang_scan lockup-bench $kit --netlist build/link-reduced/reorder/6_final.v ...` | 0 | 19.4 | yes, 2,324 signals, 7,275 samples, 184 unknown at the end |
 | Commands | `python3 -m kupang_scan replay --help` | 0 | 0.2 | yes, the Liberty options are listed as optional |
 | Judging a result | `make reorder-reduced` | 0 | 36.6 | yes, 0 faults, shift bench PASS, routed shift hold +9.5 ps |
+| scan-wire | `make scan-wire-reduced` | 2 | 3,160 | no, the baseline's detailed route was killed, see below |
 
-The last two rows come from the guide's text and not from its code blocks.
+The last three rows come from the guide's text and not from its code blocks.
 One more run was made from its text. The reorder command with
 `--flow-hold-repair` added and `--out build/guide/reorder-flow` took 26.7 s
 and gave what the guide says (no delay cell, 6 hops left to the flow). A
@@ -59,6 +62,28 @@ status 2 (`no LEF file given`), which is the guide's input error.
 The stitch's chain file, SCANDEF, change list and netlist were compared with
 `cmp` against those of `make candidate-stitch-reduced` and are the same byte
 for byte, as the guide says.
+
+## Failure of make scan-wire-reduced
+
+`make scan-wire-reduced` routed the stitch-only branch (detailed routing
+1,512 s) and then the baseline branch. The baseline's detailed route was
+stopped by SIGTERM after 20 minutes, in its sixth stubborn-tiles iteration
+with 5 violations left, and make stopped with status 2. No scan-wire figure
+was written.
+
+```
+Command terminated by signal 15
+Elapsed time: 20:26.33[h:]min:sec. CPU time: user 3437.67 sys 53.78 (284%). Peak memory: 5783088KB.
+make[1]: *** [/opt/orfs/flow/Makefile:553: do-5_2_route] Error 1
+```
+
+The signal came from a memory guard that runs on the shared machine, outside
+the project, which logged at the same second that it killed the reduced
+route because only 3,337 MB was left while full-size routes were running. The
+failure is the environment's, not the guide's or the tool's. The baseline's
+route had grown to 5.8 GB, more than the reorder branch's, and had not
+cleared its last 5 violations. Whether it would have finished clean was not
+found out.
 
 ## Differences from the guide
 
@@ -109,8 +134,8 @@ log:    u_rx_fifo.mem[1]_reg[18] [1]_reg[18]                u_rx_fifo.mem[0]_reg
 report: u_rx_fifo.mem[1]_reg[18]                u_rx_fifo.mem[0]_reg[18]  ...
 ```
 
-The build made for the guide shows the same fault on another line. In both the
-repeated text starts at character 4,107 of the report, which suggests that
+The build made for the guide shows the same fault on another line. In both
+the repeated text follows character 4,107 of the report, which suggests that
 OpenROAD's logging splits a single `puts` of more than 4 KiB.
 `flow/reorder_pre_repair.tcl` prints the whole report with one `puts`.
 Printing it a line at a time should avoid the fault, but this was not tried.
@@ -133,9 +158,9 @@ out of date.
 - `python3 -m pip install .` was not run, because it would install the
   package into the Python that other runs on the machine share. The guide
   marks it as optional, and every example uses `python3 -m kupang_scan`.
-- `make scan-wire-reduced` (stitch-only and baseline branches) was started
-  with 4 cores after the guide's commands. It had not finished when this
-  record was written.
+- `make scan-wire-reduced` failed as above and was not run again, so the
+  reorder branch's 1,791.5 um was compared with no baseline figure from this
+  run.
 - `make release-reduced` was not run. It signs off both branches and needs
   the baseline branch as well.
 - The separate targets `make reorder-verify-reduced`, `reorder-timing-reduced`,
