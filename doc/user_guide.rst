@@ -177,9 +177,9 @@ otherwise.
 report is printed in the tree stage's log
 (``build/link-reduced/reorder/logs/4_1_cts.log``) and its files are in
 ``build/link-reduced/reorder/reorder/``. On the run made for this guide
-(commit ``13023e6``) the pass took 27 s in the session. It moved 2 registers,
-added 6 delay cells, left 15 hops within one clock to the flow's repair, and
-retimed a worst shift hold of -5.2 ps before that repair. After the repair
+(commit ``038ff01``) the pass moved 1 register, added 6 delay cells, left 16
+hops within one clock to the flow's repair, and retimed a worst shift hold of
+-5.2 ps before that repair. After the repair
 and routing, ``verify --timing`` found a worst shift hold of +9.5 ps and no
 miss.
 
@@ -387,10 +387,9 @@ stays below the margin.
      --sdc-shift tests/cases/link/sdc/shift.sdc --sdc-func tests/cases/link/sdc/func.sdc \
      --config tests/cases/link/scan_reduced.toml --out build/guide/reorder
 
-On the runs made for this guide (commits ``13023e6`` and ``27909c6``) the
-pass took about half a minute. It kept 13 hops and 130 registers in place,
-moved one register, added 6 delay cells and left one hop open at 9.5 ps after
-legalization. With ``--flow-hold-repair`` it added no delay cell and left 6
+On the run made for this guide (commit ``038ff01``) the pass took about half
+a minute. It kept 13 hops and 130 registers in place, added 5 delay cells and
+left one hop open at 8.6 ps after legalization. With ``--flow-hold-repair`` it added no delay cell and left 6
 hops to the flow.
 
 The reorder pass rewrites the chain file and the SCANDEF. Hand over the
@@ -591,13 +590,16 @@ measures a branch stitched by another tool alike.
      --chains build/link-reduced/reorder/reorder/link_top.chains.json \
      --out build/guide/scan_wire.json
 
-On the run made for this guide it printed ``link_top: 1792.757 um of
-scan-only wire on 1064 nets (34 whole, 1030 shared with functional logic)``.
+On the run made for this guide (commit ``038ff01``) it printed 1,791.545 um of
+scan-only wire. The figure moves by about 1 um between runs of one commit,
+with the router's thread count.
 
 Compare two branches by measuring both from the same start database.
-``make scan-wire-reduced`` measures the stitch-only branch and the baseline
-branch (OpenROAD's own DFT), and ``make reorder-scan-wire-reduced`` the
-reorder branch.
+``make reorder-scan-wire-reduced`` measures the reorder branch alone.
+``make scan-wire-reduced`` routes and measures the stitch-only branch and the
+baseline branch (OpenROAD's own DFT), and ``make release-reduced`` measures
+the baseline and the reorder branch and puts both in one table with the rest
+of the bars.
 
 replay
 ~~~~~~
@@ -922,7 +924,7 @@ controller's flow runs each check as a make target on the routed branch, and
      - ``make reorder-bench-reduced``
      - ``N passed, 0 failed`` for N chains
    * - ``scan-wire``
-     - ``make reorder-scan-wire-reduced``
+     - ``make release-reduced`` (both branches)
      - every net is measured, and the figure is below the baseline's
    * - ``lockup-bench``
      - part of ``make release-reduced``, which also signs off both branches
