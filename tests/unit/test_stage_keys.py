@@ -35,10 +35,18 @@ def run(command, cwd=None, timeout=120):
 
 
 def clone(folder):
-    """A clean clone of the checkout's HEAD in FOLDER."""
+    """A clean clone of the checkout's HEAD in FOLDER, or a copy of a tree outside git."""
     git = tool("git")
-    commit = run([git, "-C", REPO, "rev-parse", "HEAD"]).strip()
     folder.parent.mkdir(parents=True, exist_ok=True)
+
+    # Copy a tree that is no git checkout, such as a planted-fault copy, file by file
+    inside = subprocess.run([git, "-C", str(REPO), "rev-parse", "--is-inside-work-tree"],
+                            capture_output=True, text=True)
+    if inside.returncode != 0:
+        shutil.copytree(REPO, folder, symlinks=True,
+                        ignore=shutil.ignore_patterns("build", ".git", "__pycache__"))
+        return folder
+    commit = run([git, "-C", REPO, "rev-parse", "HEAD"]).strip()
     run([git, "clone", "-q", "--no-checkout", REPO, folder])
     run([git, "-C", folder, "checkout", "-q", "--detach", commit])
     return folder
@@ -74,8 +82,9 @@ def check_nothing_built(checkout):
     built = [str(path.relative_to(checkout)) for path in (checkout / "build").rglob("*")
              if not path.is_dir()] if (checkout / "build").exists() else []
     assert not built, f"make stage-keys wrote {built[:8]}"
-    status = run([tool("git"), "-C", checkout, "status", "--porcelain", "--ignored"])
-    assert status == "", f"make stage-keys changed the checkout:\n{status}"
+    if (checkout / ".git").exists():
+        status = run([tool("git"), "-C", checkout, "status", "--porcelain", "--ignored"])
+        assert status == "", f"make stage-keys changed the checkout:\n{status}"
 
 
 @pytest.fixture(scope="module")
