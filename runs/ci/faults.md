@@ -264,3 +264,22 @@ pass was not rerun on the mutant.
 The test was later moved to `tests/link_dev/test_shift_bounds.py`, which
 `make link-ci` runs after the stitch, because `make unit` runs before the
 reduced stitch exists in a clean CI run. Row F6's check names the new path.
+
+## Whole table at 9bd581b
+
+After the stage-key and release-table tests were made to run in copies outside
+git, `python3 tests/faults/plant.py run` in the development checkout (reduced
+stitch with padded cells, machine loaded by two full-size routes) gave:
+
+```
+fault F5: equivalent, so not run
+fault F2: kupang_scan/plan_partition.py (delete) -> pass
+  caught by 'python3 -m pytest -q -x -p no:cacheprovider tests/unit' (exit 1, 145 s)
+fault F4: kupang_scan/plan_select.py (delete) -> pass
+  caught by 'python3 -m pytest -q -x -p no:cacheprovider tests/unit' (exit 1, 107 s)
+fault F6: tests/cases/link/sdc/shift.sdc (delete) -> # set_max_delay -ignore_clock_latency ...
+  caught by 'python3 -m pytest -q -x -p no:cacheprovider tests/link_dev/test_shift_bounds.py' (exit 1, 4 s)
+fault F7: tests/cases/link/sdc/shift.sdc (delete) -> # set_timing_derate -early 0.90 -cell_delay ...
+  caught by 'signoff run signoff/link.toml --early ... --out build/faults/early' (exit 1, 14 s)
+faults: 4 caught, 0 missed, 0 did not build
+```
