@@ -30,6 +30,36 @@ HOME=$(mktemp -d) CI=true CI_CORES=6 bash .ci/run
 the planted faults. Give `CI_CORES=6` on a machine that full-size runs share.
 Runs 1 to 8 ran the parts one after another with six cores for the flow.
 
+## Run 10 (commit 9b979b9)
+
+The release commit was run from a fresh clone with an empty home folder and
+`CI_CORES=6`, while a full-size baseline routed on six more cores and the
+release run's checks and sign-off ran beside it (load average 7 to 11):
+
+```
+git clone /work/main /tmp/ci-s7b && cd /tmp/ci-s7b
+HOME=$(mktemp -d) CI=true CI_CORES=6 bash .ci/run
+```
+
+| Part | Time | Result |
+|---|---|---|
+| unit and developer tests | 571 s | passed |
+| `make link-ci` (4 flow cores) | 1,072 s | passed: verify 0 faults, `verify --timing` worst shift hold +9.7 ps, shift bench 4 of 4, smoke bench, shift SDC bounds 5 of 5 |
+| planted faults | 684 s | F2, F4, F6 and F7 caught, F5 equivalent and not run |
+| `make test` | 1,074 s | passed |
+
+The reduced reorder branch took 750 s to route with no stubborn-tiles pass
+(stages: place 30 s, tree 59 s, global route 38 s, final 39 s). CI met its
+20-minute aim in this run. The planted faults printed:
+
+```
+[faults] fault F6: tests/cases/link/sdc/shift.sdc (delete) -> # set_max_delay -ignore_clock_latency ...
+[faults]   caught by 'python3 -m pytest -q -x -p no:cacheprovider tests/link_dev/test_shift_bounds.py' (exit 1, 4 s)
+[faults] fault F7: tests/cases/link/sdc/shift.sdc (delete) -> # set_timing_derate -early 0.90 -cell_delay ...
+[faults]   caught by 'signoff run signoff/link.toml --early ... --out build/faults/early' (exit 1, 20 s)
+[faults] faults: 4 caught, 0 missed, 0 did not build
+```
+
 ## Run 9 (commit a2a8eaf)
 
 This run puts the parts of `make test` side by side and pads the reduced
