@@ -10,14 +10,18 @@ gives the clock gates test control, partitions and orders the chains across
 clocks and edges, inserts lockup latches where a chain crosses either, and
 balances the lengths. After clock-tree synthesis, `kupang-scan reorder` times
 the shift hops with propagated clocks, reorders inside the balance and puts
-delay cells on scan-only branches. Both write the edited database, a SCANDEF,
-a chain file for pattern generation and a replayable change list.
-`kupang-scan verify`, `shift-bench` and `scan-wire` judge a stitched block,
-however it was stitched.
+delay cells on scan-only branches, or leaves the hops within one clock to the
+flow's own hold repair (`--flow-hold-repair`). Both write the edited database,
+a SCANDEF, a chain file for pattern generation and a replayable change list.
+`kupang-scan verify`, `shift-bench`, `lockup-bench` and `scan-wire` judge a
+stitched block, however it was stitched.
 
-The commands, formats and rules are in `doc/specification.rst`. The test
-block is described in `doc/link_controller.rst`, and the review of the plan
-in `doc/design_review.rst`.
+The user guide, `doc/user_guide.rst`, takes you through both passes on the
+reduced link controller: every command with its options and outputs, how to
+read the report and the checks, and what to do about each error. The
+commands, formats and rules are in `doc/specification.rst`. The test block is
+described in `doc/link_controller.rst`, and the reviews of the plan in
+`doc/design_review.rst`.
 
 ## Install and test
 
@@ -30,51 +34,90 @@ python3 -m pip install .        # optional: puts kupang-scan on PATH
 make test                       # what CI runs
 ```
 
-`make test` runs the unit and developer tests, then `make link-ci` (the
-reduced link controller from RTL through stitch, clock tree with the reorder
-pass, routing, `verify`, `verify --timing` and the shift bench, plus the RTL
-smoke bench), then the planted faults of `tests/faults/table.toml`. Each part runs even when an earlier one
-fails, and the last lines name what failed.
+`make test` runs three parts side by side: the unit and developer tests,
+`make link-ci` (the reduced link controller from RTL through stitch, clock
+tree with the reorder pass, routing, `verify`, `verify --timing`, the shift
+bench, the shift SDC's bounds and the RTL smoke bench) and the planted faults
+of `tests/faults/table.toml`. It takes every core (`nproc`) unless you give
+`CI_CORES`. Each part runs even when another fails, and the last lines name
+what failed.
 
 ## Full-size runs
 
 Full-size runs are make targets outside CI. Each stage is keyed on the
-content of its inputs, so a stopped run resumes at the stage it lost.
+content of its inputs, with paths taken relative to the checkout, so a
+stopped run resumes at the stage it lost and two checkouts of one commit
+share a cache (`make stage-keys` prints every key).
 
 | Target | Builds |
 |---|---|
-| `make link-full` | the start database, the baseline (OpenROAD's own DFT), the candidate (kupang-scan stitch), their checks and sign-off |
-| `make reorder-full` | the candidate with `kupang-scan reorder` after the tree |
-| `make link-noise` | the noise band: baseline reruns with neutral changes and their own router seeds |
+| `make release-full` | the start database, the baseline (OpenROAD's own DFT) and the release flow (stitch, then reorder in the tree stage), the checks of the release flow on its routed netlist (`verify`, `verify --timing` with the routed SPEF, the shift bench, the lockup bench, scan wire), the baseline's scan wire, sign-off of both branches with the checks that bear on the bars, and one table of the bars |
+| `make release-reduced` | the same on the reduced block |
+| `make link-full` | the start, the baseline and the stitch-only candidate, with their checks and sign-off |
+| `make link-noise` | the noise band: baseline reruns with rotated chains and their own router seeds |
 | `make model` | the Murphi models of the link controller's replay rules (needs Debian's `rumur`) |
 
 Results go to `build/`, which may be a link to a cache folder. The records of
-the runs that decided something are in `runs/`. A full-size branch takes about
-three hours, most of it in detailed routing, which needs about 17 GB, so run
-at most two branches at once on a 48 GB machine (`make -j2`, with
-`BRANCH_CORES_full=5`).
+the runs that decided something are in `runs/`. A full-size branch takes two
+to three hours, most of it in detailed routing, which needs about 17 GB, so
+run at most two branches at once on a 48 GB machine (`make -j2`, with
+`BRANCH_CORES_full=6`).
+
+## Release 1.0
+
+Release 1.0 is the whole job on the full-size link controller: `stitch`
+after placement and `reorder --flow-hold-repair` after the clock tree, with
+`verify`, `verify --timing`, `shift-bench`, `lockup-bench` and `scan-wire` to
+judge the result, and `make release-full` to build every figure below from
+committed files. The package version is 1.0.0.
+
+It leaves release two open: the AES-GCM engine and the incremental stitch
+from a previous SCANDEF (`stitch --previous`), which answers that it is not
+built yet.
 
 ## Status
 
-Figures name the commit and run that made them. The full-size records are
-in `runs/link/`, the CI record in `runs/ci/README.md`.
+The full-size figures come from one run of `make release-full` from a clean
+checkout of commit 9b979b9, the release commit (`runs/link/release/`). The
+start database and both branches were taken from the cache, where checkouts
+with the same stage keys had built them, and the release checkout ran the
+checks, the sign-off of both branches and the table. Limits are the baseline's
+figure in this run less the spread of the noise band (commit ebcffc5, on a
+start database that matches this one instance by instance, with the same
+branch steps).
 
-### Met
+### Bars of the release flow at full size
+
+| Bar | Baseline | Release flow | Limit | Result |
+|---|---|---|---|---|
+| Every scannable register on a chain | | 10,872 of 10,872, 34 left off with reasons (18 without a scan twin, 16 dont-touch) | every one | met |
+| Chain lengths within one flop | | 16 chains of 679 or 680 | within one | met |
+| Chains traced on the routed netlist | | `verify`: 0 faults, 12 of 12 checks (synchronizer runs whole, the segment in order) | 0 faults | met |
+| Known pattern shifted through the routed netlist | | shift bench in Icarus: 16 of 16 chains | every chain | met |
+| Shift hold at FF (sign-off) | -7.3 ps | +3.5 ps | at least 0 | met |
+| Shift hold at FF, every scan hop with the routed SPEF | | `verify --timing`: +3.5 ps, 0 hops miss | at least 0 | met |
+| Shift setup at SS (sign-off) | +1,799.7 ps | +1,788.6 ps | at least 0 | met |
+| Routed scan wire, lockup latches included | 21,696.1 um | 19,485.5 um (-10.2%) | below the baseline | met |
+| Register setup, func, SS | -13.9 ps | -7.8 ps | -27.9 ps | met |
+| Output setup, func, SS | -125.6 ps | -44.3 ps | -198.2 ps | met |
+| Register hold, func, FF | -2.1 ps | +5.4 ps | -6.5 ps | met |
+| Router violations (DRC count), global-route overflow | 0, 0 | 0, 0 | 0, 0 | met |
+| Cell area, read as growth | 8,112.6 um2 | 7,940.2 um2 (-2.1%) | at most +2% | met |
+| Logic with scan off equal to the unstitched netlist | pass | pass (sign-off `equiv`) | pass | met |
+| Lockup latches drive only scan inputs | | `verify` pass and `lockup-bench` 0 mismatches, 2 latches | pass | met |
+| DRC deck, clocks, crossings, grid, placement, routing | pass (clocks fail) | pass | pass | met |
+| Electrical (slew) | fail, 165 pins at SS | fail, 17 pins at SS, 33 at FF | pass | missed (known issue 16) |
+
+### Met beside the bars
 
 | Item | Evidence |
 |---|---|
-| `make test` passes from a clean clone with an empty home folder | commit 46d4c37, 1,796 s with a full-size route on the machine: unit and developer tests, `make link-ci` with the reorder pass, planted faults 3 of 3 caught (`runs/ci/README.md`, runs 5 to 8) |
-| Reduced link controller stitched, reordered, routed, traced and shifted | `make link-ci` at 46d4c37: 1,028 of 1,062 registers on 4 chains of 257; verify, `verify --timing` and the shift bench pass on the routed reorder branch |
-| Stitch pass under 10 minutes at full size | 48 s for 49,933 instances, load and legalization included (`runs/link/candidate/README.md`, commit ba3f985); the reorder pass takes 18 s to plan (95737b6) |
-| Full-size chains balanced, traced and shifted | routed: 16 chains of 679 or 680, all 10,872 scannable registers, 34 left off with reasons (18 without a scan twin, 16 dont-touch), 51 synchronizer runs kept whole, the 41-register segment in order, 2 lockup latches; verify 0 faults and shift bench 16 of 16 chains on the routed netlist of the candidate (ba3f985) and of the reorder branch (95737b6, `runs/link/reorder/README.md`) |
-| Full-size functional mode no worse than the baseline beyond rerun noise (reorder branch) | 95737b6: register setup -4.6 ps, output setup -14.0 ps, functional hold at FF +4.0 ps, against limits of -27.9, -198.2 and -6.6 ps from the noise band; 0 router violations, no overflow, cell area -3.2% (`runs/link/noise/README.md`) |
-| Zero shift hold at full size (reorder branch) | f36701f: sign-off's shift hold at FF passes (worst +7.3 ps) and `verify --timing` with the routed SPEF finds no miss on any scan hop (worst +4.6 ps, port hops included); its one sign-off slack miss is functional register setup, -5.5 ps, within the noise band (`runs/link/reorder/README.md`). The candidate misses at 4 port hops, the baseline and its reruns at 1 to 4 |
+| `make test` passes from a clean clone with an empty home folder, within 20 minutes | commit 9b979b9, 1,074 s at `CI_CORES=6` with a full-size route on the machine: unit and developer tests, `make link-ci` with the reorder pass, planted faults F2, F4, F6 and F7 caught (`runs/ci/README.md`, run 10) |
+| Stitch pass under 10 minutes at full size | the release run's stitch stage took 50 s for 49,933 instances, load and legalization included; the reorder pass planned in 49 s |
 | Full-size noise band | three baseline reruns with rotated chains and their own router seeds, signed off and tabulated by `make link-noise` (`runs/link/noise/README.md`, commit ebcffc5) |
-| Full-size scan wire below the baseline's (stitch only) | the candidate's 20,007 um against 21,696 um routed, same start (`kupang-scan scan-wire`, run 4); the reorder branch is above it (Open) |
-| Full-size equivalence with scan off | sign-off `equiv` passes on the baseline, the candidate and the reorder branch |
-| Full-size routing and DRC deck | 0 router violations and no global-route overflow in all three branches; sign-off `routing`, `placement`, `grid`, `macros`, `crossings` and `structure` pass, and `drc` passes on the 45 of 225 windows that it draws |
-| Full-size baseline built and signed off | OpenROAD's own DFT on the same start through the same branch steps, routed with 0 violations (`runs/link/baseline/README.md`, run 4) |
-| Reduced block after reorder: shift timing | commit 95737b6: `verify --timing` with the routed SPEF finds 0 faults, and sign-off timing passes all eight checks, slack 39 of 39 items (`runs/link/reorder/README.md`) |
+| Cause of the reorder pass's scan wire found and fixed | `runs/link/reorder/scan_wire_cause.md`: the pass's own delay cells cost 3.4 um of detour per hop against 1.1 um for the flow's hold buffers; `--flow-hold-repair` leaves hops within one clock to the flow |
+| Stage keys by content | `make stage-keys` prints the same keys in two checkouts at different paths (`tests/unit/test_stage_keys.py`) |
+| User guide followed as a new user would | 38 commands on the reduced block from a clean checkout, 37 as the guide says, 1 stopped by the machine's memory guard (`runs/guide/README.md`, commit 038ff01) |
 | RTL smoke bench at the design's clock periods | `run.py --full` passes 17 of 17 in Icarus (commit 68087e0) |
 | Scan library, chain rules, islands, synchronizers, segment, transaction, replay | the unit tests named in `doc/design_review.rst` |
 | Replay protocol model-checked before its RTL | `make model`, four runs, six broken variants caught (`doc/link_controller.rst`) |
@@ -83,110 +126,123 @@ in `runs/link/`, the CI record in `runs/ci/README.md`.
 
 | Item | State |
 |---|---|
-| Full-size scan wire below the baseline's with the reorder pass | not met: 24,311 um at 95737b6 and 25,465 um at f36701f, against 21,696 um, from the pass's delay cells and moves; placing delay cells beside the capturing register made it worse. Known issue 18 |
-| Functional hold of the stitch-only candidate | -10.0 ps at a scan-in port hop, 3.4 ps beyond the noise band |
+| Sign-off's electrical check | slew over 320 ps at cloned cells, in the baseline and the release flow alike (known issue 16) |
+| Scan wire on the reduced block | 1,791.5 um against the baseline's 1,782.3 um (+0.5%, commit ffde142); the bar is judged at full size (known issue 17) |
 | Release 2 (AES-GCM engine, netlist drop with `stitch --previous`) | not started |
 
 ## Known issues
 
 Each item is open, with its reason. Run records are in `runs/`.
 
-1. **Rerun 3 of the full-size noise band lost its router log.** A second
-   make of the band restarted its detailed-route stage for a few seconds after
-   the first had finished it. The routed database was kept and its stamp set
-   again by hand, and the band takes router violations and routed wire from
-   sign-off for every run (`runs/link/noise/README.md`). The band varies the
-   chain order and the router seed, not the instance order.
-2. **`stitch --previous` is not built.** The command answers that it is not
+1. **`stitch --previous` is not built.** The command answers that it is not
    built yet. Its rules are in the specification, including a new domain
    segment where moves within a domain cannot restore balance.
-3. **The AES-GCM test block is not started.**
-4. **Shift hold misses at the scan-in ports.** Each scan port is timed
-   against every clock's mean register arrival, because a chain may start on
-   any of them, and no repair of the flow sees those hops. The reorder pass
-   now times and repairs them: the reduced block meets shift hold at sign-off
-   (95737b6), but at full size the hop from `scan_in[7]`, repaired to the
-   10 ps margin at placement, routed at -2.7 ps. Port hops are now repaired
-   to twice the margin (f36701f), and that full-size branch meets shift hold
-   at sign-off (worst +7.3 ps at FF). The stitch
-   alone leaves the port hops to the flow and misses at 4 of them (-17.9 ps),
-   which also costs it functional hold beyond the noise band.
-5. **Reorder leaves hops without room to the flow.** At full size 22 of
-   10,858 hops found no free site for a delay cell within 10 um (in the receive
-   FIFO's register array) and are left to the flow's hold repair. Delay cells
-   are sized from Liberty tables and not by the timer, the SPEF route of the
-   pass is untested, and the pass inside a flow session builds its library
-   from the fast corner alone. The search weighs only the eight nearest
-   registers of each domain, so it can miss a cheaper swap further away.
-6. **CI takes 28 to 30 minutes**, against an aim of 20, with full-size runs
-   on the machine. Detailed routing of the reduced block is most of it, and
-   the reduced block has about 4,900 cells where about 3,000 were planned.
-7. **Stage keys hash the inputs' absolute paths.** `link_hash` feeds
-   `sha256sum` the paths as make sees them, so a checkout in another folder
-   computes other keys and rebuilds every stage, although the content is the
-   same. A later session that lays the checkout at the same path reuses the
-   cache.
-8. **A start symbol inside a frame is lost with it.** The receiver drops a
-   control beat that arrives inside a frame together with the frame, as its
-   rules say, so a replay whose STP follows a cut frame's STP directly is not
-   seen until the replay timer expires. The framer always ends a cut frame
-   with an idle beat, and the bench's loopback used to delete that beat, which
-   made `replay-7` fail at the design's periods. With the loopback fixed,
-   `run.py --full` passes 17 of 17 (seeds 1 and 3 of `replay-7` too, Icarus,
-   commit 68087e0). The receiver itself is unchanged, because an RTL
-   change would restart every full-size run, and Verilator was not run.
-9. **One status bit has no synchronizer.** `u_deskew.locked_q` reaches
-   `cfg_rdata` directly and is listed in sign-off's crossings as scheme
-   "other".
-10. **The bench misses one planted RTL fault.** A reload without a queue
+2. **The AES-GCM test block is not started.**
+3. **`--flow-hold-repair` trusts the flow to repair the hops it leaves.** The
+   pass does not check that a hold repair runs after it, that the flow's SDC
+   times every hop within one clock (a generated clock on a gate output or an
+   exception to an SI pin would hide one), or that the flow sees no better
+   slack there than the shift mode. The link controller's flow meets these
+   conditions, and `verify --timing` and sign-off judge every hop after
+   routing (`doc/design_review.rst`, F1 to F3).
+4. **The hop into a scan-out port is not timed by the pass**, and some rules
+   of the port-hop repair are tested only on forced cases: a new first
+   register on the other edge (which the search never produces, because moves
+   stay in one domain) is tested on an edited clock edge.
+5. **The pass's own delay cells go to free sites with every other cell
+   held.** With `--flow-hold-repair` only port hops and hops between clocks
+   get them (19 at full size), but each costs about three times the routed
+   detour of a flow hold buffer (`runs/link/reorder/scan_wire_cause.md`).
+   Without the option the pass costs scan wire (25,465 um at f36701f). Delay
+   cells are sized from Liberty tables and not by the timer, the pass inside a
+   flow session builds its library from the fast corner alone, and the search
+   weighs only the eight nearest registers of each domain.
+6. **The pass's report is garbled once in the tree stage's log.** The hook
+   prints the whole report with one `puts`, and one name in the table of hops
+   left open repeats a fragment after 4,107 characters. The report files are
+   correct. The hook was left as it is, because a change to it reruns the
+   full-size release flow.
+7. **Some of the tool's options are awkward** (found by following the user
+   guide): `replay` needs Liberty for both corners although the specification
+   names only `--odb`, `--changes` and `--out`; `stitch` and `reorder` require
+   `--sdc-func` and never read it; the help shows required inputs as optional;
+   `library --lib` takes several files after one option where `verify` takes
+   one per `--lib`; the passes need the parent of `--out` to exist while the
+   checks make it; the reorder report always prints "Registers left off (0)";
+   `shift-bench` and `lockup-bench` need `flow/simlib.py` beside the package;
+   `verify --timing` before the tree reports hundreds of misses without saying
+   that the result means nothing there. Two report reasons and six reorder
+   figures are missing from the specification (`runs/guide/README.md`).
+8. **The lockup bench drives random stimulus.** It never builds valid frames,
+   2,402 of 19,727 compared signals were still unknown at the end of the
+   release run, and its race-free timing rests on the 20 ps output delay of
+   the cell models. It showed a planted connection at full size and on the
+   reduced block, but a connection masked by unknown values or logic could go
+   unseen.
+9. **Planted faults: F3 left the table and F6 needed a new check.** F3 did
+   not build (its SDC no longer read), and earlier CI runs wrongly counted it
+   as caught. F6, a deleted bound in the shift SDC, was missed by sign-off's
+   early run and is now caught by `tests/link_dev/test_shift_bounds.py`; F5
+   is equivalent; F4 is caught through a crash of the planner rather than its
+   own check of the reason (`runs/ci/faults.md`).
+10. **A start symbol inside a frame is lost with it.** The receiver drops a
+    control beat that arrives inside a frame together with the frame, as its
+    rules say, so a replay whose STP follows a cut frame's STP directly is not
+    seen until the replay timer expires. The framer always ends a cut frame
+    with an idle beat, and with the bench's loopback fixed `run.py --full`
+    passes 17 of 17 (Icarus, commit 68087e0). The receiver is unchanged and
+    Verilator was not run. It does not touch the bars, because every bar
+    compares the baseline and the release flow built from the same RTL and
+    judges the scan path, and equivalence is proved against the unstitched
+    netlist of that RTL.
+11. **The bench misses one planted RTL fault.** A reload without a queue
     flush is not caught by `tests/cases/link/tb/run.py --mutants`, which
-    therefore fails.
-11. **Parts of the replay protocol are not modelled.** Beats, timer periods,
+    therefore fails. It does not touch the bars for the same reason as item
+    10: the RTL bench judges the test block's function, not the scan
+    insertion.
+12. **One status bit has no synchronizer.** `u_deskew.locked_q` reaches
+    `cfg_rdata` directly and is listed in sign-off's crossings as scheme
+    "other".
+13. **Parts of the replay protocol are not modelled.** Beats, timer periods,
     the crossings and resets are left out, and the wide pipeline model runs
     without lane faults to stay under five minutes.
-12. **The synchronizer search is generous.** The planner takes any input port
+14. **The synchronizer search is generous.** The planner takes any input port
     as a possible asynchronous source, which costs only an ordering
     constraint, but a false run longer than a balanced chain would stop the
     stitch with exit status 3.
-13. **The stock scan insertion needed run-time fixes** (a Liberty copy with
+15. **The stock scan insertion needed run-time fixes** (a Liberty copy with
     `test_cell` groups, clock-gate test enables, tie cells and port buffers),
     listed in `runs/link/baseline/README.md`.
-14. **The shift SDC carries two test-condition constraints beyond the scan
+16. **Slew limits fail in every full-size branch.** Sign-off finds 165 pins
+    (baseline) and 17 (release flow) over 320 ps at SS, at cells that timing
+    repair cloned, and the baseline's clock slew reaches 67 ps at four
+    registers against 60 (release run).
+17. **The reduced block misses the scan-wire bar by 0.5%.** There the stitch
+    orders the chains about 10% longer than the stock insertion (1,953.8 um
+    at placement against about 1,767 um), because of its clock-net weight, and
+    the fewer repaired hops do not make up for it (1,791.5 against 1,782.3 um
+    routed, commit ffde142). At full size the stitch's order is the shorter.
+18. **The shift SDC carries two test-condition constraints beyond the scan
     enable.** The resets are held inactive by case analysis, and the paths
     from other domains into the replay buffer's SRAM inputs are bounded by
     one shift period with no hold check (`doc/link_controller.rst`). The
     SRAM exception rests on the SRAMs holding no scan state. No write inhibit
     in test mode backs it in the RTL.
-15. **The branch steps differ from the block's own settings in four
+19. **The branch steps differ from the block's own settings in four
     places**, for every branch alike: hold is repaired to a 10 ps margin, the
     legalizer may move a cell four times as far as its default after hold
     repair, the hold repairs may use the delay cells HB1xp67 to HB4xp67 that
     the platform bars, and the tree is built from BUFx12
     (`flow/branch.mk`, `flow/branch_repair.tcl`).
-16. **The full-size candidate and reorder runs come from other checkouts.**
-    The stage keys hash paths (known issue 7), so the candidate of run 4 and
-    the reorder branch at 95737b6 were built in a second checkout and the
-    reorder branch at f36701f in a third, each with its own start database
-    rebuilt from the same sources. The start databases of the first two were
-    compared instance by instance and match.
-17. **Slew limits fail in every full-size branch.** Sign-off finds 165
-    (baseline), 28 (candidate) and 3 (reorder, 95737b6) pins over 320 ps, at
-    cells that timing repair cloned, and the baseline's clock slew reaches
-    67 ps at four registers against 60.
-18. **The reorder pass costs scan wire.** At 95737b6 the full-size reorder
-    branch routed 24,311 um of scan wire against the baseline's 21,696 um and
-    the stitch-only candidate's 20,007 um. Its moves added about 915 um of
-    order to save 173 delay cells, and its 1,755 delay cells, placed beside
-    their launching registers, cost about 1.9 um each, far more than the
-    flow's hold buffers beside the capturing pin. On the reduced block the
-    reorder branch is 1.2% above a baseline on the same start, because the
-    stitch's clock-net weight lengthens the order there (1,927.9 um against
-    1,766.6 um at placement). Commit f36701f places delay cells beside the
-    capturing register and charges a move 2 um per delay cell, and its
-    full-size branch routed 25,465 um, more and not less: the wire on the
-    functional nets grew, and the cause of the flow's cheaper hold buffers is
-    not found (`runs/link/reorder/README.md`).
-19. **Some rules of the port-hop repair are tested only on forced cases.** A
-    new first register on the other edge (which the search never produces,
-    because moves stay in one domain) is tested on an edited clock edge, and
-    the hop to a scan-out port is not timed by the pass.
+20. **The release run reused cached stages.** The start database, the
+    baseline and the release flow's branch were built by two other checkouts
+    whose stage keys match the release commit's, and the release checkout ran
+    the rest. Rerun 3 of the noise band lost its router log to an aborted
+    second make, and the band takes its router figures from sign-off
+    (`runs/link/noise/README.md`).
+21. **CI's time depends on the machine.** Run 10 took 1,074 s at six cores
+    beside a full-size route. `make test` takes every core unless `CI_CORES`
+    is given, the reduced block has about 4,900 cells where about 3,000 were
+    planned, and its routing can end in a stubborn-tiles pass at the power via
+    stacks, which cell padding made rarer but did not remove
+    (`runs/ci/README.md`, run 9).
