@@ -510,6 +510,11 @@ Reason                                              Meaning
 ``N delay cells would break shift setup ...``       the slow corner's setup slack is
                                                     less than the cells' delay
 ``not timed in the shift view``                     the timer has no hold check there
+``not timed in the shift view after the edits``     the retimed database has no hold
+                                                    check there
+``lockup latch INST has nets that the flow ...``    the latch's nets carry buffers that
+                                                    the pass did not add, so the hop
+                                                    is kept
 ``no room for a delay cell near INST ...``          no free site within 10 um of the
                                                     capturing register
 ``left to the flow's hold repair, ...``             a hop between registers of one
@@ -536,6 +541,11 @@ Figure                                      Meaning
 ``registers_moved``                         registers that a move or swap placed anew
 ``hops_without_room``                       hops listed for want of a free site
 ``hops_left_to_flow``                       hops left to the flow's hold repair
+``hold_margin_ns``                          the margin that the pass repairs to
+``misses_before_reorder_predicted``,        predicted hops below the margin before and
+``misses_after_reorder_predicted``          after the moves
+``hops_retimed``, ``hops_untimed_after``,   hops retimed on the edited database, those
+``retimed_with``                            without a hold check, and the parasitics used
 ``delay_cells``, ``lockups_added``,         the repairs, and the lockup latches that the new
 ``lockups_removed``, ``lockups_for_skew``   order no longer needs
 ``scan_wire_estimate_before_um``            scan wire of the stitch's order, by the distance
