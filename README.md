@@ -171,8 +171,7 @@ Each item is open, with its reason. Run records are in `runs/`.
    checks make it; the reorder report always prints "Registers left off (0)";
    `shift-bench` and `lockup-bench` need `flow/simlib.py` beside the package;
    `verify --timing` before the tree reports hundreds of misses without saying
-   that the result means nothing there. Two report reasons and six reorder
-   figures are missing from the specification (`runs/guide/README.md`).
+   that the result means nothing there (`runs/guide/README.md`).
 8. **The lockup bench drives random stimulus.** It never builds valid frames,
    2,402 of 19,727 compared signals were still unknown at the end of the
    release run, and its race-free timing rests on the 20 ps output delay of
