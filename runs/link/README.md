@@ -294,3 +294,25 @@ rebuilt in a third checkout, meets shift hold at sign-off (worst +7.3 ps at
 FF) and on every scan hop by `verify --timing` (worst +4.6 ps), with register
 setup at -5.5 ps inside the noise band, but its routed scan wire rose to
 25,465 um (`reorder/README.md`, "Full size at f36701f").
+
+## Run 6: the release run
+
+The hops of the f36701f branch were traced through the routed netlists
+(`reorder/scan_wire_cause.md`). The pass's delay cells stood 2.2 um from both
+registers, because it took free sites with every other cell held, and each
+repaired hop cost 4.35 um of routed scan wire against 1.81 um for the flow's
+hold buffers, which is the whole gap to the candidate. The pass now leaves
+hops within one clock to the flow's hold repair (`--flow-hold-repair`, commit
+2384126) and keeps repairing port hops and hops between clocks.
+
+`make release-full` then ran from a clean checkout of 9b979b9, with stages
+keyed on content alone (`release/README.md`):
+
+| Branch, commit | Detailed route | Shift hold, FF | Register setup, SS | Routed scan wire |
+|---|---|---|---|---|
+| baseline, 9b979b9 | 10,502 s | -7.3 ps | -13.9 ps | 21,696 um |
+| release flow, 9b979b9 | 8,279 s | +3.5 ps | -7.8 ps | 19,486 um |
+
+Every bar is met. The baseline rebuilt to the same scan wire as in run 4, to
+the last digit. Sign-off's electrical check fails on slew at cloned cells in
+both branches.
