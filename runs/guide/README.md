@@ -151,7 +151,7 @@ routes two more branches. The guide should say so.
 The README's known issue 7 says that stage keys hash absolute paths. This
 clone and the guide's build, at different paths, printed the same keys for
 synthesis, floorplan, placement and the start database, so that issue looks
-out of date.
+out of date. It was: the README no longer lists it.
 
 ## Not run or not finished
 

@@ -186,7 +186,7 @@ The stitch order now weighs each hop between two clock nets as 10 um of wire,
 the weight that the reorder pass gives a delay cell (`doc/specification.rst`,
 "Islands and distance"). The candidate was rebuilt with that stitch at commit
 ba3f985, from a start rebuilt from the same sources in another checkout (the
-stage keys hash paths, README known issue 7), through the same branch steps.
+stage keys then hashed paths), through the same branch steps.
 The two start databases were compared instance by instance (name, master and
 location) in OpenROAD: all 49,933 instances match.
 Its detailed routing took the memory of the first candidate's, which was
