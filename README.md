@@ -112,7 +112,7 @@ branch steps).
 
 | Item | Evidence |
 |---|---|
-| `make test` passes from a clean clone with an empty home folder, within 20 minutes | commit 9b979b9, 1,074 s at `CI_CORES=6` with a full-size route on the machine: unit and developer tests, `make link-ci` with the reorder pass, planted faults F2, F4, F6 and F7 caught (`runs/ci/README.md`, run 10) |
+| `make test` passes from a clean clone with an empty home folder, within 20 minutes | commit 9b979b9, 1,074 s at `CI_CORES=6` with a full-size route on the machine, and commit da71e91, 741 s on all 15 cores of an idle machine: unit and developer tests, `make link-ci` with the reorder pass, planted faults F2, F4, F6 and F7 caught (`runs/ci/README.md`, runs 10 and 11) |
 | Stitch pass under 10 minutes at full size | the release run's stitch stage took 50 s for 49,933 instances, load and legalization included; the reorder pass planned in 49 s |
 | Full-size noise band | three baseline reruns with rotated chains and their own router seeds, signed off and tabulated by `make link-noise` (`runs/link/noise/README.md`, commit ebcffc5) |
 | Cause of the reorder pass's scan wire found and fixed | `runs/link/reorder/scan_wire_cause.md`: the pass's own delay cells cost 3.4 um of detour per hop against 1.1 um for the flow's hold buffers; `--flow-hold-repair` leaves hops within one clock to the flow |

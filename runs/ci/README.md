@@ -30,6 +30,19 @@ HOME=$(mktemp -d) CI=true CI_CORES=6 bash .ci/run
 the planted faults. Give `CI_CORES=6` on a machine that full-size runs share.
 Runs 1 to 8 ran the parts one after another with six cores for the flow.
 
+## Run 11 (commit da71e91)
+
+The same command without `CI_CORES`, on an otherwise idle machine (load
+average 0.5 at the start), so `make test` took all 15 cores and gave the flow
+13. Commits after 9b979b9 change only documents and run records.
+
+| Part | Time | Result |
+|---|---|---|
+| unit and developer tests | 457 s | passed |
+| `make link-ci` | 556 s | passed |
+| planted faults | 499 s | F2, F4, F6 and F7 caught, F5 not run |
+| `make test` | 741 s | passed |
+
 ## Run 10 (commit 9b979b9)
 
 The release commit was run from a fresh clone with an empty home folder and
