@@ -10,6 +10,18 @@ $(shell if [ -L "$(ROOT)/build" ]; then mkdir -p "$$(readlink -m "$(ROOT)/build"
   else mkdir -p "$(ROOT)/build"; fi)
 endif
 
+# Test block
+# The link controller is the default. BLOCK=NAME reads tests/cases/*/NAME.block.mk
+# first, which points the flow at that block's files and build folder.
+BLOCK ?= link
+ifneq ($(BLOCK),link)
+BLOCK_FILE := $(wildcard $(ROOT)/tests/cases/*/$(BLOCK).block.mk)
+ifneq ($(words $(BLOCK_FILE)),1)
+$(error BLOCK=$(BLOCK): no single tests/cases/*/$(BLOCK).block.mk)
+endif
+include $(BLOCK_FILE)
+endif
+
 include $(ROOT)/flow/ci.mk
 include $(ROOT)/flow/noise.mk
 include $(ROOT)/flow/reorder.mk

@@ -3,6 +3,7 @@
 LINK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 LINK_BUILD ?= $(LINK_ROOT)/build
 override LINK_BUILD := $(abspath $(LINK_BUILD))
+LINK_BUILD_DIR = $(patsubst $(LINK_ROOT)/%,%,$(LINK_BUILD))
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -26,15 +27,24 @@ LINK_ORFS_ARGS = \
 # Paths inside the checkout are hashed relative to its root, so that another
 # checkout of the same commit computes the same keys and reuses the stages.
 LINK_TOOLS := $(shell { openroad -version; yosys -V; } 2>&1 | tr '\n' ' ')
-link_hash = $(shell cd $(LINK_ROOT) && { echo '$(subst $(LINK_ROOT)/,,$(2))'; \
+link_hash = $(strip $(foreach file,$(1),$(if $(wildcard $(file) $(LINK_ROOT)/$(file)),,\
+  $(error stage input $(file) is missing))))$(shell cd $(LINK_ROOT) && { echo '$(subst $(LINK_ROOT)/,,$(2))'; \
   sha256sum $(1) | sed 's|$(LINK_ROOT)/||'; } | sha256sum | cut -c1-16)
 
-LINK_RTL_DIR ?= $(LINK_ROOT)/tests/cases/link/rtl
+# Test block
+# Another block's file (BLOCK=NAME on make's command line) sets these before
+# this file is read, and keeps its build folder apart.
+LINK_CASE ?= tests/cases/link
+LINK_NICKNAME ?= link
+LINK_FLOW_SDC ?= $(LINK_CASE)/sdc/flow.sdc
+LINK_SIGNOFF_CONFIG ?= signoff/link.toml
+
+LINK_RTL_DIR ?= $(LINK_ROOT)/$(LINK_CASE)/rtl
 override LINK_RTL_DIR := $(abspath $(LINK_RTL_DIR))
 LINK_RTL = $(sort $(wildcard $(LINK_RTL_DIR)/*.sv $(LINK_RTL_DIR)/*.v))
-LINK_SETTINGS = tests/cases/link/orfs/common.mk
+LINK_SETTINGS ?= $(LINK_CASE)/orfs/common.mk
 LINK_SYNTH_SCRIPTS = flow/synth.tcl
-LINK_FLOORPLAN_INPUTS = tests/cases/link/sdc/flow.sdc flow/common_dont_touch.tcl \
+LINK_FLOORPLAN_INPUTS = $(LINK_FLOW_SDC) flow/common_dont_touch.tcl \
   flow/common_macros.tcl
 LINK_CENSUS_SCRIPTS = flow/start_census.tcl
 
@@ -42,18 +52,22 @@ define link_config
 
 LINK_DIR_$(1) = $(LINK_BUILD)/link-$(1)
 LINK_STAMPS_$(1) = $$(LINK_DIR_$(1))/stamps
-LINK_RESULTS_$(1) = $$(LINK_DIR_$(1))/orfs/results/asap7/link_$(1)/base
-LINK_CONFIG_$(1) = $(LINK_ROOT)/tests/cases/link/orfs/config_$(1).mk
-LINK_SCAN_$(1) ?= $(LINK_ROOT)/tests/cases/link/scan_$(1).toml
-LINK_PARAMS_$(1) ?= $(if $(filter reduced,$(1)),$(LINK_ROOT)/tests/cases/link/reduced.params)
-LINK_ORFS_$(1) = mkdir -p $$(LINK_DIR_$(1)) && cd $$(LINK_DIR_$(1)) && $(MAKE) --no-print-directory \
+LINK_RESULTS_$(1) = $$(LINK_DIR_$(1))/orfs/results/asap7/$(LINK_NICKNAME)_$(1)/base
+LINK_CONFIG_FILE_$(1) ?= config_$(1).mk
+LINK_CONFIG_$(1) = $(LINK_ROOT)/$(LINK_CASE)/orfs/$$(LINK_CONFIG_FILE_$(1))
+LINK_SCAN_$(1) ?= $(LINK_ROOT)/$(LINK_CASE)/scan_$(1).toml
+LINK_PARAMS_$(1) ?= $(if $(filter reduced,$(1)),$(LINK_ROOT)/$(LINK_CASE)/reduced.params)
+
+# ORFS runs each list of goals in order, so its make gets -j1 even under a
+# parallel make: floorplan reads what synthesis writes.
+LINK_ORFS_$(1) = mkdir -p $$(LINK_DIR_$(1)) && cd $$(LINK_DIR_$(1)) && $(MAKE) -j1 --no-print-directory \
   -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$$(LINK_CONFIG_$(1)) \
   WORK_HOME=$$(LINK_DIR_$(1))/orfs NUM_CORES=$$(LINK_CORES_$(1)) \
   LINK_ROOT=$(LINK_ROOT) LINK_RTL_DIR=$(LINK_RTL_DIR) LINK_SCAN_CONFIG=$$(LINK_SCAN_$(1)) \
   LINK_PARAMS=$$(LINK_PARAMS_$(1)) $(LINK_ORFS_ARGS)
 
 LINK_SYNTH_KEY_$(1) := $$(call link_hash,$(LINK_RTL) $(LINK_SETTINGS) \
-  tests/cases/link/orfs/config_$(1).mk $(LINK_SYNTH_SCRIPTS) \
+  $(LINK_CASE)/orfs/$$(LINK_CONFIG_FILE_$(1)) $(LINK_SYNTH_SCRIPTS) \
   $$(LINK_PARAMS_$(1)),$(LINK_TOOLS) $(LINK_DONT_USE) $(LINK_RTL_DIR))
 LINK_FLOORPLAN_KEY_$(1) := $$(call link_hash,$(LINK_FLOORPLAN_INPUTS) \
   $$(LINK_SCAN_$(1)),$$(LINK_SYNTH_KEY_$(1)))
@@ -84,7 +98,7 @@ $$(LINK_STAMPS_$(1))/floorplan-$$(LINK_FLOORPLAN_KEY_$(1)): | $$(LINK_STAMPS_$(1
 	@echo "link-$(1): floorplan, key $$(LINK_FLOORPLAN_KEY_$(1))"
 	rm -f $$(LINK_STAMPS_$(1))/floorplan-* $$(LINK_STAMPS_$(1))/place-* \
 	  $$(LINK_STAMPS_$(1))/start-* $$(LINK_STAMPS_$(1))/census-*
-	cp $(LINK_ROOT)/tests/cases/link/sdc/flow.sdc $$(LINK_RESULTS_$(1))/1_2_yosys.sdc
+	cp $(LINK_ROOT)/$(LINK_FLOW_SDC) $$(LINK_RESULTS_$(1))/1_2_yosys.sdc
 	start=$$$$(date +%s); \
 	$$(LINK_ORFS_$(1)) do-1_synth do-floorplan && \
 	echo "floorplan $$$$(( $$$$(date +%s) - start )) s" >> $$(LINK_DIR_$(1))/stage_times.txt

@@ -13,7 +13,7 @@ NOISE_BRANCHES = baseline $(addprefix noise-,$(NOISE_RERUNS))
 
 # Sign-off checks that give the functional figures
 NOISE_SIGNOFF_CHECKS ?= slack,placement,routing
-NOISE_SIGNOFF_FILES = $(sort $(wildcard $(LINK_ROOT)/signoff/link*.toml $(LINK_ROOT)/signoff/link*.json \
+NOISE_SIGNOFF_FILES ?= $(sort $(wildcard $(LINK_ROOT)/signoff/link*.toml $(LINK_ROOT)/signoff/link*.json \
   $(LINK_ROOT)/tests/cases/link/sdc/*.sdc))
 
 $(foreach config,full reduced,$(foreach rerun,$(NOISE_RERUNS),\
@@ -28,8 +28,9 @@ NOISE_SIGNOFF_KEY_$(1)_$(2) := $$(call link_hash,$(LINK_ROOT)/flow/noise.mk $(NO
 $$(BRANCH_STAMPS_$(1)_$(2))/signoff-$$(NOISE_SIGNOFF_KEY_$(1)_$(2)): | $$(BRANCH_STAMPS_$(1)_$(2))/gds-$$(BRANCH_KEY_$(1)_$(2)_gds)
 	@echo "noise-$(1): sign-off of $(2), $(NOISE_SIGNOFF_CHECKS)"
 	rm -f $$(BRANCH_STAMPS_$(1)_$(2))/signoff-*
-	cd $(LINK_ROOT) && signoff run signoff/link.toml -j $$(BRANCH_CORES_$(1)) --only $(NOISE_SIGNOFF_CHECKS) \
-	  -D size=$(1) -D branch=$(2) -D scan=baseline | tail -3; \
+	cd $(LINK_ROOT) && signoff run $(LINK_SIGNOFF_CONFIG) -j $$(BRANCH_CORES_$(1)) --only $(NOISE_SIGNOFF_CHECKS) \
+	  -D size=$(1) -D branch=$(2) -D scan=baseline -D build=$(LINK_BUILD_DIR) \
+	  --out $(LINK_BUILD)/signoff/link-$(1)-$(2) | tail -3; \
 	test -s $(LINK_BUILD)/signoff/link-$(1)-$(2)/report.json
 	touch $$@
 

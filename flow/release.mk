@@ -8,8 +8,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))reorder.mk
 RELEASE_CORES ?= 6
 
 # Noise band of each configuration, as make link-noise wrote it
-RELEASE_BAND_full = $(LINK_ROOT)/runs/link/noise/band_full.md
-RELEASE_BAND_reduced = $(LINK_ROOT)/runs/link/noise/band_reduced.md
+RELEASE_BAND_full ?= $(LINK_ROOT)/runs/link/noise/band_full.md
+RELEASE_BAND_reduced ?= $(LINK_ROOT)/runs/link/noise/band_reduced.md
 RELEASE_SIGNOFF_FILES = $(LINK_ROOT)/flow/release.mk $(NOISE_SIGNOFF_FILES)
 
 # Sign-off checks of the bars
@@ -20,7 +20,7 @@ RELEASE_SIGNOFF_CHECKS = slack,corners,parasitics,clocks,electrical,sdc,constrai
 # Lockup bench stimulus
 # Resets are held for the bench's reset cycles and then released. The bench
 # holds scan enable and test mode at the inverse of their shift values.
-RELEASE_LOCKUP_ARGS = --clock clk_core=1.7 --clock clk_tx=2.8 --clock clk_rx=2.7 \
+RELEASE_LOCKUP_ARGS ?= --clock clk_core=1.7 --clock clk_tx=2.8 --clock clk_rx=2.7 \
   --reset rst_core_n=0 --reset rst_tx_n=0 --reset rst_rx_n=0
 
 # Define the release run of one configuration
@@ -105,8 +105,8 @@ $$(RELEASE_STAMPS_$(1))/signoff-$(2)-$$(RELEASE_SIGNOFF_KEY_$(1)_$(2)): | \
 	@echo "release-$(1): sign-off of $(2)"
 	mkdir -p $$(RELEASE_STAMPS_$(1))
 	rm -f $$(RELEASE_STAMPS_$(1))/signoff-$(2)-*
-	cd $(LINK_ROOT) && signoff run signoff/link.toml -j $(RELEASE_CORES) --only $(RELEASE_SIGNOFF_CHECKS) \
-	  -D size=$(1) -D branch=$(2) -D scan=$(3) --out $(LINK_BUILD)/signoff/release-$(1)-$(2) | tail -40; \
+	cd $(LINK_ROOT) && signoff run $(LINK_SIGNOFF_CONFIG) -j $(RELEASE_CORES) --only $(RELEASE_SIGNOFF_CHECKS) \
+	  -D size=$(1) -D branch=$(2) -D scan=$(3) -D build=$(LINK_BUILD_DIR) --out $(LINK_BUILD)/signoff/release-$(1)-$(2) | tail -40; \
 	test -s $(LINK_BUILD)/signoff/release-$(1)-$(2)/report.json
 	touch $$@
 

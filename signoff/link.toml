@@ -9,11 +9,12 @@ design = "signoff/link.design.json"
 size = "full"
 branch = "baseline"
 scan = "baseline"
+build = "build"
 
 [files]
-synth = "build/link-$size/start/synth.v"
-odb = "build/link-$size/$branch/6_final.odb"
-gds = "build/link-$size/$branch/6_final.gds"
+synth = "$build/link-$size/start/synth.v"
+odb = "$build/link-$size/$branch/6_final.odb"
+gds = "$build/link-$size/$branch/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x32"
