@@ -36,7 +36,9 @@ Command            Does
                    control, partitions and orders chains across clocks and edges,
                    inserts lockup latches, balances lengths and legalizes
 ``stitch``         with ``--previous F``, keeps the chains of an earlier SCANDEF,
-                   takes in new registers and rebalances with the fewest moves
+                   takes in new registers and rebalances with the fewest moves;
+                   ``--keep-order-margin P`` (5) sets how much more wire a kept
+                   order may cost (see Incremental stitch)
 ``reorder``        after clock-tree synthesis: times the shift hops with propagated
                    clocks, reorders inside the balance, adds or removes lockup
                    latches, inserts delay cells on scan-only branches and lists
@@ -838,19 +840,139 @@ flow's hold repair that follows the pass.
 Incremental stitch
 ------------------
 
-``stitch --previous F`` reads the SCANDEF of the last run and matches its
-members to the new netlist by instance name. Members that are gone are dropped
-and reported. New registers are swapped and inserted at the cheapest point of
-their own domain segment. Lockup latches and delay cells whose hop is gone are
-removed.
+``stitch --previous F`` stitches a block that the stock flow has synthesized
+and placed anew after a netlist drop, and keeps the chains of the SCANDEF of
+the last run on the old block (the reorder's final SCANDEF) as far as the
+placement allows. The design must be unstitched, as for a plain ``stitch``.
+Because the drop is placed anew, the old order no longer follows the
+placement. Keeping it costs scan wire, and changing it moves registers that
+the test team already knows, so the pass keeps each chain's order only while
+its wire stays within a margin.
 
-Lengths are then rebalanced. Registers move across chain boundaries within
-one domain first. Where moves within domains cannot reach L or L+1 (for
-example a chain that holds only receive registers while every new register is
-a core register), a chain is given a new domain segment, placed by the
-falling-before-rising rule and with the lockup latches that the chain rules
-require. The pass's figure is the number of registers that changed chain or
-position.
+Matching
+~~~~~~~~
+
+Members are matched to the new design by instance name. A ``BITS 1`` member is
+kept when it is a scannable register of the new design. A member that is no
+instance of the new design, or a register that is now left off (excluded,
+dont-touch or without a scan twin, for example), is dropped and listed with
+its reason. A renamed register is not matched to its old name, so it counts as
+one member dropped and one new register. ``BITS 0`` members are the old lockup
+latches, which the new design does not hold. A scannable register that the
+SCANDEF does not name is a new register.
+
+Any of these is an input error, raised before any edit, so the design is left
+untouched:
+
+- the SCANDEF cannot be read, or has a ``FLOATING`` group;
+- its ``DESIGN`` differs from the design's top;
+- it holds a different number of chains from the configuration's ``chains``;
+- a chain does not start at one of the configuration's ``scan_in`` ports and
+  stop at the ``scan_out`` port of the same index, or two chains use one port;
+- a member is named twice, or a ``BITS 1`` member is an instance of the new
+  design that is not a flop;
+- no ``BITS 1`` member is found, or more than half of them are missing (the
+  file most likely belongs to another block);
+- the design already holds cells that an earlier pass added (names beginning
+  with ``ks_lockup_`` or ``ks_delay_``).
+
+Placement of registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every kept register stays on the chain of its scan-in port. Its chain's
+registers keep their old order within each domain segment, and the segments
+follow the falling-before-rising rule. A register whose domain changed goes to
+its new domain's segment of the same chain. A synchronizer run and the
+pre-ordered segment stay whole units in the configuration's order, on the
+chain that held their first kept member. Dont-touch and excluded registers
+stay off the chains as the configuration says.
+
+Each new register (or a new synchronizer run, or a new segment) goes into the
+segment of its own domain, at the point of any chain where it adds the least
+wire by the distance rule. New units that share one point are ordered among
+themselves. A domain that no chain holds yet gets a new segment in the
+shortest chain.
+
+Lengths are then rebalanced to L or L+1, with the L+1 chains being those
+that are longest already. Registers move across chain boundaries within one
+domain, from a chain that is too long to one that is too short, along the
+fewest chains that share a domain. New registers move before kept ones. Where
+no such path exists (for example a chain that holds only receive registers
+while every new register is a core register), the short chain is given a new
+domain segment, placed by the falling-before-rising rule and with the lockup
+latches that the chain rules require. Chains exchange no other registers.
+
+Order of each chain
+~~~~~~~~~~~~~~~~~~~
+
+For each chain the pass then compares two orders of the same registers by the
+distance rule (the ``scan_wire_estimate_um`` measure):
+
+- the kept order, which is the old order with the new registers inserted;
+- a fresh order, made as the stitch orders a chain inside its domain segments.
+
+The chain keeps the kept order while its wire is at most
+``--keep-order-margin P`` percent above the fresh order's, and takes the fresh
+order otherwise. Either order ends on a register outside a synchronizer run, as
+the chain rules require. Lockup latches then follow the chosen order by the
+chain rules, so an old latch whose hop is gone is not placed again. Delay
+cells are not listed in a SCANDEF and a design placed anew holds none, so the
+reorder pass that follows repairs shift hold afresh.
+
+The default margin of 5% is half of the release run's gain in scan wire on the
+link controller (19,485.5 um against the baseline's 21,696.1 um, 10.2% less).
+If every chain spent the whole margin, the estimate would grow to
+19,485.5 x 1.05 = 20,459.8 um, still 5.7% below the baseline, provided that
+routed wire follows the estimate as it did in that run.
+
+Report
+~~~~~~
+
+The report carries the stitch's figures and these.
+
+===============================  =================================================
+Figure                           Meaning
+===============================  =================================================
+``previous_registers``           ``BITS 1`` members of the previous SCANDEF
+``previous_lockups``             ``BITS 0`` members of the previous SCANDEF
+``registers_kept``               members that are on a chain again
+``registers_dropped``            members that are gone or now left off
+``registers_new``                scannable registers that the SCANDEF does not name
+``registers_renamed``            always 0, because renames are not matched
+``registers_changed``            kept registers that changed chain or position
+``registers_moved_to_balance``   registers that rebalancing moved to another chain
+``domain_segments_added``        domain segments that rebalancing opened
+``chains_kept_order``            chains that kept their old order
+``chains_reordered``             chains that took the fresh order
+``keep_order_margin_pct``        the margin used
+``lockups_removed``              old lockup latches whose hop (the same launching
+                                 and capturing register) has none now
+``delay_cells_removed``          always 0, because a new design holds none
+===============================  =================================================
+
+A kept register changed position when it stays on its chain but is outside
+the longest sequence of that chain's kept registers, not necessarily adjacent,
+that keeps the old relative order. This is the fewest registers that, taken
+out and put back elsewhere, turn the old order into the new one, so a new or
+dropped register moves no other register.
+
+The report's ``previous`` section holds the SCANDEF's path, the margin, one
+line per chain and the dropped and new registers.
+
+.. code-block:: json
+
+   {"scandef": "link_top.scandef", "keep_order_margin_pct": 5.0,
+    "chains": [{"chain": "chain0", "order": "kept", "length": 681,
+                "kept": 676, "new": 5, "changed": 3,
+                "kept_order_um": 1312.4, "fresh_order_um": 1270.9}],
+    "dropped": [{"inst": "u_rp.old_reg[2]", "chain": "chain3",
+                 "reason": "not in the design"}],
+    "new": [{"inst": "u_rp.tag_reg[0]", "chain": "chain0"}]}
+
+``order`` is ``kept`` or ``reordered``. ``kept_order_um`` and
+``fresh_order_um`` are the two orders' wire by the distance rule. A dropped
+register's ``reason`` is ``not in the design`` or its left-off reason. The text
+report adds the table of chains and the lists of dropped and new registers.
 
 Lockup bench
 ------------
