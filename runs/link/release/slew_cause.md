@@ -39,9 +39,8 @@ repair_design -verbose
 buffers.) A clone hangs a second input on the net that drove the original
 gate, and a new buffer loads the net it splits, after that net was repaired.
 The slew repair also works on global-route estimates with no margin, so a net
-repaired to just under the limit ends over it once routed. The baseline has
-more pins over because its stock chains put about 5,000 more hold buffers
-into the same rows.
+repaired to just under the limit ends over it once routed. Why the baseline has
+ten times as many pins over was not looked into.
 
 ## Fix
 
