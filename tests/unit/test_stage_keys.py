@@ -133,3 +133,16 @@ def test_edited_input_moves_the_keys_behind_it(checkouts):
     moved = [name for name in synthesis if name in names]
     assert not moved, f"{EDITED_INPUT} is no input of synthesis, yet {moved} changed"
     assert sorted(keys) == sorted(before), "the edited checkout prints other key names"
+
+
+def test_missing_input_stops_make(checkouts):
+    broken = clone(checkouts["root"] / "missing")
+    (broken / EDITED_INPUT).unlink()
+
+    # Check that make stops instead of hashing nothing
+    environment = {key: value for key, value in os.environ.items() if key not in MAKE_SETTINGS}
+    completed = subprocess.run([tool("make"), "-s", "--no-print-directory", "-C", str(broken), "stage-keys"],
+                               env=environment, capture_output=True, text=True, timeout=120)
+    print(f"make stage-keys without {EDITED_INPUT}: exit {completed.returncode}, {completed.stderr.strip()}")
+    assert completed.returncode != 0, f"make stage-keys passed with {EDITED_INPUT} missing"
+    assert "stage input" in completed.stderr and "is missing" in completed.stderr, completed.stderr
