@@ -56,6 +56,9 @@ def build_parser(chosen=None):
     stitch = commands.add_parser("stitch", help="swap, partition, order and stitch chains")
     design_options(stitch, required=True)
     stitch.add_argument("--previous", metavar="F", help="SCANDEF of the previous run")
+    stitch.add_argument("--keep-order-margin", type=float, metavar="P",
+                        help="with --previous, the percent of estimated wire above a fresh "
+                             "order that a chain may cost and keep its previous order (5)")
 
     reorder = commands.add_parser("reorder", help="reorder chains after clock-tree synthesis")
     design_options(reorder, required=True)
@@ -91,6 +94,7 @@ def build_parser(chosen=None):
     plan.add_argument("--config", metavar="F", required=True)
     plan.add_argument("--out", metavar="DIR", required=True)
     plan.add_argument("--previous", metavar="F")
+    plan.add_argument("--keep-order-margin", type=float, metavar="P")
     plan.add_argument("--chains", metavar="F")
     plan.add_argument("--flow-hold-repair", action="store_true")
 
@@ -216,6 +220,7 @@ def openroad_pass(pass_name, arguments, staging, out):
 def run_stitch(args):
     from .config import load_config
     from .library import build_library, check_twins, twin_table, write_library
+    from .writers import read_scandef
 
     start = time.monotonic()
     inputs = check_design_inputs(args)
@@ -223,8 +228,9 @@ def run_stitch(args):
     out = check_out(args.out)
     previous = need_file(args.previous, "previous SCANDEF") if args.previous else None
     config = load_config(inputs["config"])
+    check_keep_order_margin(args, previous)
     if previous:
-        raise InputError("stitch --previous is not built yet")
+        read_scandef(previous)
 
     # derive the scan library
     library = build_library(inputs["lib_fast"] + inputs["lib_slow"], config.lockup, config.delay)
@@ -242,9 +248,20 @@ def run_stitch(args):
         shutil.rmtree(staging, ignore_errors=True)
         raise InputError(f"cannot write {library_path}: {error.strerror}")
     arguments = dict(inputs, previous=previous, library=library_path, out=out,
-                     staging=staging, python=sys.executable)
+                     staging=staging, python=sys.executable,
+                     keep_order_margin=args.keep_order_margin)
     arguments["pass"] = "stitch"
     return openroad_pass("stitch", arguments, staging, out)
+
+
+def check_keep_order_margin(args, previous):
+    margin = args.keep_order_margin
+    if margin is None:
+        return
+    if not previous:
+        raise InputError("--keep-order-margin is given without --previous")
+    if not 0 <= margin <= 100:
+        raise InputError(f"--keep-order-margin {margin:g} is outside 0 to 100 percent")
 
 
 def run_reorder(args):
@@ -342,6 +359,7 @@ def run_plan(args):
     config = load_config(need_file(args.config, "scan configuration"))
     library = load_library(need_file(args.library, "scan library"))
     previous = need_file(args.previous, "previous SCANDEF") if args.previous else None
+    check_keep_order_margin(args, previous)
     if args.pass_name == "reorder":
         from .plan_reorder import load_chain_file, plan_reorder
         chain_data = load_chain_file(need_file(args.chains, "chain file"))
@@ -354,7 +372,8 @@ def run_plan(args):
         plan = plan_reorder(snapshot, library, config, chain_data,
                             flow_hold_repair=args.flow_hold_repair)
     else:
-        plan = plan_stitch(snapshot, library, config, previous=previous)
+        plan = plan_stitch(snapshot, library, config, previous=previous,
+                           keep_order_margin=args.keep_order_margin)
     written = write_results(plan, args.out)
     say(f"wrote {len(written)} files to {args.out}")
     return 0

@@ -82,6 +82,8 @@ def write_arguments(pass_name, args, staging):
         values[key] = absolute(args.get(key) or args.get(key + "_"))
     values["stage"] = str(args.get("stage") or "placed")
     values["flow_hold_repair"] = "1" if args.get("flow_hold_repair") in (True, 1, "1") else "0"
+    margin = args.get("keep_order_margin")
+    values["keep_order_margin"] = "" if margin is None else str(margin)
 
     # Hand the scan configuration over as JSON with the TOML's own keys
     lockup = delay = None

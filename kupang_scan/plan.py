@@ -8,6 +8,7 @@ from .plan_lockup import LockupPlanner, Names, build_elements
 from .plan_model import Chain, Lockup, Plan
 from .plan_order import clock_net_weight, keep_sync_inside, order_chain, path_length
 from .plan_partition import build_units, check_segment, match_ports, partition
+from .plan_previous import arrange_previous, check_unstitched, lockups_removed
 from .plan_refine import refine_boundaries
 from .plan_rows import check_capacity
 from .plan_select import check_names, check_ports, select_registers
@@ -76,11 +77,11 @@ def width_function(snapshot, library):
     return width_of
 
 
-def plan_stitch(snapshot, library, config, previous=None, report=show):
+def plan_stitch(snapshot, library, config, previous=None, report=show, keep_order_margin=None):
     progress = Progress(report)
-    if previous:
-        raise InputError("stitch --previous is not built yet")
     library = check_cells(library, config)
+    if previous:
+        check_unstitched(snapshot)
 
     # check inputs against the design
     scan_enable_net = check_ports(snapshot, config)
@@ -99,34 +100,18 @@ def plan_stitch(snapshot, library, config, previous=None, report=show):
     progress(f"found {len(runs)} synchronizer runs"
              + (f" and a segment of {len(segment)}" if segment else ""))
 
-    # partition and match ports
     rects = [macro.blocked for macro in snapshot.macros]
     distance = Distance(rects, snapshot.dbu)
-    islands = Islands(snapshot.core, rects)
-    units = build_units(registers, runs, segment)
-    groups, domains = partition(units, config.chains, islands, snapshot.core)
     in_points = [(snapshot.ports[name].x, snapshot.ports[name].y) for name in config.scan_in]
     out_points = [(snapshot.ports[name].x, snapshot.ports[name].y) for name in config.scan_out]
-    assignment = match_ports(groups, domains, in_points, out_points, distance)
-    chains = [Chain(index, config.scan_in[index], config.scan_out[index])
-              for index in range(config.chains)]
-    for group, pair in zip(groups, assignment):
-        chains[pair].units = group
-    progress(f"partitioned {len(domains)} domains over {islands.count} islands "
-             f"into {config.chains} chains")
-
-    # order and refine chains
     weight = clock_net_weight(snapshot.dbu)
-    ordered = {}
-    for chain in chains:
-        ordered[chain.index] = order_chain(chain.units, in_points[chain.index],
-                                           out_points[chain.index], distance, weight)
-    moved = refine_boundaries(chains, ordered, in_points, out_points, distance, weight)
-    for chain in chains:
-        groups_of_chain = ordered[chain.index]
-        keep_sync_inside(groups_of_chain, distance, in_points[chain.index], weight)
-        chain.units = [unit for group in groups_of_chain for unit in group]
-    progress(f"ordered chains, {moved} registers moved across chain boundaries")
+    if previous:
+        chains, section, previous_figures, earlier = arrange_previous(
+            previous, snapshot, library, config, registers, left_off, runs, segment,
+            in_points, out_points, distance, weight, keep_order_margin, progress)
+    else:
+        chains = arrange_fresh(snapshot, config, registers, runs, segment, in_points,
+                               out_points, distance, weight, progress)
 
     # add lockup latches
     names = Names(snapshot.nets, snapshot.instances)
@@ -160,11 +145,46 @@ def plan_stitch(snapshot, library, config, previous=None, report=show):
                     "gates_given_test_enable": len(gate_edits),
                     "scan_wire_estimate_um": round(wire / snapshot.dbu, 1),
                     "runtime_s": round(progress.elapsed(), 1)}
+    if previous:
+        previous_figures["lockups_removed"] = lockups_removed(earlier, lockups)
+        previous_figures["delay_cells_removed"] = 0
+        plan.figures.update(previous_figures)
+        plan.previous = section
+        plan.notes.append("renamed registers are not matched, so each counts as one "
+                          "register dropped and one new")
     if ignored:
         plan.notes.append(f"{ignored} listed instances are latches or cells that are neither "
                           "flops nor clock gates, so they stay off the chains")
     progress(f"planned {len(plan.edits)} edits")
     return plan
+
+
+def arrange_fresh(snapshot, config, registers, runs, segment, in_points, out_points,
+                  distance, weight, progress):
+    # partition and match ports
+    islands = Islands(snapshot.core, [macro.blocked for macro in snapshot.macros])
+    units = build_units(registers, runs, segment)
+    groups, domains = partition(units, config.chains, islands, snapshot.core)
+    assignment = match_ports(groups, domains, in_points, out_points, distance)
+    chains = [Chain(index, config.scan_in[index], config.scan_out[index])
+              for index in range(config.chains)]
+    for group, pair in zip(groups, assignment):
+        chains[pair].units = group
+    progress(f"partitioned {len(domains)} domains over {islands.count} islands "
+             f"into {config.chains} chains")
+
+    # order and refine chains
+    ordered = {}
+    for chain in chains:
+        ordered[chain.index] = order_chain(chain.units, in_points[chain.index],
+                                           out_points[chain.index], distance, weight)
+    moved = refine_boundaries(chains, ordered, in_points, out_points, distance, weight)
+    for chain in chains:
+        groups_of_chain = ordered[chain.index]
+        keep_sync_inside(groups_of_chain, distance, in_points[chain.index], weight)
+        chain.units = [unit for group in groups_of_chain for unit in group]
+    progress(f"ordered chains, {moved} registers moved across chain boundaries")
+    return chains
 
 
 def stitch_edits(plan, snapshot, config, scan_enable_net, names, registers):

@@ -147,3 +147,4 @@ class Plan:
     figures: dict = field(default_factory=dict)
     notes: list = field(default_factory=list)
     shift: dict = field(default_factory=dict)
+    previous: dict | None = None

@@ -215,6 +215,8 @@ def report_data(plan):
     data = {"format": REPORT_FORMAT, "design": plan.design, "pass": plan.pass_name,
             "left_off": left_off, "lockups": lockups, "open_hold": list(plan.open_hold),
             "figures": plan.figures}
+    if plan.previous:
+        data["previous"] = plan.previous
     if plan.notes:
         data["notes"] = list(plan.notes)
     return data
@@ -251,6 +253,9 @@ def report_text(data, plan=None, rows=None):
         lines += ["", "Chains"]
         lines += table(rows, ("chain", "scan-in", "scan-out", "length", "lockups"))
 
+    if data.get("previous"):
+        lines += previous_text(data["previous"])
+
     lines += ["", f"Registers left off ({len(data['left_off'])})"]
     if data["left_off"]:
         lines += table([(item["inst"], item["master"], item["reason"], item["detail"])
@@ -267,6 +272,25 @@ def report_text(data, plan=None, rows=None):
     if data.get("notes"):
         lines += ["", "Notes"] + [f"  {note}" for note in data["notes"]]
     return "\n".join(lines) + "\n"
+
+
+def previous_text(section):
+    lines = ["", f"Chains against {section['scandef']} "
+                 f"(keep-order margin {section['keep_order_margin_pct']:g}%)"]
+    lines += table([(item["chain"], item["order"], item["length"], item["kept"], item["new"],
+                     item["changed"], item["kept_order_um"], item["fresh_order_um"])
+                    for item in section["chains"]],
+                   ("chain", "order", "length", "kept", "new", "changed", "kept order (um)",
+                    "fresh order (um)"))
+    lines += ["", f"Registers dropped ({len(section['dropped'])})"]
+    if section["dropped"]:
+        lines += table([(item["inst"], item["chain"], item["reason"])
+                        for item in section["dropped"]], ("instance", "chain", "reason"))
+    lines += ["", f"New registers ({len(section['new'])})"]
+    if section["new"]:
+        lines += table([(item["inst"], item["chain"]) for item in section["new"]],
+                       ("instance", "chain"))
+    return lines
 
 
 def write_results(plan, directory):

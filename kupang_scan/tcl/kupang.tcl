@@ -1531,6 +1531,9 @@ proc ks::run_planner {snapshot out} {
   if {[ks::argument previous] ne ""} {
     lappend command --previous [ks::argument previous]
   }
+  if {[ks::argument keep_order_margin] ne ""} {
+    lappend command --keep-order-margin [ks::argument keep_order_margin]
+  }
   if {[ks::argument chains] ne ""} {
     lappend command --chains [ks::argument chains]
   }
