@@ -56,6 +56,7 @@ share a cache (`make stage-keys` prints every key).
 | `make link-full` | the start, the baseline and the stitch-only candidate, with their checks and sign-off |
 | `make link-noise` | the noise band: baseline reruns with rotated chains and their own router seeds |
 | `make model` | the Murphi models of the link controller's replay rules (needs Debian's `rumur`) |
+| `make BLOCK=NAME TARGET` | the same targets on another test block, whose file `tests/cases/*/NAME.block.mk` names its sources, settings and build folder (`build/NAME/`); `link_drop` is the link controller after the netlist drop |
 
 Results go to `build/`, which may be a link to a cache folder. The records of
 the runs that decided something are in `runs/`. A full-size branch takes two
@@ -128,16 +129,25 @@ branch steps).
 |---|---|
 | Sign-off's electrical check | slew over 320 ps at cloned cells, in the baseline and the release flow alike (known issue 16) |
 | Scan wire on the reduced block | 1,791.5 um against the baseline's 1,782.3 um (+0.5%, commit ffde142); the bar is judged at full size (known issue 17) |
-| Release 2 (AES-GCM engine, netlist drop with `stitch --previous`) | not started |
+| Release 2: AES-GCM engine | reference model landed and checked against the published AES and GCM vectors (`tests/unit/test_aes_gcm_model.py`); RTL, specification, bench, constraints and flow settings not complete; no flow run (known issue 2) |
+| Release 2: netlist drop and `stitch --previous` | the incremental stitch's rule is specified (`doc/specification.rst`, "Incremental stitch"); the drop's flow settings (`BLOCK=link_drop`) landed; the pass, its tests and review, and every full-size run of the drop are open (known issue 1) |
+| Release 2: `make -j2` from an empty cache | the start's ORFS make now gets `-j1` (commit 598d578); no empty-cache build has been run since |
 
 ## Known issues
 
 Each item is open, with its reason. Run records are in `runs/`.
 
-1. **`stitch --previous` is not built.** The command answers that it is not
-   built yet. Its rules are in the specification, including a new domain
-   segment where moves within a domain cannot restore balance.
-2. **The AES-GCM test block is not started.**
+1. **`stitch --previous` is not released.** Its rules are in the
+   specification, including the rule for a drop that is placed anew (each
+   chain keeps its previous order while that costs at most 5% more estimated
+   wire than a fresh order) and a new domain segment where moves within a
+   domain cannot restore balance. The netlist drop's start, baseline, noise
+   band and release flow have not run.
+2. **The AES-GCM test block is not complete.** Its Python reference model
+   passes the published vectors. Its RTL, specification and bench are being
+   written, and its constraints, scan configuration and sign-off
+   configuration are not written, so `make BLOCK=aes_gcm` cannot run yet. No
+   start, baseline, noise band or release run exists.
 3. **`--flow-hold-repair` trusts the flow to repair the hops it leaves.** The
    pass does not check that a hold repair runs after it, that the flow's SDC
    times every hop within one clock (a generated clock on a gate output or an
@@ -215,7 +225,12 @@ Each item is open, with its reason. Run records are in `runs/`.
 16. **Slew limits fail in every full-size branch.** Sign-off finds 165 pins
     (baseline) and 17 (release flow) over 320 ps at SS, at cells that timing
     repair cloned, and the baseline's clock slew reaches 67 ps at four
-    registers against 60 (release run).
+    registers against 60 (release run). Cause, read from the reports: the
+    stock step repairs slew at global routing before timing repair, whose
+    clones and buffers then load repaired nets, with nothing after it
+    (`runs/link/release/slew_cause.md`). The drop's and the AES-GCM block's
+    branch steps repair slew again after timing repair with a 20% margin
+    (`flow/slew_repair.tcl`); no branch with that step has been routed yet.
 17. **The reduced block misses the scan-wire bar by 0.5%.** There the stitch
     orders the chains about 10% longer than the stock insertion (1,953.8 um
     at placement against about 1,767 um), because of its clock-net weight, and
