@@ -30,6 +30,20 @@ HOME=$(mktemp -d) CI=true CI_CORES=6 bash .ci/run
 the planted faults. Give `CI_CORES=6` on a machine that full-size runs share.
 Runs 1 to 8 ran the parts one after another with six cores for the flow.
 
+## Runs 12 and 13 (commits b7fbe56 and ca26534)
+
+The same command without `CI_CORES`, on a machine with no full-size run (load
+average under 0.5 at the start), so `make test` took all 15 cores. Run 12
+covers the flow's block files and the `-j1` change, run 13 also
+`stitch --previous`.
+
+| Part | Run 12 | Run 13 |
+|---|---|---|
+| unit and developer tests | 364 s, passed | 407 s, passed |
+| `make link-ci` | 450 s, passed | 486 s, passed |
+| planted faults | 413 s, passed | 441 s, passed |
+| `make test` | 607 s, passed | 674 s, passed |
+
 ## Run 11 (commit da71e91)
 
 The same command without `CI_CORES`, on an otherwise idle machine (load
