@@ -1,0 +1,413 @@
+// AES-GCM engine smoke testbench
+
+`timescale 1ns/1ps
+
+module aes_gcm_tb #(
+  parameter int KEY_BITS    = 256,
+  parameter int STAGES      = 2,
+  parameter int DIGIT       = 16,
+  parameter int SCAN_CHAINS = 7
+);
+
+  localparam int  WORDS       = KEY_BITS / 32;
+  localparam real CORE_PERIOD = 2.0;
+  localparam real KEY_PERIOD  = 3.3;
+  localparam int  VECTOR_SIZE = 4096;
+  localparam int  MAX_CYCLES  = 400000;
+
+  // Clocks
+  logic clk = 1'b0;
+  logic key_clk = 1'b0;
+  always #(CORE_PERIOD / 2) clk = !clk;
+  always #(KEY_PERIOD / 2) key_clk = !key_clk;
+
+  logic                           rst_n = 1'b0;
+  logic                           key_rst_n = 1'b0;
+  logic                           in_valid = 1'b0;
+  logic                           in_ready;
+  logic [127:0]                   in_data = '0;
+  logic                           out_valid;
+  logic                           out_ready = 1'b1;
+  logic [127:0]                   out_data;
+  logic                           out_tag;
+  logic                           keyed;
+  logic                           key_valid = 1'b0;
+  logic                           key_ready;
+  logic [$clog2(WORDS)-1:0]       key_index = '0;
+  logic [31:0]                    key_data = '0;
+  logic                           key_last = 1'b0;
+  logic [SCAN_CHAINS-1:0]         scan_out;
+
+  aes_gcm_top #(
+    .KEY_BITS    (KEY_BITS),
+    .STAGES      (STAGES),
+    .DIGIT       (DIGIT),
+    .SCAN_CHAINS (SCAN_CHAINS)
+  ) dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .key_clk   (key_clk),
+    .key_rst_n (key_rst_n),
+    .test_mode (1'b0),
+    .scan_en   (1'b0),
+    .scan_in   ('0),
+    .scan_out  (scan_out),
+    .in_valid  (in_valid),
+    .in_ready  (in_ready),
+    .in_data   (in_data),
+    .out_valid (out_valid),
+    .out_ready (out_ready),
+    .out_data  (out_data),
+    .out_tag   (out_tag),
+    .keyed     (keyed),
+    .key_valid (key_valid),
+    .key_ready (key_ready),
+    .key_index (key_index),
+    .key_data  (key_data),
+    .key_last  (key_last)
+  );
+
+  // Vectors from make_vectors.py
+  logic [127:0] vectors [0:VECTOR_SIZE-1];
+  int           key_count, message_count;
+
+  function automatic int record(int message);
+    return vectors[1 + 2 * key_count + message][31:0];
+  endfunction
+
+  function automatic int aad_blocks(int message);
+    return (vectors[record(message)][31:16] + 15) / 16;
+  endfunction
+
+  function automatic int text_blocks(int message);
+    return (vectors[record(message)][15:0] + 15) / 16;
+  endfunction
+
+  function automatic logic [127:0] expected_block(int message, int key, int beat);
+    int start;
+    start = record(message) + 1 + aad_blocks(message) + text_blocks(message);
+    return vectors[start + key * (text_blocks(message) + 1) + beat];
+  endfunction
+
+  function automatic logic [31:0] key_word(int key, int word);
+    logic [127:0] half;
+    half = vectors[1 + 2 * key + word / 4];
+    return half[127 - 32 * (word % 4) -: 32];
+  endfunction
+
+  // Bench state
+  string test_name;
+  int    seed = 1;
+  int    random_state;
+  int    errors = 0;
+  int    cycles = 0;
+  bit    stall_in = 0, stall_out = 0, stall_key = 0;
+  bit    traffic_go = 0, driver_done = 0;
+  int    driver_next = 0;
+  int    core_key = -1;
+  int    committed_key = -1;
+  int    expected_message[$];
+  int    expected_key[$];
+  int    beat = 0;
+  int    checked = 0, lost = 0;
+  int    checked_with[3] = '{0, 0, 0};
+  int    commits_in_flight = 0;
+  int    keyed_falls = 0;
+  int    first_access_checks = 0;
+  bit    after_core_reset = 0;
+  bit    keyed_before = 0;
+
+  task automatic fail(string message);
+    errors++;
+    $display("ERROR at %0t ns: %s", $time, message);
+  endtask
+
+  // Message driver
+  task automatic send_message(int message, output bit aborted);
+    int count;
+    aborted = 0;
+    count = 1 + aad_blocks(message) + text_blocks(message);
+    for (int i = 0; i < count; i++) begin
+      if (stall_in && !after_core_reset) begin
+        in_valid <= 1'b0;
+        repeat ($urandom % 3) begin
+          @(posedge clk);
+          if (!rst_n) begin
+            aborted = 1;
+            return;
+          end
+        end
+      end
+      in_valid <= 1'b1;
+      in_data  <= vectors[record(message) + i];
+      forever begin
+        @(posedge clk);
+        if (!rst_n) begin
+          aborted = 1;
+          in_valid <= 1'b0;
+          return;
+        end
+        if (in_ready)
+          break;
+      end
+      if (i == 0) begin
+        expected_message.push_back(message);
+        expected_key.push_back(core_key);
+      end
+    end
+    in_valid <= 1'b0;
+  endtask
+
+  initial begin
+    bit aborted;
+    wait (traffic_go);
+    @(posedge clk);
+    for (int message = 0; message < message_count; message++) begin
+      driver_next = message;
+      send_message(message, aborted);
+      if (aborted) begin
+        lost++;
+        $display("message %0d lost in a core reset", message);
+        wait (rst_n);
+      end
+    end
+    driver_next = message_count;
+    driver_done = 1;
+  end
+
+  // Key driver
+  task automatic commit_key(int key, bit first_after_reset);
+    int edges;
+    for (int word = 0; word < WORDS; word++) begin
+      if (stall_key && !(first_after_reset && word == 0)) begin
+        key_valid <= 1'b0;
+        repeat ($urandom % 3) @(posedge key_clk);
+      end
+      key_valid <= 1'b1;
+      key_index <= word;
+      key_data  <= key_word(key, word);
+      key_last  <= word == WORDS - 1;
+      edges = 0;
+      do begin
+        @(posedge key_clk);
+        edges++;
+      end while (!key_ready);
+      if (first_after_reset && word == 0 && edges != 3)
+        fail($sformatf("first key write after the key reset taken at edge %0d, not 3", edges));
+    end
+    key_valid <= 1'b0;
+    key_last  <= 1'b0;
+    if (expected_message.size() != 0 || (in_valid && driver_next < message_count))
+      commits_in_flight++;
+    committed_key = key;
+    $display("key %0d committed at %0t ns", key, $time);
+  endtask
+
+  // Track the key that the core holds
+  always @(posedge clk) begin
+    if (keyed && !keyed_before) begin
+      core_key = committed_key;
+      $display("core keyed with key %0d at %0t ns", core_key, $time);
+    end
+    if (!keyed && keyed_before)
+      keyed_falls++;
+    keyed_before <= keyed;
+  end
+
+  // Check the output against the model
+  always @(posedge clk) begin
+    cycles++;
+    if (out_valid && out_ready) begin
+      if (expected_message.size() == 0) begin
+        fail("output beat with no message expected");
+      end else begin
+        int message, key;
+        message = expected_message[0];
+        key     = expected_key[0];
+        if (beat < text_blocks(message)) begin
+          if (out_tag)
+            fail($sformatf("message %0d: tag flag on text beat %0d", message, beat));
+          if (out_data !== expected_block(message, key, beat))
+            fail($sformatf("message %0d beat %0d key %0d: got %h, expected %h", message, beat, key,
+                           out_data, expected_block(message, key, beat)));
+          beat++;
+        end else begin
+          if (!out_tag)
+            fail($sformatf("message %0d: no tag flag on the tag beat", message));
+          if (out_data !== expected_block(message, key, beat))
+            fail($sformatf("message %0d tag key %0d: got %h, expected %h", message, key, out_data,
+                           expected_block(message, key, beat)));
+          void'(expected_message.pop_front());
+          void'(expected_key.pop_front());
+          beat = 0;
+          checked++;
+          checked_with[key]++;
+        end
+      end
+    end
+    out_ready <= stall_out ? ($urandom % 4 != 0) : 1'b1;
+  end
+
+  // Check the ports around resets
+  always @(posedge clk) begin
+    if (!rst_n && in_ready)
+      fail("in_ready high during the core reset");
+    if (!rst_n && out_valid)
+      fail("out_valid high during the core reset");
+    if (rst_n && !keyed && in_ready)
+      fail("in_ready high without a key");
+    if (rst_n && after_core_reset && keyed) begin
+      after_core_reset = 0;
+      first_access_checks++;
+      if (!in_valid)
+        fail("no header waiting in the first keyed cycle after the core reset");
+      else if (!in_ready)
+        fail("header refused in the first keyed cycle after the core reset");
+    end
+  end
+
+  always @(posedge key_clk) begin
+    if (!key_rst_n && key_ready)
+      fail("key_ready high during the key reset");
+    if (!rst_n && key_ready)
+      fail("key_ready high during the core reset");
+  end
+
+  // Reset of the core alone in mid-traffic
+  task automatic reset_core(int cycles_low);
+    int message;
+    $display("core reset at %0t ns", $time);
+    rst_n <= 1'b0;
+    #(CORE_PERIOD * 0.37);
+    message = expected_message.size();
+    lost += message;
+    expected_message.delete();
+    expected_key.delete();
+    beat = 0;
+
+    // Try a key write while the core is in reset
+    key_valid <= 1'b1;
+    key_index <= '0;
+    key_data  <= key_word(committed_key, 0);
+    key_last  <= 1'b0;
+    repeat (cycles_low) @(posedge clk);
+    after_core_reset = 1;
+    rst_n <= 1'b1;
+    while (!key_ready) @(posedge key_clk);
+    @(posedge key_clk);
+    key_valid <= 1'b0;
+    wait (!after_core_reset);
+    $display("core keyed again at %0t ns", $time);
+  endtask
+
+  // Reset of the key port alone in mid-traffic
+  task automatic reset_key(int cycles_low, int next_key);
+    int falls;
+    $display("key reset at %0t ns", $time);
+    falls = keyed_falls;
+    @(posedge key_clk);
+    key_rst_n <= 1'b0;
+    repeat (cycles_low) @(posedge key_clk);
+    #(KEY_PERIOD * 0.2);
+    key_rst_n <= 1'b1;
+    commit_key(next_key, 1);
+    if (keyed_falls != falls)
+      fail("the core lost its key in a key reset");
+  endtask
+
+  task automatic wait_in_flight(int message);
+    while (driver_next < message || expected_message.size() == 0)
+      @(posedge clk);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "basic";
+    void'($value$plusargs("seed=%d", seed));
+    random_state = seed;
+    void'($urandom(random_state));
+    if (!$test$plusargs("vectors")) begin
+      $display("BENCH FAIL: no +vectors=FILE");
+      $finish;
+    end
+    begin
+      string path;
+      void'($value$plusargs("vectors=%s", path));
+      $readmemh(path, vectors);
+    end
+    key_count     = vectors[0][127:96];
+    message_count = vectors[0][95:64];
+    if (vectors[0][63:32] != KEY_BITS) begin
+      $display("BENCH FAIL: vectors are for %0d-bit keys", vectors[0][63:32]);
+      $finish;
+    end
+    $display("test %s, seed %0d, %0d messages", test_name, seed, message_count);
+
+    stall_in  = test_name != "basic";
+    stall_out = test_name != "basic";
+    stall_key = test_name != "basic";
+
+    // Leave reset without a key
+    repeat (10) @(posedge clk);
+    rst_n     <= 1'b1;
+    key_rst_n <= 1'b1;
+    traffic_go = 1;
+    repeat (40) @(posedge clk);
+    if (keyed)
+      fail("keyed before any key was written");
+    commit_key(0, 0);
+
+    if (test_name == "key_reload") begin
+      wait_in_flight(3);
+      commit_key(1, 0);
+      wait (core_key == 1);
+      wait_in_flight(12);
+      commit_key(2, 0);
+    end else if (test_name == "reset_core") begin
+      wait_in_flight(5);
+      reset_core(17);
+      wait_in_flight(driver_next + 6);
+      reset_core(9);
+    end else if (test_name == "reset_key") begin
+      wait_in_flight(4);
+      reset_key(12, 1);
+    end else if (test_name != "basic" && test_name != "stalls") begin
+      $display("BENCH FAIL: unknown test %s", test_name);
+      $finish;
+    end
+
+    // Drain
+    wait (driver_done);
+    while (expected_message.size() != 0)
+      @(posedge clk);
+    repeat (20) @(posedge clk);
+
+    if (checked + lost != message_count)
+      fail($sformatf("%0d messages checked and %0d lost of %0d", checked, lost, message_count));
+    if (test_name != "reset_core" && lost != 0)
+      fail("messages lost without a core reset");
+    if (test_name == "reset_core" && first_access_checks != 2)
+      fail($sformatf("%0d first-cycle checks after the core resets, expected 2", first_access_checks));
+    if (test_name == "key_reload" && (commits_in_flight < 2 || checked_with[1] == 0 || checked_with[2] == 0))
+      fail($sformatf("key reload not exercised: %0d commits in flight, %0d and %0d messages with keys 1 and 2",
+                     commits_in_flight, checked_with[1], checked_with[2]));
+    if (test_name == "reset_key" && (checked_with[0] == 0 || checked_with[1] == 0))
+      fail("reset_key did not run messages with the old and the new key");
+    $display("%0d messages checked (%0d, %0d, %0d by key), %0d lost, %0d cycles",
+             checked, checked_with[0], checked_with[1], checked_with[2], lost, cycles);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  // Watchdog
+  always @(posedge clk) begin
+    if (cycles > MAX_CYCLES) begin
+      $display("BENCH FAIL: no end after %0d cycles, %0d messages checked", MAX_CYCLES, checked);
+      $finish;
+    end
+  end
+
+endmodule
