@@ -76,7 +76,7 @@ requirements and the changed plan.
      - high
      - ``stitch --previous`` keeps the previous chains and takes in new
        registers.
-     - not built yet: ``stitch --previous`` answers that it is not built
+     - ``tests/unit/test_previous_smoke.py`` on synthetic blocks (an unchanged design keeps every chain, a drop with registers gone, new and moved keeps them on their chains and balances, the margin decides each chain's order, bad SCANDEFs and a stitched design are refused); a CI case on the reduced link controller with added registers and the full-size netlist-drop run are open
    * - R9
      - A chain ends on stage 2 of a three-stage synchronizer, or splits it.
      - medium
@@ -118,7 +118,7 @@ requirements and the changed plan.
      - medium
      - Rebalancing may open a new domain segment in a chain, with the lockup
        latches that the chain rules require.
-     - not built yet: the rule is in the specification's incremental stitch section
+     - ``tests/unit/test_previous_smoke.py`` (a chain that alone holds the transmit registers gets a new domain segment with its lockup latches, traced and balanced)
    * - S3
      - A SCANDEF with FLOATING and ORDERED groups loses the chain order, so the
        incremental pass cannot keep it and ``verify`` accepts a wrong order.
