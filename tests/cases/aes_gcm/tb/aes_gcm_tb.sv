@@ -204,14 +204,15 @@ module aes_gcm_tb #(
   endtask
 
   // Track the key that the core holds
-  always @(posedge clk) begin
+  // Sample on the falling edge, so that a header taken in the first keyed cycle sees the new key.
+  always @(negedge clk) begin
     if (keyed && !keyed_before) begin
       core_key = committed_key;
       $display("core keyed with key %0d at %0t ns", core_key, $time);
     end
     if (!keyed && keyed_before)
       keyed_falls++;
-    keyed_before <= keyed;
+    keyed_before = keyed;
   end
 
   // Check the output against the model
