@@ -90,10 +90,23 @@ module aes_gcm_cipher #(
     assign handoff[stage] = last_round && next_free[stage];
     assign advance        = valid_q && (!last_round || next_free[stage]);
 
+    // Take a block from the entry or from the stage before
+    logic [127:0] load_state, load_text;
+    logic [4:0]   load_bytes;
+    logic [1:0]   load_kind;
+
     if (stage == 0) begin : g_entry
-      assign load = in_valid && in_ready;
+      assign load       = in_valid && in_ready;
+      assign load_state = in_block ^ first_key_q;
+      assign load_text  = in_text;
+      assign load_bytes = in_bytes;
+      assign load_kind  = in_kind;
     end else begin : g_load
-      assign load = handoff[stage-1];
+      assign load       = handoff[stage-1];
+      assign load_state = round_out[stage-1];
+      assign load_text  = text[stage-1];
+      assign load_bytes = bytes[stage-1];
+      assign load_kind  = kind[stage-1];
     end
 
     // Track the block in this stage
@@ -114,17 +127,10 @@ module aes_gcm_cipher #(
     // Step the state
     always_ff @(posedge clk) begin
       if (load) begin
-        if (stage == 0) begin
-          state_q <= in_block ^ first_key_q;
-          text_q  <= in_text;
-          bytes_q <= in_bytes;
-          kind_q  <= in_kind;
-        end else begin
-          state_q <= round_out[stage-1];
-          text_q  <= text[stage-1];
-          bytes_q <= bytes[stage-1];
-          kind_q  <= kind[stage-1];
-        end
+        state_q <= load_state;
+        text_q  <= load_text;
+        bytes_q <= load_bytes;
+        kind_q  <= load_kind;
       end else if (advance) begin
         state_q <= round_out[stage];
       end

@@ -32,8 +32,8 @@ module aes_gcm_key_schedule #(
 
   // Select the transform of the previous word
   assign previous        = window_q[31:0];
-  assign rotate_step     = index_q % KEY_WORDS == 0;
-  assign substitute_step = KEY_WORDS > 6 && index_q % KEY_WORDS == 4;
+  assign rotate_step     = int'(index_q) % KEY_WORDS == 0;
+  assign substitute_step = KEY_WORDS > 6 && int'(index_q) % KEY_WORDS == 4;
   assign sub_in          = rotate_step ? {previous[23:0], previous[31:24]} : previous;
 
   for (genvar b = 0; b < 4; b++) begin : g_sbox
