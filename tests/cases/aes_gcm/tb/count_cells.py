@@ -71,6 +71,7 @@ opt
 abc {liberty} {dont_use}
 opt_clean -purge
 tee -o {BUILD / config / 'stat.txt'} stat {liberty}
+write_verilog -noattr {BUILD / config / 'netlist.v'}
 """
 
 

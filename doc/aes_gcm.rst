@@ -1,0 +1,449 @@
+AES-GCM engine
+==============
+
+The AES-GCM engine (``aes_gcm_top``) is the second test block of
+kupang-scan. It encrypts messages with AES in Galois/Counter Mode as defined
+in NIST SP 800-38D, "Recommendation for Block Cipher Modes of Operation:
+Galois/Counter Mode (GCM) and GMAC", with a 96-bit IV and a 128-bit tag. Keys
+are written on their own clock (``key_clk``) and handed to the core clock
+(``clk``), where every message is processed.
+
+The core expands each key once into round-key registers, encrypts an all-zero
+block to get the hash subkey H, and then takes messages on a 128-bit
+streaming port. For each message it encrypts the counter blocks in a pipeline
+of round units, XORs the key stream into the text, and passes the AAD, the
+ciphertext and the length block through a digit-serial GHASH multiplier. The
+ciphertext leaves on the output port block by block, followed by the tag.
+
+Datapath
+--------
+
+AES rounds
+~~~~~~~~~~
+
+The cipher (``u_cipher``) is a chain of ``STAGES`` round units. Each stage
+holds one block and applies ``ROUNDS/STAGES`` rounds to it, one a cycle, with
+the last round of a stage feeding the next stage directly. A block is
+therefore in flight in every stage at once, and a stage takes a new block
+every ``ROUNDS/STAGES`` cycles. The last round of the last stage skips
+MixColumns, and its output is held in a result register.
+
+Each stage keeps its own round keys in a ring of registers that rotates once
+per round. After a block has left the stage the ring is back at its start, so
+no multiplexer selects a round key. The whitening key (round key 0) sits in
+its own register and is added as a block enters the first stage. A stage that
+cannot hand its block on holds it before the last round, and its ring stops
+with it.
+
+The S-box computes the inverse in the composite field GF((2^4)^2), with
+GF(16) on x^4 + x + 1 and the extension polynomial Y^2 + Y + 8. The two basis
+changes are constant XOR matrices, and the second one contains the affine map
+of the standard. ``tests/cases/aes_gcm/tb/sbox_basis.py`` derives both
+matrices and compares all 256 values with the S-box table. On the slow
+ASAP7 Liberty one S-box maps to 165 cells, against 383 for a table.
+
+Key expansion
+~~~~~~~~~~~~~
+
+The key schedule (``u_schedule``) produces one 32-bit word a cycle from a
+window of the last ``KEY_BITS/32`` words, with one SubWord unit of four
+S-boxes. It pushes the key's own round keys first (two for AES-256, one for
+AES-128) and then every fourth new word group as a round key, into a shift
+chain that runs through the whitening register and all the rings. After
+``ROUNDS + 1`` pushes every round key is in place. An AES-256 key takes 54
+cycles and an AES-128 key 41 cycles. The engine then sends an all-zero block
+through the cipher to get H, so a new key is in use about 75 core cycles
+after the core took it.
+
+Counter mode
+~~~~~~~~~~~~
+
+The counter block of a message is the IV followed by a 32-bit counter. J0
+(the counter at 1) enters the cipher as soon as the header is taken, and its
+key stream is kept for the tag. Text block i is encrypted with the counter at
+i + 2, and the counter wraps modulo 2^32 as GCM's inc32 does. The plaintext
+travels with its counter block through the stages, so the ciphertext is
+formed in the cycle the key stream leaves the cipher. Bytes past the text
+length are zero in the ciphertext.
+
+GHASH
+~~~~~
+
+The multiplier (``u_ghash``) takes ``DIGIT`` bits of the operand a cycle, so
+a block takes ``128/DIGIT`` cycles. In each cycle it adds the current power of
+H into the product for every set operand bit and multiplies the power by x,
+with the reduction constant 0xE1 followed by 120 zero bits in GCM's bit
+order. It takes the AAD blocks from the input port, then the ciphertext
+blocks from the cipher, then the length block (the AAD and the text length in
+bits, 64 bits each), and keeps its hash between blocks. The hash is cleared
+when a header is taken. Bytes past the AAD length are masked to zero before
+they reach GHASH.
+
+Tag
+~~~
+
+Once the length block has passed, the tag is the hash XORed with the key
+stream of J0. It leaves on the output port with ``out_tag`` set. A message
+with no AAD and no text gives only the tag.
+
+Throughput
+~~~~~~~~~~
+
+================================  ==========  ==========
+Cycles a 128-bit block            Full        Reduced
+================================  ==========  ==========
+cipher (``ROUNDS/STAGES``)        7           10
+GHASH (``128/DIGIT``)             8           32
+================================  ==========  ==========
+
+GHASH sets the rate of a long message at both sizes. The engine takes one
+message at a time, so the header of the next message is taken once the tag
+of the one before has entered the output buffer.
+
+Message format
+--------------
+
+A message is a header beat, the AAD blocks and the text blocks, with no gap
+in the count. The header holds the IV in bits 127:32, the AAD length in bytes
+in bits 31:16 and the text length in bytes in bits 15:0. The number of AAD
+blocks is the AAD length divided by 16 and rounded up, and likewise for the
+text. Byte 0 of a block is in bits 127:120. The last block of the AAD or of
+the text can be partial, and you can put any value in the bytes past its
+length.
+
+The output is one beat a text block, then the tag beat.
+
+Ports
+-----
+
+A transfer takes place on a rising clock edge where valid and ready are both
+high.
+
+===============  ===  ===================  =========  ===================================================
+Port             Dir  Width                Clock      Meaning
+===============  ===  ===================  =========  ===================================================
+``clk``          in   1                               core clock
+``rst_n``        in   1                    async      core reset, active low
+``key_clk``      in   1                               key-load clock
+``key_rst_n``    in   1                    async      key-load reset, active low
+``test_mode``    in   1                    static     test mode
+``scan_en``      in   1                    static     scan enable, unused in the RTL
+``scan_in``      in   ``SCAN_CHAINS``                 scan inputs, unread in the RTL
+``scan_out``     out  ``SCAN_CHAINS``                 scan outputs, tied low in the RTL
+``in_valid``     in   1                    clk        message beat valid
+``in_ready``     out  1                    clk        message beat taken
+``in_data``      in   128                  clk        header, AAD or text block
+``out_valid``    out  1                    clk        output beat valid
+``out_ready``    in   1                    clk        output beat taken
+``out_data``     out  128                  clk        ciphertext block or tag
+``out_tag``      out  1                    clk        1 on the tag beat
+``keyed``        out  1                    clk        1 while a key and its H are in use
+``key_valid``    in   1                    key_clk    key word valid
+``key_ready``    out  1                    key_clk    key word taken
+``key_index``    in   ``log2(KEY_BITS/32)``  key_clk  word index, 0 for key bytes 0 to 3
+``key_data``     in   32                   key_clk    key word, first key byte in bits 31:24
+``key_last``     in   1                    key_clk    commit the key with this word
+===============  ===  ===================  =========  ===================================================
+
+``in_ready`` and ``key_ready`` depend on registers only, never on the valid
+input of their own port.
+
+Configurations
+--------------
+
+The parameters default to the full configuration. The reduced one, which CI
+runs, is set by ``tests/cases/aes_gcm/reduced.params``.
+
+===============  ======  =======  ==================================================
+Parameter        Full    Reduced  Meaning
+===============  ======  =======  ==================================================
+``KEY_BITS``     256     128      key length (128 or 256), 14 or 10 rounds
+``STAGES``       2       1        round units in the cipher, must divide the rounds
+``DIGIT``        16      4        operand bits a GHASH cycle, must divide 128
+``SCAN_CHAINS``  7       4        scan chains and scan ports
+===============  ======  =======  ==================================================
+
+The RTL stops at elaboration on a key length other than 128 or 256, a stage
+count that does not divide the rounds and a digit that does not divide 128.
+
+Clocks and resets
+-----------------
+
+================  ==============  ==================================================
+Clock             Reset           Logic
+================  ==============  ==================================================
+``clk``           ``rst_n``       message port, key schedule, cipher, GHASH, output
+                                  buffer, message state
+``key_clk``       ``key_rst_n``   key port and key register
+both              both            the key hand-over (request, acknowledge and the
+                                  send state)
+================  ==============  ==================================================
+
+The two clocks are asynchronous to each other. Each reset port reaches its
+logic through a two-stage synchronizer (``aes_gcm_reset_sync``), which asserts
+at once and releases after two edges of its clock. In test mode it passes the
+port straight through. The hand-over has a synchronizer in each domain, fed
+by the AND of both reset ports, so that both of its sides restart together.
+The eight synchronizer registers are the only ones with an asynchronous
+reset. Every other register that needs a reset has a synchronous one, and
+the datapath registers have none.
+
+Key hand-over
+~~~~~~~~~~~~~
+
+You write the key a word at a time in ``key_clk`` and commit it with
+``key_last`` on any word, usually the last one. The key port then offers the
+key to the core by toggling ``request``, which crosses to ``clk`` through a
+two-flop synchronizer. The core takes the key by copying the key register
+into its schedule window and toggling ``acknowledge``, which crosses back
+through another two-flop synchronizer. ``key_ready`` is low from the commit
+until the acknowledgement has arrived, so the key register is stable for the
+whole time that the core may read it.
+
+The core takes an offered key only between messages, that is while it has no
+key at all or is idle. A key committed while a message is in flight is held
+in the key port, the message finishes with the key that it started with, and
+the new key is taken before the next header. ``keyed`` is low from the take
+until the new H is in place, and ``in_ready`` is low while ``keyed`` is low.
+A header that waits while a key is offered is taken with the new key. Each
+message therefore uses the key that the core held when its header was taken.
+
+The crossing has three paths, and the synchronizers' first stages are the
+only registers that capture another clock's signal.
+
+=====================================  ==========================================================
+Path                                   Bound
+=====================================  ==========================================================
+``request`` to ``u_request_sync``      two-flop synchronizer, ``set_max_delay -datapath_only``
+                                       of one ``clk`` period
+``acknowledge`` to                     two-flop synchronizer, ``set_max_delay -datapath_only``
+``u_key_port.u_acknowledge_sync``      of one ``key_clk`` period
+key register to the schedule window    ``set_max_delay -datapath_only`` of one ``clk`` period.
+                                       The key register last changed at least one ``key_clk``
+                                       cycle before ``request`` toggled and holds until the
+                                       acknowledgement has returned, and the core samples it
+                                       two or more ``clk`` cycles after ``request`` toggled,
+                                       so the bound leaves at least one ``clk`` period of
+                                       margin against the request path.
+=====================================  ==========================================================
+
+The reset ports, their AND gate and the asynchronous reset pins of the
+synchronizers are asynchronous to both clocks and have no timing check
+beyond the recovery and removal checks of the synchronizer registers.
+
+Resetting one domain
+~~~~~~~~~~~~~~~~~~~~
+
+You can reset either domain while the other keeps running. No port accepts a
+transfer while the logic behind it is in reset.
+
+===============  ===================================================  ==================================
+Reset port       Effect                                               Ports held off
+===============  ===================================================  ==================================
+``rst_n``        The core returns to its reset state without a key.    ``in_ready``, ``out_valid`` and
+                 Messages in flight and beats in the output buffer    ``keyed`` are low. ``key_ready``
+                 are lost. The hand-over restarts on both sides, and  is low, because the hand-over
+                 the key port offers its last committed key again,    is in reset.
+                 so the core expands it and goes on without a new
+                 write. If no key was committed since the last key
+                 reset, the core stays without a key.
+``key_rst_n``    The key register is cleared and the key port forgets  ``key_ready`` is low.
+                 its last commit. A commit that the core has not
+                 taken yet is lost. The core keeps the round keys and
+                 H that it holds, and messages go on without a pause.
+===============  ===================================================  ==================================
+
+After ``key_rst_n`` is released, ``key_ready`` is high from the second rising
+edge of ``key_clk``, so the first write is taken at the third edge if you
+hold it from the release. After ``rst_n`` is released, ``in_ready`` stays low
+until ``keyed`` rises, and a header held from the release is taken in the
+first cycle in which ``keyed`` is high.
+
+Note that the core copies the key register in a single cycle. If
+``key_rst_n`` is asserted in the ``clk`` cycle in which the core takes a key,
+the copy can mix the old key with the cleared register. Do not reset the key
+port while a commit is pending (``key_ready`` low after a commit).
+
+Sizes
+-----
+
+Registers
+~~~~~~~~~
+
+The register count follows from the datapath. A block in flight carries its
+state, its text, a byte count, a kind and a round counter.
+
+=====================================  ===============================  ======  =======
+Registers                              Derivation                       Full    Reduced
+=====================================  ===============================  ======  =======
+round-key rings and whitening key      128 x (rounds + 1)               1,920   1,408
+cipher stages and result register      267 a stage, 264 for the result  798     532
+key schedule window and counters       ``KEY_BITS`` + 17                273     145
+GHASH (H, operand, power, hash)        4 x 128 + counter and busy       516     518
+message state and J0 key stream        IV, counter, lengths, tag mask   328     328
+output buffer                          2 x 129 + pointers               262     262
+key port and its synchronizer          ``KEY_BITS`` + 5                 261     133
+core side of the hand-over             request synchronizer, ack        3       3
+reset synchronizers                    4 x 2, asynchronous reset        8       8
+total                                                                   4,369   3,337
+=====================================  ===============================  ======  =======
+
+The Yosys count below gives 4,376 and 3,344, which is 7 more than the table
+at both sizes. The reduced stage has 268 registers, because its round counter
+needs 4 bits.
+
+Cells
+~~~~~
+
+At full size the cells come mostly from the registers and the two round
+units. One round unit maps to 3,477 cells alone (16 S-boxes, MixColumns and
+the key addition), and GHASH adds about 2 x 128 x ``DIGIT`` gates for the
+partial products and their sum. Every register is a ``DFFHQNx1`` with an
+inverted output, which costs an inverter on most of them, and the registers
+that load from more than one source need a multiplexer. The sum of these
+parts was not derived cell by cell. The measured counts are the following,
+from ``tests/cases/aes_gcm/tb/count_cells.py`` at the RTL of commit
+``dc580b0``. The script runs generic Yosys synthesis, the flow's register
+legalization and ``clockgate`` with a minimum bank of 8, and maps to the
+slow-corner RVT Liberty with the flow's dont-use list.
+
+==========  ======  =========  ============================  ===========
+Size        Cells   Registers  Asynchronous reset registers  Clock gates
+==========  ======  =========  ============================  ===========
+full        23,437  4,376      8                             17
+reduced     14,365  3,344      8                             14
+==========  ======  =========  ============================  ===========
+
+The flow's own synthesis script maps adders differently and targets the clock
+period in ABC, so its counts will differ somewhat.
+
+Core clock period
+~~~~~~~~~~~~~~~~~
+
+The longest path of one cycle is a round: the state register, an S-box
+(about twelve gate levels in the composite field), MixColumns (three XOR
+levels), the final-round multiplexer, the key addition and the state load
+multiplexer. The full netlist of the cell count above was buffered with
+OpenROAD ``repair_design`` (maximum fanout 16, no placement, no wire load) and
+timed at the slow corner with a 1,000 ps clock. About 460 endpoints then
+arrive between 1,000 and 1,300 ps, and the path printed for one of them runs
+through an S-box and MixColumns (22 cells, 1,150 ps including clock to
+output). Almost every other endpoint arrives before 700 ps. The three worst
+paths, up to 1,360 ps, end in a chain of OR gates in the control logic, an
+adder or comparator mapped as a ripple chain. The unnamed netlist does not
+show which one, and whether the flow's Kogge-Stone adder map and
+delay-driven ABC shorten it was not checked. The first estimate of the core
+clock is therefore 1,300 ps, which the flow run must confirm or move. The
+key-load domain has at most 460 ps of logic in the same run, so ``key_clk``
+is far from its limit at any period above 1,000 ps.
+
+Scan
+----
+
+=============  ===============================================================
+Port           Use
+=============  ===============================================================
+``test_mode``  1 in every test mode. Each reset synchronizer then passes its
+               port straight through.
+``scan_en``    1 while shifting. The RTL leaves it unconnected.
+``scan_in``    one input a chain, unread in the RTL
+``scan_out``   one output a chain, tied low in the RTL
+=============  ===============================================================
+
+The full configuration has 4,368 registers with a scan twin (the 4,376
+counted less the 8 synchronizer registers with an asynchronous reset). With a
+budget of about 700 shift cycles a chain, 4,368 / 700 = 6.2, so the block has
+7 chains of 624 registers. The reduced configuration has 4 chains of 834.
+
+Smoke bench
+-----------
+
+You run the bench on the reduced size with
+
+::
+
+    python3 tests/cases/aes_gcm/tb/run.py
+
+It writes the stimulus and the expected values with
+``tests/cases/aes_gcm/tb/make_vectors.py``, which calls the reference model
+``tests/cases/aes_gcm/model/aes_gcm_model.py``, compiles
+``tests/cases/aes_gcm/tb/aes_gcm_tb.sv`` with Icarus (``iverilog -g2012``)
+and runs the tests on up to four cores (``--jobs``, 3 by default). It ends
+with a line such as ``7 passed, 0 failed`` and exits non-zero on any failure.
+``--full`` builds the full size, ``--test NAME`` runs one test and
+``--seed N`` reruns them with another seed. Logs go to
+``build/aes_gcm_tb/``.
+
+The vectors hold three keys and 32 messages, 16 with set lengths (empty,
+whole blocks, partial last blocks of AAD and text, one byte) and 16 with
+random lengths up to 64 bytes of AAD and 128 bytes of text. The bytes past
+each length are random. For every message the file holds the ciphertext and
+tag under each key, and the bench checks every output beat against the key
+that the core held when the header was taken. It takes that key from the
+rise of ``keyed``. The core clock runs at 2.0 ns and ``key_clk`` at 3.3 ns.
+
+==============  ============================================================
+Test            Case
+==============  ============================================================
+``basic``       every message back to back, no stalls, one key
+``stalls``      random gaps on ``in_valid``, ``out_ready`` and ``key_valid``
+                (seeds 1 and 2)
+``key_reload``  two new keys committed while a message is in flight, with
+                stalls. Each message must match the key it started with, and
+                messages must complete under both new keys.
+``reset_core``  two core resets in mid-traffic, with a key write held during
+                each. Messages in flight are dropped from the expected list,
+                the core must key itself again from the held key, and a
+                header held from the release must be taken in the first
+                keyed cycle.
+``reset_key``   a key reset in mid-traffic. No message may be lost and
+                ``keyed`` must not fall. A key write held from the release
+                must be taken at the third ``key_clk`` edge, and later
+                messages must use the new key.
+==============  ============================================================
+
+In every test the bench also checks that ``in_ready`` and ``out_valid`` are
+low while ``rst_n`` is low, that ``key_ready`` is low while either reset is
+low, that ``in_ready`` is low while ``keyed`` is low, and that no key is in
+use before the first commit. The runner also checks that a stage count of 3
+is refused at elaboration.
+
+``--mutants`` plants each fault below in a copy of the RTL and passes only if
+the bench catches every one.
+
+================================  ==================================================  ==============
+Fault                             Change                                              Caught by
+================================  ==================================================  ==============
+``sbox_affine``                   affine constant 0x62 instead of 0x63                ``basic``
+``ghash_reduction``               reduction constant 0xE0 instead of 0xE1             ``basic``
+``counter_start``                 first text counter 1 instead of 2                   ``basic``
+``length_before_ciphertext``      length block sent before the last ciphertext        ``basic``
+``key_taken_mid_message``         key taken in any state                              ``key_reload``
+``key_port_open_in_core_reset``   ``key_ready`` ignores the hand-over reset           ``reset_core``
+================================  ==================================================  ==============
+
+Results
+~~~~~~~
+
+At commit ``dc580b0`` in Icarus: ``run.py`` passed 7 of 7 at the reduced
+size and ``run.py --full`` 7 of 7. ``run.py --seed N`` passed 6 of 6 at the
+reduced size for seeds 3, 4 and 5. ``run.py --mutants`` caught all 6 faults
+(run at ``8425761``, whose RTL differs from ``dc580b0`` only in how the
+cipher's stage inputs and the schedule's word index are written).
+``verilator --lint-only -Wall`` reports nothing on either configuration with
+``DECLFILENAME`` and ``UNUSEDSIGNAL`` turned off, the latter because the scan
+inputs are unread. The bench was not run in Verilator.
+
+Known limits
+~~~~~~~~~~~~
+
+- The reduced size is 14,365 cells, far above the few thousand that CI
+  wants. AES-128 needs 1,408 round-key registers, and a 128-bit block
+  datapath needs about 1,900 more, so a reduced size of a few thousand cells
+  would need a narrower round unit (for example one column a cycle), which
+  this RTL does not have.
+- The engine takes one message at a time. The next header waits until the
+  tag has entered the output buffer.
+- A key reset in the cycle in which the core takes a key can corrupt the
+  copy (see Resetting one domain). The bench does not reset the key port
+  while a commit is pending.
