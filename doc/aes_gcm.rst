@@ -119,31 +119,31 @@ Ports
 A transfer takes place on a rising clock edge where valid and ready are both
 high.
 
-===============  ===  ===================  =========  ===================================================
-Port             Dir  Width                Clock      Meaning
-===============  ===  ===================  =========  ===================================================
-``clk``          in   1                               core clock
-``rst_n``        in   1                    async      core reset, active low
-``key_clk``      in   1                               key-load clock
-``key_rst_n``    in   1                    async      key-load reset, active low
-``test_mode``    in   1                    static     test mode
-``scan_en``      in   1                    static     scan enable, unused in the RTL
-``scan_in``      in   ``SCAN_CHAINS``                 scan inputs, unread in the RTL
-``scan_out``     out  ``SCAN_CHAINS``                 scan outputs, tied low in the RTL
-``in_valid``     in   1                    clk        message beat valid
-``in_ready``     out  1                    clk        message beat taken
-``in_data``      in   128                  clk        header, AAD or text block
-``out_valid``    out  1                    clk        output beat valid
-``out_ready``    in   1                    clk        output beat taken
-``out_data``     out  128                  clk        ciphertext block or tag
-``out_tag``      out  1                    clk        1 on the tag beat
-``keyed``        out  1                    clk        1 while a key and its H are in use
-``key_valid``    in   1                    key_clk    key word valid
-``key_ready``    out  1                    key_clk    key word taken
-``key_index``    in   ``log2(KEY_BITS/32)``  key_clk  word index, 0 for key bytes 0 to 3
-``key_data``     in   32                   key_clk    key word, first key byte in bits 31:24
-``key_last``     in   1                    key_clk    commit the key with this word
-===============  ===  ===================  =========  ===================================================
+===============  ===  =======================  =========  ===================================================
+Port             Dir  Width                    Clock      Meaning
+===============  ===  =======================  =========  ===================================================
+``clk``          in   1                                   core clock
+``rst_n``        in   1                        async      core reset, active low
+``key_clk``      in   1                                   key-load clock
+``key_rst_n``    in   1                        async      key-load reset, active low
+``test_mode``    in   1                        static     test mode
+``scan_en``      in   1                        static     scan enable, unused in the RTL
+``scan_in``      in   ``SCAN_CHAINS``                     scan inputs, unread in the RTL
+``scan_out``     out  ``SCAN_CHAINS``                     scan outputs, tied low in the RTL
+``in_valid``     in   1                        clk        message beat valid
+``in_ready``     out  1                        clk        message beat taken
+``in_data``      in   128                      clk        header, AAD or text block
+``out_valid``    out  1                        clk        output beat valid
+``out_ready``    in   1                        clk        output beat taken
+``out_data``     out  128                      clk        ciphertext block or tag
+``out_tag``      out  1                        clk        1 on the tag beat
+``keyed``        out  1                        clk        1 while a key and its H are in use
+``key_valid``    in   1                        key_clk    key word valid
+``key_ready``    out  1                        key_clk    key word taken
+``key_index``    in   ``log2(KEY_BITS/32)``    key_clk    word index, 0 for key bytes 0 to 3
+``key_data``     in   32                       key_clk    key word, first key byte in bits 31:24
+``key_last``     in   1                        key_clk    commit the key with this word
+===============  ===  =======================  =========  ===================================================
 
 ``in_ready`` and ``key_ready`` depend on registers only, never on the valid
 input of their own port.
@@ -237,21 +237,21 @@ Resetting one domain
 You can reset either domain while the other keeps running. No port accepts a
 transfer while the logic behind it is in reset.
 
-===============  ===================================================  ==================================
-Reset port       Effect                                               Ports held off
-===============  ===================================================  ==================================
+===============  ====================================================  ==================================
+Reset port       Effect                                                Ports held off
+===============  ====================================================  ==================================
 ``rst_n``        The core returns to its reset state without a key.    ``in_ready``, ``out_valid`` and
-                 Messages in flight and beats in the output buffer    ``keyed`` are low. ``key_ready``
-                 are lost. The hand-over restarts on both sides, and  is low, because the hand-over
-                 the key port offers its last committed key again,    is in reset.
-                 so the core expands it and goes on without a new
-                 write. If no key was committed since the last key
-                 reset, the core stays without a key.
+                 Messages in flight and beats in the output buffer     ``keyed`` are low. ``key_ready``
+                 are lost. The hand-over restarts on both sides, and   is low, because the hand-over is
+                 the key port offers its last committed key again, so  in reset.
+                 the core expands it and goes on without a new write.
+                 If no key was committed since the last key reset,
+                 the core stays without a key.
 ``key_rst_n``    The key register is cleared and the key port forgets  ``key_ready`` is low.
                  its last commit. A commit that the core has not
                  taken yet is lost. The core keeps the round keys and
                  H that it holds, and messages go on without a pause.
-===============  ===================================================  ==================================
+===============  ====================================================  ==================================
 
 After ``key_rst_n`` is released, ``key_ready`` is high from the second rising
 edge of ``key_clk``, so the first write is taken at the third edge if you
