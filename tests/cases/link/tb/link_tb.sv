@@ -2,10 +2,12 @@
 
 `timescale 1ns/1ps
 
-module link_tb;
+module link_tb #(
+  parameter bit NETLIST_DROP = 1'b0
+);
 
   // RTL defaults
-  // The design takes no parameters here, so these copies size only the
+  // The design takes no size parameters here, so these copies size only the
   // testbench's own signals and must follow the RTL. The identity register
   // check fails when LANES, CHANNELS or MAX_BEATS differ.
   localparam int LANES        = 16;
@@ -27,7 +29,9 @@ module link_tb;
 
   `include "link_bench.svh"
 
-  link_top dut (
+  link_top #(
+    .NETLIST_DROP (NETLIST_DROP)
+  ) dut (
     .clk_core        (clk_core),
     .clk_tx          (clk_tx),
     .clk_rx          (clk_rx),

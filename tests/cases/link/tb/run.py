@@ -149,6 +149,9 @@ def run_suite(binary, out_dir, tests, jobs, timeout, label=""):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--full", action="store_true", help="use the full-size parameters")
+    parser.add_argument("--params", metavar="NAME",
+                        help="take the parameters from NAME.params beside the RTL folder "
+                             "(drop_reduced for the netlist drop, drop with --full)")
     parser.add_argument("--test", action="append", help="run only this test (repeatable)")
     parser.add_argument("--seed", type=int, help="run every test with this seed")
     parser.add_argument("--jobs", type=int, default=4, help="parallel runs, at most 4")
@@ -163,6 +166,17 @@ def main():
     jobs = max(1, min(args.jobs, 4))
     config = "full" if args.full else "reduced"
     params = [] if args.full else read_params(CASE / "reduced.params")
+    if args.params:
+        params_file = CASE / f"{args.params}.params"
+        if not params_file.is_file():
+            raise SystemExit(f"{params_file} not found")
+        params = read_params(params_file)
+        config = f"{config}-{args.params}"
+        # The full-size top takes only the drop switch
+        sized = [name for name, _ in params if name != "NETLIST_DROP"]
+        if args.full and sized:
+            raise SystemExit(f"{params_file} sets {', '.join(sized)}, which the full-size top "
+                             "does not take; run it without --full")
     tests = TESTS
     if args.test:
         tests = [(name, seed) for name, seed in TESTS if name in args.test]
