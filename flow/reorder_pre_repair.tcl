@@ -8,7 +8,9 @@ file delete -force $::env(REORDER_OUT)
 # Reorder the stitched chains in this session
 # The pass runs in a second OpenROAD, which imports the tool from the checkout.
 # The flow SDC leaves scan_en free, so the repair below times the scan hops
-# within each clock, and the pass leaves those to it.
+# within each clock, and the pass leaves those to it. The pass checks each of
+# them in the constraints loaded here and repairs itself any that the flow
+# would not see as the shift mode does.
 if { [info exists ::env(PYTHONPATH)] && $::env(PYTHONPATH) ne "" } {
   set ::env(PYTHONPATH) $::env(LINK_ROOT):$::env(PYTHONPATH)
 } else {
@@ -27,8 +29,12 @@ ks::reorder_in_session [list \
 puts "reorder: pass done in [expr { [clock seconds] - $reorder_start }] s"
 
 # Print the pass's report
+# One puts of the whole report came out garbled in the stage log, so it is
+# printed a line at a time.
 set report [open $::env(REORDER_OUT)/[[ord::get_db_block] getName].report.txt r]
-puts [read $report]
+while { [gets $report line] >= 0 } {
+  puts $line
+}
 close $report
 
 # Estimate the new and rewired nets for the repair

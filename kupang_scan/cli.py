@@ -67,6 +67,14 @@ def build_parser(chosen=None):
     reorder.add_argument("--flow-hold-repair", action="store_true",
                          help="leave hops between registers of one clock to the flow's hold "
                               "repair, which must time the scan paths after this pass")
+    reorder.add_argument("--sdc-flow", metavar="F",
+                         help="with --flow-hold-repair, the flow's SDC, in which every hop "
+                              "left to the flow is checked")
+    reorder.add_argument("--check-left", action="store_true",
+                         help="on a database after the flow's hold repair, check the hops "
+                              "that --report left to it in the shift mode")
+    reorder.add_argument("--report", metavar="F",
+                         help="with --check-left, the report of the reorder pass")
 
     for name, module_name, summary in DELEGATED:
         delegated = commands.add_parser(name, help=summary, conflict_handler="resolve")
@@ -97,6 +105,7 @@ def build_parser(chosen=None):
     plan.add_argument("--keep-order-margin", type=float, metavar="P")
     plan.add_argument("--chains", metavar="F")
     plan.add_argument("--flow-hold-repair", action="store_true")
+    plan.add_argument("--flow-view", metavar="F")
 
     retimed = commands.add_parser("retimed", help="add the retimed shift hops to a reorder "
                                                   "report (used by the Tcl layer)")
@@ -277,6 +286,15 @@ def run_reorder(args):
     config = load_config(inputs["config"])
     load_chain_file(inputs["chains"])
     inputs["wire_rc"] = wire_rc(inputs)
+    if args.check_left:
+        return run_check_left(args, inputs, out)
+    if args.report:
+        raise InputError("--report is given without --check-left")
+    if args.sdc_flow and not args.flow_hold_repair:
+        raise InputError("--sdc-flow is given without --flow-hold-repair")
+    if args.flow_hold_repair:
+        inputs["sdc_flow"] = need_file(args.sdc_flow, "flow SDC (--sdc-flow), in which "
+                                       "the hops left to the flow are checked")
 
     # derive the scan library with delay cell timing
     library = build_library(inputs["lib_fast"] + inputs["lib_slow"], config.lockup, config.delay)
@@ -297,6 +315,30 @@ def run_reorder(args):
     arguments["pass"] = "reorder"
     arguments["flow_hold_repair"] = args.flow_hold_repair
     return openroad_pass("reorder", arguments, staging, out)
+
+
+def run_check_left(args, inputs, out):
+    from . import openroad
+
+    if args.flow_hold_repair or args.sdc_flow:
+        raise InputError("--check-left takes neither --flow-hold-repair nor --sdc-flow")
+    inputs["report"] = need_file(args.report, "reorder report (--report)")
+    staging = fresh_staging(out)
+    arguments = dict(inputs, out=out, staging=staging, python=sys.executable)
+    try:
+        status = openroad.run_pass("check_left", arguments, staging)
+    except BaseException:
+        shutil.rmtree(staging, ignore_errors=True)
+        raise
+
+    # Keep the result of a check that ran, passed or not
+    if not any(name.endswith(".check_left.json") for name in os.listdir(staging)):
+        shutil.rmtree(staging, ignore_errors=True)
+        sys.stderr.write(f"{PROG}: error: the check of the left hops did not run "
+                         f"(status {status}); nothing was written to {out}\n")
+        return status if status in (2, 3) else 1
+    publish(staging, out)
+    return status
 
 
 def wire_rc(inputs):
@@ -369,8 +411,12 @@ def run_plan(args):
         f"instances, {len(snapshot.nets)} nets, {len(snapshot.hops)} timed hops "
         f"({time.monotonic() - start:.1f} s)")
     if args.pass_name == "reorder":
+        not_left = None
+        if args.flow_view:
+            from .flow_view import read_flow_view
+            not_left = read_flow_view(need_file(args.flow_view, "flow view"))
         plan = plan_reorder(snapshot, library, config, chain_data,
-                            flow_hold_repair=args.flow_hold_repair)
+                            flow_hold_repair=args.flow_hold_repair, not_left=not_left)
     else:
         plan = plan_stitch(snapshot, library, config, previous=previous,
                            keep_order_margin=args.keep_order_margin)

@@ -110,6 +110,8 @@ class Reorder:
         self.snapshot = snapshot
         self.flow_hold_repair = False
         self.left_to_flow = 0
+        self.not_left = {}
+        self.taken_back = 0
         self.library = library
         self.config = config
         self.progress = Progress(report)
@@ -771,9 +773,11 @@ class Reorder:
         # the legalizer shift the neighbours, which costs less scan wire than a
         # free site found with every other cell held.
         if self.left_to_flow_hop(launch, capture):
-            hop.reason = "left to the flow's hold repair, which times hops within one clock"
-            self.left_to_flow += 1
-            return hop
+            if key not in self.not_left:
+                hop.reason = "left to the flow's hold repair, which times hops within one clock"
+                self.left_to_flow += 1
+                return hop
+            self.taken_back += 1
         names, fast, slow = self.sizer.choose(deficit)
         if setup is not None and setup - slow < 0:
             hop.reason = (f"{len(names)} delay cells would break shift setup at the slow "
@@ -1046,6 +1050,7 @@ class Reorder:
             "delay_cells": len(self.delay_cells),
             "hops_without_room": self.no_room,
             "hops_left_to_flow": self.left_to_flow,
+            "hops_not_left_to_flow": self.taken_back,
             "registers_moved": len(self.moved),
             "hops": sum(1 for hop in self.hops if not isinstance(hop.launch, PortLaunch)),
             "port_hops": sum(1 for hop in self.hops if isinstance(hop.launch, PortLaunch)),
@@ -1062,11 +1067,18 @@ class Reorder:
         }
 
 
-def plan_reorder(snapshot, library, config, chain_data, report=show, flow_hold_repair=False):
+# A hop that the flow view rejected (not_left, keyed by launch and capture) is
+# repaired by the pass. The search still charges it as the flow's, so that it
+# finds the order on which the flow view was checked.
+def plan_reorder(snapshot, library, config, chain_data, report=show, flow_hold_repair=False,
+                 not_left=None):
     library = check_cells(library, config)
     planner = Reorder(snapshot, library, config, chain_data, report)
     planner.flow_hold_repair = flow_hold_repair
     planner.left_to_flow = 0
+    planner.not_left = dict(not_left or {})
+    if planner.not_left and not flow_hold_repair:
+        raise InputError("a flow view is given without --flow-hold-repair")
     planner.width_of = width_function(snapshot, library)
     own = snapshot.own_names or {}
     planner.taken_nets = set(snapshot.nets) | set(own.get("nets", []))
@@ -1106,5 +1118,6 @@ def plan_reorder(snapshot, library, config, chain_data, report=show, flow_hold_r
     planner.progress(f"planned {len(edits)} edits: {len(planner.new_lockups)} lockup latches "
                      f"added, {len(planner.removed_lockups)} removed, "
                      f"{len(planner.delay_cells)} delay cells, {len(plan.open_hold)} hops "
-                     f"left open ({planner.left_to_flow} of them to the flow's hold repair)")
+                     f"left open ({planner.left_to_flow} of them to the flow's hold repair, "
+                     f"{planner.taken_back} taken back by the flow view)")
     return plan

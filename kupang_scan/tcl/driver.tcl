@@ -10,7 +10,7 @@ source $::env(KS_ARGS)
 
 set pass [ks::argument pass]
 set status 0
-if {$pass ni {stitch replay snapshot reorder}} {
+if {$pass ni {stitch replay snapshot reorder hop_timing}} {
   puts "kupang-scan: error: unknown pass '$pass'"
   exit 2
 }

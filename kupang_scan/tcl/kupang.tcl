@@ -1540,6 +1540,9 @@ proc ks::run_planner {snapshot out} {
   if {[ks::argument flow_hold_repair 0]} {
     lappend command --flow-hold-repair
   }
+  if {[ks::argument flow_view] ne ""} {
+    lappend command --flow-view [ks::argument flow_view]
+  }
   ks::say "planning: [join $command { }]"
   set start [clock milliseconds]
   if {[catch {exec {*}$command >@ stdout 2>@ stderr} message options]} {
@@ -1559,6 +1562,18 @@ proc ks::run_planner {snapshot out} {
 proc ks::shift_view {} {
   variable parasitics
   set start [clock milliseconds]
+  ks::view_parasitics
+
+  # The SDC may key its latency settings on this flag, as a flow's does after the tree.
+  set ::clock_tree_built 1
+  ks::read_shift_sdc
+  set_timing_derate -early -cell_delay -net_delay 0.95
+  set_timing_derate -late -cell_delay -net_delay 1.05
+  ks::say "shift view with propagated clocks, 5% derates and $parasitics in [ks::elapsed $start] s"
+}
+
+proc ks::view_parasitics {} {
+  variable parasitics
   if {[ks::argument spef_fast] ne ""} {
     ks::read_parasitics
     set parasitics "parasitics from SPEF"
@@ -1567,13 +1582,19 @@ proc ks::shift_view {} {
     estimate_parasitics -placement
     set parasitics "parasitics estimated from placement"
   }
+}
 
-  # The SDC may key its latency settings on this flag, as a flow's does after the tree.
+# Read the flow's own SDC with the tree built, and nothing of the layer's own.
+# The flow's derates and exceptions are what its hold repair sees, so none are added here.
+proc ks::flow_view {} {
+  variable parasitics
+  set start [clock milliseconds]
+  ks::view_parasitics
   set ::clock_tree_built 1
-  ks::read_shift_sdc
-  set_timing_derate -early -cell_delay -net_delay 0.95
-  set_timing_derate -late -cell_delay -net_delay 1.05
-  ks::say "shift view with propagated clocks, 5% derates and $parasitics in [ks::elapsed $start] s"
+  set path [ks::argument sdc_flow]
+  ks::need_file $path "flow SDC"
+  ks::reading "flow SDC '$path'" [list read_sdc $path]
+  ks::say "flow view with the flow's own constraints and $parasitics in [ks::elapsed $start] s"
 }
 
 # Return every hop of the chains, from the scan-in port on, as from, to and the capturing pin.
@@ -1644,6 +1665,65 @@ proc ks::hop_slacks {hops} {
   }
   ks::say "timed [llength $items] hops in [ks::elapsed $start] s, $untimed without a hold check"
   return $items
+}
+
+# Time listed hops one by one: the worst slack at the capturing pin, and the
+# hold path that starts at the launching register. A hop whose launching
+# register reaches the pin through no hold check has no such path.
+proc ks::hop_paths {hops} {
+  set start [clock milliseconds]
+  sta::find_timing_cmd 1
+  sta::find_requireds
+
+  # Take the worst slacks first
+  # A filtered search of find_timing_paths leaves its tags in the graph, and
+  # the path iterators then return slacks of the filtered search.
+  set worst {}
+  foreach {from to pin_name} $hops {
+    set pin [sta::find_pin "$to/$pin_name"]
+    if {$pin eq "NULL"} {
+      ks::fail 2 "hop into $to/$pin_name: the design has no such pin"
+    }
+    if {[sta::find_instance $from] eq "NULL"} {
+      ks::fail 2 "hop from $from: the design has no such instance"
+    }
+    lappend worst [ks::worst_slack $pin min fast] [ks::worst_slack $pin max slow]
+  }
+
+  # Find the hold path from each launching register
+  set items {}
+  set untimed 0
+  foreach {from to pin_name} $hops {hold setup} $worst {
+    set pin [sta::find_pin "$to/$pin_name"]
+    set launch [sta::find_instance $from]
+    set from_launch null
+    set check false
+    set paths [find_timing_paths -from [list $launch] -to [list $pin] -path_delay min -scenes fast]
+    if {[llength $paths] > 0} {
+      set path_end [lindex $paths 0]
+      set check [expr {[$path_end is_check] ? "true" : "false"}]
+      set from_launch [format %.4f [expr {[$path_end slack] * 1e9}]]
+    }
+    if {$check ne "true"} {
+      incr untimed
+    }
+    lappend items "{\"from\": [ks::q $from], \"to\": [ks::q $to], \"pin\": [ks::q $pin_name], \"hold_fast\": $hold, \"setup_slow\": $setup, \"hold_from_launch\": $from_launch, \"hold_check\": $check}"
+  }
+  ks::say "timed [llength $items] listed hops in [ks::elapsed $start] s, $untimed without a hold check from their launching register"
+  return $items
+}
+
+# Read a hop list, as written by the Python side, into from, to and pin triples.
+proc ks::listed_hops {path} {
+  set data [ks::read_json $path "hop list"]
+  if {![dict exists $data format] || [dict get $data format] ne "kupang-hops 1"} {
+    ks::fail 2 "hop list '$path' is not in the format kupang-hops 1"
+  }
+  set hops {}
+  foreach hop [dict get $data hops] {
+    lappend hops [dict get $hop from] [dict get $hop to] [dict get $hop pin]
+  }
+  return $hops
 }
 
 proc ks::own_names {} {
@@ -1822,6 +1902,32 @@ proc ks::reorder {} {
   ks::write_results $out
 }
 
+# Time listed hops in one view of a database, for the checks of the hops left to the flow.
+proc ks::hop_timing {} {
+  variable parasitics
+  set out [ks::argument out]
+  set view [ks::argument view]
+  if {$view ni {shift flow}} {
+    ks::fail 2 "unknown timing view '$view'"
+  }
+  if {$view eq "shift"} {
+    ks::load_settings
+  }
+  ks::read_design
+  if {$view eq "shift"} {
+    ks::shift_view
+    ks::shift_clocks 1
+  } else {
+    ks::flow_view
+  }
+
+  # Time the hops and write them for the Python side
+  set items [ks::hop_paths [ks::listed_hops [ks::argument hops]]]
+  set file [open [file join $out hop_timing.json] w]
+  puts $file "{\"format\": \"kupang-hop-timing 1\", \"view\": [ks::q $view], \"parasitics\": [ks::q $parasitics], \"hops\": [ks::json_list $items]}"
+  close $file
+}
+
 proc ks::retime {chains report} {
   variable parasitics
   if {[ks::argument spef_fast] eq ""} {
@@ -1869,7 +1975,16 @@ proc ks::reorder_in_session {options} {
   set copy [file join $work session.odb]
   write_db $copy
   set pass_args [dict create odb $copy threads [ord::thread_count] python [ks::argument python]]
-  foreach key {sdc_shift config library spef_fast spef_slow chains wire_rc} {
+
+  # Write the session's constraints as the flow view
+  # The hops left to the flow are checked against what the flow's own repair
+  # will time, which is whatever SDC this session has loaded.
+  if {[ks::argument flow_hold_repair 0] && [ks::argument sdc_flow] eq ""} {
+    set arg(sdc_flow) [file join $work flow.sdc]
+    write_sdc -no_timestamp $arg(sdc_flow)
+    ks::say "wrote the session's constraints to $arg(sdc_flow) as the flow view"
+  }
+  foreach key {sdc_shift sdc_flow config library spef_fast spef_slow chains wire_rc} {
     if {[ks::argument $key] ne ""} {
       dict set pass_args $key [file normalize [ks::argument $key]]
     }
@@ -1906,6 +2021,60 @@ proc ks::reorder_in_session {options} {
   }
   file rename -force [file join $pass_dir snapshot.json] [file join $out snapshot.json]
   ks::say "reordered $design in the session"
+}
+
+# Check the hops left to the flow, after its hold repair, in this session
+#
+# The hops are timed in the shift view by a second OpenROAD on a copy of the
+# database, so the flow's constraints stay loaded here. A hop still below the
+# margin stops the session with the list.
+proc ks::check_left_in_session {options} {
+  variable arg
+  variable block
+  array unset arg
+  array set arg $options
+  set arg(pass) check_left
+  foreach key {out config sdc_shift chains report} {
+    if {[ks::argument $key] eq ""} {
+      ks::fail 2 "check_left_in_session needs '$key'"
+    }
+  }
+  if {[ks::argument python] eq ""} {
+    set arg(python) [auto_execok python3]
+  }
+  set out [file normalize [ks::argument out]]
+  set work [file join $out work]
+  file mkdir $work
+  set block [ord::get_db_block]
+
+  # Time the left hops on a copy
+  set copy [file join $work session.odb]
+  write_db $copy
+  set pass_args [dict create odb $copy threads [ord::thread_count] python [ks::argument python]]
+  foreach key {sdc_shift config library spef_fast spef_slow chains report wire_rc} {
+    if {[ks::argument $key] ne ""} {
+      dict set pass_args $key [file normalize [ks::argument $key]]
+    }
+  }
+  foreach key {lef lib_fast lib_slow} {
+    dict set pass_args $key [ks::argument $key]
+  }
+  set json_path [file join $work check_left_args.json]
+  set file [open $json_path w]
+  puts $file [ks::json_object $pass_args {lef lib_fast lib_slow}]
+  close $file
+  set status 0
+  if {[catch {exec [ks::argument python] -m kupang_scan.openroad check_left $json_path $out >@ stdout 2>@ stderr} message options]} {
+    set code [dict get $options -errorcode]
+    set status [expr {[lindex $code 0] eq "CHILDSTATUS" ? [lindex $code 2] : 1}]
+  }
+  file delete $copy
+  if {$status == 1} {
+    ks::fail 1 "hops left to the flow's hold repair are still open, see [file join $out [$block getName].check_left.txt]"
+  } elseif {$status != 0} {
+    ks::fail [expr {$status in {2 3} ? $status : 1}] "the check of the hops left to the flow stopped: $message"
+  }
+  ks::say "every hop left to the flow's hold repair meets the margin"
 }
 
 # Stitch inside a flow's own session
