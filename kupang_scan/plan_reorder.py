@@ -61,6 +61,13 @@ class PortLaunch:
 
 
 @dataclass
+class PortCapture:
+    name: str
+    x: int
+    y: int
+
+
+@dataclass
 class Hop:
     launch: object
     capture: object
@@ -746,6 +753,11 @@ class Reorder:
                     self.open_hold.append(hop)
                 self.hops.append(hop)
                 index += 1
+            hop = self.judge_out_port(chain)
+            if hop is not None:
+                if hop.hold is not None and hop.hold < self.port_margin and not hop.delays:
+                    self.open_hold.append(hop)
+                self.hops.append(hop)
 
     def judge(self, chain, launch, capture):
         key = (launch.name, capture.name)
@@ -882,6 +894,98 @@ class Reorder:
         self.delay_cells += hop.delays
         return hop
 
+    # The last register launches into the scan-out port, so a new last register
+    # clocked earlier than the old one loses hold there. It gets the old one's
+    # slack, moved by the difference in clock arrival and wire.
+    def predict_out_port(self, chain, last):
+        old = self.old_elements[chain.index][-1]
+        hold, setup = self.measured.get((old.name, chain.scan_out), (None, None))
+        if hold is None or last.name == old.name:
+            return hold, setup, ""
+        if not (isinstance(last, Register) and isinstance(old, Register)) or \
+                last.edge != old.edge:
+            return None, None, (f"the last cell changed from {old.name} to {last.name} on "
+                                "another edge, so the old slack does not carry over")
+        end = self.out_points[chain.index]
+        wire = (self.distance(last.point, end) - self.distance(old.point, end)) \
+            / self.snapshot.dbu
+        fit = self.model.hold
+        hold += (self.arrival(last) - self.arrival(old) + fit.slope * wire
+                 - GUARD_SPREADS * fit.spread("tree"))
+        if setup is not None:
+            setup += self.model.setup.slope * wire
+        return hold, setup, ""
+
+    def judge_out_port(self, chain):
+        last = chain.elements[-1]
+        end = PortCapture(chain.scan_out, *self.out_points[chain.index])
+        hold, setup, why = self.predict_out_port(chain, last)
+        if hold is None:
+            if why:
+                hop = Hop(last, end, None, None, False, reason=why)
+                self.open_hold.append(hop)
+                return hop
+            return None
+        hop = Hop(last, end, hold, setup,
+                  last.name == self.old_elements[chain.index][-1].name)
+        if hold >= self.port_margin:
+            return hop
+        reason = self.out_port_kept(chain, last)
+        if reason:
+            hop.reason = reason
+            return hop
+        deficit = self.port_margin - hold
+        if deficit > self.sizer.capacity:
+            hop.reason = (f"the port hop needs {deficit * 1000:.0f} ps, more than two delay "
+                          f"cells give ({self.sizer.capacity * 1000:.0f} ps)")
+            return hop
+
+        # place the delay cells beside the last register
+        for names, fast, slow in self.sizer.covering(deficit):
+            if setup is not None and setup - slow < 0:
+                continue
+            hop.delays = self.delay_cells_at(chain.index, *self.point_of(last),
+                                             self.width_of(last.master), names,
+                                             self.out_points[chain.index])
+            if hop.delays:
+                break
+        if not hop.delays:
+            if setup is not None and all(setup - slow < 0
+                                         for _, _, slow in self.sizer.covering(deficit)):
+                names, _, slow = self.sizer.choose(deficit)
+                hop.reason = (f"{len(names)} delay cells would break shift setup at the slow "
+                              f"corner ({setup:.3f} ns of setup slack, {slow:.3f} ns of delay)")
+            else:
+                hop.reason = (f"no room for a delay cell near {last.name} within "
+                              f"{DELAY_REACH_UM:g} um")
+                self.no_room += 1
+            return hop
+        hop.hold = hold + fast
+        hop.setup = None if setup is None else setup - slow
+        self.delay_cells += hop.delays
+        return hop
+
+    # A delay cell on the scan-out hop hangs between the last register and the
+    # port's buffers, or the port itself. A port whose net carries its name
+    # keeps that net, which a written netlist would join to the port again.
+    def out_port_kept(self, chain, last):
+        if not isinstance(last, Register):
+            return f"{last.name} ends the chain and is no register"
+        net = self.snapshot.net(last.output_net)
+        if net is not None and net.dont_touch:
+            return f"scan net {net.name} is dont-touch"
+        instance = self.snapshot.instances[last.name]
+        if instance.dont_touch or self.config.is_dont_touch(last.name):
+            return f"{last.name} is dont-touch"
+        port = self.snapshot.ports[chain.scan_out]
+        run = self.out_runs[chain.index]
+        if not run and port.net == chain.scan_out:
+            return (f"port {chain.scan_out} is on a net of its own name, which must stay on "
+                    "the port")
+        if run is None and self.snapshot.port_buffers is None:
+            return f"the cells between {last.name} and port {chain.scan_out} are unknown"
+        return ""
+
     def skew_lockup(self, chain, launch, capture, hop):
         if not hop.reason.startswith("the skew needs"):
             return None
@@ -932,6 +1036,8 @@ class Reorder:
         edits = [("begin", self.snapshot.design, "reorder")]
         disconnects, connects = self.exchange_port_nets()
         hop_of = {id(hop.capture): hop for hop in self.hops}
+        out_hops = {chain.index: hop for chain in self.chains for hop in self.hops
+                    if isinstance(hop.capture, PortCapture) and hop.capture.name == chain.scan_out}
         kept = set(self.kept_lockups)
 
         # A hop that the pass keeps keeps its nets, with any buffers that the
@@ -978,7 +1084,18 @@ class Reorder:
             last = chain.elements[-1]
             port = self.snapshot.ports[chain.scan_out]
             run = self.out_runs[chain.index]
-            if old_last[chain.index] != last.name and run:
+            out_hop = out_hops.get(chain.index)
+            if out_hop is not None and out_hop.delays and run:
+                buffer = run[0]
+                disconnects.append(("disconnect", buffer.name, buffer.input_pin,
+                                    buffer.input_net))
+                connects.append(("connect", buffer.name, buffer.input_pin,
+                                 out_hop.delays[-1].output_net))
+            elif out_hop is not None and out_hop.delays:
+                if port.net:
+                    disconnects.append(("disconnect_port", chain.scan_out, port.net))
+                connects.append(("connect_port", chain.scan_out, out_hop.delays[-1].output_net))
+            elif old_last[chain.index] != last.name and run:
                 buffer = run[0]
                 disconnects.append(("disconnect", buffer.name, buffer.input_pin,
                                     buffer.input_net))
@@ -1052,8 +1169,10 @@ class Reorder:
             "hops_left_to_flow": self.left_to_flow,
             "hops_not_left_to_flow": self.taken_back,
             "registers_moved": len(self.moved),
-            "hops": sum(1 for hop in self.hops if not isinstance(hop.launch, PortLaunch)),
+            "hops": sum(1 for hop in self.hops if not isinstance(hop.launch, PortLaunch)
+                        and not isinstance(hop.capture, PortCapture)),
             "port_hops": sum(1 for hop in self.hops if isinstance(hop.launch, PortLaunch)),
+            "scan_out_hops": sum(1 for hop in self.hops if isinstance(hop.capture, PortCapture)),
             "hold_margin_ns": self.margin,
             "shift_hold_worst_before_ns": round(min(measured), 4) if measured else None,
             "hops_below_margin_before": sum(1 for hold in measured if hold < self.margin),

@@ -1597,7 +1597,8 @@ proc ks::flow_view {} {
   ks::say "flow view with the flow's own constraints and $parasitics in [ks::elapsed $start] s"
 }
 
-# Return every hop of the chains, from the scan-in port on, as from, to and the capturing pin.
+# Return every hop of the chains, from the scan-in port to the scan-out port, as from, to and
+# the capturing pin, which is empty at the scan-out port.
 proc ks::chain_hops {path} {
   set data [ks::read_json $path "chain file"]
   if {![dict exists $data format] || [dict get $data format] ne "kupang-chains 1"} {
@@ -1613,6 +1614,7 @@ proc ks::chain_hops {path} {
       }
       set previous $name
     }
+    lappend hops $previous [dict get $chain scan_out] ""
   }
   return $hops
 }
@@ -1652,7 +1654,12 @@ proc ks::hop_slacks {hops} {
   set items {}
   set untimed 0
   foreach {from to pin_name} $hops {
-    set pin [sta::find_pin "$to/$pin_name"]
+    if {$pin_name eq ""} {
+      set ports [get_ports -quiet [list $to]]
+      set pin [expr {[llength $ports] == 1 ? [sta::get_port_pin [lindex $ports 0]] : "NULL"}]
+    } else {
+      set pin [sta::find_pin "$to/$pin_name"]
+    }
     if {$pin eq "NULL"} {
       ks::fail 2 "the chain file names pin $to/$pin_name, which the design does not have"
     }
