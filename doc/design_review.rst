@@ -132,45 +132,61 @@ requirements and the changed plan.
        gate's output or a divider that test mode bypasses, or where a flow
        exception reaches the SI pin. Neither the pass nor the flow repairs it.
      - high
-     - None in the tool yet. The option is documented with its precondition
-       (the flow's repair runs after the pass and its SDC leaves scan enable
-       free), and the link controller's flow SDC defines no generated clock and
-       no exception to an SI pin. A check of each left hop in the flow's own
-       timer is open.
-     - ``verify --timing`` with the routed SPEF and sign-off's shift hold, both
-       in the full-size release run
+     - After its edits the pass times every left hop in the flow view (the
+       flow SDC, or in a session the constraints the session has loaded,
+       written with ``write_sdc``). A hop with no hold path from its launching
+       register to the SI pin is repaired by the pass in a second plan and
+       listed in ``not_left_to_flow``.
+     - ``tests/reorder_dev/test_flow_view.py`` (a hold false path to the SI pin
+       in the flow SDC gives the hop delay cells, retimed above the margin; an
+       alike flow SDC keeps it with the flow; the session writes and uses its
+       own constraints) and ``tests/unit/test_flow_view.py`` (the judging and
+       the planner's second plan)
    * - F2
      - The flow times the hop with a better slack than the shift mode (a clock
        mux that test mode switches, more hold uncertainty in the shift SDC, a
        pass margin above the flow's), so the flow stops short of the pass's
        margin.
      - high
-     - None in the tool yet, as for F1. The link controller's flow and shift
-       SDCs carry the same uncertainty and derates, no clock passes a test-mode
-       mux, and both margins are 10 ps.
-     - as F1
+     - The same check rejects a left hop whose flow slack exceeds the retimed
+       shift slack by more than 1 ps. On the reduced link block the flow view
+       gave the shift slack of all 16 left hops to 0.1 ps.
+     - ``tests/reorder_dev/test_flow_view.py`` (a flow SDC without the 5%
+       derate is rejected) and ``tests/unit/test_flow_view.py``. The flow's
+       own session saw more slack than a fresh load of the same database and
+       SDC on the reduced block (see F3), which this check cannot see
    * - F3
-     - The flow's hold repair is off, or repairs another corner or without the
-       derate, so every hop left to it stays open.
+     - The flow's hold repair is off, or repairs another corner or without
+       the derate, so every hop left to it stays open.
      - medium
-     - None in the tool yet: a retime of the left hops after the flow's repair
-       is open. The link controller's flow repairs hold at both corners with
-       the 5% derate.
-     - as F1
+     - ``reorder --check-left`` (``flow/reorder_post_repair.tcl`` in the
+       session) times the left hops in the shift view after the flow's
+       repair and fails on each one below the margin, with its reason. The
+       hook is not yet called by the block flow.
+     - ``tests/unit/test_flow_view.py``, ``tests/reorder_dev/test_flow_view.py``
+       (no repair after the pass fails the check), and a run on the reduced
+       link block's databases: before the repair all 16 left hops fail, after
+       it 6 are still 7.6 to 9.8 ps although the flow's log gives 10.07 ps as
+       its worst hold slack
    * - F4
      - The hop into a scan-out port is repaired by nobody when the shift SDC
        checks hold there and the reorder gives a chain a new last register.
      - medium
-     - Not fixed. The pass does not time scan-out hops (a known issue).
-     - sign-off's output hold in the shift mode, in the release run
+     - The pass times the hop from each last cell to its scan-out port,
+       predicts it for a new last register and repairs it like a scan-in port
+       hop, to twice the margin. A port without buffers on a net of its own
+       name is listed instead.
+     - ``tests/unit/test_scan_out_hop.py`` (delay cells between the last
+       register and the port, none where the hop meets the margin, a
+       dont-touch last register listed); not run through a full flow
    * - F5
      - A dont-touch hop would be listed as left to the flow, which cannot edit
        it.
      - low
      - The kept-hop and dont-touch reasons are decided first, so such a hop
        keeps its own reason.
-     - no test yet; ``tests/unit/test_flow_hold_repair.py`` covers same-clock,
-       cross-clock and port hops only
+     - ``tests/unit/test_flow_view.py`` (a dont-touch capture register keeps
+       its reason and is not counted as left to the flow)
    * - F6
      - The move search still charged 2 um a cell for a miss that the flow's
        cheaper buffer will repair, so it could take moves that add wire.

@@ -44,7 +44,11 @@ Command            Does
                    latches, inserts delay cells on scan-only branches and lists
                    what stays open (``--chains F``, the chain file of the stitch);
                    with ``--flow-hold-repair`` it leaves the hops within one clock
-                   to the flow's hold repair (see Repairs)
+                   to the flow's hold repair once the flow's SDC (``--sdc-flow F``)
+                   times them alike (see Hops left to the flow)
+``reorder``        with ``--check-left --report F``, times the hops that the report
+                   left to the flow on a database after the flow's repair, and
+                   exits with status 1 where one is still below the margin
 ``verify``         traces every chain of a netlist or database against the SCANDEF
                    and chain file (``--netlist F`` or ``--odb F``, ``--scandef F``,
                    ``--chains F``, ``--config F``, ``--library F`` or ``--lib F``,
@@ -346,8 +350,8 @@ worst slack at the capturing pin (``SI``, or ``D`` of a lockup latch). Hold
 (``hold_fast``) is taken at the fast corner and setup (``setup_slow``) at the
 slow one, and either is ``null`` where the timer has no check. The hop from
 each chain's scan-in port to its first cell follows, with the port's name as
-``from``. The hop to a scan-out port is not timed by the pass, so a hold miss
-there is left to the flow's repair.
+``from``. The hop from each chain's last cell to its scan-out port follows
+too, with the port's name as ``to``.
 ``own_names``
 is also present only then, and lists the nets and instances of the database
 whose names begin with ``ks_``, so that new names never clash with those of an
@@ -523,6 +527,12 @@ Reason                                              Meaning
                                                     clock, with ``--flow-hold-repair``
 ``below the margin after legalization, ...``        the retimed slack misses, though
                                                     the prediction did not
+``the last cell changed from ... on another edge``  the new last register launches on
+                                                    the other edge, so the scan-out
+                                                    hop is not predicted
+``port P is on a net of its own name, ...``         the scan-out port has no buffers
+                                                    and its net carries its name, so
+                                                    no delay cell can go before it
 ==================================================  ==================================
 
 A ``reorder`` report replaces ``swapped`` and ``gates_given_test_enable`` with
@@ -543,6 +553,9 @@ Figure                                      Meaning
 ``registers_moved``                         registers that a move or swap placed anew
 ``hops_without_room``                       hops listed for want of a free site
 ``hops_left_to_flow``                       hops left to the flow's hold repair
+``hops_not_left_to_flow``                   hops that the flow view rejected and the pass
+                                            repaired as without the option
+``scan_out_hops``                           timed hops into a scan-out port
 ``hold_margin_ns``                          the margin that the pass repairs to
 ``misses_before_reorder_predicted``,        predicted hops below the margin before and
 ``misses_after_reorder_predicted``          after the moves
@@ -778,6 +791,17 @@ A scan-in port's hop gets its delay cells in the same way, beside the first
 register and fed from the port's last buffer, or is listed. It is repaired to
 twice ``hold_ns``, because no repair after the pass sees it.
 
+The hop from the last register into a scan-out port is timed against the
+shift SDC's output delays and repaired in the same way, to twice ``hold_ns``.
+A new last register is predicted from the old one's measured slack, moved by
+the difference in their clock arrivals at the fast corner (a later launch
+gains slack) and by the model's slope for the change in wire to the port, two
+residual spreads short. The delay cells go beside the last register, fed from
+its output, and drive the first of the port's buffers, or the port itself where
+it has none. A scan-out port without buffers whose net carries the port's own
+name keeps that net, so its hop is listed instead. A hop into a scan-out port
+that the shift SDC does not time is neither predicted nor listed.
+
 Every new cell is placed in a free gap of the snapshot's rows, site by site,
 and the sites that it takes are no longer free for the cells placed after it.
 A delay cell goes at a free spot within 10 um of its capturing register by
@@ -799,6 +823,56 @@ in place. If that fails, it legalizes again with the neighbours free to move,
 and the change list records every instance that moved. It then retimes the new
 chains on the edited database, adds the retimed figures to the report, and
 lists in ``open_hold`` any hop that the retiming finds below the margin.
+
+Hops left to the flow
+~~~~~~~~~~~~~~~~~~~~~
+
+A hop is left to the flow only where the flow times it as the shift mode does.
+After the edits, the pass times every left hop again in the flow view, which
+is the database it has just written, loaded in a second OpenROAD with the flow's
+SDC read as written (``clock_tree_built`` set to 1, no case analysis and no
+derate of the pass's own) and the pass's parasitics. The hop must have a hold
+check at the capturing ``SI`` pin on a path that starts at the launching
+register, at the fast corner, and its slack there must not exceed the retimed
+shift slack by more than 1 ps. Its repair in the flow then stops at most 1 ps
+short of the margin in the shift mode, which the 4 ps that the margin keeps
+beyond routing can take (see Routing margin).
+
+A rejected hop is repaired by the pass as without the option. The pass plans
+again with the rejected hops named (``plan reorder --flow-view F``, JSON
+``kupang-flow-view 1``), and the search still charges them as the flow's, so
+the plan keeps the order on which they were checked. The new left hops are
+checked again, and a pass whose third plan still has a rejected hop stops with
+status 1. The report then holds ``flow_view`` (the SDC, the number of plans,
+the hops checked in the last and the tolerance) and ``not_left_to_flow``, which
+lists each rejected hop with its shift and flow slack and one of these reasons.
+
+======================================================  ================================
+Reason                                                  Meaning
+======================================================  ================================
+``the flow view has no hold check at PIN from INST``    no hold path from the launching
+                                                        register reaches the pin, for
+                                                        example behind an exception or
+                                                        an asynchronous clock group
+``the flow view gives N ps of hold slack, ...``         the flow sees more slack than
+                                                        the shift mode, beyond 1 ps
+``the flow view did not time the hop``                  the hop was not in the list
+                                                        that the flow view timed
+======================================================  ================================
+
+In a file run you give the flow's SDC with ``--sdc-flow``, and
+``--flow-hold-repair`` without it is an input error. In a flow's session the
+pass writes the constraints that the session has loaded (``write_sdc``) to
+``work/flow.sdc`` and checks the hops in them.
+
+After the flow's hold repair, ``reorder --check-left --report F`` (or
+``ks::check_left_in_session`` in the session) times every hop that the report
+left to the flow in the shift view on the repaired database. It writes
+``DESIGN.check_left.json`` (``kupang-check-left 1``) and ``.txt`` and exits
+with status 1 where a left hop is below ``hold_ns``, is no longer a hop of the
+chain file or has no hold check. ``flow/reorder_post_repair.tcl`` runs it in
+the session and stops the stage on a failure. It is meant to be sourced once
+the flow has repaired hold and legalized, at the end of the post-CTS hook.
 
 In a flow's session
 ~~~~~~~~~~~~~~~~~~~
