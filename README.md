@@ -148,17 +148,18 @@ Each item is open, with its reason. Run records are in `runs/`.
    written, and its constraints, scan configuration and sign-off
    configuration are not written, so `make BLOCK=aes_gcm` cannot run yet. No
    start, baseline, noise band or release run exists.
-3. **`--flow-hold-repair` trusts the flow to repair the hops it leaves.** The
-   pass does not check that a hold repair runs after it, that the flow's SDC
-   times every hop within one clock (a generated clock on a gate output or an
-   exception to an SI pin would hide one), or that the flow sees no better
-   slack there than the shift mode. The link controller's flow meets these
-   conditions, and `verify --timing` and sign-off judge every hop after
-   routing (`doc/design_review.rst`, F1 to F3).
-4. **The hop into a scan-out port is not timed by the pass**, and some rules
-   of the port-hop repair are tested only on forced cases: a new first
-   register on the other edge (which the search never produces, because moves
-   stay in one domain) is tested on an edited clock edge.
+3. **The check of the hops left to the flow disagrees with the flow on
+   the reduced block.** Before leaving a hop to the flow, the pass now times
+   it in the flow's own SDC and repairs it itself where the flow would not
+   time it or would see better slack (`doc/design_review.rst`, F1 and F2).
+   `reorder --check-left` and `flow/reorder_post_repair.tcl` time the left
+   hops after the flow's repair (F3). On the reduced block's tree-stage
+   database 6 of 16 left hops read 7.6 to 9.8 ps in a fresh session where
+   the flow's own log reports 10.07 ps as its worst, and the cause is not
+   found, so the check is not yet called by any flow target.
+4. **The scan-out hop is timed and repaired but not yet through a flow**
+   (F4, commit 623df17): the search does not weigh scan-out misses, and some
+   port-hop rules are tested only on forced cases.
 5. **The pass's own delay cells go to free sites with every other cell
    held.** With `--flow-hold-repair` only port hops and hops between clocks
    get them (19 at full size), but each costs about three times the routed
@@ -167,11 +168,10 @@ Each item is open, with its reason. Run records are in `runs/`.
    cells are sized from Liberty tables and not by the timer, the pass inside a
    flow session builds its library from the fast corner alone, and the search
    weighs only the eight nearest registers of each domain.
-6. **The pass's report is garbled once in the tree stage's log.** The hook
-   prints the whole report with one `puts`, and one name in the table of hops
-   left open repeats a fragment after 4,107 characters. The report files are
-   correct. The hook was left as it is, because a change to it reruns the
-   full-size release flow.
+6. **The hook's report fix reruns the release flow.** The hook now prints
+   the pass's report a line at a time (commit 12f0e4d), which changes the
+   tree stage's key, so the link controller's release branch must be rebuilt
+   before its figures can be quoted again at a later commit.
 7. **Some of the tool's options are awkward** (found by following the user
    guide): `replay` needs Liberty for both corners although the specification
    names only `--odb`, `--changes` and `--out`; `stitch` and `reorder` require
