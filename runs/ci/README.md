@@ -30,6 +30,19 @@ HOME=$(mktemp -d) CI=true CI_CORES=6 bash .ci/run
 the planted faults. Give `CI_CORES=6` on a machine that full-size runs share.
 Runs 1 to 8 ran the parts one after another with six cores for the flow.
 
+## Run 14 (commit 662f3c6)
+
+The same command without `CI_CORES` on an idle machine, after the AES-GCM
+RTL, the netlist drop's parameter and the reorder pass's flow-view and
+scan-out checks landed.
+
+| Part | Time | Result |
+|---|---|---|
+| unit and developer tests | 409 s | passed |
+| `make link-ci` | 455 s | passed |
+| planted faults | 488 s | passed |
+| `make test` | 702 s | passed |
+
 ## Runs 12 and 13 (commits b7fbe56 and ca26534)
 
 The same command without `CI_CORES`, on a machine with no full-size run (load
