@@ -7,7 +7,9 @@ design now carries and the test or run that covers it. A second set of cases
 (S1 to S3) came from a later reading of the plan, with nothing run. The third
 set (F1 to F6) is the review of the reorder option that leaves hops within one
 clock to the flow's hold repair (``--flow-hold-repair``), given only the
-requirements and the changed plan.
+requirements and the changed plan. The fourth set (P1 to P4) is the review of
+the incremental stitch (``stitch --previous``) on the same terms. Its fixes
+are not yet built, so each of them is open.
 
 .. list-table::
    :header-rows: 1
@@ -195,3 +197,79 @@ requirements and the changed plan.
        cell, the flow's measured detour.
      - ``runs/link/reorder/scan_wire_cause.md`` (the measured figure); no test
        of the search's choice
+   * - P1
+     - Kept registers never leave their chains, and each chain's kept order
+       is compared only with a fresh order of the same registers. Take two
+       chains of one domain, chain0 with four registers at x = 10 um (y = 10
+       to 40 um) and chain1 with four at x = 90 um (y = 50 to 80 um). The drop
+       is placed anew with the upper two of chain0 at x = 90 um and the lower
+       two of chain1 at x = 10 um. Counting the wire between registers, any
+       order of either chain crosses the die once, so both keep their order
+       at 110 um each and the margin passes. The pass writes 220 um of scan
+       wire where a plain stitch of the new placement needs 100 um. The
+       margin's derivation (19,485.5 um x 1.05 against the baseline's
+       21,696.1 um) holds only while the kept chains cost what a plain stitch
+       would, which no step checks, so the scan routing bar against the
+       drop's own baseline can fail.
+     - high
+     - The pass also plans a plain stitch of the new design and compares the
+       totals by the same measure. Where the kept chains cost more than the
+       margin above it, registers of one domain are swapped between chains,
+       largest saving first, until the total is within the margin, and every
+       swapped register is reported as changed. If the swaps do not get
+       there, the plain stitch is taken and the report says so. The margin is
+       then derived against the plain stitch of the drop's placement.
+     - open (the case above must end within 5% of 100 um, and a drop placed
+       as before must still keep every chain)
+   * - P2
+     - The fresh order is made as the stitch orders, with 10 um added for
+       each hop between clock nets, but the two orders are compared by
+       distance alone, and new registers are inserted by distance alone. Take
+       a chain of 100 registers in one row at a 2 um pitch, kept in row order,
+       where the drop puts every second register behind a new clock gate. The
+       row order is the shortest possible between registers (198 um), so the
+       pass keeps it with 99 hops between clock nets, whatever the fresh
+       order is. An order that takes each gate's registers together costs
+       394 um with one such hop, and by the stitch's own weight the grouped
+       and the row order cost 404 um and 1,188 um. New registers behind a
+       gate of their own are likewise inserted one by one between kept
+       registers. That weight cut the flow's hold cells after the tree from
+       4,797 to 1,969, so the kept chains can bring such cells back.
+     - medium
+     - Insertion points and the comparison of the two orders use the weight
+       that the stitch orders by. The report still gives both orders' wire by
+       distance alone.
+     - open (the row above must take the grouped order, and new registers
+       behind their own gate, spread along a kept chain, must join each other
+       where that costs less by the weight)
+   * - P3
+     - The drop makes the middle one of three rising registers of the
+       pre-ordered segment capture on the falling edge. One rule sends a kept
+       register whose domain changed to its new domain's segment, which
+       splits the pre-ordered segment. The other keeps the segment whole in
+       the configuration's order, which leaves a falling register inside a
+       rising part of the chain against the falling-before-rising rule. The
+       plan does not say which rule wins, and the first breaks the segment
+       that must be honored.
+     - medium
+     - The pre-ordered segment stays one whole unit whatever the domains of
+       its members. Lockup latches inside it follow the chain rules, and the
+       falling-before-rising rule orders the registers outside it.
+     - open (a three-register segment whose middle register turns falling
+       stays whole and in order, with one DLLx1 after its first register,
+       and ``verify`` traces it)
+   * - P4
+     - After ``stitch --previous`` keeps a chain, the ``reorder`` that follows
+       may move any of its registers inside its domain run, or swap one with
+       a register of the same domain in another chain, to cut a predicted
+       hold miss. It does not read the previous SCANDEF, so a kept register
+       can still leave the chain of its scan-in port. The final SCANDEF that
+       the test team gets then differs from the previous one by more than
+       ``registers_changed`` says, and no report compares the two.
+     - low
+     - ``reorder`` takes the same ``--previous F``, leaves out of its search
+       the swaps that would take a kept register to another chain, and
+       reports the final chains against the previous SCANDEF in a
+       ``previous`` section of its own.
+     - open (a kept register whose predicted miss a swap would cure stays on
+       its chain, and the report counts it if a move changed its position)
