@@ -1,0 +1,3 @@
+# AES-GCM engine, reduced size
+
+# The reduced size uses every port too, so nothing more is allowed here.

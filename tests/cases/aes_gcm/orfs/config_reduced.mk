@@ -1,0 +1,13 @@
+# AES-GCM engine, reduced size
+
+include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
+
+export DESIGN_NICKNAME = aes_gcm_reduced
+export LINK_PARAMS = $(LINK_ROOT)/tests/cases/aes_gcm/reduced.params
+export LINK_SCAN_CONFIG = $(LINK_ROOT)/tests/cases/aes_gcm/scan_reduced.toml
+
+# Synthesis
+export ABC_CLOCK_PERIOD_IN_PS = 1300
+
+# Floorplan
+export CORE_UTILIZATION = 53

@@ -1,0 +1,89 @@
+# AES-GCM engine flow constraints
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+# The key-load clock runs at twice the core period. The crossings below carry
+# their own bounds, and a scan hop between the two domains then gets a whole
+# core period in functional mode, as it would between two phases of one clock.
+set core_period 1300
+set key_period [expr { 2 * $core_period }]
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name key_clk -period $key_period [get_ports key_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+if { [info exists ::clock_tree_built] && $::clock_tree_built } {
+  set_propagated_clock [all_clocks]
+}
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Message port
+set message_inputs [get_ports {in_valid in_data* out_ready}]
+set message_outputs [get_ports {in_ready out_valid out_data* out_tag keyed}]
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max [expr { 0.3 * $core_period }] $message_inputs
+set_input_delay {*}$outside -min 0 $message_inputs
+set_output_delay {*}$outside -max [expr { 0.3 * $core_period }] $message_outputs
+set_output_delay {*}$outside -min 0 $message_outputs
+
+# Key port
+set key_inputs [get_ports {key_valid key_index* key_data* key_last}]
+set outside [at_mean_arrival key_clk]
+set_input_delay {*}$outside -max [expr { 0.3 * $key_period }] $key_inputs
+set_input_delay {*}$outside -min 0 $key_inputs
+set_output_delay {*}$outside -max [expr { 0.3 * $key_period }] [get_ports key_ready]
+set_output_delay {*}$outside -min 0 [get_ports key_ready]
+
+# Scan ports
+# A chain may start or end in either domain, so the scan ports are timed
+# against both clocks and every first and last hop gets hold repair.
+foreach {clock period} [list clk $core_period key_clk $key_period] {
+  set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside -max [expr { 0.3 * $period }] -add_delay [get_ports scan_in*]
+  set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_in*]
+  set_output_delay {*}$outside -max [expr { 0.3 * $period }] -add_delay [get_ports scan_out*]
+  set_output_delay {*}$outside -min 0 -add_delay [get_ports scan_out*]
+}
+
+# Test controls
+# The test controls are left free, so that repair sees the shift paths too.
+# They are static while the block runs, so they arrive with the clock.
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports {scan_en test_mode}]
+
+# Resets
+foreach {port clock} {rst_n clk key_rst_n key_clk} {
+  set_input_delay {*}[at_mean_arrival $clock] 0 [get_ports $port]
+}
+# Each reset is asynchronous, so its paths have a bound only.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n key_rst_n}] $core_period
+# The synchronizers take the release on their own clocks, so a reset has no
+# hold check.
+set_false_path -hold -from [get_ports {rst_n key_rst_n}]
+
+# Key hand-over
+set request_first [get_pins -of_objects [get_cells u_request_sync.stage_q_reg*0*] -filter "lib_pin_name == D"]
+set acknowledge_first [get_pins -of_objects [get_cells u_key_port.u_acknowledge_sync.stage_q_reg*0*] \
+  -filter "lib_pin_name == D"]
+set window [get_pins -of_objects [get_cells u_schedule.window_q_reg*] -filter "lib_pin_name == D"]
+# The request toggle is asynchronous to clk, so it has a bound only.
+set_max_delay -ignore_clock_latency -from [get_cells u_key_port.request_q_reg] -to $request_first $core_period
+# The request toggle is asynchronous to clk, so it has no hold check.
+set_false_path -hold -from [get_cells u_key_port.request_q_reg] -to $request_first
+# The acknowledge toggle is asynchronous to key_clk, so it has a bound only.
+set_max_delay -ignore_clock_latency -from [get_cells acknowledge_q_reg] -to $acknowledge_first $key_period
+# The acknowledge toggle is asynchronous to key_clk, so it has no hold check.
+set_false_path -hold -from [get_cells acknowledge_q_reg] -to $acknowledge_first
+# The key register is held from before the request toggles until the
+# acknowledgement returns, and the core copies it two or more clk cycles after
+# the toggle, so one clk period bounds the copy.
+set_max_delay -ignore_clock_latency -from [get_cells u_key_port.key_q_reg*] -to $window $core_period
+# The key register is held while the core copies it, so the copy has no hold
+# check.
+set_false_path -hold -from [get_cells u_key_port.key_q_reg*] -to $window
