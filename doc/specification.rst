@@ -37,8 +37,8 @@ Command            Does
                    inserts lockup latches, balances lengths and legalizes
 ``stitch``         with ``--previous F``, keeps the chains of an earlier SCANDEF,
                    takes in new registers and rebalances with the fewest moves;
-                   ``--keep-order-margin P`` (5) sets how much more wire a kept
-                   order may cost (see Incremental stitch)
+                   ``--keep-order-margin P`` (5) sets how much more a kept order,
+                   and the kept chains together, may cost (see Incremental stitch)
 ``reorder``        after clock-tree synthesis: times the shift hops with propagated
                    clocks, reorders inside the balance, adds or removes lockup
                    latches, inserts delay cells on scan-only branches and lists
@@ -46,6 +46,9 @@ Command            Does
                    with ``--flow-hold-repair`` it leaves the hops within one clock
                    to the flow's hold repair once the flow's SDC (``--sdc-flow F``)
                    times them alike (see Hops left to the flow)
+``reorder``        with ``--previous F``, the SCANDEF that ``stitch --previous``
+                   read, takes no register of it off its chain and reports the
+                   final chains against it (see With a previous SCANDEF)
 ``reorder``        with ``--check-left --report F``, times the hops that the report
                    left to the flow on a database after the flow's repair, and
                    exits with status 1 where one is still below the margin
@@ -874,17 +877,44 @@ chain file or has no hold check. ``flow/reorder_post_repair.tcl`` runs it in
 the session and stops the stage on a failure. It is meant to be sourced once
 the flow has repaired hold and legalized, at the end of the post-CTS hook.
 
+With a previous SCANDEF
+~~~~~~~~~~~~~~~~~~~~~~~
+
+After ``stitch --previous``, you give ``reorder`` the same SCANDEF with
+``--previous F``. It is read and checked as the stitch reads it (see
+Matching), where a member counts as missing when it is on no chain of the
+chain file. The check for cells of an earlier pass is left out, because the
+design holds the stitch's own.
+
+A swap between two chains is then not taken where it would move a register of
+the SCANDEF off the chain that the SCANDEF gives it, which is the chain of the
+same scan-in port. Moves inside a register's domain run of its own chain are
+taken as before, and a register that the stitch had already moved to another
+chain may still be swapped. Without the option the search does not know the
+previous chains, so a register that the stitch kept can leave its chain
+unreported.
+
+The report then holds a ``previous`` section with the final chains against the
+SCANDEF, in the form of the stitch's (see Incremental stitch) without the
+orders and their wire. Each chain's line gives ``length``, ``kept``, ``new``,
+``changed``, ``changed_chain`` and ``changed_position``, and a member that is on
+no chain is listed under ``dropped`` with the reason ``not on a chain``. The
+figures ``previous_registers``, ``registers_kept``, ``registers_new``,
+``registers_dropped``, ``registers_changed``, ``registers_changed_chain`` and
+``registers_changed_position`` have the stitch's meanings, and a change of
+position is judged as there.
+
 In a flow's session
 ~~~~~~~~~~~~~~~~~~~
 
 ``ks::reorder_in_session`` takes the pass's inputs as a Tcl list of names and
-values (``out``, ``config``, ``sdc_shift``, ``chains``, ``lef``,
-``lib_fast`` and ``lib_slow``). It writes a copy of the open database, runs
-the pass on the copy in a second OpenROAD, and then replays the change list in
-the session under an odb ECO journal, undoing every edit on an error. The
-session's database then equals the pass's own, and the flow's constraints are
-left as they were. The results go to ``out`` and the pass's files to
-``out/work``.
+values (``out``, ``config``, ``sdc_shift``, ``chains``, ``lef``, ``lib_fast``
+and ``lib_slow``, and ``previous`` where you give one). It writes a copy of the
+open database, runs the pass on the copy in a second OpenROAD, and then replays
+the change list in the session under an odb ECO journal, undoing every edit on
+an error. The session's database then equals the pass's own, and the flow's
+constraints are left as they were. The results go to ``out`` and the pass's
+files to ``out/work``.
 
 Routing margin
 ~~~~~~~~~~~~~~
@@ -918,10 +948,14 @@ Incremental stitch
 and placed anew after a netlist drop, and keeps the chains of the SCANDEF of
 the last run on the old block (the reorder's final SCANDEF) as far as the
 placement allows. The design must be unstitched, as for a plain ``stitch``.
-Because the drop is placed anew, the old order no longer follows the
-placement. Keeping it costs scan wire, and changing it moves registers that
-the test team already knows, so the pass keeps each chain's order only while
-its wire stays within a margin.
+Because the drop is placed anew, the old chains no longer follow the
+placement. Keeping them costs scan wire, and changing them moves registers
+that the test team already knows, so the pass keeps each chain's order, and
+each register on its chain, only while the cost stays within a margin.
+
+Every comparison in this section uses the stitch's own cost, which is the
+distance rule plus 10 um for each hop between clock nets (see Islands and
+distance). The report gives wire by the distance rule alone.
 
 Matching
 ~~~~~~~~
@@ -956,16 +990,25 @@ Placement of registers
 Every kept register stays on the chain of its scan-in port. Its chain's
 registers keep their old order within each domain segment, and the segments
 follow the falling-before-rising rule. A register whose domain changed goes to
-its new domain's segment of the same chain. A synchronizer run and the
-pre-ordered segment stay whole units in the configuration's order, on the
-chain that held their first kept member. Dont-touch and excluded registers
-stay off the chains as the configuration says.
+its new domain's segment of the same chain. A synchronizer run stays one whole
+unit on the chain that held its first kept member. Dont-touch and excluded
+registers stay off the chains as the configuration says.
+
+The pre-ordered segment stays one whole unit in the configuration's order,
+whatever the domains of its members, on the chain that held its first kept
+member. It takes its place among the domain segments by the domain of its
+first register. Lockup latches inside it follow the chain rules, so a rising
+member followed by a falling one gets a DLLx1 between them. The
+falling-before-rising rule orders only the registers outside it.
 
 Each new register (or a new synchronizer run, or a new segment) goes into the
 segment of its own domain, at the point of any chain where it adds the least
-wire by the distance rule. New units that share one point are ordered among
-themselves. A domain that no chain holds yet gets a new segment in the
-shortest chain.
+cost. A new register then moves next to another register of its own clock
+net, alone or with the new registers of that net beside it, wherever that
+lowers the cost. New registers behind a new clock gate thus join each other
+instead of each sitting between two kept registers with a hop between clock
+nets on either side. A domain that no chain holds yet gets a new segment in
+the shortest chain.
 
 Lengths are then rebalanced to L or L+1, with the L+1 chains being those
 that are longest already. Registers move across chain boundaries within one
@@ -974,18 +1017,17 @@ fewest chains that share a domain. New registers move before kept ones. Where
 no such path exists (for example a chain that holds only receive registers
 while every new register is a core register), the short chain is given a new
 domain segment, placed by the falling-before-rising rule and with the lockup
-latches that the chain rules require. Chains exchange no other registers.
+latches that the chain rules require.
 
 Order of each chain
 ~~~~~~~~~~~~~~~~~~~
 
-For each chain the pass then compares two orders of the same registers by the
-distance rule (the ``scan_wire_estimate_um`` measure):
+For each chain the pass then compares two orders of the same registers:
 
 - the kept order, which is the old order with the new registers inserted;
 - a fresh order, made as the stitch orders a chain inside its domain segments.
 
-The chain keeps the kept order while its wire is at most
+The chain keeps the kept order while its cost is at most
 ``--keep-order-margin P`` percent above the fresh order's, and takes the fresh
 order otherwise. Either order ends on a register outside a synchronizer run, as
 the chain rules require. Lockup latches then follow the chosen order by the
@@ -993,36 +1035,76 @@ chain rules, so an old latch whose hop is gone is not placed again. Delay
 cells are not listed in a SCANDEF and a design placed anew holds none, so the
 reorder pass that follows repairs shift hold afresh.
 
+Comparison with a plain stitch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kept chains hold the old split of registers into chains, which a drop that
+is placed anew can make far costlier than a plain stitch, even where every
+chain passes its own margin. The pass therefore also stitches the new design
+as a plain ``stitch`` would and compares the two totals. The kept chains stand
+while their total cost is at most P percent above the plain stitch's.
+
+Otherwise registers are exchanged toward the plain stitch. A candidate is a
+register outside the segment and the synchronizer runs whose chain in the
+plain stitch is another chain of the same domain. Its gain is its cost to the
+two nearest registers of its domain on its own chain, less the same on the
+other chain. Candidates that go in opposite directions between two chains are
+paired in order of gain, so every length is kept, and a pair with a positive
+sum is taken, largest first, until the gains cover the excess over the
+margin. The exchanged registers are inserted at their cheapest point, and the
+chains they touched are ordered again as above. This repeats on the excess
+that remains, with the gains of each round made to cover 1, 2, 4 and so on
+times that excess, for at most eight rounds. If the total is then still above the margin, or no pair has a positive
+gain, the pass takes the plain stitch. The report says which was taken, and
+every kept register that changed chain or position counts as changed.
+
 The default margin of 5% is half of the release run's gain in scan wire on the
-link controller (19,485.5 um against the baseline's 21,696.1 um, 10.2% less).
-If every chain spent the whole margin, the estimate would grow to
-19,485.5 x 1.05 = 20,459.8 um, still 5.7% below the baseline, provided that
-routed wire follows the estimate as it did in that run.
+link controller (19,485.5 um against the baseline's 21,696.1 um, 10.2% less),
+where the stitch and the baseline worked on one placement. The margin is
+therefore taken against the plain stitch of the drop's own placement. If that
+stitch gains as much on the drop's baseline and the kept chains spend the
+whole margin, the estimate grows to 1.05 x 0.898 = 94.3% of the baseline's,
+still 5.7% below it, provided that routed wire follows the estimate as it did
+in that run. The bound holds for the stitch's cost. The wire alone can exceed
+it by 10 um for each hop between clock nets that the kept chains save over
+the plain stitch, which the report's ``scan_wire_estimate_um`` and
+``plain_scan_wire_um`` show.
 
 Report
 ~~~~~~
 
 The report carries the stitch's figures and these.
 
-===============================  =================================================
-Figure                           Meaning
-===============================  =================================================
-``previous_registers``           ``BITS 1`` members of the previous SCANDEF
-``previous_lockups``             ``BITS 0`` members of the previous SCANDEF
-``registers_kept``               members that are on a chain again
-``registers_dropped``            members that are gone or now left off
-``registers_new``                scannable registers that the SCANDEF does not name
-``registers_renamed``            always 0, because renames are not matched
-``registers_changed``            kept registers that changed chain or position
-``registers_moved_to_balance``   registers that rebalancing moved to another chain
-``domain_segments_added``        domain segments that rebalancing opened
-``chains_kept_order``            chains that kept their old order
-``chains_reordered``             chains that took the fresh order
-``keep_order_margin_pct``        the margin used
-``lockups_removed``              old lockup latches whose hop (the same launching
-                                 and capturing register) has none now
-``delay_cells_removed``          always 0, because a new design holds none
-===============================  =================================================
+=================================  =================================================
+Figure                             Meaning
+=================================  =================================================
+``previous_registers``             ``BITS 1`` members of the previous SCANDEF
+``previous_lockups``               ``BITS 0`` members of the previous SCANDEF
+``registers_kept``                 members that are on a chain again
+``registers_dropped``              members that are gone or now left off
+``registers_new``                  scannable registers that the SCANDEF does not name
+``registers_renamed``              always 0, because renames are not matched
+``registers_changed``              kept registers that changed chain or position
+``registers_changed_chain``,       the same, split into those now on another chain
+``registers_changed_position``     and those on their own chain out of order
+``registers_moved_to_balance``     registers that rebalancing moved to another chain
+``registers_exchanged``            registers that the exchanges toward the plain
+                                   stitch moved to another chain
+``domain_segments_added``          domain segments that rebalancing opened
+``chains_kept_order``              chains that kept their old order
+``chains_reordered``               chains that took the fresh order, or every chain
+                                   where the plain stitch was taken
+``keep_order_margin_pct``          the margin used
+``scan_cost_um``                   the total cost of the chains written
+``kept_scan_cost_um``              the total cost of the kept chains, after the
+                                   exchanges
+``plain_scan_cost_um``,            the plain stitch's total cost, and its wire by
+``plain_scan_wire_um``             the distance rule
+``plain_stitch_taken``             1 where the pass took the plain stitch, else 0
+``lockups_removed``                old lockup latches whose hop (the same launching
+                                   and capturing register) has none now
+``delay_cells_removed``            always 0, because a new design holds none
+=================================  =================================================
 
 A kept register changed position when it stays on its chain but is outside
 the longest sequence of that chain's kept registers, not necessarily adjacent,
@@ -1030,23 +1112,29 @@ that keeps the old relative order. This is the fewest registers that, taken
 out and put back elsewhere, turn the old order into the new one, so a new or
 dropped register moves no other register.
 
-The report's ``previous`` section holds the SCANDEF's path, the margin, one
-line per chain and the dropped and new registers.
+The report's ``previous`` section holds the SCANDEF's path, the margin, which
+chains were taken, one line per chain and the dropped and new registers.
 
 .. code-block:: json
 
    {"scandef": "link_top.scandef", "keep_order_margin_pct": 5.0,
+    "taken": "kept", "kept_scan_cost_um": 20133.0, "plain_scan_cost_um": 19702.6,
     "chains": [{"chain": "chain0", "order": "kept", "length": 681,
-                "kept": 676, "new": 5, "changed": 3,
-                "kept_order_um": 1312.4, "fresh_order_um": 1270.9}],
+                "kept": 676, "new": 5, "changed": 3, "changed_chain": 1,
+                "changed_position": 2, "kept_order_um": 1312.4,
+                "fresh_order_um": 1270.9, "kept_order_cost_um": 1402.4,
+                "fresh_order_cost_um": 1380.9}],
     "dropped": [{"inst": "u_rp.old_reg[2]", "chain": "chain3",
                  "reason": "not in the design"}],
     "new": [{"inst": "u_rp.tag_reg[0]", "chain": "chain0"}]}
 
-``order`` is ``kept`` or ``reordered``. ``kept_order_um`` and
-``fresh_order_um`` are the two orders' wire by the distance rule. A dropped
-register's ``reason`` is ``not in the design`` or its left-off reason. The text
-report adds the table of chains and the lists of dropped and new registers.
+``taken`` is ``kept`` or ``plain``. ``order`` is ``kept``, ``reordered`` or
+``plain``. ``kept_order_um`` and ``fresh_order_um`` are the two orders' wire
+by the distance rule, and the ``_cost_um`` pair their cost. Where the plain
+stitch was taken, these four are those of the kept chain that it replaced. A
+dropped register's ``reason`` is ``not in the design`` or its left-off reason.
+The text report adds the table of chains and the lists of dropped and new
+registers.
 
 Lockup bench
 ------------
