@@ -29,10 +29,9 @@ Configurations
 --------------
 
 The parameters default to the full configuration. The reduced one, used in CI,
-is set by ``tests/cases/link/reduced.params``. ``NETLIST_DROP`` selects the
-released netlist (0) or the netlist drop (1), which is described at the end of
-this document. ``tests/cases/link/drop.params`` sets the drop at full size and
-``tests/cases/link/drop_reduced.params`` at the reduced size.
+is set by ``tests/cases/link/reduced.params``. The netlist drop, described at
+the end of this document, is a second version of two RTL files, kept in
+``tests/cases/link/drop/``, and takes the same parameters.
 
 ================  ======  =======  ==================================================
 Parameter         Full    Reduced  Meaning
@@ -49,7 +48,6 @@ Parameter         Full    Reduced  Meaning
 ``COUNT_W``       32      4        width of the statistics counters
 ``LANE_COUNT_W``  16      2        width of the lane error counters
 ``SCAN_CHAINS``   16      4        scan chains and scan ports
-``NETLIST_DROP``  0       0        1 adds the registers of the netlist drop
 ================  ======  =======  ==================================================
 
 Ports
@@ -626,97 +624,72 @@ this order, bit 0 nearest the scan input.
 Netlist drop
 ------------
 
-The netlist drop is the block's second netlist. You build it with
-``NETLIST_DROP`` set to 1, and it adds registers in the ``clk_core`` domain
-only. Every register of the released netlist keeps its name, apart from the
-synthesis caveat below.
+The netlist drop is the block's second netlist. It changes two RTL files, and
+their new versions are kept in ``tests/cases/link/drop/``, where they stand in
+for the released ``link_top.sv`` and ``link_replay.sv``. The released files
+are left exactly as they were, because any edit to the released top (even a
+parameter that selects the drop and is set to 0) changed the released
+netlist's synthesis and would have invalidated its start database, baseline
+and noise band. Every register of the released netlist keeps its name.
 
 Registers
 ~~~~~~~~~
 
-In the released netlist, the accept decision of the core transmit port
-depends on the free count of the transmit FIFO, which comes through a
-synchronizer and a Gray decode, and in the same ``clk_core`` cycle it drives
-the write enables of every word of that FIFO. The drop registers every write
-and commit from ``u_core_tx`` to the FIFO once (``g_write_stage.u_write_stage``),
-so the word, its slot and the commit count reach the FIFO one cycle later and
-the accept path ends at the stage.
+The drop puts a pipeline stage on the replay path. In the released netlist
+the replay unit writes each payload beat from the transmit FIFO straight into
+the replay buffer in the cycle of its copy, so the FIFO's read data reaches
+the SRAM's write-data pins and the address mux in one ``clk_tx`` cycle. The
+drop registers the write (``u_tx.u_replay.write_q``), its address and its data
+once, and the SRAM is written one cycle later. A copy beat and a replay read
+never take the SRAM port in the same cycle. A read follows a header cycle, and
+no header is sent while a copy runs, so the delayed write leaves the stage in a
+cycle that no read can use.
 
-The drop also carries a two-stage synchronizer
-(``g_locked_sync.u_locked_sync``) between ``u_deskew.locked_q`` and bit 4 of
-STATUS. In the released netlist that bit crosses from ``clk_rx`` to
-``clk_core`` without one.
+The drop also carries a two-stage synchronizer (``u_locked_sync``) between
+``u_deskew.locked_q`` and bit 4 of STATUS. In the released netlist that bit
+crosses from ``clk_rx`` to ``clk_core`` without one.
 
-==============================================  ====  =======  =============================
-Registers                                       Full  Reduced  Content
-==============================================  ====  =======  =============================
-``g_write_stage.u_write_stage.data_q``          128   16       FIFO word
-``g_write_stage.u_write_stage.slot_q``          4     2        slot after the commit pointer
-``g_write_stage.u_write_stage.commit_count_q``  4     1        entries of the commit
-``g_write_stage.u_write_stage.write_q``         1     1        write strobe
-``g_write_stage.u_write_stage.commit_q``        1     1        commit strobe
-``g_locked_sync.u_locked_sync.stage_q``         2     2        lock status synchronizer
-Total                                           140   23
-==============================================  ====  =======  =============================
+=======================================  ======  =======  =============================
+Registers                                Full    Reduced  Content
+=======================================  ======  =======  =============================
+``u_tx.u_replay.write_data_q``           128     16       beat written to the buffer
+``u_tx.u_replay.write_address_q``        8       8        slot and beat of the write
+``u_tx.u_replay.write_q``                1       1        write strobe
+``u_locked_sync.stage_q``                2       2        lock status synchronizer
+Total added                              139     27
+=======================================  ======  =======  =============================
 
-The counts come from a Yosys run of the RTL with generic synthesis (the
-flow's ``synth -flatten -nordff`` steps, SRAM macros as black boxes), which
-gives 11,046 registers at full size and 1,085 reduced, against 10,906 and
-1,062 without the drop. Synthesis keeps only the bits of ``commit_count_q``
-that can be other than zero. Every added register is clocked on the rising
-edge of ``clk_core`` and has a synchronous reset or none, so every one has a
-scan twin.
+The flow's synthesis of the full-size drop gives 11,045 registers against
+10,906 released (census of the drop's start database), 137 more in
+``clk_tx`` and 2 more in ``clk_core``. The write stage's data and address registers are loaded only
+on a copy beat, so synthesis puts them behind one new clock gate. Every added
+register has a scan twin.
 
 Latency
 ~~~~~~~
 
-A frame reaches the transmit FIFO one ``clk_core`` cycle later than in the
-released netlist. The FIFO's free count takes a commit only in the cycle
-after the stage passes it on, so while a commit waits in the stage the core
-port sees the FIFO as full and holds ``tx_ready`` low. Each frame therefore
-costs the core port two cycles beside its beats instead of one. STATUS bit 4
-follows the lock two ``clk_core`` cycles later.
-
-The replay rules, the transmit pipeline and the receive side are unchanged.
-Transmitter rule 1 still starts a frame only once it is whole in the
-transmit FIFO, which it now is one core cycle later.
+A beat reaches the replay buffer one ``clk_tx`` cycle later than in the
+released netlist, and nothing else changes at the ports. The write-through of
+a new frame into the framer's queue is unchanged, so frames leave at the same
+rate. STATUS bit 4 follows the lock two ``clk_core`` cycles later.
 
 Smoke bench
 ~~~~~~~~~~~
 
-You run the smoke bench on the drop with ``run.py --params drop_reduced`` at
-the reduced size and ``run.py --full --params drop`` at full size, where
-``link_tb`` passes ``NETLIST_DROP`` to the design. The following results come
-from Icarus at commit ``b4ccd6b``, seed 1 unless given.
+You run the smoke bench on the drop with ``run.py --drop`` at the reduced size
+and ``run.py --drop --full`` at full size. The following results come from
+Icarus, seed 1 unless given.
 
 ==============  ========  ============================================================
 Configuration   Result    Note
 ==============  ========  ============================================================
 full, drop      17 of 17
-reduced, drop   16 of 17  ``errors`` seed 2 fails its own stimulus check. All 80
-                          packets arrived, but the channel model dropped no frame, so
-                          the test reports that the error injector did nothing. Seeds
-                          3 to 5 pass.
-full            17 of 17  ``NETLIST_DROP`` at 0
-reduced         17 of 17  ``NETLIST_DROP`` at 0
+reduced, drop   17 of 17  ``errors`` seed 2 included
 ==============  ========  ============================================================
 
-Verilator and ``--mutants`` were not run on the drop.
-
-Synthesis caveat
-~~~~~~~~~~~~~~~~
-
-With ``NETLIST_DROP`` at 0 the flow's synthesis (its ``do-yosys`` run at
-full size) gives exactly the registers and register names of the released
-netlist, 10,906 of them, and the generic run above gives the same list at both
-sizes. The logic between the registers is not the same, because the RTL text
-changed. The same run gives 46,360 cells where the released RTL gives 45,979.
-
-With the drop at full size, the generic run shows that Yosys widens the memory
-that it infers for ``u_deskew.fall_q``, so the 144 falling-edge capture
-registers are named ``u_deskew.fall_q[0]`` and ``u_deskew.fall_q[1]``, 72 bits
-each, instead of one name for each lane. Whether Yosys widens that memory
-depends on the order of its ports, which a change anywhere else in the RTL can
-alter. The reduced drop keeps the names. Note that an incremental stitch at
-full size will see these registers as removed and added, until synthesis
-names them the same way in both netlists.
+Two planted faults in the drop's write stage were run at the reduced size. With
+the SRAM written from the FIFO's data instead of the stage, 11 of 17 tests
+fail. With replay reads also held off while a write waits in the stage, every
+test passes, which agrees with the argument above that the two never meet, so
+the RTL has no such hold-off. Verilator and ``--mutants`` were not run on the
+drop.

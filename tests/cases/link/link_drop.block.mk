@@ -5,9 +5,34 @@ override LINK_BUILD = $(ROOT)/build/link_drop
 override LINK_NICKNAME = link_drop
 override LINK_CONFIG_FILE_full = config_drop_full.mk
 override LINK_CONFIG_FILE_reduced = config_drop_reduced.mk
-override LINK_PARAMS_full = $(ROOT)/tests/cases/link/drop.params
-override LINK_PARAMS_reduced = $(ROOT)/tests/cases/link/drop_reduced.params
-override LINK_SETTINGS = tests/cases/link/orfs/common.mk tests/cases/link/link_drop.block.mk
+override LINK_SETTINGS = tests/cases/link/orfs/common.mk
+
+# Sources
+# The drop is a new version of two released RTL files, which stand in for
+# them. The released files stay as they were, so the block before the drop
+# keeps its start database.
+LINK_DROP_RTL := $(wildcard $(ROOT)/tests/cases/link/drop/*.sv)
+override LINK_RTL = $(sort $(filter-out $(addprefix %/,$(notdir $(LINK_DROP_RTL))), \
+  $(wildcard $(ROOT)/tests/cases/link/rtl/*.sv)) $(LINK_DROP_RTL))
+
+# Previous SCANDEF
+# The stitch keeps the chains of the release flow on the block before the
+# drop, taken after its reorder in the tree stage. That stage is built by the
+# link controller's own make, and its key stands for the file's content.
+define link_drop_previous
+LINK_DROP_PREVIOUS_KEY_$(1) := $$(shell MAKEFLAGS= $$(MAKE) -s --no-print-directory -C $$(ROOT) BLOCK=link stage-keys \
+  | awk '$$$$1 == "BRANCH_KEY_$(1)_reorder_cts" { print $$$$2 }')
+ifeq ($$(LINK_DROP_PREVIOUS_KEY_$(1)),)
+$$(error link_drop: no key for the released block's reorder tree stage ($(1)))
+endif
+override CANDIDATE_PREVIOUS_$(1) = $$(ROOT)/build/link-$(1)/reorder/reorder/link_top.scandef
+override CANDIDATE_PREVIOUS_KEY_$(1) = previous $$(LINK_DROP_PREVIOUS_KEY_$(1))
+override CANDIDATE_PREVIOUS_STAMP_$(1) = $$(ROOT)/build/link-$(1)/reorder/stamps/cts-$$(LINK_DROP_PREVIOUS_KEY_$(1))
+
+$$(CANDIDATE_PREVIOUS_STAMP_$(1)):
+	$$(MAKE) --no-print-directory -C $$(ROOT) BLOCK=link $$@
+endef
+$(foreach config,full reduced,$(eval $(call link_drop_previous,$(config))))
 
 # Slew repair after timing repair at global routing
 override BRANCH_FILES_grt = $(filter %route.tcl %grt.tcl,$(BRANCH_HOOKS)) $(ROOT)/flow/slew_repair.tcl

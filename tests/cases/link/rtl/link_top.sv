@@ -12,8 +12,7 @@ module link_top #(
   parameter int DESKEW_DEPTH = 8,
   parameter int COUNT_W      = 32,
   parameter int LANE_COUNT_W = 16,
-  parameter int SCAN_CHAINS  = 16,
-  parameter bit NETLIST_DROP = 1'b0
+  parameter int SCAN_CHAINS  = 16
 ) (
   input  logic                        clk_core,
   input  logic                        clk_tx,
@@ -115,7 +114,6 @@ module link_top #(
   logic [RX_SNAPSHOT_W-1:0]                 rx_counts, rx_snapshot;
   logic [CHANNELS*CORE_COUNTERS*COUNT_W-1:0] core_counts;
   logic                                     rx_locked;
-  logic                                     locked_status;
 
   link_cfg #(
     .LANES         (LANES),
@@ -150,19 +148,8 @@ module link_top #(
     .rx_snapshot_ack  (rx_snapshot_ack),
     .snapshot         ({rx_snapshot, tx_snapshot}),
     .core_counts      (core_counts),
-    .rx_locked        (locked_status)
+    .rx_locked        (rx_locked)
   );
-
-  // Synchronize the lock status into the core domain
-  if (NETLIST_DROP) begin : g_locked_sync
-    link_sync u_locked_sync (
-      .clk      (clk_core),
-      .async_in (rx_locked),
-      .sync_out (locked_status)
-    );
-  end else begin : g_locked_direct
-    assign locked_status = rx_locked;
-  end
 
   link_cfg_port #(
     .SHADOW_W     (SHADOW_W),
@@ -208,10 +195,6 @@ module link_top #(
   logic [RFW:0]         rx_fifo_free, rx_fifo_count;
   logic [CHANNELS-1:0]  frame_sent, beat_sent, tx_dropped;
   logic [CHANNELS-1:0]  frame_received, beat_received, rx_dropped;
-  logic                 stage_write, stage_commit;
-  logic [TFW-1:0]       stage_slot;
-  logic [L-1:0]         stage_wdata;
-  logic [TFW:0]         stage_commit_count, stage_free;
 
   link_core_tx #(
     .LANES     (LANES),
@@ -279,12 +262,12 @@ module link_top #(
   link_async_fifo #(.WIDTH(L), .DEPTH(TX_FIFO)) u_tx_fifo (
     .wr_clk       (clk_core),
     .wr_reset     (tx_fifo_core_reset),
-    .wr_en        (stage_write),
-    .wr_slot      (stage_slot),
-    .wr_data      (stage_wdata),
-    .commit_en    (stage_commit),
-    .commit_count (stage_commit_count),
-    .wr_free      (stage_free),
+    .wr_en        (tx_fifo_write),
+    .wr_slot      (tx_fifo_slot),
+    .wr_data      (tx_fifo_wdata),
+    .commit_en    (tx_fifo_commit),
+    .commit_count (tx_fifo_commit_count),
+    .wr_free      (tx_fifo_free),
     .rd_clk       (clk_tx),
     .rd_reset     (tx_fifo_tx_reset),
     .rd_en        (tx_fifo_read),
@@ -455,35 +438,6 @@ module link_top #(
       .increment (rx_events[n]),
       .count     (rx_counts[n*COUNT_W +: COUNT_W])
     );
-  end
-
-  // Register the writes into the transmit FIFO
-  if (NETLIST_DROP) begin : g_write_stage
-    link_write_stage #(.WIDTH(L), .DEPTH(TX_FIFO)) u_write_stage (
-      .clk              (clk_core),
-      .reset            (core_reset || tx_fifo_core_reset),
-      .write_in         (tx_fifo_write),
-      .slot_in          (tx_fifo_slot),
-      .data_in          (tx_fifo_wdata),
-      .commit_in        (tx_fifo_commit),
-      .commit_count_in  (tx_fifo_commit_count),
-      .write_out        (stage_write),
-      .slot_out         (stage_slot),
-      .data_out         (stage_wdata),
-      .commit_out       (stage_commit),
-      .commit_count_out (stage_commit_count)
-    );
-
-    // Show the FIFO as full while a commit waits in the stage, because its
-    // free count takes the commit only one cycle later
-    assign tx_fifo_free = stage_commit ? '0 : stage_free;
-  end else begin : g_write_direct
-    assign stage_write        = tx_fifo_write;
-    assign stage_slot         = tx_fifo_slot;
-    assign stage_wdata        = tx_fifo_wdata;
-    assign stage_commit       = tx_fifo_commit;
-    assign stage_commit_count = tx_fifo_commit_count;
-    assign tx_fifo_free       = stage_free;
   end
 
 endmodule

@@ -2,12 +2,10 @@
 
 `timescale 1ns/1ps
 
-module link_tb #(
-  parameter bit NETLIST_DROP = 1'b0
-);
+module link_tb;
 
   // RTL defaults
-  // The design takes no size parameters here, so these copies size only the
+  // The design takes no parameters here, so these copies size only the
   // testbench's own signals and must follow the RTL. The identity register
   // check fails when LANES, CHANNELS or MAX_BEATS differ.
   localparam int LANES        = 16;
@@ -29,9 +27,7 @@ module link_tb #(
 
   `include "link_bench.svh"
 
-  link_top #(
-    .NETLIST_DROP (NETLIST_DROP)
-  ) dut (
+  link_top dut (
     .clk_core        (clk_core),
     .clk_tx          (clk_tx),
     .clk_rx          (clk_rx),

@@ -14,8 +14,7 @@ module link_tb_sized #(
   parameter int DESKEW_DEPTH = 8,
   parameter int COUNT_W      = 32,
   parameter int LANE_COUNT_W = 16,
-  parameter int SCAN_CHAINS  = 16,
-  parameter bit NETLIST_DROP = 1'b0
+  parameter int SCAN_CHAINS  = 16
 );
 
   // Unrelated periods with a few percent of drift
@@ -38,8 +37,7 @@ module link_tb_sized #(
     .DESKEW_DEPTH (DESKEW_DEPTH),
     .COUNT_W      (COUNT_W),
     .LANE_COUNT_W (LANE_COUNT_W),
-    .SCAN_CHAINS  (SCAN_CHAINS),
-    .NETLIST_DROP (NETLIST_DROP)
+    .SCAN_CHAINS  (SCAN_CHAINS)
   ) dut (
     .clk_core        (clk_core),
     .clk_tx          (clk_tx),

@@ -79,7 +79,14 @@ class CompileError(Exception):
     pass
 
 
-def compile_bench(rtl_dir, out_dir, params, quiet=False, full=False):
+def sources(rtl_dir, drop):
+    files = {path.name: path for path in rtl_dir.glob("*.sv")}
+    if drop:
+        files.update({path.name: path for path in (CASE / "drop").glob("*.sv")})
+    return sorted(str(path) for path in files.values())
+
+
+def compile_bench(rtl_dir, out_dir, params, quiet=False, full=False, drop=False):
     out_dir.mkdir(parents=True, exist_ok=True)
     binary = out_dir / "link_tb.vvp"
     # The full size uses the sign-off top, which takes the RTL's defaults
@@ -87,7 +94,7 @@ def compile_bench(rtl_dir, out_dir, params, quiet=False, full=False):
     command = ["iverilog", "-g2012", "-o", str(binary), "-s", top, "-I", str(CASE / "tb")]
     for name, value in params:
         command += ["-P", f"{top}.{name}={value}"]
-    command += sorted(str(path) for path in rtl_dir.glob("*.sv"))
+    command += sources(rtl_dir, drop)
     command += [str(CASE / "tb" / "fakeram7_256x32.v"), str(CASE / "tb" / f"{top}.sv")]
     result = subprocess.run(command, capture_output=True, text=True)
     log = out_dir / "compile.log"
@@ -99,14 +106,14 @@ def compile_bench(rtl_dir, out_dir, params, quiet=False, full=False):
     return binary
 
 
-def check_window_limit(out_dir, params):
+def check_window_limit(out_dir, params, drop=False):
     """The design must refuse a window above half the sequence space."""
     values = dict(params)
     seq_w = int(values.get("SEQ_W", 8))
     window = 1 << seq_w
     bad = [(name, value) for name, value in params if name != "WINDOW"] + [("WINDOW", str(window))]
     try:
-        compile_bench(CASE / "rtl", out_dir / "window_limit", bad, quiet=True)
+        compile_bench(CASE / "rtl", out_dir / "window_limit", bad, quiet=True, drop=drop)
     except CompileError as error:
         return "WINDOW must be" in str(error)
     return False
@@ -149,9 +156,8 @@ def run_suite(binary, out_dir, tests, jobs, timeout, label=""):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--full", action="store_true", help="use the full-size parameters")
-    parser.add_argument("--params", metavar="NAME",
-                        help="take the parameters from NAME.params beside the RTL folder "
-                             "(drop_reduced for the netlist drop, drop with --full)")
+    parser.add_argument("--drop", action="store_true",
+                        help="use the netlist drop's versions of the RTL files in drop/")
     parser.add_argument("--test", action="append", help="run only this test (repeatable)")
     parser.add_argument("--seed", type=int, help="run every test with this seed")
     parser.add_argument("--jobs", type=int, default=4, help="parallel runs, at most 4")
@@ -166,17 +172,8 @@ def main():
     jobs = max(1, min(args.jobs, 4))
     config = "full" if args.full else "reduced"
     params = [] if args.full else read_params(CASE / "reduced.params")
-    if args.params:
-        params_file = CASE / f"{args.params}.params"
-        if not params_file.is_file():
-            raise SystemExit(f"{params_file} not found")
-        params = read_params(params_file)
-        config = f"{config}-{args.params}"
-        # The full-size top takes only the drop switch
-        sized = [name for name, _ in params if name != "NETLIST_DROP"]
-        if args.full and sized:
-            raise SystemExit(f"{params_file} sets {', '.join(sized)}, which the full-size top "
-                             "does not take; run it without --full")
+    if args.drop:
+        config = f"{config}-drop"
     tests = TESTS
     if args.test:
         tests = [(name, seed) for name, seed in TESTS if name in args.test]
@@ -200,7 +197,8 @@ def main():
             target.write_text(text.replace(old, new))
             print(f"mutant {name}: compiling", flush=True)
             try:
-                binary = compile_bench(rtl_dir, rtl_dir.parent, params, full=args.full)
+                binary = compile_bench(rtl_dir, rtl_dir.parent, params, full=args.full,
+                                       drop=args.drop)
             except CompileError:
                 print(f"mutant {name}: does not compile: FAIL")
                 survived += 1
@@ -219,14 +217,14 @@ def main():
     out_dir = BUILD / config
     print(f"compiling the {config} configuration", flush=True)
     try:
-        binary = compile_bench(CASE / "rtl", out_dir, params, full=args.full)
+        binary = compile_bench(CASE / "rtl", out_dir, params, full=args.full, drop=args.drop)
     except CompileError:
         print(f"compile failed, see {out_dir / 'compile.log'}")
         print("0 passed, 1 failed")
         return 1
     results = run_suite(binary, out_dir, tests, jobs, args.timeout)
     if not args.test:
-        refused = check_window_limit(out_dir, params)
+        refused = check_window_limit(out_dir, params, args.drop)
         verdict = "pass" if refused else "FAIL (the design took it)"
         print(f"window above half the sequence space refused at elaboration: {verdict}", flush=True)
         results.append(("window_limit", 0, refused))
