@@ -15,13 +15,34 @@ CANDIDATE_PRE_REPAIR_TCL ?=
 
 KUPANG = PYTHONPATH=$(LINK_ROOT) python3 -m kupang_scan
 
+# Tool that stitches and reorders
+# KUPANG_RELEASE=COMMIT takes the stitch and the reorder from the tool as it
+# was at that commit, unpacked under build/, while the checks stay the
+# checkout's. A block's first run uses it to show the released tool untuned.
+KUPANG_TOOL_ROOT = $(LINK_ROOT)
+ifdef KUPANG_RELEASE
+override KUPANG_TOOL_ROOT := $(LINK_ROOT)/build/tool-$(KUPANG_RELEASE)
+KUPANG_UNPACK := $(shell rm -rf $(KUPANG_TOOL_ROOT) && mkdir -p $(KUPANG_TOOL_ROOT) && \
+  git -C $(LINK_ROOT) archive $(KUPANG_RELEASE) kupang_scan | tar -x -C $(KUPANG_TOOL_ROOT) && echo ok)
+ifneq ($(KUPANG_UNPACK),ok)
+$(error KUPANG_RELEASE=$(KUPANG_RELEASE): the tool could not be unpacked from git)
+endif
+endif
+
 # Tool sources
 # The stitch key leaves out the modules that only the checks import, so a
 # change to a check reruns the checks alone.
 CANDIDATE_TOOL = $(sort $(wildcard $(LINK_ROOT)/kupang_scan/*.py $(LINK_ROOT)/kupang_scan/tcl/*.tcl))
 CANDIDATE_CHECK_MODULES = $(addprefix $(LINK_ROOT)/kupang_scan/,bench.py verify.py netlist.py \
   scanwire.py wires_or.py) $(wildcard $(LINK_ROOT)/kupang_scan/lockup_*.py)
-CANDIDATE_STITCH_TOOL = $(filter-out $(CANDIDATE_CHECK_MODULES),$(CANDIDATE_TOOL))
+CANDIDATE_STITCH_TOOL = $(filter-out $(addprefix $(KUPANG_TOOL_ROOT)/kupang_scan/,$(notdir $(CANDIDATE_CHECK_MODULES))), \
+  $(sort $(wildcard $(KUPANG_TOOL_ROOT)/kupang_scan/*.py $(KUPANG_TOOL_ROOT)/kupang_scan/tcl/*.tcl)))
+
+# Stitch settings handed to the stitch scripts
+CANDIDATE_PREVIOUS_full ?=
+CANDIDATE_PREVIOUS_reduced ?=
+CANDIDATE_ENV = CANDIDATE_DESIGN=$(CANDIDATE_DESIGN) CANDIDATE_SHIFT_SDC=$(CANDIDATE_SHIFT_SDC) \
+  CANDIDATE_FUNC_SDC=$(CANDIDATE_FUNC_SDC) KUPANG_TOOL_ROOT=$(KUPANG_TOOL_ROOT)
 CANDIDATE_STITCH_SCRIPTS = $(addprefix $(LINK_ROOT)/flow/,candidate_stitch.sh candidate_kit.sh)
 CANDIDATE_CHECK_SCRIPTS = $(addprefix $(LINK_ROOT)/flow/,candidate.mk candidate_kit.sh simlib.py)
 
@@ -39,7 +60,8 @@ define candidate_branch
 
 CANDIDATE_DIR_$(1) = $(LINK_BUILD)/link-$(1)/candidate
 CANDIDATE_KEY_$(1) := $$(call link_hash,$(CANDIDATE_STITCH_SCRIPTS) $(CANDIDATE_STITCH_TOOL) \
-  $$(LINK_SCAN_$(1)) $(CANDIDATE_SHIFT_SDC) $(CANDIDATE_FUNC_SDC),$$(LINK_PLACE_KEY_$(1)) $(LINK_TOOLS))
+  $$(LINK_SCAN_$(1)) $(CANDIDATE_SHIFT_SDC) $(CANDIDATE_FUNC_SDC),$$(LINK_PLACE_KEY_$(1)) $(LINK_TOOLS) \
+  $$(CANDIDATE_PREVIOUS_KEY_$(1)))
 
 $$(eval $$(call branch_steps,$(1),candidate,$$(CANDIDATE_KEY_$(1)),,$(CANDIDATE_PRE_REPAIR_TCL)))
 
@@ -52,13 +74,14 @@ CANDIDATE_WIRE_KEY_$(1) := $$(call link_hash,$(CANDIDATE_CHECK_SCRIPTS) $(CANDID
   $$(BRANCH_KEY_$(1)_baseline_final))
 
 # Stitch the start database
-$$(BRANCH_STAMPS_$(1)_candidate)/edit-$$(CANDIDATE_KEY_$(1)): | $$(LINK_STAMPS_$(1))/start-$$(LINK_PLACE_KEY_$(1))
+$$(BRANCH_STAMPS_$(1)_candidate)/edit-$$(CANDIDATE_KEY_$(1)): | $$(LINK_STAMPS_$(1))/start-$$(LINK_PLACE_KEY_$(1)) \
+  $$(CANDIDATE_PREVIOUS_STAMP_$(1))
 	@echo "branch-candidate-$(1): stitch, key $$(CANDIDATE_KEY_$(1))"
 	rm -rf $$(BRANCH_STAMPS_$(1)_candidate) $$(CANDIDATE_DIR_$(1))/edit $$(CANDIDATE_DIR_$(1))/stitch \
 	  $$(CANDIDATE_DIR_$(1))/stage_times.txt
 	mkdir -p $$(BRANCH_STAMPS_$(1)_candidate)
-	start=$$$$(date +%s) && KUPANG_THREADS=$$(BRANCH_CORES_$(1)) \
-	$(LINK_ROOT)/flow/candidate_stitch.sh $$(LINK_CONFIG_$(1)) $$(LINK_SCAN_$(1)) \
+	start=$$$$(date +%s) && KUPANG_THREADS=$$(BRANCH_CORES_$(1)) $(CANDIDATE_ENV) \
+	CANDIDATE_PREVIOUS=$$(CANDIDATE_PREVIOUS_$(1)) $(LINK_ROOT)/flow/candidate_stitch.sh $$(LINK_CONFIG_$(1)) $$(LINK_SCAN_$(1)) \
 	  $$(LINK_DIR_$(1))/start/start.odb $$(CANDIDATE_DIR_$(1)) && \
 	echo "stitch $$$$(( $$$$(date +%s) - start )) s" >> $$(CANDIDATE_DIR_$(1))/stage_times.txt
 	touch $$@

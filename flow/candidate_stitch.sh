@@ -7,7 +7,16 @@ scan=$2
 start=$3
 branch=$4
 root=$(cd "$(dirname "$0")/.." && pwd)
-sdc=$root/tests/cases/link/sdc
+design=${CANDIDATE_DESIGN:-link_top}
+shift_sdc=${CANDIDATE_SHIFT_SDC:-$root/tests/cases/link/sdc/shift.sdc}
+func_sdc=${CANDIDATE_FUNC_SDC:-$root/tests/cases/link/sdc/func.sdc}
+tool=${KUPANG_TOOL_ROOT:-$root}
+
+# Keep the chains of an earlier SCANDEF
+previous=()
+if [ -n "${CANDIDATE_PREVIOUS:-}" ]; then
+  previous=(--previous "$CANDIDATE_PREVIOUS")
+fi
 
 # Stitch
 # The pass writes its folder only once it has succeeded, so a stale folder is
@@ -15,10 +24,10 @@ sdc=$root/tests/cases/link/sdc
 kit=$("$root/flow/candidate_kit.sh" "$config")
 rm -rf "$branch/stitch"
 mkdir -p "$branch/edit"
-PYTHONPATH=$root python3 -m kupang_scan stitch $kit --odb "$start" \
-  --sdc-shift "$sdc/shift.sdc" --sdc-func "$sdc/func.sdc" --config "$scan" \
+PYTHONPATH=$tool python3 -m kupang_scan stitch $kit --odb "$start" \
+  --sdc-shift "$shift_sdc" --sdc-func "$func_sdc" --config "$scan" "${previous[@]}" \
   --out "$branch/stitch" 2>&1 | tee "$branch/edit/stitch.log"
-cat "$branch/stitch/link_top.report.txt"
+cat "$branch/stitch/$design.report.txt"
 
 # Hand the stitched database to the branch steps
-cp "$branch/stitch/link_top.odb" "$branch/edit/3_3_place_gp.odb"
+cp "$branch/stitch/$design.odb" "$branch/edit/3_3_place_gp.odb"

@@ -21,7 +21,8 @@ REORDER_KEY_$(1) := $$(call link_hash,$(REORDER_EDIT_SCRIPTS),$$(CANDIDATE_KEY_$
 
 # The hook finds its inputs in these variables of the flow.
 REORDER_ORFS_$(1) = REORDER_CHAINS=$$(REORDER_DIR_$(1))/stitch/$(CANDIDATE_DESIGN).chains.json \
-  REORDER_OUT=$$(REORDER_DIR_$(1))/reorder REORDER_SHIFT_SDC=$(CANDIDATE_SHIFT_SDC)
+  REORDER_OUT=$$(REORDER_DIR_$(1))/reorder REORDER_SHIFT_SDC=$(CANDIDATE_SHIFT_SDC) \
+  $(if $(KUPANG_RELEASE),KUPANG_TOOL_ROOT=$(KUPANG_TOOL_ROOT))
 
 $$(eval $$(call branch_steps,$(1),reorder,$$(REORDER_KEY_$(1)),$$(REORDER_ORFS_$(1)),$(REORDER_HOOK)))
 
@@ -32,12 +33,13 @@ REORDER_CHECK_KEY_$(1) := $$(call link_hash,$(REORDER_CHECK_SCRIPTS) $(CANDIDATE
 REORDER_PICTURE_KEY_$(1) := $$(call link_hash,$(LINK_ROOT)/flow/candidate_picture.py,$$(BRANCH_KEY_$(1)_reorder_cts))
 
 # Stitch the start database
-$$(BRANCH_STAMPS_$(1)_reorder)/edit-$$(REORDER_KEY_$(1)): | $$(LINK_STAMPS_$(1))/start-$$(LINK_PLACE_KEY_$(1))
+$$(BRANCH_STAMPS_$(1)_reorder)/edit-$$(REORDER_KEY_$(1)): | $$(LINK_STAMPS_$(1))/start-$$(LINK_PLACE_KEY_$(1)) \
+  $$(CANDIDATE_PREVIOUS_STAMP_$(1))
 	@echo "branch-reorder-$(1): stitch, key $$(REORDER_KEY_$(1))"
 	rm -rf $$(BRANCH_STAMPS_$(1)_reorder) $$(REORDER_DIR_$(1))/reorder $$(REORDER_DIR_$(1))/stage_times.txt
 	mkdir -p $$(BRANCH_STAMPS_$(1)_reorder)
-	start=$$$$(date +%s) && KUPANG_THREADS=$$(BRANCH_CORES_$(1)) \
-	$(REORDER_EDIT_SCRIPTS) $$(LINK_CONFIG_$(1)) $$(LINK_SCAN_$(1)) $$(LINK_DIR_$(1))/start/start.odb \
+	start=$$$$(date +%s) && KUPANG_THREADS=$$(BRANCH_CORES_$(1)) $(CANDIDATE_ENV) \
+	CANDIDATE_PREVIOUS=$$(CANDIDATE_PREVIOUS_$(1)) $(REORDER_EDIT_SCRIPTS) $$(LINK_CONFIG_$(1)) $$(LINK_SCAN_$(1)) $$(LINK_DIR_$(1))/start/start.odb \
 	  $$(CANDIDATE_DIR_$(1)) $$(BRANCH_STAMPS_$(1)_candidate)/edit-$$(CANDIDATE_KEY_$(1)) $$(REORDER_DIR_$(1)) && \
 	echo "stitch $$$$(( $$$$(date +%s) - start )) s" >> $$(REORDER_DIR_$(1))/stage_times.txt
 	touch $$@
@@ -120,7 +122,7 @@ reorder-scan-wire-$(1): $$(REORDER_DIR_$(1))/stamps/scan-wire-$$(REORDER_CHECK_K
 reorder-$(1): branch-reorder-$(1) reorder-picture-$(1) reorder-verify-$(1) reorder-timing-$(1) \
   reorder-bench-$(1) reorder-scan-wire-$(1)
 	@echo "reorder-$(1): reorder pass figures"
-	@python3 $(LINK_ROOT)/flow/reorder_figures.py $$(REORDER_DIR_$(1))
+	@CANDIDATE_DESIGN=$(CANDIDATE_DESIGN) python3 $(LINK_ROOT)/flow/reorder_figures.py $$(REORDER_DIR_$(1))
 
 endef
 

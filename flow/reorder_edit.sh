@@ -9,6 +9,7 @@ candidate=$4
 candidate_stamp=$5
 branch=$6
 root=$(cd "$(dirname "$0")/.." && pwd)
+design=${CANDIDATE_DESIGN:-link_top}
 
 rm -rf "$branch/stitch" "$branch/edit"
 
@@ -24,8 +25,8 @@ if [ -f "$candidate_stamp" ]; then
     exit 1
   fi
   cp "$candidate/edit/stitch.log" "$branch/edit/stitch.log"
-  cat "$branch/stitch/link_top.report.txt"
-  cp "$branch/stitch/link_top.odb" "$branch/edit/3_3_place_gp.odb"
+  cat "$branch/stitch/$design.report.txt"
+  cp "$branch/stitch/$design.odb" "$branch/edit/3_3_place_gp.odb"
 else
   echo "reorder edit: the candidate has no stitch of this key, so it is run here"
   "$root/flow/candidate_stitch.sh" "$config" "$scan" "$start" "$branch"

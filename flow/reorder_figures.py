@@ -3,11 +3,12 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 from pathlib import Path
 
-DESIGN = "link_top"
+DESIGN = os.environ.get("CANDIDATE_DESIGN", "link_top")
 
 
 def load(path):

@@ -1,20 +1,25 @@
 # Reorder before timing repair
 
-source $::env(LINK_ROOT)/kupang_scan/tcl/kupang.tcl
+# Take the tool from the checkout unless the flow names another copy
+set tool_root $::env(LINK_ROOT)
+if { [info exists ::env(KUPANG_TOOL_ROOT)] && $::env(KUPANG_TOOL_ROOT) ne "" } {
+  set tool_root $::env(KUPANG_TOOL_ROOT)
+}
+source $tool_root/kupang_scan/tcl/kupang.tcl
 
 # Clear the results of an earlier run
 file delete -force $::env(REORDER_OUT)
 
 # Reorder the stitched chains in this session
-# The pass runs in a second OpenROAD, which imports the tool from the checkout.
+# The pass runs in a second OpenROAD, which imports the tool from tool_root.
 # The flow SDC leaves scan_en free, so the repair below times the scan hops
 # within each clock, and the pass leaves those to it. The pass checks each of
 # them in the constraints loaded here and repairs itself any that the flow
 # would not see as the shift mode does.
 if { [info exists ::env(PYTHONPATH)] && $::env(PYTHONPATH) ne "" } {
-  set ::env(PYTHONPATH) $::env(LINK_ROOT):$::env(PYTHONPATH)
+  set ::env(PYTHONPATH) $tool_root:$::env(PYTHONPATH)
 } else {
-  set ::env(PYTHONPATH) $::env(LINK_ROOT)
+  set ::env(PYTHONPATH) $tool_root
 }
 set reorder_start [clock seconds]
 ks::reorder_in_session [list \

@@ -5,7 +5,7 @@ override LINK_CASE = tests/cases/aes_gcm
 override LINK_NICKNAME = aes_gcm
 override LINK_BUILD = $(ROOT)/build/aes_gcm
 override LINK_RTL_DIR = $(ROOT)/tests/cases/aes_gcm/rtl
-override LINK_SETTINGS = tests/cases/aes_gcm/orfs/common.mk tests/cases/aes_gcm/aes_gcm.block.mk
+override LINK_SETTINGS = tests/cases/aes_gcm/orfs/common.mk
 override LINK_SIGNOFF_CONFIG = signoff/aes_gcm.toml
 
 # Scan insertion inputs
