@@ -47,6 +47,7 @@ LINK_SYNTH_SCRIPTS = flow/synth.tcl
 LINK_FLOORPLAN_INPUTS = $(LINK_FLOW_SDC) flow/common_dont_touch.tcl \
   flow/common_macros.tcl
 LINK_CENSUS_SCRIPTS = flow/start_census.tcl
+LINK_CENSUS_REQUIRE ?= falling gated
 
 define link_config
 
@@ -72,7 +73,7 @@ LINK_SYNTH_KEY_$(1) := $$(call link_hash,$(LINK_RTL) $(LINK_SETTINGS) \
 LINK_FLOORPLAN_KEY_$(1) := $$(call link_hash,$(LINK_FLOORPLAN_INPUTS) \
   $$(LINK_SCAN_$(1)),$$(LINK_SYNTH_KEY_$(1)))
 LINK_PLACE_KEY_$(1) := $$(LINK_FLOORPLAN_KEY_$(1))
-LINK_CENSUS_KEY_$(1) := $$(call link_hash,$(LINK_CENSUS_SCRIPTS),$$(LINK_PLACE_KEY_$(1)))
+LINK_CENSUS_KEY_$(1) := $$(call link_hash,$(LINK_CENSUS_SCRIPTS),$$(LINK_PLACE_KEY_$(1)) $(LINK_CENSUS_REQUIRE))
 
 .PHONY: link-start-$(1) link-census-$(1) link-orfs-$(1) link-selftest-$(1)
 link-start-$(1): $$(LINK_STAMPS_$(1))/start-$$(LINK_PLACE_KEY_$(1))
@@ -129,6 +130,7 @@ $$(LINK_STAMPS_$(1))/start-$$(LINK_PLACE_KEY_$(1)): | $$(LINK_STAMPS_$(1))/place
 $$(LINK_STAMPS_$(1))/census-$$(LINK_CENSUS_KEY_$(1)): | $$(LINK_STAMPS_$(1))/start-$$(LINK_PLACE_KEY_$(1))
 	rm -f $$(LINK_STAMPS_$(1))/census-*
 	LINK_CENSUS_ODB=$$(LINK_DIR_$(1))/start/start.odb LINK_SCAN_CONFIG=$$(LINK_SCAN_$(1)) \
+	  LINK_CENSUS_REQUIRE="$(LINK_CENSUS_REQUIRE)" \
 	  openroad -exit -no_splash -threads 1 $(LINK_ROOT)/flow/start_census.tcl \
 	  > $$(LINK_DIR_$(1))/start/census.txt
 	cat $$(LINK_DIR_$(1))/start/census.txt

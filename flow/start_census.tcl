@@ -287,10 +287,15 @@ dict for {domain figures} $by_domain {
     incr falling [lindex $figures 1]
   }
 }
-if { $falling == 0 } {
+# A block that has no falling-edge capture leaves "falling" out of the list
+set required {falling gated}
+if { [info exists ::env(LINK_CENSUS_REQUIRE)] } {
+  set required $::env(LINK_CENSUS_REQUIRE)
+}
+if { "falling" in $required && $falling == 0 } {
   lappend failures "no scannable falling-edge register"
 }
-if { [dict get $counts gated_scannable] == 0 } {
+if { "gated" in $required && [dict get $counts gated_scannable] == 0 } {
   lappend failures "no scannable register behind a clock gate"
 }
 if { [dict exists $by_domain "(none) rise"] || [dict exists $by_domain "(none) fall"] } {

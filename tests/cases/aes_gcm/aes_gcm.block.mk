@@ -8,6 +8,9 @@ override LINK_RTL_DIR = $(ROOT)/tests/cases/aes_gcm/rtl
 override LINK_SETTINGS = tests/cases/aes_gcm/orfs/common.mk
 override LINK_SIGNOFF_CONFIG = signoff/aes_gcm.toml
 
+# The engine has no falling-edge capture
+override LINK_CENSUS_REQUIRE = gated
+
 # Scan insertion inputs
 override CANDIDATE_DESIGN = aes_gcm_top
 override CANDIDATE_SHIFT_SDC = $(ROOT)/tests/cases/aes_gcm/sdc/shift.sdc
