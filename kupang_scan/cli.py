@@ -23,23 +23,35 @@ def say(message):
     print(f"{PROG}: {message}", flush=True)
 
 
-def design_options(parser, required=False):
+# Inputs each pass requires
+PASS_INPUTS = ("lef", "lib_fast", "lib_slow", "sdc_shift", "config", "out")
+REPLAY_INPUTS = ("lib_fast", "lib_slow", "out")
+
+
+def design_options(parser, required=()):
     group = parser.add_argument_group("design inputs")
     group.add_argument("--lef", action="append", default=[], metavar="F",
-                       help="technology LEF first, then cell and macro LEFs")
+                       required="lef" in required,
+                       help="technology LEF first, then cell and macro LEFs (repeat)")
     group.add_argument("--lib-fast", action="append", default=[], metavar="F",
-                       help="Liberty of the fast corner")
+                       required="lib_fast" in required,
+                       help="Liberty of the fast corner (repeat)")
     group.add_argument("--lib-slow", action="append", default=[], metavar="F",
-                       help="Liberty of the slow corner")
-    group.add_argument("--odb", metavar="F", help="the placed database")
+                       required="lib_slow" in required,
+                       help="Liberty of the slow corner (repeat)")
+    group.add_argument("--odb", metavar="F", help="the database, or --def with --verilog")
     group.add_argument("--def", dest="def_file", metavar="F", help="DEF, with --verilog")
     group.add_argument("--verilog", metavar="F", help="Verilog netlist, with --def")
-    group.add_argument("--sdc-shift", metavar="F", help="the shift-mode SDC")
-    group.add_argument("--sdc-func", metavar="F", help="the functional SDC")
-    group.add_argument("--config", metavar="F", help="the scan configuration")
+    group.add_argument("--sdc-shift", metavar="F", required="sdc_shift" in required,
+                       help="the shift-mode SDC")
+    group.add_argument("--sdc-func", metavar="F",
+                       help="the functional SDC, optional (no pass reads it yet)")
+    group.add_argument("--config", metavar="F", required="config" in required,
+                       help="the scan configuration")
     group.add_argument("--spef-fast", metavar="F", help="parasitics of the fast corner")
     group.add_argument("--spef-slow", metavar="F", help="parasitics of the slow corner")
-    group.add_argument("--out", metavar="DIR", required=required, help="the output folder")
+    group.add_argument("--out", metavar="DIR", required="out" in required,
+                       help="the output folder (missing parent folders are made)")
 
 
 DELEGATED = [("verify", "verify", "trace every chain against its files"),
@@ -54,14 +66,14 @@ def build_parser(chosen=None):
                                      parser_class=Parser)
 
     stitch = commands.add_parser("stitch", help="swap, partition, order and stitch chains")
-    design_options(stitch, required=True)
+    design_options(stitch, PASS_INPUTS)
     stitch.add_argument("--previous", metavar="F", help="SCANDEF of the previous run")
     stitch.add_argument("--keep-order-margin", type=float, metavar="P",
                         help="with --previous, the percent of estimated wire above a fresh "
                              "order that a chain may cost and keep its previous order (5)")
 
     reorder = commands.add_parser("reorder", help="reorder chains after clock-tree synthesis")
-    design_options(reorder, required=True)
+    design_options(reorder, PASS_INPUTS)
     reorder.add_argument("--chains", metavar="F", required=True,
                          help="the chain file of the stitch")
     reorder.add_argument("--flow-hold-repair", action="store_true",
@@ -85,7 +97,7 @@ def build_parser(chosen=None):
                 module.add_arguments(delegated)
 
     replay = commands.add_parser("replay", help="reapply a change list")
-    design_options(replay, required=True)
+    design_options(replay, REPLAY_INPUTS)
     replay.add_argument("--changes", metavar="F", required=True, help="the change list")
 
     library = commands.add_parser("library", help="write the scan library from Liberty")
@@ -133,16 +145,15 @@ def need_files(paths, what):
     return [need_file(path, what) for path in paths]
 
 
-def check_design_inputs(args, with_sdc=True, with_kit=True):
-    if with_kit:
-        inputs = {"lef": need_files(args.lef, "LEF file"),
-                  "lib_fast": need_files(args.lib_fast, "fast Liberty file"),
-                  "lib_slow": need_files(args.lib_slow, "slow Liberty file")}
+def check_design_inputs(args, with_sdc=True, with_lef=True):
+    if with_lef:
+        lef = need_files(args.lef, "LEF file")
     else:
-        inputs = {"lef": [need_file(path, "LEF file") for path in args.lef],
-                  "lib_fast": [need_file(path, "fast Liberty file") for path in args.lib_fast],
-                  "lib_slow": [need_file(path, "slow Liberty file") for path in args.lib_slow]}
-    inputs.update({"odb": None, "def": None, "verilog": None})
+        lef = [need_file(path, "LEF file") for path in args.lef]
+    inputs = {"lef": lef,
+              "lib_fast": need_files(args.lib_fast, "fast Liberty file (--lib-fast)"),
+              "lib_slow": need_files(args.lib_slow, "slow Liberty file (--lib-slow)"),
+              "odb": None, "def": None, "verilog": None}
     if args.odb:
         if args.def_file or args.verilog:
             raise InputError("give either --odb or --def with --verilog, not both")
@@ -152,13 +163,12 @@ def check_design_inputs(args, with_sdc=True, with_kit=True):
         inputs["verilog"] = need_file(args.verilog, "Verilog netlist")
     else:
         raise InputError("no design given (--odb, or --def with --verilog)")
+    # No pass reads the functional SDC yet, so it is checked only when given
     if with_sdc:
         inputs["sdc_shift"] = need_file(args.sdc_shift, "shift SDC")
-        inputs["sdc_func"] = need_file(args.sdc_func, "functional SDC")
     else:
-        for key, what in (("sdc_shift", "shift SDC"), ("sdc_func", "functional SDC")):
-            value = getattr(args, key, None)
-            inputs[key] = need_file(value, what) if value else None
+        inputs["sdc_shift"] = need_file(args.sdc_shift, "shift SDC") if args.sdc_shift else None
+    inputs["sdc_func"] = need_file(args.sdc_func, "functional SDC") if args.sdc_func else None
     for key in ("spef_fast", "spef_slow"):
         value = getattr(args, key, None)
         inputs[key] = need_file(value, key.replace("_", " ").upper()) if value else None
@@ -169,12 +179,20 @@ def check_out(path):
     out = os.path.abspath(path)
     if os.path.exists(out) and not os.path.isdir(out):
         raise InputError(f"--out {path} exists and is not a folder")
-    parent = os.path.dirname(out)
-    if not os.path.isdir(parent):
-        raise InputError(f"the folder above --out {path} does not exist")
-    if not os.access(parent, os.W_OK):
-        raise InputError(f"the folder above --out {path} is not writable")
+    check_parent(out, path)
     return out
+
+
+def check_parent(out, path):
+    # Missing folders above --out are made only once every input is checked, so the
+    # nearest folder that exists must be able to take them.
+    parent = os.path.dirname(out)
+    while not os.path.exists(parent):
+        parent = os.path.dirname(parent)
+    if not os.path.isdir(parent):
+        raise InputError(f"--out {path} lies under {parent}, which is not a folder")
+    if not os.access(parent, os.W_OK | os.X_OK):
+        raise InputError(f"--out {path} cannot be made, because {parent} is not writable")
 
 
 def fresh_staging(out):
@@ -293,8 +311,10 @@ def run_reorder(args):
     if args.sdc_flow and not args.flow_hold_repair:
         raise InputError("--sdc-flow is given without --flow-hold-repair")
     if args.flow_hold_repair:
-        inputs["sdc_flow"] = need_file(args.sdc_flow, "flow SDC (--sdc-flow), in which "
-                                       "the hops left to the flow are checked")
+        if not args.sdc_flow:
+            raise InputError("--flow-hold-repair needs the flow's SDC (--sdc-flow), in which "
+                             "the hops left to the flow are checked")
+        inputs["sdc_flow"] = need_file(args.sdc_flow, "flow SDC")
 
     # derive the scan library with delay cell timing
     library = build_library(inputs["lib_fast"] + inputs["lib_slow"], config.lockup, config.delay)
@@ -322,7 +342,9 @@ def run_check_left(args, inputs, out):
 
     if args.flow_hold_repair or args.sdc_flow:
         raise InputError("--check-left takes neither --flow-hold-repair nor --sdc-flow")
-    inputs["report"] = need_file(args.report, "reorder report (--report)")
+    if not args.report:
+        raise InputError("--check-left needs the report of the reorder pass (--report)")
+    inputs["report"] = need_file(args.report, "reorder report")
     staging = fresh_staging(out)
     arguments = dict(inputs, out=out, staging=staging, python=sys.executable)
     try:
@@ -356,7 +378,7 @@ def wire_rc(inputs):
 
 
 def run_replay(args):
-    inputs = check_design_inputs(args, with_sdc=False, with_kit=False)
+    inputs = check_design_inputs(args, with_sdc=False, with_lef=False)
     inputs["changes"] = need_file(args.changes, "change list")
     inputs["config"] = need_file(args.config, "scan configuration") if args.config else None
     out = check_out(args.out)
@@ -380,9 +402,11 @@ def run_library(args):
         config = load_config(need_file(args.config, "scan configuration"))
         lockup, delay = config.lockup, config.delay
     out = os.path.abspath(args.out)
-    if not os.path.isdir(os.path.dirname(out)):
-        raise InputError(f"the folder of --out {args.out} does not exist")
+    if os.path.isdir(out):
+        raise InputError(f"--out {args.out} is a folder, not the library file")
+    check_parent(out, args.out)
     library = build_library(paths, lockup, delay)
+    os.makedirs(os.path.dirname(out), exist_ok=True)
     write_library(library, out)
     twins = twin_table(library)
     say(f"library: {len(library['cells'])} cells, "
