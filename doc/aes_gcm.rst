@@ -355,6 +355,219 @@ counted less the 8 synchronizer registers with an asynchronous reset). With a
 budget of about 700 shift cycles a chain, 4,368 / 700 = 6.2, so the block has
 7 chains of 624 registers. The reduced configuration has 4 chains of 834.
 
+Flow and constraints
+--------------------
+
+The engine goes through the same stock flow as the link controller (ORFS on
+ASAP7, with the slow and fast corners for repair) up to the start database
+after detailed placement. You build it, with its register census, from the
+project's root:
+
+::
+
+    make BLOCK=aes_gcm link-census-full
+    make BLOCK=aes_gcm link-census-reduced
+
+The start database is ``build/aes_gcm/link-full/start/start.odb``, with the
+synthesized netlist ``synth.v`` and the census ``census.txt`` beside it. The
+settings are in ``tests/cases/aes_gcm/orfs/`` and the constraints in
+``tests/cases/aes_gcm/sdc/``.
+
+================================  ==================  ==================
+Setting                           Full                Reduced
+================================  ==================  ==================
+``clk`` period                    1,460 ps            1,460 ps
+``key_clk`` period                2,920 ps            2,920 ps
+ABC target                        1,460 ps            1,460 ps
+core utilization at floorplan     55%                 53%
+corners for repair                slow and fast       slow and fast
+hold margin in repair             20 ps               20 ps
+================================  ==================  ==================
+
+Synthesis keeps DFFHQx4 and DFFLQx4 out, as for the link controller, so that
+every register without an asynchronous reset maps to ``DFFHQNx1``, and gates
+banks of 8 or more registers with one enable by ``ICGx1``.
+
+Utilization
+~~~~~~~~~~~
+
+The core is sized so that the routed block sits near 65%. The link
+controller's baseline went from 55% at its start to 65.1% routed (cells, taps
+and SRAMs over the core, as sign-off counts them). That is 10 points of a core
+of about 19,000 um2, or about 0.17 um2 for each of its 10,872 scannable
+registers, of which 0.073 um2 is the scan twin itself (``SDFHx1`` against
+``DFFHQNx1``) and the rest the clock tree, hold cells and repair. The growth
+comes with the registers, so the engine's own growth is taken as that figure
+times its scannable registers.
+
+==============================  ===========  ===========
+Figure                          Full         Reduced
+==============================  ===========  ===========
+core area                       7,824 um2    4,951 um2
+cells and taps at the start     4,283 um2    2,621 um2
+utilization at the start        54.7%        52.9%
+scannable registers             4,367        3,335
+growth at 0.17 um2 a register   742 um2      567 um2
+expected routed utilization     64.2%        64.4%
+==============================  ===========  ===========
+
+The engine's registers sit in long arrays (the round-key rings, the cipher
+stages, the GHASH operands), where most scan hops join neighbouring sites and
+need hold cells. Its growth a register can therefore be above the link
+controller's, and the first routed branch must confirm these figures.
+
+Core clock period
+~~~~~~~~~~~~~~~~~
+
+The core period is the shortest at which the full start database meets setup
+after placement, in the slow corner with ideal clocks and the flow SDC. It was
+found by building the full start at trial periods, with the same period in
+ABC and in the SDC. The first row was built at 52% utilization, the others at
+55%.
+
+=========  ===================  ===================================================
+Period     Worst setup slack    Worst path
+=========  ===================  ===================================================
+1,300 ps   -110.9 ps            ``in_valid`` to ``counter_q_reg[30]``
+1,420 ps   -17.1 ps             round, ``g_stage[1].state_q`` to ``state_q``
+1,460 ps   -4.9 ps              round, ``g_stage[1].state_q`` to ``state_q``
+1,500 ps   +13.2 ps             round, ``g_stage[1].state_q`` to ``state_q``
+=========  ===================  ===================================================
+
+The period is 1,460 ps, at which the start misses by 4.9 ps at one endpoint.
+The flow's repair after the tree has not been run on it yet, so whether it
+closes that miss is still open. The round path
+(S-box, MixColumns and the key addition) needs about 1,405 ps from the clock
+edge at the slow corner with placement wires, against 1,150 ps in the
+estimate above without wires, and the 30 ps setup uncertainty and the
+register's setup time come on top. The ripple chain of the estimate is the
+message counter's increment (``counter_q``), which ``in_valid`` reaches through
+``text_take``. It arrives after the 30% input budget, so it binds at 1,300 ps
+and has 22 ps of slack at 1,460 ps. ABC wrote the same netlist at every period
+tried, so the period is set by placement alone. ``runs/aes_gcm/clock_limit.md``
+has the report lines.
+
+The key-load clock runs at exactly twice the core period. Its own logic needs
+under 800 ps, so the value only matters for the paths between the domains.
+The hand-over carries its own bounds (below), and the only other paths
+between the domains are the scan hops that a chain may make from one domain
+to the other. These are timed in functional mode too, since ASAP7's scan cells
+keep their ``SI`` checks with the scan enable at 0, and at an exact ratio of
+two each such hop gets a whole core period.
+
+Modes
+~~~~~
+
+===============  ========================================  ================================
+SDC              Test controls                             Clocks
+===============  ========================================  ================================
+``flow.sdc``     free, arriving with ``clk``               1,460 and 2,920 ps
+``func.sdc``     ``scan_en`` 0, ``test_mode`` 0            1,460 and 2,920 ps
+``shift.sdc``    ``test_mode`` 1, 1 at every scan          10,000 ps on both, one waveform
+                 register's ``SE``, both resets held at 1
+===============  ========================================  ================================
+
+The flow reads ``flow.sdc`` from floorplan to the final report, and again
+after the tree. Its test controls are free so that the flow's hold repair sees
+the shift paths. Sign-off reads ``func.sdc`` and ``shift.sdc`` as its two
+modes, and kupang-scan's shift view reads ``shift.sdc``. The shift mode
+follows the link controller's: the ``D`` pins of scan registers get a bound of
+one shift period and no hold check, and no exception of that file names an
+``SI`` pin, a lockup latch or a scan port. The engine has no SRAM, so it needs
+no other shift exception.
+
+Every data port has a budget of 30% of its own clock's period on input and
+output, counted from the registers' mean clock arrival, with a ``BUFx4``
+driver and a 5 fF load. The message port and ``keyed`` are on ``clk`` and
+the key port on ``key_clk``. The scan ports are timed against both clocks in
+the flow and shift SDCs, because a chain may start or end in either domain,
+and on ``clk`` in the functional SDC. The reset ports have a bound of one core
+period and no hold check, since both enter through reset synchronizers.
+
+Key hand-over constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three crossings of the hand-over have these exceptions in ``flow.sdc`` and
+``func.sdc``. Each bound is a ``set_max_delay -ignore_clock_latency``, which
+is OpenSTA's form of ``-datapath_only``, with a ``set_false_path -hold`` on
+the same paths.
+
+============================  =========================================================  ========
+From                          To                                                         Bound
+============================  =========================================================  ========
+``u_key_port.request_q_reg``  ``D`` of ``u_request_sync.stage_q_reg[0]``                 1,460 ps
+``acknowledge_q_reg``         ``D`` of ``u_key_port.u_acknowledge_sync.stage_q_reg[0]``  2,920 ps
+``u_key_port.key_q_reg[*]``   ``D`` of ``u_schedule.window_q_reg[*]``                    1,460 ps
+============================  =========================================================  ========
+
+Every exception ends on ``D`` pins, not on whole registers. Once
+the chains are stitched, a capture register of the hand-over can take its
+``SI`` from the very register that launches the crossing, and an exception to
+the register would remove the setup and hold checks of that scan hop too.
+This was checked on both start databases: the three capture registers
+were stitched by hand with ``SI`` on the launching register's ``QN``, and
+under each of the three SDCs the ``D`` pin showed the bound and no hold
+check, while ``SI`` kept both checks. A copy of ``func.sdc`` whose key
+exception named the window registers instead of their ``D`` pins failed the
+same check. The early sign-off run (sdc, constrained, exceptions) passes on
+both start databases. Sign-off's crossings check finds every crossing of the
+start under the block's entries (``signoff/aes_gcm.limits.toml``), and fails
+only on the entry for the scan outputs, which matches nothing until the chains
+are stitched.
+
+Scan configuration
+~~~~~~~~~~~~~~~~~~
+
+``tests/cases/aes_gcm/scan_full.toml`` and ``scan_reduced.toml`` name the RTL's
+scan ports, ``scan_en`` as the scan enable and ``test_mode`` at 1 as the only
+other test control. The specification asks for no pre-ordered segment and no
+dont-touch group, so neither file has one. Balance puts every chain at L or
+L+1 registers.
+
+=============================  ==============  ==============
+Figure                         Full            Reduced
+=============================  ==============  ==============
+scannable registers (census)   4,367           3,335
+chains                         7               4
+chain lengths                  623 and 624     833 and 834
+=============================  ==============  ==============
+
+The flow's synthesis keeps one register fewer than the count above (4,375
+flip-flops), so the full chains hold 623 or 624 registers, within the budget of 700 shift cycles. A pattern
+then loads in 6.24 us at the 10 ns shift period.
+
+Start database
+~~~~~~~~~~~~~~
+
+======================================  ===============  ===============
+Figure                                  Full             Reduced
+======================================  ===============  ===============
+cells after synthesis                   33,524           19,713
+instances at the start (taps included)  33,453           19,813
+die                                     92.7 x 92.7 um   74.6 x 74.6 um
+flip-flops                              4,375            3,343
+scannable                               4,367            3,335
+without a scan twin                     8                8
+dont-touch                              0                0
+behind a clock gate (all scannable)     3,887            2,984
+clock gates                             17               14
+in synchronizer runs                    4                4
+``clk`` rising, all and scannable       4,110 and 4,106  3,206 and 3,202
+``key_clk`` rising, all and scannable   265 and 261      137 and 133
+======================================  ===============  ===============
+
+The census ends in ``CENSUS FAIL: no scannable falling-edge register`` at
+both sizes, so ``link-census-full`` and ``link-census-reduced`` stop with an
+error after writing their figures. The engine has no falling-edge register,
+and the census check was written for the link controller, whose falling-edge
+capture the chain rules must see. The start databases themselves are
+complete.
+
+The flow's synthesis gives 33,524 cells at full size against the 23,437 of
+the count script, mostly buffers and inverters that the delay-driven ABC
+script adds. Without the 2,889 buffers that is 1.2 times the 25,000 planned,
+which sign-off allows up to 1.5.
+
 Smoke bench
 -----------
 

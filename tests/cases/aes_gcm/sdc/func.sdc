@@ -3,10 +3,10 @@
 source /opt/signoff/sdc.tcl
 
 # Clocks
-# The key-load clock runs at twice the core period. The crossings below carry
-# their own bounds, and a scan hop between the two domains then gets a whole
-# core period, as it would between two phases of one clock.
-set core_period 1300
+# The key-load clock runs at exactly twice the core period. The hand-over
+# below has its own bounds, and a scan hop between the domains, whose SI check
+# stays on with the scan enable at 0, then gets a whole core period.
+set core_period 1460
 set key_period [expr { 2 * $core_period }]
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name key_clk -period $key_period [get_ports key_clk]
