@@ -556,12 +556,10 @@ in synchronizer runs                    4                4
 ``key_clk`` rising, all and scannable   265 and 261      137 and 133
 ======================================  ===============  ===============
 
-The census ends in ``CENSUS FAIL: no scannable falling-edge register`` at
-both sizes, so ``link-census-full`` and ``link-census-reduced`` stop with an
-error after writing their figures. The engine has no falling-edge register,
-and the census check was written for the link controller, whose falling-edge
-capture the chain rules must see. The start databases themselves are
-complete.
+The census ends in ``CENSUS PASS`` at both sizes. The engine has no
+falling-edge register, so its block file asks the census for scannable
+registers behind clock gates only, where the link controller also asks for
+falling-edge ones.
 
 The flow's synthesis gives 33,524 cells at full size against the 23,437 of
 the count script, mostly buffers and inverters that the delay-driven ABC

@@ -45,6 +45,6 @@ The full run used 12 threads and the reduced one 4, on a machine shared with oth
 
 ## What failed or was not checked
 
-- Both census stages end in `CENSUS FAIL: no scannable falling-edge register`, so `make BLOCK=aes_gcm link-census-full` exits with an error after it has written the start database and the census figures. The engine has no falling-edge register, and `flow/start_census.tcl` requires one for every block.
+- Every make run above ended in `CENSUS FAIL: no scannable falling-edge register` at both sizes, after it had written the start database and the census figures, because the census then required a falling-edge register of every block and the engine has none. The census now takes the checks a block needs from its block file, and run on the final start databases it ends in `CENSUS PASS` at both sizes with the same figures.
 - The limit is judged after placement only, with ideal clocks. The clock tree and the flow's repair after it were not run, so whether that repair closes the 4.87 ps miss, and what the tree's skew costs, is still open.
-- The probes ran outside the make target's stage keys. Only the 1,460 ps start was rebuilt by the make target.
+- The probes ran outside the make target's stage keys. Of the periods tried, only 1,300 and 1,460 ps were built by the make target.
