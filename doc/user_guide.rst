@@ -8,9 +8,17 @@ twin, gives the clock gates test control, splits the registers into balanced
 chains across clocks and edges, orders each chain along the placement,
 inserts lockup latches where a chain changes domain and legalizes the result.
 After clock-tree synthesis and before the flow's timing repair, ``reorder``
-times every shift hop with propagated clocks, moves registers within their
-domain where that saves a hold repair, and puts delay cells on the scan-only
-branch of each hop that still misses.
+times every shift hop with propagated clocks, from each scan-in port through
+the chain to its scan-out port, moves registers within their domain where
+that saves a hold repair, and puts delay cells on the scan-only branch of each
+hop that still misses. It can instead leave a hop within one clock to the
+flow's own hold repair, once it has checked that the flow times that hop as
+the shift mode does.
+
+After a netlist drop, the stock flow synthesizes and places the block anew,
+and ``stitch --previous`` stitches it while keeping the chains of the last
+SCANDEF as far as the new placement allows, so the test team sees few
+changes.
 
 Each pass writes the edited database and netlist, a SCANDEF, a chain file for
 pattern generation, a change list that reapplies the edits, and a report that
@@ -55,22 +63,32 @@ read.
      - Time
    * - ``make link-start-reduced``
      - the placed start database ``build/link-reduced/start/start.odb``
-     - 2 minutes
+     - 1.5 minutes
    * - ``make candidate-stitch-reduced``
      - the flow's own stitch of the start database, in
        ``build/link-reduced/candidate/stitch/``
      - seconds
+   * - ``make reorder-picture-reduced``
+     - the branch with the reorder pass up to the clock tree
+       (``build/link-reduced/reorder/4_cts.odb``, the pass's files in
+       ``build/link-reduced/reorder/reorder/``), and a picture of its chains
+     - 1.5 minutes after the start
    * - ``make reorder-routed-reduced``
      - the branch with the reorder pass, through routing, in
        ``build/link-reduced/reorder/``
      - 36 minutes
+   * - ``make BLOCK=link_drop link-start-reduced``
+     - the start database of the block after a netlist drop,
+       ``build/link_drop/link-reduced/start/start.odb``
+     - 1.5 minutes
 
-The times are those of the runs made for this guide (commit ``13023e6``, 4
-cores of a machine shared with other runs). Detailed routing took 31 of the
-branch's 36 minutes. The
-make variables ``LINK_CORES_reduced`` and ``BRANCH_CORES_reduced`` set the
-cores of the start and of a branch (8 and 6 by default). Every stage is keyed
-on the content of its inputs, so a target that is up to date returns at once.
+The times of the routed branch are those of the runs made for this guide at
+commit ``13023e6`` (4 cores), and the others those of commit ``113bec8``
+(the default cores), each on a machine shared with other runs. Detailed
+routing took 31 of the routed branch's 36 minutes. The make variables
+``LINK_CORES_reduced`` and ``BRANCH_CORES_reduced`` set the cores of the start
+and of a branch (8 and 6 by default). Every stage is keyed on the content of
+its inputs, so a target that is up to date returns at once.
 
 Every pass that reads a design takes the kit's LEF and Liberty files. The
 script ``flow/candidate_kit.sh`` asks ORFS for the lists of a block
@@ -105,7 +123,10 @@ shift and functional SDCs and the scan configuration, writes the results into
 the branch's ``stitch`` folder and copies ``link_top.odb`` from there into the
 branch as ``edit/3_3_place_gp.odb``. ``flow/candidate.mk`` wraps this in
 ``make candidate-stitch-reduced`` and adds the checks on the routed branch,
-which are described under `Judging a result`_.
+which are described under `Judging a result`_. Where the make variable
+``CANDIDATE_PREVIOUS_reduced`` (or ``_full``) names a SCANDEF, the step runs
+``stitch --previous`` with it. The block file of the netlist drop sets it, as
+described under `stitch --previous`_.
 
 Reorder before timing repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -140,12 +161,18 @@ own hook. ``flow/reorder.mk`` sets ``BRANCH_PRE_REPAIR_TCL`` to
 on the copy in a second OpenROAD, and replays the change list in the session
 under an odb ECO journal, which undoes every edit on an error. The second
 OpenROAD runs ``python3 -m kupang_scan.openroad``, so the package must be
-importable there. The hook puts ``$LINK_ROOT`` on ``PYTHONPATH`` for that
-reason. ``flow_hold_repair 1`` leaves the hops between registers of one clock
-to the repair that follows, as ``--flow-hold-repair`` does on the command
-line. The flow's SDC leaves the scan enable free, so that repair times those
-hops. The final ``estimate_parasitics`` gives the repair estimates for the
-nets that the pass added or rewired.
+importable there. The hook puts the checkout (or the copy of the tool that
+``KUPANG_TOOL_ROOT`` names) on ``PYTHONPATH`` for that reason.
+``flow_hold_repair 1`` leaves the hops between registers of one clock to the
+repair that follows, as ``--flow-hold-repair`` does on the command line. The
+flow's SDC leaves the scan enable free, so that repair times those hops.
+Before a hop is left to the flow, the pass writes the constraints that the
+session has loaded to ``work/flow.sdc`` and times the hop in them on its
+edited database. A hop that the flow would not time, or would see with more
+than 1 ps more slack than the shift mode, is repaired by the pass itself (see
+`reorder`_).
+The final ``estimate_parasitics`` gives the repair estimates for the nets that
+the pass added or rewired.
 
 .. list-table::
    :header-rows: 1
@@ -173,15 +200,48 @@ same netlist. ``flow/reorder_edit.sh`` shows how the reorder branch takes the
 candidate's stitch where one exists for the same key and runs its own
 otherwise.
 
-``make reorder-routed-reduced`` runs this branch through routing. The pass's
-report is printed in the tree stage's log
-(``build/link-reduced/reorder/logs/4_1_cts.log``) and its files are in
-``build/link-reduced/reorder/reorder/``. On the run made for this guide
-(commit ``038ff01``) the pass moved 1 register, added 6 delay cells, left 16
-hops within one clock to the flow's repair, and retimed a worst shift hold of
--5.2 ps before that repair. After the repair
-and routing, ``verify --timing`` found a worst shift hold of +9.5 ps and no
-miss.
+``make reorder-picture-reduced`` runs this branch up to the tree, and ``make
+reorder-routed-reduced`` through routing. The pass's report is printed in the
+tree stage's log (``build/link-reduced/reorder/logs/4_1_cts.log``) and its
+files are in ``build/link-reduced/reorder/reorder/``. On the run made for this
+guide (commit ``113bec8``) the pass moved 6 registers, added 6 delay cells,
+left 26 hops within one clock to the flow's repair, all of which the flow
+view accepted, and retimed a worst shift hold of -3.8 ps before that repair.
+An earlier run through routing (commit ``038ff01``, with 16 hops left to the
+flow) ended with a worst shift hold of +9.5 ps and no miss in ``verify
+--timing``.
+
+Checking the left hops after repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Whether the flow closed the hops that the pass left to it shows only after
+its repair. ``flow/reorder_post_repair.tcl`` checks them in the same session.
+Source it at the end of the post-CTS hook, once the flow has repaired hold and
+legalized. It takes the variables of the table above, and its core is one
+command.
+
+.. code-block:: tcl
+
+   set design [[ord::get_db_block] getName]
+   ks::check_left_in_session [list \
+     out $::env(REORDER_OUT)/check_left \
+     config $::env(LINK_SCAN_CONFIG) \
+     sdc_shift $::env(REORDER_SHIFT_SDC) \
+     chains $::env(REORDER_OUT)/$design.chains.json \
+     report $::env(REORDER_OUT)/$design.report.json \
+     lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] \
+     lib_fast $::env(FAST_LIB_FILES) \
+     lib_slow $::env(SLOW_LIB_FILES)]
+
+The check times every hop that the pass's report left to the flow in the
+shift view, on a copy of the session's database in a second OpenROAD, so the
+flow's constraints stay loaded. It writes ``DESIGN.check_left.json`` and
+``.txt`` into ``REORDER_OUT/check_left`` and stops the stage with an error
+where a left hop is still below ``[margins] hold_ns``. The link controller's
+flow does not source it yet, because on the reduced block it finds hops below
+the margin that the flow's own report gives as repaired (see `reorder
+--check-left`_). You can run the same check by hand on the tree stage's
+database.
 
 Inputs
 ------
@@ -207,18 +267,21 @@ specification's section *Commands*.
    * - ``--sdc-shift F``
      - the shift-mode SDC
    * - ``--sdc-func F``
-     - the functional SDC
+     - the functional SDC, optional
    * - ``--config F``
      - the scan configuration
    * - ``--spef-fast F``, ``--spef-slow F``
      - parasitics, for ``reorder`` and ``verify --timing`` (give both or
        neither)
    * - ``--out DIR``
-     - the output folder, whose parent folder must exist
+     - the output folder, and any missing folders above it are made
 
-``stitch`` and ``reorder`` ask for ``--sdc-func`` and check that the file
-exists, but neither pass times the functional mode, so its content is not
-read.
+``stitch`` and ``reorder`` need every input but ``--sdc-func`` and the
+parasitics. ``replay`` needs ``--lib-fast``, ``--lib-slow`` and ``--out``
+besides its own options. Their ``--help`` shows the optional inputs in
+brackets, and a run without some of the required ones names all that are
+missing. No pass times the functional mode yet, so ``--sdc-func`` is only
+checked to exist when you give it.
 
 The shift SDC is the one that matters. The specification's section *Modes*
 gives what it must hold, and ``tests/cases/link/sdc/shift.sdc`` is an example.
@@ -328,47 +391,158 @@ files on every run.
 .. code-block:: bash
 
    make link-start-reduced
-   mkdir -p build/guide
    kit=$(flow/candidate_kit.sh tests/cases/link/orfs/config_reduced.mk)
    python3 -m kupang_scan stitch $kit --odb build/link-reduced/start/start.odb \
-     --sdc-shift tests/cases/link/sdc/shift.sdc --sdc-func tests/cases/link/sdc/func.sdc \
+     --sdc-shift tests/cases/link/sdc/shift.sdc \
      --config tests/cases/link/scan_reduced.toml --out build/guide/stitch
 
 The pass prints its progress as it goes. On the run made for this guide
-(commit ``ce3db3d``) it took 10 s and printed these lines among others.
+(commit ``113bec8``) it took 8 s and printed these lines among others.
 
 .. code-block:: text
 
    kupang-scan: selected 1028 of 1062 registers, 34 left off, 23 clock gates to enable (0.0 s)
-   kupang-scan: found 37 synchronizer runs and a segment of 29 (0.0 s)
+   kupang-scan: found 38 synchronizer runs and a segment of 29 (0.0 s)
    kupang-scan: partitioned 4 domains over 1 islands into 4 chains (0.0 s)
    kupang-scan: row capacity holds 1028 swaps and 2 new cells (5170 sites) (0.3 s)
-   kupang-scan: legalized in 0.2 s: 2444 instances moved
+   kupang-scan: legalized in 0.1 s: 2184 instances moved
    kupang-scan: stitch: wrote 8 files to .../build/guide/stitch, and its working files to .../build/guide/stitch/work
 
 Its chain file, SCANDEF, change list and netlist were the same, byte for
-byte, as those of ``make candidate-stitch-reduced`` at that commit and at
-``13023e6``. At full size the pass takes under a minute
-(48 s for 49,933 instances, recorded in the link controller's candidate run).
+byte, as those of ``make candidate-stitch-reduced`` at that commit, as they
+were at ``ce3db3d`` and ``13023e6``. At full size the pass takes under a
+minute (48 s for 49,933 instances, recorded in the link controller's
+candidate run).
 
 Run ``stitch`` on a database that has not been stitched. A database that
-already holds a lockup latch of an earlier pass (``ks_lockup_*``) is
-refused. The option ``--previous F`` belongs to the incremental stitch, which
-is not built yet and answers with an input error.
+already holds a cell of an earlier pass (``ks_lockup_*`` or ``ks_delay_*``) is
+refused.
+
+stitch --previous
+~~~~~~~~~~~~~~~~~
+
+After a netlist drop, give ``stitch`` the SCANDEF of the last run on the block
+before the drop with ``--previous F``. That is the reorder's SCANDEF, because
+the reorder rewrites the chains. The design is the new netlist as the stock
+flow has synthesized and placed it, not yet stitched. The pass keeps the
+registers of the SCANDEF on their chains as far as the new placement allows,
+takes in the new registers and balances the lengths again. Its rules are in
+the specification's section *Incremental stitch*.
+
+Registers are matched by instance name. A register of the SCANDEF that the new
+design does not hold, or that is now left off (excluded, dont-touch or without
+a scan twin), is dropped and listed with its reason. A renamed register counts
+as one dropped and one new. The old lockup latches (``BITS 0``) are not
+carried over, because the chain rules place the latches afresh. A SCANDEF that
+does not fit the design or the configuration stops the pass with an input
+error before any edit (see `Errors`_).
+
+Each kept register stays on the chain of its scan-in port, in its old order
+within its domain segment. Each new register goes into its domain's segment
+on the chain where it adds the least cost. The lengths are then brought back
+to L or L+1 by moving registers across chain boundaries within one domain,
+new ones first. Where no run of chains that share a domain leads from a long
+chain to a short one, the short chain gets a new domain segment with the
+lockup latches that the chain rules require.
+
+A block placed anew no longer follows the old order, so each chain compares
+the kept order (the old order with the new registers inserted) with a fresh
+order of the same registers. It keeps the old order while that costs at most
+``--keep-order-margin P`` percent more than the fresh one, and takes the fresh
+order otherwise. The default of 5% is derived in the specification. A margin
+of 0 takes the fresh order wherever it is cheaper, and a margin of 100 keeps
+every old order that costs up to twice the fresh one.
+
+The netlist drop of the link controller adds a write stage ahead of the
+replay buffer and a synchronizer for the lock status. Its start database is
+built by ``make BLOCK=link_drop link-start-reduced``. The SCANDEF of the block
+before the drop is the one that the reorder wrote in the tree stage of its
+reorder branch.
+
+.. code-block:: bash
+
+   make reorder-picture-reduced
+   make BLOCK=link_drop link-start-reduced
+   kit=$(flow/candidate_kit.sh tests/cases/link/orfs/config_drop_reduced.mk)
+   python3 -m kupang_scan stitch $kit --odb build/link_drop/link-reduced/start/start.odb \
+     --previous build/link-reduced/reorder/reorder/link_top.scandef \
+     --sdc-shift tests/cases/link/sdc/shift.sdc \
+     --config tests/cases/link/scan_reduced.toml --out build/guide/drop
+
+On the run made for this guide (commit ``113bec8``) it took 8 s and printed
+these lines among others.
+
+.. code-block:: text
+
+   kupang-scan: selected 1050 of 1084 registers, 34 left off, 24 clock gates to enable (0.0 s)
+   kupang-scan: matched 1028 of 1028 registers of .../build/link-reduced/reorder/reorder/link_top.scandef, 0 dropped, 22 new (0.0 s)
+   kupang-scan: placed 22 new registers, rebalancing moved 27 registers (13 kept ones) and opened 0 domain segments (0.1 s)
+   kupang-scan: 0 chains kept their order within 5% and 4 were reordered, 804 kept registers changed chain or position (0.2 s)
+
+The report's figures tell the test team what changed. ``registers_changed``
+counts the kept registers that moved to another chain or out of their old
+order, ``registers_new`` and ``registers_dropped`` the rest. The text report
+adds a table of the chains against the SCANDEF, with each chain's choice and
+the wire of both orders by the distance rule, and lists the dropped and new
+registers. The other figures are listed in the specification's section
+*Incremental stitch*.
+
+.. code-block:: text
+
+   Chains against .../build/link-reduced/reorder/reorder/link_top.scandef (keep-order margin 5%)
+     chain   order      length  kept  new  changed  kept order (um)  fresh order (um)
+     chain0  reordered  263     257   6    217      1277.3           601.3
+     chain1  reordered  262     248   14   180      1017.2           646.2
+     chain2  reordered  262     262   0    205      1323.1           649.7
+     chain3  reordered  263     261   2    202      1477.1           887.5
+
+The drop moved the reduced block's registers so far that every old order
+cost 1.6 to 2.1 times a fresh one, so all four chains took the fresh order
+and 804 of the 1,028 kept registers changed chain or position. Most
+registers still stay on their old chains, so the estimated wire (2,784.7 um)
+is 11% above that of a plain stitch of the drop (2,500.2 um). With
+``--keep-order-margin 100`` two chains kept their order, 426 registers
+changed, and the estimate grew to 3,745.3 um. Look at the table before you
+hand over the SCANDEF, and weigh the changed registers against the wire.
+
+In the link controller's flow, ``make BLOCK=link_drop
+candidate-stitch-reduced`` runs the same stitch as the drop's own branch
+step, with the SCANDEF of the reorder's tree stage of the block before the
+drop, which it builds first where it is missing. Run ``reorder`` after the
+incremental stitch as after any stitch. Delay cells are not listed in a
+SCANDEF and the new placement holds none, so the reorder repairs shift hold
+afresh.
 
 reorder
 ~~~~~~~
 
 ``reorder`` takes the design inputs and ``--chains F``, the chain file of the
 stitch. Every chain cell must still be in the database with a scan or latch
-master. With ``--flow-hold-repair`` the pass leaves every hop between two
-registers of one clock to the flow's hold repair and lists it as left open.
-It still repairs the hops from the scan-in ports and the hops between clocks,
-which the flow's SDC does not time. Use the option only where a hold repair
-that times the scan paths follows the pass. Without ``--spef-fast`` and
-``--spef-slow`` the pass estimates parasitics from placement with the
-platform's wire RC, which it finds under ``$FLOW_HOME``. Its method is in the
-specification's section *Reorder pass*.
+master. Without ``--spef-fast`` and ``--spef-slow`` the pass estimates
+parasitics from placement with the platform's wire RC, which it finds under
+``$FLOW_HOME``. Its method is in the specification's section *Reorder pass*.
+
+The pass times the hop from each scan-in port to the first register, every
+hop along the chain, and the hop from the last cell into the scan-out port,
+where the shift SDC gives the port an output delay. A miss at either port is
+repaired to twice ``[margins] hold_ns``, because no repair after the pass
+sees it. The delay cells of the scan-out hop go beside the last register and
+drive the port's buffers, or the port itself where it has none. A scan-out
+port without buffers whose net carries the port's own name must keep that
+net, so its hop is listed instead of repaired.
+
+With ``--flow-hold-repair`` the pass leaves every hop between two registers
+of one clock to the flow's hold repair and lists it as left open. It still
+repairs the port hops and the hops between clocks, which the flow's SDC does
+not time. Use the option only where a hold repair that times the scan paths
+follows the pass, and give that repair's SDC with ``--sdc-flow F``. Before
+the pass leaves a hop to the flow, it times the hop in that SDC on its edited
+database in a second OpenROAD. A hop without a hold check there, or with more
+than 1 ps more slack than in the shift mode, is not left to the flow. The pass
+then plans again and repairs those hops itself, and it stops with exit status
+1 if the third plan still leaves a hop that the flow would not time alike.
+The report lists the rejected hops under *Hops not left to the flow* and
+counts them in ``hops_not_left_to_flow``.
 
 The pass is meant to run in the flow's session before timing repair, as
 described above. You can also run it on a database file after the tree. The
@@ -379,18 +553,107 @@ stays below the margin.
 
 .. code-block:: bash
 
-   make reorder-routed-reduced
-   mkdir -p build/guide
+   make reorder-picture-reduced
    kit=$(flow/candidate_kit.sh tests/cases/link/orfs/config_reduced.mk)
    python3 -m kupang_scan reorder $kit --odb build/link-reduced/reorder/4_cts.odb \
      --chains build/link-reduced/reorder/reorder/link_top.chains.json \
-     --sdc-shift tests/cases/link/sdc/shift.sdc --sdc-func tests/cases/link/sdc/func.sdc \
+     --sdc-shift tests/cases/link/sdc/shift.sdc \
      --config tests/cases/link/scan_reduced.toml --out build/guide/reorder
 
-On the run made for this guide (commit ``038ff01``) the pass took about half
-a minute. It kept 13 hops and 130 registers in place, added 5 delay cells and
-left one hop open at 8.6 ps after legalization. With ``--flow-hold-repair`` it added no delay cell and left 6
-hops to the flow.
+On the run made for this guide (commit ``113bec8``) the pass took 15 s. It
+kept 15 hops and 137 registers in place, moved 1 register, added 9 delay
+cells and left one hop at 9.4 ps after legalization, below the margin though
+the planner had predicted it above.
+
+To leave the hops within one clock to the flow, add the flow's SDC. A file run
+has no session whose constraints it could write, so give the block's flow SDC
+as the flow reads it.
+
+.. code-block:: bash
+
+   python3 -m kupang_scan reorder $kit --odb build/link-reduced/reorder/4_cts.odb \
+     --chains build/link-reduced/reorder/reorder/link_top.chains.json \
+     --sdc-shift tests/cases/link/sdc/shift.sdc \
+     --config tests/cases/link/scan_reduced.toml \
+     --flow-hold-repair --sdc-flow tests/cases/link/sdc/flow.sdc --out build/guide/reorder-flow
+
+On the same run it added no delay cell and left 9 hops to the flow. The flow
+view timed all 9 in its first plan, none with more slack than the shift mode,
+and the pass printed
+``round 1: every hop left to the flow is timed there, no better than in the
+shift mode``.
+
+reorder --check-left
+~~~~~~~~~~~~~~~~~~~~
+
+After the flow's hold repair, ``reorder --check-left --report F`` checks the
+hops that a reorder report ``F`` left to the flow. Give it the repaired
+database, the reorder's own chain file with ``--chains`` and the design
+inputs of the pass. It times every left hop in the shift view, as the pass
+does, and writes ``DESIGN.check_left.json`` and ``DESIGN.check_left.txt`` into
+``--out``. It exits with status 0 where every left hop meets ``[margins]
+hold_ns`` and with 1 otherwise, and it writes its files in both cases. The
+check takes neither ``--flow-hold-repair`` nor ``--sdc-flow``.
+
+In the link controller's tree stage the reorder runs before the flow's
+repair and the stage ends after it, so ``4_cts.odb`` is the database to check.
+
+.. code-block:: bash
+
+   make reorder-picture-reduced
+   kit=$(flow/candidate_kit.sh tests/cases/link/orfs/config_reduced.mk)
+   python3 -m kupang_scan reorder $kit --check-left --odb build/link-reduced/reorder/4_cts.odb \
+     --report build/link-reduced/reorder/reorder/link_top.report.json \
+     --chains build/link-reduced/reorder/reorder/link_top.chains.json \
+     --sdc-shift tests/cases/link/sdc/shift.sdc \
+     --config tests/cases/link/scan_reduced.toml --out build/guide/check_left
+
+On the run made for this guide (commit ``113bec8``) the check took 10 s and
+ended with exit status 1.
+
+.. code-block:: text
+
+   kupang-scan check of the hops left to the flow's hold repair for link_top
+
+     report     .../build/link-reduced/reorder/reorder/link_top.report.json
+     database   .../build/link-reduced/reorder/4_cts.odb
+     timed with parasitics estimated from placement
+     margin     10.0 ps
+     result     fail
+
+   Left hops still open (9 of 26)
+     u_tx_port.config_value_reg[14] to u_tx.u_framer.crc_q_reg[10]: 7.9 ps after the flow's hold repair, below the margin of 10.0 ps
+     u_rx_fifo.mem[0]_reg[1] to u_rx_fifo.mem[1]_reg[1]: 9.0 ps after the flow's hold repair, below the margin of 10.0 ps
+     ...
+     u_tx_fifo.mem[2]_reg[4] to u_tx_fifo.mem[3]_reg[5]: 9.2 ps after the flow's hold repair, below the margin of 10.0 ps
+
+The nine open hops read 3.8 to 9.2 ps, each within 0.1 ps of the slack that
+the pass had left, while 15 of the other 17 gained 40 ps or more from the
+flow's hold buffers. The tree stage's log gives 10.06 ps as the flow's worst
+hold slack after its repair, so the flow's session sees these hops above the
+margin where a fresh load of the same database does not. Until that is explained, read the
+routed shift hold with ``verify --timing`` and sign-off before you rely on
+the hops left to the flow.
+
+Each hop still open is listed with one of these reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Reason
+     - Meaning and action
+   * - ``N ps after the flow's hold repair, below the margin of M ps``
+     - The flow's repair did not bring the hop to the margin in the shift
+       mode. Read the hop in sign-off's shift-mode hold report after routing,
+       or run the pass without ``--flow-hold-repair`` so that it repairs the
+       hop itself.
+   * - ``no longer a hop of the chain file``
+     - The two registers no longer follow each other in the chain file. Give
+       the chain file and report of the same reorder run.
+   * - ``the shift view did not time the hop``, ``not timed in the shift view after the flow's repair``
+     - The timer has no hold check at the capturing pin. Look for a clock gate
+       without test control or a case analysis that stops the clock.
 
 The reorder pass rewrites the chain file and the SCANDEF. Hand over the
 reorder's files, not the stitch's, once the pass has run.
@@ -606,15 +869,14 @@ replay
 
 ``replay`` applies a change list to a database without running the placer,
 because the list records every position that legalization gave. It takes
-``--odb F``, ``--changes F`` and ``--out DIR``, and it needs the Liberty of
-both corners although the help lists them as optional. Every line is checked
-against the database before any edit, so a list that does not fit changes
-nothing.
+``--odb F``, ``--changes F`` and ``--out DIR``, and the Liberty of both
+corners, which the Tcl layer reads with the database. LEF files are needed only
+with ``--def``. Every line is checked against the database before any edit,
+so a list that does not fit changes nothing.
 
 .. code-block:: bash
 
    make candidate-stitch-reduced
-   mkdir -p build/guide
    kit=$(flow/candidate_kit.sh tests/cases/link/orfs/config_reduced.mk)
    python3 -m kupang_scan replay $kit --odb build/link-reduced/start/start.odb \
      --changes build/link-reduced/candidate/stitch/link_top.changes.tcl \
@@ -630,13 +892,12 @@ library
 
 ``library`` writes the scan library that the passes derive from Liberty, so
 you can see which cells have a scan twin. It takes ``--lib F ...`` (one or
-more files after one option), ``--out F`` and, for its ``[cells]``, an
-optional ``--config F``. The format is in the specification's section
-*Scan library*.
+more files after one option, or one file after each ``--lib`` as the checks
+take them), ``--out F`` and, for its ``[cells]``, an optional ``--config F``.
+The format is in the specification's section *Scan library*.
 
 .. code-block:: bash
 
-   mkdir -p build/guide
    python3 -m kupang_scan library \
      --lib $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib \
      $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
@@ -761,7 +1022,13 @@ specification gives each format in its own section (*Chain file*, *SCANDEF*,
    * - ``snapshot.json``
      - the snapshot that the planner read
    * - ``work/``
-     - the pass's working files and ``openroad.log``, kept for diagnosis
+     - the pass's working files and ``openroad.log``, kept for diagnosis.
+       With ``--flow-hold-repair`` it also holds the flow view's timing of each
+       plan (``flow_view_1`` and on), and in a session the constraints that
+       the left hops were checked in (``flow.sdc``).
+
+``reorder --check-left`` writes ``DESIGN.check_left.json`` and
+``DESIGN.check_left.txt``, with its timing under ``work/check_left``.
 
 While it runs, a pass writes into ``DIR.staging`` beside the output folder and
 moves the files into ``--out`` only once it has succeeded. A pass that fails in
@@ -782,7 +1049,14 @@ lengths, the registers left off, the lockup latches with the crossing that
 each serves, and the hold paths left open. The JSON report holds the same
 lists under ``figures``, ``left_off``, ``lockups`` and ``open_hold``. The
 reorder pass works from the chain file and lists no registers left off, so
-keep the stitch's report for them.
+its text report always shows ``Registers left off (0)``. Keep the stitch's
+report for them.
+
+A ``stitch --previous`` report adds, after the chains, the chains against the
+previous SCANDEF and the registers dropped and new, under ``previous`` in the
+JSON. A reorder with ``--flow-hold-repair`` adds at its end the flow view (the
+SDC, the number of plans and the hops checked in the last) and the hops not
+left to the flow, under ``flow_view`` and ``not_left_to_flow``.
 
 Registers left off
 ~~~~~~~~~~~~~~~~~~
@@ -857,23 +1131,30 @@ which the names and figures of the hop are filled in.
        buffer of a repair that ran before the pass. Run the pass before timing
        repair.
    * - ``lockup latch INST has nets that the flow buffered``
-     - The latch and both its neighbours keep their places. This reason is
-       not in the specification's table.
+     - The latch and both its neighbours keep their places.
    * - ``the skew needs N ps, more than two delay cells give (M ps)``
      - The clock skew between the two registers is beyond two delay cells.
        The text goes on to say why no lockup latch could go there (next to a
        latch, inside a synchronizer, or no room within 10 um). Look at the
        clock tree between the two registers.
    * - ``the port hop needs N ps, more than two delay cells give (M ps)``
-     - The same, for the hop from a scan-in port to the first register.
+     - The same, for the hop from a scan-in port to the first register or
+       from the last register to a scan-out port.
    * - ``the first register changed from the E1 to the E2 edge, so the old slack does not carry over``
      - The port hop is not predicted. Time it in sign-off.
+   * - ``the last cell changed from OLD to NEW on another edge, so the old slack does not carry over``
+     - The same, for the hop into a scan-out port.
+   * - ``port P is on a net of its own name, which must stay on the port``
+     - The scan-out port has no buffers and its net carries the port's name,
+       so no delay cell can go before it. Let the flow buffer the port, or
+       repair the hop after the pass.
    * - ``N delay cells would break shift setup at the slow corner (S ns of setup slack, D ns of delay)``
      - The setup slack at the slow corner is less than the cells' delay.
    * - ``left to the flow's hold repair, which times hops within one clock``
-     - With ``--flow-hold-repair``, a hop between two registers of one clock.
-       The figure ``hops_left_to_flow`` counts these. Check them after routing
-       with ``verify --timing``.
+     - With ``--flow-hold-repair``, a hop between two registers of one clock
+       that the flow view times alike. The figure ``hops_left_to_flow`` counts
+       these. Check them after the flow's repair with ``reorder
+       --check-left`` and after routing with ``verify --timing``.
    * - ``no room for a delay cell near INST within 10 um``
      - The rows around the capturing register are full. The flow's hold
        repair that follows the pass can fix the hop. The figure
@@ -885,6 +1166,28 @@ which the names and figures of the hop are filled in.
      - The retiming on the edited database finds the hop below the margin.
        Check it after routing with ``verify --timing``.
 
+A hop that the flow view rejects is listed under *Hops not left to the flow*
+with its shift and flow slack and one of these reasons, and the pass repairs
+it as without ``--flow-hold-repair``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Reason
+     - Meaning and action
+   * - ``the flow view has no hold check at PIN from INST``
+     - No hold path from the launching register reaches the pin in the
+       flow's SDC, for example behind an exception or an asynchronous clock
+       group. Nothing to do, unless the flow should time the hop.
+   * - ``the flow view gives N ps of hold slack, more than the shift mode's M ps``
+     - The flow sees more than 1 ps more slack, so its repair would stop
+       short of the margin in the shift mode. Compare the derates,
+       uncertainties and parasitics of the flow's SDC with the shift SDC.
+   * - ``the flow view did not time the hop``
+     - The hop was missing from the list that the flow view timed. Report it
+       as a fault of the tool.
+
 Figures
 ~~~~~~~
 
@@ -893,11 +1196,11 @@ After a stitch, look at ``scannable`` against ``registers``, at ``lengths``
 (L or L+1 each) and at ``lockups``. After a reorder, compare
 ``shift_hold_worst_before_ns`` with ``shift_hold_worst_after_ns`` and read
 ``hops_below_margin_after``, ``delay_cells``, ``registers_moved``,
-``hops_without_room`` and ``hops_left_to_flow``. The reorder report also gives
-some figures that the specification does not list: ``hold_margin_ns``,
-``misses_before_reorder_predicted`` and ``misses_after_reorder_predicted``
-(predicted misses before and after the moves), ``hops_retimed``,
-``hops_untimed_after`` and ``retimed_with`` (the parasitics of the retiming).
+``hops_without_room``, ``hops_left_to_flow`` and ``hops_not_left_to_flow``.
+``port_hops`` and ``scan_out_hops`` count the timed hops at the scan-in and
+scan-out ports. After ``stitch --previous``, read ``registers_changed`` with
+``registers_kept``, ``registers_new`` and ``registers_dropped``, and
+``chains_kept_order`` against ``chains_reordered``.
 
 Judging a result
 ----------------
@@ -1028,8 +1331,9 @@ Every command ends with one of these exit statuses.
    * - 0
      - success, and for a check, no fault found
    * - 1
-     - a check found a fault (``verify``, ``shift-bench``, ``scan-wire``), or
-       OpenROAD failed in a way that is no input error
+     - a check found a fault (``verify``, ``shift-bench``, ``scan-wire``,
+       ``reorder --check-left``), the flow view still rejected a left hop
+       after three plans, or OpenROAD failed in a way that is no input error
    * - 2
      - bad or unsupported input, including a wrong option. Nothing was
        written to ``--out`` and no input file was changed.
@@ -1057,22 +1361,48 @@ inside OpenROAD, the last line says so and names the kept log.
    * - Message
      - Status
      - What to do
-   * - ``no design given (--odb, or --def with --verilog)``, ``no shift SDC given`` and the like
+   * - ``the following arguments are required: --lef, --lib-fast, ...``, ``no design given (--odb, or --def with --verilog)`` and the like
      - 2
-     - Give the missing option.
-   * - ``the folder above --out DIR does not exist``
+     - Give the missing options. A ``kit`` variable that is not set in your
+       shell leaves out every LEF and Liberty file.
+   * - ``--out DIR lies under F, which is not a folder``, ``--out DIR cannot be made, because F is not writable``
      - 2
-     - Make the parent folder first.
+     - Choose an output folder under one that you can write.
    * - ``scan configuration F: ...`` (a missing or unknown key, ``4 scan_in ports for 3 chains``, a pattern that matches no instance)
      - 2
      - Correct the configuration.
    * - ``scan-in port P is not a port of DESIGN``, ``test control 'P' is not a port of the design``
      - 2
      - Name the ports as the database has them.
-   * - ``DESIGN already holds ks_..., so it has been stitched before; give stitch --previous instead``
+   * - ``DESIGN already holds ks_..., so it has been stitched before; ...`` (``stitch``), ``DESIGN already holds ks_..., which an earlier pass added; ...`` (``stitch --previous``)
      - 2
-     - Run the stitch on the unstitched database. ``stitch --previous`` is
-       not built yet.
+     - Both stitches run on a database that no pass has edited. Give the
+       start database, or after a netlist drop the new one, and the SCANDEF
+       of the last run with ``--previous``.
+   * - ``previous SCANDEF F is of design X, not of Y``, ``previous SCANDEF F holds N chains, the configuration M``, ``no register of previous SCANDEF F is an instance of DESIGN``, ``N of the M registers of previous SCANDEF F are not in DESIGN, more than 50%, ...``
+     - 2
+     - Give the SCANDEF of this block, written for the same number of chains.
+   * - ``previous SCANDEF F: chain C starts at P, which is not a scan_in port of the configuration``, ``... runs from P to Q, but the configuration pairs P with R``, ``... two chains start at P``
+     - 2
+     - Keep the scan ports of the configuration, in the same pairs, as in the
+       run that wrote the SCANDEF.
+   * - ``previous SCANDEF F: chain C has a FLOATING group, so its order is not known``, ``previous SCANDEF F names INST twice``
+     - 2
+     - Give the SCANDEF that the reorder wrote, without edits.
+   * - ``previous SCANDEF F puts INST on a chain, but in DESIGN it is a KIND (MASTER), not a register``
+     - 2
+     - A cell of the new netlist has taken a register's old name. Give that
+       cell another name.
+   * - ``--keep-order-margin P is outside 0 to 100 percent``, ``--keep-order-margin is given without --previous``
+     - 2
+     - Give a margin from 0 to 100, together with ``--previous``.
+   * - ``--flow-hold-repair needs the flow's SDC (--sdc-flow), ...``, ``--sdc-flow is given without --flow-hold-repair``
+     - 2
+     - Give both options or neither.
+   * - ``--check-left needs the report of the reorder pass (--report)``, ``--report is given without --check-left``, ``--check-left takes neither --flow-hold-repair nor --sdc-flow``
+     - 2
+     - Give the check the reorder's report and chain file, without the
+       options of the pass.
    * - ``N registers behind a clock gate show no shift clock, for example ...``
      - 2
      - The shift SDC holds a clock gate's enable, most often through case
@@ -1093,9 +1423,11 @@ inside OpenROAD, the last line says so and names the kept log.
    * - ``the chain file is for X, the database holds Y``, ``chain cell INST is a MASTER, not a scan flop``
      - 2
      - Give ``reorder`` the chain file of the stitch that made this database.
-   * - ``Liberty for both the fast and the slow corner is required``
-     - 2
-     - Give ``--lib-fast`` and ``--lib-slow``, to ``replay`` too.
+   * - ``the flow view still rejects N hops left to it after 3 rounds``
+     - 1
+     - The lines before it name each rejected hop with its reason (``not
+       left to the flow: A to B, ...``). Correct the flow's SDC, or run the
+       pass without ``--flow-hold-repair``.
    * - ``row R segment [X0, X1] um cannot take N new cells ...``
      - 3
      - The rows near a macro or in a dense region lack room for the larger
@@ -1125,8 +1457,19 @@ Limits
 The open items of the tool are listed with their reasons in the README's
 known issues. These are the ones that a block owner meets first.
 
-- ``stitch --previous`` is not built, so a netlist drop needs a fresh stitch
-  and reorder.
+- The specification compares the kept chains of ``stitch --previous`` with a
+  plain stitch of the drop, and gives ``reorder`` a ``--previous`` option
+  that keeps the registers of the SCANDEF on their chains. Neither is built
+  yet. Each chain is judged against its own margin only, and a reorder after
+  the incremental stitch may swap a kept register to another chain of its
+  domain without reporting it. On the reduced link controller's drop the
+  chains written cost 11% more estimated wire than a plain stitch of the
+  drop, and 804 of the 1,028 kept registers changed chain or position.
+- On the reduced link controller, ``reorder --check-left`` finds 9 of the 26
+  hops that the pass left to the flow below the 10 ps margin after the
+  flow's repair, while the flow's log gives 10.06 ps as its worst hold slack.
+  The cause is not found, so the link controller's flow does not source
+  ``flow/reorder_post_repair.tcl``.
 - A configuration holds at most one pre-ordered segment.
 - The passes know ASAP7 as installed. The scan library is derived from its
   Liberty, the default lockup latches are ``DLLx1`` and ``DHLx1``, and the
@@ -1134,16 +1477,14 @@ known issues. These are the ones that a block owner meets first.
 - The stitch leaves shift hold at the scan-in ports to the flow, whose own
   SDC may not time those hops against the register's clock. The reorder pass
   times and repairs them, to twice ``hold_ns``.
-- The reorder pass does not time the hop to a scan-out port, so a hold miss
-  there is left to the flow's repair.
 - The reorder pass sizes delay cells from the Liberty tables, not with the
   timer, and places them only within 10 um of the capturing register. A hop
   without room there is left to the flow's hold repair.
-- The reorder pass's delay cells and moves cost routed scan wire. On the
-  full-size link controller the reorder branch routed more scan wire than
-  the baseline, while the stitch-only branch routed less. Those full-size
-  runs predate ``--flow-hold-repair``.
+- The reorder pass's own delay cells cost about three times the routed
+  detour of a flow hold buffer. Without ``--flow-hold-repair`` the full-size
+  link controller's reorder branch routed more scan wire than the baseline.
+  The release flow, with the option, routed 10.2% less.
 - The synchronizer search takes any input port as a possible asynchronous
   source. A false run longer than a balanced chain stops the stitch with exit
   status 3.
-- The functional SDC is required but not read by the present passes.
+- No pass reads the functional SDC yet.
