@@ -27,5 +27,6 @@ override BRANCH_FILES_grt = $(filter %route.tcl %grt.tcl,$(BRANCH_HOOKS)) $(ROOT
 # Sign-off and release
 override NOISE_SIGNOFF_FILES = $(sort $(wildcard $(ROOT)/signoff/aes_gcm*.toml $(ROOT)/signoff/aes_gcm*.json \
   $(ROOT)/tests/cases/aes_gcm/sdc/*.sdc))
+override RELEASE_LOCKUP_ARGS = --clock clk=1.46 --clock key_clk=2.92 --reset rst_n=0 --reset key_rst_n=0
 override RELEASE_BAND_full = $(ROOT)/runs/aes_gcm/noise/band_full.md
 override RELEASE_BAND_reduced = $(ROOT)/runs/aes_gcm/noise/band_reduced.md
