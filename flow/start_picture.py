@@ -20,6 +20,17 @@ COLORS = {
     "no_twin": (140, 86, 75),
 }
 
+# Colours for the clocks of other blocks, in order of first sight
+PALETTE = [(31, 119, 180), (44, 160, 44), (214, 39, 40), (255, 127, 14), (23, 190, 207), (188, 189, 34)]
+
+
+def colour(kind):
+    if kind not in COLORS and kind.endswith((" rise", " fall")):
+        used = [COLORS[name] for name in COLORS if name.endswith((" rise", " fall"))]
+        free = [entry for entry in PALETTE if entry not in used] or PALETTE
+        COLORS[kind] = free[0]
+    return COLORS.get(kind, COLORS["no_twin"])
+
 
 def write_png(path, width, height, pixels):
     rows = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
@@ -107,14 +118,14 @@ def main():
         else:
             kind = clock_of(inst) or "no_twin"
         counts[kind] = counts.get(kind, 0) + 1
-        fill(inst.getBBox(), COLORS.get(kind, COLORS["no_twin"]))
+        fill(inst.getBBox(), colour(kind))
     for inst in block.getInsts():
         if inst.getMaster().getName().startswith("ICG"):
             fill(inst.getBBox(), COLORS["gate"], 0.3)
 
     write_png(png_path, width, height, pixels)
     for kind in sorted(counts):
-        print(f"  {kind:14s} {counts[kind]:7d}  colour {COLORS.get(kind, COLORS['no_twin'])}")
+        print(f"  {kind:14s} {counts[kind]:7d}  colour {colour(kind)}")
     print(f"Wrote {png_path}")
 
 
