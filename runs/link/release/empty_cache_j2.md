@@ -24,11 +24,10 @@ The functional rows fail for the same reason as in the release 1.0 record:
 no noise band was ever run at the reduced size, so the table cannot judge
 them. The scan-wire row was already a miss at release 1.0 (known issue 17,
 1,792 against 1,782 um at commit ffde142). Here the baseline routed 69 um
-shorter and the release flow 20 um longer than in that record. The baseline's
-stage keys are those of release 1.0, so the baseline's difference comes from
-the machine or the run, not the inputs; the release flow's tool has changed
-since (the flow-view check and the scan-out hop). This was not investigated
-further.
+shorter and the release flow 20 um longer than in that record. Whether the
+reduced baseline's stage keys at ffde142 equal those of this commit was not
+checked. The release flow's tool has changed since (the flow-view check and
+the scan-out hop). The difference was not investigated further.
 
 The full-size target was not rerun from an empty cache in this session. Its
 start and branches are too long to run beside the AES-GCM and drop runs.
