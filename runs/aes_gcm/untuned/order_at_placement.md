@@ -19,8 +19,8 @@ file. The stitch is the released tool's (KUPANG_RELEASE=9b979b9).
 | Stitch, released tool | 7,027.9 um | 6,066.5 um | 7, of 623 and 624 |
 
 The stitch's order is 22% shorter than the stock order here, so the cause of
-known issue 17 (the clock-net weight that lengthens the order on a block
-where few registers share a clock gate) does not bind on this block. The
+known issue 17 (the clock-net weight that lengthened the order on the
+reduced link controller) does not bind on this block. The
 stitch's own estimate in its report is 7,037.5 um. The two sets of positions
 differ slightly (legalized after the stock insertion, unlegalized start
 positions for the stitch), which the comparison does not correct for.
