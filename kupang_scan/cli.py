@@ -87,6 +87,9 @@ def build_parser(chosen=None):
                               "that --report left to it in the shift mode")
     reorder.add_argument("--report", metavar="F",
                          help="with --check-left, the report of the reorder pass")
+    reorder.add_argument("--previous", metavar="F",
+                         help="the SCANDEF that stitch --previous read; no register of it "
+                              "is swapped off its chain")
 
     for name, module_name, summary in DELEGATED:
         delegated = commands.add_parser(name, help=summary, conflict_handler="resolve")
@@ -305,7 +308,13 @@ def run_reorder(args):
     load_chain_file(inputs["chains"])
     inputs["wire_rc"] = wire_rc(inputs)
     if args.check_left:
+        if args.previous:
+            raise InputError("--check-left takes no --previous")
         return run_check_left(args, inputs, out)
+    inputs["previous"] = need_file(args.previous, "previous SCANDEF") if args.previous else None
+    if inputs["previous"]:
+        from .writers import read_scandef
+        read_scandef(inputs["previous"])
     if args.report:
         raise InputError("--report is given without --check-left")
     if args.sdc_flow and not args.flow_hold_repair:
@@ -440,7 +449,8 @@ def run_plan(args):
             from .flow_view import read_flow_view
             not_left = read_flow_view(need_file(args.flow_view, "flow view"))
         plan = plan_reorder(snapshot, library, config, chain_data,
-                            flow_hold_repair=args.flow_hold_repair, not_left=not_left)
+                            flow_hold_repair=args.flow_hold_repair, not_left=not_left,
+                            previous=previous)
     else:
         plan = plan_stitch(snapshot, library, config, previous=previous,
                            keep_order_margin=args.keep_order_margin)

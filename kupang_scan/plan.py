@@ -105,13 +105,12 @@ def plan_stitch(snapshot, library, config, previous=None, report=show, keep_orde
     in_points = [(snapshot.ports[name].x, snapshot.ports[name].y) for name in config.scan_in]
     out_points = [(snapshot.ports[name].x, snapshot.ports[name].y) for name in config.scan_out]
     weight = clock_net_weight(snapshot.dbu)
+    chains = arrange_fresh(snapshot, config, registers, runs, segment, in_points, out_points,
+                           distance, weight, progress)
     if previous:
         chains, section, previous_figures, earlier = arrange_previous(
             previous, snapshot, library, config, registers, left_off, runs, segment,
-            in_points, out_points, distance, weight, keep_order_margin, progress)
-    else:
-        chains = arrange_fresh(snapshot, config, registers, runs, segment, in_points,
-                               out_points, distance, weight, progress)
+            in_points, out_points, distance, weight, keep_order_margin, chains, progress)
 
     # add lockup latches
     names = Names(snapshot.nets, snapshot.instances)

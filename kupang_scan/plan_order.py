@@ -239,14 +239,14 @@ def centre(units):
     return (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
 
 
-def order_chain(units, scan_in_point, scan_out_point, distance, weight=0):
+def order_chain(units, scan_in_point, scan_out_point, distance, weight=0, keep_order=False):
     groups = group_by_domain(units)
     ordered = []
     start, start_net = scan_in_point, None
     for index, group in enumerate(groups):
         end = centre(groups[index + 1]) if index + 1 < len(groups) else scan_out_point
-        group_order = order_units(group, start, end, distance, weight=weight,
-                                  start_net=start_net)
+        group_order = order_units(group, start, end, distance, keep_order=keep_order,
+                                  weight=weight, start_net=start_net)
         ordered.append(group_order)
         start, start_net = group_order[-1].tail
     return ordered
@@ -283,6 +283,20 @@ def keep_sync_inside(groups, distance, start_point=None, weight=0):
             if best is None or added < best[0]:
                 best = (added, slot)
         last_group.insert(best[1], unit)
+
+
+# Cost of a path as the stitch orders it, with the clock-net weight
+def path_cost(units, start, end, distance, weight):
+    cost = hop_cost(distance, weight)
+    total = 0
+    point = (start, None)
+    for unit in units:
+        total += cost(point, unit.head)
+        registers = unit.registers
+        for a, b in zip(registers, registers[1:]):
+            total += cost((a.point, a.clock_net), (b.point, b.clock_net))
+        point = unit.tail
+    return total + cost(point, (end, None))
 
 
 # Measure wire by distance alone, without the clock-net weight

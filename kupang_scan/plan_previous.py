@@ -5,9 +5,10 @@ from bisect import bisect_left
 from collections import deque
 
 from .errors import InputError, PlanningError
-from .geometry import BucketGrid
+from .geometry import BucketGrid, manhattan
 from .plan_model import Chain
-from .plan_order import hop_cost, keep_sync_inside, order_chain, order_units, path_length
+from .plan_order import (hop_cost, keep_sync_inside, order_chain, order_units, path_cost,
+                         path_length)
 from .plan_partition import build_units, chain_lengths, domain_key
 from .plan_select import OWN_PREFIXES
 from .writers import read_scandef
@@ -15,7 +16,12 @@ from .writers import read_scandef
 DEFAULT_MARGIN_PCT = 5.0
 MISSING_SHARE = 0.5
 NEIGHBOURS = 8
+NET_NEIGHBOURS = 4
+SHORTLIST = 4
+EXCHANGE_ROUNDS = 8
+DIRECT_SEARCH = 32
 GONE = "not in the design"
+OFF_CHAIN = "not on a chain"
 
 
 def plain(name):
@@ -28,6 +34,24 @@ def check_margin(margin):
     if not 0 <= margin <= 100:
         raise InputError(f"--keep-order-margin {margin} is outside 0 to 100 percent")
     return float(margin)
+
+
+# A bucket grid of one point, or of points that coincide, has buckets one dbu
+# wide and then searches ring by ring out to a far query point, so small sets
+# are searched directly.
+class Nearest:
+
+    def __init__(self, points):
+        self.points = points
+        self.grid = BucketGrid(points) if len(points) > DIRECT_SEARCH else None
+
+    def __call__(self, point, count):
+        count = min(count, len(self.points))
+        if self.grid is not None:
+            return self.grid.nearest(point, count)
+        ranked = sorted(range(len(self.points)),
+                        key=lambda index: (manhattan(point, self.points[index]), index))
+        return ranked[:count]
 
 
 def check_unstitched(snapshot):
@@ -168,8 +192,8 @@ class Arrangement:
     def length(self, index):
         return sum(unit.size for unit in self.orders[index])
 
-    def ends(self, index, slot):
-        order = self.orders[index]
+    def ends(self, index, slot, order=None):
+        order = self.orders[index] if order is None else order
         left = order[slot - 1].tail if slot > 0 else (self.in_points[index], None)
         right = order[slot].head if slot < len(order) else (self.out_points[index], None)
         return left, right
@@ -198,13 +222,28 @@ class Arrangement:
                     found.append((index, slot, unit))
         return found
 
+    # Look beside the nearest places and the nearest places on the unit's own
+    # clock net, which the weight can make cheaper though they lie further.
     def best_slots(self, units, places):
-        grid = BucketGrid([unit.entry for _, _, unit in places])
+        finder = Nearest([unit.entry for _, _, unit in places])
+        by_net = {}
+        for number, (_, _, unit) in enumerate(places):
+            by_net.setdefault(unit.head[1], []).append(number)
+        net_finders = {}
         chosen = []
         for unit in units:
+            near = finder(unit.entry, NEIGHBOURS)
+            net = unit.head[1]
+            if net in by_net:
+                if net not in net_finders:
+                    numbers = by_net[net]
+                    net_finders[net] = (numbers, Nearest([places[number][2].entry
+                                                          for number in numbers]))
+                numbers, net_finder = net_finders[net]
+                near += [numbers[found] for found in net_finder(unit.entry, NET_NEIGHBOURS)]
             best = None
-            for near in grid.nearest(unit.entry, NEIGHBOURS):
-                index, slot, _ = places[near]
+            for number in near:
+                index, slot, _ = places[number]
                 for candidate in (slot, slot + 1):
                     added = self.insertion_cost(index, candidate, unit)
                     if best is None or added < best[0]:
@@ -232,6 +271,92 @@ class Arrangement:
         slot = self.segment_slot(index, domain)
         self.insert(units, [(index, slot)] * len(units))
 
+    def place_units(self, index, units):
+        by_domain = {}
+        for unit in units:
+            by_domain.setdefault(unit.domain, []).append(unit)
+        for domain in sorted(by_domain, key=domain_key):
+            places = self.places(domain, chains={index})
+            if not places:
+                self.add_segment(index, by_domain[domain])
+                continue
+            chosen = self.best_slots(by_domain[domain], places)
+            self.insert(by_domain[domain], [(chain, slot) for _, chain, slot in chosen])
+
+
+# Gathering of new registers
+
+def new_runs(order, new):
+    runs = []
+    start = None
+    for slot, unit in enumerate(order):
+        fits = id(unit) in new and unit.kind == "single"
+        if start is not None and not (fits and unit.head[1] == order[start].head[1]
+                                      and unit.domain == order[start].domain):
+            runs.append((start, slot))
+            start = None
+        if fits and start is None:
+            start = slot
+    if start is not None:
+        runs.append((start, len(order)))
+    return runs
+
+
+def best_relocation(arrangement, index, start, end):
+    order = arrangement.orders[index]
+    cost = arrangement.cost
+    run = order[start:end]
+    left = arrangement.ends(index, start)[0]
+    right = arrangement.ends(index, end)[1]
+    net, domain = run[0].head[1], run[0].domain
+    if all(side[1] in (None, net) for side in (left, right)):
+        return None
+    gain = cost(left, run[0].head) + cost(run[-1].tail, right) - cost(left, right)
+    if gain <= 0:
+        return None
+
+    # look beside the nearest units of the run's clock net and domain
+    rest = order[:start] + order[end:]
+    slots = [slot for slot, unit in enumerate(rest)
+             if unit.domain == domain and net in (unit.head[1], unit.tail[1])]
+    if not slots:
+        return None
+    finder = Nearest([rest[slot].entry for slot in slots])
+    near = {slots[found] for point in (run[0].entry, run[-1].exit)
+            for found in finder(point, NEIGHBOURS)}
+    best = None
+    for slot in sorted(near):
+        for candidate in (slot, slot + 1):
+            before, after = arrangement.ends(index, candidate, rest)
+            base = cost(before, after)
+            for reverse in (False, True):
+                first, last = (run[-1], run[0]) if reverse else (run[0], run[-1])
+                added = cost(before, first.head) + cost(last.tail, after) - base
+                change = added - gain
+                if change < 0 and (best is None or change < best[0]):
+                    best = (change, candidate, reverse)
+    if best is None:
+        return None
+    _, candidate, reverse = best
+    moved = run[::-1] if reverse else run
+    return rest[:candidate] + moved + rest[candidate:]
+
+
+def gather_new(arrangement, index, new):
+    # Every move lowers the chain's cost, and the count of moves is bounded as well.
+    limit = 4 * sum(1 for unit in arrangement.orders[index] if id(unit) in new) + 10
+    moves = 0
+    while moves < limit:
+        for start, end in new_runs(arrangement.orders[index], new):
+            changed = best_relocation(arrangement, index, start, end)
+            if changed is not None:
+                arrangement.orders[index] = changed
+                moves += 1
+                break
+        else:
+            return moves
+    return moves
+
 
 # Placement of new units
 
@@ -251,7 +376,12 @@ def place_new(arrangement, new_units):
             continue
         chosen = arrangement.best_slots(units, places)
         arrangement.insert(units, [(index, slot) for _, index, slot in chosen])
-    return opened
+
+    # join new registers of one clock net where that costs less
+    new = {id(unit) for unit in new_units}
+    gathered = sum(gather_new(arrangement, index, new)
+                   for index in range(len(arrangement.orders)))
+    return opened, gathered
 
 
 # Rebalancing
@@ -308,10 +438,26 @@ def shortest_path(arrangement, surplus, deficit):
     return None, spare
 
 
-def pick_units(arrangement, source, domain, count, score):
+def box_of(points):
+    xs = [point[0] for point in points]
+    ys = [point[1] for point in points]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+def to_box(point, box):
+    x0, y0, x1, y1 = box
+    return max(x0 - point[0], 0, point[0] - x1) + max(y0 - point[1], 0, point[1] - y1)
+
+
+# Only the candidates nearest the target chain are scored exactly, because a
+# search from a point far outside a bucket grid walks every ring on the way.
+def pick_units(arrangement, source, domain, count, score, rough):
     order = arrangement.orders[source]
-    candidates = [(score(slot, unit), slot) for slot, unit in enumerate(order)
-                  if unit.kind == "single" and unit.domain == domain]
+    slots = [slot for slot, unit in enumerate(order)
+             if unit.kind == "single" and unit.domain == domain]
+    slots = heapq.nsmallest(SHORTLIST * count + NEIGHBOURS, slots,
+                            key=lambda slot: (rough(order[slot]), slot))
+    candidates = [(score(slot, order[slot]), slot) for slot in slots]
     picked = heapq.nsmallest(count, candidates)
     slots = sorted(slot for _, slot in picked)
     units = [order[slot] for slot in slots]
@@ -322,20 +468,24 @@ def pick_units(arrangement, source, domain, count, score):
 
 def move(arrangement, source, target, domain, count, kept):
     places = arrangement.places(domain, chains={target})
-    grid = BucketGrid([unit.entry for _, _, unit in places])
+    finder = Nearest([unit.entry for _, _, unit in places])
 
     # prefer new registers, then the cheapest move
     def score(slot, unit):
         best = None
-        for near in grid.nearest(unit.entry, 2):
+        for near in finder(unit.entry, 2):
             _, place, _ = places[near]
             for candidate in (place, place + 1):
                 added = arrangement.insertion_cost(target, candidate, unit)
                 best = added if best is None else min(best, added)
-        is_kept = any(register.name in kept for register in unit.registers)
-        return (is_kept, best - arrangement.removal_gain(source, slot))
+        return (is_kept(unit), best - arrangement.removal_gain(source, slot))
 
-    units = pick_units(arrangement, source, domain, count, score)
+    def is_kept(unit):
+        return any(register.name in kept for register in unit.registers)
+
+    box = box_of([unit.entry for _, _, unit in places])
+    units = pick_units(arrangement, source, domain, count, score,
+                       lambda unit: (is_kept(unit), to_box(unit.entry, box)))
     chosen = arrangement.best_slots(units, arrangement.places(domain, chains={target}))
     arrangement.insert(units, [(index, slot) for _, index, slot in chosen])
     return units
@@ -344,16 +494,18 @@ def move(arrangement, source, target, domain, count, kept):
 def open_segment(arrangement, source, target, count):
     spare = movable(arrangement, source)
     domain = max(sorted(spare, key=domain_key), key=lambda item: spare[item])
-    grid = BucketGrid([unit.entry for unit in arrangement.orders[target]])
     points = [unit.entry for unit in arrangement.orders[target]]
+    finder = Nearest(points)
 
     # take the registers nearest the short chain
     def score(slot, unit):
-        nearest = grid.nearest(unit.entry, 1)
+        nearest = finder(unit.entry, 1)
         reach = arrangement.distance(unit.entry, points[nearest[0]]) if nearest else 0
         return (reach - arrangement.removal_gain(source, slot),)
 
-    units = pick_units(arrangement, source, domain, count, score)
+    box = box_of(points) if points else None
+    units = pick_units(arrangement, source, domain, count, score,
+                       lambda unit: to_box(unit.entry, box) if box else 0)
     arrangement.add_segment(target, units)
     return units
 
@@ -405,23 +557,194 @@ def changed_registers(chains, kept):
     changed = {}
     for chain in chains:
         stayed = []
-        count = 0
+        arrived = 0
         for register in chain.registers:
             home = kept.get(register.name)
             if home is None:
                 continue
             if home[0] != chain.index:
-                count += 1
+                arrived += 1
             else:
                 stayed.append(home[1])
-        changed[chain.index] = count + len(stayed) - longest_increasing(stayed)
+        changed[chain.index] = (arrived, len(stayed) - longest_increasing(stayed))
     return changed
+
+
+def total_cost(chains, in_points, out_points, distance, weight):
+    return sum(path_cost(chain.units, in_points[chain.index], out_points[chain.index], distance,
+                         weight) for chain in chains)
+
+
+# Order of each chain
+
+# A chain that exchanges changed is ordered again from its last fresh order, so
+# that the search starts from an order as good and the totals of two rounds
+# differ by the exchanges rather than by the search.
+class Choice:
+
+    def __init__(self, units, in_point, out_point, distance, weight, margin, earlier=None):
+        kept_groups = group_runs(units)
+        if kept_groups:
+            keep_sync_inside(kept_groups, distance, in_point, weight)
+        kept_order = [unit for group in kept_groups for unit in group]
+        if not units:
+            fresh_groups = []
+        elif earlier is None:
+            fresh_groups = order_chain(units, in_point, out_point, distance, weight)
+        else:
+            start = seeded_order(earlier.fresh_order, units, hop_cost(distance, weight),
+                                 in_point, out_point)
+            fresh_groups = order_chain(start, in_point, out_point, distance, weight,
+                                       keep_order=True)
+        if fresh_groups:
+            keep_sync_inside(fresh_groups, distance, in_point, weight)
+        fresh_order = [unit for group in fresh_groups for unit in group]
+        self.fresh_order = fresh_order
+        self.kept_cost = path_cost(kept_order, in_point, out_point, distance, weight)
+        self.fresh_cost = path_cost(fresh_order, in_point, out_point, distance, weight)
+        self.kept_wire = path_length(kept_order, in_point, out_point, distance)
+        self.fresh_wire = path_length(fresh_order, in_point, out_point, distance)
+        self.keep = self.kept_cost <= self.fresh_cost * (1 + margin / 100)
+        self.order = kept_order if self.keep else fresh_order
+        self.cost = self.kept_cost if self.keep else self.fresh_cost
+
+
+def seeded_order(earlier, units, cost, in_point, out_point):
+    present = {id(unit) for unit in units}
+    order = [unit for unit in earlier if id(unit) in present]
+    held = {id(unit) for unit in order}
+    for unit in units:
+        if id(unit) in held:
+            continue
+
+        # put an arriving unit at the cheapest slot beside the nearest of its domain
+        slots = [slot for slot, other in enumerate(order) if other.domain == unit.domain]
+        if not slots:
+            keys = [domain_key(other.domain) for other in order]
+            order.insert(bisect_left(keys, domain_key(unit.domain)), unit)
+            continue
+        finder = Nearest([order[slot].entry for slot in slots])
+        best = None
+        for found in finder(unit.entry, NEIGHBOURS):
+            for slot in (slots[found], slots[found] + 1):
+                left = order[slot - 1].tail if slot > 0 else (in_point, None)
+                right = order[slot].head if slot < len(order) else (out_point, None)
+                added = cost(left, unit.head) + cost(unit.tail, right) - cost(left, right)
+                if best is None or added < best[0]:
+                    best = (added, slot)
+        order.insert(best[1], unit)
+    return order
+
+
+def group_runs(units):
+    groups = []
+    for unit in units:
+        if groups and groups[-1][0].domain == unit.domain:
+            groups[-1].append(unit)
+        else:
+            groups.append([unit])
+    return groups
+
+
+# Exchanges toward the plain stitch
+
+def exchange_pairs(arrangement, plain_home):
+    members = {}
+    for index, order in enumerate(arrangement.orders):
+        for unit in order:
+            members.setdefault((index, unit.domain), []).append(unit)
+    finders = {key: Nearest([unit.entry for unit in units]) for key, units in members.items()}
+
+    # cost to the two nearest registers of the domain on a chain
+    def local(unit, index):
+        key = (index, unit.domain)
+        units = members[key]
+        near = [units[found] for found in finders[key](unit.entry, 3)
+                if units[found] is not unit][:2]
+        return sum(arrangement.cost(unit.tail, other.head) for other in near)
+
+    groups = {}
+    for index, order in enumerate(arrangement.orders):
+        for unit in order:
+            target = plain_home.get(unit.registers[0].name)
+            if unit.kind != "single" or target is None or target == index:
+                continue
+            if (target, unit.domain) not in members:
+                continue
+            gain = local(unit, index) - local(unit, target)
+            groups.setdefault((index, target, unit.domain), []).append((gain, unit))
+
+    # pair opposite moves in order of gain, so every length is kept
+    pairs = []
+    for (source, target, domain), forward in groups.items():
+        backward = groups.get((target, source, domain))
+        if source > target or not backward:
+            continue
+        forward.sort(key=lambda item: (-item[0], item[1].registers[0].name))
+        backward.sort(key=lambda item: (-item[0], item[1].registers[0].name))
+        for (first_gain, first), (second_gain, second) in zip(forward, backward):
+            if first_gain + second_gain <= 0:
+                break
+            pairs.append((first_gain + second_gain, source, first, target, second))
+    pairs.sort(key=lambda pair: (-pair[0], pair[2].registers[0].name))
+    return pairs
+
+
+def apply_exchanges(arrangement, pairs):
+    leaving = set()
+    arriving = {}
+    for _, source, first, target, second in pairs:
+        leaving.update((id(first), id(second)))
+        arriving.setdefault(target, []).append(first)
+        arriving.setdefault(source, []).append(second)
+    for index in arriving:
+        arrangement.orders[index] = [unit for unit in arrangement.orders[index]
+                                     if id(unit) not in leaving]
+    for index in sorted(arriving):
+        arrangement.place_units(index, arriving[index])
+    return set(arriving)
+
+
+def exchange(arrangement, choices, choose, plain_chains, plain_cost, margin, dbu, progress):
+    plain_home = {register.name: chain.index for chain in plain_chains
+                  for register in chain.registers}
+    limit = plain_cost * (1 + margin / 100)
+    exchanged = set()
+    share = 1
+    for _ in range(EXCHANGE_ROUNDS):
+        kept_cost = sum(choice.cost for choice in choices)
+        if kept_cost <= limit:
+            break
+        pairs = exchange_pairs(arrangement, plain_home)
+        if not pairs:
+            break
+
+        # take the largest savings until they cover this round's share of the excess
+        need = (kept_cost - limit) * share
+        taken = []
+        covered = 0
+        for pair in pairs:
+            taken.append(pair)
+            covered += pair[0]
+            if covered >= need:
+                break
+        for index in apply_exchanges(arrangement, taken):
+            choices[index] = choose(index, choices[index])
+        for _, _, first, _, second in taken:
+            exchanged.update(register.name for register in first.registers + second.registers)
+        share *= 2
+        after = sum(choice.cost for choice in choices)
+        progress(f"exchanged {2 * len(taken)} registers toward the plain stitch, kept chains "
+                 f"cost {after / dbu:.1f} um against {limit / dbu:.1f} um")
+        if after >= kept_cost:
+            break
+    return exchanged
 
 
 # Arrangement from the earlier chains
 
 def arrange_previous(path, snapshot, library, config, registers, left_off, runs, segment,
-                     in_points, out_points, distance, weight, margin, progress):
+                     in_points, out_points, distance, weight, margin, plain_chains, progress):
     margin = check_margin(margin)
     previous = read_previous(path, snapshot, config)
     kept, dropped = match_members(previous, snapshot, library, registers, left_off)
@@ -444,78 +767,151 @@ def arrange_previous(path, snapshot, library, config, registers, left_off, runs,
                                            key=lambda unit: domain_key(unit.domain))
 
     # take in new registers and rebalance
-    opened = place_new(arrangement, new_units)
+    opened, gathered = place_new(arrangement, new_units)
     moved, added = rebalance(arrangement, len(registers), kept)
     moved_kept = sum(1 for unit in moved for register in unit.registers
                      if register.name in kept)
-    progress(f"placed {sum(unit.size for unit in new_units)} new registers, "
-             f"rebalancing moved {len(moved)} registers ({moved_kept} kept ones) and "
-             f"opened {opened + added} domain segments")
+    progress(f"placed {sum(unit.size for unit in new_units)} new registers with {gathered} "
+             f"moves beside their own clock nets, rebalancing moved {len(moved)} registers "
+             f"({moved_kept} kept ones) and opened {opened + added} domain segments")
 
     # keep or reorder each chain
-    chains = []
+    def choose(index, earlier=None):
+        return Choice(arrangement.orders[index], in_points[index], out_points[index], distance,
+                      weight, margin, earlier)
+
+    choices = [choose(index) for index in range(config.chains)]
+    plain_cost = total_cost(plain_chains, in_points, out_points, distance, weight)
+    plain_wire = sum(path_length(chain.units, in_points[chain.index], out_points[chain.index],
+                                 distance) for chain in plain_chains)
+    kept_cost = sum(choice.cost for choice in choices)
+    progress(f"kept chains cost {kept_cost / snapshot.dbu:.1f} um, a plain stitch "
+             f"{plain_cost / snapshot.dbu:.1f} um")
+
+    # exchange registers toward the plain stitch, or take it
+    exchanged = exchange(arrangement, choices, choose, plain_chains, plain_cost, margin,
+                         snapshot.dbu, progress)
+    kept_cost = sum(choice.cost for choice in choices)
+    take_plain = kept_cost > plain_cost * (1 + margin / 100)
+    if take_plain:
+        chains = plain_chains
+    else:
+        chains = []
+        for index, choice in enumerate(choices):
+            chain = Chain(index, config.scan_in[index], config.scan_out[index])
+            chain.units = choice.order
+            chains.append(chain)
+
+    # compare with the earlier chains
+    changed = changed_registers(chains, kept)
     records = []
-    for index in range(config.chains):
-        units = arrangement.orders[index]
-        chain = Chain(index, config.scan_in[index], config.scan_out[index])
-        kept_groups = group_runs(units)
-        if kept_groups:
-            keep_sync_inside(kept_groups, distance, in_points[index], weight)
-        kept_order = [unit for group in kept_groups for unit in group]
-        fresh_groups = order_chain(units, in_points[index], out_points[index], distance,
-                                   weight) if units else []
-        if fresh_groups:
-            keep_sync_inside(fresh_groups, distance, in_points[index], weight)
-        fresh_order = [unit for group in fresh_groups for unit in group]
-        kept_wire = path_length(kept_order, in_points[index], out_points[index], distance)
-        fresh_wire = path_length(fresh_order, in_points[index], out_points[index], distance)
-        keep = kept_wire <= fresh_wire * (1 + margin / 100)
-        chain.units = kept_order if keep else fresh_order
-        chains.append(chain)
-        records.append({"chain": chain.name, "order": "kept" if keep else "reordered",
-                        "length": chain.length,
-                        "kept": sum(1 for register in chain.registers if register.name in kept),
+    for chain, choice in zip(chains, choices):
+        arrived, out_of_order = changed[chain.index]
+        order = "plain" if take_plain else ("kept" if choice.keep else "reordered")
+        records.append({"chain": chain.name, "order": order, "length": chain.length,
+                        "kept": sum(1 for register in chain.registers
+                                    if register.name in kept),
                         "new": sum(1 for register in chain.registers
                                    if register.name not in kept),
-                        "changed": 0,
-                        "kept_order_um": round(kept_wire / snapshot.dbu, 1),
-                        "fresh_order_um": round(fresh_wire / snapshot.dbu, 1)})
+                        "changed": arrived + out_of_order, "changed_chain": arrived,
+                        "changed_position": out_of_order,
+                        "kept_order_um": round(choice.kept_wire / snapshot.dbu, 1),
+                        "fresh_order_um": round(choice.fresh_wire / snapshot.dbu, 1),
+                        "kept_order_cost_um": round(choice.kept_cost / snapshot.dbu, 1),
+                        "fresh_order_cost_um": round(choice.fresh_cost / snapshot.dbu, 1)})
+    reordered = config.chains if take_plain else sum(1 for choice in choices if not choice.keep)
+    changed_chain = sum(value[0] for value in changed.values())
+    changed_position = sum(value[1] for value in changed.values())
+    taken = "plain" if take_plain else "kept"
+    progress(f"took the {'plain stitch' if take_plain else 'kept chains'}: "
+             f"{config.chains - reordered} chains kept their order within {margin:g}% and "
+             f"{reordered} were reordered, {changed_chain + changed_position} kept registers "
+             f"changed chain or position")
 
-    changed = changed_registers(chains, kept)
-    for record, chain in zip(records, chains):
-        record["changed"] = changed[chain.index]
-    reordered = sum(1 for record in records if record["order"] == "reordered")
-    progress(f"{config.chains - reordered} chains kept their order within {margin:g}% and "
-             f"{reordered} were reordered, {sum(changed.values())} kept registers changed "
-             "chain or position")
-
+    final_cost = total_cost(chains, in_points, out_points, distance, weight)
     new = [{"inst": register.name, "chain": chain.name}
            for chain in chains for register in chain.registers if register.name not in kept]
-    section = {"scandef": path, "keep_order_margin_pct": margin, "chains": records,
-               "dropped": dropped, "new": new}
+    section = {"scandef": path, "keep_order_margin_pct": margin, "taken": taken,
+               "kept_scan_cost_um": round(kept_cost / snapshot.dbu, 1),
+               "plain_scan_cost_um": round(plain_cost / snapshot.dbu, 1),
+               "chains": records, "dropped": dropped, "new": new}
     figures = {"previous_registers": previous.register_count,
                "previous_lockups": previous.lockup_count,
                "registers_kept": len(kept), "registers_dropped": len(dropped),
                "registers_new": len(new), "registers_renamed": 0,
-               "registers_changed": sum(changed.values()),
+               "registers_changed": changed_chain + changed_position,
+               "registers_changed_chain": changed_chain,
+               "registers_changed_position": changed_position,
                "registers_moved_to_balance": len(moved),
+               "registers_exchanged": 0 if take_plain else len(exchanged),
                "domain_segments_added": opened + added,
                "chains_kept_order": config.chains - reordered,
                "chains_reordered": reordered,
-               "keep_order_margin_pct": margin}
+               "keep_order_margin_pct": margin,
+               "scan_cost_um": round(final_cost / snapshot.dbu, 1),
+               "kept_scan_cost_um": round(kept_cost / snapshot.dbu, 1),
+               "plain_scan_cost_um": round(plain_cost / snapshot.dbu, 1),
+               "plain_scan_wire_um": round(plain_wire / snapshot.dbu, 1),
+               "plain_stitch_taken": int(take_plain)}
     return chains, section, figures, previous
-
-
-def group_runs(units):
-    groups = []
-    for unit in units:
-        if groups and groups[-1][0].domain == unit.domain:
-            groups[-1].append(unit)
-        else:
-            groups.append([unit])
-    return groups
 
 
 def lockups_removed(previous, lockups):
     now = {(plain(lockup.launch.name), plain(lockup.capture.name)) for lockup in lockups}
     return sum(1 for hop in previous.lockup_hops if hop not in now)
+
+
+# Reorder against the earlier chains
+
+def reorder_homes(path, snapshot, config, registers):
+    previous = read_previous(path, snapshot, config)
+    on_chains = {plain(name) for name in registers}
+    total = previous.register_count
+    missing = sum(1 for names in previous.members for key in names if key not in on_chains)
+    if total == 0 or missing == total:
+        raise InputError(f"no register of previous SCANDEF {path} is on a chain of the chain "
+                         "file")
+    if missing > MISSING_SHARE * total:
+        raise InputError(f"{missing} of the {total} registers of previous SCANDEF {path} are "
+                         f"on no chain of the chain file, more than {MISSING_SHARE:.0%}, so "
+                         "the file does not belong to these chains")
+    homes = {key: config.scan_in[index]
+             for index, names in enumerate(previous.members) for key in names}
+    return previous, homes
+
+
+def reorder_section(previous, chains, config):
+    by_port = {chain.scan_in: chain.index for chain in chains}
+    on_chains = {plain(register.name): register.name
+                 for chain in chains for register in chain.registers}
+    kept = {}
+    dropped = []
+    for index, names in enumerate(previous.members):
+        home = by_port.get(config.scan_in[index], -1)
+        for rank, key in enumerate(names):
+            if key in on_chains:
+                kept[on_chains[key]] = (home, rank)
+            else:
+                dropped.append({"inst": key, "chain": f"chain{index}", "reason": OFF_CHAIN})
+    changed = changed_registers(chains, kept)
+    records = []
+    for chain in chains:
+        arrived, out_of_order = changed[chain.index]
+        records.append({"chain": chain.name, "length": chain.length,
+                        "kept": sum(1 for register in chain.registers
+                                    if register.name in kept),
+                        "new": sum(1 for register in chain.registers
+                                   if register.name not in kept),
+                        "changed": arrived + out_of_order, "changed_chain": arrived,
+                        "changed_position": out_of_order})
+    new = [{"inst": register.name, "chain": chain.name}
+           for chain in chains for register in chain.registers if register.name not in kept]
+    changed_chain = sum(value[0] for value in changed.values())
+    changed_position = sum(value[1] for value in changed.values())
+    section = {"scandef": previous.path, "chains": records, "dropped": dropped, "new": new}
+    figures = {"previous_registers": previous.register_count, "registers_kept": len(kept),
+               "registers_new": len(new), "registers_dropped": len(dropped),
+               "registers_changed": changed_chain + changed_position,
+               "registers_changed_chain": changed_chain,
+               "registers_changed_position": changed_position}
+    return section, figures

@@ -9,6 +9,7 @@ from .plan import SHIFT_PERIOD_NS, Progress, check_cells, show, width_function
 from .plan_hold import GUARD_SPREADS, DelaySizer, HoldModel, sample
 from .plan_lockup import LockupPlanner, Names, lockup_needed
 from .plan_model import Chain, Lockup, Plan, Register, Unit
+from .plan_previous import plain, reorder_homes, reorder_section
 from .plan_rows import RowRoom
 from .plan_sync import find_runs
 
@@ -132,6 +133,7 @@ class Reorder:
         self.open_port_penalty = OPEN_PORT_HOP_UM * snapshot.dbu
         self.sizer = DelaySizer(library)
         self.chain_data = chain_data
+        self.homes = {}
 
     # Reading the chains
 
@@ -595,12 +597,22 @@ class Reorder:
             other_chain, position = self.where[other.name]
             if other_chain == chain and start <= position < end:
                 targets.update((position, position + 1))
-            elif other.name not in self.fixed:
+            elif other.name not in self.fixed and self.may_leave(register, other):
                 moves.append(("swap", other))
         for target in sorted(targets):
             if start <= target <= end:
                 moves.append(("relocate", target))
         return moves
+
+    # A register on the chain that the previous SCANDEF gives it stays there.
+    def at_home(self, register):
+        home = self.homes.get(plain(register.name))
+        return home is not None and home == self.chains[self.where[register.name][0]].scan_in
+
+    def may_leave(self, register, other):
+        if self.where[register.name][0] == self.where[other.name][0]:
+            return True
+        return not (self.at_home(register) or self.at_home(other))
 
     def arrival(self, register):
         values = register.instance.arrival or {}
@@ -1190,7 +1202,7 @@ class Reorder:
 # repaired by the pass. The search still charges it as the flow's, so that it
 # finds the order on which the flow view was checked.
 def plan_reorder(snapshot, library, config, chain_data, report=show, flow_hold_repair=False,
-                 not_left=None):
+                 not_left=None, previous=None):
     library = check_cells(library, config)
     planner = Reorder(snapshot, library, config, chain_data, report)
     planner.flow_hold_repair = flow_hold_repair
@@ -1205,6 +1217,10 @@ def plan_reorder(snapshot, library, config, chain_data, report=show, flow_hold_r
 
     # read the chains and the timer's hops
     planner.read_chains()
+    if previous:
+        earlier, planner.homes = reorder_homes(previous, snapshot, config, planner.registers)
+        planner.progress(f"read {earlier.register_count} registers of {previous}, which keep "
+                         "their chains")
     planner.read_hops()
     planner.find_fixed()
     planner.find_port_runs()
@@ -1233,6 +1249,12 @@ def plan_reorder(snapshot, library, config, chain_data, report=show, flow_hold_r
                        "slack_ns": None if hop.hold is None else round(hop.hold, 4),
                        "reason": hop.reason} for hop in planner.open_hold]
     plan.figures = planner.figures(before, after)
+    if previous:
+        plan.previous, figures = reorder_section(earlier, chains, config)
+        plan.figures.update(figures)
+        planner.progress(f"{figures['registers_changed_chain']} registers of {previous} are on "
+                         f"another chain and {figures['registers_changed_position']} out of "
+                         "their order")
     plan.figures["runtime_s"] = round(planner.progress.elapsed(), 1)
     planner.progress(f"planned {len(edits)} edits: {len(planner.new_lockups)} lockup latches "
                      f"added, {len(planner.removed_lockups)} removed, "

@@ -274,14 +274,31 @@ def report_text(data, plan=None, rows=None):
     return "\n".join(lines) + "\n"
 
 
+PREVIOUS_COLUMNS = [("chain", "chain"), ("order", "order"), ("length", "length"),
+                    ("kept", "kept"), ("new", "new"), ("changed", "changed"),
+                    ("changed_chain", "on another chain"),
+                    ("changed_position", "out of order"),
+                    ("kept_order_um", "kept order (um)"), ("fresh_order_um", "fresh order (um)"),
+                    ("kept_order_cost_um", "kept order cost (um)"),
+                    ("fresh_order_cost_um", "fresh order cost (um)")]
+
+
 def previous_text(section):
-    lines = ["", f"Chains against {section['scandef']} "
-                 f"(keep-order margin {section['keep_order_margin_pct']:g}%)"]
-    lines += table([(item["chain"], item["order"], item["length"], item["kept"], item["new"],
-                     item["changed"], item["kept_order_um"], item["fresh_order_um"])
-                    for item in section["chains"]],
-                   ("chain", "order", "length", "kept", "new", "changed", "kept order (um)",
-                    "fresh order (um)"))
+    heading = f"Chains against {section['scandef']}"
+    if "keep_order_margin_pct" in section:
+        heading += f" (keep-order margin {section['keep_order_margin_pct']:g}%)"
+    lines = ["", heading]
+    if "taken" in section:
+        taken = "the plain stitch" if section["taken"] == "plain" else "the kept chains"
+        lines.append(f"  Taken: {taken} (kept chains {section['kept_scan_cost_um']} um, "
+                     f"plain stitch {section['plain_scan_cost_um']} um by the stitch's cost)")
+
+    # Show the columns that the pass gives
+    chains = section["chains"]
+    columns = [(key, title) for key, title in PREVIOUS_COLUMNS
+               if chains and all(key in item for item in chains)]
+    lines += table([tuple(item[key] for key, _ in columns) for item in chains],
+                   tuple(title for _, title in columns))
     lines += ["", f"Registers dropped ({len(section['dropped'])})"]
     if section["dropped"]:
         lines += table([(item["inst"], item["chain"], item["reason"])

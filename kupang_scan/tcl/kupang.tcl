@@ -1991,7 +1991,7 @@ proc ks::reorder_in_session {options} {
     write_sdc -no_timestamp $arg(sdc_flow)
     ks::say "wrote the session's constraints to $arg(sdc_flow) as the flow view"
   }
-  foreach key {sdc_shift sdc_flow config library spef_fast spef_slow chains wire_rc} {
+  foreach key {sdc_shift sdc_flow config library spef_fast spef_slow chains wire_rc previous} {
     if {[ks::argument $key] ne ""} {
       dict set pass_args $key [file normalize [ks::argument $key]]
     }
