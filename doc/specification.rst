@@ -1003,12 +1003,12 @@ falling-before-rising rule orders only the registers outside it.
 
 Each new register (or a new synchronizer run, or a new segment) goes into the
 segment of its own domain, at the point of any chain where it adds the least
-cost. A new register then moves next to another register of its own clock
-net, alone or with the new registers of that net beside it, wherever that
-lowers the cost. New registers behind a new clock gate thus join each other
-instead of each sitting between two kept registers with a hop between clock
-nets on either side. A domain that no chain holds yet gets a new segment in
-the shortest chain.
+cost. A new register with a register of another clock net beside it then
+moves next to a register of its own clock net, together with the new
+registers of that net next to it, wherever that lowers the cost. New registers
+behind a new clock gate thus join each other instead of each sitting between
+two kept registers with a hop between clock nets on either side. A domain that
+no chain holds yet gets a new segment in the shortest chain.
 
 Lengths are then rebalanced to L or L+1, with the L+1 chains being those
 that are longest already. Registers move across chain boundaries within one
@@ -1052,11 +1052,13 @@ other chain. Candidates that go in opposite directions between two chains are
 paired in order of gain, so every length is kept, and a pair with a positive
 sum is taken, largest first, until the gains cover the excess over the
 margin. The exchanged registers are inserted at their cheapest point, and the
-chains they touched are ordered again as above. This repeats on the excess
-that remains, with the gains of each round made to cover 1, 2, 4 and so on
-times that excess, for at most eight rounds. If the total is then still above the margin, or no pair has a positive
-gain, the pass takes the plain stitch. The report says which was taken, and
-every kept register that changed chain or position counts as changed.
+chains they touched are ordered again as above, the fresh order starting from
+the chain's last fresh order. This repeats on the excess that remains, with
+the gains of each round made to cover 1, 2, 4 and so on times that excess, for
+at most eight rounds, and stops early after a round that does not lower the
+total. If the total is then still above the margin, the pass takes the plain
+stitch. The report says which was taken, and every kept register that changed
+chain or position counts as changed.
 
 The default margin of 5% is half of the release run's gain in scan wire on the
 link controller (19,485.5 um against the baseline's 21,696.1 um, 10.2% less),
