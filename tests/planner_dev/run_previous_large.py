@@ -70,6 +70,7 @@ def main():
         again, again_time = timed_plan(folder / "after" / "snapshot.json", library, config,
                                        folder / "after", previous=scandef)
         figures = again.figures
+        taken = "the plain stitch" if figures["plain_stitch_taken"] else "the kept chains"
         print(f"{count} registers: fresh stitch {fresh_time:.1f} s, scan wire "
               f"{fresh.figures['scan_wire_estimate_um']} um; stitch --previous "
               f"{again_time:.1f} s with reading and writing, scan wire "
@@ -77,7 +78,11 @@ def main():
               f"{min(figures['lengths'])}-{max(figures['lengths'])}, "
               f"{figures['chains_kept_order']} chains kept and {figures['chains_reordered']} "
               f"reordered, {figures['registers_changed']} of {figures['registers_kept']} kept "
-              f"registers changed, {figures['registers_moved_to_balance']} moved to balance",
+              f"registers changed ({figures['registers_changed_chain']} of them chain), "
+              f"{figures['registers_moved_to_balance']} moved to balance", flush=True)
+        print(f"{count} registers: took {taken}, kept chains cost "
+              f"{figures['kept_scan_cost_um']} um against {figures['plain_scan_cost_um']} um "
+              f"for a plain stitch, {figures['registers_exchanged']} registers exchanged",
               flush=True)
 
 

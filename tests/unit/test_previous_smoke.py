@@ -103,7 +103,10 @@ def test_drop_keeps_chains_and_balances(library, tmp_path):
     assert figures["registers_kept"] == figures["previous_registers"] - 60
     after = {name: chain for chain, order in traced.items() for name in order}
     moved = [name for name, chain in home.items() if name in after and after[name] != chain]
-    assert len(moved) <= figures["registers_moved_to_balance"]
+    assert len(moved) == figures["registers_changed_chain"]
+    if report["previous"]["taken"] == "kept":
+        assert len(moved) <= figures["registers_moved_to_balance"] + \
+            figures["registers_exchanged"]
     assert figures["chains_kept_order"] + figures["chains_reordered"] == 8
     assert "Chains against" in (tmp_path / "drop" / f"{DESIGN}.report.txt").read_text()
 
@@ -124,13 +127,14 @@ def test_margin_decides_the_order(library, tmp_path):
               f"{plan.figures['scan_wire_estimate_um']} um, changed "
               f"{plan.figures['registers_changed']}")
     for margin, plan in results.items():
+        print(f"margin {margin}%: {plan.previous['taken']} chains taken")
         for record in plan.previous["chains"]:
             print(f"margin {margin}%: {record}")
-            limit = record["fresh_order_um"] * (1 + margin / 100)
-            assert record["order"] == ("kept" if record["kept_order_um"] <= limit
-                                       else "reordered")
-    assert results[0].figures["scan_wire_estimate_um"] <= \
-        results[100].figures["scan_wire_estimate_um"]
+            limit = record["fresh_order_cost_um"] * (1 + margin / 100)
+            keep = record["kept_order_cost_um"] <= limit
+            assert record["order"] == ("plain" if plan.previous["taken"] == "plain"
+                                       else "kept" if keep else "reordered")
+    assert results[0].figures["scan_cost_um"] <= results[100].figures["scan_cost_um"]
     assert results[0].figures["registers_changed"] >= results[100].figures["registers_changed"]
 
 
