@@ -8,8 +8,7 @@ design now carries and the test or run that covers it. A second set of cases
 set (F1 to F6) is the review of the reorder option that leaves hops within one
 clock to the flow's hold repair (``--flow-hold-repair``), given only the
 requirements and the changed plan. The fourth set (P1 to P4) is the review of
-the incremental stitch (``stitch --previous``) on the same terms. Its fixes
-are not yet built, so each of them is open.
+the incremental stitch (``stitch --previous``) on the same terms.
 
 .. list-table::
    :header-rows: 1
@@ -213,14 +212,20 @@ are not yet built, so each of them is open.
        drop's own baseline can fail.
      - high
      - The pass also plans a plain stitch of the new design and compares the
-       totals by the same measure. Where the kept chains cost more than the
-       margin above it, registers of one domain are swapped between chains,
-       largest saving first, until the total is within the margin, and every
-       swapped register is reported as changed. If the swaps do not get
-       there, the plain stitch is taken and the report says so. The margin is
-       then derived against the plain stitch of the drop's placement.
-     - open (the case above must end within 5% of 100 um, and a drop placed
-       as before must still keep every chain)
+       totals by the stitch's cost. Where the kept chains cost more than the
+       margin above it, registers of one domain are exchanged between chains
+       toward the plain stitch, largest estimated saving first, in at most
+       eight rounds, and every exchanged register is reported as changed. If
+       the exchanges do not get there, the plain stitch is taken and the
+       report says so (``plain_stitch_taken``). The margin is derived against
+       the plain stitch of the drop's placement.
+     - ``tests/unit/test_previous_review.py`` (the case above ends at 100 um
+       between registers with four registers exchanged, and the same two
+       chains placed as before keep every register and order); on a
+       synthetic drop of 55,000 registers the pass took 74.5 s in the planner
+       and kept its chains at 4.9% over a plain stitch
+       (``tests/planner_dev/run_previous_large.py``); the full-size drop run
+       is open
    * - P2
      - The fresh order is made as the stitch orders, with 10 um added for
        each hop between clock nets, but the two orders are compared by
@@ -237,11 +242,14 @@ are not yet built, so each of them is open.
        4,797 to 1,969, so the kept chains can bring such cells back.
      - medium
      - Insertion points and the comparison of the two orders use the weight
-       that the stitch orders by. The report still gives both orders' wire by
-       distance alone.
-     - open (the row above must take the grouped order, and new registers
-       behind their own gate, spread along a kept chain, must join each other
-       where that costs less by the weight)
+       that the stitch orders by, and a new register beside another clock net
+       moves next to a register of its own net where that costs less. The
+       report still gives both orders' wire by distance alone, and their cost
+       beside it.
+     - ``tests/unit/test_previous_review.py`` (the row above takes the grouped
+       order, with one hop between clock nets where the row order has 99,
+       and six new registers behind their own gate along a kept chain of 40
+       join into one run with two such hops)
    * - P3
      - The drop makes the middle one of three rising registers of the
        pre-ordered segment capture on the falling edge. One rule sends a kept
@@ -255,9 +263,11 @@ are not yet built, so each of them is open.
      - The pre-ordered segment stays one whole unit whatever the domains of
        its members. Lockup latches inside it follow the chain rules, and the
        falling-before-rising rule orders the registers outside it.
-     - open (a three-register segment whose middle register turns falling
-       stays whole and in order, with one DLLx1 after its first register,
-       and ``verify`` traces it)
+     - ``tests/unit/test_previous_review.py`` (a three-register segment whose
+       middle register turns falling stays whole and in order through
+       ``stitch --previous`` on an OpenROAD database, with one DLLx1 after its
+       first register and the falling register outside it ahead of the rising
+       ones, and ``verify`` passes it)
    * - P4
      - After ``stitch --previous`` keeps a chain, the ``reorder`` that follows
        may move any of its registers inside its domain run, or swap one with
@@ -268,8 +278,11 @@ are not yet built, so each of them is open.
        ``registers_changed`` says, and no report compares the two.
      - low
      - ``reorder`` takes the same ``--previous F``, leaves out of its search
-       the swaps that would take a kept register to another chain, and
+       the swaps that would take a register of that file off its chain, and
        reports the final chains against the previous SCANDEF in a
        ``previous`` section of its own.
-     - open (a kept register whose predicted miss a swap would cure stays on
-       its chain, and the report counts it if a move changed its position)
+     - ``tests/unit/test_previous_review.py`` (a late register that a swap
+       takes to the other chain without the option stays on its chain with
+       it and is counted as changed in position, registers that the stitch
+       moved count as changed chain, and a SCANDEF of another design is
+       refused); the drop's flow does not yet give the option to the reorder
