@@ -6,6 +6,7 @@ REORDER_INCLUDED := yes
 include $(dir $(lastword $(MAKEFILE_LIST)))candidate.mk
 
 REORDER_EDIT_SCRIPTS = $(LINK_ROOT)/flow/reorder_edit.sh
+REORDER_TREE_SCRIPTS = $(addprefix $(LINK_ROOT)/flow/,wire_rc.tcl reorder_post_cts.tcl reorder_post_repair.tcl)
 REORDER_HOOK = $(LINK_ROOT)/flow/reorder_pre_repair.tcl
 REORDER_CHECK_SCRIPTS = $(LINK_ROOT)/flow/reorder.mk $(CANDIDATE_CHECK_SCRIPTS)
 
@@ -17,12 +18,15 @@ REORDER_DIR_$(1) = $(LINK_BUILD)/link-$(1)/reorder
 REORDER_PASS_$(1) = $$(REORDER_DIR_$(1))/reorder/$(CANDIDATE_DESIGN)
 
 # The stitch is the candidate's, so its key follows the candidate's.
-REORDER_KEY_$(1) := $$(call link_hash,$(REORDER_EDIT_SCRIPTS),$$(CANDIDATE_KEY_$(1)))
+REORDER_KEY_$(1) := $$(call link_hash,$(REORDER_EDIT_SCRIPTS) $(REORDER_TREE_SCRIPTS),$$(CANDIDATE_KEY_$(1)))
 
-# The hook finds its inputs in these variables of the flow.
+# The hook finds its inputs in these variables of the flow. A run of the tool
+# as released at an earlier commit keeps that release's hook settings.
 REORDER_ORFS_$(1) = REORDER_CHAINS=$$(REORDER_DIR_$(1))/stitch/$(CANDIDATE_DESIGN).chains.json \
   REORDER_OUT=$$(REORDER_DIR_$(1))/reorder REORDER_SHIFT_SDC=$(CANDIDATE_SHIFT_SDC) \
-  $(if $(KUPANG_RELEASE),KUPANG_TOOL_ROOT=$(KUPANG_TOOL_ROOT))
+  $(if $(KUPANG_RELEASE),KUPANG_TOOL_ROOT=$(KUPANG_TOOL_ROOT),POST_CTS_TCL=$(LINK_ROOT)/flow/reorder_post_cts.tcl \
+    REORDER_WIRE_RC=$(LINK_ROOT)/flow/wire_rc.tcl) \
+  $$(if $$(CANDIDATE_PREVIOUS_$(1)),REORDER_PREVIOUS=$$(CANDIDATE_PREVIOUS_$(1)))
 
 $$(eval $$(call branch_steps,$(1),reorder,$$(REORDER_KEY_$(1)),$$(REORDER_ORFS_$(1)),$(REORDER_HOOK)))
 

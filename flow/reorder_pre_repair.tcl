@@ -21,8 +21,18 @@ if { [info exists ::env(PYTHONPATH)] && $::env(PYTHONPATH) ne "" } {
 } else {
   set ::env(PYTHONPATH) $tool_root
 }
+
+# Time the hops on the flow's own wire RC, and keep the chains of a previous
+# SCANDEF, where the branch names them
+set reorder_args {}
+if { [info exists ::env(REORDER_WIRE_RC)] && $::env(REORDER_WIRE_RC) ne "" } {
+  lappend reorder_args wire_rc $::env(REORDER_WIRE_RC)
+}
+if { [info exists ::env(REORDER_PREVIOUS)] && $::env(REORDER_PREVIOUS) ne "" } {
+  lappend reorder_args previous $::env(REORDER_PREVIOUS)
+}
 set reorder_start [clock seconds]
-ks::reorder_in_session [list \
+ks::reorder_in_session [list {*}$reorder_args \
   out $::env(REORDER_OUT) \
   config $::env(LINK_SCAN_CONFIG) \
   sdc_shift $::env(REORDER_SHIFT_SDC) \
