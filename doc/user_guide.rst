@@ -83,7 +83,7 @@ read.
      - 1.5 minutes
 
 The times of the routed branch are those of the runs made for this guide at
-commit ``13023e6`` (4 cores), and the others those of commit ``113bec8``
+commit ``13023e6`` (4 cores), and the others those of commit ``890dfa4``
 (the default cores), each on a machine shared with other runs. Detailed
 routing took 31 of the routed branch's 36 minutes. The make variables
 ``LINK_CORES_reduced`` and ``BRANCH_CORES_reduced`` set the cores of the start
@@ -147,6 +147,7 @@ own hook. ``flow/reorder.mk`` sets ``BRANCH_PRE_REPAIR_TCL`` to
 
    source $::env(LINK_ROOT)/kupang_scan/tcl/kupang.tcl
    ks::reorder_in_session [list \
+     wire_rc $::env(REORDER_WIRE_RC) \
      out $::env(REORDER_OUT) \
      config $::env(LINK_SCAN_CONFIG) \
      sdc_shift $::env(REORDER_SHIFT_SDC) \
@@ -170,9 +171,16 @@ Before a hop is left to the flow, the pass writes the constraints that the
 session has loaded to ``work/flow.sdc`` and times the hop in them on its
 edited database. A hop that the flow would not time, or would see with more
 than 1 ps more slack than the shift mode, is repaired by the pass itself (see
-`reorder`_).
-The final ``estimate_parasitics`` gives the repair estimates for the nets that
-the pass added or rewired.
+`reorder`_). The final ``estimate_parasitics`` gives the repair estimates for
+the nets that the pass added or rewired.
+
+The second OpenROAD estimates wires with the platform's RC unless ``wire_rc``
+names a file of ``set_wire_rc`` commands. The link controller's flow
+estimates its clock wires on M5, whose resistance is far below the platform's
+clock figure, so its hook gives ``flow/wire_rc.tcl`` to time the tree's
+trunks as the flow does. Where the branch stitched with a previous SCANDEF,
+the hook also passes it as ``previous``, as ``--previous`` does on the
+command line.
 
 .. list-table::
    :header-rows: 1
@@ -192,6 +200,10 @@ the pass added or rewired.
      - the LEFs, technology first
    * - ``FAST_LIB_FILES``, ``SLOW_LIB_FILES``
      - Liberty of both corners, SRAM views included
+   * - ``REORDER_WIRE_RC``
+     - the flow's wire RC, ``flow/wire_rc.tcl``
+   * - ``REORDER_PREVIOUS``
+     - the previous SCANDEF, where the branch has one
 
 To do the same in another ORFS flow, set ``SKIP_CTS_REPAIR_TIMING`` to 1 and
 give ``POST_CTS_TCL`` a hook that runs these three commands and then
@@ -204,9 +216,10 @@ otherwise.
 reorder-routed-reduced`` through routing. The pass's report is printed in the
 tree stage's log (``build/link-reduced/reorder/logs/4_1_cts.log``) and its
 files are in ``build/link-reduced/reorder/reorder/``. On the run made for this
-guide (commit ``113bec8``) the pass moved 6 registers, added 6 delay cells,
-left 26 hops within one clock to the flow's repair, all of which the flow
-view accepted, and retimed a worst shift hold of -3.8 ps before that repair.
+guide (commit ``890dfa4``) the pass moved 4 registers, added 6 delay cells,
+left 17 hops within one clock to the flow's repair, all of which the flow
+view accepted, and retimed a worst shift hold of -3.5 ps before that repair.
+After the repair the check below found all 17 at 10 ps or more.
 An earlier run through routing (commit ``038ff01``, with 16 hops left to the
 flow) ended with a worst shift hold of +9.5 ps and no miss in ``verify
 --timing``.
@@ -217,31 +230,35 @@ Checking the left hops after repair
 Whether the flow closed the hops that the pass left to it shows only after
 its repair. ``flow/reorder_post_repair.tcl`` checks them in the same session.
 Source it at the end of the post-CTS hook, once the flow has repaired hold and
-legalized. It takes the variables of the table above, and its core is one
-command.
+legalized. The reorder branch does so through its own ``POST_CTS_TCL``,
+``flow/reorder_post_cts.tcl``, which runs the branch's usual hook first. The
+core of the check is these commands.
 
 .. code-block:: tcl
 
    set design [[ord::get_db_block] getName]
+   set check_out $::env(REORDER_OUT)/check_left
+   estimate_parasitics -placement -spef_file $check_out/flow_parasitics.spef
    ks::check_left_in_session [list \
-     out $::env(REORDER_OUT)/check_left \
+     out $check_out \
      config $::env(LINK_SCAN_CONFIG) \
      sdc_shift $::env(REORDER_SHIFT_SDC) \
      chains $::env(REORDER_OUT)/$design.chains.json \
      report $::env(REORDER_OUT)/$design.report.json \
+     spef_fast ${check_out}/flow_parasitics_fast.spef \
+     spef_slow ${check_out}/flow_parasitics_slow.spef \
      lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] \
      lib_fast $::env(FAST_LIB_FILES) \
      lib_slow $::env(SLOW_LIB_FILES)]
 
-The check times every hop that the pass's report left to the flow in the
-shift view, on a copy of the session's database in a second OpenROAD, so the
-flow's constraints stay loaded. It writes ``DESIGN.check_left.json`` and
-``.txt`` into ``REORDER_OUT/check_left`` and stops the stage with an error
-where a left hop is still below ``[margins] hold_ns``. The link controller's
-flow does not source it yet, because on the reduced block it finds hops below
-the margin that the flow's own report gives as repaired (see `reorder
---check-left`_). You can run the same check by hand on the tree stage's
-database.
+The session first writes its own parasitic estimate, one SPEF per corner
+(``flow_parasitics_fast.spef`` and ``flow_parasitics_slow.spef``), so the
+check times the hops on the wires that the flow's repair saw. The check then
+times every hop that the pass's report left to the flow in the shift view, on
+a copy of the session's database in a second OpenROAD, so the flow's
+constraints stay loaded. It writes ``DESIGN.check_left.json`` and ``.txt``
+into ``REORDER_OUT/check_left`` and stops the stage with an error where a
+left hop is still below ``[margins] hold_ns``.
 
 Inputs
 ------
@@ -397,7 +414,7 @@ files on every run.
      --config tests/cases/link/scan_reduced.toml --out build/guide/stitch
 
 The pass prints its progress as it goes. On the run made for this guide
-(commit ``113bec8``) it took 8 s and printed these lines among others.
+(commit ``890dfa4``) it took 8 s and printed these lines among others.
 
 .. code-block:: text
 
@@ -439,11 +456,16 @@ error before any edit (see `Errors`_).
 
 Each kept register stays on the chain of its scan-in port, in its old order
 within its domain segment. Each new register goes into its domain's segment
-on the chain where it adds the least cost. The lengths are then brought back
-to L or L+1 by moving registers across chain boundaries within one domain,
-new ones first. Where no run of chains that share a domain leads from a long
+on the chain where it adds the least cost, and new registers behind one clock
+gate are gathered next to each other. The lengths are then brought back to L
+or L+1 by moving registers across chain boundaries within one domain, new
+ones first. Where no run of chains that share a domain leads from a long
 chain to a short one, the short chain gets a new domain segment with the
 lockup latches that the chain rules require.
+
+Cost here is the stitch's own, which is the wire by the distance rule plus
+10 um for each hop between two clock nets. The report gives wire by the
+distance rule alone, and cost where it says so.
 
 A block placed anew no longer follows the old order, so each chain compares
 the kept order (the old order with the new registers inserted) with a fresh
@@ -452,6 +474,16 @@ order of the same registers. It keeps the old order while that costs at most
 order otherwise. The default of 5% is derived in the specification. A margin
 of 0 takes the fresh order wherever it is cheaper, and a margin of 100 keeps
 every old order that costs up to twice the fresh one.
+
+The old split of registers into chains can still cost far more than a plain
+stitch of the new placement, even where every chain keeps within its margin.
+The pass therefore also stitches the new design as a plain ``stitch`` would,
+and keeps its chains while their total cost is at most P percent above the
+plain stitch's. Otherwise it exchanges registers of one domain between two
+chains toward the plain stitch, largest saving first and with every length
+kept, for at most eight rounds. If the total is then still above the margin,
+the pass takes the plain stitch, and every kept register that changed chain
+or position counts as changed.
 
 The netlist drop of the link controller adds a write stage ahead of the
 replay buffer and a synchronizer for the lock status. Its start database is
@@ -469,49 +501,57 @@ reorder branch.
      --sdc-shift tests/cases/link/sdc/shift.sdc \
      --config tests/cases/link/scan_reduced.toml --out build/guide/drop
 
-On the run made for this guide (commit ``113bec8``) it took 8 s and printed
+On the run made for this guide (commit ``890dfa4``) it took 8 s and printed
 these lines among others.
 
 .. code-block:: text
 
    kupang-scan: selected 1050 of 1084 registers, 34 left off, 24 clock gates to enable (0.0 s)
-   kupang-scan: matched 1028 of 1028 registers of .../build/link-reduced/reorder/reorder/link_top.scandef, 0 dropped, 22 new (0.0 s)
-   kupang-scan: placed 22 new registers, rebalancing moved 27 registers (13 kept ones) and opened 0 domain segments (0.1 s)
-   kupang-scan: 0 chains kept their order within 5% and 4 were reordered, 804 kept registers changed chain or position (0.2 s)
+   kupang-scan: matched 1028 of 1028 registers of .../build/link-reduced/reorder/reorder/link_top.scandef, 0 dropped, 22 new (0.3 s)
+   kupang-scan: placed 22 new registers with 3 moves beside their own clock nets, rebalancing moved 27 registers (13 kept ones) and opened 0 domain segments (0.3 s)
+   kupang-scan: kept chains cost 3337.4 um, a plain stitch 3000.2 um (0.4 s)
+   kupang-scan: exchanged 34 registers toward the plain stitch, kept chains cost 3263.5 um against 3150.2 um (0.5 s)
+   kupang-scan: exchanged 26 registers toward the plain stitch, kept chains cost 3275.3 um against 3150.2 um (0.6 s)
+   kupang-scan: took the plain stitch: 0 chains kept their order within 5% and 4 were reordered, 849 kept registers changed chain or position (0.6 s)
 
 The report's figures tell the test team what changed. ``registers_changed``
 counts the kept registers that moved to another chain or out of their old
-order, ``registers_new`` and ``registers_dropped`` the rest. The text report
-adds a table of the chains against the SCANDEF, with each chain's choice and
-the wire of both orders by the distance rule, and lists the dropped and new
-registers. The other figures are listed in the specification's section
-*Incremental stitch*.
+order (``registers_changed_chain`` and ``registers_changed_position``), and
+``registers_new`` and ``registers_dropped`` count the rest.
+``plain_stitch_taken`` is 1 where the pass took the plain stitch. The text
+report adds a table of the chains against the SCANDEF, with which chains were
+taken, each chain's order and the wire and cost of both orders, and lists the
+dropped and new registers. The other figures are listed in the
+specification's section *Incremental stitch*.
 
 .. code-block:: text
 
    Chains against .../build/link-reduced/reorder/reorder/link_top.scandef (keep-order margin 5%)
-     chain   order      length  kept  new  changed  kept order (um)  fresh order (um)
-     chain0  reordered  263     257   6    217      1277.3           601.3
-     chain1  reordered  262     248   14   180      1017.2           646.2
-     chain2  reordered  262     262   0    205      1323.1           649.7
-     chain3  reordered  263     261   2    202      1477.1           887.5
+     Taken: the plain stitch (kept chains 3275.3 um, plain stitch 3000.2 um by the stitch's cost)
+     chain   order  length  kept  new  changed  on another chain  out of order  kept order (um)  fresh order (um)  ...
+     chain0  plain  262     242   20   211      54                157           1253.7           576.5             ...
+     chain1  plain  262     262   0    213      88                125           1017.1           623.8             ...
+     chain2  plain  263     263   0    232      95                137           1273.4           622.2             ...
+     chain3  plain  263     261   2    193      70                123           1466.4           872.7             ...
 
-The drop moved the reduced block's registers so far that every old order
-cost 1.6 to 2.1 times a fresh one, so all four chains took the fresh order
-and 804 of the 1,028 kept registers changed chain or position. Most
-registers still stay on their old chains, so the estimated wire (2,784.7 um)
-is 11% above that of a plain stitch of the drop (2,500.2 um). With
-``--keep-order-margin 100`` two chains kept their order, 426 registers
-changed, and the estimate grew to 3,745.3 um. Look at the table before you
-hand over the SCANDEF, and weigh the changed registers against the wire.
+The new placement of the reduced block moved its registers so far that every
+old order was 1.6 to 2.2 times as long as a fresh one, and the kept chains as
+a whole cost 11% more than a plain stitch of the drop. The exchanges brought
+that down to 8.8% in their first round, short of the 5% margin, and the second
+round raised it again, so the pass took the plain stitch. Its SCANDEF is then
+the same as that of a plain ``stitch``, and 849 of the 1,028 kept registers
+changed chain (307) or position (542). With ``--keep-order-margin 100`` every
+chain kept its order and only 13 registers changed, but the estimated wire
+doubled (5,147.7 um against 2,500.2 um). Read the table before you hand over
+the SCANDEF, and weigh the changed registers against the wire.
 
 In the link controller's flow, ``make BLOCK=link_drop
 candidate-stitch-reduced`` runs the same stitch as the drop's own branch
 step, with the SCANDEF of the reorder's tree stage of the block before the
-drop, which it builds first where it is missing. Run ``reorder`` after the
-incremental stitch as after any stitch. Delay cells are not listed in a
-SCANDEF and the new placement holds none, so the reorder repairs shift hold
-afresh.
+drop, which it builds first where it is missing. Delay cells are not listed
+in a SCANDEF and the new placement holds none, so the reorder that follows
+repairs shift hold afresh. Give it the same SCANDEF with ``--previous``, as
+described under `reorder --previous`_. The drop's reorder branch does so.
 
 reorder
 ~~~~~~~
@@ -560,10 +600,12 @@ stays below the margin.
      --sdc-shift tests/cases/link/sdc/shift.sdc \
      --config tests/cases/link/scan_reduced.toml --out build/guide/reorder
 
-On the run made for this guide (commit ``113bec8``) the pass took 15 s. It
-kept 15 hops and 137 registers in place, moved 1 register, added 9 delay
+On the run made for this guide (commit ``890dfa4``) the pass took 15 s. It
+kept 15 hops and 137 registers in place, moved 3 registers, added 9 delay
 cells and left one hop at 9.4 ps after legalization, below the margin though
-the planner had predicted it above.
+the planner had predicted it above. A file run estimates wires with the
+platform's RC, not with the flow's ``wire_rc``, so its slacks differ from
+those of the pass in the flow by a few picoseconds on hops across the tree.
 
 To leave the hops within one clock to the flow, add the flow's SDC. A file run
 has no session whose constraints it could write, so give the block's flow SDC
@@ -583,6 +625,48 @@ and the pass printed
 ``round 1: every hop left to the flow is timed there, no better than in the
 shift mode``.
 
+reorder --previous
+~~~~~~~~~~~~~~~~~~
+
+After ``stitch --previous``, give ``reorder`` the same SCANDEF with
+``--previous F``. The pass then takes no swap between chains that would move
+a register of the SCANDEF off the chain of its scan-in port. Moves inside a
+register's own chain are taken as before, and so are swaps of a register that
+the stitch had already moved to another chain. Without the option the pass
+does not know the old chains, and a register that the stitch kept can leave
+its chain unreported.
+
+The report then holds the final chains against the SCANDEF in the form of the
+stitch's, without the orders and their wire, and the figures
+``registers_changed``, ``registers_changed_chain`` and
+``registers_changed_position``. A register of the SCANDEF that is on no chain
+of the chain file is listed as dropped, ``not on a chain``. The file is
+checked as the stitch checks it, and a SCANDEF whose registers are mostly on
+no chain of the chain file is an input error.
+
+The drop's reorder branch builds its tree stage as the block before the drop
+does, with the stitch of the previous section, and its hook hands the same
+SCANDEF to the reorder in the session.
+
+.. code-block:: bash
+
+   make BLOCK=link_drop reorder-picture-reduced
+   kit=$(flow/candidate_kit.sh tests/cases/link/orfs/config_drop_reduced.mk)
+   python3 -m kupang_scan reorder $kit --odb build/link_drop/link-reduced/reorder/4_cts.odb \
+     --chains build/link_drop/link-reduced/reorder/reorder/link_top.chains.json \
+     --previous build/link-reduced/reorder/reorder/link_top.scandef \
+     --sdc-shift tests/cases/link/sdc/shift.sdc \
+     --config tests/cases/link/scan_reduced.toml --out build/guide/drop-reorder
+
+On the run made for this guide (commit ``890dfa4``) the pass took 18 s,
+moved 4 registers and added 13 delay cells. It printed
+``read 1028 registers of .../link_top.scandef, which keep their chains`` and
+later ``307 registers of .../link_top.scandef are on another chain and 541 out
+of their order``. The stitch had put 307 on another chain too, and the
+reorder in the branch's own tree stage, which the flow gives the SCANDEF,
+printed the same line. The report's table gives each chain's ``length``,
+``kept``, ``new``, ``changed``, ``on another chain`` and ``out of order``.
+
 reorder --check-left
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -597,6 +681,9 @@ check takes neither ``--flow-hold-repair`` nor ``--sdc-flow``.
 
 In the link controller's tree stage the reorder runs before the flow's
 repair and the stage ends after it, so ``4_cts.odb`` is the database to check.
+The stage's own check runs in the flow's session and writes the session's
+parasitics into ``reorder/check_left``. Give those to the check by hand, so
+that it times the hops on the wires that the flow's repair saw.
 
 .. code-block:: bash
 
@@ -605,11 +692,13 @@ repair and the stage ends after it, so ``4_cts.odb`` is the database to check.
    python3 -m kupang_scan reorder $kit --check-left --odb build/link-reduced/reorder/4_cts.odb \
      --report build/link-reduced/reorder/reorder/link_top.report.json \
      --chains build/link-reduced/reorder/reorder/link_top.chains.json \
+     --spef-fast build/link-reduced/reorder/reorder/check_left/flow_parasitics_fast.spef \
+     --spef-slow build/link-reduced/reorder/reorder/check_left/flow_parasitics_slow.spef \
      --sdc-shift tests/cases/link/sdc/shift.sdc \
      --config tests/cases/link/scan_reduced.toml --out build/guide/check_left
 
-On the run made for this guide (commit ``113bec8``) the check took 10 s and
-ended with exit status 1.
+On the run made for this guide (commit ``890dfa4``) the check took 12 s and
+ended with exit status 0, as the stage's own check had.
 
 .. code-block:: text
 
@@ -617,23 +706,17 @@ ended with exit status 1.
 
      report     .../build/link-reduced/reorder/reorder/link_top.report.json
      database   .../build/link-reduced/reorder/4_cts.odb
-     timed with parasitics estimated from placement
+     timed with parasitics from SPEF
      margin     10.0 ps
-     result     fail
+     result     pass
 
-   Left hops still open (9 of 26)
-     u_tx_port.config_value_reg[14] to u_tx.u_framer.crc_q_reg[10]: 7.9 ps after the flow's hold repair, below the margin of 10.0 ps
-     u_rx_fifo.mem[0]_reg[1] to u_rx_fifo.mem[1]_reg[1]: 9.0 ps after the flow's hold repair, below the margin of 10.0 ps
-     ...
-     u_tx_fifo.mem[2]_reg[4] to u_tx_fifo.mem[3]_reg[5]: 9.2 ps after the flow's hold repair, below the margin of 10.0 ps
+   Left hops still open (0 of 17)
 
-The nine open hops read 3.8 to 9.2 ps, each within 0.1 ps of the slack that
-the pass had left, while 15 of the other 17 gained 40 ps or more from the
-flow's hold buffers. The tree stage's log gives 10.06 ps as the flow's worst
-hold slack after its repair, so the flow's session sees these hops above the
-margin where a fresh load of the same database does not. Until that is explained, read the
-routed shift hold with ``verify --timing`` and sign-off before you rely on
-the hops left to the flow.
+The worst of the 17 hops read 10.6 ps. Without the two SPEF files the check
+estimates the parasitics itself with the platform's clock wire RC, whose
+resistance is more than twice that of the M5 estimate of the flow, and on
+the same database it found one hop open at 9.2 ps and ended with status 1.
+The cause is recorded in ``runs/link/reorder/check_left.md``.
 
 Each hop still open is listed with one of these reasons.
 
@@ -1052,11 +1135,12 @@ reorder pass works from the chain file and lists no registers left off, so
 its text report always shows ``Registers left off (0)``. Keep the stitch's
 report for them.
 
-A ``stitch --previous`` report adds, after the chains, the chains against the
-previous SCANDEF and the registers dropped and new, under ``previous`` in the
-JSON. A reorder with ``--flow-hold-repair`` adds at its end the flow view (the
-SDC, the number of plans and the hops checked in the last) and the hops not
-left to the flow, under ``flow_view`` and ``not_left_to_flow``.
+A ``stitch --previous`` or ``reorder --previous`` report adds, after the
+chains, the chains against the previous SCANDEF and the registers dropped and
+new, under ``previous`` in the JSON. A reorder with ``--flow-hold-repair``
+adds at its end the flow view (the SDC, the number of plans and the hops
+checked in the last) and the hops not left to the flow, under ``flow_view``
+and ``not_left_to_flow``.
 
 Registers left off
 ~~~~~~~~~~~~~~~~~~
@@ -1199,8 +1283,10 @@ After a stitch, look at ``scannable`` against ``registers``, at ``lengths``
 ``hops_without_room``, ``hops_left_to_flow`` and ``hops_not_left_to_flow``.
 ``port_hops`` and ``scan_out_hops`` count the timed hops at the scan-in and
 scan-out ports. After ``stitch --previous``, read ``registers_changed`` with
-``registers_kept``, ``registers_new`` and ``registers_dropped``, and
-``chains_kept_order`` against ``chains_reordered``.
+``registers_kept``, ``registers_new`` and ``registers_dropped``,
+``chains_kept_order`` against ``chains_reordered``, and
+``plain_stitch_taken``. After ``reorder --previous``, compare
+``registers_changed_chain`` with the stitch's figure.
 
 Judging a result
 ----------------
@@ -1399,7 +1485,11 @@ inside OpenROAD, the last line says so and names the kept log.
    * - ``--flow-hold-repair needs the flow's SDC (--sdc-flow), ...``, ``--sdc-flow is given without --flow-hold-repair``
      - 2
      - Give both options or neither.
-   * - ``--check-left needs the report of the reorder pass (--report)``, ``--report is given without --check-left``, ``--check-left takes neither --flow-hold-repair nor --sdc-flow``
+   * - ``no register of previous SCANDEF F is on a chain of the chain file``, ``N of the M registers of previous SCANDEF F are on no chain of the chain file, more than 50%, ...``
+     - 2
+     - Give ``reorder --previous`` the SCANDEF that the stitch of this chain
+       file read.
+   * - ``--check-left needs the report of the reorder pass (--report)``, ``--report is given without --check-left``, ``--check-left takes neither --flow-hold-repair nor --sdc-flow``, ``--check-left takes no --previous``
      - 2
      - Give the check the reorder's report and chain file, without the
        options of the pass.
@@ -1457,19 +1547,12 @@ Limits
 The open items of the tool are listed with their reasons in the README's
 known issues. These are the ones that a block owner meets first.
 
-- The specification compares the kept chains of ``stitch --previous`` with a
-  plain stitch of the drop, and gives ``reorder`` a ``--previous`` option
-  that keeps the registers of the SCANDEF on their chains. Neither is built
-  yet. Each chain is judged against its own margin only, and a reorder after
-  the incremental stitch may swap a kept register to another chain of its
-  domain without reporting it. On the reduced link controller's drop the
-  chains written cost 11% more estimated wire than a plain stitch of the
-  drop, and 804 of the 1,028 kept registers changed chain or position.
-- On the reduced link controller, ``reorder --check-left`` finds 9 of the 26
-  hops that the pass left to the flow below the 10 ps margin after the
-  flow's repair, while the flow's log gives 10.06 ps as its worst hold slack.
-  The cause is not found, so the link controller's flow does not source
-  ``flow/reorder_post_repair.tcl``.
+- A pass run from the command line estimates wires with the platform's RC,
+  and has no option for the flow's own clock wire RC that ``wire_rc`` gives
+  in a session. Where the flow estimates clock wires otherwise, as the link
+  controller's does on M5, give the check the flow's written parasitics, and
+  expect a reorder by hand to see hops across the tree a few picoseconds
+  apart from the flow.
 - A configuration holds at most one pre-ordered segment.
 - The passes know ASAP7 as installed. The scan library is derived from its
   Liberty, the default lockup latches are ``DLLx1`` and ``DHLx1``, and the
