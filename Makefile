@@ -37,7 +37,7 @@ include $(ROOT)/flow/release.mk
 # after a failure, each line carries its part's name, and the last lines name
 # each part that failed.
 CI_STATUS = $(ROOT)/build/ci
-UNIT_DEV_FOLDERS = tests/planner_dev tests/tcl_dev tests/checks_dev tests/reorder_dev tests/faults
+UNIT_DEV_FOLDERS = tests/planner_dev tests/tcl_dev tests/checks_dev tests/reorder_dev tests/faults tests/aes_dev
 .PHONY: test unit faults
 test: private SHELL := /bin/bash
 test:

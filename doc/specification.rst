@@ -1007,7 +1007,9 @@ cost. A new register with a register of another clock net beside it then
 moves next to a register of its own clock net, together with the new
 registers of that net next to it, wherever that lowers the cost. New registers
 behind a new clock gate thus join each other instead of each sitting between
-two kept registers with a hop between clock nets on either side. A domain that
+two kept registers with a hop between clock nets on either side. Each chain
+takes at most four such moves for each new register on it, plus ten, so that a
+cost that keeps reporting a gain cannot hold the pass. A domain that
 no chain holds yet gets a new segment in the shortest chain.
 
 Lengths are then rebalanced to L or L+1, with the L+1 chains being those
