@@ -1,0 +1,32 @@
+# Drop baseline
+
+## First run: no route to SRAM pins
+
+The drop's first baseline (`make BLOCK=link_drop branch-baseline-full`, start
+key `31e1a8a28b9351d6`, commit d0c1d47) reached detailed routing with no
+global-route overflow (19.4% of the routing resource used, 0 overflow on
+every layer) and stopped there with 13 DRT-0255 errors, "Maze Route cannot
+find path". Every failing route box lay between x = 47.9 and 51.9 um, the 4 um
+halo left of the two SRAMs whose pin edge is at x = 51.0 um, one in each band
+(`u_tx.u_replay.u_buffer` column 2 at the top, `u_rx.u_buffer` row 1 column 0
+at the bottom). The nets were SRAM pin nets and clock leaves:
+
+```
+[ERROR DRT-0255] Maze Route cannot find path of net clknet_leaf_14_clk_tx_regs in worker of routeBox ( 47880 95760 ) ( 51870 99750 ).
+[ERROR DRT-0255] Maze Route cannot find path of net u_tx.u_replay.sram_read_data\[83\] in worker of routeBox ( 47880 127680 ) ( 51870 131670 ).
+[ERROR DRT-0255] Maze Route cannot find path of net u_tx.u_replay.u_buffer.padded_data\[82\] in worker of routeBox ( 47880 111720 ) ( 51870 115710 ).
+```
+
+The released block routes with the same SRAM positions, 12 um channels and
+4 um row halos (`tests/cases/link/orfs/config_full.mk` records the same error
+at 2 um halos). The drop's new placement crowds those two pin edges more.
+Stage times before the stop: edit 12 s, place 161 s, tree 382 s, global
+route 981 s.
+
+## Fix
+
+The drop's settings give the SRAMs 14 um channels and 5 um row halos
+(`config_drop_full.mk`, commit 85a4faa), which leave each pin edge 1 um more
+for routing and keep the rows between SRAMs 4 um wide. The start database was
+rebuilt with them, and the baseline and the release flow start from that
+start.
