@@ -12,8 +12,11 @@ make BLOCK=link_drop link-census-full
 ```
 
 It lands in `build/link_drop/link-full/start/`. This record is of the start
-whose key (`LINK_PLACE_KEY_full`) is `31e1a8a28b9351d6`, built from the RTL
-and settings of commit e8e707f.
+whose key (`LINK_PLACE_KEY_full`) is `4cd07553423f9d71`, built from the RTL
+and settings of commit 85a4faa. The first drop start (key
+`31e1a8a28b9351d6`, commit e8e707f, released channels) could not be routed
+(`../baseline/README.md`), and the drop's SRAM channels were widened. The
+census below is the same for both.
 
 ## Census
 
@@ -37,15 +40,16 @@ synchronizer), as `doc/link_controller.rst` lists.
 
 | Figure | Released | Drop |
 |---|---|---|
-| Instances after detailed placement | 49,933 | 50,129 |
+| Instances after detailed placement | 49,933 | 50,133 |
 | Utilization | 55.7% | 55.5% |
-| Worst setup slack at placement (slow, ideal clocks) | -123.8 ps (`clk_core`) | -88.6 ps (`clk_core`) |
-| Shortest `clk_tx` period at placement | 2,785 ps | 2,836 ps |
-| Synthesis, floorplan, placement | 65, 48, 286 s | 78, 55, 311 s |
+| Worst setup slack at placement (slow, ideal clocks) | -123.8 ps (`clk_core`) | -21.0 ps (`clk_core`) |
+| Shortest `clk_tx` period at placement | 2,785 ps | 2,774 ps |
+| Synthesis, floorplan, placement | 65, 48, 286 s | 80, 57, 596 s |
 
 The figures come from each start's
 `orfs/reports/asap7/*/base/3_detailed_place.rpt` and its metrics. The
-released start was rebuilt on this machine with the key of release 1.0
+placement times of the drop come from a machine loaded with three other
+branches. The released start was rebuilt on this machine with the key of release 1.0
 (`LINK_PLACE_KEY_full 733cb595278b4447`), which `make stage-keys` prints at
 both commits. Both start databases miss setup at placement, as the released
 one did, and the repair after the tree closes it in the branches.
