@@ -51,7 +51,7 @@ Command            Does
                    final chains against it (see With a previous SCANDEF)
 ``reorder``        with ``--check-left --report F``, times the hops that the report
                    left to the flow on a database after the flow's repair, and
-                   exits with status 1 where one is still below the margin
+                   exits with status 1 where one still misses hold
 ``verify``         traces every chain of a netlist or database against the SCANDEF
                    and chain file (``--netlist F`` or ``--odb F``, ``--scandef F``,
                    ``--chains F``, ``--config F``, ``--library F`` or ``--lib F``,
@@ -872,8 +872,11 @@ After the flow's hold repair, ``reorder --check-left --report F`` (or
 ``ks::check_left_in_session`` in the session) times every hop that the report
 left to the flow in the shift view on the repaired database. It writes
 ``DESIGN.check_left.json`` (``kupang-check-left 1``) and ``.txt`` and exits
-with status 1 where a left hop is below ``hold_ns``, is no longer a hop of the
-chain file or has no hold check. ``flow/reorder_post_repair.tcl`` runs it in
+with status 1 where a left hop has negative hold slack, is no longer a hop of
+the chain file or has no hold check. A hop that meets hold but falls short of
+``hold_ns`` is listed apart and counted in ``hops_below_margin``, and it does
+not fail the check, because the flow's own repair stops short of its margin at
+some endpoints too, and the bar is zero hold slack at sign-off. ``flow/reorder_post_repair.tcl`` runs it in
 the session and stops the stage on a failure. It is meant to be sourced once
 the flow has repaired hold and legalized, at the end of the post-CTS hook.
 

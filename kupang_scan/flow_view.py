@@ -147,7 +147,12 @@ def read_flow_view(path):
 # Left hops after the flow's repair
 
 def judge_after_repair(left, timing, missing, margin):
-    """Every left hop that is still below the margin in the shift view, with its reason."""
+    """Every left hop with the reason it is still open, if it is.
+
+    A hop that the flow's repair left at or above zero but short of the margin
+    is not open. It is flagged below_margin and listed apart, because the
+    flow's own repair stops short of its margin at some endpoints too, and the
+    bar is zero hold slack."""
     results = []
     for item in left:
         key = (item["from"], item["to"])
@@ -161,11 +166,11 @@ def judge_after_repair(left, timing, missing, margin):
             record["reason"] = "the shift view did not time the hop"
         elif hold is None:
             record["reason"] = "not timed in the shift view after the flow's repair"
-        elif hold < margin:
-            record["reason"] = (f"{ps(hold)} after the flow's hold repair, below the margin "
-                                f"of {ps(margin)}")
+        elif hold < 0:
+            record["reason"] = f"{ps(hold)} after the flow's hold repair, a hold violation"
         else:
             record["reason"] = ""
+            record["below_margin"] = hold < margin
         results.append(record)
     return results
 
@@ -182,6 +187,11 @@ def check_text(data):
     lines.append(f"Left hops still open ({len(open_hops)} of {len(data['hops'])})")
     for item in open_hops:
         lines.append(f"  {item['from']} to {item['to']}: {item['reason']}")
+    short = [item for item in data["hops"] if item.get("below_margin")]
+    lines.append("")
+    lines.append(f"Left hops met but below the margin ({len(short)} of {len(data['hops'])})")
+    for item in short:
+        lines.append(f"  {item['from']} to {item['to']}: {ps(item['after_ns'])}")
     return "\n".join(lines) + "\n"
 
 

@@ -315,7 +315,7 @@ def reorder_with_flow_view(args, staging_dir, threads=None):
 
 def check_left(args, folder, threads=None):
     """Time the hops that a reorder report left to the flow, on the database after the
-    flow's repair, in the shift view. Status 1 where one is still below the margin."""
+    flow's repair, in the shift view. Status 1 where one is still open."""
     from .config import load_config
 
     folder = Path(folder).resolve()
@@ -344,6 +344,7 @@ def check_left(args, folder, threads=None):
             "parasitics": parasitics, "margin_ns": margin,
             "result": "fail" if open_hops else "pass",
             "figures": {"hops_left_to_flow": len(left), "hops_still_open": len(open_hops),
+                        "hops_below_margin": sum(1 for item in results if item.get("below_margin")),
                         "worst_after_ns": min((item["after_ns"] for item in results
                                                if item["after_ns"] is not None), default=None)},
             "hops": results}

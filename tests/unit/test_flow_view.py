@@ -70,8 +70,14 @@ def test_left_hop_closed_by_the_flow_passes():
     assert results[0]["reason"] == "" and results[0]["after_ns"] == 0.021
 
 
+def test_left_hop_short_of_the_margin_is_listed_but_not_open():
+    results = judge_after_repair([left_item(0.004)], timed(0.004, hold_fast=0.004), [], MARGIN)
+    print(results)
+    assert results[0]["reason"] == "" and results[0]["below_margin"]
+
+
 def test_left_hop_still_open_after_the_flow_fails():
-    cases = [(timed(0.004, hold_fast=0.004), [], "below the margin"),
+    cases = [(timed(-0.001, hold_fast=-0.001), [], "a hold violation"),
              (timed(None, check=False, hold_fast=None), [], "not timed in the shift view"),
              ({}, [], "did not time the hop"),
              ({}, [left_item(0.004)], "no longer a hop of the chain file")]
