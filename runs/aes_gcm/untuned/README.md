@@ -67,5 +67,4 @@ repairs that hop to twice the margin.
 | Detailed route | 2,519 s |
 
 The stitch's order at placement is 22% shorter than the stock order
-(`order_at_placement.md`), so nothing was routed on the strength of a
-comparison that favoured the tool.
+(`order_at_placement.md`).
