@@ -715,8 +715,12 @@ ended with exit status 0, as the stage's own check had.
 The worst of the 17 hops read 10.6 ps. Without the two SPEF files the check
 estimates the parasitics itself with the platform's clock wire RC, whose
 resistance is more than twice that of the M5 estimate of the flow, and on
-the same database it found one hop open at 9.2 ps and ended with status 1.
-The cause is recorded in ``runs/link/reorder/check_left.md``.
+the same database it found one hop at 9.2 ps. The cause is recorded in
+``runs/link/reorder/check_left.md``.
+
+A hop that meets hold but stays short of the margin is listed under "Left
+hops met but below the margin" and does not fail the check. Only a hop that
+misses hold, or one that can no longer be timed, fails it.
 
 Each hop still open is listed with one of these reasons.
 
@@ -726,8 +730,8 @@ Each hop still open is listed with one of these reasons.
 
    * - Reason
      - Meaning and action
-   * - ``N ps after the flow's hold repair, below the margin of M ps``
-     - The flow's repair did not bring the hop to the margin in the shift
+   * - ``N ps after the flow's hold repair, a hold violation``
+     - The flow's repair left the hop with negative hold slack in the shift
        mode. Read the hop in sign-off's shift-mode hold report after routing,
        or run the pass without ``--flow-hold-repair`` so that it repairs the
        hop itself.

@@ -161,4 +161,4 @@ def test_session_checks_its_own_constraints_and_the_left_hops(design):
     print((folder / "check_left" / "duo.check_left.txt").read_text(), flush=True)
     still = {(item["from"], item["to"]): item for item in check["hops"] if item["reason"]}
     assert check["result"] == "fail" and (LAUNCH, CAPTURE) in still, check
-    assert "below the margin" in still[(LAUNCH, CAPTURE)]["reason"]
+    assert "a hold violation" in still[(LAUNCH, CAPTURE)]["reason"]
