@@ -30,3 +30,25 @@ The drop's settings give the SRAMs 14 um channels and 5 um row halos
 for routing and keep the rows between SRAMs 4 um wide. The start database was
 rebuilt with them, and the baseline and the release flow start from that
 start.
+
+## Second run: global routing overflow after the tree's legalization
+
+On the rebuilt start (key `4cd07553423f9d71`, commit 85a4faa), the baseline's
+tree stage repaired hold and then legalized with the branch steps' wide reach
+(known issue 19). That legalization moved every one of 51,628 cells, 1.5 um on
+average and up to 62.8 um, and raised the placement's wire length by 57%:
+
+```
+original HPWL          228982.7 u
+legalized HPWL         359718.4 u
+delta HPWL                   57 %
+```
+
+The first legalization of the same stage had already added 10%. Global
+routing then overflowed on every layer (7,165 in all, 33% of the resource
+used against 19.4% in the first run) and stopped with GRT-0116. The AES-GCM
+engine's branches, with the same branch steps, moved their placement by 3%
+and 1% in the same two legalizations, and the reduced link controller's by 4%
+and 0%. Why the drop's placement moves so far was not found in this session.
+The rows left between the SRAMs by the wider channels, and a legalizer reach
+of 2,000 by 400 um that lets any cell go anywhere, are the first suspects.

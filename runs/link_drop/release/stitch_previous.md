@@ -1,0 +1,51 @@
+# Drop: stitch --previous at full size
+
+The drop's release flow (`make BLOCK=link_drop branch-reorder-full`) first
+builds the released block's reorder branch through its tree stage and takes
+that stage's SCANDEF (`build/link-full/reorder/reorder/link_top.scandef`,
+16 chains, 10,872 registers, 2 lockup latches). It then runs
+`stitch --previous` with it on the drop's start database (key
+`4cd07553423f9d71`, commit dd944e3 for the tool). The stitch stage took 57 s
+with the database load and legalization, of which the planner took 30.3 s.
+
+## Figures
+
+| Figure | Value |
+|---|---|
+| Registers of the previous SCANDEF | 10,872 |
+| Kept (same name in the drop) | 10,746 |
+| Dropped (no longer in the design) | 126 |
+| New | 265 |
+| Kept chains, by the stitch's cost | 50,022.5 um |
+| Plain stitch, by the stitch's cost | 43,650.6 um (-12.7%) |
+| Taken | the plain stitch |
+| Registers changed (chain or position) | 10,632 of 10,746 kept |
+| of which on another chain | 10,048 |
+| Estimated scan wire of the result | 23,140.6 um |
+| Chain lengths | 688 or 689 |
+
+The 126 dropped and 126 of the 265 new registers are the falling-edge capture
+registers of `u_deskew`, which the drop's synthesis names differently
+(`../start/README.md`). The other 139 new registers are the drop's own.
+
+## Why the plain stitch was taken
+
+The drop is placed anew, so a register's neighbours of the released
+placement are no longer its neighbours. Each previous chain in its kept order
+measures 3 to 7 times the length of a fresh order of the same registers
+(chain 1: 12,321.8 um against 1,733.3 um), and even reordered within their
+chains the kept partition costs 14.6% more than a plain stitch, beyond the 5%
+margin. Exchanges toward the plain stitch did not bring it within the margin,
+so the pass took the plain stitch, as the specification requires.
+
+Nearly every register then counts as changed. Most count as on another chain
+because the plain stitch's chains are matched to the scan ports by distance
+alone, not by their overlap with the previous chains. Matching them by
+overlap would keep more registers on their previous port's chain at some cost
+in port hops. This was not tried.
+
+## What did not run
+
+The drop's baseline could not be routed on this start (`../baseline/README.md`),
+so the release flow was stopped after its tree stage, and the drop has no
+routed figure, no noise band and no bar table.
