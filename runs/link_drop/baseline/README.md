@@ -49,6 +49,12 @@ routing then overflowed on every layer (7,165 in all, 33% of the resource
 used against 19.4% in the first run) and stopped with GRT-0116. The AES-GCM
 engine's branches, with the same branch steps, moved their placement by 3%
 and 1% in the same two legalizations, and the reduced link controller's by 4%
-and 0%. Why the drop's placement moves so far was not found in this session.
-The rows left between the SRAMs by the wider channels, and a legalizer reach
-of 2,000 by 400 um that lets any cell go anywhere, are the first suspects.
+and 0%. The drop's release branch on the same start moved its placement by 11% and
+24% in those two legalizations, where the released block's release branch
+moved it by 5% and 6%, so the start is the common factor. The likely cause,
+not yet tested: with 14 um channels and 5 um halos each band of six SRAMs
+spans 134 um of the 139 um core, where it spanned 122 um before, so the rows
+at the left end of each band (about 17 um by 42 um) are gone and their logic
+crowds the rest of the core. A fix that widens the channels only beside the
+SRAMs whose pins failed, or keeps 12 um channels with wider halos, was not run
+in this session. The release branch was stopped in its tree stage.
