@@ -4,17 +4,16 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config_full.mk
 
 export DESIGN_NICKNAME = link_drop_full
 
-# Widen the channels beside the SRAMs
+# Widen the row halos beside the SRAMs
 # The drop's write stage drives the replay SRAMs' write data, and with the
-# released 12 um channels and 4 um row halos the detailed router found no path
-# to pins of the replay SRAMs (DRT-0255 in 5_2_route of the drop's first
-# baseline, at addr_in and rd_out of u_tx.u_replay.u_buffer). Channels of
-# 14 um with 5 um halos leave each pin edge 1 um more for routing and keep the
-# rows between the SRAMs as wide as before. The six SRAMs of a band then take
-# 134 um of the 139 um core.
+# released 4 um row halos the detailed router found no path to pins of the
+# SRAMs whose pin edge faces the band's widest channel (DRT-0255 in 5_2_route
+# of the drop's first baseline). 5 um halos give each pin edge 1 um more. The
+# channels stay at the released 12 um, because 14 um channels pushed each band
+# of six SRAMs to the core's left edge, and the logic of the rows lost there
+# crowded the rest of the core (the second baseline overflowed global routing).
 export MACRO_PLACE_HALO = 5 2
 export MACRO_ROWS_HALO_X = 5
-export LINK_MACRO_CHANNEL = 14
 
 # Take the drop's versions of the files that it changes
 LINK_DROP_RTL := $(wildcard $(LINK_ROOT)/tests/cases/link/drop/*.sv)
