@@ -6,9 +6,9 @@ export DESIGN_NICKNAME = link_drop_full
 
 # Widen the row halos beside the SRAMs
 # The drop's write stage drives the replay SRAMs' write data, and with the
-# released 4 um row halos the detailed router found no path to pins of the
-# SRAMs whose pin edge faces the band's widest channel (DRT-0255 in 5_2_route
-# of the drop's first baseline). 5 um halos give each pin edge 1 um more. The
+# released 4 um row halos the detailed router found no path to pins of two
+# SRAMs, one in each band (DRT-0255 in 5_2_route of the drop's first
+# baseline). 5 um halos give each pin edge 1 um more. The
 # channels stay at the released 12 um, because 14 um channels pushed each band
 # of six SRAMs to the core's left edge, and the logic of the rows lost there
 # crowded the rest of the core (the second baseline overflowed global routing).
