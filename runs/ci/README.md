@@ -30,6 +30,26 @@ HOME=$(mktemp -d) CI=true CI_CORES=6 bash .ci/run
 the planted faults. Give `CI_CORES=6` on a machine that full-size runs share.
 Runs 1 to 8 ran the parts one after another with six cores for the flow.
 
+## Run 15
+
+The same command without `CI_CORES`, at the commit after the left-hop check
+stopped failing hops short of the margin, with three full-size branches on
+the machine (load average 9 to 11 at the end). It added `tests/aes_dev` to the
+developer tests and planted faults F8 and F9.
+
+| Part | Time | Result |
+|---|---|---|
+| unit and developer tests | 610 s | failed |
+| `make link-ci` | 585 s | passed |
+| planted faults | 940 s | passed, F2, F4, F6, F7, F8 and F9 caught |
+| `make test` | 1,280 s | failed |
+
+The one failure was `tests/reorder_dev/test_flow_view.py`, which still
+expected the old reason ("below the margin") for a left hop at -37.9 ps. It
+now expects "a hold violation" (commit c7cb249). The planted faults took
+longest, because each fault that `tests/unit` catches reruns the suite up to
+its first failure beside the flow.
+
 ## Run 14 (commit 662f3c6)
 
 The same command without `CI_CORES` on an idle machine, after the AES-GCM
