@@ -30,9 +30,9 @@ HOME=$(mktemp -d) CI=true CI_CORES=6 bash .ci/run
 the planted faults. Give `CI_CORES=6` on a machine that full-size runs share.
 Runs 1 to 8 ran the parts one after another with six cores for the flow.
 
-## Run 15
+## Run 15 (commit dd944e3)
 
-The same command without `CI_CORES`, at the commit after the left-hop check
+The same command without `CI_CORES`, at commit dd944e3, after the left-hop check
 stopped failing hops short of the margin, with three full-size branches on
 the machine (load average 9 to 11 at the end). It added `tests/aes_dev` to the
 developer tests and planted faults F8 and F9.
