@@ -77,7 +77,7 @@ the incremental stitch (``stitch --previous``) on the same terms.
      - high
      - ``stitch --previous`` keeps the previous chains and takes in new
        registers.
-     - ``tests/unit/test_previous_smoke.py`` on synthetic blocks (an unchanged design keeps every chain, a drop with registers gone, new and moved keeps them on their chains and balances, the margin decides each chain's order, bad SCANDEFs and a stitched design are refused); a CI case on the reduced link controller with added registers and the full-size netlist-drop run are open
+     - ``tests/unit/test_previous_smoke.py`` on synthetic blocks (an unchanged design keeps every chain, a drop with registers gone, new and moved keeps them on their chains and balances, the margin decides each chain's order, bad SCANDEFs and a stitched design are refused), ``tests/unit/test_previous.py`` from the specification (five cases are expected failures, README known issue 20) and ``tests/unit/test_previous_review.py``; the full-size drop's stitch ran (``runs/link_drop/release/stitch_previous.md``, the plain stitch taken); a CI case on the reduced drop and the drop's routed release run are open
    * - R9
      - A chain ends on stage 2 of a three-stage synchronizer, or splits it.
      - medium
@@ -119,7 +119,7 @@ the incremental stitch (``stitch --previous``) on the same terms.
      - medium
      - Rebalancing may open a new domain segment in a chain, with the lockup
        latches that the chain rules require.
-     - ``tests/unit/test_previous_smoke.py`` (a chain that alone holds the transmit registers gets a new domain segment with its lockup latches, traced and balanced)
+     - ``tests/unit/test_previous_smoke.py`` (a chain that alone holds the transmit registers gets a new domain segment with its lockup latches, traced and balanced) and ``tests/unit/test_previous.py`` (four short-chain cases with DLLx1, DHLx1 or no latch)
    * - S3
      - A SCANDEF with FLOATING and ORDERED groups loses the chain order, so the
        incremental pass cannot keep it and ``verify`` accepts a wrong order.
