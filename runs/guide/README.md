@@ -172,3 +172,43 @@ out of date. It was: the README no longer lists it.
   location and orientation for every instance as the stitch's was not
   checked. Only the two netlists were compared.
 - The README's `make test` was not run, because it is not part of the guide.
+
+## New parts, followed again
+
+The guide's new parts (`stitch --previous` with `--keep-order-margin`,
+`reorder --previous`, the flow-view check with `--sdc-flow`, the scan-out hop,
+`reorder --check-left` with the flow's written parasitics) were followed three
+times, at commits 113bec8, 7bd7707 and 890dfa4, each in a fresh clone with
+its own build folder and an environment of `HOME`, `PATH` and `FLOW_HOME`
+only. The code blocks were taken from the .rst by a script and run verbatim;
+the guide quotes the run at 890dfa4. The machine's load average was 9 to 22.
+
+| Step | Exit status | Time |
+|---|---|---|
+| `make link-start-reduced`, then `stitch` | 0, 0 | 87 s, 8 s |
+| `make reorder-picture-reduced` (branch through the tree stage) | 0 | 89 s |
+| `make BLOCK=link_drop link-start-reduced` | 0 | 95 s |
+| `stitch --previous` on the reduced drop | 0 | 8 s |
+| `make BLOCK=link_drop candidate-stitch-reduced` | 0 | 15 s |
+| `reorder` by hand, then with `--flow-hold-repair --sdc-flow` | 0, 0 | 15 s, 23 s |
+| `make BLOCK=link_drop reorder-picture-reduced`, then `reorder --previous` | 0, 0 | 91 s, 18 s |
+| `reorder --check-left` with the flow's written parasitics | 0 | 12 s |
+| `make candidate-stitch-reduced`, `replay`, `library`, `--help` | 0 | |
+
+The stitch's files matched those of `make candidate-stitch-reduced` byte for
+byte, and the replayed netlist matched the stitch's. On the reduced drop the
+kept chains cost 11% more than a plain stitch, 8.8% after one round of
+exchanges, so the pass took the plain stitch and 849 of 1,028 kept registers
+changed chain or position; with a margin of 100 only 13 changed and the wire
+doubled (5,147.7 against 2,500.2 um). The check of the left hops passed with
+0 of 17 open (worst 10.6 ps) on the flow's parasitics, and found one hop at
+9.2 ps without them.
+
+The guide was wrong in three places, since corrected: the by-hand `reorder`
+example waited for the routed target though it reads only the tree stage
+(now `make reorder-picture-reduced`), the stitch's printed lines were stale,
+and its first account of `--check-left` described a failure that a later fix
+removed. The routed examples (`verify`, `verify --timing`, `shift-bench`,
+`scan-wire`, the lockup bench) were not rerun, and their figures are still
+from 038ff01 and 13023e6. The drop example's figures predate the drop's
+changed SRAM halos (commits 85a4faa onwards).
