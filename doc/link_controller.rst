@@ -665,6 +665,19 @@ The flow's synthesis of the full-size drop gives 11,045 registers against
 on a copy beat, so synthesis puts them behind one new clock gate. Every added
 register has a scan twin.
 
+Placement
+~~~~~~~~~
+
+The drop is placed anew by the same stock flow, from synthesis on, and no
+instance of the released placement is kept. The stock flow has no
+incremental placement, and the drop's synthesis renames nets and cells that
+placement would have to match. A register therefore keeps its name but not its
+neighbours, so the incremental stitch compares the kept chains with a plain
+stitch of the new placement and takes the plain stitch where the kept chains
+cost more than its margin (``doc/specification.rst``, "Incremental stitch").
+The drop's SRAMs get 5 um row halos where the released block has 4 um,
+because the drop's first baseline could not reach two SRAMs' pins.
+
 Latency
 ~~~~~~~
 
