@@ -1,0 +1,55 @@
+# AES-GCM engine: the current tool
+
+`make BLOCK=aes_gcm release-full` with the tool of commit dd944e3: the stitch,
+the reorder in the tree stage with the flow's clock wire RC, the check of the
+hops left to the flow after the flow's repair, and the tool's timing and
+repair of the hop into each scan-out port, which the released tool lacked.
+The start database, baseline, its sign-off and the noise band are those of the
+untuned run (same stage keys). The table is `table_full.md`, the chains after
+the tree `chains_full.png`.
+
+## Result
+
+The scan-out hop fix closed the untuned run's miss: output hold at FF went
+from +15.2 to +34.5 ps at `scan_out[1]`, within the band. One row now misses:
+output setup at SS, at the functional port `in_ready`, by 2.3 ps beyond the
+band.
+
+| Row | Baseline | Untuned (1.0.0) | Current tool | Limit | Result |
+|---|---|---|---|---|---|
+| Shift hold, FF, every scan hop (routed SPEF) | | +7.4 ps, 0 miss | +7.1 ps, 0 miss | at least 0 | pass |
+| Shift setup, SS | +5,719.2 ps | +4,568.3 ps | +4,567.5 ps | at least 0 | pass |
+| Routed scan wire | 7,891 um | 6,657 um (-15.6%) | 6,868 um (-13.0%) | below the baseline | pass |
+| Register setup, func, SS | +10.1 ps | -4.9 ps | -4.4 ps | -18.1 ps | pass |
+| Output setup, func, SS | +336.3 ps | +324.3 ps | +319.7 ps | +322.0 ps | fail |
+| Register hold, func, FF | +7.7 ps | +7.4 ps | +7.1 ps | +5.7 ps | pass |
+| Output hold, func, FF | +38.9 ps | +15.2 ps | +34.5 ps | +31.8 ps | pass |
+| Cell area | 4,892.8 um2 | 4,892.5 um2 | 4,891.9 um2 (-0.0%) | +2% | pass |
+| Equivalence with scan off, DRC, electrical, every other sign-off check | pass | pass | pass | pass | pass |
+| Lockup latches drive only scan inputs | | 1, pass | 1, pass | pass | pass |
+
+## The output setup row
+
+The worst output setup path at SS is `u_ghash.busy_q_reg` to `in_ready` in
+the baseline and in both release runs. The register's output net drives 13
+functional loads and one scan input. Its scan hop is 1.2 um long in the
+current run (to `aad_left_q_reg[1]`) against 3.7 um in the baseline (to
+`u_ghash.operand_q_reg[43]`), so the scan load is smaller than the
+baseline's, and the untuned run, with the same chain neighbour, met the row at
++324.3 ps. The two release runs differ by 4.6 ps on this path with the same
+chain order, which is a third of the band's spread (14.4 ps over four
+baseline runs). The miss comes from placement and repair around the path,
+not from the scan hop, and no change of the tool was made for it. It stays
+listed (README, known issue 2) with this best figure of the current tool and
+the untuned run's passing figure.
+
+## Figures of the pass
+
+| Figure | Untuned | Current |
+|---|---|---|
+| Stitch stage | 16 s | 14 s |
+| Hops left to the flow's hold repair | 515 | 450 |
+| Left hops open after the flow's repair | not checked | 0 of 450 (none short of the margin) |
+| Delay cells of the pass | 4 | 12 |
+| Registers moved by the reorder | 48 | 35 |
+| Detailed route | 2,519 s | 1,778 s |
