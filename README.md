@@ -16,12 +16,18 @@ a SCANDEF, a chain file for pattern generation and a replayable change list.
 `kupang-scan verify`, `shift-bench`, `lockup-bench` and `scan-wire` judge a
 stitched block, however it was stitched.
 
+`kupang-scan stitch --previous F` stitches a block again after a netlist
+drop. It keeps each register of an earlier SCANDEF on its chain where that
+costs at most a set margin over a plain stitch, puts new registers at their
+cheapest points, and reports the registers that changed chain or position;
+`reorder --previous F` then keeps them on their chains.
+
 The user guide, `doc/user_guide.rst`, takes you through both passes on the
 reduced link controller: every command with its options and outputs, how to
 read the report and the checks, and what to do about each error. The
-commands, formats and rules are in `doc/specification.rst`. The test block is
-described in `doc/link_controller.rst`, and the reviews of the plan in
-`doc/design_review.rst`.
+commands, formats and rules are in `doc/specification.rst`. The test blocks
+are described in `doc/link_controller.rst` (with its netlist drop) and
+`doc/aes_gcm.rst`, and the reviews of the plan in `doc/design_review.rst`.
 
 ## Install and test
 
@@ -56,7 +62,9 @@ share a cache (`make stage-keys` prints every key).
 | `make link-full` | the start, the baseline and the stitch-only candidate, with their checks and sign-off |
 | `make link-noise` | the noise band: baseline reruns with rotated chains and their own router seeds |
 | `make model` | the Murphi models of the link controller's replay rules (needs Debian's `rumur`) |
-| `make BLOCK=NAME TARGET` | the same targets on another test block, whose file `tests/cases/*/NAME.block.mk` names its sources, settings and build folder (`build/NAME/`); `link_drop` is the link controller after the netlist drop |
+| `make BLOCK=NAME TARGET` | the same targets on another test block, whose file `tests/cases/*/NAME.block.mk` names its sources, settings and build folder (`build/NAME/`): `aes_gcm` is the AES-GCM engine, `link_drop` the link controller after the netlist drop, whose stitch keeps the chains of the released block's reorder tree stage (`stitch --previous`, built first by the link controller's own make) |
+| `make BLOCK=NAME noise-full` | the noise band of another block: its baseline and three reruns, signed off and tabulated |
+| `make ... KUPANG_RELEASE=COMMIT TARGET` | the stitch and the reorder with the tool as it was at that commit, unpacked under `build/`, while the checks and sign-off stay the checkout's (`KUPANG_RELEASE=9b979b9` is release 1.0) |
 
 Results go to `build/`, which may be a link to a cache folder. The records of
 the runs that decided something are in `runs/`. A full-size branch takes two
@@ -72,9 +80,9 @@ after placement and `reorder --flow-hold-repair` after the clock tree, with
 judge the result, and `make release-full` to build every figure below from
 committed files. The package version is 1.0.0.
 
-It leaves release two open: the AES-GCM engine and the incremental stitch
-from a previous SCANDEF (`stitch --previous`), which answers that it is not
-built yet.
+Release two, the AES-GCM engine and the link controller after a netlist drop
+with `stitch --previous`, is under way and not released; the package version
+stays 1.0.0 until it is.
 
 ## Status
 
@@ -87,7 +95,7 @@ figure in this run less the spread of the noise band (commit ebcffc5, on a
 start database that matches this one instance by instance, with the same
 branch steps).
 
-### Bars of the release flow at full size
+### Link controller: bars of the release flow at full size
 
 | Bar | Baseline | Release flow | Limit | Result |
 |---|---|---|---|---|
@@ -109,6 +117,58 @@ branch steps).
 | DRC deck, clocks, crossings, grid, placement, routing | pass (clocks fail) | pass | pass | met |
 | Electrical (slew) | fail, 165 pins at SS | fail, 17 pins at SS, 33 at FF | pass | missed (known issue 16) |
 
+### AES-GCM engine
+
+The engine (`doc/aes_gcm.rst`, 4,375 registers, 33,453 instances at the
+start, core clock at its limit of 1,460 ps, key-load clock 2,920 ps) was
+frozen before the tool ran on it: start database (`runs/aes_gcm/start/`),
+baseline and noise band of three reruns (`runs/aes_gcm/noise/`, commit
+a114b3b). The release flow as released at 1.0.0 then ran on it untuned
+(`make BLOCK=aes_gcm KUPANG_RELEASE=9b979b9 release-full`, record at
+`runs/aes_gcm/untuned/`, stage keys of commit fd8532c).
+
+| Bar | Baseline | Released tool, untuned | Limit | Result |
+|---|---|---|---|---|
+| Every scannable register on a chain | | 4,367 of 4,367, 8 left off (reset synchronizers without a scan twin) | every one | met |
+| Chain lengths within one flop | | 7 chains of 623 or 624 | within one | met |
+| Chains traced, shifted in simulation | | `verify` 0 faults; shift bench 7 of 7 chains | every chain | met |
+| Shift hold at FF (sign-off), every scan hop (routed SPEF) | +7.7 ps | +7.4 ps, 0 hops miss | at least 0 | met |
+| Shift setup at SS (sign-off) | +5,719.2 ps | +4,568.3 ps | at least 0 | met |
+| Routed scan wire, lockup latches included | 7,891 um | 6,657 um (-15.6%) | below the baseline | met |
+| Register setup, func, SS | +10.1 ps | -4.9 ps | -18.1 ps | met |
+| Register hold, func, FF | +7.7 ps | +7.4 ps | +5.7 ps | met |
+| Output hold, func, FF | +38.9 ps | +15.2 ps | +31.8 ps | missed (met by the current tool, below) |
+| Router violations, global-route overflow | 0, 0 | 0, 0 | 0, 0 | met |
+| Cell area | 4,892.8 um2 | 4,892.5 um2 (-0.0%) | at most +2% | met |
+| Logic with scan off equal to the unstitched netlist | pass | pass | pass | met |
+| Lockup latches drive only scan inputs | | 1 latch, `verify` and `lockup-bench` pass | pass | met |
+| Electrical (slew), DRC deck, clocks, crossings and the other sign-off checks | pass | pass | pass | met |
+| Stitch time | | 16 s stage, 1.4 s planning; reorder pass 63 s | under 10 minutes | met |
+
+The tool as it stands (stage keys of commit dd944e3) then ran the same
+release flow (`make BLOCK=aes_gcm release-full`, `runs/aes_gcm/final/`). Its
+timing and repair of the hop into each scan-out port closed the untuned miss
+(output hold at FF +34.5 ps, within the band), and the check of the hops
+left to the flow found 0 of 450 open. Every bar is met but one row, output
+setup at SS at the functional port `in_ready`: +319.7 ps against a limit of
++322.0 ps (baseline +336.3 ps, band spread 14.4 ps), where the untuned run,
+with the same chain order, had +324.3 ps (known issue 2). Scan wire is 6,868
+um (-13.0%), shift hold +7.1 ps over every scan hop, register setup -4.4 ps
+against a limit of -18.1 ps, cell area -0.0%, and the stitch stage took 14 s.
+
+### Netlist drop
+
+The drop (`doc/link_controller.rst`, "Netlist drop") adds a write stage on the
+replay buffer's write path (137 registers in `clk_tx`) and the lock status
+synchronizer (2 in `clk_core`). Its start database was built
+(`runs/link_drop/start/`) and `stitch --previous` ran on it at full size
+against the released block's reorder SCANDEF, in 57 s
+(`runs/link_drop/release/stitch_previous.md`): the kept chains cost 14.6% more
+than a plain stitch, so the pass took the plain stitch, and 10,632 of the
+10,746 kept registers changed chain or position. The drop's baseline did not
+route on either start tried (`runs/link_drop/baseline/README.md`), so the drop
+has no routed figure, noise band or bar table yet (known issue 1).
+
 ### Met beside the bars
 
 | Item | Evidence |
@@ -122,99 +182,138 @@ branch steps).
 | RTL smoke bench at the design's clock periods | `run.py --full` passes 17 of 17 in Icarus (commit 68087e0) |
 | Scan library, chain rules, islands, synchronizers, segment, transaction, replay | the unit tests named in `doc/design_review.rst` |
 | Replay protocol model-checked before its RTL | `make model`, four runs, six broken variants caught (`doc/link_controller.rst`) |
+| The link controller's released start, baseline and noise band unchanged | `make stage-keys` at this commit prints release 1.0's keys for every start, baseline and noise-band stage (70 of 72 such keys; the two census keys moved with the census script), because the netlist drop is a second version of two RTL files (`tests/cases/link/drop/`) and the released files are untouched |
+| AES-GCM engine frozen before the tool ran | start, baseline and a noise band of three reruns, routed and signed off (`runs/aes_gcm/start/`, `runs/aes_gcm/noise/`), then the released tool untuned (`runs/aes_gcm/untuned/`) |
+| Cause of the slew misses found, fix shown | repair at global routing before timing repair's clones (`runs/link/release/slew_cause.md`); with `flow/slew_repair.tcl` the AES-GCM engine's baseline, reruns and both release runs pass sign-off's electrical check |
+| Stitch with `--previous` under 10 minutes at full size | 57 s for the drop's stage (50,133 instances), 30.3 s planning; the planner takes 74.5 s at 55,000 synthetic registers (`runs/link_drop/release/stitch_previous.md`) |
+| Incremental stitch reviewed and tested | review rows P1 to P4 with their fixes and tests (`doc/design_review.rst`), 54 tests written from the specification by another author (`tests/unit/test_previous.py`, five expected failures listed in known issue 20) |
+| Left-hop check agrees with the flow | cause found (a fresh OpenROAD timed clock trunks with the platform's wire RC, not the flow's M5), the check and the pass now use the flow's (`runs/link/reorder/check_left.md`); 0 of 450 open on the AES-GCM engine at full size |
+| Empty-cache `make -j2` | `make -j2 release-reduced` in a clean clone ran every stage (`runs/link/release/empty_cache_j2.md`) |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Sign-off's electrical check | slew over 320 ps at cloned cells, in the baseline and the release flow alike (known issue 16) |
-| Scan wire on the reduced block | 1,791.5 um against the baseline's 1,782.3 um (+0.5%, commit ffde142); the bar is judged at full size (known issue 17) |
-| Release 2: AES-GCM engine | reference model landed and checked against the published AES and GCM vectors (`tests/unit/test_aes_gcm_model.py`); RTL, specification, bench, constraints and flow settings not complete; no flow run (known issue 2) |
-| Release 2: netlist drop and `stitch --previous` | the incremental stitch's rule is specified (`doc/specification.rst`, "Incremental stitch"); the drop's flow settings (`BLOCK=link_drop`) landed; the pass, its tests and review, and every full-size run of the drop are open (known issue 1) |
-| Release 2: `make -j2` from an empty cache | the start's ORFS make now gets `-j1` (commit 598d578); no empty-cache build has been run since |
+| Link controller's electrical check | slew over 320 ps at cloned cells in both release branches (known issue 16); the fix runs in the AES-GCM engine's branches, where the check passes |
+| Scan wire on the reduced block | 1,812 um against the baseline's 1,713 um (+5.8%, empty-cache build at d0c1d47, `runs/link/release/empty_cache_j2.md`); the bar is judged at full size (known issue 17) |
+| AES-GCM engine, output setup at SS | missed by 2.3 ps with the current tool at a functional port; output hold at FF, missed by the untuned run, is met (known issue 2) |
+| Netlist drop | start built and stitched with `--previous`; baseline not routed, no noise band, no release table (known issue 1) |
+| Release 2.0 | not released: the drop's runs, the release targets of both blocks from a clean checkout at one commit, and the package version 2.0.0 are open |
+| `make -j2` from an empty cache | shown at the reduced size in a clean clone (`runs/link/release/empty_cache_j2.md`, 924 s, every stage ran); not rerun at full size |
 
 ## Known issues
 
 Each item is open, with its reason. Run records are in `runs/`.
 
-1. **`stitch --previous` is not released.** Its rules are in the
-   specification, including the rule for a drop that is placed anew (each
-   chain keeps its previous order while that costs at most 5% more estimated
-   wire than a fresh order) and a new domain segment where moves within a
-   domain cannot restore balance. The netlist drop's start, baseline, noise
-   band and release flow have not run.
-2. **The AES-GCM test block is not complete.** Its Python reference model
-   passes the published vectors. Its RTL, specification and bench are being
-   written, and its constraints, scan configuration and sign-off
-   configuration are not written, so `make BLOCK=aes_gcm` cannot run yet. No
-   start, baseline, noise band or release run exists.
-3. **The check of the hops left to the flow disagrees with the flow on
-   the reduced block.** Before leaving a hop to the flow, the pass now times
-   it in the flow's own SDC and repairs it itself where the flow would not
-   time it or would see better slack (`doc/design_review.rst`, F1 and F2).
-   `reorder --check-left` and `flow/reorder_post_repair.tcl` time the left
-   hops after the flow's repair (F3). On the reduced block's tree-stage
-   database 6 of 16 left hops read 7.6 to 9.8 ps in a fresh session where
-   the flow's own log reports 10.07 ps as its worst, and the cause is not
-   found, so the check is not yet called by any flow target.
-4. **The scan-out hop is timed and repaired but not yet through a flow**
-   (F4, commit 623df17): the search does not weigh scan-out misses, and some
-   port-hop rules are tested only on forced cases.
+1. **The netlist drop has no routed result.** Its first start could not be
+   routed to the pins of two SRAMs (DRT-0255 beside their pin edges). Wider
+   channels (14 um) then took the rows at each SRAM band's left end, the
+   tree stage's legalization moved every cell (placement wire +57%) and
+   global routing overflowed (`runs/link_drop/baseline/README.md`). A third
+   start, with the released 12 um channels and 5 um row halos, was started
+   late in the session, and its result is not recorded here. The drop's noise
+   band has not run. On the drop, `stitch --previous` took the plain stitch,
+   because the drop is placed anew and the kept chains cost 14.6% more; it
+   matches the plain stitch's chains to the scan ports by distance, not by
+   their overlap with the previous chains, so 10,048 registers count as on
+   another chain. Synthesis renames 126 of the 144 falling-edge capture
+   registers of `u_deskew` in the drop, which the pass sees as dropped and
+   new.
+2. **The AES-GCM engine misses one functional row by 2.3 ps.** With the
+   current tool, output setup at SS at `in_ready` (from
+   `u_ghash.busy_q_reg`) is +319.7 ps against a limit of +322.0 ps. That
+   register's scan hop is 1.2 um long against the baseline's 3.7 um, and the
+   untuned run with the same chain order met the row at +324.3 ps, so the
+   cause is placement and repair around a functional path whose run-to-run
+   variation the band of four baseline runs does not fully hold; no tool
+   change was made for it (`runs/aes_gcm/final/README.md`). The untuned run
+   of the released tool missed output hold at FF instead (+15.2 ps at
+   `scan_out[1]` against the baseline's +38.9 ps), because it did not time
+   the scan-out hop; the current tool times and repairs it (+34.5 ps). The
+   engine's flow synthesis gives 33,524 cells where its specification
+   estimated about 25,000, and its clock limit was found after placement,
+   not after the tree (`runs/aes_gcm/clock_limit.md`). The AES-GCM
+   baseline's chain file names the design `link_top`, because
+   `flow/baseline_scan.py` defaults to it and the baseline's stage key would
+   change with the fix; nothing reads that field.
+3. **The check of the left hops passes hops short of the margin.** After
+   the flow's repair it now fails only where a left hop misses hold, and
+   lists hops that meet hold but fall short of the margin
+   (`doc/specification.rst`, "Hops left to the flow"). The full-size drop's
+   flow left one hop at 9.2 ps against a 10 ps margin, where the flow's own
+   repair stopped at 4.66 ps elsewhere. The check and the pass now time on the
+   flow's clock wire RC (M5), which removed the disagreement with the flow
+   (`runs/link/reorder/check_left.md`); no full-size branch has run the check
+   to the end, and the 4 ps routing margin of the specification was measured
+   with the platform's clock RC.
+4. **The scan-out hop is timed and repaired but not yet through a routed
+   full-size branch of the current tool.** The search does not weigh
+   scan-out misses, and some port-hop rules are tested only on forced cases.
 5. **The pass's own delay cells go to free sites with every other cell
    held.** With `--flow-hold-repair` only port hops and hops between clocks
    get them (19 at full size), but each costs about three times the routed
    detour of a flow hold buffer (`runs/link/reorder/scan_wire_cause.md`).
-   Without the option the pass costs scan wire (25,465 um at f36701f). Delay
-   cells are sized from Liberty tables and not by the timer, the pass inside a
-   flow session builds its library from the fast corner alone, and the search
-   weighs only the eight nearest registers of each domain.
-6. **The hook's report fix reruns the release flow.** The hook now prints
-   the pass's report a line at a time (commit 12f0e4d), which changes the
-   tree stage's key, so the link controller's release branch must be rebuilt
-   before its figures can be quoted again at a later commit.
-7. **Some of the tool's options are awkward** (found by following the user
-   guide): `replay` needs Liberty for both corners although the specification
-   names only `--odb`, `--changes` and `--out`; `stitch` and `reorder` require
-   `--sdc-func` and never read it; the help shows required inputs as optional;
-   `library --lib` takes several files after one option where `verify` takes
-   one per `--lib`; the passes need the parent of `--out` to exist while the
-   checks make it; the reorder report always prints "Registers left off (0)";
-   `shift-bench` and `lockup-bench` need `flow/simlib.py` beside the package;
-   `verify --timing` before the tree reports hundreds of misses without saying
-   that the result means nothing there (`runs/guide/README.md`).
+   Delay cells are sized from Liberty tables and not by the timer, the pass
+   inside a flow session builds its library from the fast corner alone, and
+   the search weighs only the eight nearest registers of each domain.
+6. **The link controller's release figures are from release 1.0.** The tool
+   and the reorder branch's hooks have changed since, so its release branch
+   must be rebuilt before its figures can be quoted at a later commit. Its
+   start, baseline and noise band keys are those of release 1.0.
+7. **Some of the tool's options are still awkward.** `replay` needs the
+   Liberty of both corners, which the specification's command table does not
+   name, because the Tcl layer reads both corners with every database; the
+   help marks them required, and a replay without them stops before OpenROAD
+   starts. `verify`, `scan-wire` and `lockup-bench` take one Liberty file per
+   `--lib`, while `library --lib` takes either form. The reorder report prints
+   an empty "Registers left off (0)" section. `shift-bench` and
+   `lockup-bench` need `flow/simlib.py` beside the package unless
+   `--cell-models` is given. `verify --timing` before the tree reports
+   hundreds of misses without saying they mean nothing there. A command-line
+   `reorder` has no option for the flow's clock wire RC, which only `wire_rc`
+   in a session gives. Since commit 113bec8 `--sdc-func` is optional, missing
+   folders above `--out` are made, the help marks required inputs, and
+   `--flow-hold-repair` without `--sdc-flow` and `--check-left` without
+   `--report` say what is missing (`tests/unit/test_cli_options.py`). The
+   guide's routed examples were not rerun after these changes.
 8. **The lockup bench drives random stimulus.** It never builds valid frames,
    2,402 of 19,727 compared signals were still unknown at the end of the
    release run, and its race-free timing rests on the 20 ps output delay of
    the cell models. It showed a planted connection at full size and on the
    reduced block, but a connection masked by unknown values or logic could go
    unseen.
-9. **Planted faults: F3 left the table and F6 needed a new check.** F3 did
-   not build (its SDC no longer read), and earlier CI runs wrongly counted it
-   as caught. F6, a deleted bound in the shift SDC, was missed by sign-off's
-   early run and is now caught by `tests/link_dev/test_shift_bounds.py`; F5
-   is equivalent; F4 is caught through a crash of the planner rather than its
-   own check of the reason (`runs/ci/faults.md`).
+9. **Planted faults: F3 left the table, F6 and F9 needed new checks.** F3 did
+   not build. F6, a deleted bound in the shift SDC, was missed by sign-off's
+   early run and is caught by `tests/link_dev/test_shift_bounds.py`. F9, a
+   raised cap on the incremental stitch's gathering moves, was missed by the
+   unit tests, whose cases never reach the cap, and is caught by
+   `tests/unit/test_previous_gather.py`. F8, a doubled core aspect ratio of
+   the AES-GCM engine, is caught by `tests/aes_dev`, a check of the engine's
+   constraints and settings on a generic synthesis that judges which checks
+   and bounds exist, not slack. F5 is equivalent; F4 is caught through a
+   crash of the planner rather than its own check of the reason
+   (`runs/ci/faults.md`, which does not yet list F8 and F9).
 10. **A start symbol inside a frame is lost with it.** The receiver drops a
-    control beat that arrives inside a frame together with the frame, as its
-    rules say, so a replay whose STP follows a cut frame's STP directly is not
-    seen until the replay timer expires. The framer always ends a cut frame
-    with an idle beat, and with the bench's loopback fixed `run.py --full`
-    passes 17 of 17 (Icarus, commit 68087e0). The receiver is unchanged and
-    Verilator was not run. It does not touch the bars, because every bar
-    compares the baseline and the release flow built from the same RTL and
-    judges the scan path, and equivalence is proved against the unstitched
-    netlist of that RTL.
-11. **The bench misses one planted RTL fault.** A reload without a queue
-    flush is not caught by `tests/cases/link/tb/run.py --mutants`, which
-    therefore fails. It does not touch the bars for the same reason as item
-    10: the RTL bench judges the test block's function, not the scan
-    insertion.
-12. **One status bit has no synchronizer.** `u_deskew.locked_q` reaches
-    `cfg_rdata` directly and is listed in sign-off's crossings as scheme
-    "other".
+    control beat that arrives inside a frame together with the frame, so a
+    replay whose STP follows a cut frame's STP directly is not seen until the
+    replay timer expires. The framer always ends a cut frame with an idle
+    beat, and `run.py --full` passes 17 of 17. It does not touch the bars,
+    because every bar compares the baseline and the release flow built from
+    the same RTL.
+11. **The link bench misses one planted RTL fault.** A reload without a queue
+    flush is not caught by `tests/cases/link/tb/run.py --mutants`. It does
+    not touch the bars for the same reason as item 10. `--mutants` was not
+    run on the drop.
+12. **One status bit of the released link controller has no synchronizer.**
+    `u_deskew.locked_q` reaches `cfg_rdata` directly and is listed in
+    sign-off's crossings as scheme "other". The netlist drop adds the
+    synchronizer.
 13. **Parts of the replay protocol are not modelled.** Beats, timer periods,
     the crossings and resets are left out, and the wide pipeline model runs
-    without lane faults to stay under five minutes.
+    without lane faults to stay under five minutes. The drop's write stage
+    on the replay buffer is not modelled; its argument that a replay read
+    never meets a delayed write is in `doc/link_controller.rst` and was
+    checked only by the bench.
 14. **The synchronizer search is generous.** The planner takes any input port
     as a possible asynchronous source, which costs only an ordering
     constraint, but a false run longer than a balanced chain would stop the
@@ -222,41 +321,56 @@ Each item is open, with its reason. Run records are in `runs/`.
 15. **The stock scan insertion needed run-time fixes** (a Liberty copy with
     `test_cell` groups, clock-gate test enables, tie cells and port buffers),
     listed in `runs/link/baseline/README.md`.
-16. **Slew limits fail in every full-size branch.** Sign-off finds 165 pins
-    (baseline) and 17 (release flow) over 320 ps at SS, at cells that timing
-    repair cloned, and the baseline's clock slew reaches 67 ps at four
-    registers against 60 (release run). Cause, read from the reports: the
-    stock step repairs slew at global routing before timing repair, whose
-    clones and buffers then load repaired nets, with nothing after it
-    (`runs/link/release/slew_cause.md`). The drop's and the AES-GCM block's
-    branch steps repair slew again after timing repair with a 20% margin
-    (`flow/slew_repair.tcl`); no branch with that step has been routed yet.
-17. **The reduced block misses the scan-wire bar by 0.5%.** There the stitch
-    orders the chains about 10% longer than the stock insertion (1,953.8 um
-    at placement against about 1,767 um), because of its clock-net weight, and
-    the fewer repaired hops do not make up for it (1,791.5 against 1,782.3 um
-    routed, commit ffde142). At full size the stitch's order is the shorter.
+16. **Slew limits fail in the link controller's full-size branches.** Sign-off
+    finds 165 pins (baseline) and 17 (release flow) over 320 ps at SS, at
+    cells that timing repair cloned. Cause: the stock step repairs slew at
+    global routing before timing repair, whose clones and buffers then load
+    repaired nets (`runs/link/release/slew_cause.md`). The AES-GCM engine's
+    and the drop's branch steps repair slew again after timing repair with a
+    20% margin (`flow/slew_repair.tcl`), and the AES-GCM engine's baseline
+    and release flow pass the electrical check with it. The link
+    controller's released branches keep the stock step, so that their stage
+    keys stay those of release 1.0.
+17. **The reduced block misses the scan-wire bar.** At commit ffde142 the
+    stitch ordered the chains about 10% longer than the stock insertion
+    there, because of its clock-net weight (1,791.5 against 1,782.3 um
+    routed). An empty-cache build at d0c1d47 gave 1,812 against 1,713 um
+    (+5.8%), with the tool changed since; that difference was not
+    investigated. At full size the stitch's order is the shorter, on the link
+    controller and, by 22%, on the AES-GCM engine.
 18. **The shift SDC carries two test-condition constraints beyond the scan
     enable.** The resets are held inactive by case analysis, and the paths
     from other domains into the replay buffer's SRAM inputs are bounded by
     one shift period with no hold check (`doc/link_controller.rst`). The
-    SRAM exception rests on the SRAMs holding no scan state. No write inhibit
-    in test mode backs it in the RTL.
+    SRAM exception rests on the SRAMs holding no scan state.
 19. **The branch steps differ from the block's own settings in four
     places**, for every branch alike: hold is repaired to a 10 ps margin, the
-    legalizer may move a cell four times as far as its default after hold
-    repair, the hold repairs may use the delay cells HB1xp67 to HB4xp67 that
-    the platform bars, and the tree is built from BUFx12
-    (`flow/branch.mk`, `flow/branch_repair.tcl`).
-20. **The release run reused cached stages.** The start database, the
-    baseline and the release flow's branch were built by two other checkouts
-    whose stage keys match the release commit's, and the release checkout ran
-    the rest. Rerun 3 of the noise band lost its router log to an aborted
-    second make, and the band takes its router figures from sign-off
-    (`runs/link/noise/README.md`).
-21. **CI's time depends on the machine.** Run 10 took 1,074 s at six cores
-    beside a full-size route. `make test` takes every core unless `CI_CORES`
-    is given, the reduced block has about 4,900 cells where about 3,000 were
-    planned, and its routing can end in a stubborn-tiles pass at the power via
-    stacks, which cell padding made rarer but did not remove
-    (`runs/ci/README.md`, run 9).
+    legalizer may move a cell up to 2,000 by 400 um after hold repair, the
+    hold repairs may use the delay cells HB1xp67 to HB4xp67 that the
+    platform bars, and the tree is built from BUFx12 (`flow/branch.mk`,
+    `flow/branch_repair.tcl`). The wide reach let the drop's second baseline
+    move every cell (item 1).
+20. **The incremental stitch keeps little once registers move.** On a
+    synthetic drop of 50,000 registers with 1 um of jitter, every chain was
+    reordered and 44,548 of 49,485 kept registers changed position; with
+    5 um the plain stitch was taken. An unchanged design of 3,000 registers
+    reorders 2 of its 8 chains at the 5% margin, because the stitch's own
+    order can be 10% worse than a fresh order. The margin bounds the stitch's
+    weighted cost, so wire alone can exceed it by about 10 um for each hop
+    between clock nets that the kept chains avoid. When the plain stitch is
+    taken after exchanges, `registers_exchanged` reads 0 and
+    `kept_scan_cost_um` gives the last round's cost rather than the best.
+    Five spec-based tests are expected failures: a `BITS` value that is not a
+    number crashes the SCANDEF reader, a logic cell named as a member is
+    dropped instead of refused, `ks_delay_` cells of an earlier pass are not
+    detected, and opening a new domain segment does not move new registers
+    before kept ones (`tests/unit/test_previous.py`).
+21. **The nearest-neighbour grid degrades on collinear registers.** A plain
+    stitch of 100 registers in one row took 100 s in the planner
+    (`kupang_scan/geometry.py`); blocks placed by the flow have not shown it.
+22. **CI's time depends on the machine.** Run 15 took over 20 minutes
+    beside three full-size branches, and the planted faults are its longest
+    part, because each fault that the unit tests catch late reruns most of
+    them (`runs/ci/README.md`). The reduced AES-GCM engine, about 20,000
+    cells, is not in CI, because its start alone takes 3 minutes 20 seconds
+    and a routed branch would take CI well past twenty minutes.
