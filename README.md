@@ -166,8 +166,8 @@ against the released block's reorder SCANDEF, in 57 s
 (`runs/link_drop/release/stitch_previous.md`): the kept chains cost 14.6% more
 than a plain stitch, so the pass took the plain stitch, and 10,632 of the
 10,746 kept registers changed chain or position. The drop's baseline did not
-route on either start tried (`runs/link_drop/baseline/README.md`), so the drop
-has no routed figure, noise band or bar table yet (known issue 1).
+route on any of the three floorplans tried (`runs/link_drop/baseline/README.md`),
+so the drop has no routed figure, noise band or bar table yet (known issue 1).
 
 ### Met beside the bars
 
@@ -197,7 +197,7 @@ has no routed figure, noise band or bar table yet (known issue 1).
 | Link controller's electrical check | slew over 320 ps at cloned cells in both release branches (known issue 16); the fix runs in the AES-GCM engine's branches, where the check passes |
 | Scan wire on the reduced block | 1,812 um against the baseline's 1,713 um (+5.8%, empty-cache build at d0c1d47, `runs/link/release/empty_cache_j2.md`); the bar is judged at full size (known issue 17) |
 | AES-GCM engine, output setup at SS | missed by 2.3 ps with the current tool at a functional port; output hold at FF, missed by the untuned run, is met (known issue 2) |
-| Netlist drop | start built and stitched with `--previous`; baseline not routed, no noise band, no release table (known issue 1) |
+| Netlist drop | start built and stitched with `--previous`; three floorplans failed before or at routing, no noise band, no release table (known issue 1) |
 | Release 2.0 | not released: the drop's runs, the release targets of both blocks from a clean checkout at one commit, and the package version 2.0.0 are open |
 | `make -j2` from an empty cache | shown at the reduced size in a clean clone (`runs/link/release/empty_cache_j2.md`, 924 s, every stage ran); not rerun at full size |
 
@@ -205,18 +205,20 @@ has no routed figure, noise band or bar table yet (known issue 1).
 
 Each item is open, with its reason. Run records are in `runs/`.
 
-1. **The netlist drop has no routed result.** Its first start could not be
-   routed to the pins of two SRAMs (DRT-0255 beside their pin edges). Wider
-   channels (14 um) then took the rows at each SRAM band's left end, the
-   tree stage's legalization moved every cell (placement wire +57%) and
-   global routing overflowed (`runs/link_drop/baseline/README.md`). A third
-   start, with the released 12 um channels and 5 um row halos, was started
-   late in the session, and its result is not recorded here. The drop's noise
-   band has not run. On the drop, `stitch --previous` took the plain stitch,
-   because the drop is placed anew and the kept chains cost 14.6% more; it
-   matches the plain stitch's chains to the scan ports by distance, not by
-   their overlap with the previous chains, so 10,048 registers count as on
-   another chain. Synthesis renames 126 of the 144 falling-edge capture
+1. **The netlist drop has no routed result.** Three floorplans failed
+   (`runs/link_drop/baseline/README.md`). With the released SRAM channels
+   and halos the baseline found no route to the pins of two SRAMs (DRT-0255).
+   With 14 um channels the bands took the rows at their left ends, the tree
+   stage's legalization after the stock chains' hold buffers moved every cell
+   (placement wire +57%) and global routing overflowed. With 12 um channels
+   and 5 um halos the same legalization moved the placement's wire by 80%,
+   and `stitch --previous` stopped on a register in a 2 um row strip that
+   could not take its scan twin (item 23). The drop's noise band has not run.
+   On the second start `stitch --previous` ran through: it took the plain
+   stitch, because the drop is placed anew and the kept chains cost 14.6%
+   more; it matches the plain stitch's chains to the scan ports by distance,
+   not by their overlap with the previous chains, so 10,048 registers count
+   as on another chain. Synthesis renames 126 of the 144 falling-edge capture
    registers of `u_deskew` in the drop, which the pass sees as dropped and
    new.
 2. **The AES-GCM engine misses one functional row by 2.3 ps.** With the
@@ -374,3 +376,9 @@ Each item is open, with its reason. Run records are in `runs/`.
     them (`runs/ci/README.md`). The reduced AES-GCM engine, about 20,000
     cells, is not in CI, because its start alone takes 3 minutes 20 seconds
     and a routed branch would take CI well past twenty minutes.
+23. **The stitch stops where a row segment is too narrow for a scan twin.**
+    A register that the flow placed in a 2 um strip of rows between two SRAM
+    halos could not take its wider scan twin, and the stitch stopped with
+    exit status 3 before any edit, because its capacity check looks only in
+    that segment and the rows within three rows of it. The pass should move
+    such a register to the nearest segment with room instead.

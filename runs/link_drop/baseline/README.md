@@ -58,3 +58,32 @@ at the left end of each band (about 17 um by 42 um) are gone and their logic
 crowds the rest of the core. A fix that widens the channels only beside the
 SRAMs whose pins failed, or keeps 12 um channels with wider halos, was not run
 in this session. The release branch was stopped in its tree stage.
+
+## Third start: released channels with 5 um halos
+
+The third start (key `4fbdab85bc4cbaed`, commit d90095c) kept the released
+12 um channels and gave the SRAMs 5 um row halos, so each channel keeps a
+2 um strip of rows. Its worst setup slack at placement was -110.6 ps. Both
+branches then failed before global routing:
+
+- The baseline's tree stage inserted 3,576 hold buffers for the stock chains'
+  shift hops, and the legalization after them moved every one of 51,763 cells
+  (2.0 um on average, up to 60.6 um) and raised the placement's wire length
+  by 80%. The branch was stopped there, since the second start's baseline
+  overflowed global routing after a move of 57%.
+- The release flow's `stitch --previous` stopped with exit status 3, before
+  any edit: a register placed in a 2 um row strip between two SRAM halos
+  could not take its wider scan twin, because only 2 free sites lay in that
+  segment and the rows within three rows of it.
+
+```
+kupang-scan: error: row ROW_497_2 segment [44.010, 46.008] um cannot take 0 new cells and 1 wider scan twins: they need 5 sites, and 2 are free there and in the rows within 3 rows
+```
+
+Three floorplans of the drop have now failed. The released block's baseline
+carried about 5,000 hold buffers through the same wide legalization and
+routed, and its tree-stage logs were lost with the build cache, so whether
+its legalization moved the placement as far is not known. Next steps: compare
+the legalization of the released baseline, rebuilt from its unchanged keys,
+and let the stitch move a register out of a segment too narrow for its scan
+twin (README, known issues 1 and 23).
