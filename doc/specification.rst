@@ -407,6 +407,12 @@ legalizes, appends a ``ks::place`` line for every instance that the placer
 moved (neighbours included), and ``ks::end``. A replay applies the file with
 no placer and gives the same database.
 
+Before it writes any edit, the planner checks that the rows can take the
+wider scan twins and the new cells. Each row segment between macros must hold
+its own demand, or borrow free sites from segments within three rows and 500
+sites to either side, which is the legalizer's default reach, nearest first.
+Where it cannot, the pass stops with exit status 3 and names the segment.
+
 ``COUNT`` is the number of edit lines in the file. Every line from ``ks::swap``
 to ``ks::place`` in the table counts once, ``ks::place`` lines included, while
 ``ks::begin``, ``ks::legalized`` and ``ks::end`` do not count. A list whose

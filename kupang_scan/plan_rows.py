@@ -7,6 +7,11 @@ from .errors import InputError, PlanningError
 
 ROW_WINDOW = 3
 
+# Sites that the legalizer may move a cell sideways by default, so a segment
+# may borrow room from segments of nearby rows that lie this close, across a
+# macro's halo too.
+LEGALIZER_REACH_SITES = 500
+
 
 @dataclass
 class RowSegment:
@@ -93,25 +98,29 @@ def check_capacity(snapshot, width_of, swaps, new_cells):
 
     surplus = {id(segment): segment.free_sites - segment.demand_sites for segment in segments}
 
-    # borrow from nearby rows
+    # borrow from nearby segments, those above and below first
+    reach = LEGALIZER_REACH_SITES * site_width
     for segment in segments:
         deficit = -surplus[id(segment)]
         if deficit <= 0:
             continue
-        for step in range(1, ROW_WINDOW + 1):
-            for line in (segment.line - step, segment.line + step):
+        nearby = []
+        for step in range(ROW_WINDOW + 1):
+            for line in {segment.line - step, segment.line + step}:
                 for other in by_line.get(line, []):
-                    if deficit <= 0:
-                        break
-                    if other.x1 <= segment.x0 or other.x0 >= segment.x1:
-                        continue
-                    spare = surplus[id(other)]
-                    if spare <= 0:
-                        continue
-                    taken = min(spare, deficit)
-                    surplus[id(other)] -= taken
-                    deficit -= taken
-                    segment.borrowed += taken
+                    gap = max(0, other.x0 - segment.x1, segment.x0 - other.x1)
+                    if other is not segment and gap <= reach:
+                        nearby.append((gap, step, other))
+        for _, _, other in sorted(nearby, key=lambda item: (item[0], item[1])):
+            if deficit <= 0:
+                break
+            spare = surplus[id(other)]
+            if spare <= 0:
+                continue
+            taken = min(spare, deficit)
+            surplus[id(other)] -= taken
+            deficit -= taken
+            segment.borrowed += taken
         surplus[id(segment)] = -deficit
         if deficit > 0:
             dbu = snapshot.dbu
@@ -119,8 +128,8 @@ def check_capacity(snapshot, width_of, swaps, new_cells):
                 f"row {segment.row.name} segment [{segment.x0 / dbu:.3f}, "
                 f"{segment.x1 / dbu:.3f}] um cannot take {segment.new_cells} new cells and "
                 f"{segment.wider} wider scan twins: they need {segment.demand_sites} sites, "
-                f"and {segment.free_sites + segment.borrowed} are free there and in the rows "
-                f"within {ROW_WINDOW} rows")
+                f"and {segment.free_sites + segment.borrowed} are free there and in the "
+                f"segments within {ROW_WINDOW} rows and {LEGALIZER_REACH_SITES} sites")
     return sum(segment.demand_sites for segment in segments)
 
 
