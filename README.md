@@ -213,7 +213,8 @@ Each item is open, with its reason. Run records are in `runs/`.
    (placement wire +57%) and global routing overflowed. With 12 um channels
    and 5 um halos the same legalization moved the placement's wire by 80%,
    and `stitch --previous` stopped on a register in a 2 um row strip that
-   could not take its scan twin (item 23). The drop's noise band has not run.
+   could not take its scan twin, which the row capacity check now allows
+   (item 23). The drop's noise band has not run.
    On the second start `stitch --previous` ran through: it took the plain
    stitch, because the drop is placed anew and the kept chains cost 14.6%
    more; it matches the plain stitch's chains to the scan ports by distance,
@@ -376,9 +377,11 @@ Each item is open, with its reason. Run records are in `runs/`.
     them (`runs/ci/README.md`). The reduced AES-GCM engine, about 20,000
     cells, is not in CI, because its start alone takes 3 minutes 20 seconds
     and a routed branch would take CI well past twenty minutes.
-23. **The stitch stops where a row segment is too narrow for a scan twin.**
-    A register that the flow placed in a 2 um strip of rows between two SRAM
-    halos could not take its wider scan twin, and the stitch stopped with
-    exit status 3 before any edit, because its capacity check looks only in
-    that segment and the rows within three rows of it. The pass should move
-    such a register to the nearest segment with room instead.
+23. **The row capacity check is a count, not a placement.** A register that
+    the flow placed in a 2 um strip of rows between two SRAM halos stopped
+    the stitch on the drop's third start, because the check borrowed room
+    only from segments above and below. It now borrows from segments within
+    the legalizer's reach of 500 sites too (commit 0841961,
+    `tests/unit/test_capacity.py`), and the same stitch runs through in 40 s
+    by hand. The check still counts free sites without placing cells, so a
+    legalization that it passes can still fail.
