@@ -375,8 +375,10 @@ Each item is open, with its reason. Run records are in `runs/`.
     beside three full-size branches, and the planted faults are its longest
     part, because each fault that the unit tests catch late reruns most of
     them (`runs/ci/README.md`). The reduced AES-GCM engine, about 20,000
-    cells, is not in CI, because its start alone takes 3 minutes 20 seconds
-    and a routed branch would take CI well past twenty minutes.
+    cells, is not in CI. Its start alone took 3 minutes 20 seconds, and its
+    branches were not run, so what it would add to CI was not measured; the
+    full-size branches took about 40 to 60 minutes each on a shared machine,
+    against the reduced link controller's 10 minutes in CI.
 23. **The row capacity check is a count, not a placement.** A register that
     the flow placed in a 2 um strip of rows between two SRAM halos stopped
     the stitch on the drop's third start, because the check borrowed room
