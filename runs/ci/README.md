@@ -30,6 +30,21 @@ HOME=$(mktemp -d) CI=true CI_CORES=6 bash .ci/run
 the planted faults. Give `CI_CORES=6` on a machine that full-size runs share.
 Runs 1 to 8 ran the parts one after another with six cores for the flow.
 
+## Run 16 (commit 617e50a)
+
+The same command without `CI_CORES`, after the fix of run 15, with one
+full-size branch in its tree stage on the machine (load average 2 at the end).
+
+| Part | Time | Result |
+|---|---|---|
+| unit and developer tests | 542 s | passed |
+| `make link-ci` | 491 s | passed |
+| planted faults | 798 s | passed, F2, F4, F6, F7, F8 and F9 caught |
+| `make test` | 1,131 s | passed |
+
+The planted faults start once `tests/unit` is done, so they set the total.
+Their time grew from 488 s in run 14 with F8, F9 and the longer unit suite.
+
 ## Run 15 (commit dd944e3)
 
 The same command without `CI_CORES`, at commit dd944e3, after the left-hop check
