@@ -173,7 +173,7 @@ so the drop has no routed figure, noise band or bar table yet (known issue 1).
 
 | Item | Evidence |
 |---|---|
-| `make test` passes from a clean clone with an empty home folder, within 20 minutes | commit 9b979b9, 1,074 s at `CI_CORES=6` with a full-size route on the machine, and commit da71e91, 741 s on all 15 cores of an idle machine: unit and developer tests, `make link-ci` with the reorder pass, planted faults F2, F4, F6 and F7 caught (`runs/ci/README.md`, runs 10 and 11) |
+| `make test` passes from a clean clone with an empty home folder, within 20 minutes | commit 566dd5d, 1,154 s on all 15 cores beside one full-size branch: unit and developer tests (with `tests/aes_dev`), `make link-ci` with the reorder pass and the check of the left hops, planted faults F2, F4, F6, F7, F8 and F9 caught (`runs/ci/README.md`, run 17; run 16 at 617e50a took 1,131 s) |
 | Stitch pass under 10 minutes at full size | the release run's stitch stage took 50 s for 49,933 instances, load and legalization included; the reorder pass planned in 49 s |
 | Full-size noise band | three baseline reruns with rotated chains and their own router seeds, signed off and tabulated by `make link-noise` (`runs/link/noise/README.md`, commit ebcffc5) |
 | Cause of the reorder pass's scan wire found and fixed | `runs/link/reorder/scan_wire_cause.md`: the pass's own delay cells cost 3.4 um of detour per hop against 1.1 um for the flow's hold buffers; `--flow-hold-repair` leaves hops within one clock to the flow |
@@ -371,8 +371,8 @@ Each item is open, with its reason. Run records are in `runs/`.
 21. **The nearest-neighbour grid degrades on collinear registers.** A plain
     stitch of 100 registers in one row took 100 s in the planner
     (`kupang_scan/geometry.py`); blocks placed by the flow have not shown it.
-22. **CI's time depends on the machine.** Run 15 took over 20 minutes
-    beside three full-size branches, and the planted faults are its longest
+22. **CI's time is close to twenty minutes.** Runs 16 and 17 took 1,131 and
+    1,154 s, and run 15 took 1,280 s beside three full-size branches, and the planted faults are its longest
     part, because each fault that the unit tests catch late reruns most of
     them (`runs/ci/README.md`). The reduced AES-GCM engine, about 20,000
     cells, is not in CI. Its start alone took 3 minutes 20 seconds, and its

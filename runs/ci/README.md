@@ -30,6 +30,19 @@ HOME=$(mktemp -d) CI=true CI_CORES=6 bash .ci/run
 the planted faults. Give `CI_CORES=6` on a machine that full-size runs share.
 Runs 1 to 8 ran the parts one after another with six cores for the flow.
 
+## Run 17 (commit 566dd5d)
+
+The same command, after the row capacity check learned the legalizer's reach
+(commit 0841961), with the drop's release branch in its tree stage on the
+machine (load average 3 at the end).
+
+| Part | Time | Result |
+|---|---|---|
+| unit and developer tests | 566 s | passed |
+| `make link-ci` | 506 s | passed |
+| planted faults | 802 s | passed, F2, F4, F6, F7, F8 and F9 caught |
+| `make test` | 1,154 s | passed |
+
 ## Run 16 (commit 617e50a)
 
 The same command without `CI_CORES`, after the fix of run 15, with one
