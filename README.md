@@ -372,9 +372,9 @@ Each item is open, with its reason. Run records are in `runs/`.
     stitch of 100 registers in one row took 100 s in the planner
     (`kupang_scan/geometry.py`); blocks placed by the flow have not shown it.
 22. **CI's time is close to twenty minutes.** Runs 16 and 17 took 1,131 and
-    1,154 s, and run 15 took 1,280 s beside three full-size branches, and the planted faults are its longest
-    part, because each fault that the unit tests catch late reruns most of
-    them (`runs/ci/README.md`). The reduced AES-GCM engine, about 20,000
+    1,154 s, and run 15 took 1,280 s beside three full-size branches. The
+    planted faults are the longest part, because each fault that the unit
+    tests catch late reruns most of them (`runs/ci/README.md`). The reduced AES-GCM engine, about 20,000
     cells, is not in CI. Its start alone took 3 minutes 20 seconds, and its
     branches were not run, so what it would add to CI was not measured; the
     full-size branches took about 40 to 60 minutes each on a shared machine,
