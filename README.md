@@ -86,8 +86,8 @@ stays 1.0.0 until it is.
 
 ## Status
 
-The full-size figures come from one run of `make release-full` from a clean
-checkout of commit 9b979b9, the release commit (`runs/link/release/`). The
+The link controller's full-size figures come from one run of
+`make release-full` from a clean checkout of commit 9b979b9, the release commit (`runs/link/release/`). The
 start database and both branches were taken from the cache, where checkouts
 with the same stage keys had built them, and the release checkout ran the
 checks, the sign-off of both branches and the table. Limits are the baseline's
@@ -165,9 +165,11 @@ synchronizer (2 in `clk_core`). Its start database was built
 against the released block's reorder SCANDEF, in 57 s
 (`runs/link_drop/release/stitch_previous.md`): the kept chains cost 14.6% more
 than a plain stitch, so the pass took the plain stitch, and 10,632 of the
-10,746 kept registers changed chain or position. The drop's baseline did not
-route on any of the three floorplans tried (`runs/link_drop/baseline/README.md`),
-so the drop has no routed figure, noise band or bar table yet (known issue 1).
+10,746 kept registers changed chain or position. The drop's baseline failed
+on the first two floorplans tried and was stopped in its tree stage on the
+third, whose placement its legalization had moved too far
+(`runs/link_drop/baseline/README.md`), so the drop has no routed figure, noise
+band or bar table yet (known issue 1).
 
 ### Met beside the bars
 
