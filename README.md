@@ -216,7 +216,10 @@ Each item is open, with its reason. Run records are in `runs/`.
    and 5 um halos the same legalization moved the placement's wire by 80%,
    and `stitch --previous` stopped on a register in a 2 um row strip that
    could not take its scan twin, which the row capacity check now allows
-   (item 23). The drop's noise band has not run.
+   (item 23). Rerun with that fix, the drop's release branch passed the check
+   of the left hops (0 of 1,937 open), but its tree stage's legalization
+   moved the placement's wire by 37% and global routing stopped with 113
+   overflows (`runs/link_drop/release/stitch_previous.md`). The drop's noise band has not run.
    On the second start `stitch --previous` ran through: it took the plain
    stitch, because the drop is placed anew and the kept chains cost 14.6%
    more; it matches the plain stitch's chains to the scan ports by distance,

@@ -49,3 +49,20 @@ in port hops. This was not tried.
 The drop's baseline could not be routed on this start (`../baseline/README.md`),
 so the release flow was stopped after its tree stage, and the drop has no
 routed figure, no noise band and no bar table.
+
+## Third start, release branch
+
+With the row capacity check fixed (commit 0841961), the release branch ran on
+the third start (key `4fbdab85bc4cbaed`). `stitch --previous` took the plain
+stitch again (kept chains 49,084.8 um against 43,317.3 um by the stitch's
+cost), 10,660 of the 10,746 kept registers changed chain or position, and the
+stitch stage took 43 s. In the tree stage the check of the hops left to the
+flow found 0 of 1,937 open after the flow's repair, 2 of them short of the
+margin. The legalizations of that stage moved the placement's wire by 11% and
+37%, and global routing then ended with 113 overflows (25.8% of the resource
+used) and stopped with GRT-0116:
+
+```
+Total          2554365        658705           25.79%             6 /  5 / 113
+[ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+```
