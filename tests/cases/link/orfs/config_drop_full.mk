@@ -4,16 +4,19 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config_full.mk
 
 export DESIGN_NICKNAME = link_drop_full
 
-# Widen the row halos beside the SRAMs
-# The drop's write stage drives the replay SRAMs' write data, and with the
-# released 4 um row halos the detailed router found no path to pins of two
-# SRAMs, one in each band (DRT-0255 in 5_2_route of the drop's first
-# baseline). 5 um halos give each pin edge 1 um more. The
-# channels stay at the released 12 um, because 14 um channels pushed each band
-# of six SRAMs to the core's left edge, and the logic of the rows lost there
-# crowded the rest of the core (the second baseline overflowed global routing).
-export MACRO_PLACE_HALO = 5 2
-export MACRO_ROWS_HALO_X = 5
+# Keep the released floorplan
+# A netlist drop keeps the block's die, core, SRAM positions and power grid;
+# only its cells are placed anew. Sized by utilization, the drop's core grew
+# by 0.49 um a side, which moved every SRAM by 0.49 um against the power grid
+# and the rows. The first drop start so built stopped detailed routing at the
+# pin edges of two SRAMs (DRT-0255), and wider row halos (5 um) then made the
+# legalization after the tree's hold repair move the placement by 57% and 80%
+# (runs/link_drop/baseline). The released block routed with these die and
+# core boxes, 12 um channels and 4 um halos (config_full.mk, whose halos and
+# channels stand). The released start's boxes, in um:
+export CORE_UTILIZATION =
+export DIE_AREA = 0 0 142.604 142.604
+export CORE_AREA = 2.052 2.160 140.562 140.400
 
 # Take the drop's versions of the files that it changes
 LINK_DROP_RTL := $(wildcard $(LINK_ROOT)/tests/cases/link/drop/*.sv)
