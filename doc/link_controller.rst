@@ -675,8 +675,12 @@ placement would have to match. A register therefore keeps its name but not its
 neighbours, so the incremental stitch compares the kept chains with a plain
 stitch of the new placement and takes the plain stitch where the kept chains
 cost more than its margin (``doc/specification.rst``, "Incremental stitch").
-The drop's SRAMs get 5 um row halos where the released block has 4 um,
-because the drop's first baseline could not reach two SRAMs' pins.
+The drop keeps the released floorplan: the same die and core boxes, SRAM
+positions, row halos and power grid, as a netlist drop late in a project
+does. Only the cells are placed anew. A core sized by utilization grew with
+the drop's cells and moved every SRAM against the power grid, and the
+drop's first baseline on that floorplan could not reach the pins of two
+SRAMs (``runs/link_drop/baseline/README.md``).
 
 Latency
 ~~~~~~~

@@ -300,7 +300,7 @@ Each item is open, with its reason. Run records are in `runs/`.
    constraints and settings on a generic synthesis that judges which checks
    and bounds exist, not slack. F5 is equivalent; F4 is caught through a
    crash of the planner rather than its own check of the reason
-   (`runs/ci/faults.md`, which does not yet list F8 and F9).
+   (`runs/ci/faults.md`).
 10. **A start symbol inside a frame is lost with it.** The receiver drops a
     control beat that arrives inside a frame together with the frame, so a
     replay whose STP follows a cut frame's STP directly is not seen until the

@@ -283,3 +283,32 @@ fault F7: tests/cases/link/sdc/shift.sdc (delete) -> # set_timing_derate -early 
   caught by 'signoff run signoff/link.toml --early ... --out build/faults/early' (exit 1, 14 s)
 faults: 4 caught, 0 missed, 0 did not build
 ```
+
+## Rows F8 and F9
+
+Two rows were drawn by `tests/faults/plant.py` after the table above, each
+committed before its first run: one over the AES-GCM engine's SDCs and ORFS
+settings, one over the incremental stitch (`kupang_scan/plan_previous.py`).
+
+| Fault | Seed | File, line | Mutation | Check | Verdict |
+|---|---|---|---|---|---|
+| F8 | 20261226 | `tests/cases/aes_gcm/orfs/common.mk` 31 | `CORE_ASPECT_RATIO` 1 scaled to 2 | `tests/aes_dev` | caught |
+| F9 | 20261227 | `kupang_scan/plan_previous.py` 347 | the gathering cap's 4 a new register raised to 5 | unit tests | caught since bd7d7d2, missed at 7bd7707 |
+
+F8 is judged by `tests/aes_dev`, a check of the engine's constraints and
+settings on a generic synthesis, because CI builds no AES-GCM start. F9 was
+missed at first: no unit case came near the cap (5 moves at most, against 34).
+The cap was then written into the specification and
+`tests/unit/test_previous_gather.py` tests it with a cost that always reports
+a gain. CI run 17 at 566dd5d (`runs/ci/README.md`) printed:
+
+```
+[faults] fault F8: tests/cases/aes_gcm/orfs/common.mk (scale) -> export CORE_ASPECT_RATIO = 2
+[faults]   caught by 'python3 -m pytest -q -x -p no:cacheprovider tests/aes_dev' (exit 1, 2 s)
+[faults]     FAILED tests/aes_dev/test_constraints.py::test_die_is_square_with_its_margin[full] - AssertionError: core aspect ratio 2, but the die is 92.7 x 92.7 um
+[faults] fault F9: kupang_scan/plan_previous.py (off_by_one) -> limit = 5 * sum(1 for unit in arrangement.orders[index] if id(unit) in new) + 10
+[faults]   caught by 'python3 -m pytest -q -x -p no:cacheprovider tests/unit' (exit 1, 178 s)
+[faults]     FAILED tests/unit/test_previous_gather.py::test_gathering_stops_at_four_moves_a_new_register_and_ten - AssertionError: assert 25 == ((4 * 3) + 10)
+[faults] faults: 6 caught, 0 missed, 0 did not build
+```
+

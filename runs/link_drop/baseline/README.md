@@ -6,10 +6,14 @@ The drop's first baseline (`make BLOCK=link_drop branch-baseline-full`, start
 key `31e1a8a28b9351d6`, commit d0c1d47) reached detailed routing with no
 global-route overflow (19.4% of the routing resource used, 0 overflow on
 every layer) and stopped there with 13 DRT-0255 errors, "Maze Route cannot
-find path". Every failing route box lay between x = 47.9 and 51.9 um, the 4 um
-halo left of the two SRAMs whose pin edge is at x = 51.0 um, one in each band
-(`u_tx.u_replay.u_buffer` column 2 at the top, `u_rx.u_buffer` row 1 column 0
-at the bottom). The nets were SRAM pin nets and clock leaves:
+find path", all in the router's first pass. The failing route boxes lay in
+the 4 um halos left of two SRAMs of the top band: x = 47.9 to 51.9 um before
+`u_tx.u_replay.u_buffer` column 2 (pin edge at x = 51.03 um), and x = 111.7
+to 115.7 um before `u_rx.u_buffer` row 1 column 3 (pin edge at 112.27 um),
+each from y = 95.8 um, just below the SRAMs, to the core's top edge. (An
+earlier version of this record placed the second SRAM in the bottom band;
+the router's log, `5_2_route.log` of that run, gives both boxes in the top
+band.) The nets were SRAM pin nets and clock leaves:
 
 ```
 [ERROR DRT-0255] Maze Route cannot find path of net clknet_leaf_14_clk_tx_regs in worker of routeBox ( 47880 95760 ) ( 51870 99750 ).
@@ -67,9 +71,16 @@ The third start (key `4fbdab85bc4cbaed`, commit d90095c) kept the released
 branches then failed before global routing:
 
 - The baseline's tree stage inserted 3,576 hold buffers for the stock chains'
-  shift hops, and the legalization after them moved every one of 51,763 cells
-  (2.0 um on average, up to 60.6 um) and raised the placement's wire length
-  by 80%. The branch was stopped there, since the second start's baseline
+  shift hops, and the legalization after them raised the placement's wire
+  length by 80% (the legalizer's report: 2.0 um of displacement on average
+  over all cells, up to 60.6 um). Compared cell by cell with the branch's
+  placement stage (`3_place.odb` against `4_1_cts.odb`), the tree stage moved
+  15,782 of the 50,310 cells placed there, 7.5 um on average, 3,762 of them
+  by more than 10 um. The moves gather in two regions: the top band's
+  channels and the free rows left of x = 80 um (12 to 25 um on average in
+  20 um squares), and x = 100 to 140 um between the bands (up to 16 um).
+  An earlier version of this record read the legalizer's average as every
+  cell moving. The branch was stopped there, since the second start's baseline
   overflowed global routing after a move of 57%.
 - The release flow's `stitch --previous` stopped with exit status 3, before
   any edit: a register placed in a 2 um row strip between two SRAM halos
