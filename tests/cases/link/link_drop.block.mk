@@ -15,6 +15,10 @@ LINK_DROP_RTL := $(wildcard $(ROOT)/tests/cases/link/drop/*.sv)
 override LINK_RTL = $(sort $(filter-out $(addprefix %/,$(notdir $(LINK_DROP_RTL))), \
   $(wildcard $(ROOT)/tests/cases/link/rtl/*.sv)) $(LINK_DROP_RTL))
 
+# Placement hook of the drop's start
+override LINK_FLOORPLAN_INPUTS = $(LINK_FLOW_SDC) flow/common_dont_touch.tcl \
+  flow/common_macros.tcl flow/place_blockage.tcl
+
 # Previous SCANDEF
 # The stitch keeps the chains of the release flow on the block before the
 # drop, taken after its reorder in the tree stage. That stage is built by the
