@@ -21,7 +21,7 @@ export CORE_AREA = 2.052 2.160 140.562 140.400
 # Hold global placement back from the top-left corner
 # The rows left of the top band of SRAMs hold the transmit FIFO. The placer
 # fills them to about 80%, in the released block and in the drop alike, and
-# the tree stage's hold repair of the stock chains then fills them to 97-100%.
+# the tree stage's hold repair of the stock chains then fills them to 93-98%.
 # On the drop, the baseline's global routing overflowed there (3,745, all
 # within x < 20 um and y > 120 um) while a rerun routed. A blockage of 75%
 # density over these rows during global placement alone leaves about a quarter

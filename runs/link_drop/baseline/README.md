@@ -98,3 +98,63 @@ its legalization moved the placement as far is not known. Next steps: compare
 the legalization of the released baseline, rebuilt from its unchanged keys,
 and let the stitch move a register out of a segment too narrow for its scan
 twin (README, known issues 1 and 23).
+
+## Fourth start: the released floorplan
+
+The first start's routing failure lay at two SRAMs whose positions had moved.
+Sized by utilization, the drop's core was 0.49 um wider and taller than the
+released one, so every SRAM sat 0.49 um away from its released place against
+the power grid and the rows. The fourth start (commit 80a4de4) therefore
+keeps the released die and core boxes, SRAM positions, 12 um channels and
+4 um halos (`DIE_AREA` and `CORE_AREA` in `config_drop_full.mk`), which is
+also what a netlist drop late in a project does. Its SRAMs lie exactly where
+the released block's lie. Utilization rose from 55.0% to 55.6%.
+
+All five branches ran under one make (`make BLOCK=link_drop -j3
+BRANCH_CORES_full=8 release-full noise-full`). The tree stage's second
+legalization, after the hold repair of the stock chains, raised the
+placement's wire by 30% in the baseline, 19% in rerun 1 and 33% in rerun 2.
+Global routing then gave:
+
+| Branch | Hold buffers (tree stage) | Wire added by the legalization | Global route |
+|---|---|---|---|
+| baseline | 3,820 | 30% | 3,745 overflows, 23.2% of the resource |
+| rerun 1 | 3,515 | 19% | 0 overflows, 20.1% |
+
+```
+Total          2545890        589809           23.17%            38 / 31 / 3745
+[ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+```
+
+Every overflow of the baseline lay within x < 20 um and y > 120 um, the top
+left corner, where the rows left of the top band of SRAMs hold the transmit
+FIFO (nets `tx_fifo_wdata`, `tx_fifo_rdata` and its gated clocks). Cell area
+per 10 um square there, from the branches' databases:
+
+| Database | x = 2-10 um | x = 10-20 um | x = 20-26 um |
+|---|---|---|---|
+| Released start, placement | 40 to 79% | 71 to 82% | 61 to 76% |
+| Drop start, placement | 48 to 79% | 75 to 81% | 76 to 80% |
+| Drop baseline after the tree | 96 to 97% | 97 to 98% | 93 to 98% |
+| Drop rerun 1 after the tree | 87 to 97% | 95 to 98% | 93 to 97% |
+
+Each range spans four bins of 10 um from y = 100 um to the core's top edge,
+and counts every cell but tap cells by its centre.
+
+The released start packs the corner nearly as densely as the drop's, so the
+corner was already marginal in the released block. Its baseline and three reruns
+routed in release 1.0. The make stopped at the first failure, so the release
+branch (whose tree stage inserted 163 hold buffers and added 6% of wire) and
+reruns 2 and 3 did not reach detailed routing. `stitch --previous` ran in
+40 s and took the plain stitch again (kept chains 49,205 um against
+43,690 um by the stitch's cost): 10,710 of 10,746 kept registers changed,
+10,588 of them chain.
+
+## Fifth start: a placement blockage in the corner
+
+The fix holds global placement back from the corner and leaves the rest of
+the flow as it was. `flow/place_blockage.tcl` puts a blockage of 75% maximum
+density over the rows left of the top band (x = 2.05 to 26.13 um, y = 100 to
+140.4 um) before global placement and removes it after, so legalization, the
+tree and the repairs see none of it (`config_drop_full.mk`, commit d68b909).
+
