@@ -1067,9 +1067,24 @@ chains they touched are ordered again as above, the fresh order starting from
 the chain's last fresh order. This repeats on the excess that remains, with
 the gains of each round made to cover 1, 2, 4 and so on times that excess, for
 at most eight rounds, and stops early after a round that does not lower the
-total. If the total is then still above the margin, the pass takes the plain
-stitch. The report says which was taken, and every kept register that changed
-chain or position counts as changed.
+total. The kept chains of the round with the lowest total are the ones
+compared and reported. If that total is still above the margin, the pass
+takes the plain stitch. The report says which was taken, and every kept
+register that changed chain or position counts as changed.
+
+A plain stitch matches its chains to the scan ports by distance alone, so
+after a drop placed anew a chain that holds most of an old chain's registers
+can land on another port, and all of them then count as changed chain. Where
+the pass takes the plain stitch, it therefore matches the plain chains to the
+ports again. The overlap of a plain chain and a port is the number of kept
+registers on that chain whose old chain started at that port's ``scan_in``.
+The chains go to the ports in the assignment with the largest total overlap,
+where a tie goes to the plain stitch's own port, and each chain is then
+ordered afresh between its new ports as the stitch orders a chain. The
+overlap assignment stands while its total cost is at most P percent above the
+plain stitch's own total. Otherwise the plain stitch keeps its own ports.
+Lengths and the split of registers into chains are the plain stitch's in
+either case.
 
 The default margin of 5% is half of the release run's gain in scan wire on the
 link controller (19,485.5 um against the baseline's 21,696.1 um, 10.2% less),
@@ -1102,22 +1117,35 @@ Figure                             Meaning
 ``registers_changed_position``     and those on their own chain out of order
 ``registers_moved_to_balance``     registers that rebalancing moved to another chain
 ``registers_exchanged``            registers that the exchanges toward the plain
-                                   stitch moved to another chain
+                                   stitch moved to another chain, in the kept
+                                   chains compared, also where the plain stitch
+                                   was taken
 ``domain_segments_added``          domain segments that rebalancing opened
 ``chains_kept_order``              chains that kept their old order
 ``chains_reordered``               chains that took the fresh order, or every chain
                                    where the plain stitch was taken
 ``keep_order_margin_pct``          the margin used
 ``scan_cost_um``                   the total cost of the chains written
-``kept_scan_cost_um``              the total cost of the kept chains, after the
-                                   exchanges
+``kept_scan_cost_um``              the total cost of the kept chains compared,
+                                   after the exchanges
 ``plain_scan_cost_um``,            the plain stitch's total cost, and its wire by
 ``plain_scan_wire_um``             the distance rule
 ``plain_stitch_taken``             1 where the pass took the plain stitch, else 0
+``plain_ports_matched``            1 where the plain stitch took the overlap
+                                   assignment of ports, else 0
+``plain_ports_overlap``,           kept registers on the chain of their old
+``plain_ports_own_overlap``        scan-in port with the overlap assignment, and
+                                   with the plain stitch's own ports
+``plain_ports_cost_um``            the plain stitch's total cost with the
+                                   overlap assignment
 ``lockups_removed``                old lockup latches whose hop (the same launching
                                    and capturing register) has none now
 ``delay_cells_removed``            always 0, because a new design holds none
 =================================  =================================================
+
+The pass works out the overlap assignment and its three figures whenever it
+compares the kept chains with the plain stitch, also where the kept chains
+stand.
 
 A kept register changed position when it stays on its chain but is outside
 the longest sequence of that chain's kept registers, not necessarily adjacent,
