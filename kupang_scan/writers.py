@@ -119,6 +119,12 @@ def read_scandef(source):
     def peek():
         return tokens[position] if position < len(tokens) else None
 
+    def number(token, what):
+        try:
+            return int(token)
+        except ValueError:
+            fail(f"{what} {token!r} is not a whole number")
+
     design = None
     declared = None
     while peek() is not None and peek() != "SCANCHAINS":
@@ -128,7 +134,7 @@ def read_scandef(source):
     if peek() is None:
         fail("has no SCANCHAINS section")
     take()
-    declared = int(take())
+    declared = number(take(), "SCANCHAINS count")
     if take() != ";":
         fail("SCANCHAINS count is not followed by ';'")
 
@@ -172,7 +178,7 @@ def read_scandef(source):
                 chain["partition"] = take()
                 if peek() == "MAXBITS":
                     take()
-                    chain["maxbits"] = int(take())
+                    chain["maxbits"] = number(take(), f"MAXBITS of chain {chain['name']}")
             elif keyword == "START":
                 chain["start"] = end_point()
             elif keyword == "STOP":
@@ -189,7 +195,7 @@ def read_scandef(source):
                         direction, value = pin_pair()
                         key = direction.lower()
                         if key == "bits":
-                            cell["bits"] = int(value)
+                            cell["bits"] = number(value, f"BITS of {cell['inst']}")
                         elif key in ("in", "out"):
                             cell[key] = value
                         else:

@@ -440,11 +440,7 @@ BAD_SCANDEFS = {
 }
 
 
-UNREADABLE = pytest.mark.xfail(
-    strict=True, reason="Matching: a SCANDEF that cannot be read is an input error, but a BITS "
-                        "value that is not a number stops the reader with an internal failure")
 XFAIL = {
-    "bits_not_a_number": UNREADABLE,
     "member_is_a_logic_cell": pytest.mark.xfail(
         strict=True, reason="Matching: a BITS 1 member that is an instance of the new design "
                             "but not a flop is an input error, but the planner looks only at "
@@ -534,8 +530,7 @@ def database_run(database, scratch, text):
     return run, out, digests
 
 
-@pytest.mark.parametrize("case", ["other_design", "truncated",
-                                  pytest.param("bits_not_a_number", marks=UNREADABLE)])
+@pytest.mark.parametrize("case", ["other_design", "truncated", "bits_not_a_number"])
 def test_database_is_untouched_by_a_bad_scandef(database, scratch, case):
     text = scandef_text("unit_top", DATABASE_CHAINS)
     text = {"other_design": text.replace("DESIGN unit_top", "DESIGN link_top"),
