@@ -54,12 +54,32 @@ class Nearest:
         return ranked[:count]
 
 
+# The snapshot lists sequential instances alone, so other cells are found on
+# the listed nets and in the names that the Tcl layer looked up for this pass.
+def design_cells(snapshot):
+    cells = {}
+    for net in snapshot.nets.values():
+        for inst, _ in net.loads + ([net.driver] if net.driver else []):
+            if inst != "PORT":
+                cells.setdefault(plain(inst), None)
+        if net.driver and net.driver_master:
+            cells[plain(net.driver[0])] = net.driver_master
+    for name in (snapshot.own_names or {}).get("instances", []):
+        cells.setdefault(plain(name), None)
+    for name, master in snapshot.named_cells.items():
+        cells[plain(name)] = master
+    for name, instance in snapshot.instances.items():
+        cells[plain(name)] = instance.master
+    return cells
+
+
 def check_unstitched(snapshot):
-    for name in snapshot.instances:
-        if name.startswith(OWN_PREFIXES):
-            raise InputError(f"{snapshot.design} already holds {name}, which an earlier pass "
-                             "added; stitch --previous runs on the new netlist placed anew, "
-                             "before any pass")
+    own = sorted(name for name in design_cells(snapshot) if name.startswith(OWN_PREFIXES))
+    if own:
+        others = f" and {len(own) - 1} more such cells" if len(own) > 1 else ""
+        raise InputError(f"{snapshot.design} already holds {own[0]}{others}, which an earlier "
+                         "pass added; stitch --previous runs on the new netlist placed anew, "
+                         "before any pass")
 
 
 # SCANDEF of the earlier run
@@ -143,7 +163,7 @@ def read_previous(path, snapshot, config):
 def match_members(previous, snapshot, library, registers, left_off):
     by_plain = {plain(name): name for name in registers}
     reasons = {plain(item.inst): item.reason for item in left_off}
-    instances = {plain(name): instance for name, instance in snapshot.instances.items()}
+    cells = design_cells(snapshot)
     kept = {}
     dropped = []
     missing = 0
@@ -152,16 +172,15 @@ def match_members(previous, snapshot, library, registers, left_off):
             if key in by_plain:
                 kept[by_plain[key]] = (index, rank)
                 continue
-            instance = instances.get(key)
-            if instance is None:
+            if key not in cells:
                 missing += 1
                 dropped.append({"inst": key, "chain": f"chain{index}", "reason": GONE})
                 continue
-            kind = library["cells"].get(instance.master, {}).get("kind")
-            if kind != "flop":
+            master = cells[key]
+            if library["cells"].get(master, {}).get("kind") != "flop":
+                what = f"an instance of {master}" if master else "a cell"
                 raise InputError(f"previous SCANDEF {previous.path} puts {key} on a chain, "
-                                 f"but in {snapshot.design} it is a {kind or 'cell'} "
-                                 f"({instance.master}), not a register")
+                                 f"but in {snapshot.design} it is {what}, which is not a flop")
             dropped.append({"inst": key, "chain": f"chain{index}",
                             "reason": reasons.get(key, "not scannable")})
 

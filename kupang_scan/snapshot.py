@@ -98,6 +98,7 @@ class Snapshot:
     hops: list = field(default_factory=list)
     own_names: dict = field(default_factory=dict)
     port_buffers: list | None = None
+    named_cells: dict = field(default_factory=dict)
 
     def master_size(self, master):
         entry = self.masters.get(master)
@@ -253,13 +254,19 @@ def parse_snapshot(data, path="<snapshot>"):
         port_buffers = [port_buffer(path, record, index)
                         for index, record in enumerate(data["port_buffers"])]
 
+    # read cells that a previous SCANDEF names beside the sequential instances
+    named_cells = data.get("named_cells", {})
+    if not isinstance(named_cells, dict) or not all(
+            isinstance(master, str) for master in named_cells.values()):
+        fail(path, "named_cells is not a table of instance masters")
+
     return Snapshot(path, str(require(path, data, "design", "snapshot")),
                     str(data.get("stage", "placed")), dbu,
                     box(path, require(path, data, "die", "snapshot"), "die"),
                     box(path, require(path, data, "core", "snapshot"), "core"),
                     dict(site), rows, masters, macros, ports, instances, nets,
                     list(data.get("hops") or []), dict(data.get("own_names") or {}),
-                    port_buffers)
+                    port_buffers, dict(named_cells))
 
 
 def port_buffer(path, record, index):

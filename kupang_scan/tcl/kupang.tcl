@@ -1750,6 +1750,29 @@ proc ks::own_names {} {
   return "\"own_names\": {\"nets\": [ks::json_list $nets], \"instances\": [ks::json_list $insts]}"
 }
 
+# Cells that are not sequential but share a name with a word of a SCANDEF
+proc ks::named_cells {path clocks} {
+  variable block
+  if {[catch {open $path r} file]} {
+    ks::fail 2 "cannot read previous SCANDEF '$path': $file"
+  }
+  set text [read $file]
+  close $file
+  regsub -all {#[^\n]*} $text { } text
+  foreach word [regexp -all -inline {\S+} $text] {
+    set words([ks::plain $word]) 1
+  }
+  set items {}
+  foreach inst [$block getInsts] {
+    set name [ks::plain [$inst getName]]
+    if {[info exists words($name)] && ![dict exists $clocks $name]} {
+      lappend items "[ks::q $name]: [ks::q [[$inst getMaster] getName]]"
+    }
+  }
+  ks::say "[llength $items] cells that are not sequential share a name with a word of $path"
+  return "\"named_cells\": {[join $items {, }]}"
+}
+
 proc ks::net_fanout {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -1856,7 +1879,13 @@ proc ks::stitch {} {
   ks::read_shift_sdc
   set clocks [ks::shift_clocks]
   set snapshot [file join $out snapshot.json]
-  ks::write_snapshot $snapshot $clocks placed
+
+  # Name the other cells that the checks of a previous SCANDEF need
+  set extra {}
+  if {[ks::argument previous] ne ""} {
+    set extra [list [ks::own_names] [ks::named_cells [ks::argument previous] $clocks]]
+  }
+  ks::write_snapshot $snapshot $clocks placed $extra
   ks::run_planner $snapshot $out
   set changes [file join $out [[ord::get_db_block] getName].changes.tcl]
   ks::apply_changes $changes

@@ -441,11 +441,6 @@ BAD_SCANDEFS = {
 
 
 XFAIL = {
-    "member_is_a_logic_cell": pytest.mark.xfail(
-        strict=True, reason="Matching: a BITS 1 member that is an instance of the new design "
-                            "but not a flop is an input error, but the planner looks only at "
-                            "the snapshot's sequential instances and drops it as not in the "
-                            "design"),
 }
 
 
@@ -479,10 +474,7 @@ def with_delay_cell(block):
 
 @pytest.mark.parametrize("extra", [
     pytest.param(with_lockup, id="lockup_latch"),
-    pytest.param(with_delay_cell, id="delay_cell", marks=pytest.mark.xfail(
-        strict=True, reason="Matching: a design that holds ks_delay_ cells is an input error, "
-                            "but the check reads only the snapshot's sequential instances, "
-                            "which never list a delay cell")),
+    pytest.param(with_delay_cell, id="delay_cell"),
 ])
 def test_stitched_design_is_refused(kupang, scratch, extra):
     plan = PreviousRun(kupang, scratch, error_block(extra), config_text(2), error_chains())

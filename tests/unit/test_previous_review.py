@@ -1,11 +1,13 @@
-# Incremental stitch: design review cases P1 to P4
+# Incremental stitch: design review cases P1 to P4, and refusals through the database
 
 import json
 
+import pytest
+
 from conftest import run_tool
 from .blocks import Block, DBU, config_text
-from .checks import PlanRun
-from .database import PlacedDesign, database_inputs, pass_options
+from .checks import PlanRun, assert_input_error, file_digest
+from .database import PlacedDesign, database_inputs, pass_options, unstitched_design
 from .stitched import ReorderRun, StitchedBlock
 
 WEIGHT_UM = 10.0
@@ -356,3 +358,34 @@ def test_reorder_refuses_a_previous_scandef_of_another_design(kupang, scratch):
                      "--chains", run.chains_path, "--previous", scandef)
     run.input_error()
     assert "other_top" in run.run.stderr, run.run.describe()
+
+
+# Cells that the snapshot of sequential instances does not show
+
+def lone_cell(base, name):
+    """The unstitched block with one more cell, whose nets reach no register or port."""
+    design = unstitched_design()
+    design.place(name, base, 0, A=f"{name}_a", Y=f"{name}_y")
+    return design
+
+
+LONE_CASES = {
+    "member_is_a_logic_cell": ("INVx1", "u_core.lone_inv", ["u_core.lone_inv"]),
+    "delay_cell_of_an_earlier_pass": ("HB1xp67", "ks_delay_0_0", []),
+}
+
+
+@pytest.mark.parametrize("case", LONE_CASES)
+def test_cell_beyond_the_registers_is_refused(scratch, case):
+    base, name, members = LONE_CASES[case]
+    files = database_inputs(scratch, lone_cell(base, name), config_text(2))
+    scandef = scratch / "previous.scandef"
+    scandef.write_text(scandef_text("unit_top", [["r_0", "r_1", "r_2", "g_0", "g_1"] + members,
+                                                 ["r_3", "r_4", "r_5", "t_0", "t_1", "t_2"]]))
+    digests = [(path, file_digest(path)) for path in (files["odb"], scandef)]
+    out = scratch / "out"
+    print(f"{case}: {name} ({base}) on nets of its own")
+    run = run_tool("stitch", *pass_options(files), "--odb", files["odb"], "--previous",
+                   scandef, "--out", out)
+    assert_input_error(run, out, digests)
+    assert name in run.output, run.describe()
