@@ -81,7 +81,7 @@ def plan_stitch(snapshot, library, config, previous=None, report=show, keep_orde
     progress = Progress(report)
     library = check_cells(library, config)
     if previous:
-        check_unstitched(snapshot)
+        check_unstitched(snapshot, library)
 
     # check inputs against the design
     scan_enable_net = check_ports(snapshot, config)
