@@ -56,9 +56,19 @@ class Nearest:
 
 # The snapshot lists sequential instances alone, so other cells are found on
 # the listed nets and in the names that the Tcl layer looked up for this pass.
-def design_cells(snapshot):
+# Clock nets are passed over: every register and gate on them is listed, and
+# a snapshot written by hand can keep a removed register on its clock net.
+def design_cells(snapshot, library):
+    clock_nets = set()
+    for instance in snapshot.instances.values():
+        entry = library["cells"].get(instance.master, {})
+        for role in ("clock", "enable"):
+            if entry.get(role) in instance.pins:
+                clock_nets.add(instance.pins[entry[role]])
     cells = {}
-    for net in snapshot.nets.values():
+    for name, net in snapshot.nets.items():
+        if name in clock_nets:
+            continue
         for inst, _ in net.loads + ([net.driver] if net.driver else []):
             if inst != "PORT":
                 cells.setdefault(plain(inst), None)
@@ -73,8 +83,9 @@ def design_cells(snapshot):
     return cells
 
 
-def check_unstitched(snapshot):
-    own = sorted(name for name in design_cells(snapshot) if name.startswith(OWN_PREFIXES))
+def check_unstitched(snapshot, library):
+    own = sorted(name for name in design_cells(snapshot, library)
+                 if name.startswith(OWN_PREFIXES))
     if own:
         others = f" and {len(own) - 1} more such cells" if len(own) > 1 else ""
         raise InputError(f"{snapshot.design} already holds {own[0]}{others}, which an earlier "
@@ -163,7 +174,7 @@ def read_previous(path, snapshot, config):
 def match_members(previous, snapshot, library, registers, left_off):
     by_plain = {plain(name): name for name in registers}
     reasons = {plain(item.inst): item.reason for item in left_off}
-    cells = design_cells(snapshot)
+    cells = design_cells(snapshot, library)
     kept = {}
     dropped = []
     missing = 0
