@@ -496,6 +496,10 @@ def pick_units(arrangement, source, domain, count, score, rough):
     return units
 
 
+def holds_kept(unit, kept):
+    return any(register.name in kept for register in unit.registers)
+
+
 def move(arrangement, source, target, domain, count, kept):
     places = arrangement.places(domain, chains={target})
     finder = Nearest([unit.entry for _, _, unit in places])
@@ -508,34 +512,42 @@ def move(arrangement, source, target, domain, count, kept):
             for candidate in (place, place + 1):
                 added = arrangement.insertion_cost(target, candidate, unit)
                 best = added if best is None else min(best, added)
-        return (is_kept(unit), best - arrangement.removal_gain(source, slot))
-
-    def is_kept(unit):
-        return any(register.name in kept for register in unit.registers)
+        return (holds_kept(unit, kept), best - arrangement.removal_gain(source, slot))
 
     box = box_of([unit.entry for _, _, unit in places])
     units = pick_units(arrangement, source, domain, count, score,
-                       lambda unit: (is_kept(unit), to_box(unit.entry, box)))
+                       lambda unit: (holds_kept(unit, kept), to_box(unit.entry, box)))
     chosen = arrangement.best_slots(units, arrangement.places(domain, chains={target}))
     arrangement.insert(units, [(index, slot) for _, index, slot in chosen])
     return units
 
 
-def open_segment(arrangement, source, target, count):
+def movable_new(arrangement, index, kept):
+    found = {}
+    for unit in arrangement.orders[index]:
+        if unit.kind == "single" and not holds_kept(unit, kept):
+            found[unit.domain] = found.get(unit.domain, 0) + 1
+    return found
+
+
+def open_segment(arrangement, source, target, count, kept):
     spare = movable(arrangement, source)
-    domain = max(sorted(spare, key=domain_key), key=lambda item: spare[item])
+    fresh = movable_new(arrangement, source, kept)
+    domain = max(sorted(spare, key=domain_key),
+                 key=lambda item: (min(fresh.get(item, 0), count), spare[item]))
     points = [unit.entry for unit in arrangement.orders[target]]
     finder = Nearest(points)
 
-    # take the registers nearest the short chain
+    # take new registers first, then those nearest the short chain
     def score(slot, unit):
         nearest = finder(unit.entry, 1)
         reach = arrangement.distance(unit.entry, points[nearest[0]]) if nearest else 0
-        return (reach - arrangement.removal_gain(source, slot),)
+        return (holds_kept(unit, kept), reach - arrangement.removal_gain(source, slot))
 
     box = box_of(points) if points else None
     units = pick_units(arrangement, source, domain, count, score,
-                       lambda unit: to_box(unit.entry, box) if box else 0)
+                       lambda unit: (holds_kept(unit, kept),
+                                     to_box(unit.entry, box) if box else 0))
     arrangement.add_segment(target, units)
     return units
 
@@ -559,14 +571,16 @@ def rebalance(arrangement, total, kept):
             continue
 
         # open a domain segment where no shared domain links the chains
-        source = next((index for index in range(len(targets))
-                       if surplus[index] and movable(arrangement, index)), None)
+        sources = [index for index in range(len(targets))
+                   if surplus[index] and movable(arrangement, index)]
+        source = next((index for index in sources if movable_new(arrangement, index, kept)),
+                      sources[0] if sources else None)
         if source is None:
             raise PlanningError("the chains cannot be balanced, because every chain that is "
                                 "too long holds only synchronizer runs or the segment")
         target = max(range(len(targets)), key=lambda index: (deficit[index], -index))
         count = min(surplus[source], deficit[target], sum(movable(arrangement, source).values()))
-        moved += open_segment(arrangement, source, target, count)
+        moved += open_segment(arrangement, source, target, count, kept)
         opened += 1
 
 

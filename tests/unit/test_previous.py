@@ -223,9 +223,6 @@ def test_short_chain_gets_a_new_domain_segment(kupang, scratch, case):
             figures["registers_changed"]) == (1, 2, 0), figures
 
 
-@pytest.mark.xfail(strict=True, reason="Placement of registers: new registers move before kept "
-                                        "ones, but opening a new domain segment picks the "
-                                        "registers nearest the short chain, kept or new")
 def test_rebalancing_moves_new_registers_before_kept_ones(kupang, scratch):
     short, first, second = names("u_tx.s_reg", 4), names("u_core.a_reg", 4), \
         names("u_core.b_reg", 4)
