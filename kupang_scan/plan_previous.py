@@ -754,6 +754,8 @@ def exchange(arrangement, choices, choose, plain_chains, plain_cost, margin, dbu
                   for register in chain.registers}
     limit = plain_cost * (1 + margin / 100)
     exchanged = set()
+    kept_cost = sum(choice.cost for choice in choices)
+    best = (kept_cost, [list(order) for order in arrangement.orders], list(choices), set())
     share = 1
     for _ in range(EXCHANGE_ROUNDS):
         kept_cost = sum(choice.cost for choice in choices)
@@ -780,9 +782,19 @@ def exchange(arrangement, choices, choose, plain_chains, plain_cost, margin, dbu
         after = sum(choice.cost for choice in choices)
         progress(f"exchanged {2 * len(taken)} registers toward the plain stitch, kept chains "
                  f"cost {after / dbu:.1f} um against {limit / dbu:.1f} um")
+        if after < best[0]:
+            best = (after, [list(order) for order in arrangement.orders], list(choices),
+                    set(exchanged))
         if after >= kept_cost:
             break
-    return exchanged
+
+    # go back to the round with the lowest total
+    lowest, orders, best_choices, moved = best
+    if lowest < sum(choice.cost for choice in choices):
+        progress(f"went back to the kept chains of {lowest / dbu:.1f} um, the lowest total")
+    arrangement.orders = orders
+    choices[:] = best_choices
+    return moved
 
 
 # Arrangement from the earlier chains
@@ -887,7 +899,7 @@ def arrange_previous(path, snapshot, library, config, registers, left_off, runs,
                "registers_changed_chain": changed_chain,
                "registers_changed_position": changed_position,
                "registers_moved_to_balance": len(moved),
-               "registers_exchanged": 0 if take_plain else len(exchanged),
+               "registers_exchanged": len(exchanged),
                "domain_segments_added": opened + added,
                "chains_kept_order": config.chains - reordered,
                "chains_reordered": reordered,
