@@ -8,7 +8,7 @@ from .plan_lockup import LockupPlanner, Names, build_elements
 from .plan_model import Chain, Lockup, Plan
 from .plan_order import clock_net_weight, keep_sync_inside, order_chain, path_length
 from .plan_partition import build_units, check_segment, match_ports, partition
-from .plan_previous import arrange_previous, check_unstitched, lockups_removed
+from .plan_previous import arrange_previous, check_unstitched, lockups_removed, match_previous
 from .plan_refine import refine_boundaries
 from .plan_rows import check_capacity
 from .plan_select import check_names, check_ports, select_registers
@@ -99,6 +99,9 @@ def plan_stitch(snapshot, library, config, previous=None, report=show, keep_orde
                      excluded={register.name for register in segment})
     progress(f"found {len(runs)} synchronizer runs"
              + (f" and a segment of {len(segment)}" if segment else ""))
+    if previous:
+        earlier = match_previous(previous, snapshot, library, config, registers, left_off,
+                                 keep_order_margin, progress)
 
     rects = [macro.blocked for macro in snapshot.macros]
     distance = Distance(rects, snapshot.dbu)
@@ -108,9 +111,9 @@ def plan_stitch(snapshot, library, config, previous=None, report=show, keep_orde
     chains = arrange_fresh(snapshot, config, registers, runs, segment, in_points, out_points,
                            distance, weight, progress)
     if previous:
-        chains, section, previous_figures, earlier = arrange_previous(
-            previous, snapshot, library, config, registers, left_off, runs, segment,
-            in_points, out_points, distance, weight, keep_order_margin, chains, progress)
+        chains, section, previous_figures = arrange_previous(
+            earlier, snapshot, config, registers, runs, segment, in_points, out_points,
+            distance, weight, chains, progress)
 
     # add lockup latches
     names = Names(snapshot.nets, snapshot.instances)

@@ -9,7 +9,7 @@ from .geometry import BucketGrid, manhattan
 from .plan_model import Chain
 from .plan_order import (hop_cost, keep_sync_inside, order_chain, order_units, path_cost,
                          path_length)
-from .plan_partition import build_units, chain_lengths, domain_key
+from .plan_partition import build_units, chain_lengths, domain_key, hungarian
 from .plan_select import OWN_PREFIXES
 from .writers import read_scandef
 
@@ -102,6 +102,9 @@ class PreviousChains:
         self.members = members
         self.lockup_hops = lockup_hops
         self.lockup_count = lockup_count
+        self.kept = {}
+        self.dropped = []
+        self.margin = DEFAULT_MARGIN_PCT
 
     @property
     def register_count(self):
@@ -797,15 +800,58 @@ def exchange(arrangement, choices, choose, plain_chains, plain_cost, margin, dbu
     return moved
 
 
+# Ports of the plain stitch
+
+def match_plain_ports(plain_chains, kept, config, in_points, out_points, distance, weight):
+    count = len(plain_chains)
+    overlap = [[0] * count for _ in range(count)]
+    for chain in plain_chains:
+        for register in chain.registers:
+            home = kept.get(register.name)
+            if home is not None:
+                overlap[chain.index][home[0]] += 1
+
+    # Weigh the overlap above any count of own ports, so that a tie in the
+    # total overlap goes to the assignment that keeps the most own ports.
+    cost = [[-(overlap[index][port] * (count + 1) + (port == index)) for port in range(count)]
+            for index in range(count)]
+    assignment = hungarian(cost)
+
+    # order each chain that changed port between its new ports
+    chains = []
+    for chain in plain_chains:
+        port = assignment[chain.index]
+        matched = Chain(port, config.scan_in[port], config.scan_out[port])
+        if port == chain.index:
+            matched.units = list(chain.units)
+        else:
+            groups = order_chain(chain.units, in_points[port], out_points[port], distance,
+                                 weight)
+            keep_sync_inside(groups, distance, in_points[port], weight)
+            matched.units = [unit for group in groups for unit in group]
+        chains.append(matched)
+    chains.sort(key=lambda chain: chain.index)
+    matched_overlap = sum(overlap[index][assignment[index]] for index in range(count))
+    own_overlap = sum(overlap[index][index] for index in range(count))
+    return chains, matched_overlap, own_overlap
+
+
 # Arrangement from the earlier chains
 
-def arrange_previous(path, snapshot, library, config, registers, left_off, runs, segment,
-                     in_points, out_points, distance, weight, margin, plain_chains, progress):
+def match_previous(path, snapshot, library, config, registers, left_off, margin, progress):
     margin = check_margin(margin)
     previous = read_previous(path, snapshot, config)
-    kept, dropped = match_members(previous, snapshot, library, registers, left_off)
-    progress(f"matched {len(kept)} of {previous.register_count} registers of {path}, "
-             f"{len(dropped)} dropped, {len(registers) - len(kept)} new")
+    previous.kept, previous.dropped = match_members(previous, snapshot, library, registers,
+                                                    left_off)
+    previous.margin = margin
+    progress(f"matched {len(previous.kept)} of {previous.register_count} registers of {path}, "
+             f"{len(previous.dropped)} dropped, {len(registers) - len(previous.kept)} new")
+    return previous
+
+
+def arrange_previous(previous, snapshot, config, registers, runs, segment, in_points,
+                     out_points, distance, weight, plain_chains, progress):
+    path, kept, dropped, margin = previous.path, previous.kept, previous.dropped, previous.margin
 
     # keep each unit on the chain of its first kept member
     arrangement = Arrangement(config.chains, in_points, out_points, distance, weight)
@@ -849,8 +895,17 @@ def arrange_previous(path, snapshot, library, config, registers, left_off, runs,
                          snapshot.dbu, progress)
     kept_cost = sum(choice.cost for choice in choices)
     take_plain = kept_cost > plain_cost * (1 + margin / 100)
+
+    # match the plain stitch to the ports by its overlap with the earlier chains
+    matched, matched_overlap, own_overlap = match_plain_ports(
+        plain_chains, kept, config, in_points, out_points, distance, weight)
+    matched_cost = total_cost(matched, in_points, out_points, distance, weight)
+    ports_matched = take_plain and matched_cost <= plain_cost * (1 + margin / 100)
+    progress(f"the plain stitch holds {own_overlap} kept registers on the chain of their "
+             f"earlier scan-in port, and {matched_overlap} with the ports matched by overlap, "
+             f"which cost {matched_cost / snapshot.dbu:.1f} um")
     if take_plain:
-        chains = plain_chains
+        chains = matched if ports_matched else plain_chains
     else:
         chains = []
         for index, choice in enumerate(choices):
@@ -908,8 +963,12 @@ def arrange_previous(path, snapshot, library, config, registers, left_off, runs,
                "kept_scan_cost_um": round(kept_cost / snapshot.dbu, 1),
                "plain_scan_cost_um": round(plain_cost / snapshot.dbu, 1),
                "plain_scan_wire_um": round(plain_wire / snapshot.dbu, 1),
-               "plain_stitch_taken": int(take_plain)}
-    return chains, section, figures, previous
+               "plain_stitch_taken": int(take_plain),
+               "plain_ports_matched": int(ports_matched),
+               "plain_ports_overlap": matched_overlap,
+               "plain_ports_own_overlap": own_overlap,
+               "plain_ports_cost_um": round(matched_cost / snapshot.dbu, 1)}
+    return chains, section, figures
 
 
 def lockups_removed(previous, lockups):

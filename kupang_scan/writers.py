@@ -260,7 +260,7 @@ def report_text(data, plan=None, rows=None):
         lines += table(rows, ("chain", "scan-in", "scan-out", "length", "lockups"))
 
     if data.get("previous"):
-        lines += previous_text(data["previous"])
+        lines += previous_text(data["previous"], figures)
 
     lines += ["", f"Registers left off ({len(data['left_off'])})"]
     if data["left_off"]:
@@ -289,7 +289,7 @@ PREVIOUS_COLUMNS = [("chain", "chain"), ("order", "order"), ("length", "length")
                     ("fresh_order_cost_um", "fresh order cost (um)")]
 
 
-def previous_text(section):
+def previous_text(section, figures=None):
     heading = f"Chains against {section['scandef']}"
     if "keep_order_margin_pct" in section:
         heading += f" (keep-order margin {section['keep_order_margin_pct']:g}%)"
@@ -298,6 +298,17 @@ def previous_text(section):
         taken = "the plain stitch" if section["taken"] == "plain" else "the kept chains"
         lines.append(f"  Taken: {taken} (kept chains {section['kept_scan_cost_um']} um, "
                      f"plain stitch {section['plain_scan_cost_um']} um by the stitch's cost)")
+    if figures and "plain_ports_matched" in figures:
+        if section.get("taken") != "plain":
+            ports = "compared only"
+        elif figures["plain_ports_matched"]:
+            ports = "matched by overlap"
+        else:
+            ports = "its own, because the match by overlap costs more than the margin"
+        lines.append(f"  Ports of the plain stitch: {ports} ({figures['plain_ports_overlap']} "
+                     "kept registers on the chain of their old scan-in port when matched by "
+                     f"overlap at {figures['plain_ports_cost_um']} um, "
+                     f"{figures['plain_ports_own_overlap']} with its own ports)")
 
     # Show the columns that the pass gives
     chains = section["chains"]
