@@ -993,6 +993,12 @@ untouched:
 - the design already holds cells that an earlier pass added (names beginning
   with ``ks_lockup_`` or ``ks_delay_``).
 
+The snapshot lists sequential instances alone, so for this pass the Tcl layer
+adds ``own_names``, as for a reorder pass, and ``named_cells``, which maps
+every other instance whose name is a word of the SCANDEF to its master. The
+planner also counts as cells of the design the instances that the listed nets
+name, except on clock nets.
+
 Placement of registers
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1078,13 +1084,15 @@ can land on another port, and all of them then count as changed chain. Where
 the pass takes the plain stitch, it therefore matches the plain chains to the
 ports again. The overlap of a plain chain and a port is the number of kept
 registers on that chain whose old chain started at that port's ``scan_in``.
-The chains go to the ports in the assignment with the largest total overlap,
-where a tie goes to the plain stitch's own port, and each chain is then
-ordered afresh between its new ports as the stitch orders a chain. The
-overlap assignment stands while its total cost is at most P percent above the
-plain stitch's own total. Otherwise the plain stitch keeps its own ports.
-Lengths and the split of registers into chains are the plain stitch's in
-either case.
+The chains go to the ports in the assignment with the largest total overlap.
+Among assignments of equal overlap, the one that leaves the most chains on
+the plain stitch's own port is taken. Each chain that changed port is then
+ordered afresh between its new ports as the stitch orders a chain, and a chain
+that kept its port keeps the plain stitch's order. The overlap assignment
+stands while its total cost is at most P percent above the plain stitch's own
+total, also where it is the plain stitch's own assignment. Otherwise the plain
+stitch keeps its own ports. Lengths and the split of registers into chains are
+the plain stitch's in either case.
 
 The default margin of 5% is half of the release run's gain in scan wire on the
 link controller (19,485.5 um against the baseline's 21,696.1 um, 10.2% less),
@@ -1131,8 +1139,8 @@ Figure                             Meaning
 ``plain_scan_cost_um``,            the plain stitch's total cost, and its wire by
 ``plain_scan_wire_um``             the distance rule
 ``plain_stitch_taken``             1 where the pass took the plain stitch, else 0
-``plain_ports_matched``            1 where the plain stitch took the overlap
-                                   assignment of ports, else 0
+``plain_ports_matched``            1 where the plain stitch was taken and the
+                                   overlap assignment of ports stands, else 0
 ``plain_ports_overlap``,           kept registers on the chain of their old
 ``plain_ports_own_overlap``        scan-in port with the overlap assignment, and
                                    with the plain stitch's own ports
@@ -1172,10 +1180,10 @@ chains were taken, one line per chain and the dropped and new registers.
 ``taken`` is ``kept`` or ``plain``. ``order`` is ``kept``, ``reordered`` or
 ``plain``. ``kept_order_um`` and ``fresh_order_um`` are the two orders' wire
 by the distance rule, and the ``_cost_um`` pair their cost. Where the plain
-stitch was taken, these four are those of the kept chain that it replaced. A
+stitch was taken, these four are those of the kept chain on the same ports. A
 dropped register's ``reason`` is ``not in the design`` or its left-off reason.
-The text report adds the table of chains and the lists of dropped and new
-registers.
+The text report adds a line on the ports of the plain stitch, the table of
+chains and the lists of dropped and new registers.
 
 Lockup bench
 ------------
