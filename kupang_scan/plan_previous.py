@@ -9,7 +9,7 @@ from .geometry import BucketGrid, manhattan
 from .plan_model import Chain
 from .plan_order import (hop_cost, keep_sync_inside, order_chain, order_units, path_cost,
                          path_length)
-from .plan_partition import build_units, chain_lengths, domain_key
+from .plan_partition import build_units, chain_lengths, domain_key, hungarian
 from .plan_select import OWN_PREFIXES
 from .writers import read_scandef
 
@@ -54,12 +54,43 @@ class Nearest:
         return ranked[:count]
 
 
-def check_unstitched(snapshot):
-    for name in snapshot.instances:
-        if name.startswith(OWN_PREFIXES):
-            raise InputError(f"{snapshot.design} already holds {name}, which an earlier pass "
-                             "added; stitch --previous runs on the new netlist placed anew, "
-                             "before any pass")
+# The snapshot lists sequential instances alone, so other cells are found on
+# the listed nets and in the names that the Tcl layer looked up for this pass.
+# Clock nets are passed over: every register and gate on them is listed, and
+# a snapshot written by hand can keep a removed register on its clock net.
+def design_cells(snapshot, library):
+    clock_nets = set()
+    for instance in snapshot.instances.values():
+        entry = library["cells"].get(instance.master, {})
+        for role in ("clock", "enable"):
+            if entry.get(role) in instance.pins:
+                clock_nets.add(instance.pins[entry[role]])
+    cells = {}
+    for name, net in snapshot.nets.items():
+        if name in clock_nets:
+            continue
+        for inst, _ in net.loads + ([net.driver] if net.driver else []):
+            if inst != "PORT":
+                cells.setdefault(plain(inst), None)
+        if net.driver and net.driver_master:
+            cells[plain(net.driver[0])] = net.driver_master
+    for name in (snapshot.own_names or {}).get("instances", []):
+        cells.setdefault(plain(name), None)
+    for name, master in snapshot.named_cells.items():
+        cells[plain(name)] = master
+    for name, instance in snapshot.instances.items():
+        cells[plain(name)] = instance.master
+    return cells
+
+
+def check_unstitched(snapshot, library):
+    own = sorted(name for name in design_cells(snapshot, library)
+                 if name.startswith(OWN_PREFIXES))
+    if own:
+        others = f" and {len(own) - 1} more such cells" if len(own) > 1 else ""
+        raise InputError(f"{snapshot.design} already holds {own[0]}{others}, which an earlier "
+                         "pass added; stitch --previous runs on the new netlist placed anew, "
+                         "before any pass")
 
 
 # SCANDEF of the earlier run
@@ -71,6 +102,9 @@ class PreviousChains:
         self.members = members
         self.lockup_hops = lockup_hops
         self.lockup_count = lockup_count
+        self.kept = {}
+        self.dropped = []
+        self.margin = DEFAULT_MARGIN_PCT
 
     @property
     def register_count(self):
@@ -143,7 +177,7 @@ def read_previous(path, snapshot, config):
 def match_members(previous, snapshot, library, registers, left_off):
     by_plain = {plain(name): name for name in registers}
     reasons = {plain(item.inst): item.reason for item in left_off}
-    instances = {plain(name): instance for name, instance in snapshot.instances.items()}
+    cells = design_cells(snapshot, library)
     kept = {}
     dropped = []
     missing = 0
@@ -152,16 +186,15 @@ def match_members(previous, snapshot, library, registers, left_off):
             if key in by_plain:
                 kept[by_plain[key]] = (index, rank)
                 continue
-            instance = instances.get(key)
-            if instance is None:
+            if key not in cells:
                 missing += 1
                 dropped.append({"inst": key, "chain": f"chain{index}", "reason": GONE})
                 continue
-            kind = library["cells"].get(instance.master, {}).get("kind")
-            if kind != "flop":
+            master = cells[key]
+            if library["cells"].get(master, {}).get("kind") != "flop":
+                what = f"an instance of {master}" if master else "a cell"
                 raise InputError(f"previous SCANDEF {previous.path} puts {key} on a chain, "
-                                 f"but in {snapshot.design} it is a {kind or 'cell'} "
-                                 f"({instance.master}), not a register")
+                                 f"but in {snapshot.design} it is {what}, which is not a flop")
             dropped.append({"inst": key, "chain": f"chain{index}",
                             "reason": reasons.get(key, "not scannable")})
 
@@ -466,6 +499,10 @@ def pick_units(arrangement, source, domain, count, score, rough):
     return units
 
 
+def holds_kept(unit, kept):
+    return any(register.name in kept for register in unit.registers)
+
+
 def move(arrangement, source, target, domain, count, kept):
     places = arrangement.places(domain, chains={target})
     finder = Nearest([unit.entry for _, _, unit in places])
@@ -478,34 +515,42 @@ def move(arrangement, source, target, domain, count, kept):
             for candidate in (place, place + 1):
                 added = arrangement.insertion_cost(target, candidate, unit)
                 best = added if best is None else min(best, added)
-        return (is_kept(unit), best - arrangement.removal_gain(source, slot))
-
-    def is_kept(unit):
-        return any(register.name in kept for register in unit.registers)
+        return (holds_kept(unit, kept), best - arrangement.removal_gain(source, slot))
 
     box = box_of([unit.entry for _, _, unit in places])
     units = pick_units(arrangement, source, domain, count, score,
-                       lambda unit: (is_kept(unit), to_box(unit.entry, box)))
+                       lambda unit: (holds_kept(unit, kept), to_box(unit.entry, box)))
     chosen = arrangement.best_slots(units, arrangement.places(domain, chains={target}))
     arrangement.insert(units, [(index, slot) for _, index, slot in chosen])
     return units
 
 
-def open_segment(arrangement, source, target, count):
+def movable_new(arrangement, index, kept):
+    found = {}
+    for unit in arrangement.orders[index]:
+        if unit.kind == "single" and not holds_kept(unit, kept):
+            found[unit.domain] = found.get(unit.domain, 0) + 1
+    return found
+
+
+def open_segment(arrangement, source, target, count, kept):
     spare = movable(arrangement, source)
-    domain = max(sorted(spare, key=domain_key), key=lambda item: spare[item])
+    fresh = movable_new(arrangement, source, kept)
+    domain = max(sorted(spare, key=domain_key),
+                 key=lambda item: (min(fresh.get(item, 0), count), spare[item]))
     points = [unit.entry for unit in arrangement.orders[target]]
     finder = Nearest(points)
 
-    # take the registers nearest the short chain
+    # take new registers first, then those nearest the short chain
     def score(slot, unit):
         nearest = finder(unit.entry, 1)
         reach = arrangement.distance(unit.entry, points[nearest[0]]) if nearest else 0
-        return (reach - arrangement.removal_gain(source, slot),)
+        return (holds_kept(unit, kept), reach - arrangement.removal_gain(source, slot))
 
     box = box_of(points) if points else None
     units = pick_units(arrangement, source, domain, count, score,
-                       lambda unit: to_box(unit.entry, box) if box else 0)
+                       lambda unit: (holds_kept(unit, kept),
+                                     to_box(unit.entry, box) if box else 0))
     arrangement.add_segment(target, units)
     return units
 
@@ -529,14 +574,16 @@ def rebalance(arrangement, total, kept):
             continue
 
         # open a domain segment where no shared domain links the chains
-        source = next((index for index in range(len(targets))
-                       if surplus[index] and movable(arrangement, index)), None)
+        sources = [index for index in range(len(targets))
+                   if surplus[index] and movable(arrangement, index)]
+        source = next((index for index in sources if movable_new(arrangement, index, kept)),
+                      sources[0] if sources else None)
         if source is None:
             raise PlanningError("the chains cannot be balanced, because every chain that is "
                                 "too long holds only synchronizer runs or the segment")
         target = max(range(len(targets)), key=lambda index: (deficit[index], -index))
         count = min(surplus[source], deficit[target], sum(movable(arrangement, source).values()))
-        moved += open_segment(arrangement, source, target, count)
+        moved += open_segment(arrangement, source, target, count, kept)
         opened += 1
 
 
@@ -710,6 +757,8 @@ def exchange(arrangement, choices, choose, plain_chains, plain_cost, margin, dbu
                   for register in chain.registers}
     limit = plain_cost * (1 + margin / 100)
     exchanged = set()
+    kept_cost = sum(choice.cost for choice in choices)
+    best = (kept_cost, [list(order) for order in arrangement.orders], list(choices), set())
     share = 1
     for _ in range(EXCHANGE_ROUNDS):
         kept_cost = sum(choice.cost for choice in choices)
@@ -736,20 +785,73 @@ def exchange(arrangement, choices, choose, plain_chains, plain_cost, margin, dbu
         after = sum(choice.cost for choice in choices)
         progress(f"exchanged {2 * len(taken)} registers toward the plain stitch, kept chains "
                  f"cost {after / dbu:.1f} um against {limit / dbu:.1f} um")
+        if after < best[0]:
+            best = (after, [list(order) for order in arrangement.orders], list(choices),
+                    set(exchanged))
         if after >= kept_cost:
             break
-    return exchanged
+
+    # go back to the round with the lowest total
+    lowest, orders, best_choices, moved = best
+    if lowest < sum(choice.cost for choice in choices):
+        progress(f"went back to the kept chains of {lowest / dbu:.1f} um, the lowest total")
+    arrangement.orders = orders
+    choices[:] = best_choices
+    return moved
+
+
+# Ports of the plain stitch
+
+def match_plain_ports(plain_chains, kept, config, in_points, out_points, distance, weight):
+    count = len(plain_chains)
+    overlap = [[0] * count for _ in range(count)]
+    for chain in plain_chains:
+        for register in chain.registers:
+            home = kept.get(register.name)
+            if home is not None:
+                overlap[chain.index][home[0]] += 1
+
+    # Weigh the overlap above any count of own ports, so that a tie in the
+    # total overlap goes to the assignment that keeps the most own ports.
+    cost = [[-(overlap[index][port] * (count + 1) + (port == index)) for port in range(count)]
+            for index in range(count)]
+    assignment = hungarian(cost)
+
+    # order each chain that changed port between its new ports
+    chains = []
+    for chain in plain_chains:
+        port = assignment[chain.index]
+        matched = Chain(port, config.scan_in[port], config.scan_out[port])
+        if port == chain.index:
+            matched.units = list(chain.units)
+        else:
+            groups = order_chain(chain.units, in_points[port], out_points[port], distance,
+                                 weight)
+            keep_sync_inside(groups, distance, in_points[port], weight)
+            matched.units = [unit for group in groups for unit in group]
+        chains.append(matched)
+    chains.sort(key=lambda chain: chain.index)
+    matched_overlap = sum(overlap[index][assignment[index]] for index in range(count))
+    own_overlap = sum(overlap[index][index] for index in range(count))
+    return chains, matched_overlap, own_overlap
 
 
 # Arrangement from the earlier chains
 
-def arrange_previous(path, snapshot, library, config, registers, left_off, runs, segment,
-                     in_points, out_points, distance, weight, margin, plain_chains, progress):
+def match_previous(path, snapshot, library, config, registers, left_off, margin, progress):
     margin = check_margin(margin)
     previous = read_previous(path, snapshot, config)
-    kept, dropped = match_members(previous, snapshot, library, registers, left_off)
-    progress(f"matched {len(kept)} of {previous.register_count} registers of {path}, "
-             f"{len(dropped)} dropped, {len(registers) - len(kept)} new")
+    previous.kept, previous.dropped = match_members(previous, snapshot, library, registers,
+                                                    left_off)
+    previous.margin = margin
+    progress(f"matched {len(previous.kept)} of {previous.register_count} registers of {path}, "
+             f"{len(previous.dropped)} dropped, {len(registers) - len(previous.kept)} new")
+    return previous
+
+
+def arrange_previous(previous, snapshot, config, registers, runs, segment, in_points,
+                     out_points, distance, weight, plain_chains, progress):
+    path, kept, dropped, margin = previous.path, previous.kept, previous.dropped, previous.margin
 
     # keep each unit on the chain of its first kept member
     arrangement = Arrangement(config.chains, in_points, out_points, distance, weight)
@@ -793,8 +895,17 @@ def arrange_previous(path, snapshot, library, config, registers, left_off, runs,
                          snapshot.dbu, progress)
     kept_cost = sum(choice.cost for choice in choices)
     take_plain = kept_cost > plain_cost * (1 + margin / 100)
+
+    # match the plain stitch to the ports by its overlap with the earlier chains
+    matched, matched_overlap, own_overlap = match_plain_ports(
+        plain_chains, kept, config, in_points, out_points, distance, weight)
+    matched_cost = total_cost(matched, in_points, out_points, distance, weight)
+    ports_matched = take_plain and matched_cost <= plain_cost * (1 + margin / 100)
+    progress(f"the plain stitch holds {own_overlap} kept registers on the chain of their "
+             f"earlier scan-in port, and {matched_overlap} with the ports matched by overlap, "
+             f"which cost {matched_cost / snapshot.dbu:.1f} um")
     if take_plain:
-        chains = plain_chains
+        chains = matched if ports_matched else plain_chains
     else:
         chains = []
         for index, choice in enumerate(choices):
@@ -843,7 +954,7 @@ def arrange_previous(path, snapshot, library, config, registers, left_off, runs,
                "registers_changed_chain": changed_chain,
                "registers_changed_position": changed_position,
                "registers_moved_to_balance": len(moved),
-               "registers_exchanged": 0 if take_plain else len(exchanged),
+               "registers_exchanged": len(exchanged),
                "domain_segments_added": opened + added,
                "chains_kept_order": config.chains - reordered,
                "chains_reordered": reordered,
@@ -852,8 +963,12 @@ def arrange_previous(path, snapshot, library, config, registers, left_off, runs,
                "kept_scan_cost_um": round(kept_cost / snapshot.dbu, 1),
                "plain_scan_cost_um": round(plain_cost / snapshot.dbu, 1),
                "plain_scan_wire_um": round(plain_wire / snapshot.dbu, 1),
-               "plain_stitch_taken": int(take_plain)}
-    return chains, section, figures, previous
+               "plain_stitch_taken": int(take_plain),
+               "plain_ports_matched": int(ports_matched),
+               "plain_ports_overlap": matched_overlap,
+               "plain_ports_own_overlap": own_overlap,
+               "plain_ports_cost_um": round(matched_cost / snapshot.dbu, 1)}
+    return chains, section, figures
 
 
 def lockups_removed(previous, lockups):

@@ -223,9 +223,6 @@ def test_short_chain_gets_a_new_domain_segment(kupang, scratch, case):
             figures["registers_changed"]) == (1, 2, 0), figures
 
 
-@pytest.mark.xfail(strict=True, reason="Placement of registers: new registers move before kept "
-                                        "ones, but opening a new domain segment picks the "
-                                        "registers nearest the short chain, kept or new")
 def test_rebalancing_moves_new_registers_before_kept_ones(kupang, scratch):
     short, first, second = names("u_tx.s_reg", 4), names("u_core.a_reg", 4), \
         names("u_core.b_reg", 4)
@@ -440,16 +437,7 @@ BAD_SCANDEFS = {
 }
 
 
-UNREADABLE = pytest.mark.xfail(
-    strict=True, reason="Matching: a SCANDEF that cannot be read is an input error, but a BITS "
-                        "value that is not a number stops the reader with an internal failure")
 XFAIL = {
-    "bits_not_a_number": UNREADABLE,
-    "member_is_a_logic_cell": pytest.mark.xfail(
-        strict=True, reason="Matching: a BITS 1 member that is an instance of the new design "
-                            "but not a flop is an input error, but the planner looks only at "
-                            "the snapshot's sequential instances and drops it as not in the "
-                            "design"),
 }
 
 
@@ -483,10 +471,7 @@ def with_delay_cell(block):
 
 @pytest.mark.parametrize("extra", [
     pytest.param(with_lockup, id="lockup_latch"),
-    pytest.param(with_delay_cell, id="delay_cell", marks=pytest.mark.xfail(
-        strict=True, reason="Matching: a design that holds ks_delay_ cells is an input error, "
-                            "but the check reads only the snapshot's sequential instances, "
-                            "which never list a delay cell")),
+    pytest.param(with_delay_cell, id="delay_cell"),
 ])
 def test_stitched_design_is_refused(kupang, scratch, extra):
     plan = PreviousRun(kupang, scratch, error_block(extra), config_text(2), error_chains())
@@ -534,8 +519,7 @@ def database_run(database, scratch, text):
     return run, out, digests
 
 
-@pytest.mark.parametrize("case", ["other_design", "truncated",
-                                  pytest.param("bits_not_a_number", marks=UNREADABLE)])
+@pytest.mark.parametrize("case", ["other_design", "truncated", "bits_not_a_number"])
 def test_database_is_untouched_by_a_bad_scandef(database, scratch, case):
     text = scandef_text("unit_top", DATABASE_CHAINS)
     text = {"other_design": text.replace("DESIGN unit_top", "DESIGN link_top"),
