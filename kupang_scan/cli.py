@@ -90,6 +90,9 @@ def build_parser(chosen=None):
     reorder.add_argument("--previous", metavar="F",
                          help="the SCANDEF that stitch --previous read; no register of it "
                               "is swapped off its chain")
+    reorder.add_argument("--wire-rc", metavar="F",
+                         help="Tcl file of the flow's wire RC, sourced in place of the "
+                              "platform's before the parasitics are estimated")
 
     for name, module_name, summary in DELEGATED:
         delegated = commands.add_parser(name, help=summary, conflict_handler="resolve")
@@ -105,7 +108,8 @@ def build_parser(chosen=None):
 
     library = commands.add_parser("library", help="write the scan library from Liberty")
     library.add_argument("--lib", action="extend", nargs="+", default=[], required=True,
-                         metavar="F", help="Liberty files, plain or gzipped")
+                         metavar="F", help="Liberty files, plain or gzipped, after one "
+                                           "--lib or one each")
     library.add_argument("--config", metavar="F", help="scan configuration for its [cells]")
     library.add_argument("--out", metavar="F", required=True, help="the library JSON")
 
@@ -306,7 +310,7 @@ def run_reorder(args):
     out = check_out(args.out)
     config = load_config(inputs["config"])
     load_chain_file(inputs["chains"])
-    inputs["wire_rc"] = wire_rc(inputs)
+    inputs["wire_rc"] = wire_rc(inputs, args.wire_rc)
     if args.check_left:
         if args.previous:
             raise InputError("--check-left takes no --previous")
@@ -372,12 +376,17 @@ def run_check_left(args, inputs, out):
     return status
 
 
-def wire_rc(inputs):
+def wire_rc(inputs, given=None):
     if bool(inputs["spef_fast"]) != bool(inputs["spef_slow"]):
         raise InputError("give parasitics for both corners (--spef-fast and --spef-slow) "
                          "or for neither")
     if inputs["spef_fast"]:
+        if given:
+            raise InputError("--wire-rc is given with --spef-fast and --spef-slow, whose "
+                             "parasitics leave no wire to estimate")
         return None
+    if given:
+        return need_file(given, "wire RC file (--wire-rc)")
     home = os.environ.get("FLOW_HOME")
     if not home:
         raise InputError("without --spef-fast and --spef-slow the parasitics are estimated "

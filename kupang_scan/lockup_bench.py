@@ -682,7 +682,8 @@ def add_arguments(parser):
     parser.add_argument("--top", help="top module, when the netlist has several")
     parser.add_argument("--chains", required=True, help="chain file")
     parser.add_argument("--library", help="scan library JSON")
-    parser.add_argument("--lib", action="append", default=[], help="Liberty (repeatable)")
+    parser.add_argument("--lib", action="extend", nargs="+", default=[], metavar="F",
+                        help="Liberty files, plain or gzipped, after one --lib or one each")
     parser.add_argument("--out", required=True, help="folder for the bench, log and result")
     parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
                         help="functional period of a clock port (repeatable)")

@@ -239,7 +239,8 @@ def _pin_name(pin):
 def add_arguments(parser):
     parser.add_argument("--odb", required=True, help="routed database")
     parser.add_argument("--library", help="scan library JSON")
-    parser.add_argument("--lib", action="append", default=[], help="Liberty (repeatable)")
+    parser.add_argument("--lib", action="extend", nargs="+", default=[], metavar="F",
+                        help="Liberty files, plain or gzipped, after one --lib or one each")
     parser.add_argument("--config", required=True,
                         help="scan configuration (scan-out ports, lockup cells)")
     parser.add_argument("--chains", help="chain file, whose scan-out ports are added")

@@ -1879,7 +1879,8 @@ def add_arguments(parser):
     parser.add_argument("--lef", action="append", default=[],
                         help="LEF whose pin directions reveal nets with two drivers")
     parser.add_argument("--library", help="scan library JSON")
-    parser.add_argument("--lib", action="append", default=[], help="Liberty (repeatable)")
+    parser.add_argument("--lib", action="extend", nargs="+", default=[], metavar="F",
+                        help="Liberty files, plain or gzipped, after one --lib or one each")
     parser.add_argument("--chains", required=True, help="chain file")
     parser.add_argument("--scandef", required=True, help="SCANDEF")
     parser.add_argument("--config", required=True, help="scan configuration")

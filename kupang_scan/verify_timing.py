@@ -270,6 +270,56 @@ def rounded(value):
     return None if value is None else round(value, 4)
 
 
+# clock tree
+NO_TREE = ("no clock tree: no chain cell has a buffer or inverter on its clock path, so the "
+           "hold figures below come from unbuffered clock nets and do not predict the design "
+           "after clock-tree synthesis")
+
+
+def behind_buffers(verifier, net, memo, buffers):
+    steps = []
+    while net is not None and net not in memo and len(steps) < 200:
+        driver = verifier.design.driver.get(net)
+        instance = None if driver is None or driver[0] == "PORT" else \
+            verifier.netlist.instances[driver[0]]
+        cell = verifier.roles.cell(instance.master) if instance else None
+        kind = cell["kind"] if cell else None
+        steps.append((net, kind in ("buffer", "inverter")))
+        if kind in ("buffer", "inverter"):
+            buffers.add(driver[0])
+            net = instance.pins.get(cell["input"])
+        elif kind == "clock_gate":
+            net = instance.pins.get(cell["clock"])
+        else:
+            net = None
+    behind = memo.get(net, False)
+    for step, buffered in reversed(steps):
+        behind = behind or buffered
+        memo[step] = behind
+    return behind
+
+
+# Count the buffers and inverters between the clock ports and the chain cells, by clock.
+def clock_tree(verifier):
+    memo = {}
+    buffers = set()
+    clocks = {}
+    for chain in verifier.chain_file["chains"]:
+        for entry in chain["cells"]:
+            instance = verifier.netlist.instances.get(entry["inst"])
+            cell = verifier.roles.cell(instance.master) if instance else None
+            if cell is None or cell["kind"] not in ("flop", "latch"):
+                continue
+            pin = cell["clock"] if cell["kind"] == "flop" else cell["enable"]
+            behind = behind_buffers(verifier, instance.pins.get(pin), memo, buffers)
+            tally = clocks.setdefault(entry["clock"], {"chain_cells": 0, "behind_buffers": 0})
+            tally["chain_cells"] += 1
+            tally["behind_buffers"] += behind
+    found = bool(buffers)
+    return {"found": found, "buffers": len(buffers), "clocks": clocks,
+            "note": None if found else NO_TREE}
+
+
 # Faults go to the verifier, and the report's section and the timer's log are returned.
 def check(inputs, verifier):
     began = time.perf_counter()
@@ -279,6 +329,9 @@ def check(inputs, verifier):
                "scan_pins": sum(1 for hop in hops if hop.pin), "data_pins": len(data),
                "hold_violations": [], "setup_violations": [], "missing_checks": [],
                "ports_without_check": [], "timed_data_pins": [], "functional_hold": []}
+    section["clock_tree"] = clock_tree(verifier)
+    print(f"verify: {section['clock_tree']['buffers']} buffers and inverters on the clock "
+          "paths of the chain cells", flush=True)
     count = len(verifier.faults)
     log = ""
     try:
@@ -409,13 +462,16 @@ def account(verifier, section, hops, data, result):
 
 
 def render(section):
+    lines = []
+    if section.get("clock_tree", {}).get("note"):
+        lines.append(section["clock_tree"]["note"])
     if section.get("error"):
-        return [f"shift timing: not finished: {section['error']}"]
-    lines = [f"shift timing ({section['parasitics']}): worst hold "
-             f"{section['shift_hold_worst_fast_ns']} ns at the fast corner, worst setup "
-             f"{section['shift_setup_worst_slow_ns']} ns at the slow corner, over "
-             f"{section['scan_pins']} scan pins and the scan-out ports",
-             f"shift hold violations on scan hops: {section['hold_violation_count']}"]
+        return lines + [f"shift timing: not finished: {section['error']}"]
+    lines += [f"shift timing ({section['parasitics']}): worst hold "
+              f"{section['shift_hold_worst_fast_ns']} ns at the fast corner, worst setup "
+              f"{section['shift_setup_worst_slow_ns']} ns at the slow corner, over "
+              f"{section['scan_pins']} scan pins and the scan-out ports",
+              f"shift hold violations on scan hops: {section['hold_violation_count']}"]
     for item in section["hold_violations"]:
         lines.append(f"  {item['slack_ns']:8.4f} ns  {item['chain']} position "
                      f"{item['position']}: {item['hop']}")

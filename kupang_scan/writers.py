@@ -256,7 +256,11 @@ def report_text(data, plan=None, rows=None):
     if data.get("previous"):
         lines += previous_text(data["previous"])
 
-    lines += ["", f"Registers left off ({len(data['left_off'])})"]
+    if data["pass"] == "reorder" and not data["left_off"]:
+        lines += ["", "Registers left off: none listed, because the reorder pass reads its "
+                      "chains from the chain file (the stitch's report lists them)"]
+    else:
+        lines += ["", f"Registers left off ({len(data['left_off'])})"]
     if data["left_off"]:
         lines += table([(item["inst"], item["master"], item["reason"], item["detail"])
                         for item in data["left_off"]], ("instance", "master", "reason", "detail"))

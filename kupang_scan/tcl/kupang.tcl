@@ -1580,7 +1580,7 @@ proc ks::view_parasitics {} {
   } else {
     ks::reading "wire RC '[ks::argument wire_rc]'" [list source [ks::argument wire_rc]]
     estimate_parasitics -placement
-    set parasitics "parasitics estimated from placement"
+    set parasitics "parasitics estimated from placement with the wire RC of [ks::argument wire_rc]"
   }
 }
 
