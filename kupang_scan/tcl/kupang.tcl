@@ -1578,9 +1578,21 @@ proc ks::view_parasitics {} {
     ks::read_parasitics
     set parasitics "parasitics from SPEF"
   } else {
-    ks::reading "wire RC '[ks::argument wire_rc]'" [list source [ks::argument wire_rc]]
+    set wire_rc [ks::argument wire_rc]
+    ks::reading "wire RC '$wire_rc'" [list source $wire_rc]
+
+    # Stop where the file leaves a kind of wire at zero, which would time every hop as
+    # if it had no wire. A file that sets the clock layer alone does this.
+    foreach corner {fast slow} {
+      set scene [sta::find_scene $corner]
+      foreach {kind name} {signal signal clk clock} {
+        if {[est::wire_${kind}_resistance $scene] <= 0 || [est::wire_${kind}_capacitance $scene] <= 0} {
+          ks::fail 2 "wire RC '$wire_rc' leaves the $name wires of the $corner corner without resistance or capacitance"
+        }
+      }
+    }
     estimate_parasitics -placement
-    set parasitics "parasitics estimated from placement with the wire RC of [ks::argument wire_rc]"
+    set parasitics "parasitics estimated from placement with the wire RC of $wire_rc"
   }
 }
 

@@ -461,18 +461,22 @@ def test_check_left_times_on_the_flow_wire_rc(scratch, capsys, monkeypatch):
     assert str(FLOW_WIRE_RC) in checks["flow"]["parasitics"], checks["flow"]["parasitics"]
     assert "setRC.tcl" in checks["platform"]["parasitics"], checks["platform"]["parasitics"]
 
-    # A file that fails in OpenROAD stops the check
-    broken = scratch / "broken_wire_rc.tcl"
-    broken.write_text("set_wire_rc -clock -layer M99\n")
-    out = scratch / "broken"
-    status, output = run(capsys, "reorder", *buffer_and_scan_kit(), "--check-left",
-                         "--odb", clocked, "--report", files["report"],
-                         "--chains", files["chains"], "--sdc-shift", files["sdc"],
-                         "--config", files["config"], "--out", out, "--wire-rc", broken)
-    assert status == 2 and f"cannot read wire RC '{broken}'" in output, output
-    assert not out.exists()
+    # A file that fails in OpenROAD, or leaves the signal wires at zero, stops the check
+    for name, line, message in (
+            ("broken", "set_wire_rc -clock -layer M99", "cannot read wire RC '{path}'"),
+            ("clock_only", "set_wire_rc -clock -layer M5",
+             "wire RC '{path}' leaves the signal wires of the fast corner without")):
+        wire_rc = scratch / f"{name}_wire_rc.tcl"
+        wire_rc.write_text(line + "\n")
+        out = scratch / name
+        status, output = run(capsys, "reorder", *buffer_and_scan_kit(), "--check-left",
+                             "--odb", clocked, "--report", files["report"],
+                             "--chains", files["chains"], "--sdc-shift", files["sdc"],
+                             "--config", files["config"], "--out", out, "--wire-rc", wire_rc)
+        assert status == 2 and message.format(path=wire_rc) in output, output
+        assert not out.exists()
     print(f"left hop: {after['platform'] * 1000:.1f} ps with the platform's wire RC, "
-          f"{after['flow'] * 1000:.1f} ps with the flow's, and a broken file refused",
+          f"{after['flow'] * 1000:.1f} ps with the flow's, and two bad files refused",
           flush=True)
 
 
