@@ -52,9 +52,12 @@ Command            Does
 ``reorder``        with ``--check-left --report F``, times the hops that the report
                    left to the flow on a database after the flow's repair, and
                    exits with status 1 where one still misses hold
+``reorder``        with ``--wire-rc F``, estimates the parasitics with the wire RC
+                   that the Tcl file F sets, in place of the platform's, in the
+                   pass and in ``--check-left`` alike (see Shift view)
 ``verify``         traces every chain of a netlist or database against the SCANDEF
                    and chain file (``--netlist F`` or ``--odb F``, ``--scandef F``,
-                   ``--chains F``, ``--config F``, ``--library F`` or ``--lib F``,
+                   ``--chains F``, ``--config F``, ``--library F`` or ``--lib F ...``,
                    optional ``--sdc-shift F``); writes ``DESIGN.verify.json`` and
                    ``.txt`` into ``--out``; exit status 1 on any fault
 ``verify``         with ``--timing``, also times every scan hop in the shift mode
@@ -66,11 +69,13 @@ Command            Does
                    --out F``)
 ``lockup-bench``   simulates two copies of a netlist in the functional mode, one
                    with every lockup latch's output forced, and compares them each
-                   cycle (``--netlist F --chains F --out DIR``, see Lockup bench)
+                   cycle (``--netlist F --chains F --out DIR``, ``--library F`` or
+                   ``--lib F ...``, see Lockup bench)
 ``replay``         reapplies a change list to a database (``--odb F --changes F
-                   --out DIR``) without running the placer
+                   --lib-fast F --lib-slow F --out DIR``) without running the
+                   placer, and reads the Liberty of both corners with the database
 ``scan-wire``      measures the routed wire that serves the scan path alone
-                   (``--odb F --config F``, ``--library F`` or ``--lib F``,
+                   (``--odb F --config F``, ``--library F`` or ``--lib F ...``,
                    ``--out F.json``); it needs no chain file, so it measures any
                    branch alike
 ``library``        writes the scan library derived from Liberty (``--lib F ...
@@ -82,6 +87,9 @@ Command            Does
 ``retimed``        adds the retimed hops to a reorder report, as the Tcl layer
                    calls it (``--report F --timing F --config F``)
 =================  ===================================================================
+
+Every command that takes ``--lib`` takes one or more files after it, and the
+option may be repeated.
 
 A pass writes these files into ``--out``, named after the design.
 
@@ -405,7 +413,9 @@ Procedure                                          Precondition, then edit
 The planner writes every line up to ``ks::legalized``. The Tcl layer then
 legalizes, appends a ``ks::place`` line for every instance that the placer
 moved (neighbours included), and ``ks::end``. A replay applies the file with
-no placer and gives the same database.
+no placer and gives the same database. It reads the database with the Liberty
+of both corners as every pass does, so ``replay`` needs ``--lib-fast`` and
+``--lib-slow``, and LEF only with ``--def``.
 
 Before it writes any edit, the planner checks that the rows can take the
 wider scan twins and the new cells. Each row segment between macros must hold
@@ -654,6 +664,17 @@ Fault                    Raised when
 ``shift_timing``         the timer stopped or its result could not be read
 =======================  ====================================================
 
+Before the clock tree, the clocks reach the registers as unbuffered nets, and
+their hold figures do not predict the design after clock-tree synthesis. The
+check therefore follows the clock pin of every chain cell back to its port
+through buffers, inverters and clock gates. Where no buffer or inverter lies on
+any of these paths, the text report's timing section begins with a line that
+says there is no clock tree. The report's ``shift_timing`` section holds
+``clock_tree`` in either case, with ``found``, the number of ``buffers`` and
+inverters met, ``clocks`` (each clock's ``chain_cells`` and those
+``behind_buffers``) and ``note``, the line printed or ``null``. The faults and
+the exit status do not change.
+
 Every other failing hold endpoint is a functional one that the shift SDC
 leaves timed. It is listed with its kind (register data, latch data, clock
 gate enable, asynchronous register input, output port or a macro pin) and its
@@ -688,9 +709,18 @@ every clock and derates cells and nets by 5% early and late. Parasitics come
 from ``--spef-fast`` and ``--spef-slow``. Without them they are estimated from
 placement with the platform's wire RC (``setRC.tcl`` under
 ``$FLOW_HOME/platforms/asap7``), and the pass stops with an input error if
-``FLOW_HOME`` is not set. The view applies the shift values exactly as the
-shift-clock routine does, so a register behind a clock gate keeps its clock
-arrival.
+``FLOW_HOME`` is not set. ``--wire-rc F`` names a Tcl file that is sourced in
+place of the platform's, after the design is read and before the first timing,
+as ``wire_rc`` does in a flow's session. It must set the RC of signal and clock
+wires at both corners, as ``flow/wire_rc.tcl`` does by sourcing the platform's
+file before it moves the clock wires to M5. A file that fails when sourced, or
+that leaves either kind of wire without resistance or capacitance, stops the
+pass with status 2. ``--wire-rc`` with both SPEF files, or a file that does not
+exist, is an input error. The flow view and ``--check-left`` estimate with the
+same file, and the report's ``retimed_with`` names it.
+
+The view applies the shift values exactly as the shift-clock routine does, so
+a register behind a clock gate keeps its clock arrival.
 
 The timer then gives every hop of the chain file its worst hold slack at the
 fast corner and setup slack at the slow corner, at the capturing pin, in one
@@ -918,10 +948,10 @@ In a flow's session
 
 ``ks::reorder_in_session`` takes the pass's inputs as a Tcl list of names and
 values (``out``, ``config``, ``sdc_shift``, ``chains``, ``lef``, ``lib_fast``
-and ``lib_slow``, and ``previous`` where you give one). It writes a copy of the
-open database, runs the pass on the copy in a second OpenROAD, and then replays
-the change list in the session under an odb ECO journal, undoing every edit on
-an error. The session's database then equals the pass's own, and the flow's
+and ``lib_slow``, and ``previous`` and ``wire_rc`` where you give them). It
+writes a copy of the open database, runs the pass on the copy in a second
+OpenROAD, and then replays the change list in the session under an odb ECO
+journal, undoing every edit on an error. The session's database then equals the pass's own, and the flow's
 constraints are left as they were. The results go to ``out`` and the pass's
 files to ``out/work``.
 
@@ -1173,8 +1203,9 @@ Option                     Meaning
 =========================  ==============================================================
 ``--netlist F``            the netlist, or ``--odb F`` to have OpenROAD write it first
 ``--chains F``             the chain file, whose cells of kind ``lockup`` are forced
-``--library F``            the scan library, or Liberty with ``--lib F`` or ``--lib-fast F``
-                           (repeatable), which tells flops, latches and clock gates apart
+``--library F``            the scan library, or Liberty with ``--lib F ...`` or
+                           ``--lib-fast F`` (repeatable), which tells flops, latches and
+                           clock gates apart
 ``--out DIR``              the folder for the bench, the log and the result
 ``--clock PORT=NS``        the functional period of a clock port (repeatable)
 ``--reset PORT=LEVEL``     a reset port and its asserted level (repeatable)

@@ -178,9 +178,10 @@ The second OpenROAD estimates wires with the platform's RC unless ``wire_rc``
 names a file of ``set_wire_rc`` commands. The link controller's flow
 estimates its clock wires on M5, whose resistance is far below the platform's
 clock figure, so its hook gives ``flow/wire_rc.tcl`` to time the tree's
-trunks as the flow does. Where the branch stitched with a previous SCANDEF,
-the hook also passes it as ``previous``, as ``--previous`` does on the
-command line.
+trunks as the flow does. On the command line, ``--wire-rc F`` gives the pass
+the same file (see `reorder`_). Where the branch stitched with a previous
+SCANDEF, the hook also passes it as ``previous``, as ``--previous`` does on
+the command line.
 
 .. list-table::
    :header-rows: 1
@@ -603,9 +604,35 @@ stays below the margin.
 On the run made for this guide (commit ``890dfa4``) the pass took 15 s. It
 kept 15 hops and 137 registers in place, moved 3 registers, added 9 delay
 cells and left one hop at 9.4 ps after legalization, below the margin though
-the planner had predicted it above. A file run estimates wires with the
-platform's RC, not with the flow's ``wire_rc``, so its slacks differ from
-those of the pass in the flow by a few picoseconds on hops across the tree.
+the planner had predicted it above.
+
+A file run estimates wires with the platform's RC unless you give the flow's
+own file with ``--wire-rc F``. The flow of the link controller estimates its
+clock wires on M5, so the platform's RC puts the pass's slacks a few
+picoseconds away from those of the pass in the flow on hops across the tree.
+Give the flow's file to time them as the flow does.
+
+.. code-block:: bash
+
+   python3 -m kupang_scan reorder $kit --odb build/link-reduced/reorder/4_cts.odb \
+     --chains build/link-reduced/reorder/reorder/link_top.chains.json \
+     --wire-rc flow/wire_rc.tcl \
+     --sdc-shift tests/cases/link/sdc/shift.sdc \
+     --config tests/cases/link/scan_reduced.toml --out build/guide/reorder-rc
+
+The pass sources the file in place of the platform's, after it has read the
+design and before it times anything, so the file must set the RC of every
+kind of wire. ``flow/wire_rc.tcl`` sources the platform's file first and then
+moves the clock wires to M5. A file that leaves the signal or clock wires
+without resistance or capacitance stops the pass with status 2. On the tree
+stage of the reorder branch (commit ``48197dc``) the run without the option
+found 12 hops below the margin before any edit, moved 3 registers and added 9
+delay cells, as above. With ``flow/wire_rc.tcl`` it found the worst hop at
+10.1 ps and none below the margin, so it moved no register and added no delay
+cell, because the pass and the hold repair in the flow had already closed
+every hop on that estimate. The report's ``retimed_with`` names the file that
+the pass estimated with. The option serves estimated parasitics only, so it is
+an input error together with ``--spef-fast`` and ``--spef-slow``.
 
 To leave the hops within one clock to the flow, add the flow's SDC. A file run
 has no session whose constraints it could write, so give the block's flow SDC
@@ -716,7 +743,10 @@ The worst of the 17 hops read 10.6 ps. Without the two SPEF files the check
 estimates the parasitics itself with the platform's clock wire RC, whose
 resistance is more than twice that of the M5 estimate of the flow, and on
 the same database it found one hop at 9.2 ps. The cause is recorded in
-``runs/link/reorder/check_left.md``.
+``runs/link/reorder/check_left.md``. Give ``--wire-rc flow/wire_rc.tcl`` in
+place of the SPEF files to estimate as the flow does. At commit ``48197dc``
+the check then read each of the 17 hops as the run with the session's SPEF
+files did, with the worst at 10.6 ps.
 
 A hop that meets hold but stays short of the margin is listed under "Left
 hops met but below the margin" and does not fail the check. Only a hop that
@@ -766,7 +796,7 @@ text.
      - the top module, when the netlist holds several
    * - ``--scandef F``, ``--chains F``, ``--config F``
      - the SCANDEF, the chain file and the scan configuration
-   * - ``--library F`` or ``--lib F``
+   * - ``--library F`` or ``--lib F ...``
      - the scan library, or Liberty to derive it from (``--lib-fast`` serves
        as ``--lib`` when ``--lib`` is not given)
    * - ``--lef F``
@@ -839,9 +869,23 @@ for this guide the check took 24 s and found no fault.
    functional hold endpoints that the shift SDC leaves timed and that fail: 0
    0 faults
 
-Run the check after the clock tree. Before it, the clocks propagate through
-unbuffered nets, and the stitched reduced block showed 502 hold misses that
-say nothing about the tree that the flow will build.
+Run the check after the clock tree. Before it, the clocks reach the registers
+as unbuffered nets, and their hold misses say nothing about the tree that the
+flow will build. The check follows the clock of every chain cell back to its
+port, and where no buffer or inverter lies on any of these paths it says so in
+the first line of its timing section, and in ``clock_tree`` in the JSON. The
+faults and the exit status stay as they are. On the stitched reduced block
+(the reorder branch's stitch, commit ``3a7ee11``) the section began as
+follows.
+
+.. code-block:: text
+
+   no clock tree: no chain cell has a buffer or inverter on its clock path, so the hold figures below come from unbuffered clock nets and do not predict the design after clock-tree synthesis
+   shift timing (parasitics estimated from placement): worst hold -0.2275 ns at the fast corner, worst setup 1.6873 ns at the slow corner, over 1030 scan pins and the scan-out ports
+   shift hold violations on scan hops: 524
+
+On the same branch after the tree the check found 168 buffers and inverters
+on those paths and printed no such line.
 
 shift-bench
 ~~~~~~~~~~~
@@ -923,7 +967,7 @@ measures a branch stitched by another tool alike.
      - the routed database
    * - ``--config F``
      - the scan configuration, for its scan-out ports and lockup cells
-   * - ``--library F`` or ``--lib F``
+   * - ``--library F`` or ``--lib F ...``
      - the scan library, or Liberty to derive it from (``--lib-fast`` serves
        as ``--lib``)
    * - ``--chains F``
@@ -978,10 +1022,11 @@ library
 ~~~~~~~
 
 ``library`` writes the scan library that the passes derive from Liberty, so
-you can see which cells have a scan twin. It takes ``--lib F ...`` (one or
-more files after one option, or one file after each ``--lib`` as the checks
-take them), ``--out F`` and, for its ``[cells]``, an optional ``--config F``.
-The format is in the specification's section *Scan library*.
+you can see which cells have a scan twin. It takes ``--lib F ...``,
+``--out F`` and, for its ``[cells]``, an optional ``--config F``. Like every
+command that takes ``--lib``, it takes one or more files after each ``--lib``,
+and you can repeat the option. The format is in the specification's section
+*Scan library*.
 
 .. code-block:: bash
 
@@ -1015,7 +1060,7 @@ stimulus, the forcing and the result are given in the specification's section
      - the flat netlist, or a database whose netlist is written first
    * - ``--chains F``
      - the chain file, whose cells of kind ``lockup`` are forced
-   * - ``--library F`` or ``--lib F``
+   * - ``--library F`` or ``--lib F ...``
      - the scan library, or Liberty to derive it from (``--lib-fast`` serves
        as ``--lib``)
    * - ``--out DIR``
@@ -1135,9 +1180,10 @@ The text report has five parts: the figures, the chains with their ports and
 lengths, the registers left off, the lockup latches with the crossing that
 each serves, and the hold paths left open. The JSON report holds the same
 lists under ``figures``, ``left_off``, ``lockups`` and ``open_hold``. The
-reorder pass works from the chain file and lists no registers left off, so
-its text report always shows ``Registers left off (0)``. Keep the stitch's
-report for them.
+reorder pass works from the chain file and lists no registers left off. Its
+text report says so in one line (``Registers left off: none listed, ...``),
+and its JSON keeps ``left_off`` as an empty list. Keep the stitch's report for
+them.
 
 A ``stitch --previous`` or ``reorder --previous`` report adds, after the
 chains, the chains against the previous SCANDEF and the registers dropped and
@@ -1514,6 +1560,14 @@ inside OpenROAD, the last line says so and names the kept log.
    * - ``without --spef-fast and --spef-slow the parasitics are estimated with the platform's wire RC, but FLOW_HOME is not set``
      - 2
      - Set ``FLOW_HOME`` or give both SPEF files.
+   * - ``wire RC file (--wire-rc) F does not exist``, ``--wire-rc is given with --spef-fast and --spef-slow, ...``
+     - 2
+     - Give a wire RC file that exists, and leave it out where you give SPEF
+       files.
+   * - ``cannot read wire RC 'F': ...``, ``wire RC 'F' leaves the signal wires of the fast corner without resistance or capacitance``
+     - 2
+     - The file failed in OpenROAD or set one kind of wire alone. Source the
+       platform's ``setRC.tcl`` at its top, as ``flow/wire_rc.tcl`` does.
    * - ``the chain file is for X, the database holds Y``, ``chain cell INST is a MASTER, not a scan flop``
      - 2
      - Give ``reorder`` the chain file of the stitch that made this database.
@@ -1551,12 +1605,11 @@ Limits
 The open items of the tool are listed with their reasons in the README's
 known issues. These are the ones that a block owner meets first.
 
-- A pass run from the command line estimates wires with the platform's RC,
-  and has no option for the flow's own clock wire RC that ``wire_rc`` gives
-  in a session. Where the flow estimates clock wires otherwise, as the link
-  controller's does on M5, give the check the flow's written parasitics, and
-  expect a reorder by hand to see hops across the tree a few picoseconds
-  apart from the flow.
+- A ``reorder`` run from the command line estimates wires with the
+  platform's RC unless ``--wire-rc`` names the flow's file. ``verify
+  --timing`` has no such option. Where the flow estimates clock wires
+  otherwise, as the link controller's does on M5, give ``verify --timing``
+  the extracted or written parasitics of the flow.
 - A configuration holds at most one pre-ordered segment.
 - The passes know ASAP7 as installed. The scan library is derived from its
   Liberty, the default lockup latches are ``DLLx1`` and ``DHLx1``, and the
