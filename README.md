@@ -268,22 +268,17 @@ Each item is open, with its reason. Run records are in `runs/`.
    and the reorder branch's hooks have changed since, so its release branch
    must be rebuilt before its figures can be quoted at a later commit. Its
    start, baseline and noise band keys are those of release 1.0.
-7. **Some of the tool's options are still awkward.** `replay` needs the
-   Liberty of both corners, which the specification's command table does not
-   name, because the Tcl layer reads both corners with every database; the
-   help marks them required, and a replay without them stops before OpenROAD
-   starts. `verify`, `scan-wire` and `lockup-bench` take one Liberty file per
-   `--lib`, while `library --lib` takes either form. The reorder report prints
-   an empty "Registers left off (0)" section. `shift-bench` and
+7. **Some of the tool's options are still awkward.** `shift-bench` and
    `lockup-bench` need `flow/simlib.py` beside the package unless
-   `--cell-models` is given. `verify --timing` before the tree reports
-   hundreds of misses without saying they mean nothing there. A command-line
-   `reorder` has no option for the flow's clock wire RC, which only `wire_rc`
-   in a session gives. Since commit 113bec8 `--sdc-func` is optional, missing
-   folders above `--out` are made, the help marks required inputs, and
-   `--flow-hold-repair` without `--sdc-flow` and `--check-left` without
-   `--report` say what is missing (`tests/unit/test_cli_options.py`). The
-   guide's routed examples were not rerun after these changes.
+   `--cell-models` is given. `verify --timing` has no `--wire-rc`, so without
+   SPEF files it estimates the clock wires with the platform's RC and not
+   with the flow's M5 estimate that `reorder --wire-rc` takes. Its line for a
+   design without a clock tree rests on the netlist alone. A buffer or
+   inverter on the clock path of any chain cell counts as a tree, so a block
+   whose clock ports are buffered before the tree gets no line, and a clock
+   that the tree left unbuffered shows only in the JSON's `clock_tree`. The
+   guide's routed examples were not rerun after these changes, and the
+   options are covered by `tests/unit/test_cli_options.py`.
 8. **The lockup bench drives random stimulus.** It never builds valid frames,
    2,402 of 19,727 compared signals were still unknown at the end of the
    release run, and its race-free timing rests on the 20 ps output delay of
