@@ -372,7 +372,7 @@ FLOW_WIRE_RC = REPO / "flow" / "wire_rc.tcl"
 
 def test_reorder_hands_its_wire_rc_to_the_pass(openroad, inputs, scratch, capsys):
     wire_rc = scratch / "wire_rc.tcl"
-    wire_rc.write_text("set_wire_rc -clock -layer M5\n")
+    wire_rc.write_text(FLOW_WIRE_RC.read_text())
     status, output = run(capsys, *reorder_words(inputs, scratch / "reorder", "--wire-rc",
                                                  wire_rc))
     assert status == 0, output
@@ -406,7 +406,7 @@ def test_wire_rc_that_cannot_serve_is_refused(openroad, inputs, scratch, capsys,
     wire_rc = scratch / "wire_rc.tcl"
     extra = ["--wire-rc", wire_rc]
     if case == "with_spef":
-        wire_rc.write_text("set_wire_rc -clock -layer M5\n")
+        wire_rc.write_text(FLOW_WIRE_RC.read_text())
         spef = scratch / "design.spef"
         spef.write_text("")
         extra += ["--spef-fast", spef, "--spef-slow", spef]
