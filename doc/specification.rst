@@ -364,9 +364,10 @@ each chain's scan-in port to its first cell follows, with the port's name as
 ``from``. The hop from each chain's last cell to its scan-out port follows
 too, with the port's name as ``to``.
 ``own_names``
-is also present only then, and lists the nets and instances of the database
-whose names begin with ``ks_``, so that new names never clash with those of an
-earlier pass.
+is present then and in the snapshot of ``stitch --previous``, and lists the
+nets and instances of the database whose names begin with ``ks_``, so that new
+names never clash with those of an earlier pass. The snapshot of ``stitch
+--previous`` also holds ``named_cells`` (see Incremental stitch).
 
 ``port_buffers`` is present only in the snapshot of a reorder pass as well. It
 lists the buffers (cells of kind ``buffer`` in the scan library) that are met

@@ -250,8 +250,14 @@ def check_previous(run, left_off=None, falling_first=True):
     if previous["taken"] == "plain":
         assert figures["kept_scan_cost_um"] > plain_limit - slack, \
             f"the plain stitch was taken with the kept chains within the margin: {previous}"
-        assert abs(figures["scan_cost_um"] - figures["plain_scan_cost_um"]) <= slack
-        assert abs(figures["scan_wire_estimate_um"] - figures["plain_scan_wire_um"]) <= slack
+        # A plain stitch matched to the ports of its old registers costs what
+        # the matched assignment costs, within the margin
+        if figures.get("plain_ports_matched"):
+            assert abs(figures["scan_cost_um"] - figures["plain_ports_cost_um"]) <= slack
+            assert figures["plain_ports_cost_um"] <= plain_limit + slack
+        else:
+            assert abs(figures["scan_cost_um"] - figures["plain_scan_cost_um"]) <= slack
+            assert abs(figures["scan_wire_estimate_um"] - figures["plain_scan_wire_um"]) <= slack
         assert {line["order"] for line in lines.values()} == {"plain"}
         assert (figures["chains_kept_order"], figures["chains_reordered"]) == (0, len(lines))
     else:

@@ -356,18 +356,23 @@ Each item is open, with its reason. Run records are in `runs/`.
 20. **The incremental stitch keeps little once registers move.** On a
     synthetic drop of 50,000 registers with 1 um of jitter, every chain was
     reordered and 44,548 of 49,485 kept registers changed position; with
-    5 um the plain stitch was taken. An unchanged design of 3,000 registers
-    reorders 2 of its 8 chains at the 5% margin, because the stitch's own
-    order can be 10% worse than a fresh order. The margin bounds the stitch's
-    weighted cost, so wire alone can exceed it by about 10 um for each hop
-    between clock nets that the kept chains avoid. When the plain stitch is
-    taken after exchanges, `registers_exchanged` reads 0 and
-    `kept_scan_cost_um` gives the last round's cost rather than the best.
-    Five spec-based tests are expected failures: a `BITS` value that is not a
-    number crashes the SCANDEF reader, a logic cell named as a member is
-    dropped instead of refused, `ks_delay_` cells of an earlier pass are not
-    detected, and opening a new domain segment does not move new registers
-    before kept ones (`tests/unit/test_previous.py`).
+    5 um the plain stitch was taken. A plain stitch that the pass takes is
+    now matched to the scan ports by its overlap with the old chains
+    (`doc/specification.rst`, "Comparison with a plain stitch"). On the
+    synthetic drop placed anew (`tests/planner_dev/run_previous_large.py
+    --jitter-um 5`) that halved the kept registers on another chain (5,578
+    to 3,116 of 11,000, 26,907 to 11,215 of 55,000) for 0.7% more cost, but
+    the registers that changed at all fell by 3% only (10,231 to 9,884),
+    because a register back on its old chain sits in the plain stitch's order
+    and counts as changed position. The exchanges toward the plain stitch
+    still aim at its own ports, not the matched ones. An unchanged design of
+    3,000 registers reorders 2 of its 8 chains at the 5% margin, because the
+    stitch's own order can be 10% worse than a fresh order. The margin bounds
+    the stitch's weighted cost, so wire alone can exceed it by about 10 um
+    for each hop between clock nets that the kept chains avoid. In a session
+    stitch (`stitch_in_session`) the snapshot lacks the names that the
+    pass's checks of other cells read, so a stray `ks_delay_` cell is found
+    there only where it sits on a listed net.
 21. **The nearest-neighbour grid degrades on collinear registers.** A plain
     stitch of 100 registers in one row took 100 s in the planner
     (`kupang_scan/geometry.py`); blocks placed by the flow have not shown it.
