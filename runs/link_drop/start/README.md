@@ -11,12 +11,14 @@ nets and cells that placement keys on. You build it with:
 make BLOCK=link_drop link-census-full
 ```
 
-It lands in `build/link_drop/link-full/start/`. This record is of the start
-whose key (`LINK_PLACE_KEY_full`) is `4cd07553423f9d71`, built from the RTL
-and settings of commit 85a4faa. The first drop start (key
-`31e1a8a28b9351d6`, commit e8e707f, released channels) could not be routed
-(`../baseline/README.md`), and the drop's SRAM channels were widened. The
-census below is the same for both.
+It lands in `build/link_drop/link-full/start/`. This record is of the fifth
+drop start, whose key (`LINK_PLACE_KEY_full`) is `5675905e25b308d1`, built from
+the RTL and settings of commit 7ad525c. It keeps the released block's die,
+core, SRAM positions, channels and halos, and holds global placement back from
+the rows left of the top band of SRAMs with a blockage of 75% density that is
+removed after global placement. The four starts before it and why each was
+given up are in `../baseline/README.md`. The census below is the same for all
+five.
 
 ## Census
 
@@ -40,16 +42,17 @@ synchronizer), as `doc/link_controller.rst` lists.
 
 | Figure | Released | Drop |
 |---|---|---|
-| Instances after detailed placement | 49,933 | 50,133 |
-| Utilization | 55.7% | 55.5% |
-| Worst setup slack at placement (slow, ideal clocks) | -123.8 ps (`clk_core`) | -21.0 ps (`clk_core`) |
-| Shortest `clk_tx` period at placement | 2,785 ps | 2,774 ps |
-| Synthesis, floorplan, placement | 65, 48, 286 s | 80, 57, 596 s |
+| Instances after detailed placement | 49,933 | 50,162 |
+| Utilization | 55.7% | 56.0% |
+| Worst setup slack at placement (slow, ideal clocks) | -123.8 ps (`clk_core`) | -35.7 ps (`clk_core`) |
+| Shortest `clk_tx` period at placement | 2,785 ps | 2,772 ps |
+| Synthesis, floorplan, placement | 65, 48, 286 s | 79, 54, 296 s |
+| Cell area in the rows left of the top band (x = 2 to 26 um, y = 100 to 140 um) | 40 to 82% | 36 to 53% |
 
 The figures come from each start's
-`orfs/reports/asap7/*/base/3_detailed_place.rpt` and its metrics. The
-placement times of the drop come from a machine loaded with three other
-branches. The released start was rebuilt on this machine with the key of release 1.0
+`orfs/reports/asap7/*/base/3_detailed_place.rpt` and its metrics, and the
+corner's cell area from the start databases in bins of 10 um. The released
+start was rebuilt on this machine with the key of release 1.0
 (`LINK_PLACE_KEY_full 733cb595278b4447`), which `make stage-keys` prints at
 both commits. Both start databases miss setup at placement, as the released
 one did, and the repair after the tree closes it in the branches.
@@ -66,4 +69,6 @@ synthesis is the stock flow's, so this is left as it is.
 
 `placement.png` shows the drop's placement: registers coloured by clock
 (blue `clk_core`, green `clk_tx`, red `clk_rx` rise, orange `clk_rx` fall),
-SRAMs grey, clock gates purple.
+SRAMs grey, clock gates purple. It is the fifth start's, drawn by
+`flow/start_picture.py`; the thinner rows in the top left corner are the
+blockage's effect.
