@@ -388,7 +388,9 @@ def test_reorder_hands_its_wire_rc_to_the_pass(openroad, inputs, scratch, capsys
     staging = scratch / "staging"
     written = pass_runner.write_arguments("reorder", openroad.calls[0][1], staging)
     lines = [line for line in written.read_text().splitlines() if "ks::arg(wire_rc)" in line]
-    assert lines == [f"set ks::arg(wire_rc) {pass_runner.tcl_word(wire_rc)}"], lines
+    # The planted-fault copies reach the scratch folder through a link, which
+    # the arguments file resolves
+    assert lines == [f"set ks::arg(wire_rc) {pass_runner.tcl_word(wire_rc.resolve())}"], lines
 
 
 def test_reorder_without_wire_rc_takes_the_platforms(openroad, inputs, scratch, capsys):
@@ -473,7 +475,7 @@ def test_check_left_times_on_the_flow_wire_rc(scratch, capsys, monkeypatch):
                              "--odb", clocked, "--report", files["report"],
                              "--chains", files["chains"], "--sdc-shift", files["sdc"],
                              "--config", files["config"], "--out", out, "--wire-rc", wire_rc)
-        assert status == 2 and message.format(path=wire_rc) in output, output
+        assert status == 2 and message.format(path=wire_rc.resolve()) in output, output
         assert not out.exists()
     print(f"left hop: {after['platform'] * 1000:.1f} ps with the platform's wire RC, "
           f"{after['flow'] * 1000:.1f} ps with the flow's, and two bad files refused",
