@@ -19,8 +19,10 @@ stitched block, however it was stitched.
 `kupang-scan stitch --previous F` stitches a block again after a netlist
 drop. It keeps each register of an earlier SCANDEF on its chain where that
 costs at most a set margin over a plain stitch, puts new registers at their
-cheapest points, and reports the registers that changed chain or position;
-`reorder --previous F` then keeps them on their chains.
+cheapest points, and reports the registers that changed chain or position.
+Where it takes the plain stitch instead, it matches those chains to the scan
+ports that held most of their registers before. `reorder --previous F` then
+keeps them on their chains.
 
 The user guide, `doc/user_guide.rst`, takes you through both passes on the
 reduced link controller: every command with its options and outputs, how to
@@ -160,16 +162,19 @@ against a limit of -18.1 ps, cell area -0.0%, and the stitch stage took 14 s.
 
 The drop (`doc/link_controller.rst`, "Netlist drop") adds a write stage on the
 replay buffer's write path (137 registers in `clk_tx`) and the lock status
-synchronizer (2 in `clk_core`). Its start database was built
-(`runs/link_drop/start/`) and `stitch --previous` ran on it at full size
-against the released block's reorder SCANDEF, in 57 s
-(`runs/link_drop/release/stitch_previous.md`): the kept chains cost 14.6% more
-than a plain stitch, so the pass took the plain stitch, and 10,632 of the
-10,746 kept registers changed chain or position. The drop's baseline failed
-on the first two floorplans tried and was stopped in its tree stage on the
-third, whose placement its legalization had moved too far
-(`runs/link_drop/baseline/README.md`), so the drop has no routed figure, noise
-band or bar table yet (known issue 1).
+synchronizer (2 in `clk_core`). It keeps the released floorplan and is placed
+anew. Four starts failed at routing or before it; the fifth
+(`runs/link_drop/start/`, commit 7ad525c) holds global placement back from
+the transmit FIFO's corner with a blockage that is removed after global
+placement, and its baseline and first two reruns then passed global routing
+with no overflow (`runs/link_drop/baseline/README.md`). On it
+`stitch --previous` ran in 49 s against the released block's reorder SCANDEF
+(`runs/link_drop/release/stitch_previous.md`, tool of commit 3206fe0): the
+kept chains cost 14.1% more than a plain stitch, so the pass took the plain
+stitch and matched it to the ports of the previous chains, and 9,852 of the
+10,746 kept registers changed, 3,947 of them chain. Detailed routing, the
+noise band and the bar table of the drop are still running or open (known
+issue 1).
 
 ### Met beside the bars
 
@@ -187,8 +192,8 @@ band or bar table yet (known issue 1).
 | The link controller's released start, baseline and noise band unchanged | `make stage-keys` at this commit prints release 1.0's keys for every start, baseline and noise-band stage (70 of 72 such keys; the two census keys moved with the census script), because the netlist drop is a second version of two RTL files (`tests/cases/link/drop/`) and the released files are untouched |
 | AES-GCM engine frozen before the tool ran | start, baseline and a noise band of three reruns, routed and signed off (`runs/aes_gcm/start/`, `runs/aes_gcm/noise/`), then the released tool untuned (`runs/aes_gcm/untuned/`) |
 | Cause of the slew misses found, fix shown | repair at global routing before timing repair's clones (`runs/link/release/slew_cause.md`); with `flow/slew_repair.tcl` the AES-GCM engine's baseline, reruns and both release runs pass sign-off's electrical check |
-| Stitch with `--previous` under 10 minutes at full size | 57 s for the drop's stage (50,133 instances), 30.3 s planning; the planner takes 74.5 s at 55,000 synthetic registers (`runs/link_drop/release/stitch_previous.md`) |
-| Incremental stitch reviewed and tested | review rows P1 to P4 with their fixes and tests (`doc/design_review.rst`), 54 tests written from the specification by another author (`tests/unit/test_previous.py`, five expected failures listed in known issue 20) |
+| Stitch with `--previous` under 10 minutes at full size | 49 s for the drop's stage on the fifth start (50,162 instances), 13.2 s planning; the planner takes 167 s at 55,000 synthetic registers placed anew (`runs/link_drop/release/stitch_previous.md`, known issue 20) |
+| Incremental stitch reviewed and tested | review rows P1 to P4 with their fixes and tests (`doc/design_review.rst`); 54 tests written from the specification by another author (`tests/unit/test_previous.py`), whose five expected failures are fixed and now pass; 7 tests of the port matching written from the specification before it was built (`tests/unit/test_previous_ports.py`), which failed on the code before it and pass on it |
 | Left-hop check agrees with the flow | cause found (a fresh OpenROAD timed clock trunks with the platform's wire RC, not the flow's M5), the check and the pass now use the flow's (`runs/link/reorder/check_left.md`); 0 of 450 open on the AES-GCM engine at full size |
 | Empty-cache `make -j2` | `make -j2 release-reduced` in a clean clone ran every stage (`runs/link/release/empty_cache_j2.md`) |
 
@@ -199,7 +204,7 @@ band or bar table yet (known issue 1).
 | Link controller's electrical check | slew over 320 ps at cloned cells in both release branches (known issue 16); the fix runs in the AES-GCM engine's branches, where the check passes |
 | Scan wire on the reduced block | 1,812 um against the baseline's 1,713 um (+5.8%, empty-cache build at d0c1d47, `runs/link/release/empty_cache_j2.md`); the bar is judged at full size (known issue 17) |
 | AES-GCM engine, output setup at SS | missed by 2.3 ps with the current tool at a functional port; output hold at FF, missed by the untuned run, is met (known issue 2) |
-| Netlist drop | start built and stitched with `--previous`; three floorplans failed before or at routing, no noise band, no release table (known issue 1) |
+| Netlist drop | fifth start built, stitched with `--previous`, baseline and two reruns through global routing; detailed routing, the band and the release table open (known issue 1) |
 | Release 2.0 | not released: the drop's runs, the release targets of both blocks from a clean checkout at one commit, and the package version 2.0.0 are open |
 | `make -j2` from an empty cache | shown at the reduced size in a clean clone (`runs/link/release/empty_cache_j2.md`, 924 s, every stage ran); not rerun at full size |
 
@@ -207,26 +212,28 @@ band or bar table yet (known issue 1).
 
 Each item is open, with its reason. Run records are in `runs/`.
 
-1. **The netlist drop has no routed result.** Three floorplans failed
-   (`runs/link_drop/baseline/README.md`). With the released SRAM channels
-   and halos the baseline found no route to the pins of two SRAMs (DRT-0255).
-   With 14 um channels the bands took the rows at their left ends, the tree
-   stage's legalization after the stock chains' hold buffers moved every cell
-   (placement wire +57%) and global routing overflowed. With 12 um channels
-   and 5 um halos the same legalization moved the placement's wire by 80%,
-   and `stitch --previous` stopped on a register in a 2 um row strip that
-   could not take its scan twin, which the row capacity check now allows
-   (item 23). Rerun with that fix, the drop's release branch passed the check
-   of the left hops (0 of 1,937 open), but its tree stage's legalization
-   moved the placement's wire by 37% and global routing stopped with 113
-   overflows (`runs/link_drop/release/stitch_previous.md`). The drop's noise band has not run.
-   On the second start `stitch --previous` ran through: it took the plain
-   stitch, because the drop is placed anew and the kept chains cost 14.6%
-   more; it matches the plain stitch's chains to the scan ports by distance,
-   not by their overlap with the previous chains, so 10,048 registers count
-   as on another chain. Synthesis renames 126 of the 144 falling-edge capture
-   registers of `u_deskew` in the drop, which the pass sees as dropped and
-   new.
+1. **The netlist drop has no bar table yet.** Four starts failed
+   (`runs/link_drop/baseline/README.md`). Sized by utilization, the drop's
+   core moved every SRAM 0.49 um against the released grid and rows, and
+   detailed routing found no path to two SRAMs' pins (DRT-0255). Wider row
+   halos (5 um, with 14 and 12 um channels) made the tree stage's
+   legalization after hold repair raise the placement's wire by 57% and 80%.
+   On the released floorplan the transmit FIFO's corner, 75 to 81% full at
+   placement in the released block and the drop alike, reached 93 to 98%
+   after the stock chains' hold repair, and the baseline's global routing
+   overflowed there (3,745) while a rerun routed. The fifth start holds
+   global placement back from that corner with a blockage of 75% density,
+   removed after global placement; its baseline and first two reruns passed
+   global routing with no overflow. Its detailed routing, the third rerun,
+   the noise band and the release branch were still running when this was
+   written. The corner is marginal in the released block too, whose
+   baseline and reruns routed in release 1.0 without the blockage.
+   `stitch --previous` takes the plain stitch on the drop, because the drop
+   is placed anew and the kept chains cost 14.1% more; matched to the ports
+   of the previous chains it keeps 6,799 kept registers on their chain, and
+   9,852 of 10,746 still count as changed (3,947 chain, 5,905 position).
+   Synthesis renames 126 of the 144 falling-edge capture registers of
+   `u_deskew` in the drop, which the pass sees as dropped and new.
 2. **The AES-GCM engine misses one functional row by 2.3 ps.** With the
    current tool, output setup at SS at `in_ready` (from
    `u_ghash.busy_q_reg`) is +319.7 ps against a limit of +322.0 ps. That
@@ -351,8 +358,9 @@ Each item is open, with its reason. Run records are in `runs/`.
     legalizer may move a cell up to 2,000 by 400 um after hold repair, the
     hold repairs may use the delay cells HB1xp67 to HB4xp67 that the
     platform bars, and the tree is built from BUFx12 (`flow/branch.mk`,
-    `flow/branch_repair.tcl`). The wide reach let the drop's second baseline
-    move every cell (item 1).
+    `flow/branch_repair.tcl`). With the wide reach the legalization after hold
+    repair moves cells up to 55 um, and raised the placement's wire by 20 to
+    80% on the drop's starts (item 1).
 20. **The incremental stitch keeps little once registers move.** On a
     synthetic drop of 50,000 registers with 1 um of jitter, every chain was
     reordered and 44,548 of 49,485 kept registers changed position; with

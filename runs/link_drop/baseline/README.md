@@ -157,4 +157,15 @@ the flow as it was. `flow/place_blockage.tcl` puts a blockage of 75% maximum
 density over the rows left of the top band (x = 2.05 to 26.13 um, y = 100 to
 140.4 um) before global placement and removes it after, so legalization, the
 tree and the repairs see none of it (`config_drop_full.mk`, commit d68b909).
+The blockage left the corner's rows 36 to 53% full at placement, against 48
+to 81% before (`../start/README.md`).
+
+With it the baseline and the first two reruns passed global routing (make
+`BLOCK=link_drop -k -j3 BRANCH_CORES_full=8 noise-full`):
+
+| Branch | Hold buffers (tree stage) | Wire added by the second legalization | Global route |
+|---|---|---|---|
+| baseline | 1,435 | 20% | 0 overflows, 20.5% of the resource |
+| rerun 1 | 3,624 | 21% | 0 overflows, 20.8% |
+| rerun 2 | 708 | 21% | 0 overflows, 20.7% |
 

@@ -66,3 +66,28 @@ used) and stopped with GRT-0116:
 Total          2554365        658705           25.79%             6 /  5 / 113
 [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 ```
+
+## Fifth start, with the plain stitch matched to the ports
+
+On the fifth start (key `5675905e25b308d1`, `../start/README.md`) the tool of
+commit 3206fe0 matches a plain stitch that it takes to the scan ports by its
+overlap with the previous chains (`doc/specification.rst`, "Comparison with a
+plain stitch"). Figures from `build/link_drop/link-full/reorder/stitch/link_top.report.json`,
+with the fourth start's run of the tool before that change beside them:
+
+| Figure | Fourth start, ports by distance | Fifth start, ports by overlap |
+|---|---|---|
+| Kept chains, by the stitch's cost | 49,205.2 um | 49,540.7 um |
+| Plain stitch, by the stitch's cost | 43,689.7 um | 43,415.1 um |
+| Taken | the plain stitch | the plain stitch, on matched ports (44,137.3 um, +1.7%) |
+| Kept registers on their previous port's chain | 158 | 6,799 (211 with the plain stitch's own ports) |
+| Registers changed (chain or position) of 10,746 kept | 10,710 | 9,852 |
+| of which on another chain | 10,588 | 3,947 |
+| of which out of order on their own chain | 122 | 5,905 |
+| Estimated scan wire of the result | 23,769.7 um | 23,197.3 um |
+| Stitch stage, planner | 40 s, 12.5 s | 49 s, 13.2 s |
+
+The matching moves most changes from chain to position: a register back on
+its previous chain sits in the plain stitch's order there. The two starts
+differ in placement, so the columns compare the rule only roughly.
+
