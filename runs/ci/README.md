@@ -30,6 +30,35 @@ HOME=$(mktemp -d) CI=true CI_CORES=6 bash .ci/run
 the planted faults. Give `CI_CORES=6` on a machine that full-size runs share.
 Runs 1 to 8 ran the parts one after another with six cores for the flow.
 
+## Run 18 (commit b412cbb)
+
+The same command without `CI_CORES`, after the port matching of
+`stitch --previous`, the fixes of its five expected failures and the option
+fixes, with the drop's five full-size branches in their tree and
+global-route stages on the machine (load average 17 to 23).
+
+| Part | Time | Result |
+|---|---|---|
+| unit and developer tests | 953 s | passed |
+| `make link-ci` | 914 s | passed |
+| planted faults | 180 s | failed before any fault was planted |
+| `make test` | about 1,140 s | failed |
+
+The planted faults first run each check on a clean copy of the tree, whose
+`build` is a link to the checkout's. There
+`tests/unit/test_cli_options.py::test_reorder_hands_its_wire_rc_to_the_pass`
+failed, because the arguments file names the wire RC file by its resolved
+path and the test compared it with the path through the link:
+
+```
+[faults]     FAILED tests/unit/test_cli_options.py::test_reorder_hands_its_wire_rc_to_the_pass - AssertionError: ['set ks::arg(wire_rc) /tmp/ci-18/build/unit/test_cli_options/test_reorder_hands_its_wire_rc_to_the_pass/wire_rc.tcl']
+[faults] plant: 'python3 -m pytest -q -x -p no:cacheprovider tests/unit' fails on a clean copy, so it can catch nothing
+```
+
+The test and one other of the same kind, which failed the same way in a
+checkout whose `build` is a link, now compare the resolved path (commit
+3206fe0).
+
 ## Run 17 (commit 566dd5d)
 
 The same command, after the row capacity check learned the legalizer's reach
