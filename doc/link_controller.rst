@@ -682,6 +682,14 @@ the drop's cells and moved every SRAM against the power grid, and the
 drop's first baseline on that floorplan could not reach the pins of two
 SRAMs (``runs/link_drop/baseline/README.md``).
 
+The rows left of the top band of SRAMs hold the transmit FIFO, which the
+placer packs to about 80% in both netlists. The hold repair after the tree
+fills them to 93-98%, and the drop's baseline then overflowed global routing
+there. Global placement of the drop is therefore held back from these rows
+by a blockage of 75% density (x = 2.05 to 26.13 um, y = 100 to 140.4 um),
+which is removed after global placement, so that legalization and the
+repairs may use the whole corner.
+
 Latency
 ~~~~~~~
 
