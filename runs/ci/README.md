@@ -30,6 +30,25 @@ HOME=$(mktemp -d) CI=true CI_CORES=6 bash .ci/run
 the planted faults. Give `CI_CORES=6` on a machine that full-size runs share.
 Runs 1 to 8 ran the parts one after another with six cores for the flow.
 
+## Run 19 (commit 3206fe0)
+
+The same command without `CI_CORES`, after the fix of run 18, with three of
+the drop's full-size detailed routes and its release branch on the machine
+(load average 17 to 28 throughout).
+
+| Part | Time | Result |
+|---|---|---|
+| unit and developer tests | 1,061 s | passed |
+| `make link-ci` | 971 s | passed |
+| planted faults | 1,657 s | passed, F2, F4, F6, F7, F8 and F9 caught |
+| `make test` | 2,234 s | passed |
+
+The total is nearly twice that of runs 16 and 17 because of the load. The
+suites grew by about 40 s (the port matching, the option fixes and the
+incremental stitch's five former expected failures), and the planted faults,
+which rerun `tests/unit` up to the catching test for F2, F4 and F9, grew with
+them. CI's time on an idle machine at this commit was not measured.
+
 ## Run 18 (commit b412cbb)
 
 The same command without `CI_CORES`, after the port matching of
