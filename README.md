@@ -239,9 +239,12 @@ Each item is open, with its reason. Run records are in `runs/`.
    `u_ghash.busy_q_reg`) is +319.7 ps against a limit of +322.0 ps. That
    register's scan hop is 1.2 um long against the baseline's 3.7 um, and the
    untuned run with the same chain order met the row at +324.3 ps, so the
-   cause is placement and repair around a functional path whose run-to-run
-   variation the band of four baseline runs does not fully hold; no tool
-   change was made for it (`runs/aes_gcm/final/README.md`). The untuned run
+   cause is the routing of a functional path whose run-to-run variation the
+   band of four baseline runs does not fully hold: timed again in both routed
+   databases, about 11 of the 16.5 ps lie in three nets whose cells sit
+   within 0.3 um of the baseline's, and 1.4 ps in the scan load. No tool
+   change was made for it, and two runs of the release flow exist, not three
+   attempts (`runs/aes_gcm/final/README.md`). The untuned run
    of the released tool missed output hold at FF instead (+15.2 ps at
    `scan_out[1]` against the baseline's +38.9 ps), because it did not time
    the scan-out hop; the current tool times and repairs it (+34.5 ps). The

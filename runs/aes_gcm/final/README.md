@@ -43,6 +43,30 @@ not from the scan hop, and no change of the tool was made for it. It stays
 listed (README, known issue 2) with this best figure of the current tool and
 the untuned run's passing figure.
 
+## Where the 16.6 ps go
+
+The path was timed again in both routed databases (`6_final.odb` with its
+`6_final.spef`, the slow RVT Liberty alone, `func.sdc`, propagated clocks),
+which is not sign-off's setup: the absolute slack differs from sign-off's,
+but the difference between the branches, 16.5 ps, is sign-off's 16.6 ps. The
+path's cells are the same in both branches and lie within 0.3 um of each
+other; the output buffer `output207` sits 24 um from the `in_ready` pin in
+both, as the start placed it. The difference is in the routed wires:
+
+| Stage of the path | Baseline | Current tool | Difference |
+|---|---|---|---|
+| Clock arrival at `busy_q_reg` | 340.9 ps | 339.9 ps | -1.0 ps |
+| `busy_q_reg` QN (16.4 and 17.0 fF) | 163.4 ps | 164.8 ps | +1.4 ps |
+| `_30797_` to `_30801_` | 163.6 ps | 166.2 ps | +2.6 ps |
+| `_30802_` (OR2x6, fanout 36) | 61.8 ps | 67.2 ps | +5.4 ps |
+| Wire to `_30831_/B1` (fanout-16 net) | 9.2 ps | 12.2 ps | +3.0 ps |
+| `output207` (7.8 and 9.1 fF) | 52.6 ps | 53.9 ps | +1.3 ps |
+| Wire from `output207` to `in_ready` | 4.2 ps | 7.2 ps | +3.0 ps |
+
+About 11 ps of the 16.5 ps lie in three nets whose cells the stitch and the
+reorder moved by 0.3 um at most, so their routes, not their placement, differ.
+The scan load on the register's output accounts for 1.4 ps.
+
 ## Figures of the pass
 
 | Figure | Untuned | Current |
