@@ -519,7 +519,13 @@ The report's figures tell the test team what changed. ``registers_changed``
 counts the kept registers that moved to another chain or out of their old
 order (``registers_changed_chain`` and ``registers_changed_position``), and
 ``registers_new`` and ``registers_dropped`` count the rest.
-``plain_stitch_taken`` is 1 where the pass took the plain stitch. The text
+``plain_stitch_taken`` is 1 where the pass took the plain stitch, and
+``plain_ports_matched`` is 1 where it then matched the plain chains to the
+scan ports that held most of their registers; ``plain_ports_overlap`` and
+``plain_ports_own_overlap`` count the kept registers left on their old chain
+with those ports and with the plain stitch's own. The lines above come from a
+commit before the matching, so a run at a later commit prints one line more
+on the ports, and its figures differ. The text
 report adds a table of the chains against the SCANDEF, with which chains were
 taken, each chain's order and the wire and cost of both orders, and lists the
 dropped and new registers. The other figures are listed in the
