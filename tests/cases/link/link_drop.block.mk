@@ -41,6 +41,13 @@ $(foreach config,full reduced,$(eval $(call link_drop_previous,$(config))))
 # Slew repair after timing repair at global routing
 override BRANCH_FILES_grt = $(filter %route.tcl %grt.tcl,$(BRANCH_HOOKS)) $(ROOT)/flow/slew_repair.tcl
 
+# Sign-off of the drop
+# The drop synchronizes the lane lock status, which the released limits list
+# as an unsynchronized crossing, so the drop has limits of its own.
+override LINK_SIGNOFF_CONFIG = signoff/drop.toml
+NOISE_SIGNOFF_FILES = $(sort $(wildcard $(ROOT)/signoff/link*.toml $(ROOT)/signoff/drop*.toml \
+  $(ROOT)/signoff/link*.json $(ROOT)/tests/cases/link/sdc/*.sdc))
+
 # Noise band measured on the drop's own start
 override RELEASE_BAND_full = $(ROOT)/runs/link_drop/noise/band_full.md
 override RELEASE_BAND_reduced = $(ROOT)/runs/link_drop/noise/band_reduced.md

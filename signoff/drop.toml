@@ -1,0 +1,30 @@
+# Link controller sign-off after the netlist drop
+# The drop synchronizes the lane lock status (u_locked_sync), so its limits
+# list that crossing as a synchronizer where the released block lists it as
+# "other". Everything else is the released block's.
+
+include = ["signoff/drop.limits.toml", "signoff/link.$size.toml", "signoff/link.$scan.toml"]
+name = "link-$size-$branch"
+design = "signoff/link.design.json"
+
+# The block's size, its branch folder and the scan insertion that made it
+[vars]
+size = "full"
+branch = "baseline"
+scan = "baseline"
+build = "build"
+
+[files]
+synth = "$build/link-$size/start/synth.v"
+odb = "$build/link-$size/$branch/6_final.odb"
+gds = "$build/link-$size/$branch/6_final.gds"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# Write data above the widest register field
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]",
+  "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no configuration field reaches above bit 24 of a register write"
