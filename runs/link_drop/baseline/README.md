@@ -169,3 +169,24 @@ With it the baseline and the first two reruns passed global routing (make
 | rerun 1 | 3,624 | 21% | 0 overflows, 20.8% |
 | rerun 2 | 708 | 21% | 0 overflows, 20.7% |
 
+The baseline then routed with 0 violations, its routing stage taking 4,601 s
+(eight threads, beside another route). Its first sign-off, with the released
+block's limits, failed the crossings check on the drop's own change:
+
+```
+unlisted/func: 1 crossings with no [[crossing]] entry: u_deskew.locked_q_reg (clk_rx) to u_locked_sync.stage_q[0]_reg[0] (clk_core)
+other/u_deskew.locked_q_reg: u_deskew.locked_q_reg, u_cfg.cfg_rdata_reg: matches no crossing that an earlier entry has not taken
+```
+
+The released limits list the lock status as an unsynchronized crossing
+(scheme "other"), which the drop replaces by a two-stage synchronizer. The
+drop now has limits of its own (`signoff/drop.toml`, `signoff/drop.limits.toml`,
+commit 251d0b2), which list `u_deskew.locked_q_reg` among the synchronized
+crossings and differ from the released limits in nothing else. With them the
+crossings check passes on the baseline. The released block's sign-off keys
+are unchanged.
+
+Reruns 1 and 2 were stopped in detailed routing to free memory and CPU for
+the release branch, and rerun 3 was still routing when this was written, so
+the drop's noise band is not complete.
+
