@@ -1,0 +1,87 @@
+# Drop: release flow with stitch --previous at full size
+
+`make BLOCK=link_drop release-full` at commit 6260955 (tool of 3206fe0) on the
+fifth drop start (`../start/README.md`): the baseline, OpenROAD's own DFT on
+the drop's start, and the release flow, `stitch --previous` against the
+released block's reorder SCANDEF and then the reorder in the tree stage with
+`--previous`. Both branches were routed with 0 violations and signed off with
+the drop's limits (`signoff/drop.toml`). The table is `table_full.md`, the
+chains after the tree `chains_full.png`.
+
+The drop's noise band is not complete (`../baseline/README.md`), so every
+functional row that is judged against the band reads "unknown" and fails in
+the table. The figures below are those rows' figures, not verdicts.
+
+## Result
+
+| Row | Baseline | Release flow | Limit | Result |
+|---|---|---|---|---|
+| Scannable registers on a chain | | 11,011 of 11,011, 34 left off with reasons | every one | pass |
+| Chain lengths | | 16 chains of 688 or 689 | within one | pass |
+| `verify` on the routed netlist | | 0 faults, 12 of 12 checks | 0 faults | pass |
+| Shift bench | | 16 of 16 chains | every chain | pass |
+| Shift hold, FF, every scan hop (routed SPEF) | | +4.1 ps, 0 hops miss | at least 0 | pass |
+| Shift hold, FF (sign-off, every path in shift mode) | -9.8 ps | -17.6 ps | at least 0 | fail, see below |
+| Shift setup, SS | +1,765.4 ps | +1,761.7 ps | at least 0 | pass |
+| Routed scan wire | 21,616 um | 19,380 um (-10.3%) | below the baseline | pass |
+| Register setup, func, SS | +14.8 ps | +14.8 ps | band not measured | open |
+| Output setup, func, SS | -197.8 ps | -11.5 ps | band not measured | open |
+| Register hold, func, FF | +3.0 ps | -17.6 ps | band not measured | open, likely a miss |
+| Output hold, func, FF | +51.6 ps | +50.1 ps | band not measured | open |
+| Router violations, global-route overflow | 0, 0 | 0, 0 | band not measured | open |
+| Cell area | 8,155.3 um2 | 8,015.3 um2 (-1.7%) | at most +2% | pass |
+| Equivalence with scan off, DRC deck | pass | pass | pass | pass |
+| Lockup latches drive only scan inputs | | 2 latches, `verify` and `lockup-bench` (0 mismatches) pass | pass | pass |
+| Crossings, structure, grid, placement, routing, macros, sdc | pass | pass | pass | pass |
+| Clocks | fail, 8 clock pins over 60 ps of slew at TT (74.8 ps) | fail, 8 pins (81.2 ps) | pass | fail in both |
+| Electrical (slew) | pass | fail, 14 pins at SS over 320 ps at cloned cells | pass | fail |
+| Stitch stage | | 49 s, planner 13.2 s; reorder pass planned in 45.2 s | under 10 minutes | pass |
+
+## Incremental figures
+
+The stitch took the plain stitch matched to the previous chains' ports
+(`stitch_previous.md`). After the reorder, 9,847 of the 10,746 kept registers
+count as changed: 3,945 on another chain and 5,902 out of order on their own.
+The reorder moved 556 registers, left 2,019 hops to the flow's hold repair,
+and its check after the flow's repair found 0 of them open and none below the
+margin.
+
+## The hold miss at an SRAM write-data pin
+
+One functional path misses hold at FF, and sign-off counts it in shift mode
+too, since both modes time it alike: the drop's own write-stage register
+`u_tx.u_replay.write_data_q_reg[127]` to `wd_in[31]` of the replay SRAM in
+column 3, -17.6 ps. Its launch clock comes through the write stage's clock
+gate at 146 ps, the SRAM's clock pin, hung on a register leaf, sees 177 ps,
+and the data takes 73 ps against the SRAM's 50 ps of hold and 10 ps of
+uncertainty. The flow's own final report after routing shows the same miss
+(-20.4 ps), so the flow's hold repair at global routing, with its 10 ps
+margin on estimated wires, did not hold it, and no stage repairs hold after
+detailed routing. The baseline's worst functional hold at FF is +3.0 ps at
+another endpoint. Whether the miss lies within the drop's noise band, and
+whether the scan hop on that register's output bears on it, was not
+determined in this run.
+
+## Slew at cloned cells
+
+The release branch fails the electrical check at 14 pins at SS (worst
+`clone7608/A`, 330 ps against 320 ps) although the drop's branches repair slew
+again after timing repair at global routing (`flow/slew_repair.tcl`). The
+baseline passes. Repair at global routing works on estimated wires, and the
+routed slew exceeds the limit by up to 3%. Not investigated further here.
+
+## Stage times
+
+| Stage | Baseline | Release flow |
+|---|---|---|
+| Insertion or stitch | 11 s | 49 s |
+| Placement | 177 s | 225 s |
+| Tree (with the reorder pass) | 586 s | 1,218 s |
+| Global route | 975 s | 1,198 s |
+| Route | 4,601 s | 2,161 s |
+| Final report | 257 s | 195 s |
+
+The baseline routed beside three other routes at eight threads. The release
+branch's first route was killed by the kernel's out-of-memory handler in its
+third iteration, with two other routes and a sign-off on the machine; the
+second, with fourteen threads beside one paused route, took the time above.

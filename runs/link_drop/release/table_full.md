@@ -1,0 +1,72 @@
+<!-- Written by flow/release_table.py (make BLOCK=link_drop release-full) at commit 6260955, with this line added. -->
+
+# Release table
+
+The noise band is `/work/main/runs/link_drop/noise/band_full.md`, whose first line reads: unread (/work/main/runs/link_drop/noise/band_full.md is missing)
+
+| Input | Path |
+|---|---|
+| `--baseline-signoff` | `/work/main/build/link_drop/signoff/release-full-baseline` |
+| `--release-signoff` | `/work/main/build/link_drop/signoff/release-full-reorder` |
+| `--band` | `/work/main/runs/link_drop/noise/band_full.md` |
+| `--baseline-grt-log` | `/work/main/build/link_drop/link-full/baseline/logs/5_1_grt.log` |
+| `--release-grt-log` | `/work/main/build/link_drop/link-full/reorder/logs/5_1_grt.log` |
+| `--baseline-wire` | `/work/main/build/link_drop/link-full/release/baseline_wire/baseline.json` |
+| `--release-wire` | `/work/main/build/link_drop/link-full/reorder/scan_wire/reorder.json` |
+| `--verify` | `/work/main/build/link_drop/link-full/reorder/verify/link_top.verify.json` |
+| `--timing` | `/work/main/build/link_drop/link-full/reorder/timing/link_top.verify.json` |
+| `--bench` | `/work/main/build/link_drop/link-full/reorder/bench/bench.log` |
+| `--lockup` | `/work/main/build/link_drop/link-full/release/lockup/link_top.lockup.json` |
+| `--chains` | `/work/main/build/link_drop/link-full/reorder/reorder/link_top.chains.json` |
+
+| Bar | Figure | Baseline | Release | Limit | Result | Source | Note |
+|---|---|---|---|---|---|---|---|
+| Inputs | baseline sign-off run release-full-baseline | read | n/a | readable, after routing | PASS | release-full-baseline/report.json | verdict FAIL, checks run 16, not run 18 |
+| Inputs | release sign-off run release-full-reorder | n/a | read | readable, after routing | PASS | release-full-reorder/report.json | verdict FAIL, checks run 16, not run 18 |
+| Chain coverage and integrity | Scannable registers on a chain | n/a | 11,011 of 11,011 | every one | PASS | --verify checks.coverage, figures.on_chains | coverage check pass, 34 registers left off with reasons |
+| Chain coverage and integrity | Chain lengths | n/a | 16 chains of 688 to 689 | within 1 | PASS | --chains chains[].length, cells[].kind |  |
+| Chain coverage and integrity | Chain lengths, traced | n/a | spread 1 | within 1 | PASS | --verify checks.balance, figures.lengths | balance check pass |
+| Chain coverage and integrity | Chains traced | n/a | 0 faults, 12 of 12 checks pass | 0 faults | PASS | --verify faults, checks, chains[].complete |  |
+| Chain coverage and integrity | Chains shifted in simulation | n/a | 16 of 16 chains | every chain | PASS | --bench last shift-bench line |  |
+| Chain coverage and integrity | Lockup latches drive only scan inputs, structure | n/a | 2 lockup latches, check pass | check passes | PASS | --verify checks.lockups |  |
+| Chain coverage and integrity | Lockup latches drive only scan inputs, simulation | n/a | 0 mismatches over 2 lockups | 0 mismatches | PASS | --lockup status, lockups, mismatches | status pass |
+| Shift timing | Shift hold, FF | -9.8 ps | -17.6 ps | >= 0 ps | FAIL | sign-off slack hold/shift/FF (release-full-baseline, release-full-reorder) | sign-off item fail |
+| Shift timing | Shift hold, FF, output ports | +51.6 ps | +50.1 ps | >= 0 ps | PASS | sign-off slack output_hold/shift/FF (release-full-baseline, release-full-reorder) | sign-off item pass |
+| Shift timing | Shift hold, SS | -1.2 ps | +3.1 ps | >= 0 ps | INFO | sign-off slack hold/shift/SS (release-full-baseline, release-full-reorder) | sign-off item pass |
+| Shift timing | Shift hold, TT | -0.9 ps | -0.7 ps | >= 0 ps | INFO | sign-off slack hold/shift/TT (release-full-baseline, release-full-reorder) | sign-off item fail |
+| Shift timing | Shift hold, FF, every scan hop (routed SPEF) | n/a | +4.1 ps, 0 hops miss | >= 0 ps | PASS | --timing shift_timing.hold_violations, shift_hold_worst_fast_ns | shift_timing check pass, parasitics from SPEF |
+| Shift timing | Shift setup, SS | +1765.4 ps | +1761.7 ps | >= 0 ps | PASS | sign-off slack setup/shift/SS (release-full-baseline, release-full-reorder) | sign-off item pass |
+| Shift timing | Shift setup, SS, output ports | +1577.5 ps | +5798.5 ps | >= 0 ps | PASS | sign-off slack output_setup/shift/SS (release-full-baseline, release-full-reorder) | sign-off item pass |
+| Shift timing | Shift setup, SS, every scan hop (routed SPEF) | n/a | +1761.7 ps, 0 hops miss | >= 0 ps | PASS | --timing shift_timing.setup_violations, shift_setup_worst_slow_ns | shift_timing check pass, parasitics from SPEF |
+| Scan routing | Routed scan wire | 21,616 um | 19,380 um (-10.3%) | below the baseline | PASS | --baseline-wire, --release-wire total_um, problems |  |
+| Functional mode | Register setup, SS | +14.8 ps | +14.8 ps | unknown | FAIL | sign-off slack setup/func/SS (release-full-baseline, release-full-reorder), band signoff.setup_func_SS_ns | band: /work/main/runs/link_drop/noise/band_full.md is missing |
+| Functional mode | Output setup, SS | -197.8 ps | -11.5 ps | unknown | FAIL | sign-off slack output_setup/func/SS (release-full-baseline, release-full-reorder), band signoff.output_setup_func_SS_ns | band: /work/main/runs/link_drop/noise/band_full.md is missing |
+| Functional mode | Register hold, FF | +3.0 ps | -17.6 ps | unknown | FAIL | sign-off slack hold/func/FF (release-full-baseline, release-full-reorder), band signoff.hold_func_FF_ns | band: /work/main/runs/link_drop/noise/band_full.md is missing |
+| Functional mode | Output hold, FF | +51.6 ps | +50.1 ps | unknown | FAIL | sign-off slack output_hold/func/FF (release-full-baseline, release-full-reorder), band signoff.output_hold_func_FF_ns | band: /work/main/runs/link_drop/noise/band_full.md is missing |
+| Functional mode | Register setup, TT | +405.4 ps | +413.0 ps | unknown | FAIL | sign-off slack setup/func/TT (release-full-baseline, release-full-reorder), band signoff.setup_func_TT_ns | band: /work/main/runs/link_drop/noise/band_full.md is missing |
+| Functional mode | Output setup, TT | +232.1 ps | +347.0 ps | unknown | FAIL | sign-off slack output_setup/func/TT (release-full-baseline, release-full-reorder), band signoff.output_setup_func_TT_ns | band: /work/main/runs/link_drop/noise/band_full.md is missing |
+| Functional mode | Register setup, FF | +438.8 ps | +442.1 ps | unknown | FAIL | sign-off slack setup/func/FF (release-full-baseline, release-full-reorder), band signoff.setup_func_FF_ns | band: /work/main/runs/link_drop/noise/band_full.md is missing |
+| Functional mode | Output setup, FF | +459.8 ps | +549.5 ps | unknown | FAIL | sign-off slack output_setup/func/FF (release-full-baseline, release-full-reorder), band signoff.output_setup_func_FF_ns | band: /work/main/runs/link_drop/noise/band_full.md is missing |
+| Functional mode | Register hold, SS | +21.8 ps | +19.6 ps | unknown | FAIL | sign-off slack hold/func/SS (release-full-baseline, release-full-reorder), band signoff.hold_func_SS_ns | band: /work/main/runs/link_drop/noise/band_full.md is missing |
+| Functional mode | Register hold, TT | +9.6 ps | -0.7 ps | unknown | FAIL | sign-off slack hold/func/TT (release-full-baseline, release-full-reorder), band signoff.hold_func_TT_ns | band: /work/main/runs/link_drop/noise/band_full.md is missing |
+| Functional mode | Recovery, removal, pulse width and period, every mode and corner | 15 of 15 pass | 15 of 15 pass | every item passes | PASS | sign-off slack, items other than setup and hold (release-full-baseline, release-full-reorder) |  |
+| Functional mode | Router violations | 0 | 0 | unknown | FAIL | sign-off routing figure router_violations (release-full-baseline, release-full-reorder), band signoff.router_violations | band: /work/main/runs/link_drop/noise/band_full.md is missing |
+| Functional mode | Global-route overflow | 0 | 0 | unknown | FAIL | --baseline-grt-log, --release-grt-log last Total row, band grt_overflow | band: /work/main/runs/link_drop/noise/band_full.md is missing |
+| Functional mode | Cell area | 8,155.3 um2 | 8,015.3 um2 (-1.7%) | <= 8,318.4 um2 (+2%) | PASS | sign-off placement figure cell_area_um2 (release-full-baseline, release-full-reorder) |  |
+| Functional mode | Equivalence with scan off | pass, 6 of 6 items | pass, 6 of 6 items | pass | PASS | sign-off equiv (release-full-baseline, release-full-reorder) |  |
+| Functional mode | DRC deck | pass, 3 of 3 items, drc_violations 0 | pass, 3 of 3 items, drc_violations 0 | pass | PASS | sign-off drc, figure drc_violations (release-full-baseline, release-full-reorder) |  |
+| Sign-off | clocks check | fail, 20 of 22 items | fail, 20 of 22 items | pass | FAIL | sign-off clocks (release-full-baseline, release-full-reorder) | slew/func/TT: 81.213 ps (at most 60), u_tx.tx_lane_data_reg[47]/CLK; 8 of 11047 pins over; slew/shift/TT: 81.213 ps (at most 60), u_tx.tx_lane_data_reg[47]/CLK; 8 of 11047 pins over |
+| Sign-off | crossings check | pass, 8 of 8 items | pass, 8 of 8 items | pass | PASS | sign-off crossings (release-full-baseline, release-full-reorder) |  |
+| Sign-off | electrical check | pass, 13 of 13 items | fail, 7 of 13 items | pass | FAIL | sign-off electrical (release-full-baseline, release-full-reorder) | slew/func/SS: 14 pins over; worst clone7608/A 0.3301 ns (at most 0.32), clone7587/A 0.3272 ns (at most 0.32); slew/func/TT: 14 pins over; worst clone7608/A 0.3301 ns (at most 0.32), clone7587/A 0.3271 ns (at most 0.32) |
+| Sign-off | grid check | pass, 7 of 7 items | pass, 7 of 7 items | pass | PASS | sign-off grid (release-full-baseline, release-full-reorder) |  |
+| Sign-off | placement check | pass, 4 of 4 items | pass, 4 of 4 items | pass | PASS | sign-off placement (release-full-baseline, release-full-reorder) |  |
+| Sign-off | routing check | pass, 4 of 4 items | pass, 4 of 4 items | pass | PASS | sign-off routing (release-full-baseline, release-full-reorder) |  |
+| Sign-off | structure check | pass, 7 of 7 items | pass, 7 of 7 items | pass | PASS | sign-off structure (release-full-baseline, release-full-reorder) |  |
+| Sign-off | macros check | pass, 7 of 7 items | pass, 7 of 7 items | pass | PASS | sign-off macros (release-full-baseline, release-full-reorder) |  |
+| Sign-off | corners check | pass, 11 of 11 items | pass, 11 of 11 items | pass | PASS | sign-off corners (release-full-baseline, release-full-reorder) |  |
+| Sign-off | parasitics check | pass, 3 of 3 items | pass, 3 of 3 items | pass | PASS | sign-off parasitics (release-full-baseline, release-full-reorder) |  |
+| Sign-off | constrained check | pass, 19 of 19 items | pass, 19 of 19 items | pass | PASS | sign-off constrained (release-full-baseline, release-full-reorder) |  |
+| Sign-off | exceptions check | pass, 3 of 3 items | pass, 3 of 3 items | pass | PASS | sign-off exceptions (release-full-baseline, release-full-reorder) |  |
+| Sign-off | sdc check | pass, 24 of 24 items | pass, 24 of 24 items | pass | PASS | sign-off sdc (release-full-baseline, release-full-reorder) |  |
+
+15 of 45 judged rows fail, and 2 rows are for information.
