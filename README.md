@@ -166,15 +166,31 @@ synchronizer (2 in `clk_core`). It keeps the released floorplan and is placed
 anew. Four starts failed at routing or before it; the fifth
 (`runs/link_drop/start/`, commit 7ad525c) holds global placement back from
 the transmit FIFO's corner with a blockage that is removed after global
-placement, and its baseline and first two reruns then passed global routing
-with no overflow (`runs/link_drop/baseline/README.md`). On it
-`stitch --previous` ran in 49 s against the released block's reorder SCANDEF
-(`runs/link_drop/release/stitch_previous.md`, tool of commit 3206fe0): the
-kept chains cost 14.1% more than a plain stitch, so the pass took the plain
-stitch and matched it to the ports of the previous chains, and 9,852 of the
-10,746 kept registers changed, 3,947 of them chain. Detailed routing, the
-noise band and the bar table of the drop are still running or open (known
-issue 1).
+placement (`runs/link_drop/baseline/README.md`). On it the baseline and the
+release flow with `stitch --previous` were routed with 0 violations and
+signed off with the drop's own limits (`make BLOCK=link_drop release-full` at
+commit 6260955, tool of 3206fe0, `runs/link_drop/release/`). The noise band
+is not complete, so the rows judged against it are open.
+
+| Bar | Baseline | Release flow | Limit | Result |
+|---|---|---|---|---|
+| Every scannable register on a chain, lengths | | 11,011 of 11,011; 16 chains of 688 or 689 | every one, within one | met |
+| Chains traced and shifted on the routed netlist | | `verify` 0 faults; shift bench 16 of 16 | every chain | met |
+| Shift hold at FF, every scan hop (routed SPEF) | | +4.1 ps, 0 hops miss | at least 0 | met |
+| Shift hold at FF (sign-off, every path) | -9.8 ps | -17.6 ps, at one SRAM write-data pin | at least 0 | missed (known issue 1) |
+| Shift setup at SS (sign-off) | +1,765.4 ps | +1,761.7 ps | at least 0 | met |
+| Routed scan wire | 21,616 um | 19,380 um (-10.3%) | below the baseline | met |
+| Register setup, func, SS | +14.8 ps | +14.8 ps | band not measured | open |
+| Output setup, func, SS | -197.8 ps | -11.5 ps | band not measured | open |
+| Register hold, func, FF | +3.0 ps | -17.6 ps | band not measured | open (known issue 1) |
+| Output hold, func, FF | +51.6 ps | +50.1 ps | band not measured | open |
+| Router violations, global-route overflow | 0, 0 | 0, 0 | band not measured | open |
+| Cell area | 8,155.3 um2 | 8,015.3 um2 (-1.7%) | at most +2% | met |
+| Equivalence with scan off, DRC deck, crossings | pass | pass | pass | met |
+| Lockup latches drive only scan inputs | | 2 latches, `verify` and `lockup-bench` pass | pass | met |
+| Electrical (slew) | pass | fail, 14 pins at SS at cloned cells | pass | missed (known issue 1) |
+| Stitch time | | 49 s stage, 13.2 s planning | under 10 minutes | met |
+| Registers that changed | | 9,847 of 10,746 kept (3,945 chain, 5,902 position) after the reorder | reported | reported |
 
 ### Met beside the bars
 
@@ -204,7 +220,7 @@ issue 1).
 | Link controller's electrical check | slew over 320 ps at cloned cells in both release branches (known issue 16); the fix runs in the AES-GCM engine's branches, where the check passes |
 | Scan wire on the reduced block | 1,812 um against the baseline's 1,713 um (+5.8%, empty-cache build at d0c1d47, `runs/link/release/empty_cache_j2.md`); the bar is judged at full size (known issue 17) |
 | AES-GCM engine, output setup at SS | missed by 2.3 ps with the current tool at a functional port; output hold at FF, missed by the untuned run, is met (known issue 2) |
-| Netlist drop | fifth start built, stitched with `--previous`, baseline and two reruns through global routing; detailed routing, the band and the release table open (known issue 1) |
+| Netlist drop | baseline and release flow routed and signed off on the fifth start; the noise band (reruns 1 and 2 stopped in routing, rerun 3 routing), one functional hold miss at an SRAM pin and slew at cloned cells in the release branch are open (known issue 1) |
 | Release 2.0 | not released: the drop's runs, the release targets of both blocks from a clean checkout at one commit, and the package version 2.0.0 are open |
 | `make -j2` from an empty cache | shown at the reduced size in a clean clone (`runs/link/release/empty_cache_j2.md`, 924 s, every stage ran); not rerun at full size |
 
@@ -212,28 +228,43 @@ issue 1).
 
 Each item is open, with its reason. Run records are in `runs/`.
 
-1. **The netlist drop has no bar table yet.** Four starts failed
-   (`runs/link_drop/baseline/README.md`). Sized by utilization, the drop's
-   core moved every SRAM 0.49 um against the released grid and rows, and
-   detailed routing found no path to two SRAMs' pins (DRT-0255). Wider row
-   halos (5 um, with 14 and 12 um channels) made the tree stage's
+1. **The netlist drop's bars are not all met or judged.** Four starts
+   failed (`runs/link_drop/baseline/README.md`). Sized by utilization, the
+   drop's core moved every SRAM 0.49 um against the released grid and rows,
+   and detailed routing found no path to two SRAMs' pins (DRT-0255). Wider
+   row halos (5 um, with 14 and 12 um channels) made the tree stage's
    legalization after hold repair raise the placement's wire by 57% and 80%.
    On the released floorplan the transmit FIFO's corner, 75 to 81% full at
    placement in the released block and the drop alike, reached 93 to 98%
    after the stock chains' hold repair, and the baseline's global routing
    overflowed there (3,745) while a rerun routed. The fifth start holds
    global placement back from that corner with a blockage of 75% density,
-   removed after global placement; its baseline and first two reruns passed
-   global routing with no overflow. Its detailed routing, the third rerun,
-   the noise band and the release branch were still running when this was
-   written. The corner is marginal in the released block too, whose
-   baseline and reruns routed in release 1.0 without the blockage.
+   removed after global placement. On it the baseline and the release flow
+   routed with 0 violations (`runs/link_drop/release/README.md`), but:
+   - The noise band is not complete. Reruns 1 and 2 were stopped in
+     detailed routing to free memory for the release branch, and rerun 3
+     was still routing at the end of the session, so the functional rows
+     have no limit.
+   - One functional path misses hold at FF by 17.6 ps in the release branch,
+     from the drop's write-stage register `write_data_q_reg[127]` to
+     `wd_in[31]` of a replay SRAM, and sign-off counts it in shift mode too.
+     The flow's final report shows it after routing (-20.4 ps); the hold
+     repair at global routing works on estimated wires and nothing repairs
+     hold after detailed routing. Every scan hop meets shift hold (+4.1 ps).
+     Whether the scan hop on that register bears on it was not determined.
+   - The release branch fails slew at 14 cloned pins at SS (330 against
+     320 ps) although the drop's branches repair slew again at global
+     routing; the baseline passes.
+   - The drop's sign-off has limits of its own (`signoff/drop.toml`),
+     because the released limits list the lock status as an unsynchronized
+     crossing, which the drop synchronizes.
    `stitch --previous` takes the plain stitch on the drop, because the drop
    is placed anew and the kept chains cost 14.1% more; matched to the ports
    of the previous chains it keeps 6,799 kept registers on their chain, and
-   9,852 of 10,746 still count as changed (3,947 chain, 5,905 position).
-   Synthesis renames 126 of the 144 falling-edge capture registers of
-   `u_deskew` in the drop, which the pass sees as dropped and new.
+   9,847 of 10,746 still count as changed after the reorder (3,945 chain,
+   5,902 position). Synthesis renames 126 of the 144 falling-edge capture
+   registers of `u_deskew` in the drop, which the pass sees as dropped and
+   new.
 2. **The AES-GCM engine misses one functional row by 2.3 ps.** With the
    current tool, output setup at SS at `in_ready` (from
    `u_ghash.busy_q_reg`) is +319.7 ps against a limit of +322.0 ps. That
