@@ -251,7 +251,11 @@ Each item is open, with its reason. Run records are in `runs/`.
      The flow's final report shows it after routing (-20.4 ps); the hold
      repair at global routing works on estimated wires and nothing repairs
      hold after detailed routing. Every scan hop meets shift hold (+4.1 ps).
-     Whether the scan hop on that register bears on it was not determined.
+     The register ends a chain whose scan-out hop runs about 100 um to a
+     port at the bottom edge through three repair buffers, the first of
+     which also drives the path into the SRAM; a chain end that far from
+     its port can come from matching the plain stitch to the previous
+     ports. Whether the hop bears on the miss was not determined.
    - The release branch fails slew at 14 cloned pins at SS (330 against
      320 ps) although the drop's branches repair slew again at global
      routing; the baseline passes.

@@ -58,8 +58,14 @@ uncertainty. The flow's own final report after routing shows the same miss
 (-20.4 ps), so the flow's hold repair at global routing, with its 10 ps
 margin on estimated wires, did not hold it, and no stage repairs hold after
 detailed routing. The baseline's worst functional hold at FF is +3.0 ps at
-another endpoint. Whether the miss lies within the drop's noise band, and
-whether the scan hop on that register's output bears on it, was not
+another endpoint. The register ends a chain. Its scan-out hop runs from the top
+band's write stage to `port_buffer_20` at the core's bottom edge, about
+100 um, through three repair buffers (`wire7935`, `wire7934`, `wire7933`),
+and the first of them, beside the register, also drives the inverter into
+the SRAM. A chain end that far from its port can come from matching the
+plain stitch to the previous chains' ports, which orders each chain afresh
+between its new ports but keeps its registers. Whether this hop bears on the
+miss, and whether the miss lies within the drop's noise band, was not
 determined in this run.
 
 ## Slew at cloned cells
