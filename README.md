@@ -196,7 +196,7 @@ is not complete, so the rows judged against it are open.
 
 | Item | Evidence |
 |---|---|
-| `make test` passes from a clean clone with an empty home folder | commit 3206fe0, 2,234 s on all 15 cores beside three full-size detailed routes (load average 17 to 28): unit and developer tests (with `tests/aes_dev`), `make link-ci` with the reorder pass and the check of the left hops, planted faults F2, F4, F6, F7, F8 and F9 caught (`runs/ci/README.md`, run 19); at 566dd5d it took 1,154 s beside one branch (run 17). The time on an idle machine at 3206fe0 was not measured (known issue 22) |
+| `make test` passes from a clean clone with an empty home folder | commit 0aa7f2c, 1,464 s on all 15 cores beside two full-size detailed routes (load average 3 to 17): unit and developer tests (with `tests/aes_dev`), `make link-ci` with the reorder pass and the check of the left hops, planted faults F2, F4, F6, F7, F8 and F9 caught (`runs/ci/README.md`, run 20; run 19 at 3206fe0 took 2,234 s beside three routes). The time on an idle machine at this commit was not measured (known issue 22) |
 | Stitch pass under 10 minutes at full size | the release run's stitch stage took 50 s for 49,933 instances, load and legalization included; the reorder pass planned in 49 s |
 | Full-size noise band | three baseline reruns with rotated chains and their own router seeds, signed off and tabulated by `make link-noise` (`runs/link/noise/README.md`, commit ebcffc5) |
 | Cause of the reorder pass's scan wire found and fixed | `runs/link/reorder/scan_wire_cause.md`: the pass's own delay cells cost 3.4 um of detour per hop against 1.1 um for the flow's hold buffers; `--flow-hold-repair` leaves hops within one clock to the flow |
@@ -424,8 +424,9 @@ Each item is open, with its reason. Run records are in `runs/`.
     (`kupang_scan/geometry.py`); blocks placed by the flow have not shown it.
 22. **CI's time is close to twenty minutes, and was not measured idle at
     the last commit.** Runs 16 and 17 took 1,131 and 1,154 s, run 15 took
-    1,280 s beside three full-size branches, and run 19 (commit 3206fe0)
-    2,234 s beside three full-size detailed routes. The
+    1,280 s beside three full-size branches, run 19 (commit 3206fe0)
+    2,234 s beside three full-size detailed routes, and run 20 (commit
+    0aa7f2c) 1,464 s beside two. The
     planted faults are the longest part, because each fault that the unit
     tests catch late reruns most of them (`runs/ci/README.md`). The reduced AES-GCM engine, about 20,000
     cells, is not in CI. Its start alone took 3 minutes 20 seconds, and its

@@ -30,6 +30,19 @@ HOME=$(mktemp -d) CI=true CI_CORES=6 bash .ci/run
 the planted faults. Give `CI_CORES=6` on a machine that full-size runs share.
 Runs 1 to 8 ran the parts one after another with six cores for the flow.
 
+## Run 20 (commit 0aa7f2c)
+
+The same command without `CI_CORES` at the session's last code commit but
+records, with two of the drop's full-size detailed routes on the machine
+(load average 3 at the start, 17 at the end).
+
+| Part | Time | Result |
+|---|---|---|
+| unit and developer tests | 692 s | passed |
+| `make link-ci` | 690 s | passed |
+| planted faults | 996 s | passed, F2, F4, F6, F7, F8 and F9 caught |
+| `make test` | 1,464 s | passed |
+
 ## Run 19 (commit 3206fe0)
 
 The same command without `CI_CORES`, after the fix of run 18, with three of
