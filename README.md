@@ -253,9 +253,12 @@ Each item is open, with its reason. Run records are in `runs/`.
      hold after detailed routing. Every scan hop meets shift hold (+4.1 ps).
      The register ends a chain whose scan-out hop runs about 100 um to a
      port at the bottom edge through three repair buffers, the first of
-     which also drives the path into the SRAM; a chain end that far from
-     its port can come from matching the plain stitch to the previous
-     ports. Whether the hop bears on the miss was not determined.
+     which also drives the path into the SRAM. In the baseline the flow's
+     hold repair put a delay cell on that register's output; in the release
+     branch it saw the buffered path as met. The long hop is the likely
+     cause, and a chain end that far from its port can come from matching
+     the plain stitch to the previous ports; no run without the matching
+     tested it.
    - The release branch fails slew at 14 cloned pins at SS (330 against
      320 ps) although the drop's branches repair slew again at global
      routing; the baseline passes.

@@ -62,11 +62,15 @@ another endpoint. The register ends a chain. Its scan-out hop runs from the top
 band's write stage to `port_buffer_20` at the core's bottom edge, about
 100 um, through three repair buffers (`wire7935`, `wire7934`, `wire7933`),
 and the first of them, beside the register, also drives the inverter into
-the SRAM. A chain end that far from its port can come from matching the
+the SRAM. In the baseline the same register's output drives a delay
+cell (`hold5464`, HB4xp67) and the next register's scan input, so the flow's
+hold repair padded the SRAM path there. In the release branch the flow's
+repair saw the buffered path as met and added no delay cell, and the routed
+wires then took the slack below zero. The long scan-out hop is therefore the
+likely cause. A chain end that far from its port can come from matching the
 plain stitch to the previous chains' ports, which orders each chain afresh
-between its new ports but keeps its registers. Whether this hop bears on the
-miss, and whether the miss lies within the drop's noise band, was not
-determined in this run.
+between its new ports but keeps its registers. This was not tested by a run
+without the matching.
 
 ## Slew at cloned cells
 
