@@ -1,8 +1,8 @@
-<!-- Written by flow/release_table.py (make BLOCK=link_drop release-full) at commit 6260955, with this line added. -->
+<!-- Written by flow/release_table.py (make BLOCK=link_drop release-full) at commit 155966a, with this line added. -->
 
 # Release table
 
-The noise band is `/work/main/runs/link_drop/noise/band_full.md`, whose first line reads: unread (/work/main/runs/link_drop/noise/band_full.md is missing)
+The noise band is `/work/main/runs/link_drop/noise/band_full.md`, whose first line reads: Written by flow/noise_band.py (make BLOCK=link_drop noise-full) at commit eab0c9c, with this line added.
 
 | Input | Path |
 |---|---|
@@ -39,19 +39,19 @@ The noise band is `/work/main/runs/link_drop/noise/band_full.md`, whose first li
 | Shift timing | Shift setup, SS, output ports | +1577.5 ps | +5798.5 ps | >= 0 ps | PASS | sign-off slack output_setup/shift/SS (release-full-baseline, release-full-reorder) | sign-off item pass |
 | Shift timing | Shift setup, SS, every scan hop (routed SPEF) | n/a | +1761.7 ps, 0 hops miss | >= 0 ps | PASS | --timing shift_timing.setup_violations, shift_setup_worst_slow_ns | shift_timing check pass, parasitics from SPEF |
 | Scan routing | Routed scan wire | 21,616 um | 19,380 um (-10.3%) | below the baseline | PASS | --baseline-wire, --release-wire total_um, problems |  |
-| Functional mode | Register setup, SS | +14.8 ps | +14.8 ps | unknown | FAIL | sign-off slack setup/func/SS (release-full-baseline, release-full-reorder), band signoff.setup_func_SS_ns | band: /work/main/runs/link_drop/noise/band_full.md is missing |
-| Functional mode | Output setup, SS | -197.8 ps | -11.5 ps | unknown | FAIL | sign-off slack output_setup/func/SS (release-full-baseline, release-full-reorder), band signoff.output_setup_func_SS_ns | band: /work/main/runs/link_drop/noise/band_full.md is missing |
-| Functional mode | Register hold, FF | +3.0 ps | -17.6 ps | unknown | FAIL | sign-off slack hold/func/FF (release-full-baseline, release-full-reorder), band signoff.hold_func_FF_ns | band: /work/main/runs/link_drop/noise/band_full.md is missing |
-| Functional mode | Output hold, FF | +51.6 ps | +50.1 ps | unknown | FAIL | sign-off slack output_hold/func/FF (release-full-baseline, release-full-reorder), band signoff.output_hold_func_FF_ns | band: /work/main/runs/link_drop/noise/band_full.md is missing |
-| Functional mode | Register setup, TT | +405.4 ps | +413.0 ps | unknown | FAIL | sign-off slack setup/func/TT (release-full-baseline, release-full-reorder), band signoff.setup_func_TT_ns | band: /work/main/runs/link_drop/noise/band_full.md is missing |
-| Functional mode | Output setup, TT | +232.1 ps | +347.0 ps | unknown | FAIL | sign-off slack output_setup/func/TT (release-full-baseline, release-full-reorder), band signoff.output_setup_func_TT_ns | band: /work/main/runs/link_drop/noise/band_full.md is missing |
-| Functional mode | Register setup, FF | +438.8 ps | +442.1 ps | unknown | FAIL | sign-off slack setup/func/FF (release-full-baseline, release-full-reorder), band signoff.setup_func_FF_ns | band: /work/main/runs/link_drop/noise/band_full.md is missing |
-| Functional mode | Output setup, FF | +459.8 ps | +549.5 ps | unknown | FAIL | sign-off slack output_setup/func/FF (release-full-baseline, release-full-reorder), band signoff.output_setup_func_FF_ns | band: /work/main/runs/link_drop/noise/band_full.md is missing |
-| Functional mode | Register hold, SS | +21.8 ps | +19.6 ps | unknown | FAIL | sign-off slack hold/func/SS (release-full-baseline, release-full-reorder), band signoff.hold_func_SS_ns | band: /work/main/runs/link_drop/noise/band_full.md is missing |
-| Functional mode | Register hold, TT | +9.6 ps | -0.7 ps | unknown | FAIL | sign-off slack hold/func/TT (release-full-baseline, release-full-reorder), band signoff.hold_func_TT_ns | band: /work/main/runs/link_drop/noise/band_full.md is missing |
+| Functional mode | Register setup, SS | +14.8 ps | +14.8 ps | -5.3 ps | PASS | sign-off slack setup/func/SS (release-full-baseline, release-full-reorder), band signoff.setup_func_SS_ns | within the band |
+| Functional mode | Output setup, SS | -197.8 ps | -11.5 ps | -245.4 ps | PASS | sign-off slack output_setup/func/SS (release-full-baseline, release-full-reorder), band signoff.output_setup_func_SS_ns | within the band |
+| Functional mode | Register hold, FF | +3.0 ps | -17.6 ps | +1.7 ps | FAIL | sign-off slack hold/func/FF (release-full-baseline, release-full-reorder), band signoff.hold_func_FF_ns | beyond the band |
+| Functional mode | Output hold, FF | +51.6 ps | +50.1 ps | +49.8 ps | PASS | sign-off slack output_hold/func/FF (release-full-baseline, release-full-reorder), band signoff.output_hold_func_FF_ns | within the band |
+| Functional mode | Register setup, TT | +405.4 ps | +413.0 ps | +392.7 ps | INFO | sign-off slack setup/func/TT (release-full-baseline, release-full-reorder), band signoff.setup_func_TT_ns | within the band |
+| Functional mode | Output setup, TT | +232.1 ps | +347.0 ps | +182.5 ps | INFO | sign-off slack output_setup/func/TT (release-full-baseline, release-full-reorder), band signoff.output_setup_func_TT_ns | within the band |
+| Functional mode | Register setup, FF | +438.8 ps | +442.1 ps | +431.2 ps | INFO | sign-off slack setup/func/FF (release-full-baseline, release-full-reorder), band signoff.setup_func_FF_ns | within the band |
+| Functional mode | Output setup, FF | +459.8 ps | +549.5 ps | +407.7 ps | INFO | sign-off slack output_setup/func/FF (release-full-baseline, release-full-reorder), band signoff.output_setup_func_FF_ns | within the band |
+| Functional mode | Register hold, SS | +21.8 ps | +19.6 ps | +10.5 ps | INFO | sign-off slack hold/func/SS (release-full-baseline, release-full-reorder), band signoff.hold_func_SS_ns | within the band |
+| Functional mode | Register hold, TT | +9.6 ps | -0.7 ps | +1.9 ps | INFO | sign-off slack hold/func/TT (release-full-baseline, release-full-reorder), band signoff.hold_func_TT_ns | beyond the band |
 | Functional mode | Recovery, removal, pulse width and period, every mode and corner | 15 of 15 pass | 15 of 15 pass | every item passes | PASS | sign-off slack, items other than setup and hold (release-full-baseline, release-full-reorder) |  |
-| Functional mode | Router violations | 0 | 0 | unknown | FAIL | sign-off routing figure router_violations (release-full-baseline, release-full-reorder), band signoff.router_violations | band: /work/main/runs/link_drop/noise/band_full.md is missing |
-| Functional mode | Global-route overflow | 0 | 0 | unknown | FAIL | --baseline-grt-log, --release-grt-log last Total row, band grt_overflow | band: /work/main/runs/link_drop/noise/band_full.md is missing |
+| Functional mode | Router violations | 0 | 0 | <= 0 | PASS | sign-off routing figure router_violations (release-full-baseline, release-full-reorder), band signoff.router_violations |  |
+| Functional mode | Global-route overflow | 0 | 0 | <= 0 | PASS | --baseline-grt-log, --release-grt-log last Total row, band grt_overflow |  |
 | Functional mode | Cell area | 8,155.3 um2 | 8,015.3 um2 (-1.7%) | <= 8,318.4 um2 (+2%) | PASS | sign-off placement figure cell_area_um2 (release-full-baseline, release-full-reorder) |  |
 | Functional mode | Equivalence with scan off | pass, 6 of 6 items | pass, 6 of 6 items | pass | PASS | sign-off equiv (release-full-baseline, release-full-reorder) |  |
 | Functional mode | DRC deck | pass, 3 of 3 items, drc_violations 0 | pass, 3 of 3 items, drc_violations 0 | pass | PASS | sign-off drc, figure drc_violations (release-full-baseline, release-full-reorder) |  |
@@ -69,4 +69,4 @@ The noise band is `/work/main/runs/link_drop/noise/band_full.md`, whose first li
 | Sign-off | exceptions check | pass, 3 of 3 items | pass, 3 of 3 items | pass | PASS | sign-off exceptions (release-full-baseline, release-full-reorder) |  |
 | Sign-off | sdc check | pass, 24 of 24 items | pass, 24 of 24 items | pass | PASS | sign-off sdc (release-full-baseline, release-full-reorder) |  |
 
-15 of 45 judged rows fail, and 2 rows are for information.
+4 of 39 judged rows fail, and 8 rows are for information.
