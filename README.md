@@ -169,8 +169,9 @@ the transmit FIFO's corner with a blockage that is removed after global
 placement (`runs/link_drop/baseline/README.md`). On it the baseline and the
 release flow with `stitch --previous` were routed with 0 violations and
 signed off with the drop's own limits (`make BLOCK=link_drop release-full` at
-commit 6260955, tool of 3206fe0, `runs/link_drop/release/`). The noise band
-is not complete, so the rows judged against it are open.
+commit 6260955, tool of 3206fe0, table written again at 155966a against the
+drop's noise band of three reruns, `runs/link_drop/release/`,
+`runs/link_drop/noise/`). Four rows miss.
 
 | Bar | Baseline | Release flow | Limit | Result |
 |---|---|---|---|---|
@@ -180,13 +181,14 @@ is not complete, so the rows judged against it are open.
 | Shift hold at FF (sign-off, every path) | -9.8 ps | -17.6 ps, at one SRAM write-data pin | at least 0 | missed (known issue 1) |
 | Shift setup at SS (sign-off) | +1,765.4 ps | +1,761.7 ps | at least 0 | met |
 | Routed scan wire | 21,616 um | 19,380 um (-10.3%) | below the baseline | met |
-| Register setup, func, SS | +14.8 ps | +14.8 ps | band not measured | open |
-| Output setup, func, SS | -197.8 ps | -11.5 ps | band not measured | open |
-| Register hold, func, FF | +3.0 ps | -17.6 ps | band not measured | open (known issue 1) |
-| Output hold, func, FF | +51.6 ps | +50.1 ps | band not measured | open |
-| Router violations, global-route overflow | 0, 0 | 0, 0 | band not measured | open |
+| Register setup, func, SS | +14.8 ps | +14.8 ps | -5.3 ps | met |
+| Output setup, func, SS | -197.8 ps | -11.5 ps | -245.4 ps | met |
+| Register hold, func, FF | +3.0 ps | -17.6 ps, at one SRAM write-data pin | +1.7 ps | missed (known issue 1) |
+| Output hold, func, FF | +51.6 ps | +50.1 ps | +49.8 ps | met |
+| Router violations, global-route overflow | 0, 0 | 0, 0 | 0, 0 | met |
 | Cell area | 8,155.3 um2 | 8,015.3 um2 (-1.7%) | at most +2% | met |
 | Equivalence with scan off, DRC deck, crossings | pass | pass | pass | met |
+| Clocks (slew at clock pins, TT) | fail, 8 pins (74.8 ps) | fail, 8 pins (81.2 ps) | pass | missed in both |
 | Lockup latches drive only scan inputs | | 2 latches, `verify` and `lockup-bench` pass | pass | met |
 | Electrical (slew) | pass | fail, 14 pins at SS at cloned cells | pass | missed (known issue 1) |
 | Stitch time | | 49 s stage, 13.2 s planning | under 10 minutes | met |
@@ -220,7 +222,7 @@ is not complete, so the rows judged against it are open.
 | Link controller's electrical check | slew over 320 ps at cloned cells in both release branches (known issue 16); the fix runs in the AES-GCM engine's branches, where the check passes |
 | Scan wire on the reduced block | 1,812 um against the baseline's 1,713 um (+5.8%, empty-cache build at d0c1d47, `runs/link/release/empty_cache_j2.md`); the bar is judged at full size (known issue 17) |
 | AES-GCM engine, output setup at SS | missed by 2.3 ps with the current tool at a functional port; output hold at FF, missed by the untuned run, is met (known issue 2) |
-| Netlist drop | baseline and release flow routed and signed off on the fifth start; the noise band (reruns 1 and 2 stopped in routing, rerun 3 routing), one functional hold miss at an SRAM pin and slew at cloned cells in the release branch are open (known issue 1) |
+| Netlist drop | start, baseline, noise band and release flow routed and signed off on the fifth start; the release flow misses functional and shift hold at one SRAM write-data pin and slew at cloned cells, and both branches miss clock slew (known issue 1) |
 | Release 2.0 | not released: the drop's runs, the release targets of both blocks from a clean checkout at one commit, and the package version 2.0.0 are open |
 | `make -j2` from an empty cache | shown at the reduced size in a clean clone (`runs/link/release/empty_cache_j2.md`, 924 s, every stage ran); not rerun at full size |
 
@@ -228,7 +230,7 @@ is not complete, so the rows judged against it are open.
 
 Each item is open, with its reason. Run records are in `runs/`.
 
-1. **The netlist drop's bars are not all met or judged.** Four starts
+1. **The netlist drop misses four rows of its bar table.** Four starts
    failed (`runs/link_drop/baseline/README.md`). Sized by utilization, the
    drop's core moved every SRAM 0.49 um against the released grid and rows,
    and detailed routing found no path to two SRAMs' pins (DRT-0255). Wider
@@ -239,13 +241,11 @@ Each item is open, with its reason. Run records are in `runs/`.
    after the stock chains' hold repair, and the baseline's global routing
    overflowed there (3,745) while a rerun routed. The fifth start holds
    global placement back from that corner with a blockage of 75% density,
-   removed after global placement. On it the baseline and the release flow
-   routed with 0 violations (`runs/link_drop/release/README.md`), but:
-   - The noise band is not complete. Reruns 1 and 2 were stopped in
-     detailed routing to free memory for the release branch, and rerun 3
-     was still routing at the end of the session, so the functional rows
-     have no limit.
-   - One functional path misses hold at FF by 17.6 ps in the release branch,
+   removed after global placement. On it the baseline, three reruns and the
+   release flow routed with 0 violations (`runs/link_drop/release/README.md`,
+   `runs/link_drop/noise/README.md`), but:
+   - One functional path misses hold at FF by 17.6 ps in the release branch
+     (limit +1.7 ps),
      from the drop's write-stage register `write_data_q_reg[127]` to
      `wd_in[31]` of a replay SRAM, and sign-off counts it in shift mode too.
      The flow's final report shows it after routing (-20.4 ps); the hold
@@ -261,7 +261,8 @@ Each item is open, with its reason. Run records are in `runs/`.
      tested it.
    - The release branch fails slew at 14 cloned pins at SS (330 against
      320 ps) although the drop's branches repair slew again at global
-     routing; the baseline passes.
+     routing; the baseline passes. Both branches fail sign-off's clock slew
+     at 8 clock pins at TT (74.8 and 81.2 ps against 60 ps).
    - The drop's sign-off has limits of its own (`signoff/drop.toml`),
      because the released limits list the lock status as an unsynchronized
      crossing, which the drop synchronizes.

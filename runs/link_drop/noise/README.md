@@ -21,5 +21,5 @@ wrote `band_full.md`.
 | Cell area (sign-off) | 8,155.3 um2 | 8,159.3 um2 | 8,161.2 um2 | 8,151.7 um2 | 9.5 um2 |
 
 Reruns 1 and 2 were stopped once in detailed routing to free memory for the
-release branch and were routed again from their global-route stage. The
-baseline's first detailed route and every rerun's routed with 0 violations.
+release branch and were routed again from their global-route stage. All
+four branches routed with 0 violations.

@@ -8,9 +8,9 @@ released block's reorder SCANDEF and then the reorder in the tree stage with
 the drop's limits (`signoff/drop.toml`). The table is `table_full.md`, the
 chains after the tree `chains_full.png`.
 
-The drop's noise band is not complete (`../baseline/README.md`), so every
-functional row that is judged against the band reads "unknown" and fails in
-the table. The figures below are those rows' figures, not verdicts.
+The table was first written before the drop's noise band was complete, and
+written again against it (`../noise/README.md`, commit 155966a); the
+figures are the same in both.
 
 ## Result
 
@@ -24,11 +24,11 @@ the table. The figures below are those rows' figures, not verdicts.
 | Shift hold, FF (sign-off, every path in shift mode) | -9.8 ps | -17.6 ps | at least 0 | fail, see below |
 | Shift setup, SS | +1,765.4 ps | +1,761.7 ps | at least 0 | pass |
 | Routed scan wire | 21,616 um | 19,380 um (-10.3%) | below the baseline | pass |
-| Register setup, func, SS | +14.8 ps | +14.8 ps | band not measured | open |
-| Output setup, func, SS | -197.8 ps | -11.5 ps | band not measured | open |
-| Register hold, func, FF | +3.0 ps | -17.6 ps | band not measured | open, likely a miss |
-| Output hold, func, FF | +51.6 ps | +50.1 ps | band not measured | open |
-| Router violations, global-route overflow | 0, 0 | 0, 0 | band not measured | open |
+| Register setup, func, SS | +14.8 ps | +14.8 ps | -5.3 ps | pass |
+| Output setup, func, SS | -197.8 ps | -11.5 ps | -245.4 ps | pass |
+| Register hold, func, FF | +3.0 ps | -17.6 ps | +1.7 ps | fail, see below |
+| Output hold, func, FF | +51.6 ps | +50.1 ps | +49.8 ps | pass |
+| Router violations, global-route overflow | 0, 0 | 0, 0 | 0, 0 | pass |
 | Cell area | 8,155.3 um2 | 8,015.3 um2 (-1.7%) | at most +2% | pass |
 | Equivalence with scan off, DRC deck | pass | pass | pass | pass |
 | Lockup latches drive only scan inputs | | 2 latches, `verify` and `lockup-bench` (0 mismatches) pass | pass | pass |
