@@ -148,6 +148,7 @@ wildcard. It matches any run of characters, including dots and slashes.
    lockup_fall = "DHLx1_ASAP7_75t_R"             # after a falling launch
    delay = ["HB1xp67_ASAP7_75t_R", "HB2xp67_ASAP7_75t_R",
             "HB3xp67_ASAP7_75t_R", "HB4xp67_ASAP7_75t_R", "BUFx2_ASAP7_75t_R"]
+   scan_out_buffer = "BUFx2_ASAP7_75t_R"         # drives each scan-out port; "" for none
 
    [margins]
    hold_ns = 0.010                               # routing margin on predicted hold slack
@@ -281,6 +282,37 @@ towards that chain's length.
 
 Balance means that every chain holds L or L+1 registers, where L is the floor
 of the scannable count over the number of chains.
+
+Scan-out buffer
+~~~~~~~~~~~~~~~
+
+A chain's last register usually sits far from its scan-out port, since the
+ports of a block often lie together on one edge (50 to 190 um on the link
+controller's drop). If the port's wire hangs on the register's own output
+net, it becomes part of a functional net. The flow's design repair then
+buffers that net, functional loads can end up behind the repair buffers, and
+the flow's hold repair at placement counts a buffer delay that routing
+changes. On the drop, a register that ended a chain drove an SRAM's write-data
+pin through such a buffer and missed hold at the fast corner by 17.6 ps after
+routing, where the baseline, in which that register ended no chain, had a
+delay cell on the same path.
+
+The stitch therefore drives each scan-out port through a buffer of its own,
+``ks_scanout_<chain>_<n>``, whenever the chain's last register drives
+anything besides the chain. The buffer's input is the only scan load on the
+register's output net, and the wire to the port lies on the buffer's output
+net alone. It is placed beside the register as a lockup latch is (to its
+right, or to its left where the core ends), legalized with the other new
+cells and counted in the row capacity check. The buffer is the
+``scan_out_buffer`` of ``[cells]`` (default ``BUFx2_ASAP7_75t_R``), which must
+be a cell of kind ``buffer`` in the scan library. An empty string places none.
+
+The buffer is no chain element. The chain file and the SCANDEF do not list it,
+``verify`` traces the chain's end through it as through any buffer, and the
+reorder pass finds it as the first buffer of the scan-out port's run. Where
+the reorder pass gives the chain a new last register, the buffer's input moves
+to that register's output net and the buffer stays where it was placed. The
+stitch report counts the buffers as ``scan_out_buffers``.
 
 Islands and distance
 --------------------
@@ -432,8 +464,9 @@ count differs is rejected before any edit.
 Every name is written as one braced Tcl word (``{u_core.cnt_q_reg[3]}``),
 so the file sources as Tcl although names contain brackets.
 
-New nets are named ``ks_<chain>_<n>``, lockup latches ``ks_lockup_<chain>_<n>``
-and delay cells ``ks_delay_<chain>_<n>``, with ``<chain>`` the chain's index.
+New nets are named ``ks_<chain>_<n>``, lockup latches ``ks_lockup_<chain>_<n>``,
+scan-out buffers ``ks_scanout_<chain>_<n>`` and delay cells
+``ks_delay_<chain>_<n>``, with ``<chain>`` the chain's index.
 
 Chain file
 ----------
@@ -510,8 +543,8 @@ The report is JSON (``kupang-report 1``), with a text rendering beside it.
                    "reason": "capture register is dont-touch"}],
     "figures": {"registers": 9120, "scannable": 9000, "chains": 8,
                 "lengths": [1125, 1125], "lockups": 14, "swapped": 9000,
-                "gates_given_test_enable": 40, "scan_wire_estimate_um": 41000.0,
-                "runtime_s": 212.0}}
+                "gates_given_test_enable": 40, "scan_out_buffers": 8,
+                "scan_wire_estimate_um": 41000.0, "runtime_s": 212.0}}
 
 ``open_hold`` lists every hop that the pass leaves below ``[margins]
 hold_ns``, with its slack in nanoseconds and one of these reasons.
@@ -1022,7 +1055,7 @@ untouched:
 - no ``BITS 1`` member is found, or more than half of them are missing (the
   file most likely belongs to another block);
 - the design already holds cells that an earlier pass added (names beginning
-  with ``ks_lockup_`` or ``ks_delay_``).
+  with ``ks_lockup_``, ``ks_scanout_`` or ``ks_delay_``).
 
 The snapshot lists sequential instances alone, so for this pass the Tcl layer
 adds ``own_names``, as for a reorder pass, and ``named_cells``, which maps
