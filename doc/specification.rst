@@ -305,7 +305,9 @@ net alone. It is placed beside the register as a lockup latch is (to its
 right, or to its left where the core ends), legalized with the other new
 cells and counted in the row capacity check. The buffer is the
 ``scan_out_buffer`` of ``[cells]`` (default ``BUFx2_ASAP7_75t_R``), which must
-be a cell of kind ``buffer`` in the scan library. An empty string places none.
+be a non-inverting cell of kind ``buffer`` in the scan library. An empty string
+places none. Where the configuration names none and the scan library lacks the
+default, none is placed and the report's notes say so.
 
 The buffer is no chain element. The chain file and the SCANDEF do not list it,
 ``verify`` traces the chain's end through it as through any buffer, and the

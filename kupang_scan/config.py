@@ -52,6 +52,7 @@ class ScanConfig:
     lockup_rise: str | None = None
     lockup_fall: str | None = None
     delay: list | None = None
+    scan_out_buffer: str | None = None
     hold_margin_ns: float = DEFAULT_HOLD_MARGIN_NS
 
     @property
@@ -208,7 +209,8 @@ def parse_config(data, path="<config>"):
     cells = data.get("cells", {})
     if not isinstance(cells, dict):
         fail(path, "[cells] must be a table")
-    check_keys(path, cells, {"lockup_rise", "lockup_fall", "delay"}, "cells.")
+    check_keys(path, cells, {"lockup_rise", "lockup_fall", "delay", "scan_out_buffer"},
+               "cells.")
     for key in ("lockup_rise", "lockup_fall"):
         if key in cells:
             if not isinstance(cells[key], str) or not cells[key]:
@@ -216,6 +218,10 @@ def parse_config(data, path="<config>"):
             setattr(config, key, cells[key])
     if "delay" in cells:
         config.delay = string_list(path, cells["delay"], "cells.delay")
+    if "scan_out_buffer" in cells:
+        if not isinstance(cells["scan_out_buffer"], str):
+            fail(path, "cells.scan_out_buffer must be a cell name, or empty for none")
+        config.scan_out_buffer = cells["scan_out_buffer"]
 
     # read the margins
     margins = data.get("margins", {})

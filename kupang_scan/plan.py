@@ -15,6 +15,7 @@ from .plan_select import check_names, check_ports, select_registers
 from .plan_sync import find_runs
 
 SHIFT_PERIOD_NS = 10.0
+DEFAULT_SCAN_OUT_BUFFER = "BUFx2_ASAP7_75t_R"
 
 
 def show(line):
@@ -45,6 +46,23 @@ def check_cells(library, config):
                              f"clock is {transparent} in the scan library")
     merged = dict(library)
     merged["lockup"] = lockup
+
+    # scan-out buffer
+    buffer = config.scan_out_buffer
+    merged["scan_out_buffer_note"] = ""
+    if buffer is None:
+        buffer = DEFAULT_SCAN_OUT_BUFFER
+        if cells.get(buffer, {}).get("kind") != "buffer":
+            merged["scan_out_buffer_note"] = (
+                f"the scan library has no {buffer}, so no scan-out port gets a buffer of its "
+                "own; name one as scan_out_buffer under [cells]")
+            buffer = ""
+    if buffer:
+        entry = cells.get(buffer)
+        if entry is None or entry["kind"] != "buffer" or entry.get("inverting"):
+            raise InputError(f"scan-out buffer {buffer} is not a non-inverting buffer in the "
+                             "scan library")
+    merged["scan_out_buffer"] = buffer
     return merged
 
 
@@ -122,6 +140,10 @@ def plan_stitch(snapshot, library, config, previous=None, report=show, keep_orde
     for chain in chains:
         lockups += build_elements(chain, planner)
 
+    # add scan-out buffers
+    buffers = [buffer for chain in chains
+               if (buffer := planner.scan_out_buffer(chain, library["scan_out_buffer"]))]
+
     plan = Plan(snapshot.design, "stitch", chains, left_off, lockups, gate_edits,
                 counted, len(registers))
     plan.edits = stitch_edits(plan, snapshot, config, scan_enable_net, names, registers)
@@ -130,7 +152,7 @@ def plan_stitch(snapshot, library, config, previous=None, report=show, keep_orde
     width_of = width_function(snapshot, library)
     swaps = [(register, register.master, register.target)
              for register in registers.values() if register.swapped]
-    new_cells = [(lockup.name, lockup.master, lockup.x, lockup.y) for lockup in lockups]
+    new_cells = [(cell.name, cell.master, cell.x, cell.y) for cell in lockups + buffers]
     needed = check_capacity(snapshot, width_of, swaps, new_cells)
     progress(f"row capacity holds {len(swaps)} swaps and {len(new_cells)} new cells "
              f"({needed} sites)")
@@ -145,6 +167,7 @@ def plan_stitch(snapshot, library, config, previous=None, report=show, keep_orde
                     "chains": config.chains, "lengths": [chain.length for chain in chains],
                     "lockups": len(lockups), "swapped": len(swaps),
                     "gates_given_test_enable": len(gate_edits),
+                    "scan_out_buffers": len(buffers),
                     "scan_wire_estimate_um": round(wire / snapshot.dbu, 1),
                     "runtime_s": round(progress.elapsed(), 1)}
     if previous:
@@ -154,6 +177,8 @@ def plan_stitch(snapshot, library, config, previous=None, report=show, keep_orde
         plan.previous = section
         plan.notes.append("renamed registers are not matched, so each counts as one "
                           "register dropped and one new")
+    if library["scan_out_buffer_note"]:
+        plan.notes.append(library["scan_out_buffer_note"])
     if ignored:
         plan.notes.append(f"{ignored} listed instances are latches or cells that are neither "
                           "flops nor clock gates, so they stay off the chains")
@@ -243,7 +268,16 @@ def stitch_edits(plan, snapshot, config, scan_enable_net, names, registers):
                               register.output_net))
             current = register.output_net
 
-        # drive the scan-out port
+        # drive the scan-out port through its buffer
+        buffer = chain.out_buffer
+        if buffer:
+            buffer.input_net = current
+            edits.append(("add_inst", buffer.name, buffer.master, buffer.x, buffer.y,
+                          buffer.orient))
+            edits.append(("add_net", buffer.output_net))
+            edits.append(("connect", buffer.name, buffer.input_pin, current))
+            edits.append(("connect", buffer.name, buffer.output_pin, buffer.output_net))
+            current = buffer.output_net
         out_port = snapshot.ports[chain.scan_out]
         if out_port.net:
             old = snapshot.net(out_port.net)

@@ -1,6 +1,6 @@
 # Lockup latches
 
-from .plan_model import Lockup
+from .plan_model import Lockup, ScanOutBuffer
 
 
 def lockup_needed(launch, capture):
@@ -42,6 +42,31 @@ class LockupPlanner:
                       data_net=None, output_net=self.names.net(chain), x=x, y=y,
                       orient=orient, data_pin=entry["data"], enable_pin=entry["enable"],
                       output_pin=entry["output"], inverting=bool(entry["inverting"]))
+
+
+    # The port's wire goes on a net of the buffer alone, so that the flow's
+    # repair never puts a functional load of the last register behind it.
+    def scan_out_buffer(self, chain, master):
+        last = chain.elements[-1]
+        if not master or not last.output_net:
+            return None
+        net = self.snapshot.net(last.output_net)
+        if net is None or net.dont_touch:
+            return None
+        scan_pins = {(element.name, getattr(element, "si_pin", None) or element.data_pin)
+                     for element in chain.elements}
+        others = [load for load in net.loads
+                  if load != ("PORT", chain.scan_out) and tuple(load) not in scan_pins]
+        if not others:
+            return None
+        entry = self.library["cells"][master]
+        x, y, orient = self.place(last, master)
+        chain.out_buffer = ScanOutBuffer(
+            name=self.names.instance("ks_scanout", chain.index), master=master,
+            chain=chain.index, input_net=last.output_net,
+            output_net=self.names.net(chain.index), x=x, y=y, orient=orient,
+            input_pin=entry["input"], output_pin=entry["output"])
+        return chain.out_buffer
 
 
 class Names:

@@ -104,12 +104,27 @@ class Lockup:
 
 
 @dataclass
+class ScanOutBuffer:
+    name: str
+    master: str
+    chain: int
+    input_net: str
+    output_net: str
+    x: int
+    y: int
+    orient: str
+    input_pin: str
+    output_pin: str
+
+
+@dataclass
 class Chain:
     index: int
     scan_in: str
     scan_out: str
     units: list = field(default_factory=list)
     elements: list = field(default_factory=list)
+    out_buffer: ScanOutBuffer | None = None
 
     @property
     def name(self):

@@ -104,7 +104,7 @@ class NetView:
         self.nets = {}
         for name, net in snapshot.nets.items():
             loads = [load for load in net.loads if tuple(load) not in scan_pins
-                     and not load[0].startswith(("ks_lockup_", "ks_delay_"))]
+                     and not load[0].startswith(("ks_lockup_", "ks_scanout_", "ks_delay_"))]
             self.nets[name] = type(net)(net.name, net.dont_touch, net.driver, loads,
                                         net.constant, net.driver_master)
 

@@ -3,7 +3,7 @@
 from .errors import InputError
 from .plan_model import GateEdit, LeftOff, Register
 
-OWN_PREFIXES = ("ks_lockup_", "ks_delay_")
+OWN_PREFIXES = ("ks_lockup_", "ks_scanout_", "ks_delay_")
 
 
 def check_ports(snapshot, config):

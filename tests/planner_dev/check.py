@@ -84,6 +84,15 @@ class Connectivity:
             return entry["data"], entry["output"]
         return None, None
 
+    def past_scan_out_buffer(self, net):
+        buffers = [inst for (inst, pin), value in self.pins.items()
+                   if value == net and inst.startswith("ks_scanout_")
+                   and pin == self.cells.get(self.masters.get(inst), {}).get("input")]
+        if len(buffers) != 1:
+            return None
+        output = self.cells[self.masters[buffers[0]]]["output"]
+        return self.pins.get((buffers[0], output))
+
     def trace(self, scan_in, scan_out):
         net = self.ports[scan_in]
         order = []
@@ -91,6 +100,7 @@ class Connectivity:
             sinks = [inst for (inst, pin), value in self.pins.items()
                      if value == net and pin == self.scan_pins(inst)[0]]
             if not sinks:
+                net = self.past_scan_out_buffer(net) or net
                 assert self.ports.get(scan_out) == net, f"{scan_in} stops at {net}"
                 return order
             assert len(sinks) == 1, f"{net} forks to {sinks}"

@@ -184,6 +184,14 @@ class Netlist:
     def scan_output(self, inst):
         return self.cell(inst).get("output")
 
+    def past_scan_out_buffer(self, net, scan_out):
+        """The net behind the stitch's scan-out buffer on NET, if NET feeds one."""
+        buffers = [inst for inst, pin in self.sinks(net)
+                   if inst.startswith("ks_scanout_") and pin == self.cell(inst).get("input")]
+        if len(buffers) != 1:
+            return None
+        return self.pins.get((buffers[0], self.cell(buffers[0]).get("output")))
+
     def trace(self, scan_in, scan_out):
         """Follow a chain structurally from its scan-in port to its scan-out port."""
         net = self.ports.get(scan_in)
@@ -194,6 +202,9 @@ class Netlist:
             sinks = [(inst, pin) for inst, pin in self.sinks(net)
                      if pin == self.scan_input(inst)]
             at_port = self.ports.get(scan_out) == net
+            if not sinks and not at_port:
+                net = self.past_scan_out_buffer(net, scan_out) or net
+                at_port = self.ports.get(scan_out) == net
             if not sinks:
                 if not at_port:
                     raise AssertionError(f"chain from {scan_in} stops on net {net} after "

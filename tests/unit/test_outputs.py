@@ -143,7 +143,8 @@ def test_scan_out_ports_leave_their_tie_nets(kupang, scratch):
         port = chain["scan_out"]
         tie = f"scan_out_tie_{port[port.index('[') + 1:-1]}"
         last = chain["cells"][-1]
-        assert netlist.ports[port] == netlist.pins[(last["inst"], last["so"])]
+        net = netlist.pins[(last["inst"], last["so"])]
+        assert netlist.ports[port] in (net, netlist.past_scan_out_buffer(net, port))
         assert netlist.ports[port] not in netlist.constants
         assert edits.index(("disconnect_port", port, tie)) < \
             [position for position, edit in enumerate(edits)
@@ -163,4 +164,5 @@ def test_new_names_carry_chain_index(kupang, scratch):
         if edit[0] == "add_net":
             assert re.fullmatch(r"ks_\d+_\d+", edit[1]), f"new net {edit[1]}"
         if edit[0] == "add_inst":
-            assert re.fullmatch(r"ks_(lockup|delay)_\d+_\d+", edit[1]), f"new cell {edit[1]}"
+            assert re.fullmatch(r"ks_(lockup|scanout|delay)_\d+_\d+", edit[1]), \
+                f"new cell {edit[1]}"
