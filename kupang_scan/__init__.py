@@ -1,3 +1,3 @@
 """kupang-scan: placement-aware scan stitching for ASAP7 blocks."""
 
-__version__ = "1.0.0"
+__version__ = "2.0.0"
