@@ -6,7 +6,9 @@ the clock tree exists. You run it at two points of a block flow. After
 detailed placement, ``stitch`` swaps every scannable register for its scan
 twin, gives the clock gates test control, splits the registers into balanced
 chains across clocks and edges, orders each chain along the placement,
-inserts lockup latches where a chain changes domain and legalizes the result.
+inserts lockup latches where a chain changes domain, drives each scan-out port
+through a buffer of its own beside the chain's last register, and legalizes
+the result.
 After clock-tree synthesis and before the flow's timing repair, ``reorder``
 times every shift hop with propagated clocks, from each scan-in port through
 the chain to its scan-out port, moves registers within their domain where
@@ -374,7 +376,7 @@ short.
      - instances treated as dont-touch beside the database's own flags
      - ``u_tx.u_dt_inject.*``, 16 registers
    * - ``[cells]``
-     - lockup latches and delay cells, if not the defaults
+     - lockup latches, delay cells and the scan-out buffer, if not the defaults
      - defaults
    * - ``[margins] hold_ns``
      - the reorder pass's routing margin on predicted hold slack
@@ -433,8 +435,16 @@ minute (48 s for 49,933 instances, recorded in the link controller's
 candidate run).
 
 Run ``stitch`` on a database that has not been stitched. A database that
-already holds a cell of an earlier pass (``ks_lockup_*`` or ``ks_delay_*``) is
-refused.
+already holds a lockup latch of an earlier pass (``ks_lockup_*``) is refused.
+``stitch --previous`` refuses the other cells of an earlier pass too
+(``ks_scanout_*`` and ``ks_delay_*``), since it reads every cell name.
+
+The scan-out buffer (``ks_scanout_<chain>_<n>``, ``BUFx2_ASAP7_75t_R`` unless
+``[cells] scan_out_buffer`` names another, or ``""`` for none) keeps the long
+wire to the port off the last register's functional net, so the flow's repair
+buffers that wire and leaves the register's functional paths as they were. A
+chain whose last register drives nothing else gets none. The SCANDEF and the
+chain file do not list it.
 
 stitch --previous
 ~~~~~~~~~~~~~~~~~
