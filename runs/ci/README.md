@@ -30,6 +30,21 @@ HOME=$(mktemp -d) CI=true CI_CORES=6 bash .ci/run
 the planted faults. Give `CI_CORES=6` on a machine that full-size runs share.
 Runs 1 to 8 ran the parts one after another with six cores for the flow.
 
+## Run 21 (commit 816d3b0)
+
+The same command without `CI_CORES`, with the scan-out buffer in the stitch,
+beside three full-size release flows (the link controller's baseline and
+release branch, and the AES-GCM engine's release branch), whose detailed
+routes overlapped the planted faults (load average 6 at the start, 28 at the
+end). Commits after it change the version and documents only.
+
+| Part | Time | Result |
+|---|---|---|
+| unit and developer tests | 697 s | passed |
+| `make link-ci` | 582 s | passed |
+| planted faults | 1,396 s | passed, F2, F4, F6, F7, F8 and F9 caught |
+| `make test` | 1,782 s | passed |
+
 ## Run 20 (commit 0aa7f2c)
 
 The same command without `CI_CORES` at the session's last code commit but
