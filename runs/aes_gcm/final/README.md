@@ -67,6 +67,41 @@ About 11 ps of the 16.5 ps lie in three nets whose cells the stitch and the
 reorder moved by 0.3 um at most, so their routes, not their placement, differ.
 The scan load on the register's output accounts for 1.4 ps.
 
+## Third run (commit d26148c)
+
+The release branch ran once more with the scan-out buffer
+(`make BLOCK=aes_gcm release-full` in a clean clone of d26148c, baseline from
+the cache, table `table_d26148c.md`). Every judged row passes but the same
+one: output setup at SS at `in_ready`, +315.6 ps against +322.0 ps. Shift hold
+at FF is +7.6 ps at sign-off and over every scan hop, scan wire 6,906 um
+(-12.5%), register setup at SS -0.6 ps (limit -18.1 ps), register hold at FF
++7.6 ps (limit +5.7 ps), output hold at FF +51.9 ps (limit +31.8 ps), cell
+area +0.1%, electrical and clocks pass, and the stitch stage took 14 s with 7
+scan-out buffers.
+
+The path was timed again in both branches' routed databases with sign-off's
+own script, SPEF and SDC at SS (one OpenROAD session each). The cells are the
+same, and the 21.5 ps lie along the whole path.
+
+| Stage | Baseline arrival | Third run arrival | Added since the row above | Load, baseline and run |
+|---|---|---|---|---|
+| `u_ghash.busy_q_reg/CLK` | 340.9 ps | 341.7 ps | +0.8 ps | |
+| `busy_q_reg/QN` | 504.3 ps | 506.1 ps | +1.0 ps | 16.4, 16.8 fF |
+| `_30797_/Y` (AND4) | 646.0 ps | 651.5 ps | +3.7 ps | 6.7, 7.3 fF |
+| `_30802_/Y` (OR2, fanout 36) | 774.1 ps | 787.5 ps | +7.9 ps | 34.7, 34.3 fF |
+| `_30823_/Y` (AND2, fanout 16) | 855.0 ps | 873.1 ps | +4.7 ps | 21.2, 23.3 fF |
+| `output207/Y` (port buffer) | 993.8 ps | 1,014.7 ps | +2.8 ps | 7.8, 8.7 fF |
+| `in_ready` | 998.0 ps | 1,019.5 ps | +0.6 ps | |
+
+The register's own scan load adds 0.4 fF and about 1 ps, and none of the
+path's other cells is a scan cell or drives one. The rest is in the routed
+loads and input slews of functional nets. So three release runs, the untuned
+one (+324.3 ps) and two with the current tool (+319.7 and +315.6 ps), lie 12
+to 21 ps below the baseline's +336.3 ps, where the band of four baseline runs
+spreads 14.4 ps. All three are below the baseline, which a band that held
+the variation would make unlikely, so a small systematic cost of the release
+flow on this path cannot be ruled out. What would cause it was not found.
+
 ## Figures of the pass
 
 | Figure | Untuned | Current |

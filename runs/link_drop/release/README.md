@@ -80,6 +80,56 @@ again after timing repair at global routing (`flow/slew_repair.tcl`). The
 baseline passes. Repair at global routing works on estimated wires, and the
 routed slew exceeds the limit by up to 3%. Not investigated further here.
 
+## Second run: the scan-out buffer (commit d26148c)
+
+The stitch now drives each scan-out port through a buffer of its own beside
+the chain's last register (`doc/specification.rst`, "Scan-out buffer"), so
+the port's wire no longer hangs on a functional net. The release branch was
+run again with it, `make -k BLOCK=link_drop release-full` in a clean clone of
+d26148c, with the baseline and its sign-off taken from the cache. Table
+`table_d26148c.md` (written by `flow/release_table.py` by hand after the make
+stopped at the failed timing check, as in `../../link/release2/README.md`),
+chains `chains_d26148c.png`.
+
+| Row | First run (6260955) | Second run (d26148c) | Limit | Result |
+|---|---|---|---|---|
+| Register hold, func, FF | -17.6 ps at `wd_in[31]` | +4.0 ps | +1.7 ps | pass |
+| Shift hold, FF, every scan hop (routed SPEF) | +4.1 ps | -1.3 ps at `scan_in[1]`, 1 hop | at least 0 | fail |
+| Shift hold, FF (sign-off) | -17.6 ps | -0.8 ps, the same hop | at least 0 | fail |
+| Shift setup, SS | +1,761.7 ps | +1,769.4 ps | at least 0 | pass |
+| Routed scan wire | 19,380 um (-10.3%) | 19,550 um (-9.6%) | below 21,616 um | pass |
+| Register setup, func, SS | +14.8 ps | +3.3 ps | -5.3 ps | pass |
+| Output setup, func, SS | -11.5 ps | -134.2 ps | -245.4 ps | pass |
+| Output hold, func, FF | +50.1 ps | +52.3 ps | +49.8 ps | pass |
+| Router violations, overflow | 0, 0 | 0, 0 | 0, 0 | pass |
+| Cell area | 8,015.3 um2 (-1.7%) | 8,005.3 um2 (-1.8%) | at most +2% | pass |
+| Electrical (slew) | fail, 14 pins | pass | pass | pass |
+| Clocks (slew at clock pins, TT) | fail, 8 pins | fail, 17 pins (85.3 ps) | pass | fail in both branches |
+| Coverage, lengths, `verify` structure, shift bench, lockups, equivalence, DRC | pass | pass | pass | pass |
+| Stitch stage | 49 s | 84 s (planner 23.6 s, beside three other flows) | under 10 minutes | pass |
+
+The SRAM path is mended. The write-stage register `write_data_q_reg[127]`
+still ends chain 12, and its output net now carries the flow's hold cell
+`hold5397` (HB4xp67) and the scan-out buffer `ks_scanout_12_0`, as the
+baseline carried a hold cell there, and the long wire to the port lies behind
+the buffer. Electrical passes in this run. The 14 slew pins of the first run
+were scan-enable pins and the inputs of two clones, none on a scan-out hop,
+so the pass here is most likely run-to-run variation of the scan-enable tree
+and not the buffer's doing; no run tested that.
+
+The new miss is the hop from `scan_in[1]` to the first register of chain 1,
+about 115 um from the port: +18.9 ps in the tree stage, one `BUFx2` delay cell
+added to reach twice `hold_ns`, -1.3 ps on the routed SPEF. The link
+controller's run at the same commit missed at the same port in the same way
+(`../../link/release2/README.md`), and commit e67f0bd repairs port hops to four
+times `hold_ns`. The clock slew of both branches has its cause in
+`../baseline/clock_slew.md`.
+
+After the reorder, 9,847 of the 10,746 kept registers count as changed (3,949
+on another chain, 5,898 out of order on their own). The reorder pass moved
+447 registers and added 17 delay cells, and 1,967 hops were left to the flow's
+hold repair, of which its check after the repair found 0 open.
+
 ## Stage times
 
 | Stage | Baseline | Release flow |
