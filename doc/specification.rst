@@ -864,10 +864,14 @@ time them. ``verify --timing`` and sign-off then judge every hop after routing.
 
 A scan-in port's hop gets its delay cells in the same way, beside the first
 register and fed from the port's last buffer, or is listed. It is repaired to
-twice ``hold_ns``, because no repair after the pass sees it.
+four times ``hold_ns``, because no repair after the pass sees it and the shift
+SDC times the port from each clock's mean arrival, which moves after routing.
+On the full-size drop a scan-in hop repaired to twice ``hold_ns`` routed at
+-1.3 ps, and one repaired to ``hold_ns`` alone routed 11 ps short of it.
 
 The hop from the last register into a scan-out port is timed against the
-shift SDC's output delays and repaired in the same way, to twice ``hold_ns``.
+shift SDC's output delays and repaired in the same way, to four times
+``hold_ns``.
 A new last register is predicted from the old one's measured slack, moved by
 the difference in their clock arrivals at the fast corner (a later launch
 gains slack) and by the model's slope for the change in wire to the port, two

@@ -26,9 +26,11 @@ LOCKUP_UM = 40.0
 # on average at full size, where the flow placed it between the two pins.
 FLOW_BUFFER_UM = 1.1
 
-# No repair after the pass sees a hop from a scan-in port, so it is repaired
-# to twice the margin. One repaired to the margin alone routed 11 ps short.
-PORT_MARGIN_FACTOR = 2.0
+# No repair after the pass sees a port hop, so it is repaired to four times
+# the margin. Its launch is timed from another clock's mean arrival, which
+# moves after routing: one repaired to the margin alone routed 11 ps short,
+# and one repaired to twice the margin 21 ps short.
+PORT_MARGIN_FACTOR = 4.0
 
 # A hop from a scan-in port that two delay cells cannot repair stays open,
 # because no lockup latch can follow a port.

@@ -19,7 +19,8 @@ import reorderdev  # noqa: E402
 import test_port_buffers as portbuf  # noqa: E402
 from kupang_scan.config import load_config  # noqa: E402
 from kupang_scan.plan_hold import DelaySizer  # noqa: E402
-from kupang_scan.plan_reorder import Reorder, load_chain_file, plan_reorder  # noqa: E402
+from kupang_scan.plan_reorder import (PORT_MARGIN_FACTOR, Reorder, load_chain_file,  # noqa: E402
+                                      plan_reorder)
 from kupang_scan.snapshot import parse_snapshot  # noqa: E402
 
 BUILD = ROOT / "build" / "port-hop-tests"
@@ -33,7 +34,7 @@ register = portbuf.register
 # chain 1 keeps its tree, chain 2 gets its first register late beyond two
 # delay cells and held first by the segment, and chain 3 gets its first
 # register late beyond two delay cells at the port but free to move.
-# Five stages put chain 3's port hop further below twice the margin than two
+# Five stages put chain 3's port hop further below the port margin than two
 # delay cells reach, so leaving that register first costs the open port hop's
 # 200 um, whatever a delay cell is charged.
 LATE_REGISTER = register(0, 2)
@@ -288,7 +289,7 @@ def test_port_hop_beyond_two_delay_cells_is_left_open(reordered):
     port = "scan_in[2]"
     slack = reordered["before"][(port, HELD_FIRST)]
     capacity = reordered["sizer"].capacity
-    need = 2 * MARGIN - slack
+    need = PORT_MARGIN_FACTOR * MARGIN - slack
     print(f"{port} to {HELD_FIRST}: needs {need * 1000:.1f} ps, two delay cells give "
           f"{capacity * 1000:.1f} ps", flush=True)
     assert need > capacity, "two delay cells would cover the hop, so the case proves nothing"
@@ -320,7 +321,7 @@ def test_new_first_register_gets_its_port_hop_repaired(reordered):
     source = port_side_net(port)
     slack = reordered["before"][(port, MOVED_FIRST)]
     capacity = reordered["sizer"].capacity
-    need = 2 * MARGIN - slack
+    need = PORT_MARGIN_FACTOR * MARGIN - slack
     print(f"{port} to {MOVED_FIRST}: needs {need * 1000:.1f} ps, two delay cells give "
           f"{capacity * 1000:.1f} ps", flush=True)
     assert flops(reordered["before_chains"], port)[0] == MOVED_FIRST
@@ -351,11 +352,11 @@ def test_new_first_register_gets_its_port_hop_repaired(reordered):
         print(f"{cell} is {distance:.2f} um from {new}", flush=True)
         assert distance <= REACH_UM
 
-    # Check the retimed hop against twice the margin
+    # Check the retimed hop against the port margin
     retimed = reordered["retimed"][(port, new)]
     print(f"retimed {retimed * 1000:.1f} ps", flush=True)
-    assert retimed >= 2 * MARGIN, \
-        f"the hop from {port} to {new} retimed at {retimed * 1000:.1f} ps, below twice the margin"
+    assert retimed >= PORT_MARGIN_FACTOR * MARGIN, \
+        f"the hop from {port} to {new} retimed at {retimed * 1000:.1f} ps, below the port margin"
     assert (port, new) not in {(item["from"], item["to"])
                                for item in reordered["report"]["open_hold"]}
 
