@@ -8,7 +8,9 @@ design now carries and the test or run that covers it. A second set of cases
 set (F1 to F6) is the review of the reorder option that leaves hops within one
 clock to the flow's hold repair (``--flow-hold-repair``), given only the
 requirements and the changed plan. The fourth set (P1 to P4) is the review of
-the incremental stitch (``stitch --previous``) on the same terms.
+the incremental stitch (``stitch --previous``) on the same terms. The last
+two rows (X1 and X2) are no review findings. They came from full-size runs of
+the release flow, and are kept here because each changed the plan.
 
 .. list-table::
    :header-rows: 1
@@ -286,3 +288,29 @@ the incremental stitch (``stitch --previous``) on the same terms.
        it and is counted as changed in position, registers that the stitch
        moved count as changed chain, and a SCANDEF of another design is
        refused); the drop's flow does not yet give the option to the reorder
+   * - X1
+     - The stitch put each scan-out port on its last register's own output
+       net. On the drop that net ran 100 um to the core's edge, the flow's
+       design repair buffered it, and the register's functional path into an
+       SRAM's write-data pin ended up behind the first repair buffer. The
+       flow's hold repair at global routing then saw the path as met, and it
+       missed hold at FF by 17.6 ps after routing.
+     - high
+     - The stitch drives each scan-out port through a buffer of its own beside
+       the last register, wherever that register drives anything besides the
+       chain (``doc/specification.rst``, "Scan-out buffer").
+     - ``tests/unit/test_scan_out_buffer.py``, written from the specification
+       before the code; the drop's release run at d26148c, where the path met
+       hold at +4.0 ps
+   * - X2
+     - The reorder pass repaired port hops to twice ``hold_ns``. A scan-in
+       hop about 115 um long lost 21 to 28 ps between the tree stage and the
+       routed SPEF on the link controller and on the drop, because the shift
+       SDC times it from another clock's mean arrival, and missed shift hold
+       at FF by 1.3 and 4.0 ps. No flow step repairs a port hop after the
+       pass.
+     - high
+     - Port hops are repaired to four times ``hold_ns``.
+     - ``tests/reorder_dev/test_port_hops.py`` against the new margin; the
+       release runs at e67f0bd
+

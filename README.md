@@ -82,9 +82,17 @@ after placement and `reorder --flow-hold-repair` after the clock tree, with
 judge the result, and `make release-full` to build every figure below from
 committed files. The package version is 1.0.0.
 
-Release two, the AES-GCM engine and the link controller after a netlist drop
-with `stitch --previous`, is under way and not released; the package version
-stays 1.0.0 until it is.
+## Release 2.0
+
+Release two adds the AES-GCM engine as a second test block, the link
+controller's netlist drop with `stitch --previous`, a buffer of the stitch's
+own on every scan-out port, and port hops repaired to four times the hold
+margin. The package version is 2.0.0. The release runs of all three blocks at
+commit e67f0bd are under way; their first try at commit d26148c, without the
+wider port margin, missed shift hold at one scan-in port hop on the link
+controller and on the drop (`runs/link/release2/README.md`). Until the runs at
+e67f0bd are recorded, the figures below are those of the runs named with
+each table.
 
 ## Status
 
@@ -98,6 +106,12 @@ start database that matches this one instance by instance, with the same
 branch steps).
 
 ### Link controller: bars of the release flow at full size
+
+This is release 1.0's run. The release flow at commit d26148c met every row
+of this table but shift hold at FF, -5.7 ps at sign-off at the hop from
+`scan_in[1]` (-13.1 ps at SS), and failed the electrical check in both
+branches as before (`runs/link/release2/README.md`).
+
 
 | Bar | Baseline | Release flow | Limit | Result |
 |---|---|---|---|---|
@@ -156,7 +170,11 @@ setup at SS at the functional port `in_ready`: +319.7 ps against a limit of
 +322.0 ps (baseline +336.3 ps, band spread 14.4 ps), where the untuned run,
 with the same chain order, had +324.3 ps (known issue 2). Scan wire is 6,868
 um (-13.0%), shift hold +7.1 ps over every scan hop, register setup -4.4 ps
-against a limit of -18.1 ps, cell area -0.0%, and the stitch stage took 14 s.
+against a limit of -18.1 ps, cell area -0.0%, and the stitch stage took 14 s. A third run at commit
+d26148c, with the scan-out buffer, met every row but the same one, at
++315.6 ps; timed stage by stage against the baseline, its 21.5 ps lie in the
+routed loads of functional nets along the whole path, about 1 ps of it in the
+register's scan load (`runs/aes_gcm/final/README.md`).
 
 ### Netlist drop
 
@@ -166,33 +184,34 @@ synchronizer (2 in `clk_core`). It keeps the released floorplan and is placed
 anew. Four starts failed at routing or before it; the fifth
 (`runs/link_drop/start/`, commit 7ad525c) holds global placement back from
 the transmit FIFO's corner with a blockage that is removed after global
-placement (`runs/link_drop/baseline/README.md`). On it the baseline and the
-release flow with `stitch --previous` were routed with 0 violations and
-signed off with the drop's own limits (`make BLOCK=link_drop release-full` at
-commit 6260955, tool of 3206fe0, table written again at 155966a against the
-drop's noise band of three reruns, `runs/link_drop/release/`,
-`runs/link_drop/noise/`). Four rows miss.
+placement (`runs/link_drop/baseline/README.md`). On it the baseline, three
+reruns for the noise band (`runs/link_drop/noise/`, table at 155966a) and two
+runs of the release flow with `stitch --previous` were routed with 0
+violations and signed off with the drop's own limits
+(`runs/link_drop/release/`). The first release run (commit 6260955, tool of
+3206fe0) missed functional and shift hold at an SRAM write-data pin behind a
+scan-out hop's repair buffer; the scan-out buffer mended it. The table below
+is the second run, `make -k BLOCK=link_drop release-full` at commit d26148c.
 
 | Bar | Baseline | Release flow | Limit | Result |
 |---|---|---|---|---|
 | Every scannable register on a chain, lengths | | 11,011 of 11,011; 16 chains of 688 or 689 | every one, within one | met |
-| Chains traced and shifted on the routed netlist | | `verify` 0 faults; shift bench 16 of 16 | every chain | met |
-| Shift hold at FF, every scan hop (routed SPEF) | | +4.1 ps, 0 hops miss | at least 0 | met |
-| Shift hold at FF (sign-off, every path) | -9.8 ps | -17.6 ps, at one SRAM write-data pin | at least 0 | missed (known issue 1) |
-| Shift setup at SS (sign-off) | +1,765.4 ps | +1,761.7 ps | at least 0 | met |
-| Routed scan wire | 21,616 um | 19,380 um (-10.3%) | below the baseline | met |
-| Register setup, func, SS | +14.8 ps | +14.8 ps | -5.3 ps | met |
-| Output setup, func, SS | -197.8 ps | -11.5 ps | -245.4 ps | met |
-| Register hold, func, FF | +3.0 ps | -17.6 ps, at one SRAM write-data pin | +1.7 ps | missed (known issue 1) |
-| Output hold, func, FF | +51.6 ps | +50.1 ps | +49.8 ps | met |
+| Chains traced and shifted on the routed netlist | | `verify` structure 0 faults; shift bench 16 of 16 | every chain | met |
+| Shift hold at FF, every scan hop (routed SPEF) | | -1.3 ps at the hop from `scan_in[1]`, 1 hop misses | at least 0 | missed (known issue 1) |
+| Shift hold at FF (sign-off, every path) | -9.8 ps | -0.8 ps, the same hop | at least 0 | missed (known issue 1) |
+| Shift setup at SS (sign-off) | +1,765.4 ps | +1,769.4 ps | at least 0 | met |
+| Routed scan wire | 21,616 um | 19,550 um (-9.6%) | below the baseline | met |
+| Register setup, func, SS | +14.8 ps | +3.3 ps | -5.3 ps | met |
+| Output setup, func, SS | -197.8 ps | -134.2 ps | -245.4 ps | met |
+| Register hold, func, FF | +3.0 ps | +4.0 ps | +1.7 ps | met |
+| Output hold, func, FF | +51.6 ps | +52.3 ps | +49.8 ps | met |
 | Router violations, global-route overflow | 0, 0 | 0, 0 | 0, 0 | met |
-| Cell area | 8,155.3 um2 | 8,015.3 um2 (-1.7%) | at most +2% | met |
-| Equivalence with scan off, DRC deck, crossings | pass | pass | pass | met |
-| Clocks (slew at clock pins, TT) | fail, 8 pins (74.8 ps) | fail, 8 pins (81.2 ps) | pass | missed in both |
+| Cell area | 8,155.3 um2 | 8,005.3 um2 (-1.8%) | at most +2% | met |
+| Equivalence with scan off, DRC deck, crossings, electrical | pass | pass | pass | met |
+| Clocks (slew at clock pins, TT) | fail, 8 pins (74.8 ps) | fail, 17 pins (85.3 ps) | pass | missed in both branches (known issue 1) |
 | Lockup latches drive only scan inputs | | 2 latches, `verify` and `lockup-bench` pass | pass | met |
-| Electrical (slew) | pass | fail, 14 pins at SS at cloned cells | pass | missed (known issue 1) |
-| Stitch time | | 49 s stage, 13.2 s planning | under 10 minutes | met |
-| Registers that changed | | 9,847 of 10,746 kept (3,945 chain, 5,902 position) after the reorder | reported | reported |
+| Stitch time | | 84 s stage, 23.6 s planning, beside three other flows | under 10 minutes | met |
+| Registers that changed | | 9,847 of 10,746 kept (3,949 chain, 5,898 position) after the reorder | reported | reported |
 
 ### Met beside the bars
 
@@ -213,6 +232,8 @@ drop's noise band of three reruns, `runs/link_drop/release/`,
 | Stitch with `--previous` under 10 minutes at full size | 49 s for the drop's stage on the fifth start (50,162 instances), 13.2 s planning; the planner takes 167 s at 55,000 synthetic registers placed anew (`runs/link_drop/release/stitch_previous.md`, known issue 20) |
 | Incremental stitch reviewed and tested | review rows P1 to P4 with their fixes and tests (`doc/design_review.rst`); 54 tests written from the specification by another author (`tests/unit/test_previous.py`), whose five expected failures are fixed and now pass; 7 tests of the port matching written from the specification before it was built (`tests/unit/test_previous_ports.py`), which failed on the code before it and pass on it |
 | Left-hop check agrees with the flow | cause found (a fresh OpenROAD timed clock trunks with the platform's wire RC, not the flow's M5), the check and the pass now use the flow's (`runs/link/reorder/check_left.md`); 0 of 450 open on the AES-GCM engine at full size |
+| Scan-out buffer specified, tested and shown at full size | 22 tests written from the specification by another author before the code (`tests/unit/test_scan_out_buffer.py`), 17 of which failed before it; on the drop the SRAM write-data path that missed hold by 17.6 ps met it at +4.0 ps with the buffer (`runs/link_drop/release/README.md`) |
+| Cause of the drop's clock slew found | two SRAM clock pins that the flow's hook hangs on one register leaf (`runs/link_drop/baseline/clock_slew.md`); the fix is proposed, not run |
 | Empty-cache `make -j2` | `make -j2 release-reduced` in a clean clone ran every stage (`runs/link/release/empty_cache_j2.md`) |
 
 ### Open
@@ -221,16 +242,16 @@ drop's noise band of three reruns, `runs/link_drop/release/`,
 |---|---|
 | Link controller's electrical check | slew over 320 ps at cloned cells in both release branches (known issue 16); the fix runs in the AES-GCM engine's branches, where the check passes |
 | Scan wire on the reduced block | 1,812 um against the baseline's 1,713 um (+5.8%, empty-cache build at d0c1d47, `runs/link/release/empty_cache_j2.md`); the bar is judged at full size (known issue 17) |
-| AES-GCM engine, output setup at SS | missed by 2.3 ps with the current tool at a functional port; output hold at FF, missed by the untuned run, is met (known issue 2) |
-| Netlist drop | start, baseline, noise band and release flow routed and signed off on the fifth start; the release flow misses functional and shift hold at one SRAM write-data pin and slew at cloned cells, and both branches miss clock slew (known issue 1) |
-| Release 2.0 | not released: the drop's runs, the release targets of both blocks from a clean checkout at one commit, and the package version 2.0.0 are open |
+| AES-GCM engine, output setup at SS | missed at a functional port by 2.3 ps and then 6.4 ps in two runs with the current tool, met by the untuned run; output hold at FF, missed by the untuned run, is met (known issue 2) |
+| Netlist drop | start, baseline, noise band and two release runs routed and signed off on the fifth start; the second run misses shift hold at one scan-in port hop by 1.3 ps, and both branches miss clock slew at TT, whose cause is found but whose fix would rebuild the drop's baseline and band (known issue 1) |
+| Release 2.0 | the release targets of the three blocks at commit e67f0bd, from a clean checkout sharing the cache, are under way; the runs at d26148c missed a port hop on two blocks |
 | `make -j2` from an empty cache | shown at the reduced size in a clean clone (`runs/link/release/empty_cache_j2.md`, 924 s, every stage ran); not rerun at full size |
 
 ## Known issues
 
 Each item is open, with its reason. Run records are in `runs/`.
 
-1. **The netlist drop misses four rows of its bar table.** Four starts
+1. **The netlist drop misses shift hold at one port hop and sign-off's clock slew.** Four starts
    failed (`runs/link_drop/baseline/README.md`). Sized by utilization, the
    drop's core moved every SRAM 0.49 um against the released grid and rows,
    and detailed routing found no path to two SRAMs' pins (DRT-0255). Wider
@@ -241,28 +262,39 @@ Each item is open, with its reason. Run records are in `runs/`.
    after the stock chains' hold repair, and the baseline's global routing
    overflowed there (3,745) while a rerun routed. The fifth start holds
    global placement back from that corner with a blockage of 75% density,
-   removed after global placement. On it the baseline, three reruns and the
-   release flow routed with 0 violations (`runs/link_drop/release/README.md`,
+   removed after global placement. On it the baseline, three reruns and two
+   release runs routed with 0 violations (`runs/link_drop/release/README.md`,
    `runs/link_drop/noise/README.md`), but:
-   - One functional path misses hold at FF by 17.6 ps in the release branch
-     (limit +1.7 ps),
+   - The first release run missed hold at FF by 17.6 ps on a functional path
      from the drop's write-stage register `write_data_q_reg[127]` to
-     `wd_in[31]` of a replay SRAM, and sign-off counts it in shift mode too.
-     The flow's final report shows it after routing (-20.4 ps); the hold
-     repair at global routing works on estimated wires and nothing repairs
-     hold after detailed routing. Every scan hop meets shift hold (+4.1 ps).
-     The register ends a chain whose scan-out hop runs about 100 um to a
-     port at the bottom edge through three repair buffers, the first of
-     which also drives the path into the SRAM. In the baseline the flow's
-     hold repair put a delay cell on that register's output; in the release
-     branch it saw the buffered path as met. The long hop is the likely
-     cause, and a chain end that far from its port can come from matching
-     the plain stitch to the previous ports; no run without the matching
-     tested it.
-   - The release branch fails slew at 14 cloned pins at SS (330 against
-     320 ps) although the drop's branches repair slew again at global
-     routing; the baseline passes. Both branches fail sign-off's clock slew
-     at 8 clock pins at TT (74.8 and 81.2 ps against 60 ps).
+     `wd_in[31]` of a replay SRAM. The register ended a chain, and the
+     scan-out port's 100 um wire on its output net had been buffered by the
+     flow's repair, whose first buffer also drove the SRAM path, so the flow's
+     hold repair saw the path as met. With the scan-out buffer of the stitch
+     the second run meets it at +4.0 ps, and the flow's hold cell is back on
+     that register's output.
+   - The second run misses shift hold at the hop from `scan_in[1]` to chain
+     1's first register, about 115 um away: +18.9 ps in the tree stage, a
+     delay cell added to reach twice `hold_ns`, -1.3 ps on the routed SPEF
+     (-0.8 ps at sign-off). The link controller missed at the same port in
+     its run at the same commit. Commit e67f0bd repairs port hops to four
+     times `hold_ns`; its run on the drop is under way. Three attempts: the
+     first run (SRAM path), the scan-out buffer (port hop) and the wider
+     port margin.
+   - Both branches fail sign-off's clock slew at TT (74.8 ps at 8 pins in the
+     baseline, 85.3 ps at 17 in the second release run, against 60 ps). The
+     flow's hook after the tree hangs each SRAM clock pin on the nearest
+     register leaf, and two SRAM pins of 25 fF each on one BUFx12 leaf push
+     its far sinks over the limit; two of the three noise reruns put them on
+     different leaves and pass (`runs/link_drop/baseline/clock_slew.md`).
+     One SRAM per leaf would fix it, but it changes the drop's branch steps,
+     so its baseline, noise band and release branch would have to be rebuilt
+     (about 1.8 hours a branch); it was not run. The flow times only the slow
+     and fast corners against Liberty's 320 ps, so only sign-off sees the
+     60 ps limit at TT.
+   - The first release run failed slew at 14 pins at SS (scan-enable pins and
+     two clones' inputs, 330 against 320 ps); the second passes. The baseline
+     passes in both.
    - The drop's sign-off has limits of its own (`signoff/drop.toml`),
      because the released limits list the lock status as an unsynchronized
      crossing, which the drop synchronizes.
@@ -273,17 +305,21 @@ Each item is open, with its reason. Run records are in `runs/`.
    5,902 position). Synthesis renames 126 of the 144 falling-edge capture
    registers of `u_deskew` in the drop, which the pass sees as dropped and
    new.
-2. **The AES-GCM engine misses one functional row by 2.3 ps.** With the
-   current tool, output setup at SS at `in_ready` (from
-   `u_ghash.busy_q_reg`) is +319.7 ps against a limit of +322.0 ps. That
+2. **The AES-GCM engine misses one functional row by 2.3 to 6.4 ps.** With
+   the current tool, output setup at SS at `in_ready` (from
+   `u_ghash.busy_q_reg`) is +319.7 ps, and +315.6 ps in a third run at
+   d26148c, against a limit of +322.0 ps. That
    register's scan hop is 1.2 um long against the baseline's 3.7 um, and the
    untuned run with the same chain order met the row at +324.3 ps, so the
    cause is the routing of a functional path whose run-to-run variation the
    band of four baseline runs does not fully hold: timed again in both routed
    databases, about 11 of the 16.5 ps lie in three nets whose cells sit
    within 0.3 um of the baseline's, and 1.4 ps in the scan load. No tool
-   change was made for it, and two runs of the release flow exist, not three
-   attempts (`runs/aes_gcm/final/README.md`). The untuned run
+   change was made for it. In the third run the 21.5 ps below the baseline lie
+   along the whole path in functional nets' routed loads, about 1 ps in the
+   scan load, and all three release runs are 12 to 21 ps below the baseline,
+   so a small systematic cost cannot be ruled out; its cause was not found
+   (`runs/aes_gcm/final/README.md`). The untuned run
    of the released tool missed output hold at FF instead (+15.2 ps at
    `scan_out[1]` against the baseline's +38.9 ps), because it did not time
    the scan-out hop; the current tool times and repairs it (+34.5 ps). The
@@ -303,9 +339,15 @@ Each item is open, with its reason. Run records are in `runs/`.
    (`runs/link/reorder/check_left.md`); no full-size branch has run the check
    to the end, and the 4 ps routing margin of the specification was measured
    with the platform's clock RC.
-4. **The scan-out hop is timed and repaired but not yet through a routed
-   full-size branch of the current tool.** The search does not weigh
-   scan-out misses, and some port-hop rules are tested only on forced cases.
+4. **Port hops rest on a margin found from two hops.** No flow step after
+   the reorder pass repairs a port hop, and the shift SDC times the scan
+   ports from each clock's mean arrival, which moves after routing. Two
+   scan-in hops of chain 1, about 115 um from their port, routed 21 and 28 ps
+   below their tree-stage figures at d26148c; the margin is now four times
+   `hold_ns` (40 ps). At SS the link controller's hop read -13.1 ps against
+   -5.7 ps at FF, and the pass predicts the fast corner alone. The search
+   does not weigh scan-out misses, and some port-hop rules are tested only on
+   forced cases.
 5. **The pass's own delay cells go to free sites with every other cell
    held.** With `--flow-hold-repair` only port hops and hops between clocks
    get them (19 at full size), but each costs about three times the routed
@@ -313,9 +355,9 @@ Each item is open, with its reason. Run records are in `runs/`.
    Delay cells are sized from Liberty tables and not by the timer, the pass
    inside a flow session builds its library from the fast corner alone, and
    the search weighs only the eight nearest registers of each domain.
-6. **The link controller's release figures are from release 1.0.** The tool
-   and the reorder branch's hooks have changed since, so its release branch
-   must be rebuilt before its figures can be quoted at a later commit. Its
+6. **The link controller's bar table is release 1.0's.** Its release branch
+   ran again at d26148c and missed shift hold at one port hop
+   (`runs/link/release2/README.md`); the run at e67f0bd is under way. Its
    start, baseline and noise band keys are those of release 1.0.
 7. **Some of the tool's options are still awkward.** `shift-bench` and
    `lockup-bench` need `flow/simlib.py` beside the package unless
@@ -445,3 +487,17 @@ Each item is open, with its reason. Run records are in `runs/`.
     `tests/unit/test_capacity.py`), and the same stitch runs through in 40 s
     by hand. The check still counts free sites without placing cells, so a
     legalization that it passes can still fail.
+24. **The scan-out buffer stays where the stitch put it.** When the reorder
+    pass gives a chain a new last register, the buffer's input moves to that
+    register's net and the buffer is not moved, so the new register's
+    functional net runs to it (0.6 to 5.4 um on the link controller at
+    d26148c, and 29 um on one chain, where a delay cell drives it). The
+    reorder pass adds no buffer where a chain had none. If the flow's repair
+    buffers a last register's net ahead of the scan-out buffer with a fanout
+    above one, the reorder pass no longer finds the buffer in the port's run
+    and joins a new last register to the port's net directly, which was
+    reasoned from the code and not run. The plain stitch refuses a database
+    with an earlier lockup latch but not one with an earlier scan-out buffer
+    or delay cell, because its snapshot lists sequential cells alone. The
+    buffer is placed beside the register as a lockup latch is, without
+    regard to macros and their halos, and left to the legalizer.
