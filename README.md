@@ -7,8 +7,9 @@ planner a snapshot, applies its edits as one transaction and legalizes them.
 
 After placement, `kupang-scan stitch` swaps the registers for their scan twins,
 gives the clock gates test control, partitions and orders the chains across
-clocks and edges, inserts lockup latches where a chain crosses either, and
-balances the lengths. After clock-tree synthesis, `kupang-scan reorder` times
+clocks and edges, inserts lockup latches where a chain crosses either,
+balances the lengths, and drives each scan-out port through a buffer of its
+own so that the port's wire stays off functional nets. After clock-tree synthesis, `kupang-scan reorder` times
 the shift hops with propagated clocks, reorders inside the balance and puts
 delay cells on scan-only branches, or leaves the hops within one clock to the
 flow's own hold repair (`--flow-hold-repair`). Both write the edited database,
