@@ -310,7 +310,12 @@ the release flow, and are kept here because each changed the plan.
        at FF by 1.3 and 4.0 ps. No flow step repairs a port hop after the
        pass.
      - high
-     - Port hops are repaired to four times ``hold_ns``.
-     - ``tests/reorder_dev/test_port_hops.py`` against the new margin; the
-       release runs at e67f0bd
+     - Port hops are repaired to four times ``hold_ns``, or with the two
+       cells of most delay where those reach ``hold_ns`` but not the port
+       margin. At e67f0bd, with the wider margin alone, a hop at -27.1 ps that
+       the old margin had repaired was left open, which the second rule
+       mends.
+     - ``tests/reorder_dev/test_port_hops.py`` against the new margin,
+       ``tests/unit/test_port_margin.py``; the release runs of the commit
+       that follows e67f0bd
 

@@ -867,11 +867,14 @@ register and fed from the port's last buffer, or is listed. It is repaired to
 four times ``hold_ns``, because no repair after the pass sees it and the shift
 SDC times the port from each clock's mean arrival, which moves after routing.
 On the full-size drop a scan-in hop repaired to twice ``hold_ns`` routed at
--1.3 ps, and one repaired to ``hold_ns`` alone routed 11 ps short of it.
+-1.3 ps, and one repaired to ``hold_ns`` alone routed 11 ps short of it. Where
+two delay cells cannot reach four times ``hold_ns`` but do reach ``hold_ns``,
+the hop gets the two cells of most delay. A hop that they cannot bring to
+``hold_ns`` is listed, and the search charges it as an open port hop.
 
 The hop from the last register into a scan-out port is timed against the
 shift SDC's output delays and repaired in the same way, to four times
-``hold_ns``.
+``hold_ns`` or as far as two delay cells reach.
 A new last register is predicted from the old one's measured slack, moved by
 the difference in their clock arrivals at the fast corner (a later launch
 gains slack) and by the model's slope for the change in wire to the port, two

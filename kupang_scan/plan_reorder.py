@@ -456,15 +456,31 @@ class Reorder:
         value = self.distance(start, end)
         if launch is None and capture is not None:
             hold, _, _ = self.predict_port(self.chains[chain], capture)
-            if hold is not None and self.port_margin - hold > self.sizer.capacity:
-                return value + self.open_port_penalty
-            if hold is not None and hold < self.port_margin:
-                value += self.penalty(self.port_margin - hold)
+            if hold is not None:
+                deficit = self.port_deficit(hold)
+                if deficit is None:
+                    return value + self.open_port_penalty
+                if deficit > 0:
+                    value += self.penalty(deficit)
             return value
         hold, _ = self.predict(launch, capture)
         if hold is not None and hold < self.margin:
             value += self.penalty(self.margin - hold, self.left_to_flow_hop(launch, capture))
         return value
+
+    # A port hop aims at the port margin, or at what two delay cells give
+    # where that still reaches the margin. None means it cannot be repaired.
+    def port_deficit(self, hold):
+        deficit = self.port_margin - hold
+        if deficit <= self.sizer.capacity:
+            return deficit
+        if self.margin - hold <= self.sizer.capacity:
+            return self.sizer.capacity
+        return None
+
+    def open_port_reason(self, hold):
+        return (f"the port hop needs {(self.margin - hold) * 1000:.0f} ps, more than two delay "
+                f"cells give ({self.sizer.capacity * 1000:.0f} ps)")
 
     def penalty(self, deficit, by_flow=False):
         if deficit > self.sizer.capacity:
@@ -877,10 +893,9 @@ class Reorder:
         if net is not None and net.dont_touch:
             hop.reason = f"scan net {net.name} is dont-touch"
             return hop
-        deficit = self.port_margin - hold
-        if deficit > self.sizer.capacity:
-            hop.reason = (f"the port hop needs {deficit * 1000:.0f} ps, more than two delay "
-                          f"cells give ({self.sizer.capacity * 1000:.0f} ps)")
+        deficit = self.port_deficit(hold)
+        if deficit is None:
+            hop.reason = self.open_port_reason(hold)
             return hop
 
         names, fast, slow = self.sizer.choose(deficit)
@@ -948,10 +963,9 @@ class Reorder:
         if reason:
             hop.reason = reason
             return hop
-        deficit = self.port_margin - hold
-        if deficit > self.sizer.capacity:
-            hop.reason = (f"the port hop needs {deficit * 1000:.0f} ps, more than two delay "
-                          f"cells give ({self.sizer.capacity * 1000:.0f} ps)")
+        deficit = self.port_deficit(hold)
+        if deficit is None:
+            hop.reason = self.open_port_reason(hold)
             return hop
 
         # place the delay cells beside the last register

@@ -289,7 +289,7 @@ def test_port_hop_beyond_two_delay_cells_is_left_open(reordered):
     port = "scan_in[2]"
     slack = reordered["before"][(port, HELD_FIRST)]
     capacity = reordered["sizer"].capacity
-    need = PORT_MARGIN_FACTOR * MARGIN - slack
+    need = MARGIN - slack
     print(f"{port} to {HELD_FIRST}: needs {need * 1000:.1f} ps, two delay cells give "
           f"{capacity * 1000:.1f} ps", flush=True)
     assert need > capacity, "two delay cells would cover the hop, so the case proves nothing"
