@@ -316,6 +316,5 @@ the release flow, and are kept here because each changed the plan.
        the old margin had repaired was left open, which the second rule
        mends.
      - ``tests/reorder_dev/test_port_hops.py`` against the new margin,
-       ``tests/unit/test_port_margin.py``; the release runs of the commit
-       that follows e67f0bd
+       ``tests/unit/test_port_margin.py``; the release runs at 3bbd7fb
 

@@ -89,10 +89,12 @@ Release two adds the AES-GCM engine as a second test block, the link
 controller's netlist drop with `stitch --previous`, a buffer of the stitch's
 own on every scan-out port, and port hops repaired to four times the hold
 margin. The package version is 2.0.0. The release runs of all three blocks at
-commit e67f0bd are under way; their first try at commit d26148c, without the
+commit 3bbd7fb are under way; their first try at commit d26148c, without the
 wider port margin, missed shift hold at one scan-in port hop on the link
-controller and on the drop (`runs/link/release2/README.md`). Until the runs at
-e67f0bd are recorded, the figures below are those of the runs named with
+controller and on the drop (`runs/link/release2/README.md`), and a second at
+e67f0bd was stopped in its tree stage, because the wider margin alone left
+open a port hop that the old margin had repaired. Until the runs at 3bbd7fb
+are recorded, the figures below are those of the runs named with
 each table.
 
 ## Status
@@ -245,7 +247,7 @@ is the second run, `make -k BLOCK=link_drop release-full` at commit d26148c.
 | Scan wire on the reduced block | 1,812 um against the baseline's 1,713 um (+5.8%, empty-cache build at d0c1d47, `runs/link/release/empty_cache_j2.md`); the bar is judged at full size (known issue 17) |
 | AES-GCM engine, output setup at SS | missed at a functional port by 2.3 ps and then 6.4 ps in two runs with the current tool, met by the untuned run; output hold at FF, missed by the untuned run, is met (known issue 2) |
 | Netlist drop | start, baseline, noise band and two release runs routed and signed off on the fifth start; the second run misses shift hold at one scan-in port hop by 1.3 ps, and both branches miss clock slew at TT, whose cause is found but whose fix would rebuild the drop's baseline and band (known issue 1) |
-| Release 2.0 | the release targets of the three blocks at commit e67f0bd, from a clean checkout sharing the cache, are under way; the runs at d26148c missed a port hop on two blocks |
+| Release 2.0 | the release targets of the three blocks at commit 3bbd7fb, from a clean checkout sharing the cache, are under way; the runs at d26148c missed a port hop on two blocks |
 | `make -j2` from an empty cache | shown at the reduced size in a clean clone (`runs/link/release/empty_cache_j2.md`, 924 s, every stage ran); not rerun at full size |
 
 ## Known issues
@@ -278,8 +280,9 @@ Each item is open, with its reason. Run records are in `runs/`.
      1's first register, about 115 um away: +18.9 ps in the tree stage, a
      delay cell added to reach twice `hold_ns`, -1.3 ps on the routed SPEF
      (-0.8 ps at sign-off). The link controller missed at the same port in
-     its run at the same commit. Commit e67f0bd repairs port hops to four
-     times `hold_ns`; its run on the drop is under way. Three attempts: the
+     its run at the same commit. Commit 3bbd7fb repairs port hops to four
+     times `hold_ns`, or with the two largest delay cells where those reach
+     `hold_ns` only; its run on the drop is under way. Three attempts: the
      first run (SRAM path), the scan-out buffer (port hop) and the wider
      port margin.
    - Both branches fail sign-off's clock slew at TT (74.8 ps at 8 pins in the
@@ -358,7 +361,7 @@ Each item is open, with its reason. Run records are in `runs/`.
    the search weighs only the eight nearest registers of each domain.
 6. **The link controller's bar table is release 1.0's.** Its release branch
    ran again at d26148c and missed shift hold at one port hop
-   (`runs/link/release2/README.md`); the run at e67f0bd is under way. Its
+   (`runs/link/release2/README.md`); the run at 3bbd7fb is under way. Its
    start, baseline and noise band keys are those of release 1.0.
 7. **Some of the tool's options are still awkward.** `shift-bench` and
    `lockup-bench` need `flow/simlib.py` beside the package unless

@@ -10,7 +10,7 @@ the tree stage, routing) ran at this commit. The table is `table_d26148c.md`
 `chains_d26148c.png`.
 
 The run missed shift hold at one scan-in port hop, so this commit was not
-released. The fix followed in commit e67f0bd (below).
+released. The fix followed in commits e67f0bd and 3bbd7fb (below).
 
 ## Result
 
@@ -59,4 +59,8 @@ Release 1.0 met this row (+3.5 ps) with the same margin, so the margin had
 held by chance there. The fix repairs port hops to four times `hold_ns`
 (40 ps), which covers the 28 ps that this hop lost between the tree stage and
 the routed SPEF with 12 ps to spare (commit e67f0bd, `doc/specification.rst`,
-"Repairs").
+"Repairs"). Its run was stopped in the tree stage: the pass left chain 0's
+port hop open at -27.1 ps, because two delay cells (64 ps) could not bring it
+to 40 ps, where the old margin had needed only 47 ps and repaired it. Commit
+3bbd7fb gives such a hop the two cells of most delay wherever they reach
+`hold_ns`, and lists only a hop that they cannot bring that far.

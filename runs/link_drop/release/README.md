@@ -121,7 +121,7 @@ The new miss is the hop from `scan_in[1]` to the first register of chain 1,
 about 115 um from the port: +18.9 ps in the tree stage, one `BUFx2` delay cell
 added to reach twice `hold_ns`, -1.3 ps on the routed SPEF. The link
 controller's run at the same commit missed at the same port in the same way
-(`../../link/release2/README.md`), and commit e67f0bd repairs port hops to four
+(`../../link/release2/README.md`), and commit 3bbd7fb repairs port hops to four
 times `hold_ns`. The clock slew of both branches has its cause in
 `../baseline/clock_slew.md`.
 
