@@ -4,6 +4,8 @@ import pytest
 
 from conftest import run_tool
 
+from kupang_scan.plan_reorder import PORT_MARGIN_FACTOR
+
 from .stitched import PERIOD_NS, StitchedBlock, ReorderRun, check_delay_branch
 from .test_reorder import (BASE, DELAY_CREDIT, MARGIN, RIGHT, ROW_A, ROW_B, SEGMENT, config,
                            late_in_segment, row_of_registers, segment_config, show)
@@ -123,7 +125,7 @@ def test_hop_between_clocks_is_still_repaired_by_the_pass(kupang, tmp_path):
     assert run.report()["figures"]["lockups_for_skew"] == 0
 
 
-# One clock, a scan-in port hop below twice the margin
+# One clock, a scan-in port hop below the port margin
 
 PORT_HOLD_NS = 0.015
 
@@ -155,8 +157,8 @@ def test_port_hop_is_still_repaired_by_the_pass(kupang, tmp_path):
         f"{path[0]} is not fed from the port"
     counted = DELAY_CREDIT * sum(run.library["delay_timing"][netlist.masters[inst]]["fast_ns"]
                                  for inst in path)
-    assert PORT_HOLD_NS + counted >= 2 * MARGIN, \
-        f"{counted:.4f} ns of delay leaves the port hop below twice the margin"
+    assert PORT_HOLD_NS + counted >= PORT_MARGIN_FACTOR * MARGIN, \
+        f"{counted:.4f} ns of delay leaves the port hop below the port margin"
     assert ("scan_in[0]", first) not in open_items(run), open_items(run)
     figures = run.report()["figures"]
     assert figures["hops_left_to_flow"] == 0 and figures["delay_cells"] == len(path)

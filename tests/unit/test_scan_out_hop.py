@@ -4,6 +4,8 @@ import pytest
 
 from conftest import run_tool
 
+from kupang_scan.plan_reorder import PORT_MARGIN_FACTOR
+
 from .stitched import ReorderRun, StitchedBlock
 from .test_flow_hold_repair import open_items
 from .test_reorder import MARGIN, RIGHT, ROW_A, ROW_B, config, row_of_registers, show
@@ -73,21 +75,21 @@ def check_out_hop_repaired(run):
         f"the delay cells are fed from {source}"
     counted = 0.9 * 0.95 * sum(run.library["delay_timing"][run.netlist().masters[inst]]["fast_ns"]
                                for inst in cells)
-    assert run.stitched.block.hops[-1]["hold_fast"] + counted >= 2 * MARGIN, \
-        f"{counted:.4f} ns of delay leaves the hop below twice the margin"
+    assert run.stitched.block.hops[-1]["hold_fast"] + counted >= PORT_MARGIN_FACTOR * MARGIN, \
+        f"{counted:.4f} ns of delay leaves the hop below the port margin"
     assert (LAST, PORT) not in open_items(run), open_items(run)
     assert run.report()["figures"]["scan_out_hops"] == 1
     return cells
 
 
-def test_scan_out_hop_below_twice_the_margin_gets_delay_cells(scratch):
+def test_scan_out_hop_below_the_port_margin_gets_delay_cells(scratch):
     run = reorder(scratch, out_block(0.005), config())
     cells = check_out_hop_repaired(run)
     print(f"delay cells to {PORT}: {cells}")
 
 
 def test_scan_out_hop_check_fails_where_the_hop_meets_the_margin(scratch):
-    run = reorder(scratch, out_block(0.030), config())
+    run = reorder(scratch, out_block(PORT_MARGIN_FACTOR * MARGIN + 0.005), config())
     assert run.added("ks_delay_") == {}
     with pytest.raises(AssertionError, match="no delay cell"):
         check_out_hop_repaired(run)
