@@ -102,6 +102,19 @@ spreads 14.4 ps. All three are below the baseline, which a band that held
 the variation would make unlikely, so a small systematic cost of the release
 flow on this path cannot be ruled out. What would cause it was not found.
 
+## Release run (commit 3bbd7fb)
+
+The release run of version 2.0.0, with port hops repaired to four times
+`hold_ns`, in a clean clone of 3bbd7fb whose `build/` held copies of the
+cached start, baseline and baseline sign-off (`make -k BLOCK=aes_gcm
+release-full`, table `table_3bbd7fb.md`). Every judged row passes but output
+setup at SS at `in_ready`, +317.0 ps against +322.0 ps: shift hold at FF
++7.5 ps at sign-off and over every scan hop, output hold at FF +42.5 ps, scan
+wire 6,943 um (-12.0%), register setup at SS +1.2 ps, register hold at FF
++7.5 ps, cell area +0.1%, electrical and clocks pass. This is the fourth run
+of the release flow to miss or nearly miss that row (+324.3, +319.7, +315.6
+and +317.0 ps against the baseline's +336.3 ps).
+
 ## Figures of the pass
 
 | Figure | Untuned | Current |
