@@ -111,9 +111,9 @@ release-full`, table `table_3bbd7fb.md`). Every judged row passes but output
 setup at SS at `in_ready`, +317.0 ps against +322.0 ps: shift hold at FF
 +7.5 ps at sign-off and over every scan hop, output hold at FF +42.5 ps, scan
 wire 6,943 um (-12.0%), register setup at SS +1.2 ps, register hold at FF
-+7.5 ps, cell area +0.1%, electrical and clocks pass. This is the fourth run
-of the release flow to miss or nearly miss that row (+324.3, +319.7, +315.6
-and +317.0 ps against the baseline's +336.3 ps).
++7.5 ps, cell area +0.1%, electrical and clocks pass. Four runs of the
+release flow have now given +324.3 ps (untuned, met), +319.7, +315.6 and
++317.0 ps on that row, against the baseline's +336.3 ps.
 
 ## Figures of the pass
 
