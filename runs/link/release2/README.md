@@ -1,4 +1,4 @@
-# Link controller: release flow at commit d26148c
+# Link controller: release flow for version 2.0.0
 
 `make release-full` in a clean clone of commit d26148c (version 2.0.0 with
 the scan-out buffer), with `build/` linked to the shared cache. The start
@@ -64,3 +64,37 @@ port hop open at -27.1 ps, because two delay cells (64 ps) could not bring it
 to 40 ps, where the old margin had needed only 47 ps and repaired it. Commit
 3bbd7fb gives such a hop the two cells of most delay wherever they reach
 `hold_ns`, and lists only a hop that they cannot bring that far.
+
+## Release run (commit 3bbd7fb)
+
+`make -k release-full` in a clean clone of 3bbd7fb, whose `build/` held
+copies of the cached start, baseline and baseline sign-off (release 1.0's
+keys). The release branch ran at this commit: stitch 30 s (planner 4.5 s, 16
+scan-out buffers), place 132 s, tree with the reorder pass 700 s (pass 25.1 s,
+25 delay cells), global route 652 s, route 3,249 s. The check of the hops left
+to the flow found 0 of 2,219 open. Table `table_3bbd7fb.md`, chains
+`chains_3bbd7fb.png`. `make stage-keys` prints the same keys at the later
+commits that carry only documents and tests.
+
+| Row | Baseline | Release flow | Limit | Result |
+|---|---|---|---|---|
+| Scannable registers on a chain, lengths | | 10,872 of 10,872; 16 chains of 679 or 680 | every one, within one | pass |
+| `verify`, shift bench, lockup bench | | 0 faults; 16 of 16 chains; 0 mismatches over 2 latches | pass | pass |
+| Shift hold, FF, every scan hop (routed SPEF) | | +5.3 ps, 0 hops miss | at least 0 | pass |
+| Shift hold, FF (sign-off) | -7.3 ps | +4.6 ps | at least 0 | pass |
+| Shift hold, SS and TT (sign-off, for information) | +1.2, +1.8 ps | +27.0, +14.7 ps | at least 0 | pass |
+| Shift setup, SS | +1,799.7 ps | +1,778.2 ps | at least 0 | pass |
+| Routed scan wire | 21,696 um | 19,525 um (-10.0%) | below the baseline | pass |
+| Register setup, func, SS | -13.9 ps | -6.1 ps | -27.9 ps | pass |
+| Output setup, func, SS | -125.6 ps | -73.4 ps | -198.2 ps | pass |
+| Register hold, func, FF | -2.1 ps | +4.6 ps | -6.5 ps | pass |
+| Output hold, func, FF | +45.7 ps | +47.4 ps | +44.9 ps | pass |
+| Router violations, overflow | 0, 0 | 0, 0 | 0, 0 | pass |
+| Cell area | 8,112.6 um2 | 7,948.5 um2 (-2.0%) | at most +2% | pass |
+| Equivalence, DRC deck, clocks, crossings, other sign-off checks | pass (clocks fail) | pass | pass | pass |
+| Electrical (slew) | fail, 165 pins at SS | fail, 102 pins at SS | pass | fail in both (known issue 16) |
+| Stitch stage | | 30 s | under 10 minutes | pass |
+
+The port hops that missed at d26148c are met: no scan hop is below +5.3 ps on
+the routed SPEF, and shift hold at SS, which read -13.1 ps at d26148c, is
++27.0 ps.

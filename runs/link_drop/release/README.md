@@ -130,6 +130,37 @@ on another chain, 5,898 out of order on their own). The reorder pass moved
 447 registers and added 17 delay cells, and 1,967 hops were left to the flow's
 hold repair, of which its check after the repair found 0 open.
 
+## Release run (commit 3bbd7fb)
+
+`make -k BLOCK=link_drop release-full` in a clean clone of 3bbd7fb, whose
+`build/` held copies of the drop's cached start, baseline and baseline
+sign-off; the previous SCANDEF came from the link controller's release branch
+built there at the same commit. Stitch 62 s (planner 22.0 s, 16 scan-out
+buffers), place 159 s, tree with the reorder pass 619 s (pass 29.8 s, 24 delay
+cells), global route 662 s, route 3,024 s; the check of the hops left to the
+flow found 0 of 1,966 open. Table `table_3bbd7fb.md`, chains
+`chains_3bbd7fb.png`.
+
+| Row | Baseline | Release flow | Limit | Result |
+|---|---|---|---|---|
+| Scannable registers on a chain, lengths | | 11,011 of 11,011; 16 chains of 688 or 689 | every one, within one | pass |
+| `verify`, shift bench, lockup bench | | 0 faults; 16 of 16 chains; 0 mismatches over 2 latches | pass | pass |
+| Shift hold, FF, every scan hop (routed SPEF) | | +6.2 ps, 0 hops miss | at least 0 | pass |
+| Shift hold, FF (sign-off) | -9.8 ps | +4.6 ps | at least 0 | pass |
+| Shift hold, SS and TT (for information) | -1.2, -0.9 ps | +23.6, +17.0 ps | at least 0 | pass |
+| Shift setup, SS | +1,765.4 ps | +1,769.5 ps | at least 0 | pass |
+| Routed scan wire | 21,616 um | 19,494 um (-9.8%) | below the baseline | pass |
+| Register setup, func, SS | +14.8 ps | +15.2 ps | -5.3 ps | pass |
+| Output setup, func, SS | -197.8 ps | -52.6 ps | -245.4 ps | pass |
+| Register hold, func, FF | +3.0 ps | +4.6 ps | +1.7 ps | pass |
+| Output hold, func, FF | +51.6 ps | +51.4 ps | +49.8 ps | pass |
+| Router violations, overflow | 0, 0 | 0, 0 | 0, 0 | pass |
+| Cell area | 8,155.3 um2 | 8,001.6 um2 (-1.9%) | at most +2% | pass |
+| Equivalence, DRC deck, crossings, electrical, other sign-off checks | pass | pass | pass | pass |
+| Clocks (slew at clock pins, TT) | fail, 8 pins (74.8 ps) | fail, 17 pins (77.8 ps) | pass | fail in both branches (`../baseline/clock_slew.md`) |
+| Stitch stage | | 62 s | under 10 minutes | pass |
+| Registers that changed | | 9,847 of 10,746 kept (3,949 chain, 5,898 position) after the reorder | reported | reported |
+
 ## Stage times
 
 | Stage | Baseline | Release flow |
