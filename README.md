@@ -88,53 +88,59 @@ committed files. The package version is 1.0.0.
 Release two adds the AES-GCM engine as a second test block, the link
 controller's netlist drop with `stitch --previous`, a buffer of the stitch's
 own on every scan-out port, and port hops repaired to four times the hold
-margin. The package version is 2.0.0. The release runs of all three blocks at
-commit 3bbd7fb are under way; their first try at commit d26148c, without the
-wider port margin, missed shift hold at one scan-in port hop on the link
-controller and on the drop (`runs/link/release2/README.md`), and a second at
-e67f0bd was stopped in its tree stage, because the wider margin alone left
-open a port hop that the old margin had repaired. Until the runs at 3bbd7fb
-are recorded, the figures below are those of the runs named with
-each table.
+margin. The package version is 2.0.0. The release runs of all three blocks
+ran at commit 3bbd7fb, each with `make -k release-full` (with `BLOCK=aes_gcm`
+and `BLOCK=link_drop`) in a clean clone of that commit whose `build/` held
+copies of the cached start databases, baselines and baseline sign-offs; every
+release branch, its checks, its sign-off and its table ran there. Later
+commits change documents and tests only, and `make stage-keys` prints the
+same 394 keys for the three blocks at 3bbd7fb and at the last commit. Two
+earlier tries did not become the release: at d26148c a scan-in port hop
+missed shift hold on the link controller and the drop, and at e67f0bd, with
+the wider margin alone, the pass left a port hop open in its tree stage, so
+that run was stopped (`runs/link/release2/README.md`).
+
+| Block | Judged rows met | Missed | Record |
+|---|---|---|---|
+| Link controller | 38 of 39 | electrical (slew), which its baseline fails too (known issue 16) | `runs/link/release2/` |
+| Netlist drop | start, baseline, noise band and three release runs routed and signed off on the fifth start; the release run meets every bar but clock slew at TT, which its baseline misses too, whose cause is found but whose fix would rebuild the drop's baseline and band (known issue 1) |
+| AES-GCM engine | 38 of 39 | output setup at SS at `in_ready`, +317.0 ps against +322.0 ps (known issue 2) | `runs/aes_gcm/final/` |
 
 ## Status
 
-The link controller's full-size figures come from one run of
-`make release-full` from a clean checkout of commit 9b979b9, the release commit (`runs/link/release/`). The
-start database and both branches were taken from the cache, where checkouts
-with the same stage keys had built them, and the release checkout ran the
-checks, the sign-off of both branches and the table. Limits are the baseline's
-figure in this run less the spread of the noise band (commit ebcffc5, on a
-start database that matches this one instance by instance, with the same
-branch steps).
+Limits are each baseline's figure in its run less the spread of that block's
+noise band: the link controller's (commit ebcffc5), the drop's (155966a) and
+the AES-GCM engine's (a114b3b), each on the start database that its baseline
+was built on, with the same branch steps.
 
 ### Link controller: bars of the release flow at full size
 
-This is release 1.0's run. The release flow at commit d26148c met every row
-of this table but shift hold at FF, -5.7 ps at sign-off at the hop from
-`scan_in[1]` (-13.1 ps at SS), and failed the electrical check in both
-branches as before (`runs/link/release2/README.md`).
-
+From the release run at 3bbd7fb (`runs/link/release2/table_3bbd7fb.md`).
 
 | Bar | Baseline | Release flow | Limit | Result |
 |---|---|---|---|---|
 | Every scannable register on a chain | | 10,872 of 10,872, 34 left off with reasons (18 without a scan twin, 16 dont-touch) | every one | met |
 | Chain lengths within one flop | | 16 chains of 679 or 680 | within one | met |
-| Chains traced on the routed netlist | | `verify`: 0 faults, 12 of 12 checks (synchronizer runs whole, the segment in order) | 0 faults | met |
+| Chains traced on the routed netlist | | `verify`: 0 faults, 12 of 12 checks | 0 faults | met |
 | Known pattern shifted through the routed netlist | | shift bench in Icarus: 16 of 16 chains | every chain | met |
-| Shift hold at FF (sign-off) | -7.3 ps | +3.5 ps | at least 0 | met |
-| Shift hold at FF, every scan hop with the routed SPEF | | `verify --timing`: +3.5 ps, 0 hops miss | at least 0 | met |
-| Shift setup at SS (sign-off) | +1,799.7 ps | +1,788.6 ps | at least 0 | met |
-| Routed scan wire, lockup latches included | 21,696.1 um | 19,485.5 um (-10.2%) | below the baseline | met |
-| Register setup, func, SS | -13.9 ps | -7.8 ps | -27.9 ps | met |
-| Output setup, func, SS | -125.6 ps | -44.3 ps | -198.2 ps | met |
-| Register hold, func, FF | -2.1 ps | +5.4 ps | -6.5 ps | met |
+| Shift hold at FF (sign-off) | -7.3 ps | +4.6 ps (+27.0 ps at SS) | at least 0 | met |
+| Shift hold at FF, every scan hop with the routed SPEF | | `verify --timing`: +5.3 ps, 0 hops miss | at least 0 | met |
+| Shift setup at SS (sign-off) | +1,799.7 ps | +1,778.2 ps | at least 0 | met |
+| Routed scan wire, lockup latches included | 21,696 um | 19,525 um (-10.0%) | below the baseline | met |
+| Register setup, func, SS | -13.9 ps | -6.1 ps | -27.9 ps | met |
+| Output setup, func, SS | -125.6 ps | -73.4 ps | -198.2 ps | met |
+| Register hold, func, FF | -2.1 ps | +4.6 ps | -6.5 ps | met |
+| Output hold, func, FF | +45.7 ps | +47.4 ps | +44.9 ps | met |
 | Router violations (DRC count), global-route overflow | 0, 0 | 0, 0 | 0, 0 | met |
-| Cell area, read as growth | 8,112.6 um2 | 7,940.2 um2 (-2.1%) | at most +2% | met |
+| Cell area, read as growth | 8,112.6 um2 | 7,948.5 um2 (-2.0%) | at most +2% | met |
 | Logic with scan off equal to the unstitched netlist | pass | pass (sign-off `equiv`) | pass | met |
 | Lockup latches drive only scan inputs | | `verify` pass and `lockup-bench` 0 mismatches, 2 latches | pass | met |
 | DRC deck, clocks, crossings, grid, placement, routing | pass (clocks fail) | pass | pass | met |
-| Electrical (slew) | fail, 165 pins at SS | fail, 17 pins at SS, 33 at FF | pass | missed (known issue 16) |
+| Stitch time | | 30 s stage, 4.5 s planning; reorder pass 25.1 s | under 10 minutes | met |
+| Electrical (slew) | fail, 165 pins at SS | fail, 102 pins at SS | pass | missed (known issue 16) |
+
+Release 1.0's run of the same target is in `runs/link/release/` (commit
+9b979b9).
 
 ### AES-GCM engine
 
@@ -179,6 +185,16 @@ d26148c, with the scan-out buffer, met every row but the same one, at
 routed loads of functional nets along the whole path, about 1 ps of it in the
 register's scan load (`runs/aes_gcm/final/README.md`).
 
+The release run at 3bbd7fb (`runs/aes_gcm/final/table_3bbd7fb.md`) meets 38
+of 39 judged rows: shift hold at FF +7.5 ps at sign-off and over every scan
+hop, shift setup at SS met, scan wire 6,943 um against 7,891 um (-12.0%),
+register setup at SS +1.2 ps (limit -18.1 ps), register hold at FF +7.5 ps
+(limit +5.7 ps), output hold at FF +42.5 ps (limit +31.8 ps), router
+violations and overflow 0, cell area +0.1%, equivalence, lockup latch
+(1, `verify` and `lockup-bench`), electrical, clocks and the other sign-off
+checks pass, stitch stage 14 s. It misses output setup at SS at `in_ready`,
++317.0 ps against +322.0 ps (known issue 2).
+
 ### Netlist drop
 
 The drop (`doc/link_controller.rst`, "Netlist drop") adds a write stage on the
@@ -188,39 +204,40 @@ anew. Four starts failed at routing or before it; the fifth
 (`runs/link_drop/start/`, commit 7ad525c) holds global placement back from
 the transmit FIFO's corner with a blockage that is removed after global
 placement (`runs/link_drop/baseline/README.md`). On it the baseline, three
-reruns for the noise band (`runs/link_drop/noise/`, table at 155966a) and two
-runs of the release flow with `stitch --previous` were routed with 0
+reruns for the noise band (`runs/link_drop/noise/`, table at 155966a) and
+three runs of the release flow with `stitch --previous` were routed with 0
 violations and signed off with the drop's own limits
 (`runs/link_drop/release/`). The first release run (commit 6260955, tool of
 3206fe0) missed functional and shift hold at an SRAM write-data pin behind a
-scan-out hop's repair buffer; the scan-out buffer mended it. The table below
-is the second run, `make -k BLOCK=link_drop release-full` at commit d26148c.
+scan-out hop's repair buffer, which the scan-out buffer mended; the second
+(d26148c) missed shift hold at one scan-in port hop. The table below is the
+release run at 3bbd7fb (`runs/link_drop/release/table_3bbd7fb.md`).
 
 | Bar | Baseline | Release flow | Limit | Result |
 |---|---|---|---|---|
 | Every scannable register on a chain, lengths | | 11,011 of 11,011; 16 chains of 688 or 689 | every one, within one | met |
-| Chains traced and shifted on the routed netlist | | `verify` structure 0 faults; shift bench 16 of 16 | every chain | met |
-| Shift hold at FF, every scan hop (routed SPEF) | | -1.3 ps at the hop from `scan_in[1]`, 1 hop misses | at least 0 | missed (known issue 1) |
-| Shift hold at FF (sign-off, every path) | -9.8 ps | -0.8 ps, the same hop | at least 0 | missed (known issue 1) |
-| Shift setup at SS (sign-off) | +1,765.4 ps | +1,769.4 ps | at least 0 | met |
-| Routed scan wire | 21,616 um | 19,550 um (-9.6%) | below the baseline | met |
-| Register setup, func, SS | +14.8 ps | +3.3 ps | -5.3 ps | met |
-| Output setup, func, SS | -197.8 ps | -134.2 ps | -245.4 ps | met |
-| Register hold, func, FF | +3.0 ps | +4.0 ps | +1.7 ps | met |
-| Output hold, func, FF | +51.6 ps | +52.3 ps | +49.8 ps | met |
+| Chains traced and shifted on the routed netlist | | `verify` 0 faults; shift bench 16 of 16 | every chain | met |
+| Shift hold at FF, every scan hop (routed SPEF) | | +6.2 ps, 0 hops miss | at least 0 | met |
+| Shift hold at FF (sign-off, every path) | -9.8 ps | +4.6 ps (+23.6 ps at SS) | at least 0 | met |
+| Shift setup at SS (sign-off) | +1,765.4 ps | +1,769.5 ps | at least 0 | met |
+| Routed scan wire | 21,616 um | 19,494 um (-9.8%) | below the baseline | met |
+| Register setup, func, SS | +14.8 ps | +15.2 ps | -5.3 ps | met |
+| Output setup, func, SS | -197.8 ps | -52.6 ps | -245.4 ps | met |
+| Register hold, func, FF | +3.0 ps | +4.6 ps | +1.7 ps | met |
+| Output hold, func, FF | +51.6 ps | +51.4 ps | +49.8 ps | met |
 | Router violations, global-route overflow | 0, 0 | 0, 0 | 0, 0 | met |
-| Cell area | 8,155.3 um2 | 8,005.3 um2 (-1.8%) | at most +2% | met |
+| Cell area | 8,155.3 um2 | 8,001.6 um2 (-1.9%) | at most +2% | met |
 | Equivalence with scan off, DRC deck, crossings, electrical | pass | pass | pass | met |
-| Clocks (slew at clock pins, TT) | fail, 8 pins (74.8 ps) | fail, 17 pins (85.3 ps) | pass | missed in both branches (known issue 1) |
 | Lockup latches drive only scan inputs | | 2 latches, `verify` and `lockup-bench` pass | pass | met |
-| Stitch time | | 84 s stage, 23.6 s planning, beside three other flows | under 10 minutes | met |
+| Clocks (slew at clock pins, TT) | fail, 8 pins (74.8 ps) | fail, 17 pins (77.8 ps) | pass | missed in both branches (known issue 1) |
+| Stitch time | | 62 s stage, 22.0 s planning | under 10 minutes | met |
 | Registers that changed | | 9,847 of 10,746 kept (3,949 chain, 5,898 position) after the reorder | reported | reported |
 
 ### Met beside the bars
 
 | Item | Evidence |
 |---|---|
-| `make test` passes from a clean clone with an empty home folder | commit 0aa7f2c, 1,464 s on all 15 cores beside two full-size detailed routes (load average 3 to 17): unit and developer tests (with `tests/aes_dev`), `make link-ci` with the reorder pass and the check of the left hops, planted faults F2, F4, F6, F7, F8 and F9 caught (`runs/ci/README.md`, run 20; run 19 at 3206fe0 took 2,234 s beside three routes). The time on an idle machine at this commit was not measured (known issue 22) |
+| `make test` passes from a clean clone with an empty home folder | commit 80380bb, 1,135 s on all 15 cores, with the full-size runs of the release finished or in their sign-off (load average 10 to 1): unit and developer tests 536 s, `make link-ci` 505 s, planted faults F2, F4, F6, F7, F8 and F9 caught in 792 s (`runs/ci/README.md`, run 23). Run 22 at 3bbd7fb failed on a unit test that still took a scan-out hop at 30 ps as met, which 80380bb moved to the new port margin; CI on an idle machine was not measured (known issue 22) |
 | Stitch pass under 10 minutes at full size | the release run's stitch stage took 50 s for 49,933 instances, load and legalization included; the reorder pass planned in 49 s |
 | Full-size noise band | three baseline reruns with rotated chains and their own router seeds, signed off and tabulated by `make link-noise` (`runs/link/noise/README.md`, commit ebcffc5) |
 | Cause of the reorder pass's scan wire found and fixed | `runs/link/reorder/scan_wire_cause.md`: the pass's own delay cells cost 3.4 um of detour per hop against 1.1 um for the flow's hold buffers; `--flow-hold-repair` leaves hops within one clock to the flow |
@@ -243,18 +260,17 @@ is the second run, `make -k BLOCK=link_drop release-full` at commit d26148c.
 
 | Item | State |
 |---|---|
-| Link controller's electrical check | slew over 320 ps at cloned cells in both release branches (known issue 16); the fix runs in the AES-GCM engine's branches, where the check passes |
+| Link controller's electrical check | slew over 320 ps at cloned cells in both release branches of release 1.0 and 2.0 (known issue 16); the fix runs in the AES-GCM engine's and the drop's branches, where the check passes |
 | Scan wire on the reduced block | 1,812 um against the baseline's 1,713 um (+5.8%, empty-cache build at d0c1d47, `runs/link/release/empty_cache_j2.md`); the bar is judged at full size (known issue 17) |
-| AES-GCM engine, output setup at SS | missed at a functional port by 2.3 ps and then 6.4 ps in two runs with the current tool, met by the untuned run; output hold at FF, missed by the untuned run, is met (known issue 2) |
-| Netlist drop | start, baseline, noise band and two release runs routed and signed off on the fifth start; the second run misses shift hold at one scan-in port hop by 1.3 ps, and both branches miss clock slew at TT, whose cause is found but whose fix would rebuild the drop's baseline and band (known issue 1) |
-| Release 2.0 | the release targets of the three blocks at commit 3bbd7fb, from a clean checkout sharing the cache, are under way; the runs at d26148c missed a port hop on two blocks |
+| AES-GCM engine, output setup at SS | missed at a functional port by 2.3, 6.4 and 5.0 ps in three runs with the current tool, met by the untuned run; output hold at FF, missed by the untuned run, is met (known issue 2) |
+| Netlist drop | start, baseline, noise band and three release runs routed and signed off on the fifth start; the release run meets every bar but clock slew at TT, which its baseline misses too, whose cause is found but whose fix would rebuild the drop's baseline and band (known issue 1) |
 | `make -j2` from an empty cache | shown at the reduced size in a clean clone (`runs/link/release/empty_cache_j2.md`, 924 s, every stage ran); not rerun at full size |
 
 ## Known issues
 
 Each item is open, with its reason. Run records are in `runs/`.
 
-1. **The netlist drop misses shift hold at one port hop and sign-off's clock slew.** Four starts
+1. **The netlist drop misses sign-off's clock slew in both branches.** Four starts
    failed (`runs/link_drop/baseline/README.md`). Sized by utilization, the
    drop's core moved every SRAM 0.49 um against the released grid and rows,
    and detailed routing found no path to two SRAMs' pins (DRT-0255). Wider
@@ -265,7 +281,7 @@ Each item is open, with its reason. Run records are in `runs/`.
    after the stock chains' hold repair, and the baseline's global routing
    overflowed there (3,745) while a rerun routed. The fifth start holds
    global placement back from that corner with a blockage of 75% density,
-   removed after global placement. On it the baseline, three reruns and two
+   removed after global placement. On it the baseline, three reruns and three
    release runs routed with 0 violations (`runs/link_drop/release/README.md`,
    `runs/link_drop/noise/README.md`), but:
    - The first release run missed hold at FF by 17.6 ps on a functional path
@@ -276,17 +292,17 @@ Each item is open, with its reason. Run records are in `runs/`.
      hold repair saw the path as met. With the scan-out buffer of the stitch
      the second run meets it at +4.0 ps, and the flow's hold cell is back on
      that register's output.
-   - The second run misses shift hold at the hop from `scan_in[1]` to chain
+   - The second run missed shift hold at the hop from `scan_in[1]` to chain
      1's first register, about 115 um away: +18.9 ps in the tree stage, a
      delay cell added to reach twice `hold_ns`, -1.3 ps on the routed SPEF
      (-0.8 ps at sign-off). The link controller missed at the same port in
      its run at the same commit. Commit 3bbd7fb repairs port hops to four
      times `hold_ns`, or with the two largest delay cells where those reach
-     `hold_ns` only; its run on the drop is under way. Three attempts: the
-     first run (SRAM path), the scan-out buffer (port hop) and the wider
-     port margin.
+     `hold_ns` only, and the release run at 3bbd7fb meets shift hold at
+     +4.6 ps at sign-off and +6.2 ps over every scan hop.
    - Both branches fail sign-off's clock slew at TT (74.8 ps at 8 pins in the
-     baseline, 85.3 ps at 17 in the second release run, against 60 ps). The
+     baseline, 85.3 and 77.8 ps at 17 pins in the last two release runs,
+     against 60 ps). The
      flow's hook after the tree hangs each SRAM clock pin on the nearest
      register leaf, and two SRAM pins of 25 fF each on one BUFx12 leaf push
      its far sinks over the limit; two of the three noise reruns put them on
@@ -305,14 +321,14 @@ Each item is open, with its reason. Run records are in `runs/`.
    `stitch --previous` takes the plain stitch on the drop, because the drop
    is placed anew and the kept chains cost 14.1% more; matched to the ports
    of the previous chains it keeps 6,799 kept registers on their chain, and
-   9,847 of 10,746 still count as changed after the reorder (3,945 chain,
-   5,902 position). Synthesis renames 126 of the 144 falling-edge capture
+   9,847 of 10,746 still count as changed after the reorder (3,949 chain,
+   5,898 position, in the release run at 3bbd7fb). Synthesis renames 126 of the 144 falling-edge capture
    registers of `u_deskew` in the drop, which the pass sees as dropped and
    new.
 2. **The AES-GCM engine misses one functional row by 2.3 to 6.4 ps.** With
    the current tool, output setup at SS at `in_ready` (from
-   `u_ghash.busy_q_reg`) is +319.7 ps, and +315.6 ps in a third run at
-   d26148c, against a limit of +322.0 ps. That
+   `u_ghash.busy_q_reg`) is +317.0 ps in the release run at 3bbd7fb, and
+   +319.7 and +315.6 ps in two earlier runs, against a limit of +322.0 ps. That
    register's scan hop is 1.2 um long against the baseline's 3.7 um, and the
    untuned run with the same chain order met the row at +324.3 ps, so the
    cause is the routing of a functional path whose run-to-run variation the
@@ -348,7 +364,12 @@ Each item is open, with its reason. Run records are in `runs/`.
    ports from each clock's mean arrival, which moves after routing. Two
    scan-in hops of chain 1, about 115 um from their port, routed 21 and 28 ps
    below their tree-stage figures at d26148c; the margin is now four times
-   `hold_ns` (40 ps). At SS the link controller's hop read -13.1 ps against
+   `hold_ns` (40 ps), or the two largest delay cells where those reach
+   `hold_ns` only, and the release runs met every port hop with it. On the
+   AES-GCM engine the tree stage read a scan-in hop at -129.2 ps, which two
+   delay cells cannot mend, so the pass listed it, yet it routed above zero
+   (every scan hop +7.5 ps). What mended it after the pass was not traced,
+   so the pass's port figures can be wrong in both directions. At SS the link controller's hop read -13.1 ps against
    -5.7 ps at FF, and the pass predicts the fast corner alone. The search
    does not weigh scan-out misses, and some port-hop rules are tested only on
    forced cases.
@@ -359,10 +380,10 @@ Each item is open, with its reason. Run records are in `runs/`.
    Delay cells are sized from Liberty tables and not by the timer, the pass
    inside a flow session builds its library from the fast corner alone, and
    the search weighs only the eight nearest registers of each domain.
-6. **The link controller's bar table is release 1.0's.** Its release branch
-   ran again at d26148c and missed shift hold at one port hop
-   (`runs/link/release2/README.md`); the run at 3bbd7fb is under way. Its
-   start, baseline and noise band keys are those of release 1.0.
+6. **The link controller's baseline and noise band are release 1.0's.** Its
+   start, baseline and noise band keys are those of release 1.0, and the
+   baseline was rebuilt from its cached placement this session because the
+   cache had lost its later stages; the release branch ran at 3bbd7fb.
 7. **Some of the tool's options are still awkward.** `shift-bench` and
    `lockup-bench` need `flow/simlib.py` beside the package unless
    `--cell-models` is given. `verify --timing` has no `--wire-rc`, so without

@@ -30,6 +30,29 @@ HOME=$(mktemp -d) CI=true CI_CORES=6 bash .ci/run
 the planted faults. Give `CI_CORES=6` on a machine that full-size runs share.
 Runs 1 to 8 ran the parts one after another with six cores for the flow.
 
+## Run 23 (commit 80380bb)
+
+The same command without `CI_CORES` at the release's last code commit, whose
+code is that of 3bbd7fb and whose tests judge port hops against the new
+margin. The release's full-size branches were in their last stages and
+sign-off at the start (load average 10, and 1 at the end).
+
+| Part | Time | Result |
+|---|---|---|
+| unit and developer tests | 536 s | passed |
+| `make link-ci` | 505 s | passed |
+| planted faults | 792 s | passed, F2, F4, F6, F7, F8 and F9 caught |
+| `make test` | 1,135 s | passed |
+
+## Run 22 (commit 3bbd7fb)
+
+The same command beside the release's full-size routes (load average 13 to
+16). It failed: `tests/unit/test_scan_out_hop.py` took a scan-out hop at
+30 ps as met, which is below the new port margin of 40 ps, so the pass gave
+it delay cells; the planted faults then failed on the same test in their
+clean copy. `make link-ci` passed in 501 s. Commit 80380bb moved that test and
+`tests/unit/test_flow_hold_repair.py` to the port margin.
+
 ## Run 21 (commit 816d3b0)
 
 The same command without `CI_CORES`, with the scan-out buffer in the stitch,
