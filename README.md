@@ -103,7 +103,7 @@ that run was stopped (`runs/link/release2/README.md`).
 | Block | Judged rows met | Missed | Record |
 |---|---|---|---|
 | Link controller | 38 of 39 | electrical (slew), which its baseline fails too (known issue 16) | `runs/link/release2/` |
-| Netlist drop | start, baseline, noise band and three release runs routed and signed off on the fifth start; the release run meets every bar but clock slew at TT, which its baseline misses too, whose cause is found but whose fix would rebuild the drop's baseline and band (known issue 1) |
+| Netlist drop | 38 of 39 | clocks (slew at 17 clock pins at TT), which its baseline fails too (known issue 1) | `runs/link_drop/release/` |
 | AES-GCM engine | 38 of 39 | output setup at SS at `in_ready`, +317.0 ps against +322.0 ps (known issue 2) | `runs/aes_gcm/final/` |
 
 ## Status
