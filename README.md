@@ -237,7 +237,7 @@ release run at 3bbd7fb (`runs/link_drop/release/table_3bbd7fb.md`).
 
 | Item | Evidence |
 |---|---|
-| `make test` passes from a clean clone with an empty home folder | commit 80380bb, 1,135 s on all 15 cores, with the full-size runs of the release finished or in their sign-off (load average 10 to 1): unit and developer tests 536 s, `make link-ci` 505 s, planted faults F2, F4, F6, F7, F8 and F9 caught in 792 s (`runs/ci/README.md`, run 23). Run 22 at 3bbd7fb failed on a unit test that still took a scan-out hop at 30 ps as met, which 80380bb moved to the new port margin; CI on an idle machine was not measured (known issue 22) |
+| `make test` passes from a clean clone with an empty home folder | 1,203 s on an idle machine at commit f5513ee (code and tests of 80380bb), all 15 cores: unit and developer tests 575 s, `make link-ci` 474 s, planted faults F2, F4, F6, F7, F8 and F9 caught in 848 s (`runs/ci/README.md`, run 24); run 23 at 80380bb took 1,135 s as the release runs ended. Run 22 at 3bbd7fb failed on a unit test that still took a scan-out hop at 30 ps as met, which 80380bb moved to the new port margin |
 | Stitch pass under 10 minutes at full size | the release run's stitch stage took 50 s for 49,933 instances, load and legalization included; the reorder pass planned in 49 s |
 | Full-size noise band | three baseline reruns with rotated chains and their own router seeds, signed off and tabulated by `make link-noise` (`runs/link/noise/README.md`, commit ebcffc5) |
 | Cause of the reorder pass's scan wire found and fixed | `runs/link/reorder/scan_wire_cause.md`: the pass's own delay cells cost 3.4 um of detour per hop against 1.1 um for the flow's hold buffers; `--flow-hold-repair` leaves hops within one clock to the flow |
@@ -493,17 +493,16 @@ Each item is open, with its reason. Run records are in `runs/`.
 21. **The nearest-neighbour grid degrades on collinear registers.** A plain
     stitch of 100 registers in one row took 100 s in the planner
     (`kupang_scan/geometry.py`); blocks placed by the flow have not shown it.
-22. **CI's time is close to twenty minutes, and was not measured idle at
-    the last commit.** Runs 16 and 17 took 1,131 and 1,154 s, run 15 took
-    1,280 s beside three full-size branches, run 19 (commit 3206fe0)
-    2,234 s beside three full-size detailed routes, and run 20 (commit
-    0aa7f2c) 1,464 s beside two. The
-    planted faults are the longest part, because each fault that the unit
-    tests catch late reruns most of them (`runs/ci/README.md`). The reduced AES-GCM engine, about 20,000
-    cells, is not in CI. Its start alone took 3 minutes 20 seconds, and its
-    branches were not run, so what it would add to CI was not measured; the
-    full-size branches took about 40 to 60 minutes each on a shared machine,
-    against the reduced link controller's 10 minutes in CI.
+22. **CI takes twenty minutes.** Run 24 took 1,203 s on an idle machine,
+    runs 22 and 23 about the same beside the end of the release runs, and
+    runs beside full-size detailed routes took up to 2,234 s. The planted
+    faults are the longest part, because each fault that the unit tests
+    catch late reruns most of them (`runs/ci/README.md`). The reduced
+    AES-GCM engine, about 20,000 cells, is not in CI. Its start alone took 3
+    minutes 20 seconds, and its branches were not run, so what it would add
+    to CI was not measured; the full-size branches took about 40 to 60
+    minutes each on a shared machine, against the reduced link controller's
+    10 minutes in CI.
 23. **The row capacity check is a count, not a placement.** A register that
     the flow placed in a 2 um strip of rows between two SRAM halos stopped
     the stitch on the drop's third start, because the check borrowed room

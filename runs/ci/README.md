@@ -30,6 +30,19 @@ HOME=$(mktemp -d) CI=true CI_CORES=6 bash .ci/run
 the planted faults. Give `CI_CORES=6` on a machine that full-size runs share.
 Runs 1 to 8 ran the parts one after another with six cores for the flow.
 
+## Run 24 (commit f5513ee)
+
+The same command without `CI_CORES` on an idle machine (load average 0.1 at
+the start, 1.0 at the end), at a commit whose code and tests are those of
+80380bb.
+
+| Part | Time | Result |
+|---|---|---|
+| unit and developer tests | 575 s | passed |
+| `make link-ci` | 474 s | passed |
+| planted faults | 848 s | passed, F2, F4, F6, F7, F8 and F9 caught |
+| `make test` | 1,203 s | passed |
+
 ## Run 23 (commit 80380bb)
 
 The same command without `CI_CORES` at the release's last code commit, whose
