@@ -582,8 +582,10 @@ parasitics from placement with the platform's wire RC, which it finds under
 The pass times the hop from each scan-in port to the first register, every
 hop along the chain, and the hop from the last cell into the scan-out port,
 where the shift SDC gives the port an output delay. A miss at either port is
-repaired to twice ``[margins] hold_ns``, because no repair after the pass
-sees it. The delay cells of the scan-out hop go beside the last register and
+repaired to four times ``[margins] hold_ns``, because no repair after the pass
+sees it and a port hop's slack moves most after routing. Where two delay cells
+fall short of that but still reach ``hold_ns``, the hop gets the two cells of
+most delay. The delay cells of the scan-out hop go beside the last register and
 drive the port's buffers, or the port itself where it has none. A scan-out
 port without buffers whose net carries the port's own name must keep that
 net, so its hop is listed instead of repaired.
@@ -1632,7 +1634,7 @@ known issues. These are the ones that a block owner meets first.
   default delay cells are ``HB1xp67`` to ``HB4xp67`` and ``BUFx2``.
 - The stitch leaves shift hold at the scan-in ports to the flow, whose own
   SDC may not time those hops against the register's clock. The reorder pass
-  times and repairs them, to twice ``hold_ns``.
+  times and repairs them, to four times ``hold_ns``.
 - The reorder pass sizes delay cells from the Liberty tables, not with the
   timer, and places them only within 10 um of the capturing register. A hop
   without room there is left to the flow's hold repair.

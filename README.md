@@ -67,7 +67,7 @@ share a cache (`make stage-keys` prints every key).
 | `make model` | the Murphi models of the link controller's replay rules (needs Debian's `rumur`) |
 | `make BLOCK=NAME TARGET` | the same targets on another test block, whose file `tests/cases/*/NAME.block.mk` names its sources, settings and build folder (`build/NAME/`): `aes_gcm` is the AES-GCM engine, `link_drop` the link controller after the netlist drop, whose stitch keeps the chains of the released block's reorder tree stage (`stitch --previous`, built first by the link controller's own make) |
 | `make BLOCK=NAME noise-full` | the noise band of another block: its baseline and three reruns, signed off and tabulated |
-| `make ... KUPANG_RELEASE=COMMIT TARGET` | the stitch and the reorder with the tool as it was at that commit, unpacked under `build/`, while the checks and sign-off stay the checkout's (`KUPANG_RELEASE=9b979b9` is release 1.0) |
+| `make ... KUPANG_RELEASE=COMMIT TARGET` | the stitch and the reorder with the tool as it was at that commit, unpacked under `build/`, while the checks and sign-off stay the checkout's (`KUPANG_RELEASE=9b979b9` is release 1.0, `3bbd7fb` release 2.0) |
 
 Results go to `build/`, which may be a link to a cache folder. The records of
 the runs that decided something are in `runs/`. A full-size branch takes two
