@@ -42,7 +42,7 @@ BRANCH_HOOKS := $(sort $(wildcard $(LINK_ROOT)/flow/common_*.tcl))
 BRANCH_FILES_cts = $(filter %_cts.tcl,$(BRANCH_HOOKS)) $(LINK_ROOT)/flow/branch_post_cts.tcl \
   $(LINK_ROOT)/flow/branch_repair.tcl \
   $(LINK_ROOT)/tests/cases/link/sdc/flow.sdc
-BRANCH_FILES_grt = $(filter %route.tcl %grt.tcl,$(BRANCH_HOOKS))
+BRANCH_FILES_grt = $(filter %route.tcl %grt.tcl,$(BRANCH_HOOKS)) $(LINK_ROOT)/flow/slew_repair.tcl
 BRANCH_FILES_final = $(filter %final_report.tcl,$(BRANCH_HOOKS))
 BRANCH_FILES_place = $(LINK_ROOT)/flow/branch_pre_resize.tcl \
   $(filter-out $(BRANCH_FILES_cts) $(BRANCH_FILES_grt) $(BRANCH_FILES_final),$(BRANCH_HOOKS))

@@ -21,3 +21,6 @@ export CORE_UTILIZATION = 55
 export MACRO_PLACE_HALO = 4 2
 export MACRO_ROWS_HALO_X = 4
 export LINK_MACRO_CHANNEL = 12
+
+# Repair slew again after timing repair at global routing
+export POST_GLOBAL_ROUTE_TCL = $(LINK_ROOT)/flow/slew_repair.tcl
