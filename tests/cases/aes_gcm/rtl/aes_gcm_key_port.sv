@@ -21,6 +21,7 @@ module aes_gcm_key_port #(
 
   localparam int WORDS = KEY_BITS / 32;
 
+  logic [KEY_BITS-1:0] write_q;
   logic [KEY_BITS-1:0] key_q;
   logic                loaded_q;
   logic                sent_q;
@@ -37,13 +38,26 @@ module aes_gcm_key_port #(
   assign key_ready = !reset && !link_reset && !pending && !send_due;
   assign accept    = key_valid && key_ready;
 
-  // Write the key a word at a time
+  // Write the key a word at a time, and copy it whole at the commit
+  // Only the committed copy is offered, so words written after a commit never
+  // reach the core, not even when a hand-over reset offers the copy again.
   for (genvar w = 0; w < WORDS; w++) begin : g_word
+    logic [31:0] word;
+
+    assign word = key_index == w ? key_data : write_q[KEY_BITS-1-32*w -: 32];
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        write_q[KEY_BITS-1-32*w -: 32] <= '0;
+      else if (accept)
+        write_q[KEY_BITS-1-32*w -: 32] <= word;
+    end
+
     always_ff @(posedge clk) begin
       if (reset)
         key_q[KEY_BITS-1-32*w -: 32] <= '0;
-      else if (accept && key_index == w)
-        key_q[KEY_BITS-1-32*w -: 32] <= key_data;
+      else if (accept && key_last)
+        key_q[KEY_BITS-1-32*w -: 32] <= word;
     end
   end
 

@@ -58,9 +58,15 @@ module aes_gcm_top #(
   aes_gcm_reset_sync u_core_reset (.clk(clk),     .reset_in_n(rst_n),     .test_mode(test_mode), .reset_out(core_reset));
   aes_gcm_reset_sync u_key_reset  (.clk(key_clk), .reset_in_n(key_rst_n), .test_mode(test_mode), .reset_out(key_reset));
 
-  // The hand-over restarts on both sides when either domain is reset
-  aes_gcm_reset_sync u_link_core_reset (.clk(clk),     .reset_in_n(rst_n && key_rst_n), .test_mode(test_mode), .reset_out(link_core_reset));
-  aes_gcm_reset_sync u_link_key_reset  (.clk(key_clk), .reset_in_n(rst_n && key_rst_n), .test_mode(test_mode), .reset_out(link_key_reset));
+  // Hand-over reset: the core reads the crossing, so it leads
+  aes_gcm_crossing_reset u_link_reset (
+    .clk_lead     (clk),
+    .clk_follow   (key_clk),
+    .reset_in_n   (rst_n && key_rst_n),
+    .test_mode    (test_mode),
+    .lead_reset   (link_core_reset),
+    .follow_reset (link_key_reset)
+  );
 
   // Key port
   logic [KEY_BITS-1:0] key_value;
@@ -87,7 +93,9 @@ module aes_gcm_top #(
   state_t state_q;
   logic   key_offered, take;
 
-  assign key_offered = !link_core_reset && request_sync != acknowledge_q;
+  // The hand-over reset asserts one edge after the core reset, so the core must
+  // not take a key in that edge either.
+  assign key_offered = !core_reset && !link_core_reset && request_sync != acknowledge_q;
   assign take        = key_offered && (state_q == NO_KEY || state_q == IDLE);
 
   always_ff @(posedge clk) begin

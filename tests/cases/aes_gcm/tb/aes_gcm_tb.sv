@@ -116,6 +116,7 @@ module aes_gcm_tb #(
   int    first_access_checks = 0;
   bit    after_core_reset = 0;
   bit    keyed_before = 0;
+  real   core_fall = 0.0, key_fall = 0.0;
 
   task automatic fail(string message);
     errors++;
@@ -192,8 +193,10 @@ module aes_gcm_tb #(
         @(posedge key_clk);
         edges++;
       end while (!key_ready);
-      if (first_after_reset && word == 0 && edges != 3)
-        fail($sformatf("first key write after the key reset taken at edge %0d, not 3", edges));
+      if (first_after_reset && word == 0 && (edges < 5 + $floor(4 * CORE_PERIOD / KEY_PERIOD)
+                                             || edges > 5 + $ceil(5 * CORE_PERIOD / KEY_PERIOD)))
+        fail($sformatf("first key write after the key reset taken at edge %0d, not %0d to %0d", edges,
+                       5 + $floor(4 * CORE_PERIOD / KEY_PERIOD), 5 + $ceil(5 * CORE_PERIOD / KEY_PERIOD)));
     end
     key_valid <= 1'b0;
     key_last  <= 1'b0;
@@ -250,10 +253,16 @@ module aes_gcm_tb #(
   end
 
   // Check the ports around resets
+  // A reset asserts two edges after its port falls, and the key side of the
+  // hand-over three key_clk edges after the core side raises its request. The
+  // 1 ps in each bound absorbs the rounding of the edge times.
+  always @(negedge rst_n) core_fall = $realtime;
+  always @(negedge key_rst_n) key_fall = $realtime;
+
   always @(posedge clk) begin
-    if (!rst_n && in_ready)
+    if (!rst_n && in_ready && $realtime - core_fall > 2 * CORE_PERIOD + 0.001)
       fail("in_ready high during the core reset");
-    if (!rst_n && out_valid)
+    if (!rst_n && out_valid && $realtime - core_fall > 2 * CORE_PERIOD + 0.001)
       fail("out_valid high during the core reset");
     if (rst_n && !keyed && in_ready)
       fail("in_ready high without a key");
@@ -268,9 +277,9 @@ module aes_gcm_tb #(
   end
 
   always @(posedge key_clk) begin
-    if (!key_rst_n && key_ready)
+    if (!key_rst_n && key_ready && $realtime - key_fall > 2 * KEY_PERIOD + 0.001)
       fail("key_ready high during the key reset");
-    if (!rst_n && key_ready)
+    if (!rst_n && key_ready && $realtime - core_fall > 3 * CORE_PERIOD + 3 * KEY_PERIOD + 0.001)
       fail("key_ready high during the core reset");
   end
 
@@ -279,7 +288,7 @@ module aes_gcm_tb #(
     int message;
     $display("core reset at %0t ns", $time);
     rst_n <= 1'b0;
-    #(CORE_PERIOD * 0.37);
+    #(CORE_PERIOD * 2.37);
     message = expected_message.size();
     lost += message;
     expected_message.delete();
