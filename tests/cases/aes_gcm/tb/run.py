@@ -49,7 +49,7 @@ MUTANTS = [
     ("key_port_open_in_core_reset", "aes_gcm_key_port.sv",
      "assign key_ready = !reset && !link_reset && !pending && !send_due;",
      "assign key_ready = !reset && !pending && !send_due;",
-     ["reset_core"]),
+     ["reset_core", "reset_key"]),
 ]
 
 
@@ -145,6 +145,45 @@ def check_bad_parameters(out_dir, params):
     return False
 
 
+def run_crossing_reset(out_dir, seed, timeout):
+    """Run the crossing-reset unit bench, which must pass on the handshake and
+    fail on two independent synchronizers."""
+    results = []
+    sources = [str(CASE / "rtl" / name) for name in
+               ("aes_gcm_crossing_reset.sv", "aes_gcm_reset_sync.sv", "aes_gcm_sync.sv")]
+    sources.append(str(CASE / "tb" / "aes_gcm_crossing_reset_tb.sv"))
+    for name, two_syncs in (("crossing_reset", 0), ("crossing_reset_two_syncs", 1)):
+        binary = out_dir / f"{name}.vvp"
+        command = ["iverilog", "-g2012", "-o", str(binary), "-s", "aes_gcm_crossing_reset_tb",
+                   "-P", f"aes_gcm_crossing_reset_tb.TWO_SYNCS={two_syncs}"] + sources
+        result = subprocess.run(command, capture_output=True, text=True)
+        if result.returncode != 0:
+            (out_dir / f"{name}_compile.log").write_text(result.stdout + result.stderr)
+            print(f"{name}: does not compile, see {out_dir / (name + '_compile.log')}", flush=True)
+            results.append((name, seed, False))
+            continue
+        log = out_dir / f"{name}_seed{seed}.log"
+        start = time.monotonic()
+        try:
+            run = subprocess.run(["vvp", "-n", str(binary), f"+seed={seed}"],
+                                 capture_output=True, text=True, timeout=timeout)
+            output = run.stdout + run.stderr
+        except subprocess.TimeoutExpired:
+            output = f"runner: timed out after {timeout} s\n"
+        log.write_text(output)
+        passed = "BENCH PASS" in output and "BENCH FAIL" not in output and "ERROR" not in output
+        failed = "BENCH FAIL" in output and "ERROR" in output
+        seconds = time.monotonic() - start
+        if two_syncs:
+            verdict = "pass (the bench failed on it)" if failed else f"FAIL (the bench did not fail, see {log})"
+            results.append((name, seed, failed))
+        else:
+            verdict = "pass" if passed else f"FAIL (see {log})"
+            results.append((name, seed, passed))
+        print(f"{name} seed {seed}: {verdict}, {seconds:.1f} s", flush=True)
+    return results
+
+
 def run_mutants(params, jobs, timeout):
     caught = 0
     survived = 0
@@ -219,6 +258,7 @@ def main():
         verdict = "pass" if refused else "FAIL (the design took it)"
         print(f"stage count that does not divide the rounds refused at elaboration: {verdict}", flush=True)
         results.append(("bad_stages", 0, refused))
+        results += run_crossing_reset(out_dir, args.seed or 1, args.timeout)
     failed = [f"{test} seed {seed}" for test, seed, passed in results if not passed]
     for item in failed:
         print(f"failed: {item}")
