@@ -35,18 +35,19 @@ to = ["scan_out"]
 modes = ["func"]
 reason = "scan outputs are read only while shifting, and the tester ignores them in functional mode"
 
-# Reset synchronizers: asynchronous assertion, release on the domain's clock
+# Reset synchronizers: asynchronous catch, assertion and release on the domain's clock
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "key_rst_n"]
 modes = ["func"]
-reason = "each reset port, and their AND for the hand-over, enters its domain through a reset synchronizer"
+reason = "each reset port clears only the catch stages of its reset synchronizers, and their AND only those of the hand-over's crossing reset on clk. Every other register sees a reset through two plain stages on its own clock, so the reset asserts and releases at that clock's edges"
 
-# Key hand-over toggles
+# Key hand-over toggles and its crossing-reset handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_key_port.request_q_reg", "acknowledge_q_reg"]
-reason = "the request and acknowledge toggles of the key hand-over, each through a two-stage synchronizer"
+from = ["u_key_port.request_q_reg", "acknowledge_q_reg",
+  "u_link_reset.request_q_reg", "u_link_reset.acknowledge_q_reg"]
+reason = "the request and acknowledge toggles of the key hand-over and the request and acknowledge levels of its crossing reset, each through a two-stage synchronizer. Each changes only after the other side has answered its last change, except that the crossing reset clears the toggles on both sides while the core side is held in reset"
 
 # Key word that the synchronized request qualifies
 [[crossing]]

@@ -87,3 +87,17 @@ set_max_delay -ignore_clock_latency -from [get_cells u_key_port.key_q_reg*] -to 
 # The key register is held while the core copies it, so the copy has no hold
 # check.
 set_false_path -hold -from [get_cells u_key_port.key_q_reg*] -to $window
+
+# Hand-over reset
+set reset_request_first [get_pins -of_objects [get_cells u_link_reset.u_request_sync.stage_q_reg*0*] \
+  -filter "lib_pin_name == D"]
+set reset_acknowledge_first [get_pins -of_objects [get_cells u_link_reset.u_acknowledge_sync.stage_q_reg*0*] \
+  -filter "lib_pin_name == D"]
+# The reset request is a level asynchronous to key_clk, held until it is
+# acknowledged, so it has a bound and no hold check.
+set_max_delay -ignore_clock_latency -from [get_cells u_link_reset.request_q_reg] -to $reset_request_first $key_period
+set_false_path -hold -from [get_cells u_link_reset.request_q_reg] -to $reset_request_first
+# The reset acknowledge is a level asynchronous to clk, held until the request
+# changes, so it has a bound and no hold check.
+set_max_delay -ignore_clock_latency -from [get_cells u_link_reset.acknowledge_q_reg] -to $reset_acknowledge_first $core_period
+set_false_path -hold -from [get_cells u_link_reset.acknowledge_q_reg] -to $reset_acknowledge_first
