@@ -13,6 +13,9 @@ import aes_gcm_model  # noqa: E402
 
 KEYS = 3
 
+# Key 0 with word 1 taken from key 1, for a key write cut by a core reset
+SPLICED_WORD = 1
+
 # (AAD bytes, text bytes): empty, whole blocks, partial last blocks, one byte
 LENGTHS = [
     (0, 0), (0, 16), (16, 0), (20, 37), (13, 64), (0, 5), (48, 100), (1, 1),
@@ -20,6 +23,9 @@ LENGTHS = [
 ]
 RANDOM_MESSAGES = 16
 MAX_BLOCKS = 8
+
+# Messages that only the reset tests drive, after the regular ones
+EXTRA_LENGTHS = [(0, 32)]
 
 
 def blocks(data):
@@ -40,12 +46,16 @@ def build(key_bits, seed):
     generator = random.Random(seed)
     key_bytes = key_bits // 8
     keys = [bytes(generator.randrange(256) for _ in range(key_bytes)) for _ in range(KEYS)]
+    spliced = 4 * SPLICED_WORD
+    keys.append(keys[0][:spliced] + keys[1][spliced:spliced + 4] + keys[0][spliced + 4:])
     lengths = list(LENGTHS)
     for _ in range(RANDOM_MESSAGES):
         lengths.append((generator.randrange(16 * MAX_BLOCKS // 2 + 1),
                         generator.randrange(16 * MAX_BLOCKS + 1)))
+    regular = len(lengths)
+    lengths += EXTRA_LENGTHS
 
-    words = [f"{KEYS:08x}{len(lengths):08x}{key_bits:08x}{0:08x}"]
+    words = [f"{len(keys):08x}{regular:08x}{key_bits:08x}{len(EXTRA_LENGTHS):08x}"]
     for key in keys:
         text = key.ljust(32, b"\0")
         words += [word(text[:16]), word(text[16:])]

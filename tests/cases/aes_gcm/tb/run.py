@@ -20,6 +20,9 @@ TESTS = [
     ("key_reload", 1),
     ("reset_core", 1),
     ("reset_key", 1),
+    ("reset_core_short", 1),
+    ("reset_core_key_edge", 1),
+    ("reset_core_partial_key", 1),
 ]
 
 # Planted faults for the bad-design mode. Each is a file of the RTL, a piece
