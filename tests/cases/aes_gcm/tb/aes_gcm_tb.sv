@@ -537,8 +537,12 @@ module aes_gcm_tb #(
     @(posedge key_clk);
     taken = key_ready;
     key_valid <= 1'b0;
-    $display("round %0d: key_clk %0.3f ns, rst_n fell %0.2f of a cycle into a write of word 1, %s",
-             round, key_period, fraction, taken ? "taken" : "refused");
+    if (taken)
+      $display("round %0d: key_clk %0.3f ns, rst_n fell %0.2f of a cycle into a write of word 1, taken",
+               round, key_period, fraction);
+    else
+      $display("round %0d: key_clk %0.3f ns, rst_n fell %0.2f of a cycle into a write of word 1, refused",
+               round, key_period, fraction);
     #(low_time);
     rst_n <= 1'b1;
     wait_new_key("the core reset", keyed_again);
