@@ -373,7 +373,7 @@ module aes_gcm_tb #(
     ok = 1;
   endtask
 
-  // Send one message with no stalls and wait for its tag
+  // Send one message and wait for its tag
   task automatic run_message(int message, output bit ok);
     int waited;
     bit aborted;
