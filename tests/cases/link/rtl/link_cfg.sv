@@ -69,12 +69,15 @@ module link_cfg #(
   logic                  rx_reset_sync;
   logic                  tx_reset_seen_q;
   logic                  rx_reset_seen_q;
+  logic                  broadcast_pending_q;
   logic                  broadcast_busy;
+  logic                  acknowledge_busy;
   logic                  snapshot_busy;
   logic                  write;
   logic                  read;
   logic                  commit;
   logic                  rebroadcast;
+  logic                  issue;
   logic [SNAPSHOT_W-1:0] copy_q;
   logic [31:0]           read_word;
 
@@ -110,25 +113,32 @@ module link_cfg #(
 
   // Broadcast to clk_tx and clk_rx
   // A domain that leaves reset alone gets the shadow sent again, so that it
-  // never runs on its reset values after a commit.
+  // never runs on its reset values after a commit. A broadcast waits until
+  // both domains have acknowledged the one before, because two toggles
+  // inside one synchronizer window cancel out.
   link_sync #(.WIDTH(4)) u_ack_sync (
     .clk      (clk),
     .async_in ({tx_broadcast_ack, rx_broadcast_ack, tx_in_reset, rx_in_reset}),
     .sync_out ({tx_ack_sync, rx_ack_sync, tx_reset_sync, rx_reset_sync})
   );
 
-  assign rebroadcast    = (tx_reset_seen_q && !tx_reset_sync) || (rx_reset_seen_q && !rx_reset_sync);
-  assign broadcast_busy = tx_ack_sync != broadcast_q || rx_ack_sync != broadcast_q;
+  assign rebroadcast      = (tx_reset_seen_q && !tx_reset_sync) || (rx_reset_seen_q && !rx_reset_sync);
+  assign acknowledge_busy = tx_ack_sync != broadcast_q || rx_ack_sync != broadcast_q;
+  assign broadcast_busy   = broadcast_pending_q || acknowledge_busy;
+  assign issue            = broadcast_pending_q && !acknowledge_busy;
 
+  // Issue one broadcast at a time, the reset configuration first
   always_ff @(posedge clk) begin
     if (reset) begin
-      broadcast_q     <= 1'b0;
-      tx_reset_seen_q <= 1'b1;
-      rx_reset_seen_q <= 1'b1;
+      broadcast_q         <= 1'b0;
+      broadcast_pending_q <= 1'b1;
+      tx_reset_seen_q     <= 1'b1;
+      rx_reset_seen_q     <= 1'b1;
     end else begin
-      tx_reset_seen_q <= tx_reset_sync;
-      rx_reset_seen_q <= rx_reset_sync;
-      if (commit || rebroadcast)
+      tx_reset_seen_q     <= tx_reset_sync;
+      rx_reset_seen_q     <= rx_reset_sync;
+      broadcast_pending_q <= commit || rebroadcast || (broadcast_pending_q && !issue);
+      if (issue)
         broadcast_q <= !broadcast_q;
     end
   end
