@@ -39,7 +39,8 @@ module link_replay #(
   output logic                          ack_taken,
   output logic                          nak_taken,
   output logic                          timeout,
-  output logic                          protocol_error
+  output logic                          protocol_error,
+  output logic                          restart_hold
 );
 
   localparam int L     = LANES * 8;
@@ -49,6 +50,11 @@ module link_replay #(
   localparam int FW    = $clog2(FIFO_DEPTH);
   localparam int DEPTH = WINDOW * MAX_BEATS < 256 ? 256 : WINDOW * MAX_BEATS;
   localparam int AW    = $clog2(DEPTH);
+
+  // Cycles without a new frame or control frame after a restart, which
+  // cover the far end's own hold-off when clk_rx is at least as fast
+  localparam int RESTART_HOLD = 1024;
+  localparam int HW           = $clog2(RESTART_HOLD + 1);
 
   // The receiver tells a late frame from a duplicate only while W <= S/2
   if (WINDOW > (1 << SEQ_W) / 2 || WINDOW < 2 || (1 << WW) != WINDOW || SEQ_W > 8) begin : g_bad_window
@@ -108,6 +114,7 @@ module link_replay #(
   logic            sram_write;
   logic [AW-1:0]   sram_address;
   logic [L-1:0]    sram_read_data;
+  logic [HW-1:0]   hold_count_q;
 
   // Replay buffer write stage
   logic            write_q;
@@ -140,6 +147,16 @@ module link_replay #(
       timer_q <= timer_q + 1'b1;
   end
 
+  // Hold off after a restart
+  always_ff @(posedge clk) begin
+    if (reset)
+      hold_count_q <= '0;
+    else if (restart_hold)
+      hold_count_q <= hold_count_q + 1'b1;
+  end
+
+  assign restart_hold = hold_count_q != HW'(RESTART_HOLD);
+
   // Issue
   assign stage_push  = stage_valid_q && !reload;
   assign room        = 32'(queue_count) - 32'(queue_pop) + 32'(stage_push) < QUEUE_DEPTH;
@@ -161,7 +178,7 @@ module link_replay #(
       else if (send_q != next_q)
         start_replay = room;
       else
-        start_new = window_open && !stage_valid_q && room && whole_frame;
+        start_new = !restart_hold && window_open && !stage_valid_q && room && whole_frame;
     end
   end
 

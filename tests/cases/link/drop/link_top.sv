@@ -391,6 +391,7 @@ module link_top #(
   ) u_rx (
     .clk           (clk_rx),
     .reset         (rx_reset),
+    .link_reset    (link_rx_reset),
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),
     .beat_control  (beat_control),

@@ -10,6 +10,7 @@ module link_rx #(
 ) (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  link_reset,
 
   // aligned beats
   input  logic                  beat_valid,
@@ -47,6 +48,12 @@ module link_rx #(
   localparam logic [7:0] SYM_STP = 8'hFB;
   localparam logic [7:0] SYM_SDP = 8'h5C;
 
+  // Cycles in which every frame is dropped after a restart. Lanes that
+  // deliver each beat within 256 clk_tx cycles, with clk_rx at most twice as
+  // fast, have delivered everything sent before the restart by then.
+  localparam int RESTART_HOLD = 1024;
+  localparam int HW           = $clog2(RESTART_HOLD + 1);
+
   typedef enum logic [2:0] {
     IDLE,
     HEADER,
@@ -73,6 +80,9 @@ module link_rx #(
   logic            buffer_write;
   logic [AW:0]     buffer_write_address;
   logic [L-1:0]    buffer_write_data;
+  logic [HW-1:0]   hold_count_q;
+  logic            holding;
+  logic            checked_beat;
 
   assign all_control   = &beat_control;
   assign no_control    = ~|beat_control;
@@ -138,22 +148,33 @@ module link_rx #(
       crc_q <= crc_next;
   end
 
+  // Hold off after a restart
+  always_ff @(posedge clk) begin
+    if (link_reset)
+      hold_count_q <= '0;
+    else if (holding)
+      hold_count_q <= hold_count_q + 1'b1;
+  end
+
+  assign holding      = hold_count_q != HW'(RESTART_HOLD);
+  assign checked_beat = beat_valid && !holding;
+
   // Results
-  assign frame_done   = beat_valid && state_q == CHECK && no_control;
+  assign frame_done   = checked_beat && state_q == CHECK && no_control;
   assign frame_crc_ok = beat_data[FCS_W-1:0] == crc_q && (beat_data >> FCS_W) == '0;
   assign frame_stored = stored_q;
   assign frame_seq    = header_q[SEQ_W-1:0];
-  assign frame_bad    = beat_valid && ((state_q == HEADER && !(no_control && header_ok))
-                                    || (state_q == PAYLOAD && !no_control)
-                                    || (state_q == CHECK && !no_control)
-                                    || (frame_done && !frame_crc_ok));
+  assign frame_bad    = checked_beat && ((state_q == HEADER && !(no_control && header_ok))
+                                      || (state_q == PAYLOAD && !no_control)
+                                      || (state_q == CHECK && !no_control)
+                                      || (frame_done && !frame_crc_ok));
 
-  assign control_valid = beat_valid && state_q == CONTROL && no_control
+  assign control_valid = checked_beat && state_q == CONTROL && no_control
                       && (beat_data >> 16) == '0 && beat_data[15:9] == control_crc
                       && beat_data[7:0] >> SEQ_W == '0;
   assign control_nak   = beat_data[8];
   assign control_seq   = beat_data[SEQ_W-1:0];
-  assign control_bad   = beat_valid && state_q == CONTROL && !control_valid;
+  assign control_bad   = checked_beat && state_q == CONTROL && !control_valid;
 
   // Commit accepted frames with their descriptor in the first entry
   always_ff @(posedge clk) begin

@@ -72,6 +72,7 @@ module link_tx #(
   logic             nak_taken;
   logic             timeout;
   logic             protocol_error;
+  logic             restart_hold;
 
   link_replay #(
     .LANES       (LANES),
@@ -104,7 +105,8 @@ module link_tx #(
     .ack_taken       (ack_taken),
     .nak_taken       (nak_taken),
     .timeout         (timeout),
-    .protocol_error  (protocol_error)
+    .protocol_error  (protocol_error),
+    .restart_hold    (restart_hold)
   );
 
   // ACK and NAK requests from the receiver
@@ -140,7 +142,7 @@ module link_tx #(
     end
   end
 
-  assign control_valid = !link_reset && (ack_sample_q != ack_seen_q || nak_sample_q != nak_seen_q);
+  assign control_valid = !link_reset && !restart_hold && (ack_sample_q != ack_seen_q || nak_sample_q != nak_seen_q);
   assign control_nak   = nak_sample_q != nak_seen_q;
 
   link_framer #(

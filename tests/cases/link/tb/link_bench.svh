@@ -1178,6 +1178,8 @@
       configure(150, 3, 1'b0, 16'hFFFF, 16'hFFFF);
       stall_percent = 0;
       start_traffic(80, 1);
+      while (packets_received == 0)
+        @(posedge clk_core);
       wait_core(200);
       drop_control_per_mille = 1000;
       wait_tx(300);
