@@ -8,6 +8,7 @@ module link_core_tx #(
 ) (
   input  logic                        clk,
   input  logic                        reset,
+  input  logic                        fifo_reset,
 
   input  logic                        tx_valid,
   output logic                        tx_ready,
@@ -39,6 +40,7 @@ module link_core_tx #(
   logic [CW-1:0] packet_channel_q;
   logic [CW-1:0] channel;
   logic          enabled;
+  logic          frame_enable_q;
   logic          accept;
   logic          frame_end;
   logic          descriptor_q;
@@ -47,25 +49,32 @@ module link_core_tx #(
   logic [LW-1:0] descriptor_beats_q;
   logic [CW-1:0] descriptor_channel_q;
 
-  // A packet keeps the channel of its first beat
+  // A packet keeps the channel of its first beat, and a frame the channel
+  // enable of its first beat
   assign channel   = packet_q ? packet_channel_q : tx_channel;
-  assign enabled   = channel_enable[channel];
-  assign tx_ready  = !reset && !descriptor_q && fifo_free > (AW+1)'(beat_q) + 1'b1;
+  assign enabled   = beat_q == '0 ? channel_enable[channel] : frame_enable_q;
+  assign tx_ready  = !reset && !fifo_reset && !descriptor_q && fifo_free > (AW+1)'(beat_q) + 1'b1;
   assign accept    = tx_valid && tx_ready;
   assign frame_end = tx_last || beat_q == LW'(MAX_BEATS - 1);
 
+  // A transmit FIFO reset loses the frame being built, and the rest of the
+  // packet goes out in new frames on the same channel
   always_ff @(posedge clk) begin
     if (reset) begin
       beat_q           <= '0;
       packet_q         <= 1'b0;
       packet_channel_q <= '0;
       descriptor_q     <= 1'b0;
+    end else if (fifo_reset) begin
+      beat_q       <= '0;
+      descriptor_q <= 1'b0;
     end else begin
       descriptor_q <= accept && frame_end;
       if (accept) begin
         beat_q           <= frame_end ? '0 : beat_q + 1'b1;
         packet_q         <= !tx_last;
         packet_channel_q <= channel;
+        frame_enable_q   <= enabled;
       end
     end
   end

@@ -203,7 +203,8 @@ module link_top #(
     .DEPTH     (TX_FIFO)
   ) u_core_tx (
     .clk               (clk_core),
-    .reset             (core_reset || tx_fifo_core_reset),
+    .reset             (core_reset),
+    .fifo_reset        (tx_fifo_core_reset),
     .tx_valid          (tx_valid),
     .tx_ready          (tx_ready),
     .tx_data           (tx_data),

@@ -243,11 +243,12 @@
         packet_active = 1'b0;
     end
 
-    // Drop the packet in progress when the port goes through a reset
+    // A core reset drops the packet in progress, and a transmit reset loses
+    // the frame being built, after which the packet goes on
     if (!rst_core_n || !rst_tx_n) begin
       if (packet_active)
         expected_optional[expected_optional.size() - 1] = 1'b1;
-      packet_active = 1'b0;
+      packet_active = packet_active && rst_core_n;
     end
 
     if (!packet_active && sending && packets_to_send > 0)
@@ -271,6 +272,23 @@
   int            received_channel;
   bit            rx_port_in_reset = 1'b0;
 
+  // The received beats are the head and the tail of the oldest packet
+  function automatic bit partial_packet();
+    int head;
+    int tail;
+    int count;
+    count = received_beats.size();
+    if (expected_channel[0] != received_channel || count >= expected_length[0])
+      return 1'b0;
+    head = 0;
+    while (head < count && received_beats[head] === expected_beats[head])
+      head++;
+    tail = 0;
+    while (tail < count && received_beats[count - 1 - tail] === expected_beats[expected_length[0] - 1 - tail])
+      tail++;
+    return head + tail >= count;
+  endfunction
+
   task automatic check_packet();
     bit matched;
     bit failed;
@@ -288,6 +306,7 @@
         frames_received_per_channel[received_channel] += (expected_length[0] + MAX_BEATS - 1) / MAX_BEATS;
       end else if (expected_optional[0]) begin
         packets_lost++;
+        matched = partial_packet();
       end else begin
         fail($sformatf("packet %0d (%0d beats, channel %0d) expected, got %0d beats on channel %0d",
                        expected_id[0], expected_length[0], expected_channel[0],
@@ -870,6 +889,20 @@
       fail("no replay started");
   endtask
 
+  // Wait until packets arrive, such as after the hold-off of a restart
+  task automatic wait_packets(input int count, input int limit);
+    int target;
+    int cycles;
+    target = packets_received + count;
+    cycles = 0;
+    while (packets_received < target && cycles < limit) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (packets_received < target)
+      fail($sformatf("no packet arrived in %0d cycles", limit));
+  endtask
+
   // Wait until the monitor has judged the frame after a watched control frame
   task automatic wait_watch(input int limit);
     int start_count;
@@ -1216,8 +1249,10 @@
       int domain;
       domain = $test$plusargs("test=reset_core") ? CORE : $test$plusargs("test=reset_tx") ? TX : RX;
       start_traffic(1000, MAX_BEATS);
+      wait_packets(1, 20000);
       wait_core(300);
       reset_domain(domain, 5 + random_below(20));
+      wait_packets(1, 20000);
       wait_core(400);
       reset_domain(domain, 5 + random_below(20));
       packets_to_send = 30;
