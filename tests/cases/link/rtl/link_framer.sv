@@ -113,6 +113,7 @@ module link_framer #(
   );
 
   // Alignment beat interval
+  // A count already past a lowered interval makes the COM due at once.
   always_ff @(posedge clk) begin
     if (reset) begin
       align_count_q <= '0;
@@ -122,7 +123,7 @@ module link_framer #(
       align_due_q   <= 1'b0;
     end else begin
       align_count_q <= align_count_q + 1'b1;
-      if (align_count_q == align_interval)
+      if (align_count_q >= align_interval)
         align_due_q <= 1'b1;
     end
   end
