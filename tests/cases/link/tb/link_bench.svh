@@ -212,12 +212,14 @@
   int            packet_channel = 0;
   bit            packet_active = 1'b0;
   bit            tx_port_in_reset = 1'b0;
+  int            forced_length = 0;
+  int            forced_channels [$];
 
   task automatic new_packet();
     int length;
     int frames;
-    length         = 1 + random_below(max_packet_beats);
-    packet_channel = random_below(CHANNELS);
+    length         = forced_length > 0 ? forced_length : 1 + random_below(max_packet_beats);
+    packet_channel = forced_channels.size() > 0 ? forced_channels.pop_front() : random_below(CHANNELS);
     packet_beats.delete();
     for (int i = 0; i < length; i++) begin
       packet_beats.push_back(random_beat());
@@ -269,6 +271,7 @@
 
   logic [L-1:0]  received_beats [$];
   int            received_channel;
+  int            unscored_channel = -1;
   bit            rx_port_in_reset = 1'b0;
 
   task automatic check_packet();
@@ -314,7 +317,8 @@
       received_channel = rx_channel;
       received_beats.push_back(rx_data);
       if (rx_last) begin
-        check_packet();
+        if (received_channel != unscored_channel)
+          check_packet();
         received_beats.delete();
       end
     end
@@ -395,6 +399,76 @@
     end
   endtask
 
+  // Lane latency and whole-frame forwarding
+
+  // Each beat is delayed by lane_latency beats. With whole_frames set, a data
+  // frame is held until its last beat has been sent and then forwarded in one
+  // piece, as a store-and-forward buffer would. A beat sent before the last
+  // link reset is marked stale when it comes out.
+  int                 lane_latency = 0;
+  bit                 whole_frames = 1'b0;
+  bit                 lane_stale = 1'b0;
+  int                 lane_epoch = 0;
+  logic [L+LANES-1:0] lane_line [$];
+  int                 lane_line_epoch [$];
+  logic [L+LANES-1:0] lane_frame [$];
+  int                 lane_frame_epoch [$];
+  int                 lane_frame_state = 0;
+  int                 lane_frame_left = 0;
+
+  function automatic logic [L+LANES-1:0] lane_path(input logic [L+LANES-1:0] beat);
+    logic [L-1:0]     data;
+    logic [LANES-1:0] control;
+    logic [L+LANES-1:0] out;
+    bit               gather;
+    bit               frame_end;
+    {control, data} = beat;
+    if (!rst_tx_n || !rst_rx_n)
+      lane_epoch++;
+
+    // Gather a data frame from its start symbol to its check beat
+    gather    = whole_frames && (lane_frame_state != 0 || all_symbols(data, control, SYM_STP));
+    frame_end = 1'b0;
+    if (gather) begin
+      if (lane_frame_state == 0) begin
+        lane_frame_state = 1;
+      end else if (control != '0) begin
+        frame_end = 1'b1;
+      end else if (lane_frame_state == 1) begin
+        lane_frame_left  = int'(data[11:8]) + 1;
+        lane_frame_state = 2;
+      end else if (lane_frame_state == 2) begin
+        lane_frame_left--;
+        if (lane_frame_left == 0)
+          lane_frame_state = 3;
+      end else begin
+        frame_end = 1'b1;
+      end
+      lane_frame.push_back(beat);
+      lane_frame_epoch.push_back(lane_epoch);
+      if (frame_end) begin
+        while (lane_frame.size() > 0) begin
+          lane_line.push_back(lane_frame.pop_front());
+          lane_line_epoch.push_back(lane_frame_epoch.pop_front());
+        end
+        lane_frame_state = 0;
+      end
+    end else begin
+      lane_line.push_back(beat);
+      lane_line_epoch.push_back(lane_epoch);
+    end
+
+    // Release the oldest beat once it has waited its latency
+    if (lane_line.size() > lane_latency) begin
+      out        = lane_line.pop_front();
+      lane_stale = lane_line_epoch.pop_front() != lane_epoch;
+    end else begin
+      out        = {{LANES{1'b1}}, {LANES{SYM_IDL}}};
+      lane_stale = 1'b0;
+    end
+    return out;
+  endfunction
+
   always @(posedge clk_tx) begin
     logic [L-1:0]     data;
     logic [LANES-1:0] control;
@@ -402,6 +476,7 @@
     bit               cut_end;
     data    = tx_lane_data;
     control = tx_lane_control;
+    {control, data} = lane_path({control, data});
     push    = 1'b1;
     cut_end = 1'b0;
     tx_cycle++;
@@ -550,6 +625,9 @@
 
   task automatic control_delivered(input bit nak, input int e, input int queued);
     realtime bound;
+    // A control frame sent before the last link reset belongs to the old count
+    if (lane_stale)
+      return;
     // Lane queue, skew, capture, deskew taps, crossing FIFO and synchronizer
     bound = (queued + max_skew + 8) * rx_period * 1.05 + 4 * tx_period * 1.05;
     pending_e.push_back(e);
@@ -1023,6 +1101,463 @@
     end
   endtask
 
+  // Lane observer: alignment beats and control frames as sent
+
+  longint            lane_beat = 0;
+  longint            last_com_beat = -1;
+  int                com_count = 0;
+  int                com_gap = 0;
+  int                com_gap_busy = 0;
+  int                busy_since_com = 0;
+  bit                sdp_before = 1'b0;
+  int                acks_sent [1 << SEQ_W];
+
+  always @(posedge clk_tx) begin
+    lane_beat++;
+    if (all_symbols(tx_lane_data, tx_lane_control, SYM_COM)) begin
+      if (last_com_beat >= 0) begin
+        com_gap      = int'(lane_beat - last_com_beat);
+        com_gap_busy = busy_since_com;
+      end
+      last_com_beat  = lane_beat;
+      busy_since_com = 0;
+      com_count++;
+    end else if (!all_symbols(tx_lane_data, tx_lane_control, SYM_IDL)) begin
+      busy_since_com++;
+    end
+    if (sdp_before && tx_lane_control == '0 && !tx_lane_data[8])
+      acks_sent[int'(tx_lane_data[SEQ_W-1:0])]++;
+    sdp_before = all_symbols(tx_lane_data, tx_lane_control, SYM_SDP);
+  end
+
+  task automatic wait_com(input int limit);
+    int start_count;
+    int cycles;
+    start_count = com_count;
+    cycles = 0;
+    while (com_count == start_count && cycles < limit) begin
+      @(posedge clk_tx);
+      cycles++;
+    end
+    if (com_count == start_count)
+      fail($sformatf("no alignment beat for %0d cycles", limit));
+  endtask
+
+  // Check the alignment period on the lanes. A gap that held a frame or a
+  // control frame is not judged, because the COM waits for its end.
+  task automatic check_com_period(input int interval, input string where);
+    int judged;
+    judged = 0;
+    wait_com(4 * 258);
+    for (int gap = 0; gap < 3 && judged == 0; gap++) begin
+      wait_com(4 * 258);
+      if (com_gap_busy == 0) begin
+        judged++;
+        if (com_gap != interval + 2)
+          fail($sformatf("%s: alignment beats %0d beats apart, SHADOW0 gives interval %0d",
+                         where, com_gap, interval));
+      end
+    end
+    if (judged == 0)
+      fail($sformatf("%s: the lanes were never idle between alignment beats", where));
+  endtask
+
+  // Frames taken at the core transmit port, for the frame content checks
+
+  bit                frame_check = 1'b0;
+  logic [31:0]       taken_signatures [$];
+  logic [L-1:0]      taken_beats [$];
+  int                taken_channel [$];
+  int                taken_length [$];
+  bit                taken_last [$];
+  bit                taken_optional [$];
+  logic [L-1:0]      take_beats [$];
+  logic [31:0]       take_crc;
+  int                take_channel = 0;
+  bit                take_optional = 1'b0;
+  bit                take_in_packet = 1'b0;
+  int                packet_beats_taken = 0;
+  int                pause_after_beat = -1;
+  int                delivered_beat [CHANNELS];
+  bit                delivery_lost [CHANNELS];
+
+  // Signature of a frame: its channel, its length and its beats in order
+  function automatic logic [31:0] frame_signature(input int channel, input int length,
+                                                  input logic [31:0] beats_crc);
+    return crc32_bytes(beats_crc, L'({channel[7:0], length[7:0]}));
+  endfunction
+
+  function automatic bit frame_taken(input logic [31:0] signature);
+    for (int i = 0; i < taken_signatures.size(); i++)
+      if (taken_signatures[i] == signature)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n || !rst_tx_n) begin
+      take_beats.delete();
+      take_in_packet = 1'b0;
+    end else if (frame_check && tx_valid && tx_ready) begin
+      if (!take_in_packet) begin
+        take_channel       = int'(tx_channel);
+        take_optional      = !tx_channel_enabled[take_channel];
+        packet_beats_taken = 0;
+      end
+      take_in_packet = !tx_last;
+      packet_beats_taken++;
+      take_crc = take_beats.size() == 0 ? crc32_bytes('1, tx_data) : crc32_bytes(take_crc, tx_data);
+      take_beats.push_back(tx_data);
+      if (tx_last || take_beats.size() == MAX_BEATS) begin
+        taken_signatures.push_back(frame_signature(take_channel, take_beats.size(), take_crc));
+        taken_channel.push_back(take_channel);
+        taken_length.push_back(take_beats.size());
+        taken_last.push_back(tx_last);
+        taken_optional.push_back(take_optional);
+        while (take_beats.size() > 0)
+          taken_beats.push_back(take_beats.pop_front());
+      end
+      // Hold the driver so that a commit lands after a chosen beat
+      if (take_in_packet && packet_beats_taken == pause_after_beat)
+        stall_percent = 100;
+    end
+  end
+
+  // Every data frame on the lanes with a good check sequence carries the
+  // beats of one frame that the core port took, in order
+  int                lane_check_state = 0;
+  int                lane_check_left = 0;
+  int                lane_check_channel = 0;
+  logic [31:0]       lane_check_crc;
+  int                lane_check_beats = 0;
+  logic [31:0]       lane_check_content;
+
+  always @(posedge clk_tx) begin
+    if (!frame_check || !rst_tx_n) begin
+      lane_check_state = 0;
+    end else if (all_symbols(tx_lane_data, tx_lane_control, SYM_STP)) begin
+      lane_check_state = 1;
+    end else if (tx_lane_control != '0) begin
+      lane_check_state = 0;
+    end else if (lane_check_state == 1) begin
+      lane_check_channel = int'(tx_lane_data[15:13]);
+      lane_check_left    = int'(tx_lane_data[11:8]) + 1;
+      lane_check_crc     = fcs_beat('1, tx_lane_data);
+      lane_check_beats   = 0;
+      lane_check_state   = 2;
+    end else if (lane_check_state == 2) begin
+      lane_check_crc     = fcs_beat(lane_check_crc, tx_lane_data);
+      lane_check_content = lane_check_beats == 0 ? crc32_bytes('1, tx_lane_data)
+                                                 : crc32_bytes(lane_check_content, tx_lane_data);
+      lane_check_beats++;
+      lane_check_left--;
+      if (lane_check_left == 0)
+        lane_check_state = 3;
+    end else if (lane_check_state == 3) begin
+      lane_check_state = 0;
+      if (32'(tx_lane_data[FCS_W-1:0]) === lane_check_crc
+          && !frame_taken(frame_signature(lane_check_channel, lane_check_beats, lane_check_content)))
+        fail($sformatf("frame of %0d beats on channel %0d on the lanes, with a good check sequence, is no frame that the core port took",
+                       lane_check_beats, lane_check_channel));
+    end
+  end
+
+  // Beats at the core receive port are whole frames that the core port took,
+  // in order. Frames of a packet that started on a disabled channel may be
+  // missing.
+  task automatic forget_frame(input int index, input int offset);
+    for (int i = 0; i < taken_length[index]; i++)
+      taken_beats.delete(offset);
+    taken_channel.delete(index);
+    taken_length.delete(index);
+    taken_last.delete(index);
+    taken_optional.delete(index);
+  endtask
+
+  always @(posedge clk_core) begin
+    if (frame_check && rx_valid && rx_ready) begin
+      int channel;
+      int index;
+      int offset;
+      bit matched;
+      channel = int'(rx_channel);
+      matched = delivery_lost[channel];
+      // After a wrong beat, look again from the next packet
+      if (delivery_lost[channel] && rx_last)
+        delivery_lost[channel] = 1'b0;
+      while (!matched) begin
+        // Find the oldest frame taken on this channel
+        index  = 0;
+        offset = 0;
+        while (index < taken_channel.size() && taken_channel[index] != channel) begin
+          offset += taken_length[index];
+          index++;
+        end
+        if (index == taken_channel.size()) begin
+          fail($sformatf("beat %h on channel %0d at the receive port was never taken for it", rx_data, channel));
+          matched = 1'b1;
+          delivery_lost[channel] = !rx_last;
+        end else if (delivered_beat[channel] == 0 && taken_optional[index] && taken_beats[offset] !== rx_data) begin
+          forget_frame(index, offset);
+        end else if (taken_beats[offset + delivered_beat[channel]] !== rx_data) begin
+          fail($sformatf("beat %0d of a frame on channel %0d differs from the beat taken",
+                         delivered_beat[channel], channel));
+          forget_frame(index, offset);
+          delivered_beat[channel] = 0;
+          delivery_lost[channel]  = !rx_last;
+          matched = 1'b1;
+        end else begin
+          matched = 1'b1;
+          delivered_beat[channel]++;
+          if (rx_last !== (taken_last[index] && delivered_beat[channel] == taken_length[index]))
+            fail($sformatf("rx_last is %b at beat %0d of a frame on channel %0d", rx_last,
+                           delivered_beat[channel] - 1, channel));
+          if (delivered_beat[channel] == taken_length[index]) begin
+            forget_frame(index, offset);
+            delivered_beat[channel] = 0;
+          end
+        end
+      end
+    end
+  end
+
+  // Reset pulses of a few cycles of each port's own clock
+
+  // Let a reset port fall within a quarter cycle after a falling edge of
+  // clk_core, clear of the rising edge at which the ready checks sample.
+  task automatic before_fall();
+    @(negedge clk_core);
+    #(CORE_PERIOD * (1 + random_below(4)) / 16.0);
+  endtask
+
+  task automatic pulse_reset(input bit core, input bit tx, input bit rx, input int cycles);
+    mark_all_optional();
+    if (rx)
+      rx_port_in_reset = 1'b1;
+    before_fall();
+    if (core) rst_core_n = 1'b0;
+    if (tx)   rst_tx_n   = 1'b0;
+    if (rx)   rst_rx_n   = 1'b0;
+    if (tx)
+      repeat (cycles) @(posedge clk_tx);
+    else if (rx)
+      repeat (cycles) @(posedge clk_rx);
+    else
+      repeat (cycles) @(posedge clk_core);
+    #(random_below(100) * TX_PERIOD / 100.0);
+    rst_core_n = 1'b1;
+    rst_tx_n   = 1'b1;
+    rst_rx_n   = 1'b1;
+    rx_port_in_reset = 1'b0;
+  endtask
+
+  // Wait until no domain is in reset and the receive lanes are locked
+  task automatic wait_link_up(input int limit);
+    logic [31:0] status;
+    int polls;
+    wait_tx(40);
+    polls = 0;
+    status = '0;
+    while (!((status & 32'h1C) == 32'h10) && polls < limit) begin
+      cfg_read_word(ADDR_STATUS, status);
+      polls++;
+    end
+    if ((status & 32'h1C) != 32'h10)
+      fail($sformatf("STATUS reads %h after a reset", status));
+  endtask
+
+  // Read the shadow after a reset and check that the lanes follow it
+  task automatic check_config_follows(input logic [31:0] expected, input string where);
+    logic [31:0] shadow0;
+    logic [31:0] shadow1;
+    wait_tx(40);
+    wait_status_clear(32'hD);
+    cfg_read_word(ADDR_SHADOW0, shadow0);
+    cfg_read_word(ADDR_SHADOW1, shadow1);
+    if (shadow0 !== expected)
+      fail($sformatf("%s: SHADOW0 reads %h, expected %h", where, shadow0, expected));
+    check_com_period(int'(shadow0[23:16]), where);
+  endtask
+
+  // Drive rst_core_n low across a reset of rst_rx_n, and of rst_tx_n in some
+  // rounds. Each port falls clear of a rising edge of clk_core and rises at a
+  // random sixteenth of a core cycle. The receive reset ends up to four core
+  // cycles ahead of the core reset, so that the core sees both domains leave
+  // reset within a few cycles.
+  task automatic overlap_core_reset(input bit with_tx);
+    int fall [3];
+    int rise [3];
+    int rise_step [3];
+    int length;
+    int last;
+    fall[CORE] = 12 + random_below(4);
+    rise[CORE] = fall[CORE] + 2 + random_below(10);
+    rise[RX]   = rise[CORE] - random_below(rise[CORE] - fall[CORE] < 5 ? rise[CORE] - fall[CORE] : 5);
+    fall[RX]   = fall[CORE] - 4 + random_below(rise[RX] - fall[CORE] + 3);
+    length     = 2 + random_below(10);
+    fall[TX]   = fall[RX] - length + 1 + random_below(rise[RX] - fall[RX] + length - 1);
+    fall[TX]   = fall[TX] < 0 ? 0 : fall[TX];
+    rise[TX]   = with_tx ? fall[TX] + length : fall[TX];
+    last       = 0;
+    for (int port = 0; port < 3; port++) begin
+      rise_step[port] = random_below(13);
+      if (rise[port] > last)
+        last = rise[port];
+    end
+    mark_all_optional();
+    rx_port_in_reset = 1'b1;
+    for (int cycle = 0; cycle <= last; cycle++) begin
+      @(negedge clk_core);
+      #(CORE_PERIOD / 16.0);
+      if (cycle == fall[CORE]) rst_core_n = 1'b0;
+      if (cycle == fall[RX])   rst_rx_n   = 1'b0;
+      if (cycle == fall[TX] && with_tx) rst_tx_n = 1'b0;
+      for (int step = 0; step < 13; step++) begin
+        if (cycle == rise[CORE] && step == rise_step[CORE]) rst_core_n = 1'b1;
+        if (cycle == rise[RX] && step == rise_step[RX])     rst_rx_n   = 1'b1;
+        if (cycle == rise[TX] && step == rise_step[TX])     rst_tx_n   = 1'b1;
+        #(CORE_PERIOD / 16.0);
+      end
+    end
+    rx_port_in_reset = 1'b0;
+  endtask
+
+  // Wait until the lanes have carried a number of data frames
+  task automatic wait_frames_out(input int count, input int limit);
+    int start_count;
+    int cycles;
+    start_count = monitor_frames_new + monitor_frames_replayed;
+    cycles = 0;
+    while (monitor_frames_new + monitor_frames_replayed < start_count + count && cycles < limit) begin
+      @(posedge clk_tx);
+      cycles++;
+    end
+    if (monitor_frames_new + monitor_frames_replayed < start_count + count)
+      fail($sformatf("fewer than %0d frames left on the lanes in %0d cycles", count, limit));
+  endtask
+
+  task automatic wait_ack_sent(input int e, input int limit);
+    int start_count;
+    int cycles;
+    start_count = acks_sent[e];
+    cycles = 0;
+    while (acks_sent[e] == start_count && cycles < limit) begin
+      @(posedge clk_tx);
+      cycles++;
+    end
+    if (acks_sent[e] == start_count)
+      fail($sformatf("no ACK(%0d) on the lanes in %0d cycles", e, limit));
+  endtask
+
+  // A frame in flight across a restart of the replay state, then a packet
+  // sent after it
+  task automatic restart_frame(input bit tx, input int latency, input bit whole);
+    $display("%t: frame in flight across a %s reset, %0d beats of latency%s", $realtime,
+             tx ? "rst_tx_n" : "rst_rx_n", latency, whole ? ", whole frames" : "");
+    lane_latency = latency;
+    whole_frames = whole;
+    pulse_reset(1'b0, 1'b1, 1'b1, 4);
+    wait_link_up(2000);
+    start_traffic(1, 1);
+    wait_frames_out(1, 5000);
+    pulse_reset(1'b0, tx, !tx, 4);
+    wait_tx(300);
+    start_traffic(1, 1);
+    drain(8000);
+  endtask
+
+  // An ACK in flight across a restart, then packets of which the first is
+  // damaged on the lanes
+  task automatic restart_ack(input bit tx, input int latency);
+    int acked;
+    acked = WINDOW > 8 ? 7 : WINDOW - 1;
+    $display("%t: ACK(%0d) in flight across a %s reset, %0d beats of latency", $realtime,
+             acked, tx ? "rst_tx_n" : "rst_rx_n", latency);
+    lane_latency = latency;
+    whole_frames = 1'b0;
+    pulse_reset(1'b0, 1'b1, 1'b1, 4);
+    wait_link_up(2000);
+    start_traffic(acked, 1);
+    wait_ack_sent(acked, 10000);
+    pulse_reset(1'b0, tx, !tx, 4);
+    forced_fcs_errors = 1;
+    start_traffic(10, 1);
+    drain(8000);
+  endtask
+
+  // Lower the alignment interval after the COM count has passed the new one
+  task automatic lower_alignment(input int from, input int to);
+    longint last_com;
+    longint clear_beat;
+    longint deadline;
+    int delay;
+    configure(512, from, 1'b0, 16'hFFFF, 16'hFFFF);
+    wait_com(4 * 258);
+    wait_com(4 * 258);
+    delay = to + 4 + random_below(from - to - 14);
+    cfg_write_word(ADDR_CONFIG0, {7'd0, 1'b0, 8'(to), 16'd512});
+    while (lane_beat < last_com_beat + delay)
+      @(posedge clk_tx);
+    cfg_write_word(ADDR_COMMAND, 32'h1);
+    wait_status_clear(32'h1);
+    clear_beat = lane_beat;
+    last_com   = last_com_beat;
+    deadline   = last_com + to + 2 > clear_beat + 4 ? last_com + to + 2 : clear_beat + 4;
+    wait_com(4 * 258);
+    if (last_com_beat > deadline + com_gap_busy)
+      fail($sformatf("interval %0d to %0d, committed %0d beats after an alignment beat: the next came %0d beats after it",
+                     from, to, delay, last_com_beat - last_com));
+    for (int gap = 0; gap < 2; gap++) begin
+      wait_com(4 * 258);
+      if (com_gap > to + 2 + com_gap_busy)
+        fail($sformatf("interval %0d: alignment beats %0d beats apart", to, com_gap));
+    end
+  endtask
+
+  // Enable a transmit channel after some beats of a packet on it were taken
+  task automatic enable_mid_packet(input int channel, input int beat);
+    int cycles;
+    configure(512, 63, 1'b0, ~(16'd1 << channel), 16'hFFFF);
+
+    // Fill the transmit FIFO's slots with frames of other channels
+    stall_percent = 20;
+    forced_length = MAX_BEATS;
+    for (int i = 0; i < 6; i++)
+      forced_channels.push_back((channel + 1 + i % (CHANNELS - 1)) % CHANNELS);
+    start_traffic(6, MAX_BEATS);
+    drain(20000);
+
+    // Start the packet on the disabled channel and hold it after some beats
+    forced_length = 3 * MAX_BEATS;
+    forced_channels.push_back(channel);
+    stall_percent    = 50;
+    pause_after_beat = beat;
+    start_traffic(1, 3 * MAX_BEATS);
+    cycles = 0;
+    while (stall_percent != 100 && cycles < 2000) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (stall_percent != 100)
+      fail($sformatf("the packet on channel %0d never reached beat %0d", channel, beat));
+    wait_core(2);
+
+    // Commit the enable and let the packet go on
+    configure(512, 63, 1'b0, 16'hFFFF, 16'hFFFF);
+    $display("%t: channel %0d enabled after %0d of %0d beats", $realtime, channel,
+             packet_beats_taken, 3 * MAX_BEATS);
+    pause_after_beat = -1;
+    stall_percent    = 50;
+    cycles = 0;
+    while ((packet_active || packets_to_send > 0) && cycles < 2000) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (packet_active || packets_to_send > 0)
+      fail("the packet was not taken");
+    forced_length = 0;
+  endtask
+
   // Tests
 
   int max_cycles = 200000;
@@ -1220,6 +1755,51 @@
       reset_domain(domain, 5 + random_below(20));
       packets_to_send = 30;
       drain(100000);
+    end else if ($test$plusargs("test=cfg_broadcast")) begin
+      // Both link resets together, then the core reset across the receive reset
+      configure(900, 30, 1'b0, 16'hFFFF, 16'hFFFF);
+      check_com_period(30, "after the commit");
+      for (int round = 0; round < 100; round++) begin
+        pulse_reset(1'b0, 1'b1, 1'b1, 2 + random_below(6));
+        check_config_follows(32'h1E_0384, $sformatf("link reset %0d", round));
+        if (round % 20 == 19)
+          $display("%t: %0d link resets, %0d errors", $realtime, round + 1, errors);
+      end
+      for (int round = 0; round < 150; round++) begin
+        configure(900, 30, 1'b0, 16'hFFFF, 16'hFFFF);
+        overlap_core_reset(random_below(4) == 0);
+        check_config_follows(32'h3F_0200, $sformatf("core reset %0d", round));
+        if (round % 20 == 19)
+          $display("%t: %0d core resets, %0d errors", $realtime, round + 1, errors);
+      end
+    end else if ($test$plusargs("test=replay_restart")) begin
+      configure(4000, 63, 1'b0, 16'hFFFF, 16'hFFFF);
+      stall_percent = 0;
+      restart_frame(1'b1, 0, 1'b1);
+      restart_frame(1'b1, 16, 1'b1);
+      restart_ack(1'b1, 40);
+      restart_frame(1'b0, 200, 1'b0);
+      restart_ack(1'b0, 200);
+      lane_latency = 0;
+    end else if ($test$plusargs("test=align_lower")) begin
+      for (int round = 0; round < 3; round++) begin
+        lower_alignment(255, 16);
+        lower_alignment(200, 40);
+        lower_alignment(63, 20);
+      end
+    end else if ($test$plusargs("test=channel_enable")) begin
+      int channel;
+      int rounds;
+      channel = random_below(CHANNELS);
+      rounds  = 2 * MAX_BEATS - 2 > 6 ? 2 * MAX_BEATS - 2 : 6;
+      frame_check      = 1'b1;
+      unscored_channel = channel;
+      for (int round = 0; round < rounds; round++)
+        enable_mid_packet(channel, 1 + round % (2 * MAX_BEATS - 2));
+      unscored_channel = -1;
+      stall_percent    = 20;
+      start_traffic(6, MAX_BEATS);
+      drain(20000);
     end else begin
       fail("unknown test");
     end

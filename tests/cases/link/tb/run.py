@@ -31,6 +31,10 @@ TESTS = [
     ("replay-5", 1),
     ("replay-6", 1),
     ("replay-7", 1),
+    ("cfg_broadcast", 1),
+    ("replay_restart", 1),
+    ("align_lower", 1),
+    ("channel_enable", 1),
 ]
 
 # Planted faults for the bad-design mode. Each is a file of the RTL, a piece
