@@ -28,3 +28,11 @@ what = "unread_input"
 names = ["cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]",
   "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "no configuration field reaches above bit 24 of a register write"
+
+# Tests beyond the twelve runs that design.json may list
+[[extra_bench]]
+top = "link_tb"
+files = ["tests/cases/link/tb/link_tb.sv"]
+inc = ["tests/cases/link/tb/link_bench.svh"]
+plusargs = ["+test=cfg_broadcast +seed=1", "+test=replay_restart +seed=1", "+test=align_lower +seed=1",
+  "+test=channel_enable +seed=1"]

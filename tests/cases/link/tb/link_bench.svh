@@ -1514,7 +1514,11 @@
     end
   endtask
 
-  // Enable a transmit channel after some beats of a packet on it were taken
+  // Enable a transmit channel after some beats of a packet on it were taken.
+  // The driver may offer one more beat after the pause, so the commit can
+  // also land on a frame boundary.
+  int mid_frame_commits = 0;
+
   task automatic enable_mid_packet(input int channel, input int beat);
     int cycles;
     configure(512, 63, 1'b0, ~(16'd1 << channel), 16'hFFFF);
@@ -1546,6 +1550,8 @@
     configure(512, 63, 1'b0, 16'hFFFF, 16'hFFFF);
     $display("%t: channel %0d enabled after %0d of %0d beats", $realtime, channel,
              packet_beats_taken, 3 * MAX_BEATS);
+    if (packet_beats_taken % MAX_BEATS != 0)
+      mid_frame_commits++;
     pause_after_beat = -1;
     stall_percent    = 50;
     cycles = 0;
@@ -1790,16 +1796,25 @@
     end else if ($test$plusargs("test=channel_enable")) begin
       int channel;
       int rounds;
+      int beat;
       channel = random_below(CHANNELS);
-      rounds  = 2 * MAX_BEATS - 2 > 6 ? 2 * MAX_BEATS - 2 : 6;
+      rounds  = 2 * MAX_BEATS - 2 > 8 ? 2 * MAX_BEATS - 2 : 8;
       frame_check      = 1'b1;
       unscored_channel = channel;
-      for (int round = 0; round < rounds; round++)
-        enable_mid_packet(channel, 1 + round % (2 * MAX_BEATS - 2));
-      unscored_channel = -1;
-      stall_percent    = 20;
+      // Pause inside a frame, before the last frame of the packet starts
+      for (int round = 0; round < rounds; round++) begin
+        beat = 1 + round % (2 * MAX_BEATS - 2);
+        enable_mid_packet(channel, beat % MAX_BEATS == 0 ? beat - 1 : beat);
+      end
+
+      // Send more on the other channels while the last packet drains
+      stall_percent = 20;
+      for (int i = 0; i < 6; i++)
+        forced_channels.push_back((channel + 1 + i % (CHANNELS - 1)) % CHANNELS);
       start_traffic(6, MAX_BEATS);
       drain(20000);
+      if (mid_frame_commits == 0)
+        fail("no commit landed inside a frame");
     end else begin
       fail("unknown test");
     end
