@@ -29,6 +29,10 @@ The three clocks run at unrelated periods that drift by a few percent. The trans
 | `errors`, `inject` | random corruption and drops, then the design's own injector |
 | `reset_core`, `reset_tx`, `reset_rx` | each reset alone, twice in mid-traffic, with a port access in the first ready cycle |
 | `replay-1` to `replay-7` | the counterexample cases of the specification |
+| `cfg_broadcast` | the COM period on idle lanes follows SHADOW0 after 100 resets of both link domains and 150 core resets across a receive reset |
+| `replay_restart` | a frame or an ACK still on the lanes across a transmit or receive reset, every packet sent after it delivered |
+| `align_lower` | a lower alignment interval committed after the COM count has passed it |
+| `channel_enable` | a transmit channel enabled inside a frame of a packet on it, every frame on the lanes and at the receive port made of beats the core port took for it |
 | window limit | a window above half the sequence space must not elaborate |
 
 `--mutants` plants five faults in a copy of the RTL (a wrong CRC polynomial, a deskew tap off by one, NAKs ignored, a reload without a queue flush and no pull-up of the send pointer) and passes only if the bench catches each one. The reload without a flush is not caught (run of `--mutants --jobs 3`, 4 passed, 1 failed). The framer already cuts a frame whose next queue entry is a header, which may hide the fault, but that is not shown, so the miss stays listed and `--mutants` fails until `replay-4` or another test catches it.
