@@ -212,6 +212,7 @@
   int            packet_channel = 0;
   bit            packet_active = 1'b0;
   bit            tx_port_in_reset = 1'b0;
+  bit            own_transmit = 1'b0;
 
   task automatic new_packet();
     int length;
@@ -258,7 +259,7 @@
       tx_data    <= packet_beats[packet_index];
       tx_last    <= packet_index == packet_beats.size() - 1;
       tx_channel <= CW'(packet_channel);
-    end else begin
+    end else if (!own_transmit) begin
       tx_valid   <= 1'b0;
       tx_data    <= 'x;
       tx_last    <= 1'bx;
@@ -846,6 +847,245 @@
              rx_count[4], rx_count[5], rx_count[6], rx_count[7]);
   endtask
 
+  // Data frames on the transmit lanes
+  // Followed apart from the lane monitor, because that monitor's replay
+  // checks rely on seeing every reset of the link at a clk_tx edge, and a
+  // short pulse can fall between two edges.
+
+  typedef enum { TAP_IDLE, TAP_HEADER, TAP_PAYLOAD, TAP_CHECK } tap_state_t;
+
+  tap_state_t    tap_state = TAP_IDLE;
+  logic [15:0]   tap_header;
+  logic [31:0]   tap_crc;
+  logic [31:0]   tap_signature;
+  int            tap_remaining;
+  realtime       tap_start;
+  logic [15:0]   lane_headers [$];
+  bit            lane_content_check = 1'b0;
+
+  always @(posedge clk_tx) begin
+    logic [L-1:0]     data;
+    logic [LANES-1:0] control;
+    data    = tx_lane_data;
+    control = tx_lane_control;
+    case (tap_state)
+      TAP_IDLE: begin
+        if (all_symbols(data, control, SYM_STP)) begin
+          tap_state = TAP_HEADER;
+          tap_start = $realtime;
+        end
+      end
+
+      TAP_HEADER: begin
+        if (control == '0)
+          tap_state = TAP_PAYLOAD;
+        else
+          tap_state = TAP_IDLE;
+        tap_header    = data[15:0];
+        tap_crc       = fcs_beat('1, data);
+        tap_signature = '0;
+        tap_remaining = int'(data[11:8]) + 1;
+      end
+
+      TAP_PAYLOAD: begin
+        if (control != '0) begin
+          tap_state = TAP_IDLE;
+        end else begin
+          tap_crc       = fcs_beat(tap_crc, data);
+          tap_signature = crc32_bytes(tap_signature, data);
+          tap_remaining--;
+          if (tap_remaining == 0)
+            tap_state = TAP_CHECK;
+        end
+      end
+
+      TAP_CHECK: begin
+        tap_state = TAP_IDLE;
+        if (control == '0 && 32'(data[FCS_W-1:0]) === tap_crc && (data >> FCS_W) == '0) begin
+          lane_headers.push_back(tap_header);
+          if (lane_content_check)
+            check_lane_frame(tap_header, tap_signature, tap_start);
+        end else if (control == '0 && lane_content_check) begin
+          fail($sformatf("frame %0d ends with a bad check sequence", tap_header[7:0]));
+        end
+      end
+    endcase
+  end
+
+  // Packets taken at the core transmit port
+
+  logic [31:0]   taken_signature [$];
+  int            taken_length [$];
+  int            taken_channel [$];
+  realtime       taken_time [$];
+  realtime       taken_on_lanes [$];
+  logic [31:0]   taking_signature;
+  int            taking_length = 0;
+  int            taking_channel;
+  realtime       taking_time;
+
+  always @(posedge clk_core) begin
+    if (lane_content_check && tx_valid && tx_ready) begin
+      if (taking_length == 0) begin
+        taking_signature = '0;
+        taking_channel   = int'(tx_channel);
+        taking_time      = $realtime;
+      end
+      taking_signature = crc32_bytes(taking_signature, tx_data);
+      taking_length++;
+      if (tx_last) begin
+        taken_signature.push_back(taking_signature);
+        taken_length.push_back(taking_length);
+        taken_channel.push_back(taking_channel);
+        taken_time.push_back(taking_time);
+        taken_on_lanes.push_back(-1.0);
+        taking_length = 0;
+      end
+    end
+  end
+
+  // Falls of the reset ports, for the checks that span a reset
+  realtime       flush_falls [$];
+  realtime       restart_falls [$];
+  realtime       rx_drop_excuses [$];
+
+  // A good frame on the lanes must be a packet that the core sent, on the
+  // channel that the core gave it. A packet taken before a reset of the
+  // transmit FIFO never goes out new after it, and a frame sent before a
+  // restart of the replay state is never sent again after it. Frames that
+  // start within the margin may have left before the reset took effect.
+  task automatic check_lane_frame(input logic [15:0] header, input logic [31:0] signature,
+                                  input realtime start);
+    int      found;
+    int      length;
+    int      channel;
+    realtime margin;
+    found   = -1;
+    length  = int'(header[11:8]) + 1;
+    channel = int'(header[15:13]);
+    margin  = 64 * tx_period;
+    for (int i = taken_signature.size() - 1; i >= 0 && found < 0; i--)
+      if (taken_signature[i] == signature && taken_length[i] == length && taken_channel[i] == channel
+          && taken_time[i] < start)
+        found = i;
+    if (found < 0) begin
+      for (int i = taken_signature.size() - 1; i >= 0 && found < 0; i--)
+        if (taken_signature[i] == signature && taken_length[i] == length && taken_time[i] < start)
+          found = i;
+      if (found >= 0)
+        fail($sformatf("frame %0d on the lanes has channel %0d, but the core sent its payload on channel %0d",
+                       header[7:0], channel, taken_channel[found]));
+      else
+        fail($sformatf("frame %0d on the lanes (channel %0d, %0d beats) carries no payload that the core sent",
+                       header[7:0], channel, length));
+      return;
+    end
+
+    if (taken_on_lanes[found] < 0) begin
+      foreach (flush_falls[i])
+        if (taken_time[found] < flush_falls[i] && flush_falls[i] + margin < start)
+          fail($sformatf("frame %0d carries a packet taken at %t, before the transmit FIFO reset at %t",
+                         header[7:0], taken_time[found], flush_falls[i]));
+      taken_on_lanes[found] = start;
+    end else begin
+      foreach (restart_falls[i])
+        if (taken_on_lanes[found] < restart_falls[i] && restart_falls[i] + margin < start)
+          fail($sformatf("frame %0d repeats a frame sent at %t, before the link restart at %t",
+                         header[7:0], taken_on_lanes[found], restart_falls[i]));
+    end
+  endtask
+
+  // A waiting receive beat stays, with its data, until it is taken. A reset
+  // of the port's logic may drop it once, within a bound after the port falls.
+  bit            rx_hold_check = 1'b0;
+  logic          rx_waiting = 1'b0;
+  logic [L+CW:0] rx_waiting_beat;
+
+  always @(posedge clk_core) begin
+    if (rx_hold_check && rx_waiting && (!rx_valid || {rx_last, rx_channel, rx_data} !== rx_waiting_beat)) begin
+      while (rx_drop_excuses.size() > 0 && rx_drop_excuses[0] + 32 * core_period < $realtime)
+        void'(rx_drop_excuses.pop_front());
+      if (rx_drop_excuses.size() > 0)
+        void'(rx_drop_excuses.pop_front());
+      else
+        fail(rx_valid ? "receive beat changed while it waited" : "rx_valid fell without a transfer");
+    end
+    rx_waiting      = rx_valid && !rx_ready;
+    rx_waiting_beat = {rx_last, rx_channel, rx_data};
+  end
+
+  // Outputs and state of each domain change only at its own clock edges
+  // Each group is sampled 1 ps after its clock edge and 1 ps after any
+  // event between edges. Comparing values rather than events ignores the
+  // zero-time steps that a simulator takes through combinational blocks.
+
+  bit            edge_check = 1'b0;
+  realtime       core_edge_time = 0;
+  realtime       tx_edge_time = 0;
+  realtime       rx_edge_time = 0;
+  logic [2:0]    port_group_edge;
+  logic [63:0]   replay_group_edge;
+  logic [2:0]    drain_group_edge;
+
+  function automatic logic [2:0] port_group();
+    return {tx_ready, rx_valid, cfg_ready};
+  endfunction
+
+  function automatic logic [63:0] replay_group();
+    return 64'({dut.u_tx.u_replay.next_d, dut.u_tx.u_replay.send_d,
+                dut.u_tx.u_replay.sram_write, dut.u_tx.u_replay.sram_address});
+  endfunction
+
+  function automatic logic [2:0] drain_group();
+    return {dut.u_rx.issue_descriptor, dut.u_rx.issue_beat, dut.u_rx.drain_write};
+  endfunction
+
+  always @(posedge clk_core) begin
+    core_edge_time = $realtime;
+    #0.001;
+    port_group_edge = port_group();
+  end
+
+  always @(posedge clk_tx) begin
+    tx_edge_time = $realtime;
+    #0.001;
+    replay_group_edge = replay_group();
+  end
+
+  always @(posedge clk_rx) begin
+    rx_edge_time = $realtime;
+    #0.001;
+    drain_group_edge = drain_group();
+  end
+
+  always @(tx_ready or rx_valid or cfg_ready) begin
+    if (edge_check && $realtime != core_edge_time) begin
+      #0.001;
+      if (port_group() !== port_group_edge)
+        fail($sformatf("tx_ready, rx_valid, cfg_ready went from %b to %b %0.3f ns after a clk_core edge",
+                       port_group_edge, port_group(), $realtime - core_edge_time));
+    end
+  end
+
+  always @(dut.u_tx.u_replay.next_d or dut.u_tx.u_replay.send_d or dut.u_tx.u_replay.sram_write
+           or dut.u_tx.u_replay.sram_address) begin
+    if (edge_check && $realtime != tx_edge_time) begin
+      #0.001;
+      if (replay_group() !== replay_group_edge)
+        fail($sformatf("replay next_d, send_d, sram_write, sram_address went from %h to %h %0.3f ns after a clk_tx edge",
+                       replay_group_edge, replay_group(), $realtime - tx_edge_time));
+    end
+  end
+
+  always @(dut.u_rx.issue_descriptor or dut.u_rx.issue_beat or dut.u_rx.drain_write) begin
+    if (edge_check && $realtime != rx_edge_time) begin
+      #0.001;
+      if (drain_group() !== drain_group_edge)
+        fail($sformatf("drain issue_descriptor, issue_beat, drain_write went from %b to %b %0.3f ns after a clk_rx edge",
+                       drain_group_edge, drain_group(), $realtime - rx_edge_time));
+    end
+  end
+
   // Test steps
 
   task automatic wait_core(input int cycles);
@@ -1021,6 +1261,65 @@
       if (!tx_valid)
         fail("no beat offered in the first ready cycle");
     end
+  endtask
+
+  // Pulse one reset port low for 200 to 1,600 ps at a random moment
+  task automatic pulse_reset(input int domain);
+    realtime width;
+    width = (200 + random_below(1401)) / 1000.0;
+    #(random_below(3000) / 1000.0);
+    $display("%t: %0.3f ns pulse of %s", $realtime, width,
+             domain == CORE ? "rst_core_n" : domain == TX ? "rst_tx_n" : "rst_rx_n");
+    if (domain != RX)
+      flush_falls.push_back($realtime);
+    if (domain != CORE)
+      restart_falls.push_back($realtime);
+    if (domain != TX)
+      rx_drop_excuses.push_back($realtime);
+    mark_all_optional();
+    case (domain)
+      CORE:    rst_core_n = 1'b0;
+      TX:      rst_tx_n   = 1'b0;
+      default: rst_rx_n   = 1'b0;
+    endcase
+    #(width);
+    rst_core_n = 1'b1;
+    rst_tx_n   = 1'b1;
+    rst_rx_n   = 1'b1;
+  endtask
+
+  // Wait until the core receive port delivers a packet again
+  task automatic wait_delivery(input int limit);
+    int start_count;
+    int cycles;
+    start_count = packets_received;
+    cycles = 0;
+    while (packets_received == start_count && cycles < limit) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (packets_received == start_count)
+      fail($sformatf("no packet delivered within %0d cycles", limit));
+  endtask
+
+  // Offer one beat on the core transmit port, from a clk_core edge, and
+  // return at the edge that takes it
+  task automatic send_beat(input logic [L-1:0] data, input bit last, input int channel, input int limit);
+    int cycles;
+    tx_valid   <= 1'b1;
+    tx_data    <= data;
+    tx_last    <= last;
+    tx_channel <= CW'(channel);
+    cycles = 0;
+    do begin
+      @(posedge clk_core);
+      cycles++;
+    end while (!(tx_valid && tx_ready) && cycles < limit);
+    if (!(tx_valid && tx_ready))
+      fail($sformatf("beat not taken within %0d cycles", limit));
+    tx_valid <= 1'b0;
+    tx_data  <= 'x;
+    tx_last  <= 1'bx;
   endtask
 
   // Tests
@@ -1220,6 +1519,132 @@
       reset_domain(domain, 5 + random_below(20));
       packets_to_send = 30;
       drain(100000);
+    end else if ($test$plusargs("test=reset_pulses")) begin
+      // Short pulses of each reset port in turn, at the design's clock
+      // periods, with single-beat packets flowing both ways
+      core_period = 1.7;
+      tx_period   = 2.8;
+      rx_period   = 2.7;
+      monitor_injecting      = 1'b1;
+      monitor_sequence_check = 1'b0;
+      lane_content_check     = 1'b1;
+      rx_hold_check          = 1'b1;
+      start_traffic(1000000, 1);
+      wait_core(300);
+      for (int round = 0; round < 8; round++) begin
+        for (int domain = CORE; domain <= RX; domain++) begin
+          stall_percent = random_below(2) ? 20 : 80;
+          pulse_reset(domain);
+
+          // Packets taken before the reset asserts may be flushed
+          repeat (64) begin
+            @(posedge clk_core);
+            mark_all_optional();
+          end
+          wait_delivery(20000);
+          wait_core(random_below(400));
+        end
+      end
+      stall_percent   = 20;
+      packets_to_send = 30;
+      drain(100000);
+    end else if ($test$plusargs("test=reset_edges")) begin
+      // Each reset port falls between clock edges, in mid-traffic. Light
+      // traffic with long stalls keeps tx_ready high and beats waiting at
+      // the receive port, so that both can be seen to fall.
+      stall_percent = 80;
+      start_traffic(100000, MAX_BEATS);
+      wait_core(300);
+      edge_check = 1'b1;
+      for (int round = 0; round < 6; round++) begin
+        for (int domain = CORE; domain <= RX; domain++) begin
+          reset_domain(domain, 5 + random_below(20));
+          wait_core(200 + random_below(400));
+        end
+      end
+      edge_check = 1'b0;
+      packets_to_send = 30;
+      drain(100000);
+    end else if ($test$plusargs("test=reset_packet")) begin
+      // A transmit reset after two beats of a 32-beat packet, whose later
+      // beats carry another channel
+      logic [L-1:0] beats [32];
+      int first_channel;
+      int later_channel;
+      int cycles;
+      bit ended;
+      logic [15:0] header;
+      first_channel = 3 % CHANNELS;
+      later_channel = 6 % CHANNELS;
+      stall_percent = 0;
+      own_transmit  = 1'b1;
+      for (int i = 0; i < 32; i++)
+        beats[i] = random_beat();
+
+      // Expect the whole packet, or its last 30 beats if the first frame is lost
+      for (int i = 0; i < 32; i++)
+        expected_beats.push_back(beats[i]);
+      expected_length.push_back(32);
+      expected_channel.push_back(first_channel);
+      expected_optional.push_back(1'b1);
+      expected_id.push_back(0);
+      for (int i = 2; i < 32; i++)
+        expected_beats.push_back(beats[i]);
+      expected_length.push_back(30);
+      expected_channel.push_back(first_channel);
+      expected_optional.push_back(1'b1);
+      expected_id.push_back(0);
+      packets_sent = 1;
+
+      // Send two beats, then reset the transmit domain
+      @(posedge clk_core);
+      send_beat(beats[0], 1'b0, first_channel, 1000);
+      send_beat(beats[1], 1'b0, later_channel, 1000);
+      @(posedge clk_tx);
+      #(random_below(1000) / 1000.0);
+      $display("%t: rst_tx_n asserted after two beats", $realtime);
+      rst_tx_n = 1'b0;
+      wait_tx(8);
+      rst_tx_n = 1'b1;
+
+      // Send the other 30 beats once the port is ready again
+      cycles = 0;
+      while (!tx_ready && cycles < 20000) begin
+        @(posedge clk_core);
+        cycles++;
+      end
+      if (!tx_ready)
+        fail("transmit port not ready after the reset");
+      @(posedge clk_core);
+      for (int i = 2; i < 32; i++)
+        send_beat(beats[i], i == 31, later_channel, 20000);
+
+      // Wait for the end of the packet on the lanes and at the core
+      cycles = 0;
+      ended  = 1'b0;
+      while (!ended && cycles < 40000) begin
+        @(posedge clk_core);
+        cycles++;
+        foreach (lane_headers[i]) begin
+          header = lane_headers[i];
+          if (header[12])
+            ended = 1'b1;
+        end
+      end
+      if (!ended)
+        fail("the end of the packet never went out on the lanes");
+      wait_delivery(40000);
+      wait_core(2000);
+      $display("%t: %0d frames on the lanes, %0d packets delivered", $realtime,
+               lane_headers.size(), packets_received);
+      foreach (lane_headers[i]) begin
+        header = lane_headers[i];
+        if (int'(header[15:13]) != first_channel)
+          fail($sformatf("frame %0d of %0d beats went out on channel %0d, the packet's channel is %0d",
+                         header[7:0], header[11:8] + 1, header[15:13], first_channel));
+      end
+      if (packets_received != 1)
+        fail($sformatf("%0d packets delivered, expected 1", packets_received));
     end else begin
       fail("unknown test");
     end

@@ -31,6 +31,9 @@ TESTS = [
     ("replay-5", 1),
     ("replay-6", 1),
     ("replay-7", 1),
+    ("reset_pulses", 1),
+    ("reset_edges", 1),
+    ("reset_packet", 1),
 ]
 
 # Planted faults for the bad-design mode. Each is a file of the RTL, a piece

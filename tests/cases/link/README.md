@@ -29,6 +29,9 @@ The three clocks run at unrelated periods that drift by a few percent. The trans
 | `errors`, `inject` | random corruption and drops, then the design's own injector |
 | `reset_core`, `reset_tx`, `reset_rx` | each reset alone, twice in mid-traffic, with a port access in the first ready cycle |
 | `replay-1` to `replay-7` | the counterexample cases of the specification |
+| `reset_pulses` | pulses of 200 to 1,600 ps on each reset port at the design's periods, checked at the core ports and on the lanes |
+| `reset_edges` | each reset port falling between clock edges, with the core ports and the replay and drain state checked for changes between edges |
+| `reset_packet` | a transmit reset after two beats of a 32-beat packet, whose later beats carry another channel |
 | window limit | a window above half the sequence space must not elaborate |
 
 `--mutants` plants five faults in a copy of the RTL (a wrong CRC polynomial, a deskew tap off by one, NAKs ignored, a reload without a queue flush and no pull-up of the send pointer) and passes only if the bench catches each one. The reload without a flush is not caught (run of `--mutants --jobs 3`, 4 passed, 1 failed). The framer already cuts a frame whose next queue entry is a header, which may hide the fault, but that is not shown, so the miss stays listed and `--mutants` fails until `replay-4` or another test catches it.
