@@ -1267,7 +1267,7 @@
   task automatic pulse_reset(input int domain);
     realtime width;
     width = (200 + random_below(1401)) / 1000.0;
-    #(random_below(3000) / 1000.0);
+    #(core_period * (100 + random_below(800)) / 1000.0);
     $display("%t: %0.3f ns pulse of %s", $realtime, width,
              domain == CORE ? "rst_core_n" : domain == TX ? "rst_tx_n" : "rst_rx_n");
     if (domain != RX)
@@ -1531,7 +1531,7 @@
       rx_hold_check          = 1'b1;
       start_traffic(1000000, 1);
       wait_core(300);
-      for (int round = 0; round < 8; round++) begin
+      for (int round = 0; round < 20; round++) begin
         for (int domain = CORE; domain <= RX; domain++) begin
           stall_percent = random_below(2) ? 20 : 80;
           pulse_reset(domain);
