@@ -35,6 +35,9 @@ TESTS = [
     ("replay_restart", 1),
     ("align_lower", 1),
     ("channel_enable", 1),
+    ("reset_pulses", 1),
+    ("reset_edges", 1),
+    ("reset_packet", 1),
 ]
 
 # Planted faults for the bad-design mode. Each is a file of the RTL, a piece
