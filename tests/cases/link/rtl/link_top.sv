@@ -72,37 +72,56 @@ module link_top #(
 
   // Reset synchronizers
   logic core_reset_n, tx_reset_n, rx_reset_n;
-  logic tx_fifo_core_n, tx_fifo_tx_n;
-  logic rx_fifo_rx_n, rx_fifo_core_n;
-  logic link_tx_n, link_rx_n;
   logic core_reset, tx_reset, rx_reset;
-  logic tx_fifo_core_reset, tx_fifo_tx_reset;
-  logic rx_fifo_rx_reset, rx_fifo_core_reset;
+  logic tx_fifo_core_reset, tx_fifo_core_clear, tx_fifo_tx_reset;
+  logic rx_fifo_rx_reset, rx_fifo_rx_clear, rx_fifo_core_reset;
   logic link_tx_reset, link_rx_reset;
 
   link_reset_sync u_core_reset (.clk(clk_core), .reset_in_n(rst_core_n), .test_mode(test_mode), .reset_out_n(core_reset_n));
   link_reset_sync u_tx_reset   (.clk(clk_tx),   .reset_in_n(rst_tx_n),   .test_mode(test_mode), .reset_out_n(tx_reset_n));
   link_reset_sync u_rx_reset   (.clk(clk_rx),   .reset_in_n(rst_rx_n),   .test_mode(test_mode), .reset_out_n(rx_reset_n));
 
-  // A crossing FIFO is reset from both of its domains at once
-  link_reset_sync u_tx_fifo_core_reset (.clk(clk_core), .reset_in_n(rst_core_n && rst_tx_n), .test_mode(test_mode), .reset_out_n(tx_fifo_core_n));
-  link_reset_sync u_tx_fifo_tx_reset   (.clk(clk_tx),   .reset_in_n(rst_core_n && rst_tx_n), .test_mode(test_mode), .reset_out_n(tx_fifo_tx_n));
-  link_reset_sync u_rx_fifo_rx_reset   (.clk(clk_rx),   .reset_in_n(rst_rx_n && rst_core_n), .test_mode(test_mode), .reset_out_n(rx_fifo_rx_n));
-  link_reset_sync u_rx_fifo_core_reset (.clk(clk_core), .reset_in_n(rst_rx_n && rst_core_n), .test_mode(test_mode), .reset_out_n(rx_fifo_core_n));
+  assign core_reset = !core_reset_n;
+  assign tx_reset   = !tx_reset_n;
+  assign rx_reset   = !rx_reset_n;
 
-  // The replay state of both ends and their control crossing restart together
-  link_reset_sync u_link_tx_reset (.clk(clk_tx), .reset_in_n(rst_tx_n && rst_rx_n), .test_mode(test_mode), .reset_out_n(link_tx_n));
-  link_reset_sync u_link_rx_reset (.clk(clk_rx), .reset_in_n(rst_tx_n && rst_rx_n), .test_mode(test_mode), .reset_out_n(link_rx_n));
+  // Crossing resets
+  // The side that reads a crossing leads, because it may clear its pointers
+  // at once: the writing side is held until its own clear, so nothing it
+  // writes in between is ever read.
 
-  assign core_reset         = !core_reset_n;
-  assign tx_reset           = !tx_reset_n;
-  assign rx_reset           = !rx_reset_n;
-  assign tx_fifo_core_reset = !tx_fifo_core_n;
-  assign tx_fifo_tx_reset   = !tx_fifo_tx_n;
-  assign rx_fifo_rx_reset   = !rx_fifo_rx_n;
-  assign rx_fifo_core_reset = !rx_fifo_core_n;
-  assign link_tx_reset      = !link_tx_n;
-  assign link_rx_reset      = !link_rx_n;
+  // Transmit FIFO: clk_tx reads, so it leads
+  link_crossing_reset u_tx_fifo_reset (
+    .clk_lead     (clk_tx),
+    .clk_follow   (clk_core),
+    .reset_in_n   (rst_core_n && rst_tx_n),
+    .test_mode    (test_mode),
+    .lead_reset   (tx_fifo_tx_reset),
+    .follow_hold  (tx_fifo_core_reset),
+    .follow_reset (tx_fifo_core_clear)
+  );
+
+  // Receive FIFO: clk_core reads, so it leads
+  link_crossing_reset u_rx_fifo_reset (
+    .clk_lead     (clk_core),
+    .clk_follow   (clk_rx),
+    .reset_in_n   (rst_rx_n && rst_core_n),
+    .test_mode    (test_mode),
+    .lead_reset   (rx_fifo_core_reset),
+    .follow_hold  (rx_fifo_rx_reset),
+    .follow_reset (rx_fifo_rx_clear)
+  );
+
+  // Replay state: clk_tx reads the control FIFO and the Gray counts, so it leads
+  link_crossing_reset u_link_reset (
+    .clk_lead     (clk_tx),
+    .clk_follow   (clk_rx),
+    .reset_in_n   (rst_tx_n && rst_rx_n),
+    .test_mode    (test_mode),
+    .lead_reset   (link_tx_reset),
+    .follow_hold  (),
+    .follow_reset (link_rx_reset)
+  );
 
   // Configuration
   logic [SHADOW_W-1:0]                      shadow;
@@ -261,7 +280,7 @@ module link_top #(
   // Crossings
   link_async_fifo #(.WIDTH(L), .DEPTH(TX_FIFO)) u_tx_fifo (
     .wr_clk       (clk_core),
-    .wr_reset     (tx_fifo_core_reset),
+    .wr_reset     (tx_fifo_core_clear),
     .wr_en        (tx_fifo_write),
     .wr_slot      (tx_fifo_slot),
     .wr_data      (tx_fifo_wdata),
@@ -277,7 +296,7 @@ module link_top #(
 
   link_async_fifo #(.WIDTH(L + 6), .DEPTH(RX_FIFO)) u_rx_fifo (
     .wr_clk       (clk_rx),
-    .wr_reset     (rx_fifo_rx_reset),
+    .wr_reset     (rx_fifo_rx_clear),
     .wr_en        (rx_fifo_write),
     .wr_slot      ('0),
     .wr_data      (rx_fifo_wdata),

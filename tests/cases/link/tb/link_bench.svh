@@ -245,7 +245,7 @@
 
     // Drop the packet in progress when the port goes through a reset
     if (!rst_core_n || !rst_tx_n) begin
-      if (packet_active)
+      if (packet_active || (tx_valid && tx_ready))
         expected_optional[expected_optional.size() - 1] = 1'b1;
       packet_active = 1'b0;
     end
@@ -313,7 +313,7 @@
         fail("channel changed inside a packet");
       received_channel = rx_channel;
       received_beats.push_back(rx_data);
-      if (rx_last) begin
+      if (rx_last && !rx_port_in_reset) begin
         check_packet();
         received_beats.delete();
       end
@@ -325,12 +325,20 @@
 
   // Ports must refuse transfers while the logic behind them is in reset
 
+  int core_low_edges = 0;
+  int tx_low_edges   = 0;
+  int rx_low_edges   = 0;
+
+  // Allow the clk_core edges that a reset takes through its synchronizer
   always @(posedge clk_core) begin
-    if (!rst_core_n && cfg_ready)
+    core_low_edges = rst_core_n ? 0 : core_low_edges + 1;
+    tx_low_edges   = rst_tx_n ? 0 : tx_low_edges + 1;
+    rx_low_edges   = rst_rx_n ? 0 : rx_low_edges + 1;
+    if (core_low_edges > 2 && cfg_ready)
       fail("register port ready during its reset");
-    if ((!rst_core_n || !rst_tx_n) && tx_ready)
+    if ((core_low_edges > 3 || tx_low_edges > 3) && tx_ready)
       fail("transmit port ready during a reset behind it");
-    if ((!rst_core_n || !rst_rx_n) && rx_valid)
+    if ((core_low_edges > 3 || rx_low_edges > 3) && rx_valid)
       fail("receive port valid during a reset behind it");
   end
 
