@@ -33,6 +33,11 @@ TESTS = [
     ("replay-7", 1),
 ]
 
+# Unit bench of the crossing reset with a crossing FIFO behind it
+UNIT_TOP = "link_crossing_reset_tb"
+UNIT_RTL = ["link_crossing_reset.sv", "link_reset_sync.sv", "link_sync.sv", "link_async_fifo.sv"]
+UNIT_TESTS = [("crossing_reset", 1), ("crossing_reset", 2)]
+
 # Planted faults for the bad-design mode. Each is a file of the RTL, a piece
 # of its text that must occur exactly once, its replacement and the tests
 # that should catch it.
@@ -106,6 +111,23 @@ def compile_bench(rtl_dir, out_dir, params, quiet=False, full=False, drop=False)
     return binary
 
 
+def compile_unit_bench(rtl_dir, out_dir, independent=False):
+    """Compile the crossing reset bench, or with independent=True its
+    reference scheme of two independent reset synchronizers."""
+    out_dir.mkdir(parents=True, exist_ok=True)
+    name = "crossing_reset_independent" if independent else "crossing_reset"
+    binary = out_dir / f"{name}.vvp"
+    command = ["iverilog", "-g2012", "-o", str(binary), "-s", UNIT_TOP,
+               "-P", f"{UNIT_TOP}.INDEPENDENT={int(independent)}"]
+    command += [str(rtl_dir / file_name) for file_name in UNIT_RTL]
+    command += [str(CASE / "tb" / f"{UNIT_TOP}.sv")]
+    result = subprocess.run(command, capture_output=True, text=True)
+    (out_dir / f"{name}_compile.log").write_text(result.stdout + result.stderr)
+    if result.returncode != 0:
+        raise CompileError(result.stdout + result.stderr)
+    return binary
+
+
 def check_window_limit(out_dir, params, drop=False):
     """The design must refuse a window above half the sequence space."""
     values = dict(params)
@@ -175,11 +197,16 @@ def main():
     if args.drop:
         config = f"{config}-drop"
     tests = TESTS
+    unit_tests = UNIT_TESTS
     if args.test:
+        unit_names = [test for test, _ in UNIT_TESTS]
         tests = [(name, seed) for name, seed in TESTS if name in args.test]
-        tests += [(name, 1) for name in args.test if name not in [test for test, _ in TESTS]]
+        tests += [(name, 1) for name in args.test
+                  if name not in [test for test, _ in TESTS] and name not in unit_names]
+        unit_tests = [(name, seed) for name, seed in UNIT_TESTS if name in args.test]
     if args.seed is not None:
         tests = sorted({(name, args.seed) for name, _ in tests})
+        unit_tests = sorted({(name, args.seed) for name, _ in unit_tests})
 
     if args.mutants:
         caught = 0
@@ -211,6 +238,24 @@ def main():
             else:
                 print(f"mutant {name}: NOT caught")
                 survived += 1
+
+        # The crossing reset bench must fail on two independent synchronizers
+        name = "independent_resets"
+        out_dir = BUILD / "mutants" / name
+        print(f"mutant {name}: compiling", flush=True)
+        try:
+            binary = compile_unit_bench(CASE / "rtl", out_dir, independent=True)
+        except CompileError:
+            print(f"mutant {name}: does not compile: FAIL")
+            survived += 1
+        else:
+            results = run_suite(binary, out_dir, UNIT_TESTS, jobs, args.timeout, f"mutant {name} ")
+            if any(not passed for _, _, passed in results):
+                print(f"mutant {name}: caught")
+                caught += 1
+            else:
+                print(f"mutant {name}: NOT caught")
+                survived += 1
         print(f"{caught} passed, {survived} failed")
         return 0 if survived == 0 else 1
 
@@ -223,6 +268,15 @@ def main():
         print("0 passed, 1 failed")
         return 1
     results = run_suite(binary, out_dir, tests, jobs, args.timeout)
+    if unit_tests:
+        print("compiling the crossing reset bench", flush=True)
+        try:
+            unit_binary = compile_unit_bench(CASE / "rtl", out_dir)
+        except CompileError:
+            print(f"compile failed, see {out_dir / 'crossing_reset_compile.log'}")
+            results.append(("crossing_reset", 0, False))
+        else:
+            results += run_suite(unit_binary, out_dir, unit_tests, jobs, args.timeout)
     if not args.test:
         refused = check_window_limit(out_dir, params, args.drop)
         verdict = "pass" if refused else "FAIL (the design took it)"
