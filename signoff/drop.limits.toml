@@ -40,9 +40,9 @@ reason = "scan outputs are read only while shifting, and the tester ignores them
 scheme = "reset"
 from = ["rst_core_n", "rst_tx_n", "rst_rx_n"]
 modes = ["func"]
-reason = "each reset port enters its domains through reset synchronizers"
+reason = "each reset port reaches only the asynchronous clears of reset synchronizers, whose outputs are registers on their own clocks"
 
-# Gray pointers, toggles and acknowledges, the domains' reset status and the lock status
+# Gray pointers, toggles, handshakes, the domains' reset status and the lock status
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ack.ack_gray_reg", "u_ack.expected_gray_reg", "u_ack.nak_gray_reg",
@@ -52,8 +52,11 @@ from = ["u_ack.ack_gray_reg", "u_ack.expected_gray_reg", "u_ack.nak_gray_reg",
   "u_tx_fifo.publish_gray_q_reg", "u_tx_fifo.read_gray_q_reg",
   "u_rx_port.broadcast_ack_reg", "u_rx_port.snapshot_ack_reg",
   "u_tx_port.broadcast_ack_reg", "u_tx_port.snapshot_ack_reg",
-  "u_rx_reset.stage_q_reg[1]", "u_tx_reset.stage_q_reg[1]", "u_deskew.locked_q_reg"]
-reason = "Gray-coded FIFO and window pointers, request toggles and their acknowledges, each domain's reset state and the lane lock status, each through a two-stage synchronizer"
+  "u_rx_reset.sync_q_reg[1]", "u_tx_reset.sync_q_reg[1]",
+  "u_link_reset.request_q_reg", "u_link_reset.acknowledge_q_reg",
+  "u_rx_fifo_reset.request_q_reg", "u_rx_fifo_reset.acknowledge_q_reg",
+  "u_tx_fifo_reset.request_q_reg", "u_tx_fifo_reset.acknowledge_q_reg", "u_deskew.locked_q_reg"]
+reason = "Gray-coded FIFO and window pointers, request toggles and their acknowledges, the request and acknowledge of each crossing reset, each held until the other side has answered, each domain's reset state and the lane lock status, each through a two-stage synchronizer"
 
 # Words that a synchronized pointer or toggle qualifies
 [[crossing]]
