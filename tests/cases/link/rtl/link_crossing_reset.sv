@@ -18,6 +18,7 @@ module link_crossing_reset (
   logic again_q;
   logic follow_port_n;
   logic follow_port;
+  logic follow_port_q;
   logic request_sync;
   logic acknowledge_q;
   logic waiting_q;
@@ -82,11 +83,14 @@ module link_crossing_reset (
 
   assign follow_port = !follow_port_n;
 
+  // A caught port holds until a request is seen, which the leading side
+  // raises for every pulse, however short, and withdraws only once answered
   always_ff @(posedge clk_follow) begin
-    if (follow_port)
-      waiting_q <= 1'b1;
-    else if (request_sync)
+    follow_port_q <= follow_port;
+    if (request_sync)
       waiting_q <= 1'b0;
+    else if (follow_port && !follow_port_q)
+      waiting_q <= 1'b1;
     acknowledge_q  <= request_sync;
     follow_reset_q <= request_sync || acknowledge_q;
     follow_hold_q  <= follow_port || waiting_q || request_sync || acknowledge_q;

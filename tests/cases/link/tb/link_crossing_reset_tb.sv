@@ -235,6 +235,8 @@ module link_crossing_reset_tb #(
       wait_slow_cycles(100);
       if (committed.size() != 0)
         fail($sformatf("%0d committed entries were never read", committed.size()));
+      if (read_reset || write_hold || write_reset)
+        fail("a side is still in reset or held after the port has long been released");
       if (rd_count != 0 || wr_free != DEPTH)
         fail($sformatf("FIFO not empty when idle: %0d to read, %0d free", rd_count, wr_free));
       $display("round %0d: write clock %0d ps, read clock %0d ps, %0d resets, %0d entries read",
