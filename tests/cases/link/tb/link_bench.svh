@@ -614,6 +614,8 @@
     monitor_last_header = seq;
   endtask
 
+  bit monitor_stale = 1'b0;
+
   always @(posedge clk_tx) begin
     logic [L-1:0]     data;
     logic [LANES-1:0] control;
@@ -630,6 +632,7 @@
       pending_time.delete();
       for (int i = 0; i < (1 << SEQ_W); i++)
         e_seen[i] = 1'b0;
+      monitor_stale = 1'b1;
     end
 
     if (!rst_tx_n) begin
@@ -642,6 +645,9 @@
         end else if (all_symbols(data, control, SYM_STP)) begin
           monitor_state      = MON_HEADER;
           monitor_frame_time = $realtime;
+          // The replay state is reset a few edges after a port falls, so a
+          // frame on the lanes while a port is low belongs to neither count
+          monitor_stale      = !rst_tx_n || !rst_rx_n;
         end else if (all_symbols(data, control, SYM_SDP))
           monitor_state = MON_CONTROL;
         else if (!all_symbols(data, control, SYM_IDL) && !all_symbols(data, control, SYM_COM))
@@ -665,7 +671,8 @@
             monitor_state = MON_IDLE;
           end else begin
             monitor_state = MON_PAYLOAD;
-            check_header_order(int'(data[7:0]));
+            if (!monitor_stale)
+              check_header_order(int'(data[7:0]));
           end
         end
       end
@@ -687,8 +694,10 @@
       MON_CHECK: begin
         monitor_state = MON_IDLE;
         if (control == '0 && 32'(data[FCS_W-1:0]) === monitor_crc && (data >> FCS_W) == '0) begin
-          check_floor(int'(monitor_header[SEQ_W-1:0]));
-          check_sequence(int'(monitor_header[SEQ_W-1:0]), monitor_signature);
+          if (!monitor_stale) begin
+            check_floor(int'(monitor_header[SEQ_W-1:0]));
+            check_sequence(int'(monitor_header[SEQ_W-1:0]), monitor_signature);
+          end
         end else if (!monitor_injecting) begin
           fail($sformatf("frame check sequence %h, expected %h", data[FCS_W-1:0], monitor_crc));
         end else if (monitor_started && int'(monitor_header[SEQ_W-1:0]) == monitor_next_seq) begin
