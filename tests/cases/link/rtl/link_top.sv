@@ -86,9 +86,9 @@ module link_top #(
   assign rx_reset   = !rx_reset_n;
 
   // Crossing resets
-  // The side that reads a crossing leads, because it may clear its pointers
-  // at once: the writing side is held until its own clear, so nothing it
-  // writes in between is ever read.
+  // The side that reads a crossing leads and clears its pointers at once.
+  // The writing side is cleared in turn before either side leaves reset, so
+  // nothing written before that clear is ever read.
 
   // Transmit FIFO: clk_tx reads, so it leads
   link_crossing_reset u_tx_fifo_reset (
