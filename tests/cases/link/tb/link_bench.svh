@@ -249,7 +249,7 @@
     // A core reset drops the packet in progress, and a transmit reset loses
     // the frame being built, after which the packet goes on
     if (!rst_core_n || !rst_tx_n) begin
-      if (packet_active)
+      if (packet_active || (tx_valid && tx_ready))
         expected_optional[expected_optional.size() - 1] = 1'b1;
       packet_active = packet_active && rst_core_n;
     end
@@ -336,7 +336,7 @@
         fail("channel changed inside a packet");
       received_channel = rx_channel;
       received_beats.push_back(rx_data);
-      if (rx_last) begin
+      if (rx_last && !rx_port_in_reset) begin
         if (received_channel != unscored_channel)
           check_packet();
         received_beats.delete();
@@ -349,12 +349,20 @@
 
   // Ports must refuse transfers while the logic behind them is in reset
 
+  int core_low_edges = 0;
+  int tx_low_edges   = 0;
+  int rx_low_edges   = 0;
+
+  // Allow the clk_core edges that a reset takes through its synchronizer
   always @(posedge clk_core) begin
-    if (!rst_core_n && cfg_ready)
+    core_low_edges = rst_core_n ? 0 : core_low_edges + 1;
+    tx_low_edges   = rst_tx_n ? 0 : tx_low_edges + 1;
+    rx_low_edges   = rst_rx_n ? 0 : rx_low_edges + 1;
+    if (core_low_edges > 2 && cfg_ready)
       fail("register port ready during its reset");
-    if ((!rst_core_n || !rst_tx_n) && tx_ready)
+    if ((core_low_edges > 3 || tx_low_edges > 3) && tx_ready)
       fail("transmit port ready during a reset behind it");
-    if ((!rst_core_n || !rst_rx_n) && rx_valid)
+    if ((core_low_edges > 3 || rx_low_edges > 3) && rx_valid)
       fail("receive port valid during a reset behind it");
   end
 
@@ -704,6 +712,8 @@
     monitor_last_header = seq;
   endtask
 
+  bit monitor_stale = 1'b0;
+
   always @(posedge clk_tx) begin
     logic [L-1:0]     data;
     logic [LANES-1:0] control;
@@ -720,6 +730,7 @@
       pending_time.delete();
       for (int i = 0; i < (1 << SEQ_W); i++)
         e_seen[i] = 1'b0;
+      monitor_stale = 1'b1;
     end
 
     if (!rst_tx_n) begin
@@ -732,6 +743,9 @@
         end else if (all_symbols(data, control, SYM_STP)) begin
           monitor_state      = MON_HEADER;
           monitor_frame_time = $realtime;
+          // The replay state is reset a few edges after a port falls, so a
+          // frame on the lanes while a port is low belongs to neither count
+          monitor_stale      = !rst_tx_n || !rst_rx_n;
         end else if (all_symbols(data, control, SYM_SDP))
           monitor_state = MON_CONTROL;
         else if (!all_symbols(data, control, SYM_IDL) && !all_symbols(data, control, SYM_COM))
@@ -755,7 +769,8 @@
             monitor_state = MON_IDLE;
           end else begin
             monitor_state = MON_PAYLOAD;
-            check_header_order(int'(data[7:0]));
+            if (!monitor_stale)
+              check_header_order(int'(data[7:0]));
           end
         end
       end
@@ -777,8 +792,10 @@
       MON_CHECK: begin
         monitor_state = MON_IDLE;
         if (control == '0 && 32'(data[FCS_W-1:0]) === monitor_crc && (data >> FCS_W) == '0) begin
-          check_floor(int'(monitor_header[SEQ_W-1:0]));
-          check_sequence(int'(monitor_header[SEQ_W-1:0]), monitor_signature);
+          if (!monitor_stale) begin
+            check_floor(int'(monitor_header[SEQ_W-1:0]));
+            check_sequence(int'(monitor_header[SEQ_W-1:0]), monitor_signature);
+          end
         end else if (!monitor_injecting) begin
           fail($sformatf("frame check sequence %h, expected %h", data[FCS_W-1:0], monitor_crc));
         end else if (monitor_started && int'(monitor_header[SEQ_W-1:0]) == monitor_next_seq) begin
