@@ -274,6 +274,7 @@
   logic [L-1:0]  received_beats [$];
   int            received_channel;
   int            unscored_channel = -1;
+  int            packets_partial = 0;
   bit            rx_port_in_reset = 1'b0;
 
   // The received beats are the head and the tail of the oldest packet
@@ -311,6 +312,8 @@
       end else if (expected_optional[0]) begin
         packets_lost++;
         matched = partial_packet();
+        if (matched)
+          packets_partial++;
       end else begin
         fail($sformatf("packet %0d (%0d beats, channel %0d) expected, got %0d beats on channel %0d",
                        expected_id[0], expected_length[0], expected_channel[0],
@@ -1883,13 +1886,13 @@
   task automatic wait_delivery(input int limit);
     int start_count;
     int cycles;
-    start_count = packets_received;
+    start_count = packets_received + packets_partial;
     cycles = 0;
-    while (packets_received == start_count && cycles < limit) begin
+    while (packets_received + packets_partial == start_count && cycles < limit) begin
       @(posedge clk_core);
       cycles++;
     end
-    if (packets_received == start_count)
+    if (packets_received + packets_partial == start_count)
       fail($sformatf("no packet delivered within %0d cycles", limit));
   endtask
 
@@ -2284,16 +2287,18 @@
         fail("the end of the packet never went out on the lanes");
       wait_delivery(40000);
       wait_core(2000);
-      $display("%t: %0d frames on the lanes, %0d packets delivered", $realtime,
-               lane_headers.size(), packets_received);
+      $display("%t: %0d frames on the lanes, %0d packets delivered whole, %0d in part", $realtime,
+               lane_headers.size(), packets_received, packets_partial);
       foreach (lane_headers[i]) begin
         header = lane_headers[i];
         if (int'(header[15:13]) != first_channel)
           fail($sformatf("frame %0d of %0d beats went out on channel %0d, the packet's channel is %0d",
                          header[7:0], header[11:8] + 1, header[15:13], first_channel));
       end
-      if (packets_received != 1)
-        fail($sformatf("%0d packets delivered, expected 1", packets_received));
+      // The rest of the packet after the lost frame counts as delivered in part
+      if (packets_received + packets_partial != 1)
+        fail($sformatf("%0d packets delivered whole and %0d in part, expected 1",
+                       packets_received, packets_partial));
     end else begin
       fail("unknown test");
     end
