@@ -4,9 +4,8 @@ Link-layer controller
 The link-layer controller (``link_top``) is the first test block of
 kupang-scan. It carries packets from a core-side port over a set of transmit
 lanes and takes packets from a set of receive lanes back to the core. On the
-way out, the core side cuts each packet into frames of up to ``MAX_BEATS``
-beats, tags each with one of ``CHANNELS`` channels, and passes them through a
-crossing FIFO to the transmit domain. There the replay unit gives every frame
+way out, the core side cuts each packet into frames, tags each with one of
+``CHANNELS`` channels, and passes them through a crossing FIFO to the transmit domain. There the replay unit gives every frame
 a sequence number, keeps it in the replay buffer until the far end
 acknowledges it, and hands it to the framer, which adds the start symbol and a
 CRC and sends one beat a cycle on all lanes together. On the way in, the
@@ -15,15 +14,38 @@ sequence number, stores good frames in the receive buffer and drains them
 through a second crossing FIFO to the core. ACK and NAK control frames travel
 between the two directions, so that lost or damaged frames are sent again.
 
-A beat is one byte on each lane (``8*LANES`` bits). Every frame on the lanes is
-an STP beat, a header beat, one to ``MAX_BEATS`` payload beats and a CRC beat
-(CRC-32, or CRC-16 where a beat is narrower than 32 bits). The header holds the
-sequence number (bits 7:0), the payload beats less one (11:8), the end of the
-packet (12) and the channel (15:13). A control frame is an SDP beat and one
-beat that holds the sequence number (bits 7:0), a NAK flag (8) and a CRC-7
-(15:9). The framer puts an alignment beat (COM) on every lane at an interval
-set in the configuration registers, which the receive side uses to deskew the
-lanes.
+A beat is one byte on each lane (``8*LANES`` bits). The core side cuts a
+packet into frames of ``MAX_BEATS`` beats from its first beat, and the last
+frame holds the rest. Every frame on the lanes is an STP beat, a header beat,
+its payload beats and a CRC beat. The header holds the sequence number (bits
+7:0), the payload beats less one (11:8), the end of the packet (12) and the
+channel (15:13). A control frame is an SDP beat and one beat that holds the
+sequence number (bits 7:0), a NAK flag (8) and a CRC-7 (15:9). The framer puts
+an alignment beat (COM) on every lane at an interval set in the configuration
+registers, which the receive side uses to deskew the lanes.
+
+The control symbols are 8b/10b K-code bytes. Each is sent on every lane at
+once, with ``tx_lane_control`` set on every lane.
+
+======  ======  ==============================================================
+Symbol  Byte    Use
+======  ======  ==============================================================
+IDL     0x7C    idle beat
+STP     0xFB    start of a frame
+SDP     0x5C    start of a control frame
+COM     0xBC    alignment beat
+SKP     0x1C    never sent. The receive side drops a beat of SKP on every
+                lane, which an elastic buffer on the lanes may insert.
+======  ======  ==============================================================
+
+The frame CRC is CRC-32 with polynomial 0x04C11DB7, an initial value of all
+ones, no reflection and no final XOR. It covers the header and payload beats,
+bit ``8*LANES-1`` of each beat first (bit 127 at full size), and is sent in
+bits 31:0 of the CRC beat with the other bits zero. Where a beat is narrower
+than 32 bits, as at the reduced size, the frame CRC is CRC-16 with polynomial
+0x1021 under the same rules, in bits 15:0. The control CRC-7 has polynomial
+x^7 + x^3 + 1 and an initial value of all ones, and covers bits 8:0 of the
+control beat, bit 8 first.
 
 Configurations
 --------------
@@ -44,7 +66,8 @@ Parameter         Full    Reduced  Meaning
 ``TX_FIFO``       16      4        beats in the core-to-transmit crossing FIFO
 ``RX_FIFO``       16      2        beats in the receive-to-core crossing FIFO
 ``RX_DEPTH``      512     256      beats in the receive buffer
-``DESKEW_DEPTH``  8       4        beats of skew that the receive side removes
+``DESKEW_DEPTH``  8       4        receive delay line, removes skew of up to
+                                   ``DESKEW_DEPTH`` - 1 beats between lanes
 ``COUNT_W``       32      4        width of the statistics counters
 ``LANE_COUNT_W``  16      2        width of the lane error counters
 ``SCAN_CHAINS``   16      4        scan chains and scan ports
@@ -91,8 +114,16 @@ Port                       Dir  Width                Clock      Meaning
 ``rx_lane_control``        in   ``LANES``            clk_rx     1 where the symbol is a control symbol
 =========================  ===  ===================  =========  ============================================
 
+Once ``rx_valid`` is high, it stays high with the same beat until the
+transfer. It falls without a transfer only across a reset of the logic behind
+the port, and when a commit disables the channel of the waiting beat, which is
+then dropped. You may hold ``rx_ready`` low at any beat.
+
 A packet on a channel that is disabled in the configuration is accepted and
-dropped, in either direction. The core may hold ``rx_ready`` low at any beat.
+dropped, in either direction. On transmit the enable is read at the first beat
+of each frame and holds for the whole frame, its beats and its counters, so a
+changed enable applies from the next frame that starts at the core port. On
+receive it is read for each beat as the beat reaches the port.
 
 Registers
 ---------
@@ -100,12 +131,16 @@ Registers
 Reads return ``cfg_rdata`` with ``cfg_rvalid`` in the next cycle. Configuration
 writes go to staging registers. The commit command copies them to the shadow
 registers and sends the shadow to the transmit and receive domains, which take
-it when it has crossed.
+it when it has crossed. The shadow is also sent again when the core, the
+transmit domain or the receive domain leaves reset. A broadcast waits until
+both domains have acknowledged the one before, and STATUS bit 0 is set while a
+broadcast waits or is not yet acknowledged.
 
 =============  ==========  ===================================================================
 Address        Name        Content
 =============  ==========  ===================================================================
-0x00           ID          lanes, channels and beats a frame, with 0x4C in the low byte
+0x00           ID          ``LANES`` (31:24), ``CHANNELS`` (23:16), ``MAX_BEATS`` (15:8),
+                           0x4C (7:0)
 0x01           STATUS      broadcast busy (bit 0), snapshot busy (1), transmit in reset (2),
                            receive in reset (3), receive lanes locked (4)
 0x02           CONFIG0     replay timeout in ``clk_tx`` cycles (15:0, reset 512), alignment
@@ -127,6 +162,36 @@ Address        Name        Content
 0xC0 + n       lane n      snapshot of the error counter of lane n
 =============  ==========  ===================================================================
 
+A commit while STATUS bit 0 is set is ignored. The bit can also be set while
+the transmit or receive domain enters or leaves reset, so read SHADOW0/1 back
+to see whether a commit was taken. Writes to read-only and unused addresses
+are ignored, and reads of unused addresses return 0.
+
+A COM goes out the alignment interval plus 2 beats after the one before, or
+at the end of the frame or control frame then on the lanes. Every interval
+from 0 to 255 is allowed. A new value applies to the period in progress, so
+the next COM goes out at once if the count has already passed it.
+
+Set the replay timeout above the time to send a full window plus the round
+trip of the lanes, so that the timer does not expire while the ACKs of the
+window are on their way. A full window takes at least
+``WINDOW * (MAX_BEATS + 3)`` beats, 352 at full size, which leaves at most 160
+of the reset value's 512 cycles for the round trip. A shorter period replays frames whose ACK is still
+on its way. A period of 0 stops all progress, and so can any period shorter
+than a full frame on the lanes (``MAX_BEATS + 3`` cycles), because every
+replay of such a frame is then cut short.
+
+Every counter saturates at its largest value. The channel counters count at
+the core ports. Frames and beats sent are those taken on an enabled channel,
+and frames dropped on transmit are those taken on a disabled one. Frames and
+beats received are those delivered to the core, and frames dropped on receive
+are those whose receive channel is disabled. The transmit count of new frames
+includes a frame that a core reset takes back. Underruns are frames cut short
+on the lanes, by a reload or because the next beat was not in the framer's
+queue. The error counter of a lane counts each beat, while the lanes are
+locked, in which that lane carries a control symbol other than IDL, STP, SDP,
+COM and SKP, or lacks a COM that another lane carries.
+
 Clocks and resets
 -----------------
 
@@ -144,24 +209,54 @@ Clock         Reset             Logic
                                 receive buffer, receive counters
 ============  ================  ==============================================================
 
-Each reset port reaches its logic through a two-stage synchronizer per domain
-(``link_reset_sync``), which asserts at once and releases after two edges of
-its clock. These synchronizer registers are the only ones with an
-asynchronous reset. Every other register has a synchronous reset from a
-synchronized reset. Each crossing FIFO has a synchronizer in each of its two
-domains, fed by the AND of both domains' reset ports, so that both of its sides
-are flushed together. The replay state of both directions (the replay unit,
-the sequence check and the control crossing) is reset from the AND of
-``rst_tx_n`` and ``rst_rx_n``, because the transmitter and the receiver of a
-link must restart their sequence numbers together.
+Each reset port reaches its logic through a reset synchronizer in each domain
+(``link_reset_sync``). Its first two stages are cleared by the port
+asynchronously, so they catch a pulse of any width and hold it, and two more
+stages without a reset bring the held state to the clock. The output is the
+last stage. It asserts two edges after the port falls and releases four edges
+after the port rises, so every reset that logic sees changes only at an edge
+of its own clock. The first two stages of each synchronizer are the only
+registers with an asynchronous reset. Every other register that needs a reset
+has a synchronous one. Outside test mode, no other logic sees a reset port or
+an asynchronously cleared stage.
+
+The two sides of a crossing must restart together, so each crossing has one
+crossing reset (``link_crossing_reset``), fed by the AND of both domains'
+reset ports. There are three: the transmit FIFO (core and transmit sides), the
+receive FIFO (receive and core sides) and the replay state of both directions
+(the replay unit, the sequence check and the control crossing, from
+``rst_tx_n`` and ``rst_rx_n``). The replay state restarts on both reset ports
+because the transmitter and the receiver must restart their sequence numbers
+together.
+
+A crossing reset has a leading side and a following side, and only the
+leading side sees the ports, through its own reset synchronizer. It works as
+follows.
+
+1. When the synchronizer asserts, the leading side enters reset and raises a
+   request, which crosses to the following side through a two-flop
+   synchronizer.
+2. At the edge after the following side sees the request, it enters reset and
+   raises an acknowledge, which crosses back through a two-flop synchronizer.
+3. Once its synchronizer has released and the acknowledge has arrived, the
+   leading side drops the request and stays in reset.
+4. The following side drops the acknowledge at the edge after it sees the
+   request fall, and leaves reset one edge later.
+5. The leading side leaves reset when it sees the acknowledge fall.
+
+If the synchronizer asserts again at any step, the leading side goes back to
+step 1. Each side is therefore cleared after the port fell, and neither side
+leaves reset while the other may still hold pointers from before the reset.
+The request is a level held until it is acknowledged, so no clock ratio can
+lose it. In test mode both sides take the port itself.
 
 Resetting one domain
 ~~~~~~~~~~~~~~~~~~~~
 
-You can reset any domain while the other two keep running. No port accepts a
-transfer while the logic behind it is in reset, and the first transfer can
-take place in the first cycle after the reset has passed through the
-synchronizer.
+You can reset any domain while the other two keep running. A reset port may
+be low for any time, however short. No port accepts a transfer while the logic
+behind it is in reset, and the first transfer can take place in the first
+cycle after the reset has passed through its synchronizer or crossing reset.
 
 ==============  ===============================================  =================================
 Reset port      Effect                                           Ports held off
@@ -179,23 +274,54 @@ Reset port      Effect                                           Ports held off
                 domains again.
 ``rst_tx_n``    Transmit logic returns to its reset values and   ``tx_ready`` is low, because the
                 the lanes send idle symbols. The transmit FIFO   transmit FIFO is in reset
-                is flushed, and the replay state of both
+                is flushed. The frame that the core port is
+                building is lost, and the rest of its packet
+                goes out in new frames from its next beat, on
+                the packet's channel. The replay state of both
                 directions restarts, so frames held for replay
                 are lost. Frames already in the receive buffer
-                still reach the core.
+                still reach the core. The shadow is sent to
+                the domain again when it leaves reset, so it
+                runs the reset configuration only until that
+                broadcast is done.
 ``rst_rx_n``    Receive logic returns to its reset values and    ``rx_valid`` is low, because the
                 the lanes must lock again. The receive FIFO is   receive FIFO is in reset
                 flushed, and the replay state of both
                 directions restarts, so frames held for replay
                 are lost. Frames waiting in the transmit FIFO
                 are sent after the reset with new sequence
-                numbers.
+                numbers. The shadow is sent to the domain
+                again when it leaves reset, so it runs the
+                reset configuration only until that broadcast
+                is done.
 ==============  ===============================================  =================================
 
-Note that the replay rules below assume that both ends of a link restart
-together. In the smoke bench the transmit lanes are looped back to the receive
-lanes, so both ends are the same block. A far end that is a separate device
-must be reset with it.
+Restart hold-off
+~~~~~~~~~~~~~~~~
+
+Frames and control frames sent before the replay state restarts can still be
+on the lanes after it. To keep them from being taken against the new sequence
+numbers, each side holds off for 1,024 cycles of its own clock after its side
+of the replay state leaves reset.
+
+- The receiver drops every frame and control frame for 1,024 ``clk_rx``
+  cycles. It sends no ACK or NAK for them and delivers none of them.
+- The transmitter starts no frame and sends no control frame for 1,024
+  ``clk_tx`` cycles.
+
+The hold-off covers the lanes only if they deliver every beat within 256
+beats (``clk_tx`` cycles) of its sending and ``clk_rx`` runs at most twice as
+fast as ``clk_tx``. A stale beat then arrives within 512 ``clk_rx`` cycles of
+the restart, which leaves half of the receiver's hold-off for the two sides
+leaving reset at different times and for the receive pipeline. Lanes with a
+longer latency are outside this specification.
+
+In the smoke bench the transmit lanes are looped back to the receive lanes, so
+both ends of the link are the same block. A far end that is a separate device
+must restart its replay state with this one. A frame or control frame that
+either end sends before its restart must reach the other end inside that
+end's hold-off, and the first one that either end sends after its hold-off
+must reach the other end after its restart.
 
 Memories
 --------
@@ -275,15 +401,16 @@ The rules are these.
 2. An ACK(``e``) or NAK(``e``) is taken only when ``e`` lies between ``A`` and
    ``F``. It frees every slot from ``A`` up to ``e - 1`` and sets ``A = e``. A
    control frame outside that range cannot occur between two controllers that
-   follow these rules. It is discarded and counted as a protocol error.
+   follow these rules over lanes within the latency bound of the restart
+   hold-off. It is discarded and counted as a protocol error.
 3. If ``N`` trails the new ``A``, it is pulled up to ``A``. This is a reload.
 4. A NAK(``e``) also sets ``N = e``. This is a reload, even when ``N`` was
    already ``e``.
 5. The replay timer runs while any frame is held. It restarts on every reload
    and whenever an ACK frees a slot. On expiry it sets ``N = A``, which is a
-   reload. Its period is set in the configuration registers. A short period
-   costs bandwidth but never correctness, because the models let the timer
-   expire at any moment.
+   reload. Its period is set in CONFIG0. Too short a period can stop all
+   progress (see Registers), but no period loses, doubles or reorders a
+   frame, because the models let the timer expire at any moment.
 6. On a reload, the read in flight is dropped and the framer's queue is
    flushed (``queue_flush``), and no beat is issued in that cycle. A frame that
    is on the lanes at that moment is cut short and ends with an idle beat, and
@@ -536,9 +663,10 @@ Test controls
 =============  ===============================================================
 Control        Use
 =============  ===============================================================
-``test_mode``  1 in every test mode. Each reset synchronizer then passes its
-               port straight through, so the tester controls every reset and
-               no shift clock can release one.
+``test_mode``  1 in every test mode. Each reset synchronizer and each side
+               of a crossing reset then passes its port straight through, so
+               the tester controls every reset and no shift clock can release
+               one.
 ``scan_en``    1 while shifting. The RTL leaves it unconnected. The stitcher
                connects it to the SE pin of every scan register and clock
                gate.
@@ -552,9 +680,9 @@ is 1 and the reset ports are held high. The shift SDC holds 1 at the SE pin of
 every scan register rather than at ``scan_en``, so that the clock gates' SE
 pins stay free and the timer passes the clock through them. Register banks
 with a load enable, such as the statistics snapshot copies, are gated by
-``ICGx1`` cells that synthesis inserts with SE tied low. The synchronizer
-registers have an asynchronous reset and no scan twin, so they are left off
-the chains with the reason ``no_scan_twin``.
+``ICGx1`` cells that synthesis inserts with SE tied low. The first two
+stages of each reset synchronizer have an asynchronous reset and no scan twin,
+so they are left off the chains with the reason ``no_scan_twin``.
 
 Number of chains
 ~~~~~~~~~~~~~~~~
@@ -610,8 +738,10 @@ reduced) form the falling-edge group of the receive domain. They map to
 Dont-touch group and pre-ordered segment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The error injector of the transmit path (``u_tx.u_dt_inject``) flips one bit of
-about one data beat in 256 when CONFIG0 bit 24 is set. It is a dont-touch
+The error injector of the transmit path (``u_tx.u_dt_inject``) is enabled by
+CONFIG0 bit 24. It then flips one bit of each data beat sent while the low
+byte of its LFSR is zero, which is about one beat in 257, in runs of up to
+eight consecutive beats. It is a dont-touch
 instance, named in the ``[dont_touch]`` table of both scan configurations, so
 its 16 LFSR registers are left off the chains with the reason ``dont_touch``.
 
@@ -627,10 +757,13 @@ Netlist drop
 The netlist drop is the block's second netlist. It changes two RTL files, and
 their new versions are kept in ``tests/cases/link/drop/``, where they stand in
 for the released ``link_top.sv`` and ``link_replay.sv``. The released files
-are left exactly as they were, because any edit to the released top (even a
-parameter that selects the drop and is set to 0) changed the released
-netlist's synthesis and would have invalidated its start database, baseline
-and noise band. Every register of the released netlist keeps its name.
+carry no switch that selects the drop, because any edit to the released RTL,
+even a parameter that is set to 0, changes the released netlist's synthesis.
+The drop's copies follow every change to the released files outside the drop
+itself, such as the resets and crossing resets above. A change to the
+released RTL invalidates the release's start database, baseline, noise band
+and release runs, so these are rebuilt from the current RTL. Every register
+of the released netlist keeps its name in the drop.
 
 Registers
 ~~~~~~~~~
