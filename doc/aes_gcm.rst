@@ -52,8 +52,8 @@ AES-128) and then every fourth new word group as a round key, into a shift
 chain that runs through the whitening register and all the rings. After
 ``ROUNDS + 1`` pushes every round key is in place. An AES-256 key takes 54
 cycles and an AES-128 key 41 cycles. The engine then sends an all-zero block
-through the cipher to get H, so a new key is in use about 75 core cycles
-after the core took it.
+through the cipher to get H. ``keyed`` rises 71 ``clk`` cycles after the edge
+at which the core takes a key (54 at the reduced size).
 
 Counter mode
 ~~~~~~~~~~~~
@@ -69,11 +69,11 @@ length are zero in the ciphertext.
 GHASH
 ~~~~~
 
-The multiplier (``u_ghash``) takes ``DIGIT`` bits of the operand a cycle, so
-a block takes ``128/DIGIT`` cycles. In each cycle it adds the current power of
-H into the product for every set operand bit and multiplies the power by x,
-with the reduction constant 0xE1 followed by 120 zero bits in GCM's bit
-order. It takes the AAD blocks from the input port, then the ciphertext
+The multiplier (``u_ghash``) takes ``DIGIT`` bits of the operand a cycle, and
+loading a block takes a cycle of its own, so a block takes ``128/DIGIT + 1``
+cycles. In each cycle it adds the current power of H into the product for
+every set operand bit and multiplies the power by x, with the reduction
+constant 0xE1 followed by 120 zero bits in GCM's bit order. It takes the AAD blocks from the input port, then the ciphertext
 blocks from the cipher, then the length block (the AAD and the text length in
 bits, 64 bits each), and keeps its hash between blocks. The hash is cleared
 when a header is taken. Bytes past the AAD length are masked to zero before
@@ -93,7 +93,7 @@ Throughput
 Cycles a 128-bit block            Full        Reduced
 ================================  ==========  ==========
 cipher (``ROUNDS/STAGES``)        7           10
-GHASH (``128/DIGIT``)             8           32
+GHASH (``128/DIGIT + 1``)         9           33
 ================================  ==========  ==========
 
 GHASH sets the rate of a long message at both sizes. The engine takes one
@@ -146,7 +146,8 @@ Port             Dir  Width                    Clock      Meaning
 ===============  ===  =======================  =========  ===================================================
 
 ``in_ready`` and ``key_ready`` depend on registers only, never on the valid
-input of their own port.
+input of their own port. Once ``out_valid`` is high, it stays high with the
+same beat until the transfer, except across ``rst_n``.
 
 Configurations
 --------------
@@ -174,31 +175,55 @@ Clock             Reset           Logic
 ================  ==============  ==================================================
 ``clk``           ``rst_n``       message port, key schedule, cipher, GHASH, output
                                   buffer, message state
-``key_clk``       ``key_rst_n``   key port and key register
+``key_clk``       ``key_rst_n``   key port, its write register and the committed key
 both              both            the key hand-over (request, acknowledge and the
                                   send state)
 ================  ==============  ==================================================
 
 The two clocks are asynchronous to each other. Each reset port reaches its
-logic through a two-stage synchronizer (``aes_gcm_reset_sync``), which asserts
-at once and releases after two edges of its clock. In test mode it passes the
-port straight through. The hand-over has a synchronizer in each domain, fed
-by the AND of both reset ports, so that both of its sides restart together.
-The eight synchronizer registers are the only ones with an asynchronous
-reset. Every other register that needs a reset has a synchronous one, and
-the datapath registers have none.
+logic through a reset synchronizer (``aes_gcm_reset_sync``). Its first two
+stages are cleared by the port asynchronously, so they catch a pulse of any
+width and hold it, and two more stages without a reset bring the held state to
+the clock. The output is the last stage. It asserts two edges after the port
+falls and releases four edges after the port rises, so every reset that logic
+sees changes only at an edge of its own clock. The first two stages of each
+synchronizer are the only registers with an asynchronous reset. Every other
+register that needs a reset has a synchronous one, and the datapath registers
+have none. Outside test mode, no other logic sees a reset port or an
+asynchronously cleared stage.
+
+Both sides of the hand-over must restart together, so they share one crossing
+reset (``aes_gcm_crossing_reset``), fed by the AND of both reset ports. Its
+leading side alone sees the ports, through its own reset synchronizer. When
+that synchronizer asserts, the leading side enters reset and raises a request,
+which crosses to the following side through a two-flop synchronizer. At the
+edge after the following side sees the request, it enters reset and raises an
+acknowledge, which crosses back the same way. Once its synchronizer has
+released and the acknowledge has arrived, the leading side drops the request.
+The following side drops the acknowledge at the edge after it sees the request
+fall and leaves reset one edge later, and the leading side leaves reset when
+it sees the acknowledge fall. A new assertion at any point starts the sequence
+again. Each side is therefore cleared after the port fell, and neither side
+leaves reset while the other may still hold a request or acknowledge from
+before the reset.
+
+In test mode every synchronizer and both sides of the crossing reset pass the
+port straight through.
 
 Key hand-over
 ~~~~~~~~~~~~~
 
-You write the key a word at a time in ``key_clk`` and commit it with
-``key_last`` on any word, usually the last one. The key port then offers the
-key to the core by toggling ``request``, which crosses to ``clk`` through a
-two-flop synchronizer. The core takes the key by copying the key register
-into its schedule window and toggling ``acknowledge``, which crosses back
-through another two-flop synchronizer. ``key_ready`` is low from the commit
-until the acknowledgement has arrived, so the key register is stable for the
-whole time that the core may read it.
+You write the key a word at a time in ``key_clk`` into the write register
+and commit it with ``key_last`` on any word, usually the last one. The commit
+copies the write register, with the word written with ``key_last``, into the
+committed key, and only the committed key is offered to the core. Words
+written after a commit change the write register alone. The key port offers
+the key by toggling ``request``, which crosses to ``clk`` through a two-flop
+synchronizer. The core takes the key by copying the committed key into its
+schedule window and toggling ``acknowledge``, which crosses back through
+another two-flop synchronizer. ``key_ready`` is low from the commit until the
+acknowledgement has arrived, so the committed key is stable for the whole time
+that the core may read it.
 
 The core takes an offered key only between messages, that is while it has no
 key at all or is idle. A key committed while a message is in flight is held
@@ -208,8 +233,10 @@ until the new H is in place, and ``in_ready`` is low while ``keyed`` is low.
 A header that waits while a key is offered is taken with the new key. Each
 message therefore uses the key that the core held when its header was taken.
 
-The crossing has three paths, and the synchronizers' first stages are the
-only registers that capture another clock's signal.
+The hand-over has the three paths below, and its crossing reset adds a request
+and an acknowledge, each through a two-flop synchronizer. The first stages of
+these synchronizers are the only registers that capture another clock's
+signal.
 
 =====================================  ==========================================================
 Path                                   Bound
@@ -218,8 +245,8 @@ Path                                   Bound
                                        of one ``clk`` period
 ``acknowledge`` to                     two-flop synchronizer, ``set_max_delay -datapath_only``
 ``u_key_port.u_acknowledge_sync``      of one ``key_clk`` period
-key register to the schedule window    ``set_max_delay -datapath_only`` of one ``clk`` period.
-                                       The key register last changed at least one ``key_clk``
+committed key to the schedule window   ``set_max_delay -datapath_only`` of one ``clk`` period.
+                                       The committed key last changed at least one ``key_clk``
                                        cycle before ``request`` toggled and holds until the
                                        acknowledgement has returned, and the core samples it
                                        two or more ``clk`` cycles after ``request`` toggled,
@@ -243,23 +270,24 @@ Reset port       Effect                                                Ports hel
 ``rst_n``        The core returns to its reset state without a key.    ``in_ready``, ``out_valid`` and
                  Messages in flight and beats in the output buffer     ``keyed`` are low. ``key_ready``
                  are lost. The hand-over restarts on both sides, and   is low, because the hand-over is
-                 the key port offers its last committed key again, so  in reset.
-                 the core expands it and goes on without a new write.
-                 If no key was committed since the last key reset,
+                 the key port offers its last committed key again, so  in reset, and after the reset
+                 the core expands it and goes on without a new write.  until the core has taken any key
+                 If no key was committed since the last key reset,     that is offered again.
                  the core stays without a key.
-``key_rst_n``    The key register is cleared and the key port forgets  ``key_ready`` is low.
-                 its last commit. A commit that the core has not
-                 taken yet is lost. The core keeps the round keys and
-                 H that it holds, and messages go on without a pause.
+``key_rst_n``    The write register is cleared and the key port        ``key_ready`` is low.
+                 forgets its last commit. A commit that the core has
+                 not taken yet is lost. The core keeps the round keys
+                 and H that it holds, and messages go on without a
+                 pause.
 ===============  ====================================================  ==================================
 
-After ``key_rst_n`` is released, ``key_ready`` is high from the second rising
-edge of ``key_clk``, so the first write is taken at the third edge if you
-hold it from the release. After ``rst_n`` is released, ``in_ready`` stays low
-until ``keyed`` rises, and a header held from the release is taken in the
-first cycle in which ``keyed`` is high.
+After ``key_rst_n`` is released, ``key_ready`` rises once the key port's
+synchronizer and the hand-over's crossing reset have both released. After
+``rst_n`` is released, ``in_ready`` stays low until ``keyed`` rises, and a
+header held from the release is taken in the first cycle in which ``keyed`` is
+high, unless a key is offered then.
 
-Note that the core copies the key register in a single cycle. If
+Note that the core copies the committed key in a single cycle. If
 ``key_rst_n`` is asserted in the ``clk`` cycle in which the core takes a key,
 the copy can mix the old key with the cleared register. Do not reset the key
 port while a commit is pending (``key_ready`` low after a commit).
@@ -343,8 +371,8 @@ Scan
 =============  ===============================================================
 Port           Use
 =============  ===============================================================
-``test_mode``  1 in every test mode. Each reset synchronizer then passes its
-               port straight through.
+``test_mode``  1 in every test mode. Each reset synchronizer and both sides
+               of the crossing reset then pass their port straight through.
 ``scan_en``    1 while shifting. The RTL leaves it unconnected.
 ``scan_in``    one input a chain, unread in the RTL
 ``scan_out``   one output a chain, tied low in the RTL
