@@ -5,10 +5,11 @@ The link-layer controller (``link_top``) is the first test block of
 kupang-scan. It carries packets from a core-side port over a set of transmit
 lanes and takes packets from a set of receive lanes back to the core. On the
 way out, the core side cuts each packet into frames, tags each with one of
-``CHANNELS`` channels, and passes them through a crossing FIFO to the transmit domain. There the replay unit gives every frame
-a sequence number, keeps it in the replay buffer until the far end
-acknowledges it, and hands it to the framer, which adds the start symbol and a
-CRC and sends one beat a cycle on all lanes together. On the way in, the
+``CHANNELS`` channels, and passes them through a crossing FIFO to the transmit
+domain. There the replay unit gives every frame a sequence number, keeps it in
+the replay buffer until the far end acknowledges it, and hands it to the
+framer, which adds the start symbol and a CRC and sends one beat a cycle on
+all lanes together. On the way in, the
 receive domain samples the lanes, aligns them, checks each frame's CRC and
 sequence number, stores good frames in the receive buffer and drains them
 through a second crossing FIFO to the core. ACK and NAK control frames travel
@@ -176,10 +177,10 @@ Set the replay timeout above the time to send a full window plus the round
 trip of the lanes, so that the timer does not expire while the ACKs of the
 window are on their way. A full window takes at least
 ``WINDOW * (MAX_BEATS + 3)`` beats, 352 at full size, which leaves at most 160
-of the reset value's 512 cycles for the round trip. A shorter period replays frames whose ACK is still
-on its way. A period of 0 stops all progress, and so can any period shorter
-than a full frame on the lanes (``MAX_BEATS + 3`` cycles), because every
-replay of such a frame is then cut short.
+of the reset value's 512 cycles for the round trip. A shorter period replays
+frames whose ACK is still on its way. A period of 0 stops all progress, and so
+can any period shorter than a full frame on the lanes (``MAX_BEATS + 3``
+cycles), because every replay of such a frame is then cut short.
 
 Every counter saturates at its largest value. The channel counters count at
 the core ports. Frames and beats sent are those taken on an enabled channel,
