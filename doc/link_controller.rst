@@ -176,17 +176,23 @@ the next COM goes out at once if the count has already passed it.
 Set the replay timeout above the time to send a full window plus the round
 trip of the lanes, so that the timer does not expire while the ACKs of the
 window are on their way. A full window takes at least
-``WINDOW * (MAX_BEATS + 3)`` beats, 352 at full size, which leaves at most 160
-of the reset value's 512 cycles for the round trip. A shorter period replays
-frames whose ACK is still on its way. A period of 0 stops all progress, and so
-can any period shorter than a full frame on the lanes (``MAX_BEATS + 3``
-cycles), because every replay of such a frame is then cut short.
+``WINDOW * (MAX_BEATS + 3)`` beats, 352 at full size. Lanes at the latency
+bound of the restart hold-off (256 beats each way) add a round trip of 512
+cycles, so the least value that keeps such a link making progress is above
+864 cycles plus the latency of the two controllers. The reset value of 512 is
+below it and leaves at most 160 cycles for the round trip, so you must raise
+the timeout before traffic on slower lanes. A shorter period replays frames
+whose ACK is still on its way. A period of 0 stops all progress, and so can
+any period shorter than a full frame on the lanes (``MAX_BEATS + 3`` cycles),
+because every replay of such a frame is then cut short.
 
 Every counter saturates at its largest value. The channel counters count at
 the core ports. Frames and beats sent are those taken on an enabled channel,
 and frames dropped on transmit are those taken on a disabled one. Frames and
 beats received are those delivered to the core, and frames dropped on receive
-are those whose receive channel is disabled. The transmit count of new frames
+are those whose receive channel is disabled. The frame that the core port is
+building when ``rst_tx_n`` falls is counted neither as sent nor as dropped,
+though its beats stay counted as sent. The transmit count of new frames
 includes a frame that a core reset takes back. Underruns are frames cut short
 on the lanes, by a reload or because the next beat was not in the framer's
 queue. The error counter of a lane counts each beat, while the lanes are
@@ -223,22 +229,35 @@ an asynchronously cleared stage.
 
 The two sides of a crossing must restart together, so each crossing has one
 crossing reset (``link_crossing_reset``), fed by the AND of both domains'
-reset ports. There are three: the transmit FIFO (core and transmit sides), the
-receive FIFO (receive and core sides) and the replay state of both directions
-(the replay unit, the sequence check and the control crossing, from
-``rst_tx_n`` and ``rst_rx_n``). The replay state restarts on both reset ports
-because the transmitter and the receiver must restart their sequence numbers
-together.
+reset ports. The side that reads the crossing leads. A writing side that
+cleared its pointer while the reader still ran would let the reader take
+entries that were never written.
 
-A crossing reset has a leading side and a following side, and only the
-leading side sees the ports, through its own reset synchronizer. It works as
-follows.
+=====================================================  ============  ==============
+Crossing                                               Leading side  Following side
+=====================================================  ============  ==============
+transmit FIFO                                          ``clk_tx``    ``clk_core``
+receive FIFO                                           ``clk_core``  ``clk_rx``
+replay state (replay unit, sequence check, control     ``clk_tx``    ``clk_rx``
+FIFO and the Gray-coded ACK and NAK counts)
+=====================================================  ============  ==============
+
+The replay state restarts on ``rst_tx_n`` and ``rst_rx_n`` because the
+transmitter and the receiver must restart their sequence numbers together.
+
+The leading side catches the port with its own reset synchronizer. Its reset
+is a register, which asserts at the third edge of its clock after the port
+falls. A crossing reset works as follows.
 
 1. When the synchronizer asserts, the leading side enters reset and raises a
    request, which crosses to the following side through a two-flop
-   synchronizer.
-2. At the edge after the following side sees the request, it enters reset and
-   raises an acknowledge, which crosses back through a two-flop synchronizer.
+   synchronizer. If the acknowledge of the previous request is still high,
+   the leading side enters reset but raises the request only once the
+   acknowledge has fallen, because that stale acknowledge would end the new
+   request early.
+2. At the edge after the following side sees the request, it clears its
+   side of the crossing (``follow_reset``) and raises an acknowledge, which
+   crosses back through a two-flop synchronizer.
 3. Once its synchronizer has released and the acknowledge has arrived, the
    leading side drops the request and stays in reset.
 4. The following side drops the acknowledge at the edge after it sees the
@@ -249,7 +268,18 @@ If the synchronizer asserts again at any step, the leading side goes back to
 step 1. Each side is therefore cleared after the port fell, and neither side
 leaves reset while the other may still hold pointers from before the reset.
 The request is a level held until it is acknowledged, so no clock ratio can
-lose it. In test mode both sides take the port itself.
+lose it.
+
+The following side's pointers must wait for the request, because the leading
+side may still be reading them. Its logic must stop at once, however, so the
+following side also catches the port with a reset synchronizer of its own,
+used only to hold that logic (``follow_hold``). The hold asserts at the third
+edge of the following clock after the port falls. It ends once the
+following side has seen the request and left reset, and its own synchronizer
+has released. It holds the core
+transmit port in the transmit FIFO's crossing reset and the receive drain in
+the receive FIFO's. The replay state's crossing reset has no hold. In test
+mode every output of a crossing reset takes the port itself.
 
 Resetting one domain
 ~~~~~~~~~~~~~~~~~~~~
@@ -258,6 +288,13 @@ You can reset any domain while the other two keep running. A reset port may
 be low for any time, however short. No port accepts a transfer while the logic
 behind it is in reset, and the first transfer can take place in the first
 cycle after the reset has passed through its synchronizer or crossing reset.
+
+The core ports follow a reset port within a few ``clk_core`` edges.
+``cfg_ready`` is low from the third edge after ``rst_core_n`` falls.
+``tx_ready`` and ``rx_valid`` are low from the third edge after ``rst_core_n``
+falls, ``tx_ready`` from the fourth edge after ``rst_tx_n`` falls and
+``rx_valid`` from the fourth edge after ``rst_rx_n`` falls. Beats transferred
+at the edges before that are among those that the reset may lose.
 
 ==============  ===============================================  =================================
 Reset port      Effect                                           Ports held off
@@ -274,8 +311,8 @@ Reset port      Effect                                           Ports held off
                 reset configuration is sent to the other
                 domains again.
 ``rst_tx_n``    Transmit logic returns to its reset values and   ``tx_ready`` is low, because the
-                the lanes send idle symbols. The transmit FIFO   transmit FIFO is in reset
-                is flushed. The frame that the core port is
+                the lanes send idle symbols. The transmit FIFO   core side of the transmit FIFO
+                is flushed. The frame that the core port is      is held
                 building is lost, and the rest of its packet
                 goes out in new frames from its next beat, on
                 the packet's channel. The replay state of both
@@ -286,8 +323,8 @@ Reset port      Effect                                           Ports held off
                 runs the reset configuration only until that
                 broadcast is done.
 ``rst_rx_n``    Receive logic returns to its reset values and    ``rx_valid`` is low, because the
-                the lanes must lock again. The receive FIFO is   receive FIFO is in reset
-                flushed, and the replay state of both
+                the lanes must lock again. The receive FIFO is   core side of the receive FIFO is
+                flushed, and the replay state of both            in reset
                 directions restarts, so frames held for replay
                 are lost. Frames waiting in the transmit FIFO
                 are sent after the reset with new sequence
@@ -306,9 +343,15 @@ numbers, each side holds off for 1,024 cycles of its own clock after its side
 of the replay state leaves reset.
 
 - The receiver drops every frame and control frame for 1,024 ``clk_rx``
-  cycles. It sends no ACK or NAK for them and delivers none of them.
+  cycles. It sends no ACK or NAK for them, delivers none of them and changes
+  no receive counter other than the lock losses and the lane error counters.
 - The transmitter starts no frame and sends no control frame for 1,024
-  ``clk_tx`` cycles.
+  ``clk_tx`` cycles. ACK and NAK requests of the local receiver wait, and go
+  out after the hold-off with the expected number of that moment.
+
+The hold-off also follows power-on. The first frame then leaves 1,024
+``clk_tx`` cycles after the replay state leaves reset, which is about a dozen
+cycles more after the reset ports rise.
 
 The hold-off covers the lanes only if they deliver every beat within 256
 beats (``clk_tx`` cycles) of its sending and ``clk_rx`` runs at most twice as
@@ -479,8 +522,8 @@ Step   Action
 8      Otherwise, if ``N == F``, a new frame is started. Its header, with
        ``F`` as its sequence number, goes into the queue and its descriptor
        into its slot, provided the window has room as judged at the start of
-       the cycle, no read is in flight, the queue has room and the whole frame
-       is in the transmit FIFO.
+       the cycle, no read is in flight, the queue has room, the whole frame
+       is in the transmit FIFO and the restart hold-off has ended.
 =====  =======================================================================
 
 Steps 6 to 8 share the SRAM port, so at most one beat enters the queue in any
