@@ -193,19 +193,27 @@ have none. Outside test mode, no other logic sees a reset port or an
 asynchronously cleared stage.
 
 Both sides of the hand-over must restart together, so they share one crossing
-reset (``aes_gcm_crossing_reset``), fed by the AND of both reset ports. Its
-leading side alone sees the ports, through its own reset synchronizer. When
-that synchronizer asserts, the leading side enters reset and raises a request,
-which crosses to the following side through a two-flop synchronizer. At the
-edge after the following side sees the request, it enters reset and raises an
-acknowledge, which crosses back the same way. Once its synchronizer has
-released and the acknowledge has arrived, the leading side drops the request.
-The following side drops the acknowledge at the edge after it sees the request
-fall and leaves reset one edge later, and the leading side leaves reset when
-it sees the acknowledge fall. A new assertion at any point starts the sequence
-again. Each side is therefore cleared after the port fell, and neither side
-leaves reset while the other may still hold a request or acknowledge from
-before the reset.
+reset (``aes_gcm_crossing_reset``), fed by the AND of both reset ports. The
+core side leads, because it reads the hand-over, and it alone sees the ports,
+through its own reset synchronizer. Its reset is a register, which asserts at
+the third ``clk`` edge after a port falls. When that synchronizer asserts, the
+core side enters reset and raises a request, which crosses to the key side
+through a two-flop synchronizer. If the acknowledge of the previous request is
+still high, the core side enters reset but raises the request only once the
+acknowledge has fallen, because that stale acknowledge would end the new
+request early. At the edge after the key side sees the request, it enters
+reset and raises an acknowledge, which crosses back the same way. Once its
+synchronizer has released and the acknowledge has arrived, the core side
+drops the request. The key side drops the acknowledge at the edge after it
+sees the request fall and leaves reset one edge later, and the core side
+leaves reset when it sees the acknowledge fall. A new assertion at any point
+starts the sequence again. Each side is therefore cleared after the port
+fell, and neither side leaves reset while the other may still hold a request
+or acknowledge from before the reset.
+
+After ``rst_n`` falls, the hand-over's core-side reset asserts one ``clk`` edge
+after the core reset, so the core also refuses an offered key while the core
+reset is asserted.
 
 In test mode every synchronizer and both sides of the crossing reset pass the
 port straight through.
@@ -269,17 +277,25 @@ Reset port       Effect                                                Ports hel
 ===============  ====================================================  ==================================
 ``rst_n``        The core returns to its reset state without a key.    ``in_ready``, ``out_valid`` and
                  Messages in flight and beats in the output buffer     ``keyed`` are low. ``key_ready``
-                 are lost. The hand-over restarts on both sides, and   is low, because the hand-over is
-                 the key port offers its last committed key again, so  in reset, and after the reset
-                 the core expands it and goes on without a new write.  until the core has taken any key
-                 If no key was committed since the last key reset,     that is offered again.
-                 the core stays without a key.
-``key_rst_n``    The write register is cleared and the key port        ``key_ready`` is low.
-                 forgets its last commit. A commit that the core has
-                 not taken yet is lost. The core keeps the round keys
-                 and H that it holds, and messages go on without a
-                 pause.
+                 are lost. The hand-over restarts on both sides, and   is low while the key side of the
+                 the key port offers its last committed key again, so  hand-over is in reset, and after
+                 the core expands it and goes on without a new write.  the reset until the core has
+                 Words written since that commit are not offered. If   taken any key that is offered
+                 no key was committed since the last key reset, the    again.
+                 core stays without a key.
+``key_rst_n``    The write register and the committed key are          ``key_ready`` is low.
+                 cleared, so the key port forgets its last commit. A
+                 commit that the core has not taken yet is lost. The
+                 core keeps the round keys and H that it holds, and
+                 messages go on without a pause.
 ===============  ====================================================  ==================================
+
+``in_ready`` and ``out_valid`` are low from the third ``clk`` edge after
+``rst_n`` falls. ``key_ready`` is low from the third ``key_clk`` edge after
+``key_rst_n`` falls, and from the fourth ``key_clk`` edge after the core side
+raises its request, which it does at the third ``clk`` edge after ``rst_n``
+falls. A key word taken before that is kept, and a commit taken then is
+offered after the reset.
 
 After ``key_rst_n`` is released, ``key_ready`` rises once the key port's
 synchronizer and the hand-over's crossing reset have both released. After
@@ -310,13 +326,14 @@ key schedule window and counters       ``KEY_BITS`` + 17                273     
 GHASH (H, operand, power, hash)        4 x 128 + counter and busy       516     518
 message state and J0 key stream        IV, counter, lengths, tag mask   328     328
 output buffer                          2 x 129 + pointers               262     262
-key port and its synchronizer          ``KEY_BITS`` + 5                 261     133
+key port with the committed key        2 x ``KEY_BITS`` + 5             517     261
 core side of the hand-over             request synchronizer, ack        3       3
-reset synchronizers                    4 x 2, asynchronous reset        8       8
-total                                                                   4,369   3,337
+crossing reset                         state, handshake, synchronizers  10      10
+reset synchronizers                    3 x 4, 2 of each asynchronous    12      12
+total                                                                   4,639   3,479
 =====================================  ===============================  ======  =======
 
-The Yosys count below gives 4,376 and 3,344, which is 7 more than the table
+The Yosys count below gives 4,648 and 3,488, which is 9 more than the table
 at both sizes. The reduced stage has 268 registers, because its round counter
 needs 4 bits.
 
@@ -331,15 +348,15 @@ inverted output, which costs an inverter on most of them, and the registers
 that load from more than one source need a multiplexer. The sum of these
 parts was not derived cell by cell. The measured counts are the following,
 from ``tests/cases/aes_gcm/tb/count_cells.py`` at the RTL of commit
-``dc580b0``. The script runs generic Yosys synthesis, the flow's register
+``ca1e2d2``. The script runs generic Yosys synthesis, the flow's register
 legalization and ``clockgate`` with a minimum bank of 8, and maps to the
 slow-corner RVT Liberty with the flow's dont-use list.
 
 ==========  ======  =========  ============================  ===========
 Size        Cells   Registers  Asynchronous reset registers  Clock gates
 ==========  ======  =========  ============================  ===========
-full        23,437  4,376      8                             17
-reduced     14,365  3,344      8                             14
+full        25,099  4,648      6                             17
+reduced     15,152  3,488      6                             14
 ==========  ======  =========  ============================  ===========
 
 The flow's own synthesis script maps adders differently and targets the clock
@@ -351,7 +368,8 @@ Core clock period
 The longest path of one cycle is a round: the state register, an S-box
 (about twelve gate levels in the composite field), MixColumns (three XOR
 levels), the final-round multiplexer, the key addition and the state load
-multiplexer. The full netlist of the cell count above was buffered with
+multiplexer. The full netlist of the cell count at commit ``dc580b0``, which
+had 23,437 cells, was buffered with
 OpenROAD ``repair_design`` (maximum fanout 16, no placement, no wire load) and
 timed at the slow corner with a 1,000 ps clock. About 460 endpoints then
 arrive between 1,000 and 1,300 ps, and the path printed for one of them runs
@@ -378,10 +396,11 @@ Port           Use
 ``scan_out``   one output a chain, tied low in the RTL
 =============  ===============================================================
 
-The full configuration has 4,368 registers with a scan twin (the 4,376
-counted less the 8 synchronizer registers with an asynchronous reset). With a
-budget of about 700 shift cycles a chain, 4,368 / 700 = 6.2, so the block has
-7 chains of 624 registers. The reduced configuration has 4 chains of 834.
+The full configuration has 4,642 registers with a scan twin (the 4,648
+counted less the 6 synchronizer registers with an asynchronous reset). With a
+budget of about 700 shift cycles a chain, 4,642 / 700 = 6.6, so the block has
+7 chains of 663 or 664 registers. The reduced configuration has 4 chains of
+870 or 871.
 
 Flow and constraints
 --------------------
@@ -560,8 +579,8 @@ chains                         7               4
 chain lengths                  623 and 624     833 and 834
 =============================  ==============  ==============
 
-The flow's synthesis keeps one register fewer than the count above (4,375
-flip-flops), so the full chains hold 623 or 624 registers, within the budget of 700 shift cycles. A pattern
+The flow's synthesis of the start database kept 4,375 flip-flops, so its
+full chains hold 623 or 624 registers, within the budget of 700 shift cycles. A pattern
 then loads in 6.24 us at the 10 ns shift period.
 
 Start database
@@ -590,7 +609,7 @@ registers behind clock gates only, where the link controller also asks for
 falling-edge ones.
 
 The flow's synthesis gives 33,524 cells at full size against the 23,437 of
-the count script, mostly buffers and inverters that the delay-driven ABC
+the count script at commit ``dc580b0``, mostly buffers and inverters that the delay-driven ABC
 script adds. Without the 2,889 buffers that is 1.2 times the 25,000 planned,
 which sign-off allows up to 1.5.
 
@@ -608,44 +627,69 @@ It writes the stimulus and the expected values with
 ``tests/cases/aes_gcm/model/aes_gcm_model.py``, compiles
 ``tests/cases/aes_gcm/tb/aes_gcm_tb.sv`` with Icarus (``iverilog -g2012``)
 and runs the tests on up to four cores (``--jobs``, 3 by default). It ends
-with a line such as ``7 passed, 0 failed`` and exits non-zero on any failure.
+with a line such as ``12 passed, 0 failed`` and exits non-zero on any failure.
 ``--full`` builds the full size, ``--test NAME`` runs one test and
 ``--seed N`` reruns them with another seed. Logs go to
 ``build/aes_gcm_tb/``.
 
-The vectors hold three keys and 32 messages, 16 with set lengths (empty,
-whole blocks, partial last blocks of AAD and text, one byte) and 16 with
-random lengths up to 64 bytes of AAD and 128 bytes of text. The bytes past
-each length are random. For every message the file holds the ciphertext and
-tag under each key, and the bench checks every output beat against the key
-that the core held when the header was taken. It takes that key from the
-rise of ``keyed``. The core clock runs at 2.0 ns and ``key_clk`` at 3.3 ns.
+The vectors hold three keys, a fourth made of key 0 with word 1 of key 1, and
+33 messages: 16 with set lengths (empty, whole blocks, partial last blocks of
+AAD and text, one byte), 16 with random lengths up to 64 bytes of AAD and 128
+bytes of text, and one of 32 text bytes that only the reset tests send. The
+bytes past each length are random. For every message the file holds the
+ciphertext and tag under each key, and the bench checks every output beat
+against the key that the core held when the header was taken. It takes that
+key from the rise of ``keyed``. The core clock runs at 2.0 ns. ``key_clk``
+runs at 3.3 ns, except in ``reset_core_short`` and ``reset_core_key_edge``,
+which draw its period for each round.
 
-==============  ============================================================
-Test            Case
-==============  ============================================================
-``basic``       every message back to back, no stalls, one key
-``stalls``      random gaps on ``in_valid``, ``out_ready`` and ``key_valid``
-                (seeds 1 and 2)
-``key_reload``  two new keys committed while a message is in flight, with
-                stalls. Each message must match the key it started with, and
-                messages must complete under both new keys.
-``reset_core``  two core resets in mid-traffic, with a key write held during
-                each. Messages in flight are dropped from the expected list,
-                the core must key itself again from the held key, and a
-                header held from the release must be taken in the first
-                keyed cycle.
-``reset_key``   a key reset in mid-traffic. No message may be lost and
-                ``keyed`` must not fall. A key write held from the release
-                must be taken at the third ``key_clk`` edge, and later
-                messages must use the new key.
-==============  ============================================================
+==========================  ============================================================
+Test                        Case
+==========================  ============================================================
+``basic``                   every message back to back, no stalls, one key
+``stalls``                  random gaps on ``in_valid``, ``out_ready`` and ``key_valid``
+                            (seeds 1 and 2)
+``key_reload``              two new keys committed while a message is in flight, with
+                            stalls. Each message must match the key it started with, and
+                            messages must complete under both new keys.
+``reset_core``              two core resets in mid-traffic, with a key write held during
+                            each. Messages in flight are dropped from the expected list,
+                            the core must key itself again from the committed key, and a
+                            header held from the release must be taken in the first
+                            keyed cycle.
+``reset_key``               a key reset in mid-traffic. No message may be lost and
+                            ``keyed`` must not fall. A key write held from the release
+                            must be taken at ``key_clk`` edge 5 + floor(4T/K) to 5 +
+                            ceil(5T/K) after it, where T and K are the ``clk`` and
+                            ``key_clk`` periods (7 to 9 here), and later messages must
+                            use the new key.
+``reset_core_short``        24 rounds of a commit followed 0.1 to 0.9 ns later by a core
+                            reset of 0.05 to 1.95 ns (16 rounds) or 2 to 4 ``clk``
+                            cycles, with ``key_clk`` at 5 to 8 ns and a header held from
+                            the release. ``keyed`` must rise once and stay high for 300
+                            cycles, the header must be taken in the first keyed cycle,
+                            ``key_ready`` must rise within 16 ``key_clk`` cycles of
+                            ``keyed``, and the message must use the committed key.
+``reset_core_key_edge``     8 rounds of a core reset falling 0.15 to 0.85 of a
+                            ``key_clk`` cycle into a write of key word 1, with
+                            ``key_clk`` at 3 to 8 ns. ``key_ready`` must change only at
+                            ``key_clk`` edges, and a message after the next commit must
+                            use the key that the write implies (key 0 with word 1 of key
+                            1 if the write was taken).
+``reset_core_partial_key``  a core reset of 3.4 and of 0.35 ``clk`` cycles after words 0
+                            to 2 of another key were written without a commit. The next
+                            message must use the committed key.
+==========================  ============================================================
 
 In every test the bench also checks that ``in_ready`` and ``out_valid`` are
-low while ``rst_n`` is low, that ``key_ready`` is low while either reset is
-low, that ``in_ready`` is low while ``keyed`` is low, and that no key is in
-use before the first commit. The runner also checks that a stage count of 3
-is refused at elaboration.
+low from the third ``clk`` edge after ``rst_n`` falls, that ``key_ready`` is
+low from the third ``key_clk`` edge after ``key_rst_n`` falls and from
+3 T + 3 K after ``rst_n`` falls, that ``in_ready`` is low while ``keyed`` is
+low, and that no key is in use before the first commit. The runner also
+checks that a stage count of 3 is refused at elaboration, and runs the unit
+bench of the crossing reset (``aes_gcm_crossing_reset_tb``), which must pass
+on ``aes_gcm_crossing_reset`` and fail on two independent reset
+synchronizers.
 
 ``--mutants`` plants each fault below in a copy of the RTL and passes only if
 the bench catches every one.
@@ -658,25 +702,27 @@ Fault                             Change                                        
 ``counter_start``                 first text counter 1 instead of 2                   ``basic``
 ``length_before_ciphertext``      length block sent before the last ciphertext        ``basic``
 ``key_taken_mid_message``         key taken in any state                              ``key_reload``
-``key_port_open_in_core_reset``   ``key_ready`` ignores the hand-over reset           ``reset_core``
+``key_port_open_in_core_reset``   ``key_ready`` ignores the hand-over reset           ``reset_key``
 ================================  ==================================================  ==============
 
 Results
 ~~~~~~~
 
-At commit ``dc580b0`` in Icarus: ``run.py`` passed 7 of 7 at the reduced
-size and ``run.py --full`` 7 of 7. ``run.py --seed N`` passed 6 of 6 at the
-reduced size for seeds 3, 4 and 5. ``run.py --mutants`` caught all 6 faults
-(run at ``8425761``, whose RTL differs from ``dc580b0`` only in how the
-cipher's stage inputs and the schedule's word index are written).
-``verilator --lint-only -Wall`` reports nothing on either configuration with
-``DECLFILENAME`` and ``UNUSEDSIGNAL`` turned off, the latter because the scan
-inputs are unread. The bench was not run in Verilator.
+At commit ``ca1e2d2`` in Icarus, ``run.py`` passed 12 of 12 at the reduced
+size in 33 s and ``run.py --full`` 12 of 12 in 45 s: the nine tests, the
+stage-count check, and the crossing-reset unit bench, which passed on
+``aes_gcm_crossing_reset`` and failed as it must on two independent
+synchronizers. ``run.py --mutants`` caught all 6 faults at the reduced size.
+``key_port_open_in_core_reset`` is caught by ``reset_key`` alone, because
+``reset_core`` passes with it. ``verilator --lint-only -Wall`` reports
+nothing on either configuration with ``DECLFILENAME`` and ``UNUSEDSIGNAL``
+turned off, the latter because the scan inputs are unread. The bench was not
+run in Verilator, and no other seed was run.
 
 Known limits
 ~~~~~~~~~~~~
 
-- The reduced size is 14,365 cells, far above the few thousand that CI
+- The reduced size is 15,152 cells, far above the few thousand that CI
   wants. AES-128 needs 1,408 round-key registers, and a 128-bit block
   datapath needs about 1,900 more, so a reduced size of a few thousand cells
   would need a narrower round unit (for example one column a cycle), which
