@@ -732,12 +732,15 @@ Number of chains
 ~~~~~~~~~~~~~~~~
 
 The shift budget of the block is 1,000 shift cycles a pattern, which is 10 us
-at the shift period. A Yosys count of the RTL's registers (generic synthesis,
-SRAM macros as black boxes) gives 12,860 registers with a scan twin at full
-size, beside the 18 synchronizer registers, so at least 13 chains are needed.
-The block has 16, which keeps each chain near 800 registers and leaves room
-for the registers that the second release adds to the replay path. The same
-count gives 1,070 registers for the reduced configuration, which would fit in
+at the shift period. A Yosys count of the RTL's registers (``read_slang``,
+``synth -flatten``, SRAM macros as black boxes) gives 10,967 registers with a
+scan twin at full size, beside 16 synchronizer registers with an asynchronous
+reset, so at least 11 chains are needed. Synthesis removes the unused
+following-side synchronizer of the replay state's crossing reset, which has
+no hold, so 8 of the 9 reset synchronizers remain. The block has 16 chains,
+which keeps each chain near 690 registers and leaves room for the registers
+that the second release adds to the replay path. The same count gives 1,120
+registers with a scan twin for the reduced configuration, which would fit in
 two chains. It has four, so that CI sees several balanced chains, chains that
 mix domains and a segment that shares its chain with other registers.
 
@@ -751,7 +754,7 @@ for ``HB4xp67``, at their largest slew and load. A hop with a lockup latch and
 four delay cells therefore takes at most 2.6 ns with the 5% derate, which
 leaves 2.4 ns of the 5 ns half period for wire and for skew between the clock
 trees. Shift setup is thus met by construction, and shift hold is the figure
-that matters. At 804 registers a chain, a pattern takes about 8 us to load.
+that matters. At 686 registers a chain, a pattern takes about 6.9 us to load.
 
 In shift mode the D pins of scan registers are deselected, so their setup
 check is replaced by a bound of one shift period (10 ns) and their hold check
@@ -885,13 +888,15 @@ Icarus, seed 1 unless given.
 ==============  ========  ============================================================
 Configuration   Result    Note
 ==============  ========  ============================================================
-full, drop      17 of 17
-reduced, drop   17 of 17  ``errors`` seed 2 included
+full, drop      26 of 26  23 tests, the crossing-reset unit bench (seeds 1 and 2) and
+                          the window limit, at commit ``ca1e2d2``
+reduced, drop   26 of 26  the same
 ==============  ========  ============================================================
 
-Two planted faults in the drop's write stage were run at the reduced size. With
-the SRAM written from the FIFO's data instead of the stage, 11 of 17 tests
-fail. With replay reads also held off while a write waits in the stage, every
-test passes, which agrees with the argument above that the two never meet, so
-the RTL has no such hold-off. Verilator and ``--mutants`` were not run on the
+Two planted faults in the drop's write stage were run at the reduced size,
+with the 17 tests that the bench had before the reset tests were added, and
+have not been run since. With the SRAM written from the FIFO's data instead of
+the stage, 11 of 17 tests failed. With replay reads also held off while a
+write waits in the stage, every test passed, which agrees with the argument
+above that the two never meet, so the RTL has no such hold-off. Verilator and ``--mutants`` were not run on the
 drop.

@@ -19,7 +19,7 @@ You run the bench on the reduced size with
 
     python3 tests/cases/link/tb/run.py
 
-It compiles `tb/link_tb_sized.sv` with Icarus (`iverilog -g2012`, the reduced parameters given with `-P`), runs the tests on up to four cores, prints each result as it arrives and ends with a line such as `17 passed, 0 failed`. Its exit status is non-zero on any failure. `--full` compiles `tb/link_tb.sv` instead, the top that sign-off builds: it instantiates the block with its own default parameters and runs the clocks at the design's periods (1.7, 2.8 and 2.7 ns). `--test NAME` runs one test and `--seed N` reruns them all with another seed. Logs go to `build/link_tb/`. The stimulus, monitors and reference model of both tops are in `tb/link_bench.svh`. The bench has its own SRAM model (`tb/fakeram7_256x32.v`), because the platform's model ORs new data into the old word.
+It compiles `tb/link_tb_sized.sv` with Icarus (`iverilog -g2012`, the reduced parameters given with `-P`), runs the tests on up to four cores, prints each result as it arrives and ends with a line such as `26 passed, 0 failed`: the 23 tests below, the crossing-reset unit bench for seeds 1 and 2, and the window limit. Its exit status is non-zero on any failure. `--full` compiles `tb/link_tb.sv` instead, the top that sign-off builds: it instantiates the block with its own default parameters and runs the clocks at the design's periods (1.7, 2.8 and 2.7 ns). `--test NAME` runs one test and `--seed N` reruns them all with another seed. Logs go to `build/link_tb/`. The stimulus, monitors and reference model of both tops are in `tb/link_bench.svh`. The bench has its own SRAM model (`tb/fakeram7_256x32.v`), because the platform's model ORs new data into the old word.
 
 The three clocks run at unrelated periods that drift by a few percent. The transmit lanes are looped back to the receive lanes through a channel model that can skew lanes, corrupt beats, drop frames and hold or delay control frames. The bench checks at the core port that every packet arrives once, in order and unchanged, apart from those that a reset may lose. A lane monitor checks the frame format and every CRC against its own table-driven reference, and checks that a replayed frame equals the original. It also checks that a replay starts at a number that some ACK or NAK carried, and that no frame behind an ACK is sent once the transmitter has taken that ACK.
 
@@ -36,9 +36,10 @@ The three clocks run at unrelated periods that drift by a few percent. The trans
 | `reset_pulses` | pulses of 200 to 1,600 ps on each reset port at the design's periods, checked at the core ports and on the lanes |
 | `reset_edges` | each reset port falling between clock edges, with the core ports and the replay and drain state checked for changes between edges |
 | `reset_packet` | a transmit reset after two beats of a 32-beat packet, whose later beats carry another channel |
+| `crossing_reset` | unit bench of `link_crossing_reset` in front of a crossing FIFO (`tb/link_crossing_reset_tb.sv`), seeds 1 and 2, 12 rounds of 30 port pulses at drawn clock periods |
 | window limit | a window above half the sequence space must not elaborate |
 
-`--mutants` plants five faults in a copy of the RTL (a wrong CRC polynomial, a deskew tap off by one, NAKs ignored, a reload without a queue flush and no pull-up of the send pointer) and passes only if the bench catches each one. The reload without a flush is not caught (run of `--mutants --jobs 3`, 4 passed, 1 failed). The framer already cuts a frame whose next queue entry is a header, which may hide the fault, but that is not shown, so the miss stays listed and `--mutants` fails until `replay-4` or another test catches it.
+`--mutants` plants five faults in a copy of the RTL (a wrong CRC polynomial, a deskew tap off by one, NAKs ignored, a reload without a queue flush and no pull-up of the send pointer) and also requires the unit bench to fail on two independent reset synchronizers in place of the crossing reset. It passes only if every one is caught. The reload without a flush is not caught (run of `--mutants --jobs 2` at the reduced size, 5 passed, 1 failed), and the unit bench failed on the independent synchronizers at both seeds. The framer already cuts a frame whose next queue entry is a header, which may hide the fault, but that is not shown, so the miss stays listed and `--mutants` fails until `replay-4` or another test catches it.
 
 ## Scan configurations
 
@@ -53,13 +54,11 @@ The flow's synthesis (`do-yosys` of the block's ORFS configuration with `flow/sy
 | full | 46,231 | 12 | 10,912 | 144 | 18 | 100 |
 | reduced | 4,948 | 2 | 1,062 | 18 | 18 | 23 |
 
-On the same RTL the bench passed all 17 checks at both sizes in Icarus, and the reduced size also passed its 15 simulation tests for seeds 1 to 3 when built by Verilator (`--binary --timing`). That was at the sized top's clock periods (3.1, 4.3 and 3.7 ns).
-
-At the design's periods, `run.py --full` passed 16 of 17 until the loopback was fixed: `replay-7` failed for seeds 1 and 3 in Icarus. The bench deleted every idle beat while its queue held other beats, including the idle beat that ends a frame cut by a reload. The receiver then saw the replay's STP directly after the cut frame's STP, dropped it with the cut frame (receiver rule 1), and saw nothing of the replayed frame, so its NAK stayed pending and only the replay timer recovered, about 11 us later. The loopback now keeps that idle beat, and with it `run.py --full` passes 17 of 17 for seeds 1 to 3 in Icarus (run on a copy of the tree at de67050 with the fix). Verilator was not run with the fix.
+At commit `ca1e2d2` in Icarus, seed 1, the bench passed 26 of 26 at the reduced size (35 s) and at full size (2 min 24 s), and 26 of 26 on the netlist drop at both sizes (`--drop`, `--drop --full`). At full size `reset_pulses` took 96 s of the runner's 120 s limit. Verilator and other seeds were not run on this RTL.
 
 ## Known limits
 
 - The reduced size is above the 3,000 cells planned for it.
 - The receive buffer is a single-port SRAM that is written a beat at a time, so the drain towards the core shares the port with the parser. Back-to-back frames of full length therefore fill it, and the receiver then NAKs frames until it has room.
-- Set the replay timer above the time to send a full window plus the round trip. A timer that expires during every replay keeps the transmitter from reaching new frames while ACKs are lost.
-- A reload without a queue flush goes unnoticed by the bench. The framer cuts a frame whose next queue entry is a header, which masks the stale beats that such a fault leaves.
+- The replay timeout's reset value of 512 cycles is below the least value that keeps the link making progress on lanes at the 256-beat latency bound (see the specification's register rules). A shorter period can stop progress but never loses, doubles or reorders a frame.
+- A reload without a queue flush goes unnoticed by the bench. The framer cuts a frame whose next queue entry is a header, which may mask the stale beats that such a fault leaves, but that is not shown.
