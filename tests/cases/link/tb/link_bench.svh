@@ -1148,31 +1148,10 @@
     return {tx_ready, rx_valid, cfg_ready};
   endfunction
 
-  function automatic logic [63:0] replay_group();
-    return 64'({dut.u_tx.u_replay.next_d, dut.u_tx.u_replay.send_d,
-                dut.u_tx.u_replay.sram_write, dut.u_tx.u_replay.sram_address});
-  endfunction
-
-  function automatic logic [2:0] drain_group();
-    return {dut.u_rx.issue_descriptor, dut.u_rx.issue_beat, dut.u_rx.drain_write};
-  endfunction
-
   always @(posedge clk_core) begin
     core_edge_time = $realtime;
     #0.001;
     port_group_edge = port_group();
-  end
-
-  always @(posedge clk_tx) begin
-    tx_edge_time = $realtime;
-    #0.001;
-    replay_group_edge = replay_group();
-  end
-
-  always @(posedge clk_rx) begin
-    rx_edge_time = $realtime;
-    #0.001;
-    drain_group_edge = drain_group();
   end
 
   always @(tx_ready or rx_valid or cfg_ready) begin
@@ -1184,24 +1163,12 @@
     end
   end
 
-  always @(dut.u_tx.u_replay.next_d or dut.u_tx.u_replay.send_d or dut.u_tx.u_replay.sram_write
-           or dut.u_tx.u_replay.sram_address) begin
-    if (edge_check && $realtime != tx_edge_time) begin
-      #0.001;
-      if (replay_group() !== replay_group_edge)
-        fail($sformatf("replay next_d, send_d, sram_write, sram_address went from %h to %h %0.3f ns after a clk_tx edge",
-                       replay_group_edge, replay_group(), $realtime - tx_edge_time));
-    end
-  end
-
-  always @(dut.u_rx.issue_descriptor or dut.u_rx.issue_beat or dut.u_rx.drain_write) begin
-    if (edge_check && $realtime != rx_edge_time) begin
-      #0.001;
-      if (drain_group() !== drain_group_edge)
-        fail($sformatf("drain issue_descriptor, issue_beat, drain_write went from %b to %b %0.3f ns after a clk_rx edge",
-                       drain_group_edge, drain_group(), $realtime - rx_edge_time));
-    end
-  end
+  // Check the replay state and the receive drain from inside the design
+  // Only run.py defines LINK_BENCH_PROBES. Sign-off's bench must stay at the
+  // ports, so there reset_edges checks the ports alone.
+`ifdef LINK_BENCH_PROBES
+  `include "link_probes.svh"
+`endif
 
   // Test steps
 
@@ -1896,24 +1863,34 @@
       fail($sformatf("no packet delivered within %0d cycles", limit));
   endtask
 
-  // Offer one beat on the core transmit port, from a clk_core edge, and
-  // return at the edge that takes it
+  // Offer one beat on the core transmit port and return at the edge that
+  // takes it
+  // The beat is driven and tx_ready sampled at the falling edge, where both
+  // are stable, so that no simulator can order the check against the
+  // design's update at the rising edge.
   task automatic send_beat(input logic [L-1:0] data, input bit last, input int channel, input int limit);
     int cycles;
-    tx_valid   <= 1'b1;
-    tx_data    <= data;
-    tx_last    <= last;
-    tx_channel <= CW'(channel);
+    bit taken;
+    @(negedge clk_core);
+    tx_valid   = 1'b1;
+    tx_data    = data;
+    tx_last    = last;
+    tx_channel = CW'(channel);
     cycles = 0;
-    do begin
+    taken  = 1'b0;
+    while (!taken && cycles < limit) begin
+      taken = tx_ready;
       @(posedge clk_core);
       cycles++;
-    end while (!(tx_valid && tx_ready) && cycles < limit);
-    if (!(tx_valid && tx_ready))
+      if (!taken)
+        @(negedge clk_core);
+    end
+    if (!taken)
       fail($sformatf("beat not taken within %0d cycles", limit));
-    tx_valid <= 1'b0;
-    tx_data  <= 'x;
-    tx_last  <= 1'bx;
+    #(core_period / 4);
+    tx_valid = 1'b0;
+    tx_data  = 'x;
+    tx_last  = 1'bx;
   endtask
 
   // Tests

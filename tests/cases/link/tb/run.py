@@ -103,7 +103,8 @@ def compile_bench(rtl_dir, out_dir, params, quiet=False, full=False, drop=False)
     binary = out_dir / "link_tb.vvp"
     # The full size uses the sign-off top, which takes the RTL's defaults
     top = "link_tb" if full else "link_tb_sized"
-    command = ["iverilog", "-g2012", "-o", str(binary), "-s", top, "-I", str(CASE / "tb")]
+    command = ["iverilog", "-g2012", "-o", str(binary), "-s", top, "-I", str(CASE / "tb"),
+               "-DLINK_BENCH_PROBES"]
     for name, value in params:
         command += ["-P", f"{top}.{name}={value}"]
     command += sources(rtl_dir, drop)
