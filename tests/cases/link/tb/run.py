@@ -191,7 +191,7 @@ def main():
     parser.add_argument("--test", action="append", help="run only this test (repeatable)")
     parser.add_argument("--seed", type=int, help="run every test with this seed")
     parser.add_argument("--jobs", type=int, default=4, help="parallel runs, at most 4")
-    parser.add_argument("--timeout", type=int, default=120, help="seconds allowed for each run")
+    parser.add_argument("--timeout", type=int, default=300, help="seconds allowed for each run")
     parser.add_argument("--mutants", action="store_true",
                         help="check that the bench fails on each planted fault")
     args = parser.parse_args()

@@ -54,7 +54,7 @@ The flow's synthesis (`do-yosys` of the block's ORFS configuration with `flow/sy
 | full | 46,231 | 12 | 10,912 | 144 | 18 | 100 |
 | reduced | 4,948 | 2 | 1,062 | 18 | 18 | 23 |
 
-At commit `ca1e2d2` in Icarus, seed 1, the bench passed 26 of 26 at the reduced size (35 s) and at full size (2 min 24 s), and 26 of 26 on the netlist drop at both sizes (`--drop`, `--drop --full`). At full size `reset_pulses` took 96 s, and 113 s on the drop, of the runner's 120 s limit. Verilator and other seeds were not run on this RTL.
+At commit `ca1e2d2` in Icarus, seed 1, the bench passed 26 of 26 at the reduced size (35 s) and at full size (2 min 24 s), and 26 of 26 on the netlist drop at both sizes (`--drop`, `--drop --full`). At full size `reset_pulses` took 96 s, and 113 s on the drop, with two layout runs beside it, so the runner allows 300 s a run. At commit `99e51b1` the seven tests outside sign-off's list also passed at full size in sign-off's Verilator build (seed 1). Other seeds were not run on this RTL.
 
 ## Known limits
 
