@@ -1,10 +1,13 @@
 # Timing repair after the clock tree
 
-# Hang each SRAM clock pin on the nearest leaf of its register tree
+# Hang each SRAM clock pin on the nearest free leaf of its register tree
 # A leaf is a net that a clock buffer drives and that reaches register clock
 # pins. Only buffers are followed from the root, so a leaf keeps the root's
-# phase and never lies behind a clock gate.
+# phase and never lies behind a clock gate. A leaf takes at most one SRAM,
+# because two 25 fF pins on one leaf broke the 60 ps clock slew limit at TT
+# on its farthest registers, which no flow step checks.
 set block [ord::get_db_block]
+set sram_leaves {}
 foreach entry $::link_sram_clocks {
   lassign $entry inst_name term_name root_name
   set inst [$block findInst $inst_name]
@@ -42,6 +45,9 @@ foreach entry $::link_sram_clocks {
   set y [lindex [$iterm getAvgXY] 2]
   set best ""
   foreach leaf $leaves {
+    if { [lsearch -exact $sram_leaves [$leaf getName]] >= 0 } {
+      continue
+    }
     foreach driver [$leaf getITerms] {
       if { [$driver isOutputSignal] } {
         set location [[$driver getInst] getLocation]
@@ -53,7 +59,11 @@ foreach entry $::link_sram_clocks {
       }
     }
   }
+  if { $best eq "" } {
+    error "no free register leaf of $root_name left for $inst_name/$term_name"
+  }
   $iterm connect $best
+  lappend sram_leaves [$best getName]
   puts "SRAM clock $inst_name/$term_name hung on [$best getName]"
 }
 
