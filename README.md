@@ -416,7 +416,7 @@ Each item is open, with its reason. Run records are in `runs/`.
     control beat that arrives inside a frame together with the frame, so a
     replay whose STP follows a cut frame's STP directly is not seen until the
     replay timer expires. The framer always ends a cut frame with an idle
-    beat, and `run.py --full` passes 17 of 17. It does not touch the bars,
+    beat, and `run.py --full` passes 26 of 26. It does not touch the bars,
     because every bar compares the baseline and the release flow built from
     the same RTL.
 11. **The link bench misses one planted RTL fault.** A reload without a queue
@@ -440,16 +440,19 @@ Each item is open, with its reason. Run records are in `runs/`.
 15. **The stock scan insertion needed run-time fixes** (a Liberty copy with
     `test_cell` groups, clock-gate test enables, tie cells and port buffers),
     listed in `runs/link/baseline/README.md`.
-16. **Slew limits fail in the link controller's full-size branches.** Sign-off
-    finds 165 pins (baseline) and 17 (release flow) over 320 ps at SS, at
-    cells that timing repair cloned. Cause: the stock step repairs slew at
-    global routing before timing repair, whose clones and buffers then load
+16. **Slew limits failed in the link controller's full-size branches.** The
+    release 2.0 run (3bbd7fb) fails sign-off's electrical check at 102 pins
+    at SS and 79 at TT (89 and 59 at d26148c), against 165 at SS in its
+    baseline; release 1.0's run failed at 17. The pins lie at cells that
+    timing repair cloned. Cause: the stock step repairs slew at global
+    routing before timing repair, whose clones and buffers then load
     repaired nets (`runs/link/release/slew_cause.md`). The AES-GCM engine's
     and the drop's branch steps repair slew again after timing repair with a
-    20% margin (`flow/slew_repair.tcl`), and the AES-GCM engine's baseline
-    and release flow pass the electrical check with it. The link
-    controller's released branches keep the stock step, so that their stage
-    keys stay those of release 1.0.
+    20% margin (`flow/slew_repair.tcl`), and their branches pass the
+    electrical check with it. The link controller's branches kept the stock
+    step so that their stage keys stayed those of release 1.0. Since the
+    mended RTL rebuilds every stage, its full-size branches now repair slew
+    again too (commit 1d513dc).
 17. **The reduced block misses the scan-wire bar.** At commit ffde142 the
     stitch ordered the chains about 10% longer than the stock insertion
     there, because of its clock-net weight (1,791.5 against 1,782.3 um
@@ -525,3 +528,45 @@ Each item is open, with its reason. Run records are in `runs/`.
     or delay cell, because its snapshot lists sequential cells alone. The
     buffer is placed beside the register as a lockup latch is, without
     regard to macros and their halos, and left to the legalizer.
+25. **Sign-off's function checks do not cover every bench test.** Sign-off's
+    bench check runs at most 12 runs from `design.json`, so the link
+    controller's seven tests of the mended faults (`cfg_broadcast`,
+    `replay_restart`, `align_lower`, `channel_enable`, `reset_pulses`,
+    `reset_edges`, `reset_packet`) stand in `[[extra_bench]]`, which that
+    check does not run. They pass in sign-off's Verilator build at full size
+    (seed 1, commit 99e51b1), and in Icarus through `run.py`. Sign-off's
+    `reset_edges` checks the ports alone, because its bench may not reach
+    inside the design; `run.py` also checks the replay state and the drain
+    (`tests/cases/link/tb/link_probes.svh`). The AES-GCM engine's bench fails
+    every run in sign-off's Verilator build (commit 3975e53), as a Verilator
+    build of it did before the mends (`basic` at f298d55: no tag flag on the
+    tag beat), and sign-off's design
+    check refuses its parameter override of the top; the cause was not
+    looked for. The release bars do not include these checks.
+26. **The reset mends rest partly on reasoning.** Simulation has no
+    metastability, so the bench shows case by case that no output or
+    watched state changes between edges, not that a metastable sample is
+    harmless. The crossing reset's wait for a stale acknowledge is reasoned:
+    the unit benches pass without it. A port pulse that lands while the
+    leading side withdraws its request can let the following side run a few
+    cycles before the new request; what it writes is cleared, but the link
+    controller's `tx_ready` can be high then. The writing side of a FIFO can
+    compute a wrong free count from the reader's cleared pointer for a few
+    cycles, and what it writes then is cleared before it is read. Beats
+    transferred in the two or three `clk_core` edges after a reset port falls
+    are lost. After `rst_core_n` the transmit side can still send frames
+    already in its FIFO until its own reset arrives. A core reset during a
+    broadcast changes the shadow under the load, so a domain can run a mixed
+    configuration until the broadcast that follows the reset, and the
+    qualified waiver of the shadow holds outside core resets only. The
+    broadcast after a domain's reset needs the core to see that reset
+    through its synchronizer, which a domain clock much faster than
+    `clk_core` could hide. The restart hold-off is sound for lanes that
+    deliver within 256 beats with `clk_rx` at most twice as fast as `clk_tx`;
+    the replay timeout's reset value (512) is below the least value that
+    keeps the link making progress at that bound. In the AES-GCM engine a
+    key reset in the cycle in which the core takes a key can mix keys, and
+    the key side can report a key as taken for one edge before the
+    hand-over reset reaches it. `run.py --mutants --drop` does not plant the
+    replay faults, because the drop's copy of `link_replay.sv` replaces the
+    planted file.
