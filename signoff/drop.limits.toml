@@ -56,7 +56,7 @@ from = ["u_ack.ack_gray_reg", "u_ack.expected_gray_reg", "u_ack.nak_gray_reg",
   "u_link_reset.request_q_reg", "u_link_reset.acknowledge_q_reg",
   "u_rx_fifo_reset.request_q_reg", "u_rx_fifo_reset.acknowledge_q_reg",
   "u_tx_fifo_reset.request_q_reg", "u_tx_fifo_reset.acknowledge_q_reg", "u_deskew.locked_q_reg"]
-reason = "Gray-coded FIFO and window pointers, request toggles and their acknowledges, the request and acknowledge of each crossing reset, each held until the other side has answered, each domain's reset state and the lane lock status, each through a two-stage synchronizer"
+reason = "Gray-coded FIFO and window pointers; request toggles, each issued only once both acknowledges of the one before have returned, and their acknowledges; the request and acknowledge of each crossing reset, each held until the other side has answered; and each domain's reset state and the lane lock status; each through a two-stage synchronizer"
 
 # Words that a synchronized pointer or toggle qualifies
 [[crossing]]
@@ -68,7 +68,7 @@ reason = "FIFO words are read only after the synchronized Gray write pointer has
 scheme = "qualified"
 from = ["u_cfg.shadow_q_reg"]
 to = ["u_tx_port.config_value_reg"]
-reason = "the configuration shadow is held while a synchronized broadcast toggle loads it"
+reason = "the configuration shadow is held while a synchronized broadcast toggle loads it, except across a core reset, which returns it to the reset configuration and broadcasts that again once the load in flight is acknowledged"
 
 [[crossing]]
 scheme = "qualified"
