@@ -534,18 +534,20 @@ period and no hold check, since both enter through reset synchronizers.
 Key hand-over constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The three crossings of the hand-over have these exceptions in ``flow.sdc`` and
-``func.sdc``. Each bound is a ``set_max_delay -ignore_clock_latency``, which
-is OpenSTA's form of ``-datapath_only``, with a ``set_false_path -hold`` on
-the same paths.
+The three crossings of the hand-over and the two of its crossing reset have
+these exceptions in ``flow.sdc`` and ``func.sdc``. Each bound is a
+``set_max_delay -ignore_clock_latency``, which is OpenSTA's form of
+``-datapath_only``, with a ``set_false_path -hold`` on the same paths.
 
-============================  =========================================================  ========
-From                          To                                                         Bound
-============================  =========================================================  ========
-``u_key_port.request_q_reg``  ``D`` of ``u_request_sync.stage_q_reg[0]``                 1,460 ps
-``acknowledge_q_reg``         ``D`` of ``u_key_port.u_acknowledge_sync.stage_q_reg[0]``  2,920 ps
-``u_key_port.key_q_reg[*]``   ``D`` of ``u_schedule.window_q_reg[*]``                    1,460 ps
-============================  =========================================================  ========
+==================================  ===========================================================  ========
+From                                To                                                           Bound
+==================================  ===========================================================  ========
+``u_key_port.request_q_reg``        ``D`` of ``u_request_sync.stage_q_reg[0]``                   1,460 ps
+``acknowledge_q_reg``               ``D`` of ``u_key_port.u_acknowledge_sync.stage_q_reg[0]``    2,920 ps
+``u_key_port.key_q_reg[*]``         ``D`` of ``u_schedule.window_q_reg[*]``                      1,460 ps
+``u_link_reset.request_q_reg``      ``D`` of ``u_link_reset.u_request_sync.stage_q_reg[0]``      2,920 ps
+``u_link_reset.acknowledge_q_reg``  ``D`` of ``u_link_reset.u_acknowledge_sync.stage_q_reg[0]``  1,460 ps
+==================================  ===========================================================  ========
 
 Every exception ends on ``D`` pins, not on whole registers. Once
 the chains are stitched, a capture register of the hand-over can take its

@@ -48,7 +48,11 @@ CASES = {"flow": {}, "func": {"scan_en": 0, "test_mode": 0},
 HANDOVER = (("request", "u_key_port.request_q_reg", "u_request_sync.stage_q_reg[0]", CORE_PERIOD),
             ("acknowledge", "acknowledge_q_reg", "u_key_port.u_acknowledge_sync.stage_q_reg[0]",
              KEY_PERIOD),
-            ("key", "u_key_port.key_q_reg[*]", "u_schedule.window_q_reg[*]", CORE_PERIOD))
+            ("key", "u_key_port.key_q_reg[*]", "u_schedule.window_q_reg[*]", CORE_PERIOD),
+            ("reset_request", "u_link_reset.request_q_reg", "u_link_reset.u_request_sync.stage_q_reg[0]",
+             KEY_PERIOD),
+            ("reset_acknowledge", "u_link_reset.acknowledge_q_reg",
+             "u_link_reset.u_acknowledge_sync.stage_q_reg[0]", CORE_PERIOD))
 
 # Flow settings of both sizes
 COMMON_SETTINGS = {"DESIGN_NAME": "aes_gcm_top", "PLATFORM": "asap7", "ABC_CLOCK_PERIOD_IN_PS": "1460",
