@@ -47,12 +47,12 @@ The three clocks run at unrelated periods that drift by a few percent. The trans
 
 ## Results
 
-The flow's synthesis (`do-yosys` of the block's ORFS configuration with `flow/synth.tcl`) gave the following for the RTL of commit `07f31b6`.
+The flow's synthesis (`do-yosys` of the block's ORFS configuration with `flow/synth.tcl`) gave the following for the RTL of commit `ca1e2d2`, in the full-size start built at `55ddcd8` and the reduced start of a CI run at `df77599`.
 
 | Size | Cells | SRAMs | Registers | Falling-edge | Asynchronous reset | Clock gates |
 |---|---|---|---|---|---|---|
-| full | 46,231 | 12 | 10,912 | 144 | 18 | 100 |
-| reduced | 4,948 | 2 | 1,062 | 18 | 18 | 23 |
+| full | 46,233 | 12 | 10,977 | 144 | 16 | 100 |
+| reduced | 5,159 | 2 | 1,133 | 18 | 16 | 23 |
 
 At commit `ca1e2d2` in Icarus, seed 1, the bench passed 26 of 26 at the reduced size (35 s) and at full size (2 min 24 s), and 26 of 26 on the netlist drop at both sizes (`--drop`, `--drop --full`). At full size `reset_pulses` took 96 s, and 113 s on the drop, with two layout runs beside it, so the runner allows 300 s a run. At commit `99e51b1` the seven tests outside sign-off's list also passed at full size in sign-off's Verilator build (seed 1). Other seeds were not run on this RTL.
 
