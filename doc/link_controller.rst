@@ -839,8 +839,8 @@ Registers                                Full    Reduced  Content
 Total added                              139     27
 =======================================  ======  =======  =============================
 
-The flow's synthesis of the full-size drop gives 11,045 registers against
-10,906 released (census of the drop's start database), 137 more in
+The flow's synthesis of the full-size drop gives 11,116 registers against
+10,977 released (census of both start databases), 137 more in
 ``clk_tx`` and 2 more in ``clk_core``. The write stage's data and address registers are loaded only
 on a copy beat, so synthesis puts them behind one new clock gate. Every added
 register has a scan twin.
