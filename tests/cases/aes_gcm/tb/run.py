@@ -87,14 +87,16 @@ def make_vectors(out_dir, params):
     return path
 
 
-def compile_bench(rtl_dir, out_dir, params, quiet=False):
+def compile_bench(rtl_dir, out_dir, params, quiet=False, full=False):
     out_dir.mkdir(parents=True, exist_ok=True)
     binary = out_dir / "aes_gcm_tb.vvp"
-    command = ["iverilog", "-g2012", "-o", str(binary), "-s", "aes_gcm_tb"]
+    # The full size uses the sign-off top, which takes the RTL's defaults
+    top = "aes_gcm_tb" if full else "aes_gcm_tb_sized"
+    command = ["iverilog", "-g2012", "-o", str(binary), "-s", top, "-I", str(CASE / "tb")]
     for name, value in params:
-        command += ["-P", f"aes_gcm_tb.{name}={value}"]
+        command += ["-P", f"{top}.{name}={value}"]
     command += sorted(str(path) for path in rtl_dir.glob("*.sv"))
-    command += [str(CASE / "tb" / "aes_gcm_tb.sv")]
+    command += [str(CASE / "tb" / f"{top}.sv")]
     result = subprocess.run(command, capture_output=True, text=True)
     (out_dir / "compile.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0:
@@ -187,7 +189,7 @@ def run_crossing_reset(out_dir, seed, timeout):
     return results
 
 
-def run_mutants(params, jobs, timeout):
+def run_mutants(params, jobs, timeout, full):
     caught = 0
     survived = 0
     for name, file_name, old, new, mutant_tests in MUTANTS:
@@ -203,7 +205,7 @@ def run_mutants(params, jobs, timeout):
         target.write_text(text.replace(old, new))
         print(f"mutant {name}: compiling", flush=True)
         try:
-            binary, vectors = compile_bench(rtl_dir, rtl_dir.parent, params, quiet=True)
+            binary, vectors = compile_bench(rtl_dir, rtl_dir.parent, params, quiet=True, full=full)
         except CompileError:
             print(f"mutant {name}: does not compile: FAIL")
             survived += 1
@@ -238,7 +240,7 @@ def main():
     config = "full" if args.full else "reduced"
     params = [] if args.full else read_params(CASE / "reduced.params")
     if args.mutants:
-        return run_mutants(params, jobs, args.timeout)
+        return run_mutants(params, jobs, args.timeout, args.full)
 
     tests = TESTS
     if args.test:
@@ -250,7 +252,7 @@ def main():
     out_dir = BUILD / config
     print(f"compiling the {config} configuration", flush=True)
     try:
-        binary, vectors = compile_bench(CASE / "rtl", out_dir, params)
+        binary, vectors = compile_bench(CASE / "rtl", out_dir, params, full=args.full)
     except CompileError:
         print(f"compile failed, see {out_dir / 'compile.log'}")
         print("0 passed, 1 failed")
