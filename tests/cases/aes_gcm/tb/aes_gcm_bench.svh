@@ -30,6 +30,13 @@
   logic                           key_last = 1'b0;
   logic [SCAN_CHAINS-1:0]         scan_out;
 
+  // The testbench works at falling edges
+  // The design's outputs move only at rising edges, so they are read at the
+  // falling edge before the rising edge that acts on them, and inputs are
+  // driven there too. Reading a port right after a rising edge races with the
+  // design's own update at that edge, which Icarus and Verilator order
+  // differently.
+
   // Vectors from make_vectors.py
   logic [127:0] vectors [0:VECTOR_SIZE-1];
   int           key_count, message_count, extra_count;
@@ -79,7 +86,6 @@
   int    first_access_checks = 0;
   bit    after_core_reset = 0;
   bit    keyed_before = 0;
-  real   core_fall = 0.0, key_fall = 0.0;
   bit    own_driver = 0;
   int    messages_sent = 0;
   int    failed_rounds = 0;
@@ -89,16 +95,34 @@
     $display("ERROR at %0t ns: %s", $time, message);
   endtask
 
+  // Drive the reset ports
+  // Each fall time is set in the same step as the drive, so that a monitor
+  // running at the same time never pairs a low port with an old fall time.
+  real core_fall = 0.0, key_fall = 0.0;
+
+  task automatic drive_rst_n(logic level);
+    if (!level)
+      core_fall = $realtime;
+    rst_n <= level;
+  endtask
+
+  task automatic drive_key_rst_n(logic level);
+    if (!level)
+      key_fall = $realtime;
+    key_rst_n <= level;
+  endtask
+
   // Message driver
   task automatic send_message(int message, output bit aborted);
     int count;
+    bit taken;
     aborted = 0;
     count = 1 + aad_blocks(message) + text_blocks(message);
     for (int i = 0; i < count; i++) begin
       if (stall_in && !after_core_reset) begin
         in_valid <= 1'b0;
         repeat ($urandom % 3) begin
-          @(posedge clk);
+          @(negedge clk);
           if (!rst_n) begin
             aborted = 1;
             return;
@@ -107,16 +131,18 @@
       end
       in_valid <= 1'b1;
       in_data  <= vectors[record(message) + i];
-      forever begin
-        @(posedge clk);
+      do begin
+        taken = in_ready;
+        @(negedge clk);
         if (!rst_n) begin
           aborted = 1;
           in_valid <= 1'b0;
           return;
         end
-        if (in_ready)
-          break;
-      end
+      end while (!taken);
+
+      // Queue the message a falling edge after its header, once the key
+      // tracker has seen keyed rise
       if (i == 0) begin
         expected_message.push_back(message);
         expected_key.push_back(core_key);
@@ -128,7 +154,7 @@
   initial begin
     bit aborted;
     wait (traffic_go);
-    @(posedge clk);
+    @(negedge clk);
     for (int message = 0; message < message_count; message++) begin
       driver_next = message;
       send_message(message, aborted);
@@ -145,10 +171,12 @@
   // Key driver
   task automatic commit_key(int key, bit first_after_reset);
     int edges;
+    bit taken;
+    @(negedge key_clk);
     for (int word = 0; word < WORDS; word++) begin
       if (stall_key && !(first_after_reset && word == 0)) begin
         key_valid <= 1'b0;
-        repeat ($urandom % 3) @(posedge key_clk);
+        repeat ($urandom % 3) @(negedge key_clk);
       end
       key_valid <= 1'b1;
       key_index <= word;
@@ -156,9 +184,10 @@
       key_last  <= word == WORDS - 1;
       edges = 0;
       do begin
-        @(posedge key_clk);
+        taken = key_ready;
+        @(negedge key_clk);
         edges++;
-      end while (!key_ready);
+      end while (!taken);
       if (first_after_reset && word == 0 && (edges < 5 + $floor(4 * CORE_PERIOD / KEY_PERIOD)
                                              || edges > 5 + $ceil(5 * CORE_PERIOD / KEY_PERIOD)))
         fail($sformatf("first key write after the key reset taken at edge %0d, not %0d to %0d", edges,
@@ -173,7 +202,6 @@
   endtask
 
   // Track the key that the core holds
-  // Sample on the falling edge, so that a header taken in the first keyed cycle sees the new key.
   always @(negedge clk) begin
     if (keyed && !keyed_before) begin
       core_key = committed_key;
@@ -185,8 +213,11 @@
   end
 
   // Check the output against the model
-  always @(posedge clk) begin
+  // out_ready is chosen first, because the rising edge after this falling
+  // edge transfers the beat with the new value.
+  always @(negedge clk) begin
     cycles++;
+    out_ready = stall_out ? ($urandom % 4 != 0) : 1'b1;
     if (out_valid && out_ready) begin
       if (expected_message.size() == 0) begin
         fail("output beat with no message expected");
@@ -215,20 +246,18 @@
         end
       end
     end
-    out_ready <= stall_out ? ($urandom % 4 != 0) : 1'b1;
   end
 
   // Check the ports around resets
   // A reset asserts two edges after its port falls, and the key side of the
-  // hand-over three key_clk edges after the core side raises its request. The
-  // 1 ps in each bound absorbs the rounding of the edge times.
-  always @(negedge rst_n) core_fall = $realtime;
-  always @(negedge key_rst_n) key_fall = $realtime;
-
-  always @(posedge clk) begin
-    if (!rst_n && in_ready && $realtime - core_fall > 2 * CORE_PERIOD + 0.001)
+  // hand-over three key_clk edges after the core side raises its request. A
+  // falling edge sees what the rising edge half a period later acts on, so
+  // each bound is half a period short of the rising-edge one. The 1 ps in
+  // each bound absorbs the rounding of the edge times.
+  always @(negedge clk) begin
+    if (!rst_n && in_ready && $realtime - core_fall > 1.5 * CORE_PERIOD + 0.001)
       fail("in_ready high during the core reset");
-    if (!rst_n && out_valid && $realtime - core_fall > 2 * CORE_PERIOD + 0.001)
+    if (!rst_n && out_valid && $realtime - core_fall > 1.5 * CORE_PERIOD + 0.001)
       fail("out_valid high during the core reset");
     if (rst_n && !keyed && in_ready)
       fail("in_ready high without a key");
@@ -242,10 +271,10 @@
     end
   end
 
-  always @(posedge key_clk) begin
-    if (!key_rst_n && key_ready && $realtime - key_fall > 2 * key_period + 0.001)
+  always @(negedge key_clk) begin
+    if (!key_rst_n && key_ready && $realtime - key_fall > 1.5 * key_period + 0.001)
       fail("key_ready high during the key reset");
-    if (!rst_n && key_ready && $realtime - core_fall > 3 * CORE_PERIOD + 3 * key_period + 0.001)
+    if (!rst_n && key_ready && $realtime - core_fall > 3 * CORE_PERIOD + 2.5 * key_period + 0.001)
       fail("key_ready high during the core reset");
   end
 
@@ -263,8 +292,9 @@
   // Reset of the core alone in mid-traffic
   task automatic reset_core(int cycles_low);
     int message;
+    bit taken;
     $display("core reset at %0t ns", $time);
-    rst_n <= 1'b0;
+    drive_rst_n(1'b0);
     #(CORE_PERIOD * 2.37);
     message = expected_message.size();
     lost += message;
@@ -277,11 +307,14 @@
     key_index <= '0;
     key_data  <= key_word(committed_key, 0);
     key_last  <= 1'b0;
-    repeat (cycles_low) @(posedge clk);
+    repeat (cycles_low) @(negedge clk);
     after_core_reset = 1;
-    rst_n <= 1'b1;
-    while (!key_ready) @(posedge key_clk);
-    @(posedge key_clk);
+    drive_rst_n(1'b1);
+    @(negedge key_clk);
+    do begin
+      taken = key_ready;
+      @(negedge key_clk);
+    end while (!taken);
     key_valid <= 1'b0;
     wait (!after_core_reset);
     $display("core keyed again at %0t ns", $time);
@@ -292,11 +325,11 @@
     int falls;
     $display("key reset at %0t ns", $time);
     falls = keyed_falls;
-    @(posedge key_clk);
-    key_rst_n <= 1'b0;
+    @(negedge key_clk);
+    drive_key_rst_n(1'b0);
     repeat (cycles_low) @(posedge key_clk);
     #(KEY_PERIOD * 0.2);
-    key_rst_n <= 1'b1;
+    drive_key_rst_n(1'b1);
     commit_key(next_key, 1);
     if (keyed_falls != falls)
       fail("the core lost its key in a key reset");
@@ -304,21 +337,23 @@
 
   // Write one key word and wait for its transfer
   task automatic write_word(int key, int word, bit last);
+    bit taken;
     key_valid <= 1'b1;
     key_index <= word;
     key_data  <= key_word(key, word);
     key_last  <= last;
-    do
-      @(posedge key_clk);
-    while (!key_ready);
+    do begin
+      taken = key_ready;
+      @(negedge key_clk);
+    end while (!taken);
     key_valid <= 1'b0;
     key_last  <= 1'b0;
   endtask
 
   task automatic wait_key_ready();
-    do
-      @(posedge key_clk);
-    while (!key_ready);
+    @(negedge key_clk);
+    while (!key_ready)
+      @(negedge key_clk);
   endtask
 
   // Wait for the core to drop its key and key itself again
@@ -326,16 +361,16 @@
     int waited;
     ok = 0;
     waited = 0;
-    while (keyed) begin
-      @(posedge clk);
+    do begin
+      @(negedge clk);
       if (++waited > 200) begin
         fail($sformatf("keyed still high 200 cycles after %s", cause));
         return;
       end
-    end
+    end while (keyed);
     waited = 0;
     while (!keyed) begin
-      @(posedge clk);
+      @(negedge clk);
       if (++waited > 3000) begin
         fail($sformatf("keyed still low 3000 cycles after %s", cause));
         return;
@@ -357,7 +392,7 @@
     messages_sent++;
     waited = 0;
     while (expected_message.size() != 0) begin
-      @(posedge clk);
+      @(negedge clk);
       if (++waited > 3000) begin
         fail($sformatf("message %0d has no tag after 3000 cycles", message));
         return;
@@ -370,7 +405,7 @@
   task automatic reset_after_commit(int round, real low_time, output bit ok);
     int  key, message, count, waited, errors_before;
     real offset;
-    bit  taken, keyed_dropped, ready_seen;
+    bit  taken, ready, keyed_dropped, ready_seen;
 
     ok = 0;
     errors_before = errors;
@@ -383,21 +418,22 @@
     #(offset);
     $display("round %0d: key_clk %0.3f ns, rst_n low %0.3f ns after the commit for %0.3f ns, message %0d",
              round, key_period, offset, low_time, message);
-    rst_n <= 1'b0;
+    drive_rst_n(1'b0);
     #(low_time);
-    rst_n    <= 1'b1;
+    drive_rst_n(1'b1);
     in_valid <= 1'b1;
     in_data  <= vectors[record(message)];
 
     // A beat taken before the reset has reached the core is lost in it
     waited = 0;
+    @(negedge clk);
     while (keyed) begin
-      @(posedge clk);
-      if (keyed && in_valid && in_ready) begin
+      if (in_valid && in_ready) begin
         lost++;
         messages_sent++;
         $display("round %0d: beat taken before keyed fell, lost in the reset", round);
       end
+      @(negedge clk);
       if (++waited > 40) begin
         fail($sformatf("round %0d: keyed still high 40 cycles after the release", round));
         in_valid <= 1'b0;
@@ -407,14 +443,14 @@
 
     // Find the first keyed cycle
     waited = 0;
-    do begin
-      @(posedge clk);
+    while (!keyed) begin
+      @(negedge clk);
       if (++waited > 3000) begin
         fail($sformatf("round %0d: keyed still low 3000 cycles after the release", round));
         in_valid <= 1'b0;
         return;
       end
-    end while (!keyed);
+    end
     $display("round %0d: keyed rose %0d cycles after the release", round, waited);
     taken = in_ready;
     if (!taken)
@@ -425,39 +461,37 @@
     ready_seen    = 0;
     fork
       for (int cycle = 1; cycle <= 300; cycle++) begin
-        @(posedge clk);
+        @(negedge clk);
         if (!keyed && !keyed_dropped) begin
           keyed_dropped = 1;
           fail($sformatf("round %0d: keyed fell %0d cycles after it rose", round, cycle));
         end
       end
 
-      for (int edge_count = 0; !ready_seen && edge_count <= 16; edge_count++) begin
+      for (int edge_count = 1; !ready_seen && edge_count <= 16; edge_count++) begin
+        @(negedge key_clk);
         if (key_ready)
           ready_seen = 1;
         else if (edge_count == 16)
           fail($sformatf("round %0d: key_ready still low 16 key_clk cycles after keyed rose", round));
-        else
-          @(posedge key_clk);
       end
 
       begin
-        waited = 0;
-        while (!taken) begin
-          @(posedge clk);
+        for (waited = 0; !taken && waited < 3000; waited++) begin
+          @(negedge clk);
           taken = in_ready;
-          if (++waited > 3000)
-            break;
         end
         if (taken) begin
+          @(negedge clk);
           expected_message.push_back(message);
           expected_key.push_back(core_key);
           messages_sent++;
           for (int i = 1; i < count; i++) begin
             in_data <= vectors[record(message) + i];
-            do
-              @(posedge clk);
-            while (!in_ready);
+            do begin
+              ready = in_ready;
+              @(negedge clk);
+            end while (!ready);
           end
         end else begin
           fail($sformatf("round %0d: header not taken 3000 cycles after keyed rose", round));
@@ -468,7 +502,7 @@
 
     waited = 0;
     while (expected_message.size() != 0) begin
-      @(posedge clk);
+      @(negedge clk);
       if (++waited > 3000) begin
         fail($sformatf("round %0d: message %0d has no tag after 3000 cycles", round, message));
         return;
@@ -499,14 +533,18 @@
     wait_key_ready();
 
     // Write word 1 of key 1 with rst_n falling inside the cycle
+    // The word is offered where rst_n falls, and key_ready read there decides
+    // whether the cycle's closing edge takes it.
+    @(posedge key_clk);
+    #(key_period * fraction);
     key_valid <= 1'b1;
     key_index <= 1;
     key_data  <= key_word(1, 1);
     key_last  <= 1'b0;
-    #(key_period * fraction);
-    rst_n <= 1'b0;
-    @(posedge key_clk);
     taken = key_ready;
+    drive_rst_n(1'b0);
+    @(posedge key_clk);
+    @(negedge key_clk);
     key_valid <= 1'b0;
     if (taken)
       $display("round %0d: key_clk %0.3f ns, rst_n fell %0.2f of a cycle into a write of word 1, taken",
@@ -515,7 +553,7 @@
       $display("round %0d: key_clk %0.3f ns, rst_n fell %0.2f of a cycle into a write of word 1, refused",
                round, key_period, fraction);
     #(low_time);
-    rst_n <= 1'b1;
+    drive_rst_n(1'b1);
     wait_new_key("the core reset", keyed_again);
     if (!keyed_again)
       return;
@@ -552,9 +590,9 @@
              round, partial_key, key, low_time);
     @(posedge clk);
     #(CORE_PERIOD * 0.3);
-    rst_n <= 1'b0;
+    drive_rst_n(1'b0);
     #(low_time);
-    rst_n <= 1'b1;
+    drive_rst_n(1'b1);
     wait_new_key("the core reset", keyed_again);
     if (!keyed_again)
       return;
@@ -565,7 +603,7 @@
 
   task automatic wait_in_flight(int message);
     while (driver_next < message || expected_message.size() == 0)
-      @(posedge clk);
+      @(negedge clk);
   endtask
 
   initial begin
@@ -601,11 +639,11 @@
                  || test_name == "reset_core_partial_key";
 
     // Leave reset without a key
-    repeat (10) @(posedge clk);
-    rst_n     <= 1'b1;
-    key_rst_n <= 1'b1;
+    repeat (10) @(negedge clk);
+    drive_rst_n(1'b1);
+    drive_key_rst_n(1'b1);
     traffic_go = !own_driver;
-    repeat (40) @(posedge clk);
+    repeat (40) @(negedge clk);
     if (keyed)
       fail("keyed before any key was written");
     commit_key(0, 0);
@@ -659,8 +697,8 @@
     // Drain
     wait (driver_done || own_driver);
     while (expected_message.size() != 0)
-      @(posedge clk);
-    repeat (20) @(posedge clk);
+      @(negedge clk);
+    repeat (20) @(negedge clk);
 
     if (checked + lost != (own_driver ? messages_sent : message_count))
       fail($sformatf("%0d messages checked and %0d lost of %0d", checked, lost,
@@ -685,7 +723,7 @@
   end
 
   // Watchdog
-  always @(posedge clk) begin
+  always @(negedge clk) begin
     if (cycles > MAX_CYCLES) begin
       $display("BENCH FAIL: no end after %0d cycles, %0d messages checked", MAX_CYCLES, checked);
       $finish;
