@@ -1,8 +1,6 @@
 // AES-GCM engine testbench body
 
   localparam int  WORDS       = KEY_BITS / 32;
-  localparam real CORE_PERIOD = 2.0;
-  localparam real KEY_PERIOD  = 3.3;
   localparam int  VECTOR_SIZE = 4096;
   localparam int  MAX_CYCLES  = 400000;
 

@@ -5,11 +5,15 @@
 module aes_gcm_tb;
 
   // RTL defaults
-  // The design takes no parameters here, so these copies size only the
-  // testbench's own signals and must follow the RTL. The vectors' key size
-  // check fails when KEY_BITS differs.
+  // The design takes its own parameters here. These copies size only the
+  // testbench's signals and the check of the vectors' key size, so they must
+  // follow the RTL.
   localparam int KEY_BITS    = 256;
   localparam int SCAN_CHAINS = 7;
+
+  // Clock periods of the design's constraints
+  localparam real CORE_PERIOD = 1.46;
+  localparam real KEY_PERIOD  = 2.92;
 
   `include "aes_gcm_bench.svh"
 

@@ -9,6 +9,10 @@ module aes_gcm_tb_sized #(
   parameter int SCAN_CHAINS = 7
 );
 
+  // Unrelated periods, so that the edges of the two clocks drift apart
+  localparam real CORE_PERIOD = 2.0;
+  localparam real KEY_PERIOD  = 3.3;
+
   `include "aes_gcm_bench.svh"
 
   aes_gcm_top #(
