@@ -5,6 +5,10 @@
   localparam int  MAX_CYCLES  = 400000;
 
   // Clocks
+  // The testbench reads the design's outputs and drives its inputs at falling
+  // edges, where the outputs are stable. A read right after a rising edge
+  // races with the design's own update at that edge, and Icarus and Verilator
+  // order the two differently.
   logic clk = 1'b0;
   logic key_clk = 1'b0;
   real  key_period = KEY_PERIOD;
@@ -27,13 +31,6 @@
   logic [31:0]                    key_data = '0;
   logic                           key_last = 1'b0;
   logic [SCAN_CHAINS-1:0]         scan_out;
-
-  // The testbench works at falling edges
-  // The design's outputs move only at rising edges, so they are read at the
-  // falling edge before the rising edge that acts on them, and inputs are
-  // driven there too. Reading a port right after a rising edge races with the
-  // design's own update at that edge, which Icarus and Verilator order
-  // differently.
 
   // Vectors from make_vectors.py
   logic [127:0] vectors [0:VECTOR_SIZE-1];
@@ -167,11 +164,16 @@
   end
 
   // Key driver
+  // Each word's loop ends at the rising edge that takes the word. Nothing is
+  // read or driven there, and key_committed marks the last one, so that a
+  // test can pulse rst_n a set time after the commit.
+  event key_committed;
+
   task automatic commit_key(int key, bit first_after_reset);
     int edges;
     bit taken;
-    @(negedge key_clk);
     for (int word = 0; word < WORDS; word++) begin
+      @(negedge key_clk);
       if (stall_key && !(first_after_reset && word == 0)) begin
         key_valid <= 1'b0;
         repeat ($urandom % 3) @(negedge key_clk);
@@ -181,22 +183,28 @@
       key_data  <= key_word(key, word);
       key_last  <= word == WORDS - 1;
       edges = 0;
-      do begin
+      forever begin
         taken = key_ready;
-        @(negedge key_clk);
+        @(posedge key_clk);
         edges++;
-      end while (!taken);
+        if (taken)
+          break;
+        @(negedge key_clk);
+      end
       if (first_after_reset && word == 0 && (edges < 5 + $floor(4 * CORE_PERIOD / KEY_PERIOD)
                                              || edges > 5 + $ceil(5 * CORE_PERIOD / KEY_PERIOD)))
         fail($sformatf("first key write after the key reset taken at edge %0d, not %0d to %0d", edges,
                        5 + $floor(4 * CORE_PERIOD / KEY_PERIOD), 5 + $ceil(5 * CORE_PERIOD / KEY_PERIOD)));
     end
-    key_valid <= 1'b0;
-    key_last  <= 1'b0;
     if (expected_message.size() != 0 || (in_valid && driver_next < message_count))
       commits_in_flight++;
     committed_key = key;
+    -> key_committed;
     $display("key %0d committed at %0t ns", key, $time);
+
+    @(negedge key_clk);
+    key_valid <= 1'b0;
+    key_last  <= 1'b0;
   endtask
 
   // Track the key that the core holds
@@ -248,14 +256,15 @@
 
   // Check the ports around resets
   // A reset asserts two edges after its port falls, and the key side of the
-  // hand-over three key_clk edges after the core side raises its request. A
-  // falling edge sees what the rising edge half a period later acts on, so
-  // each bound is half a period short of the rising-edge one. The 1 ps in
-  // each bound absorbs the rounding of the edge times.
+  // hand-over three key_clk edges after the core side raises its request.
+  // Each falling edge checks the value that the next rising edge acts on. The
+  // 1 ps in each bound absorbs the rounding of the edge times.
   always @(negedge clk) begin
-    if (!rst_n && in_ready && $realtime - core_fall > 1.5 * CORE_PERIOD + 0.001)
+    realtime next_edge;
+    next_edge = $realtime + CORE_PERIOD / 2;
+    if (!rst_n && in_ready && next_edge - core_fall > 2 * CORE_PERIOD + 0.001)
       fail("in_ready high during the core reset");
-    if (!rst_n && out_valid && $realtime - core_fall > 1.5 * CORE_PERIOD + 0.001)
+    if (!rst_n && out_valid && next_edge - core_fall > 2 * CORE_PERIOD + 0.001)
       fail("out_valid high during the core reset");
     if (rst_n && !keyed && in_ready)
       fail("in_ready high without a key");
@@ -270,9 +279,11 @@
   end
 
   always @(negedge key_clk) begin
-    if (!key_rst_n && key_ready && $realtime - key_fall > 1.5 * key_period + 0.001)
+    realtime next_edge;
+    next_edge = $realtime + key_period / 2;
+    if (!key_rst_n && key_ready && next_edge - key_fall > 2 * key_period + 0.001)
       fail("key_ready high during the key reset");
-    if (!rst_n && key_ready && $realtime - core_fall > 3 * CORE_PERIOD + 2.5 * key_period + 0.001)
+    if (!rst_n && key_ready && next_edge - core_fall > 3 * CORE_PERIOD + 3 * key_period + 0.001)
       fail("key_ready high during the core reset");
   end
 
@@ -412,7 +423,10 @@
     count      = 1 + aad_blocks(message) + text_blocks(message);
     key_period = 5.0 + ($urandom % 3001) / 1000.0;
     offset     = 0.1 + ($urandom % 801) / 1000.0;
-    commit_key(key, 0);
+    fork
+      commit_key(key, 0);
+    join_none
+    @(key_committed);
     #(offset);
     $display("round %0d: key_clk %0.3f ns, rst_n low %0.3f ns after the commit for %0.3f ns, message %0d",
              round, key_period, offset, low_time, message);
