@@ -626,13 +626,18 @@ You run the bench on the reduced size with
 
 It writes the stimulus and the expected values with
 ``tests/cases/aes_gcm/tb/make_vectors.py``, which calls the reference model
-``tests/cases/aes_gcm/model/aes_gcm_model.py``, compiles
-``tests/cases/aes_gcm/tb/aes_gcm_tb.sv`` with Icarus (``iverilog -g2012``)
-and runs the tests on up to four cores (``--jobs``, 3 by default). It ends
+``tests/cases/aes_gcm/model/aes_gcm_model.py``, compiles the bench with
+Icarus (``iverilog -g2012``) and runs the tests on up to four cores (``--jobs``, 3 by default). It ends
 with a line such as ``12 passed, 0 failed`` and exits non-zero on any failure.
 ``--full`` builds the full size, ``--test NAME`` runs one test and
 ``--seed N`` reruns them with another seed. Logs go to
-``build/aes_gcm_tb/``.
+``build/aes_gcm_tb/``. The tests are in ``aes_gcm_bench.svh``, which two tops
+include: ``aes_gcm_tb.sv`` at full size with the RTL's own parameters, which
+sign-off also runs, and ``aes_gcm_tb_sized.sv``, which takes the reduced
+parameters. The bench drives every input and reads every output at the
+falling edge of its clock, and counts a transfer at the rising edge that
+follows, so that no simulator can order a read against the design's update
+at that edge.
 
 The vectors hold three keys, a fourth made of key 0 with word 1 of key 1, and
 33 messages: 16 with set lengths (empty, whole blocks, partial last blocks of
@@ -641,9 +646,10 @@ bytes of text, and one of 32 text bytes that only the reset tests send. The
 bytes past each length are random. For every message the file holds the
 ciphertext and tag under each key, and the bench checks every output beat
 against the key that the core held when the header was taken. It takes that
-key from the rise of ``keyed``. The core clock runs at 2.0 ns. ``key_clk``
-runs at 3.3 ns, except in ``reset_core_short`` and ``reset_core_key_edge``,
-which draw its period for each round.
+key from the rise of ``keyed``. At full size the clocks run at the design's
+periods, 1.46 ns and 2.92 ns, and at the reduced size at 2.0 ns and 3.3 ns.
+``reset_core_short`` and ``reset_core_key_edge`` draw the ``key_clk`` period
+for each round.
 
 ==========================  ============================================================
 Test                        Case
@@ -663,7 +669,7 @@ Test                        Case
                             ``keyed`` must not fall. A key write held from the release
                             must be taken at ``key_clk`` edge 5 + floor(4T/K) to 5 +
                             ceil(5T/K) after it, where T and K are the ``clk`` and
-                            ``key_clk`` periods (7 to 9 here), and later messages must
+                            ``key_clk`` periods, and later messages must
                             use the new key.
 ``reset_core_short``        24 rounds of a commit followed 0.1 to 0.9 ns later by a core
                             reset of 0.05 to 1.95 ns (16 rounds) or 2 to 4 ``clk``
@@ -710,16 +716,21 @@ Fault                             Change                                        
 Results
 ~~~~~~~
 
-At commit ``ca1e2d2`` in Icarus, ``run.py`` passed 12 of 12 at the reduced
-size in 33 s and ``run.py --full`` 12 of 12 in 45 s: the nine tests, the
-stage-count check, and the crossing-reset unit bench, which passed on
+At commit ``cc6f9e5`` in Icarus, ``run.py`` passed 12 of 12 at the reduced
+size and ``run.py --full`` 12 of 12: the nine tests, the stage-count check,
+and the crossing-reset unit bench, which passed on
 ``aes_gcm_crossing_reset`` and failed as it must on two independent
 synchronizers. ``run.py --mutants`` caught all 6 faults at the reduced size.
+Sign-off's design and bench checks pass (14 of 14 and 13 of 13, Verilator,
+full size), once ``run.py --full`` has written the vectors that the bench
+reads.
 ``key_port_open_in_core_reset`` is caught by ``reset_key`` alone, because
 ``reset_core`` passes with it. ``verilator --lint-only -Wall`` reports
 nothing on either configuration with ``DECLFILENAME`` and ``UNUSEDSIGNAL``
-turned off, the latter because the scan inputs are unread. The bench was not
-run in Verilator, and no other seed was run.
+turned off, the latter because the scan inputs are unread. No other seed was
+run. At full size the two clocks keep a fixed phase, because 2.92 ns is twice
+1.46 ns, so drift between the domains is exercised at the reduced size and in
+the two tests that draw their own ``key_clk`` period.
 
 Known limits
 ~~~~~~~~~~~~

@@ -92,9 +92,10 @@ margin. The package version is 2.0.0. The release runs of all three blocks
 ran at commit 3bbd7fb, each with `make -k release-full` (with `BLOCK=aes_gcm`
 and `BLOCK=link_drop`) in a clean clone of that commit whose `build/` held
 copies of the cached start databases, baselines and baseline sign-offs; every
-release branch, its checks, its sign-off and its table ran there. Later
-commits change documents and tests only, and `make stage-keys` prints the
-same 394 keys for the three blocks at 3bbd7fb and at the last commit. Two
+release branch, its checks, its sign-off and its table ran there. Its
+figures are of the test blocks' RTL and flow as they stood at 3bbd7fb. The
+RTL has since been mended (below), which changes every stage key, and the
+runs on the mended RTL are in the status section. Two
 earlier tries did not become the release: at d26148c a scan-in port hop
 missed shift hold on the link controller and the drop, and at e67f0bd, with
 the wider margin alone, the pass left a port hop open in its tree stage, so
@@ -243,7 +244,7 @@ release run at 3bbd7fb (`runs/link_drop/release/table_3bbd7fb.md`).
 | Cause of the reorder pass's scan wire found and fixed | `runs/link/reorder/scan_wire_cause.md`: the pass's own delay cells cost 3.4 um of detour per hop against 1.1 um for the flow's hold buffers; `--flow-hold-repair` leaves hops within one clock to the flow |
 | Stage keys by content | `make stage-keys` prints the same keys in two checkouts at different paths (`tests/unit/test_stage_keys.py`) |
 | User guide followed as a new user would | 38 commands on the reduced block from a clean checkout, 37 as the guide says, 1 stopped by the machine's memory guard (`runs/guide/README.md`, commit 038ff01) |
-| RTL smoke bench at the design's clock periods | link controller `run.py --full` 26 of 26 and `--full --drop` 26 of 26, AES-GCM engine `run.py --full` 12 of 12, in Icarus (commit 348d996, `tests/cases/link/README.md`, `doc/aes_gcm.rst`) |
+| RTL smoke bench at the design's clock periods | link controller `run.py --full` 26 of 26 and `--full --drop` 26 of 26, AES-GCM engine `run.py --full` 12 of 12 at 1,460 and 2,920 ps (commit cc6f9e5), in Icarus (link at commit 348d996, `tests/cases/link/README.md`, `doc/aes_gcm.rst`) |
 | RTL faults of both test blocks mended | reset synchronizers that catch any pulse and assert on their own clock, a crossing reset in which the reading side leads, one configuration broadcast at a time, a restart hold-off against stale frames and ACKs, the packet's channel kept across a transmit reset, the COM interval compared with `>=`, the transmit channel enable taken once a frame, and a committed copy of the AES key (`doc/link_controller.rst`, `doc/aes_gcm.rst`). Each fault has a bench test that failed on the RTL before its mend and passes after it, and each block has a unit bench of its crossing reset that fails on two independent synchronizers |
 | Scan library, chain rules, islands, synchronizers, segment, transaction, replay | the unit tests named in `doc/design_review.rst` |
 | Replay protocol model-checked before its RTL | `make model`, four runs, six broken variants caught (`doc/link_controller.rst`) |
@@ -537,12 +538,11 @@ Each item is open, with its reason. Run records are in `runs/`.
     (seed 1, commit 99e51b1), and in Icarus through `run.py`. Sign-off's
     `reset_edges` checks the ports alone, because its bench may not reach
     inside the design; `run.py` also checks the replay state and the drain
-    (`tests/cases/link/tb/link_probes.svh`). The AES-GCM engine's bench fails
-    every run in sign-off's Verilator build (commit 3975e53), as a Verilator
-    build of it did before the mends (`basic` at f298d55: no tag flag on the
-    tag beat), and sign-off's design
-    check refuses its parameter override of the top; the cause was not
-    looked for. The release bars do not include these checks.
+    (`tests/cases/link/tb/link_probes.svh`). The AES-GCM engine's bench passes
+    sign-off's design and bench checks (commit cc6f9e5) once `run.py --full`
+    has written the vectors that it reads, so on a clean checkout that check
+    fails until the runner has run. The release bars do not include these
+    checks.
 26. **The reset mends rest partly on reasoning.** Simulation has no
     metastability, so the bench shows case by case that no output or
     watched state changes between edges, not that a metastable sample is
