@@ -45,3 +45,10 @@ if { [info commands branch_repair_timing_both] eq ""
     return -options $options $message
   }
 }
+
+# Give global routing the capacity that the router asks for
+# The platform's floorplan stores a layer adjustment of 25%. On the mended
+# link controller the baseline's timing repair at global routing stopped with
+# GRT-0232 after its incremental routes ran out of room, and the router named
+# 16% as the adjustment that would hold them. Both branches take it.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.16
