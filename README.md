@@ -466,12 +466,16 @@ Each item is open, with its reason. Run records are in `runs/`.
     from other domains into the replay buffer's SRAM inputs are bounded by
     one shift period with no hold check (`doc/link_controller.rst`). The
     SRAM exception rests on the SRAMs holding no scan state.
-19. **The branch steps differ from the block's own settings in four
+19. **The branch steps differ from the block's own settings in five
     places**, for every branch alike: hold is repaired to a 10 ps margin, the
     legalizer may move a cell up to 2,000 by 400 um after hold repair, the
     hold repairs may use the delay cells HB1xp67 to HB4xp67 that the
-    platform bars, and the tree is built from BUFx12 (`flow/branch.mk`,
-    `flow/branch_repair.tcl`). With the wide reach the legalization after hold
+    platform bars, the tree is built from BUFx12, and global routing runs at
+    a layer adjustment of 16% where the platform stores 25% (`flow/branch.mk`,
+    `flow/branch_repair.tcl`). The last came with the mended link
+    controller, whose baseline stopped at global routing (GRT-0232) while
+    timing repair churned on a daisy chain of scan-enable buffers that the
+    flow's `repair_design` had built; the router itself named 16%. With the wide reach the legalization after hold
     repair moves cells up to 55 um, and raised the placement's wire by 20 to
     80% on the drop's starts (item 1).
 20. **The incremental stitch keeps little once registers move.** On a
