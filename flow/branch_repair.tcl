@@ -50,5 +50,10 @@ if { [info commands branch_repair_timing_both] eq ""
 # The platform's floorplan stores a layer adjustment of 25%. On the mended
 # link controller the baseline's timing repair at global routing stopped with
 # GRT-0232 after its incremental routes ran out of room, and the router named
-# 16% as the adjustment that would hold them. Both branches take it.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.16
+# 16% as the adjustment that would hold them. Both branches take it. The
+# routing layers are known in the global-route stage only, which is the one
+# that routes.
+if { [env_var_exists_and_non_empty MIN_ROUTING_LAYER] } {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.16
+  puts "branch: global routing layer adjustment 0.16 on $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
+}
