@@ -114,6 +114,21 @@ noise band: the link controller's (commit ebcffc5), the drop's (155966a) and
 the AES-GCM engine's (a114b3b), each on the start database that its baseline
 was built on, with the same branch steps.
 
+### Test blocks on the mended RTL
+
+Both test blocks' RTL was mended for faults of their resets, crossings and
+ports (`doc/link_controller.rst`, `doc/aes_gcm.rst`), which changes every
+stage key, so each block is being built again from its start database. The
+tables further down are of the RTL before the mends. On the mended RTL:
+
+| Block | State | Record |
+|---|---|---|
+| AES-GCM engine | start, baseline and release flow built at 3975e53: 39 of 39 judged rows met against the noise band of the RTL before the mends (shift hold at FF +5.4 ps over every scan hop and at sign-off, scan wire 7,301 um against 8,080 um, -9.6%, register setup at SS +15.5 ps, output setup at SS +432.5 ps, register hold at FF +5.4 ps against a limit of +5.1 ps, output hold at FF +56.6 ps, cell area +0.3%, crossings, clocks and electrical pass). Rerun 1 of the new band is routed; reruns 2 and 3 were still running at this commit | `runs/aes_gcm/mended/` |
+| Link controller | start built (10,977 registers, 50,012 instances). The first baseline stopped at global routing with GRT-0232, while the flow's timing repair churned on scan-enable endpoints; both branches are being built again with the branch steps' global routing at a layer adjustment of 16% (known issue 19) | `runs/link/mended/` |
+| Netlist drop | start built (11,116 registers, 50,413 instances); its baseline runs, and its release branch waits for the link controller's tree stage | `runs/link_drop/mended/` |
+
+The noise bands of the link controller and the drop were not built again.
+
 ### Link controller: bars of the release flow at full size
 
 From the release run at 3bbd7fb (`runs/link/release2/table_3bbd7fb.md`).
@@ -261,10 +276,11 @@ release run at 3bbd7fb (`runs/link_drop/release/table_3bbd7fb.md`).
 
 | Item | State |
 |---|---|
-| Link controller's electrical check | slew over 320 ps at cloned cells in both release branches of release 1.0 and 2.0 (known issue 16); the fix runs in the AES-GCM engine's and the drop's branches, where the check passes |
+| Test blocks on the mended RTL | the AES-GCM engine's start, baseline and release flow are built; its band, the link controller's and the drop's branches, and the link controller's and the drop's bands are not (above) |
+| Link controller's electrical check | slew over 320 ps at cloned cells in both release branches of release 1.0 and 2.0 (known issue 16); the fix runs in the AES-GCM engine's and the drop's branches, where the check passes, and now in the link controller's, whose runs on the mended RTL have not ended |
 | Scan wire on the reduced block | 1,812 um against the baseline's 1,713 um (+5.8%, empty-cache build at d0c1d47, `runs/link/release/empty_cache_j2.md`); the bar is judged at full size (known issue 17) |
-| AES-GCM engine, output setup at SS | missed at a functional port by 2.3, 6.4 and 5.0 ps in three runs with the current tool, met by the untuned run; output hold at FF, missed by the untuned run, is met (known issue 2) |
-| Netlist drop | start, baseline, noise band and three release runs routed and signed off on the fifth start; the release run meets every bar but clock slew at TT, which its baseline misses too, whose cause is found but whose fix would rebuild the drop's baseline and band (known issue 1) |
+| AES-GCM engine, output setup at SS | missed at a functional port by 2.3, 6.4 and 5.0 ps in three runs with the tool before the mends, met by the untuned run; met on the mended RTL (+432.5 ps against +392.4 ps), whose baseline reads +406.8 ps, so the cause before the mends stays unknown (known issue 2) |
+| Netlist drop | before the mends: start, baseline, noise band and three release runs routed and signed off on the fifth start; the release run meets every bar but clock slew at TT, which its baseline misses too. The fix of its cause (one SRAM a clock leaf, commit 8b95de8) is in the shared post-tree hook and runs in the rebuild on the mended RTL, which has not ended (known issue 1) |
 | `make -j2` from an empty cache | shown at the reduced size in a clean clone (`runs/link/release/empty_cache_j2.md`, 924 s, every stage ran); not rerun at full size |
 
 ## Known issues
