@@ -324,9 +324,11 @@ Each item is open, with its reason. Run records are in `runs/`.
      register leaf, and two SRAM pins of 25 fF each on one BUFx12 leaf push
      its far sinks over the limit; two of the three noise reruns put them on
      different leaves and pass (`runs/link_drop/baseline/clock_slew.md`).
-     One SRAM per leaf would fix it, but it changes the drop's branch steps,
-     so its baseline, noise band and release branch would have to be rebuilt
-     (about 1.8 hours a branch); it was not run. The flow times only the slow
+     One SRAM per leaf fixes it on paper. The rule is now in the shared
+     post-tree hook (commit 8b95de8), since every block is built again from
+     the mended RTL, and the drop's rebuild with it had not ended at this
+     commit; in the link controller's baseline on the mended RTL it put each of
+     its 12 SRAM clock pins on a leaf of its own. The flow times only the slow
      and fast corners against Liberty's 320 ps, so only sign-off sees the
      60 ps limit at TT.
    - The first release run failed slew at 14 pins at SS (scan-enable pins and
@@ -342,8 +344,10 @@ Each item is open, with its reason. Run records are in `runs/`.
    5,898 position, in the release run at 3bbd7fb). Synthesis renames 126 of the 144 falling-edge capture
    registers of `u_deskew` in the drop, which the pass sees as dropped and
    new.
-2. **The AES-GCM engine misses one functional row by 2.3 to 6.4 ps.** With
-   the current tool, output setup at SS at `in_ready` (from
+2. **The AES-GCM engine missed one functional row by 2.3 to 6.4 ps** before
+   the RTL mends; on the mended RTL the row is met (+432.5 ps against
+   +392.4 ps, `runs/aes_gcm/mended/`) on a new placement, so the cause below
+   stays unknown. With the tool before the mends, output setup at SS at `in_ready` (from
    `u_ghash.busy_q_reg`) is +317.0 ps in the release run at 3bbd7fb, and
    +319.7 and +315.6 ps in two earlier runs, against a limit of +322.0 ps. That
    register's scan hop is 1.2 um long against the baseline's 3.7 um, and the
