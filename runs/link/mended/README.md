@@ -54,7 +54,35 @@ The branch steps now route globally at the 16% that the router named
 the adjustment in a file that the tree stage sources too, where the routing
 layers are not known, and both branches stopped at once in their tree stage
 (`can't read "::env(MIN_ROUTING_LAYER)"`); commit c39032b sets it in the
-global-route stage only. Both branches run again from the tree stage at
-c39032b, with the post-tree hook's rule of one SRAM a clock leaf (8b95de8)
-and the link controller's new slew repair after timing repair (1d513dc).
-That run had not ended at this commit.
+global-route stage only. Both branches ran again from the tree stage at
+c39032b, with the post-tree hook's rule of one SRAM a clock leaf (8b95de8,
+each of the 12 SRAM clock pins on a leaf of its own) and the link
+controller's new slew repair after timing repair (1d513dc).
+
+The baseline then passed its global-route stage (1,681 s), and its detailed
+route stopped after 18 minutes:
+
+```
+[WARNING DRT-0418] Term u_tx.u_replay.u_buffer.g_row\[0\].g_column\[0\].u_macro/rd_out[0] has no pins on routing grid
+[ERROR DRT-0255] Maze Route cannot find path of net clknet_leaf_20_clk_tx_regs in worker of routeBox ( 87780 95760 ) ( 91770 99750 ).
+[ERROR DRT-0255] Maze Route cannot find path of net u_tx.u_replay.sram_address\[2\] in worker of routeBox ( 87780 103740 ) ( 91770 107730 ).
+```
+
+DRT-0418 named 75 pins of each of six SRAMs (the four replay columns and
+receive row 1, columns 2 and 3). The core is sized by utilization, and the
+mended RTL's start has a die of 142.87 um against 142.604 um before, which
+moved every SRAM by a fraction of a track against the routing grid and the
+rows. The drop met the same fault at its first start and fixed its boxes.
+Commit 56233f2 fixes the link controller's die and core boxes to those of its
+first full-size start, and the drop takes them from the same file. The
+release branch, which had begun its detailed route on the same floorplan,
+was stopped, since its SRAMs sit in the same places.
+
+## Open
+
+A review of the reset scheme found that a second reset pulse during a crossing
+reset's handshake lets the following side run while the leading side is
+still in reset (`doc/design_review.rst`, V1), which changes the RTL again.
+The start, both branches and the noise band are therefore to be built again
+from the commit that carries that mend and the fixed boxes; they had not
+been at this commit.
