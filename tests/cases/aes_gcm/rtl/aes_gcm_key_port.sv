@@ -30,6 +30,8 @@ module aes_gcm_key_port #(
   logic                pending;
   logic                send_due;
   logic                accept;
+  logic                clear_due_q;
+  logic                clear;
 
   aes_gcm_sync u_acknowledge_sync (.clk(clk), .async_in(acknowledge), .sync_out(acknowledge_sync));
 
@@ -37,6 +39,19 @@ module aes_gcm_key_port #(
   assign send_due  = loaded_q && !sent_q;
   assign key_ready = !reset && !link_reset && !pending && !send_due;
   assign accept    = key_valid && key_ready;
+
+  // Clear the committed key only inside a hand-over reset
+  // The core may still take an offered key until its own side of the
+  // hand-over is in reset, and that side enters reset before this one, so a
+  // key reset is held here until the hand-over reaches the key side.
+  assign clear = link_reset && (reset || clear_due_q);
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      clear_due_q <= 1'b1;
+    else if (link_reset || (accept && key_last))
+      clear_due_q <= 1'b0;
+  end
 
   // Write the key a word at a time, and copy it whole at the commit
   // Only the committed copy is offered, so words written after a commit never
@@ -54,7 +69,7 @@ module aes_gcm_key_port #(
     end
 
     always_ff @(posedge clk) begin
-      if (reset)
+      if (clear)
         key_q[KEY_BITS-1-32*w -: 32] <= '0;
       else if (accept && key_last)
         key_q[KEY_BITS-1-32*w -: 32] <= word;

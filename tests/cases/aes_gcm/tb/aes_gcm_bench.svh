@@ -13,7 +13,9 @@
   logic key_clk = 1'b0;
   real  key_period = KEY_PERIOD;
   always #(CORE_PERIOD / 2) clk = !clk;
-  always #(key_period / 2) key_clk = !key_clk;
+  always begin : key_clock
+    #(key_period / 2) key_clk = !key_clk;
+  end
 
   logic                           rst_n = 1'b0;
   logic                           key_rst_n = 1'b0;
@@ -613,6 +615,72 @@
       failed_rounds++;
   endtask
 
+  // Restart key_clk a set fraction of a clk period after a clk edge
+  // The restart can shorten one key_clk cycle, so it is done only while the key
+  // port and the hand-over are idle.
+  task automatic align_key_clock(real phase);
+    @(posedge clk);
+    #(CORE_PERIOD * phase);
+    disable key_clock;
+    key_clk = 1'b1;
+  endtask
+
+  // Key reset after a commit, before or as the core takes the key
+  int takes_in_key_reset = 0;
+
+  task automatic reset_key_after_commit(int round, real offset, output bit ok);
+    int key, falls, waited, errors_before;
+    bit taken;
+
+    ok = 0;
+    errors_before = errors;
+    key = (core_key + 1) % 3;
+    falls = keyed_falls;
+    fork
+      commit_key(key, 0);
+    join_none
+    @(key_committed);
+    #(key_period * offset);
+    drive_key_rst_n(1'b0);
+    #(key_period * 0.5);
+    drive_key_rst_n(1'b1);
+
+    // Let any take finish, then wait for the key port
+    repeat (40) @(negedge clk);
+    taken = keyed_falls != falls;
+    waited = 0;
+    while (!keyed) begin
+      @(negedge clk);
+      if (++waited > 3000) begin
+        fail($sformatf("round %0d: keyed still low 3000 cycles after the key reset", round));
+        return;
+      end
+    end
+    for (waited = 0; !key_ready; waited++) begin
+      if (waited == 64) begin
+        fail($sformatf("round %0d: key_ready still low 64 key_clk cycles after the key reset", round));
+        return;
+      end
+      @(negedge key_clk);
+    end
+    if (taken)
+      takes_in_key_reset++;
+    if (taken)
+      $display("round %0d: key_rst_n fell %0.3f key_clk cycles after the commit of key %0d, taken",
+               round, offset, key);
+    else
+      $display("round %0d: key_rst_n fell %0.3f key_clk cycles after the commit of key %0d, not taken",
+               round, offset, key);
+
+    // The core must hold the old key whole or the new one whole
+    falls = keyed_falls;
+    run_message(round % message_count, ok);
+    if (keyed_falls != falls)
+      fail($sformatf("round %0d: the core took a key after the key reset", round));
+    if (errors != errors_before)
+      failed_rounds++;
+  endtask
+
   task automatic wait_in_flight(int message);
     while (driver_next < message || expected_message.size() == 0)
       @(negedge clk);
@@ -648,7 +716,7 @@
     stall_out = test_name != "basic";
     stall_key = test_name != "basic";
     own_driver = test_name == "reset_core_short" || test_name == "reset_core_key_edge"
-                 || test_name == "reset_core_partial_key";
+                 || test_name == "reset_core_partial_key" || test_name == "reset_key_after_commit";
 
     // Leave reset without a key
     repeat (10) @(negedge clk);
@@ -701,6 +769,23 @@
       reset_with_partial_key(0, 0, 1, CORE_PERIOD * 3.4, ok);
       if (ok)
         reset_with_partial_key(1, 2, 0, CORE_PERIOD * 0.35, ok);
+    end else if (test_name == "reset_key_after_commit") begin
+      key_period = CORE_PERIOD;
+      rounds = 0;
+      ok = 1;
+      for (int phase = 0; phase < 2 && ok; phase++) begin
+        align_key_clock(phase == 0 ? 0.1 : 0.4);
+        for (int step = 0; step <= 32; step++) begin
+          reset_key_after_commit(rounds++, 0.6 + 0.025 * step, ok);
+          if (!ok)
+            break;
+        end
+      end
+      if (takes_in_key_reset == 0 || takes_in_key_reset == rounds)
+        fail($sformatf("the core took the key in %0d of %0d rounds, so one outcome was never seen",
+                       takes_in_key_reset, rounds));
+      $display("%0d of %0d rounds failed, the key taken in %0d", failed_rounds + !ok, rounds,
+               takes_in_key_reset);
     end else if (test_name != "basic" && test_name != "stalls") begin
       $display("BENCH FAIL: unknown test %s", test_name);
       $finish;

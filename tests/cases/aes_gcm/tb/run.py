@@ -23,6 +23,7 @@ TESTS = [
     ("reset_core_short", 1),
     ("reset_core_key_edge", 1),
     ("reset_core_partial_key", 1),
+    ("reset_key_after_commit", 1),
 ]
 
 # Planted faults for the bad-design mode. Each is a file of the RTL, a piece
@@ -53,6 +54,10 @@ MUTANTS = [
      "assign key_ready = !reset && !link_reset && !pending && !send_due;",
      "assign key_ready = !reset && !pending && !send_due;",
      ["reset_core", "reset_key"]),
+    ("key_cleared_at_key_reset", "aes_gcm_key_port.sv",
+     "assign clear = link_reset && (reset || clear_due_q);",
+     "assign clear = reset;",
+     ["reset_key_after_commit"]),
 ]
 
 
