@@ -259,7 +259,9 @@ committed key to the schedule window   ``set_max_delay -datapath_only`` of one `
                                        acknowledgement has returned, and the core samples it
                                        two or more ``clk`` cycles after ``request`` toggled,
                                        so the bound leaves at least one ``clk`` period of
-                                       margin against the request path.
+                                       margin against the request path. A key reset clears it
+                                       only while the key side of the hand-over is in reset,
+                                       when the core takes no key.
 =====================================  ==========================================================
 
 The reset ports, their AND gate and the asynchronous reset pins of the
@@ -283,11 +285,12 @@ Reset port       Effect                                                Ports hel
                  Words written since that commit are not offered. If   taken any key that is offered
                  no key was committed since the last key reset, the    again.
                  core stays without a key.
-``key_rst_n``    The write register and the committed key are          ``key_ready`` is low.
-                 cleared, so the key port forgets its last commit. A
-                 commit that the core has not taken yet is lost. The
-                 core keeps the round keys and H that it holds, and
-                 messages go on without a pause.
+``key_rst_n``    The key port forgets its last commit. The write       ``key_ready`` is low.
+                 register is cleared at once and the committed key
+                 once the key side of the hand-over is in reset. A
+                 commit that the core has not taken by then is lost.
+                 The core keeps the round keys and H that it holds,
+                 and messages go on without a pause.
 ===============  ====================================================  ==================================
 
 ``in_ready`` and ``out_valid`` are low from the third ``clk`` edge after
@@ -303,10 +306,12 @@ synchronizer and the hand-over's crossing reset have both released. After
 header held from the release is taken in the first cycle in which ``keyed`` is
 high, unless a key is offered then.
 
-Note that the core copies the committed key in a single cycle. If
-``key_rst_n`` is asserted in the ``clk`` cycle in which the core takes a key,
-the copy can mix the old key with the cleared register. Do not reset the key
-port while a commit is pending (``key_ready`` low after a commit).
+You can reset the key port while a commit is pending. The core can still
+take the offered key until its own side of the hand-over enters reset, at the
+third ``clk`` edge after ``key_rst_n`` falls, and the key side enters reset
+after it. The committed key is cleared only then, so the core ends up with
+either its old key or the newly committed one, whole. If it took the new
+key, ``keyed`` falls and rises again as after any take.
 
 Sizes
 -----
@@ -326,15 +331,15 @@ key schedule window and counters       ``KEY_BITS`` + 17                273     
 GHASH (H, operand, power, hash)        4 x 128 + counter and busy       516     518
 message state and J0 key stream        IV, counter, lengths, tag mask   328     328
 output buffer                          2 x 129 + pointers               262     262
-key port with the committed key        2 x ``KEY_BITS`` + 5             517     261
+key port with the committed key        2 x ``KEY_BITS`` + 6             518     262
 core side of the hand-over             request synchronizer, ack        3       3
 crossing reset                         state, handshake, synchronizers  10      10
 reset synchronizers                    3 x 4, 2 of each asynchronous    12      12
-total                                                                   4,639   3,479
+total                                                                   4,640   3,480
 =====================================  ===============================  ======  =======
 
-The Yosys count below gives 4,648 and 3,488, which is 9 more than the table
-at both sizes. The reduced stage has 268 registers, because its round counter
+The Yosys count below gives 4,648 and 3,488. Its RTL lacks the key port's
+clear flag, and it is 9 more than the table without that flag at both sizes. The reduced stage has 268 registers, because its round counter
 needs 4 bits.
 
 Cells
@@ -649,7 +654,8 @@ against the key that the core held when the header was taken. It takes that
 key from the rise of ``keyed``. At full size the clocks run at the design's
 periods, 1.46 ns and 2.92 ns, and at the reduced size at 2.0 ns and 3.3 ns.
 ``reset_core_short`` and ``reset_core_key_edge`` draw the ``key_clk`` period
-for each round.
+for each round, and ``reset_key_after_commit`` runs ``key_clk`` at the ``clk``
+period.
 
 ==========================  ============================================================
 Test                        Case
@@ -687,6 +693,14 @@ Test                        Case
 ``reset_core_partial_key``  a core reset of 3.4 and of 0.35 ``clk`` cycles after words 0
                             to 2 of another key were written without a commit. The next
                             message must use the committed key.
+``reset_key_after_commit``  66 rounds of a commit followed 0.6 to 1.4 ``key_clk`` cycles
+                            later (steps of 0.025) by a key reset of half a cycle, with
+                            ``key_clk`` at the ``clk`` period and its edges 0.1 (33
+                            rounds) and 0.4 (33 rounds) of a period after those of
+                            ``clk``. After each round ``key_ready`` must rise within 64
+                            ``key_clk`` cycles, and a message must use the old key or,
+                            if ``keyed`` fell, the new one. No key may be taken after
+                            that. Both outcomes must occur.
 ==========================  ============================================================
 
 In every test the bench also checks that ``in_ready`` and ``out_valid`` are
@@ -702,28 +716,33 @@ synchronizers.
 ``--mutants`` plants each fault below in a copy of the RTL and passes only if
 the bench catches every one.
 
-================================  ==================================================  ==============
+================================  ==================================================  ==========================
 Fault                             Change                                              Caught by
-================================  ==================================================  ==============
+================================  ==================================================  ==========================
 ``sbox_affine``                   affine constant 0x62 instead of 0x63                ``basic``
 ``ghash_reduction``               reduction constant 0xE0 instead of 0xE1             ``basic``
 ``counter_start``                 first text counter 1 instead of 2                   ``basic``
 ``length_before_ciphertext``      length block sent before the last ciphertext        ``basic``
 ``key_taken_mid_message``         key taken in any state                              ``key_reload``
 ``key_port_open_in_core_reset``   ``key_ready`` ignores the hand-over reset           ``reset_key``
-================================  ==================================================  ==============
+``key_cleared_at_key_reset``      committed key cleared by the key reset alone        ``reset_key_after_commit``
+================================  ==================================================  ==========================
 
 Results
 ~~~~~~~
 
-At commit ``cc6f9e5`` in Icarus, ``run.py`` passed 12 of 12 at the reduced
-size and ``run.py --full`` 12 of 12: the nine tests, the stage-count check,
-and the crossing-reset unit bench, which passed on
+At commit ``0a098a3`` in Icarus, ``run.py`` passed 13 of 13 at the reduced
+size (1 min) and ``run.py --full`` 13 of 13 (1 min 16 s): the ten tests, the
+stage-count check, and the crossing-reset unit bench, which passed on
 ``aes_gcm_crossing_reset`` and failed as it must on two independent
-synchronizers. ``run.py --mutants`` caught all 6 faults at the reduced size.
-Sign-off's design and bench checks pass (14 of 14 and 13 of 13, Verilator,
-full size), once ``run.py --full`` has written the vectors that the bench
-reads.
+synchronizers. ``run.py --mutants`` caught all 7 faults at the reduced size.
+``reset_key_after_commit`` failed 20 of its 66 rounds at both sizes on the
+key port before the committed key waited for the hand-over reset, and passed
+all 66 at that commit, with the new key taken whole in 54 rounds. Sign-off's
+design and bench checks (Verilator, full size) were last run at commit
+``cc6f9e5``, where they passed 14 of 14 and 13 of 13 once ``run.py --full``
+had written the vectors that the bench reads. They were not run with the
+tenth bench run.
 ``key_port_open_in_core_reset`` is caught by ``reset_key`` alone, because
 ``reset_core`` passes with it. ``verilator --lint-only -Wall`` reports
 nothing on either configuration with ``DECLFILENAME`` and ``UNUSEDSIGNAL``
@@ -742,6 +761,3 @@ Known limits
   this RTL does not have.
 - The engine takes one message at a time. The next header waits until the
   tag has entered the output buffer.
-- A key reset in the cycle in which the core takes a key can corrupt the
-  copy (see Resetting one domain). The bench does not reset the key port
-  while a commit is pending.
