@@ -13,9 +13,7 @@
   logic key_clk = 1'b0;
   real  key_period = KEY_PERIOD;
   always #(CORE_PERIOD / 2) clk = !clk;
-  always begin : key_clock
-    #(key_period / 2) key_clk = !key_clk;
-  end
+  always #(key_period / 2) key_clk = !key_clk;
 
   logic                           rst_n = 1'b0;
   logic                           key_rst_n = 1'b0;
@@ -615,14 +613,27 @@
       failed_rounds++;
   endtask
 
-  // Restart key_clk a set fraction of a clk period after a clk edge
-  // The restart can shorten one key_clk cycle, so it is done only while the key
-  // port and the hand-over are idle.
+  // Move the key_clk edges a set fraction of a period after the clk edges
+  // One high phase of key_clk is stretched, so this is done only while the key
+  // port and the hand-over are idle and key_period equals CORE_PERIOD.
   task automatic align_key_clock(real phase);
-    @(posedge clk);
-    #(CORE_PERIOD * phase);
-    disable key_clock;
-    key_clk = 1'b1;
+    realtime rise;
+    real     high;
+
+    @(negedge key_clk);
+    rise = $realtime + key_period / 2;
+    #(key_period / 4);
+    high = CORE_PERIOD * phase - rise;
+    high = high - CORE_PERIOD * $floor(high / CORE_PERIOD);
+    if (high < CORE_PERIOD / 4)
+      high = high + CORE_PERIOD;
+    key_period = 2 * high;
+    @(posedge key_clk);
+    #(high / 2);
+    key_period = CORE_PERIOD;
+    @(posedge key_clk);
+    rise = $realtime - CORE_PERIOD / 2;
+    $display("key_clk rises %0.3f ns after clk", rise - CORE_PERIOD * $floor(rise / CORE_PERIOD));
   endtask
 
   // Key reset after a commit, before or as the core takes the key
