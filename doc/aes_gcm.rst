@@ -731,8 +731,8 @@ Fault                             Change                                        
 Results
 ~~~~~~~
 
-At commit ``0a098a3`` in Icarus, ``run.py`` passed 13 of 13 at the reduced
-size (1 min) and ``run.py --full`` 13 of 13 (1 min 16 s): the ten tests, the
+At commit ``fb13377`` in Icarus, ``run.py`` passed 13 of 13 at the reduced
+size (1 min 5 s) and ``run.py --full`` 13 of 13 (1 min 14 s): the ten tests, the
 stage-count check, and the crossing-reset unit bench, which passed on
 ``aes_gcm_crossing_reset`` and failed as it must on two independent
 synchronizers. ``run.py --mutants`` caught all 7 faults at the reduced size.
