@@ -55,8 +55,9 @@ from = ["u_ack.ack_gray_reg", "u_ack.expected_gray_reg", "u_ack.nak_gray_reg",
   "u_rx_reset.sync_q_reg[1]", "u_tx_reset.sync_q_reg[1]",
   "u_link_reset.request_q_reg", "u_link_reset.acknowledge_q_reg",
   "u_rx_fifo_reset.request_q_reg", "u_rx_fifo_reset.acknowledge_q_reg",
-  "u_tx_fifo_reset.request_q_reg", "u_tx_fifo_reset.acknowledge_q_reg", "u_deskew.locked_q_reg"]
-reason = "Gray-coded FIFO and window pointers; request toggles, each issued only once both acknowledges of the one before have returned, and their acknowledges; the request and acknowledge of each crossing reset, each held until the other side has answered; and each domain's reset state and the lane lock status; each through a two-stage synchronizer"
+  "u_tx_fifo_reset.request_q_reg", "u_tx_fifo_reset.acknowledge_q_reg", "u_deskew.locked_q_reg",
+  "u_rx_fifo_reset.lead_reset_q_reg", "u_tx_fifo_reset.lead_reset_q_reg"]
+reason = "Gray-coded FIFO and window pointers; request toggles, each issued only once both acknowledges of the one before have returned, and their acknowledges; the request and acknowledge of each crossing reset, each held until the other side has answered, and its leading side's reset, held until the acknowledge has fallen; and each domain's reset state and the lane lock status; each through a two-stage synchronizer"
 
 # Words that a synchronized pointer or toggle qualifies
 [[crossing]]

@@ -33,4 +33,4 @@ files = ["tests/cases/link/tb/link_tb.sv"]
 inc = ["tests/cases/link/tb/link_bench.svh"]
 plusargs = ["+test=cfg_broadcast +seed=1", "+test=replay_restart +seed=1", "+test=align_lower +seed=1",
   "+test=channel_enable +seed=1", "+test=reset_pulses +seed=1", "+test=reset_edges +seed=1",
-  "+test=reset_packet +seed=1"]
+  "+test=reset_packet +seed=1", "+test=reset_double +seed=1"]

@@ -20,6 +20,7 @@ module link_crossing_reset (
   logic follow_port;
   logic follow_port_q;
   logic request_sync;
+  logic lead_reset_sync;
   logic acknowledge_q;
   logic waiting_q;
   logic follow_hold_q;
@@ -83,8 +84,17 @@ module link_crossing_reset (
 
   assign follow_port = !follow_port_n;
 
-  // A caught port holds until a request is seen, which the leading side
-  // raises for every pulse, however short, and withdraws only once answered
+  link_sync u_lead_reset_sync (
+    .clk      (clk_follow),
+    .async_in (lead_reset_q),
+    .sync_out (lead_reset_sync)
+  );
+
+  // Hold until the leading side is seen out of reset
+  // The leading side stays in reset through every pulse that it catches,
+  // including one that comes while its last request is still being withdrawn.
+  // The request alone is not enough, because a pulse seen here while that
+  // request is still high leaves no trace on this side.
   always_ff @(posedge clk_follow) begin
     follow_port_q <= follow_port;
     if (request_sync)
@@ -93,7 +103,8 @@ module link_crossing_reset (
       waiting_q <= 1'b1;
     acknowledge_q  <= request_sync;
     follow_reset_q <= request_sync || acknowledge_q;
-    follow_hold_q  <= follow_port || waiting_q || request_sync || acknowledge_q;
+    follow_hold_q  <= follow_port || waiting_q || request_sync || acknowledge_q
+                      || lead_reset_sync;
   end
 
   // Scan shifting needs the port reset on both sides

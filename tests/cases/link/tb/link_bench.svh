@@ -369,6 +369,54 @@
       fail("receive port valid during a reset behind it");
   end
 
+  // Beats taken once a reset has taken hold must be delivered
+  // A port fall reaches tx_ready within three clk_core edges, so only a beat
+  // taken at a later edge since the latest fall is recorded. An edge at the
+  // same instant as the fall is not counted. Every fall may flush the beats
+  // still on their way, so it drops them from the list.
+  bit           late_check = 1'b0;
+  int           edges_since_fall = 0;
+  realtime      latest_fall = -1.0;
+  logic [L-1:0] late_beats [$];
+  int           late_count = 0;
+  int           late_missing = 0;
+
+  always @(negedge (rst_core_n && rst_tx_n)) begin
+    latest_fall      = $realtime;
+    edges_since_fall = 0;
+    late_beats.delete();
+  end
+
+  always @(posedge clk_core) begin
+    if ($realtime > latest_fall)
+      edges_since_fall++;
+    if (late_check && tx_valid && tx_ready && edges_since_fall > 3) begin
+      late_beats.push_back(tx_data);
+      late_count++;
+    end
+    if (late_check && rx_valid && rx_ready)
+      foreach (late_beats[i])
+        if (late_beats[i] === rx_data) begin
+          late_beats.delete(i);
+          break;
+        end
+  end
+
+  // Stop sending, let the link drain, then every listed beat must be out
+  task automatic check_late_beats();
+    sending = 1'b0;
+    while (packet_active)
+      @(posedge clk_core);
+    wait_core(1500);
+    foreach (late_beats[i]) begin
+      late_missing++;
+      if (late_missing <= 5)
+        fail($sformatf("beat %h taken after a reset had taken hold was never delivered", late_beats[i]));
+    end
+    late_beats.delete();
+    sending = 1'b1;
+  endtask
+
   // Lanes: loopback channel with skew and error injection
 
   logic [L+LANES-1:0] channel_queue [$];
@@ -2174,6 +2222,41 @@
           wait_core(random_below(400));
         end
       end
+      stall_percent   = 20;
+      packets_to_send = 30;
+      drain(100000);
+    end else if ($test$plusargs("test=reset_double")) begin
+      // Two short rst_core_n pulses 6 to 22 ns apart, in mid-traffic, at the
+      // design's clock periods. The second often meets the first one's
+      // crossing reset request on its way out.
+      core_period = 1.7;
+      tx_period   = 2.8;
+      rx_period   = 2.7;
+      start_traffic(1000000, 1);
+      wait_core(300);
+      late_check = 1'b1;
+      for (int round = 0; round < 40; round++) begin
+        realtime gap;
+        stall_percent = random_below(2) ? 20 : 80;
+        gap = (6000 + random_below(16001)) / 1000.0;
+        pulse_reset(CORE);
+        #(gap);
+        $display("%t: second pulse %0.3f ns after the first", $realtime, gap);
+        pulse_reset(CORE);
+
+        // Packets taken before the reset asserts may be flushed
+        repeat (64) begin
+          @(posedge clk_core);
+          mark_all_optional();
+        end
+        wait_delivery(20000);
+        wait_core(random_below(400));
+        check_late_beats();
+      end
+      $display("%t: %0d beats taken after a reset had taken hold, %0d never delivered",
+               $realtime, late_count, late_missing);
+      if (late_missing > 5)
+        fail($sformatf("%0d more such beats never delivered", late_missing - 5));
       stall_percent   = 20;
       packets_to_send = 30;
       drain(100000);

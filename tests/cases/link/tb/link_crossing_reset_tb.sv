@@ -86,6 +86,8 @@ module link_crossing_reset_tb #(
 
   // Reference: entries committed since the write side was last cleared
   int  committed [$];
+  int  committed_fall [$];
+  int  committed_edge [$];
   int  burst [$];
   real last_fall = -1.0;
   real last_write_clear = -1.0;
@@ -97,7 +99,12 @@ module link_crossing_reset_tb #(
   int  write_percent = 50;
   int  read_percent = 50;
 
+  int  falls = 0;
+  int  write_edges = 0;
+
   always @(negedge reset_in_n) begin
+    falls++;
+    write_edges = 0;
     last_fall = $realtime;
     pending_falls.push_back($realtime);
   end
@@ -106,9 +113,23 @@ module link_crossing_reset_tb #(
   int  burst_size = 0;
   int  next_value = 1;
 
+  // An edge at the same instant as a port fall may see the port either way,
+  // so it is not counted
   always @(posedge wr_clk) begin
+    if ($realtime > last_fall)
+      write_edges++;
+
+    // Check the entries that a clear drops
+    // A port fall takes up to three write edges to hold the writer, so an
+    // entry committed at a later edge since the latest fall must survive.
     if (write_reset) begin
+      foreach (committed[i])
+        if (committed_fall[i] == falls && committed_edge[i] > 3)
+          fail($sformatf("entry %0d committed at write edge %0d after the latest port fall was cleared",
+                         committed[i], committed_edge[i]));
       committed.delete();
+      committed_fall.delete();
+      committed_edge.delete();
       last_write_clear = $realtime;
       blocked = 1'b0;
     end
@@ -118,8 +139,11 @@ module link_crossing_reset_tb #(
     end else if (wr_en) begin
       burst.push_back(wr_data);
       if (commit_en) begin
-        foreach (burst[i])
+        foreach (burst[i]) begin
           committed.push_back(burst[i]);
+          committed_fall.push_back(falls);
+          committed_edge.push_back(write_edges);
+        end
         writes += burst.size();
         if (committed.size() > DEPTH)
           fail($sformatf("overflow: %0d entries held in a FIFO of %0d", committed.size(), DEPTH));
@@ -169,8 +193,11 @@ module link_crossing_reset_tb #(
       end else begin
         if (position > 0)
           fail($sformatf("read %0d, so %0d entries before it were lost", rd_data, position));
-        repeat (position + 1)
+        repeat (position + 1) begin
           void'(committed.pop_front());
+          void'(committed_fall.pop_front());
+          void'(committed_edge.pop_front());
+        end
       end
     end
 
@@ -206,6 +233,19 @@ module link_crossing_reset_tb #(
     reset_in_n = 1'b1;
   endtask
 
+  // Pulse twice, the second often while the first is still being answered
+  task automatic pulse_pair();
+    int slow;
+    slow = write_period > read_period ? write_period : read_period;
+    reset_in_n = 1'b0;
+    #(50 + random_below(450));
+    reset_in_n = 1'b1;
+    #(50 + random_below(15 * slow));
+    reset_in_n = 1'b0;
+    #(50 + random_below(450));
+    reset_in_n = 1'b1;
+  endtask
+
   initial begin
     real ratio;
     void'($value$plusargs("seed=%d", seed));
@@ -213,10 +253,19 @@ module link_crossing_reset_tb #(
              INDEPENDENT ? "independent synchronizers" : "handshake", seed);
     for (int round = 1; round <= ROUNDS; round++) begin
       int reads_before;
+      int falls_before;
       reads_before = reads;
+      falls_before = falls;
       ratio         = 2.0 ** (random_below(6001) / 1000.0 - 3.0);
       read_period   = 2 * (200 + random_below(1800));
       write_period  = 2 * int'(read_period * ratio / 2.0);
+
+      // Start at the transmit FIFO's periods, where a pair of short pulses
+      // is most likely to meet a request being withdrawn
+      if (round == 1) begin
+        read_period  = 2800;
+        write_period = 1700;
+      end
       write_percent = 20 + random_below(81);
       read_percent  = 20 + random_below(81);
       pulse();
@@ -226,7 +275,10 @@ module link_crossing_reset_tb #(
           1:       #(50 + random_below(12 * (read_period + write_period)));
           default: wait_slow_cycles(1 + random_below(60));
         endcase
-        pulse();
+        if (random_below(3) == 0)
+          pulse_pair();
+        else
+          pulse();
       end
 
       // Let the FIFO drain, then nothing may be left
@@ -240,7 +292,7 @@ module link_crossing_reset_tb #(
       if (rd_count != 0 || wr_free != DEPTH)
         fail($sformatf("FIFO not empty when idle: %0d to read, %0d free", rd_count, wr_free));
       $display("round %0d: write clock %0d ps, read clock %0d ps, %0d resets, %0d entries read",
-               round, write_period, read_period, PULSES + 1, reads - reads_before);
+               round, write_period, read_period, falls - falls_before, reads - reads_before);
     end
     $display("%0d entries written, %0d read", writes, reads);
     if (errors == 0)

@@ -38,12 +38,13 @@ TESTS = [
     ("reset_pulses", 1),
     ("reset_edges", 1),
     ("reset_packet", 1),
+    ("reset_double", 1),
 ]
 
 # Unit bench of the crossing reset with a crossing FIFO behind it
 UNIT_TOP = "link_crossing_reset_tb"
 UNIT_RTL = ["link_crossing_reset.sv", "link_reset_sync.sv", "link_sync.sv", "link_async_fifo.sv"]
-UNIT_TESTS = [("crossing_reset", 1), ("crossing_reset", 2)]
+UNIT_TESTS = [("crossing_reset", seed) for seed in range(1, 9)]
 
 # Planted faults for the bad-design mode. Each is a file of the RTL, a piece
 # of its text that must occur exactly once, its replacement and the tests
