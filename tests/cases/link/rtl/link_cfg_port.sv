@@ -40,12 +40,11 @@ module link_cfg_port #(
   end
 
   // Hold the counts for the core to copy
-  always_ff @(posedge clk) begin
-    if (reset)
-      snapshot_ack <= 1'b0;
-    else
-      snapshot_ack <= snapshot_sync;
-  end
+  // The acknowledge follows the toggle in reset too, because a reset value
+  // would look like a new acknowledge to the core, which would then copy
+  // the snapshot while the counters are cleared.
+  always_ff @(posedge clk)
+    snapshot_ack <= snapshot_sync;
 
   always_ff @(posedge clk) begin
     if (snapshot_sync != snapshot_ack)

@@ -1012,6 +1012,24 @@
              rx_count[4], rx_count[5], rx_count[6], rx_count[7]);
   endtask
 
+  // Read the held snapshot again, without a new command
+  task automatic check_snapshot_held(input string where);
+    logic [31:0] value;
+    for (int n = 0; n < 8; n++) begin
+      cfg_read_word(BASE_TX + 8'(n), value);
+      if (value != tx_count[n])
+        fail($sformatf("transmit snapshot word %0d reads %0d %s, %0d before", n, value, where, tx_count[n]));
+      cfg_read_word(BASE_RX + 8'(n), value);
+      if (value != rx_count[n])
+        fail($sformatf("receive snapshot word %0d reads %0d %s, %0d before", n, value, where, rx_count[n]));
+    end
+    for (int n = 0; n < LANES; n++) begin
+      cfg_read_word(BASE_LANE + 8'(n), value);
+      if (value != lane_count[n])
+        fail($sformatf("lane snapshot word %0d reads %0d %s, %0d before", n, value, where, lane_count[n]));
+    end
+  endtask
+
   // Data frames on the transmit lanes
   // Followed apart from the lane monitor, because that monitor's replay
   // checks rely on seeing every reset of the link at a clk_tx edge, and a
@@ -2136,9 +2154,16 @@
       start_traffic(1000, MAX_BEATS);
       wait_packets(1, 20000);
       wait_core(300);
+
+      // Take one snapshot, so that the toggle is left high, then a link
+      // domain reset must leave the copy as it was
+      if (domain != CORE)
+        read_link_counters();
       reset_domain(domain, 5 + random_below(20));
       wait_packets(1, 20000);
       wait_core(400);
+      if (domain != CORE)
+        check_snapshot_held("after the reset");
       reset_domain(domain, 5 + random_below(20));
       packets_to_send = 30;
       drain(100000);
