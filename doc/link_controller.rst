@@ -163,10 +163,15 @@ Address        Name        Content
 0xC0 + n       lane n      snapshot of the error counter of lane n
 =============  ==========  ===================================================================
 
-A commit while STATUS bit 0 is set is ignored. The bit can also be set while
-the transmit or receive domain enters or leaves reset, so read SHADOW0/1 back
-to see whether a commit was taken. Writes to read-only and unused addresses
-are ignored, and reads of unused addresses return 0.
+A commit while STATUS bit 0 is set is ignored. While the transmit or receive
+domain is held in reset, the bit depends on the broadcast toggle, which
+changes with every broadcast. If the last broadcast left it high, the
+domain's acknowledge stays low, the bit stays set and every commit is ignored
+for the whole reset. If it left it low, the bit is clear and one commit is
+taken. Its broadcast raises the toggle, so the bit is then set until the
+domain has left reset and acknowledged it. Read SHADOW0/1 back to see
+whether a commit was taken. Writes to read-only and unused addresses are
+ignored, and reads of unused addresses return 0.
 
 A COM goes out the alignment interval plus 2 beats after the one before, or
 at the end of the frame or control frame then on the lanes. Every interval
@@ -197,7 +202,8 @@ includes a frame that a core reset takes back. Underruns are frames cut short
 on the lanes, by a reload or because the next beat was not in the framer's
 queue. The error counter of a lane counts each beat, while the lanes are
 locked, in which that lane carries a control symbol other than IDL, STP, SDP,
-COM and SKP, or lacks a COM that another lane carries.
+COM and SKP, or lacks a COM that another lane carries. A snapshot reads the
+same until the next snapshot command, across transmit and receive resets too.
 
 Clocks and resets
 -----------------
@@ -220,12 +226,16 @@ Each reset port reaches its logic through a reset synchronizer in each domain
 (``link_reset_sync``). Its first two stages are cleared by the port
 asynchronously, so they catch a pulse of any width and hold it, and two more
 stages without a reset bring the held state to the clock. The output is the
-last stage. It asserts two edges after the port falls and releases four edges
-after the port rises, so every reset that logic sees changes only at an edge
-of its own clock. The first two stages of each synchronizer are the only
-registers with an asynchronous reset. Every other register that needs a reset
-has a synchronous one. Outside test mode, no other logic sees a reset port or
-an asynchronously cleared stage.
+last stage. It asserts at the second edge after the port falls and releases at
+the fourth edge after the port rises, so every reset that logic sees changes
+only at an edge of its own clock. A port edge inside the setup and hold window
+of a clock edge can be taken at that edge or at the next one, so the output
+asserts at the second or third edge and releases at the fourth or fifth. Every
+edge count given below for a port fall is the one for a port edge clear of that
+window, and can be one more in silicon. The first two stages of each
+synchronizer are the only registers with an asynchronous reset. Every other
+register that needs a reset has a synchronous one. Outside test mode, no other
+logic sees a reset port or an asynchronously cleared stage.
 
 The two sides of a crossing must restart together, so each crossing has one
 crossing reset (``link_crossing_reset``), fed by the AND of both domains'
@@ -246,8 +256,8 @@ The replay state restarts on ``rst_tx_n`` and ``rst_rx_n`` because the
 transmitter and the receiver must restart their sequence numbers together.
 
 The leading side catches the port with its own reset synchronizer. Its reset
-is a register, which asserts at the third edge of its clock after the port
-falls. A crossing reset works as follows.
+is a register, which asserts at the third (or fourth) edge of its clock after
+the port falls. A crossing reset works as follows.
 
 1. When the synchronizer asserts, the leading side enters reset and raises a
    request, which crosses to the following side through a two-flop
@@ -274,9 +284,12 @@ The following side's pointers must wait for the request, because the leading
 side may still be reading them. Its logic must stop at once, however, so the
 following side also catches the port with a reset synchronizer of its own,
 used only to hold that logic (``follow_hold``). The hold asserts at the third
-edge of the following clock after the port falls. It ends once the
-following side has seen the request and left reset, and its own synchronizer
-has released. It holds the core
+(or fourth) edge of the following clock after the port falls. It ends once the
+following side has left reset, its own synchronizer has released and it has
+seen, through a two-flop synchronizer, that the leading side has left reset.
+The request alone cannot end it, because a second pulse that reaches the
+following side while the first request is still high there leaves no mark on
+that side, while the leading side stays in reset through it. It holds the core
 transmit port in the transmit FIFO's crossing reset and the receive drain in
 the receive FIFO's. The replay state's crossing reset has no hold. In test
 mode every output of a crossing reset takes the port itself.
@@ -285,16 +298,19 @@ Resetting one domain
 ~~~~~~~~~~~~~~~~~~~~
 
 You can reset any domain while the other two keep running. A reset port may
-be low for any time, however short. No port accepts a transfer while the logic
-behind it is in reset, and the first transfer can take place in the first
-cycle after the reset has passed through its synchronizer or crossing reset.
+be low for any time, however short. From the edge at which a reset reaches a
+port, given below, the port accepts no transfer until the logic behind it has
+left reset on both sides of its crossing. The first transfer can take place in
+the first cycle after the reset has passed through its synchronizer or
+crossing reset.
 
 The core ports follow a reset port within a few ``clk_core`` edges.
-``cfg_ready`` is low from the third edge after ``rst_core_n`` falls.
-``tx_ready`` and ``rx_valid`` are low from the third edge after ``rst_core_n``
-falls, ``tx_ready`` from the fourth edge after ``rst_tx_n`` falls and
-``rx_valid`` from the fourth edge after ``rst_rx_n`` falls. Beats transferred
-at the edges before that are among those that the reset may lose.
+``cfg_ready`` is low from the third or fourth edge after ``rst_core_n`` falls.
+``tx_ready`` and ``rx_valid`` are low from the third or fourth edge after
+``rst_core_n`` falls, ``tx_ready`` from the fourth or fifth edge after
+``rst_tx_n`` falls and ``rx_valid`` from the fourth or fifth edge after
+``rst_rx_n`` falls. Beats transferred at the edges before that are among those
+that the reset may lose.
 
 ==============  ===============================================  =================================
 Reset port      Effect                                           Ports held off
@@ -312,8 +328,8 @@ Reset port      Effect                                           Ports held off
                 domains again.
 ``rst_tx_n``    Transmit logic returns to its reset values and   ``tx_ready`` is low, because the
                 the lanes send idle symbols. The transmit FIFO   core side of the transmit FIFO
-                is flushed. The frame that the core port is      is held
-                building is lost, and the rest of its packet
+                is flushed. The frame that the core port is      is held until the transmit side
+                building is lost, and the rest of its packet     is seen out of reset
                 goes out in new frames from its next beat, on
                 the packet's channel. The replay state of both
                 directions restarts, so frames held for replay
@@ -356,9 +372,14 @@ cycles more after the reset ports rise.
 The hold-off covers the lanes only if they deliver every beat within 256
 beats (``clk_tx`` cycles) of its sending and ``clk_rx`` runs at most twice as
 fast as ``clk_tx``. A stale beat then arrives within 512 ``clk_rx`` cycles of
-the restart, which leaves half of the receiver's hold-off for the two sides
-leaving reset at different times and for the receive pipeline. Lanes with a
-longer latency are outside this specification.
+the restart, and in loopback the receiver's hold-off ends about 500 cycles
+later (1,024 - 512 - 12). Lanes with a longer latency are outside this
+specification.
+
+``clk_rx`` must also run at least as fast as ``clk_tx``. With a slower
+``clk_rx`` the receiver's hold-off outlasts the transmitter's, so the first
+new frames after a restart reach the receiver inside its hold-off. They are
+dropped without a NAK, and the link waits for the replay timeout.
 
 In the smoke bench the transmit lanes are looped back to the receive lanes, so
 both ends of the link are the same block. A far end that is a separate device
@@ -735,10 +756,13 @@ The shift budget of the block is 1,000 shift cycles a pattern, which is 10 us
 at the shift period. A Yosys count of the RTL's registers (``read_slang``,
 ``synth -flatten``, SRAM macros as black boxes) gives 10,967 registers with a
 scan twin at full size, beside 16 synchronizer registers with an asynchronous
-reset, so at least 11 chains are needed. Synthesis removes the unused
-following-side synchronizer of the replay state's crossing reset, which has
-no hold, so 8 of the 9 reset synchronizers remain. The block has 16 chains,
-which keeps each chain near 690 registers and leaves room for the registers
+reset, so at least 11 chains are needed. The count does not include the
+two-flop synchronizers that bring the leading side's reset to the following
+side in the two FIFO crossing resets, which add four registers. Synthesis
+removes the unused following-side synchronizers of the replay state's
+crossing reset, which has no hold, so 8 of the 9 reset synchronizers
+remain. The block has 16 chains, which keeps each chain near 690 registers
+and leaves room for the registers
 that the second release adds to the replay path. The same count gives 1,120
 registers with a scan twin for the reduced configuration, which would fit in
 two chains. It has four, so that CI sees several balanced chains, chains that

@@ -2251,9 +2251,9 @@
       packets_to_send = 30;
       drain(100000);
     end else if ($test$plusargs("test=reset_double")) begin
-      // Two short rst_core_n pulses 6 to 22 ns apart, in mid-traffic, at the
-      // design's clock periods. The second often meets the first one's
-      // crossing reset request on its way out.
+      // Two short rst_core_n pulses in mid-traffic at the design's clock
+      // periods, the second 6 to 24 ns after the first ends. The second often
+      // meets the first one's crossing reset request on its way out.
       core_period = 1.7;
       tx_period   = 2.8;
       rx_period   = 2.7;
