@@ -912,9 +912,9 @@ Icarus, seed 1 unless given.
 ==============  ========  ============================================================
 Configuration   Result    Note
 ==============  ========  ============================================================
-full, drop      26 of 26  23 tests, the crossing-reset unit bench (seeds 1 and 2) and
-                          the window limit, at commit ``ca1e2d2``
-reduced, drop   26 of 26  the same
+full, drop      33 of 33  24 tests, the crossing-reset unit bench (seeds 1 to 8) and
+                          the window limit, at commit ``9920835``
+reduced, drop   33 of 33  the same
 ==============  ========  ============================================================
 
 Two planted faults in the drop's write stage were run at the reduced size,

@@ -19,7 +19,7 @@ You run the bench on the reduced size with
 
     python3 tests/cases/link/tb/run.py
 
-It compiles `tb/link_tb_sized.sv` with Icarus (`iverilog -g2012`, the reduced parameters given with `-P`), runs the tests on up to four cores, prints each result as it arrives and ends with a line such as `26 passed, 0 failed`: the 23 tests below, the crossing-reset unit bench for seeds 1 and 2, and the window limit. Its exit status is non-zero on any failure. `--full` compiles `tb/link_tb.sv` instead, the top that sign-off builds: it instantiates the block with its own default parameters and runs the clocks at the design's periods (1.7, 2.8 and 2.7 ns). `--test NAME` runs one test and `--seed N` reruns them all with another seed. Logs go to `build/link_tb/`. The stimulus, monitors and reference model of both tops are in `tb/link_bench.svh`. The bench has its own SRAM model (`tb/fakeram7_256x32.v`), because the platform's model ORs new data into the old word.
+It compiles `tb/link_tb_sized.sv` with Icarus (`iverilog -g2012`, the reduced parameters given with `-P`), runs the tests on up to four cores, prints each result as it arrives and ends with a line such as `33 passed, 0 failed`: the 24 tests below, the crossing-reset unit bench for seeds 1 to 8, and the window limit. Its exit status is non-zero on any failure. `--full` compiles `tb/link_tb.sv` instead, the top that sign-off builds: it instantiates the block with its own default parameters and runs the clocks at the design's periods (1.7, 2.8 and 2.7 ns). `--test NAME` runs one test and `--seed N` reruns them all with another seed. Logs go to `build/link_tb/`. The stimulus, monitors and reference model of both tops are in `tb/link_bench.svh`. The bench has its own SRAM model (`tb/fakeram7_256x32.v`), because the platform's model ORs new data into the old word.
 
 The three clocks run at unrelated periods that drift by a few percent. The transmit lanes are looped back to the receive lanes through a channel model that can skew lanes, corrupt beats, drop frames and hold or delay control frames. The bench checks at the core port that every packet arrives once, in order and unchanged, apart from those that a reset may lose. A lane monitor checks the frame format and every CRC against its own table-driven reference, and checks that a replayed frame equals the original. It also checks that a replay starts at a number that some ACK or NAK carried, and that no frame behind an ACK is sent once the transmitter has taken that ACK.
 
@@ -27,7 +27,7 @@ The three clocks run at unrelated periods that drift by a few percent. The trans
 |---|---|
 | `basic`, `channels`, `skew` | traffic with stalls, channels turned off, skewed lanes |
 | `errors`, `inject` | random corruption and drops, then the design's own injector |
-| `reset_core`, `reset_tx`, `reset_rx` | each reset alone, twice in mid-traffic, with a port access in the first ready cycle |
+| `reset_core`, `reset_tx`, `reset_rx` | each reset alone, twice in mid-traffic, with a port access in the first ready cycle, and for `reset_tx` and `reset_rx` a counter snapshot taken before the first reset that must read the same after it |
 | `replay-1` to `replay-7` | the counterexample cases of the specification |
 | `cfg_broadcast` | the COM period on idle lanes follows SHADOW0 after 100 resets of both link domains and 150 core resets across a receive reset |
 | `replay_restart` | a frame or an ACK still on the lanes across a transmit or receive reset, every packet sent after it delivered |
@@ -36,10 +36,11 @@ The three clocks run at unrelated periods that drift by a few percent. The trans
 | `reset_pulses` | pulses of 200 to 1,600 ps on each reset port at the design's periods, checked at the core ports and on the lanes |
 | `reset_edges` | each reset port falling between clock edges, with the core ports and the replay and drain state checked for changes between edges |
 | `reset_packet` | a transmit reset after two beats of a 32-beat packet, whose later beats carry another channel |
-| `crossing_reset` | unit bench of `link_crossing_reset` in front of a crossing FIFO (`tb/link_crossing_reset_tb.sv`), seeds 1 and 2, 12 rounds of 30 port pulses at drawn clock periods |
+| `reset_double` | 40 pairs of short `rst_core_n` pulses in mid-traffic, the second 6 to 24 ns after the first ends, at the design's periods, every beat taken more than three `clk_core` edges after the latest fall delivered |
+| `crossing_reset` | unit bench of `link_crossing_reset` in front of a crossing FIFO (`tb/link_crossing_reset_tb.sv`), seeds 1 to 8, 12 rounds of 30 port pulses or pulse pairs at clock ratios from 1:8 to 8:1, the first round at 2.8 ns read and 1.7 ns write, no entry lost that was committed more than three write edges after the latest fall |
 | window limit | a window above half the sequence space must not elaborate |
 
-`--mutants` plants five faults in a copy of the RTL (a wrong CRC polynomial, a deskew tap off by one, NAKs ignored, a reload without a queue flush and no pull-up of the send pointer) and also requires the unit bench to fail on two independent reset synchronizers in place of the crossing reset. It passes only if every one is caught. The reload without a flush is not caught (run of `--mutants --jobs 2` at the reduced size, 5 passed, 1 failed), and the unit bench failed on the independent synchronizers at both seeds. The framer already cuts a frame whose next queue entry is a header, which may hide the fault, but that is not shown, so the miss stays listed and `--mutants` fails until `replay-4` or another test catches it.
+`--mutants` plants five faults in a copy of the RTL (a wrong CRC polynomial, a deskew tap off by one, NAKs ignored, a reload without a queue flush and no pull-up of the send pointer) and also requires the unit bench to fail on two independent reset synchronizers in place of the crossing reset. It passes only if every one is caught. The reload without a flush is not caught (run of `--mutants --jobs 1` at the reduced size, 5 passed, 1 failed), and the unit bench failed on the independent synchronizers at all eight seeds. The framer already cuts a frame whose next queue entry is a header, which may hide the fault, but that is not shown, so the miss stays listed and `--mutants` fails until `replay-4` or another test catches it.
 
 ## Scan configurations
 
@@ -54,7 +55,7 @@ The flow's synthesis (`do-yosys` of the block's ORFS configuration with `flow/sy
 | full | 46,233 | 12 | 10,977 | 144 | 16 | 100 |
 | reduced | 5,159 | 2 | 1,133 | 18 | 16 | 23 |
 
-At commit `ca1e2d2` in Icarus, seed 1, the bench passed 26 of 26 at the reduced size (35 s) and at full size (2 min 24 s), and 26 of 26 on the netlist drop at both sizes (`--drop`, `--drop --full`). At full size `reset_pulses` took 96 s, and 113 s on the drop, with two layout runs beside it, so the runner allows 300 s a run. At commit `99e51b1` the seven tests outside sign-off's list also passed at full size in sign-off's Verilator build (seed 1). Other seeds were not run on this RTL.
+At commit `9920835` in Icarus, seed 1, two runs at a time, the bench passed 33 of 33 at the reduced size (61 s) and at full size (3 min 32 s), and 33 of 33 on the netlist drop at both sizes (`--drop` 65 s, `--drop --full` 3 min 22 s). At full size `reset_double` took 82 s, and 84 s on the drop. The crossing-reset unit bench alone also passed seeds 1 to 300. The runner allows 300 s a run. At commit `99e51b1` the seven tests outside sign-off's list also passed at full size in sign-off's Verilator build (seed 1). Other seeds were not run on this RTL.
 
 ## Known limits
 
