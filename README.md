@@ -555,11 +555,13 @@ Each item is open, with its reason. Run records are in `runs/`.
     regard to macros and their halos, and left to the legalizer.
 25. **Sign-off's function checks do not cover every bench test.** Sign-off's
     bench check runs at most 12 runs from `design.json`, so the link
-    controller's seven tests of the mended faults (`cfg_broadcast`,
+    controller's eight tests of the mended faults (`cfg_broadcast`,
     `replay_restart`, `align_lower`, `channel_enable`, `reset_pulses`,
-    `reset_edges`, `reset_packet`) stand in `[[extra_bench]]`, which that
-    check does not run. They pass in sign-off's Verilator build at full size
-    (seed 1, commit 99e51b1), and in Icarus through `run.py`. Sign-off's
+    `reset_edges`, `reset_packet`, `reset_double`) stand in
+    `[[extra_bench]]`, which that check does not run. The first seven pass in
+    sign-off's Verilator build at full size (seed 1, commit 99e51b1), where
+    `reset_double` has not been run, and all eight pass in Icarus through
+    `run.py`. Sign-off's
     `reset_edges` checks the ports alone, because its bench may not reach
     inside the design; `run.py` also checks the replay state and the drain
     (`tests/cases/link/tb/link_probes.svh`). The AES-GCM engine's bench passes

@@ -55,7 +55,7 @@ The flow's synthesis (`do-yosys` of the block's ORFS configuration with `flow/sy
 | full | 46,233 | 12 | 10,977 | 144 | 16 | 100 |
 | reduced | 5,159 | 2 | 1,133 | 18 | 16 | 23 |
 
-At commit `9920835` in Icarus, seed 1, two runs at a time, the bench passed 33 of 33 at the reduced size (61 s) and at full size (3 min 32 s), and 33 of 33 on the netlist drop at both sizes (`--drop` 65 s, `--drop --full` 3 min 22 s). At full size `reset_double` took 82 s, and 84 s on the drop. The crossing-reset unit bench alone also passed seeds 1 to 300. The runner allows 300 s a run. At commit `99e51b1` the seven tests outside sign-off's list also passed at full size in sign-off's Verilator build (seed 1). Other seeds were not run on this RTL.
+At commit `9920835` in Icarus, seed 1, two runs at a time, the bench passed 33 of 33 at the reduced size (61 s) and at full size (3 min 32 s), and 33 of 33 on the netlist drop at both sizes (`--drop` 65 s, `--drop --full` 3 min 22 s). At full size `reset_double` took 82 s, and 84 s on the drop. The crossing-reset unit bench alone also passed seeds 1 to 300. The runner allows 300 s a run. At commit `99e51b1` the seven tests outside sign-off's list also passed at full size in sign-off's Verilator build (seed 1), and `reset_double` has not been run in that build. Other seeds of the smoke tests were not run on this RTL.
 
 ## Known limits
 
