@@ -8,9 +8,13 @@ design now carries and the test or run that covers it. A second set of cases
 set (F1 to F6) is the review of the reorder option that leaves hops within one
 clock to the flow's hold repair (``--flow-hold-repair``), given only the
 requirements and the changed plan. The fourth set (P1 to P4) is the review of
-the incremental stitch (``stitch --previous``) on the same terms. The last
-two rows (X1 and X2) are no review findings. They came from full-size runs of
-the release flow, and are kept here because each changed the plan.
+the incremental stitch (``stitch --previous``) on the same terms. The fifth
+(V1 to V7) is the review of the test blocks' reset scheme (reset
+synchronizers, crossing resets, the restart hold-off and the configuration
+broadcast), given the requirements, both specifications and the RTL; V1 and
+V2 were shown in simulation, the rest reasoned. The last two rows (X1 and X2)
+are no review findings. They came from full-size runs of the release flow,
+and are kept here because each changed the plan.
 
 .. list-table::
    :header-rows: 1
@@ -288,6 +292,73 @@ the release flow, and are kept here because each changed the plan.
        it and is counted as changed in position, registers that the stitch
        moved count as changed chain, and a SCANDEF of another design is
        refused); the drop's flow does not yet give the option to the reorder
+   * - V1
+     - Link controller, transmit FIFO crossing (leading side ``clk_tx`` at
+       2.8 ns, following side ``clk_core`` at 1.7 ns): a second short pulse
+       on the combined reset port arrives while the following side still
+       sees the first request. The leading side withdraws that request
+       before it has caught the second pulse, and the following side leaves
+       its hold while the leading side is in reset. ``tx_ready`` is high for
+       about five core cycles, and the beats taken then are cleared by the
+       next request, never sent, yet counted as sent.
+     - high
+     - The following side holds its logic until it has seen, through a
+       two-flop synchronizer, that the leading side's reset has fallen.
+     - ``tests/cases/link/tb/link_crossing_reset_tb.sv`` (fails on any write
+       lost after the third edge past the last port fall; failed 20 of 20
+       seeds before the mend), ``reset_double`` in the smoke bench (12 to 17
+       beats lost before the mend)
+   * - V2
+     - AES-GCM engine: ``key_rst_n`` falls a little over one ``key_clk``
+       cycle after a commit, with both clocks at 2.92 ns. The key port clears
+       the committed key before the core side of the hand-over is in reset,
+       and the core takes the cleared key and expands it.
+     - medium
+     - The key port clears the committed key only at an edge where its own
+       side of the hand-over is in reset, which follows the core side's.
+     - ``reset_key_after_commit`` in the smoke bench (20 of 66 rounds failed
+       before the mend)
+   * - V3
+     - Link controller: a transmit or receive reset after an odd number of
+       snapshot commands resets the domain's acknowledge, which looks like a
+       new command, and the counters' snapshot is written again while the
+       core copies it.
+     - low
+     - The snapshot acknowledge carries no reset and follows the
+       synchronized toggle.
+     - ``reset_tx`` and ``reset_rx`` read every snapshot word again after the
+       reset
+   * - V4
+     - Link controller: while ``rst_tx_n`` or ``rst_rx_n`` is held low,
+       STATUS bit 0 and the refusal of commits depend on the broadcast
+       toggle's value.
+     - low
+     - Stated in ``doc/link_controller.rst``.
+     - none, a document change
+   * - V5
+     - A reset port edge inside a clock edge's setup and hold window makes a
+       synchronizer assert after 2 or 3 edges and release after 4 or 5, so
+       every edge count in the specifications was one short in silicon.
+     - low
+     - The specifications give the ranges.
+     - none, a document change; simulation has no metastability
+   * - V6
+     - The unit bench of the link controller's crossing reset counted every
+       write that the following side cleared as an allowed loss, and the
+       smoke bench checked ``tx_ready`` only while a port was low, so neither
+       saw V1.
+     - medium
+     - As in V1.
+     - as in V1
+   * - V7
+     - The restart hold-off's stated reason was wrong, and a ``clk_rx``
+       slower than ``clk_tx`` let the first new frames after a restart land
+       in the receiver's hold-off, to be replayed only after the replay
+       timeout.
+     - low
+     - The specification gives the margin (about 500 ``clk_rx`` cycles in
+       loopback) and requires ``clk_rx`` at least as fast as ``clk_tx``.
+     - none, a document change
    * - X1
      - The stitch put each scan-out port on its last register's own output
        net. On the drop that net ran 100 um to the core's edge, the flow's
