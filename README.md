@@ -117,17 +117,20 @@ was built on, with the same branch steps.
 ### Test blocks on the mended RTL
 
 Both test blocks' RTL was mended for faults of their resets, crossings and
-ports (`doc/link_controller.rst`, `doc/aes_gcm.rst`), which changes every
-stage key, so each block is being built again from its start database. The
-tables further down are of the RTL before the mends. On the mended RTL:
+ports (`doc/link_controller.rst`, `doc/aes_gcm.rst`), and a review of the
+mended reset scheme found three more faults, which are mended too
+(`doc/design_review.rst`, V1 to V3). Each RTL change changes every stage key,
+so each block must be built again from its start database at commit c14e4a7
+or later. Those builds had begun and not ended at the last commit. The
+tables further down are of the RTL before the mends. What ran on the way:
 
 | Block | State | Record |
 |---|---|---|
-| AES-GCM engine | start, baseline and release flow built at 3975e53: 39 of 39 judged rows met against the noise band of the RTL before the mends (shift hold at FF +5.4 ps over every scan hop and at sign-off, scan wire 7,301 um against 8,080 um, -9.6%, register setup at SS +15.5 ps, output setup at SS +432.5 ps, register hold at FF +5.4 ps against a limit of +5.1 ps, output hold at FF +56.6 ps, cell area +0.3%, crossings, clocks and electrical pass). Rerun 1 of the new band is routed; reruns 2 and 3 were still running at this commit | `runs/aes_gcm/mended/` |
-| Link controller | start built (10,977 registers, 50,012 instances). The first baseline stopped at global routing with GRT-0232, while the flow's timing repair churned on scan-enable endpoints; both branches are being built again with the branch steps' global routing at a layer adjustment of 16% (known issue 19) | `runs/link/mended/` |
-| Netlist drop | start built (11,116 registers, 50,413 instances); its baseline runs, and its release branch waits for the link controller's tree stage | `runs/link_drop/mended/` |
+| AES-GCM engine | start, baseline and release flow built at 3975e53, whose RTL lacks the V2 mend: 39 of 39 judged rows met against the noise band of the RTL before the mends (shift hold at FF +5.4 ps over every scan hop and at sign-off, scan wire 7,301 um against 8,080 um, -9.6%, register setup at SS +15.5 ps, output setup at SS +432.5 ps, register hold at FF +5.4 ps against a limit of +5.1 ps, output hold at FF +56.6 ps, cell area +0.3%, crossings, clocks and electrical pass). Its band's rerun 1 is routed, reruns 2 and 3 were routing | `runs/aes_gcm/mended/` |
+| Link controller | start built at 55ddcd8 (10,977 registers, 50,012 instances). Its baseline stopped at global routing with GRT-0232, mended by a layer adjustment of 16% in the branch steps (known issue 19), and then in detailed routing with DRT-0255 at replay SRAM pins that the grown core had moved off the routing grid, mended by fixed die and core boxes (56233f2). No branch of it routed | `runs/link/mended/` |
+| Netlist drop | start built at 55ddcd8 (11,116 registers, 50,413 instances); its branches were stopped with the link controller's | `runs/link_drop/mended/` |
 
-The noise bands of the link controller and the drop were not built again.
+No noise band of the mended RTL is complete.
 
 ### Link controller: bars of the release flow at full size
 
@@ -276,7 +279,7 @@ release run at 3bbd7fb (`runs/link_drop/release/table_3bbd7fb.md`).
 
 | Item | State |
 |---|---|
-| Test blocks on the mended RTL | the AES-GCM engine's start, baseline and release flow are built; its band, the link controller's and the drop's branches, and the link controller's and the drop's bands are not (above) |
+| Test blocks on the mended RTL | every block is to be built again from c14e4a7 or later: start, baseline, noise band and release flow. The AES-GCM engine's release flow on an earlier version of the mended RTL met every judged row (above) |
 | Link controller's electrical check | slew over 320 ps at cloned cells in both release branches of release 1.0 and 2.0 (known issue 16); the fix runs in the AES-GCM engine's and the drop's branches, where the check passes, and now in the link controller's, whose runs on the mended RTL have not ended |
 | Scan wire on the reduced block | 1,812 um against the baseline's 1,713 um (+5.8%, empty-cache build at d0c1d47, `runs/link/release/empty_cache_j2.md`); the bar is judged at full size (known issue 17) |
 | AES-GCM engine, output setup at SS | missed at a functional port by 2.3, 6.4 and 5.0 ps in three runs with the tool before the mends, met by the untuned run; met on the mended RTL (+432.5 ps against +392.4 ps), whose baseline reads +406.8 ps, so the cause before the mends stays unknown (known issue 2) |

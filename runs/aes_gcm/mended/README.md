@@ -78,3 +78,8 @@ leaf (8b95de8), which does nothing on this engine, since it has no SRAM, and
 the branch steps' global-routing layer adjustment of 16% (30ca714), which
 would change its global and detailed routes. The engine was not run again
 with them.
+
+The engine's RTL changed again after this run: a review of the reset scheme
+found that a key reset soon after a commit could let the core take a cleared
+key (`doc/design_review.rst`, V2), and the key port was mended. The figures
+above are therefore of the RTL before that mend.
