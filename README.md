@@ -404,10 +404,12 @@ Each item is open, with its reason. Run records are in `runs/`.
    Delay cells are sized from Liberty tables and not by the timer, the pass
    inside a flow session builds its library from the fast corner alone, and
    the search weighs only the eight nearest registers of each domain.
-6. **The link controller's baseline and noise band are release 1.0's.** Its
-   start, baseline and noise band keys are those of release 1.0, and the
-   baseline was rebuilt from its cached placement this session because the
-   cache had lost its later stages; the release branch ran at 3bbd7fb.
+6. **No block is built on the RTL of the last commit.** The figures of
+   release 2.0 are of the RTL before the mends, and the AES-GCM engine's
+   run on the mended RTL (3975e53) is of the RTL before the review's V2
+   mend. Start, baseline, noise band and release flow of all three blocks
+   are to be built from c14e4a7 or later; those builds had begun and not
+   ended at the last commit.
 7. **Some of the tool's options are still awkward.** `shift-bench` and
    `lockup-bench` need `flow/simlib.py` beside the package unless
    `--cell-models` is given. `verify --timing` has no `--wire-rc`, so without
