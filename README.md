@@ -262,7 +262,7 @@ release run at 3bbd7fb (`runs/link_drop/release/table_3bbd7fb.md`).
 | Cause of the reorder pass's scan wire found and fixed | `runs/link/reorder/scan_wire_cause.md`: the pass's own delay cells cost 3.4 um of detour per hop against 1.1 um for the flow's hold buffers; `--flow-hold-repair` leaves hops within one clock to the flow |
 | Stage keys by content | `make stage-keys` prints the same keys in two checkouts at different paths (`tests/unit/test_stage_keys.py`) |
 | User guide followed as a new user would | 38 commands on the reduced block from a clean checkout, 37 as the guide says, 1 stopped by the machine's memory guard (`runs/guide/README.md`, commit 038ff01) |
-| RTL smoke bench at the design's clock periods | link controller `run.py --full` 33 of 33 and `--full --drop` 33 of 33 (commit 99743e1), AES-GCM engine `run.py --full` 13 of 13 at 1,460 and 2,920 ps (commit fb13377), in Icarus (`tests/cases/link/README.md`, `doc/aes_gcm.rst`); sign-off's design and bench checks pass on both blocks (link at 99e51b1, AES-GCM at c14e4a7) |
+| RTL smoke bench at the design's clock periods | link controller `run.py --full` 33 of 33 and `--full --drop` 33 of 33 (commit 99743e1), AES-GCM engine `run.py --full` 13 of 13 at 1,460 and 2,920 ps (commit fb13377), in Icarus (`tests/cases/link/README.md`, `doc/aes_gcm.rst`); sign-off's design and bench checks pass on both blocks at c14e4a7 |
 | RTL faults of both test blocks mended | reset synchronizers that catch any pulse and assert on their own clock, a crossing reset in which the reading side leads, one configuration broadcast at a time, a restart hold-off against stale frames and ACKs, the packet's channel kept across a transmit reset, the COM interval compared with `>=`, the transmit channel enable taken once a frame, and a committed copy of the AES key (`doc/link_controller.rst`, `doc/aes_gcm.rst`). Each fault has a bench test that failed on the RTL before its mend and passes after it, and each block has a unit bench of its crossing reset that fails on two independent synchronizers |
 | Scan library, chain rules, islands, synchronizers, segment, transaction, replay | the unit tests named in `doc/design_review.rst` |
 | Replay protocol model-checked before its RTL | `make model`, four runs, six broken variants caught (`doc/link_controller.rst`) |
@@ -563,14 +563,14 @@ Each item is open, with its reason. Run records are in `runs/`.
     controller's eight tests of the mended faults (`cfg_broadcast`,
     `replay_restart`, `align_lower`, `channel_enable`, `reset_pulses`,
     `reset_edges`, `reset_packet`, `reset_double`) stand in
-    `[[extra_bench]]`, which that check does not run. The first seven pass in
-    sign-off's Verilator build at full size (seed 1, commit 99e51b1), where
-    `reset_double` has not been run, and all eight pass in Icarus through
-    `run.py`. Sign-off's
-    `reset_edges` checks the ports alone, because its bench may not reach
+    `[[extra_bench]]`, which that check does not run. They pass in
+    sign-off's Verilator build at full size (seed 1; the first seven at
+    99e51b1, `reset_double`, `reset_tx` and `reset_rx` again at c14e4a7), and
+    in Icarus through `run.py`. Sign-off's `reset_edges` checks the ports
+    alone, because its bench may not reach
     inside the design; `run.py` also checks the replay state and the drain
     (`tests/cases/link/tb/link_probes.svh`). The AES-GCM engine's bench passes
-    sign-off's design and bench checks (commit cc6f9e5) once `run.py --full`
+    sign-off's design and bench checks (commit c14e4a7) once `run.py --full`
     has written the vectors that it reads, so on a clean checkout that check
     fails until the runner has run. The release bars do not include these
     checks.
