@@ -599,4 +599,12 @@ Each item is open, with its reason. Run records are in `runs/`.
     key side can report a key as taken for one edge before the hand-over
     reset reaches it. `run.py --mutants --drop` does not plant the
     replay faults, because the drop's copy of `link_replay.sv` replaces the
-    planted file.
+    planted file. A review found three faults in the first form of these
+    mends, which are mended (`doc/design_review.rst`, V1 to V3); the
+    soundness of the mended crossing reset is argued and simulated at clock
+    ratios from 1:8 to 8:1, not proved. The AES-GCM engine's key port keeps
+    the old committed key for a few cycles after a key reset, until the
+    hand-over reset reaches it, and longer if `key_rst_n` is held past the
+    hand-over's release; it is never offered. The link bench's clock drift
+    can make `clk_rx` briefly slower than `clk_tx` at 2.7 and 2.8 ns, against
+    the specification's rule.

@@ -83,6 +83,6 @@ was stopped, since its SRAMs sit in the same places.
 A review of the reset scheme found that a second reset pulse during a crossing
 reset's handshake lets the following side run while the leading side is
 still in reset (`doc/design_review.rst`, V1), which changes the RTL again.
-The start, both branches and the noise band are therefore to be built again
-from the commit that carries that mend and the fixed boxes; they had not
-been at this commit.
+The mend is in commit c14e4a7, which also carries the fixed boxes. The
+start, both branches and the noise band are to be built from it; that build
+began at c14e4a7 and had not ended at the last commit.
