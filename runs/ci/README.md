@@ -30,6 +30,37 @@ HOME=$(mktemp -d) CI=true CI_CORES=6 bash .ci/run
 the planted faults. Give `CI_CORES=6` on a machine that full-size runs share.
 Runs 1 to 8 ran the parts one after another with six cores for the flow.
 
+## Run 27 (commit c39032b)
+
+`CI_CORES=6` beside full-size routes of all three test blocks (load average
+18 at the start, 13 at the end), after the mended RTL and the fixes of run
+26. Commits up to c14e4a7 change the RTL and benches again (the review's
+mends) and were run as run 28.
+
+| Part | Time | Result |
+|---|---|---|
+| unit and developer tests | 1,848 s | passed |
+| `make link-ci` | 3,101 s | passed |
+| planted faults | 3,458 s | passed |
+| `make test` | 4,324 s | passed |
+
+## Run 26 (commit df77599)
+
+`CI_CORES=6` beside full-size runs (load average 15 to 23). It failed: the
+AES-GCM constraint check (`tests/aes_dev/test_constraints.py`) found two
+exception pairs that its table of specified exceptions lacked, the bounds
+of the new crossing reset's request and acknowledge. The planted faults
+failed on the same check before any fault. The table gained both pairs
+(commit a9dcaa6). `make link-ci`, with the mended RTL's smoke bench, passed
+in 2,173 s.
+
+## Run 25 (commit 1d513dc)
+
+`CI_CORES=8` at the start of a session on a new machine (load average 1 at
+the start, 21 at the end, as full-size runs began), on the RTL before the
+mends: unit and developer tests 1,297 s, `make link-ci` 1,438 s, planted
+faults 1,770 s, all passed, `make test` 2,569 s.
+
 ## Run 24 (commit f5513ee)
 
 The same command without `CI_CORES` on an idle machine (load average 0.1 at
