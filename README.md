@@ -126,11 +126,11 @@ tables further down are of the RTL before the mends. What ran on the way:
 
 | Block | State | Record |
 |---|---|---|
-| AES-GCM engine | start, baseline and release flow built at 3975e53, whose RTL lacks the V2 mend: 39 of 39 judged rows met against the noise band of the RTL before the mends (shift hold at FF +5.4 ps over every scan hop and at sign-off, scan wire 7,301 um against 8,080 um, -9.6%, register setup at SS +15.5 ps, output setup at SS +432.5 ps, register hold at FF +5.4 ps against a limit of +5.1 ps, output hold at FF +56.6 ps, cell area +0.3%, crossings, clocks and electrical pass). Its band's rerun 1 is routed, reruns 2 and 3 were routing | `runs/aes_gcm/mended/` |
+| AES-GCM engine | start, baseline and release flow built at 3975e53, whose RTL lacks the V2 mend: 39 of 39 judged rows met, against the noise band of the RTL before the mends and against its own band of three reruns built at 3975e53 (shift hold at FF +5.4 ps over every scan hop and at sign-off, scan wire 7,301 um against 8,080 um, -9.6%, register setup at SS +15.5 ps, output setup at SS +432.5 ps, register hold at FF +5.4 ps against a limit of -3.5 ps on its own band, output hold at FF +56.6 ps, cell area +0.3%, crossings, clocks and electrical pass) | `runs/aes_gcm/mended/` |
 | Link controller | start built at 55ddcd8 (10,977 registers, 50,012 instances). Its baseline stopped at global routing with GRT-0232, mended by a layer adjustment of 16% in the branch steps (known issue 19), and then in detailed routing with DRT-0255 at replay SRAM pins that the grown core had moved off the routing grid, mended by fixed die and core boxes (56233f2). No branch of it routed | `runs/link/mended/` |
 | Netlist drop | start built at 55ddcd8 (11,116 registers, 50,413 instances); its branches were stopped with the link controller's | `runs/link_drop/mended/` |
 
-No noise band of the mended RTL is complete.
+The only noise band built on mended RTL is the AES-GCM engine's at 3975e53.
 
 ### Link controller: bars of the release flow at full size
 

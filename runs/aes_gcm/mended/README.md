@@ -25,9 +25,13 @@ and the synchronizer and handshake registers of the crossing reset.
 ## Result
 
 Every judged row passes against the noise band of the RTL before the mends
-(`../noise/band_full.md`, commit a114b3b). The band of the mended RTL (the
-baseline and reruns 1 to 3) was still being built when this record was
-written.
+(`../noise/band_full.md`, commit a114b3b, table `table_3975e53.md`) and
+against the run's own band: the baseline and three reruns with rotated
+chains and their own router seeds, built and signed off at 3975e53 (`make
+BLOCK=aes_gcm noise-full`, `band_3975e53.md`, table
+`table_3975e53_own_band.md`, the same command with that band). The limits
+below are those of the own band. Rerun 2 itself reads -3.5 ps of register
+hold at FF, so the own band's spread on that row is 10.6 ps.
 
 | Row | Baseline | Release flow | Limit | Result |
 |---|---|---|---|---|
@@ -36,10 +40,10 @@ written.
 | Shift hold, FF (sign-off), every scan hop (routed SPEF) | +7.7 ps | +5.4 ps, 0 hops miss | at least 0 | pass |
 | Shift setup, SS | +5,743.5 ps | +4,520.3 ps | at least 0 | pass |
 | Routed scan wire | 8,080 um | 7,301 um (-9.6%) | below the baseline | pass |
-| Register setup, func, SS | +13.3 ps | +15.5 ps | -14.9 ps | pass |
-| Output setup, func, SS | +406.8 ps | +432.5 ps | +392.4 ps | pass |
-| Register hold, func, FF | +7.1 ps | +5.4 ps | +5.1 ps | pass |
-| Output hold, func, FF | +13.7 ps | +56.6 ps | +6.6 ps | pass |
+| Register setup, func, SS | +13.3 ps | +15.5 ps | +1.3 ps | pass |
+| Output setup, func, SS | +406.8 ps | +432.5 ps | +365.0 ps | pass |
+| Register hold, func, FF | +7.1 ps | +5.4 ps | -3.5 ps | pass |
+| Output hold, func, FF | +13.7 ps | +56.6 ps | +10.5 ps | pass |
 | Router violations, global-route overflow | 0, 0 | 0, 0 | 0, 0 | pass |
 | Cell area | 5,005.4 um2 | 5,020.7 um2 (+0.3%) | at most +2% | pass |
 | Equivalence, DRC deck, clocks, crossings, electrical and the other sign-off checks | pass | pass | pass | pass |
