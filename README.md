@@ -256,7 +256,7 @@ release run at 3bbd7fb (`runs/link_drop/release/table_3bbd7fb.md`).
 
 | Item | Evidence |
 |---|---|
-| `make test` passes from a clean clone with an empty home folder | 1,203 s on an idle machine at commit f5513ee (code and tests of 80380bb), all 15 cores: unit and developer tests 575 s, `make link-ci` 474 s, planted faults F2, F4, F6, F7, F8 and F9 caught in 848 s (`runs/ci/README.md`, run 24); run 23 at 80380bb took 1,135 s as the release runs ended. Run 22 at 3bbd7fb failed on a unit test that still took a scan-out hop at 30 ps as met, which 80380bb moved to the new port margin |
+| `make test` passes from a clean clone with an empty home folder | 2,777 s at commit c14e4a7 beside full-size runs of the test blocks (`CI_CORES=8`, load average 10 to 13; later commits change documents and run records only), with the mended RTL's smoke bench in `make link-ci` (`runs/ci/README.md`, run 28); run 24 took 1,203 s on an idle machine at f5513ee, all 15 cores |
 | Stitch pass under 10 minutes at full size | the release run's stitch stage took 50 s for 49,933 instances, load and legalization included; the reorder pass planned in 49 s |
 | Full-size noise band | three baseline reruns with rotated chains and their own router seeds, signed off and tabulated by `make link-noise` (`runs/link/noise/README.md`, commit ebcffc5) |
 | Cause of the reorder pass's scan wire found and fixed | `runs/link/reorder/scan_wire_cause.md`: the pass's own delay cells cost 3.4 um of detour per hop against 1.1 um for the flow's hold buffers; `--flow-hold-repair` leaves hops within one clock to the flow |

@@ -30,6 +30,19 @@ HOME=$(mktemp -d) CI=true CI_CORES=6 bash .ci/run
 the planted faults. Give `CI_CORES=6` on a machine that full-size runs share.
 Runs 1 to 8 ran the parts one after another with six cores for the flow.
 
+## Run 28 (commit c14e4a7)
+
+`CI_CORES=8` beside full-size runs of the test blocks (load average 10 at
+the start, 13 at the end), with the review's mends of the reset scheme.
+Later commits change documents and run records only.
+
+| Part | Time | Result |
+|---|---|---|
+| unit and developer tests | 1,231 s | passed |
+| `make link-ci` | 1,328 s | passed |
+| planted faults | 2,037 s | passed |
+| `make test` | 2,777 s | passed |
+
 ## Run 27 (commit c39032b)
 
 `CI_CORES=6` beside full-size routes of all three test blocks (load average
