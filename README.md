@@ -528,7 +528,7 @@ Each item is open, with its reason. Run records are in `runs/`.
     (`kupang_scan/geometry.py`); blocks placed by the flow have not shown it.
 22. **CI takes twenty minutes.** Run 24 took 1,203 s on an idle machine,
     runs 22 and 23 about the same beside the end of the release runs, and
-    runs beside full-size detailed routes took up to 2,234 s. The planted
+    runs beside full-size detailed routes took up to 4,324 s (run 27, three blocks routing at a load of 13 to 18). The planted
     faults are the longest part, because each fault that the unit tests
     catch late reruns most of them (`runs/ci/README.md`). The reduced
     AES-GCM engine, about 20,000 cells, is not in CI. Its start alone took 3
