@@ -85,4 +85,7 @@ reset's handshake lets the following side run while the leading side is
 still in reset (`doc/design_review.rst`, V1), which changes the RTL again.
 The mend is in commit c14e4a7, which also carries the fixed boxes. The
 start, both branches and the noise band are to be built from it; that build
-began at c14e4a7 and had not ended at the last commit.
+began at c14e4a7 and had not ended at the last commit. In it the baseline
+passed its global-route stage at the 16% adjustment (3,322 s beside other
+runs, 0 overflow at 18.3% usage, no GRT-0232), on the fixed boxes, and began
+its detailed route.
