@@ -120,17 +120,18 @@ Both test blocks' RTL was mended for faults of their resets, crossings and
 ports (`doc/link_controller.rst`, `doc/aes_gcm.rst`), and a review of the
 mended reset scheme found three more faults, which are mended too
 (`doc/design_review.rst`, V1 to V3). Each RTL change changes every stage key,
-so each block must be built again from its start database at commit c14e4a7
-or later. Those builds had begun and not ended at the last commit. The
-tables further down are of the RTL before the mends. What ran on the way:
+so every block was built again from nothing at commit 686333c, whose stage
+keys are those of c14e4a7, the last commit that changed RTL or flow. The
+release tables below judge against the noise bands of the RTL before the
+mends, since the bands on the mended RTL are not finished (known issue 6).
+The tables further down, under each block's name, are of the RTL before the
+mends.
 
-| Block | State | Record |
+| Block | State at 686333c | Record |
 |---|---|---|
-| AES-GCM engine | start, baseline and release flow built at 3975e53, whose RTL lacks the V2 mend: 39 of 39 judged rows met, against the noise band of the RTL before the mends and against its own band of three reruns built at 3975e53 (shift hold at FF +5.4 ps over every scan hop and at sign-off, scan wire 7,301 um against 8,080 um, -9.6%, register setup at SS +15.5 ps, output setup at SS +432.5 ps, register hold at FF +5.4 ps against a limit of -3.5 ps on its own band, output hold at FF +56.6 ps, cell area +0.3%, crossings, clocks and electrical pass) | `runs/aes_gcm/mended/` |
-| Link controller | start built at 55ddcd8 (10,977 registers, 50,012 instances). Its baseline stopped at global routing with GRT-0232, mended by a layer adjustment of 16% in the branch steps (known issue 19), and then in detailed routing with DRT-0255 at replay SRAM pins that the grown core had moved off the routing grid, mended by fixed die and core boxes (56233f2). No branch of it routed | `runs/link/mended/` |
-| Netlist drop | start built at 55ddcd8 (11,116 registers, 50,413 instances); its branches were stopped with the link controller's | `runs/link_drop/mended/` |
-
-The only noise band built on mended RTL is the AES-GCM engine's at 3975e53.
+| AES-GCM engine | start (4,648 registers, 33,822 instances), baseline and release flow routed and signed off: 39 of 39 judged rows met. Shift hold at FF +3.7 ps at sign-off and +3.6 ps over every scan hop, scan wire 6,760 um against 7,974 um (-15.2%), register setup at SS -74.7 ps (baseline -66.6 ps, limit -94.8 ps; known issue 27), output setup at SS +431.9 ps, register hold at FF +7.4 ps, output hold at FF +45.1 ps, cell area -0.4%, crossings, clocks and electrical pass. Its three noise reruns were in detailed routing at this commit | `runs/aes_gcm/mended/` |
+| Link controller | start (10,981 flip-flops, 50,203 instances), baseline and release flow routed and signed off: 38 of 39 judged rows met. Shift hold at FF +2.0 ps at sign-off (baseline -20.8 ps) and +2.8 ps over every scan hop, scan wire 19,484 um against 21,637 um (-10.0%), register setup at SS -13.9 ps (limit -33.2 ps), output setup at SS -59.0 ps, register hold at FF +2.8 ps (limit +0.5 ps), output hold at FF +48.8 ps, cell area -2.1%, 0 router violations. Missed: electrical, 2 pins at FF up to 322.8 ps against 320 ps, where the baseline fails at 14 pins at SS (known issue 16). Its three noise reruns were waiting for memory to route at this commit | `runs/link/mended/` |
+| Netlist drop | start, baseline and release branch (`stitch --previous` on the link controller's reorder tree stage) routed; their checks and sign-off had not ended at this commit, and its noise reruns were not started | `runs/link_drop/mended/` |
 
 ### Link controller: bars of the release flow at full size
 
@@ -279,8 +280,8 @@ release run at 3bbd7fb (`runs/link_drop/release/table_3bbd7fb.md`).
 
 | Item | State |
 |---|---|
-| Test blocks on the mended RTL | every block is to be built again from c14e4a7 or later: start, baseline, noise band and release flow. The AES-GCM engine's release flow on an earlier version of the mended RTL met every judged row (above) |
-| Link controller's electrical check | slew over 320 ps at cloned cells in both release branches of release 1.0 and 2.0 (known issue 16); the fix runs in the AES-GCM engine's and the drop's branches, where the check passes, and now in the link controller's, whose runs on the mended RTL have not ended |
+| Test blocks on the mended RTL | built at 686333c: the AES-GCM engine meets 39 of 39 judged rows, the link controller 38 of 39 (electrical, missed by its baseline too); the drop's sign-off and all three noise bands on the mended RTL had not ended (above) |
+| Link controller's electrical check | slew over 320 ps in both branches on the mended RTL: 2 pins at FF in the release flow (322.8 ps), 14 at SS in the baseline (332.6 ps), with the slew repair after timing repair (known issue 16) |
 | Scan wire on the reduced block | 1,812 um against the baseline's 1,713 um (+5.8%, empty-cache build at d0c1d47, `runs/link/release/empty_cache_j2.md`); the bar is judged at full size (known issue 17) |
 | AES-GCM engine, output setup at SS | missed at a functional port by 2.3, 6.4 and 5.0 ps in three runs with the tool before the mends, met by the untuned run; met on the mended RTL (+432.5 ps against +392.4 ps), whose baseline reads +406.8 ps, so the cause before the mends stays unknown (known issue 2) |
 | Netlist drop | before the mends: start, baseline, noise band and three release runs routed and signed off on the fifth start; the release run meets every bar but clock slew at TT, which its baseline misses too. The fix of its cause (one SRAM a clock leaf, commit 8b95de8) is in the shared post-tree hook and runs in the rebuild on the mended RTL, which has not ended (known issue 1) |
@@ -404,12 +405,12 @@ Each item is open, with its reason. Run records are in `runs/`.
    Delay cells are sized from Liberty tables and not by the timer, the pass
    inside a flow session builds its library from the fast corner alone, and
    the search weighs only the eight nearest registers of each domain.
-6. **No block is built on the RTL of the last commit.** The figures of
-   release 2.0 are of the RTL before the mends, and the AES-GCM engine's
-   run on the mended RTL (3975e53) is of the RTL before the review's V2
-   mend. Start, baseline, noise band and release flow of all three blocks
-   are to be built from c14e4a7 or later; those builds had begun and not
-   ended at the last commit.
+6. **No noise band is built on the RTL of the last commit.** The release
+   tables at 686333c judge the functional rows against the bands of the RTL
+   before the mends (commits ebcffc5, 155966a and a114b3b), whose baselines
+   had other placements. The bands at 686333c were being built at the last
+   commit; the AES-GCM engine's band at 3975e53, on the RTL before the V2
+   mend, is the only band built on mended RTL.
 7. **Some of the tool's options are still awkward.** `shift-bench` and
    `lockup-bench` need `flow/simlib.py` beside the package unless
    `--cell-models` is given. `verify --timing` has no `--wire-rc`, so without
@@ -478,7 +479,11 @@ Each item is open, with its reason. Run records are in `runs/`.
     electrical check with it. The link controller's branches kept the stock
     step so that their stage keys stayed those of release 1.0. Since the
     mended RTL rebuilds every stage, its full-size branches now repair slew
-    again too (commit 1d513dc).
+    again too (commit 1d513dc). On the mended RTL at 686333c both branches
+    still fail: the release flow at 2 pins at FF (`clone6994/A` 322.8 ps,
+    `clone6982/A` 320.2 ps), the baseline at 14 pins at SS (332.6 ps). The
+    clones' inputs are over again, so the repair's 20% margin does not cover
+    this block's last clones; the cause was not traced further.
 17. **The reduced block misses the scan-wire bar.** At commit ffde142 the
     stitch ordered the chains about 10% longer than the stock insertion
     there, because of its clock-net weight (1,791.5 against 1,782.3 um
@@ -608,3 +613,11 @@ Each item is open, with its reason. Run records are in `runs/`.
     hand-over's release; it is never offered. The link bench's clock drift
     can make `clk_rx` briefly slower than `clk_tx` at 2.7 and 2.8 ns, against
     the specification's rule.
+27. **The AES-GCM engine's own clock is not met at SS on the mended RTL.** In
+    the run at 686333c the baseline reads -66.6 ps of register setup at SS
+    and the release flow -74.7 ps, both on the path from the input port
+    `in_valid` through a chain of 14 OR gates to `counter_q_reg[30]`
+    (`runs/aes_gcm/mended/README.md`). The bar is judged against the
+    baseline and is met; the run at 3975e53, before the V2 mend, read
+    +13.3 ps on its baseline. Whether the mend or the new placement moved the
+    path was not traced, and the test block was not changed for it.

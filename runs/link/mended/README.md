@@ -78,14 +78,67 @@ first full-size start, and the drop takes them from the same file. The
 release branch, which had begun its detailed route on the same floorplan,
 was stopped, since its SRAMs sit in the same places.
 
-## Open
+## Run at 686333c (stage keys of c14e4a7)
 
 A review of the reset scheme found that a second reset pulse during a crossing
-reset's handshake lets the following side run while the leading side is
-still in reset (`doc/design_review.rst`, V1), which changes the RTL again.
-The mend is in commit c14e4a7, which also carries the fixed boxes. The
-start, both branches and the noise band are to be built from it; that build
-began at c14e4a7 and had not ended at the last commit. In it the baseline
-passed its global-route stage at the 16% adjustment (3,322 s beside other
-runs, 0 overflow at 18.3% usage, no GRT-0232), on the fixed boxes, and began
-its detailed route.
+reset's handshake let the following side run while the leading side was
+still in reset (`doc/design_review.rst`, V1). The mend is in commit c14e4a7,
+which also carries the fixed boxes. A build of it that began at c14e4a7 was
+lost with the machine. `make -k -j2 release-full BRANCH_CORES_full=6` then ran
+in a clean clone of commit 686333c (the stage keys of c14e4a7) with an empty
+`build/`, beside the drop's and the AES-GCM engine's runs, at a load of 17 to
+28 on 15 cores. A run-time guard outside the repository held each detailed
+route with SIGSTOP until its expected peak memory fitted; it held the
+baseline's route for 18 minutes and the release branch's for 30 while two
+AES-GCM routes ended. The table is `table_686333c.md` (written by
+`flow/release_table.py`, against the noise band of the RTL before the mends,
+`../noise/band_full.md`), the chains after the tree `chains_686333c.png`.
+
+### Start
+
+Synthesis 80 s, floorplan 67 s, placement 366 s: 10,981 flip-flops (10,949
+scannable, 16 without a scan twin, 16 dont-touch), 16 with an asynchronous
+reset (the reset synchronizers), 548 in synchronizer runs, 6,732 behind 100
+clock gates, 50,203 instances. Per clock: `clk_core` 4,572, `clk_rx` 4,824
+rising and 144 falling, `clk_tx` 1,441.
+
+### Result
+
+1 of 39 judged rows fails: sign-off's electrical check, in both branches.
+
+| Row | Baseline | Release flow | Limit | Result |
+|---|---|---|---|---|
+| Scannable registers on a chain, lengths | | 10,949 of 10,949; 16 chains of 684 or 685 | every one, within one | pass |
+| `verify`, shift bench, lockup bench | | 0 faults, 12 of 12 checks; 16 of 16 chains; 0 mismatches over 2 latches | pass | pass |
+| Shift hold, FF (sign-off) | -20.8 ps | +2.0 ps (+17.2 ps at SS) | at least 0 | pass |
+| Shift hold, FF, every scan hop (routed SPEF) | | +2.8 ps, 0 hops miss | at least 0 | pass |
+| Shift setup, SS | +1,800.3 ps | +1,750.6 ps | at least 0 | pass |
+| Routed scan wire | 21,637 um | 19,484 um (-10.0%) | below the baseline | pass |
+| Register setup, func, SS | -19.2 ps | -13.9 ps | -33.2 ps | pass |
+| Output setup, func, SS | -83.9 ps | -59.0 ps | -156.5 ps | pass |
+| Register hold, func, FF | +5.0 ps | +2.8 ps | +0.5 ps | pass |
+| Output hold, func, FF | +46.3 ps | +48.8 ps | +45.5 ps | pass |
+| Router violations, global-route overflow | 0, 0 | 0, 0 | 0, 0 | pass |
+| Cell area | 8,131.5 um2 | 7,960.9 um2 (-2.1%) | at most +2% | pass |
+| Equivalence, DRC deck, clocks, crossings, grid, macros and the other sign-off checks | pass (crossings fail) | pass | pass | pass |
+| Electrical (slew) | fail, 14 pins at SS (worst `_56363_/A`, 332.6 ps) | fail, 2 pins at FF (worst `clone6994/A`, 322.8 ps) | at most 320 ps | fail in both (known issue 16) |
+
+The baseline's crossings check fails because OpenROAD's own scan insertion
+puts stage 1 of a synchronizer (`u_tx.u_request_sync.stage_q[0]_reg[9]`) on
+a chain, so it feeds a scan-in and `scan_out[0]` besides its stage 2; the
+release flow keeps synchronizer runs in order and passes.
+
+### Stages
+
+| Stage | Baseline | Release flow |
+|---|---|---|
+| Scan insertion | 11 s | stitch 37 s (planner 5.5 s, 24,038 instances legalized in 1.8 s) |
+| Place | 187 s | 185 s |
+| Tree | 581 s | 961 s (reorder pass 33.5 s: 589 registers moved, 24 delay cells, 1,951 hops left to the flow's hold repair) |
+| Global route | 908 s | 762 s |
+| Detailed route | 8,202 s (peak 17.5 GiB, 18 minutes of it held) | 7,248 s (peak 16.4 GiB, 30 minutes held) |
+| Final | 208 s | 224 s |
+
+The check of the hops left to the flow found 0 of 1,951 open and none below
+the margin. The noise band on this RTL was not finished in this run (the
+README's status says what ran).

@@ -21,3 +21,14 @@ steps. The baseline ran again at 30ca714 and stopped in its tree stage as
 the link controller's branches did, and runs again at c39032b; the release branch's `stitch --previous`
 waits for the link controller's reorder tree stage. Neither had ended at this
 commit, and the drop's noise band was not built again.
+
+## Run at 686333c (stage keys of c14e4a7)
+
+The drop was built again from nothing at 686333c in the clone of the link
+controller's run (`runs/link/mended/README.md`), with an empty `build/`:
+synthesis 83 s, floorplan 56 s, placement 387 s, 50,058 instances at the
+start. Its baseline (`make -k BLOCK=link_drop branch-baseline-full`) and
+release branch (`make -k BLOCK=link_drop reorder-routed-full`, after the link
+controller's reorder tree stage) both routed. `make -k -j2 BLOCK=link_drop
+release-full` (census, checks, scan wire, sign-off and table) was running at
+this commit, and the drop's noise reruns were not started.
