@@ -131,7 +131,7 @@ mends.
 |---|---|---|
 | AES-GCM engine | start (4,648 registers, 33,822 instances), baseline and release flow routed and signed off: 39 of 39 judged rows met. Shift hold at FF +3.7 ps at sign-off and +3.6 ps over every scan hop, scan wire 6,760 um against 7,974 um (-15.2%), register setup at SS -74.7 ps (baseline -66.6 ps, limit -94.8 ps; known issue 27), output setup at SS +431.9 ps, register hold at FF +7.4 ps, output hold at FF +45.1 ps, cell area -0.4%, crossings, clocks and electrical pass. Its three noise reruns were in detailed routing at this commit | `runs/aes_gcm/mended/` |
 | Link controller | start (10,981 flip-flops, 50,203 instances), baseline and release flow routed and signed off: 38 of 39 judged rows met. Shift hold at FF +2.0 ps at sign-off (baseline -20.8 ps) and +2.8 ps over every scan hop, scan wire 19,484 um against 21,637 um (-10.0%), register setup at SS -13.9 ps (limit -33.2 ps), output setup at SS -59.0 ps, register hold at FF +2.8 ps (limit +0.5 ps), output hold at FF +48.8 ps, cell area -2.1%, 0 router violations. Missed: electrical, 2 pins at FF up to 322.8 ps against 320 ps, where the baseline fails at 14 pins at SS (known issue 16). Its three noise reruns were waiting for memory to route at this commit | `runs/link/mended/` |
-| Netlist drop | start, baseline and release branch (`stitch --previous` on the link controller's reorder tree stage) routed; their checks and sign-off had not ended at this commit, and its noise reruns were not started | `runs/link_drop/mended/` |
+| Netlist drop | start (11,120 flip-flops, 50,058 instances), baseline and release flow (`stitch --previous` on the link controller's reorder tree stage) routed and signed off: 38 of 39 judged rows met. Shift hold at FF +4.6 ps at sign-off (baseline -9.6 ps) and over every scan hop, scan wire 19,494 um against 22,020 um (-11.5%), register setup at SS +26.1 ps, output setup at SS -146.1 ps (limit -198.8 ps), register hold at FF +4.6 ps (limit +1.7 ps), output hold at FF +44.3 ps, cell area -1.9%, clock slew now passes in both branches (known issue 1). Missed: electrical in the release flow, 11 pins at SS up to 336.1 ps on one placement buffer's net, where the baseline passes (known issue 1). Its noise reruns were not built | `runs/link_drop/mended/` |
 
 ### Link controller: bars of the release flow at full size
 
@@ -280,18 +280,18 @@ release run at 3bbd7fb (`runs/link_drop/release/table_3bbd7fb.md`).
 
 | Item | State |
 |---|---|
-| Test blocks on the mended RTL | built at 686333c: the AES-GCM engine meets 39 of 39 judged rows, the link controller 38 of 39 (electrical, missed by its baseline too); the drop's sign-off and all three noise bands on the mended RTL had not ended (above) |
+| Test blocks on the mended RTL | built at 686333c: the AES-GCM engine meets 39 of 39 judged rows, the link controller 38 of 39 (electrical, missed by its baseline too), the drop 38 of 39 (electrical in the release flow only); the three noise bands on the mended RTL are not finished (above, known issue 6) |
 | Link controller's electrical check | slew over 320 ps in both branches on the mended RTL: 2 pins at FF in the release flow (322.8 ps), 14 at SS in the baseline (332.6 ps), with the slew repair after timing repair (known issue 16) |
 | Scan wire on the reduced block | 1,812 um against the baseline's 1,713 um (+5.8%, empty-cache build at d0c1d47, `runs/link/release/empty_cache_j2.md`); the bar is judged at full size (known issue 17) |
 | AES-GCM engine, output setup at SS | missed at a functional port by 2.3, 6.4 and 5.0 ps in three runs with the tool before the mends, met by the untuned run; met on the mended RTL (+432.5 ps against +392.4 ps), whose baseline reads +406.8 ps, so the cause before the mends stays unknown (known issue 2) |
-| Netlist drop | before the mends: start, baseline, noise band and three release runs routed and signed off on the fifth start; the release run meets every bar but clock slew at TT, which its baseline misses too. The fix of its cause (one SRAM a clock leaf, commit 8b95de8) is in the shared post-tree hook and runs in the rebuild on the mended RTL, which has not ended (known issue 1) |
+| Netlist drop | on the mended RTL at 686333c the clock slew passes in both branches with one SRAM a clock leaf, and the release flow misses the electrical check at one net of 88 loads driven by a placement buffer, which its baseline passes (known issue 1) |
 | `make -j2` from an empty cache | shown at the reduced size in a clean clone (`runs/link/release/empty_cache_j2.md`, 924 s, every stage ran); not rerun at full size |
 
 ## Known issues
 
 Each item is open, with its reason. Run records are in `runs/`.
 
-1. **The netlist drop misses sign-off's clock slew in both branches.** Four starts
+1. **The netlist drop missed sign-off's clock slew in both branches, and on the mended RTL misses slew at one net in its release flow.** Four starts
    failed (`runs/link_drop/baseline/README.md`). Sized by utilization, the
    drop's core moved every SRAM 0.49 um against the released grid and rows,
    and detailed routing found no path to two SRAMs' pins (DRT-0255). Wider
@@ -338,6 +338,13 @@ Each item is open, with its reason. Run records are in `runs/`.
    - The first release run failed slew at 14 pins at SS (scan-enable pins and
      two clones' inputs, 330 against 320 ps); the second passes. The baseline
      passes in both.
+   - On the mended RTL at 686333c (`runs/link_drop/mended/README.md`) the
+     clock slew passes in both branches, with the rule of one SRAM a clock
+     leaf. The release flow fails the electrical check at 11 pins at SS (up
+     to 336.1 ps against 320 ps) and 1 at TT, all NAND2 inputs on one net of
+     88 loads that placement's repair buffered with a BUFx10
+     (`place3983`); the slew repair after timing repair left it. The
+     baseline passes. Its cause was not traced.
    - The drop's sign-off has limits of its own (`signoff/drop.toml`),
      because the released limits list the lock status as an unsynchronized
      crossing, which the drop synchronizes.

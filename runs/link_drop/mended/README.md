@@ -26,9 +26,55 @@ commit, and the drop's noise band was not built again.
 
 The drop was built again from nothing at 686333c in the clone of the link
 controller's run (`runs/link/mended/README.md`), with an empty `build/`:
-synthesis 83 s, floorplan 56 s, placement 387 s, 50,058 instances at the
-start. Its baseline (`make -k BLOCK=link_drop branch-baseline-full`) and
-release branch (`make -k BLOCK=link_drop reorder-routed-full`, after the link
-controller's reorder tree stage) both routed. `make -k -j2 BLOCK=link_drop
-release-full` (census, checks, scan wire, sign-off and table) was running at
-this commit, and the drop's noise reruns were not started.
+synthesis 83 s, floorplan 56 s, placement 387 s; 11,120 flip-flops (11,088
+scannable), 550 in synchronizer runs, 101 clock gates, 50,058 instances at
+the start. Its baseline (`make -k BLOCK=link_drop branch-baseline-full`),
+its release branch (`make -k BLOCK=link_drop reorder-routed-full`, after the
+link controller's reorder tree stage) and then `make -k -j2 BLOCK=link_drop
+release-full` ran beside the other blocks; a run-time guard outside the
+repository held the detailed routes with SIGSTOP until memory allowed, for
+about 100 minutes each. The table is `table_686333c.md` (written by
+`flow/release_table.py`, against the drop's band before the mends,
+`../noise/band_full.md`), the chains after the tree `chains_686333c.png`.
+
+1 of 39 judged rows fails: the release branch's electrical check.
+
+| Row | Baseline | Release flow | Limit | Result |
+|---|---|---|---|---|
+| Scannable registers on a chain, lengths | | 11,088 of 11,088; 16 chains of 693 | every one, within one | pass |
+| `verify`, shift bench, lockup bench | | 0 faults, 12 of 12 checks; 16 of 16 chains; 0 mismatches over 2 latches | pass | pass |
+| Shift hold, FF (sign-off) | -9.6 ps | +4.6 ps | at least 0 | pass |
+| Shift hold, FF, every scan hop (routed SPEF) | | +4.6 ps, 0 hops miss | at least 0 | pass |
+| Shift setup, SS | +1,796.6 ps | +1,816.4 ps | at least 0 | pass |
+| Routed scan wire | 22,020 um | 19,494 um (-11.5%) | below the baseline | pass |
+| Register setup, func, SS | -20.5 ps | +26.1 ps | -40.6 ps | pass |
+| Output setup, func, SS | -151.2 ps | -146.1 ps | -198.8 ps | pass |
+| Register hold, func, FF | +3.1 ps | +4.6 ps | +1.7 ps | pass |
+| Output hold, func, FF | +45.1 ps | +44.3 ps | +43.3 ps | pass |
+| Router violations, global-route overflow | 0, 0 | 0, 0 | 0, 0 | pass |
+| Cell area | 8,194.6 um2 | 8,036.5 um2 (-1.9%) | at most +2% | pass |
+| Clocks (slew at clock pins, TT) | pass, 22 of 22 | pass, 22 of 22 | pass | pass |
+| Equivalence, DRC deck, crossings and the other sign-off checks | pass (crossings fail) | pass | pass | pass |
+| Electrical (slew) | pass | fail, 11 pins at SS (worst `_56324_/A`, 336.1 ps), 1 at TT | at most 320 ps | fail |
+
+The clock slew that both branches missed before the mends (known issue 1)
+passes in both: the post-tree hook's rule of one SRAM a clock leaf ran here.
+The release branch's slew miss is on one net, `net3967`, driven by a BUFx10
+that placement's repair inserted (`place3983`) and loading 88 NAND2 inputs;
+the flow's slew repair after timing repair left it, and its cause was not
+traced in this run. As in the link controller, the baseline's crossings
+check fails because OpenROAD's own scan insertion puts stage 1 of a
+synchronizer on a chain.
+
+| Stage | Baseline | Release flow |
+|---|---|---|
+| Scan insertion | 11 s | stitch 120 s (`--previous`, planner 44.8 s, 24,171 instances legalized in 4.3 s) |
+| Place | 199 s | 360 s |
+| Tree | 691 s | 1,348 s (reorder pass 28.7 s: 489 registers moved, 19 delay cells, 1,984 hops left to the flow's hold repair) |
+| Global route | 1,947 s | 908 s |
+| Detailed route | 13,552 s (peak 16.2 GiB) | 11,794 s (peak 16.0 GiB) |
+| Final | 174 s | 173 s |
+
+The check of the hops left to the flow found none open and one met below
+the margin (9.2 ps). The drop's noise reruns on the mended RTL were not
+built in this run.
