@@ -73,7 +73,10 @@ Results go to `build/`, which may be a link to a cache folder. The records of
 the runs that decided something are in `runs/`. A full-size branch takes two
 to three hours, most of it in detailed routing, which needs about 17 GB, so
 run at most two branches at once on a 48 GB machine (`make -j2`, with
-`BRANCH_CORES_full=6`).
+`BRANCH_CORES_full=6`). Nothing else large should run beside two
+such routes: at 686333c the kernel's out-of-memory killer stopped one of
+two link-size detailed routes when the AES-GCM engine's sign-offs ran beside
+them on such a machine.
 
 ## Release 1.0
 
