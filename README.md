@@ -276,7 +276,7 @@ release run at 3bbd7fb (`runs/link_drop/release/table_3bbd7fb.md`).
 | Incremental stitch reviewed and tested | review rows P1 to P4 with their fixes and tests (`doc/design_review.rst`); 54 tests written from the specification by another author (`tests/unit/test_previous.py`), whose five expected failures are fixed and now pass; 7 tests of the port matching written from the specification before it was built (`tests/unit/test_previous_ports.py`), which failed on the code before it and pass on it |
 | Left-hop check agrees with the flow | cause found (a fresh OpenROAD timed clock trunks with the platform's wire RC, not the flow's M5), the check and the pass now use the flow's (`runs/link/reorder/check_left.md`); 0 of 450 open on the AES-GCM engine at full size |
 | Scan-out buffer specified, tested and shown at full size | 22 tests written from the specification by another author before the code (`tests/unit/test_scan_out_buffer.py`), 17 of which failed before it; on the drop the SRAM write-data path that missed hold by 17.6 ps met it at +4.0 ps with the buffer (`runs/link_drop/release/README.md`) |
-| Cause of the drop's clock slew found | two SRAM clock pins that the flow's hook hangs on one register leaf (`runs/link_drop/baseline/clock_slew.md`); the fix is proposed, not run |
+| Cause of the drop's clock slew found | two SRAM clock pins that the flow's hook hangs on one register leaf (`runs/link_drop/baseline/clock_slew.md`); with one SRAM a leaf (8b95de8) the drop's clocks check passes in both branches at 686333c (`runs/link_drop/mended/README.md`) |
 | Empty-cache `make -j2` | `make -j2 release-reduced` in a clean clone ran every stage (`runs/link/release/empty_cache_j2.md`) |
 
 ### Open
@@ -331,11 +331,9 @@ Each item is open, with its reason. Run records are in `runs/`.
      register leaf, and two SRAM pins of 25 fF each on one BUFx12 leaf push
      its far sinks over the limit; two of the three noise reruns put them on
      different leaves and pass (`runs/link_drop/baseline/clock_slew.md`).
-     One SRAM per leaf fixes it on paper. The rule is now in the shared
-     post-tree hook (commit 8b95de8), since every block is built again from
-     the mended RTL, and the drop's rebuild with it had not ended at this
-     commit; in the link controller's baseline on the mended RTL it put each of
-     its 12 SRAM clock pins on a leaf of its own. The flow times only the slow
+     The rule of one SRAM a leaf is now in the shared post-tree hook
+     (commit 8b95de8), and in the rebuild at 686333c the drop's clocks check
+     passes in both branches (22 of 22 items). The flow times only the slow
      and fast corners against Liberty's 320 ps, so only sign-off sees the
      60 ps limit at TT.
    - The first release run failed slew at 14 pins at SS (scan-enable pins and
