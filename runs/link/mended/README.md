@@ -140,5 +140,13 @@ release flow keeps synchronizer runs in order and passes.
 | Final | 208 s | 224 s |
 
 The check of the hops left to the flow found 0 of 1,951 open and none below
-the margin. The noise band on this RTL was not finished in this run (the
-README's status says what ran).
+the margin. ### Noise reruns (not finished)
+
+`make -k BLOCK=link branch-noise-N-full` built the three reruns to global
+routing (noise-1: place 211 s, tree 677 s, global route 1,818 s). Rerun 1
+then routed with 0 violations in 5,711 s at seven threads, almost alone on
+the machine, and was signed off (slack, placement, routing), as was the
+baseline for the band. Rerun 2's detailed route was stopped by the kernel's
+out-of-memory killer at 16.2 GB, with the other rerun's route and the
+AES-GCM engine's band sign-offs beside it. Rerun 3 waits at its global
+route. The band needs all three and was not written.

@@ -76,5 +76,6 @@ synchronizer on a chain.
 | Final | 174 s | 173 s |
 
 The check of the hops left to the flow found none open and one met below
-the margin (9.2 ps). The drop's noise reruns on the mended RTL were not
-built in this run.
+the margin (9.2 ps). The drop's three noise reruns on the mended RTL were
+built to global routing only, and its baseline was signed off for the band
+(slack, placement, routing); the band was not written.
