@@ -133,8 +133,8 @@ mends.
 | Block | State at 686333c | Record |
 |---|---|---|
 | AES-GCM engine | start (4,648 registers, 33,822 instances), baseline and release flow routed and signed off: 39 of 39 judged rows met. Shift hold at FF +3.7 ps at sign-off and +3.6 ps over every scan hop, scan wire 6,760 um against 7,974 um (-15.2%), register setup at SS -74.7 ps (baseline -66.6 ps, limit -94.8 ps; known issue 27), output setup at SS +431.9 ps, register hold at FF +7.4 ps, output hold at FF +45.1 ps, cell area -0.4%, crossings, clocks and electrical pass. Against its own band of three reruns built at 686333c 39 of 39 judged rows are met too (register setup at SS limit -76.7 ps, output hold at FF +45.1 ps against +44.7 ps) | `runs/aes_gcm/mended/` |
-| Link controller | start (10,981 flip-flops, 50,203 instances), baseline and release flow routed and signed off: 38 of 39 judged rows met. Shift hold at FF +2.0 ps at sign-off (baseline -20.8 ps) and +2.8 ps over every scan hop, scan wire 19,484 um against 21,637 um (-10.0%), register setup at SS -13.9 ps (limit -33.2 ps), output setup at SS -59.0 ps, register hold at FF +2.8 ps (limit +0.5 ps), output hold at FF +48.8 ps, cell area -2.1%, 0 router violations. Missed: electrical, 2 pins at FF up to 322.8 ps against 320 ps, where the baseline fails at 14 pins at SS (known issue 16). Its three noise reruns were waiting for memory to route at this commit | `runs/link/mended/` |
-| Netlist drop | start (11,120 flip-flops, 50,058 instances), baseline and release flow (`stitch --previous` on the link controller's reorder tree stage) routed and signed off: 38 of 39 judged rows met. Shift hold at FF +4.6 ps at sign-off (baseline -9.6 ps) and over every scan hop, scan wire 19,494 um against 22,020 um (-11.5%), register setup at SS +26.1 ps, output setup at SS -146.1 ps (limit -198.8 ps), register hold at FF +4.6 ps (limit +1.7 ps), output hold at FF +44.3 ps, cell area -1.9%, clock slew now passes in both branches (known issue 1). Missed: electrical in the release flow, 11 pins at SS up to 336.1 ps on one placement buffer's net, where the baseline passes (known issue 1). Its noise reruns were not built | `runs/link_drop/mended/` |
+| Link controller | start (10,981 flip-flops, 50,203 instances), baseline and release flow routed and signed off: 38 of 39 judged rows met. Shift hold at FF +2.0 ps at sign-off (baseline -20.8 ps) and +2.8 ps over every scan hop, scan wire 19,484 um against 21,637 um (-10.0%), register setup at SS -13.9 ps (limit -33.2 ps), output setup at SS -59.0 ps, register hold at FF +2.8 ps (limit +0.5 ps), output hold at FF +48.8 ps, cell area -2.1%, 0 router violations. Missed: electrical, 2 pins at FF up to 322.8 ps against 320 ps, where the baseline fails at 14 pins at SS (known issue 16). Of its three noise reruns one is routed and signed off; the band is not built | `runs/link/mended/` |
+| Netlist drop | start (11,120 flip-flops, 50,058 instances), baseline and release flow (`stitch --previous` on the link controller's reorder tree stage) routed and signed off: 38 of 39 judged rows met. Shift hold at FF +4.6 ps at sign-off (baseline -9.6 ps) and over every scan hop, scan wire 19,494 um against 22,020 um (-11.5%), register setup at SS +26.1 ps, output setup at SS -146.1 ps (limit -198.8 ps), register hold at FF +4.6 ps (limit +1.7 ps), output hold at FF +44.3 ps, cell area -1.9%, clock slew now passes in both branches (known issue 1). Missed: electrical in the release flow, 11 pins at SS up to 336.1 ps on one placement buffer's net, where the baseline passes (known issue 1). Its noise reruns are built to global routing only | `runs/link_drop/mended/` |
 
 ### Link controller: bars of the release flow at full size
 
