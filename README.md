@@ -71,7 +71,7 @@ share a cache (`make stage-keys` prints every key).
 
 Results go to `build/`, which may be a link to a cache folder. The records of
 the runs that decided something are in `runs/`. A full-size branch takes two
-to three hours, most of it in detailed routing, which needs 16 to 19 GB, so
+to three hours, most of it in detailed routing, which needs 16 to 21 GB, so
 run at most two branches at once on a 48 GB machine (`make -j2`, with
 `BRANCH_CORES_full=6`). Nothing else large should run beside two
 such routes: at 686333c the kernel's out-of-memory killer stopped a
@@ -127,7 +127,8 @@ mended reset scheme found three more faults, which are mended too
 so every block was built again from nothing at commit 686333c, whose stage
 keys are those of c14e4a7, the last commit that changed RTL or flow. The
 release tables below judge against the noise bands of the RTL before the
-mends; the AES-GCM engine's and the link controller's tables are also judged against their own bands at 686333c, and the drop's band on the mended RTL is not built (known issue 6).
+mends; each block's table is also judged against its own band of three reruns
+built at 686333c, with the same counts (known issue 6).
 The tables further down, under each block's name, are of the RTL before the
 mends.
 
@@ -135,7 +136,7 @@ mends.
 |---|---|---|
 | AES-GCM engine | start (4,648 registers, 33,822 instances), baseline and release flow routed and signed off: 39 of 39 judged rows met. Shift hold at FF +3.7 ps at sign-off and +3.6 ps over every scan hop, scan wire 6,760 um against 7,974 um (-15.2%), register setup at SS -74.7 ps (baseline -66.6 ps, limit -94.8 ps; known issue 27), output setup at SS +431.9 ps, register hold at FF +7.4 ps, output hold at FF +45.1 ps, cell area -0.4%, crossings, clocks and electrical pass. Against its own band of three reruns built at 686333c 39 of 39 judged rows are met too (register setup at SS limit -76.7 ps, output hold at FF +45.1 ps against +44.7 ps) | `runs/aes_gcm/mended/` |
 | Link controller | start (10,981 flip-flops, 50,203 instances), baseline and release flow routed and signed off: 38 of 39 judged rows met. Shift hold at FF +2.0 ps at sign-off (baseline -20.8 ps) and +2.8 ps over every scan hop, scan wire 19,484 um against 21,637 um (-10.0%), register setup at SS -13.9 ps (limit -33.2 ps), output setup at SS -59.0 ps, register hold at FF +2.8 ps (limit +0.5 ps), output hold at FF +48.8 ps, cell area -2.1%, 0 router violations. Missed: electrical, 2 pins at FF up to 322.8 ps against 320 ps, where the baseline fails at 14 pins at SS (known issue 16). Against its own band of three reruns built at 686333c the same 38 of 39 are met (register setup at SS limit -42.6 ps, register hold at FF -4.7 ps, output hold at FF +43.5 ps) | `runs/link/mended/` |
-| Netlist drop | start (11,120 flip-flops, 50,058 instances), baseline and release flow (`stitch --previous` on the link controller's reorder tree stage) routed and signed off: 38 of 39 judged rows met. Shift hold at FF +4.6 ps at sign-off (baseline -9.6 ps) and over every scan hop, scan wire 19,494 um against 22,020 um (-11.5%), register setup at SS +26.1 ps, output setup at SS -146.1 ps (limit -198.8 ps), register hold at FF +4.6 ps (limit +1.7 ps), output hold at FF +44.3 ps, cell area -1.9%, clock slew now passes in both branches (known issue 1). Missed: electrical in the release flow, 11 pins at SS up to 336.1 ps on one placement buffer's net, where the baseline passes (known issue 1). Its noise reruns are built to global routing only | `runs/link_drop/mended/` |
+| Netlist drop | start (11,120 flip-flops, 50,058 instances), baseline and release flow (`stitch --previous` on the link controller's reorder tree stage) routed and signed off: 38 of 39 judged rows met. Shift hold at FF +4.6 ps at sign-off (baseline -9.6 ps) and over every scan hop, scan wire 19,494 um against 22,020 um (-11.5%), register setup at SS +26.1 ps, output setup at SS -146.1 ps (limit -198.8 ps), register hold at FF +4.6 ps (limit +1.7 ps), output hold at FF +44.3 ps, cell area -1.9%, clock slew now passes in both branches (known issue 1). Missed: electrical in the release flow, 11 pins at SS up to 336.1 ps on one placement buffer's net, where the baseline passes (known issue 1). Against its own band of three reruns built at 686333c the same 38 of 39 are met (register setup at SS limit -63.7 ps, register hold at FF -0.8 ps, output hold at FF +42.4 ps) | `runs/link_drop/mended/` |
 
 ### Link controller: bars of the release flow at full size
 
@@ -278,13 +279,13 @@ release run at 3bbd7fb (`runs/link_drop/release/table_3bbd7fb.md`).
 | Left-hop check agrees with the flow | cause found (a fresh OpenROAD timed clock trunks with the platform's wire RC, not the flow's M5), the check and the pass now use the flow's (`runs/link/reorder/check_left.md`); 0 of 450 open on the AES-GCM engine at full size |
 | Scan-out buffer specified, tested and shown at full size | 22 tests written from the specification by another author before the code (`tests/unit/test_scan_out_buffer.py`), 17 of which failed before it; on the drop the SRAM write-data path that missed hold by 17.6 ps met it at +4.0 ps with the buffer (`runs/link_drop/release/README.md`) |
 | Cause of the drop's clock slew found | two SRAM clock pins that the flow's hook hangs on one register leaf (`runs/link_drop/baseline/clock_slew.md`); with one SRAM a leaf (8b95de8) the drop's clocks check passes in both branches at 686333c (`runs/link_drop/mended/README.md`) |
+| Test blocks on the mended RTL built, banded and judged | every block built from nothing at 686333c, each with its own noise band of three reruns; the AES-GCM engine meets 39 of 39 judged rows, the link controller and the drop 38 of 39 against the old bands and their own alike, their electrical misses open below (`runs/aes_gcm/mended/`, `runs/link/mended/`, `runs/link_drop/mended/`) |
 | Empty-cache `make -j2` | `make -j2 release-reduced` in a clean clone ran every stage (`runs/link/release/empty_cache_j2.md`) |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Test blocks on the mended RTL | built at 686333c: the AES-GCM engine meets 39 of 39 judged rows, the link controller 38 of 39 (electrical, missed by its baseline too), the drop 38 of 39 (electrical in the release flow only); the AES-GCM engine's and the link controller's noise bands are built at 686333c, and the release tables against them give the same counts; the drop's is not (above, known issue 6) |
 | Link controller's electrical check | slew over 320 ps in both branches on the mended RTL: 2 pins at FF in the release flow (322.8 ps), 14 at SS in the baseline (332.6 ps), with the slew repair after timing repair (known issue 16) |
 | Scan wire on the reduced block | 1,812 um against the baseline's 1,713 um (+5.8%, empty-cache build at d0c1d47, `runs/link/release/empty_cache_j2.md`); the bar is judged at full size (known issue 17) |
 | AES-GCM engine, output setup at SS | missed at a functional port by 2.3, 6.4 and 5.0 ps in three runs with the tool before the mends, met by the untuned run; met on the mended RTL (+432.5 ps against +392.4 ps), whose baseline reads +406.8 ps, so the cause before the mends stays unknown (known issue 2) |
@@ -414,15 +415,20 @@ Each item is open, with its reason. Run records are in `runs/`.
    Delay cells are sized from Liberty tables and not by the timer, the pass
    inside a flow session builds its library from the fast corner alone, and
    the search weighs only the eight nearest registers of each domain.
-6. **The drop's noise band is not built on the mended RTL.** Its release
-   table at 686333c judges the functional rows against the band of the RTL
-   before the mends (commit 155966a), whose baseline had another placement.
-   The band needs three link-size branches, whose detailed routes take about
-   two hours at up to 18.8 GB each, two at a time on a 48 GB machine; one of
-   them was stopped by the out-of-memory killer when sign-offs ran beside
-   two routes. The AES-GCM engine's and the link controller's bands are
-   built at 686333c (`runs/aes_gcm/mended/band_686333c.md`,
-   `runs/link/mended/band_686333c.md`).
+6. **The noise bands of the mended RTL are wider and rest on three reruns
+   each.** Each block's band was built again at 686333c
+   (`runs/aes_gcm/mended/band_686333c.md`,
+   `runs/link/mended/band_686333c.md`,
+   `runs/link_drop/mended/band_686333c.md`). The link controller's and the
+   drop's are wider than their bands before the mends in every functional
+   row (the link controller's output setup at SS 190.2 ps against 72.6 ps,
+   the drop's register setup at SS 43.3 ps against 20.2 ps), so the limits
+   derived from them are looser. Three reruns give a coarse estimate of the
+   router's noise: in the link controller's output setup at SS one rerun
+   alone widens the spread from 104.6 ps to 190.2 ps. The
+   release flows meet the limits of the old bands too. The link
+   controller's rerun 3 misses functional register hold at FF by 3.7 ps,
+   which sets that row's limit at -4.7 ps; its cause was not traced.
 7. **Some of the tool's options are still awkward.** `shift-bench` and
    `lockup-bench` need `flow/simlib.py` beside the package unless
    `--cell-models` is given. `verify --timing` has no `--wire-rc`, so without
