@@ -319,13 +319,14 @@ Reset port      Effect                                           Ports held off
                 values. Both data crossing FIFOs are flushed,     ``cfg_ready`` and ``cfg_rvalid``
                 so beats in them are lost. A frame that the       are low
                 replay unit was copying from the transmit FIFO
-                is taken back, and frames held for replay are
-                still sent. The receive buffer stops draining,
-                and after the reset it drains again from the
-                first frame that had not passed whole into the
-                receive FIFO. When the core leaves reset, the
-                reset configuration is sent to the other
-                domains again.
+                is taken back, unless the replay state has
+                restarted since the copy began, and frames held
+                for replay are still sent. The receive buffer
+                stops draining, and after the reset it drains
+                again from the first frame that had not passed
+                whole into the receive FIFO. When the core
+                leaves reset, the reset configuration is sent to
+                the other domains again.
 ``rst_tx_n``    Transmit logic returns to its reset values and   ``tx_ready`` is low, because the
                 the lanes send idle symbols. The transmit FIFO   core side of the transmit FIFO
                 is flushed. The frame that the core port is      is held until the transmit side
@@ -552,7 +553,12 @@ cycle. New frames wait in the core-side crossing FIFO during a replay. The
 window check in step 8 uses the pointers at the start of the cycle, so a slot
 freed in step 2 is first written in the next cycle. A reload in the middle of
 a copy stops its beats going into the queue, but the copy into the replay
-buffer completes, so the frame can be replayed. The models treat a frame as
+buffer completes, so the frame can be replayed. A restart of the replay state in
+the middle of a copy also lets the copy into the replay buffer complete, so
+that the transmit FIFO gives up the frame's other beats, but the frame then
+belongs to the old count: its beats go no more into the queue, and a core
+reset that finds the copy still under way ends it without taking a frame back
+from the new count. The models treat a frame as
 one unit, so steps 6 and 8 appear there as a single write-through.
 
 Model checking

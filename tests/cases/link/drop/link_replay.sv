@@ -85,6 +85,7 @@ module link_replay #(
   logic [WW-1:0]   copy_slot_q;
   logic [BW-1:0]   copy_beat_q;
   logic [BW-1:0]   copy_last_q;
+  logic            copy_counted_q;
 
   logic [SW-1:0]   control_distance;
   logic [SW-1:0]   held;
@@ -137,8 +138,10 @@ module link_replay #(
   assign reload = pull_up || nak_reload || expire;
 
   // A core reset in the middle of a copy takes the frame back, because its
-  // remaining beats are gone and it has not been sent whole
-  assign abort = fifo_reset && copy_q;
+  // remaining beats are gone and it has not been sent whole. A copy begun
+  // before the last restart of the replay state holds no frame of the new
+  // count, so it only ends.
+  assign abort = fifo_reset && copy_q && copy_counted_q;
 
   always_ff @(posedge clk) begin
     if (reset || reload || freed || acked_d == next_q)
@@ -262,16 +265,24 @@ module link_replay #(
   end
 
   // Copy of a new frame into its slot
+  // A restart of the replay state lets a copy run on, so that the transmit
+  // FIFO still gives up the frame's other beats, but the copy then belongs to
+  // no frame of the new count: it goes neither to the framer nor back from
+  // the count.
   always_ff @(posedge clk) begin
     if (fifo_reset) begin
       copy_q          <= 1'b0;
       copy_to_queue_q <= 1'b0;
+      copy_counted_q  <= 1'b0;
     end else begin
       if (reset || reload)
         copy_to_queue_q <= 1'b0;
+      if (reset)
+        copy_counted_q <= 1'b0;
       if (start_new) begin
         copy_q          <= 1'b1;
         copy_to_queue_q <= 1'b1;
+        copy_counted_q  <= 1'b1;
         copy_slot_q     <= WW'(next_q);
         copy_beat_q     <= '0;
         copy_last_q     <= BW'(fifo_data[11:8]);
