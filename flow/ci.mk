@@ -32,8 +32,11 @@ link-ci-stitch: LINK_CORES_reduced = $(CI_CORES)
 link-ci-stitch: BRANCH_CORES_reduced = $(CI_CORES)
 link-ci-stitch: candidate-stitch-reduced
 
-# Run the RTL smoke bench
+# Run the RTL smoke bench, and at full size the test that the reduced size
+# cannot reach, on the released RTL and on the drop
 link-ci-smoke:
 	python3 $(LINK_ROOT)/tests/cases/link/tb/run.py --jobs 4
+	python3 $(LINK_ROOT)/tests/cases/link/tb/run.py --full --test reset_copy
+	python3 $(LINK_ROOT)/tests/cases/link/tb/run.py --full --drop --test reset_copy
 
 endif

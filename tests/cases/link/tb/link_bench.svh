@@ -1929,6 +1929,103 @@
       fail($sformatf("no packet delivered within %0d cycles", limit));
   endtask
 
+  // After a restart of the replay state the transmitter starts no frame and
+  // sends no control frame for 1,024 clk_tx cycles, and its first frame after
+  // that is number 0. The window opens 16 edges after the reset port falls,
+  // which covers the reset's way to the replay state and a frame already on
+  // the lanes, and closes 1,024 edges after the fall, before the hold-off can
+  // have ended.
+  localparam int RESTART_HOLD = 1024;
+
+  longint        hold_from = 0;
+  longint        hold_until = -1;
+  bit            hold_first_pending = 1'b0;
+  bit            hold_after_start = 1'b0;
+  longint        hold_edge = 0;
+  int            hold_first_checked = 0;
+
+  task automatic watch_restart_hold();
+    hold_from          = hold_edge + 16;
+    hold_until         = hold_edge + RESTART_HOLD;
+    hold_first_pending = 1'b1;
+    hold_after_start   = 1'b0;
+  endtask
+
+  always @(posedge clk_tx) begin
+    bit start;
+    bit control_start;
+    hold_edge++;
+    start         = all_symbols(tx_lane_data, tx_lane_control, SYM_STP);
+    control_start = all_symbols(tx_lane_data, tx_lane_control, SYM_SDP);
+    if (hold_edge >= hold_from && hold_edge <= hold_until && (start || control_start))
+      fail($sformatf("%s starts %0d clk_tx edges after a restart, inside the hold-off",
+                     start ? "a frame" : "a control frame", hold_edge - hold_from + 16));
+    // The beat after the first start symbol past the window is that frame's header
+    if (hold_after_start) begin
+      hold_after_start   = 1'b0;
+      hold_first_pending = 1'b0;
+      hold_first_checked++;
+      if (tx_lane_control == '0 && tx_lane_data[SEQ_W-1:0] != '0)
+        fail($sformatf("the first frame after a restart carries number %0d",
+                       tx_lane_data[SEQ_W-1:0]));
+    end else if (hold_first_pending && hold_edge > hold_until && start) begin
+      hold_after_start = 1'b1;
+    end
+  end
+
+  // A receive reset pulse while the replay unit copies a new frame from the
+  // transmit FIFO, then a core reset pulse 24 to 41 ns after the receive
+  // pulse falls, which can reach the transmit FIFO once the replay state has
+  // left its reset and while that copy still runs. The receive pulse falls
+  // in the cycle after a copy of a frame of the full length starts, which
+  // the probes find, so the test runs only where they are in (run.py).
+  task automatic copy_restart_round();
+    realtime rx_width;
+    realtime core_width;
+    realtime gap;
+    int cycles;
+    cycles = 0;
+`ifdef LINK_BENCH_PROBES
+    do begin
+      @(posedge clk_tx);
+      #0.01;
+      cycles++;
+    end while (!(dut.u_tx.u_replay.copy_q && dut.u_tx.u_replay.copy_beat_q == '0
+                 && dut.u_tx.u_replay.copy_last_q == MAX_BEATS - 1) && cycles < 20000);
+`else
+    fail("reset_copy needs the bench's probes (LINK_BENCH_PROBES)");
+    cycles = 20000;
+`endif
+    if (cycles >= 20000)
+      fail("no new frame started in 20,000 clk_tx cycles");
+    #(random_below(1000) * tx_period / 4000.0);
+    rx_width = (300 + random_below(4701)) / 1000.0;
+    gap      = (24000 + random_below(17001)) / 1000.0;
+    core_width = (1000 + random_below(2601)) / 1000.0;
+    $display("%t: %0.3f ns pulse of rst_rx_n in a copy, then %0.3f ns of rst_core_n %0.3f ns after it fell",
+             $realtime, rx_width, core_width, gap);
+    // Both pulses flush the receive FIFO, and the core one restarts the
+    // drain, so beats at the receive port from the first fall until four
+    // clk_core edges after the last rise are dropped from the check
+    mark_all_optional();
+    restart_falls.push_back($realtime);
+    rx_drop_excuses.push_back($realtime);
+    watch_restart_hold();
+    rx_port_in_reset = 1'b1;
+    rst_rx_n = 1'b0;
+    #(rx_width);
+    rst_rx_n = 1'b1;
+    #(gap - rx_width);
+    mark_all_optional();
+    flush_falls.push_back($realtime);
+    rx_drop_excuses.push_back($realtime);
+    rst_core_n = 1'b0;
+    #(core_width);
+    rst_core_n = 1'b1;
+    wait_core(4);
+    rx_port_in_reset = 1'b0;
+  endtask
+
   // Offer one beat on the core transmit port and return at the edge that
   // takes it
   // The beat is driven and tx_ready sampled at the falling edge, where both
@@ -2384,6 +2481,58 @@
       if (packets_received + packets_partial != 1)
         fail($sformatf("%0d packets delivered whole and %0d in part, expected 1",
                        packets_received, packets_partial));
+    end else if ($test$plusargs("test=reset_copy")) begin
+      // A receive reset during the copy of a new frame, then a core reset
+      // while that copy is still held or running, at the design's periods,
+      // with packets of 1 to MAX_BEATS beats streaming and the receive port
+      // always ready. Each round checks the restart hold-off and the first
+      // frame number after it on the lanes, and the core port must get every
+      // packet once, in order, apart from those that the resets may lose.
+      // Packets are of one frame, because a core reset drops the rest of a
+      // longer packet, whose frames already sent then never end at the
+      // receive port, which its checker cannot tell from a fault. The lane
+      // content check stays off: a core pulse shorter than a cycle can cut a
+      // packet where the driver does not see it, and that check matches a
+      // frame to the whole packet.
+      core_period = 1.7;
+      tx_period   = 2.8;
+      rx_period   = 2.7;
+      monitor_injecting      = 1'b1;
+      monitor_sequence_check = 1'b0;
+      rx_hold_check          = 1'b1;
+      stall_percent          = 0;
+`ifdef LINK_BENCH_PROBES
+      pointer_check = 1'b1;
+`endif
+      start_traffic(1000000, MAX_BEATS);
+      wait_core(300);
+      for (int round = 0; round < 40; round++) begin
+        copy_restart_round();
+        // Packets taken before the reset asserts may be flushed
+        repeat (64) begin
+          @(posedge clk_core);
+          mark_all_optional();
+        end
+        while (hold_edge <= hold_until)
+          @(posedge clk_tx);
+        wait_delivery(20000);
+        wait_tx(200 + random_below(200));
+        if (hold_first_pending)
+          fail("no frame started after the hold-off");
+      end
+      $display("%t: %0d first frames after a restart checked", $realtime, hold_first_checked);
+`ifdef LINK_BENCH_PROBES
+      // The rounds must reach the case: a transmit FIFO reset while a copy
+      // begun before the last restart of the replay state is under way
+      $display("%t: %0d transmit FIFO resets found a copy from before a restart", $realtime,
+               stale_copy_resets);
+      if (stale_copy_resets < 5)
+        fail($sformatf("only %0d of 40 rounds reached a copy from before the restart",
+                       stale_copy_resets));
+`endif
+      stall_percent   = 20;
+      packets_to_send = 30;
+      drain(100000);
     end else begin
       fail("unknown test");
     end

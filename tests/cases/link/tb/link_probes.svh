@@ -39,3 +39,32 @@
                        drain_group_edge, drain_group(), $realtime - rx_edge_time));
     end
   end
+
+  // Replay pointers in window order, A <= N <= F and F - A <= W, once the
+  // replay state is out of reset; and transmit FIFO resets that find a copy
+  // begun before the last restart of the replay state still under way
+  // Each time the pointers leave that order counts as one error.
+  bit pointer_check = 1'b0;
+  bit pointers_bad = 1'b0;
+  bit copy_stale = 1'b0;
+  int stale_copy_resets = 0;
+
+  always @(posedge clk_tx) begin
+    logic [SEQ_W-1:0] held;
+    logic [SEQ_W-1:0] sent;
+    bit bad;
+    held = dut.u_tx.u_replay.next_q - dut.u_tx.u_replay.acked_q;
+    sent = dut.u_tx.u_replay.send_q - dut.u_tx.u_replay.acked_q;
+    bad  = pointer_check && !dut.u_tx.u_replay.reset && (sent > held || int'(held) > WINDOW);
+    if (bad && !pointers_bad)
+      fail($sformatf("replay pointers out of order: acked %0d, send %0d, next %0d",
+                     dut.u_tx.u_replay.acked_q, dut.u_tx.u_replay.send_q, dut.u_tx.u_replay.next_q));
+    pointers_bad = bad;
+    if (dut.u_tx.u_replay.fifo_reset && dut.u_tx.u_replay.copy_q && copy_stale
+        && !dut.u_tx.u_replay.reset)
+      stale_copy_resets++;
+    if (dut.u_tx.u_replay.fifo_reset || dut.u_tx.u_replay.start_new)
+      copy_stale = 1'b0;
+    else if (dut.u_tx.u_replay.reset && dut.u_tx.u_replay.copy_q)
+      copy_stale = 1'b1;
+  end

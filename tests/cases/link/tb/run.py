@@ -39,7 +39,15 @@ TESTS = [
     ("reset_edges", 1),
     ("reset_packet", 1),
     ("reset_double", 1),
+    ("reset_copy", 1),
 ]
+
+# Tests that run at full size only, with the reason
+FULL_ONLY = {
+    "reset_copy": "no round of a 40-round run at the reduced size reached its case: a frame "
+                  "there has at most two beats, and its copy ended before the receive reset "
+                  "reached the replay state",
+}
 
 # Unit bench of the crossing reset with a crossing FIFO behind it
 UNIT_TOP = "link_crossing_reset_tb"
@@ -216,6 +224,10 @@ def main():
     if args.seed is not None:
         tests = sorted({(name, args.seed) for name, _ in tests})
         unit_tests = sorted({(name, args.seed) for name, _ in unit_tests})
+    not_run = []
+    if not args.full:
+        not_run = [(name, seed) for name, seed in tests if name in FULL_ONLY]
+        tests = [(name, seed) for name, seed in tests if name not in FULL_ONLY]
 
     if args.mutants:
         caught = 0
@@ -294,7 +306,16 @@ def main():
     failed = [f"{test} seed {seed}" for test, seed, passed in results if not passed]
     for item in failed:
         print(f"failed: {item}")
-    print(f"{len(results) - len(failed)} passed, {len(failed)} failed")
+    for name, seed in not_run:
+        print(f"not run at the reduced size: {name} seed {seed}, because {FULL_ONLY[name]} "
+              "(run it with --full)")
+    summary = f"{len(results) - len(failed)} passed, {len(failed)} failed"
+    if not_run:
+        summary += f", {len(not_run)} not run at this size"
+    print(summary)
+    if args.test and not results:
+        print("no test was run")
+        return 1
     return 0 if not failed else 1
 
 

@@ -19,7 +19,7 @@ You run the bench on the reduced size with
 
     python3 tests/cases/link/tb/run.py
 
-It compiles `tb/link_tb_sized.sv` with Icarus (`iverilog -g2012`, the reduced parameters given with `-P`), runs the tests on up to four cores, prints each result as it arrives and ends with a line such as `33 passed, 0 failed`: the 24 tests below, the crossing-reset unit bench for seeds 1 to 8, and the window limit. Its exit status is non-zero on any failure. `--full` compiles `tb/link_tb.sv` instead, the top that sign-off builds: it instantiates the block with its own default parameters and runs the clocks at the design's periods (1.7, 2.8 and 2.7 ns). `--test NAME` runs one test and `--seed N` reruns them all with another seed. Logs go to `build/link_tb/`. The stimulus, monitors and reference model of both tops are in `tb/link_bench.svh`. The bench has its own SRAM model (`tb/fakeram7_256x32.v`), because the platform's model ORs new data into the old word.
+It compiles `tb/link_tb_sized.sv` with Icarus (`iverilog -g2012`, the reduced parameters given with `-P`), runs the tests on up to four cores, prints each result as it arrives and ends with a line such as `33 passed, 0 failed, 1 not run at this size`: the 25 tests below, the crossing-reset unit bench for seeds 1 to 8, and the window limit. `reset_copy` runs at full size only, and the reduced run names it as not run, with its reason. Its exit status is non-zero on any failure, and when `--test` runs nothing. `--full` compiles `tb/link_tb.sv` instead, the top that sign-off builds: it instantiates the block with its own default parameters and runs the clocks at the design's periods (1.7, 2.8 and 2.7 ns). `--test NAME` runs one test and `--seed N` reruns them all with another seed. Logs go to `build/link_tb/`. The stimulus, monitors and reference model of both tops are in `tb/link_bench.svh`. The bench has its own SRAM model (`tb/fakeram7_256x32.v`), because the platform's model ORs new data into the old word.
 
 The three clocks run at unrelated periods that drift by a few percent. The transmit lanes are looped back to the receive lanes through a channel model that can skew lanes, corrupt beats, drop frames and hold or delay control frames. The bench checks at the core port that every packet arrives once, in order and unchanged, apart from those that a reset may lose. A lane monitor checks the frame format and every CRC against its own table-driven reference, and checks that a replayed frame equals the original. It also checks that a replay starts at a number that some ACK or NAK carried, and that no frame behind an ACK is sent once the transmitter has taken that ACK.
 
@@ -37,6 +37,7 @@ The three clocks run at unrelated periods that drift by a few percent. The trans
 | `reset_edges` | each reset port falling between clock edges, with the core ports and the replay and drain state checked for changes between edges |
 | `reset_packet` | a transmit reset after two beats of a 32-beat packet, whose later beats carry another channel |
 | `reset_double` | 40 pairs of short `rst_core_n` pulses in mid-traffic, the second 6 to 24 ns after the first ends, at the design's periods, every beat taken more than three `clk_core` edges after the latest fall delivered |
+| `reset_copy` | full size only: 40 rounds at the design's periods, each a `rst_rx_n` pulse of 0.3 to 5 ns in the cycle after the replay unit starts copying a new frame of eight beats from the transmit FIFO, then a `rst_core_n` pulse of 1 to 3.6 ns 24 to 41 ns after the first fell, with packets of one frame streaming and the receive port always ready. No frame or control frame may start on the lanes from 16 to 1,024 `clk_tx` edges after the receive pulse, the first frame after that must carry number 0, the replay pointers must stay in window order (`A <= N <= F`, `F - A <= W`) and the core port must get no packet twice. The test fails unless at least 5 rounds reach a transmit FIFO reset while a copy begun before the restart is under way. It needs the probes, so sign-off's bench does not list it |
 | `crossing_reset` | unit bench of `link_crossing_reset` in front of a crossing FIFO (`tb/link_crossing_reset_tb.sv`), seeds 1 to 8, 12 rounds of 30 port pulses or pulse pairs at clock ratios from 1:8 to 8:1, the first round at 2.8 ns read and 1.7 ns write, no entry lost that was committed more than three write edges after the latest fall |
 | window limit | a window above half the sequence space must not elaborate |
 
@@ -55,7 +56,9 @@ The flow's synthesis (`do-yosys` of the block's ORFS configuration with `flow/sy
 | full | 46,233 | 12 | 10,977 | 144 | 16 | 100 |
 | reduced | 5,159 | 2 | 1,133 | 18 | 16 | 23 |
 
-At commit `9920835` in Icarus, seed 1, two runs at a time, the bench passed 33 of 33 at the reduced size (61 s) and at full size (3 min 32 s), and 33 of 33 on the netlist drop at both sizes (`--drop` 65 s, `--drop --full` 3 min 22 s). At full size `reset_double` took 82 s, and 84 s on the drop. The crossing-reset unit bench alone also passed seeds 1 to 300. The runner allows 300 s a run. At commit `99e51b1` the seven tests outside sign-off's list also passed at full size in sign-off's Verilator build (seed 1), and `reset_double` has not been run in that build. Other seeds of the smoke tests were not run on this RTL.
+On the RTL of commit `1950b51`, in Icarus with seed 1 and three runs at a time, the bench passed 33 of 33 at the reduced size with `reset_copy` not run, and 34 of 34 at full size, and the same on the netlist drop at both sizes. `reset_copy` also passed seeds 2 to 6 at full size on both versions, with 28 to 35 of its 40 rounds reaching a copy from before the restart. On the RTL before `1950b51` it fails at full size on both versions (seed 1, 302 errors): frames start 535 `clk_tx` edges after the receive pulse, inside the hold-off, the replay pointers stand at acked 0, send 255 and next 255, and the core port gets old packets a second time.
+
+On earlier RTL, at commit `9920835` in Icarus, seed 1, two runs at a time, the bench passed 33 of 33 at the reduced size (61 s) and at full size (3 min 32 s), and 33 of 33 on the netlist drop at both sizes (`--drop` 65 s, `--drop --full` 3 min 22 s). At full size `reset_double` took 82 s, and 84 s on the drop. The crossing-reset unit bench alone also passed seeds 1 to 300. The runner allows 300 s a run. At commit `99e51b1` the seven tests outside sign-off's list also passed at full size in sign-off's Verilator build (seed 1), and `reset_double` has not been run in that build. Other seeds of the other smoke tests were not run on the current RTL.
 
 ## Known limits
 
