@@ -132,6 +132,13 @@ built at 686333c, with the same counts (known issue 6).
 The tables further down, under each block's name, are of the RTL before the
 mends.
 
+The link controller's RTL changed once more at commit 1950b51, in both
+versions of `link_replay.sv`: a copy begun before a restart of the replay
+state no longer takes a frame back from the new count
+(`doc/link_controller.rst`; the smoke bench's `reset_copy` failed on the RTL
+before it). The link controller's and the drop's rows below are of the RTL
+before that change, and their layout on it is open (below).
+
 | Block | State at 686333c | Record |
 |---|---|---|
 | AES-GCM engine | start (4,648 registers, 33,822 instances), baseline and release flow routed and signed off: 39 of 39 judged rows met. Shift hold at FF +3.7 ps at sign-off and +3.6 ps over every scan hop, scan wire 6,760 um against 7,974 um (-15.2%), register setup at SS -74.7 ps (baseline -66.6 ps, limit -94.8 ps; known issue 27), output setup at SS +431.9 ps, register hold at FF +7.4 ps, output hold at FF +45.1 ps, cell area -0.4%, crossings, clocks and electrical pass. Against its own band of three reruns built at 686333c 39 of 39 judged rows are met too (register setup at SS limit -76.7 ps, output hold at FF +45.1 ps against +44.7 ps) | `runs/aes_gcm/mended/` |
@@ -268,8 +275,8 @@ release run at 3bbd7fb (`runs/link_drop/release/table_3bbd7fb.md`).
 | Cause of the reorder pass's scan wire found and fixed | `runs/link/reorder/scan_wire_cause.md`: the pass's own delay cells cost 3.4 um of detour per hop against 1.1 um for the flow's hold buffers; `--flow-hold-repair` leaves hops within one clock to the flow |
 | Stage keys by content | `make stage-keys` prints the same keys in two checkouts at different paths (`tests/unit/test_stage_keys.py`) |
 | User guide followed as a new user would | 38 commands on the reduced block from a clean checkout, 37 as the guide says, 1 stopped by the machine's memory guard (`runs/guide/README.md`, commit 038ff01) |
-| RTL smoke bench at the design's clock periods | link controller `run.py --full` 33 of 33 and `--full --drop` 33 of 33 (commit 99743e1), AES-GCM engine `run.py --full` 13 of 13 at 1,460 and 2,920 ps (commit fb13377), in Icarus (`tests/cases/link/README.md`, `doc/aes_gcm.rst`); sign-off's design and bench checks pass on both blocks at c14e4a7 |
-| RTL faults of both test blocks mended | reset synchronizers that catch any pulse and assert on their own clock, a crossing reset in which the reading side leads, one configuration broadcast at a time, a restart hold-off against stale frames and ACKs, the packet's channel kept across a transmit reset, the COM interval compared with `>=`, the transmit channel enable taken once a frame, and a committed copy of the AES key (`doc/link_controller.rst`, `doc/aes_gcm.rst`). Each fault has a bench test that failed on the RTL before its mend and passes after it, and each block has a unit bench of its crossing reset that fails on two independent synchronizers |
+| RTL smoke bench at the design's clock periods | link controller `run.py --full` 34 of 34 and `--full --drop` 34 of 34 on the RTL of 1950b51 (commit 608e5ed), with `reset_copy`, which failed at full size on the RTL before 1950b51 in both versions, AES-GCM engine `run.py --full` 13 of 13 at 1,460 and 2,920 ps (commit fb13377), in Icarus (`tests/cases/link/README.md`, `doc/aes_gcm.rst`); sign-off's design and bench checks pass on both blocks at c14e4a7 |
+| RTL faults of both test blocks mended | reset synchronizers that catch any pulse and assert on their own clock, a crossing reset in which the reading side leads, one configuration broadcast at a time, a restart hold-off against stale frames and ACKs, the packet's channel kept across a transmit reset, the COM interval compared with `>=`, the transmit channel enable taken once a frame, a copy begun before a restart of the replay state never taken back from the new count, and a committed copy of the AES key (`doc/link_controller.rst`, `doc/aes_gcm.rst`). Each fault has a bench test that failed on the RTL before its mend and passes after it, and each block has a unit bench of its crossing reset that fails on two independent synchronizers |
 | Scan library, chain rules, islands, synchronizers, segment, transaction, replay | the unit tests named in `doc/design_review.rst` |
 | Replay protocol model-checked before its RTL | `make model`, four runs, six broken variants caught (`doc/link_controller.rst`) |
 | AES-GCM engine frozen before the tool ran | start, baseline and a noise band of three reruns, routed and signed off (`runs/aes_gcm/start/`, `runs/aes_gcm/noise/`), then the released tool untuned (`runs/aes_gcm/untuned/`) |
@@ -279,7 +286,7 @@ release run at 3bbd7fb (`runs/link_drop/release/table_3bbd7fb.md`).
 | Left-hop check agrees with the flow | cause found (a fresh OpenROAD timed clock trunks with the platform's wire RC, not the flow's M5), the check and the pass now use the flow's (`runs/link/reorder/check_left.md`); 0 of 450 open on the AES-GCM engine at full size |
 | Scan-out buffer specified, tested and shown at full size | 22 tests written from the specification by another author before the code (`tests/unit/test_scan_out_buffer.py`), 17 of which failed before it; on the drop the SRAM write-data path that missed hold by 17.6 ps met it at +4.0 ps with the buffer (`runs/link_drop/release/README.md`) |
 | Cause of the drop's clock slew found | two SRAM clock pins that the flow's hook hangs on one register leaf (`runs/link_drop/baseline/clock_slew.md`); with one SRAM a leaf (8b95de8) the drop's clocks check passes in both branches at 686333c (`runs/link_drop/mended/README.md`) |
-| Test blocks on the mended RTL built, banded and judged | every block built from nothing at 686333c, each with its own noise band of three reruns; the AES-GCM engine meets 39 of 39 judged rows, the link controller and the drop 38 of 39 against the old bands and their own alike, their electrical misses open below (`runs/aes_gcm/mended/`, `runs/link/mended/`, `runs/link_drop/mended/`) |
+| Test blocks on the mended RTL built, banded and judged | every block built from nothing at 686333c (the link controller and the drop on their RTL before 1950b51), each with its own noise band of three reruns; the AES-GCM engine meets 39 of 39 judged rows, the link controller and the drop 38 of 39 against the old bands and their own alike, their electrical misses open below (`runs/aes_gcm/mended/`, `runs/link/mended/`, `runs/link_drop/mended/`) |
 | Empty-cache `make -j2` | `make -j2 release-reduced` in a clean clone ran every stage (`runs/link/release/empty_cache_j2.md`) |
 
 ### Open
@@ -290,6 +297,7 @@ release run at 3bbd7fb (`runs/link_drop/release/table_3bbd7fb.md`).
 | Scan wire on the reduced block | 1,812 um against the baseline's 1,713 um (+5.8%, empty-cache build at d0c1d47, `runs/link/release/empty_cache_j2.md`); the bar is judged at full size (known issue 17) |
 | AES-GCM engine, output setup at SS | missed at a functional port by 2.3, 6.4 and 5.0 ps in three runs with the tool before the mends, met by the untuned run; met on the mended RTL (+432.5 ps against +392.4 ps), whose baseline reads +406.8 ps, so the cause before the mends stays unknown (known issue 2) |
 | Netlist drop | on the mended RTL at 686333c the clock slew passes in both branches with one SRAM a clock leaf, and the release flow misses the electrical check at one net of 88 loads driven by a placement buffer, which its baseline passes (known issue 1) |
+| Link controller and drop on the RTL of 1950b51 | start database, baseline, noise band of three reruns and release flow of both blocks to be built, signed off and tabulated again; the runs at 686333c are of the RTL before the change |
 | `make -j2` from an empty cache | shown at the reduced size in a clean clone (`runs/link/release/empty_cache_j2.md`, 924 s, every stage ran); not rerun at full size |
 
 ## Known issues
@@ -592,7 +600,12 @@ Each item is open, with its reason. Run records are in `runs/`.
     in Icarus through `run.py`. Sign-off's `reset_edges` checks the ports
     alone, because its bench may not reach
     inside the design; `run.py` also checks the replay state and the drain
-    (`tests/cases/link/tb/link_probes.svh`). The AES-GCM engine's bench passes
+    (`tests/cases/link/tb/link_probes.svh`). `reset_copy` finds the start of
+    a copy through those probes, so sign-off's list does not hold it. It
+    runs at full size only: in a run of 40 rounds at the reduced size no
+    round reached its case, because a frame there has at most two beats and
+    its copy ended before the receive reset reached the replay state. CI
+    runs it at full size on both versions. The AES-GCM engine's bench passes
     sign-off's design and bench checks (commit c14e4a7) once `run.py --full`
     has written the vectors that it reads, so on a clean checkout that check
     fails until the runner has run. The release bars do not include these
@@ -630,7 +643,14 @@ Each item is open, with its reason. Run records are in `runs/`.
     hand-over reset reaches it, and longer if `key_rst_n` is held past the
     hand-over's release; it is never offered. The link bench's clock drift
     can make `clk_rx` briefly slower than `clk_tx` at 2.7 and 2.8 ns, against
-    the specification's rule.
+    the specification's rule. A copy that a restart of the replay state
+    interrupts still runs to its end and writes the rest of its frame into
+    the slot it began in; that this never harms the new count is reasoned
+    (no new frame starts while a copy runs, and a slot is written whole
+    before it is sent), and `reset_copy` checks it only in the rounds it
+    runs. `reset_copy` offers packets of one frame only, not of up to three
+    frames: a core reset drops the rest of a longer packet, and the bench's
+    receive check cannot tell a packet whose frames never end from a fault.
 27. **The AES-GCM engine's own clock is not met at SS on the mended RTL.** In
     the run at 686333c the baseline reads -66.6 ps of register setup at SS
     and the release flow -74.7 ps, both on the path from the input port
