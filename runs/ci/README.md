@@ -30,6 +30,24 @@ HOME=$(mktemp -d) CI=true CI_CORES=6 bash .ci/run
 the planted faults. Give `CI_CORES=6` on a machine that full-size runs share.
 Runs 1 to 8 ran the parts one after another with six cores for the flow.
 
+## Run 29 (commit 3dc9db7)
+
+`CI_CORES=4` at nice 10 in a clean clone with an empty home folder, beside
+two full-size detailed routes of the link controller and the drop (load
+average 17.6 to 21.2). The reduced block's detailed route was held by a
+run-time memory guard outside the repository for about seven minutes
+before the guard was changed to leave reduced-size routes alone. The RTL
+smoke bench ran 33 of 33 at the reduced size with `reset_copy` not run
+there, and `reset_copy` at full size on the released RTL (101.5 s) and on
+the drop (107.2 s), both passing.
+
+| Part | Time | Result |
+|---|---|---|
+| unit and developer tests | 1,851 s | passed |
+| `make link-ci` | 3,928 s | passed |
+| planted faults | 2,378 s | passed |
+| `make test` | 3,930 s | passed |
+
 ## Run 28 (commit c14e4a7)
 
 `CI_CORES=8` beside full-size runs of the test blocks (load average 10 at
