@@ -63,7 +63,9 @@ Read from the routed database with OpenROAD: the worst pins are on net
 6 buffer inputs within a box of 25.1 um half-perimeter. That buffer is the
 last of a chain of BUFx24 named `load_slew*` on the scan-enable tree
 (`load_slew4832` drives 35 scan-enable pins and `load_slew4831`,
-`load_slew4833` 49 and `load_slew4832`), named as the repair of `repair_design` names its buffers; which of the flow's repairs built it was not read.
+`load_slew4833` 49 and `load_slew4832`). `load_slew` is the name that
+`repair_design` gives the buffers of its load splitting; which of the
+flow's calls of it inserted these was not read.
 The slew repair after timing repair (`flow/slew_repair.tcl`, 20% margin on
 the global-route estimate) found 14 violations in this branch and inserted
 15 buffers in 13 nets. Why the routed slew on `net4815` is 12 to 20% over the
