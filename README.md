@@ -136,14 +136,21 @@ The link controller's RTL changed once more at commit 1950b51, in both
 versions of `link_replay.sv`: a copy begun before a restart of the replay
 state no longer takes a frame back from the new count
 (`doc/link_controller.rst`; the smoke bench's `reset_copy` failed on the RTL
-before it). The link controller's and the drop's rows below are of the RTL
-before that change, and their layout on it is open (below).
+before it). The link controller's and the drop's rows in the first table
+below are of the RTL before that change. Both blocks were built again from
+synthesis at 1950b51 (second table), judged so far against the noise bands
+of the RTL before the mends; their own bands on this RTL are open.
 
 | Block | State at 686333c | Record |
 |---|---|---|
 | AES-GCM engine | start (4,648 registers, 33,822 instances), baseline and release flow routed and signed off: 39 of 39 judged rows met. Shift hold at FF +3.7 ps at sign-off and +3.6 ps over every scan hop, scan wire 6,760 um against 7,974 um (-15.2%), register setup at SS -74.7 ps (baseline -66.6 ps, limit -94.8 ps; known issue 27), output setup at SS +431.9 ps, register hold at FF +7.4 ps, output hold at FF +45.1 ps, cell area -0.4%, crossings, clocks and electrical pass. Against its own band of three reruns built at 686333c 39 of 39 judged rows are met too (register setup at SS limit -76.7 ps, output hold at FF +45.1 ps against +44.7 ps) | `runs/aes_gcm/mended/` |
 | Link controller | start (10,981 flip-flops, 50,203 instances), baseline and release flow routed and signed off: 38 of 39 judged rows met. Shift hold at FF +2.0 ps at sign-off (baseline -20.8 ps) and +2.8 ps over every scan hop, scan wire 19,484 um against 21,637 um (-10.0%), register setup at SS -13.9 ps (limit -33.2 ps), output setup at SS -59.0 ps, register hold at FF +2.8 ps (limit +0.5 ps), output hold at FF +48.8 ps, cell area -2.1%, 0 router violations. Missed: electrical, 2 pins at FF up to 322.8 ps against 320 ps, where the baseline fails at 14 pins at SS (known issue 16). Against its own band of three reruns built at 686333c the same 38 of 39 are met (register setup at SS limit -42.6 ps, register hold at FF -4.7 ps, output hold at FF +43.5 ps) | `runs/link/mended/` |
 | Netlist drop | start (11,120 flip-flops, 50,058 instances), baseline and release flow (`stitch --previous` on the link controller's reorder tree stage) routed and signed off: 38 of 39 judged rows met. Shift hold at FF +4.6 ps at sign-off (baseline -9.6 ps) and over every scan hop, scan wire 19,494 um against 22,020 um (-11.5%), register setup at SS +26.1 ps, output setup at SS -146.1 ps (limit -198.8 ps), register hold at FF +4.6 ps (limit +1.7 ps), output hold at FF +44.3 ps, cell area -1.9%, clock slew now passes in both branches (known issue 1). Missed: electrical in the release flow, 11 pins at SS up to 336.1 ps on one placement buffer's net, where the baseline passes (known issue 1). Against its own band of three reruns built at 686333c the same 38 of 39 are met (register setup at SS limit -63.7 ps, register hold at FF -0.8 ps, output hold at FF +42.4 ps) | `runs/link_drop/mended/` |
+
+| Block | State at 1950b51 | Record |
+|---|---|---|
+| Link controller | start (10,982 flip-flops), baseline and release flow routed and signed off: 38 of 39 judged rows met against the band before the mends. Shift hold at FF +3.2 ps at sign-off (baseline -11.0 ps) and over every scan hop, scan wire 19,764 um against 21,285 um (-7.1%), register setup at SS +23.3 ps, output setup at SS +18.6 ps, register hold at FF +3.2 ps, cell area -1.6%, 0 router violations, electrical passes in both branches. Missed: output hold at FF, +45.2 ps against a limit of +46.9 ps (baseline +47.7 ps less that band's spread of 0.8 ps), about 2 ps of it in an earlier `clk_tx` arrival at the lane registers. Its own band of three reruns is not built yet | `runs/link/copy_mend/` |
+| Netlist drop | start (11,121 flip-flops), baseline and release flow (`stitch --previous` on the link controller's reorder tree stage of 1950b51) routed and signed off: 38 of 39 judged rows met against the drop's band before the mends. Shift hold at FF +4.2 ps at sign-off (baseline -5.4 ps), +5.2 ps over every scan hop, scan wire 19,513 um against 21,595 um (-9.6%), register setup at SS +17.9 ps, output setup at SS -40.6 ps, register hold at FF +4.2 ps (limit +3.9 ps), output hold at FF +44.2 ps, cell area -1.7%, clocks pass in both branches. Missed: electrical in the release flow, 24 pins at SS and 33 at FF up to 384.5 ps on one scan-enable net of 90 loads behind a chain of BUFx24, where the baseline passes (known issue 1). Its own band is not built yet | `runs/link_drop/copy_mend/` |
 
 ### Link controller: bars of the release flow at full size
 
@@ -293,11 +300,11 @@ release run at 3bbd7fb (`runs/link_drop/release/table_3bbd7fb.md`).
 
 | Item | State |
 |---|---|
-| Link controller's electrical check | slew over 320 ps in both branches on the mended RTL: 2 pins at FF in the release flow (322.8 ps), 14 at SS in the baseline (332.6 ps), with the slew repair after timing repair (known issue 16) |
+| Link controller's electrical check | slew over 320 ps in both branches at 686333c: 2 pins at FF in the release flow (322.8 ps), 14 at SS in the baseline (332.6 ps), with the slew repair after timing repair; both branches pass at 1950b51, on a new placement, so the cause stays open (known issue 16) |
 | Scan wire on the reduced block | 1,812 um against the baseline's 1,713 um (+5.8%, empty-cache build at d0c1d47, `runs/link/release/empty_cache_j2.md`); the bar is judged at full size (known issue 17) |
 | AES-GCM engine, output setup at SS | missed at a functional port by 2.3, 6.4 and 5.0 ps in three runs with the tool before the mends, met by the untuned run; met on the mended RTL (+432.5 ps against +392.4 ps), whose baseline reads +406.8 ps, so the cause before the mends stays unknown (known issue 2) |
-| Netlist drop | on the mended RTL at 686333c the clock slew passes in both branches with one SRAM a clock leaf, and the release flow misses the electrical check at one net of 88 loads driven by a placement buffer, which its baseline passes (known issue 1) |
-| Link controller and drop on the RTL of 1950b51 | start database, baseline, noise band of three reruns and release flow of both blocks to be built, signed off and tabulated again; the runs at 686333c are of the RTL before the change |
+| Netlist drop | on the mended RTL at 686333c and at 1950b51 the clock slew passes in both branches with one SRAM a clock leaf, and the release flow misses the electrical check, at 686333c at one net of 88 loads driven by a placement buffer and at 1950b51 at a scan-enable net of 90 loads behind a chain of BUFx24, which its baseline passes both times (known issue 1) |
+| Link controller and drop on the RTL of 1950b51 | start, baseline and release flow of both blocks built, signed off and tabulated at 1950b51 against the bands of the RTL before the mends (38 of 39 each: the link controller misses output hold at FF by 1.7 ps, the drop the electrical check); the noise band of three reruns on this RTL is not built for either block (the link controller's reruns were at detailed routing when this was written), so neither table is judged against its own band yet |
 | `make -j2` from an empty cache | shown at the reduced size in a clean clone (`runs/link/release/empty_cache_j2.md`, 924 s, every stage ran); not rerun at full size |
 
 ## Known issues
@@ -356,6 +363,14 @@ Each item is open, with its reason. Run records are in `runs/`.
      88 loads that placement's repair buffered with a BUFx10
      (`place3983`); the slew repair after timing repair left it. The
      baseline passes. Its cause was not traced.
+   - In the rebuild at 1950b51 (`runs/link_drop/copy_mend/README.md`) the
+     release flow fails the electrical check again, on another net: 24 pins
+     at SS and 33 at FF, up to 384.5 ps at FF, on a scan-enable net of 84
+     scan-enable pins and 6 buffer inputs driven by the last of a chain of
+     BUFx24 (`load_slew4831`). The slew repair after timing repair inserted
+     15 buffers in 13 nets of that branch. The baseline passes. Why the routed
+     slew is 12 to 20% over the limit where the estimate passed was not
+     traced.
    - The drop's sign-off has limits of its own (`signoff/drop.toml`),
      because the released limits list the lock status as an unsynchronized
      crossing, which the drop synchronizes.
@@ -509,7 +524,9 @@ Each item is open, with its reason. Run records are in `runs/`.
     still fail: the release flow at 2 pins at FF (`clone6994/A` 322.8 ps,
     `clone6982/A` 320.2 ps), the baseline at 14 pins at SS (332.6 ps). The
     clones' inputs are over again, so the repair's 20% margin does not cover
-    this block's last clones; the cause was not traced further.
+    this block's last clones; the cause was not traced further. The rebuild
+    at 1950b51 passes the check in both branches
+    (`runs/link/copy_mend/README.md`), which shows nothing about the cause.
 17. **The reduced block misses the scan-wire bar.** At commit ffde142 the
     stitch ordered the chains about 10% longer than the stock insertion
     there, because of its clock-net weight (1,791.5 against 1,782.3 um
