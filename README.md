@@ -77,7 +77,9 @@ run at most two branches at once on a 48 GB machine (`make -j2`, with
 such routes: at 686333c the kernel's out-of-memory killer stopped a
 link-size detailed route twice on such a machine, once when the AES-GCM
 engine's sign-offs ran beside two routes and once when the link
-controller's band sign-offs did.
+controller's band sign-offs did, and at 1950b51 it stopped a noise rerun's
+route when the drop's two sign-offs began beside two routes (known issue
+28).
 
 ## Release 1.0
 
@@ -678,3 +680,13 @@ Each item is open, with its reason. Run records are in `runs/`.
     its placement's, not the scan insertion's. The run at 3975e53, before the V2 mend, read
     +13.3 ps on its baseline. Whether the mend or the new placement moved the
     path was not traced, and the test block was not changed for it.
+28. **A stage that fails under `make -k` runs its later ORFS steps on old
+    files.** The make flags reach the ORFS make of a branch stage, so when
+    the detailed route of the link controller's noise rerun 2 was killed at
+    1950b51, ORFS went on to fill cells in the `5_2_route.odb` left in the
+    folder by the run at 686333c, and copied that to `5_route.odb`. The fill
+    step stopped at a pin that the new SDC names and the old database lacks,
+    the stage returned an error and wrote no stamp, so nothing was judged on
+    it; but a stage whose later steps happened to pass on old files would
+    still fail as a whole only through the failed step's status. The
+    stage's files are replaced when it runs again.
