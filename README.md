@@ -687,6 +687,7 @@ Each item is open, with its reason. Run records are in `runs/`.
     folder by the run at 686333c, and copied that to `5_route.odb`. The fill
     step stopped at a pin that the new SDC names and the old database lacks,
     the stage returned an error and wrote no stamp, so nothing was judged on
-    it; but a stage whose later steps happened to pass on old files would
-    still fail as a whole only through the failed step's status. The
-    stage's files are replaced when it runs again.
+    it. The ORFS make returns the failed step's status, so such a stage
+    fails even where its later steps pass on old files; until it runs again
+    its folder holds files of two keys, which nothing but the stamps tells
+    apart.
