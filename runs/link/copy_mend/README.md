@@ -77,3 +77,22 @@ the register's output path, which was not compared net by net.
 | Final | 262 s | 258 s |
 
 The check of the hops left to the flow found 0 of 1,988 open.
+
+## Noise band on this RTL (not finished)
+
+The three baseline reruns (rotated chains, router seeds 1 to 3) were built
+with the stage targets of `make stage-keys`, first to global routing at nice
+19 beside the branches above, then each to its final stage at seven threads.
+
+- Rerun 1 routed with 0 violations (place 511 s, tree 3,599 s and global
+  route 5,020 s at low priority, detailed route 7,319 s with holds, peak
+  17.3 GiB).
+- Rerun 2's detailed route was stopped by the kernel's out-of-memory killer
+  after 59 minutes (peak 18.2 GiB), when the drop's two sign-offs began
+  beside it and rerun 1's route. ORFS's later route steps then ran on the
+  folder's files of the run at 686333c and stopped at the SDC (known issue
+  28); no stamp was written, so the stage runs again.
+- Rerun 3 was in detailed routing when this was written.
+
+No rerun is signed off and no band is written, so the table above is
+judged against the band before the mends alone.
