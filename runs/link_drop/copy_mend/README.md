@@ -83,3 +83,9 @@ NAND2 inputs behind a placement buffer.
 | Global route | 1,073 s | 1,164 s |
 | Detailed route | 6,876 s (peak 18.4 GiB) | 9,797 s, of which 85 minutes held (peak 17.2 GiB) |
 | Final | 269 s | 210 s |
+
+## Noise band on this RTL (not started past global routing)
+
+The drop's three baseline reruns were at global routing, at nice 19, when
+this was written. No rerun is routed or signed off, so the table above is
+judged against the drop's band before the mends alone.
