@@ -306,7 +306,7 @@ release run at 3bbd7fb (`runs/link_drop/release/table_3bbd7fb.md`).
 | Scan wire on the reduced block | 1,812 um against the baseline's 1,713 um (+5.8%, empty-cache build at d0c1d47, `runs/link/release/empty_cache_j2.md`); the bar is judged at full size (known issue 17) |
 | AES-GCM engine, output setup at SS | missed at a functional port by 2.3, 6.4 and 5.0 ps in three runs with the tool before the mends, met by the untuned run; met on the mended RTL (+432.5 ps against +392.4 ps), whose baseline reads +406.8 ps, so the cause before the mends stays unknown (known issue 2) |
 | Netlist drop | on the mended RTL at 686333c and at 1950b51 the clock slew passes in both branches with one SRAM a clock leaf, and the release flow misses the electrical check, at 686333c at one net of 88 loads driven by a placement buffer and at 1950b51 at a scan-enable net of 90 loads behind a chain of BUFx24, which its baseline passes both times (known issue 1) |
-| Link controller and drop on the RTL of 1950b51 | start, baseline and release flow of both blocks built, signed off and tabulated at 1950b51 against the bands of the RTL before the mends (38 of 39 each: the link controller misses output hold at FF by 1.7 ps, the drop the electrical check); the noise band of three reruns on this RTL is not built for either block (the link controller's reruns were at detailed routing when this was written), so neither table is judged against its own band yet |
+| Link controller and drop on the RTL of 1950b51 | start, baseline and release flow of both blocks built, signed off and tabulated at 1950b51 against the bands of the RTL before the mends (38 of 39 each: the link controller misses output hold at FF by 1.7 ps, the drop the electrical check); the noise band of three reruns on this RTL is not built for either block (the link controller's reruns 1 and 3 are routed, rerun 2's route was stopped by the out-of-memory killer, and the drop's reruns were at global routing when this was written), so neither table is judged against its own band yet |
 | `make -j2` from an empty cache | shown at the reduced size in a clean clone (`runs/link/release/empty_cache_j2.md`, 924 s, every stage ran); not rerun at full size |
 
 ## Known issues

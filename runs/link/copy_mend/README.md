@@ -92,7 +92,8 @@ with the stage targets of `make stage-keys`, first to global routing at nice
   beside it and rerun 1's route. ORFS's later route steps then ran on the
   folder's files of the run at 686333c and stopped at the SDC (known issue
   28); no stamp was written, so the stage runs again.
-- Rerun 3 was in detailed routing when this was written.
+- Rerun 3 routed with 0 violations (detailed route 8,342 s with holds, peak
+  17.6 GiB).
 
 No rerun is signed off and no band is written, so the table above is
 judged against the band before the mends alone.
