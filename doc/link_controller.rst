@@ -21,9 +21,11 @@ frame holds the rest. Every frame on the lanes is an STP beat, a header beat,
 its payload beats and a CRC beat. The header holds the sequence number (bits
 7:0), the payload beats less one (11:8), the end of the packet (12) and the
 channel (15:13). A control frame is an SDP beat and one beat that holds the
-sequence number (bits 7:0), a NAK flag (8) and a CRC-7 (15:9). The framer puts
-an alignment beat (COM) on every lane at an interval set in the configuration
-registers, which the receive side uses to deskew the lanes.
+sequence number (bits 7:0), a NAK flag (8) and a CRC-7 (15:9). The other bits
+of the control beat are zero, and the receiver drops a control frame in which
+any of them is set, as a bad control frame. The framer puts an alignment beat
+(COM) on every lane at an interval set in the configuration registers, which
+the receive side uses to deskew the lanes.
 
 The control symbols are 8b/10b K-code bytes. Each is sent on every lane at
 once, with ``tx_lane_control`` set on every lane.
