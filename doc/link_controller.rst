@@ -318,8 +318,8 @@ that the reset may lose.
 Reset port      Effect                                           Ports held off
 ==============  ===============================================  =================================
 ``rst_core_n``  Core logic and registers return to their reset   ``tx_ready``, ``rx_valid``,
-                values. Both data crossing FIFOs are flushed,     ``cfg_ready`` and ``cfg_rvalid``
-                so beats in them are lost. A frame that the       are low
+                values. Both data crossing FIFOs are flushed,    ``cfg_ready`` and ``cfg_rvalid``
+                so beats in them are lost. A frame that the      are low
                 replay unit was copying from the transmit FIFO
                 is taken back, unless the replay state has
                 restarted since the copy began, and frames held
@@ -327,8 +327,8 @@ Reset port      Effect                                           Ports held off
                 stops draining, and after the reset it drains
                 again from the first frame that had not passed
                 whole into the receive FIFO. When the core
-                leaves reset, the reset configuration is sent to
-                the other domains again.
+                leaves reset, the reset configuration is sent
+                to the other domains again.
 ``rst_tx_n``    Transmit logic returns to its reset values and   ``tx_ready`` is low, because the
                 the lanes send idle symbols. The transmit FIFO   core side of the transmit FIFO
                 is flushed. The frame that the core port is      is held until the transmit side
