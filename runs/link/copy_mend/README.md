@@ -78,22 +78,45 @@ the register's output path, which was not compared net by net.
 
 The check of the hops left to the flow found 0 of 1,988 open.
 
-## Noise band on this RTL (not finished)
+## Noise band on this RTL
 
 The three baseline reruns (rotated chains, router seeds 1 to 3) were built
 with the stage targets of `make stage-keys`, first to global routing at nice
 19 beside the branches above, then each to its final stage at seven threads.
+`make -k noise-full BRANCH_CORES_full=7` in the clone of 1950b51 then signed
+off the baseline and the three reruns (`--only slack,placement,routing`) and
+wrote the band, committed as `band_1950b51.md` (written by
+`flow/noise_band.py`, with its first line added).
 
 - Rerun 1 routed with 0 violations (place 511 s, tree 3,599 s and global
   route 5,020 s at low priority, detailed route 7,319 s with holds, peak
   17.3 GiB).
-- Rerun 2's detailed route was stopped by the kernel's out-of-memory killer
-  after 59 minutes (peak 18.2 GiB), when the drop's two sign-offs began
-  beside it and rerun 1's route. ORFS's later route steps then ran on the
-  folder's files of the run at 686333c and stopped at the SDC (known issue
-  28); no stamp was written, so the stage runs again.
+- Rerun 2's first detailed route was stopped by the kernel's out-of-memory
+  killer after 59 minutes (peak 18.2 GiB), when the drop's two sign-offs
+  began beside it and rerun 1's route. ORFS's later route steps then ran on
+  the folder's files of the run at 686333c and stopped at the SDC (known
+  issue 28); no stamp was written. The stage ran again from its global route
+  beside one drop route, with nothing else: detailed route 4,053 s, peak
+  22.9 GiB, 0 violations; every file from the route on is of this run.
 - Rerun 3 routed with 0 violations (detailed route 8,342 s with holds, peak
   17.6 GiB).
 
-No rerun is signed off and no band is written, so the table above is
-judged against the band before the mends alone.
+The band's spreads in the rows that the functional bar reads: register setup
+at SS 13.5 ps, output setup at SS 71.7 ps, register hold at FF 3.7 ps,
+output hold at FF 2.4 ps (reruns +48.1, +48.0 and +50.0 ps against the
+baseline's +47.7 ps), cell area 20.0 um2. The band of 686333c
+(`../mended/band_686333c.md`) had an output hold spread of 2.8 ps, which on
+this baseline would have set the limit at +44.9 ps; this band's 2.4 ps sets
+it at +45.3 ps.
+
+## Result against its own band
+
+`table_1950b51_own_band.md` (written by `flow/release_table.py` from the
+same sign-offs as `table_1950b51.md`, with `--band` on this band): 1 of 39
+judged rows fails, the same one. Output hold at FF is +45.23 ps against a
+limit of +45.31 ps (the baseline's +47.67 ps less the spread of 2.36 ps),
+0.07 ps short. Every other limit moves within the band: register setup at SS
++5.7 ps, output setup at SS -134.1 ps, register hold at FF -0.8 ps; the
+release flow meets each. The output hold miss has the cause read above, an
+earlier `clk_tx` arrival at the lane registers in the tree built on the
+release flow's placement; it is not mended.
