@@ -84,8 +84,37 @@ NAND2 inputs behind a placement buffer.
 | Detailed route | 6,876 s (peak 18.4 GiB) | 9,797 s, of which 85 minutes held (peak 17.2 GiB) |
 | Final | 269 s | 210 s |
 
-## Noise band on this RTL (not started past global routing)
+## Noise band on this RTL
 
-The drop's three baseline reruns were at global routing, at nice 19, when
-this was written. No rerun is routed or signed off, so the table above is
-judged against the drop's band before the mends alone.
+The drop's three baseline reruns (rotated chains, router seeds 1 to 3) were
+built to global routing at nice 19 with the stage targets of
+`make stage-keys`, then each to its final stage at seven threads, two at a
+time (rerun 1 beside the link controller's rerun 2, then reruns 2 and 3
+together). `make -k BLOCK=link_drop noise-full BRANCH_CORES_full=7` in the
+clone of 1950b51 then signed off the baseline and the three reruns
+(`--only slack,placement,routing`; each fails the slack check on the stock
+chains' shift hold, as the band expects, and writes every figure) and wrote
+the band, committed as `band_1950b51.md` (written by `flow/noise_band.py`,
+with its first line added).
+
+| Rerun | Tree | Global route | Detailed route | Peak | Violations |
+|---|---|---|---|---|---|
+| 1 | 958 s | 2,059 s | 4,056 s | 18.1 GiB | 0 |
+| 2 | 992 s | 2,122 s | 4,048 s | 18.5 GiB | 0 |
+| 3 | 1,051 s | 2,090 s | 4,959 s | 18.0 GiB | 0 |
+
+The band's spreads in the rows that the functional bar reads: register setup
+at SS 24.6 ps, output setup at SS 42.0 ps, register hold at FF 4.9 ps,
+output hold at FF 1.6 ps, cell area 9.6 um2. The drop's band of 686333c
+(`../mended/band_686333c.md`) read 43.3, 82.2, 3.9 and 2.7 ps in the same
+rows.
+
+## Result against its own band
+
+`table_1950b51_own_band.md` (written by `flow/release_table.py` from the
+same sign-offs as `table_1950b51.md`, with `--band` on this band): 1 of 39
+judged rows fails, the same one, the electrical check of the release flow
+(above). The functional limits move within the band: register setup at SS
+-37.8 ps (release +17.9 ps), output setup at SS -218.0 ps (-40.6 ps),
+register hold at FF +0.3 ps (+4.2 ps), output hold at FF +40.2 ps
+(+44.2 ps); the release flow meets each.
