@@ -71,8 +71,9 @@ share a cache (`make stage-keys` prints every key).
 
 Results go to `build/`, which may be a link to a cache folder. The records of
 the runs that decided something are in `runs/`. A full-size branch takes two
-to three hours, most of it in detailed routing, which needs 16 to 21 GB, so
-run at most two branches at once on a 48 GB machine (`make -j2`, with
+to three hours, most of it in detailed routing, which needs 16 to 25 GB
+(22.9 GiB, the most seen, in the link controller's noise rerun 2 at
+1950b51), so run at most two branches at once on a 48 GB machine (`make -j2`, with
 `BRANCH_CORES_full=6`). Nothing else large should run beside two
 such routes: at 686333c the kernel's out-of-memory killer stopped a
 link-size detailed route twice on such a machine, once when the AES-GCM
@@ -140,8 +141,9 @@ state no longer takes a frame back from the new count
 (`doc/link_controller.rst`; the smoke bench's `reset_copy` failed on the RTL
 before it). The link controller's and the drop's rows in the first table
 below are of the RTL before that change. Both blocks were built again from
-synthesis at 1950b51 (second table), judged so far against the noise bands
-of the RTL before the mends; their own bands on this RTL are open.
+synthesis at 1950b51 (second table), each with its own noise band of three
+reruns on this RTL, and judged against the noise bands of the RTL before the
+mends and against their own bands (known issue 6).
 
 | Block | State at 686333c | Record |
 |---|---|---|
@@ -151,8 +153,8 @@ of the RTL before the mends; their own bands on this RTL are open.
 
 | Block | State at 1950b51 | Record |
 |---|---|---|
-| Link controller | start (10,982 flip-flops), baseline and release flow routed and signed off: 38 of 39 judged rows met against the band before the mends. Shift hold at FF +3.2 ps at sign-off (baseline -11.0 ps) and over every scan hop, scan wire 19,764 um against 21,285 um (-7.1%), register setup at SS +23.3 ps, output setup at SS +18.6 ps, register hold at FF +3.2 ps, cell area -1.6%, 0 router violations, electrical passes in both branches. Missed: output hold at FF, +45.2 ps against a limit of +46.9 ps (baseline +47.7 ps less that band's spread of 0.8 ps), about 2 ps of it in an earlier `clk_tx` arrival at the lane registers. Its own band of three reruns is not built yet | `runs/link/copy_mend/` |
-| Netlist drop | start (11,121 flip-flops), baseline and release flow (`stitch --previous` on the link controller's reorder tree stage of 1950b51) routed and signed off: 38 of 39 judged rows met against the drop's band before the mends. Shift hold at FF +4.2 ps at sign-off (baseline -5.4 ps), +5.2 ps over every scan hop, scan wire 19,513 um against 21,595 um (-9.6%), register setup at SS +17.9 ps, output setup at SS -40.6 ps, register hold at FF +4.2 ps (limit +3.9 ps), output hold at FF +44.2 ps, cell area -1.7%, clocks pass in both branches. Missed: electrical in the release flow, 24 pins at SS and 33 at FF up to 384.5 ps on one scan-enable net of 90 loads behind a chain of BUFx24, where the baseline passes (known issue 1). Its own band is not built yet | `runs/link_drop/copy_mend/` |
+| Link controller | start (10,982 flip-flops), baseline and release flow routed and signed off: 38 of 39 judged rows met against the band before the mends. Shift hold at FF +3.2 ps at sign-off (baseline -11.0 ps) and over every scan hop, scan wire 19,764 um against 21,285 um (-7.1%), register setup at SS +23.3 ps, output setup at SS +18.6 ps, register hold at FF +3.2 ps, cell area -1.6%, 0 router violations, electrical passes in both branches. Missed: output hold at FF, +45.2 ps against a limit of +46.9 ps (baseline +47.7 ps less that band's spread of 0.8 ps), about 2 ps of it in an earlier `clk_tx` arrival at the lane registers. Against its own band of three reruns at 1950b51 the same 38 of 39 are met and the same row is missed, +45.23 ps against +45.31 ps (spread 2.36 ps), by 0.07 ps (register setup at SS limit +5.7 ps, register hold at FF -0.8 ps) | `runs/link/copy_mend/` |
+| Netlist drop | start (11,121 flip-flops), baseline and release flow (`stitch --previous` on the link controller's reorder tree stage of 1950b51) routed and signed off: 38 of 39 judged rows met against the drop's band before the mends. Shift hold at FF +4.2 ps at sign-off (baseline -5.4 ps), +5.2 ps over every scan hop, scan wire 19,513 um against 21,595 um (-9.6%), register setup at SS +17.9 ps, output setup at SS -40.6 ps, register hold at FF +4.2 ps (limit +3.9 ps), output hold at FF +44.2 ps, cell area -1.7%, clocks pass in both branches. Missed: electrical in the release flow, 24 pins at SS and 33 at FF up to 384.5 ps on one scan-enable net of 90 loads behind a chain of BUFx24, where the baseline passes (known issue 1). Against its own band of three reruns at 1950b51 the same 38 of 39 are met (register setup at SS limit -37.8 ps, register hold at FF +0.3 ps, output hold at FF +44.2 ps against +40.2 ps) | `runs/link_drop/copy_mend/` |
 
 ### Link controller: bars of the release flow at full size
 
@@ -296,6 +298,7 @@ release run at 3bbd7fb (`runs/link_drop/release/table_3bbd7fb.md`).
 | Scan-out buffer specified, tested and shown at full size | 22 tests written from the specification by another author before the code (`tests/unit/test_scan_out_buffer.py`), 17 of which failed before it; on the drop the SRAM write-data path that missed hold by 17.6 ps met it at +4.0 ps with the buffer (`runs/link_drop/release/README.md`) |
 | Cause of the drop's clock slew found | two SRAM clock pins that the flow's hook hangs on one register leaf (`runs/link_drop/baseline/clock_slew.md`); with one SRAM a leaf (8b95de8) the drop's clocks check passes in both branches at 686333c (`runs/link_drop/mended/README.md`) |
 | Test blocks on the mended RTL built, banded and judged | every block built from nothing at 686333c (the link controller and the drop on their RTL before 1950b51), each with its own noise band of three reruns; the AES-GCM engine meets 39 of 39 judged rows, the link controller and the drop 38 of 39 against the old bands and their own alike, their electrical misses open below (`runs/aes_gcm/mended/`, `runs/link/mended/`, `runs/link_drop/mended/`) |
+| Test blocks on the RTL of 1950b51 built, banded and judged | the link controller and the drop built again from synthesis at 1950b51, each with its own noise band of three reruns on this RTL; 38 of 39 judged rows each against the old bands and their own alike, the link controller's output hold at FF and the drop's electrical misses open below (`runs/link/copy_mend/`, `runs/link_drop/copy_mend/`) |
 | Empty-cache `make -j2` | `make -j2 release-reduced` in a clean clone ran every stage (`runs/link/release/empty_cache_j2.md`) |
 
 ### Open
@@ -306,7 +309,7 @@ release run at 3bbd7fb (`runs/link_drop/release/table_3bbd7fb.md`).
 | Scan wire on the reduced block | 1,812 um against the baseline's 1,713 um (+5.8%, empty-cache build at d0c1d47, `runs/link/release/empty_cache_j2.md`); the bar is judged at full size (known issue 17) |
 | AES-GCM engine, output setup at SS | missed at a functional port by 2.3, 6.4 and 5.0 ps in three runs with the tool before the mends, met by the untuned run; met on the mended RTL (+432.5 ps against +392.4 ps), whose baseline reads +406.8 ps, so the cause before the mends stays unknown (known issue 2) |
 | Netlist drop | on the mended RTL at 686333c and at 1950b51 the clock slew passes in both branches with one SRAM a clock leaf, and the release flow misses the electrical check, at 686333c at one net of 88 loads driven by a placement buffer and at 1950b51 at a scan-enable net of 90 loads behind a chain of BUFx24, which its baseline passes both times (known issue 1) |
-| Link controller and drop on the RTL of 1950b51 | start, baseline and release flow of both blocks built, signed off and tabulated at 1950b51 against the bands of the RTL before the mends (38 of 39 each: the link controller misses output hold at FF by 1.7 ps, the drop the electrical check); the noise band of three reruns on this RTL is not built for either block (the link controller's reruns 1 and 3 are routed, rerun 2's route was stopped by the out-of-memory killer, and the drop's reruns were at global routing when this was written), so neither table is judged against its own band yet |
+| Link controller's output hold at FF at 1950b51 | the release flow reads +45.2 ps against the baseline's +47.7 ps: beyond the band before the mends (limit +46.9 ps) and beyond its own band at 1950b51 (limit +45.3 ps, missed by 0.07 ps). At the worst port, `tx_lane_data[63]`, the slack falls by 3.4 ps from the baseline's, about 2 ps of it in an earlier `clk_tx` arrival at the 128 `tx_lane_data` registers in the tree built on the release flow's placement; not mended (`runs/link/copy_mend/README.md`) |
 | `make -j2` from an empty cache | shown at the reduced size in a clean clone (`runs/link/release/empty_cache_j2.md`, 924 s, every stage ran); not rerun at full size |
 
 ## Known issues
@@ -454,6 +457,14 @@ Each item is open, with its reason. Run records are in `runs/`.
    release flows meet the limits of the old bands too. The link
    controller's rerun 3 misses functional register hold at FF by 3.7 ps,
    which sets that row's limit at -4.7 ps; its cause was not traced.
+   The bands of the link controller and the drop were built once more at
+   1950b51 (`runs/link/copy_mend/band_1950b51.md`,
+   `runs/link_drop/copy_mend/band_1950b51.md`). Their spreads differ from
+   those of 686333c in both directions (the link controller's output setup
+   at SS 71.7 ps against 190.2 ps, its output hold at FF 2.4 ps against
+   2.8 ps; the drop's register setup at SS 24.6 ps against 43.3 ps, its
+   register hold at FF 4.9 ps against 3.9 ps), which shows again how
+   coarse three reruns are.
 7. **Some of the tool's options are still awkward.** `shift-bench` and
    `lockup-bench` need `flow/simlib.py` beside the package unless
    `--cell-models` is given. `verify --timing` has no `--wire-rc`, so without
