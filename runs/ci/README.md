@@ -30,6 +30,21 @@ HOME=$(mktemp -d) CI=true CI_CORES=6 bash .ci/run
 the planted faults. Give `CI_CORES=6` on a machine that full-size runs share.
 Runs 1 to 8 ran the parts one after another with six cores for the flow.
 
+## Run 30 (commit 83764a8)
+
+Every core (15) in a clean clone with an empty home folder, on an otherwise
+idle machine. The RTL smoke bench ran 33 of 33 at the reduced size with
+`reset_copy` not run there, and `reset_copy` at full size on the released
+RTL (73.0 s) and on the drop (60.6 s), both passing. The planted faults:
+6 caught, 0 missed, 0 did not build.
+
+| Part | Time | Result |
+|---|---|---|
+| unit and developer tests | 644 s | passed |
+| `make link-ci` | 697 s | passed |
+| planted faults | 992 s | passed |
+| `make test` | 1,360 s | passed |
+
 ## Run 29 (commit 3dc9db7)
 
 `CI_CORES=4` at nice 10 in a clean clone with an empty home folder, beside
