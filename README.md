@@ -280,7 +280,7 @@ release run at 3bbd7fb (`runs/link_drop/release/table_3bbd7fb.md`).
 
 | Item | Evidence |
 |---|---|
-| `make test` passes from a clean clone with an empty home folder | 3,930 s at commit 3dc9db7 beside two full-size detailed routes (`CI_CORES=4` at nice 10, load average 18 to 21; later commits change documents and run records only), with the smoke bench and `reset_copy` at full size on both versions in `make link-ci` (`runs/ci/README.md`, run 29); run 24 took 1,203 s on an idle machine at f5513ee, all 15 cores |
+| `make test` passes from a clean clone with an empty home folder | 1,360 s at commit 83764a8 on an idle machine, all 15 cores (later commits change run records and README only), with the smoke bench and `reset_copy` at full size on both versions in `make link-ci` (`runs/ci/README.md`, run 30); run 29 took 3,930 s at 3dc9db7 beside two full-size detailed routes (`CI_CORES=4` at nice 10) |
 | Stitch pass under 10 minutes at full size | the release run's stitch stage took 50 s for 49,933 instances, load and legalization included; the reorder pass planned in 49 s |
 | Full-size noise band | three baseline reruns with rotated chains and their own router seeds, signed off and tabulated by `make link-noise` (`runs/link/noise/README.md`, commit ebcffc5) |
 | Cause of the reorder pass's scan wire found and fixed | `runs/link/reorder/scan_wire_cause.md`: the pass's own delay cells cost 3.4 um of detour per hop against 1.1 um for the flow's hold buffers; `--flow-hold-repair` leaves hops within one clock to the flow |
